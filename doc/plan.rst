@@ -1,0 +1,291 @@
+IVTC block specification
+========================
+
+The IVTC block finds the film cadence in an interlaced luma stream and rebuilds progressive frames from the field pairs that the cadence names. It is one flat partition, ``ivtc``, on sky130hd with nine SRAM macros, clocked at 82.5 MHz and signed off at ss_100C_1v60. Fields stay in external DRAM. The frame-store DMA on the west edge sends the block three fields side by side for detection and the field pair of each output frame for reconstruction, and the file encoder on the east edge takes the rebuilt pixels.
+
+The ports, the ring registers and every rule needed to verify the block from its pins are in the interface specification (doc/interface.rst). This document gives the function in the order that data flows, then the clocks, memories, floorplan and budgets.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   det_in --> det_front --> region_acc --> [signature store] --> cadence_dec --> region_mask
+    (west)     [2 x line]                                        [survivors]        |
+                                                                      |             v
+   cmd_out <------------------------------------------------------ recon_ctrl <-----+
+   rec_in  --> recon_path [5 x line] --------------------------------------------> enc_out (east)
+   ring_in/ring_out (north) --> ring node (ring_clk) --> config shadows (core_clk)
+
+=====================  ===========================================================  ==============================
+Unit                   Function                                                     Memories
+=====================  ===========================================================  ==============================
+``ivtc_det_front``     Field and line framing, 2:1 decimation, difference and comb  2 x 1024x8 line buffers
+``ivtc_region_acc``    Band and column counting, region sums, flags, store writes   256x32 signature store
+``ivtc_cadence_dec``   Branch metrics, 9 trellises, ACS, survivors, traceback       512x32 survivors and history
+``ivtc_region_mask``   Flag history, film or video per region with hysteresis       shares the 512x32
+``ivtc_recon_ctrl``    Command and mask queues                                      none
+``ivtc_recon_path``    Weave and interpolation, one pixel per cycle                 5 x 1024x8 line buffer
+``ivtc_ring``          Ring node, config transfer, status transfer                  none
+=====================  ===========================================================  ==============================
+
+The wrappers are ``ivtc_sram_1024x8``, ``ivtc_sram_256x32``, ``ivtc_sram_512x32``, ``ivtc_clock_gate`` (sky130_fd_sc_hd__sdlclkp), ``ivtc_sync`` (two flops) and ``ivtc_reset_sync``.
+
+BANDS is the sizing parameter of the top, 6 to 10. COLUMNS is fixed at 6. BANDS is set from the first synthesis so that the placed design comes nearest 38,000 cells; the value in force and its reason are in the README and runs/.
+
+Detection front end
+-------------------
+
+Each transfer on ``det_in`` carries the luma samples of one position in fields n, n-1 and n-2 (data bits 29:20, 19:10 and 9:0). The three fields are line-aligned by line number. ``det_in_sof`` marks the first sample of a field and ``det_in_top`` on that transfer says whether field n is a top field. ``det_in_eol`` marks the last sample of a line.
+
+Framing
+~~~~~~~
+
+A field starts with a transfer that has ``det_in_sof`` set and ends after FIELD_HEIGHT lines. A transfer with ``det_in_sof`` set while a field is still in progress ends that field early, sets the EARLY_SOF status bit, and then starts the next field. Transfers that arrive between the end of a field and the next ``det_in_sof`` are accepted and dropped. Within a line, samples at index LINE_LENGTH and above are accepted and dropped. Every line of a field must carry the same number of samples. A line longer than the one before it compares its extra positions with whatever the line buffer holds there, and the result is not defined.
+
+Decimation
+~~~~~~~~~~
+
+Input samples 2m and 2m+1 of a line give decimated sample m of each field, ``(a + b) >> 3``, an 8-bit value. A lone last sample of an odd-length line is dropped. A line holds at most 1024 decimated samples.
+
+Measures
+~~~~~~~~
+
+Per decimated sample the front end forms three 8-bit measures. The same-parity difference is ``diff = |n - (n-2)|``. The two combs compare a centre line of one field with the lines above and below it in the other field, using
+
+.. code-block:: text
+
+   comb(c, a, b) = c - max(a, b)   if c > max(a, b)
+                   min(a, b) - c   if c < min(a, b)
+                   0               otherwise
+
+``comb_a`` measures the pairing (n-1, n) and ``comb_b`` the pairing (n-1, n-2). Which line is the centre depends on the field order, so that both measures are two-sided in both orders:
+
+==============  ===========================================  ===========================================
+field n         comb_a                                       comb_b
+==============  ===========================================  ===========================================
+top             comb(n[k], n-1[k-1], n-1[k])                 comb(n-2[k], n-1[k-1], n-1[k])
+bottom          comb(n-1[k], n[k-1], n[k])                   comb(n-1[k], n-2[k-1], n-2[k])
+==============  ===========================================  ===========================================
+
+Here ``f[k]`` is the decimated sample at the same position in line k of field f. The line buffers therefore hold field n-1's previous line when n is a top field, and the previous lines of fields n and n-2 when n is a bottom field. Each buffer has a line-valid flag, cleared at reset and at the start of every field and set at the end of its first line. Without a valid previous line (line 0 of a field) the current line stands in for the line above, so line 0 compares with itself and ``comb`` reduces to one side.
+
+Each line buffer reads and writes at the decimated rate, one access per input sample, so a single port serves both.
+
+Region accumulators
+-------------------
+
+Lines are grouped into bands of BAND_HEIGHT lines, and decimated samples into columns of COLUMN_WIDTH. The band index saturates at BANDS - 1 and the column index at 5, so the last band and column take the leftover lines and samples. A register value of 0 for a height or width acts as 1024.
+
+Each region (band b, column c) collects four 32-bit sums over the field: the difference sum, the comb sums of both pairings, and the count of samples whose difference exceeds MOTION_THRESH. Each band also collects the comb sum of each pairing over its six columns. At the end of a band, flags are formed:
+
+* the region flag of a pairing is set when ``(region comb sum >> 8) > REGION_THRESH``;
+* the band flag of a pairing is set when ``(band comb sum >> 8) > BAND_THRESH``.
+
+The band's 24 sums and its flag word are then written to the signature store. One band row of accumulators is kept, and a copy of it is taken at the band end, so that the next band can start at once while the copy is written.
+
+==============================  ===================================================================
+Address                         Word
+==============================  ===================================================================
+``(6 b + c) * 4 + 0``           difference sum of region (b, c)
+``(6 b + c) * 4 + 1``           comb sum, pairing (n-1, n)
+``(6 b + c) * 4 + 2``           comb sum, pairing (n-1, n-2)
+``(6 b + c) * 4 + 3``           motion count
+``240 + b``                     flags of band b: bits 5:0 region flags (n-1, n) by column, bits 11:6
+                                region flags (n-1, n-2), bit 12 band flag (n-1, n), bit 13 band
+                                flag (n-1, n-2), bits 31:14 zero
+==============================  ===================================================================
+
+At the end of a field, whether after FIELD_HEIGHT lines or at an early ``det_in_sof``, the band in progress is written, and every band that the field did not reach is written with zero sums and zero flags. ``det_in_ready`` is low while these zero words are written. The field is then complete and its signatures are unread.
+
+The store's one port serves the writes and the decoder's reads, which never overlap: the decoder reads only a complete, unread field, and writing of the next field's band 0 waits until that read has finished. While it waits, ``det_in_ready`` is low (the signature-store interlock). A band end that finds the copy still being written also holds ``det_in_ready`` low until the copy is free.
+
+Cadence decoder
+---------------
+
+The decoder steps BANDS + 1 trellises once per field: trellis b (0 to BANDS - 1) on band b's sums and the global trellis (index BANDS) on the sums over all bands.
+
+Trellis states
+~~~~~~~~~~~~~~
+
+Each trellis has 24 states. A film state is a position in the field sequence of a telecine cadence, written as the film frame that each field comes from:
+
+=========  ======  ==============================  ==============
+States     Count   Cadence                         Frame per field
+=========  ======  ==============================  ==============
+0 to 9     10      3:2                             A A B B B C C D D D
+10 to 19   10      2:3:3:2                         A A B B B C C C D D
+20, 21     2       2:2                             A A
+22, 23     2       video                           every field its own
+=========  ======  ==============================  ==============
+
+The cadence repeats with new frames, so a field never shares a frame with a field of the previous repeat. For each state the table gives four bits about the current field n: A, field n-1 comes from the same frame as n (pairing (n-1, n) is clean); B, field n-1 comes from the same frame as n-2; R, n repeats n-2; and E, n is the last field of its frame. Video states have A = B = R = 0, and only state 23 has E = 1.
+
+==============  ===================================  =====  =====  =====  =====
+State           Position                             A      B      R      E
+==============  ===================================  =====  =====  =====  =====
+0, 10           first field of A                     0      1      0      0
+1, 11           second field of A                    1      0      0      1
+2, 12           first field of B                     0      1      0      0
+3, 13           second field of B                    1      0      0      0
+4, 14           third field of B                     1      1      1      1
+5, 15           first field of C                     0      1      0      0
+6               second field of C (3:2)              1      0      0      1
+7               first field of D (3:2)               0      1      0      0
+8               second field of D (3:2)              1      0      0      0
+9               third field of D (3:2)               1      1      1      1
+16              second field of C (2:3:3:2)          1      0      0      0
+17              third field of C (2:3:3:2)           1      1      1      1
+18              first field of D (2:3:3:2)           0      1      0      0
+19              second field of D (2:3:3:2)          1      0      0      1
+20              first field of a 2:2 frame           0      1      0      0
+21              second field of a 2:2 frame          1      0      0      1
+22, 23          video                                0      0      0      0, 1
+==============  ===================================  =====  =====  =====  =====
+
+Each state has one cadence predecessor: state s - 1 within its group, with wrap-around (0 from 9, 10 from 19, 20 from 21, 22 from 23).
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+For each trellis the decoder reads its difference, comb and motion sums (``D``, ``CA``, ``CB``, ``M``, each summed over the band's six regions, or over all regions for the global trellis, modulo 2^32) and forms 6-bit levels ``q = min(63, S >> shift)``, with BAND_SHIFT for band trellises and GLOBAL_SHIFT for the global one. The branch metric of a film state is
+
+.. code-block:: text
+
+   bm(s) = min(63, A(s) * qCA + B(s) * qCB + R(s) * (qD + qM))
+
+and that of a video state is VIDEO_COST. A film state pays for combing in a pairing that it expects to be clean and for differences in a field that it expects to repeat.
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+Metrics are 8-bit and compared modulo 256: ``a`` is below ``b`` when bit 7 of ``a - b`` is set. Each trellis keeps the index and metric of its best state from the previous step (state 0 and metric 0 after reset). With ``edit = best + PENALTY``, every state takes
+
+.. code-block:: text
+
+   old  = metric[pred(s)]
+   e(s) = edit is below old
+   new  = (e(s) ? edit : old) + bm(s)
+
+so the edit branch enters every state from the previous best state. After the new metrics are written back, the best state of the new metrics is searched and kept for the next step. On a tie the cadence successor of the previous best state wins, and otherwise the lowest index. Without that rule a still or all-video picture, where many states tie, would send the best state back to state 0 on every step, the traceback would name the same state for every field, and no frame would ever end. The successor of s is the state whose predecessor is s.
+
+Every state's metric is at most PENALTY + 63 above the best of the previous step, and the new best is at least that best, so the metrics of one trellis always lie within 63 + 63 = 126 of each other. The modulo comparison is then exact. This is why PENALTY and the branch metrics are limited to 6 bits.
+
+Each step writes one survivor word per trellis into the 512x32 at ``t * 32 + (k mod 32)``, where k counts the fields stepped since the core reset: bits 23:0 the edit flags e(s), bits 28:24 the best state index that the edit branch came from, and bits 31:29 zero.
+
+Traceback and decision delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After step k with k >= 32, each trellis is traced back from its new best state through the survivor words of steps k down to k - 31. At each word the state becomes the stored best index if its edit flag is set, and its cadence predecessor otherwise. After 32 words the state is the decided state of field k - 32. The decision for field n is therefore issued when field n + 32 has been stepped, which is the 32-field decision delay. The first 32 fields after a core reset give no decision.
+
+Band flags and the status count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each band's two band flags travel with its trellis index through the decoder pipeline to the add-compare-select stage. There a count of the band trellises whose flags are both set is formed for each step and reported in the DECISION register.
+
+Region mask
+-----------
+
+The region mask keeps, for each field, the region flags of both pairings and the field's parity in a history of 33 slots in the 512x32. Slot ``k mod 33`` holds field k as a bit string: bits ``12 b + 5 : 12 b`` the region flags (n-1, n) of band b, bits ``12 b + 11 : 12 b + 6`` those of (n-1, n-2), and bit ``12 BANDS`` the top flag, packed into ``W = ceil((12 BANDS + 1) / 32)`` words from base ``(BANDS + 1) * 32`` (slot s, word w at ``base + s W + w``, bit 0 of the string in bit 0 of word 0). The 33rd slot lets field k write its flags before the decision of field k - 33 has been read.
+
+At step k (k >= 32) the decided field is n = k - 32 and the decided global state is g. If FILM_ENABLE is 0, g is taken as video (state 23 when n is odd, 22 when even) and every band counts as video. When E(g) is set, an output frame ends at field n and the mask is updated. Each output frame weaves field n with field n-1, so each region (b, c) is evidence of film when
+
+.. code-block:: text
+
+   film(d_b) and A(d_b) and not flagA[b][c](n)
+
+where d_b is band b's decided state. A band whose decision names another pairing is evidence of video. Each region keeps its state (1 film, 0 video, 0 after reset) and a 2-bit count. Evidence equal to the state clears the count. Otherwise the count rises, and when it reaches HYSTERESIS (0 counts as 1) the state takes the evidence and the count clears. The updated states form the frame's mask.
+
+Pairing command
+~~~~~~~~~~~~~~~
+
+Each output frame gives one 16-bit command on ``cmd_out`` and one mask entry for the reconstructor, pushed together. Bits 11:0 are n mod 4096, bit 12 the top flag of field n, bits 14:13 the cadence of g (0 for 3:2, 1 for 2:3:3:2, 2 for 2:2, 3 for video), and bit 15 is set when any region of the mask is video. Both queues hold four entries. A decision that finds either queue full waits, and the decoder holds its next step until then.
+
+Reconstructor
+-------------
+
+For each command the DMA sends one frame on ``rec_in``: 2 x FIELD_HEIGHT output lines, each transfer two 4:2:2 pixels (bits 19:0 first). A pixel is luma in bits 19:10 and chroma in bits 9:0. The current field is n and the paired field n-1. Output line j is a current-field line when its parity matches field n (even j for a top field), and a missing line otherwise.
+
+* A current-field line is sent as it is: one transfer per two pixels. Its pixels are output unchanged and kept in the line buffer.
+* A missing line is sent as the paired field's line interleaved with the current-field line below it: paired word, current word, paired word, and so on. For the last missing line of a top-field frame, which has no current line below, the DMA repeats the last current-field line in the interleave, so every missing line has the same number of transfers.
+* Each line ends with ``rec_in_eol`` on its last transfer, and the frame starts with ``rec_in_sof``.
+
+A missing-line pixel of a film region is the paired field's pixel. A pixel of a video region is interpolated within the current field, ``(above + below + 1) >> 1`` for luma and chroma alike, where below is the interleaved current word and above is the line-buffer word. Without a valid line above (line 0 of a bottom-field frame) the line below stands in for it. The region of pixel p is band ``min((j >> 1) / BAND_HEIGHT, BANDS - 1)`` and column ``min((p >> 1) / COLUMN_WIDTH, 5)``, from the geometry in force at the frame's ``rec_in_sof``.
+
+A current-field line takes one transfer for two output pixels and a missing line two, so at one pixel per cycle the input runs at three quarters of its capacity. The latency from a transfer to its first output pixel is at most 8 cycles: input register, alignment with the prefetched line-buffer word, average, select, output register and a two-entry skid buffer.
+
+Clocks, resets and modes
+------------------------
+
+==========  ====================================  ==========
+Clock       Function mode                         Shift mode
+==========  ====================================  ==========
+core_clk    12.12 ns (82.5 MHz)                   40 ns
+ring_clk    50 ns, asynchronous to core_clk       40 ns
+==========  ====================================  ==========
+
+Uncertainty is 0.36 ns for setup and 0.05 ns for hold on every clock. In the ``func`` mode scan_en and test_mode are 0, and in ``shift`` both are 1. Every reset is asserted asynchronously and released through a synchronizer in its own domain, which test_mode bypasses. test_mode also holds the test enable of every clock gate.
+
+Only two things cross between the clocks, each a held word qualified by a four-phase request and acknowledge whose levels return to zero: the config transfer (ring to core) and the status transfer (core to ring). The two resets cross as well.
+
+* **Core reset alone.** Both streams are dropped, the decoder history and the mask are cleared, and the queues empty. The shadows return to their defaults and ``det_in_ready`` stays low until a config transfer has loaded them. A core reset sets a flag in the ring domain asynchronously, and once the core is out of reset the ring starts that transfer by itself. ``rec_in`` accepts and drops transfers until the first new command is offered on ``cmd_out``. The ring keeps its registers, and CORE_IN_RESET shows the reset.
+* **Ring reset alone.** The registers return to their defaults and nothing is forwarded while the reset lasts. The request drops at once, but the held config word has no reset, so a core that loads in the two cycles before it sees the ring reset still loads one complete set. The core ignores the request while its synchronized ring reset is asserted, and keeps its shadows until the next transfer.
+* **Transfer during writes.** A ring write to a config register while a transfer is outstanding is refused with a busy answer. A shadow therefore never loads from a register that is being written.
+
+The core loads its shadows at the next field boundary, or at once while no field is in progress. Everything that a field's detection uses, and the decoder's parameters for that field's step, come from the set in force when the field started.
+
+Memories
+--------
+
+===========  ====================  ====================================================  =========
+Instance     Macro                 Use                                                   Ports
+===========  ====================  ====================================================  =========
+D0, D1       1024x8                detection line buffers                                0
+S            256x32                signature store, 24 BANDS + BANDS words               0
+V            512x32                survivors (BANDS + 1) x 32, mask history 33 W         0 and 1
+R0 to R4     1024x8                reconstructor line buffer, one 40-bit word each       0
+===========  ====================  ====================================================  =========
+
+At BANDS = 10 the 512x32 holds 352 survivor words and 132 history words, 484 of 512. Port 1 of V serves the traceback and history reads, so that its two data buses leave on opposite edges. Unused ports are deselected with their clocks tied low. Each clock pin has its own clock gate, enabled in the cycle before an access.
+
+Read data is valid after the falling edge of the access cycle (about 6.5 ns into the 12.12 ns cycle at ss, with the 10% derate of a typical-only view). It is registered in the wrapper on the next rising edge before any logic. Their Liberty sets a 0.04 ns slew limit on address and mask pins that no cell meets. Those pins are listed in the sign-off configuration, and the SDC sets its own limit.
+
+Pipelines and timing budget
+---------------------------
+
+The detection path accepts one triple per cycle with no bubbles, and the reconstructor delivers one pixel per cycle. The decoder steps once per field, so its pipeline has no recurrence inside a field and is cut freely: register after the 9:1 read mux of the metric banks, two add-compare-select stages, write-back, and two stages of best-state search on the new metrics.
+
+At ss the 12.12 ns period leaves 11.76 ns after setup uncertainty, less 5% derate. A full adder or a mux4 takes about 1.2 ns there, so a path holds about eight such levels. Every port has a register next to its pin. An input budget of 4.8 ns leaves about 7 ns for the input register's path, and the 6.0 ns east budgets leave about 6 ns.
+
+Floorplan
+---------
+
+Utilization is the placed standard-cell area, taps included and fill and decap excluded, over the core area less the nine macros. The macros take 1.90 mm2: seven 1024x8 at 455.3 x 446.46 um, one 256x32 at 479.78 x 397.5 um and one 512x32 at 683.1 x 416.54 um. At 46% and about 0.46 mm2 of cells the core is about 2.9 mm2, 2,100 x 1,400 um at 1.5:1. The outline is set from the measured cell area at RTL freeze.
+
+.. code-block:: text
+
+    north  R0 |gap| R1 |gap| R2 |gap| R3           (pins face south)
+           -----------------------------------+ channel -> enc_out
+    west   det front | acc | decoder, mask    |  V 512x32            east
+           recon in ....... recon path .......+ channel
+           -----------------------------------
+    south  D0 |gap| D1 |gap| S 256x32 |gap| R4     (pins face north)
+
+Two rows of macros stand against the long edges, with V at the east end of the middle band. North macros stand in R0 with their port-0 pins facing the band, south ones in MX, and the west-end macros are mirrored so that their west-edge pins face a gap. The row gaps and end clearances are derived from the outline in the floorplan script. V has channels above and below it that carry only its own data buses, R3's and R4's pins and the encoder outputs, with the encoder pins at the channel mouths. The DMA ports are on the west edge of the band, the ring pins and ring_clk in a north gap, and core_clk, core_rst_n and the test pins in the south gap nearest the middle. The floorplan is frozen once a global route shows every channel mouth below about 85% of its capacity.
+
+Clock tree
+~~~~~~~~~~
+
+The core_clk tree starts from the south pin, runs a trunk into the middle of the band west of V and branches east and west. Clock gates sit at the leaves of the trunk, one level deep, and every sink is one gate deep, SRAM clock pins included, so the tree builder balances SRAMs and registers alike. The insertion delay is at most 3.5 ns at ss and the skew at most 0.7 ns, over registers and SRAM clock pins.
+
+Power
+~~~~~
+
+Signals use met1 to met4, and met5 belongs to the chip's grid. The block's grid is met1 rails and met4 vertical straps, which are its power pins, with macro rings joined on met3 and met4. The supplies are VDD and VSS. Static IR drop is at most 3% per rail at the workload's power, with 4 mW for each SRAM, fed at the crossings of the met4 straps with the chip's met5 straps as the integration notes state them.
+
+Spare cells and scan
+--------------------
+
+Spare groups of NAND2, NOR2, INV, MUX2, XOR2 and two scan flops, inputs tied, total about 3% of the cell area, on a grid over every standard-cell area so that each logic cell is within 150 um of a group, and denser near the ACS array and the reconstructor datapath. Groups inside the ring node's area have ring_clk flops. They are placed after global placement and before scan stitching, so their flops are in the chains and on clock-tree leaves.
+
+There are nine scan chains: chains 0 to 7 on core_clk and chain 8 on ring_clk, so shift needs no lockup latches. Chains are stitched by location, and none ends on a synchronizer's first stage.
