@@ -1,0 +1,25 @@
+// Reset synchronizer: asserts at once, releases after two clock edges.
+module ivtc_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic first;  // metastable stage
+  logic second;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      first <= 1'b0;
+      second <= 1'b0;
+    end else begin
+      first <= 1'b1;
+      second <= first;
+    end
+  end
+
+  // Test mode drives the reset straight from the pin so that scan controls it
+  assign rst_n_out = test_mode ? rst_n_in : second;
+
+endmodule

@@ -1,0 +1,53 @@
+// Single-port 1024x8 line memory on port 0 of the dual-port macro.
+module ivtc_sram_1024x8 (
+  input  logic       clk,
+  input  logic       test_mode,
+  input  logic       enable,
+  input  logic       write,
+  input  logic [9:0] address,
+  input  logic [7:0] write_data,
+  output logic [7:0] read_data
+);
+
+  logic       macro_clk;
+  logic [7:0] macro_dout;
+  logic       read_pending;  // macro output is valid before the next edge
+
+  // CLOCK GATE
+  ivtc_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_mode),
+    .gated_clk   (macro_clk)
+  );
+
+  // MACRO
+  // The unused port's data output is left open
+  // verilator lint_off PINCONNECTEMPTY
+  sky130_sram_1kbyte_1rw1r_8x1024_8 u_macro (
+    .clk0   (macro_clk),
+    .csb0   (!enable),
+    .web0   (!write),
+    .wmask0 (1'b1),
+    .addr0  (address),
+    .din0   (write_data),
+    .dout0  (macro_dout),
+    .clk1   (1'b0),
+    .csb1   (1'b1),
+    .addr1  (10'd0),
+    .dout1  ()
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
+  // READ DATA REGISTER
+  always_ff @(posedge clk) begin
+    read_pending <= enable && !write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      read_data <= macro_dout;
+    end
+  end
+
+endmodule
