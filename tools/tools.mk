@@ -1,0 +1,55 @@
+# TOOLS
+SYNTH := gatesyn
+SIM := poppy
+EQUIV := eqcheck
+LAYOUT := laypnr
+FLOW_ENV := OPENROAD_EXE=$(shell command -v $(LAYOUT))
+
+TOOL_VERSIONS = $(shell $(SYNTH) --version; $(EQUIV) --version)
+
+# SYNTHESIS
+SYNTH_DIR := build/synth
+SYNTH_INPUTS = $(RTL) $(wildcard constraints/*.sdc) tools/synth.tcl tools/netlist.py tools/tools.mk
+SYNTH_SETTINGS = BANDS=$(BANDS) $(CELL_LIB) $(MACRO_LIBS) $(LEFS) $(TOOL_VERSIONS)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(MACRO_LIBS)
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_BANDS=$(BANDS) SYNTH_RTL="$(RTL)" \
+	SYNTH_CELL_LIB=$(CELL_LIB) SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_SDC=$(FLOW_SDC) \
+	    $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040\|FLOW-042\|PROOF-001" $(SYNTH_DIR)/synth.log
+	python3 tools/netlist.py test-enables $(SYNTH_DIR)/ivtc.gates.v $@.part
+	python3 tools/netlist.py counts $@.part $(SYNTH_DIR)/cells.txt
+	mv $@.part $@
+	cat $(SYNTH_DIR)/cells.txt
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real
+# build folder with its inputs one level down.
+EQUIV_DIR = $(shell readlink -m build)/equiv/$(subst /,_,$(patsubst build/%,%,$(basename $(NETLIST))))
+EQUIV_LIBERTY = $(subst $(space),$(comma) ,$(foreach lib,$(notdir $(CELL_LIB) $(MACRO_LIBS)),'in/$(lib)'))
+EQUIV_INPUTS = $(NETLIST) $(RTL) tools/equiv.yaml tools/netlist.py tools/tools.mk
+EQUIV_SETTINGS = BANDS=$(BANDS) $(CELL_LIB) $(MACRO_LIBS) $(TOOL_VERSIONS) $(wildcard $(SYNTH_DIR)/hints/*)
+
+equiv: $(EQUIV_DIR)/pass
+
+$(EQUIV_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(EQUIV_INPUTS),$(EQUIV_SETTINGS))
+
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256 $(NETLIST) $(MACRO_LIBS)
+	rm -rf $(@D)/in $@
+	mkdir -p $(@D)/in
+	cp $(CELL_LIB) $(MACRO_LIBS) $(@D)/in/
+	if [ -d $(SYNTH_DIR)/hints ]; then cp -r $(SYNTH_DIR)/hints $(@D)/in/hints; fi
+	python3 tools/netlist.py equivalence-copy $(NETLIST) $(@D)/in/net.v --remove-port scan_out
+	$(SYNTH) ref --top ivtc $(if $(BANDS),-G BANDS=$(BANDS)) $(addprefix --lib $(@D)/in/,$(notdir $(CELL_LIB) $(MACRO_LIBS))) \
+	    --remove-port scan_out --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(RTL)
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(@D)/in/ref.findings; then golden_x=dont_care; else golden_x=free; fi; \
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@HINTS@|$(if $(wildcard $(SYNTH_DIR)/hints),'in/hints')|" \
+	    -e "s|@THREADS@|$(THREADS)|" -e "s|@GOLDEN_X@|$$golden_x|" tools/equiv.yaml > $(@D)/job.yaml
+	cd $(@D) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	    grep -h "Verdict" equiv.log; exit $$status
+	touch $@
