@@ -1,0 +1,96 @@
+# MEMORY SUPPLIES
+# The memories' supply pins are rings of their own, reachable in the LEF only from met5,
+# which the chip owns. Each met3 bar of those rings is joined at its ends by a met3 stub to
+# the nearest strap of its net beside the memory. A stub crosses only the 0.14 um frame of
+# the LEF obstruction, where the memory's GDS has no metal.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set met3 [$tech findLayer met3]
+set met4 [$tech findLayer met4]
+set via [$tech findVia M3M4_PR]
+set dbu [$block getDbUnitsPerMicron]
+set overlap [expr {round(1.5 * $dbu)}]
+set reach [expr {round(60 * $dbu)}]
+set cut_pitch [expr {round(0.5 * $dbu)}]
+
+# Nearest strap of the net on each side of a bar, as {side shape ...}
+proc straps_beside {net bar outline layer reach} {
+  set nearest [dict create]
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [$shape getTechLayer] != $layer || [$shape getDY] < [$shape getDX]} {
+        continue
+      }
+      if {[$shape yMin] > [$bar yMin] || [$shape yMax] < [$bar yMax]} {
+        continue
+      }
+      if {[$shape xMax] <= [$outline xMin] && [$shape xMin] >= [$outline xMin] - $reach} {
+        set side west
+        set distance [expr {[$outline xMin] - [$shape xMax]}]
+      } elseif {[$shape xMin] >= [$outline xMax] && [$shape xMax] <= [$outline xMax] + $reach} {
+        set side east
+        set distance [expr {[$shape xMin] - [$outline xMax]}]
+      } else {
+        continue
+      }
+      if {![dict exists $nearest $side] || $distance < [lindex [dict get $nearest $side] 0]} {
+        dict set nearest $side [list $distance $shape]
+      }
+    }
+  }
+  set found {}
+  dict for {side entry} $nearest {
+    lappend found $side [lindex $entry 1]
+  }
+  return $found
+}
+
+set stubs 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] != "BLOCK"} {
+    continue
+  }
+  set outline [$inst getBBox]
+  set transform [$inst getTransform]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || ![$net isSpecial]} {
+      continue
+    }
+    set swire [lindex [$net getSWires] 0]
+    set joined 0
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach pin_box [$mpin getGeometry] {
+        if {[$pin_box getTechLayer] != $met3} {
+          continue
+        }
+        set bar [$pin_box getBox]
+        $transform apply $bar
+        if {[$bar dx] < 0.9 * [$outline getDX]} {
+          continue
+        }
+        foreach {side strap} [straps_beside $net $bar $outline $met4 $reach] {
+          if {$side == "west"} {
+            set x0 [$strap xMin]
+            set x1 [expr {[$bar xMin] + $overlap}]
+          } else {
+            set x0 [expr {[$bar xMax] - $overlap}]
+            set x1 [$strap xMax]
+          }
+          odb::dbSBox_create $swire $met3 $x0 [$bar yMin] $x1 [$bar yMax] STRIPE
+          for {set x [expr {[$strap xMin] + $cut_pitch / 2}]} {$x < [$strap xMax] - $cut_pitch / 4} {incr x $cut_pitch} {
+            for {set y [expr {[$bar yMin] + $cut_pitch / 2}]} {$y < [$bar yMax] - $cut_pitch / 4} {incr y $cut_pitch} {
+              odb::dbSBox_create $swire $via $x $y STRIPE
+            }
+          }
+          incr stubs
+          incr joined
+        }
+      }
+    }
+    if {$joined == 0} {
+      utl::error FLW 921 "No strap of [$net getName] lies beside the supply bars of [$inst getName]."
+    }
+  }
+}
+utl::info FLW 920 "Joined the memories' supply rings to the straps with $stubs stubs."
