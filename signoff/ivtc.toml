@@ -9,15 +9,15 @@ gds = "build/flow/results/sky130hd/ivtc/base/6_final.gds"
 # MACROS
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef = "build/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lef = "build/flow/macros/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "build/flow/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # MODES
 [[mode]]
