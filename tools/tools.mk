@@ -53,3 +53,10 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256 $(NETLIST) $(MACRO_LIBS)
 	cd $(@D) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
 	    grep -h "Verdict" equiv.log; exit $$status
 	touch $@
+
+# A missing tool stops the build at once
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH) $(SIM) $(EQUIV) $(LAYOUT); do \
+	    command -v $$tool >/dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
