@@ -47,3 +47,23 @@ bench:
 
 include tools/tools.mk
 -include flow/flow.mk
+
+# CONTINUOUS INTEGRATION
+# The bench at every landing, then the layout through placement held to its SDC, its floorplan
+# targets and the RTL.
+.PHONY: ci ci-bench ci-layout place-netlist place-equiv place-early
+
+ci: ci-bench ci-layout
+
+ci-bench: bench
+
+ci-layout: check-floorplan check-floorplan-case place-early place-equiv
+
+place-netlist: place
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl)
+
+place-equiv: place-netlist
+	$(MAKE) equiv NETLIST=$(FLOW_RESULTS)/3_place.v
+
+place-early: place
+	signoff run signoff/ivtc.toml -j $(THREADS) --early $(FLOW_RESULTS)/3_place.def

@@ -65,7 +65,7 @@ place-congestion: place
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config $(FLOW_CONFIG) \
-	  --lef-dir $(FLOW_WORK)/macros --spares $(FLOW_RESULTS)/spare_cells.csv
+	  --lef-dir $(FLOW_WORK)/macros --spares $(FLOW_RESULTS)/spare_cells.csv --pending signoff/pending
 
 # The check must fail on its bad case with exactly the planted faults
 FLOORPLAN_CASE = tests/cases/floorplan_bad

@@ -32,13 +32,37 @@ SCAN_FLOP = re.compile(r"__s(e)?df\w+_\d+$")
 
 
 class Failures:
-    def __init__(self):
+    def __init__(self, pending):
         self.count = 0
+        self.pending = pending
+        self.used = set()
 
     def check(self, name, ok, detail):
+        key = f"floorplan/{name}"
+        if not ok and key in self.pending:
+            self.used.add(key)
+            print(f"OPEN {name}: {detail} (pending: {self.pending[key]})")
+            return
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
         if not ok:
             self.count += 1
+
+    def stale(self):
+        # A pending row under which nothing fails must go
+        for key in sorted(self.pending.keys() - self.used):
+            print(f"FAIL pending: row {key} covers nothing that fails")
+            self.count += 1
+
+
+def read_pending(path):
+    rows = {}
+    if path:
+        with open(path) as text:
+            for line in text:
+                fields = line.split(None, 1)
+                if fields and not line.startswith("#") and fields[0].startswith("floorplan/"):
+                    rows[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    return rows
 
 
 # READERS
@@ -528,6 +552,7 @@ def main():
     parser.add_argument("--lef-dir", default=MEMORY_LEF_DIR, help="folder of the memories' LEFs")
     parser.add_argument("--spares", help="spare-cell map (CSV)")
     parser.add_argument("--tolerance", type=float, default=2.0, help="utilization tolerance in points")
+    parser.add_argument("--pending", help="pending list whose floorplan/ rows are open misses")
     args = parser.parse_args()
 
     for path in (args.def_file, args.config, CELL_LEF):
@@ -545,7 +570,7 @@ def main():
             read_lef(os.path.join(args.lef_dir, name), masters)
     design = read_def(args.def_file)
     unknown = sorted({c["master"] for c in design["components"].values()} - masters.keys())
-    failures = Failures()
+    failures = Failures(read_pending(args.pending))
     failures.check("inputs", not unknown, "every master has a LEF" + (f", not {unknown[:3]}" if unknown else ""))
 
     die, core = boxes(float(settings["CORE_WIDTH"]), float(settings["CORE_HEIGHT"]))
@@ -558,6 +583,7 @@ def main():
     check_pins(failures, design, boxes_by_slot, core)
     check_routing(failures, design)
     check_scan(failures, design, masters, settings, args.spares)
+    failures.stale()
     print(f"{'FAILED' if failures.count else 'PASSED'}: {failures.count} check(s) failed")
     return 1 if failures.count else 0
 
