@@ -18,19 +18,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 12.12, "target_ns": 12.12},
-    {"port": "ring_clk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "core_clk",
+      "period_ns": 12.12,
+      "target_ns": 12.12
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ivtc_tb",
-    "files": ["tb/ivtc_tb.sv"],
+    "files": [
+      "tb/ivtc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=cadence",
+      "+test=cadence +stall=1 +seed=3",
+      "+test=mixed",
+      "+test=mixed +stall=1 +seed=5",
+      "+test=review",
+      "+test=firstline",
+      "+test=leftover",
+      "+test=resets",
+      "+test=resets +stall=1 +seed=7",
+      "+test=ring"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ivtc_model.py",
@@ -40,7 +74,18 @@
     "sky130_sram_2kbyte_1rw1r_32x512_8"
   ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ivtc_func.sdc"]},
-  "goal": {"figure": "bench_enc_pixels_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ivtc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_enc_pixels_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

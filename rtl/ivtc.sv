@@ -1,6 +1,6 @@
 // Film-cadence detector and 24p reconstructor.
 module ivtc #(
-  parameter int BANDS = 8
+  parameter int BANDS = 10
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

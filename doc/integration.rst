@@ -1,0 +1,73 @@
+IVTC integration notes
+======================
+
+The block is one hardened partition, ``ivtc``, placed between the frame-store DMA to the west and the encoder front end to the east. These notes give what the chip level needs to place, feed, clock and test it. The ports and their protocols are in the interface specification.
+
+Outline and pins
+----------------
+
+The core is 2,115 x 1,409 um (long edges north and south) inside a die with a margin of about 10 um. The figures come from the floorplan script, which derives them from the macro sizes and the outline settings, so a rebuilt layout carries its own numbers in its DEF and LEF.
+
+==========================================  =========  ====================================================
+Pins                                        Edge       Place
+==========================================  =========  ====================================================
+``det_in_*``, ``rec_in_*``, ``cmd_out_*``   west       along the middle band, between the macro rows
+``enc_out_*``                               east       at the mouths of the two channels beside V
+``ring_in_*``, ``ring_out_*``, ring_clk,    north      in one gap of the north macro row
+ring_rst_n
+core_clk, core_rst_n, scan_en, test_mode,   south      in the south gap nearest the middle
+``scan_in``, ``scan_out``
+VDD, VSS                                    met4       vertical straps over the whole core
+==========================================  =========  ====================================================
+
+Signal pins are on met2 (north and south) and met3 (west and east). Signals inside the block use met1 to met4 only. met5 is free over the whole block for the chip's grid.
+
+Power feed
+----------
+
+The block's grid is met1 rails under every row and vertical met4 straps, which are its power pins. The memories' rings are joined to the nearest met4 straps by met3. We assume the chip's met5 grid over the block as follows, and the sign-off IR-drop run feeds the block at the crossings of our met4 straps with these straps:
+
+* horizontal met5 straps, 3.2 um wide, VDD and VSS alternating;
+* each net repeating every 180 um;
+* the first VDD strap centred 45 um above the core's south edge, the first VSS strap 90 um above that.
+
+The chip must place vias between its met5 straps and every met4 strap that they cross. The static drop inside the block is held to 3% per rail with 4 mW for each memory. The chip's own drop adds to it, so the chip budget must allow for the block's share.
+
+Clocks and latency
+------------------
+
+core_clk enters at the south pin and ring_clk at the north pin. The insertion delay of core_clk is at most 3.5 ns at ss, the figure the DMA and the encoder front end are built to, and the skew at the block's registers and memory clock pins is at most 0.7 ns. Port delays are counted from the mean clock arrival at the registers, so the top balances the DMA's and the encoder's trees against this block flop to flop, using the block's timing views at each corner. The measured insertion delay and skew of each build are in runs/.
+
+ring_clk is asynchronous to core_clk. Only held words qualified by synchronized request and acknowledge cross between them, and both resets are synchronized in each domain.
+
+Scan
+----
+
+There are nine scan chains, stitched by location after placement.
+
+=======  =========  ===================================================
+Chain    Clock      Content
+=======  =========  ===================================================
+0 to 7   core_clk   core registers and core spare flops, about 900 each
+8        ring_clk   ring registers and ring spare flops
+=======  =========  ===================================================
+
+Shift runs at 25 MHz with scan_en and test_mode at 1. test_mode bypasses the reset synchronizers and enables every clock gate, so every register shifts. In function mode both inputs must be held at 0. Chains never mix clocks, so no lockup latch is needed between them. No chain ends on a synchronizer's first stage.
+
+Spare-cell map
+--------------
+
+Each build writes ``spare_cells.csv`` beside its placed and final layouts. It has one row per spare cell, with these columns:
+
+=========  ====================================================
+Column     Meaning
+=========  ====================================================
+instance   instance name (``spare_gNNN_`` and the cell kind, such as ``spare_g000_flop0``)
+cell       library cell
+group      group number
+x_um       lower-left x in um
+y_um       lower-left y in um
+clock      clock of a spare flop, empty for gates
+=========  ====================================================
+
+A group holds a NAND2, NOR2, INV, MUX2, XOR2, two scan flops and a tie cell that holds every input. Groups cover every standard-cell area so that each logic cell is within 150 um of one, and groups in the ring node's area have ring_clk flops. A metal-only change uses these cells and moves or adds no instance.
