@@ -43,7 +43,7 @@ build/synth/lib/%.lib: $(KIT)/sky130_sram_macros/lib/%.lib
 	sed '/^ *max_transition *: *0\.04 *;/d' $< > $@
 
 bench:
-	signoff run signoff/ivtc.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/ivtc.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 include tools/tools.mk
 -include flow/flow.mk
