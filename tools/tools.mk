@@ -60,3 +60,7 @@ tools-present:
 	@for tool in $(SYNTH) $(SIM) $(EQUIV) $(LAYOUT); do \
 	    command -v $$tool >/dev/null || { echo "$$tool is not installed"; exit 1; }; \
 	done
+
+# SIMULATION
+# Four-state runs of a top and its files, with the cells' timing left out
+SIM_RUN = $(SIM) sim -nospecify --threads 1 --top
