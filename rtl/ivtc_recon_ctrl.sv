@@ -87,12 +87,14 @@ module ivtc_recon_ctrl #(
   end
 
   // COMMAND HEAD
+  // The head keeps the last command when the queue runs empty, so that the output never
+  // shows an unwritten slot.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_head <= '0;
     end else if (command_load[0]) begin
       command_head <= push_command;
-    end else if (command_take) begin
+    end else if (command_take && command_full[1]) begin
       command_head <= command_entry[1];
     end
   end
