@@ -47,6 +47,7 @@ bench:
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION
 # The bench at every landing, then the layout through placement held to its SDC, its floorplan

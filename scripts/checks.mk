@@ -1,0 +1,84 @@
+# SIGN-OFF AND OWN CHECKS
+# FLOW_RESULTS, FLOW_WORK and SIM_RUN come from the including Makefile. OWN_STAGE picks the
+# layout that the own checks read: final (default) or place, before the clock tree exists.
+
+SIGNOFF_THREADS ?= 4
+OWN_STAGE ?= final
+CHECKS_WORK = build/checks
+PENDING = signoff/pending
+
+ifeq ($(OWN_STAGE),place)
+OWN_NETLIST ?= $(FLOW_RESULTS)/3_place.v
+OWN_DEF ?= $(FLOW_RESULTS)/3_place.def
+SPARES_STAGE = --before-tree
+else
+OWN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+OWN_DEF ?= $(FLOW_RESULTS)/6_final.def
+SPARES_STAGE =
+endif
+
+.PHONY: signoff own-checks own-cases scan-check xprop-check spares-check power-sources-check power-sources
+.PHONY: scan-case xprop-case spares-case power-sources-case
+
+# The whole sign-off on the final layout, then the own checks; both run even if the first fails
+signoff: final
+	status=0; \
+	signoff run signoff/ivtc.toml -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks: scan-check xprop-check spares-check power-sources-check
+
+scan-check:
+	python3 scripts/scan_shift.py --netlist $(OWN_NETLIST) --work $(CHECKS_WORK)/scan \
+	  --sim "$(SIM_RUN)" --pending $(PENDING)
+
+xprop-check:
+	python3 scripts/xprop.py --design design.json --work $(CHECKS_WORK)/xprop --sim "$(SIM_RUN)" --pending $(PENDING)
+
+spares-check:
+	python3 scripts/check_spares.py --def $(OWN_DEF) --spares $(FLOW_RESULTS)/spare_cells.csv \
+	  --lef-dir $(FLOW_WORK)/macros $(SPARES_STAGE) --pending $(PENDING)
+
+power-sources-check:
+	python3 scripts/power_sources.py $(OWN_DEF) --check signoff/ivtc.toml --pending $(PENDING)
+
+# Feed points for [power] in the sign-off configuration, printed from the placed layout
+power-sources:
+	python3 scripts/power_sources.py $(FLOW_RESULTS)/3_place.def
+
+# BAD CASES
+# Each check must fail on its case, with at least the items that the case lists.
+define expect_failures
+	sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(1) | sort -u > $(1).failed
+	sort -u $(2) | comm -23 - $(1).failed | { ! grep . ; } || { echo "$(2): not all listed items failed"; exit 1; }
+endef
+
+own-cases: scan-case xprop-case spares-case power-sources-case
+
+scan-case:
+	mkdir -p $(CHECKS_WORK)/scan_broken
+	! python3 scripts/scan_shift.py --netlist tests/cases/scan_broken/netlist.v --work $(CHECKS_WORK)/scan_broken \
+	  --sim "$(SIM_RUN)" > $(CHECKS_WORK)/scan_broken/check.log
+	$(call expect_failures,$(CHECKS_WORK)/scan_broken/check.log,tests/cases/scan_broken/expected.txt)
+
+xprop-case:
+	rm -rf $(CHECKS_WORK)/xprop_unreset
+	mkdir -p $(CHECKS_WORK)/xprop_unreset
+	cp -r rtl $(CHECKS_WORK)/xprop_unreset/rtl
+	cd $(CHECKS_WORK)/xprop_unreset && patch -s -p1 < $(CURDIR)/tests/cases/xprop_unreset/recon_ctrl.patch
+	! python3 scripts/xprop.py --design design.json --rtl-dir $(CHECKS_WORK)/xprop_unreset/rtl \
+	  --work $(CHECKS_WORK)/xprop_unreset --sim "$(SIM_RUN)" > $(CHECKS_WORK)/xprop_unreset/check.log
+	$(call expect_failures,$(CHECKS_WORK)/xprop_unreset/check.log,tests/cases/xprop_unreset/expected.txt)
+
+spares-case:
+	mkdir -p $(CHECKS_WORK)/spares_bad
+	! python3 scripts/check_spares.py --def tests/cases/spares_bad/layout.def \
+	  --spares tests/cases/spares_bad/spare_cells.csv --lef-dir tests/cases/spares_bad > $(CHECKS_WORK)/spares_bad/check.log
+	$(call expect_failures,$(CHECKS_WORK)/spares_bad/check.log,tests/cases/spares_bad/expected.txt)
+
+power-sources-case:
+	mkdir -p $(CHECKS_WORK)/power_moved
+	! python3 scripts/power_sources.py tests/cases/power_moved/layout.def \
+	  --check tests/cases/power_moved/config.toml > $(CHECKS_WORK)/power_moved/check.log
+	$(call expect_failures,$(CHECKS_WORK)/power_moved/check.log,tests/cases/power_moved/expected.txt)

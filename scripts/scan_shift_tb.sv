@@ -1,0 +1,137 @@
+// Shifts a pseudo-random pattern through every scan chain of a netlist and reports each chain's length.
+`timescale 1ns/1ps
+module scan_shift_tb;
+
+  localparam int CHAINS = 9;
+  localparam int MAX_CYCLES = 40000;
+  localparam real PERIOD = 40.0;
+
+  logic        core_clk = 1'b0;
+  logic        ring_clk = 1'b0;
+  logic [8:0]  scan_in = 'x;
+  logic [8:0]  scan_out;
+  logic        det_in_ready;
+  logic        rec_in_ready;
+  logic        cmd_out_valid;
+  logic [15:0] cmd_out_data;
+  logic        enc_out_valid;
+  logic [19:0] enc_out_data;
+  logic        enc_out_sof;
+  logic        enc_out_eol;
+  logic        ring_out_valid;
+  logic [31:0] ring_out_data;
+
+  // The resets stay released, so every flop starts unknown and a chain's output turns known
+  // only when the first shifted bit arrives.
+  ivtc dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (1'b1),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (1'b1),
+    .det_in_valid   (1'b0),
+    .det_in_ready   (det_in_ready),
+    .det_in_data    (30'd0),
+    .det_in_sof     (1'b0),
+    .det_in_eol     (1'b0),
+    .det_in_top     (1'b0),
+    .rec_in_valid   (1'b0),
+    .rec_in_ready   (rec_in_ready),
+    .rec_in_data    (40'd0),
+    .rec_in_sof     (1'b0),
+    .rec_in_eol     (1'b0),
+    .cmd_out_valid  (cmd_out_valid),
+    .cmd_out_ready  (1'b0),
+    .cmd_out_data   (cmd_out_data),
+    .enc_out_valid  (enc_out_valid),
+    .enc_out_ready  (1'b0),
+    .enc_out_data   (enc_out_data),
+    .enc_out_sof    (enc_out_sof),
+    .enc_out_eol    (enc_out_eol),
+    .ring_in_valid  (1'b0),
+    .ring_in_data   (32'd0),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (1'b1),
+    .test_mode      (1'b1),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // CLOCKS
+  // Both clocks shift in phase, as the tester drives them
+  always #(PERIOD / 2) core_clk = !core_clk;
+  always #(PERIOD / 2) ring_clk = !ring_clk;
+
+  // PATTERN AND CAPTURE
+  int cycles;
+  logic [31:0] lfsr [CHAINS];
+  logic sent [CHAINS][MAX_CYCLES];
+  logic seen [CHAINS][MAX_CYCLES];
+
+  function automatic logic [31:0] step(logic [31:0] value);
+    return {value[30:0], value[31] ^ value[21] ^ value[1] ^ value[0]};
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("cycles=%d", cycles) || cycles < 2 || cycles > MAX_CYCLES) begin
+      $display("SCAN ERROR bad +cycles");
+      $fatal(1);
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      lfsr[chain] = 32'h1234_5678 + 32'h0101_0101 * chain;
+    end
+
+    // Sample before driving, half a period after each rising edge
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(negedge core_clk);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        seen[chain][cycle] = scan_out[chain];
+        sent[chain][cycle] = lfsr[chain][0];
+        scan_in[chain] = lfsr[chain][0];
+        lfsr[chain] = step(lfsr[chain]);
+      end
+    end
+
+    // LENGTHS
+    // The first known output gives the length, and every later output must repeat the input
+    // from that many cycles before.
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int length;
+      int wrong;
+      int first_wrong;
+      length = -1;
+      for (int cycle = 0; cycle < cycles && length < 0; cycle++) begin
+        if (!$isunknown(seen[chain][cycle])) begin
+          length = cycle;
+        end
+      end
+      if (length < 0) begin
+        $display("CHAIN %0d NONE no known value at scan_out[%0d] in %0d cycles", chain, chain, cycles);
+        continue;
+      end
+      if (length == 0) begin
+        $display("CHAIN %0d WRONG scan_out[%0d] is known before the first shift", chain, chain);
+        continue;
+      end
+      wrong = 0;
+      first_wrong = -1;
+      for (int cycle = length; cycle < cycles; cycle++) begin
+        if (seen[chain][cycle] !== sent[chain][cycle - length]) begin
+          wrong++;
+          if (first_wrong < 0) begin
+            first_wrong = cycle;
+          end
+        end
+      end
+      if (wrong == 0) begin
+        $display("CHAIN %0d LENGTH %0d %0d", chain, length, cycles - length);
+      end else begin
+        $display("CHAIN %0d WRONG length %0d, %0d of %0d outputs differ, first at cycle %0d",
+                 chain, length, wrong, cycles - length, first_wrong);
+      end
+    end
+    $display("SCAN DONE");
+    $finish;
+  end
+
+endmodule
