@@ -61,6 +61,7 @@
       "+test=review",
       "+test=firstline",
       "+test=leftover",
+      "+test=regions",
       "+test=resets",
       "+test=resets +stall=1 +seed=7",
       "+test=ring"

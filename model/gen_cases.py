@@ -3,7 +3,7 @@ import argparse
 import os
 import sys
 
-from ivtc_model import (Config, Decoder, Field, M32, PATTERN_BARS, PATTERN_SPLIT, PATTERN_DARK_ROW,
+from ivtc_model import (Config, Decoder, Field, M32, PATTERN_BARS, PATTERN_RAMP, PATTERN_SPLIT, PATTERN_DARK_ROW,
                         detect_field, line_hash, reconstruct)
 
 BANDS = 10
@@ -89,6 +89,7 @@ class Case:
         self.last_both = 0
         self.last_film_enable = 1
         self.checking = True
+        self.cuts = {}            # frame number in the epoch -> (lines, transfers) before an early rec_in_sof
 
     # SCRIPT
     def op(self, code, argument=0, w1=0, w2=0, w3=0):
@@ -205,11 +206,19 @@ class Case:
             width = self.core.ll() & ~1
             lines_out = reconstruct(self.core, BANDS, mask, self.fields[current],
                                     self.fields[current - 1], width)
+            cut = 0
+            if self.epoch_commands in self.cuts:
+                lines, transfers = self.cuts[self.epoch_commands]
+                cut = (1 << 31) | (transfers << 16) | lines
+                current_line = (lines & 1) == (0 if self.fields[current].top else 1)
+                assert transfers < (width // 2 if current_line else width)
+                tail = 2 * transfers if current_line else 2 * (transfers // 2)
+                lines_out = lines_out[:lines] + ([lines_out[lines][:tail]] if tail else [])
             offset = len(self.hashes)
             self.hashes.extend(line_hash(line) for line in lines_out)
             self.frames.append(dict(epoch=self.epoch, command=command, current=current,
                                     height=self.core.fh(), width=width, hash=offset, mask=mask,
-                                    step=self.decoder.steps - 1))
+                                    step=self.decoder.steps - 1, cut=cut))
             self.epoch_commands += 1
         return self.jobs - 1
 
@@ -258,10 +267,10 @@ class Case:
                 f["mask"] & M32,
                 f["mask"] >> 32,
                 f["step"],
-                0,
+                f["cut"],
             ]
         hash_offset = frames_offset + len(frame_words)
-        header = [0x1C240001, ops_offset, len(self.ops) + 1, fields_offset, len(self.fields),
+        header = [0x1C240002, ops_offset, len(self.ops) + 1, fields_offset, len(self.fields),
                   frames_offset, len(self.frames), hash_offset, len(self.hashes),
                   BANDS, 0, 0, 0, 0, 0, 0]
         words = header + ops_words + field_words + frame_words + self.hashes
@@ -312,6 +321,8 @@ def case_cadence():
     case = Case("cadence", "3:2, 2:3:3:2, 2:2 and video with edits")
     cfg = small_config(video_cost=36)
     startup(case, cfg)
+    # early rec_in_sof: at a line end, inside a current line and inside a missing line
+    case.cuts = {3: (5, 0), 8: (6, 3), 9: (0, 5), 14: (31, 7), 20: (40, 4)}
     t = 0
     base = 10
     plan = [("32", 0, 34), ("32", 3, 18), ("2332", 1, 22), ("22", 0, 16), ("video", 0, 14),
@@ -322,11 +333,20 @@ def case_cadence():
             case.send(bars(t, src), gap=40)
             t += 1
         base += 40
-    # film detection off, then on again
-    case.configure(cfg.copy(film_enable=0))
+    # film detection off by a commit that lands while a two-sample field, cut by the next sof,
+    # waits behind the zero bands of the field before it: the cut field keeps the old set
+    case.quiet()
     for i in range(14):
-        case.send(bars(t, base + film_source("32", 2, i)), gap=40)
+        job = case.send(bars(t, base + film_source("32", 2, i)), gap=0 if i < 2 else 40,
+                        stop=(0, 2) if i == 1 else None)
         t += 1
+        if i == 1:
+            cut_job = job
+            case.core = cfg.copy(film_enable=0)
+    case.op(OP_WAIT_DET_AT, 0, cut_job, 0)
+    case.write(REG_CONTROL, 1)
+    case.op(OP_POLL_PENDING)
+    case.read(REG_ACTIVE_FIELD_HEIGHT)
     case.configure(cfg.copy(hysteresis=1))
     for i in range(40):
         case.send(bars(t, base + film_source("32", 2, 14 + i)), gap=40)
@@ -348,7 +368,7 @@ def case_mixed():
             case.configure(cfg.copy(hysteresis=3))
         extra = 20 <= t < 26
         case.send(bars(t, 5 + film_source("32", 0, t), src_alt=5 + film_source("32", offset, t),
-                       alt_k0=12, alt_k1=16), gap=40,
+                       alt_k0=8, alt_k1=16), gap=40,
                   lines=case.core.fh() + (2 if extra else 0), samples=case.core.ll() + (6 if extra else 0))
     case.quiet()
     case.read_status_block()
@@ -421,24 +441,58 @@ def case_firstline():
     return case
 
 
+def case_regions():
+    case = Case("regions", "motion flags of a whole-field region, one video band, "
+                           "flag windows in the last band and column")
+    cfg = Config(film_enable=1, line_length=32, field_height=32, band_height=0, column_width=0,
+                 motion_thresh=8, region_thresh=0, band_thresh=4, penalty=8, video_cost=60,
+                 band_shift=2, global_shift=8, hysteresis=1)
+    startup(case, cfg, pattern=PATTERN_RAMP, src=4)
+
+    # region (0, 0) takes the whole field: a ramp whose slope changes with each film frame
+    # moves every sample from line 5 down while the (n-1, n) pairing of a frame stays clean
+    t = 0
+    for _ in range(24):
+        frame = film_source("32", 0, t)
+        case.send(Field(top=int(t % 2 == 0), pattern=PATTERN_RAMP, src=4 + 4 * (frame % 4)), gap=40)
+        t += 1
+
+    # band 0 is video with saturated levels, so only the video cost keeps it from an R state
+    case.configure(cfg.copy(band_height=1, column_width=1))
+    for i in range(56):
+        extra = dict(src_alt=100 + 7 * t, alt_k0=0, alt_k1=1)
+        # stripes over region (9, 5) set its (n-1, n) flag in some fields
+        if i % 3 == 0 and 6 <= i < 24:
+            extra.update(overlay=t & 7, overlay_k0=9, overlay_lines=32, overlay_x0=10, overlay_samples=32)
+        case.send(bars(t, 3 + film_source("32", 0, t), **extra), gap=40)
+        t += 1
+    case.quiet()
+    case.read_status_block()
+    return case
+
+
 def case_leftover():
-    case = Case("leftover", "540 lines with band heights 68 and 67")
+    case = Case("leftover", "540 lines with band heights 68, 67 and 53")
     cfg = Config(film_enable=1, line_length=5, field_height=540, band_height=68, column_width=1,
                  motion_thresh=8, region_thresh=8, band_thresh=40, penalty=24, video_cost=20,
                  band_shift=10, global_shift=13, hysteresis=1)
     startup(case, cfg)
     t = 0
-    for band_height in (68, 67):
+    # lines 477 to 539, band 9 at a height of 53, later run at another 3:2 phase
+    for band_height, count in ((68, 34), (67, 16), (53, 38)):
         if band_height != case.core.band_height:
             case.configure(cfg.copy(band_height=band_height))
             case.read(REG_FIELD_COUNT)
-        for i in range(36):
-            case.send(bars(t, 7 + film_source("32", 3 if t >= 20 else 0, t)), gap=40)
+        for i in range(count):
+            phase = 3 if t >= 20 else 0
+            case.send(bars(t, 7 + film_source("32", phase, t), src_alt=7 + film_source("32", phase + 1, t),
+                           alt_k0=477 if t >= 40 else 0, alt_k1=540 if t >= 40 else 0), gap=40)
             t += 1
             if i % 12 == 11:
                 case.op(OP_WAIT_DET)
                 case.op(OP_WAIT_CORE, 3000)
                 case.read(REG_FIELD_COUNT)
+                case.read(REG_DECISION)
     case.quiet()
     case.read_status_block()
     return case

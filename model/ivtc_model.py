@@ -134,8 +134,10 @@ class Field:
     pattern_alt: int = PATTERN_BARS
     split: int = 0
     overlay: int = 0         # stripe phase in the overlay window
-    overlay_lines: int = 0   # overlay on field lines below this
-    overlay_samples: int = 0  # and input samples below this
+    overlay_lines: int = 0   # overlay on field lines [overlay_k0, overlay_lines)
+    overlay_samples: int = 0  # and input samples [overlay_x0, overlay_samples)
+    overlay_k0: int = 0
+    overlay_x0: int = 0
 
     def words(self):
         return [
@@ -143,7 +145,8 @@ class Field:
             | ((self.overlay & 0xFF) << 8)
             | ((self.overlay_lines & 0xFF) << 16) | ((self.overlay_samples & 0xFF) << 24),
             (self.src & 0xFFFF) | ((self.src_alt & 0xFFFF) << 16),
-            (self.alt_k0 & 0xFF) | ((self.alt_k1 & 0xFF) << 8) | ((self.split & 0xFF) << 16),
+            (self.alt_k0 & 0x7FF) | ((self.alt_k1 & 0x7FF) << 11) | ((self.split & 0x3FF) << 22),
+            (self.overlay_k0 & 0xFF) | ((self.overlay_x0 & 0xFF) << 8),
         ]
 
 
@@ -162,7 +165,7 @@ def luma(field, k, x):
         value = (((x * 2654435761) & M32) >> 23) + (y & 255)
     else:
         value = (400 if ((x + 5 * s) >> 2) & 1 else 0) + 200 + ((y * 3) & 63)
-    if k < field.overlay_lines and x < field.overlay_samples:
+    if field.overlay_k0 <= k < field.overlay_lines and field.overlay_x0 <= x < field.overlay_samples:
         value = 900 if ((x + 3 * field.overlay) >> 2) & 1 else 100
     return value
 

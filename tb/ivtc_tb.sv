@@ -132,18 +132,21 @@ module ivtc_tb;
   endtask
 
   // PICTURE SOURCE
+  localparam int FIELD_WORDS = 4;
+
   function automatic logic [9:0] luma(input int index, input int k, input int x);
-    logic [31:0] w0, w1, w2;
+    logic [31:0] w0, w1, w2, w3;
     int y, s, pattern, value;
     logic alt;
-    w0 = memory[fields_base + 3 * index];
-    w1 = memory[fields_base + 3 * index + 1];
-    w2 = memory[fields_base + 3 * index + 2];
+    w0 = memory[fields_base + FIELD_WORDS * index];
+    w1 = memory[fields_base + FIELD_WORDS * index + 1];
+    w2 = memory[fields_base + FIELD_WORDS * index + 2];
+    w3 = memory[fields_base + FIELD_WORDS * index + 3];
     y = 2 * k + (w0[0] ? 0 : 1);
-    alt = (k >= int'(w2[7:0])) && (k < int'(w2[15:8]));
+    alt = (k >= int'(w2[10:0])) && (k < int'(w2[21:11]));
     s = alt ? int'(w1[31:16]) : int'(w1[15:0]);
     pattern = alt ? int'(w0[7:4]) : int'(w0[3:1]);
-    if (pattern == 3) pattern = (k < int'(w2[23:16])) ? 1 : 2;
+    if (pattern == 3) pattern = (k < int'(w2[31:22])) ? 1 : 2;
     if (pattern == 1) begin
       value = (y * s) & 1023;
     end else if (pattern == 4) begin
@@ -155,20 +158,20 @@ module ivtc_tb;
     end else begin
       value = ((((x + 5 * s) >> 2) & 1) != 0 ? 400 : 0) + 200 + ((y * 3) & 63);
     end
-    if (k < int'(w0[23:16]) && x < int'(w0[31:24])) begin
+    if (k >= int'(w3[7:0]) && k < int'(w0[23:16]) && x >= int'(w3[15:8]) && x < int'(w0[31:24])) begin
       value = ((((x + 3 * int'(w0[15:8])) >> 2) & 1) != 0) ? 900 : 100;
     end
     return value[9:0];
   endfunction
 
   function automatic logic [19:0] pixel(input int index, input int k, input int x);
-    logic [31:0] w0, w1, w2;
+    logic [31:0] w1, w2;
     int s, value;
     logic alt;
     logic [9:0] l;
-    w1 = memory[fields_base + 3 * index + 1];
-    w2 = memory[fields_base + 3 * index + 2];
-    alt = (k >= int'(w2[7:0])) && (k < int'(w2[15:8]));
+    w1 = memory[fields_base + FIELD_WORDS * index + 1];
+    w2 = memory[fields_base + FIELD_WORDS * index + 2];
+    alt = (k >= int'(w2[10:0])) && (k < int'(w2[21:11]));
     s = alt ? int'(w1[31:16]) : int'(w1[15:0]);
     l = luma(index, k, x);
     value = ((int'(l) >> 1) + (x & 63) * 4 + (s & 7) * 3 + k) & 1023;
@@ -176,7 +179,7 @@ module ivtc_tb;
   endfunction
 
   function automatic logic field_top(input int index);
-    return memory[fields_base + 3 * index][0];
+    return memory[fields_base + FIELD_WORDS * index][0];
   endfunction
 
   // CLOCK GENERATION
@@ -373,17 +376,33 @@ module ivtc_tb;
     rec_in_valid = 1'b0;
   endtask
 
+  // an early rec_in_sof: the frame stops after cut_lines lines and cut_transfers more transfers
+  function automatic int cut_pixels(input int entry, input int top);
+    logic [31:0] cut;
+    int lines, transfers;
+    cut = memory[frames_base + 8 * entry + 7];
+    lines = int'(cut[15:0]);
+    transfers = int'(cut[30:16]);
+    return ((lines & 1) == (top ? 0 : 1)) ? 2 * transfers : 2 * (transfers / 2);
+  endfunction
+
   initial begin : rec_dma
     forever begin
-      int entry, command, current, height, width, top;
+      int entry, command, current, height, width, top, cut_lines, cut_transfers, sent;
       wait (frame_entry.size() > 0);
       @(negedge core_clk);
       entry = frame_entry.pop_front();
       command = frame_command.pop_front();
+      cut_lines = -1;
+      cut_transfers = 0;
       if (entry >= 0) begin
         current = int'(memory[frames_base + 8 * entry + 1]);
         height = int'(memory[frames_base + 8 * entry + 2][15:0]);
         width = int'(memory[frames_base + 8 * entry + 2][31:16]);
+        if (memory[frames_base + 8 * entry + 7][31]) begin
+          cut_lines = int'(memory[frames_base + 8 * entry + 7][15:0]);
+          cut_transfers = int'(memory[frames_base + 8 * entry + 7][30:16]);
+        end
       end else begin
         current = epoch_first_field + (command & 12'hFFF);
         if (current >= fields_count) current = fields_count - 1;
@@ -392,27 +411,36 @@ module ivtc_tb;
         width = geometry_width;
       end
       top = field_top(current);
-      for (int j = 0; j < 2 * height; j++) begin
-        int k;
-        k = j >> 1;
-        if ((j & 1) == (top ? 0 : 1)) begin
-          for (int i = 0; i < width / 2; i++) begin
-            rec_transfer({pixel(current, k, 2 * i + 1), pixel(current, k, 2 * i)}, j == 0 && i == 0,
-                         i == width / 2 - 1, 1'b1);
-          end
-        end else begin
-          int below;
-          below = top ? ((k + 1 < height) ? k + 1 : height - 1) : k;
-          for (int i = 0; i < width / 2; i++) begin
-            rec_transfer({pixel(current - 1, k, 2 * i + 1), pixel(current - 1, k, 2 * i)}, j == 0 && i == 0,
-                         1'b0, 1'b1);
-            rec_transfer({pixel(current, below, 2 * i + 1), pixel(current, below, 2 * i)}, 1'b0,
-                         i == width / 2 - 1, 1'b0);
+      begin : frame_loop
+        for (int j = 0; j < 2 * height; j++) begin
+          int k;
+          k = j >> 1;
+          sent = 0;
+          if ((j & 1) == (top ? 0 : 1)) begin
+            for (int i = 0; i < width / 2; i++) begin
+              if (j == cut_lines && sent == cut_transfers) disable frame_loop;
+              rec_transfer({pixel(current, k, 2 * i + 1), pixel(current, k, 2 * i)}, j == 0 && i == 0,
+                           i == width / 2 - 1, 1'b1);
+              sent++;
+            end
+          end else begin
+            int below;
+            below = top ? ((k + 1 < height) ? k + 1 : height - 1) : k;
+            for (int i = 0; i < width / 2; i++) begin
+              if (j == cut_lines && sent == cut_transfers) disable frame_loop;
+              rec_transfer({pixel(current - 1, k, 2 * i + 1), pixel(current - 1, k, 2 * i)}, j == 0 && i == 0,
+                           1'b0, 1'b1);
+              sent++;
+              if (j == cut_lines && sent == cut_transfers) disable frame_loop;
+              rec_transfer({pixel(current, below, 2 * i + 1), pixel(current, below, 2 * i)}, 1'b0,
+                           i == width / 2 - 1, 1'b0);
+              sent++;
+            end
           end
         end
       end
       // transfers after the last line of a frame are accepted and dropped
-      if (stall != 0 && ($urandom % 100) < 30) begin
+      if (cut_lines < 0 && stall != 0 && ($urandom % 100) < 30) begin
         repeat (1 + $urandom % 3) begin
           rec_transfer({$urandom, $urandom}, 1'b0, 1'($urandom), 1'b0);
         end
@@ -439,17 +467,27 @@ module ivtc_tb;
     enc_out_ready = core_rst_n && !enc_hold && (stall == 0 || ($urandom % 100) < 70);
     enc_stalled = {enc_stalled[1:0], core_rst_n && enc_out_valid === 1'b1 && !enc_out_ready};
     if (core_rst_n && enc_out_valid === 1'b1 && enc_out_ready) begin
-      int entry, height, width;
+      int entry, height, width, lines, tail;
       if (expect_entry.size() == 0) begin
         fail($sformatf("pixel %05h on enc_out with no frame expected (epoch %0d)", enc_out_data, epoch));
       end else begin
         entry = expect_entry[0];
+        tail = 0;
         if (entry >= 0) begin
           height = int'(memory[frames_base + 8 * entry + 2][15:0]);
           width = int'(memory[frames_base + 8 * entry + 2][31:16]);
+          lines = 2 * height;
+          if (memory[frames_base + 8 * entry + 7][31]) begin
+            lines = int'(memory[frames_base + 8 * entry + 7][15:0]);
+            tail = cut_pixels(entry, field_top(int'(memory[frames_base + 8 * entry + 1])));
+            if (tail > 0) lines++;
+          end
+          // the partial line of a cut frame has no eol
+          if (tail > 0 && out_line == lines - 1) width = tail;
         end else begin
           height = 1 << 20;
           width = 1 << 20;
+          lines = 1 << 20;
         end
         if (out_line == 0 && out_pixel == 0) begin
           enc_frame_first = cycle + 1;
@@ -459,7 +497,7 @@ module ivtc_tb;
           if (enc_out_sof !== (out_line == 0 && out_pixel == 0))
             fail($sformatf("frame %0d line %0d pixel %0d: enc_out_sof %b", entry - epoch_first, out_line,
                            out_pixel, enc_out_sof));
-          if (enc_out_eol !== (out_pixel == width - 1))
+          if (enc_out_eol !== (out_pixel == width - 1 && !(tail > 0 && out_line == lines - 1)))
             fail($sformatf("frame %0d line %0d pixel %0d: enc_out_eol %b", entry - epoch_first, out_line,
                            out_pixel, enc_out_eol));
         end
@@ -491,7 +529,7 @@ module ivtc_tb;
           out_pixel = 0;
           out_hash = 32'h811C9DC5;
           out_line++;
-          if (out_line >= 2 * height || (entry < 0 && enc_out_eol === 1'b1 && out_line >= 2 * geometry_height)) begin
+          if (out_line >= lines || (entry < 0 && enc_out_eol === 1'b1 && out_line >= 2 * geometry_height)) begin
             out_line = 0;
             void'(expect_entry.pop_front());
             frames_in_epoch++;
@@ -866,7 +904,7 @@ module ivtc_tb;
     if ($value$plusargs("seed=%d", seed)) begin end
     void'($urandom(seed));
     $readmemh({"tests/cases/", test_name, ".mem"}, memory);
-    if (memory[0] !== 32'h1C240001) begin
+    if (memory[0] !== 32'h1C240002) begin
       $display("BENCH FAIL (no case data for %s)", test_name);
       $finish;
     end
