@@ -48,6 +48,7 @@ bench:
 include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
+include flow/views.mk
 
 # CONTINUOUS INTEGRATION
 # The bench at every landing, then the layout through placement held to its SDC, its floorplan
