@@ -65,3 +65,39 @@ export SCAN_CHAINS_RING = 1
 export SPARE_AREA_SHARE = 0.03
 export SPARE_REACH = 150
 export SPARE_DENSE_UNITS = u_dec u_rpath
+
+# CLOCK TREE
+# Timing repair waits for the post-tree hook, which reads the constraints again so that the
+# port budgets follow the built tree.
+export PRE_CTS_TCL = $(PROJECT_FLOW)/hooks/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_FLOW)/hooks/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_CONSTRAINTS = $(FLOW_SDC)
+export CLOCK_TRUNK_LAYERS = met3:met4
+# Without the two smallest buffers, which the builder spent as fanout-one delay stages on the
+# latest paths, the insertion delay at ss was 0.1 ns lower
+export CTS_BUF_LIST = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
+
+# TIMING REPAIR
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+# The flow's wire estimates and the late antenna diodes read slews up to 0.4 ns under sign-off's
+export SLEW_MARGIN = 40
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/hooks/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/hooks/post_global_route.tcl
+# How far met4 straps stop short of a memory's pin edge, in um
+export STRAP_CUTBACK = 8
+# Antennas are repaired with diodes and a margin on the ratios in the hook after global routing,
+# and again after detailed routing where nets are left over
+export SKIP_ANTENNA_REPAIR = 1
+export ANTENNA_RATIO_MARGIN = 30
+
+# DETAILED ROUTE AND FINISH
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_FLOW)/hooks/post_detail_route.tcl
+# Vias into the memories' met4 pins may stand outside the pins, clear of the memories' met3
+export VIA_IN_PIN_MIN_LAYER = li1
+export VIA_IN_PIN_MAX_LAYER = met2
+# Filler cells only; the kit's metal fill would reach met5, which is the chip grid's
+export USE_FILL = 0

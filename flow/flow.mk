@@ -16,15 +16,21 @@ FLOW_MAKE = $(FLOW_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_VIEWS = $(foreach memory,$(FLOW_MEMORIES),$(FLOW_WORK)/macros/$(memory).lef $(FLOW_WORK)/macros/$(memory)_TT_1p8V_25C.lib)
 FLOW_INPUTS = $(FLOW_VIEWS) $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/flow.stamp
-FLOW_SCRIPTS = $(wildcard flow/*.tcl flow/hooks/*.tcl flow/*.py) flow/config.mk
+CTS_SCRIPTS = flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
+ROUTE_SCRIPTS = flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl flow/hooks/post_detail_route.tcl
+FLOW_SCRIPTS = $(filter-out $(CTS_SCRIPTS) $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl flow/hooks/*.tcl flow/*.py)) flow/config.mk
 
 .PHONY: floorplan place place-gp layout-picture place-congestion check-floorplan check-floorplan-case
+.PHONY: cts grt route final clock-report clock-report-case
 
 # Memory views
-# Inputs get an antenna gate area, or nets into the memories escape the antenna rule.
-$(FLOW_WORK)/macros/%.lef: $(SRAM_VIEWS)/lef/%.lef
+# Inputs get an antenna gate area, or nets into the memories escape the antenna rule. The met3
+# obstruction gives way to the supply stubs where the memory's layout has no met3.
+$(FLOW_WORK)/macros/%.lef: $(SRAM_VIEWS)/lef/%.lef flow/memory_view.py
 	mkdir -p $(dir $@)
-	awk '{ print } /DIRECTION +INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+	awk '{ print } /DIRECTION +INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@.antenna
+	python3 flow/memory_view.py $@.antenna $(SRAM_VIEWS)/gds/$*.gds $@
+	rm $@.antenna
 
 # The 0.04 ns limit on address and mask pins is met by no cell; the SDC sets its own.
 $(FLOW_WORK)/macros/%.lib: $(SRAM_VIEWS)/lib/%.lib
@@ -50,6 +56,17 @@ $(FLOW_RESULTS)/flow.stamp: $(FLOW_SCRIPTS)
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 	touch $@
 
+# A changed hook of a later stage removes only that stage's database.
+$(FLOW_RESULTS)/cts.stamp: $(CTS_SCRIPTS)
+	mkdir -p $(dir $@)
+	rm -f $(FLOW_RESULTS)/4_1_cts.odb
+	touch $@
+
+$(FLOW_RESULTS)/route.stamp: $(ROUTE_SCRIPTS)
+	mkdir -p $(dir $@)
+	rm -f $(FLOW_RESULTS)/5_1_grt.odb
+	touch $@
+
 # Stages
 floorplan: $(FLOW_INPUTS)
 	$(FLOW_MAKE) floorplan
@@ -59,6 +76,19 @@ place-gp: $(FLOW_INPUTS)
 
 place: $(FLOW_INPUTS)
 	$(FLOW_MAKE) place
+
+cts: $(FLOW_INPUTS) $(FLOW_RESULTS)/cts.stamp
+	$(FLOW_MAKE) cts
+
+grt: $(FLOW_INPUTS) $(FLOW_RESULTS)/cts.stamp $(FLOW_RESULTS)/route.stamp
+	$(FLOW_MAKE) grt
+
+route: $(FLOW_INPUTS) $(FLOW_RESULTS)/cts.stamp $(FLOW_RESULTS)/route.stamp
+	$(FLOW_MAKE) route
+
+# Through filler, final reports, DEF, netlist and the merged GDS
+final: $(FLOW_INPUTS) $(FLOW_RESULTS)/cts.stamp $(FLOW_RESULTS)/route.stamp
+	$(FLOW_MAKE) finish
 
 place-congestion: place
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/congestion.tcl)
@@ -80,3 +110,25 @@ layout-picture: place
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def LAYOUT_PNG=$(FLOW_REPORTS)/3_place.png \
 	  MACRO_VIEWS=$(FLOW_WORK)/macros FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/picture.tcl
+
+# CLOCK TREE CHECK
+# Insertion delay at the slow corner and skew at both, over register and memory clock pins
+CLOCK_MAX_INSERTION = 3.5
+CLOCK_MAX_SKEW = 0.7
+CLOCK_CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+CLOCK_MACRO_LIBS = $(subst $(space),$(comma),$(filter %.lib,$(FLOW_VIEWS)))
+CLOCK_CORNERS = \
+	--corner ss_100C_1v60:slow:$(CLOCK_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib,$(CLOCK_MACRO_LIBS) \
+	--corner ff_n40C_1v95:fast:$(CLOCK_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib,$(CLOCK_MACRO_LIBS)
+
+clock-report: final
+	python3 scripts/clock_report.py --netlist $(FLOW_RESULTS)/6_final.v --spef $(FLOW_RESULTS)/6_final.spef \
+	  --sdc constraints/ivtc_func.sdc $(CLOCK_CORNERS) --threads $(FLOW_THREADS) \
+	  --max-insertion $(CLOCK_MAX_INSERTION) --max-skew $(CLOCK_MAX_SKEW) \
+	  --report $(FLOW_REPORTS)/clock_sinks.tsv | tee $(FLOW_REPORTS)/clock_report.txt
+
+# The check must fail on the same table under a skew limit that no tree meets
+clock-report-case: clock-report
+	! python3 scripts/clock_report.py --from-report $(FLOW_REPORTS)/clock_sinks.tsv \
+	  --max-insertion $(CLOCK_MAX_INSERTION) --max-skew 0.01 > $(FLOW_WORK)/clock_case.log
+	grep "^FAIL .* skew" $(FLOW_WORK)/clock_case.log

@@ -45,6 +45,54 @@ proc straps_beside {net bar outline layer reach} {
   return $found
 }
 
+# Via stacks from the rails to a strap of the other net that a stub crosses would short the
+# stub, so they are taken out there, and the rails keep their other straps. On the strap where
+# the stub ends, only the stack's top vias give way to the stub's own, and a met3 patch over
+# the strap joins the stack's pads to the stub.
+set clearance [expr {round(0.5 * $dbu)}]
+set spacing [expr {round(0.4 * $dbu)}]
+proc via_top {shape} {
+  set via [$shape getTechVia]
+  if {$via == "NULL"} {
+    set via [$shape getBlockVia]
+  }
+  return [[$via getTopLayer] getName]
+}
+
+proc clear_stacks {block met4 own x0 y0 x1 y1} {
+  foreach name {VDD VSS} {
+    set straps {}
+    set shapes {}
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape xMax] <= $x0 || [$shape xMin] >= $x1 || [$shape yMax] <= $y0 || [$shape yMin] >= $y1} {
+          continue
+        }
+        if {![$shape isVia] && [$shape getTechLayer] == $met4} {
+          lappend straps [list [$shape xMin] [$shape xMax]]
+        } else {
+          lappend shapes $shape
+        }
+      }
+    }
+    foreach shape $shapes {
+      if {[$shape isVia]} {
+        if {$name == $own && [via_top $shape] != "met4"} {
+          continue
+        }
+      } elseif {$name == $own || [[$shape getTechLayer] getName] ni {met2 met3}} {
+        continue
+      }
+      foreach strap $straps {
+        if {[$shape xMin] >= [lindex $strap 0] && [$shape xMax] <= [lindex $strap 1]} {
+          odb::dbSBox_destroy $shape
+          break
+        }
+      }
+    }
+  }
+}
+
 set stubs 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] != "BLOCK"} {
@@ -69,7 +117,13 @@ foreach inst [$block getInsts] {
         if {[$bar dx] < 0.9 * [$outline getDX]} {
           continue
         }
-        foreach {side strap} [straps_beside $net $bar $outline $met4 $reach] {
+        # One side is enough for the ring; the west one, where there is a strap, since the rows
+        # east of the survivor memory are too short to give up a stack.
+        set beside [straps_beside $net $bar $outline $met4 $reach]
+        if {[dict exists $beside west]} {
+          set beside [list west [dict get $beside west]]
+        }
+        foreach {side strap} $beside {
           if {$side == "west"} {
             set x0 [$strap xMin]
             set x1 [expr {[$bar xMin] + $overlap}]
@@ -77,7 +131,20 @@ foreach inst [$block getInsts] {
             set x0 [expr {[$bar xMax] - $overlap}]
             set x1 [$strap xMax]
           }
+          clear_stacks $block $met4 [$net getName] $x0 [expr {[$bar yMin] - $clearance}] $x1 [expr {[$bar yMax] + $clearance}]
           odb::dbSBox_create $swire $met3 $x0 [$bar yMin] $x1 [$bar yMax] STRIPE
+          set patch0 [expr {[$bar yMin] - $clearance}]
+          set patch1 [expr {[$bar yMax] + $clearance}]
+          foreach pad [$swire getWires] {
+            if {[$pad isVia] || [$pad getTechLayer] != $met3 || [$pad xMin] < [$strap xMin] || [$pad xMax] > [$strap xMax]} {
+              continue
+            }
+            if {[$pad yMax] >= $patch0 - $spacing && [$pad yMin] <= $patch1 + $spacing} {
+              set patch0 [expr {min($patch0, [$pad yMin])}]
+              set patch1 [expr {max($patch1, [$pad yMax])}]
+            }
+          }
+          odb::dbSBox_create $swire $met3 [$strap xMin] $patch0 [$strap xMax] $patch1 STRIPE
           for {set x [expr {[$strap xMin] + $cut_pitch / 2}]} {$x < [$strap xMax] - $cut_pitch / 4} {incr x $cut_pitch} {
             for {set y [expr {[$bar yMin] + $cut_pitch / 2}]} {$y < [$bar yMax] - $cut_pitch / 4} {incr y $cut_pitch} {
               odb::dbSBox_create $swire $via $x $y STRIPE

@@ -1,0 +1,105 @@
+# CONSTRAINTS BEHIND THE TREE
+# The port budgets count from the mean arrival at the registers, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_CONSTRAINTS)
+estimate_parasitics -placement
+
+# TRUNK RULE
+# Clock nets that drive only tree cells and clock gates get double width and spacing on the
+# upper layers; nets into registers and memories keep the default rule.
+create_ndr -name clock_trunk -width "$::env(CLOCK_TRUNK_LAYERS) *2" -spacing "$::env(CLOCK_TRUNK_LAYERS) *2"
+set trunk_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] != "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set loads 0
+  set trunk 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    if {![regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s[0-9]+|sdlclkp|dlclkp)_} [[[$iterm getInst] getMaster] getName]]} {
+      set trunk 0
+      break
+    }
+  }
+  if {$trunk && $loads > 0} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+utl::info FLW 970 "Clock trunk rule on $trunk_nets nets"
+
+# PORT BUFFERS
+# A scan chain can end on a flop that drives its output port directly; every output gets a
+# buffer of its own, kept through repair.
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[$port getIoType] != "OUTPUT"} {
+    continue
+  }
+  set net [$port getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![regexp {__(buf|clkbuf|bufbuf|inv|clkinv|bufinv|conb)_} [[[$iterm getInst] getMaster] getName]]} {
+      set buffer [insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_2 \
+        -buffer_name port_buffer -net_name port_net]
+      set_dont_touch $buffer
+      utl::info FLW 971 "Buffer [get_full_name $buffer] put before port [$port getName]"
+    }
+  }
+}
+
+# MEMORY INPUT BUFFERS
+# The memories' inputs are bare gates on met4 pins. The open antenna check credits no diode or
+# driver there, so a long met4 wire on such a net fails however it is cured. A buffer beside
+# each pin keeps that wire short.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set offset [expr {($::env(MACRO_KEEPOUT) + 2.0) * $dbu}]
+set memory_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] != "BLOCK"} {
+    continue
+  }
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net isSpecial] || [[$iterm getMTerm] getIoType] != "INPUT"
+        || [string match clk* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set edges [list \
+      [expr {$y - [$outline yMin]}] [list $x [expr {[$outline yMin] - $offset}]] \
+      [expr {[$outline yMax] - $y}] [list $x [expr {[$outline yMax] + $offset}]] \
+      [expr {$x - [$outline xMin]}] [list [expr {[$outline xMin] - $offset}] $y] \
+      [expr {[$outline xMax] - $x}] [list [expr {[$outline xMax] + $offset}] $y]]
+    lassign [lindex [lsort -real -stride 2 -index 0 $edges] 1] place_x place_y
+    set pin [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+    set buffer [insert_buffer -load_pins $pin -buffer_cell sky130_fd_sc_hd__buf_2 \
+      -location [list [expr {$place_x / $dbu}] [expr {$place_y / $dbu}]] \
+      -buffer_name memory_input -net_name memory_input]
+    set_dont_touch $buffer
+    incr memory_buffers
+  }
+}
+utl::info FLW 972 "Buffered $memory_buffers memory inputs"
+
+# REPAIR
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 \
+  -match_cell_footprint
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_clock_skew -digits 3
+foreach corner {slow fast} {
+  report_clock_latency -corner $corner -digits 3
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 1 -digits 3
+report_checks -path_delay min -group_path_count 1 -digits 3

@@ -1,0 +1,11 @@
+# ANTENNAS
+repair_antennas -diode_only -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# TIMING AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_clock_skew -digits 3

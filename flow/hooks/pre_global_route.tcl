@@ -1,0 +1,105 @@
+# conb_1 abutting some cells breaks npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# LAYER CAPACITY
+# Lower layers keep room for pin access, so that detailed routing converges quickly
+set_global_routing_layer_adjustment met1 0.35
+set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met4 0.15
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# STRAPS UNDER MEMORY PINS
+# The met4 straps end within a micron of a memory's edge, right under its met4 pins, so those
+# pins could be reached only by vias inside them, which break spacing to the memory's own met3.
+# Straps that end at a memory edge are cut back, together with their via stacks there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set met4 [[[ord::get_db] getTech] findLayer met4]
+set near [expr {round(1.0 * $dbu)}]
+set cutback [expr {round($::env(STRAP_CUTBACK) * $dbu)}]
+set straps [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] != "BLOCK"} {
+    continue
+  }
+  set outline [$inst getBBox]
+  foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [$shape getTechLayer] != $met4 || [$shape getDY] < [$shape getDX]} {
+          continue
+        }
+        if {[$shape xMax] <= [$outline xMin] || [$shape xMin] >= [$outline xMax]} {
+          continue
+        }
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        set key [list $swire {*}$box]
+        if {![dict exists $straps $key]} {
+          dict set straps $key [list [$shape getWireShapeType] {*}$box]
+        }
+        set trimmed [dict get $straps $key]
+        if {abs([$shape yMax] - [$outline yMin]) <= $near} {
+          lset trimmed 4 [expr {[$shape yMax] - $cutback}]
+        } elseif {abs([$shape yMin] - [$outline yMax]) <= $near} {
+          lset trimmed 2 [expr {[$shape yMin] + $cutback}]
+        }
+        dict set straps $key $trimmed
+      }
+    }
+  }
+}
+
+set new_boxes [dict create]
+dict for {key trimmed} $straps {
+  lassign $key swire x0 y0 x1 y1
+  lassign $trimmed type new_x0 new_y0 new_x1 new_y1
+  if {$new_y0 == $y0 && $new_y1 == $y1} {
+    continue
+  }
+  foreach shape [$swire getWires] {
+    if {[$shape xMin] < $x0 || [$shape xMax] > $x1} {
+      continue
+    }
+    set middle [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    if {![$shape isVia] && [$shape getTechLayer] == $met4} {
+      if {[$shape yMin] == $y0 && [$shape yMax] == $y1} {
+        odb::dbSBox_destroy $shape
+      }
+    } elseif {$middle >= $y0 && $middle <= $y1 && ($middle < $new_y0 || $middle > $new_y1)} {
+      odb::dbSBox_destroy $shape
+    }
+  }
+  odb::dbSBox_create $swire $met4 $x0 $new_y0 $x1 $new_y1 $type
+  dict set new_boxes [list $x0 $y0 $x1 $y1] [list $x0 $new_y0 $x1 $new_y1]
+}
+
+# The straps are the block's supply pins, which must keep to the drawn metal
+foreach name {VDD VSS} {
+  foreach bpin [[$block findBTerm $name] getBPins] {
+    set boxes {}
+    set changed 0
+    foreach pin_box [$bpin getBoxes] {
+      set layer [$pin_box getTechLayer]
+      set coords [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+      if {$layer == $met4 && [dict exists $new_boxes $coords]} {
+        set coords [dict get $new_boxes $coords]
+        set changed 1
+      }
+      lappend boxes [list $layer {*}$coords]
+    }
+    if {!$changed} {
+      continue
+    }
+    set bterm [$bpin getBTerm]
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach entry $boxes {
+      odb::dbBox_create $bpin {*}$entry
+    }
+    $bpin setPlacementStatus $status
+  }
+}
+utl::info FLW 980 "Cut back [dict size $new_boxes] straps at memory edges"
