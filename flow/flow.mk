@@ -18,7 +18,9 @@ FLOW_VIEWS = $(foreach memory,$(FLOW_MEMORIES),$(FLOW_WORK)/macros/$(memory).lef
 FLOW_INPUTS = $(FLOW_VIEWS) $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/flow.stamp
 CTS_SCRIPTS = flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
 ROUTE_SCRIPTS = flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl flow/hooks/post_detail_route.tcl
-FLOW_SCRIPTS = $(filter-out $(CTS_SCRIPTS) $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl flow/hooks/*.tcl flow/*.py)) flow/config.mk
+# Scripts that read a finished layout and change none
+REPORT_SCRIPTS = flow/picture.tcl flow/congestion.tcl flow/write_netlist.tcl $(wildcard flow/views*)
+FLOW_SCRIPTS = $(filter-out $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) $(REPORT_SCRIPTS),$(wildcard flow/*.tcl flow/hooks/*.tcl flow/*.py)) flow/config.mk
 
 .PHONY: floorplan place place-gp layout-picture place-congestion check-floorplan check-floorplan-case
 .PHONY: cts grt route final clock-report clock-report-case
@@ -44,25 +46,38 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	cp $< $@
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
+# Content stamps of the scripts and constraints, so that a new date alone redoes nothing
+$(FLOW_RESULTS)/sdc.sha256: FORCE
+	$(call stamp,$(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc),)
+
+$(FLOW_RESULTS)/flow.sha256: FORCE
+	$(call stamp,$(FLOW_SCRIPTS),)
+
+$(FLOW_RESULTS)/cts.sha256: FORCE
+	$(call stamp,$(CTS_SCRIPTS),)
+
+$(FLOW_RESULTS)/route.sha256: FORCE
+	$(call stamp,$(ROUTE_SCRIPTS),)
+
 # The constraints source their neighbours, so the flow reads them where they are.
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc)
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_RESULTS)/sdc.sha256
 	mkdir -p $(dir $@)
 	echo "source $(abspath $(FLOW_SDC))" > $@
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
 # The flow does not track its hooks, so a changed script redoes every stage.
-$(FLOW_RESULTS)/flow.stamp: $(FLOW_SCRIPTS)
+$(FLOW_RESULTS)/flow.stamp: $(FLOW_RESULTS)/flow.sha256
 	mkdir -p $(dir $@)
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 	touch $@
 
 # A changed hook of a later stage removes only that stage's database.
-$(FLOW_RESULTS)/cts.stamp: $(CTS_SCRIPTS)
+$(FLOW_RESULTS)/cts.stamp: $(FLOW_RESULTS)/cts.sha256
 	mkdir -p $(dir $@)
 	rm -f $(FLOW_RESULTS)/4_1_cts.odb
 	touch $@
 
-$(FLOW_RESULTS)/route.stamp: $(ROUTE_SCRIPTS)
+$(FLOW_RESULTS)/route.stamp: $(FLOW_RESULTS)/route.sha256
 	mkdir -p $(dir $@)
 	rm -f $(FLOW_RESULTS)/5_1_grt.odb
 	touch $@
@@ -109,6 +124,13 @@ check-floorplan-case:
 layout-picture: place
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def LAYOUT_PNG=$(FLOW_REPORTS)/3_place.png \
 	  MACRO_VIEWS=$(FLOW_WORK)/macros FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/picture.tcl
+
+# The README's picture of the final layout, at 3 um a pixel
+.PHONY: readme-picture
+readme-picture: final
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_PNG=$(abspath doc/layout.png) \
+	  LAYOUT_RESOLUTION=3.0 MACRO_VIEWS=$(FLOW_WORK)/macros FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/picture.tcl
 
 # CLOCK TREE CHECK

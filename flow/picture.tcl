@@ -7,7 +7,8 @@ foreach lef [glob $::env(MACRO_VIEWS)/*.lef] {
 read_def $::env(LAYOUT_DEF)
 
 # Without the rails and straps, which would hide the cells
-save_image -resolution 1.0 \
+set resolution [expr {[info exists ::env(LAYOUT_RESOLUTION)] ? $::env(LAYOUT_RESOLUTION) : 1.0}]
+save_image -resolution $resolution \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
   $::env(LAYOUT_PNG)
