@@ -43,9 +43,9 @@ spares-check:
 power-sources-check:
 	python3 scripts/power_sources.py $(OWN_DEF) --check signoff/ivtc.toml --pending $(PENDING)
 
-# Feed points for [power] in the sign-off configuration, printed from the placed layout
+# Feed points for [power] in the sign-off configuration, printed from the final layout
 power-sources:
-	python3 scripts/power_sources.py $(FLOW_RESULTS)/3_place.def
+	python3 scripts/power_sources.py $(FLOW_RESULTS)/6_final.def
 
 # BAD CASES
 # Each check must fail on its case, with at least the items that the case lists.

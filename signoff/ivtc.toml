@@ -95,7 +95,7 @@ reason = "the memories' 0.04 ns slew limit on address and mask pins is met by no
 workload = "test=workload"
 
 # Feed points where the chip's met5 straps cross the block's met4 straps, written by
-# scripts/power_sources.py from the placed DEF
+# scripts/power_sources.py from the final DEF, whose met4 straps stop short of the memory pins
 sources.VDD = [
     ["met4", 36.340, 595.880], ["met4", 36.340, 775.880], ["met4", 36.340, 955.880], ["met4", 63.480, 595.880],
     ["met4", 63.480, 775.880], ["met4", 63.480, 955.880], ["met4", 90.620, 595.880], ["met4", 90.620, 775.880],
@@ -206,15 +206,10 @@ sources.VSS = [
     ["met4", 1298.350, 865.880], ["met4", 1325.490, 505.880], ["met4", 1325.490, 685.880], ["met4", 1325.490, 865.880],
     ["met4", 1352.630, 505.880], ["met4", 1352.630, 685.880], ["met4", 1352.630, 865.880], ["met4", 1379.770, 505.880],
     ["met4", 1379.770, 685.880], ["met4", 1379.770, 865.880], ["met4", 1406.910, 505.880], ["met4", 1406.910, 685.880],
-    ["met4", 1406.910, 865.880], ["met4", 1434.050, 505.880], ["met4", 1461.190, 505.880], ["met4", 1488.330, 505.880],
-    ["met4", 1515.470, 505.880], ["met4", 1542.610, 505.880], ["met4", 1569.750, 505.880], ["met4", 1596.890, 145.880],
-    ["met4", 1596.890, 325.880], ["met4", 1596.890, 505.880], ["met4", 1596.890, 1045.880], ["met4", 1596.890, 1225.880],
-    ["met4", 1596.890, 1405.880], ["met4", 1624.030, 145.880], ["met4", 1624.030, 325.880], ["met4", 1624.030, 505.880],
+    ["met4", 1406.910, 865.880], ["met4", 1596.890, 145.880], ["met4", 1596.890, 325.880], ["met4", 1596.890, 1045.880],
+    ["met4", 1596.890, 1225.880], ["met4", 1596.890, 1405.880], ["met4", 1624.030, 145.880], ["met4", 1624.030, 325.880],
     ["met4", 1624.030, 1045.880], ["met4", 1624.030, 1225.880], ["met4", 1624.030, 1405.880], ["met4", 1651.170, 145.880],
-    ["met4", 1651.170, 325.880], ["met4", 1651.170, 505.880], ["met4", 1651.170, 1045.880], ["met4", 1651.170, 1225.880],
-    ["met4", 1651.170, 1405.880], ["met4", 1678.310, 505.880], ["met4", 1705.450, 505.880], ["met4", 1732.590, 505.880],
-    ["met4", 1759.730, 505.880], ["met4", 1786.870, 505.880], ["met4", 1814.010, 505.880], ["met4", 1841.150, 505.880],
-    ["met4", 1868.290, 505.880], ["met4", 1895.430, 505.880], ["met4", 1922.570, 505.880], ["met4", 1949.710, 505.880],
-    ["met4", 1976.850, 505.880], ["met4", 2003.990, 505.880], ["met4", 2031.130, 505.880], ["met4", 2058.270, 505.880],
-    ["met4", 2085.410, 505.880], ["met4", 2112.550, 505.880], ["met4", 2112.550, 685.880], ["met4", 2112.550, 865.880],
+    ["met4", 1651.170, 325.880], ["met4", 1651.170, 1045.880], ["met4", 1651.170, 1225.880], ["met4", 1651.170, 1405.880],
+    ["met4", 2112.550, 505.880], ["met4", 2112.550, 685.880], ["met4", 2112.550, 865.880],
 ]
+
