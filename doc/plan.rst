@@ -273,6 +273,13 @@ Utilization is the placed standard-cell area, taps included and fill and decap e
 
 Two rows of macros stand against the long edges, with V at the east end of the middle band. North macros stand in R0 with their port-0 pins facing the band, south ones in MX, and the west-end macros are mirrored so that their west-edge pins face a gap. The row gaps and end clearances are derived from the outline in the floorplan script. V has channels above and below it that carry only its own data buses, R3's and R4's pins and the encoder outputs, with the encoder pins at the channel mouths. The DMA ports are on the west edge of the band, the ring pins and ring_clk in a north gap, and core_clk, core_rst_n and the test pins in the south gap nearest the middle. The floorplan is frozen once a global route shows every channel mouth below about 85% of its capacity.
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at BANDS = 10. The placed standard cells and taps of that RTL take 395,807 um2 after placement and 413,112 um2 after the clock tree and repair. At 46% of the placement figure the free area would be 860,450 um2, and with the macros' 1,898,163 um2 the core would be 2,758,613 um2, or 2,034 x 1,356 um at 1.5:1. That width holds both macro rows with gaps of about 63 um, but the height leaves a band of 463 um for V (416.54 um tall), so its channels would be about 23 um each. The global route of the first placement showed the lower west mouth at 82.6% with 45.8 um, so 23 um channels cannot carry V's buses.
+
+The outline therefore stays at a core of 2,115.08 x 1,408.96 um (1.501:1), placed in a die of 2,133.48 x 1,430.72 um with a core margin of 9.2 um on the west and 10.9 um on the south. Utilization is 36.6%, below the 46% target, because the macros and their channels set the outline and the logic is smaller than the first estimate. The shortfall is listed as open.
+
 Clock tree
 ~~~~~~~~~~
 

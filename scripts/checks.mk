@@ -21,13 +21,13 @@ endif
 .PHONY: scan-case xprop-case spares-case power-sources-case
 
 # The whole sign-off on the final layout, then the own checks; both run even if the first fails
-signoff: final
+signoff: final views
 	status=0; \
 	signoff run signoff/ivtc.toml -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-own-checks: scan-check xprop-check spares-check power-sources-check
+own-checks: scan-check xprop-check spares-check power-sources-check clock-report check-floorplan views-check
 
 scan-check:
 	python3 scripts/scan_shift.py --netlist $(OWN_NETLIST) --work $(CHECKS_WORK)/scan \
@@ -54,7 +54,7 @@ define expect_failures
 	sort -u $(2) | comm -23 - $(1).failed | { ! grep . ; } || { echo "$(2): not all listed items failed"; exit 1; }
 endef
 
-own-cases: scan-case xprop-case spares-case power-sources-case
+own-cases: scan-case xprop-case spares-case power-sources-case clock-report-case check-floorplan-case views-check-case
 
 scan-case:
 	mkdir -p $(CHECKS_WORK)/scan_broken
