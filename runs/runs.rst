@@ -10,6 +10,6 @@ s1     4cc508c   8      synthesis       +0.04     0        —         —      
 p1     6c4e89a   8      detailed place  +0.263    0        —         8 edges     —      21,689  366,803  p1_placement
 r1     6c4e89a*  8      GDS             +0.273    0        +0.092    92 edges    120    24,454  410,594  r1_first_route
 r18    38074f8   10     GDS             +0.313    0        +0.111    414 edges   0      24,955  413,112  r18_closed_layout
-f1     0e1d281   10     sign-off        +1.293    0        +0.087    —           0      24,955  396,500  f1_first_signoff
-f2     de4ac67   10     sign-off        +1.293    0        +0.087    —           0      24,955  396,500  f1_first_signoff
+f1     0e1d281   10     sign-off        +1.293    0        +0.087    —           0      24,955  413,112  f1_first_signoff
+f2     de4ac67   10     sign-off        +1.293    0        +0.087    —           0      24,955  413,112  f1_first_signoff
 =====  ========  =====  ==============  ========  =======  ========  ==========  =====  ======  =======  ======================
