@@ -34,3 +34,12 @@ Power at the workload       74.96 mW      74.96 mW
 ==========================  ============  ============
 
 The own checks ran on the same layout and passed, with utilization open at 36.6%.
+
+Run f3 was ``make signoff`` in a fresh clone of commit ba36b51 with an empty build folder: synthesis, layout, views, the whole sign-off run and the own checks, about 25 minutes on 8 threads. It gave SIGNOFF PASS, and its record check found all 19 figures within 2% of run f2's, so the build repeats from committed files.
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ivtc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check was not applicable there because the clone's location had no folder of locked limits beside it.

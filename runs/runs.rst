@@ -12,4 +12,5 @@ r1     6c4e89a*  8      GDS             +0.273    0        +0.092    92 edges   
 r18    38074f8   10     GDS             +0.313    0        +0.111    414 edges   0      24,955  413,112  r18_closed_layout
 f1     0e1d281   10     sign-off        +1.293    0        +0.087    —           0      24,955  413,112  f1_first_signoff
 f2     de4ac67   10     sign-off        +1.293    0        +0.087    —           0      24,955  413,112  f1_first_signoff
+f3     ba36b51   10     sign-off        +1.293    0        +0.087    —           0      24,955  413,112  f1_first_signoff
 =====  ========  =====  ==============  ========  =======  ========  ==========  =====  ======  =======  ======================

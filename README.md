@@ -36,7 +36,7 @@ Figures are from the whole sign-off run `signoff run signoff/ivtc.toml --record`
 
 ## Status
 
-The RTL is frozen at BANDS = 10. The sign-off command gives SIGNOFF PASS on the layout of commit de4ac67 (run f2), and the own checks pass except the one open item below. The design is therefore not signed off.
+The RTL is frozen at BANDS = 10. The sign-off command gives SIGNOFF PASS on the layout of commit de4ac67 (run f2), and again from a fresh clone of commit ba36b51 by `make signoff` (run f3, every recorded figure within 2%). The own checks pass except the one open item below. The design is therefore not signed off.
 
 Closed:
 
