@@ -52,7 +52,7 @@ Detection stream
 The DMA sends fields n, n-1 and n-2 side by side, line-aligned by line number, one luma sample of each per transfer. Fields start with ``det_in_sof`` and lines end with ``det_in_eol``. ``det_in_top`` is read only with ``det_in_sof``. The block accepts one transfer per cycle while it is running. ``det_in_ready`` is low:
 
 * in core reset, and after it until the first config transfer has loaded the shadows;
-* for one cycle when a config load is due at a field boundary, so that the load comes before the next field's first sample;
+* for a cycle or two when a config load is due at a field boundary, so that the load comes before the next field's first sample (the input buffer often absorbs this without lowering ready);
 * while the signature-store interlock holds the next field's band 0 until the decoder has read the previous field;
 * while the zero words of bands that a field did not reach are written;
 * while a completed band waits for the previous band's copy to be written (only for bands of fewer than about 30 decimated samples).
@@ -139,7 +139,7 @@ Address  Name                    Bits  Reset    Meaning
 
 Unused bits read 0. The config registers (0x01 to 0x0C) reach the core only through a transfer. Writing CONTROL with COMMIT set starts one: the ring copies every config register into a held word, raises its request, and shows PENDING until the handshake has returned to idle. The core loads the word at the next field boundary, or at once while no field is in progress. FILM_ENABLE written together with COMMIT is part of that transfer.
 
-Status registers 0x10 to 0x14 are refreshed by a continuous status transfer from the core, about every ten core cycles and four ring cycles. CORE_IN_RESET and PENDING are ring-domain flags and are current. EARLY_SOF is sticky in the core until the core is reset. DECISION, FIELD_COUNT and the active registers return to their reset values while the core is in reset.
+Status registers 0x10 to 0x14 are refreshed by a continuous status transfer from the core, about every 300 ns (six ring cycles). CORE_IN_RESET and PENDING are ring-domain flags and are current. EARLY_SOF is sticky in the core until the core is reset. DECISION, FIELD_COUNT and the active registers return to their reset values while the core is in reset.
 
 Contention and ordering
 -----------------------
