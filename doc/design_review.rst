@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of cases came from a later reading of the plan and the requirements. Each fault below was shown by a concrete case. The table keeps the case, its severity, the fix now in the block specification (or the reason for none), and the test or run that covers it. Bench runs are named by their ``+test`` value.
+The plan was reviewed before design work from the requirements and the plan alone, and a second set of cases came from a later reading of both. Each fault below was shown by a concrete case. The table keeps the case, its severity, the fix now in the block specification (or the reason for none), and the test or run that covers it. Bench runs are named by their ``+test`` value.
 
 First review
 ------------
@@ -19,7 +19,7 @@ First review
      - No base unit read the per-band comb flags at the ACS stage, so synthesis would remove them and the splice-rule respin would need far more than 20 gates and a flop.
      - serious
      - Band flags are stored with the band's sums, travel with the trellis index to the ACS stage and feed the status count of bands with both flags set (DECISION bits 15:8).
-     - bench ``review`` (count read over the ring); the flag registers at the ACS stage in the synthesized netlist; the respin case waits for the respin
+     - bench ``firstline`` and ``review`` (count read over the ring); the flag registers at the ACS stage in the synthesized netlist; the respin case waits for the respin
    * - DR2
      - With field n top, n-1's line was compared with two lines above it, so a still vertical ramp combed on alternate fields and looked like 2:2.
      - serious
@@ -39,7 +39,7 @@ First review
      - The first line of a field read the previous field's last line or unwritten SRAM, so X reached the modulo metrics for good.
      - serious
      - Line-valid flag per buffer; without it the current line stands in for the line above, in the comb and in the interpolation.
-     - bench ``review`` (first line against the model); the four-state simulation from reset with the memories at X
+     - bench ``firstline`` (first line of both field orders against the model); the four-state simulation from reset with the memories at X
    * - DR6
      - V in the middle of the band choked its 45 um channels (about 240 nets against 212 tracks) and forced the clock trunk past V.
      - serious
@@ -54,7 +54,7 @@ First review
      - ``cells = 76000`` lets synthesis reach 114,000 cells.
      - none
      - Not changed. The key is a ceiling at twice the planned size; the size is held by BANDS and the project's own counts.
-     - cell counts of synthesis and placement in runs/
+     - cell counts of synthesis and placement in the run records
    * - DR9
      - ``ring_*`` also matched ring_clk and ring_rst_n, which would give an asynchronous reset a 20 ns input budget.
      - minor
@@ -107,12 +107,12 @@ Second review
      - A ring reset just before the load edge changed the held config word while the core loaded it.
      - serious
      - The held config and status words have no reset, so a load in the window before the core sees the ring reset takes one whole set.
-     - bench ``resets`` (ring reset swept across a pending load, active set old or new)
+     - bench ``resets`` (ring reset during a pending transfer, request dropped and shadows kept). The load window itself is not swept.
    * - R2.6
      - An early ``det_in_sof`` left bands without signatures, giving stale decisions or a hang.
      - serious
      - The band in progress is written, unreached bands get zero sums and flags with ``det_in_ready`` low, then every trellis steps as usual.
-     - bench ``review`` (early sof, EARLY_SOF set, decisions against the model)
+     - bench ``resets`` and ``cadence`` (early sof, EARLY_SOF set, decisions against the model)
    * - R2.7
      - In a still or all-video picture many states tie; with the lowest index winning every tie, the best state fell back to state 0 on every step, the traceback named one state for every field, and no frame ever ended.
      - serious

@@ -36,7 +36,7 @@ The chip must place vias between its met5 straps and every met4 strap that they 
 Clocks and latency
 ------------------
 
-core_clk enters at the south pin and ring_clk at the north pin. The insertion delay of core_clk is at most 3.5 ns at ss, the figure the DMA and the encoder front end are built to, and the skew at the block's registers and memory clock pins is at most 0.7 ns. Port delays are counted from the mean clock arrival at the registers, so the top balances the DMA's and the encoder's trees against this block flop to flop, using the block's timing views at each corner. The measured insertion delay and skew of each build are in runs/.
+core_clk enters at the south pin and ring_clk at the north pin. The insertion delay of core_clk is at most 3.5 ns at ss, the figure the DMA and the encoder front end are built to, and the skew at the block's registers and memory clock pins is at most 0.7 ns. Port delays are counted from the mean clock arrival at the registers, so the top balances the DMA's and the encoder's trees against this block flop to flop, using the block's timing views at each corner. The measured insertion delay and skew of each build are in the run records.
 
 ring_clk is asynchronous to core_clk. Only held words qualified by synchronized request and acknowledge cross between them, and both resets are synchronized in each domain.
 
@@ -48,8 +48,8 @@ There are nine scan chains, stitched by location after placement.
 =======  =========  ===================================================
 Chain    Clock      Content
 =======  =========  ===================================================
-0 to 7   core_clk   core registers and core spare flops, about 900 each
-8        ring_clk   ring registers and ring spare flops
+0 to 7   core_clk   core registers and core spare flops, 972 or 973 each
+8        ring_clk   ring registers and ring spare flops, 356
 =======  =========  ===================================================
 
 Shift runs at 25 MHz with scan_en and test_mode at 1. test_mode bypasses the reset synchronizers and enables every clock gate, so every register shifts. In function mode both inputs must be held at 0. Chains never mix clocks, so no lockup latch is needed between them. No chain ends on a synchronizer's first stage.
@@ -64,7 +64,7 @@ Column     Meaning
 =========  ====================================================
 instance   instance name (``spare_gNNN_`` and the cell kind, such as ``spare_g000_flop0``)
 cell       library cell
-group      group number
+group      group name (``gNNN``)
 x_um       lower-left x in um
 y_um       lower-left y in um
 clock      clock of a spare flop, empty for gates

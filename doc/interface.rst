@@ -1,7 +1,7 @@
 IVTC interface specification
 ============================
 
-This is what the block shows at its ports and ring registers. The function behind it is in the block specification (doc/plan.rst), and a testbench can be written from the two.
+The block takes detection and reconstruction streams from the frame-store DMA, returns pairing commands to it and sends output pixels to the encoder, all on core_clk, and is configured over a register ring on ring_clk. The function behind the ports is in the block specification, and a testbench can be written from the two.
 
 Ports
 -----
@@ -151,8 +151,8 @@ Ring write to a config register while pending  refused with ERROR, no change; re
 COMMIT while pending                           refused with ERROR like any config write
 Commit near a field boundary                   the whole new set applies from the first field that starts after the load; a field in progress keeps the old set
 Signature store port                           band writes and decoder reads never share a cycle; band 0 of the next field waits for the decoder, holding ``det_in_ready`` low
-512x32 port 0: survivor and history writes     issued by one sequencer in a fixed order: survivors, then history
-512x32 port 1: traceback and history reads     issued by the same sequencer: traceback, then history
+512x32 port 0: survivor and history writes     made by one sequencer in a fixed order: survivors, then history
+512x32 port 1: traceback and history reads     made by the same sequencer: traceback, then history
 Both queues full when a decision is ready      the decision waits; no command is dropped
 ``enc_out_ready`` low                          output held; ``rec_in_ready`` falls within two cycles of a stalled pixel; no pixel is lost
 ``cmd_out_ready`` low                          command held; later commands queue, then the decoder waits

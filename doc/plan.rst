@@ -3,7 +3,7 @@ IVTC block specification
 
 The IVTC block finds the film cadence in an interlaced luma stream and rebuilds progressive frames from the field pairs that the cadence names. It is one flat partition, ``ivtc``, on sky130hd with nine SRAM macros, clocked at 82.5 MHz and signed off at ss_100C_1v60. Fields stay in external DRAM. The frame-store DMA on the west edge sends the block three fields side by side for detection and the field pair of each output frame for reconstruction, and the file encoder on the east edge takes the rebuilt pixels.
 
-The ports, the ring registers and every rule needed to verify the block from its pins are in the interface specification (doc/interface.rst). This document gives the function in the order that data flows, then the clocks, memories, floorplan and budgets.
+The ports, the ring registers and every rule needed to verify the block from its pins are in the interface specification.
 
 Data flow
 ---------
@@ -31,7 +31,7 @@ Unit                   Function                                                 
 
 The wrappers are ``ivtc_sram_1024x8``, ``ivtc_sram_256x32``, ``ivtc_sram_512x32``, ``ivtc_clock_gate`` (sky130_fd_sc_hd__sdlclkp), ``ivtc_sync`` (two flops) and ``ivtc_reset_sync``.
 
-BANDS is the sizing parameter of the top, 6 to 10. COLUMNS is fixed at 6. BANDS is set from the first synthesis so that the placed design comes nearest 38,000 cells; the value in force and its reason are in the README and runs/.
+BANDS is the sizing parameter of the top, 6 to 10. COLUMNS is fixed at 6. BANDS is set from the first synthesis so that the placed design comes nearest 38,000 cells; the value in force and its reason are in the README and the run records.
 
 Detection front end
 -------------------
@@ -176,7 +176,7 @@ Each step writes one survivor word per trellis into the 512x32 at ``t * 32 + (k 
 Traceback and decision delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After step k with k >= 32, each trellis is traced back from its new best state through the survivor words of steps k down to k - 31. At each word the state becomes the stored best index if its edit flag is set, and its cadence predecessor otherwise. After 32 words the state is the decided state of field k - 32. The decision for field n is therefore issued when field n + 32 has been stepped, which is the 32-field decision delay. The first 32 fields after a core reset give no decision.
+After step k with k >= 32, each trellis is traced back from its new best state through the survivor words of steps k down to k - 31. At each word the state becomes the stored best index if its edit flag is set, and its cadence predecessor otherwise. After 32 words the state is the decided state of field k - 32. The decision for field n is therefore made when field n + 32 has been stepped, which is the 32-field decision delay. The first 32 fields after a core reset give no decision.
 
 Band flags and the status count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

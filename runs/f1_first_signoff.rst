@@ -1,5 +1,5 @@
-f1 and f2: first whole sign-off runs
-====================================
+f1 to f3: first whole sign-off runs
+===================================
 
 Run f1 was the first whole ``signoff run signoff/ivtc.toml`` on the closed layout of run r18 (layout of commit 0e1d281, whose scripts are those of 38074f8). Every check passed but two:
 
@@ -35,7 +35,7 @@ Power at the workload       74.96 mW      74.96 mW
 
 The own checks ran on the same layout and passed, with utilization open at 36.6%.
 
-Run f3 was ``make signoff`` in a fresh clone of commit ba36b51 with an empty build folder: synthesis, layout, views, the whole sign-off run and the own checks, about 25 minutes on 8 threads. It gave SIGNOFF PASS, and its record check found all 19 figures within 2% of run f2's, so the build repeats from committed files.
+Run f3 was ``make signoff`` in a fresh clone of commit ba36b51 with an empty build folder: synthesis, layout, views, the whole sign-off run and the own checks, about 25 minutes on 8 threads. It gave SIGNOFF PASS, and its record check passed all 19 items, with every recorded figure within 2% of run f2's, so the build repeats from committed files.
 
 .. code-block:: text
 

@@ -28,4 +28,4 @@ The congestion at V's channel mouths was read from a global route of this placem
 
 Every mouth is under the 85% that the plan sets before the floorplan is frozen, so the floorplan stands. The lower west mouth is the tightest, with its met3 tracks full, and one 6.9 um step of core height is the fix if later stages push it over.
 
-Utilization is low because the outline is set by the macros and not by the logic. Two rows of four macros with gaps of at least 60 um need a core about 2,030 um wide, and V with its two channels needs about 1,410 um of band and rows, so 1.5:1 gives back the plan's outline. At 46% the free area would need about 481,000 um2 of cells, 37% more than the logic has. The miss stays in the pending list with its figure.
+Utilization is low because the outline is set by the macros and not by the logic. Two rows of four macros with gaps of at least 60 um need a core about 2,030 um wide, and V with its two channels needs about 1,410 um of band and rows, so 1.5:1 gives back the plan's outline. At 46% the free area would need about 498,000 um2 of cells, 36% more than the logic has. The miss stays in the pending list with its figure.

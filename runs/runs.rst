@@ -1,16 +1,16 @@
 Runs
 ====
 
-One row per run that reached a result. Slack is at ss_100C_1v60 and hold at ff_n40C_1v95, with 5% derate; the flow's own figures for s1 to r18, sign-off's for f1 and f2. Overflow counts gcell edges over the adjusted capacity. Cells are placed standard cells without taps, and area is the standard-cell area with taps in um2, as utilization counts it. A commit marked * had later-stage scripts that were not yet committed.
+One row per run that reached a result. Slack is at ss_100C_1v60 and hold at ff_n40C_1v95, with 5% derate; the flow's own figures for s1 to r18, sign-off's for f1 to f3. Overflow counts gcell edges over the adjusted capacity. Cells are placed standard cells without taps, and area is the standard-cell area with taps in um2, as utilization counts it. A commit marked * had later-stage scripts that were not yet committed.
 
 =====  ========  =====  ==============  ========  =======  ========  ==========  =====  ======  =======  ======================
 Run    Commit    BANDS  Stage reached   WNS (ns)  TNS      Hold WNS  Overflow    DRC    Cells   Area     Record
 =====  ========  =====  ==============  ========  =======  ========  ==========  =====  ======  =======  ======================
-s1     4cc508c   8      synthesis       +0.04     0        —         —           —      17,096  —        s1_first_synthesis
-p1     6c4e89a   8      detailed place  +0.263    0        —         8 edges     —      21,689  366,803  p1_placement
-r1     6c4e89a*  8      GDS             +0.273    0        +0.092    92 edges    120    24,454  410,594  r1_first_route
-r18    38074f8   10     GDS             +0.313    0        +0.111    414 edges   0      24,955  413,112  r18_closed_layout
-f1     0e1d281   10     sign-off        +1.293    0        +0.087    —           0      24,955  413,112  f1_first_signoff
-f2     de4ac67   10     sign-off        +1.293    0        +0.087    —           0      24,955  413,112  f1_first_signoff
-f3     ba36b51   10     sign-off        +1.293    0        +0.087    —           0      24,955  413,112  f1_first_signoff
+s1     4cc508c   8      synthesis       +0.04     0        —         —           —      17,096  —        s1
+p1     6c4e89a   8      detailed place  +0.263    0        —         8 edges     —      21,689  366,803  p1
+r1     6c4e89a*  8      GDS             +0.273    0        +0.092    92 edges    120    24,454  410,594  r1
+r18    38074f8   10     GDS             +0.313    0        +0.111    414 edges   0      24,955  413,112  r18
+f1     0e1d281   10     sign-off        +1.293    0        +0.087    —           0      24,955  413,112  f1 to f3
+f2     de4ac67   10     sign-off        +1.293    0        +0.087    —           0      24,955  413,112  f1 to f3
+f3     ba36b51   10     sign-off        +1.293    0        +0.087    —           0      24,955  413,112  f1 to f3
 =====  ========  =====  ==============  ========  =======  ========  ==========  =====  ======  =======  ======================

@@ -8,7 +8,7 @@ The picture is drawn by `make readme-picture` from the final layout: the reconst
 
 ## Targets and results
 
-Figures are from the whole sign-off run `signoff run signoff/ivtc.toml --record` (run f2 in runs/) on commit de4ac67, with BANDS = 10, unless the row names another run.
+Figures are from the whole sign-off run `signoff run signoff/ivtc.toml --record` (run f2 in the run records) on commit de4ac67, with BANDS = 10, unless the row names another run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -88,7 +88,7 @@ The bench (tb/ivtc_tb.sv) drives the block from command scripts that the referen
 
 * Four mutants survive. Three of them (13, 24 and 100) change registers whose wrong value is always overwritten before it is used, so we found no input that shows them. The fourth (92) shows the DECISION register two ring cycles early with correct values, and no specified figure bounds that latency.
 * The bench covers BANDS = 10 only, since it may not override the design's parameters.
-* The equivalence check lets an unknown of the RTL take any value, because some reads in the decoder can pass the end of their arrays for index values that never occur (synthesis warning SV-276). Test mode is not compared by equivalence. The scan shift simulation covers it.
+* The equivalence check lets an unknown of the RTL take any value, because some reads in the decoder can pass the end of their arrays for index values that never occur, as synthesis warns. Test mode is not compared by equivalence. The scan shift simulation covers it.
 * Timing and power figures that involve the memories rest on their typical-only Liberty views with a 10 % derate, so they are estimates.
 * Hold at ff has the least margin, 0.087 ns.
 * The sign-off rtl check proves all but 11 of 24,170 compare points; those 11 (bits of the decoder's best-state search registers) rest on 20,000 random cycles.
