@@ -19,27 +19,27 @@ First review
      - No base unit read the per-band comb flags at the ACS stage, so synthesis would remove them and the splice-rule respin would need far more than 20 gates and a flop.
      - serious
      - Band flags are stored with the band's sums, travel with the trellis index to the ACS stage and feed the status count of bands with both flags set (DECISION bits 15:8).
-     - bench ``firstline`` and ``review`` (count read over the ring); the flag registers at the ACS stage in the synthesized netlist; the respin case waits for the respin
+     - bench ``firstline`` and ``review`` (count read over the ring), and the flag registers at the ACS stage in the synthesized netlist. The respin case waits for the respin.
    * - DR2
      - With field n top, n-1's line was compared with two lines above it, so a still vertical ramp combed on alternate fields and looked like 2:2.
      - serious
-     - The centre line is always the top-field line of the pairing; the buffers hold n-1's previous line for a top field n, and n's and n-2's for a bottom one.
+     - The centre line is always the top-field line of the pairing. The buffers hold n-1's previous line for a top field n, and n's and n-2's for a bottom one.
      - bench ``review`` (still ramp and fine detail in both field orders, against the model with sensitive thresholds)
    * - DR3
      - A toggle handshake misfired after a reset of one domain, and a ring write during the wait for a field boundary could load half an old and half a new set.
      - serious
-     - Four-phase request and acknowledge with levels; config writes refused while a transfer is pending; the core ignores the request in ring reset; the ring starts a transfer after a core reset; the held word has no reset.
+     - A four-phase request and acknowledge with levels. Config writes are refused while a transfer is pending, the core ignores the request in ring reset, the ring starts a transfer after a core reset, and the held word has no reset.
      - bench ``ring`` (busy refusal, commit swept across the load, writes every ring cycle, active set old or new) and ``resets``
    * - DR4
-     - 540 lines over 8 bands: at band height 68 the last band never closed and the interlock stalled ``det_in`` for good; at 67 a ninth band wrote outside the store.
+     - With 540 lines over 8 bands at band height 68 the last band never closed and the interlock stalled ``det_in`` for good. At 67 a ninth band wrote outside the store.
      - serious
-     - Band index saturates at BANDS - 1 and the column index at 5; a field ends after FIELD_HEIGHT lines or at an early ``det_in_sof``; unreached bands get zero words.
-     - bench ``leftover`` (540 lines at band heights 53, 67 and 68, every field stepped, decisions against the model); the signature-store assertion in the RTL
+     - The band index saturates at BANDS - 1 and the column index at 5. A field ends after FIELD_HEIGHT lines or at an early ``det_in_sof``, and unreached bands get zero words.
+     - bench ``leftover`` (540 lines at band heights 53, 67 and 68, every field stepped, decisions against the model), and the signature-store assertion in the RTL
    * - DR5
      - The first line of a field read the previous field's last line or unwritten SRAM, so X reached the modulo metrics for good.
      - serious
-     - Line-valid flag per buffer; without it the current line stands in for the line above, in the comb and in the interpolation.
-     - bench ``firstline`` (first line of both field orders against the model); the four-state simulation from reset with the memories at X
+     - A line-valid flag per buffer. Without it the current line stands in for the line above, in the comb and in the interpolation.
+     - bench ``firstline`` (first line of both field orders against the model), and the four-state simulation from reset with the memories at X
    * - DR6
      - V in the middle of the band choked its 45 um channels (about 240 nets against 212 tracks) and forced the clock trunk past V.
      - serious
@@ -53,7 +53,7 @@ First review
    * - DR8
      - ``cells = 76000`` lets synthesis reach 114,000 cells.
      - none
-     - Not changed. The key is a ceiling at twice the planned size; the size is held by BANDS and the project's own counts.
+     - Not changed. The key is a ceiling at twice the planned size, and the size is held by BANDS and the project's own counts.
      - cell counts of synthesis and placement in the run records
    * - DR9
      - ``ring_*`` also matched ring_clk and ring_rst_n, which would give an asynchronous reset a 20 ns input budget.
@@ -68,7 +68,7 @@ First review
    * - DR11
      - The south row did not fit with 90 um gaps, and the rounded outline gave 44%.
      - minor
-     - Gaps and end clearances are derived from the outline in the floorplan script; the outline is set from the measured cell area at RTL freeze.
+     - Gaps and end clearances are derived from the outline in the floorplan script, and the outline is set from the measured cell area at RTL freeze.
      - the floorplan check script and the macros check
 
 Second review
@@ -91,7 +91,7 @@ Second review
    * - R2.2
      - After a core reset alone, frames already commanded took the masks of later commands, one frame off for good.
      - serious
-     - After a core reset, ``rec_in`` transfers are dropped until the first new command is offered; the DMA has at most four frames outstanding, well inside the 32-field decision delay.
+     - After a core reset, ``rec_in`` transfers are dropped until the first new command is offered. The DMA has at most four frames outstanding, well inside the 32-field decision delay.
      - bench ``resets`` (DMA model not reset, old frames sent after the reset)
    * - R2.3
      - A band at another 3:2 phase than the global cadence was marked film for its own pairing and woven with the global one.
@@ -101,7 +101,7 @@ Second review
    * - R2.4
      - The first field after a core reset ran on the default settings, and a core reset shorter than a ring_clk period could be missed.
      - serious
-     - ``det_in_ready`` stays low until a transfer has loaded the shadows; the core reset sets the ring's restart flag asynchronously.
+     - ``det_in_ready`` stays low until a transfer has loaded the shadows, and the core reset sets the ring's restart flag asynchronously.
      - bench ``resets`` (short core reset, sof offered in the first ready cycle)
    * - R2.5
      - A ring reset just before the load edge changed the held config word while the core loaded it.
@@ -114,7 +114,7 @@ Second review
      - The band in progress is written, unreached bands get zero sums and flags with ``det_in_ready`` low, then every trellis steps as usual.
      - bench ``resets`` and ``cadence`` (early sof, EARLY_SOF set, decisions against the model)
    * - R2.7
-     - In a still or all-video picture many states tie; with the lowest index winning every tie, the best state fell back to state 0 on every step, the traceback named one state for every field, and no frame ever ended.
+     - In a still or all-video picture many states tie. With the lowest index winning every tie, the best state fell back to state 0 on every step, the traceback named one state for every field, and no frame ever ended.
      - serious
      - On a tie the cadence successor of the previous best state wins.
      - bench ``cadence`` (video segment) and ``review`` (still pictures)

@@ -23,7 +23,7 @@ Port                   Dir   Width  Clock      Meaning
 ``det_in_top``         in    1      core_clk   with sof: field n is a top field
 ``rec_in_valid``       in    1      core_clk   reconstructor transfer valid
 ``rec_in_ready``       out   1      core_clk   reconstructor transfer accepted
-``rec_in_data``        in    40     core_clk   two pixels, first in 19:0; pixel = luma 19:10, chroma 9:0
+``rec_in_data``        in    40     core_clk   two pixels, the first in 19:0 (each luma 19:10, chroma 9:0)
 ``rec_in_sof``         in    1      core_clk   first transfer of a frame
 ``rec_in_eol``         in    1      core_clk   last transfer of a line
 ``cmd_out_valid``      out   1      core_clk   pairing command valid
@@ -89,7 +89,7 @@ missing            paired-field word and current-field word alternately, W trans
                    top-field frame the last current-field line again
 =================  =====================================================================
 
-The last transfer of every line has ``rec_in_eol`` set. A frame begins only when its mask is queued; until then ``rec_in_ready`` is low. After 2 FIELD_HEIGHT lines, transfers are accepted and dropped until the next ``rec_in_sof``. A ``rec_in_sof`` before the frame is complete starts the next frame. After a core reset, transfers are accepted and dropped until the first new command is offered on ``cmd_out``, so that frames commanded before the reset cannot take the masks of later commands.
+The last transfer of every line has ``rec_in_eol`` set. A frame begins only when its mask is queued, and until then ``rec_in_ready`` is low. After 2 FIELD_HEIGHT lines, transfers are accepted and dropped until the next ``rec_in_sof``. A ``rec_in_sof`` before the frame is complete starts the next frame. After a core reset, transfers are accepted and dropped until the first new command is offered on ``cmd_out``, so that frames commanded before the reset cannot take the masks of later commands.
 
 ``enc_out`` gives every pixel of every output line in order, ``enc_out_sof`` on the first pixel of the frame and ``enc_out_eol`` on the last pixel of each line. While ``enc_out_ready`` is high the block gives one pixel per cycle once its input keeps up, and its first pixel of a transfer leaves at most 8 cycles after that transfer. When a pixel is offered and ``enc_out_ready`` is low, the block holds its output and lowers ``rec_in_ready`` within two cycles. ``enc_out_valid`` never waits for ``enc_out_ready``.
 
@@ -118,7 +118,7 @@ Registers
 Address  Name                    Bits  Reset    Meaning
 =======  ======================  ====  =======  =============================================================
 0x00     ID                      16    0x1C24   read only
-0x01     CONTROL                 2     0x2      bit 0 COMMIT (write 1 starts a transfer, reads 0); bit 1 FILM_ENABLE
+0x01     CONTROL                 2     0x2      bit 0 COMMIT (write 1 starts a transfer, reads 0), bit 1 FILM_ENABLE
 0x02     LINE_LENGTH             11    1920     input samples per detection line, 0 means 2048
 0x03     FIELD_HEIGHT            11    540      lines per field, 0 means 2048
 0x04     BAND_HEIGHT             10    68       lines per band, 0 means 1024
@@ -147,16 +147,16 @@ Contention and ordering
 =============================================  =====================================================================
 Case                                           Outcome
 =============================================  =====================================================================
-Ring write to a config register while pending  refused with ERROR, no change; retry after PENDING clears
+Ring write to a config register while pending  refused with ERROR and no change, to be retried after PENDING clears
 COMMIT while pending                           refused with ERROR like any config write
-Commit near a field boundary                   the whole new set applies from the first field that starts after the load; a field in progress keeps the old set
-Signature store port                           band writes and decoder reads never share a cycle; band 0 of the next field waits for the decoder, holding ``det_in_ready`` low
+Commit near a field boundary                   the whole new set applies from the first field that starts after the load, and a field in progress keeps the old set
+Signature store port                           band writes and decoder reads never share a cycle, because band 0 of the next field waits for the decoder with ``det_in_ready`` low
 512x32 port 0: survivor and history writes     made by one sequencer in a fixed order: survivors, then history
 512x32 port 1: traceback and history reads     made by the same sequencer: traceback, then history
-Both queues full when a decision is ready      the decision waits; no command is dropped
-``enc_out_ready`` low                          output held; ``rec_in_ready`` falls within two cycles of a stalled pixel; no pixel is lost
-``cmd_out_ready`` low                          command held; later commands queue, then the decoder waits
-Core reset during a frame                      output stops at once; old frames on ``rec_in`` are dropped until the first new command
-Ring reset during a pending transfer           request drops; a load already under way completes with one whole set; otherwise shadows are kept
+Both queues full when a decision is ready      the decision waits and no command is dropped
+``enc_out_ready`` low                          output held, ``rec_in_ready`` low within two cycles of a stalled pixel, no pixel lost
+``cmd_out_ready`` low                          command held, later commands queued, then the decoder waits
+Core reset during a frame                      output stops at once, and old frames on ``rec_in`` are dropped until the first new command
+Ring reset during a pending transfer           request drops, a load already under way takes one whole set, and otherwise the shadows are kept
 Core reset during a pending transfer           the transfer completes after the reset, and the ring starts another
 =============================================  =====================================================================
