@@ -107,7 +107,7 @@ Second review
      - A ring reset just before the load edge changed the held config word while the core loaded it.
      - serious
      - The held config and status words have no reset, so a load in the window before the core sees the ring reset takes one whole set.
-     - bench ``resets`` (ring reset during a pending transfer, request dropped and shadows kept). The load window itself is not swept.
+     - bench ``resets`` (a ring reset during a held-back transfer, and a sweep of 26 ring resets in 4 ns steps across an idle load, each leaving a whole old or new set). A load held back by a field end is not swept.
    * - R2.6
      - An early ``det_in_sof`` left bands without signatures, giving stale decisions or a hang.
      - serious

@@ -31,6 +31,7 @@ OP_FIGURES = 18
 OP_SET_GEOMETRY = 21
 OP_CORE_RELEASE = 22
 OP_WAIT_DET_AT = 23
+OP_RING_RESET_SWEEP = 24
 
 # RING WORDS
 NODE = 9
@@ -508,7 +509,8 @@ def status_in_reset(case):
 
 
 def case_resets():
-    case = Case("resets", "core and ring resets alone in traffic, pending transfers across resets, early sof")
+    case = Case("resets", "core and ring resets alone in traffic, pending transfers across resets, "
+                          "ring reset swept across a load, early sof")
     cfg = small_config(hysteresis=1)
     startup(case, cfg)
     t = 0
@@ -576,6 +578,15 @@ def case_resets():
     for address, value in cfg.registers().items():
         if case.ring[address] != value:
             case.write(address, value)
+
+    # ring reset swept in 4 ns steps from 20 ns before to 80 ns after the request rises, with no field
+    # in progress. The second set is the bitwise complement of the defaults, so a mix shows in every bit.
+    case.quiet()
+    first = cfg.field_height | (cfg.band_height << 16)
+    second = (~540 & 0x7FF) | ((~68 & 0x3FF) << 16)
+    case.op(OP_RING_RESET_SWEEP, 26 | (4000 << 8), -20000, first, second)
+    case.ring = Config().registers()
+    case.configure(cfg)
 
     # short core reset during a pending transfer with a new band height
     case.send(field(t), gap=40)

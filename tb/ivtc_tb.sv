@@ -24,6 +24,7 @@ module ivtc_tb;
   localparam int OP_SET_GEOMETRY = 21;
   localparam int OP_CORE_RELEASE = 22;
   localparam int OP_WAIT_DET_AT = 23;
+  localparam int OP_RING_RESET_SWEEP = 24;
 
   localparam int MEMORY_WORDS = 1 << 18;
   localparam int WAIT_LIMIT = 1000000;     // core cycles for any one wait
@@ -638,6 +639,10 @@ module ivtc_tb;
     answer = ring_answers[$];
   endtask
 
+  task automatic ring_write_taken(input int address, input int data);
+    ring_queue(ring_write_word(address, data), ring_write_word(address, data) | 32'h80000000, 32'hFFFFFFFF);
+  endtask
+
   task automatic poll_pending();
     logic [31:0] answer;
     int tries;
@@ -713,6 +718,82 @@ module ivtc_tb;
     ring_queue(ring_read_word(8'h03), ring_answer_word(8'h03, last_height), 32'hFFFFFFFF);
     ring_queue(ring_read_word(8'h04), ring_answer_word(8'h04, last_band), 32'hFFFFFFFF);
     ring_sync();
+  endtask
+
+  // RING RESET SWEEP
+  // Each trial commits the other set with no field in progress, so the core loads as soon as the request
+  // arrives, and asserts ring_rst_n at an offset from the ring edge that raises the request. The config
+  // registers are back at their defaults after every trial, so both sets are written again each time.
+  task automatic ring_reset_sweep(input int trials, input int start_ps, input int step_ps, input logic [31:0] set_a,
+                                  input logic [31:0] set_b);
+    logic [31:0] height, band, again_height, again_band, current, target, seen;
+    int kept, taken, start;
+    real offset, last_kept, first_taken;
+    kept = 0;
+    taken = 0;
+    last_kept = -1.0e9;
+    first_taken = 1.0e9;
+    ring_read(8'h13, height);
+    ring_read(8'h14, band);
+    current = {band[15:0], height[15:0]};
+    if (current !== set_a)
+      fail($sformatf("ring reset sweep: shadows %0d/%0d before the first trial, expected %0d/%0d", current[15:0],
+                     current[31:16], set_a[15:0], set_a[31:16]));
+    for (int trial = 0; trial < trials; trial++) begin
+      target = (current == set_a) ? set_b : set_a;
+      offset = real'(start_ps + trial * step_ps) / 1000.0;
+
+      // program and commit
+      ring_write_taken(8'h03, int'(target[15:0]));
+      ring_write_taken(8'h04, int'(target[31:16]));
+      ring_sync();
+      start = ring_answers.size();
+      ring_write_taken(8'h01, 3);
+
+      // The commit's answer leaves at the edge that starts the transfer, and the request rises one edge
+      // later. Answers are collected at falling edges, so the check runs 1 ns after one.
+      while (ring_answers.size() == start) begin
+        @(negedge ring_clk);
+        #1;
+      end
+      #(24.0 + offset);
+      ring_reset_time = $realtime;
+      ring_rst_n = 1'b0;
+      #(60.0);
+      ring_rst_n = 1'b1;
+      repeat (16) @(negedge ring_clk);
+
+      // status after the status transfer has run twice
+      ring_queue(ring_read_word(8'h10), ring_answer_word(8'h10, 0), 32'hFFFFFFFB);
+      ring_sync();
+      ring_read(8'h13, height);
+      ring_read(8'h14, band);
+      repeat (8) @(negedge ring_clk);
+      ring_read(8'h13, again_height);
+      ring_read(8'h14, again_band);
+      seen = {band[15:0], height[15:0]};
+      if ({again_band[15:0], again_height[15:0]} !== seen)
+        fail($sformatf("ring reset sweep %.1f ns: shadows read %0d/%0d, then %0d/%0d", offset, height[15:0],
+                       band[15:0], again_height[15:0], again_band[15:0]));
+      if (seen === target) begin
+        taken++;
+        current = target;
+        if (offset < first_taken) first_taken = offset;
+      end else if (seen === current) begin
+        kept++;
+        if (offset > last_kept) last_kept = offset;
+      end else begin
+        fail($sformatf("ring reset sweep %.1f ns: shadows %0d/%0d, neither the old set %0d/%0d nor the new %0d/%0d",
+                       offset, seen[15:0], seen[31:16], current[15:0], current[31:16], target[15:0],
+                       target[31:16]));
+      end
+    end
+    $display("ring reset sweep: %0d trials from %.1f to %.1f ns, %0d kept the old set, %0d took the new set",
+             trials, real'(start_ps) / 1000.0, real'(start_ps + (trials - 1) * step_ps) / 1000.0, kept, taken);
+    if (kept > 0 && taken > 0)
+      $display("ring reset sweep: last old set at %.1f ns, first new set at %.1f ns", last_kept, first_taken);
+    else
+      fail("ring reset sweep: the offsets do not straddle the load");
   endtask
 
   // SCRIPT
@@ -883,6 +964,7 @@ module ivtc_tb;
         end
         OP_SWEEP: sweep_trial(argument & 12'h7FF, (argument >> 11) & 12'h3FF, int'(w1[31:16]), int'(w2),
                               int'(w3[15:0]), int'(w3[31:16]));
+        OP_RING_RESET_SWEEP: ring_reset_sweep(argument & 8'hFF, int'(w1), argument >> 8, w2, w3);
         OP_FIGURES: begin
           $display("FIGURE det_samples_per_kcycle %0d", det_field_cycles == 0 ? 0
                    : (det_transfers * 1000) / det_field_cycles);
