@@ -86,6 +86,7 @@ The project needs the machine's installed tools: the sign-off command `signoff`,
 
 The bench (tb/ivtc_tb.sv) drives the block from command scripts that the reference model writes (model/gen_cases.py into tests/cases/) and compares every command, mask, pixel and ring answer with the model's.
 
+* After run f2 the resets runs gained a sweep of 26 ring resets across the config load. The bench, coverage, mutants and gate-level checks were run again on that bench and pass, with the same figures.
 * Four mutants survive. Three of them (13, 24 and 100) change registers whose wrong value is always overwritten before it is used, so we found no input that shows them. The fourth (92) shows the DECISION register two ring cycles early with correct values, and no specified figure bounds that latency.
 * The bench covers BANDS = 10 only, since it may not override the design's parameters.
 * The equivalence check lets an unknown of the RTL take any value, because some reads in the decoder can pass the end of their arrays for index values that never occur, as synthesis warns. Test mode is not compared by equivalence. The scan shift simulation covers it.
