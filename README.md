@@ -48,7 +48,7 @@ Closed:
 
 Open, each listed in `signoff/pending`:
 
-* Utilization is 36.6 % against 46 %. The nine macros fix the outline: two rows of macros with gaps of at least 60 um and the survivor memory with its two channels need a core of about 2,115 x 1,409 um, and the logic at BANDS = 10 is smaller than the plan's estimate. The outline that 46 % would give (2,034 x 1,356 um) leaves channels of about 23 um beside the survivor memory, against the 40 um that the channel mouths need.
+* Utilization is 36.6 % against 46 %. The nine macros fix the outline: two rows of macros with gaps of at least 60 um and the survivor memory with its two channels need a core of about 2,115 x 1,409 um, and the logic at BANDS = 10 is smaller than the plan's estimate. The outline that 46 % would give (2,034 x 1,356 um, run p2) leaves channels of 18 and 23 um beside the survivor memory, against the 40 um that the channel mouths need, and the encoder pins no longer fit at the mouths. Three layouts (p1, r18, p2) have tried it.
 
 Not yet done: the metal-only respin for the splice rule and the 2:2 lockout. Known weaknesses are listed in the verification notes below.
 
