@@ -118,7 +118,7 @@ Registers
 Address  Name                    Bits  Reset    Meaning
 =======  ======================  ====  =======  =============================================================
 0x00     ID                      16    0x1C24   read only
-0x01     CONTROL                 2     0x2      bit 0 COMMIT (write 1 starts a transfer, reads 0), bit 1 FILM_ENABLE
+0x01     CONTROL                 3     0x2      bit 0 COMMIT (write 1 starts a transfer, reads 0), bit 1 FILM_ENABLE, bit 2 LOCKOUT_22 (respin only)
 0x02     LINE_LENGTH             11    1920     input samples per detection line, 0 means 2048
 0x03     FIELD_HEIGHT            11    540      lines per field, 0 means 2048
 0x04     BAND_HEIGHT             10    68       lines per band, 0 means 1024
@@ -138,6 +138,8 @@ Address  Name                    Bits  Reset    Meaning
 =======  ======================  ====  =======  =============================================================
 
 Unused bits read 0. The config registers (0x01 to 0x0C) reach the core only through a transfer. Writing CONTROL with COMMIT set starts one: the ring copies every config register into a held word, raises its request, and shows PENDING until the handshake has returned to idle. The core loads the word at the next field boundary, or at once while no field is in progress. FILM_ENABLE written together with COMMIT is part of that transfer.
+
+LOCKOUT_22 exists only in the respin, where it bars the 2:2 states from the decoder's best-state search (see the specification, Metal-only respin). It travels to the core like FILM_ENABLE and resets to 0 with the ring. In the base it reads 0 and writing it has no effect.
 
 Status registers 0x10 to 0x14 are refreshed by a continuous status transfer from the core, about every 300 ns (six ring cycles). CORE_IN_RESET and PENDING are ring-domain flags and are current. EARLY_SOF is sticky in the core until the core is reset. DECISION, FIELD_COUNT and the active registers return to their reset values while the core is in reset.
 

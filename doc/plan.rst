@@ -296,3 +296,93 @@ Spare cells and scan
 Spare groups of NAND2, NOR2, INV, MUX2, XOR2 and two scan flops, inputs tied, total about 3% of the cell area, on a grid over every standard-cell area so that each logic cell is within 150 um of a group, and denser near the ACS array and the reconstructor datapath. Groups inside the ring node's area have ring_clk flops. They are placed after global placement and before scan stitching, so their flops are in the chains and on clock-tree leaves.
 
 There are nine scan chains: chains 0 to 7 on core_clk and chain 8 on ring_clk, so shift needs no lockup latches. Chains are stitched by location, and none ends on a synchronizer's first stage.
+
+Metal-only respin
+-----------------
+
+The base revision ships without the two late changes. The respin adds both on the base's routed database with spare cells only: no instance is added, removed or moved, the clock tree and the layers through li1 stay as they are, and only mcon, met1 to met4 and their vias change. Each change has its own RTL patch and its own layout stage, so the splice-rule database exists on its own and the lockout is cut on top of it.
+
+Splice rule
+~~~~~~~~~~~
+
+When both band flags of a band trellis are set for a step, that trellis's edit branch pays half the penalty on that step:
+
+.. code-block:: text
+
+   edit = best + (flagA[b] and flagB[b] ? PENALTY >> 1 : PENALTY)
+
+The halving rounds down, so a PENALTY of 1 becomes 0. The flags are the band flags of the field being stepped, the same two bits that the DECISION register counts. The global trellis carries no band flags, so its penalty is never halved. The halved penalty is at most the full one, so the metric range of the add-compare-select (126) and the modulo comparison are unchanged.
+
+The change sits in the launch stage of the decoder pipeline. That stage already selects the launched trellis's two flags for the status count and forms ``best + PENALTY`` into the edit register, so the halved penalty is selected there in the same cycle, and no new register is needed. The requirement's estimate of one flop is therefore not used.
+
+2:2 lockout
+~~~~~~~~~~~
+
+CONTROL bit 2, LOCKOUT_22, reset 0, bars both 2:2 states (20 and 21) from every trellis's best state. With the bit clear the respin behaves exactly as the base. The bit travels like every config bit: the ring keeps it in the register, copies it into the held word, and the core loads it into its shadow under the same load as the rest of the set. The decoder copies the shadow into its field set when a step starts, in the same cycle as PENALTY and the other field parameters. Those come from the set in force when the field started, while LOCKOUT_22 comes from the shadow at the step's start, so a transfer loaded between the start of field n and its step applies the lockout to step n, one field before its other parameters. This saves two flops, and the bit is a product setting that is written once.
+
+While the field set has the bit, the best-state search of each trellis leaves out states 20 and 21:
+
+* The quad of states 20 to 23 takes the better of 22 and 23.
+* The tie rule applies only where the successor of the previous best is neither 20 nor 21. Otherwise the lowest index of the minimum wins.
+
+The metrics and branches of states 20 and 21 are not held. They are updated as before, the edit branch still enters them, and so the metric range is unchanged. Only the choice of best state changes, so no edit branch can come from a 2:2 state and the traceback never enters one from a step that had the bit. A decision traces 32 steps back, so once the bit has been in the field set for 32 consecutive steps and stays there, no decision names state 20 or 21. In the 32 steps after the bit is set, decisions can still describe fields stepped before it.
+
+=======================  ==========================================================================
+Event                    Effect on LOCKOUT_22
+=======================  ==========================================================================
+Ring reset alone         The register returns to 0. The held word and the core's shadow keep their
+                         value until the next transfer, as for every config bit.
+Core reset alone         The core's shadow returns to 0 and the field set keeps no value. The
+                         restart transfer then loads the register's value before the first field
+                         is accepted.
+Transfer                 The core loads the bit with the rest of the set at a field boundary, and
+                         the decoder uses it from the next step.
+=======================  ==========================================================================
+
+Spare cells taken
+~~~~~~~~~~~~~~~~~
+
+Every cell below is a spare of the base layout, named as placed. Distances are to the nearest pin of the net that the cell joins, in the base layout. The flops keep their clock leaves and scan chains, so shift and the tree are unchanged, and their outputs gain functional loads beside the next chain element.
+
+=======  =====================  ==========  ================================================  ========
+Change   Instance               Cell        Function                                          Distance
+=======  =====================  ==========  ================================================  ========
+Splice   spare_g091_nand2       NAND2       both flags of the launched trellis                75 um
+Splice   spare_g091_inv         INV         splice select                                     —
+Splice   spare_g035_mux2        MUX2        penalty bit 0, PENALTY[1] when halved             43 um
+Splice   spare_g046_mux2        MUX2        penalty bit 1                                     159 um
+Splice   spare_g090_mux2        MUX2        penalty bit 2                                     153 um
+Splice   spare_g089_mux2        MUX2        penalty bit 3                                     160 um
+Splice   spare_g094_mux2        MUX2        penalty bit 4                                     198 um
+Splice   spare_g091_mux2        MUX2        penalty bit 5, 0 when halved                      243 um
+Lockout  spare_g057_flop0       scan flop   LOCKOUT_22 register, ring_clk leaf 27, chain 8    70 um
+Lockout  spare_g057_mux2        MUX2        register write enable                             85 um
+Lockout  spare_g057_flop1       scan flop   held-word bit, ring_clk leaf 27, chain 8          —
+Lockout  spare_g056_mux2        MUX2        held-word load                                    202 um
+Lockout  spare_g097_flop0       scan flop   core shadow, core_clk leaf 258, chain 6           112 um
+Lockout  spare_g097_mux2        MUX2        shadow load                                       76 um
+Lockout  spare_g089_flop0       scan flop   field-set bit, core_clk leaf 293, chain 4         168 um
+Lockout  spare_g111_mux2        MUX2        field-set load                                    268 um
+Lockout  spare_g089_nor2        NOR2        quad 20 to 23 takes 22 or 23                      59 um
+Lockout  spare_g089_inv         INV         quad select                                       68 um
+Lockout  spare_g094_nor2        NOR2        preferred index bits 3 and 1 clear                113 um
+Lockout  spare_g094_nand2       NAND2       preferred index bits 4 and 2 set                  132 um
+Lockout  spare_g035_nand2       NAND2       lockout and preferred index 20 or 21              —
+Lockout  spare_g035_nor2        NOR2        tie block                                         —
+Lockout  spare_g034_nor2        NOR2        tie select gated by the block                     113 um
+Lockout  spare_g034_inv         INV         tie select to the existing inverter               109 um
+Lockout  spare_g058_nand2       NAND2       CONTROL read decode                               —
+Lockout  spare_g058_inv         INV         LOCKOUT_22 inverted                               —
+Lockout  spare_g058_nor2        NOR2        read term                                         —
+Lockout  spare_g056_nor2        NOR2        read data bit 2 with the term                     —
+Lockout  spare_g056_inv         INV         read data bit 2                                   —
+=======  =====================  ==========  ================================================  ========
+
+The splice rule takes 8 gates and the lockout 17 gates and 4 flops, out of 113 groups. The lockout needs two ring flops because the held word has no reset (review case R2.5), so a ring reset during a load must not reach the copy that the core loads.
+
+Each spare's inputs are tied to its group's tie cell. The layout stage moves only the inputs that a change uses from the tie nets to their new nets, and leaves every other input tied. The register and the core shadow take their reset pins from the ring and core reset nets of the neighbouring config registers. The held-word bit and the field-set bit keep their reset pins tied inactive, like the held word and the field set of the base. Each existing net that the changes cut (the six penalty bits, the quad select, the tie select and bit 2 of the ring's answer) keeps its scan connections and gives its functional loads to the new cell.
+
+Timing, hold and antennas
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No buffer, diode or resized cell may be added, so every rule is met by the choice of spare and by routing. The new core paths are single-cycle paths through one or two spare gates on top of paths that have more than 1.2 ns of setup slack at ss in the base (run f2). The spares are 1x cells, so each new net drives at most six pins, and the quad and tie selects keep their existing driver or inverter for their larger fanout. Hold is met by distance: the new flop inputs come from other flops through a MUX2 and at least 60 um of wire, and the config bit crosses between the clocks under the transfer's timing exception like the held word. Antennas are repaired by the router with layer changes near the gates, never with diodes. The respin is signed off to the same limits as the base, and any miss stays listed with its figure.

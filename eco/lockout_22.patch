@@ -1,0 +1,159 @@
+--- a/rtl/ivtc.sv
++++ b/rtl/ivtc.sv
+@@ -63,6 +63,7 @@
+   logic [4:0]  cfg_global_shift;
+   logic [1:0]  cfg_hysteresis;
+   logic        cfg_film_enable;
++  logic        cfg_lockout_22;
+   logic        cfg_loaded;
+   logic        cfg_load_due;
+ 
+@@ -152,6 +153,7 @@
+     .cfg_global_shift   (cfg_global_shift),
+     .cfg_hysteresis     (cfg_hysteresis),
+     .cfg_film_enable    (cfg_film_enable),
++    .cfg_lockout_22     (cfg_lockout_22),
+     .cfg_loaded         (cfg_loaded),
+     .cfg_load_due       (cfg_load_due),
+     .field_active       (field_active),
+@@ -246,6 +248,7 @@
+     .fld_global_shift   (fld_global_shift),
+     .fld_hysteresis     (fld_hysteresis),
+     .fld_film_enable    (fld_film_enable),
++    .fld_lockout_22     (cfg_lockout_22),
+     .push_valid         (push_valid),
+     .push_ready         (push_ready),
+     .push_command       (push_command),
+--- a/rtl/ivtc_cadence_dec.sv
++++ b/rtl/ivtc_cadence_dec.sv
+@@ -18,6 +18,7 @@
+   input  logic [4:0]         fld_global_shift,
+   input  logic [1:0]         fld_hysteresis,
+   input  logic               fld_film_enable,
++  input  logic               fld_lockout_22,
+ 
+   output logic               push_valid,
+   input  logic               push_ready,
+@@ -126,6 +127,7 @@
+   logic [4:0]               field_global_shift;
+   logic [1:0]               field_hysteresis;
+   logic                     field_film_enable;
++  logic                     field_lockout_22;   // from the core shadow at the step's start
+ 
+   // STEP COUNTERS
+   logic [15:0]              field_count;        // k, fields stepped since reset
+@@ -228,6 +230,7 @@
+   logic [4:0]               search_preferred_index;
+   logic [7:0]               search_preferred_metric;
+   logic [4:0]               chosen_index;
++  logic                     preferred_barred;
+ 
+   // HISTORY AND TRACEBACK
+   logic [1:0]               history_word;
+@@ -337,6 +340,7 @@
+       field_global_shift <= fld_global_shift;
+       field_hysteresis   <= fld_hysteresis;
+       field_film_enable  <= fld_film_enable;
++      field_lockout_22   <= fld_lockout_22;
+     end
+   end
+ 
+@@ -671,8 +675,9 @@
+         pair_index[i]  = 5'(2 * i);
+       end
+     end
++    // With the 2:2 lockout the quad of states 20 to 23 takes the pair of 22 and 23
+     for (int i = 0; i < 6; i++) begin
+-      if (below(pair_metric[2*i+1], pair_metric[2*i])) begin
++      if (below(pair_metric[2*i+1], pair_metric[2*i]) || (i == 5 && field_lockout_22)) begin
+         quad_metric[i] = pair_metric[2*i+1];
+         quad_index[i]  = pair_index[2*i+1];
+       end else begin
+@@ -726,7 +731,8 @@
+     end
+   end
+ 
+-  assign chosen_index = (search_preferred_metric == found_metric) ? search_preferred_index : found_index;
++  assign preferred_barred = field_lockout_22 && (search_preferred_index == 5'd20 || search_preferred_index == 5'd21);
++  assign chosen_index = (search_preferred_metric == found_metric && !preferred_barred) ? search_preferred_index : found_index;
+ 
+   for (genvar t = 0; t < TRELLISES; t++) begin : g_best
+     always_ff @(posedge clk or negedge rst_n) begin
+--- a/rtl/ivtc_ring.sv
++++ b/rtl/ivtc_ring.sv
+@@ -26,6 +26,7 @@
+   output logic [4:0]  cfg_global_shift,
+   output logic [1:0]  cfg_hysteresis,
+   output logic        cfg_film_enable,
++  output logic        cfg_lockout_22,
+   output logic        cfg_loaded,
+   output logic        cfg_load_due,
+   input  logic        field_active,
+@@ -103,6 +104,7 @@
+   logic [4:0]  global_shift;
+   logic [1:0]  hysteresis;
+   logic        film_enable;
++  logic        lockout_22;
+ 
+   // status registers
+   logic        early_sof;
+@@ -119,6 +121,7 @@
+   logic                   config_ack_sync;
+   logic                   restart_due;   // core has been reset since the last transfer
+   logic [CONFIG_BITS-1:0] config_held;   // no reset, see ring reset rule
++  logic                   lockout_held;  // no reset, as config_held
+ 
+   // status transfer, ring side
+   logic                   status_req_sync;
+@@ -193,7 +196,7 @@
+     read_data = 16'd0;
+     case (address)
+       ADDR_ID:            read_data = ID_VALUE;
+-      ADDR_CONTROL:       read_data = {14'd0, film_enable, 1'b0};
++      ADDR_CONTROL:       read_data = {13'd0, lockout_22, film_enable, 1'b0};
+       ADDR_LINE_LENGTH:   read_data = {5'd0, line_length};
+       ADDR_FIELD_HEIGHT:  read_data = {5'd0, field_height};
+       ADDR_BAND_HEIGHT:   read_data = {6'd0, band_height};
+@@ -247,6 +250,7 @@
+   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+     if (!ring_rst_n) begin
+       film_enable <= RESET_FILM_ENABLE;
++      lockout_22 <= 1'b0;
+       line_length <= RESET_LINE_LENGTH;
+       field_height <= RESET_FIELD_HEIGHT;
+       band_height <= RESET_BAND_HEIGHT;
+@@ -261,7 +265,10 @@
+       hysteresis <= RESET_HYSTERESIS;
+     end else if (write_taken) begin
+       case (address)
+-        ADDR_CONTROL:       film_enable <= write_data[1];
++        ADDR_CONTROL: begin
++          film_enable <= write_data[1];
++          lockout_22 <= write_data[2];
++        end
+         ADDR_LINE_LENGTH:   line_length <= write_data[10:0];
+         ADDR_FIELD_HEIGHT:  field_height <= write_data[10:0];
+         ADDR_BAND_HEIGHT:   band_height <= write_data[9:0];
+@@ -315,6 +322,7 @@
+         video_cost, band_shift, global_shift, hysteresis,
+         film_enable
+       };
++      lockout_held <= lockout_22;
+     end
+   end
+ 
+@@ -428,6 +436,14 @@
+     end
+   end
+ 
++  always_ff @(posedge core_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      cfg_lockout_22 <= 1'b0;
++    end else if (load) begin
++      cfg_lockout_22 <= lockout_held;
++    end
++  end
++
+   // STATUS TRANSFER
+   ivtc_sync u_status_ack_sync (
+     .clk   (core_clk),
