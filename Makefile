@@ -47,6 +47,7 @@ bench:
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/trials/trials.mk
 include scripts/checks.mk
 include flow/views.mk
 

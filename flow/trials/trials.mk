@@ -1,0 +1,67 @@
+# OUTLINE TRIALS
+# A trial runs the layout flow through placement in a build folder of its own, with another
+# outline and macro script, then a global route of the placement with its channel mouths and a
+# picture. It never touches build/flow.
+#   make outline-trial TRIAL=store_band TRIAL_CHANNEL_MIN=35
+
+TRIAL ?= store_band
+TRIAL_WORK = $(abspath build/flow-trial-$(TRIAL))
+TRIAL_MACRO_SCRIPT ?= flow/trials/macro_place_$(TRIAL).tcl
+TRIAL_RESULTS = $(TRIAL_WORK)/results/sky130hd/ivtc/base
+TRIAL_REPORTS = $(TRIAL_WORK)/reports/sky130hd/ivtc/base
+
+# 1,355 um gives 498 rows (1,354.56 um); 1,356 rounds up to 499 rows, whose die is 508 um2
+# over the goal.
+TRIAL_CORE_WIDTH ?= 2034
+TRIAL_CORE_HEIGHT ?= 1355
+
+# Channel and gap bounds in um
+TRIAL_CHANNEL_MIN ?= 40
+TRIAL_BACK_CHANNEL_MIN ?= 15
+TRIAL_ROW_GAP_MIN ?= 60
+TRIAL_STORE_EAST_CLEARANCE ?= 30
+TRIAL_SIDE_CLEARANCE ?= 14
+TRIAL_LOGIC_BAND_MIN ?= 465
+
+TRIAL_SETTINGS = FLOW_WORK=$(TRIAL_WORK) FLOW_THREADS=4 \
+	CORE_WIDTH=$(TRIAL_CORE_WIDTH) CORE_HEIGHT=$(TRIAL_CORE_HEIGHT) \
+	MACRO_PLACEMENT_TCL=$(abspath $(TRIAL_MACRO_SCRIPT)) \
+	POST_PDN_TCL=$(abspath flow/trials/post_pdn.tcl) \
+	CHANNEL_MIN=$(TRIAL_CHANNEL_MIN) BACK_CHANNEL_MIN=$(TRIAL_BACK_CHANNEL_MIN) \
+	ROW_GAP_MIN=$(TRIAL_ROW_GAP_MIN) STORE_EAST_CLEARANCE=$(TRIAL_STORE_EAST_CLEARANCE) \
+	SIDE_CLEARANCE=$(TRIAL_SIDE_CLEARANCE) LOGIC_BAND_MIN=$(TRIAL_LOGIC_BAND_MIN)
+
+# The trial keeps the synthesized netlist as it is, whatever its stamp says.
+TRIAL_MAKE = $(MAKE) --no-print-directory -o $(SYNTH_NETLIST) $(TRIAL_SETTINGS)
+
+.PHONY: outline-trial outline-trial-place outline-trial-channels outline-trial-picture
+
+outline-trial: outline-trial-place outline-trial-channels outline-trial-picture
+
+# A changed layout script or setting of the trial redoes every stage of that trial.
+TRIAL_SCRIPTS = flow/trials/memories.tcl $(TRIAL_MACRO_SCRIPT) flow/trials/post_pdn.tcl
+
+$(TRIAL_RESULTS)/trial.sha256: FORCE
+	$(call stamp,$(TRIAL_SCRIPTS),$(TRIAL_SETTINGS))
+
+$(TRIAL_RESULTS)/trial.stamp: $(TRIAL_RESULTS)/trial.sha256
+	rm -f $(TRIAL_RESULTS)/1_synth.odb
+	touch $@
+
+outline-trial-place: $(TRIAL_RESULTS)/trial.stamp
+	$(TRIAL_MAKE) place
+
+outline-trial-channels: outline-trial-place
+	$(TRIAL_MAKE) FLOW_RUN_SCRIPT=$(abspath flow/trials/channels.tcl) outline-trial-run
+
+# Runs one script on the trial's layout, with the trial's settings
+.PHONY: outline-trial-run
+outline-trial-run:
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_RUN_SCRIPT)
+
+# Picture of the placement at 2 um a pixel, and a copy in 32 colours small enough for a run record
+outline-trial-picture: outline-trial-place
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TRIAL_RESULTS)/3_place.def LAYOUT_PNG=$(TRIAL_REPORTS)/3_place.png \
+	  LAYOUT_RESOLUTION=2.0 MACRO_VIEWS=$(TRIAL_WORK)/macros FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -threads 4 -exit flow/picture.tcl
+	convert $(TRIAL_REPORTS)/3_place.png -colors 32 $(TRIAL_REPORTS)/3_place_small.png
