@@ -12,6 +12,8 @@ r1     6c4e89a*  8      GDS             +0.273    0        +0.092    92 edges   
 r18    38074f8   10     GDS             +0.313    0        +0.111    414 edges   0      24,955  413,112  r18
 v1     953645d   10     mutants         —         —        —         —           —      —       —        v1
 p2     841bbdf   10     macro place     —         —        —         —           —      —       —        p2
+p3     de314fd   10     global route    +1.325    0        —         1726 edges  —      23,180  391,106  p3
+p4     de314fd   10     macro place     —         —        —         —           —      —       —        p4
 f1     0e1d281   10     sign-off        +1.293    0        +0.087    —           0      24,955  413,112  f1 to f3
 f2     de4ac67   10     sign-off        +1.293    0        +0.087    —           0      24,955  413,112  f1 to f3
 f3     ba36b51   10     sign-off        +1.293    0        +0.087    —           0      24,955  413,112  f1 to f3
