@@ -280,6 +280,46 @@ The RTL is frozen at BANDS = 10. The placed standard cells and taps of that RTL 
 
 The outline therefore stays at a core of 2,115.08 x 1,408.96 um (1.501:1), placed in a die of 2,133.48 x 1,430.72 um with a core margin of 9.2 um on the west and 10.9 um on the south. Utilization is 36.6%, below the 46% target, because the macros and their channels set the outline and the logic is smaller than the first estimate. The shortfall is listed as open.
 
+Arrangements at the goal outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The goal outline is a core of 2,034.12 x 1,354.56 um, which is 498 rows and a die of 2,052.52 x 1,376.32 um (2,824,925 um2). A height of 1,356 um rounds up to 499 rows and a die of 2,830,508 um2, over the goal of 2,830,000 um2. We placed the cells of the frozen RTL there in 391,106 um2 with taps, which is 45.6% of the 857,174 um2 left by the memories (run p3). The memory sizes bound every arrangement before any routing is tried.
+
+Seven 1024x8 (455.3 um wide), S (479.78 um) and V (683.1 um) together are 4,349.98 um wide, against 4,068.24 um in two rows. One memory must therefore leave the rows, even with no gaps, and rows stand flush with both core ends:
+
+================================  ============  ===============
+Row                               Memories      Three gaps of
+================================  ============  ===============
+Four 1024x8                       1,821.20 um   70.97 um
+D0, D1, S and R4                  1,845.68 um   62.81 um
+Three 1024x8 and V                2,049.00 um   does not fit
+Three 1024x8 and V on its side    1,782.44 um   83.89 um
+================================  ============  ===============
+
+V on its side (416.54 x 683.1 um) still leaves the rows 15.2 um too long for all nine, so the memory in the band is S or V. Two rows of 446.46 um leave 461.64 um, and with their top edges on the 6.9 um grid the band is 450.54 um high:
+
+================================  ============  ==========================================
+Between the rows                  Height        Left for channels
+================================  ============  ==========================================
+V                                 416.54 um     34.0 um for two data edges
+S                                 397.50 um     53.0 um, 37.2 and 15.8 or 43.4 and 9.6 on the grid
+A third row of 1024x8             1,339.38 um   15.2 um in the whole core
+================================  ============  ==========================================
+
+The channels need about 40 um on a data edge. The first placement's lower west mouth beside V ran at 82.6% of its capacity with 45.8 um, so the same traffic reaches 85% at about 44.5 um. V in the band would need 416.54 + 2 x 40 = 496.5 um, 46 um more than the band. S needs one pin channel and one channel at its back for the row memory that faces it: 397.5 + 40 + 15 = 452.5 um, 2 um more than the band, and the grid then gives 37.2 and 15.8 um. With S in the band, V must stand on its side in the south row, 248 um into the band, which leaves 202 um of band above it.
+
+Columns fare worse. Three 1024x8 in a column leave 15.2 um for two pin channels, so line buffers stand in pairs, and the only stack of three with two channels of 40 um or more is a 1024x8, V and S (1,260.5 um, 47.0 um a channel). That stack and three pairs are 683.1 + 3 x 455.3 = 2,049.0 um wide before any gap or logic band. With two gaps of 60 um, V's clearance of 30 um and an upright band of 465 um the core would be 2,664 um wide (run p4). Turning the line buffers on their side leaves 11.6 um for all gaps and the band.
+
+==================================  ================  =====================================
+Run                                 Arrangement       Result at the goal outline
+==================================  ================  =====================================
+p2                                  V in the band     channels of 18 and 23 um, not placed
+p3                                  S in the band     placed at 45.6%, 1,726 gcell edges over
+p4                                  columns           2,664 um needed, not placed
+==================================  ================  =====================================
+
+The best figure is run p3's. It places at 45.6% and +1.325 ns, but the global route of its placement leaves 1,726 gcell edges over capacity, against 21 for the base arrangement on the base outline by the same measure. The overflow lies in the 202 um of band above V on its side, which carries the decoder and all the traffic that crosses the band, and S's back channel of 15.8 um runs at 105.5% of its capacity. No arrangement of the nine memories keeps the band whole and 40 um at every data edge in 2,034 x 1,355 um, so the outline stays at r18's.
+
 Clock tree
 ~~~~~~~~~~
 
