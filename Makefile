@@ -47,6 +47,7 @@ bench:
 
 include tools/tools.mk
 -include flow/flow.mk
+include eco/eco.mk
 -include flow/trials/trials.mk
 include scripts/checks.mk
 include flow/views.mk
@@ -56,7 +57,7 @@ include flow/views.mk
 # targets and the RTL.
 .PHONY: ci ci-bench ci-layout place-netlist place-equiv place-early
 
-ci: ci-bench ci-layout
+ci: ci-bench ci-layout bench-respin
 
 ci-bench: bench
 
