@@ -176,6 +176,8 @@ module ivtc_cadence_dec #(
   // ACS PIPELINE
   logic                     launch_valid;
   logic [TRELLIS_BITS-1:0]  launch_trellis;
+  logic [TRELLIS_BITS-1:0]  launch_next;
+  logic [1:0]               launch_flags;   // band flags of the trellis in the launch stage
 
   logic [8*STATES-1:0]      bank [TRELLISES];
   logic [TRELLISES-1:0]     bank_write;
@@ -533,6 +535,14 @@ module ivtc_cadence_dec #(
     end
   end
 
+  // The band flags are selected a cycle ahead by the next trellis index, so that the launch
+  // stage has them in a register beside the edit adder.
+  assign launch_next = (launch_valid && launch_trellis != TRELLIS_BITS'(TRELLISES - 1)) ? launch_trellis + TRELLIS_BITS'(1) : '0;
+
+  always_ff @(posedge clk) begin
+    launch_flags <= trellis_flags[2*launch_next +: 2];
+  end
+
   // METRIC BANK READ
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -551,7 +561,7 @@ module ivtc_cadence_dec #(
       read_bm_a       <= level_ca[launch_trellis];
       read_bm_b       <= level_cb[launch_trellis];
       read_bm_r       <= level_r[launch_trellis];
-      read_flags      <= trellis_flags[2*launch_trellis +: 2];
+      read_flags      <= launch_flags;
     end
   end
 

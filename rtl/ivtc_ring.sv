@@ -121,6 +121,7 @@ module ivtc_ring (
   logic [CONFIG_BITS-1:0] config_held;   // no reset, see ring reset rule
 
   // status transfer, ring side
+  logic                   status_rst_n;  // ring reset or core reset
   logic                   status_req_sync;
   logic                   status_ack;
   logic [STATUS_BITS-1:0] status_held;   // driven from the core domain
@@ -336,15 +337,20 @@ module ivtc_ring (
   );
 
   // STATUS CAPTURE
+  // The ring side of the status handshake is reset with the core as well. An acknowledge left
+  // high by a short core reset would otherwise answer the core's first new request, and the
+  // held word could then load while the core writes it.
+  assign status_rst_n = ring_rst_n && core_running;
+
   ivtc_sync u_status_req_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (status_rst_n),
     .d     (status_req),
     .q     (status_req_sync)
   );
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always_ff @(posedge ring_clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
       status_ack <= 1'b0;
     end else begin
       status_ack <= status_req_sync;
