@@ -80,7 +80,7 @@ export CTS_BUF_LIST = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc
 
 # TIMING REPAIR
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.13
 # The flow's wire estimates and the late antenna diodes read slews up to 0.4 ns under sign-off's
 export SLEW_MARGIN = 40
 

@@ -77,7 +77,7 @@ foreach inst [$block getInsts] {
       [expr {[$outline xMax] - $x}] [list [expr {[$outline xMax] + $offset}] $y]]
     lassign [lindex [lsort -real -stride 2 -index 0 $edges] 1] place_x place_y
     set pin [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
-    set buffer [insert_buffer -load_pins $pin -buffer_cell sky130_fd_sc_hd__buf_2 \
+    set buffer [insert_buffer -load_pins $pin -buffer_cell sky130_fd_sc_hd__buf_8 \
       -location [list [expr {$place_x / $dbu}] [expr {$place_y / $dbu}]] \
       -buffer_name memory_input -net_name memory_input]
     set_dont_touch $buffer
