@@ -42,7 +42,7 @@
  
    // STEP COUNTERS
    logic [15:0]              field_count;        // k, fields stepped since reset
-@@ -228,6 +230,7 @@
+@@ -229,6 +231,7 @@
    logic [4:0]               search_preferred_index;
    logic [7:0]               search_preferred_metric;
    logic [4:0]               chosen_index;
@@ -50,7 +50,7 @@
  
    // HISTORY AND TRACEBACK
    logic [1:0]               history_word;
-@@ -337,6 +340,7 @@
+@@ -338,6 +341,7 @@
        field_global_shift <= fld_global_shift;
        field_hysteresis   <= fld_hysteresis;
        field_film_enable  <= fld_film_enable;
@@ -58,7 +58,25 @@
      end
    end
  
-@@ -671,8 +675,9 @@
+@@ -575,8 +579,15 @@
+ 
+     logic [7:0] old;
+ 
+-    assign old           = read_metrics[8*PRED +: 8];
+-    assign edit_taken[s] = below(read_edit, old);
++    assign old = read_metrics[8*PRED +: 8];
++
++    // Under the 2:2 lockout both 2:2 states always take the edit branch, so that their
++    // metrics stay within range of the best state that they can no longer become
++    if (s == 20 || s == 21) begin : g_lockout
++      assign edit_taken[s] = below(read_edit, old) || field_lockout_22;
++    end else begin : g_free
++      assign edit_taken[s] = below(read_edit, old);
++    end
+     assign chosen[s]     = edit_taken[s] ? read_edit : old;
+   end
+ 
+@@ -679,8 +690,9 @@
          pair_index[i]  = 5'(2 * i);
        end
      end
@@ -69,7 +87,7 @@
          quad_metric[i] = pair_metric[2*i+1];
          quad_index[i]  = pair_index[2*i+1];
        end else begin
-@@ -726,7 +731,8 @@
+@@ -734,7 +746,8 @@
      end
    end
  
@@ -104,8 +122,8 @@
 +  logic                   lockout_held;  // no reset, as config_held
  
    // status transfer, ring side
-   logic                   status_req_sync;
-@@ -193,7 +196,7 @@
+   logic                   status_rst_n;  // ring reset or core reset
+@@ -194,7 +197,7 @@
      read_data = 16'd0;
      case (address)
        ADDR_ID:            read_data = ID_VALUE;
@@ -114,7 +132,7 @@
        ADDR_LINE_LENGTH:   read_data = {5'd0, line_length};
        ADDR_FIELD_HEIGHT:  read_data = {5'd0, field_height};
        ADDR_BAND_HEIGHT:   read_data = {6'd0, band_height};
-@@ -247,6 +250,7 @@
+@@ -248,6 +251,7 @@
    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
      if (!ring_rst_n) begin
        film_enable <= RESET_FILM_ENABLE;
@@ -122,7 +140,7 @@
        line_length <= RESET_LINE_LENGTH;
        field_height <= RESET_FIELD_HEIGHT;
        band_height <= RESET_BAND_HEIGHT;
-@@ -261,7 +265,10 @@
+@@ -262,7 +266,10 @@
        hysteresis <= RESET_HYSTERESIS;
      end else if (write_taken) begin
        case (address)
@@ -134,7 +152,7 @@
          ADDR_LINE_LENGTH:   line_length <= write_data[10:0];
          ADDR_FIELD_HEIGHT:  field_height <= write_data[10:0];
          ADDR_BAND_HEIGHT:   band_height <= write_data[9:0];
-@@ -315,6 +322,7 @@
+@@ -316,6 +323,7 @@
          video_cost, band_shift, global_shift, hysteresis,
          film_enable
        };
@@ -142,7 +160,7 @@
      end
    end
  
-@@ -428,6 +436,14 @@
+@@ -434,6 +442,14 @@
      end
    end
  

@@ -1,21 +1,19 @@
 --- a/rtl/ivtc_cadence_dec.sv
 +++ b/rtl/ivtc_cadence_dec.sv
-@@ -186,6 +186,8 @@
+@@ -188,6 +188,7 @@
    logic [TRELLIS_BITS-1:0]  read_trellis;
    logic [8*STATES-1:0]      read_metrics;
    logic [7:0]               read_edit;
-+  logic                     launch_splice;
 +  logic [5:0]               launch_penalty;
    logic [4:0]               read_best_index;
    logic [5:0]               read_bm_a;
    logic [5:0]               read_bm_b;
-@@ -542,11 +544,15 @@
+@@ -552,11 +553,14 @@
      end
    end
  
-+  // Splice rule: a band trellis with both flags set pays half the penalty, rounded down
-+  assign launch_splice  = &trellis_flags[2*launch_trellis +: 2];
-+  assign launch_penalty = launch_splice ? {1'b0, field_penalty[5:1]} : field_penalty;
++  // Splice rule: a band trellis with both band flags set pays half the penalty, rounded down
++  assign launch_penalty = (&launch_flags) ? {1'b0, field_penalty[5:1]} : field_penalty;
 +
    always_ff @(posedge clk) begin
      if (launch_valid) begin
