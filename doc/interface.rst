@@ -141,7 +141,24 @@ Unused bits read 0. The config registers (0x01 to 0x0C) reach the core only thro
 
 LOCKOUT_22 exists only in the respin, where it bars the 2:2 states from the decoder's best-state search (see the specification, Metal-only respin). It travels to the core like FILM_ENABLE and resets to 0 with the ring. In the base it reads 0 and writing it has no effect.
 
-Status registers 0x10 to 0x14 are refreshed by a continuous status transfer from the core, about every 300 ns (six ring cycles). CORE_IN_RESET and PENDING are ring-domain flags and are current. EARLY_SOF is sticky in the core until the core is reset. DECISION, FIELD_COUNT and the active registers return to their reset values while the core is in reset.
+Status registers 0x10 to 0x14 are refreshed by a continuous status transfer from the core. CORE_IN_RESET and PENDING are ring-domain flags and are current. EARLY_SOF is sticky in the core until the core is reset. DECISION, FIELD_COUNT and the active registers return to their reset values while the core is in reset.
+
+Each round of the status transfer takes the core's EARLY_SOF, DECISION, FIELD_COUNT and active values together and loads them into the ring's registers at one ring_clk edge. A round passes four two-flop synchronizers. At the nominal clocks the core's part of each turn (three core_clk cycles, 36.4 ns) fits within one ring_clk cycle, so a round takes six ring_clk cycles (300 ns). A synchronizer that resolves late adds an edge of its own clock, and a round then takes up to nine cycles.
+
+A read shows a change from one of the rising ring_clk edges below, counted after the core_clk edge that made the change, or after the edge at which the ring side of the transfer left its last reset if that is later. The answer to a read gives the registers as they stand after the edge at which its word enters the node.
+
+==================================  ==========  =========
+Synchronizers                       Earliest    Latest
+==================================  ==========  =========
+none resolves late                  3rd edge    9th edge
+any may resolve late                3rd edge    14th edge
+==================================  ==========  =========
+
+The earliest edge is the two synchronizer flops and the load. The latest is a change that just misses the core's capture of one round and is carried by the next.
+
+A ring reset clears the status registers and the ring side of the handshake, and the node leaves reset at the second ring_clk edge after ring_rst_n rises. No round can load before the third edge after that, so the first two words that the node answers read the reset values. The core side is not reset. Its round in progress ends against the cleared acknowledge, and the following rounds carry the current values within the window above.
+
+A core reset clears both sides of the handshake. The ring side enters reset as soon as core_rst_n falls and leaves it at the second ring_clk edge after core_rst_n rises, so the first round after the reset starts from idle on both sides and no acknowledge from before the reset can answer the core's first request.
 
 Contention and ordering
 -----------------------

@@ -553,6 +553,7 @@ module ivtc_tb;
   int ring_pause = 0;
   int ring_lossy = 0;
   logic [31:0] ring_lossy_expect;
+  int ring_free = 0;             // answers are only collected, for the ring reset probe
 
   always @(negedge ring_clk) begin
     if (ring_send.size() > 0 && ring_rst_n && !ring_pause) begin
@@ -569,7 +570,10 @@ module ivtc_tb;
   end
 
   always @(negedge ring_clk) begin
-    if (ring_rst_n && ring_out_valid === 1'b1) begin
+    if (ring_rst_n && ring_out_valid === 1'b1 && ring_free) begin
+      ring_answers.push_back(ring_out_data);
+      last_progress = cycle;
+    end else if (ring_rst_n && ring_out_valid === 1'b1) begin
       ring_answers.push_back(ring_out_data);
       last_progress = cycle;
       if (ring_sent_cycle.size() > 0) begin
@@ -720,6 +724,42 @@ module ivtc_tb;
     ring_sync();
   endtask
 
+  // STATUS AFTER A RING RESET
+  // A read is sent at every ring cycle from the first edge after ring_rst_n rises. Those that enter
+  // while the node is still in reset are lost, and the first two that it answers must read the reset
+  // value, because no status transfer completes before the third edge after the node leaves reset.
+  // One word or two are lost, so DECISION stands second and third to be among the first two answered.
+  int probe_trials = 0;
+
+  function automatic logic [15:0] status_reset_value(input logic [7:0] address);
+    case (address)
+      8'h13:   return 16'd540;
+      8'h14:   return 16'd68;
+      default: return 16'd0;
+    endcase
+  endfunction
+
+  task automatic ring_reset_probe(input real offset);
+    logic [7:0] addresses [6] = '{8'h13, 8'h11, 8'h11, 8'h12, 8'h13, 8'h14};
+    int start;
+    @(posedge ring_clk);
+    #1;
+    start = ring_answers.size();
+    ring_free = 1;
+    foreach (addresses[i]) ring_send.push_back(ring_read_word(addresses[i]));
+    repeat (10) @(negedge ring_clk);
+    ring_free = 0;
+    ring_sent_cycle.delete();
+    probe_trials++;
+    if (ring_answers.size() - start < 2)
+      fail($sformatf("ring reset probe %.1f ns: %0d of 6 reads answered", offset, ring_answers.size() - start));
+    else
+      for (int i = start; i < start + 2; i++)
+        if (ring_answers[i] !== ring_answer_word(ring_answers[i][23:16], status_reset_value(ring_answers[i][23:16])))
+          fail($sformatf("ring reset probe %.1f ns: answer %0d after the reset is %08h, not the register's reset value",
+                         offset, i - start + 1, ring_answers[i]));
+  endtask
+
   // RING RESET SWEEP
   // Each trial commits the other set with no field in progress, so the core loads as soon as the request
   // arrives, and asserts ring_rst_n at an offset from the ring edge that raises the request. The config
@@ -761,6 +801,7 @@ module ivtc_tb;
       ring_rst_n = 1'b0;
       #(60.0);
       ring_rst_n = 1'b1;
+      ring_reset_probe(offset);
       repeat (16) @(negedge ring_clk);
 
       // status after the status transfer has run twice
@@ -790,6 +831,7 @@ module ivtc_tb;
     end
     $display("ring reset sweep: %0d trials from %.1f to %.1f ns, %0d kept the old set, %0d took the new set",
              trials, real'(start_ps) / 1000.0, real'(start_ps + (trials - 1) * step_ps) / 1000.0, kept, taken);
+    $display("ring reset probe: %0d trials", probe_trials);
     if (kept > 0 && taken > 0)
       $display("ring reset sweep: last old set at %.1f ns, first new set at %.1f ns", last_kept, first_taken);
     else
