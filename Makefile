@@ -59,7 +59,7 @@ include flow/views.mk
 
 ci: ci-bench ci-layout bench-respin
 
-ci-bench: bench
+ci-bench: bench bench-checks bench-checks-case
 
 ci-layout: check-floorplan check-floorplan-case place-early place-equiv
 

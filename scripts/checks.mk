@@ -18,7 +18,7 @@ SPARES_STAGE =
 endif
 
 .PHONY: signoff own-checks own-cases scan-check xprop-check spares-check power-sources-check power-sources
-.PHONY: scan-case xprop-case spares-case power-sources-case
+.PHONY: bench-checks scan-case xprop-case spares-case power-sources-case bench-checks-case
 
 # The whole sign-off on the final layout, then the own checks; both run even if the first fails
 signoff: final views
@@ -27,7 +27,7 @@ signoff: final views
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-own-checks: scan-check xprop-check spares-check power-sources-check clock-report check-floorplan views-check
+own-checks: scan-check xprop-check spares-check power-sources-check clock-report check-floorplan views-check bench-checks
 
 scan-check:
 	python3 scripts/scan_shift.py --netlist $(OWN_NETLIST) --work $(CHECKS_WORK)/scan \
@@ -35,6 +35,11 @@ scan-check:
 
 xprop-check:
 	python3 scripts/xprop.py --design design.json --work $(CHECKS_WORK)/xprop --sim "$(SIM_RUN)" --pending $(PENDING)
+
+# The bench's runs with the index and status checkers bound into the RTL. The sign-off bench
+# refuses bind, so these runs are made here.
+bench-checks:
+	python3 scripts/bench_checks.py --design design.json --work $(CHECKS_WORK)/bench --sim "$(SIM_RUN)" --pending $(PENDING)
 
 spares-check:
 	python3 scripts/check_spares.py --def $(OWN_DEF) --spares $(FLOW_RESULTS)/spare_cells.csv \
@@ -54,7 +59,8 @@ define expect_failures
 	sort -u $(2) | comm -23 - $(1).failed | { ! grep . ; } || { echo "$(2): not all listed items failed"; exit 1; }
 endef
 
-own-cases: scan-case xprop-case spares-case power-sources-case clock-report-case check-floorplan-case views-check-case
+own-cases: scan-case xprop-case spares-case power-sources-case clock-report-case check-floorplan-case views-check-case \
+  bench-checks-case
 
 scan-case:
 	mkdir -p $(CHECKS_WORK)/scan_broken
@@ -70,6 +76,21 @@ xprop-case:
 	! python3 scripts/xprop.py --design design.json --rtl-dir $(CHECKS_WORK)/xprop_unreset/rtl \
 	  --work $(CHECKS_WORK)/xprop_unreset --sim "$(SIM_RUN)" > $(CHECKS_WORK)/xprop_unreset/check.log
 	$(call expect_failures,$(CHECKS_WORK)/xprop_unreset/check.log,tests/cases/xprop_unreset/expected.txt)
+
+# bench_case: case folder, RTL patch in it
+define bench_case
+	rm -rf $(CHECKS_WORK)/$(1)
+	mkdir -p $(CHECKS_WORK)/$(1)
+	cp -r rtl $(CHECKS_WORK)/$(1)/rtl
+	cd $(CHECKS_WORK)/$(1) && patch -s -p1 < $(CURDIR)/tests/cases/$(1)/$(2)
+	! python3 scripts/bench_checks.py --design design.json --rtl-dir $(CHECKS_WORK)/$(1)/rtl \
+	  --work $(CHECKS_WORK)/$(1) --sim "$(SIM_RUN)" > $(CHECKS_WORK)/$(1)/check.log
+	$(call expect_failures,$(CHECKS_WORK)/$(1)/check.log,tests/cases/$(1)/expected.txt)
+endef
+
+bench-checks-case:
+	$(call bench_case,index_past_end,launch_past_end.patch)
+	$(call bench_case,status_early,status_reset.patch)
 
 spares-case:
 	mkdir -p $(CHECKS_WORK)/spares_bad
