@@ -118,3 +118,23 @@ Second review
      - serious
      - On a tie the cadence successor of the previous best state wins.
      - bench ``cadence`` (video segment) and ``review`` (still pictures)
+
+Found in verification
+---------------------
+
+The bench's status checker found one more fault after the reviews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A short core reset left the ring side's status acknowledge high, so it answered the core's first new request, and the ring could load the held status word while the core wrote it. In ``resets`` ACTIVE_FIELD_HEIGHT changed at the first ring_clk edge after the core's change, two edges before the synchronizer allows.
+     - serious
+     - The ring side of the status handshake (request synchronizer and acknowledge) is reset by the ring's view of the core reset as well as by the ring reset, in the RTL of the ring node. The refresh window is given in the interface specification, section Registers.
+     - the status checker over every bench run (``make bench-checks``), and its bad case ``status_early``, which restores the old reset and fails in ``resets`` at both stall settings while the bench itself passes
