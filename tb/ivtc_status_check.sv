@@ -135,7 +135,11 @@ module ivtc_status_follow #(
 endmodule
 
 // STATUS REGISTERS
-module ivtc_status_check (
+// Simulation never resolves a synchronizer late, so the registers are held to the 9th edge
+// here, where the interface allows the 14th.
+module ivtc_status_check #(
+  parameter int LAST = 9
+) (
   input logic        core_clk,
   input logic        ring_clk,
   input logic        rst_n,
@@ -161,7 +165,7 @@ module ivtc_status_check (
 
   assign core_active = rst_n && core_running;
 
-  ivtc_status_follow #(.WIDTH(1), .NAME("EARLY_SOF")) u_early_sof (
+  ivtc_status_follow #(.WIDTH(1), .NAME("EARLY_SOF"), .LAST(LAST)) u_early_sof (
     .core_clk    (core_clk),
     .ring_clk    (ring_clk),
     .core_active (core_active),
@@ -170,7 +174,7 @@ module ivtc_status_check (
     .ring_value  (early_sof)
   );
 
-  ivtc_status_follow #(.WIDTH(13), .NAME("DECISION")) u_decision (
+  ivtc_status_follow #(.WIDTH(13), .NAME("DECISION"), .LAST(LAST)) u_decision (
     .core_clk    (core_clk),
     .ring_clk    (ring_clk),
     .core_active (core_active),
@@ -179,7 +183,7 @@ module ivtc_status_check (
     .ring_value  ({both_flags, decision})
   );
 
-  ivtc_status_follow #(.WIDTH(16), .NAME("FIELD_COUNT")) u_field_count (
+  ivtc_status_follow #(.WIDTH(16), .NAME("FIELD_COUNT"), .LAST(LAST)) u_field_count (
     .core_clk    (core_clk),
     .ring_clk    (ring_clk),
     .core_active (core_active),
@@ -188,7 +192,7 @@ module ivtc_status_check (
     .ring_value  (field_count)
   );
 
-  ivtc_status_follow #(.WIDTH(11), .NAME("ACTIVE_FIELD_HEIGHT")) u_active_field (
+  ivtc_status_follow #(.WIDTH(11), .NAME("ACTIVE_FIELD_HEIGHT"), .LAST(LAST)) u_active_field (
     .core_clk    (core_clk),
     .ring_clk    (ring_clk),
     .core_active (core_active),
@@ -197,7 +201,7 @@ module ivtc_status_check (
     .ring_value  (active_field_height)
   );
 
-  ivtc_status_follow #(.WIDTH(10), .NAME("ACTIVE_BAND_HEIGHT")) u_active_band (
+  ivtc_status_follow #(.WIDTH(10), .NAME("ACTIVE_BAND_HEIGHT"), .LAST(LAST)) u_active_band (
     .core_clk    (core_clk),
     .ring_clk    (ring_clk),
     .core_active (core_active),
