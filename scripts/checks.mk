@@ -91,6 +91,7 @@ endef
 bench-checks-case:
 	$(call bench_case,index_past_end,launch_past_end.patch)
 	$(call bench_case,status_early,status_reset.patch)
+	$(call bench_case,status_late,status_request.patch)
 
 spares-case:
 	mkdir -p $(CHECKS_WORK)/spares_bad
