@@ -31,7 +31,7 @@ Figures are from the whole sign-off run `signoff run signoff/ivtc.toml --record`
 | Decision delay | 32 fields | 32 | bench workload |
 | DRC and LVS | clean | clean (memories as the kit's black boxes) | sign-off drc, lvs |
 | Coverage | 90 % lines and branches | 99.59 % lines, 98.45 % branches | sign-off coverage |
-| Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30, 18 of 20 | sign-off mutants |
+| Mutants | 85 % of 30, 70 % of 20 in control | 27 of 30, 19 of 20 (`make bench` at commit f0462cc) | sign-off mutants |
 | Power at the workload | none | 75.0 mW | sign-off power |
 
 ## Status
@@ -87,9 +87,9 @@ The project needs the machine's installed tools: the sign-off command `signoff`,
 The bench (tb/ivtc_tb.sv) drives the block from command scripts that the reference model writes (model/gen_cases.py into tests/cases/) and compares every command, mask, pixel and ring answer with the model's.
 
 * After run f2 the resets runs gained a sweep of 26 ring resets across the config load. The bench, coverage, mutants and gate-level checks were run again on that bench and pass, with the same figures.
-* Four mutants survive. Three of them (13, 24 and 100) change registers whose wrong value is always overwritten before it is used, so we found no input that shows them. The fourth (92) shows the DECISION register two ring cycles early with correct values, and no specified figure bounds that latency.
+* Four mutants survive `make bench` at commit f0462cc. Three of them (13, 24 and 100) change registers whose wrong value is always overwritten before it is used, so we found no input that shows them. The fourth (8) lets the core raise its status request before the ring's acknowledge has fallen, so status changes arrive late. The status checker of `make bench-checks` fails on a hand-written copy of it in every run (bad case status_late), but the sign-off bench has no port-level check of the status refresh window. Mutant 92, which loaded the status registers early, is now caught by the reads after each ring reset in `resets`.
 * The bench covers BANDS = 10 only, since it may not override the design's parameters.
-* The equivalence check lets an unknown of the RTL take any value, because some reads in the decoder can pass the end of their arrays for index values that never occur, as synthesis warns. Test mode is not compared by equivalence. The scan shift simulation covers it.
+* The equivalence check lets an unknown of the RTL take any value, because some reads in the decoder can pass the end of their arrays for index values that never occur, as synthesis warns. The index checker in tb/ivtc_index_check.sv asserts in every bench run that those indices stay within their arrays wherever the value read is used. It is bound into the RTL, so `make bench-checks` runs it outside the sign-off bench, which forbids bind. Test mode is not compared by equivalence. The scan shift simulation covers it.
 * Timing and power figures that involve the memories rest on their typical-only Liberty views with a 10 % derate, so they are estimates.
 * Hold at ff has the least margin, 0.087 ns.
 * The sign-off rtl check proves all but 11 of 24,170 compare points; those 11 (bits of the decoder's best-state search registers) rest on 20,000 random cycles.
