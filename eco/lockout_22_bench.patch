@@ -213,7 +213,16 @@
          self.ring = Config().registers()
  
      # OUTPUT
-@@ -651,6 +656,108 @@
+@@ -464,7 +469,7 @@
+         extra = dict(src_alt=100 + 7 * t, alt_k0=0, alt_k1=1)
+         # stripes over region (9, 5) set its (n-1, n) flag in some fields
+         if i % 3 == 0 and 6 <= i < 24:
+-            extra.update(overlay=t & 7, overlay_k0=9, overlay_lines=26, overlay_x0=10, overlay_samples=32)
++            extra.update(overlay=t & 7, overlay_k0=9, overlay_lines=32, overlay_x0=10, overlay_samples=32)
+         case.send(bars(t, 3 + film_source("32", 0, t), **extra), gap=40)
+         t += 1
+     case.quiet()
+@@ -654,6 +659,108 @@
      case.read_status_block()
      return case
  

@@ -24,10 +24,20 @@
              for s in range(STATES):
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -622,6 +622,36 @@
+@@ -464,7 +464,7 @@
+         extra = dict(src_alt=100 + 7 * t, alt_k0=0, alt_k1=1)
+         # stripes over region (9, 5) set its (n-1, n) flag in some fields
+         if i % 3 == 0 and 6 <= i < 24:
+-            extra.update(overlay=t & 7, overlay_k0=9, overlay_lines=32, overlay_x0=10, overlay_samples=32)
++            extra.update(overlay=t & 7, overlay_k0=9, overlay_lines=26, overlay_x0=10, overlay_samples=32)
+         case.send(bars(t, 3 + film_source("32", 0, t), **extra), gap=40)
+         t += 1
+     case.quiet()
+@@ -621,6 +621,39 @@
+     case.read_status_block()
      return case
  
- 
++
 +def case_splice():
 +    case = Case("splice", "a splice with both band flags in band 3 alone, film starting and changing phase elsewhere")
 +    cfg = small_config(field_height=40, penalty=39, video_cost=30, hysteresis=1)
@@ -48,7 +58,10 @@
 +            alt = 200 + film_source("32", 0, t)
 +        else:
 +            alt = 400 + film_source("32", 0, t - cut)
-+        case.send(bars(t, main, src_alt=alt, alt_k0=12, alt_k1=16), gap=40)
++        # late in the run two lines of region (6, 5) comb a little, under the region threshold's
++        # higher bits
++        extra = dict(overlay=t & 7, overlay_k0=24, overlay_lines=26, overlay_x0=10, overlay_samples=16) if t >= 96 else {}
++        case.send(bars(t, main, src_alt=alt, alt_k0=12, alt_k1=16, **extra), gap=40)
 +        if t % 4 == 3:
 +            case.op(OP_WAIT_DET)
 +            case.op(OP_WAIT_CORE, 2000)
@@ -57,10 +70,9 @@
 +    case.read_status_block()
 +    return case
 +
-+
+ 
  def case_ring():
      case = Case("ring", "every register, errors, pass-through, busy refusal, commit sweep")
-     case.op(OP_POLL_PENDING)
 --- a/tb/ivtc_tb.sv
 +++ b/tb/ivtc_tb.sv
 @@ -101,6 +101,7 @@
