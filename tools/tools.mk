@@ -15,16 +15,32 @@ SYNTH_SETTINGS = BANDS=$(BANDS) $(CELL_LIB) $(MACRO_LIBS) $(LEFS) $(TOOL_VERSION
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(MACRO_LIBS)
-	@mkdir -p $(SYNTH_DIR)
-	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_BANDS=$(BANDS) SYNTH_RTL="$(RTL)" \
+# synthesize: output folder, RTL files
+define synthesize
+	@mkdir -p $(1)
+	SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_BANDS=$(BANDS) SYNTH_RTL="$(2)" \
 	SYNTH_CELL_LIB=$(CELL_LIB) SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_SDC=$(FLOW_SDC) \
-	    $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -h "FLOW-040\|FLOW-042\|PROOF-001" $(SYNTH_DIR)/synth.log
-	python3 tools/netlist.py test-enables $(SYNTH_DIR)/ivtc.gates.v $@.part
-	python3 tools/netlist.py counts $@.part $(SYNTH_DIR)/cells.txt
+	    $(SYNTH) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
+	grep -h "FLOW-040\|FLOW-042\|PROOF-001" $(1)/synth.log
+	python3 tools/netlist.py test-enables $(1)/ivtc.gates.v $@.part
+	python3 tools/netlist.py counts $@.part $(1)/cells.txt
 	mv $@.part $@
-	cat $(SYNTH_DIR)/cells.txt
+	cat $(1)/cells.txt
+endef
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(MACRO_LIBS)
+	$(call synthesize,$(SYNTH_DIR),$(RTL))
+
+# The respin's patched copies of the RTL, for the sign-off of each stage
+ECO_SYNTH_INPUTS = tools/synth.tcl tools/netlist.py tools/tools.mk $(wildcard constraints/*.sdc)
+
+build/eco/%/synth/inputs.sha256: build/eco/%/design.json FORCE
+	$(call stamp,$(wildcard build/eco/$*/rtl/*.sv) $(ECO_SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+.PRECIOUS: build/eco/%/synth/inputs.sha256 build/eco/%/synth/ivtc.v
+
+build/eco/%/synth/ivtc.v: build/eco/%/synth/inputs.sha256 $(MACRO_LIBS)
+	$(call synthesize,build/eco/$*/synth,$(sort $(wildcard build/eco/$*/rtl/*.sv)))
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
