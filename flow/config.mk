@@ -61,10 +61,12 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/hooks/post_detail_place.tcl
 # SCAN AND SPARES
 export SCAN_CHAINS_CORE = 8
 export SCAN_CHAINS_RING = 1
-# Spare groups: share of the logic area, reach in um, and units that get a finer grid
+# Spare groups: share of the logic area, reach in um, and the unit that gets a finer grid. The
+# late changes land in the decoder, whose add-compare-select and search stages took some forty
+# spare cells in a trial of the respin.
 export SPARE_AREA_SHARE = 0.03
 export SPARE_REACH = 150
-export SPARE_DENSE_UNITS = u_dec u_rpath
+export SPARE_DENSE_UNITS = u_dec
 
 # CLOCK TREE
 # Timing repair waits for the post-tree hook, which reads the constraints again so that the
