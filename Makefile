@@ -49,6 +49,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include eco/eco.mk
 -include flow/trials/trials.mk
+include flow/respin.mk
 include scripts/checks.mk
 include flow/views.mk
 

@@ -1,0 +1,463 @@
+# Steps shared by the respin's layout stages. A stage reads the routed database, rewires spare
+# cells and existing nets by instance and pin, and reroutes only the nets whose pins changed.
+set ::eco_block [ord::get_db_block]
+set ::eco_touched [dict create]
+set ::eco_spares {}
+
+# Names come back from the database with escaped brackets, and are looked up without them
+proc eco_inst {name} {
+  set inst [$::eco_block findInst [string map {\\[ [ \\] ]} $name]]
+  if {$inst == "NULL"} {
+    utl::error FLW 950 "Instance $name is not in the base layout."
+  }
+  return $inst
+}
+
+proc eco_iterm {inst_name pin} {
+  set iterm [[eco_inst $inst_name] findITerm $pin]
+  if {$iterm == "NULL"} {
+    utl::error FLW 951 "Instance $inst_name has no pin $pin."
+  }
+  return $iterm
+}
+
+proc eco_pin_net {inst_name pin} {
+  set net [[eco_iterm $inst_name $pin] getNet]
+  if {$net == "NULL"} {
+    utl::error FLW 952 "Pin $inst_name/$pin is not connected."
+  }
+  return $net
+}
+
+proc eco_touch {net} {
+  dict set ::eco_touched [$net getName] $net
+}
+
+proc eco_new_net {name} {
+  if {[$::eco_block findNet $name] != "NULL"} {
+    utl::error FLW 953 "Net $name is already in the layout."
+  }
+  set net [odb::dbNet_create $::eco_block $name]
+  $net setSigType SIGNAL
+  eco_touch $net
+  return $net
+}
+
+# Reconnect one pin. The spare's tie net and the pin's new net are both rerouted.
+proc eco_connect {inst_name pin net} {
+  set iterm [eco_iterm $inst_name $pin]
+  set old [$iterm getNet]
+  if {$old != "NULL"} {
+    eco_touch $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  eco_touch $net
+}
+
+# A register by its RTL name, whatever suffix synthesis gave its instance
+proc eco_register {name} {
+  set found {}
+  set prefix "[string map {[ \\[ ] \\]} $name]\$"
+  foreach inst [$::eco_block getInsts] {
+    if {[string first $prefix [$inst getName]] == 0} {
+      lappend found [string map {\\[ [ \\] ]} [$inst getName]]
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 959 "Register $name matches [llength $found] instances."
+  }
+  return [lindex $found 0]
+}
+
+# Centre of an instance in database units
+proc eco_centre {inst_name} {
+  set box [[eco_inst $inst_name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Centres of the cells on a net, scan inputs left out
+proc eco_net_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] != "SCD"} {
+      lappend points [eco_centre [[$iterm getInst] getName]]
+    }
+  }
+  return $points
+}
+
+# The free spare of a kind (nand2, nor2, inv, mux2, xor2, or flop on core_clk or ring_clk)
+# nearest the middle of the given points. Ties go to the lower group number, so that the
+# choice repeats exactly.
+proc eco_pick_quiet {kind points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  set x [expr {$x / [llength $points]}]
+  set y [expr {$y / [llength $points]}]
+  if {![info exists ::eco_spare_cells]} {
+    set ::eco_spare_cells {}
+    foreach inst [$::eco_block getInsts] {
+      if {[string match spare_g* [$inst getName]]} {
+        lappend ::eco_spare_cells $inst
+      }
+    }
+  }
+  set best {}
+  foreach inst $::eco_spare_cells {
+    set name [$inst getName]
+    if {![regexp {^spare_g\d+_(nand2|nor2|inv|mux2|xor2|flop\d)$} $name -> type]} {
+      continue
+    }
+    if {[string match flop* $type]} {
+      set clock [[[$inst findITerm CLK] getNet] getName]
+      set type [expr {[string match *ring_clk $clock] ? "flop_ring" : "flop_core"}]
+    }
+    if {$type != $kind || [lsearch -exact $::eco_spares $inst] >= 0 || ![eco_tied $inst]} {
+      continue
+    }
+    lassign [eco_centre $name] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best == {} || $distance < $best_distance || ($distance == $best_distance && $name < $best)} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Distance from a cell to the middle of the given points, in database units
+proc eco_distance {inst_name points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0] / [llength $points]}]
+    set y [expr {$y + [lindex $point 1] / [llength $points]}]
+  }
+  lassign [eco_centre $inst_name] cx cy
+  return [expr {abs($cx - $x) + abs($cy - $y)}]
+}
+
+proc eco_pick {kind points} {
+  set best [eco_pick_quiet $kind $points]
+  if {$best == {}} {
+    utl::error FLW 949 "No free spare of kind $kind is left."
+  }
+  return [eco_spare $best]
+}
+
+# A spare is free while every input but the scan and clock pins is on its group's ties
+proc eco_tied {inst} {
+  foreach iterm [$inst getITerms] {
+    set mterm [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || [regexp {^(CLK|SCD|SCE)$} $mterm]} {
+      continue
+    }
+    if {![regexp {^spare_g\d+_(low|high)$} [[$iterm getNet] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The spares that a stage takes, with the distance from each to the nearest pin of the
+# existing nets that it joins, for the spare-cell map
+proc eco_report_spares {path change} {
+  set dbu [$::eco_block getDbUnitsPerMicron]
+  set file [open $path w]
+  puts $file "instance,cell,change,output,x_um,y_um,joins_um"
+  foreach inst $::eco_spares {
+    lassign [eco_centre [$inst getName]] x y
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} {
+        set output [string map {\\[ [ \\] ]} [[$iterm getNet] getName]]
+      }
+    }
+    set nearest {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net == "NULL" || [$net isSpecial] || [regexp {^(eco_|spare_g)} [$net getName]]
+          || [regexp {^(CLK|SCD|SCE)$} [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      foreach point [eco_net_points $net] {
+        if {[lindex $point 0] == $x && [lindex $point 1] == $y} {
+          continue
+        }
+        set distance [expr {(abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)) / double($dbu)}]
+        if {$nearest == {} || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+    }
+    puts $file [format "%s,%s,%s,%s,%.2f,%.2f,%s" [$inst getName] [[$inst getMaster] getName] $change $output \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$nearest == {} ? "" : [format %.0f $nearest]}]]
+  }
+  close $file
+}
+
+# Spares are used only where they are still tied, so that no stage takes a cell twice
+proc eco_spare {inst_name} {
+  if {![string match spare_g* $inst_name]} {
+    utl::error FLW 954 "$inst_name is not a spare cell."
+  }
+  set inst [eco_inst $inst_name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![string match spare_g*_low [[$iterm getNet] getName]] \
+        && ![string match spare_g*_high [[$iterm getNet] getName]]} {
+      set mterm [[$iterm getMTerm] getName]
+      if {![regexp {^(CLK|SCD|SCE)$} $mterm]} {
+        utl::error FLW 955 "Spare $inst_name is already in use (pin $mterm)."
+      }
+    }
+  }
+  # Spares are held against repair; the hold is lifted only for the pins being rewired.
+  if {[lsearch -exact $::eco_spares $inst] >= 0} {
+    utl::error FLW 948 "Spare $inst_name is taken twice."
+  }
+  $inst setDoNotTouch 0
+  lappend ::eco_spares $inst
+  return $inst_name
+}
+
+proc eco_hold_spares {} {
+  foreach inst $::eco_spares {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Output net of a spare: a new net of the given name
+proc eco_output {inst_name pin name} {
+  set net [eco_new_net $name]
+  eco_connect $inst_name $pin $net
+  return $net
+}
+
+# The cell that drives a net, as {instance pin}
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+  }
+  utl::error FLW 956 "Net [$net getName] has no driver."
+}
+
+# Moves the loads of one net to another, leaving scan inputs and the named pins
+proc eco_move_loads {from to {keep {}}} {
+  set moved 0
+  foreach iterm [$from getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[[$iterm getMTerm] getName] == "SCD" || [lsearch -exact $keep $pin] >= 0} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $to
+    incr moved
+  }
+  eco_touch $from
+  eco_touch $to
+  return $moved
+}
+
+# Points gathered into clusters no wider than the reach in um: the two nearest clusters are
+# joined while the joined one stays within reach, so that one spare serves each cluster
+proc eco_clusters {points reach} {
+  set reach [expr {$reach * [$::eco_block getDbUnitsPerMicron]}]
+  set clusters [lmap point $points {list $point}]
+  while {1} {
+    set best {}
+    for {set i 0} {$i < [llength $clusters]} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $clusters]} {incr j} {
+        set joined [concat [lindex $clusters $i] [lindex $clusters $j]]
+        set width 0
+        foreach a $joined {
+          foreach b $joined {
+            set width [expr {max($width, abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]))}]
+          }
+        }
+        if {$width <= $reach && ($best == {} || $width < [lindex $best 0])} {
+          set best [list $width $i $j]
+        }
+      }
+    }
+    if {$best == {}} {
+      return $clusters
+    }
+    lassign $best width i j
+    set joined [concat [lindex $clusters $i] [lindex $clusters $j]]
+    set clusters [lreplace [lreplace $clusters $j $j] $i $i $joined]
+  }
+}
+
+# A hook net found by its function, with the sense in which it computes it
+proc eco_hook {name} {
+  set net_name $::hook($name)
+  if {[string index $net_name 0] == "\\"} {
+    set net_name [string map {[ \\[ ] \\]} [string range $net_name 1 end]]
+  }
+  set net [$::eco_block findNet $net_name]
+  if {$net == "NULL"} {
+    utl::error FLW 947 "Hook $name, net $::hook($name), is not in the layout."
+  }
+  return [list $net $::hook($name,inverted)]
+}
+
+# A spare inverter beside the driver when a net has the other sense, so that the result always
+# computes the hook
+proc eco_true {hook name} {
+  lassign $hook net inverted
+  if {!$inverted} {
+    return $net
+  }
+  return [eco_inverter [list [eco_centre [lindex [eco_driver $net] 0]]] $net $name]
+}
+
+# Gates a select in its own sense, among its loads, and moves every load of the select behind
+# the gate, so that the select's own driver still drives the long wire. With mode or the select
+# becomes f | term, with mode andnot f & !term. Both take the term in its true sense: as
+# !(select | term) into an INV where the select is true to f | term, else as a NOR2 of the
+# inverted select and the term, whose NOR2 then drives the loads. Returns the NOR2 and its term
+# pin, which the caller joins.
+proc eco_gate_select {hook mode name} {
+  lassign $hook select inverted
+  set points {}
+  foreach iterm [$select getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] != "SCD"} {
+      lappend points [eco_centre [[$iterm getInst] getName]]
+    }
+  }
+  set gated [eco_new_net $name]
+  set moved [eco_move_loads $select $gated]
+  set inv [eco_pick inv $points]
+  set nor [eco_pick nor2 [list [eco_centre $inv]]]
+  if {($mode == "or") == !$inverted} {
+    eco_connect $nor A $select
+    eco_connect $inv A [eco_output $nor Y ${name}_n]
+    eco_connect $inv Y $gated
+  } else {
+    eco_connect $inv A $select
+    eco_connect $nor A [eco_output $inv Y ${name}_n]
+    eco_connect $nor Y $gated
+  }
+  utl::info FLW 946 "[$select getName]: $moved loads moved behind $nor and $inv"
+  return [list $nor B]
+}
+
+# A net taken far from its nearest pin goes through spare repeaters set along the straight line
+# from that pin to the point where it is needed, no further apart than the reach in um, so that
+# no 1x cell drives a long wire. A MUX2 whose select and input A1 stay on its group's low tie
+# is a buffer, with the strongest output of the spare cells; where MUX2 are short, pairs of INV
+# or of other inverters serve, counted from the driver. Within reach the net itself is returned.
+proc eco_repeat {net point reach name {kind mux2}} {
+  lassign $point x1 y1
+  set nearest {}
+  foreach pin_point [eco_net_points $net] {
+    set distance [expr {abs([lindex $pin_point 0] - $x1) + abs([lindex $pin_point 1] - $y1)}]
+    if {$nearest == {} || $distance < $nearest} {
+      set nearest $distance
+      lassign $pin_point x0 y0
+    }
+  }
+  if {$kind == "inv"} {
+    lassign [eco_centre [lindex [eco_driver $net] 0]] x0 y0
+  }
+  set step [expr {$reach * [$::eco_block getDbUnitsPerMicron]}]
+  set hops [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / double($step)))}]
+  if {$kind == "inv" && $hops > 1 && $hops % 2} {
+    incr hops
+  }
+  for {set hop 1} {$hop < $hops || ($kind == "inv" && $hop == $hops && $hops > 1)} {incr hop} {
+    # pairs of INV start beside the driver, so that it sees a stub, and end at the point
+    set fraction [expr {$kind == "inv" ? ($hop - 1) / double($hops - 1) : $hop / double($hops)}]
+    set waypoint [list [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]]
+    if {$kind == "inv"} {
+      set net [eco_inverter [list $waypoint] $net ${name}_$hop]
+    } else {
+      set cell [eco_pick $kind [list $waypoint]]
+      eco_connect $cell A0 $net
+      set net [eco_output $cell X ${name}_$hop]
+    }
+  }
+  return $net
+}
+
+# An inverter from whichever is nearer, a free INV or a free NAND2 whose input B moves to its
+# group's high tie. Returns the output net, which takes the given name.
+proc eco_inverter {points input name} {
+  set inv [eco_pick_quiet inv $points]
+  set nand [eco_pick_quiet nand2 $points]
+  if {$inv == {} && $nand == {}} {
+    utl::error FLW 945 "No free INV or NAND2 is left."
+  }
+  if {$nand != {} && ($inv == {} || [eco_distance $nand $points] < [eco_distance $inv $points])} {
+    set cell [eco_spare $nand]
+    regexp {^(spare_g\d+)_} $cell -> group
+    eco_connect $cell A $input
+    eco_connect $cell B [$::eco_block findNet ${group}_high]
+  } else {
+    set cell [eco_spare $inv]
+    eco_connect $cell A $input
+  }
+  return [eco_output $cell Y $name]
+}
+
+# A register with a load enable: a MUX2 in front of a spare flop, selected by the enable in
+# its own sense. The flop's output net, which also feeds the next scan element, takes the name
+# NAME_q, so that the sign-off can name the register; its input net is NAME_d. The MUX2 may be
+# picked by the caller.
+proc eco_enabled_flop {flop enable data name {mux ""}} {
+  lassign $enable select inverted
+  if {$mux == ""} {
+    set mux [eco_pick mux2 [list [eco_centre $flop]]]
+  }
+  set select [eco_repeat $select [eco_centre $mux] 250 ${name}_enable]
+  set q [eco_pin_net $flop Q]
+  $q rename ${name}_q
+  eco_touch $q
+  eco_connect $mux S $select
+  eco_connect $mux [expr {$inverted ? "A1" : "A0"}] $q
+  eco_connect $mux [expr {$inverted ? "A0" : "A1"}] $data
+  eco_connect $flop D [eco_output $mux X ${name}_d]
+  return $q
+}
+
+proc eco_routing_setup {} {
+  set_global_routing_layer_adjustment met1 0.35
+  set_global_routing_layer_adjustment met2 0.3
+  set_global_routing_layer_adjustment met3 0.15
+  set_global_routing_layer_adjustment met4 0.15
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# Old wires of every touched net go, and the router draws them again on met1 to met4.
+# Antennas are cured by metal bridges alone, since no diode may be added.
+proc eco_reroute {report_dir} {
+  set names [lsort [dict keys $::eco_touched]]
+  utl::info FLW 958 "Rerouting [llength $names] nets: [join $names { }]"
+  dict for {name net} $::eco_touched {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  eco_hold_spares
+  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+  set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) \
+    -bridge_antennas -output_drc $report_dir/eco_route_drc.rpt -verbose 1]
+  detailed_route {*}$route_args
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas -jumper_only
+    detailed_route {*}$route_args
+  }
+}

@@ -1,0 +1,131 @@
+# 2:2 LOCKOUT
+# CONTROL bit 2 in a spare ring flop, its held-word copy in a second ring flop, the core
+# shadow and the decoder's field-set copy in spare core flops, and the gates that keep states
+# 20 and 21 out of the best-state search and on the edit branch. The nets that these cut into
+# are found by their function (flow/respin/find_hooks.py), and each spare is the free one of
+# its kind nearest the logic that it joins.
+source $::env(PROJECT_FLOW)/respin/eco_steps.tcl
+source $::env(ECO_HOOKS)
+read_db $::env(ECO_INPUT)
+set ::eco_block [ord::get_db_block]
+eco_routing_setup
+set_thread_count $::env(NUM_CORES)
+global_route -start_incremental
+
+# EXISTING NETS
+set film_enable [eco_register u_ring.film_enable]
+set film_shadow [eco_register u_ring.cfg_film_enable]
+set held_word [eco_register {u_ring.config_held[0]}]
+set field_word [eco_register {u_dec.field_penalty[0]}]
+set write_data [eco_pin_net [eco_register {u_ring.in_data[2]}] Q]
+set ring_reset [eco_pin_net $film_enable SET_B]
+set core_reset [eco_pin_net [eco_register {u_ring.cfg_penalty[0]}] RESET_B]
+set held_load [list [eco_pin_net $held_word DE] 0]
+set field_load [list [eco_pin_net $field_word DE] 0]
+
+# LOCKOUT_22 REGISTER AND HELD WORD
+# Each flop keeps its scan output net, which now also carries the bit. The register resets
+# with the ring, and the held word has no reset, like the rest of it.
+set register [eco_pick flop_ring [list [eco_centre $film_enable]]]
+set register_q [eco_enabled_flop $register [eco_hook control_write] $write_data eco_lockout_register]
+eco_connect $register RESET_B $ring_reset
+
+set held [eco_pick flop_ring [list [eco_centre $held_word]]]
+set held_q [eco_enabled_flop $held $held_load $register_q eco_lockout_held]
+
+
+# BEST-STATE SEARCH AND EDIT BRANCH
+# The quad of states 20 to 23 takes the pair of 22 and 23, and both 2:2 states take the edit
+# branch. The lockout term of each gate is joined below, from the field set.
+set term_pins {}
+lappend term_pins [eco_gate_select [eco_hook quad_select] or eco_lockout_quad]
+lappend term_pins [eco_gate_select [eco_hook edit_20] or eco_lockout_edit_20]
+lappend term_pins [eco_gate_select [eco_hook edit_21] or eco_lockout_edit_21]
+
+# TIE RULE
+# The preferred index is barred under the lockout when it is 20 or 21 (bits 4 to 1 are 1010).
+# The gate on the tie select is placed first, among its loads, and the decode beside it.
+set preferred {}
+for {set bit 0} {$bit < 5} {incr bit} {
+  lappend preferred [eco_pin_net [eco_register "u_dec.search_preferred_index\[$bit\]"] Q]
+}
+lassign [eco_gate_select [eco_hook tie_select] andnot eco_lockout_tie] tie_gate tie_pin
+set tie_point [list [eco_centre $tie_gate]]
+set barred_nand [eco_pick nand2 $tie_point]
+set high_bits [eco_pick nand2 $tie_point]
+set low_bits [eco_pick nor2 [list [eco_centre $barred_nand]]]
+eco_connect $low_bits A [lindex $preferred 3]
+eco_connect $low_bits B [lindex $preferred 1]
+eco_connect $high_bits A [lindex $preferred 4]
+eco_connect $high_bits B [lindex $preferred 2]
+eco_connect $barred_nand B [eco_output $low_bits Y eco_lockout_index_low]
+set barred_n [eco_output $barred_nand Y eco_lockout_barred_n]
+set high_n [eco_output $high_bits Y eco_lockout_index_high_n]
+set barred_gate [eco_pick nor2 $tie_point]
+eco_connect $barred_gate A $high_n
+eco_connect $barred_gate B $barred_n
+eco_connect $tie_gate $tie_pin [eco_output $barred_gate Y eco_lockout_barred]
+lappend term_pins [list $barred_nand A]
+
+# CORE SHADOW AND FIELD SET
+# The decoder reads the bit in four places some 300 um apart. The field-set copy is loaded from
+# the shadow with the rest of the field set, and the shadow resets with the core.
+set readers [lmap term $term_pins {eco_centre [lindex $term 0]}]
+
+# The shadow stands among the readers too, and the held word and the load enable reach it
+# through repeaters from the ring node.
+set shadow [eco_pick flop_core $readers]
+set held_here [eco_repeat $held_q [eco_centre $shadow] 250 eco_lockout_held_repeat]
+set shadow_q [eco_enabled_flop $shadow [eco_hook shadow_load] $held_here eco_lockout_shadow]
+eco_connect $shadow RESET_B $core_reset
+
+# One field-set flop stands in the middle of the largest cluster of readers, and the other
+# clusters take the bit through pairs of INV from beside it.
+set clusters [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [eco_clusters $readers 220]]
+set field_mux [eco_pick mux2 [lindex $clusters 0]]
+set field [eco_pick flop_core [lindex $clusters 0]]
+set lockout [eco_enabled_flop $field $field_load $shadow_q eco_lockout_field $field_mux]
+set index 0
+foreach cluster $clusters {
+  set x 0
+  set y 0
+  foreach point $cluster {
+    set x [expr {$x + [lindex $point 0] / [llength $cluster]}]
+    set y [expr {$y + [lindex $point 1] / [llength $cluster]}]
+  }
+  set here [expr {$index ? [eco_repeat $lockout [list $x $y] 100 eco_lockout_field_repeat$index inv] : $lockout}]
+  foreach term $term_pins point $readers {
+    if {[lsearch -exact $cluster $point] >= 0} {
+      eco_connect {*}$term $here
+    }
+  }
+  incr index
+}
+
+# READ BACK
+# A read of CONTROL sets answer bit 2 from the register: the read select, the two halves of
+# the CONTROL decode and the register, ORed into the answer register's input.
+set read_select [eco_true [eco_hook read_select] eco_lockout_read_select]
+set address_a [eco_true [eco_hook control_address_a] eco_lockout_address_a]
+set address_b [eco_true [eco_hook control_address_b] eco_lockout_address_b]
+set answer_flop [eco_register {u_ring.ring_out_data[2]}]
+set answer [eco_pin_net $answer_flop D]
+set answer_nor [eco_pick nor2 [list [eco_centre [lindex [eco_driver $answer] 0]]]]
+set answer_inv [eco_pick inv [list [eco_centre $answer_nor]]]
+set read_nor [eco_pick nor2 [list [eco_centre $answer_nor]]]
+set read_nand [eco_pick nand2 [eco_net_points $read_select]]
+set register_nand [eco_pick nand2 [list [eco_centre $read_nor]]]
+eco_connect $read_nand A $read_select
+eco_connect $read_nand B $address_a
+eco_connect $register_nand A $address_b
+eco_connect $register_nand B $register_q
+eco_connect $read_nor A [eco_output $read_nand Y eco_lockout_read_n]
+eco_connect $read_nor B [eco_output $register_nand Y eco_lockout_register_n]
+eco_connect $answer_nor A $answer
+eco_connect $answer_nor B [eco_output $read_nor Y eco_lockout_read]
+eco_connect $answer_inv A [eco_output $answer_nor Y eco_lockout_answer_n]
+eco_connect $answer_flop D [eco_output $answer_inv Y eco_lockout_answer]
+
+eco_report_spares $::env(ECO_SPARES) lockout
+eco_reroute $::env(REPORTS_DIR)
+write_db $::env(ECO_OUTPUT)
