@@ -8,7 +8,28 @@ def = "build/eco/respin/layout/ivtc.def"
 gds = "build/eco/respin/layout/ivtc.gds"
 
 # FROZEN
-# [frozen] table of the respin's unchanged layers and instances goes here.
+# A metal-only change of the base's routed layout: the cells, their places and the fill, the
+# clock tree, the pins and the outline stay as they are, and li1 and met5 carry no new shape.
+[frozen]
+start = "build/flow/results/sky130hd/ivtc/base/6_final.def"
+keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["li1", "met5"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # MACROS
 [[macro]]
@@ -61,7 +82,10 @@ from = ["u_ring.status_held"]
 reason = "status word held in the core domain from before the request rises until the acknowledge returns, and captured by the ring under the synchronized request"
 
 # LOCKOUT CROSSING
-# [[crossing]] of LOCKOUT_22 from the ring to the core goes here.
+[[crossing]]
+scheme = "qualified"
+from = ["eco_lockout_held_q"]
+reason = "LOCKOUT_22's copy in the held word, a spare ring flop loaded with the rest of the held word and loaded by the core's shadow under the same synchronized request"
 
 # TEST
 [[inserted]]

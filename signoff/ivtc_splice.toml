@@ -8,7 +8,28 @@ def = "build/eco/splice/layout/ivtc.def"
 gds = "build/eco/splice/layout/ivtc.gds"
 
 # FROZEN
-# [frozen] table of the respin's unchanged layers and instances goes here.
+# A metal-only change of the base's routed layout: the cells, their places and the fill, the
+# clock tree, the pins and the outline stay as they are, and li1 and met5 carry no new shape.
+[frozen]
+start = "build/flow/results/sky130hd/ivtc/base/6_final.def"
+keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["li1", "met5"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # MACROS
 [[macro]]
