@@ -353,19 +353,20 @@ When both band flags of a band trellis are set for a step, that trellis's edit b
 
 The halving rounds down, so a PENALTY of 1 becomes 0. The flags are the band flags of the field being stepped, the same two bits that the DECISION register counts. The global trellis carries no band flags, so its penalty is never halved. The halved penalty is at most the full one, so the metric range of the add-compare-select (126) and the modulo comparison are unchanged.
 
-The change sits in the launch stage of the decoder pipeline. That stage already selects the launched trellis's two flags for the status count and forms ``best + PENALTY`` into the edit register, so the halved penalty is selected there in the same cycle, and no new register is needed. The requirement's estimate of one flop is therefore not used.
+The change sits in the launch stage of the decoder pipeline, which forms ``best + PENALTY`` into the edit register. The base selects the launched trellis's two band flags a cycle ahead, by the next trellis index, into a register of that stage (``launch_flags``), so the halving select comes from flops at the start of the cycle and adds nothing to the edit adder's path, which is the stage's longest. The flop of the requirement's estimate is that register, and it is part of the base. A first trial that took the flags from the combinational select in the same cycle missed setup by 1.76 ns at ss (review case R3.1).
 
 2:2 lockout
 ~~~~~~~~~~~
 
 CONTROL bit 2, LOCKOUT_22, reset 0, bars both 2:2 states (20 and 21) from every trellis's best state. With the bit clear the respin behaves exactly as the base. The bit travels like every config bit: the ring keeps it in the register, copies it into the held word, and the core loads it into its shadow under the same load as the rest of the set. The decoder copies the shadow into its field set when a step starts, in the same cycle as PENALTY and the other field parameters. Those come from the set in force when the field started, while LOCKOUT_22 comes from the shadow at the step's start, so a transfer loaded between the start of field n and its step applies the lockout to step n, one field before its other parameters. This saves two flops, and the bit is a product setting that is written once.
 
-While the field set has the bit, the best-state search of each trellis leaves out states 20 and 21:
+While the field set has the bit, every trellis treats states 20 and 21 as follows:
 
-* The quad of states 20 to 23 takes the better of 22 and 23.
+* Both always take the edit branch, ``e(20) = e(21) = 1``, so their new metrics are ``best + PENALTY + bm`` and stay within 126 of every other state, as in the base.
+* The best-state search leaves them out. The quad of states 20 to 23 takes the better of 22 and 23.
 * The tie rule applies only where the successor of the previous best is neither 20 nor 21. Otherwise the lowest index of the minimum wins.
 
-The metrics and branches of states 20 and 21 are not held. They are updated as before, the edit branch still enters them, and so the metric range is unchanged. Only the choice of best state changes, so no edit branch can come from a 2:2 state and the traceback never enters one from a step that had the bit. A decision traces 32 steps back, so once the bit has been in the field set for 32 consecutive steps and stays there, no decision names state 20 or 21. In the 32 steps after the bit is set, decisions can still describe fields stepped before it.
+Without the forced edit branch the two states, which can no longer become the best, would drift below it on 2:2 material until their metrics lay more than 128 from the best, and the modulo order would break once the bit is cleared (review case R3.2). Since no edit branch can come from a 2:2 state and both 2:2 states leave for the stored best at once, the traceback never stays in one across a step that had the bit. The last survivor word of a traceback holds the best state of the step before it, so once the bit has been in the field set for 33 consecutive steps and stays there, no decision names state 20 or 21. Before that, decisions can still describe fields stepped without it.
 
 =======================  ==========================================================================
 Event                    Effect on LOCKOUT_22
