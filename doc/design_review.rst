@@ -19,7 +19,7 @@ First review
      - No base unit read the per-band comb flags at the ACS stage, so synthesis would remove them and the splice-rule respin would need far more than 20 gates and a flop.
      - serious
      - Band flags are stored with the band's sums, travel with the trellis index to the ACS stage and feed the status count of bands with both flags set (DECISION bits 15:8).
-     - bench ``firstline`` and ``review`` (count read over the ring), and the flag registers at the ACS stage in the synthesized netlist. The respin case waits for the respin.
+     - bench ``firstline`` and ``review`` (count read over the ring), and the flag registers at the ACS stage in the synthesized netlist. The respin's bench ``splice`` sets both flags in one band for one field and sees only that trellis's penalty halve.
    * - DR2
      - With field n top, n-1's line was compared with two lines above it, so a still vertical ramp combed on alternate fields and looked like 2:2.
      - serious
@@ -119,10 +119,75 @@ Second review
      - On a tie the cadence successor of the previous best state wins.
      - bench ``cadence`` (video segment) and ``review`` (still pictures)
 
+Review of the respin plan
+-------------------------
+
+The plan of the metal-only respin was read twice more from the requirements and the plan alone, before and after its first revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3.1
+     - The splice select came from the launch stage's combinational flag select through a NAND2, an INV and a MUX2 in front of the edit adder, the stage's longest path, with spares up to 243 um away and no buffer allowed.
+     - serious
+     - The base selects the launched trellis's flags a cycle ahead into ``launch_flags``, and the select starts from its outputs. The muxes stand by the PENALTY register and two INV share the select.
+     - run e1 (-2.198 ns at ss with the first select), and the sign-off of the respin (``slack``)
+   * - R3.2
+     - With 2:2 states out of the best-state search, 2:2 material left their metrics 162 below the best after twelve steps, past the modulo range, so the order broke once the bit was cleared.
+     - serious
+     - Under the lockout states 20 and 21 always take the edit branch.
+     - bench ``lockout`` of the respin (the model stops on any metrics more than 127 apart), and the respin's equivalence
+   * - R3.3
+     - The plan took LOCKOUT_22 from the shadow at a step's start, while the clocking section and the interface said every parameter of a step comes from the set in force when its field started, and a load on the step's first edge was unresolved.
+     - moderate
+     - The exception is stated in both documents, with the one-field-early case, and a load on the step's first edge is seen from the next step.
+     - bench ``lockout`` of the respin (a load between a field's start and its step)
+   * - R3.4
+     - After the bit is cleared at step C, field C - 1 can be decided as state 21.
+     - minor
+     - The rule is stated: fields up to C - 2 never, C - 1 may.
+     - bench ``lockout`` of the respin (decisions after the clear against the model)
+   * - R3.5
+     - A spare flop on a gated leaf would miss the load that its mux selects.
+     - none
+     - Spare flops hang on ungated leaves of core_clk and ring_clk, which the plan now states.
+     - the sign-off's ``clocks`` and the respin bench on the final netlist (``gatesim``)
+   * - R3.6
+     - Hold between the shadow and the field-set copy on different leaves rests on 0.7 ns of allowed skew and a 1x MUX2.
+     - none
+     - No change. Hold is judged on the extracted layout.
+     - the respin's sign-off, hold at ss and ff (``slack``)
+   * - R3.7
+     - The splice NAND2 has no trellis term, so a global trellis with flags set, or a flag register removed by synthesis, would halve or lose the penalty.
+     - minor
+     - The plan states that ``launch_flags`` holds zero for the global trellis and loads ``read_flags``.
+     - base bench (DECISION's count of bands with both flags), the splice bench, and equivalence
+   * - R3.8
+     - With the held word copied on the write's own edge, CONTROL written with COMMIT and LOCKOUT_22 would transfer the old bit.
+     - minor
+     - The interface states that the held word is copied on the ring_clk edge after the write, so the bit goes with that transfer.
+     - bench ``lockout`` of the respin (CONTROL written with COMMIT)
+   * - R3.9
+     - A config write in the first ring cycles after a core reset had no defined outcome against the restart transfer.
+     - minor
+     - The interface gives the edge at which the restart starts and which writes it takes.
+     - the rule is stated. Bench ``lockout`` covers the restart after a core reset alone with the bit set, not a write that races it.
+   * - R3.10
+     - After a ring reset alone CONTROL reads 0 while the core still bars 2:2.
+     - minor
+     - None in the logic. The interface says that CONTROL must be written again after a ring reset alone.
+     - bench ``lockout`` of the respin (ring reset alone with the bit set)
+
 Found in verification
 ---------------------
 
-The bench's status checker found one more fault after the reviews.
+The bench's status checker found one more fault after the reviews, and the respin's model a second.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +203,8 @@ The bench's status checker found one more fault after the reviews.
      - serious
      - The ring side of the status handshake (request synchronizer and acknowledge) is reset by the ring's view of the core reset as well as by the ring reset, in the RTL of the ring node. The refresh window is given in the interface specification, section Registers.
      - the status checker over every bench run (``make bench-checks``), and its bad case ``status_early``, which restores the old reset and fails in ``resets`` at both stall settings while the bench itself passes
+   * - V2
+     - The plan said that no decision names a 2:2 state once the bit has been in the field set for 32 steps. In the lockout case one did after exactly 32, since the last survivor word of a traceback holds the best state of the step before it.
+     - minor
+     - 33 steps.
+     - the respin model's assertion in bench ``lockout``

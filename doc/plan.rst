@@ -232,7 +232,7 @@ Only two things cross between the clocks, each a held word qualified by a four-p
 * **Ring reset alone.** The registers return to their defaults and nothing is forwarded while the reset lasts. The request drops at once, but the held config word has no reset, so a core that loads in the two cycles before it sees the ring reset still loads one complete set. The core ignores the request while its synchronized ring reset is asserted, and keeps its shadows until the next transfer.
 * **Transfer during writes.** A ring write to a config register while a transfer is outstanding is refused with a busy answer. A shadow therefore never loads from a register that is being written.
 
-The core loads its shadows at the next field boundary, or at once while no field is in progress. Everything that a field's detection uses, and the decoder's parameters for that field's step, come from the set in force when the field started.
+The core loads its shadows at the next field boundary, or at once while no field is in progress. Everything that a field's detection uses, and the decoder's parameters for that field's step, come from the set in force when the field started. The respin's LOCKOUT_22 is the one exception (see Metal-only respin).
 
 Memories
 --------
@@ -333,7 +333,7 @@ Signals use met1 to met4, and met5 belongs to the chip's grid. The block's grid 
 Spare cells and scan
 --------------------
 
-Spare groups of NAND2, NOR2, INV, MUX2, XOR2 and two scan flops, inputs tied, total about 3% of the cell area, on a grid over every standard-cell area so that each logic cell is within 150 um of a group, and denser near the ACS array and the reconstructor datapath. Groups inside the ring node's area have ring_clk flops. They are placed after global placement and before scan stitching, so their flops are in the chains and on clock-tree leaves.
+Spare groups of NAND2, NOR2, INV, MUX2, XOR2 and two scan flops, inputs tied, total about 3% of the cell area, on a grid over every standard-cell area so that each logic cell is within 150 um of a group, and denser over the decoder, where both late changes land. Groups inside the ring node's area have ring_clk flops. They are placed after global placement and before scan stitching, so their flops are in the chains and on clock-tree leaves.
 
 There are nine scan chains: chains 0 to 7 on core_clk and chain 8 on ring_clk, so shift needs no lockup latches. Chains are stitched by location, and none ends on a synchronizer's first stage.
 
@@ -353,12 +353,12 @@ When both band flags of a band trellis are set for a step, that trellis's edit b
 
 The halving rounds down, so a PENALTY of 1 becomes 0. The flags are the band flags of the field being stepped, the same two bits that the DECISION register counts. The global trellis carries no band flags, so its penalty is never halved. The halved penalty is at most the full one, so the metric range of the add-compare-select (126) and the modulo comparison are unchanged.
 
-The change sits in the launch stage of the decoder pipeline, which forms ``best + PENALTY`` into the edit register. The base selects the launched trellis's two band flags a cycle ahead, by the next trellis index, into a register of that stage (``launch_flags``), so the halving select comes from flops at the start of the cycle and adds nothing to the edit adder's path, which is the stage's longest. The flop of the requirement's estimate is that register, and it is part of the base. A first trial that took the flags from the combinational select in the same cycle missed setup by 1.76 ns at ss (review case R3.1).
+The change sits in the launch stage of the decoder pipeline, which forms ``best + PENALTY`` into the edit register. The base selects the launched trellis's two band flags a cycle ahead, by the next trellis index, into a register of that stage (``launch_flags``), so the halving select comes from flops at the start of the cycle and adds nothing to the edit adder's path, which is the stage's longest. The flop of the requirement's estimate is that register, and it is part of the base. It holds zero for the global trellis, whose flags are zero, and it loads ``read_flags``, so synthesis keeps it. A first trial that took the flags from the combinational select in the same cycle missed setup by 1.76 ns at ss (review case R3.1).
 
 2:2 lockout
 ~~~~~~~~~~~
 
-CONTROL bit 2, LOCKOUT_22, reset 0, bars both 2:2 states (20 and 21) from every trellis's best state. With the bit clear the respin behaves exactly as the base. The bit travels like every config bit: the ring keeps it in the register, copies it into the held word, and the core loads it into its shadow under the same load as the rest of the set. The decoder copies the shadow into its field set when a step starts, in the same cycle as PENALTY and the other field parameters. Those come from the set in force when the field started, while LOCKOUT_22 comes from the shadow at the step's start, so a transfer loaded between the start of field n and its step applies the lockout to step n, one field before its other parameters. This saves two flops, and the bit is a product setting that is written once.
+CONTROL bit 2, LOCKOUT_22, reset 0, bars both 2:2 states (20 and 21) from every trellis's best state. With the bit clear the respin behaves exactly as the base. The bit travels like every config bit: the ring keeps it in the register, copies it into the held word, and the core loads it into its shadow under the same load as the rest of the set. The decoder copies the shadow into its field set when a step starts, in the same cycle as PENALTY and the other field parameters. Those come from the set in force when the field started, while LOCKOUT_22 comes from the shadow at the step's start, so a transfer loaded between the start of field n and its step applies the lockout to step n, one field before its other parameters. A load in the same cycle as the step's start is seen from the next step. This saves two flops, and the bit is a product setting that is written once. The global trellis, whose flags are zero, is barred like the band trellises.
 
 While the field set has the bit, every trellis treats states 20 and 21 as follows:
 
@@ -366,7 +366,7 @@ While the field set has the bit, every trellis treats states 20 and 21 as follow
 * The best-state search leaves them out. The quad of states 20 to 23 takes the better of 22 and 23.
 * The tie rule applies only where the successor of the previous best is neither 20 nor 21. Otherwise the lowest index of the minimum wins.
 
-Without the forced edit branch the two states, which can no longer become the best, would drift below it on 2:2 material until their metrics lay more than 128 from the best, and the modulo order would break once the bit is cleared (review case R3.2). Since no edit branch can come from a 2:2 state and both 2:2 states leave for the stored best at once, the traceback never stays in one across a step that had the bit. The last survivor word of a traceback holds the best state of the step before it, so once the bit has been in the field set for 33 consecutive steps and stays there, no decision names state 20 or 21. Before that, decisions can still describe fields stepped without it.
+Without the forced edit branch the two states, which can no longer become the best, would drift below it on 2:2 material until their metrics lay more than 128 from the best, and the modulo order would break once the bit is cleared (review case R3.2). Since no edit branch can come from a 2:2 state and both 2:2 states leave for the stored best at once, the traceback never stays in one across a step that had the bit. The last survivor word of a traceback holds the best state of the step before it, so once the bit has been in the field set for 33 consecutive steps and stays there, no decision names state 20 or 21. Before that, decisions can still describe fields stepped without it. After the bit is cleared at step C, decisions for the fields up to C - 2 still never name a 2:2 state, while field C - 1 may be decided as state 21 when state 20 is the best at step C.
 
 =======================  ==========================================================================
 Event                    Effect on LOCKOUT_22
@@ -383,47 +383,30 @@ Transfer                 The core loads the bit with the rest of the set at a fi
 Spare cells taken
 ~~~~~~~~~~~~~~~~~
 
-Every cell below is a spare of the base layout, named as placed. Distances are to the nearest pin of the net that the cell joins, in the base layout. The flops keep their clock leaves and scan chains, so shift and the tree are unchanged, and their outputs gain functional loads beside the next chain element.
+The layout stages take, for each new cell, the free spare of its kind nearest the logic that it joins, so the instances follow the base layout. The nets that the lockout cuts into are found by their function rather than their names: the stage simulates the D cones of named registers with the cells' Liberty functions against the RTL expression and takes the one net that computes it. The stages stop on a spare or a net that they cannot find. In the base layout of this revision they take the cells below. The hand-off's spare-cell map lists every spare, and for the respin the change, output net and distance of each one taken.
 
-=======  =====================  ==========  ================================================  ========
-Change   Instance               Cell        Function                                          Distance
-=======  =====================  ==========  ================================================  ========
-Splice   spare_g091_nand2       NAND2       both flags of the launched trellis                75 um
-Splice   spare_g091_inv         INV         splice select                                     —
-Splice   spare_g035_mux2        MUX2        penalty bit 0, PENALTY[1] when halved             43 um
-Splice   spare_g046_mux2        MUX2        penalty bit 1                                     159 um
-Splice   spare_g090_mux2        MUX2        penalty bit 2                                     153 um
-Splice   spare_g089_mux2        MUX2        penalty bit 3                                     160 um
-Splice   spare_g094_mux2        MUX2        penalty bit 4                                     198 um
-Splice   spare_g091_mux2        MUX2        penalty bit 5, 0 when halved                      243 um
-Lockout  spare_g057_flop0       scan flop   LOCKOUT_22 register, ring_clk leaf 27, chain 8    70 um
-Lockout  spare_g057_mux2        MUX2        register write enable                             85 um
-Lockout  spare_g057_flop1       scan flop   held-word bit, ring_clk leaf 27, chain 8          —
-Lockout  spare_g056_mux2        MUX2        held-word load                                    202 um
-Lockout  spare_g097_flop0       scan flop   core shadow, core_clk leaf 258, chain 6           112 um
-Lockout  spare_g097_mux2        MUX2        shadow load                                       76 um
-Lockout  spare_g089_flop0       scan flop   field-set bit, core_clk leaf 293, chain 4         168 um
-Lockout  spare_g111_mux2        MUX2        field-set load                                    268 um
-Lockout  spare_g089_nor2        NOR2        quad 20 to 23 takes 22 or 23                      59 um
-Lockout  spare_g089_inv         INV         quad select                                       68 um
-Lockout  spare_g094_nor2        NOR2        preferred index bits 3 and 1 clear                113 um
-Lockout  spare_g094_nand2       NAND2       preferred index bits 4 and 2 set                  132 um
-Lockout  spare_g035_nand2       NAND2       lockout and preferred index 20 or 21              —
-Lockout  spare_g035_nor2        NOR2        tie block                                         —
-Lockout  spare_g034_nor2        NOR2        tie select gated by the block                     113 um
-Lockout  spare_g034_inv         INV         tie select to the existing inverter               109 um
-Lockout  spare_g058_nand2       NAND2       CONTROL read decode                               —
-Lockout  spare_g058_inv         INV         LOCKOUT_22 inverted                               —
-Lockout  spare_g058_nor2        NOR2        read term                                         —
-Lockout  spare_g056_nor2        NOR2        read data bit 2 with the term                     —
-Lockout  spare_g056_inv         INV         read data bit 2                                   —
-=======  =====================  ==========  ================================================  ========
+=======  ======================================================  =============================================
+Change   Cells                                                   Use
+=======  ======================================================  =============================================
+Splice   6 MUX2, 1 NAND2, 3 INV                                  penalty bits 0 to 5, both flags, select fanout
+Lockout  4 scan flops, 7 MUX2, 8 NOR2, 7 NAND2, 6 INV            register, held word, shadow, field set, quad
+                                                                 and edit gates, tie bar, read back, repeaters
+=======  ======================================================  =============================================
 
-The splice rule takes 8 gates and the lockout 17 gates and 4 flops, out of 113 groups. The lockout needs two ring flops because the held word has no reset (review case R2.5), so a ring reset during a load must not reach the copy that the core loads.
+==================  =====================  ============================  =========================
+Flop                Holds                  Clock leaf                    Scan chain, position
+==================  =====================  ============================  =========================
+spare_g056_flop0    LOCKOUT_22 register    ring_clk, clknet_leaf_18      8, 213th from scan_in
+spare_g045_flop1    held-word bit          ring_clk, clknet_leaf_16      8, 399th
+spare_g034_flop1    core shadow            core_clk, clknet_leaf_335     4, 724th
+spare_g106_flop0    field-set copy         core_clk, clknet_leaf_345     4, 819th
+==================  =====================  ============================  =========================
 
-Each spare's inputs are tied to its group's tie cell. The layout stage moves only the inputs that a change uses from the tie nets to their new nets, and leaves every other input tied. The register and the core shadow take their reset pins from the ring and core reset nets of the neighbouring config registers. The held-word bit and the field-set bit keep their reset pins tied inactive, like the held word and the field set of the base. Each existing net that the changes cut (the six penalty bits, the quad select, the tie select and bit 2 of the ring's answer) keeps its scan connections and gives its functional loads to the new cell.
+The lockout takes more cells than the requirement's estimate of 15 gates, for three reasons. The forced edit branch of states 20 and 21 takes four, the tie bar six and the read back five. Spares of each kind stand 150 to 200 um apart, so the shadow's load enable, the field-set copy and its bit cross the decoder through spare MUX2 used as buffers and pairs of inverters, which keeps every spare from driving more than about 200 um of wire. A NAND2 whose second input moves to its group's high tie serves as an inverter where no INV is free.
+
+Each spare's inputs are tied to its group's tie cell. The stages move only the inputs that a change uses to their new nets, and leave every other input tied. The LOCKOUT_22 register takes its reset pin from the ring reset net of FILM_ENABLE, and the core shadow from the core reset net of the PENALTY shadow. The held-word bit and the field-set copy keep their reset pins on the high tie, like the held word and the field set of the base. Every used flop keeps its clock leaf, its scan input and its scan output net, which is renamed for the bit it now holds and gains the functional loads. Spare flops hang on ungated leaves of core_clk and ring_clk, so they see every edge. The transfer's exceptions are set between the clocks, so they cover the held-word bit without naming it.
 
 Timing, hold and antennas
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No buffer, diode or resized cell may be added, so every rule is met by the choice of spare and by routing. The new core paths are single-cycle paths through one or two spare gates on top of paths that have more than 1.2 ns of setup slack at ss in the base (run f2). The spares are 1x cells, so each new net drives at most six pins, and the quad and tie selects keep their existing driver or inverter for their larger fanout. Hold is met by distance: the new flop inputs come from other flops through a MUX2 and at least 60 um of wire, and the config bit crosses between the clocks under the transfer's timing exception like the held word. Antennas are repaired by the router with layer changes near the gates, never with diodes. The respin is signed off to the same limits as the base, and any miss stays listed with its figure.
+No buffer, diode or resized cell may be added, so every rule is met by the choice of spare and by routing. The splice select comes from the launch stage's flag register, so it reaches the edit adder before the best metric does. Each lockout gate stands among the loads of the net it gates, so that the net's own driver keeps its long wire and a spare drives only the local loads. A 1x spare at ss keeps its output within the 1.0 ns slew limit up to about 70 fF (a NOR2 or XOR2 to about 35 fF), which is why long nets are repeated. Hold is met by distance: every new flop input comes from another flop through at least one spare and tens of microns of wire, and the config bit crosses between the clocks under the transfer's timing exception like the held word. Antennas are repaired by the router with metal bridges, never with diodes. The respin is signed off to the same limits as the base, and any miss stays listed with its figure.
