@@ -71,3 +71,35 @@ clock      clock of a spare flop, empty for gates
 =========  ====================================================
 
 A group holds a NAND2, NOR2, INV, MUX2, XOR2, two scan flops and a tie cell that holds every input. Groups cover every standard-cell area so that each logic cell is within 150 um of one, and groups in the ring node's area have ring_clk flops. A metal-only change uses these cells and moves or adds no instance.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both revisions from the flow's final results, the base to build/views/base and the metal-only respin to build/views/respin (``make views-base`` and ``make views-respin`` write one). The two revisions have the same outline, pins and cell placement, so the top can swap one set of views for the other without a new floorplan. Every file is named ``ivtc`` in both.
+
+======================  ====================================================================
+View                    Use at the top
+======================  ====================================================================
+``ivtc.gds``            merged layout with the memories, pins drawn on metal, for the chip's
+                        GDS merge, DRC and LVS
+``ivtc.lef``            abstract with the pins and every used layer closed up to met4, for
+                        placement and routing over the block on met5
+``ivtc.v``              final netlist, with the spare cells, for chip-level LVS and
+                        simulation
+``ivtc_CORNER.lib``     timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each
+                        written in its own session, for chip timing without the block's
+                        parasitics
+``ivtc_CORNER.spef``    the block's parasitics at each corner (max, nom and min rules), for
+                        flat chip timing with the netlist
+``sdc/``                constraints of both modes (``ivtc_func.sdc``, ``ivtc_shift.sdc``) with
+                        the files they source, for budgeting the ports against the top
+``spare_map.csv``       every spare cell by group with its final place, its clock for a flop
+                        and, for the respin, the change that took it (``splice`` or
+                        ``lockout``)
+``signoff/``            the revision's sign-off ``report.json`` and its setup and hold reports
+                        of both modes at ss and ff
+======================  ====================================================================
+
+The spare map has the columns of the spare-cell map, with places and cells from the final DEF, and the respin adds a ``change`` column. A spare that is free in the respin can still be taken by a later metal-only change. The sign-off copies come from the revision's own sign-off run, and ``make views-base`` or ``make views-respin`` fails while that run is missing.
+
+The respin's layers through li1 must be the same as the base's. ``make layer-compare`` checks this by comparing the two merged GDS files layer by layer, and lists the shapes that changed on mcon, met1 to met4 and their vias.

@@ -21,7 +21,7 @@ endif
 .PHONY: bench-checks scan-case xprop-case spares-case power-sources-case bench-checks-case
 
 # The whole sign-off on the final layout, then the own checks; both run even if the first fails
-signoff: final views
+signoff: final views-base-layout
 	status=0; \
 	signoff run signoff/ivtc.toml -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
