@@ -104,3 +104,24 @@ power-sources-case:
 	! python3 scripts/power_sources.py tests/cases/power_moved/layout.def \
 	  --check tests/cases/power_moved/config.toml > $(CHECKS_WORK)/power_moved/check.log
 	$(call expect_failures,$(CHECKS_WORK)/power_moved/check.log,tests/cases/power_moved/expected.txt)
+
+# LAYER COMPARISON
+# The final respin against the base: every layer through li1 unchanged, met5 empty in both
+LAYER_PYTHON ?= $(or $(PYTHON_EXE),python3)
+LAYER_BASE = $(FLOW_RESULTS)/6_final.gds
+LAYER_RESPIN = $(FLOW_WORK)/results/sky130hd/ivtc/respin/6_final.gds
+
+.PHONY: layer-compare layer-compare-case
+
+layer-compare:
+	mkdir -p $(CHECKS_WORK)/layer_compare
+	$(LAYER_PYTHON) scripts/layer_compare.py $(LAYER_BASE) $(LAYER_RESPIN) --threads $(SIGNOFF_THREADS) \
+	  | tee $(CHECKS_WORK)/layer_compare/check.log
+
+# The check must fail on the base with one inverter moved by a site
+layer-compare-case:
+	mkdir -p $(CHECKS_WORK)/layer_moved
+	$(LAYER_PYTHON) tests/cases/layer_moved/move_instance.py $(LAYER_BASE) $(CHECKS_WORK)/layer_moved/moved.gds
+	! $(LAYER_PYTHON) scripts/layer_compare.py $(LAYER_BASE) $(CHECKS_WORK)/layer_moved/moved.gds \
+	  --threads $(SIGNOFF_THREADS) > $(CHECKS_WORK)/layer_moved/check.log
+	$(call expect_failures,$(CHECKS_WORK)/layer_moved/check.log,tests/cases/layer_moved/expected.txt)
