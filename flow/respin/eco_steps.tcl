@@ -410,6 +410,46 @@ proc eco_inverter {points input name} {
   return [eco_output $cell Y $name]
 }
 
+# A reset net of a clock domain for a new register, from the reset pins of the registers whose
+# names match the pattern: the nearest net that reaches only RESET_B pins. Rerouting a net that also reaches
+# SET_B pins of sdfstp cells puts access vias onto the cells' own mcon there (ct.1_b).
+proc eco_reset_net {clock pattern point} {
+  lassign $point x y
+  set best {}
+  foreach inst [$::eco_block getInsts] {
+    set reset [$inst findITerm RESET_B]
+    set clk [$inst findITerm CLK]
+    if {$reset == "NULL" || $clk == "NULL" || ![regexp $pattern [$inst getName]]} {
+      continue
+    }
+    set net [$reset getNet]
+    if {$net == "NULL" || [$clk getNet] == "NULL" || ![string match *$clock [[$clk getNet] getName]]
+        || [regexp {^spare_g} [$net getName]]} {
+      continue
+    }
+    set clean 1
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] == "SET_B"} {
+        set clean 0
+        break
+      }
+    }
+    if {!$clean} {
+      continue
+    }
+    lassign [eco_centre [$inst getName]] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best == {} || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best == {}} {
+    utl::error FLW 944 "No reset net of $clock reaches RESET_B pins alone."
+  }
+  return $best
+}
+
 # A register with a load enable: a MUX2 in front of a spare flop, selected by the enable in
 # its own sense. The flop's output net, which also feeds the next scan element, takes the name
 # NAME_q, so that the sign-off can name the register; its input net is NAME_d. The MUX2 may be

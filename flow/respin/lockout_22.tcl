@@ -18,8 +18,6 @@ set film_shadow [eco_register u_ring.cfg_film_enable]
 set held_word [eco_register {u_ring.config_held[0]}]
 set field_word [eco_register {u_dec.field_penalty[0]}]
 set write_data [eco_pin_net [eco_register {u_ring.in_data[2]}] Q]
-set ring_reset [eco_pin_net $film_enable SET_B]
-set core_reset [eco_pin_net [eco_register {u_ring.cfg_penalty[0]}] RESET_B]
 set held_load [list [eco_pin_net $held_word DE] 0]
 set field_load [list [eco_pin_net $field_word DE] 0]
 
@@ -28,7 +26,8 @@ set field_load [list [eco_pin_net $field_word DE] 0]
 # with the ring, and the held word has no reset, like the rest of it.
 set register [eco_pick flop_ring [list [eco_centre $film_enable]]]
 set register_q [eco_enabled_flop $register [eco_hook control_write] $write_data eco_lockout_register]
-eco_connect $register RESET_B $ring_reset
+# The ring node's registers outside its synchronizers reset with the ring
+eco_connect $register RESET_B [eco_reset_net ring_clk {^u_ring\.[a-z]} [eco_centre $register]]
 
 set held [eco_pick flop_ring [list [eco_centre $held_word]]]
 set held_q [eco_enabled_flop $held $held_load $register_q eco_lockout_held]
@@ -77,7 +76,8 @@ set readers [lmap term $term_pins {eco_centre [lindex $term 0]}]
 set shadow [eco_pick flop_core $readers]
 set held_here [eco_repeat $held_q [eco_centre $shadow] 250 eco_lockout_held_repeat]
 set shadow_q [eco_enabled_flop $shadow [eco_hook shadow_load] $held_here eco_lockout_shadow]
-eco_connect $shadow RESET_B $core_reset
+# The decoder's registers reset with the core
+eco_connect $shadow RESET_B [eco_reset_net core_clk {^u_dec\.} [eco_centre $shadow]]
 
 # One field-set flop stands in the middle of the largest cluster of readers, and the other
 # clusters take the bit through pairs of INV from beside it.
