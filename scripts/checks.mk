@@ -2,7 +2,7 @@
 # FLOW_RESULTS, FLOW_WORK and SIM_RUN come from the including Makefile. OWN_STAGE picks the
 # layout that the own checks read: final (default) or place, before the clock tree exists.
 
-SIGNOFF_THREADS ?= 4
+SIGNOFF_THREADS ?= 6
 OWN_STAGE ?= final
 CHECKS_WORK = build/checks
 PENDING = signoff/pending
@@ -20,11 +20,24 @@ endif
 .PHONY: signoff own-checks own-cases scan-check xprop-check spares-check power-sources-check power-sources
 .PHONY: bench-checks scan-case xprop-case spares-case power-sources-case bench-checks-case
 
-# The whole sign-off on the final layout, then the own checks; both run even if the first fails
-signoff: final views-base-layout
+# The whole sign-off of both revisions, the splice rule's equivalence and layout checks, then
+# the own checks of both revisions and the layer comparison. Every part runs even if another
+# fails. The two whole runs go side by side; SIGNOFF_ARGS can add --record.
+SIGNOFF_ARGS ?=
+SPLICE_CHECKS = lock,design,size,equiv,rtl,structure,crossings,frozen,placement,routing,antenna
+
+signoff: final respin-layout eco-splice eco-respin
 	status=0; \
-	signoff run signoff/ivtc.toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/ivtc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > build/signoff-base.log 2>&1 & base=$$!; \
+	signoff run signoff/ivtc_respin.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > build/signoff-respin.log 2>&1 & respin=$$!; \
+	wait $$base || status=1; \
+	wait $$respin || status=1; \
+	cat build/signoff-base.log build/signoff-respin.log; \
+	signoff run signoff/ivtc_splice.toml -j $(SIGNOFF_THREADS) --only $(SPLICE_CHECKS) --out build/signoff/ivtc-splice || status=1; \
+	$(MAKE) --no-print-directory respin-equiv || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-respin || status=1; \
+	$(MAKE) --no-print-directory layer-compare || status=1; \
 	exit $$status
 
 own-checks: scan-check xprop-check spares-check power-sources-check clock-report check-floorplan views-check bench-checks
@@ -51,6 +64,32 @@ power-sources-check:
 # Feed points for [power] in the sign-off configuration, printed from the final layout
 power-sources:
 	python3 scripts/power_sources.py $(FLOW_RESULTS)/6_final.def
+
+# OWN CHECKS OF THE RESPIN
+# Scan shift through the respin's netlist, its spares and feed points, its clock tree, the
+# four-state run and the bound checkers on the patched RTL and bench
+RESPIN_RESULTS = $(FLOW_WORK)/results/sky130hd/ivtc/respin
+RESPIN_REPORTS = $(FLOW_WORK)/reports/sky130hd/ivtc/respin
+
+.PHONY: own-checks-respin clock-report-respin
+
+own-checks-respin: eco-respin
+	status=0; \
+	$(MAKE) --no-print-directory scan-check OWN_NETLIST=$(RESPIN_RESULTS)/6_final.v CHECKS_WORK=$(CHECKS_WORK)/respin || status=1; \
+	$(MAKE) --no-print-directory spares-check OWN_DEF=$(RESPIN_RESULTS)/6_final.def CHECKS_WORK=$(CHECKS_WORK)/respin || status=1; \
+	python3 scripts/power_sources.py $(RESPIN_RESULTS)/6_final.def --check signoff/ivtc_respin.toml --pending $(PENDING) || status=1; \
+	$(MAKE) --no-print-directory clock-report-respin || status=1; \
+	python3 scripts/xprop.py --design build/eco/respin/design.json --work $(CHECKS_WORK)/respin/xprop \
+	  --sim "$(SIM_RUN)" --pending $(PENDING) || status=1; \
+	python3 scripts/bench_checks.py --design build/eco/respin/design.json --work $(CHECKS_WORK)/respin/bench \
+	  --sim "$(SIM_RUN)" --pending $(PENDING) || status=1; \
+	exit $$status
+
+clock-report-respin:
+	python3 scripts/clock_report.py --netlist $(RESPIN_RESULTS)/6_final.v --spef $(RESPIN_RESULTS)/6_final.spef \
+	  --sdc constraints/ivtc_func.sdc $(CLOCK_CORNERS) --threads $(FLOW_THREADS) \
+	  --max-insertion $(CLOCK_MAX_INSERTION) --max-skew $(CLOCK_MAX_SKEW) \
+	  --report $(RESPIN_REPORTS)/clock_sinks.tsv | tee $(RESPIN_REPORTS)/clock_report.txt
 
 # BAD CASES
 # Each check must fail on its case, with at least the items that the case lists.

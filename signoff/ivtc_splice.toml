@@ -9,11 +9,13 @@ gds = "build/eco/splice/layout/ivtc.gds"
 
 # FROZEN
 # A metal-only change of the base's routed layout: the cells, their places and the fill, the
-# clock tree, the pins and the outline stay as they are, and li1 and met5 carry no new shape.
+# clock tree, the pins and the outline stay as they are, and met5 carries no shape. The li1
+# layer is compared in the GDS by the layer comparison, since new mcon vias bring li1 enclosures
+# that lie on the cells' own li1 pins.
 [frozen]
 start = "build/flow/results/sky130hd/ivtc/base/6_final.def"
 keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["li1", "met5"]
+layers = ["met5"]
 
 [[goal]]
 figure = "cells_added"
@@ -117,7 +119,7 @@ reason = "the memories' 0.04 ns slew limit on address and mask pins is met by no
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 
 # Feed points where the chip's met5 straps cross the block's met4 straps, written by
 # scripts/power_sources.py from the final DEF, whose met4 straps stop short of the memory pins
