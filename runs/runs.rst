@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a result. Slack is at ss_100C_1v60 and hold at ff_n40C_1v95, with 5% derate; the flow's own figures for s1 to r18, sign-off's for f1 to f3. Overflow counts gcell edges over the adjusted capacity. Cells are placed standard cells without taps, and area is the standard-cell area with taps in um2, as utilization counts it. A commit marked * had later-stage scripts that were not yet committed.
+One row per run that reached a result. Slack is at ss_100C_1v60 and hold at ff_n40C_1v95, with 5% derate; the flow's own figures for s1 to r18, sign-off's for f1 to f3 and b2. Overflow counts gcell edges over the adjusted capacity. Cells are placed standard cells without taps, and area is the standard-cell area with taps in um2, as utilization counts it. A commit marked * had later-stage scripts that were not yet committed.
 
 =====  ========  =====  ==============  ========  =======  ========  ==========  =====  ======  =======  ======================
 Run    Commit    BANDS  Stage reached   WNS (ns)  TNS      Hold WNS  Overflow    DRC    Cells   Area     Record
@@ -17,6 +17,9 @@ p4     de314fd   10     macro place     —         —        —         —  
 f1     0e1d281   10     sign-off        +1.293    0        +0.087    —           0      24,955  413,112  f1 to f3
 f2     de4ac67   10     sign-off        +1.293    0        +0.087    —           0      24,955  413,112  f1 to f3
 f3     ba36b51   10     sign-off        +1.293    0        +0.087    —           0      24,955  413,112  f1 to f3
+b2     8e4f270   10     sign-off        +1.917    0        +0.109    —           0      25,223  414,455  b2
 =====  ========  =====  ==============  ========  =======  ========  ==========  =====  ======  =======  ======================
 
 Three studies read the timing of run f2 without a new layout: t1 (worst paths by class, and why the flow's +0.313 ns reads +1.293 ns at sign-off), t2 (the causes of the +0.087 ns hold at ff, a proposed hold margin, and the paths that the respin's spares join) and t3 (slews at the memory pins against the 0.04 ns end of their tables).
+
+Run b2 is the whole sign-off of the base rebuilt for the status fault, the launch-stage flag register, the 0.13 ns hold margin, buf_8 memory-input buffers and the decoder's spare groups. It failed only the record check, because its figures moved from run f2's. The flow's own report of that layout reads -0.30 ns, on a path from test_mode that sign-off does not time.
