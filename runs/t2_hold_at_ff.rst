@@ -83,6 +83,23 @@ spare_g089_flop0                   core_clk 293     0.982 / 1.085    u_dec.field
 
 The spares sit at the same clock arrival as their neighbours. A new path from one of them starts with at least the flop's own clock-to-output (about 0.2 ns at ff) plus a MUX2 and the wire, so the respin's new paths begin with the margin that the present scan connections show. This is an estimate until the respin's own timing.
 
+After the rebuild
+-----------------
+
+Run b2 rebuilt the base with the margin at 0.13 ns. Hold at ff is now +0.109 ns at sign-off, against +0.087 ns in run f2, above the 0.10 ns that the proposal expected. No endpoint is below 0.100 ns, and 35 are below 0.13 ns, against 82 in run f2 (from the OpenSTA repeat of run record t1). The final layout has 73 hold buffers where run f2 had 57.
+
+The thinnest paths moved. The ring inputs left the list, and the west inputs of the detection front end now lead, having gained least. Their worst, ``det_in_data[16]``, went from +0.129 to +0.109 ns, while ``det_in_top`` went from +0.100 to +0.116 ns. Of the 35 endpoints below 0.13 ns, 21 are west inputs, 13 are scan connections from the gated metric banks and one is a scan connection from a spare flop (``spare_g015_flop0`` to ``u_acc.u_store.read_data[22]``, +0.123 ns).
+
+========================================  ==================================  ===============================
+Class, worst endpoint at ff               f2                                  b2
+========================================  ==================================  ===============================
+Ring inputs                               +0.087 (u_ring.in_data[23])         +0.134 (u_ring.in_data[28])
+Scan data from the gated banks            +0.097 (u_dec.read_metrics[101])    +0.117 (u_dec.read_bm_b[2])
+West inputs of the detection front end    +0.100 (u_det.spare_top)            +0.109 (u_det.spare_data[16])
+========================================  ==================================  ===============================
+
+Hold at ss went from +0.450 to +0.515 ns. The flow's own final report reads +0.11 ns at ff, below its target of 0.13 ns, so the flow's figure after routing is not held to the margin. The paths that the respin joins (section Paths the respin joins) were not timed again on the new layout.
+
 Not checked
 -----------
 

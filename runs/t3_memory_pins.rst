@@ -50,6 +50,25 @@ buf_16              0.115           0.072           0.055           0.036
 
 A buf_8 would lower the worst pin by 0.22 ns at ss and bring 202 of the 234 pins inside the table at ff, and a buf_16 lowers the worst pin by only 0.03 ns more at ss and nothing at ff. Even with buf_16 every pin stays above 0.04 ns at ss, as the listing of the address and mask pins in the sign-off configuration assumes. The clock pins are driven by sdlclkp_1 and sdlclkp_2 gates. An sdlclkp_4 would take the worst clock pin from 0.218 to 0.122 ns at ss, but it changes the tree's balance and was timed for slew only. The setup slack did not move in either trial (+1.29 ns). Both changes need a new layout, since the respin keeps every cell, and neither was run through the flow.
 
+After the rebuild
+-----------------
+
+Run b2 rebuilt the base with buf_8 as every memory-input buffer. Slews were read in the same way from that run's sign-off extraction and constraints (setup +1.92 ns at ss, as in its report). The layout placed the new buffers afresh, and the pins came out a little better than the trial on run f2's wires:
+
+=============================  ===========  ==============  ===========
+Switching inputs (234 pins)    f2, buf_2    Trial, buf_8    b2, buf_8
+=============================  ===========  ==============  ===========
+Worst at ss (ns)               0.365        0.145           0.115
+Median at ss (ns)              0.124        0.071           0.067
+Worst at ff (ns)               0.149        0.062           0.050
+Median at ff (ns)              0.054        0.033           0.032
+Inside the table at ff         0            202             221
+=============================  ===========  ==============  ===========
+
+The worst switching input is now ``u_acc.u_store.u_macro/din0[3]``, 0.115 ns at ss and 0.050 ns at ff, which is 2.9 and 1.3 times the table's end of 0.04 ns. Its buffer is about 100 um from the pin, and the slew at the buffer's own input is 0.36 ns. The 13 inputs still outside the table at ff are six data pins of the store memory, four pins of the reconstructor's lines 0 and 1, two addresses of the detection front end's line 0 and one port-1 address of the survivor memory. Every switching input is still above 0.04 ns at ss.
+
+The gated clock pins did not move (0.215 ns at ss and 0.098 ns at ff on ``u_rpath.u_line0.u_macro/clk0``), so they are now the worst switching memory pins. The tied pins reach 0.244 ns at ss in place of 0.722 ns. The slacks at the memory pins grew: setup at ss is at least 3.598 ns and hold at ff at least 0.367 ns (``u_dec.u_survivors.u_macro/addr0[4]``).
+
 Not checked
 -----------
 
