@@ -27,7 +27,7 @@ Every check passed except the record, and the goals are open on the die area, wi
            fail setup_slack_ns: 1.9175, recorded as 1.293 (within 0.242)
    SIGNOFF FAIL ivtc (not signed off): 28 passed; failed: record; open: goals; not applicable: frozen, rebuilt, levels, faults
 
-The record check compares the figures with those recorded for run f2, and failed only because two figures moved: setup at ss from +1.293 to +1.918 ns, and the excepted endpoints from 7,452 to 7,450. No check failed against a limit. The row will be recorded again at the final run from a clean clone.
+The record check compares the figures with those recorded for run f2, and failed only because two figures moved: setup at ss from +1.293 to +1.917 ns, and the excepted endpoints from 7,452 to 7,450. No check failed against a limit. The row will be recorded again at the final run from a clean clone.
 
 Setup at ss is no longer limited by the decoder's sum over the bands. ``u_dec.total_sum[3][30]`` now has +2.577 ns, and the limit is the edit adder (``u_dec.launch_trellis[2]`` to ``u_dec.read_edit[7]``) at +1.917 ns, which was +1.925 ns in run f2. That is the path that the respin's splice joins. Hold at ff is no longer limited by the ring inputs, and the thinnest endpoints are now the west inputs of the detection front end (run record t2).
 
