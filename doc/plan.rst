@@ -248,7 +248,7 @@ R0 to R4     1024x8                reconstructor line buffer, one 40-bit word ea
 
 At BANDS = 10 the 512x32 holds 352 survivor words and 132 history words, 484 of 512. Port 1 of V serves the traceback and history reads, so that its two data buses leave on opposite edges. Unused ports are deselected with their clocks tied low. Each clock pin has its own clock gate, enabled in the cycle before an access.
 
-Read data is valid after the falling edge of the access cycle (about 6.5 ns into the 12.12 ns cycle at ss, with the 10% derate of a typical-only view). It is registered in the wrapper on the next rising edge before any logic. Their Liberty sets a 0.04 ns slew limit on address and mask pins that no cell meets. Those pins are listed in the sign-off configuration, and the SDC sets its own limit.
+Read data is valid after the falling edge of the access cycle (about 6.5 ns into the 12.12 ns cycle at ss, with the 10% derate of a typical-only view). It is registered in the wrapper on the next rising edge before any logic. Their views are characterized at typical only, for input slews up to 0.04 ns, and set that value as the limit on address and mask pins, which no cell meets. Every memory input is driven by a buf_8 that the post-tree hook places at the macro edge. In run b2 the switching inputs reach 0.115 ns at ss (median 0.067 ns) and 0.050 ns at ff, where 221 of the 234 are inside the table, and the gated clock pins, driven by sdlclkp_1, reach 0.215 ns at ss. The views' setup and hold tables are flat, so the timer neither charges nor credits these slews, and every timing figure at a memory pin rests on that extrapolation. The memory pins keep at least 3.598 ns of setup at ss and 0.367 ns of hold at ff, more than the slews' excess over the table. Those pins are listed in the sign-off configuration, and the SDC sets its own limit.
 
 Pipelines and timing budget
 ---------------------------
