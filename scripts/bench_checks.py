@@ -69,7 +69,7 @@ def main():
     verdict = Verdict(prefix, args.pending)
     for name, plusargs in runs.items():
         command = shlex.split(args.sim) + [bench["top"]] + files + plusargs + [f"+period_ns={period}"]
-        log = os.path.join(args.work, f"{name}.log")
+        log = os.path.join(args.work, name.replace("/", "_") + ".log")
         with open(log + ".cmd", "w") as out:
             out.write(shlex.join(command) + "\n")
         try:

@@ -248,7 +248,30 @@ proc eco_driver {net} {
   utl::error FLW 956 "Net [$net getName] has no driver."
 }
 
-# Moves the loads of one net to another, leaving scan inputs and the named pins
+# A load that belongs to a scan path: a scan input, or a buffer or delay cell that repair put in
+# front of scan inputs for hold
+proc eco_scan_load {iterm} {
+  if {[[$iterm getMTerm] getName] == "SCD"} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  if {![regexp {__(buf|clkbuf|dlygate|clkdlybuf|dlymetal)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal] && ![eco_scan_load $load]} {
+          return 0
+        }
+      }
+      return 1
+    }
+  }
+  return 0
+}
+
+# Moves the loads of one net to another, leaving the scan path and the named pins
 proc eco_move_loads {from to {keep {}}} {
   set moved 0
   foreach iterm [$from getITerms] {
@@ -256,7 +279,7 @@ proc eco_move_loads {from to {keep {}}} {
       continue
     }
     set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    if {[[$iterm getMTerm] getName] == "SCD" || [lsearch -exact $keep $pin] >= 0} {
+    if {[eco_scan_load $iterm] || [lsearch -exact $keep $pin] >= 0} {
       continue
     }
     $iterm disconnect
