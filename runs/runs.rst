@@ -19,6 +19,8 @@ f2     de4ac67   10     sign-off        +1.293    0        +0.087    —        
 f3     ba36b51   10     sign-off        +1.293    0        +0.087    —           0      24,955  413,112  f1 to f3
 b2     8e4f270   10     sign-off        +1.917    0        +0.109    —           0      25,223  414,455  b2
 e1     1521d34*  10     respin ECO      -2.198    —        —         —           —      24,955  413,112  e1
+f4     71c2c05   10     sign-off        +1.917    0        +0.109    —           0      25,223  414,455  f4
+e2     71c2c05   10     respin sign-off +0.899    0        +0.109    —           0      25,223  414,455  f4
 =====  ========  =====  ==============  ========  =======  ========  ==========  =====  ======  =======  ======================
 
 Three studies read the timing of run f2 without a new layout: t1 (worst paths by class, and why the flow's +0.313 ns reads +1.293 ns at sign-off), t2 (the causes of the +0.087 ns hold at ff, a proposed hold margin, and the paths that the respin's spares join) and t3 (slews at the memory pins against the 0.04 ns end of their tables).

@@ -1,56 +1,65 @@
-# IVTC block
+# IVTC block, release 1.0
 
 The IVTC block finds the film cadence (3:2, 2:3:3:2, 2:2 or video) in an interlaced luma stream, per band and over the whole picture, and rebuilds progressive frames from the field pairs that the cadence names. Regions whose content is video are interpolated within the current field. It is one hardened partition, `ivtc`, on sky130hd with nine SRAM macros, clocked at 82.5 MHz and signed off at ss_100C_1v60. It sits between the frame-store DMA (west) and the file encoder's front end (east), and is configured over a register ring on its own 20 MHz clock.
 
+Release 1.0 holds two revisions of one layout. The base revision is the block as specified. The respin adds two late changes by a metal-only ECO on the base's routed database: the splice rule, which halves a band's edit penalty when both of its comb flags are set, and the 2:2 lockout, a ring bit (CONTROL bit 2) that bars both 2:2 states. The respin uses spare cells only and leaves every layer through li1 as it is.
+
 ![Final layout](doc/layout.png)
 
-The picture is drawn by `make readme-picture` from the final layout: the reconstructor's line buffer across the north, the detection line buffers, the signature store and the fifth line-buffer macro across the south, and the survivor memory at the east end of the middle band.
+The picture is drawn by `make readme-picture` from the base's final layout: the reconstructor's line buffer across the north, the detection line buffers, the signature store and the fifth line-buffer macro across the south, and the survivor memory at the east end of the middle band. The respin's changed wires are too few to show at this scale.
+
+## Sign-off status
+
+Neither revision is signed off. Both whole sign-off runs give SIGNOFF OPEN, and the only open items are the outline's: utilization and die area, listed in `signoff/pending`. Every other check of the sign-off command and every own check passes. The figures below are from `make signoff SIGNOFF_ARGS=--record` on a fresh clone of commit 71c2c05 (runs f4 for the base and e2 for the respin).
+
+| Open item | Target | Best figure | Cause |
+|---|---|---|---|
+| Utilization | 46 % in a 1.5:1 outline | 36.6 % in 2,115 x 1,409 um | The nine macros and the survivor memory's two channels fix the core. At the goal outline of 2,034 x 1,356 um, S in the band with V on its side (run p3) places at 45.6 % but overflows 1,726 gcell edges at global route, and V in the band (p2) and memories in columns (p4) do not place. |
+| Die area | at most 2,830,000 um2 | 3,052,410 um2 | the same outline |
+
+`signoff run signoff/ivtc.toml --release` on the same clone ends with SIGNOFF FAIL: 28 checks pass, the record check finds every figure within 2 % of run f4, and goals fails on the die area, since the release bars allow nothing open. Release 1.0 therefore hands off a design that is not signed off, with the two open items above.
 
 ## Targets and results
 
-Figures are from the whole sign-off run `signoff run signoff/ivtc.toml --record` (run f2 in the run records) on commit de4ac67, with BANDS = 10, unless the row names another run.
+| Target | Specification | Base (f4) | Respin (e2) | Source |
+|---|---|---|---|---|
+| core_clk setup at ss_100C_1v60, 12.12 ns | slack >= 0 | +1.917 ns (function), +7.606 ns (shift) | +0.899 ns (function) | sign-off slack |
+| Hold at ss and ff | slack >= 0 | +0.109 ns (ff) | +0.109 ns (ff) | sign-off slack |
+| Uncertainty | 0.36 ns setup, 0.05 ns hold | as specified in every mode | the same | sign-off sdc |
+| core_clk insertion delay at ss | <= 3.5 ns | 3.171 ns latest | 3.173 ns | own clock check |
+| Skew over registers and memory clock pins | <= 0.7 ns | 0.335 ns (ss), 0.126 ns (ff) | 0.336 ns, 0.133 ns | own clock check |
+| West ports, in and out | 4.8 ns | met | met | sign-off slack and sdc |
+| East ports, out and ready in | 6.0 ns | met | met | sign-off slack and sdc |
+| Ring ports | 20 ns | met | met | sign-off slack and sdc |
+| Utilization, 1.5:1 outline | 46 % | 36.4 % in 2,115 x 1,409 um (open) | the same outline | floorplan check |
+| Die area | at most 2,830,000 um2 | 3,052,410 um2 (open) | the same | sign-off goals |
+| Signal layers | met1 to met4, met5 free | met1 to met4, met5 empty | the same | sign-off routing, layer comparison |
+| Static IR drop per rail, 4 mW per SRAM | <= 3 % | 0.69 % (12.4 mV) | 0.69 % | sign-off ir |
+| Spare cells | about 3 %, every cell within 150 um | 2.84 %, 112 groups, all within 150 um | 42 spares taken, no cell added, removed, moved or resized | own spare check, sign-off frozen |
+| Placed cells | about 38,000 | 38,500 with taps (25,223 without), 9 macros | the same | run b2, sign-off placement |
+| Layers through li1 in the respin | unchanged | — | unchanged, 0 differences | layer comparison |
+| Detection throughput | >= 990 per 1000 cycles | 1000 | 1000 | bench workload |
+| Reconstructor throughput | >= 990 pixels per 1000 cycles | 1000 | 1000 | bench workload |
+| Reconstructor latency | <= 8 cycles | 5 | 5 | bench workload |
+| Decision delay | 32 fields | 32 | 32 | bench workload |
+| DRC and LVS | clean | clean (memories as the kit's black boxes) | clean | sign-off drc, lvs |
+| Equivalence | netlist = RTL | proved | each stage proved against its patched RTL | sign-off equiv, rtl; equivalence checker |
+| Coverage | 90 % lines and branches | 99.59 % lines, 98.46 % branches | 99.59 %, 98.47 % | sign-off coverage |
+| Mutants | 85 % of 30, 70 % of 20 in control | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off mutants |
+| Power at the workload | none | 74.7 mW | 74.7 mW | sign-off power |
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| core_clk setup at ss_100C_1v60, 12.12 ns | slack >= 0 | +1.293 ns (function), +7.576 ns (shift) | sign-off slack |
-| Hold at ss and ff | slack >= 0 | +0.087 ns (ff) | sign-off slack |
-| Uncertainty | 0.36 ns setup, 0.05 ns hold | as specified in every mode | sign-off sdc |
-| core_clk insertion delay at ss | <= 3.5 ns | 3.181 ns latest, 2.862 ns mean | own clock check, sign-off clocks |
-| Skew over registers and memory clock pins | <= 0.7 ns | 0.345 ns (ss), 0.117 ns (ff) | own clock check |
-| West ports, in and out | 4.8 ns | met | sign-off slack and sdc |
-| East ports, out and ready in | 6.0 ns | met | sign-off slack and sdc |
-| Ring ports | 20 ns | met | sign-off slack and sdc |
-| Utilization, 1.5:1 outline | 46 % | 36.6 % in 2,115 x 1,409 um | floorplan check, run r18 (open) |
-| Signal layers | met1 to met4 | met1 to met4 | sign-off routing |
-| Static IR drop per rail, 4 mW per SRAM | <= 3 % | 0.69 % (12.4 mV) | sign-off ir |
-| Spare cells | about 3 %, every cell within 150 um | 2.87 %, 113 groups, all within 150 um | own spare check |
-| Placed cells | about 38,000 | 38,232 with taps (24,955 without), 9 macros | run r18, sign-off placement |
-| Detection throughput | >= 990 per 1000 cycles | 1000 | bench workload |
-| Reconstructor throughput | >= 990 pixels per 1000 cycles | 1000 | bench workload |
-| Reconstructor latency | <= 8 cycles | 5 | bench workload |
-| Decision delay | 32 fields | 32 | bench workload |
-| DRC and LVS | clean | clean (memories as the kit's black boxes) | sign-off drc, lvs |
-| Coverage | 90 % lines and branches | 99.59 % lines, 98.45 % branches | sign-off coverage |
-| Mutants | 85 % of 30, 70 % of 20 in control | 27 of 30, 19 of 20 (`make bench` at commit f0462cc) | sign-off mutants |
-| Power at the workload | none | 75.0 mW | sign-off power |
+## The respin
 
-## Status
+The respin's RTL changes are two patches in eco/, applied in order to a copy of rtl/ by make, with the model and bench changes as patches beside them. Two layout stages cut them into the base's routed database (flow/respin): the splice rule first, then the lockout on top of the splice rule's database. Each stage rewires spare cells only, finds the nets it cuts into by their function, reroutes only the touched nets on met1 to met4 with antennas cured by metal bridges, and writes its own DEF, netlist and GDS. The specification (doc/plan.rst, section Metal-only respin) gives the rules, the spare cells taken and the reasons.
 
-The RTL is frozen at BANDS = 10. The sign-off command gives SIGNOFF PASS on the layout of commit de4ac67 (run f2), and again from a fresh clone of commit ba36b51 by `make signoff` (run f3, every recorded figure within 2%). The own checks pass except the one open item below. The design is therefore not signed off.
+| Figure | Splice rule | Lockout |
+|---|---|---|
+| Cells taken | 6 MUX2, 1 NAND2, 3 INV | 4 scan flops, 7 MUX2, 8 NOR2, 7 NAND2, 6 INV |
+| Use | halved penalty in the launch stage, selected by the base's launch-stage flag register | CONTROL bit 2, held word, core shadow and field-set copy; quad and edit gates of states 20 and 21; tie bar; read back; repeaters |
+| Equivalence | to the RTL with eco/splice_rule.patch | to the RTL with both patches |
+| Bench of the patched copy | 12 runs, run splice added | 12 runs, run lockout added |
 
-Closed:
-
-* function: the bench's twelve runs against the reference model, coverage, mutants, and gate-level runs of the synthesized and the final netlist from random and all-ones starts;
-* logic: equivalence of the final netlist with synthesis and with the RTL, structure, crossings;
-* timing at ss and ff in both modes, clocks, port budgets, electrical limits;
-* layout: placement, macros, grid, routing, antennas, power, IR drop, DRC and LVS;
-* own checks: scan shift through all nine chains of the final netlist, a four-state run with no unknown control output after reset, clock insertion and skew, spare cells, feed points and the hand-off views.
-
-Open, each listed in `signoff/pending`:
-
-* Utilization is 36.6 % against 46 %. The nine macros fix the outline: two rows of macros with gaps of at least 60 um and the survivor memory with its two channels need a core of about 2,115 x 1,409 um, and the logic at BANDS = 10 is smaller than the plan's estimate. The outline that 46 % would give (2,034 x 1,356 um, run p2) leaves channels of 18 and 23 um beside the survivor memory, against the 40 um that the channel mouths need, and the encoder pins no longer fit at the mouths. Three layouts (p1, r18, p2) have tried it.
-
-Not yet done: the metal-only respin for the splice rule and the 2:2 lockout. Known weaknesses are listed in the verification notes below.
+Both stages' netlists are proved equivalent to the RTL with the patches up to them, by the equivalence checker (`make respin-equiv`) and by the sign-off's equiv and rtl checks. The layer comparison (`make layer-compare`) finds no difference through li1, counts the changed shapes on mcon and met1 to met4, and finds met5 empty in both. The sign-off's frozen check holds the respin to the base's placement, fill, clock tree, pins and outline, with no cell added, removed, moved or resized.
 
 ## Building and testing
 
@@ -58,15 +67,16 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks, then synthesis, the layout through placement, the floorplan check and its bad case, `signoff run --early` on the placed DEF, and the equivalence of the placed netlist with the RTL. It takes about five minutes on 8 threads.
+It runs the sign-off command's lock, design, bench, coverage and mutants checks on the base and on the respin's patched copy, the bound index and status checkers over every bench run and their bad cases, then synthesis, the layout through placement, the floorplan check and its bad case, `signoff run --early` on the placed DEF, and the equivalence of the placed netlist with the RTL. It took 11 minutes on a fresh clone.
 
 | Target | Result |
 |---|---|
-| `make synth` | synthesized netlist in build/synth |
-| `make place`, `make final` | placed layout, routed GDS in build/flow |
-| `make views` | hand-off views in build/views: GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF per corner, SDC by mode |
-| `make signoff` | everything above from a clean checkout, the whole sign-off run, and the own checks |
-| `make own-checks`, `make own-cases` | the project's own checks on the final layout, and on their bad cases |
+| `make synth`, `make final` | the base: synthesized netlist, routed layout and GDS in build/flow |
+| `make respin-layout` | the respin's two stages on the base's database, in build/flow/results/.../splice and .../respin, copied to build/eco/STAGE/layout |
+| `make respin-equiv` | equivalence of both stages with their patched RTL |
+| `make views` | hand-off views of both revisions in build/views/base and build/views/respin |
+| `make signoff` | everything above from a clean checkout, both whole sign-off runs, the own checks of both revisions and the layer comparison |
+| `make own-checks`, `make own-checks-respin`, `make own-cases` | the project's own checks, and their bad cases |
 
 build/ should be a link to a folder outside the checkout (we use /var/cache). A stage is redone when the content of its inputs changes.
 
@@ -76,20 +86,22 @@ The project needs the machine's installed tools: the sign-off command `signoff`,
 
 | Document | Content |
 |---|---|
-| doc/plan.rst | the block specification: function, pipelines, memories, clocks, floorplan and budgets |
+| doc/plan.rst | the block specification: function, pipelines, memories, clocks, floorplan, budgets and the metal-only respin |
 | doc/interface.rst | ports, ring registers and what happens where requests meet |
-| doc/integration.rst | pins, power feed, clock latency, scan chains and the spare-cell map |
+| doc/integration.rst | pins, power feed, clock latency, scan chains, the spare-cell map and the hand-off views |
 | doc/design_review.rst | the review cases and what covers each |
 | runs/ | the run table and a record of each run that decided something |
 
 ## Verification notes
 
-The bench (tb/ivtc_tb.sv) drives the block from command scripts that the reference model writes (model/gen_cases.py into tests/cases/) and compares every command, mask, pixel and ring answer with the model's.
+The bench (tb/ivtc_tb.sv) drives the block from command scripts that the reference model writes (model/gen_cases.py into tests/cases/) and compares every command, mask, pixel and ring answer with the model's. The respin's bench is the same bench with its patches, run on a patched copy in build/eco/respin.
 
-* After run f2 the resets runs gained a sweep of 26 ring resets across the config load. The bench, coverage, mutants and gate-level checks were run again on that bench and pass, with the same figures.
-* Four mutants survive `make bench` at commit f0462cc. Three of them (13, 24 and 100) change registers whose wrong value is always overwritten before it is used, so we found no input that shows them. The fourth (8) lets the core raise its status request before the ring's acknowledge has fallen, so status changes arrive late. The status checker of `make bench-checks` fails on a hand-written copy of it in every run (bad case status_late), but the sign-off bench has no port-level check of the status refresh window. Mutant 92, which loaded the status registers early, is now caught by the reads after each ring reset in `resets`.
-* The bench covers BANDS = 10 only, since it may not override the design's parameters.
-* The equivalence check lets an unknown of the RTL take any value, because some reads in the decoder can pass the end of their arrays for index values that never occur, as synthesis warns. The index checker in tb/ivtc_index_check.sv asserts in every bench run that those indices stay within their arrays wherever the value read is used. It is bound into the RTL, so `make bench-checks` runs it outside the sign-off bench, which forbids bind. Test mode is not compared by equivalence. The scan shift simulation covers it.
+* Mutants that survive: 8, 13, 24 and 100 in the base, and 13, 24 and 100 in the respin's draw. Mutants 13, 24 and 100 change registers whose wrong value is always overwritten before it is used, so we found no input that shows them. Mutant 8 lets the core raise its status request before the ring's acknowledge has fallen, so status changes arrive late. The status checker of `make bench-checks` fails on a hand-written copy of it in every run (bad case status_late), but the sign-off bench has no port-level check of the status refresh window.
+* The equivalence check lets an unknown of the RTL take any value, because some reads in the decoder can pass the end of their arrays for index values that never occur, as synthesis warns. The index checker in tb/ivtc_index_check.sv asserts in every bench run that those indices stay within their arrays wherever the value read is used. It is bound into the RTL, so `make bench-checks` runs it outside the sign-off bench, which forbids bind. Test mode is not compared by equivalence. The scan shift simulation of each revision's netlist covers it.
+* The sign-off rtl check proves all but 11 of about 24,000 compare points in both revisions; those 11 (bits of the decoder's best-state search registers) rest on 20,000 random cycles.
+* The respin's lockout case does not cover a config write that races the restart transfer after a core reset, the tie-rule bar at the first locked step (a model without it gives the same outputs), the core shadow's reset value (not visible at the pins) or a ring reset during a load with the bit set. Its check that no command names a 2:2 state under the lockout was not seen to fail on a bad input.
+* The status refresh window of 3 to 14 ring_clk edges is derived by hand; simulation, which resolves no synchronizer late, shows 3 to 9.
 * Timing and power figures that involve the memories rest on their typical-only Liberty views with a 10 % derate, so they are estimates.
-* Hold at ff has the least margin, 0.087 ns.
-* The sign-off rtl check proves all but 11 of 24,170 compare points; those 11 (bits of the decoder's best-state search registers) rest on 20,000 random cycles.
+* The thinnest margins are hold at ff (+0.109 ns, a west input) in both revisions and setup of the respin's splice select (+0.899 ns).
+* The flow's own final report reads -0.30 ns on paths from test_mode, which the flow's constraints leave free and the sign-off holds constant (study t1).
+* The outline trials repeat part of the base's macro placement (flow/trials), the respin stages repeat the global-route layer settings of the base's hook, and scripts/xprop_tb.sv repeats part of the bench's ring driver.
