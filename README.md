@@ -14,7 +14,7 @@ Neither revision is signed off. Both whole sign-off runs give SIGNOFF OPEN, and 
 
 | Open item | Target | Best figure | Cause |
 |---|---|---|---|
-| Utilization | 46 % in a 1.5:1 outline | 36.6 % in 2,115 x 1,409 um | The nine macros and the survivor memory's two channels fix the core. At the goal outline of 2,034 x 1,356 um, S in the band with V on its side (run p3) places at 45.6 % but overflows 1,726 gcell edges at global route, and V in the band (p2) and memories in columns (p4) do not place. |
+| Utilization | 46 % in a 1.5:1 outline | 36.4 % in 2,115 x 1,409 um | The nine macros and the survivor memory's two channels fix the core. At the goal outline of 2,034 x 1,356 um, S in the band with V on its side (run p3) places at 45.6 % but overflows 1,726 gcell edges at global route, and V in the band (p2) and memories in columns (p4) do not place. |
 | Die area | at most 2,830,000 um2 | 3,052,410 um2 | the same outline |
 
 `signoff run signoff/ivtc.toml --release` on the same clone ends with SIGNOFF FAIL: 28 checks pass, the record check finds every figure within 2 % of run f4, and goals fails on the die area, since the release bars allow nothing open. Release 1.0 therefore hands off a design that is not signed off, with the two open items above.
