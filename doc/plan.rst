@@ -278,7 +278,7 @@ RTL freeze and outline
 
 The RTL is frozen at BANDS = 10. The placed standard cells and taps of that RTL take 395,807 um2 after placement and 413,112 um2 after the clock tree and repair. At 46% of the placement figure the free area would be 860,450 um2, and with the macros' 1,898,163 um2 the core would be 2,758,613 um2, or 2,034 x 1,356 um at 1.5:1. That width holds both macro rows with gaps of about 63 um, but the height leaves a band of 457 um for V (416.54 um tall), so its channels would be 18 and 23 um (run p2). The global route of the first placement showed the lower west mouth at 82.6% with 45.8 um, so channels of 18 and 23 um cannot carry V's buses, and the encoder pins at their mouths no longer fit.
 
-The outline therefore stays at a core of 2,115.08 x 1,408.96 um (1.501:1), placed in a die of 2,133.48 x 1,430.72 um with a core margin of 9.2 um on the west and 10.9 um on the south. Utilization is 36.6%, below the 46% target, because the macros and their channels set the outline and the logic is smaller than the first estimate. The shortfall is listed as open.
+The outline therefore stays at a core of 2,115.08 x 1,408.96 um (1.501:1), placed in a die of 2,133.48 x 1,430.72 um with a core margin of 9.2 um on the west and 10.9 um on the south. Utilization is 36.4% in the final base (run f4), below the 46% target, because the macros and their channels set the outline and the logic is smaller than the first estimate. The shortfall is listed as open.
 
 Arrangements at the goal outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
