@@ -8,6 +8,14 @@ Release 1.0 holds two revisions of one layout. The base revision is the block as
 
 The picture is drawn by `make readme-picture` from the base's final layout: the reconstructor's line buffer across the north, the detection line buffers, the signature store and the fifth line-buffer macro across the south, and the survivor memory at the east end of the middle band. The respin's changed wires are too few to show at this scale.
 
+## Releases
+
+| Release | Commit | Tag | What it holds |
+|---|---|---|---|
+| 1.0 | 71c2c05 | v1.0 | Base and metal-only respin in a core of 2,115 x 1,409 um; SIGNOFF OPEN on the outline (runs f4, e2). Its README, at the later commit 3a350cb, changes only documents. |
+
+A release builds from a checkout of its tag with `make`; main carries the newest.
+
 ## Sign-off status
 
 Neither revision is signed off. Both whole sign-off runs give SIGNOFF OPEN, and the only open items are the outline's: utilization and die area, listed in `signoff/pending`. Every other check of the sign-off command and every own check passes. The figures below are from `make signoff SIGNOFF_ARGS=--record` on a fresh clone of commit 71c2c05 (runs f4 for the base and e2 for the respin).
