@@ -27,9 +27,10 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIO
 # Core size before snapping to rows and sites; reset both from the measured cell area at 46 %
 export CORE_WIDTH ?= 2115
 export CORE_HEIGHT ?= 1410
+export CORE_MARGIN ?= 9
 export TARGET_UTILIZATION = 46
-export DIE_AREA := $(shell $(PYTHON_EXE) $(PROJECT_FLOW)/outline.py die $(CORE_WIDTH) $(CORE_HEIGHT))
-export CORE_AREA := $(shell $(PYTHON_EXE) $(PROJECT_FLOW)/outline.py core $(CORE_WIDTH) $(CORE_HEIGHT))
+export DIE_AREA := $(shell $(PYTHON_EXE) $(PROJECT_FLOW)/outline.py die $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN))
+export CORE_AREA := $(shell $(PYTHON_EXE) $(PROJECT_FLOW)/outline.py core $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN))
 
 export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/macro_place.tcl
 # Keep-out, channels and clearances in um

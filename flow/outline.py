@@ -3,17 +3,16 @@ import argparse
 
 SITE_WIDTH = 0.46
 ROW_HEIGHT = 2.72
-MARGIN = 9.0    # die edge to core edge, at least
 
 
 def snap(value, grid):
     return round(round(value / grid) * grid, 3)
 
 
-def boxes(core_width, core_height):
+def boxes(core_width, core_height, margin):
     """Return (die, core) as (x0, y0, x1, y1), with the core on the site and row grid."""
-    x0 = snap(MARGIN + SITE_WIDTH / 2, SITE_WIDTH)
-    y0 = snap(MARGIN + ROW_HEIGHT / 2, ROW_HEIGHT)
+    x0 = snap(margin + SITE_WIDTH / 2, SITE_WIDTH)
+    y0 = snap(margin + ROW_HEIGHT / 2, ROW_HEIGHT)
     core = (x0, y0, round(x0 + snap(core_width, SITE_WIDTH), 3), round(y0 + snap(core_height, ROW_HEIGHT), 3))
     die = (0.0, 0.0, round(core[2] + x0, 3), round(core[3] + y0, 3))
     return die, core
@@ -24,8 +23,9 @@ def main():
     parser.add_argument("which", choices=["die", "core"])
     parser.add_argument("width", type=float)
     parser.add_argument("height", type=float)
+    parser.add_argument("margin", type=float, help="die edge to core edge, at least, in um")
     args = parser.parse_args()
-    die, core = boxes(args.width, args.height)
+    die, core = boxes(args.width, args.height, args.margin)
     print(" ".join(f"{value:g}" for value in (die if args.which == "die" else core)))
 
 

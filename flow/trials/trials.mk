@@ -5,7 +5,7 @@
 #   make outline-trial TRIAL=store_band TRIAL_CHANNEL_MIN=35
 
 TRIAL ?= store_band
-TRIAL_WORK = $(abspath build/flow-trial-$(TRIAL))
+TRIAL_WORK ?= $(abspath build/flow-trial-$(TRIAL))
 TRIAL_MACRO_SCRIPT ?= flow/trials/macro_place_$(TRIAL).tcl
 TRIAL_RESULTS = $(TRIAL_WORK)/results/sky130hd/ivtc/base
 TRIAL_REPORTS = $(TRIAL_WORK)/reports/sky130hd/ivtc/base
@@ -14,6 +14,7 @@ TRIAL_REPORTS = $(TRIAL_WORK)/reports/sky130hd/ivtc/base
 # over the goal.
 TRIAL_CORE_WIDTH ?= 2034
 TRIAL_CORE_HEIGHT ?= 1355
+TRIAL_CORE_MARGIN ?= 9
 
 # Channel and gap bounds in um
 TRIAL_CHANNEL_MIN ?= 40
@@ -21,22 +22,24 @@ TRIAL_BACK_CHANNEL_MIN ?= 15
 TRIAL_ROW_GAP_MIN ?= 60
 TRIAL_STORE_EAST_CLEARANCE ?= 30
 TRIAL_SIDE_CLEARANCE ?= 14
+TRIAL_WEST_CHANNEL ?= 40
 TRIAL_LOGIC_BAND_MIN ?= 465
 
 TRIAL_SETTINGS = FLOW_WORK=$(TRIAL_WORK) FLOW_THREADS=4 \
-	CORE_WIDTH=$(TRIAL_CORE_WIDTH) CORE_HEIGHT=$(TRIAL_CORE_HEIGHT) \
+	CORE_WIDTH=$(TRIAL_CORE_WIDTH) CORE_HEIGHT=$(TRIAL_CORE_HEIGHT) CORE_MARGIN=$(TRIAL_CORE_MARGIN) \
 	MACRO_PLACEMENT_TCL=$(abspath $(TRIAL_MACRO_SCRIPT)) \
 	POST_PDN_TCL=$(abspath flow/trials/post_pdn.tcl) \
 	CHANNEL_MIN=$(TRIAL_CHANNEL_MIN) BACK_CHANNEL_MIN=$(TRIAL_BACK_CHANNEL_MIN) \
 	ROW_GAP_MIN=$(TRIAL_ROW_GAP_MIN) STORE_EAST_CLEARANCE=$(TRIAL_STORE_EAST_CLEARANCE) \
-	SIDE_CLEARANCE=$(TRIAL_SIDE_CLEARANCE) LOGIC_BAND_MIN=$(TRIAL_LOGIC_BAND_MIN)
+	SIDE_CLEARANCE=$(TRIAL_SIDE_CLEARANCE) LOGIC_BAND_MIN=$(TRIAL_LOGIC_BAND_MIN) \
+	WEST_CHANNEL=$(TRIAL_WEST_CHANNEL)
 
 # The trial keeps the synthesized netlist as it is, whatever its stamp says.
 TRIAL_MAKE = $(MAKE) --no-print-directory -o $(SYNTH_NETLIST) $(TRIAL_SETTINGS)
 
-.PHONY: outline-trial outline-trial-place outline-trial-channels outline-trial-picture
+.PHONY: outline-trial outline-trial-place outline-trial-channels outline-trial-traffic outline-trial-picture
 
-outline-trial: outline-trial-place outline-trial-channels outline-trial-picture
+outline-trial: outline-trial-place outline-trial-channels outline-trial-traffic outline-trial-picture
 
 # A changed layout script or setting of the trial redoes every stage of that trial.
 TRIAL_SCRIPTS = flow/trials/memories.tcl $(TRIAL_MACRO_SCRIPT) flow/trials/post_pdn.tcl
@@ -65,3 +68,9 @@ outline-trial-picture: outline-trial-place
 	  LAYOUT_RESOLUTION=2.0 MACRO_VIEWS=$(TRIAL_WORK)/macros FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -threads 4 -exit flow/picture.tcl
 	convert $(TRIAL_REPORTS)/3_place.png -colors 32 $(TRIAL_REPORTS)/3_place_small.png
+
+# Traffic at the shelf and the channel mouths, by unit and class, from the channel run's guides
+TRIAL_LEFS = $(foreach memory,$(FLOW_MEMORIES),$(SRAM_VIEWS)/lef/$(memory).lef)
+outline-trial-traffic: outline-trial-channels
+	python3 flow/trials/traffic.py $(TRIAL_RESULTS)/3_place.def $(TRIAL_REPORTS)/3_place.guide \
+	  $(TRIAL_REPORTS)/3_place_traffic.txt $(TRIAL_LEFS) --profile

@@ -1,0 +1,117 @@
+source [file join [file dirname [info script]] memories.tcl]
+
+# V ON ITS SIDE AT THE WEST END OF THE SOUTH ROW
+# Run p3 put V second in the row, and the decoder's traffic could not cross the shelf of band
+# above it. At the west end the shelf lies under the DMA pins, and the decoder keeps the band's
+# whole height. Port-0 control faces the shelf, port-0 data faces east into the gap to D0, and
+# port-1 data faces west into a channel along the core's west edge.
+set survivors [dict get $memories V]
+set side_orient {}
+foreach orient {R90 R270 MXR90 MYR90} {
+  $survivors setOrient $orient
+  if {[pin_edge $survivors clk0] == "north" && [pin_edge $survivors {dout0[0]}] == "east"} {
+    set side_orient $orient
+  }
+}
+if {$side_orient == {}} {
+  utl::error FLW 982 "No orientation of V puts clk0 on its north edge and dout0 on its east edge."
+}
+utl::info FLW 983 "V stands on its side in $side_orient at the west end: port-1 data west, port-1 control south"
+
+# SOUTH AND NORTH ROWS
+# The south row starts after V's west channel; both rows share the rest as equal gaps.
+set west_channel $::env(WEST_CHANNEL)
+set rows {
+  south {V D0 D1 R4}
+  north {R0 R1 R2 R3}
+}
+foreach {side labels} $rows {
+  set start [expr {$side == "south" ? $core_x0 + $west_channel : $core_x0}]
+  set total 0.0
+  foreach label $labels {
+    set orient [expr {$label == "V" ? $side_orient : "R0"}]
+    set total [expr {$total + [lindex [footprint [dict get $memories $label] $orient] 0]}]
+  }
+  set gap [expr {($core_x1 - $start - $total) / ([llength $labels] - 1)}]
+  utl::info FLW 911 [format "%s row: %.2f um of memories from x %.2f, gaps of %.2f um" $side $total $start $gap]
+  if {$gap < $::env(ROW_GAP_MIN)} {
+    utl::error FLW 984 [format "The %s row leaves gaps of %.2f um, under %s um." $side $gap $::env(ROW_GAP_MIN)]
+  }
+  set x $start
+  foreach label $labels {
+    set inst [dict get $memories $label]
+    if {$label == "V"} {
+      set orient $side_orient
+      lassign [footprint $inst $orient] width height
+      set y [lift_to_grid [expr {$core_y0 + $::env(SIDE_CLEARANCE)}] $height]
+    } elseif {$side == "south"} {
+      set orient MX
+      lassign [footprint $inst $orient] width height
+      set y [lift_to_grid $core_y0 $height]
+    } else {
+      set orient [expr {$label == [lindex $labels 0] ? "MY" : "R0"}]
+      lassign [footprint $inst $orient] width height
+      set y [drop_to_grid $core_y1 $height]
+    }
+    if {$label == [lindex $labels end]} {
+      set x [expr {$core_x1 - $width}]
+    }
+    place_memory $inst $x $y $orient
+    set x [expr {$x + $width + $gap}]
+  }
+}
+set v_top [lindex $::box(V) 3]
+set band_y0 [lindex $::box(R4) 3]
+set band_y1 [lindex $::box(R3) 1]
+utl::info FLW 985 [format "band %.2f um high; above V %.2f um" [expr {$band_y1 - $band_y0}] [expr {$band_y1 - $v_top}]]
+
+# S AT THE EAST END OF THE BAND
+# Its port-0 pins face the pin channel; the back channel carries the pins of the row memory
+# that faces it. Every height whose top edge keeps to the grid is tried in both orientations,
+# and the widest pin channel wins.
+set store [dict get $memories S]
+lassign [footprint $store] s_width s_height
+set s_x [expr {$core_x1 - $::env(STORE_EAST_CLEARANCE) - $s_width}]
+set best {}
+for {set y [lift_to_grid $band_y0 $s_height]} {$y + $s_height <= $band_y1} {set y [expr {$y + $grid_pitch}]} {
+  set below [expr {$y - $band_y0}]
+  set above [expr {$band_y1 - $y - $s_height}]
+  foreach {orient pins back} [list R0 $below $above MX $above $below] {
+    utl::info FLW 987 [format "S %-2s at y %.2f: pin channel %.2f um, back channel %.2f um" $orient $y $pins $back]
+    if {$back >= $::env(BACK_CHANNEL_MIN) && ($best == {} || $pins > [lindex $best 2])} {
+      set best [list $orient $y $pins $back]
+    }
+  }
+}
+if {$best == {}} {
+  utl::error FLW 988 [format "S (%.2f um) leaves no back channel of %s um in a band of %.2f um." \
+    $s_height $::env(BACK_CHANNEL_MIN) [expr {$band_y1 - $band_y0}]]
+}
+lassign $best s_orient s_y pin_channel back_channel
+place_memory $store $s_x $s_y $s_orient
+utl::info FLW 912 [format "channels beside S: pin channel %.2f um, back channel %.2f um" $pin_channel $back_channel]
+if {$pin_channel < $::env(CHANNEL_MIN)} {
+  utl::error FLW 904 [format "The pin channel beside S is %.2f um, under %s um; change the outline." \
+    $pin_channel $::env(CHANNEL_MIN)]
+}
+
+# CHANNEL BLOCKAGES
+# Soft blockages keep global placement out of S's channels, the strip east of it and V's west
+# channel.
+lassign $::box(S) s_x0 s_y0 s_x1 s_y1
+set mouth [expr {max($pin_channel, $back_channel)}]
+soft_blockage [expr {$s_x0 - $mouth}] $band_y0 $core_x1 $s_y0
+soft_blockage [expr {$s_x0 - $mouth}] $s_y1 $core_x1 $band_y1
+soft_blockage $s_x1 $s_y0 $core_x1 $s_y1
+soft_blockage $core_x0 $core_y0 [lindex $::box(V) 0] $v_top
+
+# PINS
+# The DMA ports take the west edge of the shelf above V.
+place_dma_pins [expr {$v_top + $keepout}] [expr {[lindex $::box(R0) 1] - $keepout}]
+
+# Encoder outputs along the band's east edge, beside S and its channels
+spread_pins [ports_matching {enc_out_*}] east [expr {$band_y0 + $keepout}] [expr {$band_y1 - $keepout}]
+
+place_ring_pins [row_gaps [dict get $rows north]]
+place_test_pins {*}[nearest_to_middle [row_gaps [dict get $rows south]]]
+check_all_pins_placed

@@ -1,0 +1,335 @@
+#!/usr/bin/env python3
+"""Traffic across the narrow places of a placed floorplan, by unit and by class.
+
+Reads the placement's DEF and the global route's guides (one net name, then a block of
+"x0 y0 x1 y1 layer" lines in parentheses) and counts, at each cut, the guides on layers of the
+cut's routing direction that cross it. A cut is a line across a stretch of the band: the shelf
+above a memory that stands on its side, and the west mouths of the channels beside the memory
+in the band. Each crossing net gets one class:
+
+  clock          drives or reaches a register or memory clock pin
+  scan           reaches a scan data or scan enable pin, or a scan or test port
+  reset          reaches an asynchronous reset or set pin
+  memory X       reaches a data, address or control pin of memory X
+  DMA, encoder, ring   reaches a port of that interface
+  UNIT           logic nets whose cells all belong to one unit (u_dec is the decoder's
+                 metric traffic)
+  UNIT-UNIT      logic nets between units
+
+Cells that synthesis left without a unit name take the unit that most of their neighbours
+have, over nets of at most 16 pins, repeated until nothing changes.
+
+Usage: traffic.py DEF GUIDES REPORT [--profile]
+The report lists each cut with its capacity (tracks of its direction across it, less the 0.2
+adjustment of the channel report) and its demand by class and by unit, then, with --profile,
+the band's west-to-east demand at every 6.9 um along x.
+"""
+
+import collections
+import re
+import sys
+
+ADJUSTMENT = 0.2
+# Track pitch of each routing layer of sky130hd, with its direction, in um
+LAYERS = {"met1": ("horizontal", 0.34), "met2": ("vertical", 0.46),
+          "met3": ("horizontal", 0.68), "met4": ("vertical", 0.92)}
+MEMORY_PATTERNS = [
+    ("D0", r"u_det[./]u_line0[./]"), ("D1", r"u_det[./]u_line1[./]"), ("S", r"u_acc[./]"),
+    ("V", r"u_dec[./]"), ("R0", r"u_rpath[./]u_line0[./]"), ("R1", r"u_rpath[./]u_line1[./]"),
+    ("R2", r"u_rpath[./]u_line2[./]"), ("R3", r"u_rpath[./]u_line3[./]"),
+    ("R4", r"u_rpath[./]u_line4[./]")]
+UNIT_NAMES = {"u_det": "front end", "u_acc": "accumulator", "u_dec": "decoder",
+              "u_mask": "mask", "u_rctl": "recon control", "u_rpath": "recon path",
+              "u_ring": "ring", "u_core_reset": "reset", "u_ring_reset": "reset"}
+PORT_CLASSES = [("DMA", r"(det_in|rec_in|cmd_out)_"), ("encoder", r"enc_out_"),
+                ("ring", r"ring_"), ("scan", r"(scan_|test_mode)"), ("clock", r"core_clk$"),
+                ("reset", r"core_rst_n$")]
+CLOCK_PINS = {"CLK", "clk0", "clk1", "GATE", "GCLK"}
+SCAN_PINS = {"SCD", "SCE"}
+RESET_PINS = {"RESET_B", "SET_B"}
+# Output pins of the cells that the design uses (sky130_fd_sc_hd)
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "HI", "LO", "SUM", "COUT", "GCLK", "dout0", "dout1"}
+NEIGHBOUR_LIMIT = 16
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    components = {}
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", section, re.S | re.M):
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+        location = None
+        if place:
+            location = (int(place.group(1)) / units, int(place.group(2)) / units, place.group(3))
+        components[unescape(name)] = (master, location)
+    pins = {}
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    if section:
+        for match in re.finditer(r"^\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)", section.group(1), re.M):
+            pins[unescape(match.group(1))] = unescape(match.group(2))
+    nets = {}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M).group(1)
+    for match in re.finditer(r"^\s*-\s+(\S+)(.*?);", section, re.S | re.M):
+        name, body = match.groups()
+        body = body.split("+")[0]
+        connections = [(unescape(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)]
+        nets[unescape(name)] = connections
+    return units, components, pins, nets
+
+
+def read_macro_sizes(lef_paths):
+    sizes = {}
+    for path in lef_paths:
+        text = open(path).read()
+        for match in re.finditer(r"MACRO\s+(\S+)(.*?)END\s+\1", text, re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def read_guides(path, units):
+    guides = collections.defaultdict(list)
+    name = None
+    for line in open(path):
+        line = line.strip()
+        if not line or line == "(":
+            continue
+        if line == ")":
+            name = None
+            continue
+        fields = line.split()
+        if name is not None and len(fields) == 5:
+            x0, y0, x1, y1 = (int(value) / units for value in fields[:4])
+            guides[name].append((x0, y0, x1, y1, fields[4]))
+        else:
+            name = unescape(line)
+    return guides
+
+
+def unit_of(name):
+    match = re.match(r"(u_[a-z_]+?)[./]", name + ".")
+    if match and match.group(1) in UNIT_NAMES:
+        return match.group(1)
+    match = re.match(r"(u_[a-z]+)", name)
+    if match and match.group(1) in UNIT_NAMES:
+        return match.group(1)
+    return None
+
+
+def assign_units(components, nets):
+    unit = {name: unit_of(name) for name in components}
+    cell_nets = collections.defaultdict(list)
+    for net, connections in nets.items():
+        cells = [inst for inst, _ in connections if inst != "PIN" and inst in components]
+        if len(cells) <= NEIGHBOUR_LIMIT:
+            for cell in cells:
+                cell_nets[cell].append(cells)
+    changed = True
+    while changed:
+        changed = False
+        for name in components:
+            if unit_of(name) is not None:
+                continue
+            votes = collections.Counter()
+            for cells in cell_nets[name]:
+                for other in cells:
+                    if other != name and unit[other] is not None:
+                        votes[unit[other]] += 1
+            if votes:
+                best = max(sorted(votes), key=lambda key: votes[key])
+                if unit[name] != best:
+                    unit[name] = best
+                    changed = True
+    return unit
+
+
+def memory_label(name):
+    for label, pattern in MEMORY_PATTERNS:
+        if re.match(pattern, name):
+            return label
+    return None
+
+
+def classify(net, connections, components, pins, unit, macros):
+    ports = [pin for inst, pin in connections if inst == "PIN"]
+    for label, pattern in PORT_CLASSES:
+        if any(re.match(pattern, port) for port in ports):
+            return label, None
+    pin_names = [pin for inst, pin in connections if inst != "PIN"]
+    if set(pin_names) & CLOCK_PINS:
+        return "clock", None
+    # A register's output that also feeds the next scan input is functional; a net counts as
+    # scan or reset only where those are its only loads besides the driver.
+    loads = [pin for pin in pin_names if pin not in OUTPUT_PINS]
+    if loads and all(pin in SCAN_PINS for pin in loads):
+        return "scan", None
+    if loads and all(pin in RESET_PINS for pin in loads):
+        return "reset", None
+    for inst, pin in connections:
+        if inst in macros:
+            return "memory " + macros[inst], None
+    units = sorted({unit[inst] for inst, _ in connections if inst in unit and unit[inst]})
+    if not units:
+        return "unassigned", None
+    if len(units) == 1:
+        return UNIT_NAMES[units[0]], units[0]
+    return "-".join(UNIT_NAMES[name] for name in units), None
+
+
+def tracks(layer_direction, low, high):
+    total = 0
+    for layer, (direction, pitch) in LAYERS.items():
+        if direction == layer_direction:
+            total += int(int((high - low) / pitch) * (1 - ADJUSTMENT))
+    return total
+
+
+def crossings(guides, cut):
+    """Guides of the cut's direction that cross it; cut = (kind, position, low, high)."""
+    kind, position, low, high = cut
+    count = 0
+    for x0, y0, x1, y1, layer in guides:
+        if layer not in LAYERS:
+            continue
+        direction = LAYERS[layer][0]
+        if kind == "x" and direction == "horizontal" and x0 < position < x1 and y0 < high and y1 > low:
+            count += 1
+        if kind == "y" and direction == "vertical" and y0 < position < y1 and x0 < high and x1 > low:
+            count += 1
+    return count
+
+
+def main():
+    arguments = [argument for argument in sys.argv[1:] if not argument.startswith("--")]
+    if len(arguments) < 3:
+        sys.exit(__doc__)
+    def_path, guide_path, report_path = arguments[:3]
+    lefs = arguments[3:]
+    units, components, pins, nets = read_def(def_path)
+    sizes = read_macro_sizes(lefs)
+    guides = read_guides(guide_path, units)
+    if not guides:
+        sys.exit("No guides read from " + guide_path)
+    unit = assign_units(components, nets)
+
+    # Memory boxes
+    macros = {}
+    boxes = {}
+    for name, (master, location) in components.items():
+        if master in sizes:
+            label = memory_label(name)
+            if label is None:
+                sys.exit("Memory %s belongs to no label" % name)
+            macros[name] = label
+            width, height = sizes[master]
+            x, y, orient = location
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            boxes[label] = (x, y, x + width, y + height)
+    if len(boxes) != 9:
+        sys.exit("Found %d memories, not 9 (LEF sizes given: %d)" % (len(boxes), len(sizes)))
+
+    # Cuts
+    def memory_below(label):
+        x0, y0, x1, y1 = boxes[label]
+        best = None
+        for other, (ox0, oy0, ox1, oy1) in boxes.items():
+            if other != label and ox0 < x1 and ox1 > x0 and oy1 <= y0 and (best is None or oy1 > boxes[best][3]):
+                best = other
+        return best
+
+    def memory_above(label):
+        x0, y0, x1, y1 = boxes[label]
+        best = None
+        for other, (ox0, oy0, ox1, oy1) in boxes.items():
+            if other != label and ox0 < x1 and ox1 > x0 and oy0 >= y1 and (best is None or oy0 < boxes[best][1]):
+                best = other
+        return best
+
+    cuts = []
+    for label, (x0, y0, x1, y1) in sorted(boxes.items()):
+        above = memory_above(label)
+        below = memory_below(label)
+        if above and below:
+            # in the band: both channels' west mouths
+            cuts.append(("%s above, west mouth" % label, ("x", x0 + 0.01, y1, boxes[above][1])))
+            cuts.append(("%s below, west mouth" % label, ("x", x0 + 0.01, boxes[below][3], y0)))
+        elif above and (y1 - y0) > (x1 - x0):
+            # on its side in a row: the shelf above it, across its middle and its west end
+            cuts.append(("shelf above %s, middle" % label, ("x", (x0 + x1) / 2, y1, boxes[above][1])))
+            cuts.append(("shelf above %s, west end" % label, ("x", x0 + 0.01, y1, boxes[above][1])))
+
+    net_guides = guides
+    results = []
+    class_of = {}
+    for net, connections in nets.items():
+        class_of[net] = classify(net, connections, components, pins, unit, macros)[0]
+    for title, cut in cuts:
+        kind, position, low, high = cut
+        direction = "horizontal" if kind == "x" else "vertical"
+        capacity = tracks(direction, low, high)
+        by_class = collections.Counter()
+        for net, net_guide in net_guides.items():
+            count = crossings(net_guide, cut)
+            if count:
+                by_class[class_of.get(net, "unassigned")] += count
+        results.append((title, cut, capacity, by_class))
+
+    with open(report_path, "w") as report:
+        report.write("Traffic at the narrow places of %s (guides from %s)\n\n" % (def_path, guide_path))
+        unknown = sum(1 for name in components if unit[name] is None and components[name][0] not in sizes
+                      and not components[name][0].endswith(("tapvpwrvgnd_1",)))
+        report.write("Cells without a unit after propagation (taps, spares and memories aside): %d\n\n" % unknown)
+        for title, cut, capacity, by_class in results:
+            kind, position, low, high = cut
+            demand = sum(by_class.values())
+            report.write("%s: %s = %.1f um, %.1f to %.1f um (%.1f um)\n" % (
+                title, kind, position, low, high, high - low))
+            report.write("  demand %d of %d tracks, %.1f %%\n" % (demand, capacity, 100.0 * demand / max(1, capacity)))
+            for name, count in by_class.most_common():
+                report.write("  %-36s %5d  %5.1f %%\n" % (name, count, 100.0 * count / max(1, capacity)))
+            report.write("\n")
+        if "--profile" in sys.argv:
+            # The band lies between the rows of memories that stand upright (wider than high)
+            upright = [box for box in boxes.values() if box[2] - box[0] > box[3] - box[1]]
+            lowest = min(box[1] for box in upright)
+            highest = max(box[3] for box in upright)
+            band_low = max(box[3] for box in upright if box[1] < lowest + 50)
+            band_high = min(box[1] for box in upright if box[3] > highest - 50)
+            report.write("West-to-east demand across the band (%.1f to %.1f um) every 6.9 um\n" % (band_low, band_high))
+            report.write("%8s %7s %8s %6s  %s\n" % ("x", "demand", "capacity", "usage", "largest classes"))
+            xmax = max(box[2] for box in boxes.values())
+            x = 3.45
+            while x < xmax:
+                low, high = band_low, band_high
+                free = []
+                edges = [low]
+                for label, (x0, y0, x1, y1) in boxes.items():
+                    if x0 < x < x1 and y0 < high and y1 > low:
+                        edges += [max(low, y0), min(high, y1)]
+                edges.append(high)
+                edges.sort()
+                capacity = 0
+                for index in range(0, len(edges) - 1, 2):
+                    capacity += tracks("horizontal", edges[index], edges[index + 1])
+                by_class = collections.Counter()
+                for net, net_guide in net_guides.items():
+                    count = crossings(net_guide, ("x", x, low, high))
+                    if count:
+                        by_class[class_of.get(net, "unassigned")] += count
+                demand = sum(by_class.values())
+                top = ", ".join("%s %d" % item for item in by_class.most_common(4))
+                report.write("%8.1f %7d %8d %5.1f%%  %s\n" % (x, demand, capacity, 100.0 * demand / max(1, capacity), top))
+                x += 6.9 * 5
+    print("wrote", report_path)
+
+
+if __name__ == "__main__":
+    main()
