@@ -9,9 +9,12 @@ set met3 [$tech findLayer met3]
 set met4 [$tech findLayer met4]
 set via [$tech findVia M3M4_PR]
 set dbu [$block getDbUnitsPerMicron]
-set overlap [expr {round(1.5 * $dbu)}]
-set reach [expr {round(60 * $dbu)}]
-set cut_pitch [expr {round(0.5 * $dbu)}]
+set ::overlap [expr {round(1.5 * $dbu)}]
+set ::reach [expr {round(60 * $dbu)}]
+set ::cut_pitch [expr {round(0.5 * $dbu)}]
+set overlap $::overlap
+set reach $::reach
+set cut_pitch $::cut_pitch
 
 # Nearest strap of the net on each side of a bar, as {side shape ...}
 proc straps_beside {net bar outline layer reach} {
@@ -49,7 +52,8 @@ proc straps_beside {net bar outline layer reach} {
 # stub, so they are taken out there, and the rails keep their other straps. On the strap where
 # the stub ends, only the stack's top vias give way to the stub's own, and a met3 patch over
 # the strap joins the stack's pads to the stub.
-set clearance [expr {round(0.5 * $dbu)}]
+set ::clearance [expr {round(0.5 * $dbu)}]
+set clearance $::clearance
 set spacing [expr {round(0.4 * $dbu)}]
 proc via_top {shape} {
   set via [$shape getTechVia]
@@ -93,7 +97,66 @@ proc clear_stacks {block met4 own x0 y0 x1 y1} {
   }
 }
 
-set stubs 0
+# UPRIGHT BARS
+# A memory on its side has its met3 bars upright along its long edges. Each is joined at its
+# north end: a met3 stub runs up past the strap cutback above the memory, then turns inward to
+# the nearest strap of its net. The outer bar turns higher than the inner one, so that the two
+# stubs never cross.
+proc join_upright_bar {block swire net bar outline met3 met4 via} {
+  set dbu [$block getDbUnitsPerMicron]
+  set west_gap [expr {[$bar xMin] - [$outline xMin]}]
+  set east_gap [expr {[$outline xMax] - [$bar xMax]}]
+  set side [expr {$west_gap < $east_gap ? "west" : "east"}]
+  set gap [expr {min($west_gap, $east_gap)}]
+  set width [$bar dx]
+  set low [expr {[$outline yMax] + round(($::env(STRAP_CUTBACK) + ($gap < 4 * $dbu ? 4.0 : 1.0)) * $dbu)}]
+  set high [expr {$low + $width}]
+  set best {}
+  foreach shape [$swire getWires] {
+    if {[$shape isVia] || [$shape getTechLayer] != $met4 || [$shape getDY] < [$shape getDX]} {
+      continue
+    }
+    if {[$shape yMin] > $low || [$shape yMax] < $high} {
+      continue
+    }
+    if {$side == "west" && [$shape xMin] >= [$bar xMax]} {
+      set distance [expr {[$shape xMin] - [$bar xMax]}]
+    } elseif {$side == "east" && [$shape xMax] <= [$bar xMin]} {
+      set distance [expr {[$bar xMin] - [$shape xMax]}]
+    } else {
+      continue
+    }
+    if {$distance <= $::reach && ($best == {} || $distance < [lindex $best 0])} {
+      set best [list $distance $shape]
+    }
+  }
+  if {$best == {}} {
+    return 0
+  }
+  set strap [lindex $best 1]
+  if {$side == "west"} {
+    set x0 [$bar xMin]
+    set x1 [$strap xMax]
+  } else {
+    set x0 [$strap xMin]
+    set x1 [$bar xMax]
+  }
+  set rise [list [$bar xMin] [expr {[$bar yMax] - $::overlap}] [$bar xMax] $high]
+  clear_stacks $block $met4 [$net getName] [expr {[lindex $rise 0] - $::clearance}] [$outline yMax] \
+    [expr {[lindex $rise 2] + $::clearance}] [expr {$high + $::clearance}]
+  clear_stacks $block $met4 [$net getName] $x0 [expr {$low - $::clearance}] $x1 [expr {$high + $::clearance}]
+  odb::dbSBox_create $swire $met3 {*}$rise STRIPE
+  odb::dbSBox_create $swire $met3 $x0 $low $x1 $high STRIPE
+  for {set x [expr {[$strap xMin] + $::cut_pitch / 2}]} {$x < [$strap xMax] - $::cut_pitch / 4} {incr x $::cut_pitch} {
+    for {set y [expr {$low + $::cut_pitch / 2}]} {$y < $high - $::cut_pitch / 4} {incr y $::cut_pitch} {
+      odb::dbSBox_create $swire $via $x $y STRIPE
+    }
+  }
+  incr ::stubs
+  return 1
+}
+
+set ::stubs 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] != "BLOCK"} {
     continue
@@ -114,6 +177,10 @@ foreach inst [$block getInsts] {
         }
         set bar [$pin_box getBox]
         $transform apply $bar
+        if {[$bar dy] >= 0.9 * [$outline getDY]} {
+          incr joined [join_upright_bar $block $swire $net $bar $outline $met3 $met4 $via]
+          continue
+        }
         if {[$bar dx] < 0.9 * [$outline getDX]} {
           continue
         }
@@ -150,7 +217,7 @@ foreach inst [$block getInsts] {
               odb::dbSBox_create $swire $via $x $y STRIPE
             }
           }
-          incr stubs
+          incr ::stubs
           incr joined
         }
       }
@@ -160,4 +227,4 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 920 "Joined the memories' supply rings to the straps with $stubs stubs."
+utl::info FLW 920 "Joined the memories' supply rings to the straps with $::stubs stubs."

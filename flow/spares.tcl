@@ -71,16 +71,44 @@ set budget [expr {max(1, round($::env(SPARE_AREA_SHARE) * $logic_area / $group_a
 utl::info FLW 940 [format "Logic area %.0f um2, group %.1f um2, budget %d groups" $logic_area $group_area $budget]
 
 # ROW AREA
+# Rows less the placement blockages, so that no group lands in a memory's channel
+set blocked {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 set row_boxes {}
 foreach row [$block getRows] {
-  lappend row_boxes [$row getBBox]
+  set box [$row getBBox]
+  set pieces [list [list [$box xMin] [$box xMax]]]
+  foreach cut $blocked {
+    lassign $cut cut_x0 cut_y0 cut_x1 cut_y1
+    if {$cut_y0 >= [$box yMax] || $cut_y1 <= [$box yMin]} {
+      continue
+    }
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece x0 x1
+      if {$cut_x0 > $x0} {
+        lappend kept [list $x0 [expr {min($x1, $cut_x0)}]]
+      }
+      if {$cut_x1 < $x1} {
+        lappend kept [list [expr {max($x0, $cut_x1)}] $x1]
+      }
+    }
+    set pieces [lmap piece $kept {expr {[lindex $piece 1] > [lindex $piece 0] ? $piece : [continue]}}]
+  }
+  foreach piece $pieces {
+    lappend row_boxes [list [lindex $piece 0] [$box yMin] [lindex $piece 1] [$box yMax]]
+  }
 }
 
 proc nearest_row_point {row_boxes x y} {
   set best {}
   foreach box $row_boxes {
-    set px [expr {min(max($x, [$box xMin]), [$box xMax])}]
-    set py [expr {min(max($y, [$box yMin]), [$box yMax])}]
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    set px [expr {min(max($x, $box_x0), $box_x1)}]
+    set py [expr {min(max($y, $box_y0), $box_y1)}]
     set distance [expr {abs($px - $x) + abs($py - $y)}]
     if {$best == {} || $distance < $best_distance} {
       set best [list $px $py]

@@ -32,13 +32,25 @@ foreach {side labels} $rows {
     set orient [expr {$label == "V" ? $side_orient : "R0"}]
     set total [expr {$total + [lindex [footprint [dict get $memories $label] $orient] 0]}]
   }
-  set gap [expr {($core_x1 - $start - $total) / ([llength $labels] - 1)}]
-  utl::info FLW 911 [format "%s row: %.2f um of memories from x %.2f, gaps of %.2f um" $side $total $start $gap]
-  if {$gap < $::env(ROW_GAP_MIN)} {
-    utl::error FLW 984 [format "The %s row leaves gaps of %.2f um, under %s um." $side $gap $::env(ROW_GAP_MIN)]
+  # The ring's gap, the middle one of the north row, may be wider than the others.
+  set count [expr {[llength $labels] - 1}]
+  set widths [lrepeat $count [expr {($core_x1 - $start - $total) / $count}]]
+  if {$side == "north" && $::env(RING_GAP) > 0} {
+    set rest [expr {($core_x1 - $start - $total - $::env(RING_GAP)) / ($count - 1)}]
+    set widths [list $rest $::env(RING_GAP) $rest]
+  }
+  utl::info FLW 911 [format "%s row: %.2f um of memories from x %.2f, gaps of %s um" $side $total $start \
+    [join [lmap width $widths {format %.2f $width}] ", "]]
+  foreach gap $widths {
+    if {$gap < $::env(ROW_GAP_MIN)} {
+      utl::error FLW 984 [format "The %s row leaves a gap of %.2f um, under %s um." $side $gap $::env(ROW_GAP_MIN)]
+    }
   }
   set x $start
+  set index 0
   foreach label $labels {
+    set gap [expr {$index < $count ? [lindex $widths $index] : 0}]
+    incr index
     set inst [dict get $memories $label]
     if {$label == "V"} {
       set orient $side_orient
@@ -96,14 +108,46 @@ if {$pin_channel < $::env(CHANNEL_MIN)} {
 }
 
 # CHANNEL BLOCKAGES
-# Soft blockages keep global placement out of S's channels, the strip east of it and V's west
-# channel.
+# Blockages keep cells out of S's channels, the strip east of it and V's west channel.
 lassign $::box(S) s_x0 s_y0 s_x1 s_y1
 set mouth [expr {max($pin_channel, $back_channel)}]
-soft_blockage [expr {$s_x0 - $mouth}] $band_y0 $core_x1 $s_y0
-soft_blockage [expr {$s_x0 - $mouth}] $s_y1 $core_x1 $band_y1
-soft_blockage $s_x1 $s_y0 $core_x1 $s_y1
-soft_blockage $core_x0 $core_y0 [lindex $::box(V) 0] $v_top
+# A hard blockage cuts the rows under it, so it starts east of any row gap that opens onto a
+# channel: that gap's rails reach the rest of the grid through the channel's rows.
+set hard_x0 [expr {$s_x0 - $mouth}]
+foreach {side labels} $rows {
+  foreach gap [row_gaps $labels] {
+    lassign $gap gap_x0 gap_x1
+    if {$gap_x0 < $s_x0 && $gap_x1 > $s_x0 - $mouth} {
+      set hard_x0 [expr {max($hard_x0, $gap_x1)}]
+    }
+  }
+}
+if {$hard_x0 > $s_x0 - $mouth} {
+  soft_blockage [expr {$s_x0 - $mouth}] $band_y0 $hard_x0 $s_y0
+  soft_blockage [expr {$s_x0 - $mouth}] $s_y1 $hard_x0 $band_y1
+}
+channel_blockage $hard_x0 $band_y0 $core_x1 $s_y0
+channel_blockage $hard_x0 $s_y1 $core_x1 $band_y1
+channel_blockage $s_x1 $s_y0 $core_x1 $s_y1
+channel_blockage $core_x0 $core_y0 [lindex $::box(V) 0] $v_top
+
+# Row gaps whose mouths open onto S's channels reach the band only through them, so cells
+# placed there would crowd the channels; with GAP_BLOCKAGE they carry wires only. The blockage
+# is soft, since cut rows would take the gap's straps, which the memories' supply joins use.
+if {$::env(GAP_BLOCKAGE)} {
+  foreach {side labels} $rows {
+    foreach gap [row_gaps $labels] {
+      lassign $gap gap_x0 gap_x1
+      if {$gap_x1 > $s_x0 - $mouth} {
+        if {$side == "south"} {
+          soft_blockage $gap_x0 $core_y0 $gap_x1 $band_y0
+        } else {
+          soft_blockage $gap_x0 $band_y1 $gap_x1 $core_y1
+        }
+      }
+    }
+  }
+}
 
 # PINS
 # The DMA ports take the west edge of the shelf above V.

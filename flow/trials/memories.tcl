@@ -120,6 +120,14 @@ proc soft_blockage {x0 y0 x1 y1} {
   $blockage setSoft
 }
 
+# Soft keeps only global placement out; hard keeps every placement step out
+proc channel_blockage {x0 y0 x1 y1} {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  if {$::env(CHANNEL_BLOCKAGE) == "soft"} {
+    $blockage setSoft
+  }
+}
+
 # PINS
 proc track_grid {layer_name direction} {
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
