@@ -24,10 +24,11 @@ export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIO
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Core size before snapping to rows and sites; reset both from the measured cell area at 46 %
-export CORE_WIDTH ?= 2115
-export CORE_HEIGHT ?= 1410
-export CORE_MARGIN ?= 9
+# The goal outline: a die of 2,059.88 x 1,373.6 um (2,829,451 um2) at 1.5:1, with 4 um of core
+# margin, which the pins on the die edge and the memory ties beside it need
+export CORE_WIDTH ?= 2051.6
+export CORE_HEIGHT ?= 1362.72
+export CORE_MARGIN ?= 4
 export TARGET_UTILIZATION = 46
 export DIE_AREA := $(shell $(PYTHON_EXE) $(PROJECT_FLOW)/outline.py die $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN))
 export CORE_AREA := $(shell $(PYTHON_EXE) $(PROJECT_FLOW)/outline.py core $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN))
@@ -37,8 +38,15 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/macro_place.tcl
 export MACRO_KEEPOUT = 5
 export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
 export CHANNEL_MIN = 40
-export CHANNEL_MAX = 60
-export V_EAST_CLEARANCE = 30
+export BACK_CHANNEL_MIN = 15
+export ROW_GAP_MIN = 60
+export WEST_CHANNEL = 40
+export SIDE_CLEARANCE = 14
+export STORE_EAST_CLEARANCE = 30
+# S's channels and V's west channel hold no cells; the row gaps that open onto S's channels
+# hold none after global placement
+export CHANNEL_BLOCKAGE = hard
+export GAP_BLOCKAGE = 1
 export PIN_LAYER_NS = met2
 export PIN_LAYER_EW = met3
 export IO_PLACER_H = met3
@@ -54,7 +62,9 @@ export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 
 # PLACEMENT
-export PLACE_DENSITY = 0.58
+# Cells need 49 % of the area left by the blockages; a target near that spreads the decoder
+# over the row gaps instead of packing their mouths
+export PLACE_DENSITY = 0.53
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/hooks/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/hooks/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/hooks/post_detail_place.tcl

@@ -19,7 +19,7 @@ FLOW_INPUTS = $(FLOW_VIEWS) $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosy
 CTS_SCRIPTS = flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
 ROUTE_SCRIPTS = flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl flow/hooks/post_detail_route.tcl
 # Scripts that read a finished layout and change none
-REPORT_SCRIPTS = flow/picture.tcl flow/congestion.tcl flow/write_netlist.tcl $(wildcard flow/views*)
+REPORT_SCRIPTS = flow/picture.tcl flow/channels.tcl flow/write_netlist.tcl $(wildcard flow/views*)
 FLOW_SCRIPTS = $(filter-out $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) $(REPORT_SCRIPTS),$(wildcard flow/*.tcl flow/hooks/*.tcl flow/*.py)) flow/config.mk
 
 .PHONY: floorplan place place-gp layout-picture place-congestion check-floorplan check-floorplan-case
@@ -106,7 +106,7 @@ final: $(FLOW_INPUTS) $(FLOW_RESULTS)/cts.stamp $(FLOW_RESULTS)/route.stamp
 	$(FLOW_MAKE) finish
 
 place-congestion: place
-	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/congestion.tcl)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/channels.tcl)
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config $(FLOW_CONFIG) \

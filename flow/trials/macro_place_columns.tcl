@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] memories.tcl]
+source [file join $::env(PROJECT_FLOW) memories.tcl]
 
 # COLUMNS
 # Stacks are listed bottom to top. A pair of line buffers stands against the south and north

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] memories.tcl]
+source [file join $::env(PROJECT_FLOW) memories.tcl]
 
 # V ON ITS SIDE
 # The orientation is read from the pins: port-0 control (clk0) faces the band above, port-0

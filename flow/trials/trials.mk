@@ -47,7 +47,7 @@ TRIAL_MAKE = $(MAKE) --no-print-directory -o $(SYNTH_NETLIST) $(TRIAL_SETTINGS)
 outline-trial: outline-trial-place outline-trial-channels outline-trial-traffic outline-trial-picture
 
 # A changed layout script or setting of the trial redoes every stage of that trial.
-TRIAL_SCRIPTS = flow/trials/memories.tcl $(TRIAL_MACRO_SCRIPT) $(TRIAL_POST_PDN)
+TRIAL_SCRIPTS = flow/memories.tcl $(TRIAL_MACRO_SCRIPT) $(TRIAL_POST_PDN)
 
 $(TRIAL_RESULTS)/trial.sha256: FORCE
 	$(call stamp,$(TRIAL_SCRIPTS),$(TRIAL_SETTINGS))
@@ -60,7 +60,7 @@ outline-trial-place: $(TRIAL_RESULTS)/trial.stamp
 	$(TRIAL_MAKE) place
 
 outline-trial-channels: outline-trial-place
-	$(TRIAL_MAKE) FLOW_RUN_SCRIPT=$(abspath flow/trials/channels.tcl) outline-trial-run
+	$(TRIAL_MAKE) FLOW_RUN_SCRIPT=$(abspath flow/channels.tcl) outline-trial-run
 
 # Runs one script on the trial's layout, with the trial's settings
 .PHONY: outline-trial-run

@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
-source [file join [file dirname [info script]] memories.tcl]
+source [file join $::env(PROJECT_FLOW) memories.tcl]
 
 # GLOBAL ROUTE OF THE PLACEMENT
 # One adjustment on every layer, as in the base channel report, so that the figures compare
