@@ -16,8 +16,15 @@ MEMORY_SLOTS = {
     "V": r"u_dec[./]", "R0": r"u_rpath[./]u_line0[./]", "R1": r"u_rpath[./]u_line1[./]",
     "R2": r"u_rpath[./]u_line2[./]", "R3": r"u_rpath[./]u_line3[./]", "R4": r"u_rpath[./]u_line4[./]",
 }
-SOUTH_ROW = ["D0", "D1", "S", "R4"]
+SOUTH_ROW = ["V", "D0", "D1", "R4"]
 NORTH_ROW = ["R0", "R1", "R2", "R3"]
+# Die edges that each memory's LEF south and west edges may face
+FACING = {
+    "V": ("E", "S"),
+    "D0": ("N", "W"), "D1": ("N", "W"), "R4": ("N", "W"),
+    "R0": ("S", "E"), "R1": ("S", "W"), "R2": ("S", "W"), "R3": ("S", "W"),
+    "S": ("NS", "W"),
+}
 PORT0_PINS = ("din0", "dout0", "addr0", "csb0", "web0", "clk0", "wmask0")
 GRID_PITCH = 6.9
 GRID_LIFT = 0.8
@@ -178,11 +185,12 @@ def oriented_box(component, master):
 
 
 def edge_map(orient):
-    """Where the LEF's south and west edges end up in the die for an orientation."""
-    return {
-        "N": {"S": "S", "W": "W"}, "FS": {"S": "N", "W": "W"},
-        "FN": {"S": "S", "W": "E"}, "S": {"S": "N", "W": "E"},
-    }.get(orient, {})
+    """Where the LEF's south and west edges end up in the die for a DEF orientation."""
+    south, west = {
+        "N": ("S", "W"), "S": ("N", "E"), "W": ("E", "S"), "E": ("W", "N"),
+        "FN": ("S", "E"), "FS": ("N", "W"), "FW": ("W", "S"), "FE": ("E", "N"),
+    }.get(orient, (None, None))
+    return {"S": south, "W": west}
 
 
 def pin_edges(master, names):
@@ -205,6 +213,42 @@ def overlaps(a, b):
 
 def grown(box, margin):
     return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+
+
+def beside(a, b):
+    """True where the boxes share some stretch of x."""
+    return a[0] < b[2] and b[0] < a[2]
+
+
+def row_gaps(boxes, row):
+    return [(boxes[a][2], boxes[b][0]) for a, b in zip(row, row[1:])]
+
+
+def store_channels(boxes, core):
+    """Band limits above and below S, and the channels between them and S."""
+    store = boxes["S"]
+    low = max([boxes[slot][3] for slot in SOUTH_ROW if beside(boxes[slot], store)], default=core[1])
+    high = min([boxes[slot][1] for slot in NORTH_ROW if beside(boxes[slot], store)], default=core[3])
+    return low, high, store[1] - low, high - store[3]
+
+
+def channel_regions(boxes, core):
+    """Areas that must hold no cell: V's west channel, and S's channels and the strip east of it."""
+    survivors, store = boxes["V"], boxes["S"]
+    low, high, below, above = store_channels(boxes, core)
+
+    # The hard part starts east of any row gap that opens onto S's channels, as in the floorplan
+    mouth = max(below, above)
+    hard_x0 = store[0] - mouth
+    for row in (SOUTH_ROW, NORTH_ROW):
+        for gap_x0, gap_x1 in row_gaps(boxes, row):
+            if gap_x0 < store[0] and gap_x1 > store[0] - mouth:
+                hard_x0 = max(hard_x0, gap_x1)
+    return {
+        "V": [(core[0], core[1], survivors[0], survivors[3])],
+        "S": [(hard_x0, low, core[2], store[1]), (hard_x0, store[3], core[2], high),
+              (store[2], store[1], core[2], store[3])],
+    }
 
 
 # CHECKS
@@ -261,33 +305,36 @@ def check_memories(failures, design, masters, core, settings):
     if missing:
         return boxes
 
-    # Port 0 faces the band, and the west-end memories face their west-edge pins to the first gap
+    # Port 0 faces the band, or for V the shelf above it and the gap to D0
     for slot, name in slots.items():
         component = design["components"][name]
         master = masters[component["master"]]
-        edges = edge_map(component["orient"])
+        placed = edge_map(component["orient"])
         port0 = pin_edges(master, PORT0_PINS)
-        data_edge = "S" if "S" in port0 else None
-        wanted = {"S": "N"} if slot in SOUTH_ROW else {"S": "S"}
-        wanted["W"] = "E" if slot in (SOUTH_ROW[0], NORTH_ROW[0]) else "W"
-        placed = {edge: edges.get(edge) for edge in wanted}
-        failures.check(f"memories/{slot}/orientation", data_edge == "S" and "W" in port0 and placed == wanted,
-                       f"{component['orient']}: LEF south and west edges face {placed}, {wanted} wanted")
+        south, west = FACING[slot]
+        ok = "S" in port0 and "W" in port0 and placed["S"] in tuple(south) and placed["W"] in tuple(west)
+        failures.check(f"memories/{slot}/orientation", ok,
+                       f"{component['orient']}: LEF south and west edges face {placed['S']} and {placed['W']}, "
+                       f"{' or '.join(south)} and {west} wanted")
 
-    # Flush with the core: ends exactly, long edges within the keep-out and a row
+    # Rows: the south row starts after V's west channel, and both end flush with the core
     margin = keepout + ROW_HEIGHT
-    for row, side in ((SOUTH_ROW, "south"), (NORTH_ROW, "north")):
+    west_channel = float(settings["WEST_CHANNEL"])
+    gap_min = float(settings["ROW_GAP_MIN"])
+    for row, side, start in ((SOUTH_ROW, "south", core[0] + west_channel), (NORTH_ROW, "north", core[0])):
         first, last = boxes[row[0]], boxes[row[-1]]
-        failures.check(f"memories/{side}/ends", abs(first[0] - core[0]) < 0.01 and abs(last[2] - core[2]) < 0.01,
-                       f"row spans {first[0]:.2f} to {last[2]:.2f} um, core {core[0]:.2f} to {core[2]:.2f} um")
+        failures.check(f"memories/{side}/ends", abs(first[0] - start) < 0.01 and abs(last[2] - core[2]) < 0.01,
+                       f"row spans {first[0]:.2f} to {last[2]:.2f} um, {start:.2f} to {core[2]:.2f} wanted")
         for slot in row:
+            if slot == "V":
+                continue
             box = boxes[slot]
             gap = box[1] - core[1] if side == "south" else core[3] - box[3]
             failures.check(f"memories/{slot}/flush", 0 <= gap < margin,
                            f"{gap:.2f} um to the {side} core edge, under {margin:.2f} wanted")
-        gaps = [boxes[b][0] - boxes[a][2] for a, b in zip(row, row[1:])]
-        failures.check(f"memories/{side}/gaps", max(gaps) - min(gaps) < 1.0 and min(gaps) >= 60,
-                       "gaps " + ", ".join(f"{gap:.2f}" for gap in gaps) + " um, equal and at least 60 wanted")
+        gaps = [b - a for a, b in row_gaps(boxes, row)]
+        failures.check(f"memories/{side}/gaps", max(gaps) - min(gaps) < 1.0 and min(gaps) >= gap_min,
+                       "gaps " + ", ".join(f"{gap:.2f}" for gap in gaps) + f" um, equal and at least {gap_min:g} wanted")
 
     for slot, box in boxes.items():
         residue = (box[3] - GRID_LIFT) % GRID_PITCH
@@ -295,19 +342,34 @@ def check_memories(failures, design, masters, core, settings):
         failures.check(f"memories/{slot}/top", residue < 0.05,
                        f"top edge {box[3]:.3f} um, {GRID_LIFT} um above a multiple of {GRID_PITCH} wanted")
 
-    # V at the east end of the band with channels above and below
-    band_low = max(boxes[slot][3] for slot in SOUTH_ROW if boxes[slot][2] > boxes["V"][0])
-    band_high = min(boxes[slot][1] for slot in NORTH_ROW if boxes[slot][2] > boxes["V"][0])
-    below, above = boxes["V"][1] - band_low, band_high - boxes["V"][3]
-    low, high = float(settings["CHANNEL_MIN"]), float(settings["CHANNEL_MAX"])
-    failures.check("memories/V/channels", low <= below <= high and low <= above <= high,
-                   f"{below:.2f} um below and {above:.2f} um above, {low:g} to {high:g} wanted")
-    failures.check("memories/V/east", core[2] - boxes["V"][2] <= float(settings["V_EAST_CLEARANCE"]) + 0.5
-                   and boxes["V"][0] > max(boxes[s][2] for s in ("D1", "R1")),
-                   f"V spans {boxes['V'][0]:.2f} to {boxes['V'][2]:.2f} um")
+    # V on its side, clear of the south core edge by the side clearance and the grid lift
+    survivors = boxes["V"]
+    clearance = float(settings["SIDE_CLEARANCE"])
+    lift = survivors[1] - core[1]
+    failures.check("memories/V/clearance", clearance <= lift < clearance + GRID_PITCH,
+                   f"{lift:.2f} um to the south core edge, {clearance:g} to {clearance + GRID_PITCH:g} wanted")
+    failures.check("memories/V/west", survivors[0] - core[0] >= west_channel - 0.005,
+                   f"west channel {survivors[0] - core[0]:.2f} um, at least {west_channel:g} wanted")
 
-    # Keep-outs
-    intruders = defaultdict(list)
+    # S at the east end of the band, port 0 toward the pin channel
+    store = boxes["S"]
+    _, _, below, above = store_channels(boxes, core)
+    facing = edge_map(design["components"][slots["S"]]["orient"])["S"]
+    pin_low, back_low = float(settings["CHANNEL_MIN"]), float(settings["BACK_CHANNEL_MIN"])
+    if facing in ("S", "N"):
+        pin, back = (below, above) if facing == "S" else (above, below)
+        failures.check("memories/S/channels", pin >= pin_low and back >= back_low,
+                       f"pin channel {pin:.2f} um ({'south' if facing == 'S' else 'north'}), back channel {back:.2f} um, "
+                       f"at least {pin_low:g} and {back_low:g} wanted")
+    else:
+        failures.check("memories/S/channels", False, f"port 0 faces {facing}, so no pin channel")
+    east = float(settings["STORE_EAST_CLEARANCE"])
+    failures.check("memories/S/east", abs(core[2] - store[2] - east) < 0.01,
+                   f"{core[2] - store[2]:.2f} um to the east core edge, {east:g} wanted")
+
+    # Keep-outs and empty channels
+    regions = channel_regions(boxes, core)
+    intruders, crowders = defaultdict(list), defaultdict(list)
     for name, component in design["components"].items():
         master = masters.get(component["master"])
         if not master or master["class"].startswith("BLOCK") or not component["at"]:
@@ -316,10 +378,20 @@ def check_memories(failures, design, masters, core, settings):
         for slot, memory in boxes.items():
             if overlaps(box, grown(memory, keepout - 0.005)):
                 intruders[slot].append(name)
+        for slot, areas in regions.items():
+            if any(overlaps(box, grown(area, -0.005)) for area in areas):
+                crowders[slot].append(name)
     for slot in boxes:
         failures.check(f"memories/{slot}/keepout", not intruders[slot],
                        f"{len(intruders[slot])} cells within {keepout:g} um" +
                        (f", first {intruders[slot][0]}" if intruders[slot] else ""))
+    where = {
+        "V": "V's west channel, x {0:.2f} to {2:.2f} and y {1:.2f} to {3:.2f} um".format(*regions["V"][0]),
+        "S": "S's channels and the strip east of S, from x {0:.2f} um".format(*regions["S"][0]),
+    }
+    for slot in regions:
+        failures.check(f"channels/{slot}", not crowders[slot], f"{len(crowders[slot])} cells in {where[slot]}" +
+                       (f", first {crowders[slot][0]}" if crowders[slot] else ""))
     return boxes
 
 
@@ -327,20 +399,15 @@ def check_pins(failures, design, boxes, core):
     if len(boxes) != 9:
         return
     die = design["die"]
-    band = (max(boxes[s][3] for s in ("D0", "R0") if s in SOUTH_ROW), boxes["R0"][1])
-
-    def gaps(row):
-        return [(boxes[a][2], boxes[b][0]) for a, b in zip(row, row[1:])]
-
+    shelf = (boxes["V"][3], boxes["R0"][1])
+    band = (max(boxes[slot][3] for slot in SOUTH_ROW if slot != "V"), min(boxes[slot][1] for slot in NORTH_ROW))
     middle = (core[0] + core[2]) / 2
-    south_gap = min(gaps(SOUTH_ROW), key=lambda gap: abs((gap[0] + gap[1]) / 2 - middle))
-    north_gaps = gaps(NORTH_ROW)
-    v = boxes["V"]
-    channels = [(max(boxes[s][3] for s in SOUTH_ROW if boxes[s][2] > v[0]), v[1]),
-                (v[3], min(boxes[s][1] for s in NORTH_ROW if boxes[s][2] > v[0]))]
+    south_gap = min(row_gaps(boxes, SOUTH_ROW), key=lambda gap: abs((gap[0] + gap[1]) / 2 - middle))
+    north_gaps = row_gaps(boxes, NORTH_ROW)
     groups = [
-        ("dma", r"(det_in|rec_in|cmd_out)_", lambda x, y: x == die[0] and band[0] < y < band[1], "west edge of the band"),
-        ("encoder", r"enc_out_", lambda x, y: x == die[2] and any(a < y < b for a, b in channels), "east edge at V's channels"),
+        ("dma", r"(det_in|rec_in|cmd_out)_", lambda x, y: x == die[0] and shelf[0] < y < shelf[1],
+         "west edge between V and R0"),
+        ("encoder", r"enc_out_", lambda x, y: x == die[2] and band[0] < y < band[1], "east edge of the band"),
         ("ring", r"(ring_in_|ring_out_|ring_clk$|ring_rst_n$)",
          lambda x, y: y == die[3] and any(a < x < b for a, b in north_gaps), "one north gap"),
         ("test", r"(core_clk$|core_rst_n$|scan_en$|test_mode$|scan_in|scan_out)",
