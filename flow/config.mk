@@ -24,9 +24,10 @@ export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIO
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# The goal outline: a die of 2,059.88 x 1,373.6 um (2,829,451 um2) at 1.5:1, with 4 um of core
-# margin, which the pins on the die edge and the memory ties beside it need
-export CORE_WIDTH ?= 2051.6
+# A die of 2,048.28 x 1,373.6 um (2,813,518 um2), inside the goal outline, with 4 um of core
+# margin for the pins on the die edge and the memory ties beside it. The width puts
+# utilization within the target; the full 2,051.6 um left it at 43.6 %.
+export CORE_WIDTH ?= 2040
 export CORE_HEIGHT ?= 1362.72
 export CORE_MARGIN ?= 4
 export TARGET_UTILIZATION = 46
@@ -42,11 +43,15 @@ export BACK_CHANNEL_MIN = 15
 export ROW_GAP_MIN = 60
 export WEST_CHANNEL = 40
 export SIDE_CLEARANCE = 14
+# The read port's control (csb1, clk1 and most of addr1) faces the shelf, so that the read clock
+# gate sits beside its pin; with the write port's control there the slow insertion delay read 3.561 ns
+export V_NORTH_PIN ?= csb1
 export STORE_EAST_CLEARANCE = 30
 # S's channels and V's west channel hold no cells; the row gaps that open onto S's channels
 # hold none after global placement
 export CHANNEL_BLOCKAGE = hard
 export GAP_BLOCKAGE = 1
+export RING_GAP_BLOCKAGE ?= 1
 export PIN_LAYER_NS = met2
 export PIN_LAYER_EW = met3
 export IO_PLACER_H = met3

@@ -8,14 +8,14 @@ set survivors [dict get $memories V]
 set side_orient {}
 foreach orient {R90 R270 MXR90 MYR90} {
   $survivors setOrient $orient
-  if {[pin_edge $survivors clk0] == "north" && [pin_edge $survivors {dout0[0]}] == "east"} {
+  if {[pin_edge $survivors $::env(V_NORTH_PIN)] == "north" && [pin_edge $survivors {dout0[0]}] == "east"} {
     set side_orient $orient
   }
 }
 if {$side_orient == {}} {
-  utl::error FLW 982 "No orientation of V puts clk0 on its north edge and dout0 on its east edge."
+  utl::error FLW 982 "No orientation of V puts $::env(V_NORTH_PIN) on its north edge and dout0 on its east edge."
 }
-utl::info FLW 983 "V stands on its side in $side_orient at the west end: port-1 data west, port-1 control south"
+utl::info FLW 983 "V stands on its side in $side_orient at the west end, $::env(V_NORTH_PIN) to the north"
 
 # SOUTH AND NORTH ROWS
 # The south row starts after V's west channel; both rows share the rest as equal gaps.
@@ -145,5 +145,12 @@ place_dma_pins [expr {$v_top + $keepout}] [expr {[lindex $::box(R0) 1] - $keepou
 spread_pins [ports_matching {enc_out_*}] east [expr {$band_y0 + $keepout}] [expr {$band_y1 - $keepout}]
 
 place_ring_pins [row_gaps [dict get $rows north]]
+
+# The ring's logic gathers under its pins, and the config words that it hands to the core then
+# crowd the mouth of that gap. With RING_GAP_BLOCKAGE the gap holds only the pins' wires.
+if {$::env(RING_GAP_BLOCKAGE)} {
+  lassign [nearest_to_middle [row_gaps [dict get $rows north]]] gap_x0 gap_x1
+  soft_blockage $gap_x0 $band_y1 $gap_x1 $core_y1
+}
 place_test_pins {*}[nearest_to_middle [row_gaps [dict get $rows south]]]
 check_all_pins_placed

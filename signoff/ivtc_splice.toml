@@ -124,119 +124,86 @@ workload = "test=workload,cases=cases"
 # Feed points where the chip's met5 straps cross the block's met4 straps, written by
 # scripts/power_sources.py from the final DEF, whose met4 straps stop short of the memory pins
 sources.VDD = [
-    ["met4", 36.340, 595.880], ["met4", 36.340, 775.880], ["met4", 36.340, 955.880], ["met4", 63.480, 595.880],
-    ["met4", 63.480, 775.880], ["met4", 63.480, 955.880], ["met4", 90.620, 595.880], ["met4", 90.620, 775.880],
-    ["met4", 90.620, 955.880], ["met4", 117.760, 595.880], ["met4", 117.760, 775.880], ["met4", 117.760, 955.880],
-    ["met4", 144.900, 595.880], ["met4", 144.900, 775.880], ["met4", 144.900, 955.880], ["met4", 172.040, 595.880],
-    ["met4", 172.040, 775.880], ["met4", 172.040, 955.880], ["met4", 199.180, 595.880], ["met4", 199.180, 775.880],
-    ["met4", 199.180, 955.880], ["met4", 226.320, 595.880], ["met4", 226.320, 775.880], ["met4", 226.320, 955.880],
-    ["met4", 253.460, 595.880], ["met4", 253.460, 775.880], ["met4", 253.460, 955.880], ["met4", 280.600, 595.880],
-    ["met4", 280.600, 775.880], ["met4", 280.600, 955.880], ["met4", 307.740, 595.880], ["met4", 307.740, 775.880],
-    ["met4", 307.740, 955.880], ["met4", 334.880, 595.880], ["met4", 334.880, 775.880], ["met4", 334.880, 955.880],
-    ["met4", 362.020, 595.880], ["met4", 362.020, 775.880], ["met4", 362.020, 955.880], ["met4", 389.160, 595.880],
-    ["met4", 389.160, 775.880], ["met4", 389.160, 955.880], ["met4", 416.300, 595.880], ["met4", 416.300, 775.880],
-    ["met4", 416.300, 955.880], ["met4", 443.440, 595.880], ["met4", 443.440, 775.880], ["met4", 443.440, 955.880],
-    ["met4", 470.580, 55.880], ["met4", 470.580, 235.880], ["met4", 470.580, 415.880], ["met4", 470.580, 595.880],
-    ["met4", 470.580, 775.880], ["met4", 470.580, 955.880], ["met4", 470.580, 1135.880], ["met4", 470.580, 1315.880],
-    ["met4", 497.720, 55.880], ["met4", 497.720, 235.880], ["met4", 497.720, 415.880], ["met4", 497.720, 595.880],
-    ["met4", 497.720, 775.880], ["met4", 497.720, 955.880], ["met4", 497.720, 1135.880], ["met4", 497.720, 1315.880],
-    ["met4", 524.860, 55.880], ["met4", 524.860, 235.880], ["met4", 524.860, 415.880], ["met4", 524.860, 595.880],
-    ["met4", 524.860, 775.880], ["met4", 524.860, 955.880], ["met4", 524.860, 1135.880], ["met4", 524.860, 1315.880],
-    ["met4", 552.000, 55.880], ["met4", 552.000, 235.880], ["met4", 552.000, 415.880], ["met4", 552.000, 595.880],
-    ["met4", 552.000, 775.880], ["met4", 552.000, 955.880], ["met4", 552.000, 1135.880], ["met4", 552.000, 1315.880],
-    ["met4", 579.140, 595.880], ["met4", 579.140, 775.880], ["met4", 579.140, 955.880], ["met4", 606.280, 595.880],
-    ["met4", 606.280, 775.880], ["met4", 606.280, 955.880], ["met4", 633.420, 595.880], ["met4", 633.420, 775.880],
-    ["met4", 633.420, 955.880], ["met4", 660.560, 595.880], ["met4", 660.560, 775.880], ["met4", 660.560, 955.880],
-    ["met4", 687.700, 595.880], ["met4", 687.700, 775.880], ["met4", 687.700, 955.880], ["met4", 714.840, 595.880],
-    ["met4", 714.840, 775.880], ["met4", 714.840, 955.880], ["met4", 741.980, 595.880], ["met4", 741.980, 775.880],
-    ["met4", 741.980, 955.880], ["met4", 769.120, 595.880], ["met4", 769.120, 775.880], ["met4", 769.120, 955.880],
-    ["met4", 796.260, 595.880], ["met4", 796.260, 775.880], ["met4", 796.260, 955.880], ["met4", 823.400, 595.880],
-    ["met4", 823.400, 775.880], ["met4", 823.400, 955.880], ["met4", 850.540, 595.880], ["met4", 850.540, 775.880],
-    ["met4", 850.540, 955.880], ["met4", 877.680, 595.880], ["met4", 877.680, 775.880], ["met4", 877.680, 955.880],
-    ["met4", 904.820, 595.880], ["met4", 904.820, 775.880], ["met4", 904.820, 955.880], ["met4", 931.960, 595.880],
-    ["met4", 931.960, 775.880], ["met4", 931.960, 955.880], ["met4", 959.100, 595.880], ["met4", 959.100, 775.880],
-    ["met4", 959.100, 955.880], ["met4", 986.240, 595.880], ["met4", 986.240, 775.880], ["met4", 986.240, 955.880],
-    ["met4", 1013.380, 55.880], ["met4", 1013.380, 235.880], ["met4", 1013.380, 415.880], ["met4", 1013.380, 595.880],
-    ["met4", 1013.380, 775.880], ["met4", 1013.380, 955.880], ["met4", 1040.520, 55.880], ["met4", 1040.520, 235.880],
-    ["met4", 1040.520, 415.880], ["met4", 1040.520, 595.880], ["met4", 1040.520, 775.880], ["met4", 1040.520, 955.880],
-    ["met4", 1040.520, 1135.880], ["met4", 1040.520, 1315.880], ["met4", 1067.660, 55.880], ["met4", 1067.660, 235.880],
-    ["met4", 1067.660, 415.880], ["met4", 1067.660, 595.880], ["met4", 1067.660, 775.880], ["met4", 1067.660, 955.880],
-    ["met4", 1067.660, 1135.880], ["met4", 1067.660, 1315.880], ["met4", 1094.800, 55.880], ["met4", 1094.800, 235.880],
-    ["met4", 1094.800, 415.880], ["met4", 1094.800, 595.880], ["met4", 1094.800, 775.880], ["met4", 1094.800, 955.880],
-    ["met4", 1094.800, 1135.880], ["met4", 1094.800, 1315.880], ["met4", 1121.940, 595.880], ["met4", 1121.940, 775.880],
-    ["met4", 1121.940, 955.880], ["met4", 1149.080, 595.880], ["met4", 1149.080, 775.880], ["met4", 1149.080, 955.880],
-    ["met4", 1176.220, 595.880], ["met4", 1176.220, 775.880], ["met4", 1176.220, 955.880], ["met4", 1203.360, 595.880],
-    ["met4", 1203.360, 775.880], ["met4", 1203.360, 955.880], ["met4", 1230.500, 595.880], ["met4", 1230.500, 775.880],
-    ["met4", 1230.500, 955.880], ["met4", 1257.640, 595.880], ["met4", 1257.640, 775.880], ["met4", 1257.640, 955.880],
-    ["met4", 1284.780, 595.880], ["met4", 1284.780, 775.880], ["met4", 1284.780, 955.880], ["met4", 1311.920, 595.880],
-    ["met4", 1311.920, 775.880], ["met4", 1311.920, 955.880], ["met4", 1339.060, 595.880], ["met4", 1339.060, 775.880],
-    ["met4", 1339.060, 955.880], ["met4", 1366.200, 595.880], ["met4", 1366.200, 775.880], ["met4", 1366.200, 955.880],
-    ["met4", 1393.340, 595.880], ["met4", 1393.340, 775.880], ["met4", 1393.340, 955.880], ["met4", 1420.480, 955.880],
-    ["met4", 1447.620, 955.880], ["met4", 1474.760, 955.880], ["met4", 1501.900, 955.880], ["met4", 1529.040, 955.880],
-    ["met4", 1556.180, 955.880], ["met4", 1583.320, 55.880], ["met4", 1583.320, 235.880], ["met4", 1583.320, 415.880],
-    ["met4", 1583.320, 955.880], ["met4", 1583.320, 1135.880], ["met4", 1583.320, 1315.880], ["met4", 1610.460, 55.880],
-    ["met4", 1610.460, 235.880], ["met4", 1610.460, 415.880], ["met4", 1610.460, 955.880], ["met4", 1610.460, 1135.880],
-    ["met4", 1610.460, 1315.880], ["met4", 1637.600, 55.880], ["met4", 1637.600, 235.880], ["met4", 1637.600, 415.880],
-    ["met4", 1637.600, 955.880], ["met4", 1637.600, 1135.880], ["met4", 1637.600, 1315.880], ["met4", 1664.740, 55.880],
-    ["met4", 1664.740, 235.880], ["met4", 1664.740, 415.880], ["met4", 1664.740, 955.880], ["met4", 1664.740, 1135.880],
-    ["met4", 1664.740, 1315.880], ["met4", 1691.880, 955.880], ["met4", 1719.020, 955.880], ["met4", 1746.160, 955.880],
-    ["met4", 1773.300, 955.880], ["met4", 1800.440, 955.880], ["met4", 1827.580, 955.880], ["met4", 1854.720, 955.880],
-    ["met4", 1881.860, 955.880], ["met4", 1909.000, 955.880], ["met4", 1936.140, 955.880], ["met4", 1963.280, 955.880],
-    ["met4", 1990.420, 955.880], ["met4", 2017.560, 955.880], ["met4", 2044.700, 955.880], ["met4", 2071.840, 955.880],
-    ["met4", 2098.980, 595.880], ["met4", 2098.980, 775.880], ["met4", 2098.980, 955.880],
+    ["met4", 31.280, 50.440], ["met4", 31.280, 230.440], ["met4", 31.280, 410.440], ["met4", 31.280, 590.440],
+    ["met4", 31.280, 770.440], ["met4", 58.420, 770.440], ["met4", 85.560, 770.440], ["met4", 112.700, 770.440],
+    ["met4", 139.840, 770.440], ["met4", 166.980, 770.440], ["met4", 194.120, 770.440], ["met4", 221.260, 770.440],
+    ["met4", 248.400, 770.440], ["met4", 275.540, 770.440], ["met4", 302.680, 770.440], ["met4", 329.820, 770.440],
+    ["met4", 356.960, 770.440], ["met4", 384.100, 770.440], ["met4", 411.240, 770.440], ["met4", 438.380, 770.440],
+    ["met4", 465.520, 50.440], ["met4", 465.520, 230.440], ["met4", 465.520, 410.440], ["met4", 465.520, 590.440],
+    ["met4", 465.520, 770.440], ["met4", 465.520, 950.440], ["met4", 465.520, 1130.440], ["met4", 465.520, 1310.440],
+    ["met4", 492.660, 50.440], ["met4", 492.660, 230.440], ["met4", 492.660, 410.440], ["met4", 492.660, 590.440],
+    ["met4", 492.660, 770.440], ["met4", 492.660, 950.440], ["met4", 492.660, 1130.440], ["met4", 492.660, 1310.440],
+    ["met4", 519.800, 50.440], ["met4", 519.800, 230.440], ["met4", 519.800, 410.440], ["met4", 519.800, 590.440],
+    ["met4", 519.800, 770.440], ["met4", 519.800, 950.440], ["met4", 519.800, 1130.440], ["met4", 519.800, 1310.440],
+    ["met4", 546.940, 590.440], ["met4", 546.940, 770.440], ["met4", 574.080, 590.440], ["met4", 574.080, 770.440],
+    ["met4", 601.220, 590.440], ["met4", 601.220, 770.440], ["met4", 628.360, 590.440], ["met4", 628.360, 770.440],
+    ["met4", 655.500, 590.440], ["met4", 655.500, 770.440], ["met4", 682.640, 590.440], ["met4", 682.640, 770.440],
+    ["met4", 709.780, 590.440], ["met4", 709.780, 770.440], ["met4", 736.920, 590.440], ["met4", 736.920, 770.440],
+    ["met4", 764.060, 590.440], ["met4", 764.060, 770.440], ["met4", 791.200, 590.440], ["met4", 791.200, 770.440],
+    ["met4", 818.340, 590.440], ["met4", 818.340, 770.440], ["met4", 845.480, 590.440], ["met4", 845.480, 770.440],
+    ["met4", 872.620, 590.440], ["met4", 872.620, 770.440], ["met4", 899.760, 590.440], ["met4", 899.760, 770.440],
+    ["met4", 926.900, 590.440], ["met4", 926.900, 770.440], ["met4", 954.040, 590.440], ["met4", 954.040, 770.440],
+    ["met4", 981.180, 590.440], ["met4", 981.180, 770.440], ["met4", 1008.320, 50.440], ["met4", 1008.320, 230.440],
+    ["met4", 1008.320, 410.440], ["met4", 1008.320, 590.440], ["met4", 1008.320, 770.440], ["met4", 1008.320, 950.440],
+    ["met4", 1008.320, 1130.440], ["met4", 1008.320, 1310.440], ["met4", 1035.460, 50.440], ["met4", 1035.460, 230.440],
+    ["met4", 1035.460, 410.440], ["met4", 1035.460, 590.440], ["met4", 1035.460, 770.440], ["met4", 1035.460, 950.440],
+    ["met4", 1035.460, 1130.440], ["met4", 1035.460, 1310.440], ["met4", 1062.600, 590.440], ["met4", 1062.600, 770.440],
+    ["met4", 1089.740, 590.440], ["met4", 1089.740, 770.440], ["met4", 1116.880, 590.440], ["met4", 1116.880, 770.440],
+    ["met4", 1144.020, 590.440], ["met4", 1144.020, 770.440], ["met4", 1171.160, 590.440], ["met4", 1171.160, 770.440],
+    ["met4", 1198.300, 590.440], ["met4", 1198.300, 770.440], ["met4", 1225.440, 590.440], ["met4", 1225.440, 770.440],
+    ["met4", 1252.580, 590.440], ["met4", 1252.580, 770.440], ["met4", 1279.720, 590.440], ["met4", 1279.720, 770.440],
+    ["met4", 1306.860, 590.440], ["met4", 1306.860, 770.440], ["met4", 1334.000, 590.440], ["met4", 1334.000, 770.440],
+    ["met4", 1361.140, 590.440], ["met4", 1361.140, 770.440], ["met4", 1388.280, 590.440], ["met4", 1388.280, 770.440],
+    ["met4", 1415.420, 590.440], ["met4", 1415.420, 770.440], ["met4", 1442.560, 590.440], ["met4", 1442.560, 770.440],
+    ["met4", 1469.700, 590.440], ["met4", 1469.700, 770.440], ["met4", 1496.840, 590.440], ["met4", 1496.840, 770.440],
+    ["met4", 1523.980, 50.440], ["met4", 1523.980, 230.440], ["met4", 1523.980, 410.440], ["met4", 1523.980, 590.440],
+    ["met4", 1523.980, 770.440], ["met4", 1523.980, 950.440], ["met4", 1523.980, 1130.440], ["met4", 1523.980, 1310.440],
+    ["met4", 1551.120, 50.440], ["met4", 1551.120, 230.440], ["met4", 1551.120, 410.440], ["met4", 1551.120, 950.440],
+    ["met4", 1551.120, 1130.440], ["met4", 1551.120, 1310.440], ["met4", 1578.260, 50.440], ["met4", 1578.260, 230.440],
+    ["met4", 1578.260, 410.440], ["met4", 1578.260, 950.440], ["met4", 1578.260, 1130.440], ["met4", 1578.260, 1310.440],
 ]
 sources.VSS = [
-    ["met4", 22.770, 505.880], ["met4", 22.770, 685.880], ["met4", 22.770, 865.880], ["met4", 49.910, 505.880],
-    ["met4", 49.910, 685.880], ["met4", 49.910, 865.880], ["met4", 77.050, 505.880], ["met4", 77.050, 685.880],
-    ["met4", 77.050, 865.880], ["met4", 104.190, 505.880], ["met4", 104.190, 685.880], ["met4", 104.190, 865.880],
-    ["met4", 131.330, 505.880], ["met4", 131.330, 685.880], ["met4", 131.330, 865.880], ["met4", 158.470, 505.880],
-    ["met4", 158.470, 685.880], ["met4", 158.470, 865.880], ["met4", 185.610, 505.880], ["met4", 185.610, 685.880],
-    ["met4", 185.610, 865.880], ["met4", 212.750, 505.880], ["met4", 212.750, 685.880], ["met4", 212.750, 865.880],
-    ["met4", 239.890, 505.880], ["met4", 239.890, 685.880], ["met4", 239.890, 865.880], ["met4", 267.030, 505.880],
-    ["met4", 267.030, 685.880], ["met4", 267.030, 865.880], ["met4", 294.170, 505.880], ["met4", 294.170, 685.880],
-    ["met4", 294.170, 865.880], ["met4", 321.310, 505.880], ["met4", 321.310, 685.880], ["met4", 321.310, 865.880],
-    ["met4", 348.450, 505.880], ["met4", 348.450, 685.880], ["met4", 348.450, 865.880], ["met4", 375.590, 505.880],
-    ["met4", 375.590, 685.880], ["met4", 375.590, 865.880], ["met4", 402.730, 505.880], ["met4", 402.730, 685.880],
-    ["met4", 402.730, 865.880], ["met4", 429.870, 505.880], ["met4", 429.870, 685.880], ["met4", 429.870, 865.880],
-    ["met4", 457.010, 505.880], ["met4", 457.010, 685.880], ["met4", 457.010, 865.880], ["met4", 484.150, 145.880],
-    ["met4", 484.150, 325.880], ["met4", 484.150, 505.880], ["met4", 484.150, 685.880], ["met4", 484.150, 865.880],
-    ["met4", 484.150, 1045.880], ["met4", 484.150, 1225.880], ["met4", 484.150, 1405.880], ["met4", 511.290, 145.880],
-    ["met4", 511.290, 325.880], ["met4", 511.290, 505.880], ["met4", 511.290, 685.880], ["met4", 511.290, 865.880],
-    ["met4", 511.290, 1045.880], ["met4", 511.290, 1225.880], ["met4", 511.290, 1405.880], ["met4", 538.430, 145.880],
-    ["met4", 538.430, 325.880], ["met4", 538.430, 505.880], ["met4", 538.430, 685.880], ["met4", 538.430, 865.880],
-    ["met4", 538.430, 1045.880], ["met4", 538.430, 1225.880], ["met4", 538.430, 1405.880], ["met4", 565.570, 505.880],
-    ["met4", 565.570, 685.880], ["met4", 565.570, 865.880], ["met4", 592.710, 505.880], ["met4", 592.710, 685.880],
-    ["met4", 592.710, 865.880], ["met4", 619.850, 505.880], ["met4", 619.850, 685.880], ["met4", 619.850, 865.880],
-    ["met4", 646.990, 505.880], ["met4", 646.990, 685.880], ["met4", 646.990, 865.880], ["met4", 674.130, 505.880],
-    ["met4", 674.130, 685.880], ["met4", 674.130, 865.880], ["met4", 701.270, 505.880], ["met4", 701.270, 685.880],
-    ["met4", 701.270, 865.880], ["met4", 728.410, 505.880], ["met4", 728.410, 685.880], ["met4", 728.410, 865.880],
-    ["met4", 755.550, 505.880], ["met4", 755.550, 685.880], ["met4", 755.550, 865.880], ["met4", 782.690, 505.880],
-    ["met4", 782.690, 685.880], ["met4", 782.690, 865.880], ["met4", 809.830, 505.880], ["met4", 809.830, 685.880],
-    ["met4", 809.830, 865.880], ["met4", 836.970, 505.880], ["met4", 836.970, 685.880], ["met4", 836.970, 865.880],
-    ["met4", 864.110, 505.880], ["met4", 864.110, 685.880], ["met4", 864.110, 865.880], ["met4", 891.250, 505.880],
-    ["met4", 891.250, 685.880], ["met4", 891.250, 865.880], ["met4", 918.390, 505.880], ["met4", 918.390, 685.880],
-    ["met4", 918.390, 865.880], ["met4", 945.530, 505.880], ["met4", 945.530, 685.880], ["met4", 945.530, 865.880],
-    ["met4", 972.670, 505.880], ["met4", 972.670, 685.880], ["met4", 972.670, 865.880], ["met4", 999.810, 505.880],
-    ["met4", 999.810, 685.880], ["met4", 999.810, 865.880], ["met4", 1026.950, 145.880], ["met4", 1026.950, 325.880],
-    ["met4", 1026.950, 505.880], ["met4", 1026.950, 685.880], ["met4", 1026.950, 865.880], ["met4", 1026.950, 1045.880],
-    ["met4", 1026.950, 1225.880], ["met4", 1026.950, 1405.880], ["met4", 1054.090, 145.880], ["met4", 1054.090, 325.880],
-    ["met4", 1054.090, 505.880], ["met4", 1054.090, 685.880], ["met4", 1054.090, 865.880], ["met4", 1054.090, 1045.880],
-    ["met4", 1054.090, 1225.880], ["met4", 1054.090, 1405.880], ["met4", 1081.230, 145.880], ["met4", 1081.230, 325.880],
-    ["met4", 1081.230, 505.880], ["met4", 1081.230, 685.880], ["met4", 1081.230, 865.880], ["met4", 1081.230, 1045.880],
-    ["met4", 1081.230, 1225.880], ["met4", 1081.230, 1405.880], ["met4", 1108.370, 505.880], ["met4", 1108.370, 685.880],
-    ["met4", 1108.370, 865.880], ["met4", 1108.370, 1045.880], ["met4", 1108.370, 1225.880], ["met4", 1108.370, 1405.880],
-    ["met4", 1135.510, 505.880], ["met4", 1135.510, 685.880], ["met4", 1135.510, 865.880], ["met4", 1162.650, 505.880],
-    ["met4", 1162.650, 685.880], ["met4", 1162.650, 865.880], ["met4", 1189.790, 505.880], ["met4", 1189.790, 685.880],
-    ["met4", 1189.790, 865.880], ["met4", 1216.930, 505.880], ["met4", 1216.930, 685.880], ["met4", 1216.930, 865.880],
-    ["met4", 1244.070, 505.880], ["met4", 1244.070, 685.880], ["met4", 1244.070, 865.880], ["met4", 1271.210, 505.880],
-    ["met4", 1271.210, 685.880], ["met4", 1271.210, 865.880], ["met4", 1298.350, 505.880], ["met4", 1298.350, 685.880],
-    ["met4", 1298.350, 865.880], ["met4", 1325.490, 505.880], ["met4", 1325.490, 685.880], ["met4", 1325.490, 865.880],
-    ["met4", 1352.630, 505.880], ["met4", 1352.630, 685.880], ["met4", 1352.630, 865.880], ["met4", 1379.770, 505.880],
-    ["met4", 1379.770, 685.880], ["met4", 1379.770, 865.880], ["met4", 1406.910, 505.880], ["met4", 1406.910, 685.880],
-    ["met4", 1406.910, 865.880], ["met4", 1596.890, 145.880], ["met4", 1596.890, 325.880], ["met4", 1596.890, 1045.880],
-    ["met4", 1596.890, 1225.880], ["met4", 1596.890, 1405.880], ["met4", 1624.030, 145.880], ["met4", 1624.030, 325.880],
-    ["met4", 1624.030, 1045.880], ["met4", 1624.030, 1225.880], ["met4", 1624.030, 1405.880], ["met4", 1651.170, 145.880],
-    ["met4", 1651.170, 325.880], ["met4", 1651.170, 1045.880], ["met4", 1651.170, 1225.880], ["met4", 1651.170, 1405.880],
-    ["met4", 2112.550, 505.880], ["met4", 2112.550, 685.880], ["met4", 2112.550, 865.880],
+    ["met4", 17.710, 140.440], ["met4", 17.710, 320.440], ["met4", 17.710, 500.440], ["met4", 17.710, 680.440],
+    ["met4", 17.710, 860.440], ["met4", 44.850, 860.440], ["met4", 71.990, 860.440], ["met4", 99.130, 860.440],
+    ["met4", 126.270, 860.440], ["met4", 153.410, 860.440], ["met4", 180.550, 860.440], ["met4", 207.690, 860.440],
+    ["met4", 234.830, 860.440], ["met4", 261.970, 860.440], ["met4", 289.110, 860.440], ["met4", 316.250, 860.440],
+    ["met4", 343.390, 860.440], ["met4", 370.530, 860.440], ["met4", 397.670, 860.440], ["met4", 424.810, 860.440],
+    ["met4", 451.950, 860.440], ["met4", 479.090, 140.440], ["met4", 479.090, 320.440], ["met4", 479.090, 500.440],
+    ["met4", 479.090, 680.440], ["met4", 479.090, 860.440], ["met4", 479.090, 1040.440], ["met4", 479.090, 1220.440],
+    ["met4", 506.230, 140.440], ["met4", 506.230, 320.440], ["met4", 506.230, 500.440], ["met4", 506.230, 680.440],
+    ["met4", 506.230, 860.440], ["met4", 506.230, 1040.440], ["met4", 506.230, 1220.440], ["met4", 533.370, 500.440],
+    ["met4", 533.370, 680.440], ["met4", 533.370, 860.440], ["met4", 560.510, 500.440], ["met4", 560.510, 680.440],
+    ["met4", 560.510, 860.440], ["met4", 587.650, 500.440], ["met4", 587.650, 680.440], ["met4", 587.650, 860.440],
+    ["met4", 614.790, 500.440], ["met4", 614.790, 680.440], ["met4", 614.790, 860.440], ["met4", 641.930, 500.440],
+    ["met4", 641.930, 680.440], ["met4", 641.930, 860.440], ["met4", 669.070, 500.440], ["met4", 669.070, 680.440],
+    ["met4", 669.070, 860.440], ["met4", 696.210, 500.440], ["met4", 696.210, 680.440], ["met4", 696.210, 860.440],
+    ["met4", 723.350, 500.440], ["met4", 723.350, 680.440], ["met4", 723.350, 860.440], ["met4", 750.490, 500.440],
+    ["met4", 750.490, 680.440], ["met4", 750.490, 860.440], ["met4", 777.630, 500.440], ["met4", 777.630, 680.440],
+    ["met4", 777.630, 860.440], ["met4", 804.770, 500.440], ["met4", 804.770, 680.440], ["met4", 804.770, 860.440],
+    ["met4", 831.910, 500.440], ["met4", 831.910, 680.440], ["met4", 831.910, 860.440], ["met4", 859.050, 500.440],
+    ["met4", 859.050, 680.440], ["met4", 859.050, 860.440], ["met4", 886.190, 500.440], ["met4", 886.190, 680.440],
+    ["met4", 886.190, 860.440], ["met4", 913.330, 500.440], ["met4", 913.330, 680.440], ["met4", 913.330, 860.440],
+    ["met4", 940.470, 500.440], ["met4", 940.470, 680.440], ["met4", 940.470, 860.440], ["met4", 967.610, 500.440],
+    ["met4", 967.610, 680.440], ["met4", 967.610, 860.440], ["met4", 994.750, 140.440], ["met4", 994.750, 320.440],
+    ["met4", 994.750, 500.440], ["met4", 994.750, 680.440], ["met4", 994.750, 860.440], ["met4", 994.750, 1040.440],
+    ["met4", 994.750, 1220.440], ["met4", 1021.890, 140.440], ["met4", 1021.890, 320.440], ["met4", 1021.890, 500.440],
+    ["met4", 1021.890, 680.440], ["met4", 1021.890, 860.440], ["met4", 1021.890, 1040.440], ["met4", 1021.890, 1220.440],
+    ["met4", 1049.030, 140.440], ["met4", 1049.030, 320.440], ["met4", 1049.030, 500.440], ["met4", 1049.030, 680.440],
+    ["met4", 1049.030, 860.440], ["met4", 1049.030, 1040.440], ["met4", 1049.030, 1220.440], ["met4", 1076.170, 500.440],
+    ["met4", 1076.170, 680.440], ["met4", 1076.170, 860.440], ["met4", 1103.310, 500.440], ["met4", 1103.310, 680.440],
+    ["met4", 1103.310, 860.440], ["met4", 1130.450, 500.440], ["met4", 1130.450, 680.440], ["met4", 1130.450, 860.440],
+    ["met4", 1157.590, 500.440], ["met4", 1157.590, 680.440], ["met4", 1157.590, 860.440], ["met4", 1184.730, 500.440],
+    ["met4", 1184.730, 680.440], ["met4", 1184.730, 860.440], ["met4", 1211.870, 500.440], ["met4", 1211.870, 680.440],
+    ["met4", 1211.870, 860.440], ["met4", 1239.010, 500.440], ["met4", 1239.010, 680.440], ["met4", 1239.010, 860.440],
+    ["met4", 1266.150, 500.440], ["met4", 1266.150, 680.440], ["met4", 1266.150, 860.440], ["met4", 1293.290, 500.440],
+    ["met4", 1293.290, 680.440], ["met4", 1293.290, 860.440], ["met4", 1320.430, 500.440], ["met4", 1320.430, 680.440],
+    ["met4", 1320.430, 860.440], ["met4", 1347.570, 500.440], ["met4", 1347.570, 680.440], ["met4", 1347.570, 860.440],
+    ["met4", 1374.710, 500.440], ["met4", 1374.710, 680.440], ["met4", 1374.710, 860.440], ["met4", 1401.850, 500.440],
+    ["met4", 1401.850, 680.440], ["met4", 1401.850, 860.440], ["met4", 1428.990, 500.440], ["met4", 1428.990, 680.440],
+    ["met4", 1428.990, 860.440], ["met4", 1456.130, 500.440], ["met4", 1456.130, 680.440], ["met4", 1456.130, 860.440],
+    ["met4", 1483.270, 500.440], ["met4", 1483.270, 680.440], ["met4", 1483.270, 860.440], ["met4", 1510.410, 500.440],
+    ["met4", 1510.410, 680.440], ["met4", 1510.410, 860.440], ["met4", 1537.550, 140.440], ["met4", 1537.550, 320.440],
+    ["met4", 1537.550, 500.440], ["met4", 1537.550, 1040.440], ["met4", 1537.550, 1220.440], ["met4", 1564.690, 140.440],
+    ["met4", 1564.690, 320.440], ["met4", 1564.690, 1040.440], ["met4", 1564.690, 1220.440],
 ]
 

@@ -58,6 +58,27 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set offset [expr {($::env(MACRO_KEEPOUT) + 2.0) * $dbu}]
 set memory_buffers 0
+
+# Rows are cut under memories and hard blockages, so the nearest row point is a legal place
+set row_boxes {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc nearest_row_point {row_boxes x y} {
+  set best {}
+  foreach box $row_boxes {
+    lassign $box x0 y0 x1 y1
+    set px [expr {min(max($x, $x0), $x1)}]
+    set py [expr {min(max($y, $y0), $y1)}]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best == {} || $distance < $best_distance} {
+      set best [list $px $py]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] != "BLOCK"} {
     continue
@@ -76,6 +97,7 @@ foreach inst [$block getInsts] {
       [expr {$x - [$outline xMin]}] [list [expr {[$outline xMin] - $offset}] $y] \
       [expr {[$outline xMax] - $x}] [list [expr {[$outline xMax] + $offset}] $y]]
     lassign [lindex [lsort -real -stride 2 -index 0 $edges] 1] place_x place_y
+    lassign [nearest_row_point $row_boxes $place_x $place_y] place_x place_y
     set pin [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
     set buffer [insert_buffer -load_pins $pin -buffer_cell sky130_fd_sc_hd__buf_8 \
       -location [list [expr {$place_x / $dbu}] [expr {$place_y / $dbu}]] \

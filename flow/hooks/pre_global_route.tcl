@@ -13,18 +13,61 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 # STRAPS UNDER MEMORY PINS
 # The met4 straps end within a micron of a memory's edge, right under its met4 pins, so those
 # pins could be reached only by vias inside them, which break spacing to the memory's own met3.
-# Straps that end at a memory edge are cut back, together with their via stacks there.
+# Straps that end at a memory edge under a connected met4 pin are cut back, together with their
+# via stacks there. Others keep their length, since a row gap's rails may reach the grid only
+# through their vias beside the memory.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set met4 [[[ord::get_db] getTech] findLayer met4]
 set near [expr {round(1.0 * $dbu)}]
 set cutback [expr {round($::env(STRAP_CUTBACK) * $dbu)}]
 set straps [dict create]
+
+# Connected met4 pin shapes of a memory within a micron of its south or north edge, as x ranges
+proc edge_pins {inst met4 near} {
+  set outline [$inst getBBox]
+  set transform [$inst getTransform]
+  set found [dict create south {} north {}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach pin_box [$mpin getGeometry] {
+        if {[$pin_box getTechLayer] != $met4} {
+          continue
+        }
+        set box [$pin_box getBox]
+        $transform apply $box
+        if {[$box yMin] - [$outline yMin] <= $near} {
+          dict lappend found south [list [$box xMin] [$box xMax]]
+        }
+        if {[$outline yMax] - [$box yMax] <= $near} {
+          dict lappend found north [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc under_pin {ranges x0 x1 margin} {
+  foreach range $ranges {
+    if {[lindex $range 0] < $x1 + $margin && [lindex $range 1] > $x0 - $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set pin_margin [expr {round(1.0 * $dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] != "BLOCK"} {
     continue
   }
   set outline [$inst getBBox]
+  set pins [edge_pins $inst $met4 $near]
   foreach net [list [$block findNet VDD] [$block findNet VSS]] {
     foreach swire [$net getSWires] {
       foreach shape [$swire getWires] {
@@ -40,9 +83,11 @@ foreach inst [$block getInsts] {
           dict set straps $key [list [$shape getWireShapeType] {*}$box]
         }
         set trimmed [dict get $straps $key]
-        if {abs([$shape yMax] - [$outline yMin]) <= $near} {
+        if {abs([$shape yMax] - [$outline yMin]) <= $near
+            && [under_pin [dict get $pins south] [$shape xMin] [$shape xMax] $pin_margin]} {
           lset trimmed 4 [expr {[$shape yMax] - $cutback}]
-        } elseif {abs([$shape yMin] - [$outline yMax]) <= $near} {
+        } elseif {abs([$shape yMin] - [$outline yMax]) <= $near
+            && [under_pin [dict get $pins north] [$shape xMin] [$shape xMax] $pin_margin]} {
           lset trimmed 2 [expr {[$shape yMin] + $cutback}]
         }
         dict set straps $key $trimmed
