@@ -68,3 +68,43 @@ Tightest west mouth                 100.7 % (ref.)   not reached      105.5 % (b
 S's pin channel at 37.2 um stays under the 85 % that the plan asks, but the back channel at 15.8 um does not, and the band above V on its side cannot carry the band's traffic. This arrangement places at the goal outline and does not route, so the outline stays at r18's.
 
 Unchecked: V's data pins are met4 on a vertical edge in this orientation, and their access was judged only by the global router. V's supply ring was left unjoined, since the join reaches a memory through met3 bars that run upright once it is turned (FLW-0989), and the grid check fails for that reason. S's pins facing north (43.4 um with a back channel of 9.6 um) and V on its side at the west end of the row were not tried.
+
+Diagnosis: what crosses the shelf and S's back channel
+-------------------------------------------------------
+
+The global route of p3's placement was repeated with the same 0.2 adjustment (2,572 tracks over, as before) and its guides were written out. flow/trials/traffic.py counts the guides that cross a cut across each narrow place, on the layers of the cut's direction, and gives each crossing net one class: clock, scan (a net whose only loads are scan inputs), reset, a memory's pins, a port group, or the logic of one unit or between units. The same was done for the reference placement of the base arrangement (build/flow-trial-reference). Capacity is the cut's tracks less the 0.2 adjustment.
+
+.. code-block:: text
+
+   shelf above V, middle: x = 756.7 um, 711.5 to 913.6 um (202.1 um)
+     demand 1165 of 712 tracks, 163.6 %
+     decoder                                434   61.0 %
+     recon control                          135   19.0 %
+     decoder-recon control                  134   18.8 %
+     recon control-recon path                94   13.2 %
+     recon path                              81   11.4 %
+     front end                               49    6.9 %
+     ring                                    43    6.0 %
+     scan                                    38    5.3 %
+     clock                                   29    4.1 %
+     (24 more of other classes, memory pins 28)
+
+   S above, west mouth: x = 1533.5 um, 897.8 to 913.6 um (15.8 um)
+     demand 58 of 54 tracks, 107.4 %
+     recon path 20, memory R3 13, memory R4 7, accumulator 6, clock 4, encoder 4, scan 4
+
+   S below, west mouth: x = 1533.5 um, 463.1 to 500.3 um (37.2 um)
+     demand 105 of 130 tracks, 80.8 %
+     accumulator 45, memory S 22, memory R4 10, recon path 9, memory R3 6, scan 6, encoder 5, clock 2
+
+The profile along the band, one cut every 34.5 um, shows where the load comes from. West of V (x 38 to 521 um) the whole band of 450.5 um carries 1,274 to 1,821 tracks against 1,589, of which the decoder's own nets are 800 to 1,400: the decoder's add-compare-select and search logic fills that stretch and spreads onto the shelf. Over the shelf (x 555 to 935 um) the same decoder traffic meets the recon control and the recon path, which run from the DMA pins to the line buffers in the north row, and reaches 931 to 1,212 tracks against 712. In the reference arrangement the decoder lies in a band of 505.7 um (1,783 tracks), where its stretch reads 1,368 to 2,026 tracks and the router still finished with 21 edges over: the decoder needs the band's whole height, not two fifths of it.
+
+Scan, clock and reset nets are small everywhere (under 6 % of any cut) once a register's output that also feeds the next scan input is counted as functional. Memory buses are small at the shelf (R0, R1 and R2 together 27). S's back channel carries R3's port-0 pins and recon path nets that reach R3 and R4, plus encoder nets from the pins beside S; its pin channel carries the accumulator's nets to S and R4's pins.
+
+Where each class would run in another arrangement:
+
+- Decoder metric traffic: in the band's full height, which it gets only if no memory stands in the band beside it. V on its side at the west end of the south row leaves the shelf under the DMA pins and gives the decoder the band from the end of the shelf eastwards.
+- Recon control and recon path streams: from the DMA pins on the west edge along the band to the line buffers; with V at the west end they cross the shelf at its west end only, where the decoder is not.
+- Memory buses of R3, R4 and S: in S's two channels, as now. Keeping cells, spares and buffers out of those channels leaves their tracks to the pins; the row gaps that open onto them should hold no logic, since that logic reaches the band only through the channels.
+- Encoder streams: to the east edge through S's channels or the strip east of S; the pins stay on the east edge of the band.
+- Scan, clock and reset: wherever their registers are; no arrangement changes them.
