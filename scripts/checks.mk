@@ -18,7 +18,7 @@ SPARES_STAGE =
 endif
 
 .PHONY: signoff own-checks own-cases scan-check xprop-check spares-check power-sources-check power-sources
-.PHONY: bench-checks scan-case xprop-case spares-case power-sources-case bench-checks-case
+.PHONY: bench-checks scan-case xprop-case spares-case power-sources-case bench-checks-case lockout-case
 
 # The whole sign-off of both revisions, the splice rule's equivalence and layout checks, then
 # the own checks of both revisions and the layer comparison. Every part runs even if another
@@ -83,6 +83,7 @@ own-checks-respin: eco-respin
 	  --sim "$(SIM_RUN)" --pending $(PENDING) || status=1; \
 	python3 scripts/bench_checks.py --design build/eco/respin/design.json --work $(CHECKS_WORK)/respin/bench \
 	  --sim "$(SIM_RUN)" --pending $(PENDING) || status=1; \
+	$(MAKE) --no-print-directory lockout-case || status=1; \
 	exit $$status
 
 clock-report-respin:
@@ -131,6 +132,30 @@ bench-checks-case:
 	$(call bench_case,index_past_end,launch_past_end.patch)
 	$(call bench_case,status_early,status_reset.patch)
 	$(call bench_case,status_late,status_request.patch)
+
+# respin_bench_case: case folder, RTL patch in it, run. The patch applies to the respin's
+# patched copy. The bench's error lines, without their times and values, name its failing
+# checks, and they must be exactly those that the case lists.
+define respin_bench_case
+	rm -rf $(CHECKS_WORK)/$(1)
+	mkdir -p $(CHECKS_WORK)/$(1)
+	cp -r $(ECO_WORK)/respin/rtl $(CHECKS_WORK)/$(1)/rtl
+	cd $(CHECKS_WORK)/$(1) && patch -s -p1 < $(CURDIR)/tests/cases/$(1)/$(2)
+	! python3 scripts/bench_checks.py --design $(ECO_WORK)/respin/design.json --rtl-dir $(CHECKS_WORK)/$(1)/rtl \
+	  --runs $(3) --work $(CHECKS_WORK)/$(1) --sim "$(SIM_RUN)" > $(CHECKS_WORK)/$(1)/check.log
+	sed -n -E -e 's/^\[[0-9]+\] ERROR //' -e T -e 's/ \([^)]*\)//g' \
+	  -e ':value' -e 's/(^| )[0-9a-f]*[0-9][0-9a-f]*([:,;]?( |$$))/\1N\2/' -e 't value' -e p \
+	  $(CHECKS_WORK)/$(1)/$(subst /,_,$(3)).log | LC_ALL=C sort -u > $(CHECKS_WORK)/$(1)/failed.txt
+	diff $(CHECKS_WORK)/$(1)/failed.txt tests/cases/$(1)/expected.txt
+endef
+
+# The 2:2 lockout left off the global trellis must fail the no-2:2 check of the lockout run.
+# Left off the band trellises as well, the fault changes the region masks, and the frame errors
+# reach the bench's limit of 40 before that check is switched on.
+LOCKOUT_RUN = test=lockout,stall=1,seed=7,cases=$(ECO_WORK)/respin/tests/cases
+
+lockout-case: eco-respin
+	$(call respin_bench_case,lockout_ignored,global_trellis.patch,$(LOCKOUT_RUN))
 
 spares-case:
 	mkdir -p $(CHECKS_WORK)/spares_bad
