@@ -38,8 +38,11 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/macro_place.tcl
 # Keep-out, channels and clearances in um
 export MACRO_KEEPOUT = 5
 export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
-export CHANNEL_MIN = 40
-export BACK_CHANNEL_MIN = 15
+# S's pin channel carried 98 of 180 tracks at 51 um (run a10), which 37.2 um still holds at
+# 75 %. Its back channel needs rows for the pin buffers of R3 above it, and the tap step drops
+# the rows of a channel under about 25 um.
+export CHANNEL_MIN = 35
+export BACK_CHANNEL_MIN = 28
 export ROW_GAP_MIN = 60
 export WEST_CHANNEL = 40
 export SIDE_CLEARANCE = 14
@@ -47,9 +50,10 @@ export SIDE_CLEARANCE = 14
 # gate sits beside its pin; with the write port's control there the slow insertion delay read 3.561 ns
 export V_NORTH_PIN ?= csb1
 export STORE_EAST_CLEARANCE = 30
-# S's channels and V's west channel hold no cells; the row gaps that open onto S's channels
-# hold none after global placement
-export CHANNEL_BLOCKAGE = hard
+# S's channels and V's west channel are soft-blocked, so that only the buffers of the pins and
+# ports stand there, and the row gaps that open onto S's channels as well. Hard blockages cut
+# the rows, which left the memories' outputs no place for a buffer near the pin.
+export CHANNEL_BLOCKAGE = soft
 export GAP_BLOCKAGE = 1
 export RING_GAP_BLOCKAGE ?= 1
 export PIN_LAYER_NS = met2
@@ -95,6 +99,10 @@ export CLOCK_TRUNK_LAYERS = met3:met4
 # Without the two smallest buffers, which the builder spent as fanout-one delay stages on the
 # latest paths, the insertion delay at ss was 0.1 ns lower
 export CTS_BUF_LIST = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
+# Leaf clusters of up to 30 sinks within 80 um take one level off the tree, which had ten with
+# leaves of 8 to 13 sinks and read up to 3.656 ns of insertion at ss
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 80
 
 # TIMING REPAIR
 export SETUP_SLACK_MARGIN = 0.05

@@ -71,9 +71,13 @@ set budget [expr {max(1, round($::env(SPARE_AREA_SHARE) * $logic_area / $group_a
 utl::info FLW 940 [format "Logic area %.0f um2, group %.1f um2, budget %d groups" $logic_area $group_area $budget]
 
 # ROW AREA
-# Rows less the placement blockages, so that no group lands in a memory's channel
+# Rows less the hard placement blockages. Soft-blocked channels keep their groups, since the
+# buffers of the memory pins and the repair stand there.
 set blocked {}
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
   set box [$blockage getBBox]
   lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
@@ -145,6 +149,24 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
         lappend sites $site
         break
       }
+    }
+  }
+}
+
+# The memories' connected pins get buffers after placement, so a row point beside each counts
+# as a logic cell
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] != "BLOCK"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net isSpecial] || [string match clk* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend logic_points [nearest_row_point $row_boxes $x $y]
     }
   }
 }

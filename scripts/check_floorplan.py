@@ -27,6 +27,8 @@ FACING = {
 }
 PORT0_PINS = ("din0", "dout0", "addr0", "csb0", "web0", "clk0", "wmask0")
 GRID_PITCH = 6.9
+# Share of a soft-blocked channel that cells may fill, in %; the placement density is 53 %
+CHANNEL_FILL_MAX = 20
 GRID_LIFT = 0.8
 ROW_HEIGHT = 2.72
 PIN_LAYERS = ("met2", "met3", "met4")
@@ -367,9 +369,13 @@ def check_memories(failures, design, masters, core, settings):
     failures.check("memories/S/east", abs(core[2] - store[2] - east) < 0.01,
                    f"{core[2] - store[2]:.2f} um to the east core edge, {east:g} wanted")
 
-    # Keep-outs and empty channels
+    # Keep-outs and channels
+    # Hard-blocked channels hold no cell. Soft-blocked ones hold the buffers, ties, port
+    # registers and spares that the pins and the spare reach need, and are held to a low fill.
     regions = channel_regions(boxes, core)
+    soft = settings.get("CHANNEL_BLOCKAGE") == "soft"
     intruders, crowders = defaultdict(list), defaultdict(list)
+    filled = defaultdict(float)
     for name, component in design["components"].items():
         master = masters.get(component["master"])
         if not master or master["class"].startswith("BLOCK") or not component["at"]:
@@ -378,9 +384,12 @@ def check_memories(failures, design, masters, core, settings):
         for slot, memory in boxes.items():
             if overlaps(box, grown(memory, keepout - 0.005)):
                 intruders[slot].append(name)
+        if "tapvpwrvgnd" in component["master"]:
+            continue
         for slot, areas in regions.items():
             if any(overlaps(box, grown(area, -0.005)) for area in areas):
                 crowders[slot].append(name)
+                filled[slot] += master["width"] * master["height"]
     for slot in boxes:
         failures.check(f"memories/{slot}/keepout", not intruders[slot],
                        f"{len(intruders[slot])} cells within {keepout:g} um" +
@@ -390,8 +399,15 @@ def check_memories(failures, design, masters, core, settings):
         "S": "S's channels and the strip east of S, from x {0:.2f} um".format(*regions["S"][0]),
     }
     for slot in regions:
-        failures.check(f"channels/{slot}", not crowders[slot], f"{len(crowders[slot])} cells in {where[slot]}" +
-                       (f", first {crowders[slot][0]}" if crowders[slot] else ""))
+        area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in regions[slot])
+        share = 100 * filled[slot] / area
+        if soft:
+            failures.check(f"channels/{slot}", share <= CHANNEL_FILL_MAX,
+                           f"cells fill {share:.1f} % of {where[slot]} ({len(crowders[slot])} cells), "
+                           f"at most {CHANNEL_FILL_MAX:g} % wanted")
+        else:
+            failures.check(f"channels/{slot}", not crowders[slot], f"{len(crowders[slot])} cells in {where[slot]}" +
+                           (f", first {crowders[slot][0]}" if crowders[slot] else ""))
     return boxes
 
 

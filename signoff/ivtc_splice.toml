@@ -161,6 +161,7 @@ sources.VDD = [
     ["met4", 1551.120, 50.440], ["met4", 1551.120, 230.440], ["met4", 1551.120, 410.440], ["met4", 1551.120, 950.440],
     ["met4", 1551.120, 1130.440], ["met4", 1551.120, 1310.440], ["met4", 1578.260, 50.440], ["met4", 1578.260, 230.440],
     ["met4", 1578.260, 410.440], ["met4", 1578.260, 950.440], ["met4", 1578.260, 1130.440], ["met4", 1578.260, 1310.440],
+    ["met4", 2039.640, 590.440], ["met4", 2039.640, 770.440],
 ]
 sources.VSS = [
     ["met4", 17.710, 140.440], ["met4", 17.710, 320.440], ["met4", 17.710, 500.440], ["met4", 17.710, 680.440],
@@ -203,7 +204,8 @@ sources.VSS = [
     ["met4", 1428.990, 860.440], ["met4", 1456.130, 500.440], ["met4", 1456.130, 680.440], ["met4", 1456.130, 860.440],
     ["met4", 1483.270, 500.440], ["met4", 1483.270, 680.440], ["met4", 1483.270, 860.440], ["met4", 1510.410, 500.440],
     ["met4", 1510.410, 680.440], ["met4", 1510.410, 860.440], ["met4", 1537.550, 140.440], ["met4", 1537.550, 320.440],
-    ["met4", 1537.550, 500.440], ["met4", 1537.550, 1040.440], ["met4", 1537.550, 1220.440], ["met4", 1564.690, 140.440],
-    ["met4", 1564.690, 320.440], ["met4", 1564.690, 1040.440], ["met4", 1564.690, 1220.440],
+    ["met4", 1537.550, 1040.440], ["met4", 1537.550, 1220.440], ["met4", 1564.690, 140.440], ["met4", 1564.690, 320.440],
+    ["met4", 1564.690, 1040.440], ["met4", 1564.690, 1220.440], ["met4", 2026.070, 500.440], ["met4", 2026.070, 680.440],
+    ["met4", 2026.070, 860.440],
 ]
 

@@ -108,6 +108,38 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 972 "Buffered $memory_buffers memory inputs"
 
+# MEMORY OUTPUT BUFFERS
+# The memories' outputs drive at most 27.56 fF, which a wire through a channel or up V's west
+# channel exceeds after routing. A buffer beside each output pin drives the wire instead.
+set output_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] != "BLOCK"} {
+    continue
+  }
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net isSpecial] || [[$iterm getMTerm] getIoType] != "OUTPUT"
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set edges [list \
+      [expr {$y - [$outline yMin]}] [list $x [expr {[$outline yMin] - $offset}]] \
+      [expr {[$outline yMax] - $y}] [list $x [expr {[$outline yMax] + $offset}]] \
+      [expr {$x - [$outline xMin]}] [list [expr {[$outline xMin] - $offset}] $y] \
+      [expr {[$outline xMax] - $x}] [list [expr {[$outline xMax] + $offset}] $y]]
+    lassign [lindex [lsort -real -stride 2 -index 0 $edges] 1] place_x place_y
+    lassign [nearest_row_point $row_boxes $place_x $place_y] place_x place_y
+    set buffer [insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_4 \
+      -location [list [expr {$place_x / $dbu}] [expr {$place_y / $dbu}]] \
+      -buffer_name memory_output -net_name memory_output]
+    set_dont_touch $buffer
+    incr output_buffers
+  }
+}
+utl::info FLW 973 "Buffered $output_buffers memory outputs"
+
 # REPAIR
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 \
   -match_cell_footprint
