@@ -50,17 +50,22 @@ for {set bit 0} {$bit < 6} {incr bit} {
 
 # SELECT FANOUT
 # The muxes stand round the PENALTY register, each in a group of its own, and the flag register
-# stands 200 um or more away. The NAND2 stands by the flag register, an INV between carries the
+# may stand several hundred um away. The NAND2 stands by the flag register, and its output goes
+# through spare MUX2 buffers no more than 150 um apart to the muxes. There an INV forms the
 # select and two more INV, each beside the three muxes of one side, drive the selects, active
 # low.
 set sides [lsort -integer -index 1 [lmap mux $muxes {list $mux {*}[eco_centre $mux]}]]
 set halves [list [lrange $sides 0 2] [lrange $sides 3 5]]
 set nand [eco_pick nand2 [concat {*}[lmap flag $flags {eco_net_points $flag}]]]
 set invs [lmap half $halves {eco_pick inv [lmap side $half {lrange $side 1 2}]}]
-set middle [eco_pick inv [concat [list [eco_centre $nand]] [lmap inv $invs {eco_centre $inv}]]]
+set centres [lmap inv $invs {eco_centre $inv}]
+set cluster [list [expr {([lindex $centres 0 0] + [lindex $centres 1 0]) / 2}] \
+  [expr {([lindex $centres 0 1] + [lindex $centres 1 1]) / 2}]]
 eco_connect $nand A [lindex $flags 0]
 eco_connect $nand B [lindex $flags 1]
-eco_connect $middle A [eco_output $nand Y eco_splice_n]
+set carried [eco_repeat [eco_output $nand Y eco_splice_n] $cluster 150 eco_splice_carry]
+set middle [eco_pick inv [list $cluster]]
+eco_connect $middle A $carried
 set splice [eco_output $middle Y eco_splice]
 foreach half $halves inv $invs index {0 1} {
   eco_connect $inv A $splice
