@@ -1,3 +1,4 @@
+source $::env(PROJECT_FLOW)/launch_flags.tcl
 source $::env(PROJECT_FLOW)/spares.tcl
 source $::env(PROJECT_FLOW)/scan_stitch.tcl
 global_connect
