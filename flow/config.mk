@@ -83,8 +83,11 @@ export SCAN_CHAINS_CORE = 8
 export SCAN_CHAINS_RING = 1
 # Spare groups: share of the logic area, reach in um, and the unit that gets a finer grid. The
 # late changes land in the decoder, whose add-compare-select and search stages took some forty
-# spare cells in a trial of the respin.
-export SPARE_AREA_SHARE = 0.03
+# spare cells in a trial of the respin. In this floorplan the decoder spreads over the band and
+# the row gaps, and 93 groups go to the reach alone; at 3 % and 3.3 % the respin's spares stood
+# so far apart that 1x cells drove its wires with edges over 1 ns, so the share is 3.6 %, which
+# leaves 38 groups for the decoder.
+export SPARE_AREA_SHARE = 0.036
 export SPARE_REACH = 150
 export SPARE_DENSE_UNITS = u_dec
 

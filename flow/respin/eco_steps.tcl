@@ -142,6 +142,24 @@ proc eco_distance {inst_name points} {
   return [expr {abs($cx - $x) + abs($cy - $y)}]
 }
 
+# A spare flop of the given clock and the MUX2 of its own group, nearest the points, so that the
+# load-enable mux stands beside its flop. Returns {flop mux}.
+proc eco_pick_register {kind points} {
+  set mux [eco_pick mux2 $points]
+  regexp {^(spare_g\d+)_} $mux -> group
+  foreach role {flop0 flop1} {
+    set flop ${group}_$role
+    set inst [$::eco_block findInst $flop]
+    if {$inst != "NULL" && [lsearch -exact $::eco_spares $inst] < 0 && [eco_tied $inst]} {
+      set picked [eco_pick_quiet $kind [list [eco_centre $flop]]]
+      if {$picked == $flop} {
+        return [list [eco_spare $flop] $mux]
+      }
+    }
+  }
+  return [list [eco_pick $kind [list [eco_centre $mux]]] $mux]
+}
+
 proc eco_pick {kind points} {
   set best [eco_pick_quiet $kind $points]
   if {$best == {}} {
@@ -344,12 +362,14 @@ proc eco_true {hook name} {
   return [eco_inverter [list [eco_centre [lindex [eco_driver $net] 0]]] $net $name]
 }
 
-# Gates a select in its own sense, among its loads, and moves every load of the select behind
-# the gate, so that the select's own driver still drives the long wire. With mode or the select
-# becomes f | term, with mode andnot f & !term. Both take the term in its true sense: as
-# !(select | term) into an INV where the select is true to f | term, else as a NOR2 of the
-# inverted select and the term, whose NOR2 then drives the loads. Returns the NOR2 and its term
-# pin, which the caller joins.
+# Gates a select in its own sense and moves every load of the select behind the gate. With mode
+# or the select becomes f | term, with mode andnot f & !term. For one or two loads the gate is an
+# INV and a NOR2, half way between the select's driver and its loads, which adds least delay:
+# the term enters in its true sense as !(select | term) into the INV where the select is true
+# to f | term, else as a NOR2 of the inverted select and the term, whose NOR2 then drives the
+# loads. For more loads, whose wire a NOR2 would drive with a slow edge, a spare MUX2 among them
+# passes the select while the term is 0 and otherwise gives its group's high or low tie,
+# whichever the loads then need. Returns the gate and its term pin, which the caller joins.
 proc eco_gate_select {hook mode name} {
   lassign $hook select inverted
   set points {}
@@ -360,7 +380,23 @@ proc eco_gate_select {hook mode name} {
   }
   set gated [eco_new_net $name]
   set moved [eco_move_loads $select $gated]
-  set inv [eco_pick inv $points]
+  if {$moved > 2} {
+    set mux [eco_pick mux2 $points]
+    regexp {^(spare_g\d+)_} $mux -> group
+    eco_connect $mux A0 $select
+    if {($mode == "or") == !$inverted} {
+      eco_connect $mux A1 [$::eco_block findNet ${group}_high]
+    }
+    eco_connect $mux X $gated
+    utl::info FLW 946 "[$select getName]: $moved loads moved behind $mux"
+    return [list $mux S]
+  }
+  # Between the select's driver and its few loads, so that neither 1x driver has the whole wire
+  lassign [eco_centre [lindex [eco_driver $select] 0]] dx dy
+  set lx [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set ly [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  set middle [list [list [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]]]
+  set inv [eco_pick inv $middle]
   set nor [eco_pick nor2 [list [eco_centre $inv]]]
   if {($mode == "or") == !$inverted} {
     eco_connect $nor A $select
@@ -395,8 +431,12 @@ proc eco_repeat {net point reach name {kind mux2}} {
   }
   set step [expr {$reach * [$::eco_block getDbUnitsPerMicron]}]
   set hops [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / double($step)))}]
-  if {$kind == "inv" && $hops > 1 && $hops % 2} {
+  # Pairs of INV stand at both ends, so they need one more than the hops between them
+  if {$kind == "inv" && $hops > 1} {
     incr hops
+    if {$hops % 2} {
+      incr hops
+    }
   }
   for {set hop 1} {$hop < $hops || ($kind == "inv" && $hop == $hops && $hops > 1)} {incr hop} {
     # pairs of INV start beside the driver, so that it sees a stub, and end at the point
@@ -413,22 +453,30 @@ proc eco_repeat {net point reach name {kind mux2}} {
   return $net
 }
 
-# An inverter from whichever is nearer, a free INV or a free NAND2 whose input B moves to its
-# group's high tie. Returns the output net, which takes the given name.
+# An inverter from whichever free spare is nearest, an INV or a NAND2 whose input B moves to its
+# group's high tie. A NOR2 or XOR2 so used drove long wires with edges over 1 ns at ss. Returns
+# the output net, which takes the given name.
 proc eco_inverter {points input name} {
-  set inv [eco_pick_quiet inv $points]
-  set nand [eco_pick_quiet nand2 $points]
-  if {$inv == {} && $nand == {}} {
-    utl::error FLW 945 "No free INV or NAND2 is left."
+  set best {}
+  foreach {kind penalty} {inv 0 nand2 0} {
+    set cell [eco_pick_quiet $kind $points]
+    if {$cell == {}} {
+      continue
+    }
+    set distance [expr {[eco_distance $cell $points] + $penalty * [$::eco_block getDbUnitsPerMicron]}]
+    if {$best == {} || $distance < [lindex $best 2]} {
+      set best [list $kind $cell $distance]
+    }
   }
-  if {$nand != {} && ($inv == {} || [eco_distance $nand $points] < [eco_distance $inv $points])} {
-    set cell [eco_spare $nand]
-    regexp {^(spare_g\d+)_} $cell -> group
-    eco_connect $cell A $input
+  if {$best == {}} {
+    utl::error FLW 945 "No free inverting spare is left."
+  }
+  lassign $best kind cell
+  set cell [eco_spare $cell]
+  regexp {^(spare_g\d+)_} $cell -> group
+  eco_connect $cell A $input
+  if {$kind == "nand2"} {
     eco_connect $cell B [$::eco_block findNet ${group}_high]
-  } else {
-    set cell [eco_spare $inv]
-    eco_connect $cell A $input
   }
   return [eco_output $cell Y $name]
 }
@@ -482,7 +530,7 @@ proc eco_enabled_flop {flop enable data name {mux ""}} {
   if {$mux == ""} {
     set mux [eco_pick mux2 [list [eco_centre $flop]]]
   }
-  set select [eco_repeat $select [eco_centre $mux] 250 ${name}_enable]
+  set select [eco_repeat $select [eco_centre $mux] 150 ${name}_enable inv]
   set q [eco_pin_net $flop Q]
   $q rename ${name}_q
   eco_touch $q

@@ -33,76 +33,8 @@ set held [eco_pick flop_ring [list [eco_centre $held_word]]]
 set held_q [eco_enabled_flop $held $held_load $register_q eco_lockout_held]
 
 
-# BEST-STATE SEARCH AND EDIT BRANCH
-# The quad of states 20 to 23 takes the pair of 22 and 23, and both 2:2 states take the edit
-# branch. The lockout term of each gate is joined below, from the field set.
-set term_pins {}
-lappend term_pins [eco_gate_select [eco_hook quad_select] or eco_lockout_quad]
-lappend term_pins [eco_gate_select [eco_hook edit_20] or eco_lockout_edit_20]
-lappend term_pins [eco_gate_select [eco_hook edit_21] or eco_lockout_edit_21]
-
-# TIE RULE
-# The preferred index is barred under the lockout when it is 20 or 21 (bits 4 to 1 are 1010).
-# The gate on the tie select is placed first, among its loads, and the decode beside it.
-set preferred {}
-for {set bit 0} {$bit < 5} {incr bit} {
-  lappend preferred [eco_pin_net [eco_register "u_dec.search_preferred_index\[$bit\]"] Q]
-}
-lassign [eco_gate_select [eco_hook tie_select] andnot eco_lockout_tie] tie_gate tie_pin
-set tie_point [list [eco_centre $tie_gate]]
-set barred_nand [eco_pick nand2 $tie_point]
-set high_bits [eco_pick nand2 $tie_point]
-set low_bits [eco_pick nor2 [list [eco_centre $barred_nand]]]
-eco_connect $low_bits A [lindex $preferred 3]
-eco_connect $low_bits B [lindex $preferred 1]
-eco_connect $high_bits A [lindex $preferred 4]
-eco_connect $high_bits B [lindex $preferred 2]
-eco_connect $barred_nand B [eco_output $low_bits Y eco_lockout_index_low]
-set barred_n [eco_output $barred_nand Y eco_lockout_barred_n]
-set high_n [eco_output $high_bits Y eco_lockout_index_high_n]
-set barred_gate [eco_pick nor2 $tie_point]
-eco_connect $barred_gate A $high_n
-eco_connect $barred_gate B $barred_n
-eco_connect $tie_gate $tie_pin [eco_output $barred_gate Y eco_lockout_barred]
-lappend term_pins [list $barred_nand A]
-
-# CORE SHADOW AND FIELD SET
-# The decoder reads the bit in four places some 300 um apart. The field-set copy is loaded from
-# the shadow with the rest of the field set, and the shadow resets with the core.
-set readers [lmap term $term_pins {eco_centre [lindex $term 0]}]
-
-# The shadow stands among the readers too, and the held word and the load enable reach it
-# through repeaters from the ring node.
-set shadow [eco_pick flop_core $readers]
-set held_here [eco_repeat $held_q [eco_centre $shadow] 250 eco_lockout_held_repeat]
-set shadow_q [eco_enabled_flop $shadow [eco_hook shadow_load] $held_here eco_lockout_shadow]
-# The decoder's registers reset with the core
-eco_connect $shadow RESET_B [eco_reset_net core_clk {^u_dec\.} [eco_centre $shadow]]
-
-# One field-set flop stands in the middle of the largest cluster of readers, and the other
-# clusters take the bit through pairs of INV from beside it.
-set clusters [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [eco_clusters $readers 220]]
-set field_mux [eco_pick mux2 [lindex $clusters 0]]
-set field [eco_pick flop_core [lindex $clusters 0]]
-set lockout [eco_enabled_flop $field $field_load $shadow_q eco_lockout_field $field_mux]
-set index 0
-foreach cluster $clusters {
-  set x 0
-  set y 0
-  foreach point $cluster {
-    set x [expr {$x + [lindex $point 0] / [llength $cluster]}]
-    set y [expr {$y + [lindex $point 1] / [llength $cluster]}]
-  }
-  set here [expr {$index ? [eco_repeat $lockout [list $x $y] 100 eco_lockout_field_repeat$index inv] : $lockout}]
-  foreach term $term_pins point $readers {
-    if {[lsearch -exact $cluster $point] >= 0} {
-      eco_connect {*}$term $here
-    }
-  }
-  incr index
-}
-
 # READ BACK
+# Placed first, so that the spares beside the ring node are still free for it.
 # A read of CONTROL sets answer bit 2 from the register: the read select, the two halves of
 # the CONTROL decode and the register, ORed into the answer register's input.
 set read_select [eco_true [eco_hook read_select] eco_lockout_read_select]
@@ -113,10 +45,10 @@ set answer [eco_pin_net $answer_flop D]
 set answer_nor [eco_pick nor2 [list [eco_centre [lindex [eco_driver $answer] 0]]]]
 set answer_inv [eco_pick inv [list [eco_centre $answer_nor]]]
 set read_nor [eco_pick nor2 [list [eco_centre $answer_nor]]]
-set read_nand [eco_pick nand2 [eco_net_points $read_select]]
-set register_nand [eco_pick nand2 [list [eco_centre $read_nor]]]
+set read_nand [eco_pick nand2 [eco_net_points $address_a]]
+set register_nand [eco_pick nand2 [eco_net_points $address_b]]
 eco_connect $read_nand A $read_select
-eco_connect $read_nand B $address_a
+eco_connect $read_nand B [eco_repeat $address_a [eco_centre $read_nand] 100 eco_lockout_address_a_repeat inv]
 eco_connect $register_nand A $address_b
 eco_connect $register_nand B $register_q
 eco_connect $read_nor A [eco_output $read_nand Y eco_lockout_read_n]
@@ -125,6 +57,86 @@ eco_connect $answer_nor A $answer
 eco_connect $answer_nor B [eco_output $read_nor Y eco_lockout_read]
 eco_connect $answer_inv A [eco_output $answer_nor Y eco_lockout_answer_n]
 eco_connect $answer_flop D [eco_output $answer_inv Y eco_lockout_answer]
+
+# BEST-STATE SEARCH AND EDIT BRANCH
+# The quad of states 20 to 23 takes the pair of 22 and 23, and both 2:2 states take the edit
+# branch. The lockout term of each gate is joined below, from the field set.
+set term_pins {}
+lappend term_pins [eco_gate_select [eco_hook quad_select] or eco_lockout_quad]
+lappend term_pins [eco_gate_select [eco_hook edit_20] or eco_lockout_edit_20]
+lappend term_pins [eco_gate_select [eco_hook edit_21] or eco_lockout_edit_21]
+
+# TIE RULE
+# The preferred index is barred under the lockout when it is 20 or 21 (bits 4 to 1 are 1010).
+# The index decode stands beside the index register, whose 1x flops would not carry their bits
+# far, and its match goes through pairs of inverters to the gate on the tie select, which stands
+# among that gate's loads. The lockout bit meets the match there, beside the other readers.
+set preferred {}
+set index_points {}
+for {set bit 0} {$bit < 5} {incr bit} {
+  set flop [eco_register "u_dec.search_preferred_index\[$bit\]"]
+  lappend preferred [eco_pin_net $flop Q]
+  if {$bit > 0} {
+    lappend index_points [eco_centre $flop]
+  }
+}
+lassign [eco_gate_select [eco_hook tie_select] andnot eco_lockout_tie] tie_gate tie_pin
+set match_nand [eco_pick nand2 $index_points]
+set low_bits [eco_pick nor2 [list [eco_centre $match_nand]]]
+set high_bits [eco_pick nand2 $index_points]
+eco_connect $low_bits A [lindex $preferred 3]
+eco_connect $low_bits B [lindex $preferred 1]
+eco_connect $high_bits A [lindex $preferred 4]
+eco_connect $high_bits B [lindex $preferred 2]
+set high [eco_inverter $index_points [eco_output $high_bits Y eco_lockout_index_high_n] eco_lockout_index_high]
+eco_connect $match_nand A [eco_output $low_bits Y eco_lockout_index_low]
+eco_connect $match_nand B $high
+set match [eco_repeat [eco_output $match_nand Y eco_lockout_index_match_n] [eco_centre $tie_gate] 150 \
+  eco_lockout_match_repeat inv]
+set barred_gate [eco_pick nor2 [list [eco_centre $tie_gate]]]
+set locked_inv [eco_pick inv [list [eco_centre $barred_gate]]]
+eco_connect $barred_gate A $match
+eco_connect $barred_gate B [eco_output $locked_inv Y eco_lockout_locked_n]
+eco_connect $tie_gate $tie_pin [eco_output $barred_gate Y eco_lockout_barred]
+lappend term_pins [list $locked_inv A]
+
+# CORE SHADOW AND FIELD SET
+# The decoder reads the bit in four places some 300 um apart. The field-set copy is loaded from
+# the shadow with the rest of the field set, and the shadow resets with the core.
+set readers [lmap term $term_pins {eco_centre [lindex $term 0]}]
+
+# The shadow stands among the readers too, and the held word and the load enable reach it
+# through repeaters from the ring node.
+lassign [eco_pick_register flop_core $readers] shadow shadow_mux
+set held_here [eco_repeat $held_q [eco_centre $shadow] 150 eco_lockout_held_repeat inv]
+set shadow_q [eco_enabled_flop $shadow [eco_hook shadow_load] $held_here eco_lockout_shadow $shadow_mux]
+# The decoder's registers reset with the core
+eco_connect $shadow RESET_B [eco_reset_net core_clk {^u_dec\.} [eco_centre $shadow]]
+
+# The field-set flop stands in the middle of the readers, with its load-enable mux from its own
+# group, and the shadow's bit comes to it through pairs of inverters. The largest cluster of
+# readers takes the bit from the flop, and the other clusters through pairs of INV from beside
+# it.
+set clusters [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [eco_clusters $readers 220]]
+lassign [eco_pick_register flop_core $readers] field field_mux
+set shadow_here [eco_repeat $shadow_q [eco_centre $field_mux] 150 eco_lockout_shadow_repeat inv]
+set lockout [eco_enabled_flop $field $field_load $shadow_here eco_lockout_field $field_mux]
+set index 0
+foreach cluster $clusters {
+  set x 0
+  set y 0
+  foreach point $cluster {
+    set x [expr {$x + [lindex $point 0] / [llength $cluster]}]
+    set y [expr {$y + [lindex $point 1] / [llength $cluster]}]
+  }
+  set here [expr {$index ? [eco_repeat $lockout [list $x $y] 150 eco_lockout_field_repeat$index inv] : $lockout}]
+  foreach term $term_pins point $readers {
+    if {[lsearch -exact $cluster $point] >= 0} {
+      eco_connect {*}$term $here
+    }
+  }
+  incr index
+}
 
 eco_report_spares $::env(ECO_SPARES) lockout
 eco_reroute $::env(REPORTS_DIR)

@@ -16,23 +16,62 @@ foreach bit {0 1} {
 }
 
 # PENALTY SELECT
-# Bit i takes PENALTY[i + 1] when halved, and bit 5 takes 0 from its spare's own tie. The muxes
-# stand by the PENALTY register, each flop of which feeds two of them, and their outputs carry
-# the bits to the adder. The loads of all six bits move first, so that no mux input is moved
-# with them.
+# Bit i takes PENALTY[i + 1] when halved, and bit 5 takes 0 from its spare's own tie. Each bit
+# reaches the edit adder through a chain of repeaters that repair put in, so the mux goes at the
+# adder's end of that chain, on the last net of the bit's own sense, and the select has the
+# shorter way from the flag register. The loads of all six bits move first, so that no mux
+# input is moved with them.
+
+# Last net of a chain of single-load buffers and inverters from net that has net's own sense
+proc chain_end {net} {
+  set found $net
+  set inverted 0
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] != "SCD"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {__(clk)?(buf|inv)_\d+$} [[$inst getMaster] getName] -> clock kind]} {
+      break
+    }
+    set output {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output == {}} {
+      break
+    }
+    set net $output
+    if {$kind == "inv"} {
+      set inverted [expr {!$inverted}]
+    }
+    if {!$inverted} {
+      set found $net
+    }
+  }
+  return $found
+}
+
 set penalties {}
 set selected {}
 set muxes {}
-set penalty_flops [lmap bit {0 1 2 3 4 5} {eco_centre [eco_register "u_dec.field_penalty\[$bit\]"]}]
 for {set bit 0} {$bit < 6} {incr bit} {
-  set penalty [eco_pin_net [eco_register "u_dec.field_penalty\[$bit\]"] Q]
+  set penalty [chain_end [eco_pin_net [eco_register "u_dec.field_penalty\[$bit\]"] Q]]
   set net [eco_new_net "eco_splice_penalty_$bit"]
   set moved [eco_move_loads $penalty $net]
   if {$moved == 0} {
     utl::error FLW 960 "PENALTY bit $bit feeds no logic."
   }
-  set mux [eco_pick mux2 $penalty_flops]
-  utl::info FLW 961 "PENALTY bit $bit: $moved loads moved behind $mux"
+  set mux [eco_pick mux2 [eco_net_points $net]]
+  utl::info FLW 961 "PENALTY bit $bit: $moved loads of [$penalty getName] moved behind $mux"
   lappend penalties $penalty
   lappend selected $net
   lappend muxes $mux
@@ -49,30 +88,42 @@ for {set bit 0} {$bit < 6} {incr bit} {
 }
 
 # SELECT FANOUT
-# The muxes stand round the PENALTY register, each in a group of its own, and the flag register
-# may stand several hundred um away. The NAND2 stands by the flag register, and its output goes
-# through spare MUX2 buffers no more than 150 um apart to the muxes. There an INV forms the
-# select and two more INV, each beside the three muxes of one side, drive the selects, active
-# low.
-set sides [lsort -integer -index 1 [lmap mux $muxes {list $mux {*}[eco_centre $mux]}]]
-set halves [list [lrange $sides 0 2] [lrange $sides 3 5]]
+# The muxes stand by the edit adder, each in a group of its own, and the flag register may stand
+# several hundred um away. The NAND2 stands by the flag register, and an odd number of spare
+# inverters, no more than 150 um apart, carry its output to the muxes as the select's true
+# sense; a spare MUX2 used as a buffer takes about 1 ns at ss. There an INV beside each group
+# of muxes within 150 um drives their selects, active low.
+set groups [eco_clusters [lmap mux $muxes {eco_centre $mux}] 150]
 set nand [eco_pick nand2 [concat {*}[lmap flag $flags {eco_net_points $flag}]]]
-set invs [lmap half $halves {eco_pick inv [lmap side $half {lrange $side 1 2}]}]
+set invs [lmap group $groups {eco_pick inv $group}]
 set centres [lmap inv $invs {eco_centre $inv}]
-set cluster [list [expr {([lindex $centres 0 0] + [lindex $centres 1 0]) / 2}] \
-  [expr {([lindex $centres 0 1] + [lindex $centres 1 1]) / 2}]]
+lassign [eco_centre $nand] x0 y0
+set x1 [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 0}]] / [llength $centres]}]
+set y1 [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 1}]] / [llength $centres]}]
 eco_connect $nand A [lindex $flags 0]
 eco_connect $nand B [lindex $flags 1]
-set carried [eco_repeat [eco_output $nand Y eco_splice_n] $cluster 150 eco_splice_carry]
-set middle [eco_pick inv [list $cluster]]
-eco_connect $middle A $carried
-set splice [eco_output $middle Y eco_splice]
-foreach half $halves inv $invs index {0 1} {
+set splice [eco_output $nand Y eco_splice_n]
+set step [expr {150 * [$::eco_block getDbUnitsPerMicron]}]
+set hops [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / double($step))))}]
+if {$hops % 2 == 0} {
+  incr hops
+}
+for {set hop 1} {$hop <= $hops} {incr hop} {
+  set fraction [expr {$hop / double($hops)}]
+  set waypoint [list [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]]
+  set name [expr {$hop == $hops ? "eco_splice" : "eco_splice_carry_$hop"}]
+  set splice [eco_inverter [list $waypoint] $splice $name]
+}
+set index 0
+foreach group $groups inv $invs {
   eco_connect $inv A $splice
   set select [eco_output $inv Y eco_splice_n$index]
-  foreach side $half {
-    eco_connect [lindex $side 0] S $select
+  foreach mux $muxes {
+    if {[lsearch -exact $group [eco_centre $mux]] >= 0} {
+      eco_connect $mux S $select
+    }
   }
+  incr index
 }
 
 eco_report_spares $::env(ECO_SPARES) splice
