@@ -184,6 +184,86 @@ The plan of the metal-only respin was read twice more from the requirements and 
      - None in the logic. The interface says that CONTROL must be written again after a ring reset alone.
      - bench ``lockout`` of the respin (ring reset alone with the bit set)
 
+Review of the outline change
+----------------------------
+
+The floorplan that takes the block into the goal outline (V on its side at the west end of the south row, S at the east end of the band, the core margin of 4 um, the channel blockages and the supply join of a memory on its side) was read once more, from the scripts, the plan and the trial records alone, before the base was built on it. Each finding below is a row, with what was changed and the run that covers it. Runs are named as in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4.1
+     - The floorplan check still held the placed design to the old arrangement, and it stopped on a setting that no longer existed.
+     - serious
+     - The check holds V on its side, its west channel, S's pin and back channels, the channels' fill and the new pin sides. Its bad case is written by a script from the flow's settings.
+     - ``make check-floorplan`` on the base (run a16) and ``make check-floorplan-case``, which fails on exactly its seven planted faults
+   * - R4.2
+     - S's back channel of 15.8 um ran at 103.6 % of its tracks in the trial's global route, the figure that had ruled out p3, while the pin channel of 51.0 um ran at 79.4 %.
+     - serious
+     - The split is 37.2 um for the pin channel and 29.6 um for the back channel. The tap step drops the rows of a channel narrower than about 25 um, which left R3's outputs no place for a buffer beside their pins (capacitance over the memory's 27.56 fF limit while run a11 was tried).
+     - the channel and traffic reports of the base's placement, and sign-off electrical and routing (run f5)
+   * - R4.3
+     - The shelf above V and the band-side mouths of the row gaps run near or over their capacity by the traffic measure.
+     - moderate
+     - None in the floorplan. The detailed router cleared them in every run.
+     - the detailed route of the base with no violation, and sign-off routing and drc (run f5); the cut figures stay in run record a1 to a10
+   * - R4.4
+     - Nothing measured V's west channel, and as a hard blockage it left V's 32 read-data outputs no buffer beside their pins.
+     - serious
+     - The channels are soft-blocked, so the pins' buffers stand there, and every memory output now gets a buffer beside its pin after the clock tree. The channel's fill is checked.
+     - sign-off electrical with no pin over its capacitance limit (run f5); the floorplan check's channel fill
+   * - R4.5
+     - The memory-input buffers were aimed 7 um outside the pin, which put some inside hard blockages or past the die edge, and legalisation moved them up to 460 um away.
+     - serious
+     - Each buffer goes to the nearest point of a row from that place.
+     - sign-off antenna and electrical (run f5)
+   * - R4.6
+     - The memories at the core's ends keep their tie pins 4 um from the die edge, and nothing had routed that strip.
+     - moderate
+     - None. The integration notes give the 4 um margin.
+     - the detailed route and sign-off drc and lvs (run f5)
+   * - R4.7
+     - A VDD strap runs 4 um from V's east edge, where its 72 met4 data pins stand, and their access had not been checked.
+     - moderate
+     - None.
+     - sign-off routing, drc and lvs (run f5)
+   * - R4.8
+     - With port-0 control facing the shelf, V's read port (csb1, clk1 and most of addr1) stood at its south-west corner, about 600 um of gated clock from its gate.
+     - moderate
+     - V is turned so that the read port's control faces the shelf. The slow insertion delay fell from 3.561 ns (run a8) to 3.344 ns (run a9).
+     - the clock report of the base (run a16) and sign-off clocks (run f5)
+   * - R4.9
+     - The spare groups' reach was checked only at placement, and cells that repair adds later in remote corners could fall outside 150 um.
+     - moderate
+     - Spare groups also cover a row point beside each connected memory pin, and soft-blocked channels keep their groups. In run a12 a scan-path buffer at the die's south-west corner was 261 um from any group.
+     - the spare check on the base's final layout (``make spares-check``) and the floorplan check at placement
+   * - R4.10
+     - The power-grid check ran before the hook that cuts straps back at memory edges.
+     - serious
+     - The flow's final report checks the grid; it found the R2|R3 gap cut off in run a7, and now only a strap under a connected met4 pin is cut back.
+     - the flow's final report and sign-off grid and ir (run f5)
+   * - R4.11
+     - The supply stubs of the memory on its side assume a ring whose bars stand 1.36 and 4.76 um in, join the north ends only, and take their height from a setting of a later stage.
+     - minor
+     - None; the stubs are right for this memory in this place.
+     - sign-off drc, lvs, grid and ir (run f5); another memory or orientation is not covered
+   * - R4.12
+     - The encoder pins face the strip east of S, and the 97 DMA pins stand close together at the shelf's west end.
+     - minor
+     - With soft-blocked channels the ports' registers and buffers stand by the pins.
+     - sign-off slack (port budgets) and electrical (run f5)
+   * - R4.13
+     - The plan, the integration notes, the pending list and the run records described the old outline.
+     - minor
+     - All updated. The locked limits' comment still names a 9 um margin, since the limits file is not the project's to change.
+     - this revision of the documents
+
 Found in verification
 ---------------------
 

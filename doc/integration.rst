@@ -6,18 +6,19 @@ The block is one hardened partition, ``ivtc``, placed between the frame-store DM
 Outline and pins
 ----------------
 
-The core is 2,115 x 1,409 um (long edges north and south) inside a die with a margin of about 10 um. The figures come from the floorplan script, which derives them from the macro sizes and the outline settings, so a rebuilt layout carries its own numbers in its DEF and LEF.
+The die is 2,048.28 x 1,373.6 um (long edges north and south), and the core of 2,040 x 1,362.72 um sits 4.14 um inside its west and east edges and 5.44 um inside its south and north edges. The memories at the core's ends keep tie pins in that margin, so the chip level should route nothing below met5 over the block. The figures come from the floorplan script, which derives them from the macro sizes and the outline settings, so a rebuilt layout carries its own numbers in its DEF and LEF. The places below are those of the base and the respin, which share the outline.
 
 ==========================================  =========  ====================================================
 Pins                                        Edge       Place
 ==========================================  =========  ====================================================
-``det_in_*``, ``rec_in_*``, ``cmd_out_*``   west       along the middle band, between the macro rows
-``enc_out_*``                               east       at the mouths of the two channels beside V
-``ring_in_*``, ``ring_out_*``, ring_clk,    north      in one gap of the north macro row
-ring_rst_n
-core_clk, core_rst_n, scan_en, test_mode,   south      in the south gap nearest the middle
-``scan_in``, ``scan_out``
-VDD, VSS                                    met4       vertical straps over the whole core
+``det_in_*``, ``cmd_out_*``, ``rec_in_*``   west       y 710.9 to 914.3 um, above the survivor memory
+``enc_out_*``                               east       y 470.9 to 906.1 um, the band beside the store
+``ring_in_*``, ``ring_out_*``, ring_clk,    north      x 993.4 to 1,055.0 um, the middle gap of the north
+ring_rst_n                                             macro row
+core_clk, core_rst_n, scan_en, test_mode,   south      x 994.8 to 1,054.6 um, the south gap nearest the
+``scan_in``, ``scan_out``                              middle
+VDD, VSS                                    met4       vertical straps over the core, stopping short of
+                                                       the memories
 ==========================================  =========  ====================================================
 
 Signal pins are on met2 (north and south) and met3 (west and east). Signals inside the block use met1 to met4 only. met5 is free over the whole block for the chip's grid.

@@ -260,80 +260,72 @@ At ss the 12.12 ns period leaves 11.76 ns after setup uncertainty, less 5% derat
 Floorplan
 ---------
 
-Utilization is the placed standard-cell area, taps included and fill and decap excluded, over the core area less the nine macros. The macros take 1.90 mm2: seven 1024x8 at 455.3 x 446.46 um, one 256x32 at 479.78 x 397.5 um and one 512x32 at 683.1 x 416.54 um. At 46% and about 0.46 mm2 of cells the core is about 2.9 mm2, 2,100 x 1,400 um at 1.5:1. The outline is set from the measured cell area at RTL freeze.
+Utilization is the placed standard-cell area, taps included and fill and decap excluded, over the core area less the nine macros. The macros take 1.90 mm2: seven 1024x8 at 455.3 x 446.46 um, one 256x32 at 479.78 x 397.5 um and one 512x32 at 683.1 x 416.54 um. The die is at most 2,830,000 um2 at 1.5:1, so the macros take about two thirds of the core, and the logic lives in a band between two rows of macros and in the gaps of those rows.
 
 .. code-block:: text
 
-    north  R0 |gap| R1 |gap| R2 |gap| R3           (pins face south)
-           -----------------------------------+ channel -> enc_out
-    west   det front | acc | decoder, mask    |  V 512x32            east
-           recon in ....... recon path .......+ channel
-           -----------------------------------
-    south  D0 |gap| D1 |gap| S 256x32 |gap| R4     (pins face north)
+    north  R0 |73| R1 |73| R2 |73| R3                   (pins face south)
+                                   +--- back channel 29.6 ---+
+    west   DMA   shelf |  decoder, mask, recon    |  S 256x32 | enc_out   east
+           +----+      |  band 464.3 um high      +- pin channel 37.2
+    south  | V  | |73| D0 |73| D1 |73| R4                 (pins face north)
+       40  |on its side, 683.1 um high|
+       um channel
 
-Two rows of macros stand against the long edges, with V at the east end of the middle band. North macros stand in R0 with their port-0 pins facing the band, south ones in MX, and the west-end macros are mirrored so that their west-edge pins face a gap. The row gaps and end clearances are derived from the outline in the floorplan script. V has channels above and below it that carry only its own data buses, R3's and R4's pins and the encoder outputs, with the encoder pins at the channel mouths. The DMA ports are on the west edge of the band, the ring pins and ring_clk in a north gap, and core_clk, core_rst_n and the test pins in the south gap nearest the middle. The floorplan is frozen once a global route shows every channel mouth below about 85% of its capacity.
+The core is 2,040 x 1,362.72 um in a die of 2,048.28 x 1,373.6 um (2,813,518 um2). The core margin is 4.14 um at the west and east edges and 5.44 um at the south and north, which the pins on the die edge and the memories' tie pins beside it need.
 
-RTL freeze and outline
-~~~~~~~~~~~~~~~~~~~~~~
+* The north row stands flush with both core ends: R0, R1, R2 and R3, port 0 (their LEF south and west edges) facing the band, R0 mirrored so that its west-edge pins face the first gap.
+* The south row starts 40 um in from the west core edge with V on its side (R90), then D0, D1 and R4 with port 0 facing north; R4 is flush with the east core edge. V's port-0 data face east into the gap to D0, its port-1 data face west into the 40 um channel along the core edge, its read port's control faces the shelf above it and its write port's control faces the south core edge, 16 um away.
+* Both rows share what is left as equal gaps, 72.97 um in the north row and 72.55 um in the south.
+* S stands in the band at its east end, 30 um from the east core edge, with its port-0 pins facing south. Its pin channel is 37.2 um and its back channel, which carries R3's port-0 pins, is 29.6 um. Every memory's top edge is 0.8 um above a line of the 6.9 um global-route grid.
+* The DMA ports are on the west edge of the shelf above V, the encoder outputs on the east edge of the band, the ring pins and ring_clk in the middle north gap, and core_clk, core_rst_n and the test pins in the south gap nearest the middle.
 
-The RTL is frozen at BANDS = 10. The placed standard cells and taps of that RTL take 395,807 um2 after placement and 413,112 um2 after the clock tree and repair. At 46% of the placement figure the free area would be 860,450 um2, and with the macros' 1,898,163 um2 the core would be 2,758,613 um2, or 2,034 x 1,356 um at 1.5:1. That width holds both macro rows with gaps of about 63 um, but the height leaves a band of 457 um for V (416.54 um tall), so its channels would be 18 and 23 um (run p2). The global route of the first placement showed the lower west mouth at 82.6% with 45.8 um, so channels of 18 and 23 um cannot carry V's buses, and the encoder pins at their mouths no longer fit.
+S's channels, the strip east of S and V's west channel are soft blockages, so global placement leaves them to the pins' wires and the buffers beside the pins, and so are the two row gaps that open onto S's channels and the ring pins' gap. Spare groups take no grid site in a hard blockage. The placement density is 0.53, since the cells need 49 % of the area that the blockages leave.
 
-The outline therefore stays at a core of 2,115.08 x 1,408.96 um (1.501:1), placed in a die of 2,133.48 x 1,430.72 um with a core margin of 9.2 um on the west and 10.9 um on the south. Utilization is 36.4% in the final base (run f4), below the 46% target, because the macros and their channels set the outline and the logic is smaller than the first estimate. The shortfall is listed as open.
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+With the die at the goal, the band is the core height less two rows of 446.46 um and the grid lift of the south row's top edge: 1,362.72 - 892.92 - 4.30 - 1.16 = 464.34 um. S takes 397.5 um of it, which leaves 66.84 um for its two channels on the 6.9 um grid.
+
+* The pin channel carries S's 70 port-0 pins and R4's 20. In the base's placement it carried 98 of 180 tracks at 51.0 um (run a10), which 37.2 um holds at about 75 %.
+* The back channel carries R3's 20 port-0 pins and their buffers. The tap step drops the rows of a channel narrower than about 25 um, and without rows R3's outputs have no place for a buffer beside their pins, so the back channel is at least 28 um.
+* V's west channel carries its 32 read-data outputs and clk1 up to the shelf: 40 um, as for a data edge in the first floorplan.
+* The row gaps carry each memory's west-edge address and control pins and the ties of its neighbour, and take logic.
+
+The core width sets utilization. At the full 2,051.6 um that the goal die allows, utilization read 43.6 %, under 46 +- 2 %; at 2,030 um it read 45.1 % and the global route of the placement overflowed 237 gcell edges. The base takes 2,040 um, where it reads about 44.6 %. The floorplan is judged by a global route of the placement with a 0.2 adjustment on every layer: the base's leaves tens of gcell edges over, as the first base did (21), and the detailed router clears them.
 
 Arrangements at the goal outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The goal outline is a core of 2,034.12 x 1,354.56 um, which is 498 rows and a die of 2,052.52 x 1,376.32 um (2,824,925 um2). A height of 1,356 um rounds up to 499 rows and a die of 2,830,508 um2, over the goal of 2,830,000 um2. We placed the cells of the frozen RTL there in 391,106 um2 with taps, which is 45.6% of the 857,174 um2 left by the memories (run p3). The memory sizes bound every arrangement before any routing is tried.
+Seven 1024x8 (455.3 um wide), S (479.78 um) and V (683.1 um) together are 4,349.98 um wide, against twice the core width. One memory must therefore leave the rows, and the band holds S or V. V in the band needs channels on both data edges, 416.54 + 2 x 40 um, more than the band (run p2). Columns need 2,664 um of core width (run p4). S in the band with V on its side second in the south row (run p3) placed, but the shelf of 202 um above V could not carry the decoder's traffic beside the recon streams (1,165 tracks against 712), and 1,726 gcell edges were over.
 
-Seven 1024x8 (455.3 um wide), S (479.78 um) and V (683.1 um) together are 4,349.98 um wide, against 4,068.24 um in two rows. One memory must therefore leave the rows, even with no gaps, and rows stand flush with both core ends:
+==================================  ================================  =====================================
+Run                                 Arrangement                       Result at the goal outline
+==================================  ================================  =====================================
+p2                                  V in the band                     channels of 18 and 23 um, not placed
+p3                                  S in the band, V second in row    placed at 45.6 %, 1,726 gcell edges over
+p4                                  columns                           2,664 um needed, not placed
+a1 to a6                            S in the band, V at the west end  228 edges over, then 5 with channels
+                                                                      kept for the pins
+a10 to a14                          the same, 2,040 um wide           tens of edges over, routed, signed off
+==================================  ================================  =====================================
 
-================================  ============  ===============
-Row                               Memories      Three gaps of
-================================  ============  ===============
-Four 1024x8                       1,821.20 um   70.97 um
-D0, D1, S and R4                  1,845.68 um   62.81 um
-Three 1024x8 and V                2,049.00 um   does not fit
-Three 1024x8 and V on its side    1,782.44 um   83.89 um
-================================  ============  ===============
-
-V on its side (416.54 x 683.1 um) still leaves the rows 15.2 um too long for all nine, so the memory in the band is S or V. Two rows of 446.46 um leave 461.64 um, and with their top edges on the 6.9 um grid the band is 450.54 um high:
-
-================================  ============  ==========================================
-Between the rows                  Height        Left for channels
-================================  ============  ==========================================
-V                                 416.54 um     34.0 um for two data edges
-S                                 397.50 um     53.0 um, 37.2 and 15.8 or 43.4 and 9.6 on the grid
-A third row of 1024x8             1,339.38 um   15.2 um in the whole core
-================================  ============  ==========================================
-
-The channels need about 40 um on a data edge. The first placement's lower west mouth beside V ran at 82.6% of its capacity with 45.8 um, so the same traffic reaches 85% at about 44.5 um. V in the band would need 416.54 + 2 x 40 = 496.5 um, 46 um more than the band. S needs one pin channel and one channel at its back for the row memory that faces it: 397.5 + 40 + 15 = 452.5 um, 2 um more than the band, and the grid then gives 37.2 and 15.8 um. With S in the band, V must stand on its side in the south row, 248 um into the band, which leaves 202 um of band above it.
-
-Columns fare worse. Three 1024x8 in a column leave 15.2 um for two pin channels, so line buffers stand in pairs, and the only stack of three with two channels of 40 um or more is a 1024x8, V and S (1,260.5 um, 47.0 um a channel). That stack and three pairs are 683.1 + 3 x 455.3 = 2,049.0 um wide before any gap or logic band. With two gaps of 60 um, V's clearance of 30 um and an upright band of 465 um the core would be 2,664 um wide (run p4). Turning the line buffers on their side leaves 11.6 um for all gaps and the band.
-
-==================================  ================  =====================================
-Run                                 Arrangement       Result at the goal outline
-==================================  ================  =====================================
-p2                                  V in the band     channels of 18 and 23 um, not placed
-p3                                  S in the band     placed at 45.6%, 1,726 gcell edges over
-p4                                  columns           2,664 um needed, not placed
-==================================  ================  =====================================
-
-The best figure is run p3's. It places at 45.6% and +1.325 ns, but the global route of its placement leaves 1,726 gcell edges over capacity, against 21 for the base arrangement on the base outline by the same measure. The overflow lies in the 202 um of band above V on its side, which carries the decoder and all the traffic that crosses the band, and S's back channel of 15.8 um runs at 105.5% of its capacity. No arrangement of the nine memories keeps the band whole and 40 um at every data edge in 2,034 x 1,355 um, so the outline stays at r18's.
+With V at the west end, the shelf lies under the DMA pins and the decoder keeps the band's whole height. The run records give each step with its figures.
 
 Clock tree
 ~~~~~~~~~~
 
-The core_clk tree starts from the south pin, runs a trunk into the middle of the band west of V and branches east and west. Clock gates sit at the leaves of the trunk, one level deep, and every sink is one gate deep, SRAM clock pins included, so the tree builder balances SRAMs and registers alike. The insertion delay is at most 3.5 ns at ss and the skew at most 0.7 ns, over registers and SRAM clock pins.
+The core_clk tree starts from the south pin, runs a trunk up the middle south gap into the band and branches east and west. Clock gates sit at the leaves of the trunk, one level deep, and every sink is one gate deep, SRAM clock pins included, so the tree builder balances SRAMs and registers alike. The insertion delay is at most 3.5 ns at ss and the skew at most 0.7 ns, over registers and SRAM clock pins.
 
 Power
 ~~~~~
 
-Signals use met1 to met4, and met5 belongs to the chip's grid. The block's grid is met1 rails and met4 vertical straps, which are its power pins, with macro rings joined on met3 and met4. The supplies are VDD and VSS. Static IR drop is at most 3% per rail at the workload's power, with 4 mW for each SRAM, fed at the crossings of the met4 straps with the chip's met5 straps as the integration notes state them.
+Signals use met1 to met4, and met5 belongs to the chip's grid. The block's grid is met1 rails and met4 vertical straps, which are its power pins, with macro rings joined on met3 and met4. An upright memory's met3 ring bars are joined at their west ends to the nearest strap; V, on its side, has its met3 bars upright along its long edges, and each is joined at its north end by a met3 stub that rises past the straps' cutback and turns inward to the nearest strap of its net, the outer bar higher than the inner one. Straps that end at a memory edge under a connected met4 pin stop 8 um short of it. The supplies are VDD and VSS. Static IR drop is at most 3% per rail at the workload's power, with 4 mW for each SRAM, fed at the crossings of the met4 straps with the chip's met5 straps as the integration notes state them.
 
 Spare cells and scan
 --------------------
 
-Spare groups of NAND2, NOR2, INV, MUX2, XOR2 and two scan flops, inputs tied, total about 3% of the cell area, on a grid over every standard-cell area so that each logic cell is within 150 um of a group, and denser over the decoder, where both late changes land. Groups inside the ring node's area have ring_clk flops. They are placed after global placement and before scan stitching, so their flops are in the chains and on clock-tree leaves.
+Spare groups of NAND2, NOR2, INV, MUX2, XOR2 and two scan flops, inputs tied, total 3.6 % of the logic area, on a grid over every standard-cell area so that each logic cell and each connected memory pin is within 150 um of a group, and denser over the decoder, where both late changes land. In this floorplan the decoder spreads over the band and the row gaps, and the reach alone takes 93 groups. At 3 % and 3.3 % the respin's spares stood so far apart that 1x cells drove its wires with edges over 1 ns at ss, so the share is 3.6 %, which leaves 38 groups for the decoder. Groups inside the ring node's area have ring_clk flops. They are placed after global placement and before scan stitching, so their flops are in the chains and on clock-tree leaves.
 
 There are nine scan chains: chains 0 to 7 on core_clk and chain 8 on ring_clk, so shift needs no lockup latches. Chains are stitched by location, and none ends on a synchronizer's first stage.
 
@@ -353,7 +345,7 @@ When both band flags of a band trellis are set for a step, that trellis's edit b
 
 The halving rounds down, so a PENALTY of 1 becomes 0. The flags are the band flags of the field being stepped, the same two bits that the DECISION register counts. The global trellis carries no band flags, so its penalty is never halved. The halved penalty is at most the full one, so the metric range of the add-compare-select (126) and the modulo comparison are unchanged.
 
-The change sits in the launch stage of the decoder pipeline, which forms ``best + PENALTY`` into the edit register. The base selects the launched trellis's two band flags a cycle ahead, by the next trellis index, into a register of that stage (``launch_flags``), so the halving select comes from flops at the start of the cycle and adds nothing to the edit adder's path, which is the stage's longest. The flop of the requirement's estimate is that register, and it is part of the base. It holds zero for the global trellis, whose flags are zero, and it loads ``read_flags``, so synthesis keeps it. A first trial that took the flags from the combinational select in the same cycle missed setup by 1.76 ns at ss (review case R3.1).
+The change sits in the launch stage of the decoder pipeline, which forms ``best + PENALTY`` into the edit register. The base selects the launched trellis's two band flags a cycle ahead, by the next trellis index, into a register of that stage (``launch_flags``), so the halving select comes from flops at the start of the cycle and adds nothing to the edit adder's path, which is the stage's longest. The flop of the requirement's estimate is that register, and it is part of the base. It holds zero for the global trellis, whose flags are zero, and it loads ``read_flags``, so synthesis keeps it. The base places it beside the edit register after global placement, since in the base it only feeds ``read_flags`` and would otherwise stand by its own input logic, 640 um from the adder in this floorplan. A first trial that took the flags from the combinational select in the same cycle missed setup by 1.76 ns at ss (review case R3.1).
 
 2:2 lockout
 ~~~~~~~~~~~
@@ -388,25 +380,26 @@ The layout stages take, for each new cell, the free spare of its kind nearest th
 =======  ======================================================  =============================================
 Change   Cells                                                   Use
 =======  ======================================================  =============================================
-Splice   6 MUX2, 1 NAND2, 3 INV                                  penalty bits 0 to 5, both flags, select fanout
-Lockout  4 scan flops, 7 MUX2, 8 NOR2, 7 NAND2, 6 INV            register, held word, shadow, field set, quad
+Splice   6 MUX2, 2 NAND2, 3 INV                                  penalty bits 0 to 5 at the edit adder, both
+                                                                 flags, select and its fanout
+Lockout  4 scan flops, 6 MUX2, 6 NOR2, 15 NAND2, 16 INV          register, held word, shadow, field set, quad
                                                                  and edit gates, tie bar, read back, repeaters
 =======  ======================================================  =============================================
 
 ==================  =====================  ============================  =========================
 Flop                Holds                  Clock leaf                    Scan chain, position
 ==================  =====================  ============================  =========================
-spare_g056_flop0    LOCKOUT_22 register    ring_clk, clknet_leaf_18      8, 213th from scan_in
-spare_g045_flop1    held-word bit          ring_clk, clknet_leaf_16      8, 399th
-spare_g034_flop1    core shadow            core_clk, clknet_leaf_335     4, 724th
-spare_g106_flop0    field-set copy         core_clk, clknet_leaf_345     4, 819th
+spare_g049_flop0    LOCKOUT_22 register    ring_clk, clknet_leaf_10      8, 119th from scan_in
+spare_g049_flop1    held-word bit          ring_clk, clknet_leaf_32      8, 203rd
+spare_g036_flop0    core shadow            core_clk, clknet_leaf_220     3, 256th
+spare_g096_flop0    field-set copy         core_clk, clknet_leaf_238     3, 653rd
 ==================  =====================  ============================  =========================
 
-The lockout takes more cells than the requirement's estimate of 15 gates, for three reasons. The forced edit branch of states 20 and 21 takes four, the tie bar six and the read back five. Spares of each kind stand 150 to 200 um apart, so the shadow's load enable, the field-set copy and its bit cross the decoder through spare MUX2 used as buffers and pairs of inverters, which keeps every spare from driving more than about 200 um of wire. A NAND2 whose second input moves to its group's high tie serves as an inverter where no INV is free.
+The lockout takes more cells than the requirement's estimate of 15 gates, for three reasons. The forced edit branch of states 20 and 21 and the quad take a MUX2 or an INV and a NOR2 each, the tie bar eight and the read back five. The decoder spreads over the band and the row gaps in this floorplan, and the cells that the lockout joins stand up to 400 um apart, so the held word, the shadow's bit, both load enables and the field-set copy's bit cross the decoder through pairs of spare inverters no more than 150 um apart, which keeps every 1x spare from driving more than about 150 um of wire. A NAND2 whose second input moves to its group's high tie serves as an inverter where it is nearer than a free INV. Each register takes the MUX2 of its own group for its load enable.
 
 Each spare's inputs are tied to its group's tie cell. The stages move only the inputs that a change uses to their new nets, and leave every other input tied. The LOCKOUT_22 register takes its reset pin from the ring reset net of FILM_ENABLE, and the core shadow from the core reset net of the PENALTY shadow. The held-word bit and the field-set copy keep their reset pins on the high tie, like the held word and the field set of the base. Every used flop keeps its clock leaf, its scan input and its scan output net, which is renamed for the bit it now holds and gains the functional loads. Spare flops hang on ungated leaves of core_clk and ring_clk, so they see every edge. The transfer's exceptions are set between the clocks, so they cover the held-word bit without naming it.
 
 Timing, hold and antennas
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No buffer, diode or resized cell may be added, so every rule is met by the choice of spare and by routing. The splice select comes from the launch stage's flag register, so it reaches the edit adder before the best metric does. Each lockout gate stands among the loads of the net it gates, so that the net's own driver keeps its long wire and a spare drives only the local loads. A 1x spare at ss keeps its output within the 1.0 ns slew limit up to about 70 fF (a NOR2 or XOR2 to about 35 fF), which is why long nets are repeated. Hold is met by distance: every new flop input comes from another flop through at least one spare and tens of microns of wire, and the config bit crosses between the clocks under the transfer's timing exception like the held word. Antennas are repaired by the router with metal bridges, never with diodes. The respin is signed off to the same limits as the base, and any miss stays listed with its figure.
+No buffer, diode or resized cell may be added, so every rule is met by the choice of spare and by routing. The base places the launch stage's flag register beside the edit register, and the splice's muxes stand at the adder's end of the repeater chains that carry PENALTY, so the select reaches them within about 150 um through a NAND2, one spare inverter and a select INV beside each group of muxes. A select with many loads is gated by a MUX2 among them, whose output has the sharpest edge of the spare cells; one with one or two loads by an INV and a NOR2 half way between its driver and its loads, which adds least delay on the best-state search. A 1x spare at ss keeps its output within the 1.0 ns slew limit up to about 70 fF (a NOR2 or XOR2 to about 35 fF), which is why long nets are repeated. Hold is met by distance: every new flop input comes from another flop through at least one spare and tens of microns of wire, and the config bit crosses between the clocks under the transfer's timing exception like the held word. Antennas are repaired by the router with metal bridges, never with diodes. The respin is signed off to the same limits as the base, and any miss stays listed with its figure.

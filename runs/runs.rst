@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a result. Slack is at ss_100C_1v60 and hold at ff_n40C_1v95, with 5% derate; the flow's own figures for s1 to r18, sign-off's for f1 to f3 and b2. Overflow counts gcell edges over the adjusted capacity. Cells are placed standard cells without taps, and area is the standard-cell area with taps in um2, as utilization counts it. A commit marked * had later-stage scripts that were not yet committed.
+One row per run that reached a result. Slack is at ss_100C_1v60 and hold at ff_n40C_1v95, with 5% derate; the flow's own figures for s1 to r18 and a1 to a14 (from a test_mode path where negative, which sign-off holds constant), sign-off's for f1 to f3, b2 and a10. Overflow is that of the global route of the placement with a 0.2 adjustment on every layer for p3 and a1 to a14. For a7, a8, a10 and a13, whose build folders later runs reused, cells and area are those of the placement. Overflow counts gcell edges over the adjusted capacity. Cells are placed standard cells without taps, and area is the standard-cell area with taps in um2, as utilization counts it. A commit marked * had later-stage scripts that were not yet committed.
 
 =====  ========  =====  ==============  ========  =======  ========  ==========  =====  ======  =======  ======================
 Run    Commit    BANDS  Stage reached   WNS (ns)  TNS      Hold WNS  Overflow    DRC    Cells   Area     Record
@@ -21,6 +21,28 @@ b2     8e4f270   10     sign-off        +1.917    0        +0.109    —        
 e1     1521d34*  10     respin ECO      -2.198    —        —         —           —      24,955  413,112  e1
 f4     71c2c05   10     sign-off        +1.917    0        +0.109    —           0      25,223  414,455  f4
 e2     71c2c05   10     respin sign-off +0.899    0        +0.109    —           0      25,223  414,455  f4
+a1     c8f64e6   10     global route    +0.23     0        —         228 edges   —      23,390  391,729  a1 to a14
+a2     56568c1   10     global route    +1.08     0        —         116 edges   —      23,371  391,931  a1 to a14
+a2r    56568c1   10     global route    +1.08     0        —         565 edges   —      23,404  389,975  a1 to a14
+a3     56568c1   10     global route    +1.31     0        —         376 edges   —      23,255  390,312  a1 to a14
+a4     56568c1   10     global route    +0.63     0        —         58 edges    —      23,493  390,809  a1 to a14
+a5h    56568c1   10     global route    +0.49     0        —         50 edges    —      23,395  390,530  a1 to a14
+a6     56568c1   10     global route    -0.29     -4.53    —         5 edges     —      23,545  391,320  a1 to a14
+a7     b0ac117*  10     GDS             +0.09     0        —         5 edges     0      23,545  391,320  a1 to a14
+a7n    b0ac117*  10     GDS             +0.35     0        —         237 edges   0      24,963  408,404  a1 to a14
+a7w    b0ac117*  10     global route    +0.69     0        —         22 edges    —      23,558  392,308  a1 to a14
+a8     b0ac117*  10     GDS             +0.16     0        —         27 edges    0      23,618  391,059  a1 to a14
+a9     b0ac117*  10     GDS             +0.05     0        —         345 edges   0      26,166  416,339  a1 to a14
+a10    9e6c6f0   10     sign-off        +1.322    0        +0.121    56 edges    0      23,558  390,919  a1 to a14
+a11    89ec806*  10     GDS             +0.26     0        —         38 edges    0      25,196  413,406  a1 to a14
+a13    89ec806*  10     GDS             +0.37     0        —         39 edges    0      23,568  393,116  a1 to a14
+a13a   89ec806*  10     GDS             +0.25     0        —         39 edges    0      26,146  416,309  a1 to a14
+a13b   89ec806*  10     GDS             +0.44     0        —         39 edges    0      25,490  412,757  a1 to a14
+a13c   89ec806*  10     GDS             -0.21     —        —         39 edges    0      26,200  417,088  a1 to a14
+a14    89ec806   10     GDS             +0.37     0        —         39 edges    0      25,763  413,381  a1 to a14
+a15    a0454ac   10     GDS             +0.48     0        —         67 edges    0      25,773  412,861  a1 to a14, e3
+a15s   a0454ac*  10     GDS             +0.33     0        —         —           0      26,030  415,370  e3
+a16    d81612e   10     GDS             +0.45     0        —         65 edges    0      26,116  416,052  e3
 =====  ========  =====  ==============  ========  =======  ========  ==========  =====  ======  =======  ======================
 
 Three studies read the timing of run f2 without a new layout: t1 (worst paths by class, and why the flow's +0.313 ns reads +1.293 ns at sign-off), t2 (the causes of the +0.087 ns hold at ff, a proposed hold margin, and the paths that the respin's spares join) and t3 (slews at the memory pins against the 0.04 ns end of their tables).
