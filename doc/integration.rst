@@ -6,7 +6,7 @@ The block is one hardened partition, ``ivtc``, placed between the frame-store DM
 Outline and pins
 ----------------
 
-The die is 2,048.28 x 1,373.6 um (long edges north and south), and the core of 2,040 x 1,362.72 um sits 4.14 um inside its west and east edges and 5.44 um inside its south and north edges. The memories at the core's ends keep tie pins in that margin, so the chip level should route nothing below met5 over the block. The figures come from the floorplan script, which derives them from the macro sizes and the outline settings, so a rebuilt layout carries its own numbers in its DEF and LEF. The places below are those of the base and the respin, which share the outline.
+The die is 2,048.38 x 1,373.6 um (long edges north and south), and the core of 2,040.1 x 1,362.72 um sits 4.14 um inside its west and east edges and 5.44 um inside its south and north edges. The memories at the core's ends keep tie pins in that margin, so the chip level should route nothing below met5 over the block. The figures come from the floorplan script, which derives them from the macro sizes and the outline settings, so a rebuilt layout carries its own numbers in its DEF and LEF. The places below are those of the base and the respin, which share the outline.
 
 ==========================================  =========  ====================================================
 Pins                                        Edge       Place

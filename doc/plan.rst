@@ -272,7 +272,7 @@ Utilization is the placed standard-cell area, taps included and fill and decap e
        40  |on its side, 683.1 um high|
        um channel
 
-The core is 2,040 x 1,362.72 um in a die of 2,048.28 x 1,373.6 um (2,813,518 um2). The core margin is 4.14 um at the west and east edges and 5.44 um at the south and north, which the pins on the die edge and the memories' tie pins beside it need.
+The core is 2,040.1 x 1,362.72 um in a die of 2,048.38 x 1,373.6 um (2,813,655 um2). The core margin is 4.14 um at the west and east edges and 5.44 um at the south and north, which the pins on the die edge and the memories' tie pins beside it need.
 
 * The north row stands flush with both core ends: R0, R1, R2 and R3, port 0 (their LEF south and west edges) facing the band, R0 mirrored so that its west-edge pins face the first gap.
 * The south row starts 40 um in from the west core edge with V on its side (R90), then D0, D1 and R4 with port 0 facing north; R4 is flush with the east core edge. V's port-0 data face east into the gap to D0, its port-1 data face west into the 40 um channel along the core edge, its read port's control faces the shelf above it and its write port's control faces the south core edge, 16 um away.
@@ -307,7 +307,7 @@ p3                                  S in the band, V second in row    placed at 
 p4                                  columns                           2,664 um needed, not placed
 a1 to a6                            S in the band, V at the west end  228 edges over, then 5 with channels
                                                                       kept for the pins
-a10 to a14                          the same, 2,040 um wide           tens of edges over, routed, signed off
+a10 to a16                          the same, 2,040 um wide           tens of edges over, routed, signed off
 ==================================  ================================  =====================================
 
 With V at the west end, the shelf lies under the DMA pins and the decoder keeps the band's whole height. The run records give each step with its figures.

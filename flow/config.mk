@@ -24,7 +24,7 @@ export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIO
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# A die of 2,048.28 x 1,373.6 um (2,813,518 um2), inside the goal outline, with 4 um of core
+# A die of 2,048.38 x 1,373.6 um (2,813,655 um2), inside the goal outline, with 4 um of core
 # margin for the pins on the die edge and the memory ties beside it. The width puts
 # utilization within the target; the full 2,051.6 um left it at 43.6 %.
 export CORE_WIDTH ?= 2040

@@ -52,7 +52,7 @@ a6's floorplan became the base's (commit b0ac117, run a7) and went through the w
 
 - The flow's final report found the R2|R3 gap and R3 cut off from VDD. The hook before global routing cut back every strap that ends at a memory edge, and the straps of that gap ended at S's top edge, so their vias on the back channel's rows went. Now only a strap under a connected met4 pin is cut back (18 straps, 20 before).
 - A fresh reading of the change (see the design review, R4) found the memory-input buffers aimed at places in the hard blockages or past the die edge, from where legalisation moved them up to 460 um. They now go to the nearest point of a row, which is a legal place.
-- Utilization read 43.6 % (391,320 um2 of cells and taps over 897,593 um2) against 46 +- 2 %. A narrower core raises it: at 2,030 um (run a7n) it read 45.1 % but the global route of the placement overflowed 237 edges, at 2,044.24 um (a7w) 22 edges, at 2,040 um (a8) 27 edges and 44.4 %. The base takes 2,040 um (die 2,048.28 x 1,373.6 um, 2,813,518 um2, 1.491:1).
+- Utilization read 43.6 % (391,320 um2 of cells and taps over 897,593 um2) against 46 +- 2 %. A narrower core raises it: at 2,030 um (run a7n) it read 45.1 % but the global route of the placement overflowed 237 edges, at 2,044.24 um (a7w) 22 edges, at 2,040 um (a8) 27 edges and 44.4 %. The base takes 2,040 um (die 2,048.38 x 1,373.6 um, 2,813,655 um2, 1.491:1).
 
 At 2,040 um the clock report read 3.561 ns of insertion at ss (run a8), over the 3.5 ns limit, latest at a decoder register (u_dec.g_bank[3].metrics[117]). The fresh reading had pointed out that with port-0 control facing the shelf, V's read port (csb1, clk1 and most of addr1) stood at its south-west corner, so that about 600 um of gated clock ran from the read clock gate to clk1. Turned so that the read port's control faces the shelf (R90, run a9) the insertion fell to 3.344 ns, but the ring's logic then packed its gap and the global route of the placement overflowed 345 edges at the gap's mouth. With the ring's gap soft-blocked, so that only the pins' wires run there, the same orientation gave 56 edges (run a10), and the base was built so.
 
@@ -69,7 +69,7 @@ At 2,040 um the clock report read 3.561 ns of insertion at ss (run a8), over the
 Figure                                r18 / f4         p3               a6               a10 (base)
 ====================================  ===============  ===============  ===============  ===============
 Core (um)                             2,115 x 1,409    2,034 x 1,355    2,052 x 1,363    2,040 x 1,363
-Die area (um2)                        3,052,410        2,824,925        2,829,451        2,813,518
+Die area (um2)                        3,052,410        2,824,925        2,829,451        2,813,655
 Band height (um)                      505.7            450.5            464.3            464.3
 Utilization at placement              36.6 %           45.6 %           43.6 %           44.3 %
 Global route of the placement         21 (reference)   1,726            5                56
