@@ -43,7 +43,7 @@ First review
    * - DR6
      - V in the middle of the band choked its 45 um channels (about 240 nets against 212 tracks) and forced the clock trunk past V.
      - serious
-     - V at the east end of the band, its two data buses split over the two channels, encoder pins at the channel mouths, trunk west of V.
+     - V at the east end of the band, its two data buses split over the two channels, encoder pins at the channel mouths, trunk west of V. Release 1.1, at the goal outline, puts V on its side at the west end of the south row instead (R4).
      - global route of the placement, congestion at both channel mouths (run records)
    * - DR7
      - An SRAM clock pin on a trunk tap arrived 0.95 ns before a gated metric bank on the same tap, against a skew limit of 0.7 ns.

@@ -292,7 +292,7 @@ With the die at the goal, the band is the core height less two rows of 446.46 um
 * V's west channel carries its 32 read-data outputs and clk1 up to the shelf: 40 um, as for a data edge in the first floorplan.
 * The row gaps carry each memory's west-edge address and control pins and the ties of its neighbour, and take logic.
 
-The core width sets utilization. At the full 2,051.6 um that the goal die allows, utilization read 43.6 %, under 46 +- 2 %; at 2,030 um it read 45.1 % and the global route of the placement overflowed 237 gcell edges. The base takes 2,040 um, where it reads about 44.6 %. The floorplan is judged by a global route of the placement with a 0.2 adjustment on every layer: the base's leaves tens of gcell edges over, as the first base did (21), and the detailed router clears them.
+The core width sets utilization. At the full 2,051.6 um that the goal die allows, utilization read 43.6 %, under 46 +- 2 %; at 2,030 um it read 45.1 % and the global route of the placement overflowed 237 gcell edges. The base takes 2,040 um, where it reads 44.8 % with the spares of release 1.1. The floorplan is judged by a global route of the placement with a 0.2 adjustment on every layer: the base's leaves tens of gcell edges over, as the first base did (21), and the detailed router clears them.
 
 Arrangements at the goal outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -12,7 +12,7 @@ The respin's two stages find their hook nets by function, so they ran unchanged 
 
 In the new floorplan the decoder spreads over the band and the row gaps. The launch stage's flag register stood at the foot of the V|D0 gap, 640 um from the edit adder and 1,000 um from the PENALTY register, beside which the splice's muxes stood; a NAND2 and an inverter drove that wire with 2.1 ns edges. The lockout's readers, its shadow and field-set copy and the tie bar's index register stood up to 400 um apart, and the free spare of each kind nearest a point was often 150 to 250 um off the straight line, so 1x spares drove long wires.
 
-Each change below was judged by `signoff run signoff/ivtc_respin.toml --only slack,electrical` on the re-cut layout:
+Each change below was judged by `signoff run signoff/ivtc_respin.toml --only slack,electrical` on the re-cut layout (runs e3s1 to e3s8 of the run table):
 
 =====  ===============================================================  ==========  ===========
 Step   Change                                                           Setup (ns)  Slew misses

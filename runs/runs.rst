@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a result. Slack is at ss_100C_1v60 and hold at ff_n40C_1v95, with 5% derate; the flow's own figures for s1 to r18 and a1 to a14 (from a test_mode path where negative, which sign-off holds constant), sign-off's for f1 to f3, b2 and a10. Overflow is that of the global route of the placement with a 0.2 adjustment on every layer for p3 and a1 to a14. For a7, a8, a10 and a13, whose build folders later runs reused, cells and area are those of the placement. Overflow counts gcell edges over the adjusted capacity. Cells are placed standard cells without taps, and area is the standard-cell area with taps in um2, as utilization counts it. A commit marked * had later-stage scripts that were not yet committed.
+One row per run that reached a result. Slack is at ss_100C_1v60 and hold at ff_n40C_1v95, with 5% derate; the flow's own figures for s1 to r18 and a1 to a14 (from a test_mode path where negative, which sign-off holds constant), sign-off's for f1 to f5, b2, a10, e2 and e3. Overflow is that of the global route of the placement with a 0.2 adjustment on every layer for p3 and a1 to a14. For a7, a8, a10 and a13, whose build folders later runs reused, cells and area are those of the placement. Overflow counts gcell edges over the adjusted capacity. Cells are placed standard cells without taps, and area is the standard-cell area with taps in um2, as utilization counts it. A commit marked * had later-stage scripts that were not yet committed.
 
 =====  ========  =====  ==============  ========  =======  ========  ==========  =====  ======  =======  ======================
 Run    Commit    BANDS  Stage reached   WNS (ns)  TNS      Hold WNS  Overflow    DRC    Cells   Area     Record
@@ -43,6 +43,16 @@ a14    89ec806   10     GDS             +0.37     0        —         39 edges 
 a15    a0454ac   10     GDS             +0.48     0        —         67 edges    0      25,773  412,861  a1 to a14, e3
 a15s   a0454ac*  10     GDS             +0.33     0        —         —           0      26,030  415,370  e3
 a16    d81612e   10     GDS             +0.45     0        —         65 edges    0      26,116  416,052  e3
+e3s1   9e6c6f0   10     respin slack    -1.840    —        —         —           0      —       —        e3
+e3s2   2f32734   10     respin slack    -6.573    —        —         —           0      —       —        e3
+e3s3   2f32734*  10     respin slack    -3.150    —        —         —           0      —       —        e3
+e3s4   2f32734*  10     respin slack    -0.795    —        —         —           0      —       —        e3
+e3s5   a0454ac*  10     respin slack    met       —        —         —           0      —       —        e3
+e3s6   a0454ac*  10     respin slack    met       —        —         —           0      —       —        e3
+e3s7   a0454ac*  10     respin slack    met       —        —         —           0      —       —        e3
+e3s8   d81612e   10     respin slack    +1.373    —        +0.114    —           0      —       —        e3
+f5     bf3c8e3   10     sign-off        +1.375    0        +0.114    —           0      26,116  416,052  f5 and e3
+e3     bf3c8e3   10     respin sign-off +1.373    0        +0.114    —           0      26,116  416,052  e3, f5 and e3
 =====  ========  =====  ==============  ========  =======  ========  ==========  =====  ======  =======  ======================
 
 Three studies read the timing of run f2 without a new layout: t1 (worst paths by class, and why the flow's +0.313 ns reads +1.293 ns at sign-off), t2 (the causes of the +0.087 ns hold at ff, a proposed hold margin, and the paths that the respin's spares join) and t3 (slews at the memory pins against the 0.04 ns end of their tables).
