@@ -187,7 +187,7 @@ The plan of the metal-only respin was read twice more from the requirements and 
 Review of the outline change
 ----------------------------
 
-The floorplan that takes the block into the goal outline (V on its side at the west end of the south row, S at the east end of the band, the core margin of 4 um, the channel blockages and the supply join of a memory on its side) was read once more, from the scripts, the plan and the trial records alone, before the base was built on it. Each finding below is a row, with what was changed and the run that covers it. Runs are named as in the run table.
+The floorplan that takes the block into the goal outline (V on its side at the west end of the south row, S at the east end of the band, the core margin of 4 um, the channel blockages and the supply join of a memory on its side) was read once more, from the scripts, the plan and the trial records alone, before the base was built on it. Each finding below is a row, with what was changed and the run that covers it. Runs are named as in the run table. Changes made after that reading were not read again: the core width of 2,040 um, the memory-output buffers and the soft channels, the back channel of 29.6 um, the larger clock leaves, the launch stage's flag register beside the edit register and the spare share of 3.6 % (run records a1 to a14 and e3).
 
 .. list-table::
    :header-rows: 1
