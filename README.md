@@ -10,12 +10,12 @@ The picture is drawn by `make readme-picture` from the base's final layout: the 
 
 ## Releases
 
-| Release | Commit | Tag | What it holds |
-|---|---|---|---|
-| 1.0 | 71c2c05 | v1.0 | Base and metal-only respin in a core of 2,115 x 1,409 um; SIGNOFF OPEN on the outline (runs f4, e2). Its README, at the later commit 3a350cb, changes only documents. |
-| 1.1 | bf3c8e3 | v1.1 | The same design at the goal outline, both revisions SIGNOFF PASS (runs f5, e3). Its sign-off record (runs/signoff.csv) and README are at a later commit that changes only those and the documents. |
+| Release | Commit | What it holds |
+|---|---|---|
+| 1.0 | 71c2c05 | Base and metal-only respin in a core of 2,115 x 1,409 um; SIGNOFF OPEN on the outline (runs f4, e2). Its README, at the later commit 3a350cb, changes only documents. |
+| 1.1 | bf3c8e3 | The same design at the goal outline, both revisions SIGNOFF PASS (runs f5, e3). Its sign-off record (runs/signoff.csv) and README are at later commits, up to bc122ec, that change only those and the documents. |
 
-A release builds from a checkout of its tag with `make`; main carries the newest.
+The repository holds no tags: a release is named by its commit. To rebuild one, clone the repository, `git checkout COMMIT` (detached), make build/ a link to an empty folder outside the checkout, and run `make signoff SIGNOFF_ARGS=--record`; that rebuilds synthesis, both layouts and every check from the committed files, as the release's sign-off record describes. main carries the newest.
 
 ## Sign-off status
 
