@@ -21,6 +21,8 @@ module ivtc_tb;
   localparam int OP_CHECK = 16;
   localparam int OP_SWEEP = 17;
   localparam int OP_FIGURES = 18;
+  localparam int OP_FOLLOW_CMDS = 19;
+  localparam int OP_FOLLOW_LOAD = 20;
   localparam int OP_SET_GEOMETRY = 21;
   localparam int OP_CORE_RELEASE = 22;
   localparam int OP_WAIT_DET_AT = 23;
@@ -838,6 +840,371 @@ module ivtc_tb;
       fail("ring reset sweep: the offsets do not straddle the load");
   endtask
 
+  // STATUS REFRESH WINDOW
+  // The core edge of a status change is not visible, so every status read is judged against port
+  // events that bound it: a step changes nothing before its field's det_in_sof, a decision is made
+  // before its command is offered, and a load comes before the PENDING read that shows the transfer
+  // done and before the first det_in_ready after a core reset.
+  // Simulation resolves every synchronizer at its first edge, so a change must show by the 9th ring
+  // edge after it, where silicon is allowed the 14th.
+  localparam int WINDOW_FIRST = 3;
+  localparam int WINDOW_LAST = 9;
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam logic [20:0] RESET_SET = {10'd68, 11'd540};   // band height, field height
+
+  longint ring_edges_at_core_edge = 0;  // ring edges before the latest core_clk edge
+  int     window_epoch = -1;
+  int     window_steps_first = 0;       // table entry of step 0 of the epoch
+  int     window_steps = 0;
+  longint window_fall = -1;             // ring edges before the latest assertion of either reset
+  longint window_release = 0;           // edge at which the ring side last left reset
+  longint window_ring_release = -100;   // the same for the last ring reset
+  longint window_restart_edge = NEVER;  // edge at which the ring starts the restart transfer
+  logic   window_restart_waiting = 1'b0; // the core left reset while the ring was in reset
+  logic   window_carried = 1'b0;        // a transfer may have been pending at the core reset
+  logic [20:0] window_carried_set;
+
+  // port events of the epoch, as ring edges before the core edge
+  longint window_sof_edges [$];
+  longint window_command_edges [$];
+  int     window_command_steps [$];
+  logic   window_command_before = 1'b0; // cmd_out_valid before the latest core edge
+  logic   window_command_taken = 1'b0;
+  logic   window_ready_seen = 1'b0;
+
+  // sets that the active registers may show, oldest first
+  logic [20:0] window_set [$];
+  longint window_set_from [$];          // first entry edge at which a read may show it
+  longint window_set_until [$];         // first entry edge at which a read may no longer show it
+  longint window_set_start [$];         // edge at which its transfer started, -1 once PENDING proves nothing more
+
+  // ring registers as written, and the words that the node answers
+  logic [10:0] window_field_height = 11'd540;
+  logic [9:0]  window_band_height = 10'd68;
+  longint window_addressed [$];         // entry edges of words for this node
+
+  // probes and counts
+  int     following_commands = 0;
+  int     following_load = 0;
+  logic [7:0] probe_address [$];
+  longint probe_edge [$];
+  int     window_probes = 0;
+  int     window_checked [4];           // DECISION, FIELD_COUNT, ACTIVE_FIELD_HEIGHT, ACTIVE_BAND_HEIGHT
+  int     window_unchecked = 0;
+
+  function automatic string window_name(input logic [7:0] address);
+    case (address)
+      8'h11:   return "DECISION";
+      8'h12:   return "FIELD_COUNT";
+      8'h13:   return "ACTIVE_FIELD_HEIGHT";
+      default: return "ACTIVE_BAND_HEIGHT";
+    endcase
+  endfunction
+
+  // EPOCHS AND RESETS
+  task automatic window_new_epoch();
+    int table_base, table_count;
+    window_epoch++;
+    window_sof_edges.delete();
+    window_command_edges.delete();
+    window_command_steps.delete();
+    window_ready_seen = 1'b0;
+    table_base = int'(memory[10]);
+    table_count = int'(memory[11]);
+    window_steps = 0;
+    for (int i = 0; i < table_count; i++) begin
+      if (int'(memory[table_base + i][31:24]) == (window_epoch & 255)) begin
+        if (window_steps == 0) window_steps_first = table_base + i;
+        window_steps++;
+      end
+    end
+
+    // a transfer still pending completes after the reset, before the restart transfer
+    window_carried = window_set_start.size() > 0 && window_set_start[$] >= 0;
+    if (window_carried) window_carried_set = window_set[$];
+    window_set.delete();
+    window_set_from.delete();
+    window_set_until.delete();
+    window_set_start.delete();
+    window_add_set(RESET_SET, 0, -1);
+  endtask
+
+  task automatic window_add_set(input logic [20:0] set, input longint from, input longint start);
+    window_set.push_back(set);
+    window_set_from.push_back(from);
+    window_set_until.push_back(NEVER);
+    window_set_start.push_back(start);
+  endtask
+
+  // sets older than entry index may no longer show from the entry edge given
+  task automatic window_supersede(input int index, input longint shown_by);
+    for (int i = 0; i < index; i++) begin
+      if (window_set_until[i] > shown_by) window_set_until[i] = shown_by;
+      window_set_start[i] = -1;
+    end
+  endtask
+
+  always @(negedge core_rst_n) begin
+    window_fall = ring_cycle;
+    window_release = NEVER;
+    window_restart_edge = NEVER;
+    window_new_epoch();
+  end
+
+  always @(negedge ring_rst_n) begin
+    window_fall = ring_cycle;
+    window_release = NEVER;
+    window_field_height = 11'd540;
+    window_band_height = 10'd68;
+    window_addressed.delete();
+    foreach (window_set_start[i]) window_set_start[i] = -1;
+  end
+
+  // the ring side leaves reset at the second ring edge after the later of the two resets rises
+  always @(posedge core_rst_n) begin
+    window_restart_waiting = !ring_rst_n;
+    if (ring_rst_n) begin
+      window_release = ring_cycle + 2;
+      window_restart_edge = ring_cycle + 3;
+    end
+  end
+
+  always @(posedge ring_rst_n) begin
+    window_ring_release = ring_cycle + 2;
+    if (core_rst_n) window_release = ring_cycle + 2;
+    if (core_rst_n && window_restart_waiting) window_restart_edge = ring_cycle + 3;
+    window_restart_waiting = 1'b0;
+  end
+
+  // CORE-SIDE EVENTS
+  // Inputs and outputs are taken as they stand before the edge
+  always @(posedge core_clk) begin
+    ring_edges_at_core_edge = ring_cycle;
+    window_command_before = cmd_out_valid === 1'b1;
+    window_command_taken = cmd_out_valid === 1'b1 && cmd_out_ready;
+    if (core_rst_n && det_in_valid && det_in_sof && det_in_ready === 1'b1) window_sof_edges.push_back(ring_cycle);
+  end
+
+  always @(negedge core_clk) begin
+    if (core_rst_n && cmd_out_valid === 1'b1 && (!window_command_before || window_command_taken)) begin
+      window_command_edges.push_back(ring_edges_at_core_edge);
+      window_command_steps.push_back(int'(cmd_out_data[11:0]) + 32);
+      if (following_commands) begin
+        status_probe(8'h11, ring_edges_at_core_edge + WINDOW_LAST);
+        status_probe(8'h12, ring_edges_at_core_edge + WINDOW_LAST + 1);
+      end
+    end
+
+    // det_in_ready rises only once the first transfer after a core reset has loaded the shadows
+    if (core_rst_n && det_in_ready === 1'b1 && !window_ready_seen) begin
+      window_ready_seen = 1'b1;
+      window_supersede(1, window_base(ring_edges_at_core_edge) + WINDOW_LAST);
+      if (following_load) begin
+        status_probe(8'h13, ring_edges_at_core_edge + WINDOW_LAST);
+        status_probe(8'h14, ring_edges_at_core_edge + WINDOW_LAST + 1);
+      end
+    end
+  end
+
+  function automatic longint window_base(input longint edges);
+    return edges > window_release ? edges : window_release;
+  endfunction
+
+  // RING SIDE
+  always @(posedge ring_clk) begin
+    if (ring_rst_n && ring_in_valid && !ring_in_data[31] && ring_in_data[28:24] == 5'd9)
+      window_addressed.push_back(ring_cycle + 1);
+  end
+
+  always @(negedge ring_clk) begin
+    if (ring_rst_n && ring_out_valid === 1'b1) window_answer(ring_out_data, ring_cycle - 1);
+    if (ring_cycle > window_restart_edge) begin
+      if (window_carried) window_add_set(window_carried_set, window_release + WINDOW_FIRST, -1);
+      window_add_set({window_band_height, window_field_height}, window_release + WINDOW_FIRST,
+                     window_carried ? -1 : window_restart_edge);
+      window_restart_edge = NEVER;
+    end
+  end
+
+  task automatic window_answer(input logic [31:0] word, input longint entry);
+    logic [7:0] address;
+    logic [15:0] data;
+    while (window_addressed.size() > 0 && window_addressed[0] < entry) void'(window_addressed.pop_front());
+    if (window_addressed.size() == 0 || window_addressed[0] != entry) return;
+    void'(window_addressed.pop_front());
+    if (word[29]) return;
+    address = word[23:16];
+    data = word[15:0];
+
+    // writes taken, commits and PENDING
+    if (word[30]) begin
+      if (address == 8'h03) window_field_height = data[10:0];
+      if (address == 8'h04) window_band_height = data[9:0];
+      if (address == 8'h01 && data[0])
+        window_add_set({window_band_height, window_field_height}, entry + WINDOW_FIRST, entry);
+      return;
+    end
+    if (address == 8'h10 && data[1:0] == 2'b00) begin
+      for (int i = window_set_start.size() - 1; i >= 0; i--) begin
+        if (window_set_start[i] >= 0 && window_set_start[i] < entry) begin
+          window_supersede(i, entry + WINDOW_LAST - 1);
+          window_set_start[i] = -1;
+          break;
+        end
+      end
+    end
+    if (address >= 8'h11 && address <= 8'h14) window_check(address, data, entry);
+  endtask
+
+  // DECISION after step j of the epoch, j = -1 before the first; bit 16 marks an unknown global decision
+  function automatic logic [16:0] window_decision(input int j);
+    return (j < 0) ? 17'd0 : 17'(memory[window_steps_first + j]);
+  endfunction
+
+  function automatic logic window_matches(input logic [15:0] data, input logic [16:0] both_step,
+                                          input logic [16:0] decision_step);
+    logic [15:0] mask;
+    mask = decision_step[16] ? 16'hFF00 : 16'hFFFF;
+    return (data & mask) === ({both_step[15:8], 3'd0, decision_step[4:0]} & mask);
+  endfunction
+
+  // DECISION after step j, or part way through it: step j's band count with the decision before
+  function automatic logic window_decision_is(input logic [15:0] data, input int j, input logic half);
+    return half ? window_matches(data, window_decision(j), window_decision(j - 1))
+                : window_matches(data, window_decision(j), window_decision(j));
+  endfunction
+
+  task automatic window_check(input logic [7:0] address, input logic [15:0] data, input longint entry);
+    int low, high, found;
+    longint low_edge;
+    logic [15:0] reset_value;
+    string name;
+    name = window_name(address);
+    reset_value = (address == 8'h13) ? 16'd540 : (address == 8'h14) ? 16'd68 : 16'd0;
+
+    // reads in and just after a reset of the ring side
+    if (entry <= window_fall) begin
+      window_unchecked++;
+      return;
+    end
+    if (entry <= window_release + WINDOW_FIRST - 1) begin
+      window_checked[address - 8'h11]++;
+      if (data !== reset_value)
+        fail($sformatf("status window: %s %0h read before the third edge after the ring side left reset, not its reset value",
+                       name, data));
+      return;
+    end
+    if (data === reset_value && entry < window_ring_release + WINDOW_LAST) begin
+      window_checked[address - 8'h11]++;
+      return;
+    end
+
+    // steps that the read may show: from the latest whose command proves it, to the latest whose field
+    // had started by the third edge before the read. A command also proves every step before its own.
+    low = -1;
+    low_edge = 0;
+    for (int i = window_command_edges.size() - 1; i >= 0; i--) begin
+      if (window_base(window_command_edges[i]) + WINDOW_LAST <= entry) begin
+        low = window_command_steps[i];
+        low_edge = window_base(window_command_edges[i]);
+        break;
+      end
+    end
+    high = -1;
+    foreach (window_sof_edges[i])
+      if (window_sof_edges[i] + WINDOW_FIRST <= entry) high = i;
+
+    case (address)
+      8'h11: begin
+        if (low >= window_steps || (high >= window_steps && !epoch_checking)) begin
+          window_unchecked++;
+          return;
+        end
+        if (high >= window_steps) high = window_steps - 1;
+        window_checked[0]++;
+        for (int j = low; j <= high; j++)
+          if (window_decision_is(data, j, 1'b0) || (j > low && window_decision_is(data, j, 1'b1))) return;
+        found = -2;
+        for (int j = low - 1; j >= -1 && found < -1; j--)
+          if (window_decision_is(data, j, 1'b0) || window_decision_is(data, j + 1, 1'b1)) found = j;
+        if (found >= -1)
+          fail($sformatf("status window: DECISION %04h at ring edge %0d after the command of step %0d, a value of step %0d",
+                         data, entry - low_edge, low, found));
+        else
+          fail($sformatf("status window: DECISION %04h is no value of steps %0d to %0d", data, low, high));
+      end
+      8'h12: begin
+        window_checked[1]++;
+        if (low < 0) low = 0;
+        if (int'(data) < low)
+          fail($sformatf("status window: FIELD_COUNT %0d at ring edge %0d after the command of step %0d", data,
+                         entry - low_edge, low));
+        else if (int'(data) > high + 1)
+          fail($sformatf("status window: FIELD_COUNT %0d with %0d fields started by the third edge before the read",
+                         data, high + 1));
+      end
+      default: begin
+        logic [10:0] value;
+        window_checked[address - 8'h11]++;
+        found = -1;
+        for (int i = 0; i < window_set.size(); i++) begin
+          value = (address == 8'h13) ? window_set[i][10:0] : 11'(window_set[i][20:11]);
+          if (16'(value) == data) begin
+            if (window_set_from[i] <= entry && entry < window_set_until[i]) return;
+            found = i;
+          end
+        end
+        if (found < 0)
+          fail($sformatf("status window: %s %0d is no set that the shadows could hold", name, data));
+        else if (entry < window_set_from[found])
+          fail($sformatf("status window: %s %0d before its transfer could load", name, data));
+        else
+          fail($sformatf("status window: %s %0d at ring edge %0d after a later load was proven", name, data,
+                         entry - window_set_until[found] + WINDOW_LAST));
+      end
+    endcase
+  endtask
+
+  // PROBES
+  // A probe read is queued one edge ahead, so that it enters the node at its edge unless the ring is busy
+  task automatic status_probe(input logic [7:0] address, input longint entry);
+    probe_address.push_back(address);
+    probe_edge.push_back(entry);
+    window_probes++;
+  endtask
+
+  always @(posedge ring_clk) begin
+    if (probe_edge.size() > 0 && ring_cycle + 2 >= probe_edge[0]) begin
+      void'(probe_edge.pop_front());
+      ring_queue(ring_read_word(probe_address.pop_front()), 32'h0, 32'h0);
+    end
+  end
+
+  task automatic follow_commands(input int count);
+    following_commands = 1;
+    wait_until_cmds(count);
+    following_commands = 0;
+    while (probe_edge.size() > 0) @(negedge ring_clk);
+    ring_sync();
+  endtask
+
+  task automatic follow_load();
+    int limit;
+    following_load = 1;
+    limit = 0;
+    while (!window_ready_seen) begin
+      @(negedge core_clk);
+      limit++;
+      if (limit > WAIT_LIMIT) begin
+        fail("timeout: det_in_ready never rose after the core reset");
+        break;
+      end
+    end
+    following_load = 0;
+    while (probe_edge.size() > 0) @(negedge ring_clk);
+    ring_sync();
+  endtask
+
   // SCRIPT
 
   task automatic wait_core(input int cycles);
@@ -1007,6 +1374,8 @@ module ivtc_tb;
         OP_SWEEP: sweep_trial(argument & 12'h7FF, (argument >> 11) & 12'h3FF, int'(w1[31:16]), int'(w2),
                               int'(w3[15:0]), int'(w3[31:16]));
         OP_RING_RESET_SWEEP: ring_reset_sweep(argument & 8'hFF, int'(w1), argument >> 8, w2, w3);
+        OP_FOLLOW_CMDS: follow_commands(argument);
+        OP_FOLLOW_LOAD: follow_load();
         OP_FIGURES: begin
           $display("FIGURE det_samples_per_kcycle %0d", det_field_cycles == 0 ? 0
                    : (det_transfers * 1000) / det_field_cycles);
@@ -1071,6 +1440,9 @@ module ivtc_tb;
       if (frames_in_epoch != expected) fail($sformatf("%0d frames seen in the last epoch, %0d expected",
                                                       frames_in_epoch, expected));
     end
+    $display("status window: %0d DECISION, %0d FIELD_COUNT, %0d ACTIVE_FIELD_HEIGHT and %0d ACTIVE_BAND_HEIGHT reads checked, %0d probes, %0d reads unchecked",
+             window_checked[0], window_checked[1], window_checked[2], window_checked[3], window_probes,
+             window_unchecked);
     $display("%0d cycles, %0d fields sent, %0d ring words", cycle, det_jobs_done, ring_sent);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
