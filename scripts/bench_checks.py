@@ -21,6 +21,8 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--rtl-dir", help="folder whose files replace the design's RTL files of the same name")
     parser.add_argument("--runs", nargs="*", help="run names (test=ring,stall=1) to take; default every run")
+    parser.add_argument("--without-checkers", action="store_true",
+                        help="the sign-off bench alone, with no checker bound into the RTL")
     parser.add_argument("--work", required=True, help="folder for the run's files")
     parser.add_argument("--sim", default=os.environ.get("SIM_RUN", ""), help="simulator command, followed by the top and the files")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for each run")
@@ -39,7 +41,8 @@ def main():
         replaced = os.path.join(args.rtl_dir, os.path.basename(path)) if args.rtl_dir else None
         rtl.append(replaced if replaced and os.path.exists(replaced) else path)
     memories = [os.path.join(MEMORY_MODELS, name + ".v") for name in design.get("macros", [])]
-    for path in rtl + memories + CELL_MODELS + bench["files"] + CHECKERS:
+    checkers = [] if args.without_checkers else CHECKERS
+    for path in rtl + memories + CELL_MODELS + bench["files"] + checkers:
         if not os.path.exists(path):
             abort(prefix, f"{path} is missing")
     os.makedirs(args.work, exist_ok=True)
@@ -57,7 +60,7 @@ def main():
     with open(defines, "w") as out:
         out.write(f"`timescale {bench.get('timescale', '1ns/1ps')}\n`define FUNCTIONAL\n`define UNIT_DELAY #1\n")
 
-    files = [defines] + CELL_MODELS + quiet + [os.path.abspath(path) for path in rtl + bench["files"] + CHECKERS]
+    files = [defines] + CELL_MODELS + quiet + [os.path.abspath(path) for path in rtl + bench["files"] + checkers]
     period = design["clocks"][0]["period_ns"]
     runs = {",".join(word.lstrip("+") for word in plusargs.split()): plusargs.split() for plusargs in bench["plusargs"]}
     if args.runs:
@@ -101,6 +104,8 @@ def main():
             verdict.check(f"run/{name}", False, f"BENCH PASS but exit {status}; log in {log}")
         else:
             verdict.check(f"run/{name}", True, "BENCH PASS")
+        if args.without_checkers:
+            continue
 
         # INDEX CHECKER
         if index_errors:

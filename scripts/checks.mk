@@ -128,14 +128,36 @@ define bench_case
 	$(call expect_failures,$(CHECKS_WORK)/$(1)/check.log,tests/cases/$(1)/expected.txt)
 endef
 
+# bench_errors: bench logs, list. The bench's error lines without their times, values and
+# parenthesized details name its failing checks, one line for each.
+define bench_errors
+	sed -n -E -e 's/^\[[0-9]+\] ERROR //' -e T -e 's/ \([^)]*\)//g' \
+	  -e ':value' -e 's/(^| )[0-9a-f]*[0-9][0-9a-f]*([:,;]?( |$$))/\1N\2/' -e 't value' -e p \
+	  $(1) | LC_ALL=C sort -u > $(2)
+endef
+
+# window_case: case folder, RTL patch in it. The sign-off bench alone, without the bound checkers,
+# must fail on the patched RTL, and its error lines must be exactly those of the case's
+# window_expected.txt.
+define window_case
+	rm -rf $(CHECKS_WORK)/$(1)_window
+	mkdir -p $(CHECKS_WORK)/$(1)_window
+	cp -r rtl $(CHECKS_WORK)/$(1)_window/rtl
+	cd $(CHECKS_WORK)/$(1)_window && patch -s -p1 < $(CURDIR)/tests/cases/$(1)/$(2)
+	! python3 scripts/bench_checks.py --design design.json --rtl-dir $(CHECKS_WORK)/$(1)_window/rtl --without-checkers \
+	  --work $(CHECKS_WORK)/$(1)_window --sim "$(SIM_RUN)" > $(CHECKS_WORK)/$(1)_window/check.log
+	$(call bench_errors,$(CHECKS_WORK)/$(1)_window/test=*.log,$(CHECKS_WORK)/$(1)_window/failed.txt)
+	diff $(CHECKS_WORK)/$(1)_window/failed.txt tests/cases/$(1)/window_expected.txt
+endef
+
 bench-checks-case:
 	$(call bench_case,index_past_end,launch_past_end.patch)
 	$(call bench_case,status_early,status_reset.patch)
 	$(call bench_case,status_late,status_request.patch)
+	$(call window_case,status_late,status_request.patch)
 
 # respin_bench_case: case folder, RTL patch in it, run. The patch applies to the respin's
-# patched copy. The bench's error lines, without their times and values, name its failing
-# checks, and they must be exactly those that the case lists.
+# patched copy. The bench's error lines must be exactly those that the case lists.
 define respin_bench_case
 	rm -rf $(CHECKS_WORK)/$(1)
 	mkdir -p $(CHECKS_WORK)/$(1)
@@ -143,9 +165,7 @@ define respin_bench_case
 	cd $(CHECKS_WORK)/$(1) && patch -s -p1 < $(CURDIR)/tests/cases/$(1)/$(2)
 	! python3 scripts/bench_checks.py --design $(ECO_WORK)/respin/design.json --rtl-dir $(CHECKS_WORK)/$(1)/rtl \
 	  --runs $(3) --work $(CHECKS_WORK)/$(1) --sim "$(SIM_RUN)" > $(CHECKS_WORK)/$(1)/check.log
-	sed -n -E -e 's/^\[[0-9]+\] ERROR //' -e T -e 's/ \([^)]*\)//g' \
-	  -e ':value' -e 's/(^| )[0-9a-f]*[0-9][0-9a-f]*([:,;]?( |$$))/\1N\2/' -e 't value' -e p \
-	  $(CHECKS_WORK)/$(1)/$(subst /,_,$(3)).log | LC_ALL=C sort -u > $(CHECKS_WORK)/$(1)/failed.txt
+	$(call bench_errors,$(CHECKS_WORK)/$(1)/$(subst /,_,$(3)).log,$(CHECKS_WORK)/$(1)/failed.txt)
 	diff $(CHECKS_WORK)/$(1)/failed.txt tests/cases/$(1)/expected.txt
 endef
 
