@@ -100,11 +100,11 @@ The project needs the machine's installed tools: the sign-off command `signoff`,
 
 The bench (tb/ivtc_tb.sv) drives the block from command scripts that the reference model writes (model/gen_cases.py into tests/cases/) and compares every command, mask, pixel and ring answer with the model's. The respin's bench is the same bench with its patches, run on a patched copy in build/eco/respin.
 
-* Mutants that survive: 8, 13, 24 and 100 in the base, and 13, 24 and 100 in the respin's draw. Mutants 13, 24 and 100 change registers whose wrong value is always overwritten before it is used, so we found no input that shows them. Mutant 8 lets the core raise its status request before the ring's acknowledge has fallen, so status changes arrive late. The status checker of `make bench-checks` fails on a hand-written copy of it in every run (bad case status_late), but the sign-off bench has no port-level check of the status refresh window.
+* Mutants that survive: 13, 24 and 100 in both draws. They change registers whose wrong value is always overwritten before it is used, so we found no input that shows them. Mutant 8, which lets the core raise its status request before the ring's acknowledge has fallen, is caught by the bench's status window check since run v2, after the release's figures in the table above. Its hand-written copy (bad case status_late) fails the bench alone in `make bench-checks-case`, and the bound status checker of `make bench-checks` in every run.
 * The equivalence check lets an unknown of the RTL take any value, because some reads in the decoder can pass the end of their arrays for index values that never occur, as synthesis warns. The index checker in tb/ivtc_index_check.sv asserts in every bench run that those indices stay within their arrays wherever the value read is used. It is bound into the RTL, so `make bench-checks` runs it outside the sign-off bench, which forbids bind. Test mode is not compared by equivalence. The scan shift simulation of each revision's netlist covers it.
 * The sign-off rtl check proves all but 11 of about 24,000 compare points in both revisions; those 11 (bits of the decoder's best-state search registers) rest on 20,000 random cycles.
 * The respin's lockout case does not cover a config write that races the restart transfer after a core reset, the tie-rule bar at the first locked step (a model without it gives the same outputs), the core shadow's reset value (not visible at the pins) or a ring reset during a load with the bit set. Its check that no command or DECISION read names a 2:2 state under the lockout fails on the bad case lockout_ignored (the lockout left off the global trellis, `make lockout-case`), but only after the comparison with the model has failed: the model bars 2:2 decisions from the 33rd locked step, and the check is switched on later. Leaving out the quad bar or the tie bar alone passes the bench, so neither is covered by a test.
-* The status refresh window of 3 to 14 ring_clk edges is derived by hand; simulation, which resolves no synchronizer late, shows 3 to 9.
+* The status refresh window of 3 to 14 ring_clk edges is derived by hand; simulation, which resolves no synchronizer late, shows 3 to 9. The bench holds every status read to the 9th edge, counted from port events that bound each change (run record v2). Mutant 8 shows changes by the 12th edge, so a bench held to the 14th would pass it.
 * Timing and power figures that involve the memories rest on their typical-only Liberty views with a 10 % derate, so they are estimates.
 * The thinnest margins are the core_clk insertion delay (3.395 ns against 3.5 ns; it moved between 3.24 and 3.66 ns with small changes of the placement, run record a1 to a14) and hold at ff (+0.114 ns) in both revisions.
 * The flow's own final report of the base reads +0.45 ns of worst slack, against sign-off's +1.375 ns, since the flow's constraints leave test_mode free and its extraction differs (study t1).
