@@ -508,6 +508,159 @@ def status_in_reset(case):
     case.ring_access(0, REG_ACTIVE_BAND_HEIGHT, expect=ring_word(0, REG_ACTIVE_BAND_HEIGHT, 68, response=1))
 
 
+# RESET TRIALS
+# Opcodes 40 to 49 belong to the reset trials. A trial resets one domain alone while ring words enter
+# the node at chosen rising edges of ring_clk, counted from edge 0, the last before the reset falls.
+# The reset falls FALL_PS after edge 0 and rises RELEASE_PS after edge `length`, so edge length + k
+# is the k-th edge after the release.
+OP_WAIT_BUSY = 40
+OP_TRIAL_WORD = 41
+OP_RESET_TRIAL = 42
+OP_HOLD_PIXEL = 43
+
+TRIAL_RING = 1
+TRIAL_ABORT_FIELD = 2
+TRIAL_RESUME_FIELD = 4
+TRIAL_DET_WAITS = 8
+TRIAL_OPEN_OUTPUTS = 16
+TRIAL_CORE_RUNS = 32
+
+PORT_DET = 1
+PORT_REC = 2
+PORT_CMD = 4
+PORT_ENC = 8
+PORTS_ALL = PORT_DET | PORT_REC | PORT_CMD | PORT_ENC
+
+FALL_PS = 15000
+RELEASE_PS = 10000
+
+# Edges after the release, from the interface specification. The ring side of a core reset and the
+# node after a ring reset both leave reset at the 2nd edge, and the restart transfer starts at the
+# 3rd. Its acknowledge must cross a two-flop synchronizer up and down before PENDING clears, so
+# PENDING shows for at least the edge of the start and the two after it.
+FLAG_EDGE = 2
+NODE_EDGE = 2
+RESTART_EDGE = 3
+PENDING_EDGES = 3
+
+REG_MOTION_THRESH = 0x06
+REG_HYSTERESIS = 0x0C
+STATUS_CORE_IN_RESET = 1
+STATUS_PENDING = 2
+STATUS_EARLY_SOF = 4
+
+
+class ResetTrial:
+    def __init__(self, case, ring, length):
+        self.case = case
+        self.ring = ring
+        self.length = length
+
+    def after(self, k):
+        return self.length + k
+
+    def word(self, edge, word, expected, mask=M32, lose=None):
+        """lose: None for an answer, "may" where the spec leaves it open, "must" for a word the node never takes."""
+        flags = {None: 0, "may": 1, "must": 2}[lose]
+        self.case.op(OP_TRIAL_WORD, (edge & 0xFF) | (flags << 8), word, expected, mask)
+
+    def read(self, edge, address, value=None, mask=M32, lose=None):
+        if value is None:
+            value = self.case.read_value(address)
+        self.word(edge, ring_word(0, address, 0), ring_word(0, address, value, response=1), mask, lose)
+
+    def write(self, edge, address, data, taken=True, lose=None):
+        if lose == "must":
+            expected = 0
+        elif taken:
+            expected = self.case.ring_answer(1, address, data)
+        else:
+            expected = ring_word(1, address, data, response=1, error=1)
+        self.word(edge, ring_word(1, address, data), expected, lose=lose)
+
+    def status(self, edge):
+        """STATUS as it stands after the edge, with the bits the spec leaves open masked."""
+        mask = M32
+        value = self.case.early << 2
+        if edge >= 0:
+            mask &= ~STATUS_EARLY_SOF
+        if edge == 0 or edge == self.after(FLAG_EDGE):
+            mask &= ~STATUS_CORE_IN_RESET
+        elif 0 < edge < self.after(FLAG_EDGE):
+            value |= STATUS_CORE_IN_RESET
+        if self.after(RESTART_EDGE) <= edge < self.after(RESTART_EDGE + PENDING_EDGES):
+            value |= STATUS_PENDING
+        elif edge >= self.after(RESTART_EDGE + PENDING_EDGES):
+            mask &= ~STATUS_PENDING
+        return value, mask
+
+    def read_status(self, edge):
+        value, mask = self.status(edge)
+        self.read(edge, REG_STATUS, value, mask)
+
+    def run(self, flags, busy=0, quiet_edges=RESTART_EDGE):
+        self.case.op(OP_RESET_TRIAL, flags | (TRIAL_RING if self.ring else 0) | (busy << 8) | (self.length << 16),
+                     FALL_PS | (RELEASE_PS << 16), quiet_edges)
+
+
+def wait_busy(case, first, last, lines):
+    """Holds commands and the next pixel from 12 lines before the end of the field before one of the
+    jobs, and waits for that job's given lines with every port busy. A step's command is offered late
+    in the next field, so the hold takes it and lasts about half a field."""
+    case.op(OP_WAIT_BUSY, PORTS_ALL, first, last, (case.core.fh() - 12) | (lines[0] << 8) | (lines[1] << 16))
+
+
+def ring_reset_busy(case, first, last):
+    """Ring reset alone while a field is sent, a frame is received, and a command and a pixel wait.
+    The reset comes in the middle of band 1, away from the band ends where det_in_ready may fall."""
+    band = case.core.bh()
+    wait_busy(case, first, last, (band + 2, band + 3))
+    kept = dict(case.ring)
+    trial = ResetTrial(case, ring=True, length=3)
+    trial.read(-3, REG_FIELD_HEIGHT)
+    trial.read(-2, REG_STATUS, case.early << 2)
+    trial.read(-1, 0, lose="must")
+    trial.write(0, REG_MOTION_THRESH, kept[REG_MOTION_THRESH], lose="must")
+    case.ring = Config().registers()
+
+    # the node leaves reset at the 2nd edge, and the first two words it answers read reset values
+    trial.read(trial.after(NODE_EDGE - 1), 0, lose="must")
+    trial.read(trial.after(NODE_EDGE), REG_ACTIVE_FIELD_HEIGHT, 540, lose="may")
+    trial.read(trial.after(NODE_EDGE + 1), REG_STATUS, 0)
+    trial.read(trial.after(NODE_EDGE + 2), REG_FIELD_HEIGHT)
+    trial.read(trial.after(NODE_EDGE + 3), REG_CONTROL)
+    trial.read(trial.after(NODE_EDGE + 4), 0)
+    trial.run(TRIAL_OPEN_OUTPUTS | TRIAL_CORE_RUNS, PORTS_ALL)
+    for address, value in kept.items():
+        if case.ring[address] != value:
+            case.write(address, value)
+
+
+def core_reset_busy(case, job, waiting):
+    """Core reset alone while a field is sent, a frame is received, a command and a pixel wait and ring
+    words enter the node at every edge. The field `waiting` is offered on det_in from the reset on.
+    A frame takes less than two fields and commands come every two or three, so the next pixel is
+    held from four fields before, which keeps a frame in flight."""
+    case.op(OP_WAIT_DET_AT, 0, job - 4, 0)
+    case.op(OP_HOLD_PIXEL)
+    wait_busy(case, job, job, (4, case.core.fh() - 8))
+    trial = ResetTrial(case, ring=False, length=4)
+    trial.read_status(-3)
+    trial.read(-2, REG_FIELD_HEIGHT)
+    trial.read_status(-1)
+    trial.read_status(0)
+    trial.read_status(1)
+    trial.write(2, REG_HYSTERESIS, case.ring[REG_HYSTERESIS])
+    trial.read(3, REG_HYSTERESIS)
+    for edge in range(trial.after(0), trial.after(RESTART_EDGE + 2)):
+        trial.read_status(edge)
+    trial.read(trial.after(RESTART_EDGE + 2), 0)
+    trial.read(trial.after(RESTART_EDGE + 3), REG_FIELD_HEIGHT)
+    case.new_epoch()
+    case.send(waiting, gap=40)
+    trial.run(TRIAL_ABORT_FIELD | TRIAL_DET_WAITS | TRIAL_OPEN_OUTPUTS, PORTS_ALL)
+
+
 def case_resets():
     case = Case("resets", "core and ring resets alone in traffic, pending transfers across resets, "
                           "ring reset swept across a load, early sof")
@@ -618,6 +771,29 @@ def case_resets():
     case.core_reset(500000)
     case.op(OP_POLL_PENDING)
     case.op(OP_WAIT_RING, 8)
+    case.read_status_block()
+
+    # each reset alone with every port busy, decisions flowing. The core reset cuts the field two
+    # after a step that gives a command, since that command is offered late in the next field.
+    busy = cfg.copy(band_height=8)
+    case.configure(busy)
+    for _ in range(42):
+        case.send(field(t), gap=40)
+        t += 1
+    ring_reset_busy(case, case.jobs - 6, case.jobs - 1)
+    commands = case.epoch_commands
+    while case.epoch_commands < commands + 2:
+        case.send(field(t), gap=40)
+        t += 1
+    case.send(field(t), gap=40)
+    t += 1
+    lost = case.send(field(t), gap=0, lost=True)
+    core_reset_busy(case, lost, field(t + 1))
+    t += 2
+    for _ in range(2):
+        case.send(field(t), gap=40)
+        t += 1
+    case.quiet()
     case.read_status_block()
     return case
 

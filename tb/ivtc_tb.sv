@@ -238,16 +238,20 @@ module ivtc_tb;
   longint det_field_cycles = 0;
   longint det_field_first = 0;
   longint det_field_count = 0;
+  int det_abort = 0;             // a reset trial cuts the field being sent
 
   // one transfer, called at a falling edge: returns at the falling edge after the accepting rising edge
   task automatic det_transfer(input logic [29:0] data, input logic sof, input logic eol, input logic top,
                               output longint accepted);
+    accepted = -1;
+    if (det_abort) return;
     det_in_valid = 1'b1;
     det_in_data = data;
     det_in_sof = sof;
     det_in_eol = eol;
     det_in_top = top;
-    while (det_in_ready !== 1'b1) @(negedge core_clk);
+    while (det_in_ready !== 1'b1 && !det_abort) @(negedge core_clk);
+    if (det_abort) return;
     accepted = cycle + 1;
     last_progress = cycle;
     @(negedge core_clk);
@@ -287,6 +291,10 @@ module ivtc_tb;
             if (k == stop_line && x == stop_sample) disable field_loop;
             det_transfer({luma(index, k, x), luma(index - 1, k, x), luma(index - 2, k, x)},
                          k == 0 && x == 0, x == samples - 1, top, accepted);
+            if (det_abort) begin
+              det_abort = 0;
+              disable field_loop;
+            end
             if (k == 0 && x == 0) begin
               det_field_first = accepted;
               if (!core_in_reset) sofs_in_epoch++;
@@ -332,9 +340,9 @@ module ivtc_tb;
 
   // ready is set at the falling edge, so a transfer seen here happens at the next rising edge
   always @(negedge core_clk) begin
-    cmd_out_ready = core_rst_n && (rec_outstanding < 4)
-                    && (stall == 0 || ($urandom % 100) < 55);
-    if (core_rst_n && cmd_out_valid === 1'b1 && cmd_out_ready) begin
+    cmd_out_ready = output_open(0) && (rec_outstanding < 4)
+                    && (stall == 0 || output_first_edge() || ($urandom % 100) < 55);
+    if (cmd_out_valid === 1'b1 && cmd_out_ready) begin
       int entry, delay;
       entry = -1;
       if (epoch_checking) begin
@@ -465,9 +473,9 @@ module ivtc_tb;
   always @(negedge core_clk) begin
     if (core_rst_n && enc_stalled == 3'b111 && rec_in_ready === 1'b1)
       fail("rec_in_ready still high two cycles after enc_out stalled");
-    enc_out_ready = core_rst_n && !enc_hold && (stall == 0 || ($urandom % 100) < 70);
+    enc_out_ready = output_open(1) && !enc_hold && (stall == 0 || output_first_edge() || ($urandom % 100) < 70);
     enc_stalled = {enc_stalled[1:0], core_rst_n && enc_out_valid === 1'b1 && !enc_out_ready};
-    if (core_rst_n && enc_out_valid === 1'b1 && enc_out_ready) begin
+    if (enc_out_valid === 1'b1 && enc_out_ready) begin
       int entry, height, width, lines, tail;
       if (expect_entry.size() == 0) begin
         fail($sformatf("pixel %05h on enc_out with no frame expected (epoch %0d)", enc_out_data, epoch));
@@ -838,6 +846,338 @@ module ivtc_tb;
       fail("ring reset sweep: the offsets do not straddle the load");
   endtask
 
+  // RESET TRIALS
+  // A trial resets one domain alone at a known phase of ring_clk while ring words enter the node at
+  // chosen edges. Edges are counted from edge 0, the last rising edge of ring_clk before the reset
+  // falls. The reset falls fall_ps after edge 0 and rises release_ps after edge `length`, so edge
+  // length + k is the k-th edge after the release.
+  localparam int OP_WAIT_BUSY = 40;
+  localparam int OP_TRIAL_WORD = 41;
+  localparam int OP_RESET_TRIAL = 42;
+  localparam int OP_HOLD_PIXEL = 43;
+
+  localparam int TRIAL_RING = 1;           // ring reset, else core reset
+  localparam int TRIAL_ABORT_FIELD = 2;    // the detection DMA leaves its field at the reset
+  localparam int TRIAL_RESUME_FIELD = 4;   // a paused detection DMA offers its field from the reset on
+  localparam int TRIAL_DET_WAITS = 8;      // det_in_ready stays low after the release
+  localparam int TRIAL_OPEN_OUTPUTS = 16;  // held outputs are taken from the first edge after the release
+  localparam int TRIAL_CORE_RUNS = 32;     // the core's ports carry on through a ring reset
+
+  localparam realtime HOLD_FOREVER = 1.0e12;
+
+  realtime cmd_hold_until = 0.0;           // cmd_out_ready low at rising edges before this time
+  realtime enc_hold_until = 0.0;           // enc_out_ready likewise
+  int enc_hold_next = 0;                   // hold enc_out from the next pixel offered
+  realtime core_release_at = -1.0;         // release of a trial's core reset, known before it happens
+  realtime trial_release_at = -1.0;        // release of a trial's reset of either domain
+  int busy_job = -1;
+
+  int trial_edge [$];
+  int trial_flags [$];
+  logic [31:0] trial_word [$];
+  logic [31:0] trial_expect [$];
+  logic [31:0] trial_mask [$];
+  int trial_collect = 0;
+  longint trial_seen_cycle [$];
+  logic [31:0] trial_seen_data [$];
+
+  // ready of cmd_out (port 0) or enc_out (port 1) for the coming rising edge of core_clk
+  function automatic logic output_open(input int port);
+    realtime next_rise;
+    next_rise = $realtime + core_period / 2.0;
+    if (next_rise < (port == 0 ? cmd_hold_until : enc_hold_until)) return 1'b0;
+    return core_rst_n || (core_release_at > $realtime && core_release_at < next_rise);
+  endfunction
+
+  // the coming rising edge is the first after a trial's release, where ready is high at any stall setting
+  function automatic logic output_first_edge();
+    realtime next_rise;
+    next_rise = $realtime + core_period / 2.0;
+    return trial_release_at > 0.0 && next_rise > trial_release_at && next_rise <= trial_release_at + core_period;
+  endfunction
+
+  function automatic string port_states();
+    return $sformatf("det_in valid %b ready %b sof %b, rec_in valid %b ready %b, cmd_out valid %b ready %b, enc_out valid %b ready %b",
+                     det_in_valid, det_in_ready, det_in_sof, rec_in_valid, rec_in_ready, cmd_out_valid,
+                     cmd_out_ready, enc_out_valid, enc_out_ready);
+  endfunction
+
+  // OUTPUT HOLD CHECK
+  // An output offered and not taken at one rising edge must be offered again, with its data, at the
+  // next, unless the core is reset between them.
+  logic        cmd_offered = 1'b0;
+  logic [15:0] cmd_offered_data;
+  logic        enc_offered = 1'b0;
+  logic [21:0] enc_offered_data;
+  realtime     offered_time = 0.0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && core_reset_time < offered_time) begin
+      if (cmd_offered && (cmd_out_valid !== 1'b1 || cmd_out_data !== cmd_offered_data))
+        fail($sformatf("cmd_out changed from %04h to valid %b data %04h before it was taken", cmd_offered_data,
+                       cmd_out_valid, cmd_out_data));
+      if (enc_offered && (enc_out_valid !== 1'b1 || {enc_out_sof, enc_out_eol, enc_out_data} !== enc_offered_data))
+        fail($sformatf("enc_out changed from %06h to valid %b data %06h before it was taken", enc_offered_data,
+                       enc_out_valid, {enc_out_sof, enc_out_eol, enc_out_data}));
+    end
+    cmd_offered = core_rst_n && cmd_out_valid === 1'b1 && !cmd_out_ready;
+    cmd_offered_data = cmd_out_data;
+    enc_offered = core_rst_n && enc_out_valid === 1'b1 && !enc_out_ready;
+    enc_offered_data = {enc_out_sof, enc_out_eol, enc_out_data};
+    offered_time = $realtime;
+  end
+
+  // RESET TRIAL MONITOR
+  realtime det_quiet_from = -1.0;          // det_in_ready low at rising edges after this time
+  realtime det_quiet_to = -1.0;            // up to this one
+  int det_first_pending = 0;
+  longint release_cycle = 0;
+  int first_edge_report = 0;               // 1 after a core reset, 2 after a ring reset
+  int core_runs_check = 0;
+  logic [3:0] offered_at_fall = '0;        // enc_out, cmd_out, rec_in, det_in valid at the fall
+
+  always @(posedge core_clk) begin
+    if (enc_hold_next && enc_out_valid === 1'b1) begin
+      enc_hold_until = HOLD_FOREVER;
+      enc_hold_next = 0;
+    end
+    if ($realtime > det_quiet_from && $realtime <= det_quiet_to && det_in_ready === 1'b1)
+      fail("det_in_ready high after the core reset, before the restart transfer can have started");
+    if (core_runs_check && det_in_valid === 1'b1 && det_in_ready !== 1'b1)
+      fail("det_in_ready low during a ring reset alone");
+    if (first_edge_report != 0 && $realtime > trial_release_at) begin
+      $display("[%0t] %s reset, first core_clk edge after the release: %s", $time,
+               first_edge_report == 1 ? "core" : "ring", port_states());
+      if (first_edge_report == 1) begin
+        if (det_in_ready !== 1'b0 || rec_in_ready !== 1'b0)
+          fail("an input ready is high at the first core_clk edge after the core reset");
+        if (cmd_out_valid !== 1'b0 || enc_out_valid !== 1'b0)
+          fail("an output valid is high at the first core_clk edge after the core reset");
+      end else begin
+        if (offered_at_fall[2] && !(cmd_out_valid === 1'b1 && cmd_out_ready))
+          fail("the command held through the ring reset is not taken at the first core_clk edge after it");
+        if (offered_at_fall[3] && !(enc_out_valid === 1'b1 && enc_out_ready))
+          fail("the pixel held through the ring reset is not taken at the first core_clk edge after it");
+        core_runs_check = 0;
+      end
+      first_edge_report = 0;
+    end
+    if (det_first_pending && core_rst_n && det_in_valid === 1'b1 && det_in_ready === 1'b1) begin
+      $display("[%0t] first det_in transfer after the core reset: %0d core_clk edges after the release, sof %b",
+               $time, cycle - release_cycle, det_in_sof);
+      det_first_pending = 0;
+    end
+  end
+
+  // answers during a trial
+  always @(negedge ring_clk) begin
+    if (trial_collect && ring_rst_n && ring_out_valid === 1'b1) begin
+      trial_seen_cycle.push_back(ring_cycle);
+      trial_seen_data.push_back(ring_out_data);
+    end
+  end
+
+  // Tries the jobs first to last in turn. From line hold_line of the job before, commands are held,
+  // and so is the next pixel offered, and the wait ends when the detection DMA is within lines
+  // line_min to line_max of the job with a transfer offered on every port named. Otherwise the holds
+  // are lifted after line_max and the next job is tried, so they last at most a field.
+  task automatic wait_busy(input int ports, input int first, input int last, input int hold_line,
+                           input int line_min, input int line_max);
+    for (int job = first; job <= last; job++) begin
+      while (det_job_now < job - 1 || (det_job_now == job - 1 && det_line_now < hold_line)) begin
+        @(negedge core_clk);
+        if (!det_busy && det_job_op.size() == 0) break;
+      end
+      if (det_job_now > job) continue;
+      if (ports[2]) cmd_hold_until = HOLD_FOREVER;
+      if (ports[3]) enc_hold_next = 1;
+      forever begin
+        @(negedge core_clk);
+        #1;
+        if (!det_busy && det_job_op.size() == 0) break;
+        if (det_job_now > job || (det_job_now == job && det_line_now > line_max)) break;
+        if (det_busy && det_job_now == job && det_line_now >= line_min
+            && (!ports[0] || det_in_valid === 1'b1) && (!ports[1] || rec_in_valid === 1'b1)
+            && (!ports[2] || cmd_out_valid === 1'b1) && (!ports[3] || enc_out_valid === 1'b1)) begin
+          busy_job = job;
+          return;
+        end
+      end
+      cmd_hold_until = 0.0;
+      enc_hold_until = 0.0;
+      enc_hold_next = 0;
+    end
+    fail($sformatf("reset trial: the ports were never busy together in jobs %0d to %0d", first, last));
+  endtask
+
+  task automatic trial_fall(input int flags, input int busy, input realtime release_time);
+    string name;
+    name = (flags & TRIAL_RING) ? "ring" : "core";
+    $display("[%0t] %s reset trial, at the fall: %s (detection job %0d line %0d)", $time, name, port_states(),
+             det_job_now, det_line_now);
+    if (busy[0] && !(det_busy && det_job_now == busy_job && det_line_now >= 0))
+      fail($sformatf("%s reset trial: the detection DMA is not inside job %0d at the fall", name, busy_job));
+    if (busy[1] && rec_in_valid !== 1'b1) fail($sformatf("%s reset trial: no rec_in transfer offered at the fall", name));
+    if (busy[2] && cmd_out_valid !== 1'b1) fail($sformatf("%s reset trial: no command offered at the fall", name));
+    if (busy[3] && enc_out_valid !== 1'b1) fail($sformatf("%s reset trial: no pixel offered at the fall", name));
+    offered_at_fall = {enc_out_valid === 1'b1, cmd_out_valid === 1'b1, rec_in_valid === 1'b1, det_in_valid === 1'b1};
+    if (flags & TRIAL_OPEN_OUTPUTS) begin
+      enc_hold_next = 0;
+      if (cmd_hold_until > release_time) cmd_hold_until = release_time;
+      if (enc_hold_until > release_time) enc_hold_until = release_time;
+    end
+    trial_release_at = release_time;
+    first_edge_report = (flags & TRIAL_RING) ? 2 : 1;
+    if (flags & TRIAL_RING) begin
+      ring_reset_time = $realtime;
+      ring_rst_n = 1'b0;
+      core_runs_check = (flags & TRIAL_CORE_RUNS) != 0;
+    end else begin
+      core_release_at = release_time;
+      begin_core_reset();
+      if ((flags & TRIAL_ABORT_FIELD) && det_busy && det_line_now >= 0) det_abort = 1;
+      if (flags & TRIAL_RESUME_FIELD) begin
+        det_pause_job = -1;
+        det_pause_line = -1;
+      end
+    end
+  endtask
+
+  task automatic trial_release(input int flags, input realtime quiet_to);
+    if (flags & TRIAL_RING) begin
+      ring_rst_n = 1'b1;
+    end else begin
+      end_core_reset(0);
+      release_cycle = cycle;
+      det_first_pending = 1;
+      if (flags & TRIAL_DET_WAITS) begin
+        det_quiet_from = $realtime;
+        det_quiet_to = quiet_to;
+      end
+    end
+  endtask
+
+  task automatic reset_trial(input int flags, input int busy, input int length, input int fall_ps,
+                             input int release_ps, input int quiet_edges);
+    int first, last, rel, answered, lost;
+    longint base;
+    realtime start_time, edge0, period, release_time;
+    string name;
+    int used [$];
+    name = (flags & TRIAL_RING) ? "ring" : "core";
+    first = 0;
+    last = length + quiet_edges + 1;
+    foreach (trial_edge[i]) begin
+      if (trial_edge[i] < first) first = trial_edge[i];
+      if (trial_edge[i] + 2 > last) last = trial_edge[i] + 2;
+    end
+    ring_sync();
+    ring_sent_cycle.delete();
+    ring_free = 1;
+    trial_seen_cycle.delete();
+    trial_seen_data.delete();
+    trial_collect = 1;
+
+    // one pass per rising edge of ring_clk: words are queued 1 ns after edge rel, so the driver
+    // presents them at edge rel + 1
+    @(posedge ring_clk);
+    #1;
+    start_time = $realtime - 1.0;
+    rel = first - 1;
+    base = ring_cycle - rel;
+    forever begin
+      foreach (trial_edge[i])
+        if (trial_edge[i] == rel + 1) ring_send.push_back(trial_word[i]);
+      if (rel == 0) begin
+        edge0 = $realtime - 1.0;
+        period = (edge0 - start_time) / real'(1 - first);
+        release_time = edge0 + real'(length) * period + real'(release_ps) / 1000.0;
+        #(real'(fall_ps) / 1000.0 - 1.0);
+        trial_fall(flags, busy, release_time);
+      end
+      if (rel == length) begin
+        #(real'(release_ps) / 1000.0 - 1.0);
+        trial_release(flags, edge0 + real'(length + quiet_edges) * period);
+      end
+      if (rel >= last) break;
+      @(posedge ring_clk);
+      #1;
+      rel++;
+    end
+    trial_collect = 0;
+    ring_free = 0;
+    det_quiet_from = -1.0;
+    det_quiet_to = -1.0;
+    trial_release_at = -1.0;
+    core_runs_check = 0;
+
+    // every word entered at its edge, and left two edges later unless it was lost
+    if (ring_sent_cycle.size() != trial_edge.size())
+      fail($sformatf("%s reset trial: %0d of %0d words presented", name, ring_sent_cycle.size(), trial_edge.size()));
+    answered = 0;
+    lost = 0;
+    foreach (trial_edge[i]) begin
+      int found, order;
+      order = 0;
+      foreach (trial_edge[j]) begin
+        if (trial_edge[j] < trial_edge[i]) order++;
+        if (j < i && trial_edge[j] == trial_edge[i])
+          fail($sformatf("%s reset trial: two words at edge %0d", name, trial_edge[i]));
+      end
+      if (order < ring_sent_cycle.size() && ring_sent_cycle[order] + 1 != base + trial_edge[i])
+        fail($sformatf("%s reset trial: word %08h entered at edge %0d, not %0d", name, trial_word[i],
+                       ring_sent_cycle[order] + 1 - base, trial_edge[i]));
+      found = -1;
+      foreach (trial_seen_cycle[j])
+        if (trial_seen_cycle[j] == base + trial_edge[i] + 1) found = j;
+      if (found >= 0) begin
+        used.push_back(found);
+        answered++;
+        if (trial_flags[i] & 2)
+          fail($sformatf("%s reset trial: word %08h at edge %0d answered %08h, but it enters the node in reset",
+                         name, trial_word[i], trial_edge[i], trial_seen_data[found]));
+        else if ((trial_seen_data[found] & trial_mask[i]) !== (trial_expect[i] & trial_mask[i]))
+          fail($sformatf("%s reset trial: word %08h at edge %0d answered %08h, expected %08h (mask %08h)", name,
+                         trial_word[i], trial_edge[i], trial_seen_data[found], trial_expect[i], trial_mask[i]));
+      end else begin
+        lost++;
+        if ((trial_flags[i] & 3) == 0)
+          fail($sformatf("%s reset trial: word %08h at edge %0d has no answer, expected %08h", name, trial_word[i],
+                         trial_edge[i], trial_expect[i]));
+      end
+    end
+    foreach (trial_seen_cycle[j])
+      if (!(j inside {used}))
+        fail($sformatf("%s reset trial: unexpected ring word %08h", name, trial_seen_data[j]));
+    $display("%s reset trial: fall %.1f ns after edge 0, release %.1f ns after edge %0d, %0d words at edges %0d to %0d, %0d answered, %0d lost",
+             name, real'(fall_ps) / 1000.0, real'(release_ps) / 1000.0, length, trial_edge.size(), first,
+             last - 2, answered, lost);
+    ring_sent_cycle.delete();
+    trial_edge.delete();
+    trial_flags.delete();
+    trial_word.delete();
+    trial_expect.delete();
+    trial_mask.delete();
+  endtask
+
+  // RESET PORT LOG
+  // Port states where a reset outside the trials falls, and at the first core_clk edge after it rises
+  int reset_log = 0;                       // 1 core, 2 ring, 3 both
+
+  always @(negedge core_rst_n) if (trial_release_at < 0.0) $display("[%0t] core_rst_n falls: %s", $time, port_states());
+  always @(negedge ring_rst_n) if (trial_release_at < 0.0) $display("[%0t] ring_rst_n falls: %s", $time, port_states());
+  always @(posedge core_rst_n) if (trial_release_at < 0.0) reset_log |= 1;
+  always @(posedge ring_rst_n) if (trial_release_at < 0.0) reset_log |= 2;
+
+  always @(posedge core_clk) begin
+    if (reset_log != 0) begin
+      string name;
+      name = reset_log == 1 ? "core_rst_n" : reset_log == 2 ? "ring_rst_n" : "both resets";
+      $display("[%0t] first core_clk edge after %s rises: %s", $time, name, port_states());
+      reset_log = 0;
+    end
+  end
+
   // SCRIPT
 
   task automatic wait_core(input int cycles);
@@ -1015,6 +1355,18 @@ module ivtc_tb;
           $display("FIGURE decision_delay_fields %0d", decision_delay_max);
           $display("decision delay: %0d to %0d fields", decision_delay_min, decision_delay_max);
         end
+        OP_WAIT_BUSY: wait_busy(argument & 4'hF, int'(w1), int'(w2), int'(w3[7:0]), int'(w3[15:8]),
+                                int'(w3[23:16]));
+        OP_TRIAL_WORD: begin
+          trial_edge.push_back(int'(signed'(argument[7:0])));
+          trial_flags.push_back(argument >> 8);
+          trial_word.push_back(w1);
+          trial_expect.push_back(w2);
+          trial_mask.push_back(w3);
+        end
+        OP_HOLD_PIXEL: enc_hold_next = 1;
+        OP_RESET_TRIAL: reset_trial(argument & 8'hFF, (argument >> 8) & 4'hF, argument >> 16, int'(w1[15:0]),
+                                    int'(w1[31:16]), int'(w2));
         default: fail($sformatf("bad opcode %0d at word %0d", op, pc));
       endcase
       pc += 4;
