@@ -661,6 +661,38 @@ def core_reset_busy(case, job, waiting):
     trial.run(TRIAL_ABORT_FIELD | TRIAL_DET_WAITS | TRIAL_OPEN_OUTPUTS, PORTS_ALL)
 
 
+def restart_race(case, edge, height, fields):
+    """A FIELD_HEIGHT write that enters the node at the given edge after a core reset alone. Up to the
+    restart edge it is taken and travels with the restart transfer, later it is refused until PENDING
+    clears. The first field waits on det_in through the reset."""
+    case.quiet()
+    case.op(OP_POLL_PENDING)
+    taken = edge <= RESTART_EDGE
+    trial = ResetTrial(case, ring=False, length=4)
+    trial.write(trial.after(edge), REG_FIELD_HEIGHT, height, taken)
+    trial.read_status(trial.after(edge + 1))
+    case.new_epoch()
+    job = case.send(fields[0], gap=40)
+    case.op(OP_DET_PAUSE, 0, job, 0)
+    trial.run(TRIAL_RESUME_FIELD | TRIAL_DET_WAITS)
+    case.op(OP_POLL_PENDING)
+    case.op(OP_WAIT_RING, 16)
+    case.read(REG_FIELD_HEIGHT)
+    case.read(REG_ACTIVE_FIELD_HEIGHT)
+    if not taken:
+        case.op(OP_WAIT_DET)
+        case.write(REG_FIELD_HEIGHT, height)
+        case.write(REG_CONTROL, (case.core.film_enable << 1) | 1)
+        case.op(OP_POLL_PENDING)
+        case.core = Config.from_registers(case.ring)
+        case.op(OP_WAIT_RING, 16)
+        case.read(REG_ACTIVE_FIELD_HEIGHT)
+    for field in fields[1:]:
+        case.send(field, gap=40)
+    case.quiet()
+    case.read_status_block()
+
+
 def case_resets():
     case = Case("resets", "core and ring resets alone in traffic, pending transfers across resets, "
                           "ring reset swept across a load, early sof")
@@ -795,6 +827,12 @@ def case_resets():
         t += 1
     case.quiet()
     case.read_status_block()
+
+    # a FIELD_HEIGHT write racing the restart transfer at the 2nd, 4th and 3rd edge after the release
+    case.configure(cfg)
+    for edge, height in ((2, 24), (4, 16), (3, 8)):
+        restart_race(case, edge, height, [field(t), field(t + 1), field(t + 2)])
+        t += 3
     return case
 
 
