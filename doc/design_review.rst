@@ -177,7 +177,7 @@ The plan of the metal-only respin was read twice more from the requirements and 
      - A config write in the first ring cycles after a core reset had no defined outcome against the restart transfer.
      - minor
      - The interface gives the edge at which the restart starts and which writes it takes.
-     - the rule is stated. Bench ``lockout`` covers the restart after a core reset alone with the bit set, not a write that races it.
+     - bench ``resets`` at both stall settings (runs test=resets and test=resets,stall=1,seed=7): a FIELD_HEIGHT write entering at the 2nd, 3rd and 4th ring_clk edge after core_rst_n rises, each after its own core reset released 10 ns after a ring_clk edge, with its answer, PENDING, the active set and the fields after it against the model. The write at the 3rd edge is refused by the RTL, against the rule, and both runs fail there (open). Bench ``lockout`` of the respin covers the restart with the bit set.
    * - R3.10
      - After a ring reset alone CONTROL reads 0 while the core still bars 2:2.
      - minor
