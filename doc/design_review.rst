@@ -176,8 +176,8 @@ The plan of the metal-only respin was read twice more from the requirements and 
    * - R3.9
      - A config write in the first ring cycles after a core reset had no defined outcome against the restart transfer.
      - minor
-     - The interface gives the edge at which the restart starts and which writes it takes.
-     - bench ``resets`` at both stall settings (runs test=resets and test=resets,stall=1,seed=7): a FIELD_HEIGHT write entering at the 2nd, 3rd and 4th ring_clk edge after core_rst_n rises, each after its own core reset released 10 ns after a ring_clk edge, with its answer, PENDING, the active set and the fields after it against the model. The write at the 3rd edge is refused by the RTL, against the rule, and both runs fail there (open). Bench ``lockout`` of the respin covers the restart with the bit set.
+     - The interface gives the edge at which the restart starts and which writes it takes; the wording was made exact by entry edge after case V3.
+     - bench ``resets`` at both stall settings (runs test=resets and test=resets,stall=1,seed=7): a FIELD_HEIGHT write entering at the 1st, 2nd, 3rd and 4th ring_clk edge after core_rst_n rises, each after its own core reset released 10 ns after a ring_clk edge, with its answer, PENDING, the register, the active set and the fields after it against the model. Writes entering at the 1st and 2nd edge are taken and go with the restart; those entering at the 3rd and 4th are refused with ERROR and taken when retried after PENDING clears. Bench ``lockout`` of the respin covers the restart with the bit set.
    * - R3.10
      - After a ring reset alone CONTROL reads 0 while the core still bars 2:2.
      - minor
@@ -267,7 +267,7 @@ The floorplan that takes the block into the goal outline (V on its side at the w
 Found in verification
 ---------------------
 
-The bench's status checker found one more fault after the reviews, and the respin's model a second.
+The bench's status checker found one more fault after the reviews, and the respin's model a second. The restart race trials added for release 1.2 found a third, in the interface specification's wording.
 
 .. list-table::
    :header-rows: 1
@@ -288,3 +288,8 @@ The bench's status checker found one more fault after the reviews, and the respi
      - minor
      - 33 steps.
      - the respin model's assertion in bench ``lockout``
+   * - V3
+     - The interface said that a config write "taken up to" the 3rd ring_clk edge after a core reset goes with the restart transfer. Read as a write entering the node at that edge, the restart race trial at the 3rd edge failed in ``resets`` at both stall settings: the block answered the write with ERROR and kept the old FIELD_HEIGHT (run record v3). The same section says that a word is judged against the registers as they stand after its entry edge, and PENDING stands from the 3rd edge, so a write entering there is refused and one entering at the 2nd edge, taken at the 3rd, goes with the restart, which is what the block does.
+     - minor
+     - The interface specification, section Registers, now states the outcome by entry edge. The RTL is unchanged.
+     - bench ``resets`` at both stall settings, writes entering at the 1st to 4th edge (review case R3.9)

@@ -141,7 +141,7 @@ Unused bits read 0. The config registers (0x01 to 0x0C) reach the core only thro
 
 LOCKOUT_22 exists only in the respin, where it bars the 2:2 states from the decoder's best-state search (see the specification, Metal-only respin). It travels to the core like FILM_ENABLE, and written together with COMMIT it is part of that transfer, since the held word is copied on the ring_clk edge after the write. Unlike the other config bits, the decoder takes it from the core's shadow when a step starts, so a load between a field's start and its step applies it one field early. It resets to 0 with the ring, and the core keeps the bit it last loaded until the next transfer, so CONTROL must be written again after a ring reset alone. In the base it reads 0 and writing it has no effect.
 
-After a core reset alone, the ring starts the restart transfer at the 3rd ring_clk edge after ``core_rst_n`` rises. A config write taken up to that edge is part of the restart transfer, and later writes are refused until PENDING clears.
+After a core reset alone, the ring starts the restart transfer at the 3rd ring_clk edge after ``core_rst_n`` rises, and PENDING shows from that edge. The node judges a word against the registers as they stand after the edge at which it enters, and takes a write at the next edge. A config write that enters up to the 2nd edge is therefore taken up to the 3rd and is part of the restart transfer; one that enters at the 3rd edge or later sees PENDING and is refused until PENDING clears.
 
 Status registers 0x10 to 0x14 are refreshed by a continuous status transfer from the core. CORE_IN_RESET and PENDING are ring-domain flags and are current. EARLY_SOF is sticky in the core until the core is reset. DECISION, FIELD_COUNT and the active registers return to their reset values while the core is in reset.
 

@@ -662,12 +662,15 @@ def core_reset_busy(case, job, waiting):
 
 
 def restart_race(case, edge, height, fields):
-    """A FIELD_HEIGHT write that enters the node at the given edge after a core reset alone. Up to the
-    restart edge it is taken and travels with the restart transfer, later it is refused until PENDING
-    clears. The first field waits on det_in through the reset."""
+    """A FIELD_HEIGHT write that enters the node at the given edge after a core reset alone. The node
+    judges a word against the registers as they stand after the edge at which it enters, and takes a
+    write at the next edge. A write taken up to the restart edge, so entering before it, travels with
+    the restart transfer; one entering at the restart edge or later sees PENDING and is refused until
+    PENDING clears (the interface specification, section Registers). The first field waits on det_in
+    through the reset."""
     case.quiet()
     case.op(OP_POLL_PENDING)
-    taken = edge <= RESTART_EDGE
+    taken = edge < RESTART_EDGE
     trial = ResetTrial(case, ring=False, length=4)
     trial.write(trial.after(edge), REG_FIELD_HEIGHT, height, taken)
     trial.read_status(trial.after(edge + 1))
@@ -828,9 +831,10 @@ def case_resets():
     case.quiet()
     case.read_status_block()
 
-    # a FIELD_HEIGHT write racing the restart transfer at the 2nd, 4th and 3rd edge after the release
+    # a FIELD_HEIGHT write racing the restart transfer, entering at the 1st, 2nd, 4th and 3rd edge after
+    # the release, so taken at the 2nd and 3rd edge or refused
     case.configure(cfg)
-    for edge, height in ((2, 24), (4, 16), (3, 8)):
+    for edge, height in ((1, 20), (2, 24), (4, 16), (3, 8)):
         restart_race(case, edge, height, [field(t), field(t + 1), field(t + 2)])
         t += 3
     return case
