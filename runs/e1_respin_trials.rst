@@ -17,15 +17,15 @@ Lockout. The first cut reached its hooks by tracing the base netlist's structure
 
 Slew was the main work. Spares of a kind stand 150 to 200 um apart, and a 1x spare at ss meets the 1.0 ns limit only up to about 70 fF (NOR2 and XOR2 about 35 fF). Cuts that placed each gate beside the net's driver, or repeated long nets through XOR2, left 13 to 20 pins between 1.05 and 2.6 ns. The stages now put each gate among the loads of the net it gates, so that the original driver keeps its long wire, repeat long nets through MUX2 buffers or pairs of inverters, serve the four decoder readers from one field-set flop, and take a NAND2 tied as an inverter where no INV is free. The extra spare groups of the base now all go to the decoder.
 
-============================  =================================  =================================
-Figure                        first cut (base of run f2)         current (rebuilt base)
-============================  =================================  =================================
-Splice setup at ss, sign-off  -2.198 ns                          not yet run
-Splice slew pins over 1.0 ns  7                                  0 in the flow's report
-Lockout slew pins over 1.0    not reached                        0 in the flow's report
-Flow WNS, splice / respin     -1.85 / not reached                -0.30 / -0.30 ns (test_mode path)
+============================  ==================================  =================================
+Figure                        first cut (base of run f2)          current (rebuilt base)
+============================  ==================================  =================================
+Splice setup at ss, sign-off  -2.198 ns                           not yet run
+Splice slew pins over 1.0 ns  7                                   0 in the flow's report
+Lockout slew pins over 1.0    not reached                         0 in the flow's report
+Flow WNS, splice / respin     -1.85 / not reached                 -0.30 / -0.30 ns (test_mode path)
 Spares taken                  8 / 17 gates and 4 flops (planned)  10 / 28 gates and 4 flops
 Equivalence, both stages      splice equal, respin bit 2 wrong    both equal
-============================  =================================  =================================
+============================  ==================================  =================================
 
 The sign-off of both revisions on the rebuilt base is recorded separately.

@@ -38,11 +38,11 @@ Step   Change                                                           Setup (n
 
 The whole sign-off of the respin on base a16 is run e3, beside the base's f5, both from a fresh clone (record f5_release_signoff).
 
-=================================  ================  ================
-Figure                             e2 (release 1.0)  e3
-=================================  ================  ================
-Setup at ss, function mode         +0.899 ns         +1.373 ns (quick run)
-Splice cells                       10                11
-Lockout cells                      28 gates, 4 flops 43 gates, 4 flops
-Nets rerouted                      247               see record f5_release_signoff
-=================================  ================  ================
+=================================  =================  ================
+Figure                             e2 (release 1.0)   e3
+=================================  =================  ================
+Setup at ss, function mode         +0.899 ns          +1.373 ns (quick run)
+Splice cells                       10                 11
+Lockout cells                      28 gates, 4 flops  43 gates, 4 flops
+Nets rerouted                      247                see record f5_release_signoff
+=================================  =================  ================

@@ -3,59 +3,59 @@ Runs
 
 One row per run that reached a result. Slack is at ss_100C_1v60 and hold at ff_n40C_1v95, with 5% derate; the flow's own figures for s1 to r18 and a1 to a14 (from a test_mode path where negative, which sign-off holds constant), sign-off's for f1 to f5, b2, a10, e2 and e3. Overflow is that of the global route of the placement with a 0.2 adjustment on every layer for p3 and a1 to a14. For a7, a8, a10 and a13, whose build folders later runs reused, cells and area are those of the placement. Overflow counts gcell edges over the adjusted capacity. Cells are placed standard cells without taps, and area is the standard-cell area with taps in um2, as utilization counts it. A commit marked * had later-stage scripts that were not yet committed.
 
-=====  ========  =====  ==============  ========  =======  ========  ==========  =====  ======  =======  ======================
-Run    Commit    BANDS  Stage reached   WNS (ns)  TNS      Hold WNS  Overflow    DRC    Cells   Area     Record
-=====  ========  =====  ==============  ========  =======  ========  ==========  =====  ======  =======  ======================
-s1     4cc508c   8      synthesis       +0.04     0        —         —           —      17,096  —        s1
-p1     6c4e89a   8      detailed place  +0.263    0        —         8 edges     —      21,689  366,803  p1
-r1     6c4e89a*  8      GDS             +0.273    0        +0.092    92 edges    120    24,454  410,594  r1
-r18    38074f8   10     GDS             +0.313    0        +0.111    414 edges   0      24,955  413,112  r18
-v1     953645d   10     mutants         —         —        —         —           —      —       —        v1
-v3     84990c0   10     bench           —         —        —         —           —      —       —        v3_restart_race
-p2     841bbdf   10     macro place     —         —        —         —           —      —       —        p2
-p3     de314fd   10     global route    +1.325    0        —         1726 edges  —      23,180  391,106  p3
-p4     de314fd   10     macro place     —         —        —         —           —      —       —        p4
-f1     0e1d281   10     sign-off        +1.293    0        +0.087    —           0      24,955  413,112  f1 to f3
-f2     de4ac67   10     sign-off        +1.293    0        +0.087    —           0      24,955  413,112  f1 to f3
-f3     ba36b51   10     sign-off        +1.293    0        +0.087    —           0      24,955  413,112  f1 to f3
-b2     8e4f270   10     sign-off        +1.917    0        +0.109    —           0      25,223  414,455  b2
-e1     1521d34*  10     respin ECO      -2.198    —        —         —           —      24,955  413,112  e1
-f4     71c2c05   10     sign-off        +1.917    0        +0.109    —           0      25,223  414,455  f4
-e2     71c2c05   10     respin sign-off +0.899    0        +0.109    —           0      25,223  414,455  f4
-a1     c8f64e6   10     global route    +0.23     0        —         228 edges   —      23,390  391,729  a1 to a14
-a2     56568c1   10     global route    +1.08     0        —         116 edges   —      23,371  391,931  a1 to a14
-a2r    56568c1   10     global route    +1.08     0        —         565 edges   —      23,404  389,975  a1 to a14
-a3     56568c1   10     global route    +1.31     0        —         376 edges   —      23,255  390,312  a1 to a14
-a4     56568c1   10     global route    +0.63     0        —         58 edges    —      23,493  390,809  a1 to a14
-a5h    56568c1   10     global route    +0.49     0        —         50 edges    —      23,395  390,530  a1 to a14
-a6     56568c1   10     global route    -0.29     -4.53    —         5 edges     —      23,545  391,320  a1 to a14
-a7     b0ac117*  10     GDS             +0.09     0        —         5 edges     0      23,545  391,320  a1 to a14
-a7n    b0ac117*  10     GDS             +0.35     0        —         237 edges   0      24,963  408,404  a1 to a14
-a7w    b0ac117*  10     global route    +0.69     0        —         22 edges    —      23,558  392,308  a1 to a14
-a8     b0ac117*  10     GDS             +0.16     0        —         27 edges    0      23,618  391,059  a1 to a14
-a9     b0ac117*  10     GDS             +0.05     0        —         345 edges   0      26,166  416,339  a1 to a14
-a10    9e6c6f0   10     sign-off        +1.322    0        +0.121    56 edges    0      23,558  390,919  a1 to a14
-a11    89ec806*  10     GDS             +0.26     0        —         38 edges    0      25,196  413,406  a1 to a14
-a13    89ec806*  10     GDS             +0.37     0        —         39 edges    0      23,568  393,116  a1 to a14
-a13a   89ec806*  10     GDS             +0.25     0        —         39 edges    0      26,146  416,309  a1 to a14
-a13b   89ec806*  10     GDS             +0.44     0        —         39 edges    0      25,490  412,757  a1 to a14
-a13c   89ec806*  10     GDS             -0.21     —        —         39 edges    0      26,200  417,088  a1 to a14
-a14    89ec806   10     GDS             +0.37     0        —         39 edges    0      25,763  413,381  a1 to a14
-a15    a0454ac   10     GDS             +0.48     0        —         67 edges    0      25,773  412,861  a1 to a14, e3
-a15s   a0454ac*  10     GDS             +0.33     0        —         —           0      26,030  415,370  e3
-a16    d81612e   10     GDS             +0.45     0        —         65 edges    0      26,116  416,052  e3
-e3s1   9e6c6f0   10     respin slack    -1.840    —        —         —           0      —       —        e3
-e3s2   2f32734   10     respin slack    -6.573    —        —         —           0      —       —        e3
-e3s3   2f32734*  10     respin slack    -3.150    —        —         —           0      —       —        e3
-e3s4   2f32734*  10     respin slack    -0.795    —        —         —           0      —       —        e3
-e3s5   a0454ac*  10     respin slack    met       —        —         —           0      —       —        e3
-e3s6   a0454ac*  10     respin slack    met       —        —         —           0      —       —        e3
-e3s7   a0454ac*  10     respin slack    met       —        —         —           0      —       —        e3
-e3s8   d81612e   10     respin slack    +1.373    —        +0.114    —           0      —       —        e3
-f5     bf3c8e3   10     sign-off        +1.375    0        +0.114    —           0      26,116  416,052  f5 and e3
-e3     bf3c8e3   10     respin sign-off +1.373    0        +0.114    —           0      26,116  416,052  e3, f5 and e3
-v2     0334062   10     mutants         —         —        —         —           —      —       —        v2
-=====  ========  =====  ==============  ========  =======  ========  ==========  =====  ======  =======  ======================
+=====  ========  =====  ===============  ========  =======  ========  ==========  =====  ======  =======  ======================
+Run    Commit    BANDS  Stage reached    WNS (ns)  TNS      Hold WNS  Overflow    DRC    Cells   Area     Record
+=====  ========  =====  ===============  ========  =======  ========  ==========  =====  ======  =======  ======================
+s1     4cc508c   8      synthesis        +0.04     0        —         —           —      17,096  —        s1
+p1     6c4e89a   8      detailed place   +0.263    0        —         8 edges     —      21,689  366,803  p1
+r1     6c4e89a*  8      GDS              +0.273    0        +0.092    92 edges    120    24,454  410,594  r1
+r18    38074f8   10     GDS              +0.313    0        +0.111    414 edges   0      24,955  413,112  r18
+v1     953645d   10     mutants          —         —        —         —           —      —       —        v1
+v3     84990c0   10     bench            —         —        —         —           —      —       —        v3_restart_race
+p2     841bbdf   10     macro place      —         —        —         —           —      —       —        p2
+p3     de314fd   10     global route     +1.325    0        —         1726 edges  —      23,180  391,106  p3
+p4     de314fd   10     macro place      —         —        —         —           —      —       —        p4
+f1     0e1d281   10     sign-off         +1.293    0        +0.087    —           0      24,955  413,112  f1 to f3
+f2     de4ac67   10     sign-off         +1.293    0        +0.087    —           0      24,955  413,112  f1 to f3
+f3     ba36b51   10     sign-off         +1.293    0        +0.087    —           0      24,955  413,112  f1 to f3
+b2     8e4f270   10     sign-off         +1.917    0        +0.109    —           0      25,223  414,455  b2
+e1     1521d34*  10     respin ECO       -2.198    —        —         —           —      24,955  413,112  e1
+f4     71c2c05   10     sign-off         +1.917    0        +0.109    —           0      25,223  414,455  f4
+e2     71c2c05   10     respin sign-off  +0.899    0        +0.109    —           0      25,223  414,455  f4
+a1     c8f64e6   10     global route     +0.23     0        —         228 edges   —      23,390  391,729  a1 to a14
+a2     56568c1   10     global route     +1.08     0        —         116 edges   —      23,371  391,931  a1 to a14
+a2r    56568c1   10     global route     +1.08     0        —         565 edges   —      23,404  389,975  a1 to a14
+a3     56568c1   10     global route     +1.31     0        —         376 edges   —      23,255  390,312  a1 to a14
+a4     56568c1   10     global route     +0.63     0        —         58 edges    —      23,493  390,809  a1 to a14
+a5h    56568c1   10     global route     +0.49     0        —         50 edges    —      23,395  390,530  a1 to a14
+a6     56568c1   10     global route     -0.29     -4.53    —         5 edges     —      23,545  391,320  a1 to a14
+a7     b0ac117*  10     GDS              +0.09     0        —         5 edges     0      23,545  391,320  a1 to a14
+a7n    b0ac117*  10     GDS              +0.35     0        —         237 edges   0      24,963  408,404  a1 to a14
+a7w    b0ac117*  10     global route     +0.69     0        —         22 edges    —      23,558  392,308  a1 to a14
+a8     b0ac117*  10     GDS              +0.16     0        —         27 edges    0      23,618  391,059  a1 to a14
+a9     b0ac117*  10     GDS              +0.05     0        —         345 edges   0      26,166  416,339  a1 to a14
+a10    9e6c6f0   10     sign-off         +1.322    0        +0.121    56 edges    0      23,558  390,919  a1 to a14
+a11    89ec806*  10     GDS              +0.26     0        —         38 edges    0      25,196  413,406  a1 to a14
+a13    89ec806*  10     GDS              +0.37     0        —         39 edges    0      23,568  393,116  a1 to a14
+a13a   89ec806*  10     GDS              +0.25     0        —         39 edges    0      26,146  416,309  a1 to a14
+a13b   89ec806*  10     GDS              +0.44     0        —         39 edges    0      25,490  412,757  a1 to a14
+a13c   89ec806*  10     GDS              -0.21     —        —         39 edges    0      26,200  417,088  a1 to a14
+a14    89ec806   10     GDS              +0.37     0        —         39 edges    0      25,763  413,381  a1 to a14
+a15    a0454ac   10     GDS              +0.48     0        —         67 edges    0      25,773  412,861  a1 to a14, e3
+a15s   a0454ac*  10     GDS              +0.33     0        —         —           0      26,030  415,370  e3
+a16    d81612e   10     GDS              +0.45     0        —         65 edges    0      26,116  416,052  e3
+e3s1   9e6c6f0   10     respin slack     -1.840    —        —         —           0      —       —        e3
+e3s2   2f32734   10     respin slack     -6.573    —        —         —           0      —       —        e3
+e3s3   2f32734*  10     respin slack     -3.150    —        —         —           0      —       —        e3
+e3s4   2f32734*  10     respin slack     -0.795    —        —         —           0      —       —        e3
+e3s5   a0454ac*  10     respin slack     met       —        —         —           0      —       —        e3
+e3s6   a0454ac*  10     respin slack     met       —        —         —           0      —       —        e3
+e3s7   a0454ac*  10     respin slack     met       —        —         —           0      —       —        e3
+e3s8   d81612e   10     respin slack     +1.373    —        +0.114    —           0      —       —        e3
+f5     bf3c8e3   10     sign-off         +1.375    0        +0.114    —           0      26,116  416,052  f5 and e3
+e3     bf3c8e3   10     respin sign-off  +1.373    0        +0.114    —           0      26,116  416,052  e3, f5 and e3
+v2     0334062   10     mutants          —         —        —         —           —      —       —        v2
+=====  ========  =====  ===============  ========  =======  ========  ==========  =====  ======  =======  ======================
 
 Three studies read the timing of run f2 without a new layout: t1 (worst paths by class, and why the flow's +0.313 ns reads +1.293 ns at sign-off), t2 (the causes of the +0.087 ns hold at ff, a proposed hold margin, and the paths that the respin's spares join) and t3 (slews at the memory pins against the 0.04 ns end of their tables).
 
