@@ -48,13 +48,24 @@
  
  
  def ring_word(write, address, data, node=NODE, response=0, error=0):
-@@ -101,11 +103,11 @@
+@@ -90,6 +92,8 @@
+         self.last_both = 0
+         self.last_film_enable = 1
+         self.checking = True
++        self.no_22_decision = 0   # the bench checks DECISION answers for a 2:2 state
++        self.no_22_window = None  # fields whose commands the bench checks for the 2:2 cadence
+         self.cuts = {}            # frame number in the epoch -> (lines, transfers) before an early rec_in_sof
+ 
+     # SCRIPT
+@@ -101,11 +105,13 @@
          return len(self.fields) - 1
  
      # RING
 -    def ring_access(self, write, address, data=0, node=NODE, wait=True, expect=None, mask=M32):
 +    def ring_access(self, write, address, data=0, node=NODE, wait=True, expect=None, mask=M32, lossy=False):
          word = ring_word(write, address, data, node)
++        if not write and address == REG_DECISION and node == NODE:
++            self.decision_check()
          if expect is None:
              expect = self.ring_answer(write, address, data, node)
 -        self.op(OP_RING, 1 if wait else 0, word, expect, mask)
@@ -62,7 +73,7 @@
  
      def ring_answer(self, write, address, data, node=NODE):
          if node != NODE:
-@@ -114,7 +116,7 @@
+@@ -114,7 +120,7 @@
              if address in REG_MASK:
                  value = data & REG_MASK[address]
                  if address == REG_CONTROL:
@@ -71,7 +82,38 @@
                  else:
                      self.ring[address] = value
                  return ring_word(1, address, data, response=1)
-@@ -161,7 +163,7 @@
+@@ -141,6 +147,30 @@
+             return self.core.band_height
+         return None
+ 
++    # NO-2:2 CHECKS
++    def decision_check(self):
++        """Before a DECISION read: the bench checks the answer when the model bars its field."""
++        steps = self.decoder.steps
++        barred = int(steps > 32 and self.checking and self.decoder.barred(steps - 33))
++        if barred != self.no_22_decision:
++            self.no_22_decision = barred
++            self.op(OP_NO_22, barred)
++
++    def command_window(self):
++        """After a field's step: the fields whose commands the bench checks, from the model.
++
++        A window opens at the first locked step and its end is set at the first step without the
++        bit. Both go out with the field that makes them, long before its command can. The bench
++        keeps the earlier windows of the epoch."""
++        decoder = self.decoder
++        if decoder.lock_first is None:
++            return
++        last = 0xFFF if decoder.lock_end is None else decoder.lock_end - 2
++        window = (decoder.lock_first, last)
++        if window != self.no_22_window:
++            self.no_22_window = window
++            self.op(OP_NO_22, 2 | self.no_22_decision, window[0], window[1])
++
+     def read(self, address, mask=M32):
+         self.ring_access(0, address, mask=mask)
+ 
+@@ -161,7 +191,7 @@
          for address, value in cfg.registers().items():
              if self.ring[address] != value:
                  self.write(address, value)
@@ -80,7 +122,7 @@
          self.op(OP_POLL_PENDING)
          self.core = Config.from_registers(self.ring)
          self.read(REG_ACTIVE_FIELD_HEIGHT)
-@@ -181,8 +183,10 @@
+@@ -181,8 +211,10 @@
              self.add_field(field)
          self.epoch_base = len(self.fields)
  
@@ -93,16 +135,27 @@
          index = self.add_field(field)
          lines = self.core.fh() if lines is None else lines
          samples = self.core.ll() if samples is None else samples
-@@ -195,7 +199,7 @@
+@@ -195,7 +227,8 @@
                             lines, samples, stop)
          if stop is not None:
              self.early = 1
 -        result = self.decoder.step(sig, self.core)
 +        result = self.decoder.step(sig, self.core, lockout)
++        self.command_window()
          self.last_both = self.decoder.both_flags
          self.last_film_enable = self.core.film_enable
          if self.decoder.steps > 32:
-@@ -246,8 +250,9 @@
+@@ -236,6 +269,9 @@
+         self.op(OP_CORE_RELEASE, 1 if first_access else 0)
+ 
+     def new_epoch(self):
++        if self.no_22_window is not None:
++            self.no_22_window = None
++            self.op(OP_NO_22, 4 | self.no_22_decision)
+         self.epoch += 1
+         self.epoch_commands = 0
+         self.decoder.reset()
+@@ -246,8 +282,9 @@
          self.epoch_base = len(self.fields)
          self.op(OP_CHECK, 1 if self.checking else 0, self.epoch_base)
  
@@ -114,7 +167,7 @@
          self.ring = Config().registers()
  
      # OUTPUT
-@@ -464,7 +469,7 @@
+@@ -464,7 +501,7 @@
          extra = dict(src_alt=100 + 7 * t, alt_k0=0, alt_k1=1)
          # stripes over region (9, 5) set its (n-1, n) flag in some fields
          if i % 3 == 0 and 6 <= i < 24:
@@ -123,7 +176,7 @@
          case.send(bars(t, 3 + film_source("32", 0, t), **extra), gap=40)
          t += 1
      case.quiet()
-@@ -654,6 +659,108 @@
+@@ -654,6 +691,96 @@
      case.read_status_block()
      return case
  
@@ -151,11 +204,6 @@
 +                case.op(OP_WAIT_CORE, 2000)
 +                case.read(REG_DECISION)
 +
-+    def no_22(on):
-+        """Pin-level check that no decision names a 2:2 state, once every step in view had the bit."""
-+        case.quiet()
-+        case.op(OP_NO_22, 1 if on else 0)
-+
 +    # readback without a transfer
 +    case.write(REG_CONTROL, 0x6)
 +    case.read(REG_CONTROL)
@@ -165,10 +213,7 @@
 +    # 2:2 film decided as 2:2, then barred, then allowed again
 +    fields(40)
 +    case.configure(locked)
-+    fields(40)
-+    no_22(True)
-+    fields(12)
-+    no_22(False)
++    fields(52)
 +    case.configure(cfg)
 +    fields(40)
 +
@@ -187,13 +232,12 @@
 +    fields(36, every=1)
 +
 +    # ring reset alone: the register returns to 0 and the core keeps the bit until a transfer
-+    no_22(True)
++    case.quiet()
 +    case.ring_reset(300000, first_access=False, words_follow=True)
 +    for _ in range(3):
 +        case.ring_access(0, REG_CONTROL, wait=False, lossy=_ == 0)
 +    case.op(OP_RING_SYNC)
 +    fields(8)
-+    no_22(False)
 +    case.configure(cfg.copy(penalty=16))
 +    fields(36)
 +
@@ -203,7 +247,7 @@
 +    case.ring_access(1, REG_CONTROL, 0x6, wait=False)
 +    case.ring_access(0, REG_CONTROL, wait=False)
 +    case.op(OP_RING_SYNC)
-+    case.configure(cfg.copy(lockout_22=1))
++    case.configure(locked)
 +
 +    # core reset alone with the bit in the register: the restart transfer brings it back before
 +    # the first field, which waits on det_in through the reset
@@ -220,10 +264,7 @@
 +    case.op(OP_CORE_RELEASE, 3)
 +    case.op(OP_POLL_PENDING)
 +    case.read(REG_ACTIVE_FIELD_HEIGHT)
-+    fields(34)
-+    no_22(True)
-+    fields(6)
-+    no_22(False)
++    fields(40)
 +    case.quiet()
 +    case.read(REG_CONTROL)
 +    case.read_status_block()
@@ -278,15 +319,17 @@
  class Decoder:
      def __init__(self, bands):
          self.bands = bands
-@@ -292,6 +306,7 @@
+@@ -292,6 +306,9 @@
          self.steps = 0
          self.decision = 0
          self.both_flags = 0
 +        self.locked_steps = 0     # consecutive steps with LOCKOUT_22 in the field set
++        self.lock_first = None    # first step of the latest run of locked steps
++        self.lock_end = None      # first step after that run, once the bit is cleared
  
      def branch_metrics(self, sig, cfg, trellis):
          if trellis < self.bands:
-@@ -321,9 +336,28 @@
+@@ -321,9 +338,38 @@
              return cfg.penalty >> 1
          return cfg.penalty
  
@@ -308,6 +351,16 @@
 +            best = preferred
 +        return best
 +
++    def barred(self, field):
++        """True for a field that no decision may name as a 2:2 state.
++
++        The 2:2 states always take the edit branch under the lockout, and the stored best state is
++        never one of them, so a traceback cannot stand in either at a locked step. That bars the
++        fields from the first locked step up to two before the first step without the bit."""
++        if self.lock_first is None or field < self.lock_first:
++            return False
++        return self.lock_end is None or field <= self.lock_end - 2
++
 +    def step(self, sig, cfg, lockout=None):
 +        """One field step. Returns (command, mask) or None.
 +
@@ -317,7 +370,7 @@
          words = []
          for t in range(self.bands + 1):
              bm = self.branch_metrics(sig, cfg, t)
-@@ -333,24 +367,20 @@
+@@ -333,24 +379,25 @@
              new = []
              for s in range(STATES):
                  previous = old[pred(s)]
@@ -342,17 +395,20 @@
          self.survivors.append(words)
          self.history.append(([f & 0xFFF for f in sig.flags], sig.top))
          self.both_flags = sum(1 for f in sig.flags if (f >> 12) & 3 == 3)
++        if lockout and not self.locked_steps:
++            self.lock_first = k
++            self.lock_end = None
++        elif self.locked_steps and not lockout:
++            self.lock_end = k
 +        self.locked_steps = self.locked_steps + 1 if lockout else 0
          self.steps += 1
          if k < 32:
              return None
-@@ -362,6 +392,11 @@
+@@ -362,6 +409,9 @@
                  flags, best = self.survivors[j][t]
                  state = best if (flags >> state) & 1 else pred(state)
              decided.append(state)
-+        # The last survivor word of a traceback holds the best state of the step before it, so
-+        # 33 steps under the lockout, not 32, keep every 2:2 state out of the decisions.
-+        if self.locked_steps >= 33:
++        if self.barred(k - 32):
 +            assert not {20, 21} & set(decided), "step %d decides a 2:2 state under the lockout" % k
 +        self.decided = decided
          n = k - 32
@@ -388,24 +444,37 @@
    initial begin : det_dma
      forever begin
        int op;
-@@ -325,6 +339,7 @@
+@@ -325,6 +339,17 @@
    longint rec_accept [$];        // acceptance cycles of the first word of each pixel pair
    int measure_latency = 0;
    int latency_max = 0;
-+  int no_22 = 0;                 // no decision may name a 2:2 state
++  int no_22_first [$];           // fields of this epoch whose commands may not name the 2:2 cadence
++  int no_22_last [$];
++  int no_22_decision = 0;        // DECISION answers may not name a 2:2 state
++  int no_22_commands = 0;        // commands and answers checked
++  int no_22_answers = 0;
++
++  function automatic logic barred_field(input int n);
++    foreach (no_22_first[i])
++      if (n >= no_22_first[i] && n <= no_22_last[i]) return 1'b1;
++    return 1'b0;
++  endfunction
  
    function automatic string hex_command(input logic [15:0] command);
      return $sformatf("%04h (n %0d top %0d cadence %0d video %0d)", command, command[11:0], command[12],
-@@ -350,6 +365,8 @@
+@@ -350,6 +375,11 @@
                           memory[frames_base + 8 * entry + 5][15:0], memory[frames_base + 8 * entry + 4]));
          end
        end
-+      if (no_22 && cmd_out_data[14:13] == 2'd2)
-+        fail($sformatf("command %s names the 2:2 cadence under the lockout", hex_command(cmd_out_data)));
++      if (barred_field(int'(cmd_out_data[11:0]))) begin
++        no_22_commands++;
++        if (cmd_out_data[14:13] == 2'd2)
++          fail($sformatf("command %s names the 2:2 cadence under the lockout", hex_command(cmd_out_data)));
++      end
        delay = sofs_in_epoch - (int'(cmd_out_data[11:0]) + 1);
        if (delay > decision_delay_max) decision_delay_max = delay;
        if (delay < decision_delay_min) decision_delay_min = delay;
-@@ -547,6 +564,7 @@
+@@ -547,6 +577,7 @@
    logic [31:0] ring_send [$];
    logic [31:0] ring_expect [$];
    logic [31:0] ring_mask [$];
@@ -413,7 +482,7 @@
    logic [31:0] ring_answers [$];
    longint ring_sent_cycle [$];
    int ring_sent = 0;
-@@ -577,6 +595,17 @@
+@@ -577,6 +608,20 @@
      end else if (ring_rst_n && ring_out_valid === 1'b1) begin
        ring_answers.push_back(ring_out_data);
        last_progress = cycle;
@@ -426,12 +495,15 @@
 +        void'(ring_optional.pop_front());
 +        ring_seen++;
 +      end
-+      if (no_22 && ring_out_data[31:16] == 16'h8911 && ring_out_data[4:0] inside {5'd20, 5'd21})
-+        fail($sformatf("DECISION %04h names a 2:2 state under the lockout", ring_out_data[15:0]));
++      if (no_22_decision && ring_out_data[31:16] == 16'h8911) begin
++        no_22_answers++;
++        if (ring_out_data[4:0] inside {5'd20, 5'd21})
++          fail($sformatf("DECISION %04h names a 2:2 state under the lockout", ring_out_data[15:0]));
++      end
        if (ring_sent_cycle.size() > 0) begin
          longint sent;
          sent = ring_sent_cycle.pop_front();
-@@ -597,6 +626,7 @@
+@@ -597,6 +642,7 @@
          logic [31:0] expected, mask;
          expected = ring_expect.pop_front();
          mask = ring_mask.pop_front();
@@ -439,7 +511,7 @@
          if ((ring_out_data & mask) !== (expected & mask))
            fail($sformatf("ring word %0d: expected %08h (mask %08h), seen %08h", ring_seen, expected, mask,
                           ring_out_data));
-@@ -605,10 +635,12 @@
+@@ -605,10 +651,12 @@
      end
    end
  
@@ -453,7 +525,7 @@
    endtask
  
    task automatic ring_sync();
-@@ -617,11 +649,20 @@
+@@ -617,11 +665,20 @@
      while (ring_expect.size() > 0 || ring_send.size() > 0) begin
        @(negedge ring_clk);
        limit++;
@@ -474,7 +546,7 @@
        end
      end
    endtask
-@@ -925,7 +966,7 @@
+@@ -925,7 +982,7 @@
        case (op)
          OP_END: break;
          OP_RING: begin
@@ -483,7 +555,7 @@
            if (argument[0]) ring_sync();
          end
          OP_RING_SYNC: ring_sync();
-@@ -945,7 +986,11 @@
+@@ -945,7 +1002,26 @@
              end_core_reset(argument & 1);
            end
          end
@@ -492,11 +564,26 @@
 +          det_first_ready = argument[1];
 +          end_core_reset(argument & 1);
 +        end
-+        OP_NO_22: no_22 = argument & 1;
++        OP_NO_22: begin
++          no_22_decision = argument[0];
++          if (argument[2]) begin
++            no_22_first.delete();
++            no_22_last.delete();
++          end
++          // a window that starts where the latest one starts replaces it
++          if (argument[1]) begin
++            if (no_22_first.size() > 0 && no_22_first[$] == int'(w1)) begin
++              void'(no_22_first.pop_back());
++              void'(no_22_last.pop_back());
++            end
++            no_22_first.push_back(int'(w1));
++            no_22_last.push_back(int'(w2));
++          end
++        end
          OP_RING_RESET: begin
            ring_sync();
            ring_reset_time = $realtime;
-@@ -961,6 +1006,9 @@
+@@ -961,6 +1037,9 @@
              repeat (12) @(negedge ring_clk);
              ring_lossy = 0;
              ring_sent_cycle.delete();
@@ -506,3 +593,13 @@
            end else begin
              repeat (4) @(negedge ring_clk);
            end
+@@ -1074,6 +1153,9 @@
+                                                       frames_in_epoch, expected));
+     end
+     $display("%0d cycles, %0d fields sent, %0d ring words", cycle, det_jobs_done, ring_sent);
++    if (no_22_commands + no_22_answers > 0)
++      $display("no-2:2 check: %0d commands and %0d DECISION answers in lockout windows", no_22_commands,
++               no_22_answers);
+     if (errors == 0) $display("BENCH PASS");
+     else $display("BENCH FAIL (%0d errors)", errors);
+     $finish;
