@@ -176,14 +176,15 @@
          case.send(bars(t, 3 + film_source("32", 0, t), **extra), gap=40)
          t += 1
      case.quiet()
-@@ -654,6 +691,96 @@
+@@ -654,6 +691,113 @@
      case.read_status_block()
      return case
  
 +
 +def case_lockout():
-+    case = Case("lockout", "2:2 lockout set and cleared over 2:2 film, the load before a step, "
-+                           "each reset alone with the bit set, accesses in the first cycle after each reset")
++    case = Case("lockout", "2:2 lockout set and cleared over 2:2 film, a tie at the first locked step, the load "
++                           "before a step, each reset alone with the bit set, accesses in "
++                           "the first cycle after each reset")
 +    # A video cost of 2 keeps the 2:2 states' metrics, which the lockout no longer pulls along
 +    # with the best state, within the modulo range until the bit is cleared.
 +    cfg = small_config(video_cost=2, hysteresis=1)
@@ -194,10 +195,10 @@
 +    def field(t):
 +        return bars(t, 4 + film_source("22", 0, t))
 +
-+    def fields(count, every=6):
++    def fields(count, every=6, source=None):
 +        nonlocal t
 +        for i in range(count):
-+            case.send(field(t), gap=40)
++            case.send(field(t) if source is None else bars(t, source(i)), gap=40)
 +            t += 1
 +            if i % every == every - 1:
 +                case.op(OP_WAIT_DET)
@@ -215,7 +216,23 @@
 +    case.configure(locked)
 +    fields(52)
 +    case.configure(cfg)
-+    fields(40)
++    fields(41)
++
++    # TIE AT THE FIRST LOCKED STEP
++    # The last free step leaves state 20 as the best. At the first locked step its successor, 21,
++    # ties with the lowest minimum, state 1, and only the tie bar keeps it out. 3:2 film from the
++    # next field takes the traceback through that step's best state, so the first locked field
++    # is decided as 1 and its command, at the 33rd locked step, names the 3:2 cadence.
++    case.configure(locked)
++    fields(1)
++    frame = 5 + film_source("22", 0, t - 1)
++    fields(32, every=64, source=lambda i: frame + film_source("32", 0, i))
++    case.op(OP_WAIT_DET)
++    case.op(OP_WAIT_CORE, 2000)
++    case.read(REG_DECISION)
++    fields(2, every=64, source=lambda i: frame + film_source("32", 0, 32 + i))
++    case.configure(cfg)
++    fields(8)
 +
 +    # a load between a field's start and its step: the step takes the new LOCKOUT_22 while the
 +    # field keeps the old penalty

@@ -19,6 +19,7 @@ endif
 
 .PHONY: signoff own-checks own-cases scan-check xprop-check spares-check power-sources-check power-sources
 .PHONY: bench-checks scan-case xprop-case spares-case power-sources-case bench-checks-case lockout-case
+.PHONY: lockout-no-tie-case
 
 # The whole sign-off of both revisions, the splice rule's equivalence and layout checks, then
 # the own checks of both revisions and the layer comparison. Every part runs even if another
@@ -84,6 +85,7 @@ own-checks-respin: eco-respin
 	python3 scripts/bench_checks.py --design build/eco/respin/design.json --work $(CHECKS_WORK)/respin/bench \
 	  --sim "$(SIM_RUN)" --pending $(PENDING) || status=1; \
 	$(MAKE) --no-print-directory lockout-case || status=1; \
+	$(MAKE) --no-print-directory lockout-no-tie-case || status=1; \
 	exit $$status
 
 clock-report-respin:
@@ -149,13 +151,17 @@ define respin_bench_case
 	diff $(CHECKS_WORK)/$(1)/failed.txt tests/cases/$(1)/expected.txt
 endef
 
-# The 2:2 lockout left off the global trellis must fail the no-2:2 check of the lockout run.
-# Left off the band trellises as well, the fault changes the region masks, and the frame errors
-# reach the bench's limit of 40 before that check is switched on.
+# The 2:2 lockout left off the global trellis must fail the no-2:2 check of the lockout run. The
+# check starts at the 33rd locked step, which also decides the first field that shows the fault.
 LOCKOUT_RUN = test=lockout,stall=1,seed=7,cases=$(ECO_WORK)/respin/tests/cases
 
 lockout-case: eco-respin
 	$(call respin_bench_case,lockout_ignored,global_trellis.patch,$(LOCKOUT_RUN))
+
+# Without the tie bar, state 21 wins the tie at the first locked step of the run's tie section,
+# and the traceback names it for that field at the 33rd locked step.
+lockout-no-tie-case: eco-respin
+	$(call respin_bench_case,lockout_no_tie,tie_bar.patch,$(LOCKOUT_RUN))
 
 spares-case:
 	mkdir -p $(CHECKS_WORK)/spares_bad
