@@ -155,19 +155,24 @@
          self.epoch += 1
          self.epoch_commands = 0
          self.decoder.reset()
-@@ -246,8 +282,9 @@
+@@ -246,8 +282,14 @@
          self.epoch_base = len(self.fields)
          self.op(OP_CHECK, 1 if self.checking else 0, self.epoch_base)
  
 -    def ring_reset(self, duration_ps, first_access=True):
 -        self.op(OP_RING_RESET, 1 if first_access else 0, duration_ps)
-+    def ring_reset(self, duration_ps, first_access=True, words_follow=False):
-+        """words_follow: the next ring words go out from the first ring cycle after the release."""
-+        self.op(OP_RING_RESET, (1 if first_access else 0) | (2 if words_follow else 0), duration_ps)
++    def ring_reset(self, duration_ps, first_access=True, words_follow=False, after_answer_ps=None):
++        """words_follow: the next ring words go out from the first ring cycle after the release.
++
++        after_answer_ps: the reset asserts that long after the falling edge that takes the answer to
++        the last queued word, instead of after every answer."""
++        timed = after_answer_ps is not None
++        self.op(OP_RING_RESET, (1 if first_access else 0) | (2 if words_follow else 0) | (4 if timed else 0),
++                duration_ps, after_answer_ps or 0)
          self.ring = Config().registers()
  
      # OUTPUT
-@@ -464,7 +501,7 @@
+@@ -464,7 +506,7 @@
          extra = dict(src_alt=100 + 7 * t, alt_k0=0, alt_k1=1)
          # stripes over region (9, 5) set its (n-1, n) flag in some fields
          if i % 3 == 0 and 6 <= i < 24:
@@ -176,15 +181,15 @@
          case.send(bars(t, 3 + film_source("32", 0, t), **extra), gap=40)
          t += 1
      case.quiet()
-@@ -654,6 +691,113 @@
+@@ -654,6 +696,143 @@
      case.read_status_block()
      return case
  
 +
 +def case_lockout():
 +    case = Case("lockout", "2:2 lockout set and cleared over 2:2 film, a tie at the first locked step, the load "
-+                           "before a step, each reset alone with the bit set, accesses in "
-+                           "the first cycle after each reset")
++                           "before a step, ring resets alone and across transfers, the bit in the restart "
++                           "transfer")
 +    # A video cost of 2 keeps the 2:2 states' metrics, which the lockout no longer pulls along
 +    # with the best state, within the modulo range until the bit is cleared.
 +    cfg = small_config(video_cost=2, hysteresis=1)
@@ -204,6 +209,11 @@
 +                case.op(OP_WAIT_DET)
 +                case.op(OP_WAIT_CORE, 2000)
 +                case.read(REG_DECISION)
++
++    def write_set(new):
++        for address, value in new.registers().items():
++            if case.ring[address] != value:
++                case.write(address, value)
 +
 +    # readback without a transfer
 +    case.write(REG_CONTROL, 0x6)
@@ -257,6 +267,31 @@
 +    fields(8)
 +    case.configure(cfg.copy(penalty=16))
 +    fields(36)
++
++    # RING RESET DURING A PENDING TRANSFER
++    # A field in progress holds the load back, so the request drops with the reset and the core
++    # keeps its whole set, LOCKOUT_22 clear, while the held word has the bit
++    case.quiet()
++    job = case.send(field(t), gap=40)
++    t += 1
++    case.op(OP_DET_PAUSE, 0, job, 10)
++    write_set(locked)
++    case.write(REG_CONTROL, 0x7)
++    case.op(OP_WAIT_RING, 8)
++    case.ring_access(0, REG_STATUS, expect=ring_word(0, REG_STATUS, 2, response=1))
++    case.ring_reset(300000, first_access=False)
++    case.op(OP_DET_RESUME)
++    fields(34)
++
++    # No field in progress: the core loads as the request arrives, and the reset 60 ns after the
++    # request rises meets a load already under way, which takes the whole set with the bit
++    case.quiet()
++    write_set(locked)
++    case.ring_access(1, REG_CONTROL, 0x7, wait=False)
++    case.core = Config.from_registers(case.ring)
++    case.ring_reset(300000, first_access=False, after_answer_ps=84000)
++    case.read(REG_CONTROL)
++    fields(34)
 +
 +    # ring reset alone, then CONTROL written in the first ring cycles
 +    case.ring_reset(300000, first_access=False, words_follow=True)
@@ -572,7 +607,7 @@
            if (argument[0]) ring_sync();
          end
          OP_RING_SYNC: ring_sync();
-@@ -945,7 +1002,26 @@
+@@ -945,9 +1002,39 @@
              end_core_reset(argument & 1);
            end
          end
@@ -598,9 +633,23 @@
 +          end
 +        end
          OP_RING_RESET: begin
-           ring_sync();
+-          ring_sync();
++          // timed from the answer to the last queued word, which is taken at a falling edge
++          if (argument[2]) begin
++            int start;
++            start = ring_answers.size();
++            while (ring_answers.size() == start) begin
++              @(negedge ring_clk);
++              #1;
++            end
++            #(real'(w2) / 1000.0);
++          end else begin
++            ring_sync();
++          end
            ring_reset_time = $realtime;
-@@ -961,6 +1037,9 @@
+           ring_rst_n = 1'b0;
+           #(real'(w1) / 1000.0);
+@@ -961,6 +1048,9 @@
              repeat (12) @(negedge ring_clk);
              ring_lossy = 0;
              ring_sent_cycle.delete();
@@ -610,7 +659,7 @@
            end else begin
              repeat (4) @(negedge ring_clk);
            end
-@@ -1074,6 +1153,9 @@
+@@ -1074,6 +1164,9 @@
                                                        frames_in_epoch, expected));
      end
      $display("%0d cycles, %0d fields sent, %0d ring words", cycle, det_jobs_done, ring_sent);
