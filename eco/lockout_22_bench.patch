@@ -181,15 +181,15 @@
          case.send(bars(t, 3 + film_source("32", 0, t), **extra), gap=40)
          t += 1
      case.quiet()
-@@ -654,6 +696,143 @@
+@@ -654,6 +696,165 @@
      case.read_status_block()
      return case
  
 +
 +def case_lockout():
 +    case = Case("lockout", "2:2 lockout set and cleared over 2:2 film, a tie at the first locked step, the load "
-+                           "before a step, ring resets alone and across transfers, the bit in the restart "
-+                           "transfer")
++                           "before a step, ring resets alone and across transfers, config writes racing the "
++                           "restart transfer")
 +    # A video cost of 2 keeps the 2:2 states' metrics, which the lockout no longer pulls along
 +    # with the best state, within the modulo range until the bit is cleared.
 +    cfg = small_config(video_cost=2, hysteresis=1)
@@ -301,8 +301,10 @@
 +    case.op(OP_RING_SYNC)
 +    case.configure(locked)
 +
-+    # core reset alone with the bit in the register: the restart transfer brings it back before
-+    # the first field, which waits on det_in through the reset
++    # CONFIG WRITES RACING THE RESTART TRANSFER
++    # Core reset alone with the bit in the register: the restart transfer brings it back before
++    # the first field, which waits on det_in through the reset. A write clearing it, entering the
++    # node at the 3rd ring_clk edge after the release, meets PENDING and is refused.
 +    case.quiet()
 +    case.core_assert()
 +    case.op(OP_WAIT_RING, 8)
@@ -314,9 +316,29 @@
 +    case.send(field(t), gap=40)
 +    t += 1
 +    case.op(OP_CORE_RELEASE, 3)
++    case.ring_access(1, REG_CONTROL, 0x2, wait=False, expect=ring_word(1, REG_CONTROL, 0x2, response=1, error=1))
++    case.op(OP_RING_SYNC)
 +    case.op(OP_POLL_PENDING)
 +    case.read(REG_ACTIVE_FIELD_HEIGHT)
 +    fields(40)
++
++    # The register without the bit, and a write setting it that enters at the 2nd edge after the
++    # release: taken at the 3rd, it is part of the restart transfer
++    case.quiet()
++    case.write(REG_CONTROL, 0x2)
++    case.core_assert()
++    case.op(OP_WAIT_RING, 8)
++    case.add_field(field(t))
++    case.add_field(field(t + 1))
++    case.epoch_base = len(case.fields)
++    case.op(OP_CHECK, 1, case.epoch_base)
++    t += 2
++    case.op(OP_CORE_RELEASE, 4)
++    case.ring_access(1, REG_CONTROL, 0x6, wait=False)
++    case.op(OP_RING_SYNC)
++    case.op(OP_POLL_PENDING)
++    case.core = Config.from_registers(case.ring)
++    fields(34)
 +    case.quiet()
 +    case.read(REG_CONTROL)
 +    case.read_status_block()
@@ -607,7 +629,7 @@
            if (argument[0]) ring_sync();
          end
          OP_RING_SYNC: ring_sync();
-@@ -945,9 +1002,39 @@
+@@ -945,9 +1002,44 @@
              end_core_reset(argument & 1);
            end
          end
@@ -615,6 +637,11 @@
 +        OP_CORE_RELEASE: begin
 +          det_first_ready = argument[1];
 +          end_core_reset(argument & 1);
++          // the next words enter the node from the 2nd ring_clk edge after the release
++          if (argument[2]) begin
++            @(posedge ring_clk);
++            #1;
++          end
 +        end
 +        OP_NO_22: begin
 +          no_22_decision = argument[0];
@@ -649,7 +676,7 @@
            ring_reset_time = $realtime;
            ring_rst_n = 1'b0;
            #(real'(w1) / 1000.0);
-@@ -961,6 +1048,9 @@
+@@ -961,6 +1053,9 @@
              repeat (12) @(negedge ring_clk);
              ring_lossy = 0;
              ring_sent_cycle.delete();
@@ -659,7 +686,7 @@
            end else begin
              repeat (4) @(negedge ring_clk);
            end
-@@ -1074,6 +1164,9 @@
+@@ -1074,6 +1169,9 @@
                                                        frames_in_epoch, expected));
      end
      $display("%0d cycles, %0d fields sent, %0d ring words", cycle, det_jobs_done, ring_sent);
