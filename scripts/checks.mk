@@ -19,7 +19,7 @@ endif
 
 .PHONY: signoff own-checks own-cases scan-check xprop-check spares-check power-sources-check power-sources
 .PHONY: bench-checks scan-case xprop-case spares-case power-sources-case bench-checks-case lockout-case
-.PHONY: lockout-no-tie-case
+.PHONY: lockout-no-tie-case lockout-tie-model
 
 # The whole sign-off of both revisions, the splice rule's equivalence and layout checks, then
 # the own checks of both revisions and the layer comparison. Every part runs even if another
@@ -86,6 +86,7 @@ own-checks-respin: eco-respin
 	  --sim "$(SIM_RUN)" --pending $(PENDING) || status=1; \
 	$(MAKE) --no-print-directory lockout-case || status=1; \
 	$(MAKE) --no-print-directory lockout-no-tie-case || status=1; \
+	$(MAKE) --no-print-directory lockout-tie-model || status=1; \
 	exit $$status
 
 clock-report-respin:
@@ -162,6 +163,11 @@ lockout-case: eco-respin
 # and the traceback names it for that field at the 33rd locked step.
 lockout-no-tie-case: eco-respin
 	$(call respin_bench_case,lockout_no_tie,tie_bar.patch,$(LOCKOUT_RUN))
+
+# The respin model without the tie bar, and without it at the first locked step alone, must give
+# the lockout case other outputs, so that the stimulus keeps showing the bar
+lockout-tie-model: eco-respin
+	python3 tests/cases/lockout_no_tie/model_without_bar.py --model $(ECO_WORK)/respin/model
 
 spares-case:
 	mkdir -p $(CHECKS_WORK)/spares_bad
