@@ -19,7 +19,7 @@ endif
 
 .PHONY: signoff own-checks own-cases scan-check xprop-check spares-check power-sources-check power-sources
 .PHONY: bench-checks scan-case xprop-case spares-case power-sources-case bench-checks-case lockout-case
-.PHONY: lockout-no-tie-case lockout-tie-model
+.PHONY: lockout-no-tie-case lockout-tie-model lockout-quad-proof lockout-quad-proof-case
 
 # The whole sign-off of both revisions, the splice rule's equivalence and layout checks, then
 # the own checks of both revisions and the layer comparison. Every part runs even if another
@@ -87,6 +87,8 @@ own-checks-respin: eco-respin
 	$(MAKE) --no-print-directory lockout-case || status=1; \
 	$(MAKE) --no-print-directory lockout-no-tie-case || status=1; \
 	$(MAKE) --no-print-directory lockout-tie-model || status=1; \
+	$(MAKE) --no-print-directory lockout-quad-proof || status=1; \
+	$(MAKE) --no-print-directory lockout-quad-proof-case || status=1; \
 	exit $$status
 
 clock-report-respin:
@@ -168,6 +170,16 @@ lockout-no-tie-case: eco-respin
 # the lockout case other outputs, so that the stimulus keeps showing the bar
 lockout-tie-model: eco-respin
 	python3 tests/cases/lockout_no_tie/model_without_bar.py --model $(ECO_WORK)/respin/model
+
+# The quad bar (quad_bar.patch leaves it out) changes no best state while the forced edit branch
+# holds, so no run can fail without it. The proof must fail with that branch left out as well.
+lockout-quad-proof:
+	python3 tests/cases/lockout_no_quad/quad_bar_proof.py
+
+lockout-quad-proof-case:
+	mkdir -p $(CHECKS_WORK)/lockout_no_quad
+	! python3 tests/cases/lockout_no_quad/quad_bar_proof.py --without-forced-edit > $(CHECKS_WORK)/lockout_no_quad/proof.log
+	grep "step lemma: counterexample" $(CHECKS_WORK)/lockout_no_quad/proof.log
 
 spares-case:
 	mkdir -p $(CHECKS_WORK)/spares_bad
