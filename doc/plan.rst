@@ -360,6 +360,8 @@ While the field set has the bit, every trellis treats states 20 and 21 as follow
 
 Without the forced edit branch the two states, which can no longer become the best, would drift below it on 2:2 material until their metrics lay more than 128 from the best, and the modulo order would break once the bit is cleared (review case R3.2). Since no edit branch can come from a 2:2 state and both 2:2 states leave for the stored best at once, the traceback never stays in one across a step that had the bit. The last survivor word of a traceback holds the best state of the step before it, so once the bit has been in the field set for 33 consecutive steps and stays there, no decision names state 20 or 21. Before that, decisions can still describe fields stepped without it. After the bit is cleared at step C, decisions for the fields up to C - 2 still never name a 2:2 state, while field C - 1 may be decided as state 21 when state 20 is the best at step C.
 
+The successor of the previous best can be a 2:2 state only at the first locked step, since every later step follows a best state that the search chose with the bit. The tie bar therefore acts at that step alone, and it is needed there. On 2:2 film whose last free step leaves state 20 as the best, state 21 can tie with the minimum at the first locked step, and without the bar the traceback at the 33rd locked step names it. The quad bar changes no best state while the forced edit branch holds. States 0 and 1 take the branch metrics of states 20 and 21, and their chosen predecessor metrics never exceed ``best + PENALTY``, so their new metrics are no higher, and a search that kept 20 and 21 would still find a lower index at the same minimum.
+
 =======================  ==========================================================================
 Event                    Effect on LOCKOUT_22
 =======================  ==========================================================================
