@@ -19,6 +19,7 @@ endif
 
 .PHONY: signoff own-checks own-cases scan-check xprop-check spares-check power-sources-check power-sources
 .PHONY: bench-checks scan-case xprop-case spares-case power-sources-case bench-checks-case lockout-case
+.PHONY: lockout-no-tie-case lockout-tie-model lockout-quad-proof lockout-quad-proof-case
 
 # The whole sign-off of both revisions, the splice rule's equivalence and layout checks, then
 # the own checks of both revisions and the layer comparison. Every part runs even if another
@@ -84,6 +85,10 @@ own-checks-respin: eco-respin
 	python3 scripts/bench_checks.py --design build/eco/respin/design.json --work $(CHECKS_WORK)/respin/bench \
 	  --sim "$(SIM_RUN)" --pending $(PENDING) || status=1; \
 	$(MAKE) --no-print-directory lockout-case || status=1; \
+	$(MAKE) --no-print-directory lockout-no-tie-case || status=1; \
+	$(MAKE) --no-print-directory lockout-tie-model || status=1; \
+	$(MAKE) --no-print-directory lockout-quad-proof || status=1; \
+	$(MAKE) --no-print-directory lockout-quad-proof-case || status=1; \
 	exit $$status
 
 clock-report-respin:
@@ -169,13 +174,32 @@ define respin_bench_case
 	diff $(CHECKS_WORK)/$(1)/failed.txt tests/cases/$(1)/expected.txt
 endef
 
-# The 2:2 lockout left off the global trellis must fail the no-2:2 check of the lockout run.
-# Left off the band trellises as well, the fault changes the region masks, and the frame errors
-# reach the bench's limit of 40 before that check is switched on.
+# The 2:2 lockout left off the global trellis must fail the no-2:2 check of the lockout run. The
+# check starts at the 33rd locked step, which also decides the first field that shows the fault.
 LOCKOUT_RUN = test=lockout,stall=1,seed=7,cases=$(ECO_WORK)/respin/tests/cases
 
 lockout-case: eco-respin
 	$(call respin_bench_case,lockout_ignored,global_trellis.patch,$(LOCKOUT_RUN))
+
+# Without the tie bar, state 21 wins the tie at the first locked step of the run's tie section,
+# and the traceback names it for that field at the 33rd locked step.
+lockout-no-tie-case: eco-respin
+	$(call respin_bench_case,lockout_no_tie,tie_bar.patch,$(LOCKOUT_RUN))
+
+# The respin model without the tie bar, and without it at the first locked step alone, must give
+# the lockout case other outputs, so that the stimulus keeps showing the bar
+lockout-tie-model: eco-respin
+	python3 tests/cases/lockout_no_tie/model_without_bar.py --model $(ECO_WORK)/respin/model
+
+# The quad bar (quad_bar.patch leaves it out) changes no best state while the forced edit branch
+# holds, so no run can fail without it. The proof must fail with that branch left out as well.
+lockout-quad-proof:
+	python3 tests/cases/lockout_no_quad/quad_bar_proof.py
+
+lockout-quad-proof-case:
+	mkdir -p $(CHECKS_WORK)/lockout_no_quad
+	! python3 tests/cases/lockout_no_quad/quad_bar_proof.py --without-forced-edit > $(CHECKS_WORK)/lockout_no_quad/proof.log
+	grep "step lemma: counterexample" $(CHECKS_WORK)/lockout_no_quad/proof.log
 
 spares-case:
 	mkdir -p $(CHECKS_WORK)/spares_bad
