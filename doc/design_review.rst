@@ -177,12 +177,12 @@ The plan of the metal-only respin was read twice more from the requirements and 
      - A config write in the first ring cycles after a core reset had no defined outcome against the restart transfer.
      - minor
      - The interface gives the edge at which the restart starts and which writes it takes; the wording was made exact by entry edge after case V3.
-     - bench ``resets`` at both stall settings (runs test=resets and test=resets,stall=1,seed=7): a FIELD_HEIGHT write entering at the 1st, 2nd, 3rd and 4th ring_clk edge after core_rst_n rises, each after its own core reset released 10 ns after a ring_clk edge, with its answer, PENDING, the register, the active set and the fields after it against the model. Writes entering at the 1st and 2nd edge are taken and go with the restart; those entering at the 3rd and 4th are refused with ERROR and taken when retried after PENDING clears. Bench ``lockout`` of the respin covers the restart with the bit set.
+     - bench ``resets`` at both stall settings (runs test=resets and test=resets,stall=1,seed=7): a FIELD_HEIGHT write entering at the 1st, 2nd, 3rd and 4th ring_clk edge after core_rst_n rises, each after its own core reset released 10 ns after a ring_clk edge, with its answer, PENDING, the register, the active set and the fields after it against the model. Writes entering at the 1st and 2nd edge are taken and go with the restart; those entering at the 3rd and 4th are refused with ERROR and taken when retried after PENDING clears. Bench ``lockout`` of the respin covers the restart with the bit set, and CONTROL written with LOCKOUT_22 entering at the 2nd edge (taken, with the restart) and at the 3rd (refused), with the decisions after each against the model.
    * - R3.10
      - After a ring reset alone CONTROL reads 0 while the core still bars 2:2.
      - minor
      - None in the logic. The interface says that CONTROL must be written again after a ring reset alone.
-     - bench ``lockout`` of the respin (ring reset alone with the bit set)
+     - bench ``lockout`` of the respin (ring reset alone with the bit set, and ring resets during pending transfers that carry the bit: one held back by a field in progress, which keeps the old set, and one 60 ns after the request rises with no field in progress, which takes the whole set)
 
 Review of the outline change
 ----------------------------
