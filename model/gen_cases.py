@@ -479,6 +479,19 @@ def case_regions():
         t += 1
     case.quiet()
     case.read_status_block()
+
+    # bands of 4 lines in 3:2, with stripes over column 5 of band 0 in four fields, so that a
+    # bottom-field frame has band 0 film in columns 0 to 4 and video in column 5: the first
+    # line's mask bit must change at column 5's start, not earlier
+    case.configure(cfg.copy(band_height=4, column_width=1, region_thresh=2))
+    for i in range(46):
+        extra = {}
+        if 7 <= i <= 10:
+            extra = dict(overlay=t & 7, overlay_k0=0, overlay_lines=4, overlay_x0=10, overlay_samples=32)
+        case.send(bars(t, 3 + film_source("32", 0, t), **extra), gap=40)
+        t += 1
+    case.quiet()
+    case.read_status_block()
     return case
 
 
