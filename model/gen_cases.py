@@ -482,8 +482,9 @@ def case_regions():
 
     # bands of 4 lines in 3:2, with stripes over column 5 of band 0 in four fields, so that a
     # bottom-field frame has band 0 film in columns 0 to 4 and video in column 5: the first
-    # line's mask bit must change at column 5's start, not earlier
-    case.configure(cfg.copy(band_height=4, column_width=1, region_thresh=2))
+    # line's mask bit must change at column 5's start, not earlier. The band threshold keeps the band
+    # flags clear, so that the splice rule of the respin leaves these decisions as they are.
+    case.configure(cfg.copy(band_height=4, column_width=1, region_thresh=2, band_thresh=64))
     for i in range(46):
         extra = {}
         if 7 <= i <= 10:
