@@ -98,15 +98,62 @@ The project needs the machine's installed tools: the sign-off command `signoff`,
 
 ## Verification notes
 
-The bench (tb/ivtc_tb.sv) drives the block from command scripts that the reference model writes (model/gen_cases.py into tests/cases/) and compares every command, mask, pixel and ring answer with the model's. The respin's bench is the same bench with its patches, run on a patched copy in build/eco/respin.
+The bench (tb/ivtc_tb.sv) drives the block from command scripts that the reference model writes (model/gen_cases.py into tests/cases/) and compares every command, mask, pixel and ring answer with the model's. The respin's bench is the same bench with its patches, run on a patched copy in build/eco/respin. Release 1.2 adds to the bench and changes no RTL, constraint or layout script, so both layouts are those of release 1.1.
 
-* Mutants that survive: 13, 24 and 100 in both draws. They change registers whose wrong value is always overwritten before it is used, so we found no input that shows them. Mutant 8, which lets the core raise its status request before the ring's acknowledge has fallen, is caught by the bench's status window check since run v2, after the release's figures in the table above. Its hand-written copy (bad case status_late) fails the bench alone in `make bench-checks-case`, and the bound status checker of `make bench-checks` in every run.
+### Release 1.1's weaknesses closed in release 1.2
+
+* Mutant 8 (the core raised its status request before the ring's acknowledge had fallen, so status rounds could carry stale values) is caught by the sign-off bench. Every status read that the node answers is held to the refresh window of the interface specification (section Registers), judged from port events alone, in all 12 runs, the three stall runs included (run record v2). Its hand-written copy, bad case status_late, fails 7 of the 12 runs of the bench without the bound checkers (`make bench-checks-case`).
+* Mutant 24 (the reconstructor's first column of a frame started at region column 2) was not unobservable, as release 1.1 said: the regions run now ends with a bottom-field frame whose band 0 is film up to column 4 and video in column 5, and the mutant fails it in both revisions.
+* Mutants 13 and 100 are proved unobservable: a sequential equivalence of the mutated and the unmutated decoder over its ports and memory pins, by induction (13) and by PDR (100), each with a lemma proved first on the unmutated copy, in both revisions (`make mutant-proofs`, run record v4). The sign-off's own mutant proof gives no answer on them within its limit, so they still show as survivors of its draw.
+* Review case R3.9: the resets runs at both stall settings race a FIELD_HEIGHT write against the restart transfer, entering at the 1st to 4th ring_clk edge after core_rst_n rises. The first version of the trial failed on the block at the 3rd edge, where the interface's answer rule gives a refusal; the interface now states the outcome by entry edge (design review case V3, run record v3). No RTL was changed.
+* Each reset alone in mid-traffic and an access in the first cycle after it ends are tabulated below for every port, with trials added for the cells that had none.
+* The lockout: the no-2:2 check now starts at the 33rd locked step, so lockout_ignored fails on it at the first wrong command (`make lockout-case`). A tie at the first locked step shows the tie bar (the model without the bar gives command 4085 for 0085), and the tie bar left out is bad case lockout_no_tie (`make lockout-no-tie-case`, with `make lockout-tie-model` guarding that the stimulus still shows it). The lockout run also resets the ring during two pending transfers that carry the bit, and races CONTROL with the bit against the restart transfer after a core reset alone.
+
+### Weaknesses that remain
+
+* The quad bar of the lockout changes no output, so no run can fail without it: with the forced edit branch, states 0 and 1 reach every metric that states 20 and 21 reach, and a search that kept 20 and 21 would still pick the lower index. The argument is in the block specification (Metal-only respin, 2:2 lockout), and a solver proof of one decoder step (`make lockout-quad-proof`, which fails with the forced edit branch left out) rests on a transcription of the RTL's step, not on the RTL itself. The equivalence checker's sequential check of the decoder without the bar gave no answer (tools/README.rst).
+* The bench holds status reads to the 9th ring_clk edge, the interface's latest edge when no synchronizer resolves late, which is all that simulation can do; the 14th edge of a late resolution is not exercised. Mutant 8 shows changes by the 12th edge, inside the window that silicon is allowed, so it is caught only because simulation never resolves late. The bounds leave room for lateness that no read can see (FIELD_COUNT by almost a field, an active register by about five ring edges), and EARLY_SOF is not held to the window.
+* The status checker's other bad case, status_early, is not visible at the ports and is still caught only by the bound checker.
 * The equivalence check lets an unknown of the RTL take any value, because some reads in the decoder can pass the end of their arrays for index values that never occur, as synthesis warns. The index checker in tb/ivtc_index_check.sv asserts in every bench run that those indices stay within their arrays wherever the value read is used. It is bound into the RTL, so `make bench-checks` runs it outside the sign-off bench, which forbids bind. Test mode is not compared by equivalence. The scan shift simulation of each revision's netlist covers it.
 * The sign-off rtl check proves all but 11 of about 24,000 compare points in both revisions; those 11 (bits of the decoder's best-state search registers) rest on 20,000 random cycles.
-* The respin's lockout case does not cover a config write that races the restart transfer after a core reset, the tie-rule bar at the first locked step (a model without it gives the same outputs), the core shadow's reset value (not visible at the pins) or a ring reset during a load with the bit set. Its check that no command or DECISION read names a 2:2 state under the lockout fails on the bad case lockout_ignored (the lockout left off the global trellis, `make lockout-case`), but only after the comparison with the model has failed: the model bars 2:2 decisions from the 33rd locked step, and the check is switched on later. Leaving out the quad bar or the tie bar alone passes the bench, so neither is covered by a test.
-* The status refresh window of 3 to 14 ring_clk edges is derived by hand; simulation, which resolves no synchronizer late, shows 3 to 9. The bench holds every status read to the 9th edge, counted from port events that bound each change (run record v2). Mutant 8 shows changes by the 12th edge, so a bench held to the 14th would pass it.
+* The core shadow's reset value of LOCKOUT_22 is not visible at the pins.
 * Timing and power figures that involve the memories rest on their typical-only Liberty views with a 10 % derate, so they are estimates.
 * The thinnest margins are the core_clk insertion delay (3.395 ns against 3.5 ns; it moved between 3.24 and 3.66 ns with small changes of the placement, run record a1 to a14) and hold at ff (+0.114 ns) in both revisions.
 * The flow's own final report of the base reads +0.45 ns of worst slack, against sign-off's +1.375 ns, since the flow's constraints leave test_mode free and its extraction differs (study t1).
 * S's back channel and the shelf above V run at or over their capacity by the channel reports' measure at the global route of the placement (run record a1 to a14); the detailed router clears them, and the plan's freeze rule of 85 % is not met there.
 * The outline trials of other arrangements repeat the structure of the base's macro placement (flow/trials), though they share its procedures (flow/memories.tcl), the respin stages repeat the global-route layer settings of the base's hook, and scripts/xprop_tb.sv repeats part of the bench's ring driver.
+
+### Resets of one domain in traffic
+
+Each of the two resets can be asserted alone while the ports carry traffic. The table gives, for each reset and port group, the bench runs in which that reset comes while the port has a transfer in flight, the runs with an access on the port in the first cycle after the reset ends, and what the bench checks there. Runs are named as the sign-off names them, and sections by their comments in `case_resets` of model/gen_cases.py. The logs print the port states where each reset falls and at the first core_clk edge after it rises (lines `core_rst_n falls`, `first core_clk edge after` and `reset trial`).
+
+The reset trials in `resets` place each reset at a known phase of ring_clk. The reset falls 15 ns after a rising edge of ring_clk and rises 10 ns after a later one, so the first rising edge after the release comes 40 ns later. Ring words enter the node at chosen edges counted from there, and the expected answers come from the generator:
+
+* ring reset trial, 3 ring_clk cycles long, in band 1 of a field, with a command and a pixel held (section "each reset alone with every port busy")
+* core reset trial, 4 cycles long, in the same section, cutting the field being sent, with a command and a pixel held and a ring word at every edge
+* four restart race trials, 4 cycles long, with a FIELD_HEIGHT write entering at the 1st, 2nd, 4th and 3rd edge after core_rst_n rises (review case R3.9)
+
+| Reset | Port | Reset in mid-traffic | Access in the first cycle after | What is checked |
+|---|---|---|---|---|
+| core_rst_n | det_in | test=resets, test=resets,stall=1,seed=7 (core reset trial, a transfer offered in line 5) | test=resets, test=resets,stall=1,seed=7 (core reset and restart race trials, the next field's first sample offered from the fall on; in the stall run also the first core reset, with the rest of the cut field offered) | det_in_ready low while core_rst_n is low, and in the trials at the first core_clk edge after it rises and up to the 3rd ring_clk edge after it, where the restart transfer starts. The waiting field is then taken whole and runs on the restart set (FIELD_COUNT, EARLY_SOF, DECISION and the active heights against the model). |
+| core_rst_n | rec_in | test=resets, test=resets,stall=1,seed=7 (first core reset, three frames outstanding and rec_in stalled behind a held pixel; core reset trial) | the same runs and resets (stale frames offered at the first edge) | rec_in_ready low in reset, and in the trial at the first edge after. Transfers for commands from before the reset are accepted and dropped, so no pixel leaves before a new command, and every later command and frame matches the model. |
+| core_rst_n | cmd_out | test=resets, test=resets,stall=1,seed=7 (core reset trial, a command held with cmd_out_ready low) | the same runs (core reset and restart race trials, cmd_out_ready high from the first edge) | cmd_out_valid low in reset, and in the trials at the first edge after. The held command is not offered again, since every command after a reset is compared with the model's first commands of the new epoch (first core reset: 38 fields follow). |
+| core_rst_n | enc_out | test=resets, test=resets,stall=1,seed=7 (first core reset and core reset trial, a pixel held) | the same runs (core reset trial, enc_out_ready high from the first edge; first core reset in the stall run) | enc_out_valid low in reset, and in the trial at the first edge after, no pixel until a frame of a new command, and later frames against the model. |
+| core_rst_n | ring | test=resets, test=resets,stall=1,seed=7 (core reset trial, a word entering at every edge from the 4th before the fall to the 6th after the rise) | the same runs (trial: STATUS read entering at the 1st edge after the rise; the other core resets: ID read entering at the 2nd), test=review, test=firstline (ID read entering at the 2nd edge) | Every word answered two edges after it enters, the config registers kept, a config write during the reset taken. CORE_IN_RESET is 1 from the 1st edge after the fall to the 1st after the rise and 0 from the 3rd. PENDING is 0 up to the 2nd edge after the rise and 1 at the 3rd to 5th. Restart race: writes entering at the 1st and 2nd edge are taken and are in the restart set; those entering at the 3rd and 4th are refused with ERROR and DATA unchanged, change no register and are taken when retried after PENDING clears. |
+| ring_rst_n | det_in | test=resets, test=resets,stall=1,seed=7 (section "ring reset alone while fields flow"; ring reset trial, a transfer offered in line 10 or 11) | the same runs and resets (a transfer at the first edge after ring_rst_n rises) | In the trial, det_in_ready high at every edge with a transfer offered, from the fall to the first edge after the rise. In both, every command, mask and pixel of the epoch against the model, and the active heights kept. |
+| ring_rst_n | rec_in | test=resets, test=resets,stall=1,seed=7 (both ring resets above, rec_in offered) | test=resets (ring reset while fields flow, a transfer at the first edge); the trial in both runs (offered, ready low behind the held pixel) | Frames and pixels against the model. rec_in_ready is not checked, since it also falls for flow control. |
+| ring_rst_n | cmd_out | test=resets, test=resets,stall=1,seed=7 (ring reset trial, a command held through the reset) | the same runs (the held command taken at the first edge after the rise) | The command stays valid with its data through the reset, is taken at the first edge and matches the model. |
+| ring_rst_n | enc_out | test=resets, test=resets,stall=1,seed=7 (ring reset while fields flow; ring reset trial, a pixel held) | the same runs (the held pixel taken at the first edge, pixels flowing after the other ring reset) | As for cmd_out, and the frame's line hashes against the model. |
+| ring_rst_n | ring | test=resets, test=resets,stall=1,seed=7 (ring reset trial, a word entering at each of the 4 edges up to the fall) | the same runs (trial: a word entering at each of the 1st to 6th edges after the rise; the other ring resets: an ID read, or reads at every edge, from the 2nd edge) | The two words still in the node when the reset falls leave no answer, the two before are answered, and ring_out_valid is low in reset. The word entering at the 1st edge after the rise is lost, the 2nd is lost or answered, later ones are answered. The first two answers read the reset values, and the config registers read their defaults. |
+
+#### Restart race
+
+The first version of the restart race trials expected a write entering at the 3rd edge to be taken, and failed on the RTL in test=resets and test=resets,stall=1,seed=7: the block answered it with ERROR. The interface specification's rule for answers (a word is judged against the registers as they stand after its entry edge) and PENDING from the 3rd edge give a refusal there, so its wording was made exact by entry edge and the trial at the 3rd edge now expects the refusal, with a fourth trial at the 1st edge. The failing run, its log lines and the reasoning are in run record v3 and design review case V3.
+
+#### Not covered by the reset trials
+
+* Each reset is placed at one phase of ring_clk, and simulation resolves no synchronizer late.
+* Where the interface specification leaves the edge open, either value is accepted: CORE_IN_RESET in a word entering at the edge before the fall and at the 2nd edge after the rise, PENDING after the 5th edge, the word at the 2nd edge after a ring reset, and EARLY_SOF after a core reset falls.
+* The bench presents no ring words while ring_rst_n is low.
+* The core reset trial ends three fields after the reset, so the new epoch's first command is seen only after the first core reset, where cmd_out had no command waiting.
+* A core reset during a pending transfer is tried only with the detection DMA paused (section "short core reset during a pending transfer").
