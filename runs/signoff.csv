@@ -28,7 +28,7 @@ ivtc-respin,exceptions,8
 ivtc-respin,hold_slack_ns,0.113953
 ivtc-respin,max_delays_ns,12
 ivtc-respin,period_ns,12.12
-ivtc-respin,power_mw,74.6826
+ivtc-respin,power_mw,74.6827
 ivtc-respin,setup_slack_ns,1.37312
 ivtc-respin,synth_cells,18252
 ivtc-respin,timed_endpoints,48024
