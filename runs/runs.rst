@@ -55,6 +55,8 @@ e3s8   d81612e   10     respin slack     +1.373    —        +0.114    —     
 f5     bf3c8e3   10     sign-off         +1.375    0        +0.114    —           0      26,116  416,052  f5 and e3
 e3     bf3c8e3   10     respin sign-off  +1.373    0        +0.114    —           0      26,116  416,052  e3, f5 and e3
 v2     0334062   10     mutants          —         —        —         —           —      —       —        v2
+f6     96aac6f   10     sign-off         +1.375    0        +0.114    —           0      26,116  416,052  f6 and e4
+e4     96aac6f   10     respin sign-off  +1.373    0        +0.114    —           0      26,116  416,052  f6 and e4
 =====  ========  =====  ===============  ========  =======  ========  ==========  =====  ======  =======  ======================
 
 Three studies read the timing of run f2 without a new layout: t1 (worst paths by class, and why the flow's +0.313 ns reads +1.293 ns at sign-off), t2 (the causes of the +0.087 ns hold at ff, a proposed hold margin, and the paths that the respin's spares join) and t3 (slews at the memory pins against the 0.04 ns end of their tables).

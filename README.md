@@ -1,8 +1,8 @@
-# IVTC block, release 1.1
+# IVTC block, release 1.2
 
 The IVTC block finds the film cadence (3:2, 2:3:3:2, 2:2 or video) in an interlaced luma stream, per band and over the whole picture, and rebuilds progressive frames from the field pairs that the cadence names. Regions whose content is video are interpolated within the current field. It is one hardened partition, `ivtc`, on sky130hd with nine SRAM macros, clocked at 82.5 MHz and signed off at ss_100C_1v60. It sits between the frame-store DMA (west) and the file encoder's front end (east), and is configured over a register ring on its own 20 MHz clock.
 
-Release 1.1 holds two revisions of one layout in the outline that the top level gives the block: a die of 2,048.38 x 1,373.6 um (2,813,655 um2). The base revision is the block as specified. The respin adds two late changes by a metal-only ECO on the base's routed database: the splice rule, which halves a band's edit penalty when both of its comb flags are set, and the 2:2 lockout, a ring bit (CONTROL bit 2) that bars both 2:2 states. The respin uses spare cells only and leaves every layer through li1 as it is.
+Release 1.2 holds two revisions of one layout in the outline that the top level gives the block: a die of 2,048.38 x 1,373.6 um (2,813,655 um2). The base revision is the block as specified. The respin adds two late changes by a metal-only ECO on the base's routed database: the splice rule, which halves a band's edit penalty when both of its comb flags are set, and the 2:2 lockout, a ring bit (CONTROL bit 2) that bars both 2:2 states. The respin uses spare cells only and leaves every layer through li1 as it is. Release 1.2 keeps release 1.1's RTL and layouts and closes gaps in their verification (see the verification notes below).
 
 ![Final layout](doc/layout.png)
 
@@ -14,16 +14,17 @@ The picture is drawn by `make readme-picture` from the base's final layout: the 
 |---|---|---|
 | 1.0 | 71c2c05 | Base and metal-only respin in a core of 2,115 x 1,409 um; SIGNOFF OPEN on the outline (runs f4, e2). Its README, at the later commit 3a350cb, changes only documents. |
 | 1.1 | bf3c8e3 | The same design at the goal outline, both revisions SIGNOFF PASS (runs f5, e3). Its sign-off record (runs/signoff.csv) and README are at later commits, up to bc122ec, that change only those and the documents. |
+| 1.2 | 96aac6f | Release 1.1's RTL and layouts with the bench's new checks (status refresh window, reset trials, restart race, lockout cases) and the interface's restart rule stated by entry edge; both revisions SIGNOFF PASS with `--release` (runs f6, e4). Its sign-off record, README, run records and the mutant proofs are at later commits that change nothing that the build or the sign-off reads. |
 
 The repository holds no tags: a release is named by its commit. To rebuild one, clone the repository, `git checkout COMMIT` (detached), make build/ a link to an empty folder outside the checkout, and run `make signoff SIGNOFF_ARGS=--record`; that rebuilds synthesis, both layouts and every check from the committed files, as the release's sign-off record describes. main carries the newest.
 
 ## Sign-off status
 
-Both revisions are signed off. `make signoff SIGNOFF_ARGS=--record` on a fresh clone of commit bf3c8e3 gave SIGNOFF PASS for the base (run f5) and for the respin (run e3), passed every own check of both revisions, both stages' equivalence and the layer comparison, and wrote runs/signoff.csv. `signoff run --release` then gave SIGNOFF PASS on both configurations (record f5_release_signoff). There are no pending rows. Release 1.0's open items, the utilization and the die area, are closed; what changed to close them is in the run records a1 to a14 and e3.
+Both revisions are signed off. `make signoff SIGNOFF_ARGS=--record` on a fresh clone of commit 96aac6f gave SIGNOFF PASS for the base (run f6) and for the respin (run e4), passed every own check of both revisions with their bad cases, both stages' equivalence and the layer comparison, and wrote runs/signoff.csv. `signoff run --release` then gave SIGNOFF PASS on both configurations, with the record check 19 of 19 and the lock check passing (record f6_release_signoff). There are no pending rows. The layouts are release 1.1's, and every layout figure below repeats runs f5 and e3.
 
 ## Targets and results
 
-| Target | Specification | Base (f5) | Respin (e3) | Source |
+| Target | Specification | Base (f6) | Respin (e4) | Source |
 |---|---|---|---|---|
 | core_clk setup at ss_100C_1v60, 12.12 ns | slack >= 0 | +1.375 ns (function), +7.449 ns (shift) | +1.373 ns (function), +7.072 ns (shift) | sign-off slack |
 | Hold at ss and ff | slack >= 0 | +0.114 ns (ff), +0.500 ns (ss) | +0.114 ns (ff), +0.501 ns (ss) | sign-off slack |
@@ -47,7 +48,7 @@ Both revisions are signed off. `make signoff SIGNOFF_ARGS=--record` on a fresh c
 | DRC and LVS | clean | clean (memories as the kit's black boxes) | clean | sign-off drc, lvs |
 | Equivalence | netlist = RTL | proved | each stage proved against its patched RTL | sign-off equiv, rtl; equivalence checker |
 | Coverage | 90 % lines and branches | 99.59 % lines, 98.46 % branches | 99.59 %, 98.47 % | sign-off coverage |
-| Mutants | 85 % of 30, 70 % of 20 in control | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off mutants |
+| Mutants | 85 % of 30, 70 % of 20 in control | 29 of 30, 19 of 20; survivors 13 and 100 proved unobservable (run record v4) | 29 of 30, 19 of 20, the same survivors | sign-off mutants; `make mutant-proofs` |
 | Power at the workload | none | 74.7 mW | 74.7 mW | sign-off power |
 
 The spare check of the final layout gives 3.40 % of the logic area, and the floorplan check at placement 3.57 %, since repair adds logic later. The share is over release 1.0's because in this floorplan the decoder spreads over the band and the row gaps and the respin's spares stood too far apart at 3 % and 3.3 % (run record e3). With its 10,579 taps the block places 36,695 cells beside the nine memories.
