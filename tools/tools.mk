@@ -80,3 +80,35 @@ tools-present:
 # SIMULATION
 # Four-state runs of a top and its files, with the cells' timing left out
 SIM_RUN = $(SIM) sim -nospecify --threads 1 --top
+
+# MUTANT EQUIVALENCE
+# A sequential check of one mutated copy against the RTL, both after a reset, with the
+# memories and clock gates as boxes. The reference writer keeps word cells, which the checker
+# reads only in the golden design, so both designs are mapped to Yosys's gate cells first.
+MUTANT ?= 13
+MUTANT_MODULE ?= ivtc_cadence_dec
+MUTANT_EQUIV_DIR = $(shell readlink -m build)/mutant_equiv/$(MUTANT)
+MUTANT_EQUIV_LIBS = $(CELL_LIB) $(MACRO_LIBS)
+MUTANT_GATES = read_verilog -icells $(1); hierarchy -top $(MUTANT_MODULE); techmap; setundef -zero; opt_clean; \
+	write_verilog -noexpr -noattr $(2)
+
+.PHONY: mutant-equiv
+
+mutant-equiv: $(MACRO_LIBS)
+	rm -rf $(MUTANT_EQUIV_DIR)
+	mkdir -p $(MUTANT_EQUIV_DIR)/in $(MUTANT_EQUIV_DIR)/mutant
+	cp -r rtl $(MUTANT_EQUIV_DIR)/mutant/rtl
+	patch -s -p1 -d $(MUTANT_EQUIV_DIR)/mutant < tests/mutants/$(MUTANT).patch
+	cp $(MUTANT_EQUIV_LIBS) $(MUTANT_EQUIV_DIR)/in/
+	for side in original mutant; do \
+	    if [ $$side = original ]; then sources="$(RTL)"; else sources="$(MUTANT_EQUIV_DIR)/mutant/rtl/*.sv"; fi; \
+	    $(SYNTH) ref --top $(MUTANT_MODULE) -G BANDS=$(or $(BANDS),10) $(addprefix --lib $(MUTANT_EQUIV_DIR)/in/,$(notdir $(MUTANT_EQUIV_LIBS))) \
+	        -o $(MUTANT_EQUIV_DIR)/in/$$side.ref.v $$sources > $(MUTANT_EQUIV_DIR)/$$side.ref.log 2>&1 || exit 1; \
+	    yosys -q -p '$(foreach lib,$(notdir $(MUTANT_EQUIV_LIBS)),read_liberty -lib $(MUTANT_EQUIV_DIR)/in/$(lib);)' \
+	        -p "$(call MUTANT_GATES,$(MUTANT_EQUIV_DIR)/in/$$side.ref.v,$(MUTANT_EQUIV_DIR)/in/$$side.v)" || exit 1; \
+	    cp $(MUTANT_EQUIV_DIR)/in/$$side.ref.v.boxes $(MUTANT_EQUIV_DIR)/in/$$side.v.boxes; \
+	done
+	sed -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(notdir $(MUTANT_EQUIV_LIBS)),'in/$(lib)'))|" \
+	    -e "s|@TOP@|$(MUTANT_MODULE)|g" -e "s|@THREADS@|$(THREADS)|" tools/mutant_equiv.yaml > $(MUTANT_EQUIV_DIR)/job.yaml
+	cd $(MUTANT_EQUIV_DIR) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	    grep -h "Verdict" equiv.log; exit $$status
