@@ -189,3 +189,23 @@ layer-compare-case:
 	! $(LAYER_PYTHON) scripts/layer_compare.py $(LAYER_BASE) $(CHECKS_WORK)/layer_moved/moved.gds \
 	  --threads $(SIGNOFF_THREADS) > $(CHECKS_WORK)/layer_moved/check.log
 	$(call expect_failures,$(CHECKS_WORK)/layer_moved/check.log,tests/cases/layer_moved/expected.txt)
+
+# MUTANT PROOFS
+# Sequential equivalence of the RTL and each surviving mutant of the sign-off, module by module,
+# with visible changes as controls, and the bench run that shows mutant 24 at the pins. The
+# provers are single-threaded, so MUTANT_THREADS of them run side by side.
+MUTANT_THREADS ?= 3
+MUTANT_SECONDS ?= 1800
+MUTANT_WORK = build/mutant_proofs
+
+.PHONY: mutant-proofs mutant-case
+
+mutant-proofs: mutant-case
+	mkdir -p $(MUTANT_WORK)
+	python3 scripts/mutant_proofs.py --work $(MUTANT_WORK) --threads $(MUTANT_THREADS) --seconds $(MUTANT_SECONDS) \
+	  --pending $(PENDING) | tee $(MUTANT_WORK)/check.log
+
+mutant-case:
+	mkdir -p $(MUTANT_WORK)
+	python3 scripts/start_column_case.py --work $(MUTANT_WORK)/start_column --sim "$(SIM_RUN)" --pending $(PENDING) \
+	  | tee $(MUTANT_WORK)/case.log

@@ -1,0 +1,225 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+from verdict import Verdict, abort
+
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref")
+CELL_LIB = os.path.join(KIT, "sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib")
+MEMORY_LIBS = [os.path.join(KIT, "sky130_sram_macros/lib", name + "_TT_1p8V_25C.lib")
+               for name in ("sky130_sram_1kbyte_1rw1r_8x1024_8", "sky130_sram_2kbyte_1rw1r_32x512_8")]
+CASES = "tests/mutants"
+
+# name, module, lemma, expected outcome. Rows after the survivors are the controls, which
+# must end in a counterexample.
+PROOFS = [
+    ("13", "ivtc_cadence_dec", "13_lemma.sv", "equivalent"),
+    ("100", "ivtc_cadence_dec", "100_lemma.sv", "equivalent"),
+    ("24", "ivtc_recon_path", None, "different"),
+    ("25", "ivtc_recon_path", None, "different"),
+    ("read_address", "ivtc_cadence_dec", None, "different"),
+    ("read_address", "ivtc_cadence_dec", "13_lemma.sv", "different"),
+]
+
+STATUS = re.compile(r"^Status = (-?\d+)")
+ASSERTED = re.compile(r"was asserted in frame (\d+)")
+
+
+def abc(work, label, script, seconds):
+    log = os.path.join(work, label + ".log")
+    command = ["yosys-abc", "-c", script]
+    with open(log + ".cmd", "w") as out:
+        out.write(" ".join(command[:2]) + " '" + script + "'\n")
+    started = time.time()
+    try:
+        run = subprocess.run(command, cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                             timeout=seconds + 600)
+        output = run.stdout
+    except subprocess.TimeoutExpired as expired:
+        output = (expired.stdout or "") + "\nwall time-out\n"
+    elapsed = time.time() - started
+    # The prover prints a progress line for each step; the log keeps the rest
+    kept = [line for line in output.splitlines() if not re.match(r"^\s*\d+ : ", line)]
+    with open(log, "w") as out:
+        out.write("\n".join(kept) + "\n")
+    status = None
+    frame = None
+    for line in kept:
+        match = STATUS.match(line)
+        if match:
+            status = int(match.group(1))
+        match = ASSERTED.search(line)
+        if match:
+            frame = int(match.group(1))
+    return status, frame, elapsed, kept
+
+
+def result_lines(kept):
+    wanted = ("Property", "Status", "asserted", "Invariant", "Verification", "UNSAT", "SATISFIABLE", "lat =",
+              "timeout", "time-out")
+    return [re.sub(r"\x1b\[[0-9;]*m", "", line).strip() for line in kept if any(word in line for word in wanted)]
+
+
+def first_difference(work, cex):
+    """Replays a counterexample on the miter and names the first output pair that differs."""
+    with open(os.path.join(work, "miter.aig"), "rb") as handle:
+        header = handle.readline().split()
+    inputs, latches = int(header[2]), int(header[3])
+    frames = {}
+    for line in open(cex):
+        match = re.match(r"pi(\d+)@(\d+)=(\d)", line)
+        if match:
+            frames.setdefault(int(match.group(2)), {})[int(match.group(1))] = match.group(3)
+    witness = os.path.join(work, "cex.aiw")
+    with open(witness, "w") as out:
+        out.write("1\nb0\n" + "0" * latches + "\n")
+        for step in sorted(frames):
+            out.write("".join(frames[step].get(i, "0") for i in range(inputs)) + "\n")
+        out.write(".\n")
+    subprocess.run(["yosys", "-q", "-p", "read_rtlil miter.il; sim -clock in_clk -r cex.aiw -map miter.aim -vcd cex.vcd"],
+                   cwd=work, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT, timeout=1800)
+    return vcd_difference(os.path.join(work, "cex.vcd"))
+
+
+def vcd_difference(path):
+    if not os.path.exists(path):
+        return "no trace"
+    names = {}
+    values = {}
+    step = 0
+    for line in open(path):
+        line = line.strip()
+        if line.startswith("$var"):
+            fields = line.split()
+            names.setdefault(fields[3], []).append(fields[4])
+        elif line.startswith("#"):
+            step = int(line[1:])
+        elif line.startswith("b"):
+            value, key = line[1:].split()
+            for name in names.get(key, []):
+                values.setdefault(name, []).append((step, value))
+        elif line and line[0] in "01xz":
+            for name in names.get(line[1:], []):
+                values.setdefault(name, []).append((step, line[0]))
+
+    def at(name, when):
+        current = None
+        for moment, value in values.get(name, []):
+            if moment <= when:
+                current = value
+        return current
+
+    moments = sorted({moment for changes in values.values() for moment, _ in changes})
+    for moment in moments:
+        for name in sorted(values):
+            if not name.startswith("gold_"):
+                continue
+            gold, gate = at(name, moment), at("gate_" + name[5:], moment)
+            if gold != gate and gold is not None and gate is not None:
+                # The replay's clock has its first rising edge at 10 and one every 10 after it
+                return (f"{name[5:]} is {int(gold, 2):#x} in the original and {int(gate, 2):#x} in the mutant "
+                        f"after {moment // 10} clock edges")
+    return "no output pair differs in the replay"
+
+
+def prove(args, name, module, lemma, expected):
+    label = name + ("_lemma" + lemma.split("_")[0] if lemma and not lemma.startswith(name + "_") else "")
+    work = os.path.abspath(os.path.join(args.work, label))
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+    shutil.copytree("rtl", os.path.join(work, "rtl"))
+    shutil.copytree("rtl", os.path.join(work, "original"))
+    patch = os.path.abspath(os.path.join(CASES, name + ".patch"))
+    with open(patch) as handle:
+        applied = subprocess.run(["patch", "-s", "-p1"], cwd=work, stdin=handle, stdout=subprocess.PIPE,
+                                 stderr=subprocess.STDOUT, text=True)
+    if applied.returncode != 0:
+        return label, expected, "error", [f"patch {patch} does not apply: {applied.stdout.strip()}"], 0
+    environment = dict(os.environ, MITER_TOP=module, MITER_GOLD=os.path.join(work, "original"),
+                       MITER_GATE=os.path.join(work, "rtl"), MITER_OUT=work,
+                       MITER_LIBS=" ".join([CELL_LIB] + MEMORY_LIBS), MITER_BANDS=str(args.bands))
+    if lemma:
+        environment["MITER_LEMMA"] = os.path.abspath(os.path.join(CASES, lemma))
+    started = time.time()
+    built = subprocess.run(["yosys", "-q", "-l", os.path.join(work, "miter.log"), "-y",
+                            os.path.abspath("scripts/mutant_miter.py")],
+                           env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    notes = [line for line in built.stdout.splitlines() if line.startswith("MITER")]
+    with open(os.path.join(work, "miter.out"), "w") as out:
+        out.write(built.stdout)
+    if built.returncode != 0 or not os.path.exists(os.path.join(work, "miter.aig")):
+        return label, expected, "error", notes or ["the miter was not written"], time.time() - started
+
+    lines = []
+    seconds = args.seconds
+    if lemma:
+        # The lemma alone, on the original copy's cone
+        status, _, elapsed, kept = abc(work, "lemma", f"read_aiger miter.aig; strash; cone -O 1; scleanup; print_stats; "
+                                       f"pdr -T {seconds}; print_status", seconds)
+        lines += [f"lemma ({elapsed:.0f} s): {line}" for line in result_lines(kept)]
+        if status != 1:
+            outcome = "lemma not proved" if status == -1 or status is None else "lemma fails"
+            return label, expected, outcome, notes + lines, time.time() - started
+        # The miter under the lemma, by signal correspondence with the lemma as a constraint
+        status, _, elapsed, kept = abc(work, "induction", "read_aiger miter.aig; strash; constr -N 1; scorr -c; "
+                                       "constr -r; cone -O 0; scleanup; print_stats; sat; print_status", seconds)
+        lines += [f"induction ({elapsed:.0f} s): {line}" for line in result_lines(kept)]
+        if status == 1 and any(re.search(r"lat =\s+0\s", line) for line in kept):
+            return label, expected, "equivalent", notes + lines, time.time() - started
+        # Otherwise the prover takes the miter with the lemma folded in as a constraint
+        script = (f"read_aiger miter.aig; strash; constr -N 1; scorr -c; print_stats; fold; scleanup; "
+                  f"pdr -T {seconds}; print_status; write_cex -n cex.txt")
+    else:
+        script = (f"read_aiger miter.aig; strash; scleanup; scorr; print_stats; pdr -T {seconds}; print_status; "
+                  f"write_cex -n cex.txt")
+    status, frame, elapsed, kept = abc(work, "miter", script, seconds)
+    lines += [f"miter ({elapsed:.0f} s): {line}" for line in result_lines(kept)]
+    if status == 1:
+        outcome = "equivalent"
+    elif status == 0 and frame is not None:
+        outcome = "different"
+        lines.append("first difference: " + first_difference(work, os.path.join(work, "cex.txt")))
+    else:
+        outcome = "undecided"
+    return label, expected, outcome, notes + lines, time.time() - started
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Sequential equivalence of the RTL and each mutated copy, module by module")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--threads", type=int, default=3, help="provers that run side by side, one thread each")
+    parser.add_argument("--seconds", type=int, default=1800, help="time limit of each prover call")
+    parser.add_argument("--bands", type=int, default=10)
+    parser.add_argument("--only", nargs="*", help="names of the rows to run")
+    parser.add_argument("--pending", help="pending list whose mutant-proofs/ rows are open")
+    args = parser.parse_args()
+
+    prefix = "mutant-proofs"
+    for path in [CELL_LIB] + MEMORY_LIBS:
+        if not os.path.exists(path):
+            abort(prefix, f"{path} is missing")
+    for tool in ("yosys", "yosys-abc", "patch"):
+        if shutil.which(tool) is None:
+            abort(prefix, f"{tool} is not installed")
+    rows = [row for row in PROOFS if not args.only or row[0] in args.only]
+    os.makedirs(args.work, exist_ok=True)
+
+    verdict = Verdict(prefix, args.pending)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
+        jobs = [pool.submit(prove, args, *row) for row in rows]
+        for job in jobs:
+            label, expected, outcome, lines, elapsed = job.result()
+            for line in lines:
+                print(f"  {label}: {line}")
+            verdict.check(label, outcome == expected, f"{outcome} (expected {expected}), {elapsed:.0f} s")
+    return verdict.finish()
+
+
+if __name__ == "__main__":
+    sys.exit(main())
