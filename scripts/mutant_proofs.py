@@ -16,15 +16,16 @@ MEMORY_LIBS = [os.path.join(KIT, "sky130_sram_macros/lib", name + "_TT_1p8V_25C.
                for name in ("sky130_sram_1kbyte_1rw1r_8x1024_8", "sky130_sram_2kbyte_1rw1r_32x512_8")]
 CASES = "tests/mutants"
 
-# name, module, lemma, expected outcome. Rows after the survivors are the controls, which
-# must end in a counterexample.
+# label, patch, module, lemma, expected outcome. Rows after the survivors are the controls:
+# visible changes, with and without a lemma, and a lemma that must fail.
 PROOFS = [
-    ("13", "ivtc_cadence_dec", "13_lemma.sv", "equivalent"),
-    ("100", "ivtc_cadence_dec", "100_lemma.sv", "equivalent"),
-    ("24", "ivtc_recon_path", None, "different"),
-    ("25", "ivtc_recon_path", None, "different"),
-    ("read_address", "ivtc_cadence_dec", None, "different"),
-    ("read_address", "ivtc_cadence_dec", "13_lemma.sv", "different"),
+    ("13", "13", "ivtc_cadence_dec", "13_lemma.sv", "equivalent"),
+    ("100", "100", "ivtc_cadence_dec", "100_lemma.sv", "equivalent"),
+    ("24", "24", "ivtc_recon_path", None, "different"),
+    ("25", "25", "ivtc_recon_path", None, "different"),
+    ("read_address", "read_address", "ivtc_cadence_dec", None, "different"),
+    ("read_address_lemma", "read_address", "ivtc_cadence_dec", "13_lemma.sv", "different"),
+    ("100_window", "100", "ivtc_cadence_dec", "100_window.sv", "lemma fails"),
 ]
 
 STATUS = re.compile(r"^Status = (-?\d+)")
@@ -128,8 +129,7 @@ def vcd_difference(path):
     return "no output pair differs in the replay"
 
 
-def prove(args, name, module, lemma, expected):
-    label = name + ("_lemma" + lemma.split("_")[0] if lemma and not lemma.startswith(name + "_") else "")
+def prove(args, label, name, module, lemma, expected):
     work = os.path.abspath(os.path.join(args.work, label))
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
