@@ -198,7 +198,7 @@ MUTANT_THREADS ?= 3
 MUTANT_SECONDS ?= 1800
 MUTANT_WORK = build/mutant_proofs
 
-.PHONY: mutant-proofs mutant-case
+.PHONY: mutant-proofs mutant-case mutant-proofs-respin
 
 mutant-proofs: mutant-case
 	mkdir -p $(MUTANT_WORK)
@@ -209,3 +209,9 @@ mutant-case:
 	mkdir -p $(MUTANT_WORK)
 	python3 scripts/start_column_case.py --work $(MUTANT_WORK)/start_column --sim "$(SIM_RUN)" --pending $(PENDING) \
 	  | tee $(MUTANT_WORK)/case.log
+
+# The same proofs on the respin's patched copy, whose draw has the same survivors
+mutant-proofs-respin: eco-respin
+	mkdir -p $(MUTANT_WORK)_respin
+	python3 scripts/mutant_proofs.py --rtl $(ECO_WORK)/respin/rtl --work $(MUTANT_WORK)_respin --threads $(MUTANT_THREADS) \
+	  --seconds $(MUTANT_SECONDS) --only 13 100 24 --pending $(PENDING) | tee $(MUTANT_WORK)_respin/check.log

@@ -133,12 +133,12 @@ def prove(args, label, name, module, lemma, expected):
     work = os.path.abspath(os.path.join(args.work, label))
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
-    shutil.copytree("rtl", os.path.join(work, "rtl"))
-    shutil.copytree("rtl", os.path.join(work, "original"))
+    shutil.copytree(args.rtl, os.path.join(work, "rtl"))
+    shutil.copytree(args.rtl, os.path.join(work, "original"))
     patch = os.path.abspath(os.path.join(CASES, name + ".patch"))
     with open(patch) as handle:
-        applied = subprocess.run(["patch", "-s", "-p1"], cwd=work, stdin=handle, stdout=subprocess.PIPE,
-                                 stderr=subprocess.STDOUT, text=True)
+        applied = subprocess.run(["patch", "-s", "-p1", "--batch", "--no-backup-if-mismatch", "-r", "-"], cwd=work,
+                                 stdin=handle, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     if applied.returncode != 0:
         return label, expected, "error", [f"patch {patch} does not apply: {applied.stdout.strip()}"], 0
     environment = dict(os.environ, MITER_TOP=module, MITER_GOLD=os.path.join(work, "original"),
@@ -193,6 +193,7 @@ def prove(args, label, name, module, lemma, expected):
 def main():
     parser = argparse.ArgumentParser(description="Sequential equivalence of the RTL and each mutated copy, module by module")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--rtl", default="rtl", help="RTL folder that the patches apply to")
     parser.add_argument("--threads", type=int, default=3, help="provers that run side by side, one thread each")
     parser.add_argument("--seconds", type=int, default=1800, help="time limit of each prover call")
     parser.add_argument("--bands", type=int, default=10)
