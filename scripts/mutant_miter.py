@@ -221,9 +221,10 @@ def add_inputs(path, ports):
 
 
 # LEMMA
-# A lemma module watches the original copy: each input is joined to the signal of the same
-# name in that copy (clk to the clock), and its output bad becomes the miter's second output,
-# which the prover first shows never rises and then takes as a constraint.
+# A lemma module watches the copies: each input is joined to the signal of the same name in
+# the original copy, or in the mutated copy for a name that starts with gate_, and clk to the
+# clock. Its output bad becomes the miter's second output, which the prover first shows never
+# rises and then takes as a constraint.
 def attach_lemma(design, path):
     run(design, f"read_slang --top lemma --ignore-timing {path}")
     lemma = design.module(ys.IdString("\\lemma"))
@@ -239,9 +240,14 @@ def attach_lemma(design, path):
             bad.port_output = True
             cell.setPort(port, ys.SigSpec(bad))
             continue
-        source = module.wire(ys.IdString("\\in_clk" if name == "clk" else f"\\gold.{name}"))
+        if name == "clk":
+            source = module.wire(ys.IdString("\\in_clk"))
+        elif name.startswith("gate_"):
+            source = module.wire(ys.IdString(f"\\gate.{name[5:]}"))
+        else:
+            source = module.wire(ys.IdString(f"\\gold.{name}"))
         if source is None or source.width != wire.width:
-            fail(f"lemma input {name} has no signal of its width in the original copy")
+            fail(f"lemma input {name} has no signal of its width in its copy")
         cell.setPort(port, ys.SigSpec(source))
     module.fixup_ports()
     run(design, "flatten; hierarchy -top miter; proc; opt_clean")

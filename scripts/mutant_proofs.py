@@ -159,27 +159,18 @@ def prove(args, label, name, module, lemma, expected):
     lines = []
     seconds = args.seconds
     if lemma:
-        # The lemma alone, on the original copy's cone
-        status, _, elapsed, kept = abc(work, "lemma", f"read_aiger miter.aig; strash; cone -O 1; scleanup; print_stats; "
-                                       f"pdr -T {seconds}; print_status", seconds)
-        lines += [f"lemma ({elapsed:.0f} s): {line}" for line in result_lines(kept)]
+        # The lemma first, on its own output. Where signal correspondence leaves that output
+        # without logic, induction alone has proved it.
+        status, frame, elapsed, kept = check_output(work, "lemma", "read_aiger miter.aig; strash; scorr; cone -O 1",
+                                                    seconds, lines)
         if status != 1:
-            outcome = "lemma not proved" if status == -1 or status is None else "lemma fails"
+            outcome = "lemma fails" if status == 0 else "lemma not proved"
             return label, expected, outcome, notes + lines, time.time() - started
-        # The miter under the lemma, by signal correspondence with the lemma as a constraint
-        status, _, elapsed, kept = abc(work, "induction", "read_aiger miter.aig; strash; constr -N 1; scorr -c; "
-                                       "constr -r; cone -O 0; scleanup; print_stats; sat; print_status", seconds)
-        lines += [f"induction ({elapsed:.0f} s): {line}" for line in result_lines(kept)]
-        if status == 1 and any(re.search(r"lat =\s+0\s", line) for line in kept):
-            return label, expected, "equivalent", notes + lines, time.time() - started
-        # Otherwise the prover takes the miter with the lemma folded in as a constraint
-        script = (f"read_aiger miter.aig; strash; constr -N 1; scorr -c; print_stats; fold; scleanup; "
-                  f"pdr -T {seconds}; print_status; write_cex -n cex.txt")
+        # Then the miter, with the lemma as a constraint
+        status, frame, elapsed, kept = check_output(work, "miter", "read_aiger miter.aig; strash; constr -N 1; scorr -c; "
+                                                    "constr -r; cone -O 0", seconds, lines, fold=True)
     else:
-        script = (f"read_aiger miter.aig; strash; scleanup; scorr; print_stats; pdr -T {seconds}; print_status; "
-                  f"write_cex -n cex.txt")
-    status, frame, elapsed, kept = abc(work, "miter", script, seconds)
-    lines += [f"miter ({elapsed:.0f} s): {line}" for line in result_lines(kept)]
+        status, frame, elapsed, kept = check_output(work, "miter", "read_aiger miter.aig; strash; scorr", seconds, lines)
     if status == 1:
         outcome = "equivalent"
     elif status == 0 and frame is not None:
@@ -188,6 +179,24 @@ def prove(args, label, name, module, lemma, expected):
     else:
         outcome = "undecided"
     return label, expected, outcome, notes + lines, time.time() - started
+
+
+def check_output(work, label, start, seconds, lines, fold=False):
+    """Induction, and PDR where induction leaves logic behind. With fold, the miter's second
+    output is a constraint, which PDR takes folded into the property."""
+    status, frame, elapsed, kept = abc(work, label + "_induction", f"{start}; scleanup; print_stats; sat; print_status",
+                                       seconds)
+    lines += [f"{label}, induction ({elapsed:.0f} s): {line}" for line in result_lines(kept)]
+    if status == 1 and any(re.search(r"lat =\s+0\s", line) for line in kept):
+        return status, None, elapsed, kept
+    if fold:
+        script = "read_aiger miter.aig; strash; constr -N 1; scorr -c; fold; scleanup"
+    else:
+        script = start + "; scleanup"
+    status, frame, elapsed, kept = abc(work, label, f"{script}; print_stats; pdr -T {seconds}; print_status; "
+                                       "write_cex -n cex.txt", seconds)
+    lines += [f"{label}, PDR ({elapsed:.0f} s): {line}" for line in result_lines(kept)]
+    return status, frame, elapsed, kept
 
 
 def main():

@@ -1,18 +1,21 @@
-// Band 9's flags are never selected for the launch stage while a later flag write is due.
+// Band 9's flags are never selected for the launch stage while a later flag write is due, and
+// they are the same in both copies when none is.
 module lemma (
-  input  logic       clk,
-  input  logic [3:0] phase,
-  input  logic       sig_read_enable,
-  input  logic [7:0] sig_read_address,
-  input  logic [1:0] sig_pending,
-  input  logic [4:0] data_word,
-  input  logic [3:0] data_band,
-  input  logic       data_in_flags,
-  input  logic       signature_read,
-  input  logic       launch_valid,
-  input  logic       data_flag,
-  input  logic [3:0] launch_next,
-  output logic       bad
+  input  logic         clk,
+  input  logic [3:0]   phase,
+  input  logic         sig_read_enable,
+  input  logic [7:0]   sig_read_address,
+  input  logic [1:0]   sig_pending,
+  input  logic [4:0]   data_word,
+  input  logic [3:0]   data_band,
+  input  logic         data_in_flags,
+  input  logic         signature_read,
+  input  logic         launch_valid,
+  input  logic         data_flag,
+  input  logic [3:0]   launch_next,
+  input  logic [19:0]  band_flags,
+  input  logic [19:0]  gate_band_flags,
+  output logic         bad
 );
 
   localparam logic [3:0] SIGNATURE = 4'd1;
@@ -42,6 +45,7 @@ module lemma (
              && (!launch_valid || (!sig_read_enable && settled))
              && (!stale || (!signature_read && !launch_valid));
 
-  assign bad = !held || (stale && launch_next == 4'd9);
+  assign bad = !held || (stale && launch_next == 4'd9)
+             || (!stale && band_flags[19:18] != gate_band_flags[19:18]);
 
 endmodule
