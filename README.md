@@ -81,6 +81,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutants checks 
 | `make views` | hand-off views of both revisions in build/views/base and build/views/respin |
 | `make signoff` | everything above from a clean checkout, both whole sign-off runs, the own checks of both revisions and the layer comparison |
 | `make own-checks`, `make own-checks-respin`, `make own-cases` | the project's own checks, and their bad cases |
+| `make mutant-proofs`, `make mutant-proofs-respin` | sequential equivalence of the RTL with the surviving mutants, with controls, and the bench run that shows mutant 24 (run record v2) |
 
 build/ should be a link to a folder outside the checkout (we use /var/cache). A stage is redone when the content of its inputs changes.
 
@@ -100,7 +101,7 @@ The project needs the machine's installed tools: the sign-off command `signoff`,
 
 The bench (tb/ivtc_tb.sv) drives the block from command scripts that the reference model writes (model/gen_cases.py into tests/cases/) and compares every command, mask, pixel and ring answer with the model's. The respin's bench is the same bench with its patches, run on a patched copy in build/eco/respin.
 
-* Mutants that survive: 8, 13, 24 and 100 in the base, and 13, 24 and 100 in the respin's draw. Mutants 13, 24 and 100 change registers whose wrong value is always overwritten before it is used, so we found no input that shows them. Mutant 8 lets the core raise its status request before the ring's acknowledge has fallen, so status changes arrive late. The status checker of `make bench-checks` fails on a hand-written copy of it in every run (bad case status_late), but the sign-off bench has no port-level check of the status refresh window.
+* Mutants that survive: 8, 13, 24 and 100 in the base, and 13, 24 and 100 in the respin's draw. Mutants 13 and 100 are proved equivalent to the RTL of their module in both revisions (`make mutant-proofs`, run record v2), so no input shows them. Mutant 24 changes line 0 of a bottom-field frame whose band 0 has another mask bit in column 3 than in column 4 or 5, which no bench run has. scripts/start_column_case.py writes such a stimulus, on which the bench fails with the mutant and passes without it, but the sign-off bench does not have it yet. Mutant 8 lets the core raise its status request before the ring's acknowledge has fallen, so status changes arrive late. The status checker of `make bench-checks` fails on a hand-written copy of it in every run (bad case status_late), but the sign-off bench has no port-level check of the status refresh window.
 * The equivalence check lets an unknown of the RTL take any value, because some reads in the decoder can pass the end of their arrays for index values that never occur, as synthesis warns. The index checker in tb/ivtc_index_check.sv asserts in every bench run that those indices stay within their arrays wherever the value read is used. It is bound into the RTL, so `make bench-checks` runs it outside the sign-off bench, which forbids bind. Test mode is not compared by equivalence. The scan shift simulation of each revision's netlist covers it.
 * The sign-off rtl check proves all but 11 of about 24,000 compare points in both revisions; those 11 (bits of the decoder's best-state search registers) rest on 20,000 random cycles.
 * The respin's lockout case does not cover a config write that races the restart transfer after a core reset, the tie-rule bar at the first locked step (a model without it gives the same outputs), the core shadow's reset value (not visible at the pins) or a ring reset during a load with the bit set. Its check that no command or DECISION read names a 2:2 state under the lockout fails on the bad case lockout_ignored (the lockout left off the global trellis, `make lockout-case`), but only after the comparison with the model has failed: the model bars 2:2 decisions from the 33rd locked step, and the check is switched on later. Leaving out the quad bar or the tie bar alone passes the bench, so neither is covered by a test.
