@@ -99,5 +99,5 @@ What did not close, and what is not covered
 * An earlier lemma for 100 named the original copy alone. It proved 100 in the base, where band 9's flags reach only the both-flags count, but in the respin they also set the launch penalty, and PDR ended undecided after 1800 s (frame 258). The lemma now states that both copies' flags agree while no write is outstanding.
 * The proofs are about the RTL as Yosys reads it, with reads past an end taken as 0, the clock gates taken as enables and memories that behave alike for equal pins. The netlist's equivalence with the RTL is the sign-off's and `make equiv`'s.
 * The lemmas are written for each mutant. A lemma that did not hold would fail its own proof, as the control 100_window does.
-* The start_column stimulus has been run in the team's simulator on the base only, not in the sign-off bench. design.json already lists the 12 runs that the sign-off allows, so it has to join an existing run.
+* `make mutant-case` runs the start_column stimulus in the team's simulator, on the base only. A build of the same bench by hand with Verilator 5.046 (--binary --timing, the kit's cell and memory models) gave the same two results, BENCH PASS in 0.52 s of wall time and the same error line on the mutant. The stimulus is not in the sign-off bench: design.json already lists the 12 runs that the sign-off allows, so it has to join an existing run.
 * `make mutant-proofs` and `make mutant-proofs-respin` are not part of `make ci`.
