@@ -39,7 +39,7 @@ The plain miters of 13 and 100 did not close (see the last section). Each of the
 Results
 -------
 
-The whole of `make mutant-proofs` took 14 minutes 43 s at commit fac1f7f, and `make mutant-proofs-respin` 3 minutes 3 s on the respin's copy. The times include building each miter (40 to 80 s for the decoder) and, for a counterexample, replaying it on the miter to name the port.
+At commit fac1f7f the base's rows and the stimulus took 14 minutes 43 s, and the respin's rows (`make mutant-proofs-respin`) 3 minutes 3 s. `make mutant-proofs` now runs both. The times include building each miter (40 to 80 s for the decoder) and, for a counterexample, replaying it on the miter to name the port.
 
 ========================  ================  ============================================  ======
 Row                       Module            Outcome                                       Time
@@ -100,4 +100,4 @@ What did not close, and what is not covered
 * The proofs are about the RTL as Yosys reads it, with reads past an end taken as 0, the clock gates taken as enables and memories that behave alike for equal pins. The netlist's equivalence with the RTL is the sign-off's and `make equiv`'s.
 * The lemmas are written for each mutant. A lemma that did not hold would fail its own proof, as the control 100_window does.
 * `make mutant-case` runs the start_column stimulus in the team's simulator, on the base only. A build of the same bench by hand with Verilator 5.046 (--binary --timing, the kit's cell and memory models) gave the same two results, BENCH PASS in 0.52 s of wall time and the same error line on the mutant. The stimulus is not in the sign-off bench: design.json already lists the 12 runs that the sign-off allows, so it has to join an existing run.
-* `make mutant-proofs` and `make mutant-proofs-respin` are not part of `make ci`.
+* `make mutant-proofs` (about 18 minutes) is not part of `make ci`.

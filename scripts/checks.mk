@@ -192,15 +192,16 @@ layer-compare-case:
 
 # MUTANT PROOFS
 # Sequential equivalence of the RTL and each surviving mutant of the sign-off, module by module,
-# with visible changes as controls, and the bench run that shows mutant 24 at the pins. The
-# provers are single-threaded, so MUTANT_THREADS of them run side by side.
+# in the base and the respin, with visible changes as controls, and the bench run that shows
+# mutant 24 at the pins. The provers are single-threaded, so MUTANT_THREADS of them run side
+# by side.
 MUTANT_THREADS ?= 3
 MUTANT_SECONDS ?= 1800
 MUTANT_WORK = build/mutant_proofs
 
 .PHONY: mutant-proofs mutant-case mutant-proofs-respin
 
-mutant-proofs: mutant-case
+mutant-proofs: mutant-case mutant-proofs-respin
 	mkdir -p $(MUTANT_WORK)
 	python3 scripts/mutant_proofs.py --work $(MUTANT_WORK) --threads $(MUTANT_THREADS) --seconds $(MUTANT_SECONDS) \
 	  --pending $(PENDING) | tee $(MUTANT_WORK)/check.log

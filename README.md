@@ -81,7 +81,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutants checks 
 | `make views` | hand-off views of both revisions in build/views/base and build/views/respin |
 | `make signoff` | everything above from a clean checkout, both whole sign-off runs, the own checks of both revisions and the layer comparison |
 | `make own-checks`, `make own-checks-respin`, `make own-cases` | the project's own checks, and their bad cases |
-| `make mutant-proofs`, `make mutant-proofs-respin` | sequential equivalence of the RTL with the surviving mutants, with controls, and the bench run that shows mutant 24 (run record v2) |
+| `make mutant-proofs` | sequential equivalence of the RTL with the surviving mutants in both revisions, with controls, and the bench run that shows mutant 24 (run record v2) |
 
 build/ should be a link to a folder outside the checkout (we use /var/cache). A stage is redone when the content of its inputs changes.
 
