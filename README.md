@@ -82,10 +82,11 @@ It runs the sign-off command's lock, design, bench, coverage and mutants checks 
 | `make views` | hand-off views of both revisions in build/views/base and build/views/respin |
 | `make signoff` | everything above from a clean checkout, both whole sign-off runs, the own checks of both revisions and the layer comparison |
 | `make own-checks`, `make own-checks-respin`, `make own-cases` | the project's own checks, and their bad cases |
+| `make mutant-proofs` | sequential equivalence of the RTL with the surviving mutants in both revisions, with controls, and the bench run that shows mutant 24 (run record v4) |
 
 build/ should be a link to a folder outside the checkout (we use /var/cache). A stage is redone when the content of its inputs changes.
 
-The project needs the machine's installed tools: the sign-off command `signoff`, OpenROAD with OpenROAD-flow-scripts, Verilator, Yosys, KLayout, Magic and Netgen, and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros. The synthesis, layout, simulation and equivalence tools, their versions and which step each runs are in [tools/README.rst](tools/README.rst).
+The project needs the machine's installed tools: the sign-off command `signoff`, OpenROAD with OpenROAD-flow-scripts, Verilator, Yosys with ABC, Z3, KLayout, Magic and Netgen, and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros. The synthesis, layout, simulation and equivalence tools, their versions and which step each runs are in [tools/README.rst](tools/README.rst).
 
 ## Documents
 
