@@ -123,6 +123,7 @@ The bench (tb/ivtc_tb.sv) drives the block from command scripts that the referen
 * The thinnest margins are the core_clk insertion delay (3.395 ns against 3.5 ns; it moved between 3.24 and 3.66 ns with small changes of the placement, run record a1 to a14) and hold at ff (+0.114 ns) in both revisions.
 * The flow's own final report of the base reads +0.45 ns of worst slack, against sign-off's +1.375 ns, since the flow's constraints leave test_mode free and its extraction differs (study t1).
 * S's back channel and the shelf above V run at or over their capacity by the channel reports' measure at the global route of the placement (run record a1 to a14); the detailed router clears them, and the plan's freeze rule of 85 % is not met there.
+* The spare share is 3.40 % of the logic area against about 3 %, and the changes made to the floorplan after its fresh reading (design review, Review of the outline change) were not read again. Release 1.2 changes no layout, so both stand as in release 1.1.
 * The outline trials of other arrangements repeat the structure of the base's macro placement (flow/trials), though they share its procedures (flow/memories.tcl), the respin stages repeat the global-route layer settings of the base's hook, and scripts/xprop_tb.sv repeats part of the bench's ring driver.
 
 ### Resets of one domain in traffic
