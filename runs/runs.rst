@@ -11,7 +11,7 @@ p1     6c4e89a   8      detailed place  +0.263    0        —         8 edges  
 r1     6c4e89a*  8      GDS             +0.273    0        +0.092    92 edges    120    24,454  410,594  r1
 r18    38074f8   10     GDS             +0.313    0        +0.111    414 edges   0      24,955  413,112  r18
 v1     953645d   10     mutants         —         —        —         —           —      —       —        v1
-v2     fac1f7f   10     mutant proofs   —         —        —         —           —      —       —        v2
+v2     a39f28b   10     mutant proofs   —         —        —         —           —      —       —        v2
 p2     841bbdf   10     macro place     —         —        —         —           —      —       —        p2
 p3     de314fd   10     global route    +1.325    0        —         1726 edges  —      23,180  391,106  p3
 p4     de314fd   10     macro place     —         —        —         —           —      —       —        p4

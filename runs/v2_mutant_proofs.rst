@@ -39,35 +39,35 @@ The plain miters of 13 and 100 did not close (see the last section). Each of the
 Results
 -------
 
-At commit fac1f7f the base's rows and the stimulus took 14 minutes 43 s, and the respin's rows (`make mutant-proofs-respin`) 3 minutes 3 s. `make mutant-proofs` now runs both. The times include building each miter (40 to 80 s for the decoder) and, for a counterexample, replaying it on the miter to name the port.
+`make mutant-proofs` ran the stimulus and every row of both revisions in 16 minutes 46 s at commit a39f28b. The times include building each miter (40 to 80 s for the decoder) and, for a counterexample, replaying it on the miter to name the port.
 
 ========================  ================  ============================================  ======
 Row                       Module            Outcome                                       Time
 ========================  ================  ============================================  ======
-13                        ivtc_cadence_dec  equivalent: lemma by PDR, miter by induction  203 s
-100                       ivtc_cadence_dec  equivalent: lemma and miter by induction      189 s
-24                        ivtc_recon_path   different, shown at the pins below            7 s
-25 (control)              ivtc_recon_path   different                                     5 s
-read_address (control)    ivtc_cadence_dec  different                                     316 s
-read_address_lemma        ivtc_cadence_dec  lemma proved, miter different                 692 s
-100_window (control)      ivtc_cadence_dec  lemma fails                                   155 s
-13, respin                ivtc_cadence_dec  equivalent: lemma by PDR, miter by induction  183 s
-100, respin               ivtc_cadence_dec  equivalent: lemma and miter by induction      149 s
-24, respin                ivtc_recon_path   different, after 17 clock edges               7 s
+13                        ivtc_cadence_dec  equivalent: lemma by PDR, miter by induction  173 s
+100                       ivtc_cadence_dec  equivalent: lemma and miter by induction      148 s
+24                        ivtc_recon_path   different, shown at the pins below            6 s
+25 (control)              ivtc_recon_path   different                                     4 s
+read_address (control)    ivtc_cadence_dec  different                                     283 s
+read_address_lemma        ivtc_cadence_dec  lemma proved, miter different                 665 s
+100_window (control)      ivtc_cadence_dec  lemma fails                                   138 s
+13, respin                ivtc_cadence_dec  equivalent: lemma by PDR, miter by induction  191 s
+100, respin               ivtc_cadence_dec  equivalent: lemma and miter by induction      150 s
+24, respin                ivtc_recon_path   different, after 17 clock edges               6 s
 ========================  ================  ============================================  ======
 
 .. code-block:: text
 
    13:  lemma, PDR        Invariant F[6] : 4 clauses with 0 flops (out of 3736) (cex = 0, ave = 10.20)
                           Verification of invariant with 4 clauses was successful.  Time =     0.00 sec
-                          Property proved.  Time =     0.06 sec
+                          Property proved.  Time =     0.05 sec
         miter, induction  miter : i/o = 4416/    1  lat =    0  and =      0  lev =  0
                           UNSATISFIABLE  Time =     0.00 sec
    100: lemma, induction  miter : i/o = 4416/    1  lat =    0  and =      0  lev =  0
                           UNSATISFIABLE  Time =     0.00 sec
         miter, induction  miter : i/o = 4416/    1  lat =    0  and =      0  lev =  0
                           UNSATISFIABLE  Time =     0.00 sec
-   24:  miter, PDR        Output 0 of miter "miter" was asserted in frame 17.  Time =     0.85 sec
+   24:  miter, PDR        Output 0 of miter "miter" was asserted in frame 17.  Time =     0.74 sec
                           first difference: enc_out_data is 0x1 in the original and 0x2 in the mutant after 17 clock edges
 
 After induction an output with "lat = 0, and = 0" has no logic left, and the solver's "UNSATISFIABLE" says that it is the constant 0: the property holds in every cycle of every run.
@@ -100,4 +100,4 @@ What did not close, and what is not covered
 * The proofs are about the RTL as Yosys reads it, with reads past an end taken as 0, the clock gates taken as enables and memories that behave alike for equal pins. The netlist's equivalence with the RTL is the sign-off's and `make equiv`'s.
 * The lemmas are written for each mutant. A lemma that did not hold would fail its own proof, as the control 100_window does.
 * `make mutant-case` runs the start_column stimulus in the team's simulator, on the base only. A build of the same bench by hand with Verilator 5.046 (--binary --timing, the kit's cell and memory models) gave the same two results, BENCH PASS in 0.52 s of wall time and the same error line on the mutant. The stimulus is not in the sign-off bench: design.json already lists the 12 runs that the sign-off allows, so it has to join an existing run.
-* `make mutant-proofs` (about 18 minutes) is not part of `make ci`.
+* `make mutant-proofs` (about 17 minutes) is not part of `make ci`.
