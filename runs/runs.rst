@@ -57,7 +57,7 @@ e3     bf3c8e3   10     respin sign-off  +1.373    0        +0.114    —       
 v2     0334062   10     mutants          —         —        —         —           —      —       —        v2
 f6     96aac6f   10     sign-off         +1.375    0        +0.114    —           0      26,116  416,052  f6 and e4
 e4     96aac6f   10     respin sign-off  +1.373    0        +0.114    —           0      26,116  416,052  f6 and e4
-v4     fac1f7f   10     mutant proofs    —         —        —         —           —      —       —        v4_mutant_proofs
+v4     a39f28b   10     mutant proofs    —         —        —         —           —      —       —        v4_mutant_proofs
 =====  ========  =====  ===============  ========  =======  ========  ==========  =====  ======  =======  ======================
 
 Three studies read the timing of run f2 without a new layout: t1 (worst paths by class, and why the flow's +0.313 ns reads +1.293 ns at sign-off), t2 (the causes of the +0.087 ns hold at ff, a proposed hold margin, and the paths that the respin's spares join) and t3 (slews at the memory pins against the 0.04 ns end of their tables).

@@ -106,7 +106,7 @@ The bench (tb/ivtc_tb.sv) drives the block from command scripts that the referen
 
 * Mutant 8 (the core raised its status request before the ring's acknowledge had fallen, so status rounds could carry stale values) is caught by the sign-off bench. Every status read that the node answers is held to the refresh window of the interface specification (section Registers), judged from port events alone, in all 12 runs, the three stall runs included (run record v2). Its hand-written copy, bad case status_late, fails 7 of the 12 runs of the bench without the bound checkers (`make bench-checks-case`).
 * Mutant 24 (the reconstructor's first column of a frame started at region column 2) was not unobservable, as release 1.1 said: the regions run now ends with a bottom-field frame whose band 0 is film up to column 4 and video in column 5, and the mutant fails it in both revisions.
-* Mutants 13 and 100 are proved unobservable: a sequential equivalence of the mutated and the unmutated decoder over its ports and memory pins, by induction (13) and by PDR (100), each with a lemma proved first on the unmutated copy, in both revisions (`make mutant-proofs`, run record v4). The sign-off's own mutant proof gives no answer on them within its limit, so they still show as survivors of its draw.
+* Mutants 13 and 100 are proved unobservable: a sequential equivalence of the mutated and the unmutated decoder over its ports and memory pins, from any common state after a reset, closed by induction on the miter with a lemma proved first (by PDR for 13, by induction for 100), in both revisions (`make mutant-proofs`, run record v4). The sign-off's own mutant proof gives no answer on them within its limit, so they still show as survivors of its draw.
 * Review case R3.9: the resets runs at both stall settings race a FIELD_HEIGHT write against the restart transfer, entering at the 1st to 4th ring_clk edge after core_rst_n rises. The first version of the trial failed on the block at the 3rd edge, where the interface's answer rule gives a refusal; the interface now states the outcome by entry edge (design review case V3, run record v3). No RTL was changed.
 * Each reset alone in mid-traffic and an access in the first cycle after it ends are tabulated below for every port, with trials added for the cells that had none.
 * The lockout: the no-2:2 check now starts at the 33rd locked step, so lockout_ignored fails on it at the first wrong command (`make lockout-case`). A tie at the first locked step shows the tie bar (the model without the bar gives command 4085 for 0085), and the tie bar left out is bad case lockout_no_tie (`make lockout-no-tie-case`, with `make lockout-tie-model` guarding that the stimulus still shows it). The lockout run also resets the ring during two pending transfers that carry the bit, and races CONTROL with the bit against the restart transfer after a core reset alone.
