@@ -56,13 +56,18 @@ include flow/views.mk
 # CONTINUOUS INTEGRATION
 # The bench at every landing, then the layout through placement held to its SDC, its floorplan
 # targets and the RTL.
-.PHONY: ci ci-bench ci-layout place-netlist place-equiv place-early
+.PHONY: ci ci-bench ci-layout ci-proofs place-netlist place-equiv place-early
 
-ci: ci-bench ci-layout bench-respin
+ci: ci-bench ci-layout bench-respin ci-proofs
 
 ci-bench: bench bench-checks bench-checks-case
 
 ci-layout: check-floorplan check-floorplan-case place-early place-equiv
+
+# The proofs of the mutants that the sign-off's draw leaves alive, with their controls, eight
+# provers side by side
+ci-proofs:
+	$(MAKE) --no-print-directory mutant-proofs MUTANT_THREADS=8
 
 place-netlist: place
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl)
