@@ -49,4 +49,4 @@ Mutants, all / control                           27, 19 / 28, 19  29/30, 19/20  
 Verdict                                          PASS / PASS      PASS             PASS
 ===============================================  ===============  ===============  ===============
 
-The layouts are those of release 1.1, rebuilt from the same scripts, and every layout figure repeats run f5's and e3's. The mutants that survive the sign-off's draw, 13 and 100, are proved unobservable by a sequential equivalence of the decoder (run record v4); the sign-off's own proof gives no answer on them within its limit. Nothing is pending. CI_RESULT
+The layouts are those of release 1.1, rebuilt from the same scripts, and every layout figure repeats run f5's and e3's. The mutants that survive the sign-off's draw, 13 and 100, are proved unobservable by a sequential equivalence of the decoder (run record v4); the sign-off's own proof gives no answer on them within its limit. Nothing is pending. `make ci` passed on a fresh clone of b1108c1, which adds the mutant proofs to it, in 21.8 minutes with an empty HOME; on 815b908, before the proofs joined it, it took 8.2 minutes.

@@ -100,4 +100,4 @@ What did not close, and what is not covered
 * The proofs are about the RTL as Yosys reads it, with reads past an end taken as 0, the clock gates taken as enables and memories that behave alike for equal pins. The netlist's equivalence with the RTL is the sign-off's and `make equiv`'s.
 * The lemmas are written for each mutant. A lemma that did not hold would fail its own proof, as the control 100_window does.
 * `make mutant-case` runs the start_column stimulus in the team's simulator, on the base only. A build of the same bench by hand with Verilator 5.046 (--binary --timing, the kit's cell and memory models) gave the same two results, BENCH PASS in 0.52 s of wall time and the same error line on the mutant. The sign-off bench takes the same frame as the end of its regions run (commits 3eeca5c and 96aac6f), with the band threshold at 64 so that the respin's splice rule leaves its decisions: the sign-off's mutants check then catches mutant 24 in both revisions (runs f6 and e4).
-* `make mutant-proofs` (16 minutes 46 s at a39f28b) is not part of `make ci`.
+* `make mutant-proofs` took 16 minutes 46 s at a39f28b with three provers side by side. `make ci` runs it with eight (target ci-proofs, added after this record).

@@ -72,7 +72,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks on the base and on the respin's patched copy, the bound index and status checkers over every bench run and their bad cases, then synthesis, the layout through placement, the floorplan check and its bad case, `signoff run --early` on the placed DEF, and the equivalence of the placed netlist with the RTL. It took 9.5 minutes on a fresh clone of bf3c8e3.
+It runs the sign-off command's lock, design, bench, coverage and mutants checks on the base and on the respin's patched copy, the bound index and status checkers over every bench run and their bad cases (status_late among them, against the bench alone as well), then synthesis, the layout through placement, the floorplan check and its bad case, `signoff run --early` on the placed DEF, the equivalence of the placed netlist with the RTL, and the mutant proofs of both revisions with their controls (`make mutant-proofs`, eight provers side by side). It passed in 21.8 minutes on a fresh clone of b1108c1 with an empty HOME, 13 of them in the mutant proofs; the commits after it change documents and run records only.
 
 | Target | Result |
 |---|---|
