@@ -14,7 +14,7 @@ The picture is drawn by `make readme-picture` from the base's final layout: the 
 |---|---|---|
 | 1.0 | 71c2c05 | Base and metal-only respin in a core of 2,115 x 1,409 um; SIGNOFF OPEN on the outline (runs f4, e2). Its README, at the later commit 3a350cb, changes only documents. |
 | 1.1 | bf3c8e3 | The same design at the goal outline, both revisions SIGNOFF PASS (runs f5, e3). Its sign-off record (runs/signoff.csv) and README are at later commits, up to bc122ec, that change only those and the documents. |
-| 1.2 | 96aac6f | Release 1.1's RTL and layouts with the bench's new checks (status refresh window, reset trials, restart race, lockout cases) and the interface's restart rule stated by entry edge; both revisions SIGNOFF PASS with `--release` (runs f6, e4). Its sign-off record, README, run records and the mutant proofs are at later commits that change nothing that the build or the sign-off reads. |
+| 1.2 | 96aac6f | Release 1.1's RTL and layouts with the bench's new checks (status refresh window, reset trials, restart race, lockout cases) and the interface's restart rule stated by entry edge; both revisions SIGNOFF PASS with `--release` (runs f6, e4). Its sign-off record (runs/signoff.csv), README, run records, the mutant proofs and their place in CI are at later commits, up to the one that carries this line, which change no RTL, bench, constraint or layout script. |
 
 The repository holds no tags: a release is named by its commit. To rebuild one, clone the repository, `git checkout COMMIT` (detached), make build/ a link to an empty folder outside the checkout, and run `make signoff SIGNOFF_ARGS=--record`; that rebuilds synthesis, both layouts and every check from the committed files, as the release's sign-off record describes. main carries the newest.
 
