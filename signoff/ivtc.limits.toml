@@ -129,8 +129,8 @@ max = 32
 
 # OUTLINE
 # 46% utilization at RTL freeze: 395,807 um2 of cells and taps need 860,450 um2 of free core,
-# which with the macros' 1,898,163 um2 gives a 1.5:1 core of 2,034 x 1,356 um, and a die of
-# 2,052.6 x 1,377.9 um with the 9 um margin
+# which with the macros' 1,898,163 um2 gives a 1.5:1 core of 2,034 x 1,356 um; the bound allows a
+# core margin of up to 9 um (a die of 2,052.6 x 1,377.9 um)
 [[goal]]
 figure = "die_area_um2"
 max = 2830000
