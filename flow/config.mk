@@ -98,6 +98,8 @@ export PRE_CTS_TCL = $(PROJECT_FLOW)/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW)/hooks/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_CONSTRAINTS = $(FLOW_SDC)
+# Shift mode is checked at its own period after the tree and in the final report
+export SHIFT_CONSTRAINTS = $(dir $(FLOW_SDC))ivtc_shift.sdc
 export CLOCK_TRUNK_LAYERS = met3:met4
 # Without the two smallest buffers, which the builder spent as fanout-one delay stages on the
 # latest paths, the insertion delay at ss was 0.1 ns lower
@@ -130,3 +132,4 @@ export VIA_IN_PIN_MIN_LAYER = li1
 export VIA_IN_PIN_MAX_LAYER = met2
 # Filler cells only; the kit's metal fill would reach met5, which is the chip grid's
 export USE_FILL = 0
+export POST_FINAL_REPORT_TCL = $(PROJECT_FLOW)/hooks/post_final_report.tcl

@@ -146,6 +146,7 @@ repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+source $::env(PROJECT_FLOW)/hooks/shift_mode.tcl
 
 # REPORTS
 report_clock_skew -digits 3

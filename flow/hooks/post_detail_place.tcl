@@ -26,5 +26,5 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 3
 
-# Register to register, without the test pins, which the flow leaves free
+# Register to register
 report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -digits 3

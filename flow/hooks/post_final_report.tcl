@@ -1,0 +1,2 @@
+# SHIFT MODE
+source $::env(PROJECT_FLOW)/hooks/shift_mode.tcl
