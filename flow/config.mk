@@ -92,8 +92,9 @@ export SPARE_REACH = 150
 export SPARE_DENSE_UNITS = u_dec
 
 # CLOCK TREE
-# Timing repair waits for the post-tree hook, which reads the constraints again so that the
-# port budgets follow the built tree.
+# The core clock's tree is built by flow/clock_top.tcl before the tree builder, which builds the
+# ring clock. Timing repair waits for the post-tree hook, which reads the constraints again so
+# that the port budgets follow the built tree.
 export PRE_CTS_TCL = $(PROJECT_FLOW)/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW)/hooks/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -101,13 +102,19 @@ export FLOW_CONSTRAINTS = $(FLOW_SDC)
 # Shift mode is checked at its own period after the tree and in the final report
 export SHIFT_CONSTRAINTS = $(dir $(FLOW_SDC))ivtc_shift.sdc
 export CLOCK_TRUNK_LAYERS = met3:met4
-# Without the two smallest buffers, which the builder spent as fanout-one delay stages on the
-# latest paths, the insertion delay at ss was 0.1 ns lower
 export CTS_BUF_LIST = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
-# Leaf clusters of up to 30 sinks within 80 um take one level off the tree, which had ten with
-# leaves of 8 to 13 sinks and read up to 3.656 ns of insertion at ss
+# Leaf clusters: 30 registers within 80 um under a buffer, 12 within 80 um under a gate's copy
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 80
+export CLOCK_GATE_SIZE = 12
+export CLOCK_GATE_SPAN = 80
+# Leaves under a tap, a column driver and a spine driver, at most
+export CLOCK_TAP_LEAVES = 16
+export CLOCK_COLUMN_LEAVES = 100
+export CLOCK_SPINE_LEAVES = 400
+# Rounds that make early cells smaller, and the window below the latest register that they keep
+export CLOCK_BALANCE_ROUNDS = 3
+export CLOCK_BALANCE_WINDOW = 0.25
 
 # TIMING REPAIR
 export SETUP_SLACK_MARGIN = 0.05

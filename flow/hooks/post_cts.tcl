@@ -140,6 +140,16 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 973 "Buffered $output_buffers memory outputs"
 
+# The core clock's tree cells and every clock gate keep their sizes and places through repair
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clock_* [$inst getName]] || [string match *dlclkp* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+utl::info FLW 974 "$kept clock tree cells and gates kept through repair"
+
 # REPAIR
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 \
   -match_cell_footprint

@@ -1,0 +1,383 @@
+# CORE CLOCK TREE
+# The core_clk tree is built here, before the tree builder, from the pin, the memories and the
+# placed sinks (specification, section Clock tree):
+#   root     a driver beside the pin; the trunk runs from it up the row gap to the spine
+#   spine    drivers on the band's middle line, each for a quarter or so of the leaves
+#   columns  drivers on the spine, each for about a hundred leaves
+#   taps     a driver at the centre of at most sixteen leaves
+#   leaves   a buffer for each cluster of registers, a copy of a clock gate for each cluster of
+#            that gate's registers, and each memory's clock gate beside its clock pin
+# Levels are grouped from the leaves up by halving at the median, so that each driver stands at
+# the centre of what it drives. Then cells whose registers all come early are made smaller, and
+# the earliest taps and leaves get a small pad buffer, so that the registers arrive together.
+# The tree builder builds the ring clock only.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_name core_clk
+set top_cell sky130_fd_sc_hd__buf_16
+set gate_cell sky130_fd_sc_hd__sdlclkp_4
+set pad_cell sky130_fd_sc_hd__buf_2
+
+# Leaves under a tap, a column driver and a spine driver, at most
+set tap_leaves $::env(CLOCK_TAP_LEAVES)
+set column_leaves $::env(CLOCK_COLUMN_LEAVES)
+set spine_leaves $::env(CLOCK_SPINE_LEAVES)
+# Registers under a leaf buffer and a gate copy, and their span in x and y, at most
+set leaf_size $::env(CTS_CLUSTER_SIZE)
+set leaf_span [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu}]
+set gate_size $::env(CLOCK_GATE_SIZE)
+set gate_span [expr {$::env(CLOCK_GATE_SPAN) * $dbu}]
+# Leaf buffer sizes by registers: up to 8 on buf_4, up to 16 on buf_8, up to 24 on buf_12
+set ::clock_leaf_sizes {8 4 16 8 24 12}
+# A leaf buffer with more registers than this stays at buf_8 or larger
+set ::clock_leaf_least 16
+# Cells whose registers all come earlier than the window below the latest are made smaller
+set balance_rounds $::env(CLOCK_BALANCE_ROUNDS)
+set balance_window $::env(CLOCK_BALANCE_WINDOW)
+# The least delay of a pad at the slow corner
+set pad_delay 0.35
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc leaf_cell {registers} {
+  foreach {limit size} $::clock_leaf_sizes {
+    if {$registers <= $limit} {
+      return sky130_fd_sc_hd__buf_$size
+    }
+  }
+  return sky130_fd_sc_hd__buf_16
+}
+
+proc tap_cell {leaves} {
+  return sky130_fd_sc_hd__buf_[expr {$leaves <= 8 ? 12 : 16}]
+}
+
+# Rows are cut under the memories and hard blockages, so the nearest row point is a legal place
+set ::clock_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend ::clock_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc place_at {inst x y} {
+  set best {}
+  foreach box $::clock_rows {
+    lassign $box x0 y0 x1 y1
+    set px [expr {min(max($x, $x0), $x1 - 10000)}]
+    set py [expr {min(max($y, $y0), $y1)}]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best == {} || $distance < $best_distance} {
+      set best [list $px $y0]
+      set best_distance $distance
+    }
+  }
+  $inst setLocation {*}[lmap value $best {expr {int($value)}}]
+  $inst setPlacementStatus PLACED
+}
+
+# A new buffer at x y, with an output net of its own and its input on net, if given
+proc new_driver {name master_name net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  if {$net != {}} {
+    [$inst findITerm A] connect $net
+  }
+  [$inst findITerm X] connect $output
+  place_at $inst $x $y
+  return $inst
+}
+
+proc position {iterm} {
+  return [lrange [$iterm getAvgXY] 1 2]
+}
+
+proc centre {points} {
+  set sx 0.0
+  set sy 0.0
+  foreach point $points {
+    set sx [expr {$sx + [lindex $point 0]}]
+    set sy [expr {$sy + [lindex $point 1]}]
+  }
+  return [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads $load
+    }
+  }
+  return $loads
+}
+
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match *dlclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+proc clock_output {inst} {
+  return [$inst findITerm [expr {[string match *dlclkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]]
+}
+
+# Halves a list of {x y item ?weight?} at the median weight of its longer side until each part
+# weighs at most size and spans at most span dbu in x and in y
+proc weight {points} {
+  set total 0
+  foreach point $points {
+    incr total [expr {[llength $point] > 3 ? [lindex $point 3] : 1}]
+  }
+  return $total
+}
+
+proc bisect {points size {span 0}} {
+  if {$points == {}} {
+    return {}
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] < 2 || [weight $points] <= $size && ($span == 0 || max($dx, $dy) <= $span)} {
+    return [list $points]
+  }
+  set sorted [lsort -real -index [expr {$dx >= $dy ? 0 : 1}] $points]
+  set half [expr {[weight $points] / 2.0}]
+  set sum 0
+  set cut 1
+  foreach point [lrange $sorted 0 end-1] {
+    incr sum [expr {[llength $point] > 3 ? [lindex $point 3] : 1}]
+    if {$sum >= $half} {
+      break
+    }
+    incr cut
+  }
+  return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+    [bisect [lrange $sorted $cut end] $size $span]]
+}
+
+# FLOORPLAN
+# The spine runs along the middle of the band, between the tops of the memories beside the pin's
+# row gap and the bottoms of the other row
+set core [$block getCoreArea]
+set pin [$block findBTerm $clock_name]
+lassign [$pin getFirstPinLocation] found pin_x pin_y
+set clock_net [$pin getNet]
+set south_top [$core yMin]
+set north_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] != "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] < [$core yMin] + 50 * $dbu} {
+    if {[$box xMin] <= $pin_x + 100 * $dbu && [$box xMax] >= $pin_x - 100 * $dbu} {
+      set south_top [expr {max($south_top, [$box yMax])}]
+    }
+  } elseif {[$box yMax] > [$core yMax] - 50 * $dbu} {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  }
+}
+set spine_y [expr {($south_top + $north_bottom) / 2}]
+utl::info FLW 930 [format "pin at (%.1f, %.1f) um; band from y %.1f to %.1f um, spine at y %.1f um" \
+  [um $pin_x] [um $pin_y] [um $south_top] [um $north_bottom] [um $spine_y]]
+
+# SINKS
+# Every input on the clock's net before the tree is a register or a clock gate
+set registers {}
+set gates {}
+set memory_gates {}
+foreach iterm [input_loads $clock_net] {
+  set inst [$iterm getInst]
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+    lappend registers [list {*}[position $iterm] $iterm]
+  } else {
+    set loads [input_loads [[$inst findITerm GCLK] getNet]]
+    set memory [lindex $loads 0]
+    if {[llength $loads] == 1 && [[[$memory getInst] getMaster] getType] == "BLOCK"} {
+      lappend memory_gates [list $inst $memory]
+    } else {
+      lappend gates [list $inst $loads]
+    }
+  }
+  $iterm disconnect
+}
+
+# LEAVES
+# A leaf is {x y clock-input}. The first cluster of a gate keeps the gate; each other cluster
+# gets a copy with the same enable and test enable.
+set leaves {}
+set buffers 0
+foreach cluster [bisect $registers $leaf_size $leaf_span] {
+  set leaf [new_driver clock_leaf_$buffers [leaf_cell [llength $cluster]] {} {*}[centre $cluster]]
+  foreach point $cluster {
+    [lindex $point 2] connect [[$leaf findITerm X] getNet]
+  }
+  lappend leaves [list {*}[centre $cluster] [$leaf findITerm A]]
+  incr buffers
+}
+set copies 0
+foreach gate $gates {
+  lassign $gate inst loads
+  set first 1
+  foreach cluster [bisect [lmap load $loads {list {*}[position $load] $load}] $gate_size $gate_span] {
+    if {$first} {
+      set copy $inst
+      set first 0
+    } else {
+      incr copies
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_c$copies"]
+      foreach pin {GATE SCE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[[[$inst findITerm GCLK] getNet] getName]_c$copies"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach point $cluster {
+        [lindex $point 2] disconnect
+        [lindex $point 2] connect $net
+      }
+    }
+    $copy swapMaster [[ord::get_db] findMaster $gate_cell]
+    place_at $copy {*}[centre $cluster]
+    lappend leaves [list {*}[centre $cluster] [$copy findITerm CLK]]
+  }
+}
+foreach gate $memory_gates {
+  lassign $gate inst memory
+  $inst swapMaster [[ord::get_db] findMaster $gate_cell]
+  place_at $inst {*}[position $memory]
+  lappend leaves [list {*}[position $memory] [$inst findITerm CLK]]
+}
+utl::info FLW 931 "[llength $leaves] leaves: $buffers buffers, [llength $gates] register clock gates with\
+  $copies copies, [llength $memory_gates] memory gates"
+
+# TAPS, COLUMNS, SPINE AND ROOT
+set taps {}
+foreach group [bisect $leaves $tap_leaves] {
+  set tap [new_driver clock_tap_[llength $taps] [tap_cell [llength $group]] {} {*}[centre $group]]
+  foreach leaf $group {
+    [lindex $leaf 2] connect [[$tap findITerm X] getNet]
+  }
+  lappend taps [list {*}[centre $group] [$tap findITerm A] [llength $group]]
+}
+set columns {}
+foreach group [bisect $taps $column_leaves] {
+  lassign [centre $group] x y
+  set column [new_driver clock_column_[llength $columns] $top_cell {} $x $spine_y]
+  foreach tap $group {
+    [lindex $tap 2] connect [[$column findITerm X] getNet]
+  }
+  lappend columns [list $x $spine_y [$column findITerm A] [weight $group]]
+}
+$clock_net setSigType CLOCK
+set root [new_driver clock_root $top_cell $clock_net $pin_x $pin_y]
+set spines {}
+foreach group [bisect $columns $spine_leaves] {
+  lassign [centre $group] x y
+  set spine [new_driver clock_spine_[llength $spines] $top_cell [[$root findITerm X] getNet] $x $spine_y]
+  foreach column $group {
+    [lindex $column 2] connect [[$spine findITerm X] getNet]
+  }
+  lappend spines $spine
+  utl::info FLW 932 [format "spine driver %d at (%.1f, %.1f) um: %d columns, %d leaves" \
+    [expr {[llength $spines] - 1}] [um $x] [um $spine_y] [llength $group] [weight $group]]
+}
+utl::info FLW 933 "[llength $spines] spine drivers, [llength $columns] column drivers, [llength $taps] taps"
+
+# BALANCE
+# With the wires estimated from the placement at the slow corner, each spine driver, column
+# driver, tap and leaf whose registers all come earlier than the window below the latest takes
+# the next smaller size, level by level from the top. Clock gates, the slowest leaves, keep
+# their size.
+set_propagated_clock [all_clocks]
+proc latest_under {inst} {
+  set latest {}
+  foreach load [input_loads [[clock_output $inst] getNet]] {
+    set below [$load getInst]
+    if {[string match clock_* [$below getName]] || [string match *dlclkp* [[$below getMaster] getName]]} {
+      set arrival [latest_under $below]
+    } else {
+      set name "[string map {\\ {}} [$below getName]]/[[$load getMTerm] getName]"
+      set arrival [get_property [get_pins -of_objects [get_nets [[$load getNet] getName]] \
+        -filter "full_name == $name"] arrival_max_rise]
+    }
+    if {$latest == {} || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+proc smaller {inst} {
+  set master [[$inst getMaster] getName]
+  set least 0
+  if {[string match *dlclkp* $master]} {
+    return 0
+  } else {
+    set steps {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
+    if {[string match clock_leaf_* [$inst getName]]
+        && [llength [input_loads [[$inst findITerm X] getNet]]] > $::clock_leaf_least} {
+      set least 1
+    }
+  }
+  set step [lsearch -exact $steps $master]
+  if {$step > $least} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $steps [expr {$step - 1}]]]
+    return 1
+  }
+  return 0
+}
+
+set levels(spine) $spines
+set levels(column) [lmap column $columns {[lindex $column 2] getInst}]
+set levels(tap) [lmap tap $taps {[lindex $tap 2] getInst}]
+set levels(leaf) [lmap leaf $leaves {[lindex $leaf 2] getInst}]
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  foreach level {spine column tap leaf} {
+    estimate_parasitics -placement
+    set late [lsort -real -index 0 [lmap inst $levels($level) {list [latest_under $inst] $inst}]]
+    set latest [lindex $late end 0]
+    set changed 0
+    foreach pair $late {
+      lassign $pair arrival inst
+      if {$arrival < $latest - $balance_window} {
+        incr changed [smaller $inst]
+      }
+    }
+    utl::info FLW 934 [format "balance round %d, %s level: registers from %.3f to %.3f ns, %d made smaller" \
+      $round $level [lindex $late 0 0] $latest $changed]
+  }
+}
+
+# PADS
+# A tap, then a leaf, whose registers all come earlier than a pad's delay below the latest gets
+# a small buffer in front of it, beside it
+set pads 0
+foreach level {tap leaf} {
+  estimate_parasitics -placement
+  set late [lmap inst $levels($level) {list [latest_under $inst] $inst}]
+  set latest [tcl::mathfunc::max {*}[lmap pair $late {lindex $pair 0}]]
+  set padded 0
+  foreach pair $late {
+    lassign $pair arrival inst
+    if {$arrival < $latest - $pad_delay} {
+      set input [clock_input $inst]
+      set net [$input getNet]
+      $input disconnect
+      set box [$inst getBBox]
+      set pad [new_driver clock_pad_$pads $pad_cell $net [$box xMin] [$box yMin]]
+      $input connect [[$pad findITerm X] getNet]
+      incr pads
+      incr padded
+    }
+  }
+  utl::info FLW 935 [format "%s level: %d padded; latest register at %.3f ns" $level $padded $latest]
+}
+
+# The tree builder builds the ring clock; the nets behind its gates stay as they are
+set ::clock_tree_nets [list ring_clk]
