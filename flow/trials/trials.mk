@@ -79,3 +79,10 @@ TRIAL_LEFS = $(foreach memory,$(FLOW_MEMORIES),$(SRAM_VIEWS)/lef/$(memory).lef)
 outline-trial-traffic: outline-trial-channels
 	python3 flow/trials/traffic.py $(TRIAL_RESULTS)/3_place.def $(TRIAL_REPORTS)/3_place.guide \
 	  $(TRIAL_REPORTS)/3_place_traffic.txt $(TRIAL_LEFS) --profile
+
+# Traffic at the shelf and S's channel mouths of the base's placement, from the guides of
+# make place-congestion
+.PHONY: place-traffic
+place-traffic: place-congestion
+	python3 flow/trials/traffic.py $(FLOW_RESULTS)/3_place.def $(FLOW_REPORTS)/3_place.guide \
+	  $(FLOW_REPORTS)/3_place_traffic.txt $(TRIAL_LEFS) --profile
