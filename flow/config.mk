@@ -74,6 +74,16 @@ export MAX_ROUTING_LAYER = met4
 # Cells need 49 % of the area left by the blockages; a target near that spreads the decoder
 # over the row gaps instead of packing their mouths
 export PLACE_DENSITY = 0.53
+# The placer makes room for wires where its global route passes 85 % of the tracks rather than
+# all of them. Over three seeds the global route of the placement then left 13 to 15 gcell edges
+# over instead of 42 to 97 (run n1).
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
+# Density caps in percent on the shelf above V and on the strip under the DMA pins west of it,
+# for global placement only. Nearly all the shelf's wires join its own cells, which filled its
+# tracks at the block's density (runs n2 and n3).
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/hooks/pre_global_place.tcl
+export SHELF_DENSITY_CAP = 70
+export DMA_STRIP_DENSITY_CAP = 30
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/hooks/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/hooks/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/hooks/post_detail_place.tcl

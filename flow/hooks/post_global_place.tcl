@@ -1,3 +1,11 @@
+# DENSITY CAPS
+# The shelf's caps hold for global placement only
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 source $::env(PROJECT_FLOW)/launch_flags.tcl
 source $::env(PROJECT_FLOW)/spares.tcl
 source $::env(PROJECT_FLOW)/scan_stitch.tcl
