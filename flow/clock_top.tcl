@@ -8,9 +8,11 @@
 #   leaves   a buffer for each cluster of registers, a copy of a clock gate for each cluster of
 #            that gate's registers, and each memory's clock gate beside its clock pin
 # Levels are grouped from the leaves up by halving at the median, so that each driver stands at
-# the centre of what it drives. Then cells whose registers all come early are made smaller, and
-# the earliest taps and leaves get a small pad buffer, so that the registers arrive together.
-# The tree builder builds the ring clock only.
+# the centre of what it drives. With the placement's wires at the slow corner, a driver over its
+# stage budget is then split, cells whose registers all come early are made smaller, and the
+# earliest taps and leaves get a small pad buffer, so that the registers arrive together. The
+# tree builder builds the ring clock only: given the taps' nets, it balanced no net against
+# another, and the registers spread over 1 ns (run record k1).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,6 +37,11 @@ set ::clock_leaf_least 16
 # Cells whose registers all come earlier than the window below the latest are made smaller
 set balance_rounds $::env(CLOCK_BALANCE_ROUNDS)
 set balance_window $::env(CLOCK_BALANCE_WINDOW)
+# Stage budgets at the slow corner with the placement's wires, in ns; a driver over its budget
+# is split
+set budget(spine) $::env(CLOCK_SPINE_BUDGET)
+set budget(column) $::env(CLOCK_COLUMN_BUDGET)
+set budget(tap) $::env(CLOCK_TAP_BUDGET)
 # The least delay of a pad at the slow corner
 set pad_delay 0.35
 
@@ -78,11 +85,12 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# A new buffer at x y, with an output net of its own and its input on net, if given
+# A new buffer at x y, with its input on net, if given, and an output net of its own, named after
+# the clock as the builder names its nets, since the respin's stages find a register's clock so
 proc new_driver {name master_name net x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set output [odb::dbNet_create $block ${name}_net]
+  set output [odb::dbNet_create $block ${name}_core_clk]
   $output setSigType CLOCK
   if {$net != {}} {
     [$inst findITerm A] connect $net
@@ -289,12 +297,61 @@ foreach group [bisect $columns $spine_leaves] {
 }
 utl::info FLW 933 "[llength $spines] spine drivers, [llength $columns] column drivers, [llength $taps] taps"
 
+# SPLITS
+# With the wires estimated from the placement at the slow corner, a spine driver, column driver or
+# tap whose stage (from its parent's output to its own) is over its budget hands half of what it
+# drives, by the same halving, to a new driver of its size beside that half, on the same parent
+set_propagated_clock [all_clocks]
+proc stage_of {inst} {
+  set input [clock_input $inst]
+  set parent {}
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent $iterm
+    }
+  }
+  set out [get_property [get_pins "[$inst getName]/[[[clock_output $inst] getMTerm] getName]"] arrival_max_rise]
+  set from [get_property [get_pins "[[$parent getInst] getName]/[[$parent getMTerm] getName]"] arrival_max_rise]
+  return [expr {$out - $from}]
+}
+set levels(spine) $spines
+set levels(column) [lmap column $columns {[lindex $column 2] getInst}]
+set levels(tap) [lmap tap $taps {[lindex $tap 2] getInst}]
+set splits 0
+foreach level {spine column tap} {
+  estimate_parasitics -placement
+  foreach inst $levels($level) {
+    if {[stage_of $inst] <= $budget($level)} {
+      continue
+    }
+    set children {}
+    foreach load [input_loads [[clock_output $inst] getNet]] {
+      lappend children [list {*}[position $load] $load]
+    }
+    if {[llength $children] < 2} {
+      continue
+    }
+    set halves [bisect $children [expr {[llength $children] - 1}]]
+    set half [lindex $halves end]
+    lassign [centre $half] x y
+    if {$level != "tap"} {
+      set y $spine_y
+    }
+    set twin [new_driver [$inst getName]_s$splits [[$inst getMaster] getName] [[clock_input $inst] getNet] $x $y]
+    foreach child $half {
+      [lindex $child 2] disconnect
+      [lindex $child 2] connect [[$twin findITerm X] getNet]
+    }
+    lappend levels($level) $twin
+    incr splits
+  }
+}
+utl::info FLW 937 "$splits drivers split at their stage budgets"
+
 # BALANCE
-# With the wires estimated from the placement at the slow corner, each spine driver, column
-# driver, tap and leaf whose registers all come earlier than the window below the latest takes
+# Then each spine driver, column driver, tap and leaf whose registers all come earlier than the window below the latest takes
 # the next smaller size, level by level from the top. Clock gates, the slowest leaves, keep
 # their size.
-set_propagated_clock [all_clocks]
 proc latest_under {inst} {
   set latest {}
   foreach load [input_loads [[clock_output $inst] getNet]] {
@@ -333,9 +390,6 @@ proc smaller {inst} {
   return 0
 }
 
-set levels(spine) $spines
-set levels(column) [lmap column $columns {[lindex $column 2] getInst}]
-set levels(tap) [lmap tap $taps {[lindex $tap 2] getInst}]
 set levels(leaf) [lmap leaf $leaves {[lindex $leaf 2] getInst}]
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   foreach level {spine column tap leaf} {
@@ -379,5 +433,14 @@ foreach level {tap leaf} {
   utl::info FLW 935 [format "%s level: %d padded; latest register at %.3f ns" $level $padded $latest]
 }
 
-# The tree builder builds the ring clock; the nets behind its gates stay as they are
+# The tree builder builds the ring clock. The nets behind its gates stay as they are, so each
+# gate takes the larger size to drive its registers.
+set ring_gates 0
+foreach iterm [input_loads [$block findNet ring_clk]] {
+  if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
+    [$iterm getInst] swapMaster [[ord::get_db] findMaster $gate_cell]
+    incr ring_gates
+  }
+}
+utl::info FLW 936 "$ring_gates ring clock gates at $gate_cell"
 set ::clock_tree_nets [list ring_clk]

@@ -84,6 +84,7 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/hooks/pre_global_place.tcl
 export SHELF_DENSITY_CAP = 70
 export DMA_STRIP_DENSITY_CAP = 30
+export PRE_RESIZE_TCL = $(PROJECT_FLOW)/hooks/pre_resize.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/hooks/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/hooks/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/hooks/post_detail_place.tcl
@@ -113,15 +114,20 @@ export FLOW_CONSTRAINTS = $(FLOW_SDC)
 export SHIFT_CONSTRAINTS = $(dir $(FLOW_SDC))ivtc_shift.sdc
 export CLOCK_TRUNK_LAYERS = met3:met4
 export CTS_BUF_LIST = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
-# Leaf clusters: 30 registers within 80 um under a buffer, 12 within 80 um under a gate's copy
+# Leaf clusters: 30 registers within 80 um under a buffer, 8 within 60 um under a gate's copy,
+# whose drive is the weakest of the tree
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 80
-export CLOCK_GATE_SIZE = 12
-export CLOCK_GATE_SPAN = 80
+export CLOCK_GATE_SIZE = 8
+export CLOCK_GATE_SPAN = 60
 # Leaves under a tap, a column driver and a spine driver, at most
 export CLOCK_TAP_LEAVES = 16
 export CLOCK_COLUMN_LEAVES = 100
 export CLOCK_SPINE_LEAVES = 400
+# Stage budgets in ns at the slow corner with the placement's wires; a driver over its budget is split
+export CLOCK_SPINE_BUDGET = 0.55
+export CLOCK_COLUMN_BUDGET = 0.55
+export CLOCK_TAP_BUDGET = 0.55
 # Rounds that make early cells smaller, and the window below the latest register that they keep
 export CLOCK_BALANCE_ROUNDS = 3
 export CLOCK_BALANCE_WINDOW = 0.25

@@ -134,23 +134,35 @@ readme-picture: final
 	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/picture.tcl
 
 # CLOCK TREE CHECK
-# Insertion delay at the slow corner and skew at both, over register and memory clock pins
-CLOCK_MAX_INSERTION = 3.5
+# Insertion delay at the slow corner and skew at both, over register and memory clock pins, and
+# the core clock's stages against their budgets at the slow corner (specification, section Clock
+# tree). The check holds insertion to 3.2 ns, 0.3 ns inside the specification's cap of 3.5 ns.
+CLOCK_MAX_INSERTION = 3.2
 CLOCK_MAX_SKEW = 0.7
+CLOCK_BUDGET = pin=0.25,root=0.65,spine=0.65,column=0.75,tap=0.75,leaf=0.75,wire=0.05
+CLOCK_CASE_BUDGET = pin=0.25,root=0.65,spine=0.65,column=0.75,tap=0.75,leaf=0.01,wire=0.05
 CLOCK_CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 CLOCK_MACRO_LIBS = $(subst $(space),$(comma),$(filter %.lib,$(FLOW_VIEWS)))
 CLOCK_CORNERS = \
 	--corner ss_100C_1v60:slow:$(CLOCK_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib,$(CLOCK_MACRO_LIBS) \
 	--corner ff_n40C_1v95:fast:$(CLOCK_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib,$(CLOCK_MACRO_LIBS)
+CLOCK_LIMITS = --max-insertion $(CLOCK_MAX_INSERTION) --max-skew $(CLOCK_MAX_SKEW) --budget $(CLOCK_BUDGET)
 
 clock-report: final
 	python3 scripts/clock_report.py --netlist $(FLOW_RESULTS)/6_final.v --spef $(FLOW_RESULTS)/6_final.spef \
-	  --sdc constraints/ivtc_func.sdc $(CLOCK_CORNERS) --threads $(FLOW_THREADS) \
-	  --max-insertion $(CLOCK_MAX_INSERTION) --max-skew $(CLOCK_MAX_SKEW) \
-	  --report $(FLOW_REPORTS)/clock_sinks.tsv | tee $(FLOW_REPORTS)/clock_report.txt
+	  --sdc constraints/ivtc_func.sdc $(CLOCK_CORNERS) --threads $(FLOW_THREADS) $(CLOCK_LIMITS) \
+	  --report $(FLOW_REPORTS)/clock_sinks.tsv --levels $(FLOW_REPORTS)/clock_stages.tsv \
+	  | tee $(FLOW_REPORTS)/clock_report.txt
 
-# The check must fail on the same table under a skew limit that no tree meets
+# The check must fail on the same tables under a skew limit and a leaf budget that no tree meets
 clock-report-case: clock-report
 	! python3 scripts/clock_report.py --from-report $(FLOW_REPORTS)/clock_sinks.tsv \
-	  --max-insertion $(CLOCK_MAX_INSERTION) --max-skew 0.01 > $(FLOW_WORK)/clock_case.log
+	  --from-levels $(FLOW_REPORTS)/clock_stages.tsv --max-insertion $(CLOCK_MAX_INSERTION) --max-skew 0.01 \
+	  --budget $(CLOCK_CASE_BUDGET) > $(FLOW_WORK)/clock_case.log 2>&1
 	grep "^FAIL .* skew" $(FLOW_WORK)/clock_case.log
+	grep "^FAIL .* leaf: .* over its budget" $(FLOW_WORK)/clock_case.log
+
+# The clock networks' cells, levels and routed wire
+clock-structure: final
+	CLOCK_DB=$(FLOW_RESULTS)/6_final.odb $(LAYOUT) -exit flow/clock_structure.tcl | grep "^CLOCK\|^CELLS\|^LEVELS" \
+	  | tee $(FLOW_REPORTS)/clock_structure.txt

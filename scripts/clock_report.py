@@ -39,15 +39,105 @@ foreach pin [get_pins -hierarchical */clk*] {{
     puts [format "SINK\\t%s\\tmemory\\t%s\\t%s" [get_name $clock] [get_full_name $pin] [get_property $pin arrival_max_rise]]
   }}
 }}
+
+# The core clock's tree: for each of its registers and memory pins, the arrival at the output of
+# every tree cell on its path, from the pin back to the clock's port
+proc driver_of {{pin}} {{
+  foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {{
+    if {{[get_property $other direction] == "output"}} {{
+      return $other
+    }}
+  }}
+  return {{}}
+}}
+set core [get_clocks -quiet {tree_clock}]
+if {{$core != {{}}}} {{
+  set root_input [get_pins -quiet clock_root/A]
+  if {{$root_input != {{}}}} {{
+    puts [format "ROOT\t%s" [get_property $root_input arrival_max_rise]]
+  }}
+  set sinks [all_registers -rise_clock $core -edge_triggered -clock_pins]
+  foreach pin [get_pins -hierarchical */clk*] {{
+    if {{[string match *sky130_sram_* [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]]
+        && [lsearch -exact [get_property $pin clocks] $core] >= 0}} {{
+      lappend sinks $pin
+    }}
+  }}
+  foreach pin $sinks {{
+    set cell [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
+    if {{[string match *dlclkp* $cell]}} {{
+      continue
+    }}
+    set chain {{}}
+    set here $pin
+    while {{[set driver [driver_of $here]] != {{}}}} {{
+      set inst [get_cells -of_objects $driver]
+      set name [get_full_name $inst]
+      lappend chain "$name=[get_property $driver arrival_max_rise]"
+      set input [get_pins -quiet "[get_full_name $inst]/A"]
+      if {{$input == {{}}}} {{
+        set input [get_pins -quiet "[get_full_name $inst]/CLK"]
+      }}
+      if {{$input == {{}}}} {{
+        break
+      }}
+      set here $input
+    }}
+    puts [format "PATH\t%s\t%s\t%s" [get_full_name $pin] [get_property $pin arrival_max_rise] [join $chain ";"]]
+  }}
+}}
 exit
 """
 
 FIELDS = ["corner", "role", "clock", "kind", "pin", "arrival_ns"]
+LEVEL_FIELDS = ["corner", "role", "pin", "level", "cell", "delay_ns"]
+
+# TREE LEVELS
+# A stage ends at the output of a tree cell and counts from the output of the cell before it, so
+# it holds the wire into the cell; the pin's stage ends at the root's input, and the last at the
+# register. Cells are told by their names; a clock gate or memory gate is a leaf.
+LEVELS = ["pin", "root", "spine", "column", "tap", "leaf", "wire"]
+
+
+def level_of(cell):
+    for prefix, level in (("clock_root", "root"), ("clock_spine_", "spine"), ("clock_column_", "column"),
+                          ("clock_tap_", "tap"), ("clock_leaf_", "leaf")):
+        if cell.startswith(prefix):
+            return level
+    if cell.startswith("clock_pad_"):
+        return "pad"
+    return "leaf"
+
+
+def stages(corner, role, pin, arrival, root_input, chain):
+    """Stage delays along one path; a pad's delay joins the stage of the cell that it feeds."""
+    rows = [{"corner": corner, "role": role, "pin": pin, "level": "pin", "cell": "clock_root",
+             "delay_ns": root_input}]
+    before = root_input
+    pending = 0.0
+    cells = list(reversed(chain))
+    if not cells or cells[0][0] != "clock_root":
+        return None
+    for cell, out in cells:
+        level = level_of(cell)
+        if cell == "clock_root":
+            rows.append({"corner": corner, "role": role, "pin": pin, "level": "root", "cell": cell,
+                         "delay_ns": out - root_input})
+        elif level == "pad":
+            pending += out - before
+        else:
+            rows.append({"corner": corner, "role": role, "pin": pin, "level": level, "cell": cell,
+                         "delay_ns": pending + out - before})
+            pending = 0.0
+        before = out
+    rows.append({"corner": corner, "role": role, "pin": pin, "level": "wire", "cell": pin,
+                 "delay_ns": arrival - before})
+    return rows
 
 
 def measure(corner, role, libs, args):
     script = STA_SCRIPT.format(libs=" ".join(libs), netlist=args.netlist, top=args.top,
-                               spef=args.spef, sdc=os.path.abspath(args.sdc))
+                               spef=args.spef, sdc=os.path.abspath(args.sdc), tree_clock=args.tree_clock)
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
         handle.write(script)
         path = handle.name
@@ -57,7 +147,23 @@ def measure(corner, role, libs, args):
     finally:
         os.unlink(path)
     rows = []
+    levels = []
+    root_input = None
     for line in run.stdout.splitlines():
+        if line.startswith("ROOT\t"):
+            root_input = float(line.split("\t")[1])
+            continue
+        if line.startswith("PATH\t"):
+            _, pin, arrival, chain = line.split("\t")
+            cells = []
+            for part in chain.split(";") if chain else []:
+                cell, value = part.rsplit("=", 1)
+                cells.append((cell, float(value)))
+            path = stages(corner, role, pin, float(arrival), root_input, cells) if root_input is not None else None
+            if path is None:
+                sys.exit(f"FAIL {corner}: the path to {pin} does not start at the tree's root")
+            levels += path
+            continue
         if not line.startswith("SINK\t"):
             continue
         _, clock, kind, pin, arrival = line.split("\t")
@@ -70,7 +176,7 @@ def measure(corner, role, libs, args):
     if run.returncode != 0 or not rows:
         sys.stderr.write(run.stdout[-3000:] + run.stderr[-3000:])
         sys.exit(f"FAIL {corner}: the timer ended with {run.returncode} and {len(rows)} clock pins")
-    return rows
+    return rows, levels
 
 
 def judge(rows, max_insertion, max_skew):
@@ -106,6 +212,37 @@ def judge(rows, max_insertion, max_skew):
     return failures
 
 
+def judge_levels(levels, budget):
+    """Each stage's longest delay at the slow corner against its budget, and the range at each corner."""
+    failures = 0
+    print(f"{'corner':<14} {'stage':<8} {'paths':>6} {'shortest':>9} {'longest':>9} {'budget':>7}  longest at")
+    groups = {}
+    for row in levels:
+        groups.setdefault((row["corner"], row["role"], row["level"]), []).append(row)
+    corners = sorted({(row["corner"], row["role"]) for row in levels})
+    for corner, role in corners:
+        for level in LEVELS:
+            group = groups.get((corner, role, level), [])
+            if not group:
+                print(f"FAIL {corner}: no path has a {level} stage")
+                failures += 1
+                continue
+            short = min(group, key=lambda row: row["delay_ns"])
+            long = max(group, key=lambda row: row["delay_ns"])
+            limit = budget.get(level) if role == "slow" else None
+            shown = f"{limit:>7.3f}" if limit is not None else f"{'':>7}"
+            print(f"{corner:<14} {level:<8} {len(group):>6} {short['delay_ns']:>9.3f} {long['delay_ns']:>9.3f} "
+                  f"{shown}  {long['cell']}")
+            if limit is not None and long["delay_ns"] > limit:
+                print(f"FAIL {corner} {level}: {long['delay_ns']:.3f} ns at {long['cell']} on the way to "
+                      f"{long['pin']} is over its budget of {limit:.3f} ns")
+                failures += 1
+    if not any(role == "slow" for _, role in corners):
+        print("FAIL: no slow corner in the stage table")
+        failures += 1
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description="Clock insertion delay and skew over register and memory clock pins")
     parser.add_argument("--netlist")
@@ -118,16 +255,36 @@ def main():
     parser.add_argument("--from-report", help="judge this table instead of timing the layout")
     parser.add_argument("--max-insertion", type=float, required=True, help="ns, at the slow corner")
     parser.add_argument("--max-skew", type=float, required=True, help="ns, at every corner")
+    parser.add_argument("--tree-clock", default="core_clk", help="the clock whose tree is built by stages")
+    parser.add_argument("--budget", help="stage budgets at the slow corner in ns, as pin=0.3,root=0.6,...")
+    parser.add_argument("--levels", help="table of every stage on every path, written after timing")
+    parser.add_argument("--from-levels", help="judge this stage table instead of timing the layout")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
+    budget = {}
+    if args.budget:
+        for item in args.budget.split(","):
+            level, value = item.split("=")
+            if level not in LEVELS:
+                parser.error(f"--budget: unknown stage {level}")
+            budget[level] = float(value)
+        missing = [level for level in LEVELS if level not in budget]
+        if missing:
+            parser.error(f"--budget: no budget for {', '.join(missing)}")
+    levels = []
     if args.from_report:
         with open(args.from_report) as handle:
             rows = list(csv.DictReader(handle, delimiter="\t"))
         for row in rows:
             row["arrival_ns"] = float(row["arrival_ns"])
+        if args.from_levels:
+            with open(args.from_levels) as handle:
+                levels = list(csv.DictReader(handle, delimiter="\t"))
+            for row in levels:
+                row["delay_ns"] = float(row["delay_ns"])
     else:
         if not (args.netlist and args.spef and args.sdc and args.corner):
             parser.error("timing needs --netlist, --spef, --sdc and --corner")
@@ -139,7 +296,14 @@ def main():
             name, role, libs = corner.split(":", 2)
             if role not in ("slow", "fast"):
                 parser.error(f"corner {name}: role must be slow or fast")
-            rows += measure(name, role, libs.split(","), args)
+            corner_rows, corner_levels = measure(name, role, libs.split(","), args)
+            rows += corner_rows
+            levels += corner_levels
+        if args.levels:
+            with open(args.levels, "w", newline="") as handle:
+                writer = csv.DictWriter(handle, LEVEL_FIELDS, delimiter="\t", lineterminator="\n")
+                writer.writeheader()
+                writer.writerows(levels)
         if args.report:
             with open(args.report, "w", newline="") as handle:
                 writer = csv.DictWriter(handle, FIELDS, delimiter="\t", lineterminator="\n")
@@ -147,11 +311,17 @@ def main():
                 writer.writerows(rows)
 
     failures = judge(rows, args.max_insertion, args.max_skew)
+    if budget:
+        if not levels:
+            print("FAIL: stage budgets given, but no stage table")
+            failures += 1
+        else:
+            failures += judge_levels(levels, budget)
     if failures:
         print(f"CLOCKS FAIL: {failures} limit(s) broken")
         return 1
     print(f"CLOCKS PASS: insertion at most {args.max_insertion} ns at the slow corner, "
-          f"skew at most {args.max_skew} ns")
+          f"skew at most {args.max_skew} ns" + (", every stage within its budget" if budget else ""))
     return 0
 
 

@@ -150,6 +150,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 974 "$kept clock tree cells and gates kept through repair"
 
+# TEST PINS
+# The clock gates' copies take test_mode at their test enables, so the test pins' nets are
+# repaired again with the pins free, as before placement's repair
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $::env(SLEW_MARGIN)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+
 # REPAIR
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 \
   -match_cell_footprint

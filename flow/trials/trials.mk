@@ -86,3 +86,16 @@ outline-trial-traffic: outline-trial-channels
 place-traffic: place-congestion
 	python3 flow/trials/traffic.py $(FLOW_RESULTS)/3_place.def $(FLOW_REPORTS)/3_place.guide \
 	  $(FLOW_REPORTS)/3_place_traffic.txt $(TRIAL_LEFS) --profile
+
+# CLOCK TREE AGAINST PLACEMENT
+# The base rebuilt with a placement density 0.02 over the 0.56 that the placer takes for the base,
+# as a late netlist change would move its cells, to the clock report; the insertion and skew of
+# the tree should move by at most 0.1 ns. The stages' stamps do not see the density, so the trial
+# starts from an empty folder.
+DENSE_WORK ?= $(abspath build/flow-dense)
+DENSE_PLACE_DENSITY ?= 0.58
+
+.PHONY: clock-dense
+clock-dense:
+	rm -rf $(DENSE_WORK)
+	$(MAKE) --no-print-directory clock-report FLOW_WORK=$(DENSE_WORK) PLACE_DENSITY=$(DENSE_PLACE_DENSITY)

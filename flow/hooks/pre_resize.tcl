@@ -1,0 +1,4 @@
+# TEST PINS
+# Both modes hold scan_en and test_mode constant, so the timer passes over their nets. Their
+# buffer trees are built here with the pins free; the next stage reads the constraints again.
+unset_case_analysis [get_ports {scan_en test_mode}]
