@@ -93,9 +93,9 @@ own-checks-respin: eco-respin
 
 clock-report-respin:
 	python3 scripts/clock_report.py --netlist $(RESPIN_RESULTS)/6_final.v --spef $(RESPIN_RESULTS)/6_final.spef \
-	  --sdc constraints/ivtc_func.sdc $(CLOCK_CORNERS) --threads $(FLOW_THREADS) \
-	  --max-insertion $(CLOCK_MAX_INSERTION) --max-skew $(CLOCK_MAX_SKEW) \
-	  --report $(RESPIN_REPORTS)/clock_sinks.tsv | tee $(RESPIN_REPORTS)/clock_report.txt
+	  --sdc constraints/ivtc_func.sdc $(CLOCK_CORNERS) --threads $(FLOW_THREADS) $(CLOCK_LIMITS) \
+	  --report $(RESPIN_REPORTS)/clock_sinks.tsv --levels $(RESPIN_REPORTS)/clock_stages.tsv \
+	  | tee $(RESPIN_REPORTS)/clock_report.txt
 
 # BAD CASES
 # Each check must fail on its case, with at least the items that the case lists.
