@@ -1,6 +1,6 @@
 # CLOCK STRUCTURE
-# Counts the clock networks of a layout: cells by kind and size, levels from each clock pin to
-# its registers and memories, and the routed wire of the clock nets. Reads the database named by
+# Counts the clock networks of a layout: cells by kind and size, the cells between each clock pin
+# and its registers and memories (antenna diodes aside), and the routed wire of the clock nets. Reads the database named by
 # CLOCK_DB and changes nothing.
 read_db $::env(CLOCK_DB)
 set block [ord::get_db_block]
@@ -34,6 +34,9 @@ foreach clock {core_clk ring_clk} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
+        if {[string match *diode* $master]} {
+          continue
+        }
         set output {}
         if {[regexp {__(buf|clkbuf|clkinv|inv|clkdlybuf4s[0-9]+)_[0-9]+$} $master]} {
           set output [$inst findITerm X]

@@ -25,7 +25,8 @@ set pad_cell sky130_fd_sc_hd__buf_2
 set tap_leaves $::env(CLOCK_TAP_LEAVES)
 set column_leaves $::env(CLOCK_COLUMN_LEAVES)
 set spine_leaves $::env(CLOCK_SPINE_LEAVES)
-# Registers under a leaf buffer and a gate copy, and their span in x and y, at most
+# Registers under a leaf buffer and a gate copy (on either clock), and their span in x and y, at
+# most
 set leaf_size $::env(CTS_CLUSTER_SIZE)
 set leaf_span [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu}]
 set gate_size $::env(CLOCK_GATE_SIZE)
@@ -433,14 +434,44 @@ foreach level {tap leaf} {
   utl::info FLW 935 [format "%s level: %d padded; latest register at %.3f ns" $level $padded $latest]
 }
 
-# The tree builder builds the ring clock. The nets behind its gates stay as they are, so each
-# gate takes the larger size to drive its registers.
+# RING CLOCK
+# The tree builder builds the ring clock, and the nets behind its gates stay as they are. Each
+# ring gate's registers therefore fall into clusters of at most 8 within 60 um, the gate keeping
+# the first and a copy of it driving each other, all at the larger size.
+set ring_net [$block findNet ring_clk]
 set ring_gates 0
-foreach iterm [input_loads [$block findNet ring_clk]] {
-  if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
-    [$iterm getInst] swapMaster [[ord::get_db] findMaster $gate_cell]
-    incr ring_gates
+set ring_copies 0
+foreach iterm [input_loads $ring_net] {
+  set inst [$iterm getInst]
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr ring_gates
+  set loads [input_loads [[$inst findITerm GCLK] getNet]]
+  set first 1
+  foreach cluster [bisect [lmap load $loads {list {*}[position $load] $load}] $gate_size $gate_span] {
+    if {$first} {
+      set copy $inst
+      set first 0
+    } else {
+      incr copies
+      incr ring_copies
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_c$copies"]
+      foreach pin {GATE SCE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$copy findITerm CLK] connect $ring_net
+      set net [odb::dbNet_create $block "[[[$inst findITerm GCLK] getNet] getName]_c$copies"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach point $cluster {
+        [lindex $point 2] disconnect
+        [lindex $point 2] connect $net
+      }
+    }
+    $copy swapMaster [[ord::get_db] findMaster $gate_cell]
+    place_at $copy {*}[centre $cluster]
   }
 }
-utl::info FLW 936 "$ring_gates ring clock gates at $gate_cell"
+utl::info FLW 936 "$ring_gates ring clock gates with $ring_copies copies"
 set ::clock_tree_nets [list ring_clk]

@@ -113,6 +113,7 @@ export FLOW_CONSTRAINTS = $(FLOW_SDC)
 # Shift mode is checked at its own period after the tree and in the final report
 export SHIFT_CONSTRAINTS = $(dir $(FLOW_SDC))ivtc_shift.sdc
 export CLOCK_TRUNK_LAYERS = met3:met4
+export CLOCK_TOP_SCRIPT ?= $(PROJECT_FLOW)/clock_top.tcl
 export CTS_BUF_LIST = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
 # Leaf clusters: 30 registers within 80 um under a buffer, 8 within 60 um under a gate's copy,
 # whose drive is the weakest of the tree

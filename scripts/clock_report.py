@@ -52,9 +52,8 @@ proc driver_of {{pin}} {{
 }}
 set core [get_clocks -quiet {tree_clock}]
 if {{$core != {{}}}} {{
-  set root_input [get_pins -quiet clock_root/A]
-  if {{$root_input != {{}}}} {{
-    puts [format "ROOT\t%s" [get_property $root_input arrival_max_rise]]
+  foreach root_input [get_pins -quiet clock_root*/A] {{
+    puts [format "ROOT\t%s\t%s" [get_full_name [get_cells -of_objects $root_input]] [get_property $root_input arrival_max_rise]]
   }}
   set sinks [all_registers -rise_clock $core -edge_triggered -clock_pins]
   foreach pin [get_pins -hierarchical */clk*] {{
@@ -95,7 +94,8 @@ LEVEL_FIELDS = ["corner", "role", "pin", "level", "cell", "delay_ns"]
 # TREE LEVELS
 # A stage ends at the output of a tree cell and counts from the output of the cell before it, so
 # it holds the wire into the cell; the pin's stage ends at the root's input, and the last at the
-# register. Cells are told by their names; a clock gate or memory gate is a leaf.
+# register. Cells are told by their names; a clock gate on the trunk stands for a spine driver,
+# and any other clock gate or memory gate is a leaf.
 LEVELS = ["pin", "root", "spine", "column", "tap", "leaf", "wire"]
 
 
@@ -109,18 +109,24 @@ def level_of(cell):
     return "leaf"
 
 
-def stages(corner, role, pin, arrival, root_input, chain):
+def stages(corner, role, pin, arrival, root_inputs, chain):
     """Stage delays along one path; a pad's delay joins the stage of the cell that it feeds."""
-    rows = [{"corner": corner, "role": role, "pin": pin, "level": "pin", "cell": "clock_root",
+    cells = list(reversed(chain))
+    if not cells or cells[0][0] not in root_inputs:
+        return None
+    root_input = root_inputs[cells[0][0]]
+    rows = [{"corner": corner, "role": role, "pin": pin, "level": "pin", "cell": cells[0][0],
              "delay_ns": root_input}]
     before = root_input
     pending = 0.0
-    cells = list(reversed(chain))
-    if not cells or cells[0][0] != "clock_root":
-        return None
+    parent = None
     for cell, out in cells:
         level = level_of(cell)
-        if cell == "clock_root":
+        # A gate on the trunk stands where a spine driver does
+        if parent in root_inputs and not cell.startswith("clock_"):
+            level = "spine"
+        parent = cell
+        if cell in root_inputs:
             rows.append({"corner": corner, "role": role, "pin": pin, "level": "root", "cell": cell,
                          "delay_ns": out - root_input})
         elif level == "pad":
@@ -148,10 +154,11 @@ def measure(corner, role, libs, args):
         os.unlink(path)
     rows = []
     levels = []
-    root_input = None
+    root_inputs = {}
     for line in run.stdout.splitlines():
         if line.startswith("ROOT\t"):
-            root_input = float(line.split("\t")[1])
+            _, cell, value = line.split("\t")
+            root_inputs[cell] = float(value)
             continue
         if line.startswith("PATH\t"):
             _, pin, arrival, chain = line.split("\t")
@@ -159,7 +166,7 @@ def measure(corner, role, libs, args):
             for part in chain.split(";") if chain else []:
                 cell, value = part.rsplit("=", 1)
                 cells.append((cell, float(value)))
-            path = stages(corner, role, pin, float(arrival), root_input, cells) if root_input is not None else None
+            path = stages(corner, role, pin, float(arrival), root_inputs, cells)
             if path is None:
                 sys.exit(f"FAIL {corner}: the path to {pin} does not start at the tree's root")
             levels += path

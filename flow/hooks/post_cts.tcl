@@ -152,9 +152,10 @@ utl::info FLW 974 "$kept clock tree cells and gates kept through repair"
 
 # TEST PINS
 # The clock gates' copies take test_mode at their test enables, so the test pins' nets are
-# repaired again with the pins free, as before placement's repair
+# repaired again with the pins free, as before placement's repair. The antenna diodes that come
+# after global routing load these long nets, so they keep a larger margin.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_design -slew_margin [expr {$::env(SLEW_MARGIN) + 20}]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 

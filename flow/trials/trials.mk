@@ -99,3 +99,11 @@ DENSE_PLACE_DENSITY ?= 0.58
 clock-dense:
 	rm -rf $(DENSE_WORK)
 	$(MAKE) --no-print-directory clock-report FLOW_WORK=$(DENSE_WORK) PLACE_DENSITY=$(DENSE_PLACE_DENSITY)
+
+# The trial of the tree with the wide clock gates on a trunk of their own, to the clock report
+GATED_WORK ?= $(abspath build/flow-gated)
+
+.PHONY: clock-gated-trunk
+clock-gated-trunk:
+	$(MAKE) --no-print-directory clock-report FLOW_WORK=$(GATED_WORK) \
+	  CLOCK_TOP_SCRIPT=$(abspath flow/trials/clock_gated_trunk.tcl)

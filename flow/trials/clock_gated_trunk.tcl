@@ -1,0 +1,548 @@
+# CORE CLOCK TREE, GATES ON THE TRUNK (TRIAL)
+# A trial of the base's tree (flow/clock_top.tcl) that keeps each wide clock gate high, on a
+# trunk of its own, for the clock's power: run record k1, runs k1d1 to k1d4. Settings that the
+# base does not use have their trial values here.
+foreach {name value} {CLOCK_WIDE_GATE_SPAN 1300 CLOCK_GATED_TAP_SPAN 200} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $value
+  }
+}
+# The core_clk tree is built here, before the tree builder, from the pin, the memories and the
+# placed sinks (specification, section Clock tree):
+#   root     a driver beside the pin; the trunk runs from it up the row gap to the spine, and a
+#            second root beside it takes the wide gates' trunk
+#   spine    drivers on the band's middle line, each for a quarter or so of the leaves
+#   columns  drivers on the spine, each for about a hundred leaves
+#   taps     a driver at the centre of at most sixteen leaves
+#   leaves   a buffer for each cluster of registers, and each memory's clock gate beside its pin
+#   gates    a register clock gate whose registers spread wide hangs on the trunk beside the spine
+#            drivers and heads a subtree of its own: a buffer as its column driver, taps and
+#            leaves; a gate whose registers fit a leaf cluster is a leaf
+# Levels are grouped from the leaves up by halving at the median, so that each driver stands at
+# the centre of what it drives. With the placement's wires at the slow corner, a driver over its
+# stage budget is then split, cells whose registers all come early are made smaller, and the
+# earliest taps and leaves get a small pad buffer, so that the registers arrive together. The
+# tree builder builds the ring clock only: given the taps' nets, it balanced no net against
+# another, and the registers spread over 1 ns (run record k1).
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_name core_clk
+set top_cell sky130_fd_sc_hd__buf_16
+# Two roots share the pin, so they take the cell with half the input load
+set root_cell sky130_fd_sc_hd__clkbuf_16
+set gate_cell sky130_fd_sc_hd__sdlclkp_4
+set pad_cell sky130_fd_sc_hd__buf_2
+
+# Leaves under a tap, a column driver and a spine driver, at most
+set tap_leaves $::env(CLOCK_TAP_LEAVES)
+set column_leaves $::env(CLOCK_COLUMN_LEAVES)
+set spine_leaves $::env(CLOCK_SPINE_LEAVES)
+# Registers under a leaf buffer, and under a copy of a ring clock gate, and their span in x and
+# y, at most; the span of a wide gate's registers, beyond which they go to a copy of the gate
+set leaf_size $::env(CTS_CLUSTER_SIZE)
+set leaf_span [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu}]
+set gate_size $::env(CLOCK_GATE_SIZE)
+set gate_span [expr {$::env(CLOCK_GATE_SPAN) * $dbu}]
+set wide_span [expr {$::env(CLOCK_WIDE_GATE_SPAN) * $dbu}]
+# A wide gate's registers are sparse, so its taps' leaves span at most this far in x and y
+set gated_tap_span [expr {$::env(CLOCK_GATED_TAP_SPAN) * $dbu}]
+# Leaf buffer sizes by registers: up to 8 on buf_4, up to 16 on buf_8, up to 24 on buf_12
+set ::clock_leaf_sizes {8 4 16 8 24 12}
+# A leaf buffer with more registers than this stays at buf_8 or larger
+set ::clock_leaf_least 16
+# Cells whose registers all come earlier than the window below the latest are made smaller
+set balance_rounds $::env(CLOCK_BALANCE_ROUNDS)
+set balance_window $::env(CLOCK_BALANCE_WINDOW)
+# Stage budgets at the slow corner with the placement's wires, in ns; a driver over its budget
+# is split
+set budget(spine) $::env(CLOCK_SPINE_BUDGET)
+set budget(column) $::env(CLOCK_COLUMN_BUDGET)
+set budget(tap) $::env(CLOCK_TAP_BUDGET)
+# The least delay of a pad at the slow corner
+set pad_delay 0.35
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc leaf_cell {registers} {
+  foreach {limit size} $::clock_leaf_sizes {
+    if {$registers <= $limit} {
+      return sky130_fd_sc_hd__buf_$size
+    }
+  }
+  return sky130_fd_sc_hd__buf_16
+}
+
+proc tap_cell {leaves} {
+  return sky130_fd_sc_hd__buf_[expr {$leaves <= 8 ? 12 : 16}]
+}
+
+# Rows are cut under the memories and hard blockages, so the nearest row point is a legal place
+set ::clock_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend ::clock_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc place_at {inst x y} {
+  set best {}
+  foreach box $::clock_rows {
+    lassign $box x0 y0 x1 y1
+    set px [expr {min(max($x, $x0), $x1 - 10000)}]
+    set py [expr {min(max($y, $y0), $y1)}]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best == {} || $distance < $best_distance} {
+      set best [list $px $y0]
+      set best_distance $distance
+    }
+  }
+  $inst setLocation {*}[lmap value $best {expr {int($value)}}]
+  $inst setPlacementStatus PLACED
+}
+
+# A new buffer at x y, with its input on net, if given, and an output net of its own, named after
+# the clock as the builder names its nets, since the respin's stages find a register's clock so
+proc new_driver {name master_name net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set output [odb::dbNet_create $block ${name}_core_clk]
+  $output setSigType CLOCK
+  if {$net != {}} {
+    [$inst findITerm A] connect $net
+  }
+  [$inst findITerm X] connect $output
+  place_at $inst $x $y
+  return $inst
+}
+
+proc position {iterm} {
+  return [lrange [$iterm getAvgXY] 1 2]
+}
+
+proc centre {points} {
+  set sx 0.0
+  set sy 0.0
+  foreach point $points {
+    set sx [expr {$sx + [lindex $point 0]}]
+    set sy [expr {$sy + [lindex $point 1]}]
+  }
+  return [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads $load
+    }
+  }
+  return $loads
+}
+
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match *dlclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+proc clock_output {inst} {
+  return [$inst findITerm [expr {[string match *dlclkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]]
+}
+
+# Halves a list of {x y item ?weight?} at the median weight of its longer side until each part
+# weighs at most size and spans at most span dbu in x and in y
+proc weight {points} {
+  set total 0
+  foreach point $points {
+    incr total [expr {[llength $point] > 3 ? [lindex $point 3] : 1}]
+  }
+  return $total
+}
+
+proc bisect {points size {span 0}} {
+  if {$points == {}} {
+    return {}
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] < 2 || [weight $points] <= $size && ($span == 0 || max($dx, $dy) <= $span)} {
+    return [list $points]
+  }
+  set sorted [lsort -real -index [expr {$dx >= $dy ? 0 : 1}] $points]
+  set half [expr {[weight $points] / 2.0}]
+  set sum 0
+  set cut 1
+  foreach point [lrange $sorted 0 end-1] {
+    incr sum [expr {[llength $point] > 3 ? [lindex $point 3] : 1}]
+    if {$sum >= $half} {
+      break
+    }
+    incr cut
+  }
+  return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+    [bisect [lrange $sorted $cut end] $size $span]]
+}
+
+# FLOORPLAN
+# The spine runs along the middle of the band, between the tops of the memories beside the pin's
+# row gap and the bottoms of the other row
+set core [$block getCoreArea]
+set pin [$block findBTerm $clock_name]
+lassign [$pin getFirstPinLocation] found pin_x pin_y
+set clock_net [$pin getNet]
+set south_top [$core yMin]
+set north_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] != "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] < [$core yMin] + 50 * $dbu} {
+    if {[$box xMin] <= $pin_x + 100 * $dbu && [$box xMax] >= $pin_x - 100 * $dbu} {
+      set south_top [expr {max($south_top, [$box yMax])}]
+    }
+  } elseif {[$box yMax] > [$core yMax] - 50 * $dbu} {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  }
+}
+set spine_y [expr {($south_top + $north_bottom) / 2}]
+utl::info FLW 930 [format "pin at (%.1f, %.1f) um; band from y %.1f to %.1f um, spine at y %.1f um" \
+  [um $pin_x] [um $pin_y] [um $south_top] [um $north_bottom] [um $spine_y]]
+
+# SINKS
+# Every input on the clock's net before the tree is a register or a clock gate
+set registers {}
+set gates {}
+set memory_gates {}
+foreach iterm [input_loads $clock_net] {
+  set inst [$iterm getInst]
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+    lappend registers [list {*}[position $iterm] $iterm]
+  } else {
+    set loads [input_loads [[$inst findITerm GCLK] getNet]]
+    set memory [lindex $loads 0]
+    if {[llength $loads] == 1 && [[[$memory getInst] getMaster] getType] == "BLOCK"} {
+      lappend memory_gates [list $inst $memory]
+    } else {
+      lappend gates [list $inst $loads]
+    }
+  }
+  $iterm disconnect
+}
+
+# LEAVES AND TAPS
+# A leaf is {x y clock-input}: a buffer for each cluster of registers, or a memory's gate beside
+# its clock pin. A tap is {x y clock-input leaves}: a buffer at the centre of its leaves.
+set ::clock_buffers 0
+set ::clock_leaf_size $leaf_size
+set ::clock_leaf_span $leaf_span
+set ::clock_tap_leaves $tap_leaves
+proc make_leaves {registers} {
+  set leaves {}
+  foreach cluster [bisect $registers $::clock_leaf_size $::clock_leaf_span] {
+    set leaf [new_driver clock_leaf_$::clock_buffers [leaf_cell [llength $cluster]] {} {*}[centre $cluster]]
+    incr ::clock_buffers
+    foreach point $cluster {
+      [lindex $point 2] disconnect
+      [lindex $point 2] connect [[$leaf findITerm X] getNet]
+    }
+    lappend leaves [list {*}[centre $cluster] [$leaf findITerm A]]
+  }
+  return $leaves
+}
+
+set ::clock_taps 0
+proc make_taps {leaves {span 0}} {
+  set taps {}
+  foreach group [bisect $leaves $::clock_tap_leaves $span] {
+    set tap [new_driver clock_tap_$::clock_taps [tap_cell [llength $group]] {} {*}[centre $group]]
+    incr ::clock_taps
+    foreach leaf $group {
+      [lindex $leaf 2] connect [[$tap findITerm X] getNet]
+    }
+    lappend taps [list {*}[centre $group] [$tap findITerm A] [llength $group]]
+  }
+  return $taps
+}
+
+# A register clock gate whose registers fit one leaf cluster is a leaf itself; the others head
+# subtrees of their own (see GATED SUBTREES)
+set wide_gates {}
+set leaves [make_leaves $registers]
+foreach gate $gates {
+  lassign $gate inst loads
+  if {[llength [bisect [lmap load $loads {list {*}[position $load] $load}] $leaf_size $leaf_span]] > 1} {
+    lappend wide_gates $gate
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $gate_cell]
+  place_at $inst {*}[centre [lmap load $loads {position $load}]]
+  lappend leaves [list {*}[centre [lmap load $loads {position $load}]] [$inst findITerm CLK]]
+}
+foreach gate $memory_gates {
+  lassign $gate inst memory
+  $inst swapMaster [[ord::get_db] findMaster $gate_cell]
+  place_at $inst {*}[position $memory]
+  lappend leaves [list {*}[position $memory] [$inst findITerm CLK]]
+}
+set taps [make_taps $leaves]
+set all_leaves $leaves
+set all_taps $taps
+
+# COLUMNS, SPINE AND ROOT
+# A column is {x y clock-input leaves taps' centre}
+set columns {}
+foreach group [bisect $taps $column_leaves] {
+  lassign [centre $group] x y
+  set column [new_driver clock_column_[llength $columns] $top_cell {} $x $spine_y]
+  foreach tap $group {
+    [lindex $tap 2] connect [[$column findITerm X] getNet]
+  }
+  lappend columns [list $x $spine_y [$column findITerm A] [weight $group] [list $x $y]]
+}
+$clock_net setSigType CLOCK
+set root [new_driver clock_root $root_cell $clock_net $pin_x $pin_y]
+set spines {}
+set regions {}
+foreach group [bisect $columns $spine_leaves] {
+  lassign [centre $group] x y
+  set spine [new_driver clock_spine_[llength $spines] $top_cell [[$root findITerm X] getNet] $x $spine_y]
+  foreach column $group {
+    [lindex $column 2] connect [[$spine findITerm X] getNet]
+  }
+  lappend spines $spine
+  lappend regions [centre [lmap column $group {lindex $column 4}]]
+  utl::info FLW 932 [format "spine driver %d at (%.1f, %.1f) um: %d columns, %d leaves" \
+    [expr {[llength $spines] - 1}] [um $x] [um $spine_y] [llength $group] [weight $group]]
+}
+
+# GATED SUBTREES
+# A gate whose registers spread wider than a leaf cluster hangs on a trunk of its own from a
+# second root beside the pin, on the spine at the centre of its registers, so that its subtree toggles only while it
+# is open. A buffer beside it drives taps and leaves of the gate's own, as a column driver does,
+# and the path from the pin holds as many cells as a free register's. Registers that lie farther
+# apart than the gate span go to a copy of the gate with the same enable and test enable.
+set gate_root [new_driver clock_root_gates $root_cell $clock_net $pin_x $pin_y]
+set copies 0
+set gated_columns {}
+foreach gate $wide_gates {
+  lassign $gate inst loads
+  set first 1
+  foreach group [bisect [lmap load $loads {list {*}[position $load] $load}] [llength $loads] $wide_span] {
+    if {$first} {
+      set copy $inst
+      set net [[$inst findITerm GCLK] getNet]
+      set first 0
+    } else {
+      incr copies
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_c$copies"]
+      foreach pin {GATE SCE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[[[$inst findITerm GCLK] getNet] getName]_c$copies"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+    }
+    $copy swapMaster [[ord::get_db] findMaster $gate_cell]
+    set gated_leaves [make_leaves $group]
+    set gated_taps [make_taps $gated_leaves $gated_tap_span]
+    lassign [centre $gated_taps] x y
+    place_at $copy $x $spine_y
+    [$copy findITerm CLK] connect [[$gate_root findITerm X] getNet]
+    set buffer [new_driver clock_column_g[llength $gated_columns] $top_cell $net $x $spine_y]
+    foreach tap $gated_taps {
+      [lindex $tap 2] connect [[$buffer findITerm X] getNet]
+    }
+    lappend gated_columns [list $x $spine_y [$buffer findITerm A]]
+    lappend all_leaves {*}$gated_leaves
+    lappend all_taps {*}$gated_taps
+  }
+}
+utl::info FLW 931 "[llength $all_leaves] leaves ($::clock_buffers buffers, [expr {[llength $gates] - [llength $wide_gates]}]\
+  register gates, [llength $memory_gates] memory gates), [llength $all_taps] taps; [llength $wide_gates] wide gates\
+  with $copies copies on the trunk"
+utl::info FLW 933 "[llength $spines] spine drivers, [llength $columns] column drivers"
+
+# SPLITS
+# With the wires estimated from the placement at the slow corner, a spine driver, column driver or
+# tap whose stage (from its parent's output to its own) is over its budget hands half of what it
+# drives, by the same halving, to a new driver of its size beside that half, on the same parent
+set_propagated_clock [all_clocks]
+proc stage_of {inst} {
+  set input [clock_input $inst]
+  set parent {}
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent $iterm
+    }
+  }
+  set out [get_property [get_pins "[$inst getName]/[[[clock_output $inst] getMTerm] getName]"] arrival_max_rise]
+  set from [get_property [get_pins "[[$parent getInst] getName]/[[$parent getMTerm] getName]"] arrival_max_rise]
+  return [expr {$out - $from}]
+}
+set levels(spine) $spines
+set levels(column) [lmap column [concat $columns $gated_columns] {[lindex $column 2] getInst}]
+set levels(tap) [lmap tap $all_taps {[lindex $tap 2] getInst}]
+set splits 0
+foreach level {column tap} {
+  estimate_parasitics -placement
+  foreach inst $levels($level) {
+    if {[stage_of $inst] <= $budget($level)} {
+      continue
+    }
+    set children {}
+    foreach load [input_loads [[clock_output $inst] getNet]] {
+      lappend children [list {*}[position $load] $load]
+    }
+    if {[llength $children] < 2} {
+      continue
+    }
+    set halves [bisect $children [expr {[llength $children] - 1}]]
+    set half [lindex $halves end]
+    lassign [centre $half] x y
+    if {$level != "tap"} {
+      set y $spine_y
+    }
+    # A wide gate's buffer keeps its twin beside it, so that the gate drives no long wire
+    if {[string match clock_column_g* [$inst getName]]} {
+      lassign [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]] x y
+    }
+    set twin [new_driver [$inst getName]_s$splits [[$inst getMaster] getName] [[clock_input $inst] getNet] $x $y]
+    foreach child $half {
+      [lindex $child 2] disconnect
+      [lindex $child 2] connect [[$twin findITerm X] getNet]
+    }
+    lappend levels($level) $twin
+    incr splits
+  }
+}
+utl::info FLW 937 "$splits drivers split at their stage budgets"
+
+# BALANCE
+# Then each spine driver, column driver, tap and leaf whose registers all come earlier than the window below the latest takes
+# the next smaller size, level by level from the top. Clock gates, the slowest leaves, keep
+# their size.
+proc latest_under {inst} {
+  set latest {}
+  foreach load [input_loads [[clock_output $inst] getNet]] {
+    set below [$load getInst]
+    if {[string match clock_* [$below getName]] || [string match *dlclkp* [[$below getMaster] getName]]} {
+      set arrival [latest_under $below]
+    } else {
+      set name "[string map {\\ {}} [$below getName]]/[[$load getMTerm] getName]"
+      set arrival [get_property [get_pins -of_objects [get_nets [[$load getNet] getName]] \
+        -filter "full_name == $name"] arrival_max_rise]
+    }
+    if {$latest == {} || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+proc smaller {inst} {
+  set master [[$inst getMaster] getName]
+  set least 0
+  if {[string match *dlclkp* $master]} {
+    return 0
+  } else {
+    set steps {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
+    if {[string match clock_leaf_* [$inst getName]]
+        && [llength [input_loads [[$inst findITerm X] getNet]]] > $::clock_leaf_least} {
+      set least 1
+    }
+  }
+  set step [lsearch -exact $steps $master]
+  if {$step > $least} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $steps [expr {$step - 1}]]]
+    return 1
+  }
+  return 0
+}
+
+set levels(leaf) [lmap leaf $all_leaves {[lindex $leaf 2] getInst}]
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  foreach level {spine column tap leaf} {
+    estimate_parasitics -placement
+    set late [lsort -real -index 0 [lmap inst $levels($level) {list [latest_under $inst] $inst}]]
+    set latest [lindex $late end 0]
+    set changed 0
+    foreach pair $late {
+      lassign $pair arrival inst
+      if {$arrival < $latest - $balance_window} {
+        incr changed [smaller $inst]
+      }
+    }
+    utl::info FLW 934 [format "balance round %d, %s level: registers from %.3f to %.3f ns, %d made smaller" \
+      $round $level [lindex $late 0 0] $latest $changed]
+  }
+}
+
+# PADS
+# A tap, then a leaf, whose registers all come earlier than a pad's delay below the latest gets
+# a small buffer in front of it, beside it
+set pads 0
+foreach level {tap leaf} {
+  estimate_parasitics -placement
+  set late [lmap inst $levels($level) {list [latest_under $inst] $inst}]
+  set latest [tcl::mathfunc::max {*}[lmap pair $late {lindex $pair 0}]]
+  set padded 0
+  foreach pair $late {
+    lassign $pair arrival inst
+    if {$arrival < $latest - $pad_delay} {
+      set input [clock_input $inst]
+      set net [$input getNet]
+      $input disconnect
+      set box [$inst getBBox]
+      set pad [new_driver clock_pad_$pads $pad_cell $net [$box xMin] [$box yMin]]
+      $input connect [[$pad findITerm X] getNet]
+      incr pads
+      incr padded
+    }
+  }
+  utl::info FLW 935 [format "%s level: %d padded; latest register at %.3f ns" $level $padded $latest]
+}
+
+# RING CLOCK
+# The tree builder builds the ring clock, and the nets behind its gates stay as they are. Each
+# ring gate's registers therefore fall into clusters of at most 8 within 60 um, the gate keeping
+# the first and a copy of it driving each other, all at the larger size.
+set ring_net [$block findNet ring_clk]
+set ring_gates 0
+set ring_copies 0
+foreach iterm [input_loads $ring_net] {
+  set inst [$iterm getInst]
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr ring_gates
+  set loads [input_loads [[$inst findITerm GCLK] getNet]]
+  set first 1
+  foreach cluster [bisect [lmap load $loads {list {*}[position $load] $load}] $gate_size $gate_span] {
+    if {$first} {
+      set copy $inst
+      set first 0
+    } else {
+      incr copies
+      incr ring_copies
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_c$copies"]
+      foreach pin {GATE SCE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$copy findITerm CLK] connect $ring_net
+      set net [odb::dbNet_create $block "[[[$inst findITerm GCLK] getNet] getName]_c$copies"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach point $cluster {
+        [lindex $point 2] disconnect
+        [lindex $point 2] connect $net
+      }
+    }
+    $copy swapMaster [[ord::get_db] findMaster $gate_cell]
+    place_at $copy {*}[centre $cluster]
+  }
+}
+utl::info FLW 936 "$ring_gates ring clock gates with $ring_copies copies"
+set ::clock_tree_nets [list ring_clk]
