@@ -33,8 +33,9 @@ set gate_size $::env(CLOCK_GATE_SIZE)
 set gate_span [expr {$::env(CLOCK_GATE_SPAN) * $dbu}]
 # Leaf buffer sizes by registers: up to 8 on buf_4, up to 16 on buf_8, up to 24 on buf_12
 set ::clock_leaf_sizes {8 4 16 8 24 12}
-# A leaf buffer with more registers than this stays at buf_8 or larger
-set ::clock_leaf_least 16
+# A leaf buffer with more registers than this stays at buf_8 or larger; buf_4 on 11 registers
+# within 80 um gave 162 ps of clock slew at typical, over sign-off's 150 ps
+set ::clock_leaf_least 8
 # Cells whose registers all come earlier than the window below the latest are made smaller
 set balance_rounds $::env(CLOCK_BALANCE_ROUNDS)
 set balance_window $::env(CLOCK_BALANCE_WINDOW)

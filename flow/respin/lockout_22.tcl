@@ -117,7 +117,10 @@ eco_connect $shadow RESET_B [eco_reset_net core_clk {^u_dec\.} [eco_centre $shad
 # group, and the shadow's bit comes to it through pairs of inverters. The largest cluster of
 # readers takes the bit from the flop, and the other clusters through pairs of INV from beside
 # it.
-set clusters [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [eco_clusters $readers 220]]
+# Readers within this many um of each other share a cluster. The field-set flop's Q, a 1x drive,
+# reaches its own cluster; at 220 um the base of release 1.3 put 122 fF on it, over its 115 fF.
+set reader_reach 150
+set clusters [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [eco_clusters $readers $reader_reach]]
 lassign [eco_pick_register flop_core $readers] field field_mux
 set shadow_here [eco_repeat $shadow_q [eco_centre $field_mux] 150 eco_lockout_shadow_repeat inv]
 set lockout [eco_enabled_flop $field $field_load $shadow_here eco_lockout_field $field_mux]
