@@ -139,8 +139,8 @@ readme-picture: final
 # tree). The check holds insertion to 3.2 ns, 0.3 ns inside the specification's cap of 3.5 ns.
 CLOCK_MAX_INSERTION = 3.2
 CLOCK_MAX_SKEW = 0.7
-CLOCK_BUDGET = pin=0.25,root=0.65,spine=0.65,column=0.75,tap=0.75,leaf=0.75,wire=0.05
-CLOCK_CASE_BUDGET = pin=0.25,root=0.65,spine=0.65,column=0.75,tap=0.75,leaf=0.01,wire=0.05
+CLOCK_BUDGET = pin=0.25,root=0.65,spine=0.65,column=0.75,tap=0.70,leaf=0.70,pad=0.85,wire=0.05
+CLOCK_CASE_BUDGET = pin=0.25,root=0.65,spine=0.65,column=0.75,tap=0.70,leaf=0.01,pad=0.85,wire=0.05
 CLOCK_CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 CLOCK_MACRO_LIBS = $(subst $(space),$(comma),$(filter %.lib,$(FLOW_VIEWS)))
 CLOCK_CORNERS = \

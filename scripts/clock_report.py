@@ -94,9 +94,9 @@ LEVEL_FIELDS = ["corner", "role", "pin", "level", "cell", "delay_ns"]
 # TREE LEVELS
 # A stage ends at the output of a tree cell and counts from the output of the cell before it, so
 # it holds the wire into the cell; the pin's stage ends at the root's input, and the last at the
-# register. Cells are told by their names; a clock gate on the trunk stands for a spine driver,
+# register. The pads on a path, each with the wire into it, make one stage of their own. Cells are told by their names; a clock gate on the trunk stands for a spine driver,
 # and any other clock gate or memory gate is a leaf.
-LEVELS = ["pin", "root", "spine", "column", "tap", "leaf", "wire"]
+LEVELS = ["pin", "root", "spine", "column", "tap", "leaf", "pad", "wire"]
 
 
 def level_of(cell):
@@ -110,7 +110,7 @@ def level_of(cell):
 
 
 def stages(corner, role, pin, arrival, root_inputs, chain):
-    """Stage delays along one path; a pad's delay joins the stage of the cell that it feeds."""
+    """Stage delays along one path; the pads on it add up to a stage of their own."""
     cells = list(reversed(chain))
     if not cells or cells[0][0] not in root_inputs:
         return None
@@ -118,8 +118,9 @@ def stages(corner, role, pin, arrival, root_inputs, chain):
     rows = [{"corner": corner, "role": role, "pin": pin, "level": "pin", "cell": cells[0][0],
              "delay_ns": root_input}]
     before = root_input
-    pending = 0.0
+    pads = 0.0
     parent = None
+    pad_cell = ""
     for cell, out in cells:
         level = level_of(cell)
         # A gate on the trunk stands where a spine driver does
@@ -130,12 +131,14 @@ def stages(corner, role, pin, arrival, root_inputs, chain):
             rows.append({"corner": corner, "role": role, "pin": pin, "level": "root", "cell": cell,
                          "delay_ns": out - root_input})
         elif level == "pad":
-            pending += out - before
+            pads += out - before
+            pad_cell = cell
         else:
             rows.append({"corner": corner, "role": role, "pin": pin, "level": level, "cell": cell,
-                         "delay_ns": pending + out - before})
-            pending = 0.0
+                         "delay_ns": out - before})
         before = out
+    rows.append({"corner": corner, "role": role, "pin": pin, "level": "pad",
+                 "cell": pad_cell if pads else "", "delay_ns": pads})
     rows.append({"corner": corner, "role": role, "pin": pin, "level": "wire", "cell": pin,
                  "delay_ns": arrival - before})
     return rows
