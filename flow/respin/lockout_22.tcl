@@ -114,14 +114,20 @@ set shadow_q [eco_enabled_flop $shadow [eco_hook shadow_load] $held_here eco_loc
 eco_connect $shadow RESET_B [eco_reset_net core_clk {^u_dec\.} [eco_centre $shadow]]
 
 # The field-set flop stands in the middle of the readers, with its load-enable mux from its own
-# group, and the shadow's bit comes to it through pairs of inverters. The largest cluster of
-# readers takes the bit from the flop, and the other clusters through pairs of INV from beside
-# it.
-# Readers within this many um of each other share a cluster. The field-set flop's Q, a 1x drive,
-# reaches its own cluster; at 220 um the base of release 1.3 put 122 fF on it, over its 115 fF.
-set reader_reach 150
-set clusters [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [eco_clusters $readers $reader_reach]]
+# group, and the shadow's bit comes to it through pairs of inverters. The cluster of readers
+# nearest the flop takes the bit from it, and the other clusters through pairs of INV from beside
+# it. The flop's Q is a 1x drive: on the base of release 1.3 the largest cluster, which an earlier
+# form of this step chose, stood 220 um away and put 122 fF on it, over its 115 fF.
 lassign [eco_pick_register flop_core $readers] field field_mux
+lassign [eco_centre $field] field_x field_y
+set clusters [lsort -real -index 0 [lmap cluster [eco_clusters $readers 220] {
+  set distance 0
+  foreach point $cluster {
+    set distance [expr {$distance + abs([lindex $point 0] - $field_x) + abs([lindex $point 1] - $field_y)}]
+  }
+  list [expr {$distance / [llength $cluster]}] $cluster
+}]]
+set clusters [lmap pair $clusters {lindex $pair 1}]
 set shadow_here [eco_repeat $shadow_q [eco_centre $field_mux] 150 eco_lockout_shadow_repeat inv]
 set lockout [eco_enabled_flop $field $field_load $shadow_here eco_lockout_field $field_mux]
 set index 0
