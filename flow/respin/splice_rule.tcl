@@ -90,15 +90,18 @@ for {set bit 0} {$bit < 6} {incr bit} {
 # SELECT FANOUT
 # The muxes stand by the edit adder, each in a group of its own, and the flag register may stand
 # several hundred um away. The NAND2 stands by the flag register, and its output is the select,
-# active low. Each cluster of muxes within 150 um takes it through its own pairs of spare
-# inverters, no more than 150 um apart, starting beside the NAND2; a spare MUX2 used as a buffer
-# takes about 1 ns at ss. On the base of release 1.3 a single chain to the clusters' centre left
-# one inverter driving all four clusters, with an edge of 1.06 ns at ss.
+# active low. Each cluster of muxes within 150 um takes it through a chain of its own: pairs of
+# spare inverters no more than 150 um apart, the first beside the NAND2 and the last at the
+# cluster, which drives its muxes; a spare MUX2 used as a buffer takes about 1 ns at ss. Only a
+# cluster within 40 um of the NAND2 takes it directly. On the base of release 1.3 a single chain
+# to the clusters' centre left one inverter driving all four clusters with an edge of 1.06 ns.
 set groups [eco_clusters [lmap mux $muxes {eco_centre $mux}] 150]
 set nand [eco_pick nand2 [concat {*}[lmap flag $flags {eco_net_points $flag}]]]
 eco_connect $nand A [lindex $flags 0]
 eco_connect $nand B [lindex $flags 1]
 set splice [eco_output $nand Y eco_splice_n]
+lassign [eco_centre $nand] x0 y0
+set dbu [$::eco_block getDbUnitsPerMicron]
 set index 0
 foreach group $groups {
   set x 0
@@ -107,7 +110,14 @@ foreach group $groups {
     set x [expr {$x + [lindex $point 0] / [llength $group]}]
     set y [expr {$y + [lindex $point 1] / [llength $group]}]
   }
-  set select [eco_repeat $splice [list $x $y] 150 eco_splice_select$index inv]
+  set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+  if {$distance <= 40} {
+    set select $splice
+  } else {
+    # A reach under the distance gives at least one pair
+    set reach [expr {min(150.0, 0.6 * $distance)}]
+    set select [eco_repeat $splice [list $x $y] $reach eco_splice_select$index inv]
+  }
   foreach mux $muxes {
     if {[lsearch -exact $group [eco_centre $mux]] >= 0} {
       eco_connect $mux S $select
