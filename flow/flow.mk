@@ -130,7 +130,7 @@ layout-picture: place
 .PHONY: readme-picture
 readme-picture: final
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_PNG=$(abspath doc/layout.png) \
-	  LAYOUT_RESOLUTION=3.0 MACRO_VIEWS=$(FLOW_WORK)/macros FLOW_HOME=$(FLOW_HOME) \
+	  LAYOUT_RESOLUTION=3.0 LAYOUT_CLOCK=1 MACRO_VIEWS=$(FLOW_WORK)/macros FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/picture.tcl
 
 # CLOCK TREE CHECK
