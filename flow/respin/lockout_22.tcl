@@ -105,29 +105,25 @@ lappend term_pins [list $locked_inv A]
 # the shadow with the rest of the field set, and the shadow resets with the core.
 set readers [lmap term $term_pins {eco_centre [lindex $term 0]}]
 
-# The shadow stands among the readers too, and the held word and the load enable reach it
-# through repeaters from the ring node.
+# The field-set flop takes the place nearest the middle of the readers, and the shadow the next;
+# the held word and the shadow's load enable reach the shadow through repeaters from the ring
+# node.
+lassign [eco_pick_register flop_core $readers] field field_mux
 lassign [eco_pick_register flop_core $readers] shadow shadow_mux
 set held_here [eco_repeat $held_q [eco_centre $shadow] 150 eco_lockout_held_repeat inv]
 set shadow_q [eco_enabled_flop $shadow [eco_hook shadow_load] $held_here eco_lockout_shadow $shadow_mux]
 # The decoder's registers reset with the core
 eco_connect $shadow RESET_B [eco_reset_net core_clk {^u_dec\.} [eco_centre $shadow]]
 
-# The field-set flop stands in the middle of the readers, with its load-enable mux from its own
-# group, and the shadow's bit comes to it through pairs of inverters. The cluster of readers
-# nearest the flop takes the bit from it, and the other clusters through pairs of INV from beside
-# it. The flop's Q is a 1x drive: on the base of release 1.3 the largest cluster, which an earlier
-# form of this step chose, stood 220 um away and put 122 fF on it, over its 115 fF.
-lassign [eco_pick_register flop_core $readers] field field_mux
+# The field-set flop has its load-enable mux from its own group, and the shadow's bit comes to
+# it through pairs of inverters. Each cluster of readers whose centre lies within 150 um of the
+# flop takes the bit from it, and any other cluster through pairs of INV from beside it. On the
+# base of release 1.3 the readers' clusters stood 220 um apart, the decoder's spare inverters
+# between them were taken, and a flop at one end drove the other either directly (122 fF on its
+# 1x output, over 115 fF) or through an inverter 290 um away (an edge of 1.08 ns); from the
+# middle it reaches both.
 lassign [eco_centre $field] field_x field_y
-set clusters [lsort -real -index 0 [lmap cluster [eco_clusters $readers 220] {
-  set distance 0
-  foreach point $cluster {
-    set distance [expr {$distance + abs([lindex $point 0] - $field_x) + abs([lindex $point 1] - $field_y)}]
-  }
-  list [expr {$distance / [llength $cluster]}] $cluster
-}]]
-set clusters [lmap pair $clusters {lindex $pair 1}]
+set clusters [eco_clusters $readers 220]
 set shadow_here [eco_repeat $shadow_q [eco_centre $field_mux] 150 eco_lockout_shadow_repeat inv]
 set lockout [eco_enabled_flop $field $field_load $shadow_here eco_lockout_field $field_mux]
 set index 0
@@ -138,7 +134,8 @@ foreach cluster $clusters {
     set x [expr {$x + [lindex $point 0] / [llength $cluster]}]
     set y [expr {$y + [lindex $point 1] / [llength $cluster]}]
   }
-  set here [expr {$index ? [eco_repeat $lockout [list $x $y] 150 eco_lockout_field_repeat$index inv] : $lockout}]
+  set distance [expr {(abs($x - $field_x) + abs($y - $field_y)) / double([$::eco_block getDbUnitsPerMicron])}]
+  set here [expr {$distance > 150 ? [eco_repeat $lockout [list $x $y] 150 eco_lockout_field_repeat$index inv] : $lockout}]
   foreach term $term_pins point $readers {
     if {[lsearch -exact $cluster $point] >= 0} {
       eco_connect {*}$term $here
