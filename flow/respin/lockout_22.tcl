@@ -116,14 +116,22 @@ set shadow_q [eco_enabled_flop $shadow [eco_hook shadow_load] $held_here eco_loc
 eco_connect $shadow RESET_B [eco_reset_net core_clk {^u_dec\.} [eco_centre $shadow]]
 
 # The field-set flop has its load-enable mux from its own group, and the shadow's bit comes to
-# it through pairs of inverters. Each cluster of readers whose centre lies within 150 um of the
-# flop takes the bit from it, and any other cluster through pairs of INV from beside it. On the
+# it through pairs of inverters. The cluster of readers nearest the flop takes the bit from it,
+# another cluster within 150 um through a spare MUX2 halfway, as a buffer, and a farther one
+# through pairs of INV from beside the flop. On the
 # base of release 1.3 the readers' clusters stood 220 um apart, the decoder's spare inverters
 # between them were taken, and a flop at one end drove the other either directly (122 fF on its
-# 1x output, over 115 fF) or through an inverter 290 um away (an edge of 1.08 ns); from the
-# middle it reaches both.
+# 1x output, over 115 fF) or through an inverter 290 um away (an edge of 1.08 ns), and from the
+# middle it drove both with an edge of 1.37 ns.
 lassign [eco_centre $field] field_x field_y
-set clusters [eco_clusters $readers 220]
+set clusters [lsort -real -index 0 [lmap cluster [eco_clusters $readers 220] {
+  set distance 0
+  foreach point $cluster {
+    set distance [expr {$distance + abs([lindex $point 0] - $field_x) + abs([lindex $point 1] - $field_y)}]
+  }
+  list [expr {$distance / [llength $cluster]}] $cluster
+}]]
+set clusters [lmap pair $clusters {lindex $pair 1}]
 set shadow_here [eco_repeat $shadow_q [eco_centre $field_mux] 150 eco_lockout_shadow_repeat inv]
 set lockout [eco_enabled_flop $field $field_load $shadow_here eco_lockout_field $field_mux]
 set index 0
@@ -135,7 +143,14 @@ foreach cluster $clusters {
     set y [expr {$y + [lindex $point 1] / [llength $cluster]}]
   }
   set distance [expr {(abs($x - $field_x) + abs($y - $field_y)) / double([$::eco_block getDbUnitsPerMicron])}]
-  set here [expr {$distance > 150 ? [eco_repeat $lockout [list $x $y] 150 eco_lockout_field_repeat$index inv] : $lockout}]
+  if {$index == 0} {
+    set here $lockout
+  } elseif {$distance > 150} {
+    set here [eco_repeat $lockout [list $x $y] 150 eco_lockout_field_repeat$index inv]
+  } else {
+    # A spare MUX2 halfway, as a buffer
+    set here [eco_repeat $lockout [list $x $y] [expr {0.6 * $distance}] eco_lockout_field_repeat$index]
+  }
   foreach term $term_pins point $readers {
     if {[lsearch -exact $cluster $point] >= 0} {
       eco_connect {*}$term $here
