@@ -117,12 +117,13 @@ eco_connect $shadow RESET_B [eco_reset_net core_clk {^u_dec\.} [eco_centre $shad
 
 # The field-set flop has its load-enable mux from its own group, and the shadow's bit comes to
 # it through pairs of inverters. The cluster of readers nearest the flop takes the bit from it,
-# another cluster within 150 um through a spare MUX2 halfway, as a buffer, and a farther one
-# through pairs of INV from beside the flop. On the
+# another cluster within 150 um through one pair of INV, the first beside the flop and the second
+# at the cluster, and a farther one through pairs of INV from beside the flop. On the
 # base of release 1.3 the readers' clusters stood 220 um apart, the decoder's spare inverters
 # between them were taken, and a flop at one end drove the other either directly (122 fF on its
 # 1x output, over 115 fF) or through an inverter 290 um away (an edge of 1.08 ns), and from the
-# middle it drove both with an edge of 1.37 ns.
+# middle it drove both with an edge of 1.37 ns. The nearest free MUX2 to a point halfway stood
+# 190 um away.
 lassign [eco_centre $field] field_x field_y
 set clusters [lsort -real -index 0 [lmap cluster [eco_clusters $readers 220] {
   set distance 0
@@ -148,8 +149,9 @@ foreach cluster $clusters {
   } elseif {$distance > 150} {
     set here [eco_repeat $lockout [list $x $y] 150 eco_lockout_field_repeat$index inv]
   } else {
-    # A spare MUX2 halfway, as a buffer
-    set here [eco_repeat $lockout [list $x $y] [expr {0.6 * $distance}] eco_lockout_field_repeat$index]
+    # One pair of INV, the first beside the flop and the second at the cluster
+    set here [eco_inverter [list [list $field_x $field_y]] $lockout eco_lockout_field_pair${index}_n]
+    set here [eco_inverter [list [list $x $y]] $here eco_lockout_field_pair$index]
   }
   foreach term $term_pins point $readers {
     if {[lsearch -exact $cluster $point] >= 0} {
