@@ -264,6 +264,131 @@ The floorplan that takes the block into the goal outline (V on its side at the w
      - All updated. The locked limits' comment still names a 9 um margin, since the limits file is not the project's to change.
      - this revision of the documents
 
+Review of the clock plan
+------------------------
+
+The designed core_clk tree of release 1.3 (specification, section Clock tree) changes the architecture, so it was read once more from the requirements and the plan alone, with the cell library's and the memories' Liberty to work numbers. The same reading took the floorplan changes made after the outline's review: the core width of 2,040 um, the memory-output buffers and soft channels, S's back channel of 29.6 um, the flag register beside the edit register, the spare share of 3.6 % and the shelf's density caps. Each finding is a row; rows that held are kept, briefly, as the cases that were checked. Runs are named as in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5.1
+     - A pad counted in the stage of the cell that it feeds: one buf_2 pad (about 0.40 ns at ss) in front of a tap with 16 leaves gives 1.03 ns against that stage's 0.75 ns, so the clock check would fail wherever balancing acts.
+     - serious
+     - The pads on a path form a stage of their own with a budget of 0.85 ns, and the tap and leaf stages hold their cell alone (0.70 ns each). A leaf buffer of more than 8 registers stays at buf_8 or larger.
+     - the clock check's stage table on every build, which passes in run k1 (pads 0.570 ns at most), and ``make clock-report-case``
+   * - R5.2
+     - The stage budgets add up to 3.85 ns, over the insertion limit of 3.2 ns, so a path whose every stage is at its budget passes the stages and fails the path.
+     - minor
+     - None: the stage budgets bound each stage, the plan says so, and the path is held by the insertion limit, which the same check applies.
+     - the clock check's insertion limit (2.977 ns at ss in run k1)
+   * - R5.3
+     - The stated cells and loads were worked stage by stage at ss; the longest path came to about 3.11 ns, and a gate's copy to 0.03 to 0.13 ns slower than a leaf buffer, not the 0.2 ns stated.
+     - no fault
+     - The plan gives the copy's lag as worked.
+     - run k1: 2.443 to 2.977 ns at ss
+   * - R5.4
+     - The tree is balanced at ss only. At ff a pad scales to about a third and the other cells to about 0.43, so a path balanced with pads comes about 0.12 ns early; the plan gave no ff figures.
+     - no fault
+     - The budget table now has the ff column.
+     - the clock check's skew at ff, 0.163 ns in run k1
+   * - R5.5
+     - The section Memories gave the memory gates as sdlclkp_1 at 0.215 ns, the section Clock tree as sdlclkp_4.
+     - minor
+     - Both sections now state sdlclkp_4, and the Memories section the slew of run k1.
+     - run k1: 0.138 ns at ss at the worst memory clock pin, V's clk0
+   * - R5.6
+     - V's write port faces a strip of 16 um without rows, so its gate and input buffers cannot stand beside the pins; a pin 200 um along the edge would see about 0.13 ns of slew, and a pin in the middle of the edge about 208 um from any spare group.
+     - moderate
+     - None in the floorplan. The gate and the buffers stand at the nearest rows, and the figures are those of the layout, not of the plan's estimate.
+     - sign-off electrical and macros (run f7); V's clk0 at 0.138 ns in run k1; ``make spares-check``, which holds every connected memory pin within 150 um of a spare group
+   * - R5.7
+     - The spine line, y 688.4 um, crosses V west of x 460 um, where no driver can stand.
+     - minor
+     - The plan says that a driver whose centre falls over V stands at the nearest row, on the shelf.
+     - the script places every driver at a row (detailed placement legal in run k1)
+   * - R5.8
+     - Memory read and write at the memory clock pins against the registers: read keeps about 4.3 ns at ss, and write hold at ff fails only if a memory pin comes 0.32 ns after its launching register.
+     - no fault
+     - None; the margins rest on the memories' typical-only view.
+     - sign-off slack at ss and ff (run f7)
+   * - R5.9
+     - The memory-output buffers need a row within about 140 um of each output (27.56 fF); the back channel leaves 10 rows, 1.6 um over the 28 um floor. The Floorplan section also put V's clk1 on the west channel while its read control faces the shelf.
+     - minor
+     - The plan cites the output limit and no longer puts clk1 in the west channel.
+     - sign-off electrical (run f7)
+   * - R5.10
+     - The encoder port registers cannot stand in the soft strip east of S beside their pins, and their 22 nets may take S's pin channel to 92 %.
+     - moderate
+     - None in the floorplan. The ports meet their budgets, and S's pin channel at R4's west end runs at 100 % at the placement's global route, over the freeze rule, which stays listed.
+     - sign-off slack and constrained (run f7); the channel report of run k1
+   * - R5.11
+     - Each bank gate's enable drives about 70 copies (0.66 pF) and arrives about 1.96 ns after its clock, which leaves about 8.8 ns at ss before the latch's setup.
+     - no fault
+     - None.
+     - sign-off slack and the gating checks (run f7)
+   * - R5.12
+     - test_mode opens every gate in capture as in shift, so no enable can be observed by scan, and scan_en's transition is timed in no mode.
+     - minor
+     - None in this release: the test enable's source is the RTL's (specification, section Clocks, resets and modes), which is frozen, and the block's test plan has no capture mode.
+     - listed in the README's remaining weaknesses
+   * - R5.13
+     - Chains are stitched by location, so a chain link can cross taps; at ff a link has about 0.22 ns of hold margin, which balancing and pads can use up. The plan described no hold repair.
+     - moderate
+     - The plan states hold repair at ff after the tree, in function mode with a margin of 0.13 ns and in shift mode by a step of its own.
+     - sign-off hold in both modes at ss and ff (run f7: at least 0.114 ns at ff)
+   * - R5.14
+     - Port hold: with the port registers up to 0.5 ns from the mean arrival at ss, a chip-level case fails hold by 0.15 ns at ff; the plan gave no insertion per corner for the top.
+     - moderate
+     - The constraints hold every port with a minimum delay of 0 from the mean arrival, which sign-off times. The integration notes give the insertion and skew at ss, tt and ff, and the timing views carry the latency.
+     - sign-off slack (output and input hold) and clocks (port registers within 0.5 ns of the mean at every corner, run f7)
+   * - R5.15
+     - Utilization's stage was not stated; the tree adds about 2 points of area in gate copies.
+     - minor
+     - The floorplan check reads utilization at placement, before the tree: 44.8 % in run k1. The final cell area is in the run table.
+     - ``make check-floorplan``; sign-off figures (run f7)
+   * - R5.16
+     - In the respin the splice's select reaches the edit adder through a MUX2 some 2.9 ns after the clock, and the plan said that it adds nothing to the adder's path; a metal-only change cannot recover slack.
+     - serious
+     - The plan now gives the respin's setup on that stage instead of the claim. Neither the base nor the respin changed for it.
+     - sign-off slack of the respin (run e6)
+   * - R5.17
+     - The lockout's bit reaches the best-state search gates some 2.85 ns after the clock, with no stated slack or exception.
+     - moderate
+     - As R5.16: the respin's sign-off times the path, which has no exception.
+     - sign-off slack of the respin (run e6)
+   * - R5.18
+     - The flag register beside the edit register puts 640 um nets on its input and output.
+     - no fault
+     - None; both are base nets that repair buffers.
+     - sign-off slack (run f7)
+   * - R5.19
+     - The respin's new flops stand on leaves without touching the tree; in spare group g049 two flops on ring_clk have about 0.40 ns of hold between them.
+     - minor
+     - None; the ring tree's skew at ff is 0.056 ns (run k1).
+     - sign-off hold of the respin at ff (run e5)
+   * - R5.20
+     - The spare share of 3.6 % works out to 131 groups; some of the plan's slew figures for the spare gates are off by a few fF.
+     - minor
+     - None; the figures were an estimate of release 1.1, and sign-off checks the respin's slews.
+     - sign-off electrical of the respin (run e6)
+   * - R5.21
+     - The plan did not give the shelf's density caps.
+     - open
+     - The Floorplan section now gives them, with their reason and figures.
+     - run record n1; the traffic report of run k1
+   * - R5.22
+     - The eleven metric banks imply BANDS = 10, against "9 trellises" and a 9:1 read mux elsewhere; the band holds 76 % of the registers, not nine in ten.
+     - minor
+     - Both corrected.
+     - this revision of the documents
+
 Found in verification
 ---------------------
 

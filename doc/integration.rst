@@ -37,7 +37,17 @@ The chip must place vias between its met5 straps and every met4 strap that they 
 Clocks and latency
 ------------------
 
-core_clk enters at the south pin and ring_clk at the north pin. The insertion delay of core_clk is at most 3.5 ns at ss, the figure the DMA and the encoder front end are built to, and the skew at the block's registers and memory clock pins is at most 0.7 ns. Port delays are counted from the mean clock arrival at the registers, so the top balances the DMA's and the encoder's trees against this block flop to flop, using the block's timing views at each corner. The measured insertion delay and skew of each build are in the run records.
+core_clk enters at the south pin, at x 1,020.5 um in the D0|D1 row gap, and ring_clk at the north pin. The block's core_clk tree is a designed one (specification, section Clock tree): a root beside the pin, a trunk up the gap to the band's middle line, spine and column drivers along it, taps, and leaves that are buffers or copies of the clock gates. The specification caps its insertion delay at 3.5 ns at ss, the figure the DMA and the encoder front end are built to, and the block's own check holds it to 3.2 ns. The skew over the block's registers and memory clock pins is at most 0.7 ns.
+
+==========  ==============================  ==========================  =========
+Corner      Mean arrival at the registers   Earliest to latest          Skew
+==========  ==============================  ==========================  =========
+ss          2.598 ns                        2.443 to 2.977 ns           0.534 ns
+tt          1.431 ns                        not measured by the check   —
+ff          0.937 ns                        0.932 to 1.095 ns           0.163 ns
+==========  ==============================  ==========================  =========
+
+The means are sign-off's, and the ranges the block's clock check, on the base of run k1; ring_clk arrives at 1.654 ns at ss, 0.917 ns at tt and 0.606 ns at ff. Port delays are counted from the mean clock arrival at the registers, with a minimum of 0 for hold, and the port registers stand within 0.5 ns of that mean at every corner. The top therefore balances the DMA's and the encoder's trees against this block flop to flop with the block's timing views, which carry these latencies at each corner, written in a session of their own. The block's insertion is about 0.9 ns under the cap at ss, and the top must add what its own trees need. The measured figures of each build are in the run records.
 
 ring_clk is asynchronous to core_clk. Only held words qualified by synchronized request and acknowledge cross between them, and both resets are synchronized in each domain.
 

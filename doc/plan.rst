@@ -22,7 +22,7 @@ Unit                   Function                                                 
 =====================  ===========================================================  ==============================
 ``ivtc_det_front``     Field and line framing, 2:1 decimation, difference and comb  2 x 1024x8 line buffers
 ``ivtc_region_acc``    Band and column counting, region sums, flags, store writes   256x32 signature store
-``ivtc_cadence_dec``   Branch metrics, 9 trellises, ACS, survivors, traceback       512x32 survivors and history
+``ivtc_cadence_dec``   Branch metrics, BANDS + 1 trellises, ACS, traceback          512x32 survivors and history
 ``ivtc_region_mask``   Flag history, film or video per region with hysteresis       shares the 512x32
 ``ivtc_recon_ctrl``    Command and mask queues                                      none
 ``ivtc_recon_path``    Weave and interpolation, one pixel per cycle                 5 x 1024x8 line buffer
@@ -248,12 +248,12 @@ R0 to R4     1024x8                reconstructor line buffer, one 40-bit word ea
 
 At BANDS = 10 the 512x32 holds 352 survivor words and 132 history words, 484 of 512. Port 1 of V serves the traceback and history reads, so that its two data buses leave on opposite edges. Unused ports are deselected with their clocks tied low. Each clock pin has its own clock gate, enabled in the cycle before an access.
 
-Read data is valid after the falling edge of the access cycle (about 6.5 ns into the 12.12 ns cycle at ss, with the 10% derate of a typical-only view). It is registered in the wrapper on the next rising edge before any logic. Their views are characterized at typical only, for input slews up to 0.04 ns, and set that value as the limit on address and mask pins, which no cell meets. Every memory input is driven by a buf_8 that the post-tree hook places at the macro edge. In run b2 the switching inputs reach 0.115 ns at ss (median 0.067 ns) and 0.050 ns at ff, where 221 of the 234 are inside the table, and the gated clock pins, driven by sdlclkp_1, reach 0.215 ns at ss. The views' setup and hold tables are flat, so the timer neither charges nor credits these slews, and every timing figure at a memory pin rests on that extrapolation. The memory pins keep at least 3.598 ns of setup at ss and 0.367 ns of hold at ff, more than the slews' excess over the table. Those pins are listed in the sign-off configuration, and the SDC sets its own limit.
+Read data is valid after the falling edge of the access cycle (about 6.5 ns into the 12.12 ns cycle at ss, with the 10% derate of a typical-only view). It is registered in the wrapper on the next rising edge before any logic. Their views are characterized at typical only, for input slews up to 0.04 ns, and set that value as the limit on address and mask pins, which no cell meets. Every memory input is driven by a buf_8 that the post-tree hook places at the macro edge. In run b2 the switching inputs reach 0.115 ns at ss (median 0.067 ns) and 0.050 ns at ff, where 221 of the 234 are inside the table, and the gated clock pins, each driven by an sdlclkp_4 at the nearest row, reach at most 0.138 ns at ss in run k1 (V's write clock, whose edge faces a strip of 16 um without rows). The views' setup and hold tables are flat, so the timer neither charges nor credits these slews, and every timing figure at a memory pin rests on that extrapolation. The memory pins keep at least 3.598 ns of setup at ss and 0.367 ns of hold at ff, more than the slews' excess over the table. Those pins are listed in the sign-off configuration, and the SDC sets its own limit.
 
 Pipelines and timing budget
 ---------------------------
 
-The detection path accepts one triple per cycle with no bubbles, and the reconstructor delivers one pixel per cycle. The decoder steps once per field, so its pipeline has no recurrence inside a field and is cut freely: register after the 9:1 read mux of the metric banks, two add-compare-select stages, write-back, and two stages of best-state search on the new metrics.
+The detection path accepts one triple per cycle with no bubbles, and the reconstructor delivers one pixel per cycle. The decoder steps once per field, so its pipeline has no recurrence inside a field and is cut freely: register after the (BANDS + 1):1 read mux of the metric banks, two add-compare-select stages, write-back, and two stages of best-state search on the new metrics.
 
 At ss the 12.12 ns period leaves 11.76 ns after setup uncertainty, less 5% derate. A full adder or a mux4 takes about 1.2 ns there, so a path holds about eight such levels. Every port has a register next to its pin. An input budget of 4.8 ns leaves about 7 ns for the input register's path, and the 6.0 ns east budgets leave about 6 ns.
 
@@ -280,7 +280,9 @@ The core is 2,040.1 x 1,362.72 um in a die of 2,048.38 x 1,373.6 um (2,813,655 u
 * S stands in the band at its east end, 30 um from the east core edge, with its port-0 pins facing south. Its pin channel is 37.2 um and its back channel, which carries R3's port-0 pins, is 29.6 um. Every memory's top edge is 0.8 um above a line of the 6.9 um global-route grid.
 * The DMA ports are on the west edge of the shelf above V, the encoder outputs on the east edge of the band, the ring pins and ring_clk in the middle north gap, and core_clk, core_rst_n and the test pins in the south gap nearest the middle.
 
-S's channels, the strip east of S and V's west channel are soft blockages, so global placement leaves them to the pins' wires and the buffers beside the pins, and so are the two row gaps that open onto S's channels and the ring pins' gap. Spare groups take no grid site in a hard blockage. The placement density is 0.53, since the cells need 49 % of the area that the blockages leave.
+S's channels, the strip east of S and V's west channel are soft blockages, so global placement leaves them to the pins' wires and the buffers beside the pins, and so are the two row gaps that open onto S's channels and the ring pins' gap. Spare groups take no grid site in a hard blockage. The placement density is set at 0.53, since the cells need 49 % of the area that the blockages leave; with the shelf's caps below, the placer raises it to the least it can meet, 0.56. During global placement only, partial blockages hold the shelf above V to 70 % and the strip under the DMA pins west of it to 30 %. Nearly all the shelf's wires join its own cells, which at the block's density filled its tracks; with the caps its middle cut ran at 82.1 % of its tracks at the placement's global route, against 98.6 % without them (run record n1).
+
+The floorplan is frozen when no channel runs above 85 % of its tracks at the global route of the placement, with a 0.2 adjustment on every layer. On the base of run k1, S's back channel runs at 60.2 % and the shelf above V at 79.4 % across its middle and 61.5 % at its west end. S's pin channel at R4's west end (100 %) and the band-side mouths of the row gaps V|D0, R0|R1 and D0|D1 (133 to 147 %) do not meet the rule; the detailed router clears them with no violation, and they stay open.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
@@ -289,7 +291,7 @@ With the die at the goal, the band is the core height less two rows of 446.46 um
 
 * The pin channel carries S's 70 port-0 pins and R4's 20. In the base's placement it carried 98 of 180 tracks at 51.0 um (run a10), which 37.2 um holds at about 75 %.
 * The back channel carries R3's 20 port-0 pins and their buffers. The tap step drops the rows of a channel narrower than about 25 um, and without rows R3's outputs have no place for a buffer beside their pins, so the back channel is at least 28 um.
-* V's west channel carries its 32 read-data outputs and clk1 up to the shelf: 40 um, as for a data edge in the first floorplan.
+* V's west channel carries its 32 read-data outputs up to the shelf: 40 um, as for a data edge in the first floorplan. Each output has a buffer beside its pin, since a memory output drives at most 27.56 fF, about 140 um of wire.
 * The row gaps carry each memory's west-edge address and control pins and the ties of its neighbour, and take logic.
 
 The core width sets utilization. At the full 2,051.6 um that the goal die allows, utilization read 43.6 %, under 46 +- 2 %; at 2,030 um it read 45.1 % and the global route of the placement overflowed 237 gcell edges. The base takes 2,040 um, where it reads 44.8 % with the spares of release 1.1. The floorplan is judged by a global route of the placement with a 0.2 adjustment on every layer: the base's leaves tens of gcell edges over, as the first base did (21), and the detailed router clears them.
@@ -315,7 +317,74 @@ With V at the west end, the shelf lies under the DMA pins and the decoder keeps 
 Clock tree
 ~~~~~~~~~~
 
-The core_clk tree starts from the south pin, runs a trunk up the middle south gap into the band and branches east and west. Clock gates sit at the leaves of the trunk, one level deep, and every sink is one gate deep, SRAM clock pins included, so the tree builder balances SRAMs and registers alike. The insertion delay is at most 3.5 ns at ss and the skew at most 0.7 ns, over registers and SRAM clock pins.
+core_clk's tree is designed, not left to the tree builder. A script of the layout flow builds it after placement, from the pin, the memories and the placed sinks, and the tree builder then builds ring_clk, whose 360 registers stand together in the ring node. Given the taps' nets of an earlier form of this plan, the builder built each net alone and balanced none against another, and the registers arrived over about 1 ns at the placement's estimate (run record k1). The respin leaves the tree as it is.
+
+**Pin.** core_clk enters on the south edge at x 1,020.5 um, in the middle of the D0|D1 row gap, with core_rst_n and the test pins. That gap is the one nearest the middle of the band, which holds three quarters of the registers, and it leads straight up into the band with no memory to cross. The port's driver sees only the root's input, a few microns away.
+
+**Sinks.** From the placement of the base (run k1), before the tree:
+
+==============================================  =========  ============  ==========
+Region                                          Registers  Behind gates  Clock pins
+==============================================  =========  ============  ==========
+Band, west half (x 460 to 1,024 um)             1,511      1,755
+Band, east half (x 1,024 to 1,534 um)           2,605      85
+Shelf above V                                   757        25
+Row gaps V|D0, south and R0|R1, north           299        359
+Row gap D0|D1, south (the trunk's gap)          332        2
+Other row gaps                                  34
+S's channels, the strip east of S, V's channel  50         6
+Memories (V has two clock pins)                                          10
+==============================================  =========  ============  ==========
+
+There are 7,820 registers on core_clk, 2,232 of them behind a gate. The decoder fills the band's west half and the gaps beside it, and each of its BANDS + 1 metric banks (11 at BANDS = 10) has one gate for 192 registers spread over about 500 x 1,150 um. The accumulator fills the east half. The ring node's core side, 170 registers, stands in the band's middle under the north gap R1|R2, astride the pin's column. Each memory clock pin has its own gate. Synthesis adds eleven more gates on core_clk, each for 8 to 16 registers close together, and ten on ring_clk.
+
+**Structure.** Each level is grouped from the one below by halving at the median of the longer side, so that every driver stands at the centre of what it drives. The spine is the band's middle line, y 688.4 um. West of x 460 um that line crosses V, so a driver whose centre falls there stands at the nearest row, on the shelf.
+
+=========  ============================  =====  ================================================================
+Level      Cell                          Count  Place and load
+=========  ============================  =====  ================================================================
+Root       buf_16                        1      beside the pin; the trunk runs up the D0|D1 gap to the spine and
+                                                along it to the spine drivers
+Spine      buf_16, or smaller            4      on the spine at the centre of their column drivers, about 300
+                                                leaves each
+Column     buf_16, or smaller            16     on the spine at the centre of their taps, at most 100 leaves
+Tap        buf_12, buf_16, or smaller    128    at the centre of at most 16 leaves; buf_16 above 8 leaves
+Leaf       buf_4 to buf_12               416    a cluster of at most 30 registers within 80 um, sized by count;
+                                                buf_8 at least above 8 registers
+Leaf       sdlclkp_4, a gate's copy      784    at most 8 registers of one gate within 60 um
+Leaf       sdlclkp_4, a memory's gate    10     beside the memory's clock pin
+Pad        buf_2                         119    in front of an early tap or leaf
+=========  ============================  =====  ================================================================
+
+A copy of a clock gate has the gate's enable and test enable and takes a leaf buffer's place, so gated and free registers are equally deep: five cells from the pin, and six behind a pad. A single bank gate could not drive its 192 registers over 1,150 um without three to five levels of its own below it (56 to 64 leaf buffers, 1.23 to 1.68 ns below the gate at the placement's estimate, run record k1), and that made the whole tree as deep. The copies multiply each enable's load to about 70 gate pins, which timing repair buffers; the enable still has about 8.8 ns at ss before the latch's setup (design review case R5.11). Sign-off proves clock gates as enables and takes cloned gates as a permitted difference, and the equivalence job is told the same.
+
+**Gate sizes.** Every clock gate, memory gates first, is sdlclkp_4, the largest, and no later step resizes it. A memory's gate drives one clock pin beside it (study t3: sdlclkp_4 takes the worst clock pin's slew at ss from 0.218 to 0.122 ns). A copy's drive sets the clock slew at its registers, which sign-off holds to 150 ps at typical, so a copy drives at most 8 registers where a buffer drives 30. The copy is the slower leaf, by 0.03 to 0.13 ns at ss for the loads above. The ring's gates drive their registers without a buffer below them, so each is copied the same way, 8 registers to a copy.
+
+**Trunk rule.** Clock nets route on met3 and met4 only. Every net between two tree cells, from the root's output to the leaves' inputs, has twice the width and spacing there; the leaf nets into registers and memories keep the default rule.
+
+**Balance.** With the wires estimated from the placement at ss, a column or tap driver whose stage is over 0.55 ns gives half of its load to a new driver of its size. Then, from the top down over three rounds, each driver whose registers all arrive more than 0.25 ns before the latest takes the next smaller size, leaf buffers of more than 8 registers no smaller than buf_8. Last, each tap and each leaf whose registers all arrive more than 0.35 ns before the latest gets a buf_2 in front of it. Gates keep their size. The balance works at ss only; at ff a pad scales to about a third and the other cells to about 0.43, so the ff skew is checked on its own.
+
+**Budget.** A stage ends at the output of a tree cell and counts from the output of the cell before it, so it holds the wire into that cell. The pads on a path, each with the wire into it, make one stage. On the routed layout (run k1):
+
+========================================  ============  ========================  ========================
+Stage                                     Budget at ss  At ss, shortest-longest   At ff, shortest-longest
+========================================  ============  ========================  ========================
+Pin to the root's input                   0.25          0.217                     0.098
+Root                                      0.65          0.602                     0.242
+Trunk and spine driver                    0.65          0.428-0.580               0.145-0.217
+Column driver                             0.75          0.358-0.731               0.147-0.313
+Tap                                       0.70          0.277-0.580               0.112-0.225
+Leaf (buffer, gate copy or memory gate)   0.70          0.170-0.529               0.059-0.170
+Pads (none, one or two)                   0.85          0-0.570                   0-0.200
+Leaf net to the register or memory        0.05          0.011                     0.011
+Insertion, pin to register                3.2           2.443-2.977               0.932-1.095
+========================================  ============  ========================  ========================
+
+The stage budgets bound each stage alone and add up to more than 3.2 ns. Balancing trades stages along a path, since a path through a heavy column has a light tap, a small leaf or no pad, so the path is held by the insertion limit of 3.2 ns, 0.3 ns inside the cap. The clock check of the sign-off flow holds every routed build to both, and to a skew of at most 0.7 ns at ss and ff over registers and memory clock pins. Port budgets count from the mean arrival at the registers, and sign-off holds the port registers within 0.5 ns of that mean at every corner.
+
+**Clock power.** Gates at the leaves cost power: every copy's clock input toggles each cycle, where the bank gates of the earlier tree each held a subtree of about 60 buffers still. At the workload's activity the clock network takes 16.1 mW against 11.6 mW before (run k1). A form that keeps each wide gate high, on a trunk of its own, took 10.9 mW, but its registers arrived at up to 3.4 ns at ss (run record k1).
+
+**Hold, scan and the respin.** Timing repair after the tree fixes hold at ff with a margin of 0.13 ns in function mode, and a step of the flow checks shift mode at its own period and repairs its hold. Shift mode uses the same tree: test_mode opens every gate and copy through its test enable, so every register shifts on the tree's arrival at the 40 ns shift period. Spare flops stand in leaf clusters like any register, core spares on core_clk and the ring node's on ring_clk, so the respin's new registers are clocked by the frozen tree without touching it.
 
 Power
 ~~~~~
@@ -345,7 +414,7 @@ When both band flags of a band trellis are set for a step, that trellis's edit b
 
 The halving rounds down, so a PENALTY of 1 becomes 0. The flags are the band flags of the field being stepped, the same two bits that the DECISION register counts. The global trellis carries no band flags, so its penalty is never halved. The halved penalty is at most the full one, so the metric range of the add-compare-select (126) and the modulo comparison are unchanged.
 
-The change sits in the launch stage of the decoder pipeline, which forms ``best + PENALTY`` into the edit register. The base selects the launched trellis's two band flags a cycle ahead, by the next trellis index, into a register of that stage (``launch_flags``), so the halving select comes from flops at the start of the cycle and adds nothing to the edit adder's path, which is the stage's longest. The flop of the requirement's estimate is that register, and it is part of the base. It holds zero for the global trellis, whose flags are zero, and it loads ``read_flags``, so synthesis keeps it. The base places it beside the edit register after global placement, since in the base it only feeds ``read_flags`` and would otherwise stand by its own input logic, 640 um from the adder in this floorplan. A first trial that took the flags from the combinational select in the same cycle missed setup by 1.76 ns at ss (review case R3.1).
+The change sits in the launch stage of the decoder pipeline, which forms ``best + PENALTY`` into the edit register. The base selects the launched trellis's two band flags a cycle ahead, by the next trellis index, into a register of that stage (``launch_flags``), so the halving select starts from flops at the start of the cycle. In the respin the penalty still reaches the edit adder through a MUX2 whose select comes through spare cells, about 2.9 ns after the clock at ss (review case R5.16), so the base's slack on that stage must carry it. The respin meets setup at ss with +0.612 ns over the whole block, on the best-state search that the lockout's bars cut into (review case R5.17, run e5). The flop of the requirement's estimate is that register, and it is part of the base. It holds zero for the global trellis, whose flags are zero, and it loads ``read_flags``, so synthesis keeps it. The base places it beside the edit register after global placement, since in the base it only feeds ``read_flags`` and would otherwise stand by its own input logic, 640 um from the adder in this floorplan. A first trial that took the flags from the combinational select in the same cycle missed setup by 1.76 ns at ss (review case R3.1).
 
 2:2 lockout
 ~~~~~~~~~~~

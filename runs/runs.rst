@@ -58,7 +58,34 @@ v2     0334062   10     mutants          —         —        —         — 
 f6     96aac6f   10     sign-off         +1.375    0        +0.114    —           0      26,116  416,052  f6 and e4
 e4     96aac6f   10     respin sign-off  +1.373    0        +0.114    —           0      26,116  416,052  f6 and e4
 v4     a39f28b   10     mutant proofs    —         —        —         —           —      —       —        v4_mutant_proofs
+n0     7c01979   10     GDS              +0.45     0        +0.25     65 edges    0      26,116  416,052  n1 to n3
+n1     7c01979*  10     global route     +0.371    0        —         13 edges    —      23,789  395,591  n1 to n3
+n2p60  7c01979*  10     global route     +0.897    0        —         1025 edges  —      23,891  394,637  n1 to n3
+n2p85  7c01979*  10     global route     +0.561    0        —         2293 edges  —      23,930  394,714  n1 to n3
+n2q    7c01979*  10     global route     +0.708    0        —         59 edges    —      23,985  395,519  n1 to n3
+n2qf   7c01979*  10     global route     -0.070    -0.345   —         35 edges    —      24,000  395,691  n1 to n3
+n2c    7c01979*  10     global route     +0.610    0        —         8 edges     —      23,927  395,054  n1 to n3
+n2     7c01979*  10     global route     -0.286    -2.081   —         77 edges    —      24,000  395,743  n1 to n3
+n3q    7c01979*  10     global route     +0.097    0        —         152 edges   —      23,919  395,608  n1 to n3
+n3a    7c01979*  10     global route     +1.103    0        —         169 edges   —      23,968  395,747  n1 to n3
+n3r    7c01979*  10     global route     +0.467    0        —         97 edges    —      24,081  396,299  n1 to n3
+n3     808b4af   10     GDS              +0.46     0        +0.17     122 edges   0      26,066  416,059  n1 to n3
+t4b    7c01979   10     sign-off slack   +1.375    0        +0.114    —           0      26,116  416,052  t4_flow_modes
+t4n    7dd2c10   10     sign-off slack   +1.349    0        +0.092    —           0      25,917  414,858  t4_flow_modes
+t4a    7dd2c10   10     sign-off slack   +1.634    0        +0.113    —           0      25,977  415,679  t4_flow_modes
+k1a    68b7b48*  10     clock tree       —         —        —         —           —      —       —        k1_clock_structure
+k1b    68b7b48*  10     clock tree       —         —        —         —           —      —       —        k1_clock_structure
+k1c    80e7300*  10     GDS              —         —        —         —           —      —       —        k1_clock_structure
+k1d    80e7300*  10     GDS              —         —        —         —           —      —       —        k1_clock_structure
+k1g1   822c28d*  10     GDS              —         —        —         —           —      —       —        k1_clock_structure
+k1g2   822c28d*  10     GDS              —         —        —         —           —      —       —        k1_clock_structure
+k1g3   822c28d   10     GDS              —         —        —         —           —      —       —        k1_clock_structure
+k1     120392b   10     sign-off         +1.375    0        +0.114    38 edges    0      27,925  430,251  k1_clock_structure
+k2     120392b   10     clock check      —         —        —         —           —      —       —        k2_dense_rebuild
+t4k    120392b   10     sign-off slack   +1.375    0        +0.114    —           0      27,925  430,251  t4_flow_modes
 =====  ========  =====  ===============  ========  =======  ========  ==========  =====  ======  =======  ======================
+
+Runs k1a to k1g3 are the clock tree's attempts on one placement, judged by the clock check at the placement's estimate or routed (their figures are in the record); k2 is the base rebuilt at a higher placement density for the clock check alone.
 
 Three studies read the timing of run f2 without a new layout: t1 (worst paths by class, and why the flow's +0.313 ns reads +1.293 ns at sign-off), t2 (the causes of the +0.087 ns hold at ff, a proposed hold margin, and the paths that the respin's spares join) and t3 (slews at the memory pins against the 0.04 ns end of their tables).
 

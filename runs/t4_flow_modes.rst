@@ -110,3 +110,29 @@ Not checked
 -----------
 
 Only sign-off's slack check was run. DRC is the router's count (0 in every run). The equivalence and RTL checks of t4a's new netlist, the clock and electrical checks, and the typical corner were not run or compared. The released layout of run f6 was built before this change, and a rebuild from commit 7dd2c10 gives layout t4a, which has had no full sign-off. scan_en switching between shift and capture is still timed in no mode.
+
+On the base of release 1.3 (run t4k)
+------------------------------------
+
+Run k1 is the base with the designed clock tree and the shelf's caps, at commit 120392b, timed by its whole sign-off. Run t4k sets the flow's final report of that layout beside it.
+
+==========================================  ===============  ===============
+Figure                                      t4b (release     t4k (base of
+                                            1.2's flow)      release 1.3)
+==========================================  ===============  ===============
+Flow's final worst setup at ss              +0.452 ns        +1.326 ns
+Sign-off's worst setup at ss, function      +1.375 ns        +1.375 ns
+Difference                                  0.923 ns         0.049 ns
+Flow's final worst hold at ff               +0.089 ns        +0.105 ns
+Sign-off's worst hold at ff                 +0.114 ns        +0.114 ns
+Flow's shift check, final (setup / hold)    —                +3.889 / +0.105 ns
+Sign-off's setup in shift mode at ss        +7.449 ns        +3.831 ns
+Repair after the tree: test pins' nets      —                1,881 buffers in 1,756 nets
+Repair after the tree: buffers out, in      1,002, 483       1,368, 887
+Repair after the tree: cells resized        2,279            4,881
+Repair after the tree: area                 -0.1 %           +0.4 % and +0.2 %
+Hold buffers, function and shift mode       146, —           94, 2
+Hold buffers at global route                72               26
+==========================================  ===============  ===============
+
+The flow now reads within 0.05 ns of sign-off at ss and within 0.01 ns at ff. The repair of the test pins' nets, which both modes hold constant so that no timer sees them, is new: with function mode in the flow, placement's repair had passed over scan_en's tree and sign-off found 108 SCE pins at 1.299 ns against the 1 ns limit (run record k1). The hook before placement's repair and the post-tree repair now run with those pins free; the post-tree one also repairs other nets within its 60 % slew margin, which is most of the 1,881 buffers.
