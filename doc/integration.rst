@@ -59,8 +59,8 @@ There are nine scan chains, stitched by location after placement.
 =======  =========  ===================================================
 Chain    Clock      Content
 =======  =========  ===================================================
-0 to 7   core_clk   core registers and core spare flops, 978 or 979 each
-8        ring_clk   ring registers and ring spare flops, 350
+0 to 7   core_clk   core registers and core spare flops, 977 or 978 each
+8        ring_clk   ring registers and ring spare flops, 360
 =======  =========  ===================================================
 
 Shift runs at 25 MHz with scan_en and test_mode at 1. test_mode bypasses the reset synchronizers and enables every clock gate, so every register shifts. In function mode both inputs must be held at 0. Chains never mix clocks, so no lockup latch is needed between them. No chain ends on a synchronizer's first stage.

@@ -83,6 +83,8 @@ k1g3   822c28d   10     GDS              —         —        —         — 
 k1     120392b   10     sign-off         +1.375    0        +0.114    38 edges    0      27,925  430,251  k1_clock_structure
 k2     120392b   10     clock check      —         —        —         —           —      —       —        k2_dense_rebuild
 t4k    120392b   10     sign-off slack   +1.375    0        +0.114    —           0      27,925  430,251  t4_flow_modes
+f7     821a53b   10     sign-off         +1.375    0        +0.114    38 edges    0      27,925  430,251  f7_release_signoff
+e6     821a53b   10     respin sign-off  +0.612    0        +0.114    —           0      27,925  430,251  f7_release_signoff, e5
 =====  ========  =====  ===============  ========  =======  ========  ==========  =====  ======  =======  ======================
 
 Runs k1a to k1g3 are the clock tree's attempts on one placement, judged by the clock check at the placement's estimate or routed (their figures are in the record); k2 is the base rebuilt at a higher placement density for the clock check alone.
