@@ -380,7 +380,7 @@ Leaf net to the register or memory        0.05          0.011                   
 Insertion, pin to register                3.2           2.443-2.977               0.932-1.095
 ========================================  ============  ========================  ========================
 
-The stage budgets bound each stage alone and add up to more than 3.2 ns. Balancing trades stages along a path, since a path through a heavy column has a light tap, a small leaf or no pad, so the path is held by the insertion limit of 3.2 ns, 0.3 ns inside the cap. The clock check of the sign-off flow holds every routed build to both, and to a skew of at most 0.7 ns at ss and ff over registers and memory clock pins. Port budgets count from the mean arrival at the registers, and sign-off holds the port registers within 0.5 ns of that mean at every corner.
+The stage budgets bound each stage alone and add up to more than 3.2 ns. Balancing trades stages along a path, since a path through a heavy column has a light tap, a small leaf or no pad, so the path is held by the insertion limit of 3.2 ns, 0.3 ns inside the cap. The clock check of the sign-off flow holds every routed build to both, and to a skew of at most 0.7 ns at ss and ff over registers and memory clock pins. The margin belongs to the structure: a rebuild whose placement moves, as a late netlist change would move it, should change the insertion and the skew by at most 0.1 ns (run record k2). Port budgets count from the mean arrival at the registers, and sign-off holds the port registers within 0.5 ns of that mean at every corner.
 
 **Clock power.** Gates at the leaves cost power: every copy's clock input toggles each cycle, where the bank gates of the earlier tree each held a subtree of about 60 buffers still. At the workload's activity the clock network takes 16.1 mW against 11.6 mW before (run k1). A form that keeps each wide gate high, on a trunk of its own, took 10.9 mW, but its registers arrived at up to 3.4 ns at ss (run record k1).
 

@@ -136,3 +136,20 @@ Noted and left alone
 * The remaining weaknesses of release 1.2 still give the back channel's figure of run a10.
 
 Unchecked: the sign-off was not run on n3, so its slack, hold at ff (+0.114 ns on the base by sign-off) and electrical figures are open. The respin's stages were not cut into n3's layout. The outline trials (flow/trials) now run with the same placement settings and were not run again.
+
+On the base of release 1.3
+--------------------------
+
+The base of release 1.3 (run k1) keeps n3's caps on a new netlist, since synthesis now reads the function mode's constraints (run record t4). Its placement's traffic report, by ``make place-traffic``:
+
+.. code-block:: text
+
+   [INFO GRT-9010] 38 gcell edges exceed the adjusted capacity by 38 tracks; all have free tracks.
+   S above, west mouth: x = 1534.5 um, 890.9 to 920.5 um (29.6 um)
+     demand 62 of 103 tracks, 60.2 %
+   shelf above V, middle: x = 252.4 um, 704.6 to 920.5 um (215.9 um)
+     demand 604 of 761 tracks, 79.4 %
+   shelf above V, west end: x = 44.1 um, 704.6 to 920.5 um (215.9 um)
+     demand 468 of 761 tracks, 61.5 %
+
+The channel report of the same placement gives S's pin channel at R4's west end at 131 of 131 tracks (100 %) and the band-side mouths of the gaps V|D0, R0|R1 and D0|D1 at 142.9 %, 132.6 % and 146.6 %, over the freeze rule; the detailed router leaves no violation.
