@@ -76,7 +76,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks on the base and on the respin's patched copy, the bound index and status checkers over every bench run and their bad cases (status_late among them, against the bench alone as well), then synthesis, the layout through placement, the floorplan check and its bad case, `signoff run --early` on the placed DEF, the equivalence of the placed netlist with the RTL, and the mutant proofs of both revisions with their controls (`make mutant-proofs`, eight provers side by side). It passed in 21.8 minutes on a fresh clone of b1108c1 with an empty HOME, 13 of them in the mutant proofs; the commits after it change documents and run records only.
+It runs the sign-off command's lock, design, bench, coverage and mutants checks on the base and on the respin's patched copy, the bound index and status checkers over every bench run and their bad cases (status_late among them, against the bench alone as well), then synthesis, the layout through placement, the floorplan check and its bad case, `signoff run --early` on the placed DEF, the equivalence of the placed netlist with the RTL, and the mutant proofs of both revisions with their controls (`make mutant-proofs`, eight provers side by side). It passed in 25.1 minutes on a fresh clone of 63a216d with an empty HOME (21.8 minutes for release 1.2, of which the mutant proofs took 13); the commits after it change documents only.
 
 | Target | Result |
 |---|---|
