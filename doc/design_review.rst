@@ -337,7 +337,7 @@ The designed core_clk tree of release 1.3 (specification, section Clock tree) ch
      - test_mode opens every gate in capture as in shift, so no enable can be observed by scan, and scan_en's transition is timed in no mode.
      - minor
      - None in this release: the test enable's source is the RTL's (specification, section Clocks, resets and modes), which is frozen, and the block's test plan has no capture mode.
-     - listed in the README's remaining weaknesses
+     - listed in the verification notes, section Weaknesses that remain
    * - R5.13
      - Chains are stitched by location, so a chain link can cross taps; at ff a link has about 0.22 ns of hold margin, which balancing and pads can use up. The plan described no hold repair.
      - moderate

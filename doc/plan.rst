@@ -31,7 +31,7 @@ Unit                   Function                                                 
 
 The wrappers are ``ivtc_sram_1024x8``, ``ivtc_sram_256x32``, ``ivtc_sram_512x32``, ``ivtc_clock_gate`` (sky130_fd_sc_hd__sdlclkp), ``ivtc_sync`` (two flops) and ``ivtc_reset_sync``.
 
-BANDS is the sizing parameter of the top, 6 to 10. COLUMNS is fixed at 6. BANDS is set from the first synthesis so that the placed design comes nearest 38,000 cells. The value in force and its reason are in the README and the run records.
+BANDS is the sizing parameter of the top, 6 to 10. COLUMNS is fixed at 6. BANDS is set from the first synthesis so that the placed design comes nearest 38,000 cells. The value in force and its reason are in the run records (run s1).
 
 Detection front end
 -------------------

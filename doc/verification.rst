@@ -1,0 +1,163 @@
+Verification notes
+==================
+
+The bench (tb/ivtc_tb.sv) drives the block from command scripts that the reference model writes (model/gen_cases.py into tests/cases/) and compares every command, mask, pixel and ring answer with the model's. The respin's bench is the same bench with its patches, run on a patched copy in build/eco/respin. Release 1.3 changes no RTL or bench file. The layout and the respin's cut are new.
+
+Continuous integration
+----------------------
+
+The test command is ``make ci``, which CI runs on every landing. It runs:
+
+* the sign-off command's lock, design, bench, coverage and mutants checks on the base and on the respin's patched copy
+* the bound index and status checkers over every bench run and their bad cases (status_late among them, against the bench alone as well)
+* then synthesis, the layout through placement, the floorplan check and its bad case
+* ``signoff run --early`` on the placed DEF
+* the equivalence of the placed netlist with the RTL
+* the mutant proofs of both revisions with their controls (``make mutant-proofs``, eight provers side by side)
+
+Spare share and cell count
+--------------------------
+
+The spare check of the final layout gives 3.17 % of the logic area, and the floorplan check at placement 3.57 %, since repair and the clock tree add logic later. The floorplan check counts spares against the logic of the placement, before the clock tree's 794 gates and 700 buffers. With its 10,579 taps the block places 38,504 cells beside the nine memories.
+
+Metal-only respin
+-----------------
+
+The respin's RTL changes are two patches in eco/, applied in order to a copy of rtl/ by make, with the model and bench changes as patches beside them. Two layout stages cut them into the base's routed database (flow/respin): the splice rule first, then the lockout on top of the splice rule's database. Each stage rewires spare cells only, finds the nets it cuts into by their function, reroutes only the touched nets on met1 to met4 with antennas cured by metal bridges, and writes its own DEF, netlist and GDS. The specification, section Metal-only respin, gives the rules, the spare cells taken and the reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Figure
+     - Splice rule
+     - Lockout
+   * - Cells taken
+     - 6 MUX2, 2 NAND2, 5 INV
+     - 4 scan flops, 6 MUX2, 6 NOR2, 14 NAND2, 10 INV
+   * - Use
+     - halved penalty at the edit adder, selected by the base's launch-stage flag register
+     - CONTROL bit 2, held word, core shadow and field-set copy; quad and edit gates of states 20 and 21; tie bar; read back; repeaters
+   * - Equivalence
+     - to the RTL with eco/splice_rule.patch
+     - to the RTL with both patches
+   * - Bench of the patched copy
+     - 12 runs, run splice added
+     - 12 runs, run lockout added
+
+Both stages' netlists are proved equivalent to the RTL with the patches up to them, by the equivalence checker (``make respin-equiv``) and by the sign-off's equiv and rtl checks. The layer comparison (``make layer-compare``) finds no difference through li1, counts the changed shapes on mcon and met1 to met4, and finds met5 empty in both. The sign-off's frozen check holds the respin to the base's placement, fill, clock tree, pins and outline, with no cell added, removed, moved or resized; 134 nets are rerouted by its count (the stages reroute 28 and 86 nets they touch, and the router moves some neighbours). On the base of release 1.3 both stages' fan-outs changed, as run record e5 gives.
+
+Resets of one domain in traffic
+-------------------------------
+
+Each of the two resets can be asserted alone while the ports carry traffic. The table gives, for each reset and port group, the bench runs in which that reset comes while the port has a transfer in flight, the runs with an access on the port in the first cycle after the reset ends, and what the bench checks there. Runs are named as the sign-off names them, and sections by their comments in ``case_resets`` of model/gen_cases.py. The logs print the port states where each reset falls and at the first core_clk edge after it rises (lines ``core_rst_n falls``, ``first core_clk edge after`` and ``reset trial``).
+
+The reset trials in ``resets`` place each reset at a known phase of ring_clk. The reset falls 15 ns after a rising edge of ring_clk and rises 10 ns after a later one, so the first rising edge after the release comes 40 ns later. Ring words enter the node at chosen edges counted from there, and the expected answers come from the generator:
+
+* ring reset trial, 3 ring_clk cycles long, in band 1 of a field, with a command and a pixel held (section "each reset alone with every port busy")
+* core reset trial, 4 cycles long, in the same section, cutting the field being sent, with a command and a pixel held and a ring word at every edge
+* four restart race trials, 4 cycles long, with a FIELD_HEIGHT write entering at the 1st, 2nd, 4th and 3rd edge after core_rst_n rises (review case R3.9)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 8 25 25 33
+
+   * - Reset
+     - Port
+     - Reset in mid-traffic
+     - Access in the first cycle after
+     - What is checked
+   * - core_rst_n
+     - det_in
+     - test=resets, test=resets,stall=1,seed=7 (core reset trial, a transfer offered in line 5)
+     - test=resets, test=resets,stall=1,seed=7 (core reset and restart race trials, the next field's first sample offered from the fall on; in the stall run also the first core reset, with the rest of the cut field offered)
+     - det_in_ready low while core_rst_n is low, and in the trials at the first core_clk edge after it rises and up to the 3rd ring_clk edge after it, where the restart transfer starts. The waiting field is then taken whole and runs on the restart set (FIELD_COUNT, EARLY_SOF, DECISION and the active heights against the model).
+   * - core_rst_n
+     - rec_in
+     - test=resets, test=resets,stall=1,seed=7 (first core reset, three frames outstanding and rec_in stalled behind a held pixel; core reset trial)
+     - the same runs and resets (stale frames offered at the first edge)
+     - rec_in_ready low in reset, and in the trial at the first edge after. Transfers for commands from before the reset are accepted and dropped, so no pixel leaves before a new command, and every later command and frame matches the model.
+   * - core_rst_n
+     - cmd_out
+     - test=resets, test=resets,stall=1,seed=7 (core reset trial, a command held with cmd_out_ready low)
+     - the same runs (core reset and restart race trials, cmd_out_ready high from the first edge)
+     - cmd_out_valid low in reset, and in the trials at the first edge after. The held command is not offered again, since every command after a reset is compared with the model's first commands of the new epoch (first core reset: 38 fields follow).
+   * - core_rst_n
+     - enc_out
+     - test=resets, test=resets,stall=1,seed=7 (first core reset and core reset trial, a pixel held)
+     - the same runs (core reset trial, enc_out_ready high from the first edge; first core reset in the stall run)
+     - enc_out_valid low in reset, and in the trial at the first edge after, no pixel until a frame of a new command, and later frames against the model.
+   * - core_rst_n
+     - ring
+     - test=resets, test=resets,stall=1,seed=7 (core reset trial, a word entering at every edge from the 4th before the fall to the 6th after the rise)
+     - the same runs (trial: STATUS read entering at the 1st edge after the rise; the other core resets: ID read entering at the 2nd), test=review, test=firstline (ID read entering at the 2nd edge)
+     - Every word answered two edges after it enters, the config registers kept, a config write during the reset taken. CORE_IN_RESET is 1 from the 1st edge after the fall to the 1st after the rise and 0 from the 3rd. PENDING is 0 up to the 2nd edge after the rise and 1 at the 3rd to 5th. Restart race: writes entering at the 1st and 2nd edge are taken and are in the restart set; those entering at the 3rd and 4th are refused with ERROR and DATA unchanged, change no register and are taken when retried after PENDING clears.
+   * - ring_rst_n
+     - det_in
+     - test=resets, test=resets,stall=1,seed=7 (section "ring reset alone while fields flow"; ring reset trial, a transfer offered in line 10 or 11)
+     - the same runs and resets (a transfer at the first edge after ring_rst_n rises)
+     - In the trial, det_in_ready high at every edge with a transfer offered, from the fall to the first edge after the rise. In both, every command, mask and pixel of the epoch against the model, and the active heights kept.
+   * - ring_rst_n
+     - rec_in
+     - test=resets, test=resets,stall=1,seed=7 (both ring resets above, rec_in offered)
+     - test=resets (ring reset while fields flow, a transfer at the first edge); the trial in both runs (offered, ready low behind the held pixel)
+     - Frames and pixels against the model. rec_in_ready is not checked, since it also falls for flow control.
+   * - ring_rst_n
+     - cmd_out
+     - test=resets, test=resets,stall=1,seed=7 (ring reset trial, a command held through the reset)
+     - the same runs (the held command taken at the first edge after the rise)
+     - The command stays valid with its data through the reset, is taken at the first edge and matches the model.
+   * - ring_rst_n
+     - enc_out
+     - test=resets, test=resets,stall=1,seed=7 (ring reset while fields flow; ring reset trial, a pixel held)
+     - the same runs (the held pixel taken at the first edge, pixels flowing after the other ring reset)
+     - As for cmd_out, and the frame's line hashes against the model.
+   * - ring_rst_n
+     - ring
+     - test=resets, test=resets,stall=1,seed=7 (ring reset trial, a word entering at each of the 4 edges up to the fall)
+     - the same runs (trial: a word entering at each of the 1st to 6th edges after the rise; the other ring resets: an ID read, or reads at every edge, from the 2nd edge)
+     - The two words still in the node when the reset falls leave no answer, the two before are answered, and ring_out_valid is low in reset. The word entering at the 1st edge after the rise is lost, the 2nd is lost or answered, later ones are answered. The first two answers read the reset values, and the config registers read their defaults.
+
+Restart race
+~~~~~~~~~~~~
+
+The first version of the restart race trials expected a write entering at the 3rd edge to be taken, and failed on the RTL in test=resets and test=resets,stall=1,seed=7: the block answered it with ERROR. The interface specification's rule for answers (a word is judged against the registers as they stand after its entry edge) and PENDING from the 3rd edge give a refusal there, so its wording was made exact by entry edge and the trial at the 3rd edge now expects the refusal, with a fourth trial at the 1st edge. The failing run, its log lines and the reasoning are in run record v3 and design review case V3.
+
+Not covered by the reset trials
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Each reset is placed at one phase of ring_clk, and simulation resolves no synchronizer late.
+* Where the interface specification leaves the edge open, either value is accepted: CORE_IN_RESET in a word entering at the edge before the fall and at the 2nd edge after the rise, PENDING after the 5th edge, the word at the 2nd edge after a ring reset, and EARLY_SOF after a core reset falls.
+* The bench presents no ring words while ring_rst_n is low.
+* The core reset trial ends three fields after the reset, so the new epoch's first command is seen only after the first core reset, where cmd_out had no command waiting.
+* A core reset during a pending transfer is tried only with the detection DMA paused (section "short core reset during a pending transfer").
+
+Release 1.2's weaknesses closed in release 1.3
+----------------------------------------------
+
+* The insertion delay of core_clk: 2.977 ns at ss against 3.395 ns, held by the own clock check to 3.2 ns, 0.3 ns inside the specification's cap, and to a budget for every stage of the tree (run record k1). Rebuilt with the placement density 0.02 higher, the tree's insertion and skew moved by at most 0.086 ns (run record k2).
+* The flow timed test_mode paths that sign-off holds constant and read +0.45 ns against sign-off's +1.375 ns. It now times function mode, checks shift mode and repairs its hold in a step of its own, and reads +1.326 ns against sign-off's +1.375 ns (run record t4).
+* S's back channel (60.2 %) and the shelf above V (79.4 % across its middle, 61.5 % at its west end) are under the freeze rule's 85 % at the global route of the placement (run record n1 and specification, section Floorplan). The back channel's 101.9 % of release 1.2 was a figure of run a10, before the channel was widened.
+* The floorplan changes made after the outline's review were read again with the clock plan, from the requirements and the plan alone (design review, Review of the clock plan, R5.1 to R5.22).
+
+Weaknesses that remain
+----------------------
+
+* The clock network takes 16.1 mW at the workload against 11.6 mW in release 1.2 (+4.5 mW, 38 %), and the block 79.3 mW against 74.7 mW. The 794 copies of clock gates at the leaves take their clock every cycle, where release 1.2's bank gates held subtrees still. A tree that keeps those gates high took 10.9 mW but missed the insertion limit by 0.17 ns and moved by up to 0.64 ns with the placement (run record k1, runs k1g1 to k1g3).
+* The skew at ss is 0.534 ns against 0.353 ns in release 1.2 (limit 0.7 ns), since a gate's copy is the slower leaf.
+* The freeze rule of 85 % is not met at S's pin channel where R4's west end meets it (100 %), nor at the band-side mouths of the row gaps V|D0, R0|R1 and D0|D1 (133 to 147 %); the detailed router clears them with no violation.
+* The respin's setup at ss is +0.612 ns, on the best-state search that the lockout's bars cut into, against the base's +1.375 ns (run record e5, review cases R5.16 and R5.17). Its stages' fan-outs were changed for the new base, where the decoder's spare inverters are scarce between the lockout's readers.
+* test_mode opens every clock gate in capture as in shift, so scan cannot observe a gate's enable, and scan_en's transition is timed in no mode (review case R5.12).
+* The repair of the test pins' nets after the tree runs with a wider slew margin over every net and adds 1,881 buffers (run record t4).
+* The equivalence checker's job of the respin's stages now starts from a reset of both clocks, which it needs to relate registers behind the gates' copies; power-up states are left to the sign-off's gate-level runs.
+* The quad bar of the lockout changes no output, so no run can fail without it: with the forced edit branch, states 0 and 1 reach every metric that states 20 and 21 reach, and a search that kept 20 and 21 would still pick the lower index. The argument is in the block specification (Metal-only respin, 2:2 lockout), and a solver proof of one decoder step (``make lockout-quad-proof``, which fails with the forced edit branch left out) rests on a transcription of the RTL's step, not on the RTL itself. The equivalence checker's sequential check of the decoder without the bar gave no answer (tools/README.rst).
+* The bench holds status reads to the 9th ring_clk edge, the interface's latest edge when no synchronizer resolves late, which is all that simulation can do; the 14th edge of a late resolution is not exercised. Mutant 8 shows changes by the 12th edge, inside the window that silicon is allowed, so it is caught only because simulation never resolves late. The bounds leave room for lateness that no read can see (FIELD_COUNT by almost a field, an active register by about five ring edges), and EARLY_SOF is not held to the window.
+* The status checker's other bad case, status_early, is not visible at the ports and is still caught only by the bound checker.
+* The equivalence check lets an unknown of the RTL take any value, because some reads in the decoder can pass the end of their arrays for index values that never occur, as synthesis warns. The index checker in tb/ivtc_index_check.sv asserts in every bench run that those indices stay within their arrays wherever the value read is used. It is bound into the RTL, so ``make bench-checks`` runs it outside the sign-off bench, which forbids bind. Test mode is not compared by equivalence. The scan shift simulation of each revision's netlist covers it.
+* The sign-off rtl check proves all but a few of about 24,000 compare points in both revisions; those rest on 20,000 random cycles.
+* The core shadow's reset value of LOCKOUT_22 is not visible at the pins.
+* Timing and power figures that involve the memories rest on their typical-only Liberty views with a 10 % derate, so they are estimates.
+* Hold at ff (+0.114 ns) is the thinnest margin in both revisions.
+* The clock trunk rule's double spacing is not checked by sign-off, whose routing check holds nets with a non-default rule to the LEF's spacing (its note in run f7); the router drew them to the rule.
+* The spare share is 3.17 % of the final logic area against about 3 %.
+* The outline trials of other arrangements repeat the structure of the base's macro placement (flow/trials), though they share its procedures (flow/memories.tcl), the respin stages repeat the global-route layer settings of the base's hook, scripts/xprop_tb.sv repeats part of the bench's ring driver, and the trial of the clock tree with gates on a trunk (flow/trials/clock_gated_trunk.tcl) repeats most of the base's clock script.
