@@ -260,3 +260,30 @@ mutant-proofs-respin: eco-respin
 	mkdir -p $(MUTANT_WORK)_respin
 	python3 scripts/mutant_proofs.py --rtl $(ECO_WORK)/respin/rtl --work $(MUTANT_WORK)_respin --threads $(MUTANT_THREADS) \
 	  --seconds $(MUTANT_SECONDS) --only 13 100 24 --pending $(PENDING) | tee $(MUTANT_WORK)_respin/check.log
+
+# POWER TABLES
+# Power by group at the workload for the releases and this build's sign-off. POWER_LABEL names
+# the new column, for example "1.4 (f8)".
+POWER_SIGNOFF ?= build/signoff/ivtc
+POWER_LABEL ?= this build
+POWER_RUNS ?= --run "1.2 (f6)=/var/cache/ivtc-rel12-build/signoff/ivtc" --run "1.3 (f7)=/var/cache/ivtc-rel13-build/signoff/ivtc"
+POWER_WORK = build/power
+
+.PHONY: power-table power-table-case
+
+power-table:
+	mkdir -p $(POWER_WORK)
+	python3 scripts/power_table.py $(POWER_RUNS) --run "$(POWER_LABEL)=$(POWER_SIGNOFF)" | tee $(POWER_WORK)/groups.rst
+
+# The table must refuse a report without the clock group, and one whose groups miss the total
+power-table-case:
+	rm -rf $(POWER_WORK)/figure_removed $(POWER_WORK)/groups_apart
+	mkdir -p $(POWER_WORK)/figure_removed $(POWER_WORK)/groups_apart
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["clock_power_mw"]; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(POWER_SIGNOFF)/report.json $(POWER_WORK)/figure_removed/report.json
+	! python3 scripts/power_table.py --run "figure removed=$(POWER_WORK)/figure_removed" 2> $(POWER_WORK)/figure_removed/check.log
+	grep "lacks clock_power_mw" $(POWER_WORK)/figure_removed/check.log
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["sequential_power_mw"] += 0.01; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(POWER_SIGNOFF)/report.json $(POWER_WORK)/groups_apart/report.json
+	! python3 scripts/power_table.py --run "groups apart=$(POWER_WORK)/groups_apart" 2> $(POWER_WORK)/groups_apart/check.log
+	grep "the groups add up to" $(POWER_WORK)/groups_apart/check.log
