@@ -262,18 +262,24 @@ mutant-proofs-respin: eco-respin
 	  --seconds $(MUTANT_SECONDS) --only 13 100 24 --pending $(PENDING) | tee $(MUTANT_WORK)_respin/check.log
 
 # POWER TABLES
-# Power by group at the workload for the releases and this build's sign-off. POWER_LABEL names
-# the new column, for example "1.4 (f8)".
+# Power by group at the workload for the releases and this build's sign-off, then the clock gating
+# share of this build. POWER_LABEL names the new column, for example "1.4 (f8)".
 POWER_SIGNOFF ?= build/signoff/ivtc
 POWER_LABEL ?= this build
 POWER_RUNS ?= --run "1.2 (f6)=/var/cache/ivtc-rel12-build/signoff/ivtc" --run "1.3 (f7)=/var/cache/ivtc-rel13-build/signoff/ivtc"
 POWER_WORK = build/power
 
-.PHONY: power-table power-table-case
+.PHONY: power-table gating-table power-table-case
 
 power-table:
 	mkdir -p $(POWER_WORK)
 	python3 scripts/power_table.py $(POWER_RUNS) --run "$(POWER_LABEL)=$(POWER_SIGNOFF)" | tee $(POWER_WORK)/groups.rst
+
+gating-table:
+	mkdir -p $(POWER_WORK)
+	python3 scripts/gating_table.py --run "$(POWER_LABEL)=$(POWER_SIGNOFF)" \
+	  --liberty $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib --sim "$(SIM_RUN)" --work $(POWER_WORK) \
+	  | tee $(POWER_WORK)/gating.rst
 
 # The table must refuse a report without the clock group, and one whose groups miss the total
 power-table-case:
