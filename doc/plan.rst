@@ -391,6 +391,36 @@ Power
 
 Signals use met1 to met4, and met5 belongs to the chip's grid. The block's grid is met1 rails and met4 vertical straps, which are its power pins, with macro rings joined on met3 and met4. An upright memory's met3 ring bars are joined at their west ends to the nearest strap; V, on its side, has its met3 bars upright along its long edges, and each is joined at its north end by a met3 stub that rises past the straps' cutback and turns inward to the nearest strap of its net, the outer bar higher than the inner one. Straps that end at a memory edge under a connected met4 pin stop 8 um short of it. The supplies are VDD and VSS. Static IR drop is at most 3% per rail at the workload's power, with 4 mW for each SRAM, fed at the crossings of the met4 straps with the chip's met5 straps as the integration notes state them.
 
+Sign-off's power check runs the bench's workload test (``test=workload``, 3.78 ms) on the final netlist with its extracted parasitics at tt_025C_1v80, and gives the block's power by group. Each memory counts with the 4 mW that the sign-off configuration states for it, on top of the 0.29 mW that its view gives on average, so 36 mW of the memories' 38.63 mW is that allowance. ``make power-table`` prints the table from the sign-off folders (run record w1).
+
+===================  ========  ========
+Group (mW)           1.2 (f6)  1.3 (f7)
+===================  ========  ========
+Clock network        11.64     16.12
+Registers            23.19     23.14
+Combinational logic  1.22      1.39
+Memories             38.63     38.63
+Total                74.68     79.28
+===================  ========  ========
+
+Release 1.4's column will be added from its own sign-off run, by the same command.
+
+The section Clock tree counts the core_clk registers behind gates, and on ring_clk 104 of the 360 are behind synthesis's gates. At the workload, most of the 5,574 ungated registers (spare flops aside) hold their value in nearly every cycle, yet their clock pins and leaf buffers take 29.2 mW, mainly in the accumulator and the decoder outside its metric banks. Gating them would save about 24 mW at the workload (run f7, ``make gating-table``, run record w1), an estimate before any gate is built or timed:
+
+==============================  =========  =====================  ===============  ===========
+Ungated registers, run f7       Registers  Clock pins, leaf (mW)  Group holds (%)  Saving (mW)
+==============================  =========  =====================  ===============  ===========
+u_acc                           1,969      10.45                  30.3             8.9
+Decoder outside its banks       2,013      11.03                  93.2 to 99.99    10.3
+u_rpath                         460        2.56                   79.0             1.9
+u_rctl                          317        1.77                   99.99            1.7
+u_det                           403        2.17                   31.6             0.9
+u_ring and reset synchronizers  412        1.23                   0 to 100         0.7
+Total                           5,574      29.21                                   24.3
+==============================  =========  =====================  ===============  ===========
+
+A group holds in a cycle when none of its registers changes. Each saving is the better of one gate for the group and a gate on each enable that synthesis left on its enable flops, with copies of 8 registers at the leaves as in the tree above. The accumulator as a whole holds in only 30 % of cycles, but its 1,852 enable flops see their enables low 95.7 % of the time, so its saving comes from gates on those enables.
+
 Spare cells and scan
 --------------------
 
