@@ -457,6 +457,7 @@ def analyse(args, label, folder):
                             for part in enabled.values())
         flops = sum(len(part) for part in enabled.values())
         enable_off = (1 - sum(register["enable_on"] for part in enabled.values() for register in part) / flops) if flops else None
+        better = max(0.0, group_saving, enable_saving)
         if key[0] != "spare flops":
             totals["registers"] += len(group)
             totals["flops"] += flops
@@ -464,8 +465,6 @@ def analyse(args, label, folder):
             totals["leaf"] += leaf_mw
             totals["group"] += max(0.0, group_saving)
             totals["enable"] += enable_saving
-        better = max(0.0, group_saving, enable_saving)
-        if key[0] != "spare flops":
             totals["better"] += better
         free_rows.append([key[0], key[1], f"{len(group):,}", f"{flops:,}", f"{clock_mw:.2f}", f"{leaf_mw:.2f}",
                           f"{100 * per_register:.2f}", f"{100 * hold:.2f}", "—" if enable_off is None else f"{100 * enable_off:.2f}"])
