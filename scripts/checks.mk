@@ -266,7 +266,8 @@ mutant-proofs-respin: eco-respin
 # share of this build. POWER_LABEL names the new column, for example "1.4 (f8)".
 POWER_SIGNOFF ?= build/signoff/ivtc
 POWER_LABEL ?= this build
-POWER_RUNS ?= --run "1.2 (f6)=/var/cache/ivtc-rel12-build/signoff/ivtc" --run "1.3 (f7)=/var/cache/ivtc-rel13-build/signoff/ivtc"
+# Earlier releases' sign-off folders, where kept, as --run "LABEL=FOLDER" (run record w1 names them)
+POWER_RUNS ?=
 POWER_WORK = build/power
 
 .PHONY: power-table gating-table power-table-case
