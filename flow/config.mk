@@ -85,6 +85,7 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/hooks/pre_global_place.tcl
 export SHELF_DENSITY_CAP = 70
 export DMA_STRIP_DENSITY_CAP = 30
 export PRE_RESIZE_TCL = $(PROJECT_FLOW)/hooks/pre_resize.tcl
+export POST_RESIZE_TCL = $(PROJECT_FLOW)/hooks/post_resize.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/hooks/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/hooks/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/hooks/post_detail_place.tcl

@@ -154,18 +154,26 @@ utl::info FLW 974 "$kept clock tree cells and gates kept through repair"
 # The clock gates' copies take test_mode at their test enables, so the test pins' nets are
 # repaired again with the pins free, as before placement's repair. The antenna diodes that come
 # after global routing load these long nets, so they keep a larger margin.
+source $::env(PROJECT_FLOW)/test_net_report.tcl
+set census [test_net_census]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin [expr {$::env(SLEW_MARGIN) + 20}]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+test_net_repair_report "test pins' repair after the tree" $census
 estimate_parasitics -placement
 
 # REPAIR
+set census [test_net_census]
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 \
   -match_cell_footprint
+test_net_repair_report "timing repair after the tree" $census
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+set census [test_net_census]
 source $::env(PROJECT_FLOW)/hooks/shift_mode.tcl
+test_net_repair_report "shift mode's hold repair" $census
+test_net_slew_report "after the tree" placement
 
 # REPORTS
 report_clock_skew -digits 3

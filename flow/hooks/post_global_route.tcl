@@ -1,3 +1,6 @@
+# REPAIR COUNTS
+test_net_repair_report "repair at the global route" $::test_net_before
+
 # ANTENNAS
 repair_antennas -diode_only -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 check_placement -verbose
@@ -9,3 +12,4 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_clock_skew -digits 3
+test_net_slew_report "global route" global_routing

@@ -1,3 +1,7 @@
+# REPAIR COUNTS
+source $::env(PROJECT_FLOW)/test_net_report.tcl
+set ::test_net_before [test_net_census]
+
 # conb_1 abutting some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
