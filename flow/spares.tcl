@@ -247,11 +247,12 @@ if {$inside == 0 && [llength $ring_points] > 0} {
 }
 
 # GROUPS
-# Gates on one row and flops on the next; inputs tied, SCE on the scan enable.
+# Gates on one row and flops on the next; inputs tied, SCE on the scan enable, taken from a scan
+# flop because a clock gate's SCE is its test enable.
 set enable_net "NULL"
 foreach inst [$block getInsts] {
   set pin [$inst findITerm SCE]
-  if {$pin != "NULL" && [$pin getNet] != "NULL"} {
+  if {$pin != "NULL" && [$pin getNet] != "NULL" && ![string match *dlclkp* [[$inst getMaster] getName]]} {
     set enable_net [$pin getNet]
     break
   }
