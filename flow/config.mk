@@ -134,6 +134,17 @@ export CLOCK_TAP_BUDGET = 0.55
 export CLOCK_BALANCE_ROUNDS = 3
 export CLOCK_BALANCE_WINDOW = 0.25
 
+# TEST PINS
+# scan_en and test_mode are built after the clock tree by flow/test_nets.tcl: a leaf driver for
+# each cluster of at most 40 loads within 100 um, drivers of at most 6 drivers above them, and a
+# buffer beside the pin. Each driver is sized until the slew at its loads is at most 0.45 ns at ss
+# with the placement's wires, which leaves the routed nets and their antenna diodes room under
+# sign-off's 1.0 ns.
+export TEST_NET_LEAF_LOADS = 40
+export TEST_NET_LEAF_SPAN = 100
+export TEST_NET_BRANCH = 6
+export TEST_NET_SLEW = 0.45
+
 # TIMING REPAIR
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.13

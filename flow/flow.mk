@@ -16,7 +16,7 @@ FLOW_MAKE = $(FLOW_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_VIEWS = $(foreach memory,$(FLOW_MEMORIES),$(FLOW_WORK)/macros/$(memory).lef $(FLOW_WORK)/macros/$(memory)_TT_1p8V_25C.lib)
 FLOW_INPUTS = $(FLOW_VIEWS) $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/flow.stamp
-CTS_SCRIPTS = flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/clock_top.tcl
+CTS_SCRIPTS = flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/clock_top.tcl flow/test_nets.tcl
 ROUTE_SCRIPTS = flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl flow/hooks/post_detail_route.tcl
 # Scripts that read a finished layout and change none
 REPORT_SCRIPTS = flow/picture.tcl flow/channels.tcl flow/write_netlist.tcl flow/clock_structure.tcl $(wildcard flow/views*)

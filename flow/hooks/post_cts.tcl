@@ -151,18 +151,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 utl::info FLW 974 "$kept clock tree cells and gates kept through repair"
 
 # TEST PINS
-# The clock gates' copies take test_mode at their test enables, so the test pins' nets are
-# repaired again with the pins free, as before placement's repair. The antenna diodes that come
-# after global routing load these long nets, so they keep a larger margin.
+# scan_en and test_mode are built anew from their loads, now that the clock gates' copies stand,
+# and kept through every later repair.
 source $::env(PROJECT_FLOW)/test_net_report.tcl
 set census [test_net_census]
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin [expr {$::env(SLEW_MARGIN) + 20}]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-test_net_repair_report "test pins' repair after the tree" $census
-estimate_parasitics -placement
+source $::env(PROJECT_FLOW)/test_nets.tcl
+test_net_repair_report "test pins' trees" $census
+test_net_slew_report "test pins' trees" placement
 
 # REPAIR
+set census [test_net_census]
+repair_design -slew_margin $::env(SLEW_MARGIN)
+test_net_repair_report "repair after the tree" $census
+estimate_parasitics -placement
 set census [test_net_census]
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 \
   -match_cell_footprint

@@ -2,6 +2,12 @@
 test_net_repair_report "repair at the global route" $::test_net_before
 
 # ANTENNAS
+# No diode can join a net under dont_touch, so the test pins' nets are freed first
+foreach port {scan_en test_mode} {
+  foreach net [dict get [test_net_tree $port] nets] {
+    $net setDoNotTouch 0
+  }
+}
 repair_antennas -diode_only -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -1,7 +1,5 @@
 # TEST PINS
-# Both modes hold scan_en and test_mode constant, so the timer passes over their nets. Their
-# buffer trees are built here with the pins free; the next stage reads the constraints again.
-unset_case_analysis [get_ports {scan_en test_mode}]
-
+# Both modes hold scan_en and test_mode constant, so placement's repair passes over their nets,
+# which are built from their loads after the clock tree.
 source $::env(PROJECT_FLOW)/test_net_report.tcl
 set ::test_net_before [test_net_census]
