@@ -41,7 +41,8 @@ signoff: final respin-layout eco-splice eco-respin
 	$(MAKE) --no-print-directory layer-compare || status=1; \
 	exit $$status
 
-own-checks: scan-check xprop-check spares-check power-sources-check clock-report check-floorplan views-check bench-checks
+own-checks: scan-check xprop-check spares-check power-sources-check clock-report scan-enable-check check-floorplan views-check \
+  bench-checks
 
 scan-check:
 	python3 scripts/scan_shift.py --netlist $(OWN_NETLIST) --work $(CHECKS_WORK)/scan \
@@ -67,12 +68,12 @@ power-sources:
 	python3 scripts/power_sources.py $(FLOW_RESULTS)/6_final.def
 
 # OWN CHECKS OF THE RESPIN
-# Scan shift through the respin's netlist, its spares and feed points, its clock tree, the
-# four-state run and the bound checkers on the patched RTL and bench
+# Scan shift through the respin's netlist, its spares and feed points, its clock tree and scan
+# enables, the four-state run and the bound checkers on the patched RTL and bench
 RESPIN_RESULTS = $(FLOW_WORK)/results/sky130hd/ivtc/respin
 RESPIN_REPORTS = $(FLOW_WORK)/reports/sky130hd/ivtc/respin
 
-.PHONY: own-checks-respin clock-report-respin
+.PHONY: own-checks-respin clock-report-respin scan-enable-respin
 
 own-checks-respin: eco-respin
 	status=0; \
@@ -80,6 +81,7 @@ own-checks-respin: eco-respin
 	$(MAKE) --no-print-directory spares-check OWN_DEF=$(RESPIN_RESULTS)/6_final.def CHECKS_WORK=$(CHECKS_WORK)/respin || status=1; \
 	python3 scripts/power_sources.py $(RESPIN_RESULTS)/6_final.def --check signoff/ivtc_respin.toml --pending $(PENDING) || status=1; \
 	$(MAKE) --no-print-directory clock-report-respin || status=1; \
+	$(MAKE) --no-print-directory scan-enable-respin || status=1; \
 	python3 scripts/xprop.py --design build/eco/respin/design.json --work $(CHECKS_WORK)/respin/xprop \
 	  --sim "$(SIM_RUN)" --pending $(PENDING) || status=1; \
 	python3 scripts/bench_checks.py --design build/eco/respin/design.json --work $(CHECKS_WORK)/respin/bench \
@@ -97,6 +99,31 @@ clock-report-respin:
 	  --report $(RESPIN_REPORTS)/clock_sinks.tsv --levels $(RESPIN_REPORTS)/clock_stages.tsv \
 	  | tee $(RESPIN_REPORTS)/clock_report.txt
 
+scan-enable-respin:
+	python3 scripts/scan_enable.py --netlist $(RESPIN_RESULTS)/6_final.v --spef $(RESPIN_RESULTS)/6_final.spef \
+	  --sdc $(SCAN_ENABLE_SDC) $(CLOCK_CORNERS) --threads $(FLOW_THREADS) --report $(RESPIN_REPORTS)/scan_enable.tsv \
+	  --paths $(RESPIN_REPORTS)/scan_enable_paths.txt | tee $(RESPIN_REPORTS)/scan_enable.txt
+
+# SCAN ENABLE TIMING
+# scan_en from its pin to every scan flop's scan enable in shift mode with scan_en free, setup at
+# ss and hold at ff, on the final netlist with its extracted parasitics
+SCAN_ENABLE_SDC = constraints/ivtc_scan_enable.sdc
+
+.PHONY: scan-enable-check scan-enable-case
+
+scan-enable-check: final
+	python3 scripts/scan_enable.py --netlist $(FLOW_RESULTS)/6_final.v --spef $(FLOW_RESULTS)/6_final.spef \
+	  --sdc $(SCAN_ENABLE_SDC) $(CLOCK_CORNERS) --threads $(FLOW_THREADS) --report $(FLOW_REPORTS)/scan_enable.tsv \
+	  --paths $(FLOW_REPORTS)/scan_enable_paths.txt | tee $(FLOW_REPORTS)/scan_enable.txt
+
+# The check must fail on the same layout when the tester switches scan_en at the end of the period
+scan-enable-case: final
+	mkdir -p $(CHECKS_WORK)/scan_enable_late
+	! python3 scripts/scan_enable.py --netlist $(FLOW_RESULTS)/6_final.v --spef $(FLOW_RESULTS)/6_final.spef \
+	  --sdc tests/cases/scan_enable_late/late.sdc $(CLOCK_CORNERS) --threads $(FLOW_THREADS) \
+	  > $(CHECKS_WORK)/scan_enable_late/check.log 2>&1
+	grep "^FAIL ss_100C_1v60 setup: " $(CHECKS_WORK)/scan_enable_late/check.log
+
 # BAD CASES
 # Each check must fail on its case, with at least the items that the case lists.
 define expect_failures
@@ -104,8 +131,8 @@ define expect_failures
 	sort -u $(2) | comm -23 - $(1).failed | { ! grep . ; } || { echo "$(2): not all listed items failed"; exit 1; }
 endef
 
-own-cases: scan-case xprop-case spares-case power-sources-case clock-report-case check-floorplan-case views-check-case \
-  bench-checks-case
+own-cases: scan-case xprop-case spares-case power-sources-case clock-report-case scan-enable-case check-floorplan-case \
+  views-check-case bench-checks-case
 
 scan-case:
 	mkdir -p $(CHECKS_WORK)/scan_broken
