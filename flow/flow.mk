@@ -151,7 +151,7 @@ CLOCK_LIMITS = --max-insertion $(CLOCK_MAX_INSERTION) --max-skew $(CLOCK_MAX_SKE
 clock-report: final
 	python3 scripts/clock_report.py --netlist $(FLOW_RESULTS)/6_final.v --spef $(FLOW_RESULTS)/6_final.spef \
 	  --sdc constraints/ivtc_func.sdc $(CLOCK_CORNERS) --threads $(FLOW_THREADS) $(CLOCK_LIMITS) \
-	  --report $(FLOW_REPORTS)/clock_sinks.tsv --levels $(FLOW_REPORTS)/clock_stages.tsv \
+	  --report $(FLOW_REPORTS)/clock_sinks.tsv --levels $(FLOW_REPORTS)/clock_stages.tsv --enables $(FLOW_REPORTS)/clock_enables.tsv \
 	  | tee $(FLOW_REPORTS)/clock_report.txt
 
 # The check must fail on the same tables under a skew limit and a leaf budget that no tree meets

@@ -96,7 +96,7 @@ own-checks-respin: eco-respin
 clock-report-respin:
 	python3 scripts/clock_report.py --netlist $(RESPIN_RESULTS)/6_final.v --spef $(RESPIN_RESULTS)/6_final.spef \
 	  --sdc constraints/ivtc_func.sdc $(CLOCK_CORNERS) --threads $(FLOW_THREADS) $(CLOCK_LIMITS) \
-	  --report $(RESPIN_REPORTS)/clock_sinks.tsv --levels $(RESPIN_REPORTS)/clock_stages.tsv \
+	  --report $(RESPIN_REPORTS)/clock_sinks.tsv --levels $(RESPIN_REPORTS)/clock_stages.tsv --enables $(RESPIN_REPORTS)/clock_enables.tsv \
 	  | tee $(RESPIN_REPORTS)/clock_report.txt
 
 scan-enable-respin:

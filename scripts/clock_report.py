@@ -40,6 +40,17 @@ foreach pin [get_pins -hierarchical */clk*] {{
   }}
 }}
 
+# Clock gates' enables: setup slack at the latch and the enable's arrival against the gate's clock
+foreach pin [get_pins -hierarchical */GATE] {{
+  set inst [get_cells -of_objects $pin]
+  if {{![string match *dlclkp* [get_full_name [get_lib_cells -of_objects $inst]]]}} {{
+    continue
+  }}
+  set name [get_full_name $inst]
+  puts [format "GATE\t%s\t%s\t%s\t%s" $name [get_property $pin slack_max] [get_property $pin arrival_max_rise] \
+    [get_property [get_pins $name/CLK] arrival_max_rise]]
+}}
+
 # The core clock's tree: for each of its registers and memory pins, the arrival at the output of
 # every tree cell on its path, from the pin back to the clock's port
 proc driver_of {{pin}} {{
@@ -94,8 +105,10 @@ LEVEL_FIELDS = ["corner", "role", "pin", "level", "cell", "delay_ns"]
 # TREE LEVELS
 # A stage ends at the output of a tree cell and counts from the output of the cell before it, so
 # it holds the wire into the cell; the pin's stage ends at the root's input, and the last at the
-# register. The pads on a path, each with the wire into it, make one stage of their own. Cells are told by their names; a clock gate on the trunk stands for a spine driver,
-# and any other clock gate or memory gate is a leaf.
+# register. The pads on a path, each with the wire into it, make one stage of their own. Cells
+# are told by their names; a clock gate on the trunk stands for a spine driver, one below a spine
+# driver for a column driver, one below a column driver for a tap, and any other clock gate or
+# memory gate is a leaf.
 LEVELS = ["pin", "root", "spine", "column", "tap", "leaf", "pad", "wire"]
 
 
@@ -120,13 +133,21 @@ def stages(corner, role, pin, arrival, root_inputs, chain):
     before = root_input
     pads = 0.0
     parent = None
+    above = None
     pad_cell = ""
     for cell, out in cells:
         level = level_of(cell)
-        # A gate on the trunk stands where a spine driver does
+        # A gate on the trunk stands where a spine driver does, one below a spine driver where
+        # a column driver does, and one below a column driver where a tap does
         if parent in root_inputs and not cell.startswith("clock_"):
             level = "spine"
+        elif above == "column" and not cell.startswith("clock_"):
+            level = "tap"
+        elif above == "spine" and not cell.startswith("clock_"):
+            level = "column"
         parent = cell
+        if level != "pad":
+            above = level
         if cell in root_inputs:
             rows.append({"corner": corner, "role": role, "pin": pin, "level": "root", "cell": cell,
                          "delay_ns": out - root_input})
@@ -158,6 +179,7 @@ def measure(corner, role, libs, args):
     rows = []
     levels = []
     root_inputs = {}
+    gates = []
     for line in run.stdout.splitlines():
         if line.startswith("ROOT\t"):
             _, cell, value = line.split("\t")
@@ -174,6 +196,14 @@ def measure(corner, role, libs, args):
                 sys.exit(f"FAIL {corner}: the path to {pin} does not start at the tree's root")
             levels += path
             continue
+        if line.startswith("GATE\t"):
+            _, gate, slack, enable, clock = line.split("\t")
+            try:
+                gates.append({"corner": corner, "gate": gate, "slack_ns": float(slack),
+                              "after_clock_ns": float(enable) - float(clock)})
+            except ValueError:
+                sys.exit(f"FAIL {corner}: no enable timing at {gate} ({slack}, {enable}, {clock})")
+            continue
         if not line.startswith("SINK\t"):
             continue
         _, clock, kind, pin, arrival = line.split("\t")
@@ -186,7 +216,26 @@ def measure(corner, role, libs, args):
     if run.returncode != 0 or not rows:
         sys.stderr.write(run.stdout[-3000:] + run.stderr[-3000:])
         sys.exit(f"FAIL {corner}: the timer ended with {run.returncode} and {len(rows)} clock pins")
-    return rows, levels
+    return rows, levels, gates
+
+
+# GATE ENABLES
+# Printed for the record only; sign-off's slack judges them. Bank gates and their copies apart
+# from the other gates, since their enables reach the most copies.
+ENABLE_FIELDS = ["corner", "gate", "slack_ns", "after_clock_ns"]
+
+
+def report_enables(enables):
+    print(f"{'corner':14s} {'gates':14s} {'count':>6s} {'worst slack':>12s} {'latest after clock':>19s}  worst at")
+    for corner in sorted({row["corner"] for row in enables}):
+        for group in ("bank", "other"):
+            chosen = [row for row in enables if row["corner"] == corner
+                      and row["gate"].startswith("u_dec.g_bank") == (group == "bank")]
+            if not chosen:
+                continue
+            worst = min(chosen, key=lambda row: row["slack_ns"])
+            latest = max(row["after_clock_ns"] for row in chosen)
+            print(f"{corner:14s} {group:14s} {len(chosen):6d} {worst['slack_ns']:12.3f} {latest:19.3f}  {worst['gate']}")
 
 
 def judge(rows, max_insertion, max_skew):
@@ -269,6 +318,7 @@ def main():
     parser.add_argument("--budget", help="stage budgets at the slow corner in ns, as pin=0.3,root=0.6,...")
     parser.add_argument("--levels", help="table of every stage on every path, written after timing")
     parser.add_argument("--from-levels", help="judge this stage table instead of timing the layout")
+    parser.add_argument("--enables", help="table of every clock gate's enable timing, written after timing")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -302,13 +352,15 @@ def main():
             if not os.path.isfile(path):
                 sys.exit(f"FAIL: {path} is missing")
         rows = []
+        enables = []
         for corner in args.corner:
             name, role, libs = corner.split(":", 2)
             if role not in ("slow", "fast"):
                 parser.error(f"corner {name}: role must be slow or fast")
-            corner_rows, corner_levels = measure(name, role, libs.split(","), args)
+            corner_rows, corner_levels, corner_gates = measure(name, role, libs.split(","), args)
             rows += corner_rows
             levels += corner_levels
+            enables += corner_gates
         if args.levels:
             with open(args.levels, "w", newline="") as handle:
                 writer = csv.DictWriter(handle, LEVEL_FIELDS, delimiter="\t", lineterminator="\n")
@@ -319,6 +371,13 @@ def main():
                 writer = csv.DictWriter(handle, FIELDS, delimiter="\t", lineterminator="\n")
                 writer.writeheader()
                 writer.writerows(rows)
+
+        report_enables(enables)
+        if args.enables:
+            with open(args.enables, "w", newline="") as handle:
+                writer = csv.DictWriter(handle, ENABLE_FIELDS, delimiter="\t", lineterminator="\n")
+                writer.writeheader()
+                writer.writerows(enables)
 
     failures = judge(rows, args.max_insertion, args.max_skew)
     if budget:
