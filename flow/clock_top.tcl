@@ -4,9 +4,10 @@
 #   root     a driver beside the pin; the trunk runs from it up the row gap to the spine
 #   spine    drivers on the band's middle line, each for a quarter or so of the leaves
 #   columns  drivers on the spine, each for about a hundred leaves
-#   taps     a driver at the centre of at most sixteen leaves
-#   leaves   a buffer for each cluster of registers, a copy of a clock gate for each cluster of
-#            that gate's registers, and each memory's clock gate beside its clock pin
+#   taps     a driver at the centre of at most sixteen leaves, or a copy of a wide clock gate
+#            over leaf buffers of that gate's registers
+#   leaves   a buffer for each cluster of registers, a copy of a narrow clock gate for each
+#            cluster of its registers, and each memory's clock gate beside its clock pin
 # Levels are grouped from the leaves up by halving at the median, so that each driver stands at
 # the centre of what it drives. With the placement's wires at the slow corner, a driver over its
 # stage budget is then split, cells whose registers all come early are made smaller, and the
@@ -17,12 +18,17 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_name core_clk
-set top_cell sky130_fd_sc_hd__buf_16
+# Buffers of the tree above the leaves, and of the leaves, are each of one kind: buf or clkbuf
+set ::tree_kind $::env(CLOCK_BUFFER_KIND)
+set ::leaf_kind $::env(CLOCK_LEAF_KIND)
+set ::tap_kind $::env(CLOCK_TAP_KIND)
+set top_cell sky130_fd_sc_hd__${::tree_kind}_16
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
 set pad_cell sky130_fd_sc_hd__buf_2
 
 # Leaves under a tap, a column driver and a spine driver, at most
 set tap_leaves $::env(CLOCK_TAP_LEAVES)
+set tap_span [expr {$::env(CLOCK_TAP_SPAN) * $dbu}]
 set column_leaves $::env(CLOCK_COLUMN_LEAVES)
 set spine_leaves $::env(CLOCK_SPINE_LEAVES)
 # Registers under a leaf buffer and a gate copy (on either clock), and their span in x and y, at
@@ -31,21 +37,45 @@ set leaf_size $::env(CTS_CLUSTER_SIZE)
 set leaf_span [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu}]
 set gate_size $::env(CLOCK_GATE_SIZE)
 set gate_span [expr {$::env(CLOCK_GATE_SPAN) * $dbu}]
-# Leaf buffer sizes by registers: up to 8 on buf_4, up to 16 on buf_8, up to 24 on buf_12
-set ::clock_leaf_sizes {8 4 16 8 24 12}
+# A gate whose registers spread wider than one copy's cluster heads taps of its own: its
+# registers fall into leaves of at most this many within this span, and a copy of the gate drives
+# each group of at most this many leaves within this span, from a column driver. Its subtree is
+# then still while the gate is closed.
+set gate_leaf_size $::env(CLOCK_GATE_LEAF_SIZE)
+set gate_leaf_span [expr {$::env(CLOCK_GATE_LEAF_SPAN) * $dbu}]
+set gate_tap_leaves $::env(CLOCK_GATE_TAP_LEAVES)
+set gate_tap_span [expr {$::env(CLOCK_GATE_TAP_SPAN) * $dbu}]
+# With a number of taps here, such a gate's leaves hang instead on taps of their own, and a copy
+# of the gate drives each group of at most this many of those taps within this span, from a
+# spine driver, as a column driver does
+set gate_column_taps $::env(CLOCK_GATE_COLUMN_TAPS)
+set gate_column_span [expr {$::env(CLOCK_GATE_COLUMN_SPAN) * $dbu}]
+# Leaf buffer sizes by registers: buf up to 8 registers on size 4, 16 on 8, 24 on 12; clkbuf up
+# to 8 on size 4 and 20 on size 8
+set ::clock_leaf_sizes [expr {$::leaf_kind == "buf" ? {8 4 16 8 24 12} : {8 4 20 8}}]
+proc sizes_of {kind} {
+  return [lmap size [expr {$kind == "buf" ? {4 8 12 16} : {4 8 16}}] {string cat sky130_fd_sc_hd__ $kind _ $size}]
+}
 # A leaf buffer with more registers than this stays at buf_8 or larger; buf_4 on 11 registers
 # within 80 um gave 162 ps of clock slew at typical, over sign-off's 150 ps
 set ::clock_leaf_least 8
 # Cells whose registers all come earlier than the window below the latest are made smaller
 set balance_rounds $::env(CLOCK_BALANCE_ROUNDS)
 set balance_window $::env(CLOCK_BALANCE_WINDOW)
+set balance_guard $::env(CLOCK_BALANCE_GUARD)
+set balance_target $::env(CLOCK_BALANCE_TARGET)
 # Stage budgets at the slow corner with the placement's wires, in ns; a driver over its budget
 # is split
 set budget(spine) $::env(CLOCK_SPINE_BUDGET)
 set budget(column) $::env(CLOCK_COLUMN_BUDGET)
 set budget(tap) $::env(CLOCK_TAP_BUDGET)
-# The least delay of a pad at the slow corner
+set budget(leaf) $::env(CLOCK_LEAF_BUDGET)
+# A gate's copy is the weaker driver, and its stage is estimated short by more
+set gate_budget $::env(CLOCK_GATE_BUDGET)
+# The least delay of a pad at the slow corner, and how much earlier still a cell's registers must
+# come to get one: the routed tree runs later than the placement's estimate, and unevenly
 set pad_delay 0.35
+set pad_guard $::env(CLOCK_PAD_GUARD)
 
 proc um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -54,13 +84,16 @@ proc um {value} {
 proc leaf_cell {registers} {
   foreach {limit size} $::clock_leaf_sizes {
     if {$registers <= $limit} {
-      return sky130_fd_sc_hd__buf_$size
+      return sky130_fd_sc_hd__${::leaf_kind}_$size
     }
   }
-  return sky130_fd_sc_hd__buf_16
+  return sky130_fd_sc_hd__${::leaf_kind}_16
 }
 
 proc tap_cell {leaves} {
+  if {$::tap_kind != "buf"} {
+    return sky130_fd_sc_hd__${::tap_kind}_16
+  }
   return sky130_fd_sc_hd__buf_[expr {$leaves <= 8 ? 12 : 16}]
 }
 
@@ -100,6 +133,20 @@ proc new_driver {name master_name net x y} {
   [$inst findITerm X] connect $output
   place_at $inst $x $y
   return $inst
+}
+
+# A copy of a clock gate with the same enable and test enable, its clock input free and its
+# output on a net of its own
+proc copy_gate {inst name} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  foreach pin {GATE SCE} {
+    [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block "[[[$inst findITerm GCLK] getNet] getName]_[lindex [split $name _] end]"]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  return $copy
 }
 
 proc position {iterm} {
@@ -166,6 +213,8 @@ proc bisect {points size {span 0}} {
     }
     incr cut
   }
+  # A heavy last point still leaves it a part of its own
+  set cut [expr {min($cut, [llength $points] - 1)}]
   return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
     [bisect [lrange $sorted $cut end] $size $span]]
 }
@@ -231,22 +280,82 @@ foreach cluster [bisect $registers $leaf_size $leaf_span] {
   incr buffers
 }
 set copies 0
+set gate_taps {}
+set gate_columns {}
+set gated_taps {}
+set gated_leaves {}
 foreach gate $gates {
   lassign $gate inst loads
+  set points [lmap load $loads {list {*}[position $load] $load}]
+  set clusters [bisect $points $gate_size $gate_span]
+  if {[llength $clusters] > 1 && $gate_tap_leaves > 0} {
+    # The gate heads taps of its own
+    set under {}
+    foreach cluster [bisect $points $gate_leaf_size $gate_leaf_span] {
+      set leaf [new_driver clock_leaf_$buffers [leaf_cell [llength $cluster]] {} {*}[centre $cluster]]
+      foreach point $cluster {
+        [lindex $point 2] disconnect
+        [lindex $point 2] connect [[$leaf findITerm X] getNet]
+      }
+      lappend under [list {*}[centre $cluster] [$leaf findITerm A]]
+      lappend gated_leaves [$leaf findITerm A]
+      incr buffers
+    }
+    if {$gate_column_taps > 0} {
+      set below {}
+      foreach group [bisect $under $gate_tap_leaves $gate_tap_span] {
+        set tap [new_driver clock_tap_g[llength $gated_taps] [tap_cell [llength $group]] {} {*}[centre $group]]
+        foreach leaf $group {
+          [lindex $leaf 2] connect [[$tap findITerm X] getNet]
+        }
+        lappend below [list {*}[centre $group] [$tap findITerm A] [llength $group]]
+        lappend gated_taps $tap
+      }
+      set first 1
+      foreach group [bisect $below $gate_column_taps $gate_column_span] {
+        if {$first} {
+          set copy $inst
+          set first 0
+        } else {
+          incr copies
+          set copy [copy_gate $inst "[$inst getName]_c$copies"]
+        }
+        foreach tap $group {
+          [lindex $tap 2] connect [[$copy findITerm GCLK] getNet]
+        }
+        $copy swapMaster [[ord::get_db] findMaster $gate_cell]
+        place_at $copy {*}[centre $group]
+        lappend gate_columns [list {*}[centre $group] [$copy findITerm CLK] [weight $group]]
+      }
+      continue
+    }
+    set first 1
+    foreach group [bisect $under $gate_tap_leaves $gate_tap_span] {
+      if {$first} {
+        set copy $inst
+        set first 0
+      } else {
+        incr copies
+        set copy [copy_gate $inst "[$inst getName]_c$copies"]
+      }
+      foreach leaf $group {
+        [lindex $leaf 2] connect [[$copy findITerm GCLK] getNet]
+      }
+      $copy swapMaster [[ord::get_db] findMaster $gate_cell]
+      place_at $copy {*}[centre $group]
+      lappend gate_taps [list {*}[centre $group] [$copy findITerm CLK] [llength $group]]
+    }
+    continue
+  }
   set first 1
-  foreach cluster [bisect [lmap load $loads {list {*}[position $load] $load}] $gate_size $gate_span] {
+  foreach cluster $clusters {
     if {$first} {
       set copy $inst
       set first 0
     } else {
       incr copies
-      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_c$copies"]
-      foreach pin {GATE SCE} {
-        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
-      }
-      set net [odb::dbNet_create $block "[[[$inst findITerm GCLK] getNet] getName]_c$copies"]
-      $net setSigType CLOCK
-      [$copy findITerm GCLK] connect $net
+      set copy [copy_gate $inst "[$inst getName]_c$copies"]
+      set net [[$copy findITerm GCLK] getNet]
       foreach point $cluster {
         [lindex $point 2] disconnect
         [lindex $point 2] connect $net
@@ -263,12 +372,14 @@ foreach gate $memory_gates {
   place_at $inst {*}[position $memory]
   lappend leaves [list {*}[position $memory] [$inst findITerm CLK]]
 }
-utl::info FLW 931 "[llength $leaves] leaves: $buffers buffers, [llength $gates] register clock gates with\
-  $copies copies, [llength $memory_gates] memory gates"
+utl::info FLW 931 "[expr {[llength $leaves] + [llength $gated_leaves]}] leaves: $buffers buffers\
+  ([llength $gated_leaves] behind gates), [llength $gates] register clock gates with $copies copies\
+  ([llength $gate_taps] at the taps, [llength $gate_columns] at the columns over [llength $gated_taps] taps of\
+  their own), [llength $memory_gates] memory gates"
 
 # TAPS, COLUMNS, SPINE AND ROOT
 set taps {}
-foreach group [bisect $leaves $tap_leaves] {
+foreach group [bisect $leaves $tap_leaves $tap_span] {
   set tap [new_driver clock_tap_[llength $taps] [tap_cell [llength $group]] {} {*}[centre $group]]
   foreach leaf $group {
     [lindex $leaf 2] connect [[$tap findITerm X] getNet]
@@ -276,7 +387,7 @@ foreach group [bisect $leaves $tap_leaves] {
   lappend taps [list {*}[centre $group] [$tap findITerm A] [llength $group]]
 }
 set columns {}
-foreach group [bisect $taps $column_leaves] {
+foreach group [bisect [concat $taps $gate_taps] $column_leaves] {
   lassign [centre $group] x y
   set column [new_driver clock_column_[llength $columns] $top_cell {} $x $spine_y]
   foreach tap $group {
@@ -287,7 +398,7 @@ foreach group [bisect $taps $column_leaves] {
 $clock_net setSigType CLOCK
 set root [new_driver clock_root $top_cell $clock_net $pin_x $pin_y]
 set spines {}
-foreach group [bisect $columns $spine_leaves] {
+foreach group [bisect [concat $columns $gate_columns] $spine_leaves] {
   lassign [centre $group] x y
   set spine [new_driver clock_spine_[llength $spines] $top_cell [[$root findITerm X] getNet] $x $spine_y]
   foreach column $group {
@@ -317,13 +428,17 @@ proc stage_of {inst} {
   return [expr {$out - $from}]
 }
 set levels(spine) $spines
-set levels(column) [lmap column $columns {[lindex $column 2] getInst}]
-set levels(tap) [lmap tap $taps {[lindex $tap 2] getInst}]
+set levels(column) [lmap column [concat $columns $gate_columns] {[lindex $column 2] getInst}]
+set levels(tap) [concat [lmap tap [concat $taps $gate_taps] {[lindex $tap 2] getInst}] $gated_taps]
 set splits 0
 foreach level {spine column tap} {
   estimate_parasitics -placement
   foreach inst $levels($level) {
-    if {[stage_of $inst] <= $budget($level)} {
+    set limit $budget($level)
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+      set limit [expr {min($limit, $gate_budget)}]
+    }
+    if {[stage_of $inst] <= $limit} {
       continue
     }
     set children {}
@@ -336,13 +451,22 @@ foreach level {spine column tap} {
     set halves [bisect $children [expr {[llength $children] - 1}]]
     set half [lindex $halves end]
     lassign [centre $half] x y
+    # A spine or column driver's twin stands beside it, so that the net above it grows by one
+    # input and no wire
     if {$level != "tap"} {
+      set x [[$inst getBBox] xMin]
       set y $spine_y
     }
-    set twin [new_driver [$inst getName]_s$splits [[$inst getMaster] getName] [[clock_input $inst] getNet] $x $y]
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+      set twin [copy_gate $inst [$inst getName]_s$splits]
+      [$twin findITerm CLK] connect [[clock_input $inst] getNet]
+      place_at $twin $x $y
+    } else {
+      set twin [new_driver [$inst getName]_s$splits [[$inst getMaster] getName] [[clock_input $inst] getNet] $x $y]
+    }
     foreach child $half {
       [lindex $child 2] disconnect
-      [lindex $child 2] connect [[$twin findITerm X] getNet]
+      [lindex $child 2] connect [[clock_output $twin] getNet]
     }
     lappend levels($level) $twin
     incr splits
@@ -374,16 +498,17 @@ proc latest_under {inst} {
 
 proc smaller {inst} {
   set master [[$inst getMaster] getName]
-  set least 0
   if {[string match *dlclkp* $master]} {
     return 0
-  } else {
-    set steps {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
-    if {[string match clock_leaf_* [$inst getName]]
-        && [llength [input_loads [[$inst findITerm X] getNet]]] > $::clock_leaf_least} {
-      set least 1
-    }
   }
+  # Taps keep size 8 or larger, as does a leaf of more than clock_leaf_least registers
+  set least 0
+  if {[string match clock_tap_* [$inst getName]]
+      || ([string match clock_leaf_* [$inst getName]]
+          && [llength [input_loads [[$inst findITerm X] getNet]]] > $::clock_leaf_least)} {
+    set least 1
+  }
+  set steps [sizes_of [expr {[string match *clkbuf* $master] ? "clkbuf" : "buf"}]]
   set step [lsearch -exact $steps $master]
   if {$step > $least} {
     $inst swapMaster [[ord::get_db] findMaster [lindex $steps [expr {$step - 1}]]]
@@ -392,17 +517,26 @@ proc smaller {inst} {
   return 0
 }
 
-set levels(leaf) [lmap leaf $leaves {[lindex $leaf 2] getInst}]
+set levels(leaf) [lmap leaf [concat [lmap leaf $leaves {lindex $leaf 2}] $gated_leaves] {$leaf getInst}]
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   foreach level {spine column tap leaf} {
     estimate_parasitics -placement
     set late [lsort -real -index 0 [lmap inst $levels($level) {list [latest_under $inst] $inst}]]
-    set latest [lindex $late end 0]
+    set latest [expr {max([lindex $late end 0], $balance_target)}]
     set changed 0
     foreach pair $late {
       lassign $pair arrival inst
       if {$arrival < $latest - $balance_window} {
-        incr changed [smaller $inst]
+        # A smaller cell stands only if its registers stay a guard below the latest and its
+        # stage within its budget; else it takes its size back
+        set before [$inst getMaster]
+        if {[smaller $inst]} {
+          if {[latest_under $inst] > $latest - $balance_guard || [stage_of $inst] > $budget($level)} {
+            $inst swapMaster $before
+          } else {
+            incr changed
+          }
+        }
       }
     }
     utl::info FLW 934 [format "balance round %d, %s level: registers from %.3f to %.3f ns, %d made smaller" \
@@ -421,7 +555,7 @@ foreach level {tap leaf} {
   set padded 0
   foreach pair $late {
     lassign $pair arrival inst
-    if {$arrival < $latest - $pad_delay} {
+    if {$arrival < $latest - $pad_delay - $pad_guard} {
       set input [clock_input $inst]
       set net [$input getNet]
       $input disconnect
@@ -457,14 +591,9 @@ foreach iterm [input_loads $ring_net] {
     } else {
       incr copies
       incr ring_copies
-      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_c$copies"]
-      foreach pin {GATE SCE} {
-        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
-      }
+      set copy [copy_gate $inst "[$inst getName]_c$copies"]
       [$copy findITerm CLK] connect $ring_net
-      set net [odb::dbNet_create $block "[[[$inst findITerm GCLK] getNet] getName]_c$copies"]
-      $net setSigType CLOCK
-      [$copy findITerm GCLK] connect $net
+      set net [[$copy findITerm GCLK] getNet]
       foreach point $cluster {
         [lindex $point 2] disconnect
         [lindex $point 2] connect $net

@@ -114,6 +114,8 @@ export FLOW_CONSTRAINTS = $(FLOW_SDC)
 # Shift mode is checked at its own period after the tree and in the final report
 export SHIFT_CONSTRAINTS = $(dir $(FLOW_SDC))ivtc_shift.sdc
 export CLOCK_TRUNK_LAYERS = met3:met4
+# Nets from cells whose names or masters match this keep the default rule
+export CLOCK_TRUNK_END ?= ^clock_(column|tap|pad|leaf)_|dlclkp
 export CLOCK_TOP_SCRIPT ?= $(PROJECT_FLOW)/clock_top.tcl
 export CTS_BUF_LIST = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
 # Leaf clusters: 30 registers within 80 um under a buffer, 8 within 60 um under a gate's copy,
@@ -122,17 +124,41 @@ export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 80
 export CLOCK_GATE_SIZE = 8
 export CLOCK_GATE_SPAN = 60
-# Leaves under a tap, a column driver and a spine driver, at most
-export CLOCK_TAP_LEAVES = 16
+# A gate whose registers spread wider heads leaves of its own (8 registers within 100 um), under a
+# copy of the gate for each 6 leaves within 200 um on a column driver. With column taps above 0,
+# the copies stand on the spine instead, over gated taps of that many leaves within that span.
+export CLOCK_GATE_LEAF_SIZE ?= 8
+export CLOCK_GATE_LEAF_SPAN ?= 100
+export CLOCK_GATE_TAP_LEAVES ?= 6
+export CLOCK_GATE_TAP_SPAN ?= 200
+export CLOCK_GATE_COLUMN_TAPS ?= 0
+export CLOCK_GATE_COLUMN_SPAN ?= 300
+# Cell kinds: buf or clkbuf, for the root, spine and column drivers, for the leaves and for the taps
+export CLOCK_BUFFER_KIND ?= buf
+export CLOCK_LEAF_KIND ?= clkbuf
+export CLOCK_TAP_KIND ?= buf
+# Leaves under a tap (within its span in um), a column driver and a spine driver, at most
+export CLOCK_TAP_LEAVES ?= 16
+export CLOCK_TAP_SPAN ?= 200
 export CLOCK_COLUMN_LEAVES = 100
 export CLOCK_SPINE_LEAVES = 400
-# Stage budgets in ns at the slow corner with the placement's wires; a driver over its budget is split
-export CLOCK_SPINE_BUDGET = 0.55
-export CLOCK_COLUMN_BUDGET = 0.55
-export CLOCK_TAP_BUDGET = 0.55
-# Rounds that make early cells smaller, and the window below the latest register that they keep
-export CLOCK_BALANCE_ROUNDS = 3
+# Stage budgets in ns at the slow corner with the placement's wires; a driver over its budget is
+# split. A gate's copy is the weaker driver and has a budget of its own.
+export CLOCK_SPINE_BUDGET ?= 0.55
+export CLOCK_COLUMN_BUDGET ?= 0.6
+export CLOCK_TAP_BUDGET ?= 0.5
+export CLOCK_GATE_BUDGET ?= 0.5
+export CLOCK_LEAF_BUDGET ?= 0.55
+# Balance: cells whose registers all come earlier than the window below the latest, or below the
+# target if the latest is earlier, are made smaller, round by round. A smaller cell that brings
+# its registers within the guard of that mark, or its stage over budget, takes its size back.
+# The target leaves about 0.14 ns for the routed wires under the 3.2 ns limit.
+export CLOCK_BALANCE_ROUNDS ?= 4
 export CLOCK_BALANCE_WINDOW = 0.25
+export CLOCK_BALANCE_GUARD ?= 0.05
+export CLOCK_BALANCE_TARGET ?= 3.06
+# Pads go in front of taps and leaves that come earlier than a pad's delay and this guard below the latest
+export CLOCK_PAD_GUARD ?= 0.15
 
 # TEST PINS
 # scan_en and test_mode are built after the clock tree by flow/test_nets.tcl: a leaf driver for

@@ -6,7 +6,8 @@ estimate_parasitics -placement
 
 # TRUNK RULE
 # Clock nets that drive only tree cells and clock gates get double width and spacing on the
-# upper layers; nets into registers and memories keep the default rule.
+# upper layers, down to the column drivers' nets; nets from taps, pads, clock gates and leaves
+# keep the default rule, since the wider wire's capacitance toggles every cycle there.
 create_ndr -name clock_trunk -width "$::env(CLOCK_TRUNK_LAYERS) *2" -spacing "$::env(CLOCK_TRUNK_LAYERS) *2"
 set trunk_nets 0
 foreach net [[ord::get_db_block] getNets] {
@@ -16,6 +17,11 @@ foreach net [[ord::get_db_block] getNets] {
   set loads 0
   set trunk 1
   foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp $::env(CLOCK_TRUNK_END) \
+        "[[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]"]} {
+      set trunk 0
+      break
+    }
     if {![$iterm isInputSignal]} {
       continue
     }
