@@ -135,6 +135,7 @@ module ivtc #(
     .rst_n              (rst_n),
     .core_rst_n_raw     (core_rst_n),
     .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .ring_in_valid      (ring_in_valid),
     .ring_in_data       (ring_in_data),
     .ring_out_valid     (ring_out_valid),
@@ -165,7 +166,7 @@ module ivtc #(
   ivtc_det_front u_det (
     .clk              (core_clk),
     .rst_n            (rst_n),
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .det_in_valid     (det_in_valid),
     .det_in_ready     (det_in_ready),
     .det_in_data      (det_in_data),
@@ -193,7 +194,7 @@ module ivtc #(
   ) u_acc (
     .clk               (core_clk),
     .rst_n             (rst_n),
-    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .item_valid        (item_valid),
     .item_ready        (item_ready),
     .item_kind         (item_kind),
@@ -233,7 +234,7 @@ module ivtc #(
   ) u_dec (
     .clk                (core_clk),
     .rst_n              (rst_n),
-    .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .sig_ready          (sig_ready),
     .sig_read_enable    (sig_read_enable),
     .sig_read_address   (sig_read_address),
@@ -262,6 +263,7 @@ module ivtc #(
   ) u_rctl (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .push_valid      (push_valid),
     .push_ready      (push_ready),
     .push_command    (push_command),
@@ -282,7 +284,7 @@ module ivtc #(
   ) u_rpath (
     .clk              (core_clk),
     .rst_n            (rst_n),
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .rec_in_valid     (rec_in_valid),
     .rec_in_ready     (rec_in_ready),
     .rec_in_data      (rec_in_data),

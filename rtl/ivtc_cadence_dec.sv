@@ -4,7 +4,7 @@ module ivtc_cadence_dec #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               test_mode,
+  input  logic               scan_en,
 
   input  logic               sig_ready,
   output logic               sig_read_enable,
@@ -649,7 +649,7 @@ module ivtc_cadence_dec #(
     ivtc_clock_gate u_gate (
       .clk         (clk),
       .enable      (bank_write[t]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (bank_clk)
     );
 
@@ -800,7 +800,7 @@ module ivtc_cadence_dec #(
 
   ivtc_sram_512x32 u_survivors (
     .clk           (clk),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .write_enable  (memory_write_enable),
     .write_address (memory_write_address),
     .write_data    (memory_write_data),

@@ -2,7 +2,7 @@
 module ivtc_det_front (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        det_in_valid,
   output logic        det_in_ready,
@@ -247,7 +247,7 @@ module ivtc_det_front (
 
   ivtc_sram_1024x8 u_line0 (
     .clk        (clk),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (read_now || write_now),
     .write      (write_now),
     .address    (write_now ? pend_address : index[10:1]),
@@ -257,7 +257,7 @@ module ivtc_det_front (
 
   ivtc_sram_1024x8 u_line1 (
     .clk        (clk),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     ((read_now && !field_top) || (write_now && pend_both)),
     .write      (write_now),
     .address    (write_now ? pend_address : index[10:1]),

@@ -4,6 +4,7 @@ module ivtc_recon_ctrl #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               push_valid,
   output logic               push_ready,

@@ -4,7 +4,7 @@ module ivtc_recon_path #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               test_mode,
+  input  logic               scan_en,
 
   input  logic               rec_in_valid,
   output logic               rec_in_ready,
@@ -264,7 +264,7 @@ module ivtc_recon_path #(
 
   ivtc_sram_1024x8 u_line0 (
     .clk        (clk),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (line_enable),
     .write      (is_current),
     .address    (start_position),
@@ -274,7 +274,7 @@ module ivtc_recon_path #(
 
   ivtc_sram_1024x8 u_line1 (
     .clk        (clk),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (line_enable),
     .write      (is_current),
     .address    (start_position),
@@ -284,7 +284,7 @@ module ivtc_recon_path #(
 
   ivtc_sram_1024x8 u_line2 (
     .clk        (clk),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (line_enable),
     .write      (is_current),
     .address    (start_position),
@@ -294,7 +294,7 @@ module ivtc_recon_path #(
 
   ivtc_sram_1024x8 u_line3 (
     .clk        (clk),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (line_enable),
     .write      (is_current),
     .address    (start_position),
@@ -304,7 +304,7 @@ module ivtc_recon_path #(
 
   ivtc_sram_1024x8 u_line4 (
     .clk        (clk),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (line_enable),
     .write      (is_current),
     .address    (start_position),

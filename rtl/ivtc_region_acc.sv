@@ -4,7 +4,7 @@ module ivtc_region_acc #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        item_valid,
   output logic        item_ready,
@@ -413,7 +413,7 @@ module ivtc_region_acc #(
   // SIGNATURE STORE
   ivtc_sram_256x32 u_store (
     .clk        (clk),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (store_write || sig_read_enable),
     .write      (store_write),
     .address    (store_write ? store_address : sig_read_address),

@@ -7,6 +7,7 @@ module ivtc_ring (
   input  logic        rst_n,
   input  logic        core_rst_n_raw,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        ring_in_valid,
   input  logic [31:0] ring_in_data,

@@ -1,7 +1,7 @@
 // Single-port 1024x8 line memory on port 0 of the dual-port macro.
 module ivtc_sram_1024x8 (
   input  logic       clk,
-  input  logic       test_mode,
+  input  logic       scan_en,
   input  logic       enable,
   input  logic       write,
   input  logic [9:0] address,
@@ -17,7 +17,7 @@ module ivtc_sram_1024x8 (
   ivtc_clock_gate u_gate (
     .clk         (clk),
     .enable      (enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (macro_clk)
   );
 

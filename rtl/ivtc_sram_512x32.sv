@@ -1,7 +1,7 @@
 // 512x32 memory with writes on port 0 and reads on port 1.
 module ivtc_sram_512x32 (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
   input  logic [31:0] write_data,
@@ -19,14 +19,14 @@ module ivtc_sram_512x32 (
   ivtc_clock_gate u_write_gate (
     .clk         (clk),
     .enable      (write_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
 
   ivtc_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
