@@ -228,10 +228,10 @@ def equivalence_copy(arguments):
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(required=True)
-    command = commands.add_parser("test-enables", help="tie every clock gate's test enable to the test-mode port")
+    command = commands.add_parser("test-enables", help="check that every clock gate's test enable is the scan-enable port, tying those left low to it")
     command.add_argument("input")
     command.add_argument("output")
-    command.add_argument("--test-enable", default="test_mode")
+    command.add_argument("--test-enable", default="scan_en")
     command.set_defaults(run=test_enables)
     command = commands.add_parser("counts", help="count the cells of a netlist by kind")
     command.add_argument("netlist")

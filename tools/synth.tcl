@@ -30,8 +30,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Enables become clock gates of the same cell as the wrappers' own
-set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_2 -min_bits 4 -max_bits 16
+# Every clock gate is written in the RTL behind the clock-gate wrapper, so synthesis infers none
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
