@@ -114,35 +114,42 @@ mutant-equiv: $(MACRO_LIBS)
 	    grep -h "Verdict" equiv.log; exit $$status
 
 # RTL AGAINST RELEASE 1.4
-# The synthesized netlist of this RTL is proved equal to the RTL of the base commit from a reset,
-# with every clock gate read as its enable and scan_en and test_mode held low (function mode). The
-# golden's x bits (out-of-range reads) need free registers, which the checker refuses to pair one
-# to one, so the claim is the sequential one of mode replace. With `make equiv`, which proves the same netlist equal to this RTL, it ties the
-# two RTLs together. The golden RTL is read from the repository's history.
+# The RTL is proved equal to that of the base commit register by register, paired by name, with
+# every clock gate read as its enable and scan_en and test_mode held low (function mode). Both
+# designs are written as references and mapped to Yosys's gate cells, as for the mutant proofs, so
+# the x bits of out-of-range reads become 0 on both sides alike. The golden RTL is read from the
+# repository's history.
 RTL_BASE_COMMIT ?= 9eae25b
-RTL_EQUIV_DIR = $(shell readlink -m build)/rtl_equiv
-RTL_EQUIV_GOLDEN_X ?= dont_care
+RTL_EQUIV_DIR = $(shell readlink -m build)/rtl_equiv$(RTL_EQUIV_SUFFIX)
+RTL_EQUIV_SOURCES ?= $(RTL)
+RTL_EQUIV_LIBS = $(CELL_LIB) $(MACRO_LIBS)
 
 .PHONY: rtl-equiv
 
 rtl-equiv: $(RTL_EQUIV_DIR)/pass
 
 $(RTL_EQUIV_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(SYNTH_NETLIST) tools/rtl_equiv.yaml tools/netlist.py tools/tools.mk,BANDS=$(BANDS) $(RTL_BASE_COMMIT) $(RTL_EQUIV_GOLDEN_X) $(CELL_LIB) $(MACRO_LIBS) $(TOOL_VERSIONS))
+	$(call stamp,$(RTL_EQUIV_SOURCES) tools/rtl_equiv.yaml tools/tools.mk,BANDS=$(BANDS) $(RTL_BASE_COMMIT) $(RTL_EQUIV_LIBS) $(TOOL_VERSIONS))
 
-$(RTL_EQUIV_DIR)/pass: $(RTL_EQUIV_DIR)/inputs.sha256 $(SYNTH_NETLIST) $(MACRO_LIBS)
+$(RTL_EQUIV_DIR)/pass: $(RTL_EQUIV_DIR)/inputs.sha256 $(MACRO_LIBS)
 	rm -rf $(@D)/in $(@D)/golden_rtl $@
 	mkdir -p $(@D)/in $(@D)/golden_rtl
-	cp $(CELL_LIB) $(MACRO_LIBS) $(@D)/in/
+	cp $(RTL_EQUIV_LIBS) $(@D)/in/
 	for file in $$(git ls-tree --name-only $(RTL_BASE_COMMIT) rtl/); do \
 	    git show $(RTL_BASE_COMMIT):$$file > $(@D)/golden_rtl/$$(basename $$file) || exit 1; \
 	done
-	python3 tools/netlist.py equivalence-copy $(SYNTH_NETLIST) $(@D)/in/candidate.v --remove-port scan_out
-	$(SYNTH) ref --top ivtc $(if $(BANDS),-G BANDS=$(BANDS)) $(addprefix --lib $(@D)/in/,$(notdir $(CELL_LIB) $(MACRO_LIBS))) \
-	    --remove-port scan_out --findings $(@D)/in/golden.findings -o $(@D)/in/golden.v $(@D)/golden_rtl/*.sv \
-	    > $(@D)/golden.ref.log 2>&1 || { tail -20 $(@D)/golden.ref.log; exit 1; }
-	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@GOLDEN_X@|$(RTL_EQUIV_GOLDEN_X)|" \
-	    tools/rtl_equiv.yaml > $(@D)/job.yaml
+	for side in golden candidate; do \
+	    if [ $$side = golden ]; then sources="$$(ls $(@D)/golden_rtl/*.sv)"; else sources="$(RTL_EQUIV_SOURCES)"; fi; \
+	    $(SYNTH) ref --top ivtc -G BANDS=$(or $(BANDS),10) $(addprefix --lib $(@D)/in/,$(notdir $(RTL_EQUIV_LIBS))) \
+	        -o $(@D)/in/$$side.ref.v $$sources > $(@D)/$$side.ref.log 2>&1 || { tail -20 $(@D)/$$side.ref.log; exit 1; }; \
+	    yosys -q -p '$(foreach lib,$(notdir $(RTL_EQUIV_LIBS)),read_liberty -lib $(@D)/in/$(lib);)' \
+	        -p "read_verilog -icells $(@D)/in/$$side.ref.v; hierarchy -top ivtc; techmap; setundef -zero; opt_clean; \
+	            write_verilog -noexpr -noattr $(@D)/in/$$side.v" || exit 1; \
+	done
+	cmp $(@D)/in/golden.ref.v.boxes $(@D)/in/candidate.ref.v.boxes
+	cp $(@D)/in/golden.ref.v.boxes $(@D)/in/golden.v.boxes
+	sed -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(notdir $(RTL_EQUIV_LIBS)),'in/$(lib)'))|" \
+	    -e "s|@THREADS@|$(THREADS)|" tools/rtl_equiv.yaml > $(@D)/job.yaml
 	cd $(@D) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
 	    grep -h "Verdict" equiv.log; exit $$status
 	touch $@
