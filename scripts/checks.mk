@@ -105,8 +105,9 @@ scan-enable-respin:
 	  --paths $(RESPIN_REPORTS)/scan_enable_paths.txt | tee $(RESPIN_REPORTS)/scan_enable.txt
 
 # SCAN ENABLE TIMING
-# scan_en from its pin to every scan flop's scan enable in shift mode with scan_en free, setup at
-# ss and hold at ff, on the final netlist with its extracted parasitics
+# scan_en from its pin to every scan flop's scan enable and every clock gate's test enable in shift
+# mode with scan_en free, setup at ss and hold at ff, on the final netlist with its extracted
+# parasitics. A gate's test enable is timed against the clock at its CLK pin.
 SCAN_ENABLE_SDC = constraints/ivtc_scan_enable.sdc
 
 .PHONY: scan-enable-check scan-enable-case
@@ -116,13 +117,15 @@ scan-enable-check: final
 	  --sdc $(SCAN_ENABLE_SDC) $(CLOCK_CORNERS) --threads $(FLOW_THREADS) --report $(FLOW_REPORTS)/scan_enable.tsv \
 	  --paths $(FLOW_REPORTS)/scan_enable_paths.txt | tee $(FLOW_REPORTS)/scan_enable.txt
 
-# The check must fail on the same layout when the tester switches scan_en at the end of the period
+# The check must fail on the same layout when the tester switches scan_en at the end of the period,
+# at the scan flops and at the clock gates
 scan-enable-case: final
 	mkdir -p $(CHECKS_WORK)/scan_enable_late
 	! python3 scripts/scan_enable.py --netlist $(FLOW_RESULTS)/6_final.v --spef $(FLOW_RESULTS)/6_final.spef \
 	  --sdc tests/cases/scan_enable_late/late.sdc $(CLOCK_CORNERS) --threads $(FLOW_THREADS) \
 	  > $(CHECKS_WORK)/scan_enable_late/check.log 2>&1
-	grep "^FAIL ss_100C_1v60 setup: " $(CHECKS_WORK)/scan_enable_late/check.log
+	grep "^FAIL ss_100C_1v60 setup: .* scan enables of flops under 0 ns" $(CHECKS_WORK)/scan_enable_late/check.log
+	grep "^FAIL ss_100C_1v60 setup: .* test enables of clock gates under 0 ns" $(CHECKS_WORK)/scan_enable_late/check.log
 
 # BAD CASES
 # Each check must fail on its case, with at least the items that the case lists.
