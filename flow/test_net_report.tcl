@@ -94,52 +94,80 @@ proc test_net_repair_report {step before} {
     cell area %.0f um2" $step $added(1) $added(0) $removed(1) $removed(0) [test_net_cell_area]]
 }
 
-# SLEW AT THE TEST ENABLES
-# The worst slew at ss over the scan flops' scan enables and over the clock gates' test enables,
-# with parasitics from the placement, the global route or the extracted SPEF. Both modes hold the
-# test pins constant, and the timer gives a constant net neither wires nor slew, so the pins are
-# freed while measured and held at 0 again after it.
+# SLEW AT THE TEST PINS' LOADS
+# The worst slew at ss over the scan flops' scan enables and the clock gates' test enables on
+# scan_en's tree, and over test_mode's loads, with parasitics from the placement, the global route
+# or the extracted SPEF. An SCE pin off scan_en's tree is reported. Both modes hold the test pins
+# constant, and the timer gives a constant net neither wires nor slew, so the pins are freed while
+# measured and held at 0 again after it.
 proc test_net_slew_report {step parasitics} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   if {$parasitics != "spef"} {
     estimate_parasitics -$parasitics
   }
-  foreach kind {flop gate} {
-    set worst($kind) -1
-    set count($kind) 0
+
+  # Loads by kind
+  foreach kind {flop gate mode} {
+    set loads($kind) {}
   }
-  foreach pin [get_pins -hierarchical */SCE] {
-    set kind [expr {[string match *dlclkp* [get_property [get_cells -of_objects $pin] ref_name]] ? "gate" : "flop"}]
-    incr count($kind)
-    sta::redirect_string_begin
-    report_slews -scenes slow -digits 4 $pin
-    set text [sta::redirect_string_end]
-    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
-      utl::error FLW 861 "No slew at [get_full_name $pin]: $text"
-    }
-    if {max($rise, $fall) > $worst($kind)} {
-      set worst($kind) [expr {max($rise, $fall)}]
-      set at($kind) $pin
-    }
-  }
-  foreach kind {flop gate} {
-    if {$count($kind) == 0} {
-      utl::error FLW 862 "No $kind has an SCE pin."
-    }
-    sta::redirect_string_begin
-    report_check_types -max_slew -scenes slow -net [get_nets -of_objects $at($kind)] -digits 4
-    set text [sta::redirect_string_end]
-    set limit "?"
-    regexp {\n\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+ \((MET|VIOLATED)\)} $text -> limit
-    set what [expr {$kind == "flop" ? "scan enables of $count(flop) flops" : "test enables of $count(gate) clock gates"}]
-    utl::info FLW 863 [format "%s: worst slew at ss over the %s %.3f ns at %s, limit %s ns" \
-      $step $what $worst($kind) [get_full_name $at($kind)] $limit]
-  }
+  set on_scan_en [dict create]
   set diodes 0
   foreach port {scan_en test_mode} {
     foreach load [dict get [test_net_tree $port] loads] {
-      incr diodes [string match *__diode_* [[[[lindex $load 0] getInst] getMaster] getName]]
+      set iterm [lindex $load 0]
+      set master [[[$iterm getInst] getMaster] getName]
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {[string match *__diode_* $master]} {
+        incr diodes
+      } elseif {$port == "test_mode"} {
+        lappend loads(mode) $name
+      } elseif {[[$iterm getMTerm] getName] == "SCE"} {
+        lappend loads([expr {[string match *dlclkp* $master] ? "gate" : "flop"}]) $name
+        dict set on_scan_en $name 1
+      }
     }
+  }
+  set stray {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm SCE] != "NULL" && ![dict exists $on_scan_en [$inst getName]/SCE]} {
+      lappend stray [$inst getName]/SCE
+    }
+  }
+  if {$stray != {}} {
+    utl::warn FLW 859 "$step: [llength $stray] SCE pins are off scan_en's tree, first [lindex $stray 0]"
+  }
+
+  foreach kind {flop gate mode} {
+    set count [llength $loads($kind)]
+    if {$count == 0} {
+      if {$kind != "mode"} {
+        utl::error FLW 862 "No [expr {$kind == "flop" ? "scan flop's" : "clock gate's"}] SCE pin is on scan_en's tree."
+      }
+      continue
+    }
+    set worst -1
+    foreach name $loads($kind) {
+      set pin [get_pins $name]
+      sta::redirect_string_begin
+      report_slews -scenes slow -digits 4 $pin
+      set text [sta::redirect_string_end]
+      if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+        utl::error FLW 861 "No slew at $name: $text"
+      }
+      if {max($rise, $fall) > $worst} {
+        set worst [expr {max($rise, $fall)}]
+        set at $pin
+      }
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -scenes slow -net [get_nets -of_objects $at] -digits 4
+    set text [sta::redirect_string_end]
+    set limit "?"
+    regexp {\n\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+ \((MET|VIOLATED)\)} $text -> limit
+    set what [dict get {flop "scan enables of %d flops" gate "test enables of %d clock gates"
+      mode "%d loads of test_mode"} $kind]
+    utl::info FLW 863 [format "%s: worst slew at ss over the %s %.3f ns at %s, limit %s ns" \
+      $step [format $what $count] $worst [get_full_name $at] $limit]
   }
   utl::info FLW 864 "$step: $diodes antenna diodes on the test pins' nets"
   set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -86,8 +86,9 @@ proc test_net_move {iterm net} {
 }
 
 # LOADS
-# Every scan flop's scan enable must hang on scan_en, and every clock gate's test enable on
-# test_mode; any other load of either pin keeps its place in the pin's tree.
+# Every scan flop's scan enable and every clock gate's test enable must hang on scan_en. test_mode
+# keeps its other loads (the reset synchronizers' bypass), and any other load of either pin keeps
+# its place in the pin's tree.
 set loads [dict create]
 set load_source [dict create]
 set old_cells {}
@@ -103,15 +104,29 @@ foreach port {scan_en test_mode} {
       [expr {$inverted ? "$port inverted" : $port}]
   }
 }
+foreach kind {flop gate} {
+  set enables($kind) 0
+}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCE] == "NULL"} {
     continue
   }
   set name [$inst getName]/SCE
-  set wanted [expr {[string match *dlclkp* [[$inst getMaster] getName]] ? "test_mode" : "scan_en"}]
   set taken [expr {[dict exists $load_source $name] ? [dict get $load_source $name] : "neither pin"}]
-  if {$taken != $wanted} {
-    utl::error FLW 865 "$name takes $taken, not $wanted."
+  if {$taken != "scan_en"} {
+    utl::error FLW 865 "$name takes $taken, not scan_en."
+  }
+  incr enables([expr {[string match *dlclkp* [[$inst getMaster] getName]] ? "gate" : "flop"}])
+}
+set others [expr {[llength [dict get $loads scan_en]] - $enables(flop) - $enables(gate)}]
+utl::info FLW 869 "scan_en takes the SCE pins of $enables(flop) scan flops and $enables(gate) clock gates\
+  and $others other loads; test_mode takes [llength [dict get $loads test_mode]] loads"
+
+# A pin without loads keeps no tree
+set ports {}
+foreach port {scan_en test_mode} {
+  if {[dict get $loads $port] != {}} {
+    lappend ports $port
   }
 }
 
@@ -132,7 +147,7 @@ utl::info FLW 866 "Removed [llength $old_cells] repeaters from the test pins' tr
 
 # LEVELS
 # levels($port) lists the drivers of each level from the leaves up, the pin's buffer last
-foreach port {scan_en test_mode} {
+foreach port $ports {
   set leaves {}
   foreach inverted {0 1} {
     set points {}
@@ -191,7 +206,7 @@ proc test_net_slowest {inst} {
 unset_case_analysis [get_ports {scan_en test_mode}]
 set splits 0
 foreach sweep {1 2} {
-  foreach port {scan_en test_mode} {
+  foreach port $ports {
     set sized {}
     foreach drivers $levels($port) {
       for {set round 0} {$round < 12} {incr round} {
@@ -242,7 +257,7 @@ estimate_parasitics -placement
 # KEPT THROUGH REPAIR
 # The cells keep their sizes and places, and the nets their loads. The nets are freed again for
 # the antenna diodes after global routing, since no cell can join a net under dont_touch.
-foreach port {scan_en test_mode} {
+foreach port $ports {
   [[$block findBTerm $port] getNet] setDoNotTouch 1
   set cells 0
   set shape {}
