@@ -18,7 +18,7 @@ SPARES_STAGE =
 endif
 
 .PHONY: signoff own-checks own-cases scan-check xprop-check spares-check power-sources-check power-sources
-.PHONY: bench-checks scan-case xprop-case spares-case power-sources-case bench-checks-case lockout-case
+.PHONY: bench-checks scan-case scan-capture-case xprop-case spares-case power-sources-case bench-checks-case lockout-case
 .PHONY: lockout-no-tie-case lockout-tie-model lockout-quad-proof lockout-quad-proof-case
 
 # The whole sign-off of both revisions, the splice rule's equivalence and layout checks, then
@@ -44,9 +44,17 @@ signoff: final respin-layout eco-splice eco-respin
 own-checks: scan-check xprop-check spares-check power-sources-check clock-report scan-enable-check check-floorplan views-check \
   bench-checks
 
+# SCAN
+# Every chain of the netlist is shifted, and one capture cycle from a pseudo-random state, with
+# scan_en low and test_mode high, is compared with the RTL clocked once from the same state,
+# register by register. The respin's ECO registers stand in spare flops that no RTL name maps, so
+# its netlist is only shifted. SCAN_ARGS can set --capture-test-mode or --seed.
+SCAN_RTL ?= $(if $(filter $(RESPIN_RESULTS)/%,$(OWN_NETLIST)),,rtl)
+SCAN_ARGS ?=
+
 scan-check:
-	python3 scripts/scan_shift.py --netlist $(OWN_NETLIST) --work $(CHECKS_WORK)/scan \
-	  --sim "$(SIM_RUN)" --pending $(PENDING)
+	python3 scripts/scan_shift.py --netlist $(OWN_NETLIST) $(if $(SCAN_RTL),--rtl-dir $(SCAN_RTL)) $(SCAN_ARGS) \
+	  --work $(CHECKS_WORK)/scan --sim "$(SIM_RUN)" --pending $(PENDING)
 
 xprop-check:
 	python3 scripts/xprop.py --design design.json --work $(CHECKS_WORK)/xprop --sim "$(SIM_RUN)" --pending $(PENDING)
@@ -134,7 +142,7 @@ define expect_failures
 	sort -u $(2) | comm -23 - $(1).failed | { ! grep . ; } || { echo "$(2): not all listed items failed"; exit 1; }
 endef
 
-own-cases: scan-case xprop-case spares-case power-sources-case clock-report-case scan-enable-case check-floorplan-case \
+own-cases: scan-case scan-capture-case xprop-case spares-case power-sources-case clock-report-case scan-enable-case check-floorplan-case \
   views-check-case bench-checks-case
 
 scan-case:
@@ -142,6 +150,19 @@ scan-case:
 	! python3 scripts/scan_shift.py --netlist tests/cases/scan_broken/netlist.v --work $(CHECKS_WORK)/scan_broken \
 	  --sim "$(SIM_RUN)" > $(CHECKS_WORK)/scan_broken/check.log
 	$(call expect_failures,$(CHECKS_WORK)/scan_broken/check.log,tests/cases/scan_broken/expected.txt)
+
+# The open clock gate whose registers change most in scan-check's capture, with its enable held
+# low in a copy of the netlist. Its registers then keep their loaded values, and the capture must
+# fail at the chains' outputs and nowhere else.
+scan-capture-case: scan-check
+	rm -rf $(CHECKS_WORK)/capture_gate_low
+	mkdir -p $(CHECKS_WORK)/capture_gate_low
+	python3 tests/cases/capture_gate_low/hold_gate.py --gates $(CHECKS_WORK)/scan/gates.tsv --netlist $(OWN_NETLIST) \
+	  --out $(CHECKS_WORK)/capture_gate_low/netlist.v
+	! python3 scripts/scan_shift.py --netlist $(CHECKS_WORK)/capture_gate_low/netlist.v --rtl-dir $(SCAN_RTL) $(SCAN_ARGS) \
+	  --work $(CHECKS_WORK)/capture_gate_low --sim "$(SIM_RUN)" > $(CHECKS_WORK)/capture_gate_low/check.log
+	grep "^FAIL scan/capture/chain" $(CHECKS_WORK)/capture_gate_low/check.log
+	! grep -v "^FAIL scan/capture/chain" $(CHECKS_WORK)/capture_gate_low/check.log | grep "^FAIL"
 
 xprop-case:
 	rm -rf $(CHECKS_WORK)/xprop_unreset
