@@ -361,14 +361,15 @@ def capture(args, netlist, lengths, verdict):
             held += flops
             closed_gates.update(gate for gate, level in zip(gates, levels) if level == "0")
             moved += [flop for flop in flops if captured[flop] != state[flop]]
-    tested = [gate for gate in netlist.gates if tests[gate] != "0"]
     with open(os.path.join(work, "gates.tsv"), "w") as out:
         out.write("gate\tenable\ttest_enable\tregisters\tchanged\n")
         for gate in netlist.gates:
             flops = [flop for gates, flops in behind.items() if gate in gates for flop in flops]
             out.write(f"{gate}\t{enables[gate]}\t{tests[gate]}\t{len(flops)}\t"
                       f"{sum(captured[flop] != state[flop] for flop in flops)}\n")
-    detail = (f"{len(opened) + len(held) + len(unsure)} RTL registers behind {len(netlist.gates)} clock gates: "
+    tested = [gate for gate in netlist.gates if tests[gate] != "0"]
+    detail = (f"{len(opened) + len(held) + len(unsure)} RTL registers behind {len(netlist.gates)} clock gates, "
+              f"{len(netlist.gates) - len(tested)} with the test enable low in capture: "
               f"{len(opened)} behind {len(open_gates)} open gates captured ({len(changed)} changed value), "
               f"{len(held)} behind {len(closed_gates)} closed gates held")
     problems = []
