@@ -55,19 +55,76 @@ include flow/views.mk
 
 # CONTINUOUS INTEGRATION
 # The bench at every landing, then the layout through placement held to its SDC, its floorplan
-# targets and the RTL.
-.PHONY: ci ci-bench ci-layout ci-proofs place-netlist place-equiv place-early
+# targets and the RTL, and the mutant proofs. The parts run in three lanes side by side within
+# 15 threads, and the base's mutant proofs have a lane to themselves because their longest proof
+# takes most of the run. Each part is a make call of its own whose output is kept apart in
+# build/ci/PART.log and printed whole after the last lane ends.
+CI_WORK = build/ci
+CI_LANE_PROOFS = ci-proofs # 4 provers
+CI_LANE_BENCH = ci-bench ci-layout ci-bench-respin # 8, 8 and 4 threads
+CI_LANE_CHECKS = ci-checks ci-proofs-respin # 1 thread, then 3 provers
+CI_PARTS = ci-bench ci-checks ci-layout ci-bench-respin ci-proofs-respin ci-proofs
+CI_THREADS = THREADS=8 ECO_THREADS=4
 
-ci: ci-bench ci-layout bench-respin ci-proofs
+# The respin's patched copy is made once before the lanes start, and the parts take it as made,
+# so that no two lanes rewrite its stamp at once.
+CI_MADE = -o eco-respin -o $(ECO_WORK)/respin/design.json
 
-ci-bench: bench bench-checks bench-checks-case
+.PHONY: ci ci-bench ci-layout ci-bench-respin ci-checks ci-proofs ci-proofs-respin
+.PHONY: place-netlist place-equiv place-early
+
+# ci_lane: parts, one after another. A failed part fails its lane, and the lane goes on.
+define ci_lane
+( status=0; \
+  for part in $(1); do \
+      started=$$(date +%s); \
+      if $(MAKE) -j1 --no-print-directory $$part $(CI_THREADS) $(CI_MADE) > $(CI_WORK)/$$part.log 2>&1; \
+      then result=passed; else result=failed; status=1; fi; \
+      seconds=$$(( $$(date +%s) - started )); \
+      echo "$$result in $$seconds s" > $(CI_WORK)/$$part.result; \
+      echo "ci: $$part $$result in $$seconds s"; \
+  done; \
+  exit $$status )
+endef
+
+ci:
+	rm -rf $(CI_WORK)
+	mkdir -p $(CI_WORK)
+	$(MAKE) --no-print-directory eco-respin
+	@echo "ci: lanes $(CI_LANE_PROOFS) | $(CI_LANE_BENCH) | $(CI_LANE_CHECKS)"
+	@status=0; \
+	$(call ci_lane,$(CI_LANE_PROOFS)) & proofs=$$!; \
+	$(call ci_lane,$(CI_LANE_BENCH)) & bench=$$!; \
+	$(call ci_lane,$(CI_LANE_CHECKS)) & checks=$$!; \
+	wait $$proofs || status=1; \
+	wait $$bench || status=1; \
+	wait $$checks || status=1; \
+	for part in $(CI_PARTS); do echo "---- $$part"; cat $(CI_WORK)/$$part.log; done; \
+	for part in $(CI_PARTS); do \
+	    grep -qs "^passed" $(CI_WORK)/$$part.result && continue; \
+	    echo "---- $$part failed, the end of $(CI_WORK)/$$part.log"; \
+	    tail -n 40 $(CI_WORK)/$$part.log; \
+	done; \
+	for part in $(CI_PARTS); do echo "ci: $$part $$(cat $(CI_WORK)/$$part.result 2>/dev/null || echo not run)"; done; \
+	exit $$status
+
+# Parts and their threads
+ci-bench: bench
 
 ci-layout: check-floorplan check-floorplan-case place-early place-equiv
 
-# The proofs of the mutants that the sign-off's draw leaves alive, with their controls, eight
-# provers side by side
+ci-bench-respin: bench-respin
+
+ci-checks: bench-checks bench-checks-case
+
+ci-proofs-respin: MUTANT_THREADS = 3
+ci-proofs-respin: mutant-case mutant-proofs-respin
+
+# The base's proofs of the mutants that the sign-off's draw leaves alive, with their controls.
+# Four provers take as long as seven. The controls 24 and 25 end within seconds, so the longest
+# proof (read_address_lemma) starts at once, and it outlasts the rest of the rows together.
 ci-proofs:
-	$(MAKE) --no-print-directory mutant-proofs MUTANT_THREADS=8
+	$(MAKE) --no-print-directory mutant-proofs MUTANT_THREADS=4 -o mutant-case -o mutant-proofs-respin
 
 place-netlist: place
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl)
