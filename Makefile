@@ -61,7 +61,7 @@ include flow/views.mk
 # build/ci/PART.log and printed whole after the last lane ends.
 CI_WORK = build/ci
 CI_LANE_PROOFS = ci-proofs # 4 provers
-CI_LANE_BENCH = ci-bench ci-layout ci-bench-respin # 8, 8 and 4 threads
+CI_LANE_BENCH = ci-bench ci-layout ci-bench-respin # 4, 8 and 4 threads
 CI_LANE_CHECKS = ci-checks ci-proofs-respin # 1 thread, then 3 provers
 CI_PARTS = ci-bench ci-checks ci-layout ci-bench-respin ci-proofs-respin ci-proofs
 CI_THREADS = THREADS=8 ECO_THREADS=4
@@ -109,7 +109,10 @@ ci:
 	exit $$status
 
 # Parts and their threads
-ci-bench: bench
+# The bench lane has time to spare, so the sign-off's bench runs take 4 threads rather than 8 and
+# leave the cores to the longest proof, which runs a third slower on a busy machine.
+ci-bench:
+	$(MAKE) --no-print-directory bench THREADS=4
 
 ci-layout: check-floorplan check-floorplan-case place-early place-equiv
 
