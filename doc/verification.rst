@@ -10,10 +10,65 @@ The test command is ``make ci``, which CI runs on every landing. It runs:
 
 * the sign-off command's lock, design, bench, coverage and mutants checks on the base and on the respin's patched copy
 * the bound index and status checkers over every bench run and their bad cases (status_late among them, against the bench alone as well)
-* then synthesis, the layout through placement, the floorplan check and its bad case
+* synthesis, the layout through placement, the floorplan check and its bad case
 * ``signoff run --early`` on the placed DEF
 * the equivalence of the placed netlist with the RTL
-* the mutant proofs of both revisions with their controls (``make mutant-proofs``, eight provers side by side)
+* the bench case of the start_column mutant and the mutant proofs of both revisions with their controls (``make mutant-proofs``)
+
+The respin's patched copy is made first. The parts then run in three lanes side by side, each lane one part after another, and together they hold at most 15 threads. Each part is a make call of its own and writes its output to build/ci/PART.log. When the last lane ends, ``make ci`` prints every part's log whole, then the end of each failed part's log and a line for each part with its verdict and seconds. A failed part fails ``make ci``, and the other parts still run to their end.
+
+The base's mutant proofs have a lane to themselves because read_address_lemma, whose four prover calls run one after another, takes most of the run. Four provers end the seven rows as early as seven would, since the controls 24 and 25 free their places within seconds.
+
+The table gives each part's time in the serial run of release 1.4 (1,415 s on a fresh clone of ef0529d) and in the lanes on a fresh clone of d357c6d (939 s), both with an empty HOME. The serial run gave the base's sign-off checks 8 threads and the proofs 8 provers. Other work held the shared machine's load near 7 during the run in lanes, and the longest proof took 928 s there against 708 s in the serial run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 10 10 10 10
+
+   * - Part
+     - Contents
+     - Lane
+     - Threads
+     - Serial (s)
+     - Lanes (s)
+   * - ci-proofs
+     - the base's mutant proofs
+     - 1
+     - 4
+     - 708
+     - 935
+   * - ci-bench
+     - the sign-off's checks on the base
+     - 2
+     - 4
+     - 148
+     - 300
+   * - ci-layout
+     - synthesis to placement, the floorplan check, the early run and the equivalence
+     - 2
+     - 8
+     - 51
+     - 60
+   * - ci-bench-respin
+     - the sign-off's checks on the respin's copy
+     - 2
+     - 4
+     - 248
+     - 256
+   * - ci-checks
+     - the bound checkers and their bad cases
+     - 3
+     - 1
+     - 67
+     - 106
+   * - ci-proofs-respin
+     - the start_column case and the respin's mutant proofs
+     - 3
+     - 3
+     - 194
+     - 276
+
+CI gives the kit, the layout flow and the flow's Python in PDK_ROOT, FLOW_HOME and PYTHON_EXE, and .ci/run stops at once when one of them is missing.
 
 Spare share and cell count
 --------------------------
