@@ -397,10 +397,20 @@ foreach group [bisect [concat $taps $gate_taps] $column_leaves] {
   lappend columns [list $x $spine_y [$column findITerm A] [weight $group]]
 }
 $clock_net setSigType CLOCK
-set root [new_driver clock_root $top_cell $clock_net $pin_x $pin_y]
+# With two roots, the west half of the spine drivers hangs on one and the east half on the other,
+# each root beside the pin with a trunk of its own, so that each drives half the spine's wire
+set roots {}
+for {set index 0} {$index < $::env(CLOCK_ROOTS)} {incr index} {
+  set name [expr {$index == 0 ? "clock_root" : "clock_root_$index"}]
+  lappend roots [new_driver $name $::env(CLOCK_ROOT_CELL) $clock_net [expr {$pin_x + $index * 8 * $dbu}] $pin_y]
+}
+set spine_groups [lsort -real -index 0 [lmap group [bisect [concat $columns $gate_columns] $spine_leaves] {
+  list [lindex [centre $group] 0] $group
+}]]
 set spines {}
-foreach group [bisect [concat $columns $gate_columns] $spine_leaves] {
-  lassign [centre $group] x y
+foreach pair $spine_groups {
+  lassign $pair x group
+  set root [lindex $roots [expr {[llength $spines] * [llength $roots] / [llength $spine_groups]}]]
   set spine [new_driver clock_spine_[llength $spines] $top_cell [[$root findITerm X] getNet] $x $spine_y]
   foreach column $group {
     [lindex $column 2] connect [[$spine findITerm X] getNet]

@@ -117,6 +117,10 @@ export CLOCK_TRUNK_LAYERS = met3:met4
 # Nets from cells whose names or masters match this keep the default rule
 export CLOCK_TRUNK_END ?= ^clock_(column|tap|pad|leaf)_|dlclkp
 export CLOCK_TOP_SCRIPT ?= $(PROJECT_FLOW)/clock_top.tcl
+# Two roots beside the pin, each with its own trunk to half the spine drivers
+export CLOCK_ROOTS ?= 2
+# The pin drives both roots, so they are clock buffers, whose input is about half a buf_16's
+export CLOCK_ROOT_CELL ?= sky130_fd_sc_hd__clkbuf_16
 export CTS_BUF_LIST = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
 # Leaf clusters: 30 registers within 80 um under a buffer, 8 within 60 um under a gate's copy,
 # whose drive is the weakest of the tree
