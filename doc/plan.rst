@@ -224,7 +224,7 @@ core_clk    12.12 ns (82.5 MHz)                   40 ns
 ring_clk    50 ns, asynchronous to core_clk       40 ns
 ==========  ====================================  ==========
 
-Uncertainty is 0.36 ns for setup and 0.05 ns for hold on every clock. In the ``func`` mode scan_en and test_mode are 0, and in ``shift`` both are 1. Every reset is asserted asynchronously and released through a synchronizer in its own domain, which test_mode bypasses. test_mode also holds the test enable of every clock gate.
+Uncertainty is 0.36 ns for setup and 0.05 ns for hold on every clock. In the ``func`` mode scan_en and test_mode are 0, and in ``shift`` both are 1. Every reset is asserted asynchronously and released through a synchronizer in its own domain, which test_mode bypasses. test_mode has no other load, and it is static in both modes: the tester sets it before the first shift and holds it, and the constraints hold it constant. scan_en is the test enable of every clock gate. In shift every gate is open, so every register shifts. In capture (scan_en 0, test_mode 1) each gate follows its functional enable, so a register behind a closed gate holds, as in function mode, and a stuck enable shows at the chains' outputs.
 
 Only two things cross between the clocks, each a held word qualified by a four-phase request and acknowledge whose levels return to zero: the config transfer (ring to core) and the status transfer (core to ring). The two resets cross as well.
 
@@ -321,6 +321,39 @@ core_clk's tree is designed, not left to the tree builder. A script of the layou
 
 **Pin.** core_clk enters on the south edge at x 1,020.5 um, in the middle of the D0|D1 row gap, with core_rst_n and the test pins. That gap is the one nearest the middle of the band, which holds three quarters of the registers, and it leads straight up into the band with no memory to cross. The port's driver sees only the root's input, a few microns away.
 
+**Gating.** Release 1.5 puts every register group that holds most of the time behind a clock gate written in the RTL, through the clock-gate wrapper (one sdlclkp cell for each gate), and synthesis infers none. A gate pays when its registers hold in most cycles: at the workload a core_clk register's clock pin takes about 4 uW, and a gate copy for 8 registers 0.7 uW when closed and about 15 uW when open on every edge (run record w1). We gate a group when it has about 8 or more registers and its enable is low in more than about half of the cycles. Each gate's enable is one of three kinds:
+
+* a pipeline stage's valid or token, for the stage's data (the decoder's read, add-compare-select, new-metric and search stages, the front end's stages, the reconstructor's mix and pixel stages)
+* the decoder's field step, for the groups that work only while a field is stepped: the sequencer's phase together with the group's own valid bits
+* a register's write enable, for state loaded by an event (a column's accumulators on an accepted sample of that column, the band copy, the field set at a field start, the shadows on a config load, each mask entry on its load or shift, the memory wrappers' read data on the cycle after a read)
+
+Where a gate's enable is exactly a register's load enable, the register is a plain flop on the gated clock, which synthesis makes a plain scan flop with no enable mux. Where a group shares a wider enable, each register keeps its own load enable, so it holds by its own logic whenever the gate is open. A register that loads on every edge (a staging register that takes an idle value, an input register that follows its pin) stays on the free clock, because gating it would change what it holds while idle. So do the synchronizers, the reset synchronizers, the crossing's handshake flops, the ring's input and output registers, the ring's config words, whose gated form kept its power-up value in the simulator when the ring reset is low from power-up, and the spare flops, which stay on ungated leaves of both clocks for the respin.
+
+=======================  =========  ============  =====  ========================================  ===============
+Unit                     Registers  Behind gates  Gates  Enables                                   Closed (%)
+=======================  =========  ============  =====  ========================================  ===============
+u_acc                    2,001      1,949         14     a column's accepted sample, accumulate,   34 to 99.98
+                                                         band copy, writer, accept, field start,
+                                                         field end, store read
+u_dec, with the mask     4,157      4,097         60     stage valids, field step, search write    93 to 99.99
+and the survivors                                        of a trellis, flag capture of a band,
+                                                         metric banks (11, as in release 1.4)
+u_det                    419        287           8      line start or end, odd sample, stage      66
+                                                         tokens, line buffers' read
+u_rctl                   317        317           6      push, pop, a mask entry's load or shift   99.99
+u_rpath                  500        451           12     fire, mask pop, stage loads, read         79 to 99.8
+u_ring, core_clk         170        159           2      config load, status capture               96 to 100
+Reset synchronizer       2          0             0      free, samples every edge                  —
+All on core_clk          7,566      7,260         102                                              
+u_ring, ring_clk         342        158           2      config copy, status capture               87 to 100
+=======================  =========  ============  =====  ========================================  ===============
+
+Counts are from the synthesized netlist of the gated RTL at BANDS = 10, spare flops aside, and the closed shares from the workload test in the simulator. The gates are those of registers; each memory clock pin keeps its own gate besides, ten in all. 96.0 % of the functional core_clk registers are behind a gate, against 29.5 % in release 1.4. The 306 that stay free take about 1.2 mW at the workload: 132 in the front end's skid buffers, index and tokens, which change in nearly every cycle of a line, 52 staging registers and flags of the accumulator's store writer, 60 decoder registers that load every cycle, 49 of the reconstructor's input register and flags, 11 synchronizer and handshake flops of the ring, and the reset synchronizer.
+
+Each enable comes from flops through at most about seven cells, and in synthesis it reaches its gate by 2.7 ns at ss with an ideal clock; the longest are the mask state's update and the writer's enable. A gate's copy stands a tap above its leaf buffers, so its clock arrives about 0.5 ns before its registers' clock, and the latch must close with the copy's clock edge. The clock check reports every gate's enable slack at its latch at ss on the routed tree (``make clock-report``), and each must be positive. Enables that cross units (the reconstructor's mask pop, the accumulator's ready into the front end's accept, field_active into the shadow load) are the longest wires among them.
+
+The register-by-register proof of the gated RTL against release 1.4's RTL (``make rtl-equiv``) pairs every register by name and reads each gate as its enable, with scan_en and test_mode held low. A superset enable that let a register load where release 1.4 held it fails that proof even where the difference lies only in idle states.
+
 **Sinks.** From the placement of the base (run k1), before the tree:
 
 ==============================================  =========  ============  ==========
@@ -386,9 +419,9 @@ The stage budgets bound each stage alone and add up to more than 3.2 ns. Balanci
 
 **Clock power.** The clock network takes 12.57 mW at the workload, against 16.12 mW in release 1.3 and 11.64 mW in release 1.2 (run record k3). The ungated leaves and the clock pins of their registers take most of it; the gated leaves and their registers take almost nothing while the metric banks' gates are closed. Three forms were tried against the 3.2 ns limit: copies at the tap level (this tree), copies at the column level (3.33 ns, too late), and compact metric banks at placement (11.96 mW, but the gap mouths of the placement's global route rose by up to 19 points). Below that, the remaining power is in registers that no gate covers.
 
-**Test pins.** scan_en and test_mode are built after the tree, from every load of each pin, found by query: the scan flops' SCE pins, every clock gate's and copy's SCE pin, and test_mode's reset bypass selects up to a buffer beside each pin: leaf drivers over clusters of at most 40 loads within 100 um, and drivers of at most 6 drivers above them, each grown from buf_4, or split at buf_16, until its loads see at most 0.35 ns at ss with the placement's wires. The trees are held through repair, and the functional nets are repaired after them at the flow's 40 % slew margin, with the test pins held constant. scan_en's switch between shift and capture is timed by an own check (``make scan-enable-check``) in shift mode with scan_en free: from the pin to every scan enable, setup at ss and hold at ff, with the tester driving scan_en at 40 % of the 40 ns shift period (run record t6).
+**Test pins.** scan_en and test_mode are built after the tree, from every load of each pin, found by query: the scan flops' and every clock gate's and copy's SCE pins on scan_en, and the reset synchronizers' bypass selects on test_mode up to a buffer beside each pin: leaf drivers over clusters of at most 40 loads within 100 um, and drivers of at most 6 drivers above them, each grown from buf_4, or split at buf_16, until its loads see at most 0.35 ns at ss with the placement's wires. The trees are held through repair, and the functional nets are repaired after them at the flow's 40 % slew margin, with the test pins held constant. scan_en's switch between shift and capture is timed by an own check (``make scan-enable-check``) in shift mode with scan_en free: from the pin to every scan enable and every gate's test enable, setup at ss and hold at ff, with the tester driving scan_en at 40 % of the 40 ns shift period (run record t6).
 
-**Hold, scan and the respin.** Timing repair after the tree fixes hold at ff with a margin of 0.15 ns in function mode, and a step of the flow checks shift mode at its own period and repairs its hold. Shift mode uses the same tree: test_mode opens every gate and copy through its test enable, so every register shifts on the tree's arrival at the 40 ns shift period. Spare flops stand in leaf clusters like any register, core spares on core_clk and the ring node's on ring_clk, so the respin's new registers are clocked by the frozen tree without touching it.
+**Hold, scan and the respin.** Timing repair after the tree fixes hold at ff with a margin of 0.15 ns in function mode, and a step of the flow checks shift mode at its own period and repairs its hold. Shift mode uses the same tree: scan_en opens every gate and copy through its test enable, so every register shifts on the tree's arrival at the 40 ns shift period. In capture each gate follows its enable, and the scan simulation checks one capture cycle against the RTL, so a stuck enable shows at the chains' outputs. Spare flops stand in leaf clusters like any register, core spares on core_clk and the ring node's on ring_clk, so the respin's new registers are clocked by the frozen tree without touching it.
 
 Power
 ~~~~~
@@ -408,6 +441,8 @@ Total                74.68     79.28     75.60
 ===================  ========  ========  ========
 
 Release 1.4 takes 0.92 mW more than release 1.2, all of it in the clock network (section Clock tree).
+
+Release 1.5 aims at 60 mW at the workload. The memories take 38.63 mW of it as the sign-off configuration states them, so the registers, the logic and the clock network must come to about 21.4 mW, against 36.97 mW in release 1.4. The gating of the section Clock tree is planned to take most of the difference: w1's method estimates about 24.7 mW for gating every ungated group in its better form, and the gated RTL covers all but 306 of the functional core_clk registers. The tree keeps release 1.4's form, with each gate's copies above leaf buffers of their own, so a closed copy stills its whole subtree.
 
 The section Clock tree counts the core_clk registers behind gates, and on ring_clk 104 of the 360 are behind synthesis's gates. At the workload, most of the 5,574 ungated registers (spare flops aside) hold their value in nearly every cycle, yet their clock pins and leaf buffers take 29.2 mW, mainly in the accumulator and the decoder outside its metric banks. Gating them would have saved about 24 mW at the workload of release 1.3 (run f7, ``make gating-table``, run record w1), an estimate before any gate is built or timed:
 
