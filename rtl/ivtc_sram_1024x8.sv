@@ -44,10 +44,20 @@ module ivtc_sram_1024x8 (
     read_pending <= enable && !write;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_data <= macro_dout;
-    end
+  logic read_data_enable;
+  logic read_data_clk;
+
+  assign read_data_enable = read_pending;
+
+  ivtc_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    read_data <= macro_dout;
   end
 
 endmodule
