@@ -75,7 +75,21 @@ module ivtc_recon_ctrl #(
   end
 
   // OCCUPANCY FLAGS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // cmd_out_ready comes straight from its pin, so the gates below open while a command waits
+  // at the head and the command registers keep the take in their own enables.
+  logic occupancy_enable;
+  logic occupancy_clk;
+
+  assign occupancy_enable = push || command_full[0] || mask_take;
+
+  ivtc_clock_gate u_occupancy_gate (
+    .clk         (clk),
+    .enable      (occupancy_enable),
+    .test_enable (scan_en),
+    .gated_clk   (occupancy_clk)
+  );
+
+  always_ff @(posedge occupancy_clk or negedge rst_n) begin
     if (!rst_n) begin
       command_full    <= '0;
       mask_full       <= '0;
@@ -87,10 +101,22 @@ module ivtc_recon_ctrl #(
     end
   end
 
-  // COMMAND HEAD
+  // COMMAND QUEUE
+  logic command_enable;
+  logic command_clk;
+
+  assign command_enable = push || command_full[0];
+
+  ivtc_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_enable),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
   // The head keeps the last command when the queue runs empty, so that the output never
   // shows an unwritten slot.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       command_head <= '0;
     end else if (command_load[0]) begin
@@ -100,8 +126,7 @@ module ivtc_recon_ctrl #(
     end
   end
 
-  // COMMAND TAIL
-  always_ff @(posedge clk) begin
+  always_ff @(posedge command_clk) begin
     for (int i = 1; i < DEPTH; i++) begin
       if (command_load[i]) begin
         command_entry[i] <= push_command;
@@ -112,12 +137,30 @@ module ivtc_recon_ctrl #(
   end
 
   // MASK ENTRIES
-  always_ff @(posedge clk) begin
+  logic [DEPTH-1:0] mask_enable;
+  logic [DEPTH-1:0] mask_clk;
+
+  always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (mask_load[i]) begin
+      mask_enable[i] = mask_load[i] || (mask_take && i < DEPTH - 1);
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_mask
+    ivtc_clock_gate u_mask_gate (
+      .clk         (clk),
+      .enable      (mask_enable[i]),
+      .test_enable (scan_en),
+      .gated_clk   (mask_clk[i])
+    );
+
+    if (i < DEPTH - 1) begin : g_shift
+      always_ff @(posedge mask_clk[i]) begin
+        mask_entry[i] <= mask_load[i] ? {push_top, push_mask} : mask_entry[i+1];
+      end
+    end else begin : g_tail
+      always_ff @(posedge mask_clk[i]) begin
         mask_entry[i] <= {push_top, push_mask};
-      end else if (mask_take && i < DEPTH - 1) begin
-        mask_entry[i] <= mask_entry[i+1];
       end
     end
   end
