@@ -215,7 +215,19 @@ module ivtc_recon_path #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic frame_enable;
+  logic frame_clk;
+
+  assign frame_enable = fire;
+
+  ivtc_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_enable),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       active        <= 1'b0;
       top           <= 1'b0;
@@ -228,7 +240,7 @@ module ivtc_recon_path #(
       phase         <= 1'b0;
       line_valid    <= 1'b0;
       first_pending <= 1'b0;
-    end else if (fire) begin
+    end else begin
       active        <= in_frame && !(line_end && frame_end);
       top           <= start_top;
       line          <= next_line;
@@ -243,17 +255,29 @@ module ivtc_recon_path #(
     end
   end
 
-  // FRAME GEOMETRY AND MASK
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      band_mask <= next_band_mask;
-      row       <= next_row;
-    end
-    if (mask_pop) begin
-      line_last   <= {cfg_field_height, 1'b0} - 12'd1;
-      band_last   <= cfg_band_height - 10'd1;
-      column_last <= cfg_column_width - 10'd1;
-    end
+  // FRAME MASK
+  always_ff @(posedge frame_clk) begin
+    band_mask <= next_band_mask;
+    row       <= next_row;
+  end
+
+  // FRAME GEOMETRY
+  logic geometry_enable;
+  logic geometry_clk;
+
+  assign geometry_enable = mask_pop;
+
+  ivtc_clock_gate u_geometry_gate (
+    .clk         (clk),
+    .enable      (geometry_enable),
+    .test_enable (scan_en),
+    .gated_clk   (geometry_clk)
+  );
+
+  always_ff @(posedge geometry_clk) begin
+    line_last   <= {cfg_field_height, 1'b0} - 12'd1;
+    band_last   <= cfg_band_height - 10'd1;
+    column_last <= cfg_column_width - 10'd1;
   end
 
   // LINE BUFFER
@@ -322,8 +346,9 @@ module ivtc_recon_path #(
   logic        align_above;    // line buffer holds the line above
   logic        align_sof;
   logic        align_eol;
+  logic        pipeline_clk;   // runs while any word is in the pipeline
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       align_valid <= 1'b0;
     end else if (advance) begin
@@ -331,14 +356,40 @@ module ivtc_recon_path #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire && (is_current || is_paired)) begin
-      align_paired <= in_data;
-    end
-    if (fire && is_below) begin
-      align_below <= in_data;
-    end
-    if (fire && completes) begin
+  logic align_paired_enable;
+  logic align_paired_clk;
+
+  assign align_paired_enable = fire && (is_current || is_paired);
+
+  ivtc_clock_gate u_align_paired_gate (
+    .clk         (clk),
+    .enable      (align_paired_enable),
+    .test_enable (scan_en),
+    .gated_clk   (align_paired_clk)
+  );
+
+  always_ff @(posedge align_paired_clk) begin
+    align_paired <= in_data;
+  end
+
+  logic align_below_enable;
+  logic align_below_clk;
+
+  assign align_below_enable = fire && is_below;
+
+  ivtc_clock_gate u_align_below_gate (
+    .clk         (clk),
+    .enable      (align_below_enable),
+    .test_enable (scan_en),
+    .gated_clk   (align_below_clk)
+  );
+
+  always_ff @(posedge align_below_clk) begin
+    align_below <= in_data;
+  end
+
+  always_ff @(posedge frame_clk) begin
+    if (completes) begin
       align_film  <= is_current || row[0];
       align_above <= start_line_valid;
       align_sof   <= in_start || first_pending;
@@ -354,7 +405,7 @@ module ivtc_recon_path #(
   logic        mix_sof;
   logic        mix_eol;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       mix_valid <= 1'b0;
     end else if (advance) begin
@@ -362,19 +413,29 @@ module ivtc_recon_path #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && align_valid) begin
-      if (align_film) begin
-        mix_first <= align_paired;
-      end else if (align_above) begin
-        mix_first <= line_read;
-      end else begin
-        mix_first <= align_below;
-      end
-      mix_second <= align_film ? align_paired : align_below;
-      mix_sof    <= align_sof;
-      mix_eol    <= align_eol;
+  logic mix_enable;
+  logic mix_clk;
+
+  assign mix_enable = advance && align_valid;
+
+  ivtc_clock_gate u_mix_gate (
+    .clk         (clk),
+    .enable      (mix_enable),
+    .test_enable (scan_en),
+    .gated_clk   (mix_clk)
+  );
+
+  always_ff @(posedge mix_clk) begin
+    if (align_film) begin
+      mix_first <= align_paired;
+    end else if (align_above) begin
+      mix_first <= line_read;
+    end else begin
+      mix_first <= align_below;
     end
+    mix_second <= align_film ? align_paired : align_below;
+    mix_sof    <= align_sof;
+    mix_eol    <= align_eol;
   end
 
   logic [39:0] mix_mean;
@@ -396,7 +457,7 @@ module ivtc_recon_path #(
   logic        push_sof;
   logic        push_eol;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_valid  <= 1'b0;
       pixel_second <= 1'b0;
@@ -406,12 +467,22 @@ module ivtc_recon_path #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && mix_valid) begin
-      pixel_data <= mix_mean;
-      pixel_sof  <= mix_sof;
-      pixel_eol  <= mix_eol;
-    end
+  logic pixel_enable;
+  logic pixel_clk;
+
+  assign pixel_enable = advance && mix_valid;
+
+  ivtc_clock_gate u_pixel_gate (
+    .clk         (clk),
+    .enable      (pixel_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk) begin
+    pixel_data <= mix_mean;
+    pixel_sof  <= mix_sof;
+    pixel_eol  <= mix_eol;
   end
 
   assign push      = advance && pixel_valid;
@@ -431,7 +502,22 @@ module ivtc_recon_path #(
   assign next_skid_valid = skid_valid ? !enc_out_ready : (push && output_stalled);
   assign advance         = !skid_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // PIPELINE GATE
+  // pixel_second leaves reset low and rises at the first edge, so its low state keeps the gate
+  // open for that edge.
+  logic pipeline_enable;
+
+  assign pipeline_enable = in_valid || align_valid || mix_valid || pixel_valid || !pixel_second
+                        || enc_out_valid || skid_valid || last_completing;
+
+  ivtc_clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (pipeline_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pipeline_clk)
+  );
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       enc_out_valid <= 1'b0;
       enc_out_data  <= '0;
@@ -459,7 +545,7 @@ module ivtc_recon_path #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (push && output_stalled) begin
       skid_data <= push_data;
       skid_sof  <= push_sof;
@@ -492,21 +578,25 @@ module ivtc_recon_path #(
                   && !(in_start && !mask_valid)
                   && !(!advance && last_completing && completes);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
-      rec_in_ready    <= 1'b0;
       last_completing <= 1'b0;
     end else begin
       last_completing <= next_completing;
-      if (output_stalled) begin
-        rec_in_ready <= 1'b0;
-      end else if (accept) begin
-        rec_in_ready <= arrival_free;
-      end else if (in_valid && !fire) begin
-        rec_in_ready <= held_free;
-      end else begin
-        rec_in_ready <= 1'b1;
-      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_in_ready <= 1'b0;
+    end else if (output_stalled) begin
+      rec_in_ready <= 1'b0;
+    end else if (accept) begin
+      rec_in_ready <= arrival_free;
+    end else if (in_valid && !fire) begin
+      rec_in_ready <= held_free;
+    end else begin
+      rec_in_ready <= 1'b1;
     end
   end
 
