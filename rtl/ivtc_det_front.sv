@@ -176,31 +176,19 @@ module ivtc_det_front (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_field      <= 1'b0;
       start_pending <= 1'b0;
       field_active  <= 1'b0;
-      early_sof     <= 1'b0;
       index         <= 12'd0;
-      line          <= 11'd0;
-      above_valid   <= 1'b0;
       pend_valid    <= 1'b0;
     end else begin
-      in_field      <= in_field_next;
       start_pending <= start_pending_next;
       field_active  <= in_field_next || start_pending_next;
-      if (end_early) begin
-        early_sof <= 1'b1;
-      end
 
       if (start_field) begin
-        index       <= head_eol ? 12'd0 : 12'd1;
-        line        <= head_eol ? 11'd1 : 11'd0;
-        above_valid <= head_eol;
+        index <= head_eol ? 12'd0 : 12'd1;
       end else if (take && in_field) begin
         if (head_eol) begin
-          index       <= 12'd0;
-          line        <= line + 11'd1;
-          above_valid <= 1'b1;
+          index <= 12'd0;
         end else if (!index[11]) begin
           index <= index + 12'd1;
         end
@@ -214,6 +202,50 @@ module ivtc_det_front (
     end
   end
 
+  // LINE AND FIELD STATE
+  // Every change here comes with a field start, a field end or a line end in the head register
+  logic line_enable;
+  logic line_clk;
+
+  assign line_enable = head_valid && (head_sof || head_eol);
+
+  ivtc_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (line_enable),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_field    <= 1'b0;
+      early_sof   <= 1'b0;
+      line        <= 11'd0;
+      above_valid <= 1'b0;
+    end else begin
+      in_field <= in_field_next;
+      if (end_early) begin
+        early_sof <= 1'b1;
+      end
+
+      if (start_field) begin
+        line        <= head_eol ? 11'd1 : 11'd0;
+        above_valid <= head_eol;
+      end else if (take && in_field && head_eol) begin
+        line        <= line + 11'd1;
+        above_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge line_clk) begin
+    if (start_field) begin
+      line_limit <= {cfg_line_length == 11'd0, cfg_line_length};
+      last_line  <= cfg_field_height - 11'd1;
+      field_top  <= head_top;
+    end
+  end
+
   // DECIMATION
   logic [7:0] dec_n;
   logic [7:0] dec_n1;
@@ -224,14 +256,25 @@ module ivtc_det_front (
   assign dec_n2 = 8'(({1'b0, even_data[9:0]}   + {1'b0, head_data[9:0]}) >> 3);
 
   always_ff @(posedge clk) begin
-    if (start_field) begin
-      line_limit <= {cfg_line_length == 11'd0, cfg_line_length};
-      last_line  <= cfg_field_height - 11'd1;
-      field_top  <= head_top;
-    end
     if (take) begin
       even_data <= head_data;
     end
+  end
+
+  // Samples are taken at odd indices of a line, so the gate leaves out the range check
+  logic pend_enable;
+  logic pend_clk;
+
+  assign pend_enable = head_valid && !head_sof && in_field && index[0];
+
+  ivtc_clock_gate u_pend_gate (
+    .clk         (clk),
+    .enable      (pend_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pend_clk)
+  );
+
+  always_ff @(posedge pend_clk) begin
     if (token_load && token[SAMPLE]) begin
       pend_address <= index[10:1];
       pend_data0   <= field_top ? dec_n1 : dec_n;
@@ -291,7 +334,20 @@ module ivtc_det_front (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A token loads only from a head with a field start, a line end or an odd index
+  logic p1_enable;
+  logic p1_clk;
+
+  assign p1_enable = head_valid && (head_sof || (in_field && (index[0] || head_eol)));
+
+  ivtc_clock_gate u_p1_gate (
+    .clk         (clk),
+    .enable      (p1_enable),
+    .test_enable (scan_en),
+    .gated_clk   (p1_clk)
+  );
+
+  always_ff @(posedge p1_clk) begin
     if (token_load) begin
       p1_top   <= start_field ? head_top : field_top;
       p1_line0 <= !above_valid;
@@ -336,7 +392,21 @@ module ivtc_det_front (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gates of stages 2 and 3 and the item open on a token in the stage before. The move
+  // itself waits on item_ready through every stage, which is too deep for a gate's enable.
+  logic p2_enable;
+  logic p2_clk;
+
+  assign p2_enable = p1_valid;
+
+  ivtc_clock_gate u_p2_gate (
+    .clk         (clk),
+    .enable      (p2_enable),
+    .test_enable (scan_en),
+    .gated_clk   (p2_clk)
+  );
+
+  always_ff @(posedge p2_clk) begin
     if (p1_move) begin
       p2_top   <= p1_top;
       p2_x     <= p1_x;
@@ -392,7 +462,19 @@ module ivtc_det_front (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic p3_enable;
+  logic p3_clk;
+
+  assign p3_enable = p2_valid;
+
+  ivtc_clock_gate u_p3_gate (
+    .clk         (clk),
+    .enable      (p3_enable),
+    .test_enable (scan_en),
+    .gated_clk   (p3_clk)
+  );
+
+  always_ff @(posedge p3_clk) begin
     if (p2_move) begin
       p3_top      <= p2_top;
       p3_x        <= p2_x;
@@ -458,7 +540,19 @@ module ivtc_det_front (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic item_enable;
+  logic item_clk;
+
+  assign item_enable = p3_valid;
+
+  ivtc_clock_gate u_item_gate (
+    .clk         (clk),
+    .enable      (item_enable),
+    .test_enable (scan_en),
+    .gated_clk   (item_clk)
+  );
+
+  always_ff @(posedge item_clk) begin
     if (p3_move) begin
       item_top    <= p3_top;
       item_x      <= p3_x;
