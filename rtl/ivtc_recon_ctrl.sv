@@ -140,9 +140,17 @@ module ivtc_recon_ctrl #(
   logic [DEPTH-1:0] mask_enable;
   logic [DEPTH-1:0] mask_clk;
 
+  // Same as each entry's load or shift, written from the flags before the pop to keep the gates
+  // off the pop's select nets
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      mask_enable[i] = mask_load[i] || (mask_take && i < DEPTH - 1);
+      if (i == 0) begin
+        mask_enable[i] = mask_take || (push && !mask_full[i]);
+      end else if (i < DEPTH - 1) begin
+        mask_enable[i] = mask_take || (push && !mask_full[i] && mask_full[i-1]);
+      end else begin
+        mask_enable[i] = push && !mask_take && mask_full[i-1];
+      end
     end
   end
 
