@@ -38,7 +38,10 @@ module ivtc_recon_ctrl #(
   logic [DEPTH-1:0]      mask_full;
   logic [DEPTH-1:0]      mask_kept;
   logic [DEPTH-1:0]      mask_load;
+  // Each entry is written under its own gated clock
+  // verilator lint_off MULTIDRIVEN
   logic [MASK_WIDTH-1:0] mask_entry [DEPTH];
+  // verilator lint_on MULTIDRIVEN
   logic                  mask_take;
 
   logic                  push;
