@@ -67,24 +67,32 @@ module ivtc_region_acc #(
   logic        set_film_enable;
 
   logic accept;
+  logic field_set_enable;
+  logic field_set_clk;
 
-  assign accept = item_valid && item_ready;
+  assign accept           = item_valid && item_ready;
+  assign field_set_enable = accept && item_kind == KIND_FIELD_START;
 
-  always_ff @(posedge clk) begin
-    if (accept && item_kind == KIND_FIELD_START) begin
-      height_m1        <= cfg_band_height - 10'd1;
-      width_m1         <= cfg_column_width - 10'd1;
-      motion_thresh    <= cfg_motion_thresh;
-      region_thresh    <= cfg_region_thresh;
-      band_thresh      <= cfg_band_thresh;
-      set_top          <= item_top;
-      set_penalty      <= cfg_penalty;
-      set_video_cost   <= cfg_video_cost;
-      set_band_shift   <= cfg_band_shift;
-      set_global_shift <= cfg_global_shift;
-      set_hysteresis   <= cfg_hysteresis;
-      set_film_enable  <= cfg_film_enable;
-    end
+  ivtc_clock_gate u_field_set_gate (
+    .clk         (clk),
+    .enable      (field_set_enable),
+    .test_enable (scan_en),
+    .gated_clk   (field_set_clk)
+  );
+
+  always_ff @(posedge field_set_clk) begin
+    height_m1        <= cfg_band_height - 10'd1;
+    width_m1         <= cfg_column_width - 10'd1;
+    motion_thresh    <= cfg_motion_thresh;
+    region_thresh    <= cfg_region_thresh;
+    band_thresh      <= cfg_band_thresh;
+    set_top          <= item_top;
+    set_penalty      <= cfg_penalty;
+    set_video_cost   <= cfg_video_cost;
+    set_band_shift   <= cfg_band_shift;
+    set_global_shift <= cfg_global_shift;
+    set_hysteresis   <= cfg_hysteresis;
+    set_film_enable  <= cfg_film_enable;
   end
 
   // BAND AND COLUMN COUNTING
@@ -102,13 +110,25 @@ module ivtc_region_acc #(
   assign column_full  = (position_now == width_m1) && (column_now != 3'd5);
   assign band_full    = (band_line == height_m1) && (band != LAST_BAND);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic item_enable;
+  logic item_clk;
+
+  assign item_enable = accept;
+
+  ivtc_clock_gate u_item_gate (
+    .clk         (clk),
+    .enable      (item_enable),
+    .test_enable (scan_en),
+    .gated_clk   (item_clk)
+  );
+
+  always_ff @(posedge item_clk or negedge rst_n) begin
     if (!rst_n) begin
       column    <= 3'd0;
       position  <= 10'd0;
       band      <= '0;
       band_line <= 10'd0;
-    end else if (accept) begin
+    end else begin
       case (item_kind)
         KIND_SAMPLE: begin
           column   <= column_full ? column_now + 3'd1 : column_now;
@@ -178,17 +198,15 @@ module ivtc_region_acc #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      r1_kind     <= item_kind;
-      r1_band_end <= band_full;
-      r1_band     <= band;
-      r1_column   <= column_now;
-      r1_diff     <= item_diff;
-      r1_comb_a   <= item_comb_a;
-      r1_comb_b   <= item_comb_b;
-      r1_motion   <= item_diff > motion_thresh;
-    end
+  always_ff @(posedge item_clk) begin
+    r1_kind     <= item_kind;
+    r1_band_end <= band_full;
+    r1_band     <= band;
+    r1_column   <= column_now;
+    r1_diff     <= item_diff;
+    r1_comb_a   <= item_comb_a;
+    r1_comb_b   <= item_comb_b;
+    r1_motion   <= item_diff > motion_thresh;
   end
 
   // ACCUMULATORS
@@ -222,26 +240,63 @@ module ivtc_region_acc #(
   assign sum[2] = (selected_fresh ? 32'd0 : selected[2]) + {24'd0, r1_comb_b};
   assign sum[3] = (selected_fresh ? 32'd0 : selected[3]) + {31'd0, r1_motion};
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < COLUMNS; c++) begin
-      if (accumulate && r1_column == 3'(c)) begin
-        acc[c] <= sum;
-      end
-    end
-    if (accumulate) begin
-      band_sum_a <= (band_fresh ? 32'd0 : band_sum_a) + {24'd0, r1_comb_a};
-      band_sum_b <= (band_fresh ? 32'd0 : band_sum_b) + {24'd0, r1_comb_b};
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    logic acc_enable;
+    logic acc_clk;
+
+    assign acc_enable = accumulate && r1_column == 3'(c);
+
+    ivtc_clock_gate u_acc_gate (
+      .clk         (clk),
+      .enable      (acc_enable),
+      .test_enable (scan_en),
+      .gated_clk   (acc_clk)
+    );
+
+    always_ff @(posedge acc_clk) begin
+      acc[c] <= sum;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // BAND SUMS
+  logic band_enable;
+  logic band_clk;
+
+  assign band_enable = accumulate;
+
+  ivtc_clock_gate u_band_gate (
+    .clk         (clk),
+    .enable      (band_enable),
+    .test_enable (scan_en),
+    .gated_clk   (band_clk)
+  );
+
+  always_ff @(posedge band_clk) begin
+    band_sum_a <= (band_fresh ? 32'd0 : band_sum_a) + {24'd0, r1_comb_a};
+    band_sum_b <= (band_fresh ? 32'd0 : band_sum_b) + {24'd0, r1_comb_b};
+  end
+
+  // FRESH FLAGS
+  logic fresh_enable;
+  logic fresh_clk;
+
+  assign fresh_enable = copy_now || accumulate;
+
+  ivtc_clock_gate u_fresh_gate (
+    .clk         (clk),
+    .enable      (fresh_enable),
+    .test_enable (scan_en),
+    .gated_clk   (fresh_clk)
+  );
+
+  always_ff @(posedge fresh_clk or negedge rst_n) begin
     if (!rst_n) begin
       fresh      <= '1;
       band_fresh <= 1'b1;
     end else if (copy_now) begin
       fresh      <= '1;
       band_fresh <= 1'b1;
-    end else if (accumulate) begin
+    end else begin
       for (int c = 0; c < COLUMNS; c++) begin
         if (r1_column == 3'(c)) begin
           fresh[c] <= 1'b0;
@@ -259,17 +314,29 @@ module ivtc_region_acc #(
   logic               copy_band_fresh;
   logic [4:0]         step;
   logic               next_zero_band;
+  logic               writer_enable;
+  logic               writer_clk;
 
-  always_ff @(posedge clk) begin
-    if (copy_now) begin
-      copy        <= acc;
-      copy_band_a <= band_sum_a;
-      copy_band_b <= band_sum_b;
-    end
+  logic copy_enable;
+  logic copy_clk;
+
+  assign copy_enable = copy_now;
+
+  ivtc_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (copy_enable),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    copy        <= acc;
+    copy_band_a <= band_sum_a;
+    copy_band_b <= band_sum_b;
   end
 
   // Bands that the field did not reach are written from an all-fresh copy
-  always_ff @(posedge clk) begin
+  always_ff @(posedge writer_clk) begin
     if (copy_now) begin
       copy_fresh      <= fresh;
       copy_band_fresh <= band_fresh;
@@ -303,6 +370,16 @@ module ivtc_region_acc #(
   assign word_index     = step - 5'd2;
   assign next_zero_band = writer_busy && step == FLAG_STEP && writer_field_end && writer_band != LAST_BAND;
 
+  // check_valid implies writer_busy, and is added so that the flags' enable is a plain subset
+  assign writer_enable = copy_now || writer_busy || check_valid;
+
+  ivtc_clock_gate u_writer_gate (
+    .clk         (clk),
+    .enable      (writer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (writer_clk)
+  );
+
   always_comb begin
     case (word_index[4:2])
       3'd0: word = copy[0][word_index[1:0]];
@@ -322,7 +399,7 @@ module ivtc_region_acc #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge writer_clk or negedge rst_n) begin
     if (!rst_n) begin
       writer_busy <= 1'b0;
       step        <= 5'd0;
@@ -339,13 +416,16 @@ module ivtc_region_acc #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge copy_clk) begin
+    writer_field_end     <= r1_kind == KIND_FIELD_END;
+    writer_region_thresh <= region_thresh;
+    writer_band_thresh   <= band_thresh;
+  end
+
+  always_ff @(posedge writer_clk) begin
     if (copy_now) begin
-      writer_band          <= r1_band;
-      writer_field_end     <= r1_kind == KIND_FIELD_END;
-      word_address         <= 8'({r1_band, 4'd0}) + 8'({r1_band, 3'd0});
-      writer_region_thresh <= region_thresh;
-      writer_band_thresh   <= band_thresh;
+      writer_band  <= r1_band;
+      word_address <= 8'({r1_band, 4'd0}) + 8'({r1_band, 3'd0});
     end else if (next_zero_band) begin
       writer_band <= writer_band + 1'b1;
     end else if (writer_busy && step >= 5'd2 && step < FLAG_STEP) begin
@@ -378,7 +458,7 @@ module ivtc_region_acc #(
   assign over = (store_data[31:24] != 8'd0)
                 || (store_data[23:8] > (check_band ? writer_band_thresh : writer_region_thresh));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge writer_clk) begin
     if (writer_busy && step == 5'd0) begin
       flags <= 14'd0;
     end else if (check_valid && over) begin
@@ -398,16 +478,26 @@ module ivtc_region_acc #(
   end
 
   // The store is free of the previous field when the field's last band is copied
-  always_ff @(posedge clk) begin
-    if (copy_now && r1_kind == KIND_FIELD_END) begin
-      fld_top          <= set_top;
-      fld_penalty      <= set_penalty;
-      fld_video_cost   <= set_video_cost;
-      fld_band_shift   <= set_band_shift;
-      fld_global_shift <= set_global_shift;
-      fld_hysteresis   <= set_hysteresis;
-      fld_film_enable  <= set_film_enable;
-    end
+  logic field_end_enable;
+  logic field_end_clk;
+
+  assign field_end_enable = copy_now && r1_kind == KIND_FIELD_END;
+
+  ivtc_clock_gate u_field_end_gate (
+    .clk         (clk),
+    .enable      (field_end_enable),
+    .test_enable (scan_en),
+    .gated_clk   (field_end_clk)
+  );
+
+  always_ff @(posedge field_end_clk) begin
+    fld_top          <= set_top;
+    fld_penalty      <= set_penalty;
+    fld_video_cost   <= set_video_cost;
+    fld_band_shift   <= set_band_shift;
+    fld_global_shift <= set_global_shift;
+    fld_hysteresis   <= set_hysteresis;
+    fld_film_enable  <= set_film_enable;
   end
 
   // SIGNATURE STORE
