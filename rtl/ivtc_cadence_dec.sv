@@ -892,6 +892,7 @@ module ivtc_cadence_dec #(
   ) u_mask (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .flag_valid  (data_flag),
     .flag_band   (data_band),
     .flag_bits   (sig_read_data[11:0]),

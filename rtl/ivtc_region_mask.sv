@@ -4,6 +4,7 @@ module ivtc_region_mask #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               flag_valid,
   input  logic [3:0]         flag_band,
@@ -39,10 +40,20 @@ module ivtc_region_mask #(
 
   // FLAGS OF THE STEPPED FIELD
   for (genvar b = 0; b < BANDS; b++) begin : g_capture
-    always_ff @(posedge clk) begin
-      if (flag_valid && flag_band == 4'(b)) begin
-        region_flags[b] <= flag_bits;
-      end
+    logic capture_enable;
+    logic capture_clk;
+
+    assign capture_enable = flag_valid && flag_band == 4'(b);
+
+    ivtc_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (capture_enable),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      region_flags[b] <= flag_bits;
     end
   end
 
@@ -58,11 +69,23 @@ module ivtc_region_mask #(
   assign write_data = history_string[32*write_word +: 32];
 
   // HISTORY WORD UNPACKING
+  logic unpack_enable;
+  logic unpack_clk;
+
+  assign unpack_enable = read_valid;
+
+  ivtc_clock_gate u_unpack_gate (
+    .clk         (clk),
+    .enable      (unpack_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unpack_clk)
+  );
+
   for (genvar b = 0; b < BANDS; b++) begin : g_unpack_band
     for (genvar c = 0; c < COLUMNS; c++) begin : g_unpack_column
       localparam int POSITION = 12 * b + c;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge unpack_clk) begin
         if (read_valid && read_word == 2'(POSITION / 32)) begin
           flag_a[COLUMNS*b+c] <= read_data[POSITION%32];
         end
@@ -70,7 +93,7 @@ module ivtc_region_mask #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unpack_clk) begin
     if (read_valid && read_word == 2'(TOP_BIT / 32)) begin
       decided_top <= read_data[TOP_BIT%32];
     end
@@ -78,6 +101,18 @@ module ivtc_region_mask #(
 
   // HYSTERESIS
   assign limit = (hysteresis == 2'd0) ? 3'd1 : {1'b0, hysteresis};
+
+  logic state_enable;
+  logic state_clk;
+
+  assign state_enable = update;
+
+  ivtc_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
 
   for (genvar r = 0; r < REGIONS; r++) begin : g_region
     logic       evidence;
@@ -87,19 +122,17 @@ module ivtc_region_mask #(
     assign raised   = {1'b0, count[r]} + 3'd1;
 
     // A count left above a lowered HYSTERESIS flips at the next disagreement.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge state_clk or negedge rst_n) begin
       if (!rst_n) begin
         state[r] <= 1'b0;
         count[r] <= 2'd0;
-      end else if (update) begin
-        if (evidence == state[r]) begin
-          count[r] <= 2'd0;
-        end else if (raised >= limit) begin
-          state[r] <= evidence;
-          count[r] <= 2'd0;
-        end else begin
-          count[r] <= raised[1:0];
-        end
+      end else if (evidence == state[r]) begin
+        count[r] <= 2'd0;
+      end else if (raised >= limit) begin
+        state[r] <= evidence;
+        count[r] <= 2'd0;
+      end else begin
+        count[r] <= raised[1:0];
       end
     end
   end
