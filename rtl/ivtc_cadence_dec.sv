@@ -552,17 +552,27 @@ module ivtc_cadence_dec #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (launch_valid) begin
-      read_trellis    <= launch_trellis;
-      read_metrics    <= bank[launch_trellis];
-      read_edit       <= best_metric[launch_trellis] + {2'b0, field_penalty};
-      read_best_index <= best_index[launch_trellis];
-      read_bm_a       <= level_ca[launch_trellis];
-      read_bm_b       <= level_cb[launch_trellis];
-      read_bm_r       <= level_r[launch_trellis];
-      read_flags      <= launch_flags;
-    end
+  logic read_enable;
+  logic read_clk;
+
+  assign read_enable = launch_valid;
+
+  ivtc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_trellis    <= launch_trellis;
+    read_metrics    <= bank[launch_trellis];
+    read_edit       <= best_metric[launch_trellis] + {2'b0, field_penalty};
+    read_best_index <= best_index[launch_trellis];
+    read_bm_a       <= level_ca[launch_trellis];
+    read_bm_b       <= level_cb[launch_trellis];
+    read_bm_r       <= level_r[launch_trellis];
+    read_flags      <= launch_flags;
   end
 
   // ADD-COMPARE-SELECT, COMPARE AND SELECT
@@ -590,16 +600,26 @@ module ivtc_cadence_dec #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      acs_trellis    <= read_trellis;
-      acs_chosen     <= chosen;
-      acs_edit_taken <= edit_taken;
-      acs_best_index <= read_best_index;
-      acs_bm_a       <= read_bm_a;
-      acs_bm_b       <= read_bm_b;
-      acs_bm_r       <= read_bm_r;
-    end
+  logic acs_enable;
+  logic acs_clk;
+
+  assign acs_enable = read_valid;
+
+  ivtc_clock_gate u_acs_gate (
+    .clk         (clk),
+    .enable      (acs_enable),
+    .test_enable (scan_en),
+    .gated_clk   (acs_clk)
+  );
+
+  always_ff @(posedge acs_clk) begin
+    acs_trellis    <= read_trellis;
+    acs_chosen     <= chosen;
+    acs_edit_taken <= edit_taken;
+    acs_best_index <= read_best_index;
+    acs_bm_a       <= read_bm_a;
+    acs_bm_b       <= read_bm_b;
+    acs_bm_r       <= read_bm_r;
   end
 
   // ADD-COMPARE-SELECT, BRANCH METRIC ADD
@@ -610,6 +630,18 @@ module ivtc_cadence_dec #(
       new_valid <= acs_valid;
     end
   end
+
+  logic new_enable;
+  logic new_clk;
+
+  assign new_enable = acs_valid;
+
+  ivtc_clock_gate u_new_gate (
+    .clk         (clk),
+    .enable      (new_enable),
+    .test_enable (scan_en),
+    .gated_clk   (new_clk)
+  );
 
   for (genvar s = 0; s < STATES; s++) begin : g_add
     logic [5:0] branch;
@@ -624,19 +656,15 @@ module ivtc_cadence_dec #(
       assign branch = acs_bm_b;
     end
 
-    always_ff @(posedge clk) begin
-      if (acs_valid) begin
-        new_metrics[8*s +: 8] <= acs_chosen[s] + {2'b0, branch};
-      end
+    always_ff @(posedge new_clk) begin
+      new_metrics[8*s +: 8] <= acs_chosen[s] + {2'b0, branch};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (acs_valid) begin
-      new_trellis    <= acs_trellis;
-      new_edit_taken <= acs_edit_taken;
-      new_best_index <= acs_best_index;
-    end
+  always_ff @(posedge new_clk) begin
+    new_trellis    <= acs_trellis;
+    new_edit_taken <= acs_edit_taken;
+    new_best_index <= acs_best_index;
   end
 
   // METRIC BANKS
@@ -699,14 +727,24 @@ module ivtc_cadence_dec #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (new_valid) begin
-      search_trellis <= new_trellis;
-      search_metric  <= quad_metric;
-      search_index   <= quad_index;
-      search_preferred_index  <= preferred_index;
-      search_preferred_metric <= preferred_metric;
-    end
+  logic search_enable;
+  logic search_clk;
+
+  assign search_enable = new_valid;
+
+  ivtc_clock_gate u_search_gate (
+    .clk         (clk),
+    .enable      (search_enable),
+    .test_enable (scan_en),
+    .gated_clk   (search_clk)
+  );
+
+  always_ff @(posedge search_clk) begin
+    search_trellis <= new_trellis;
+    search_metric  <= quad_metric;
+    search_index   <= quad_index;
+    search_preferred_index  <= preferred_index;
+    search_preferred_metric <= preferred_metric;
   end
 
   // BEST STATE SEARCH, SIX-WAY
@@ -733,11 +771,23 @@ module ivtc_cadence_dec #(
   assign chosen_index = (search_preferred_metric == found_metric) ? search_preferred_index : found_index;
 
   for (genvar t = 0; t < TRELLISES; t++) begin : g_best
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic best_enable;
+    logic best_clk;
+
+    assign best_enable = search_valid && search_trellis == TRELLIS_BITS'(t);
+
+    ivtc_clock_gate u_best_gate (
+      .clk         (clk),
+      .enable      (best_enable),
+      .test_enable (scan_en),
+      .gated_clk   (best_clk)
+    );
+
+    always_ff @(posedge best_clk or negedge rst_n) begin
       if (!rst_n) begin
         best_metric[t] <= '0;
         best_index[t]  <= '0;
-      end else if (search_valid && search_trellis == TRELLIS_BITS'(t)) begin
+      end else begin
         best_metric[t] <= found_metric;
         best_index[t]  <= chosen_index;
       end
