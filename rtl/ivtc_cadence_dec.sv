@@ -273,7 +273,22 @@ module ivtc_cadence_dec #(
   logic [11:0]              push_field;
 
   // SEQUENCER
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic sequence_enable;
+  logic sequence_clk;
+
+  // The pipeline's valid bits are named beside the phase because every register of the group
+  // must hold by its own logic while the gate is closed, whatever the sequencer's state.
+  assign sequence_enable = phase != PHASE_IDLE || sig_ready || launch_valid || read_valid || acs_valid || new_valid
+                        || search_valid || push_valid;
+
+  ivtc_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (sequence_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
     end else begin
@@ -328,21 +343,48 @@ module ivtc_cadence_dec #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == PHASE_IDLE && sig_ready) begin
-      field_top          <= fld_top;
-      field_penalty      <= fld_penalty;
-      field_video_cost   <= fld_video_cost;
-      field_band_shift   <= fld_band_shift;
-      field_global_shift <= fld_global_shift;
-      field_hysteresis   <= fld_hysteresis;
-      field_film_enable  <= fld_film_enable;
-    end
+  // FIELD SET
+  logic field_enable;
+  logic field_clk;
+
+  assign field_enable = phase == PHASE_IDLE && sig_ready;
+
+  ivtc_clock_gate u_field_gate (
+    .clk         (clk),
+    .enable      (field_enable),
+    .test_enable (scan_en),
+    .gated_clk   (field_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
+    field_top          <= fld_top;
+    field_penalty      <= fld_penalty;
+    field_video_cost   <= fld_video_cost;
+    field_band_shift   <= fld_band_shift;
+    field_global_shift <= fld_global_shift;
+    field_hysteresis   <= fld_hysteresis;
+    field_film_enable  <= fld_film_enable;
   end
 
   assign decided_slot_base = (slot == 6'(SLOTS - 1)) ? 9'(HISTORY_BASE) : slot_base + 9'(HISTORY_WORDS);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // STEP COUNTERS
+  logic step_enable;
+  logic step_clk;
+
+  // The reset also opens the gate because slot_base has a nonzero reset value, which a simulation
+  // whose rst_n starts low and never falls applies only at a clock edge. The registers keep their
+  // enable, since the gate is still open at the edge that releases the reset.
+  assign step_enable = phase == PHASE_FINISH || !rst_n;
+
+  ivtc_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step_enable),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       field_count <= '0;
       primed      <= 1'b0;
@@ -359,7 +401,21 @@ module ivtc_cadence_dec #(
   assign status_field_count = field_count;
 
   // SIGNATURE READ REQUESTS
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic signature_enable;
+  logic signature_clk;
+
+  // A nonzero read address opens the gate because the first idle cycle clears it.
+  assign signature_enable = sig_read_enable || sig_pending != 2'd0 || sig_release || phase == PHASE_ACS
+                         || (phase == PHASE_IDLE && (sig_ready || sig_read_address != 8'd0));
+
+  ivtc_clock_gate u_signature_gate (
+    .clk         (clk),
+    .enable      (signature_enable),
+    .test_enable (scan_en),
+    .gated_clk   (signature_clk)
+  );
+
+  always_ff @(posedge signature_clk or negedge rst_n) begin
     if (!rst_n) begin
       sig_read_enable  <= 1'b0;
       sig_read_address <= '0;
@@ -386,7 +442,7 @@ module ivtc_cadence_dec #(
   assign data_last_sum    = data_sum && data_word == 5'd23 && data_band_last;
   assign data_last_flag   = data_flag && data_band_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge signature_clk or negedge rst_n) begin
     if (!rst_n) begin
       sig_pending    <= '0;
       data_word      <= '0;
@@ -417,8 +473,21 @@ module ivtc_cadence_dec #(
     end
   end
 
+  // BAND FLAGS
+  logic flags_enable;
+  logic flags_clk;
+
+  assign flags_enable = data_flag;
+
+  ivtc_clock_gate u_flags_gate (
+    .clk         (clk),
+    .enable      (flags_enable),
+    .test_enable (scan_en),
+    .gated_clk   (flags_clk)
+  );
+
   for (genvar b = 0; b < BANDS; b++) begin : g_band_flags
-    always_ff @(posedge clk) begin
+    always_ff @(posedge flags_clk) begin
       if (data_flag && data_band == 4'(b)) begin
         band_flags[2*b +: 2] <= sig_read_data[13:12];
       end
@@ -431,10 +500,46 @@ module ivtc_cadence_dec #(
   // COLUMN SUMS
   assign band_sum_next = band_sum[0] + sig_read_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic band_enable;
+  logic band_clk;
+
+  assign band_enable = data_sum;
+
+  ivtc_clock_gate u_band_gate (
+    .clk         (clk),
+    .enable      (band_enable),
+    .test_enable (scan_en),
+    .gated_clk   (band_clk)
+  );
+
+  always_ff @(posedge band_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
-        band_sum[i]  <= '0;
+        band_sum[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        band_sum[i] <= band_sum[i+1];
+      end
+      band_sum[3] <= data_last_column ? 32'd0 : band_sum_next;
+    end
+  end
+
+  logic total_enable;
+  logic total_clk;
+
+  assign total_enable = data_sum || total_out_active;
+
+  ivtc_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (total_enable),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
+
+  always_ff @(posedge total_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
         total_sum[i] <= '0;
       end
       total_out_active <= 1'b0;
@@ -442,12 +547,10 @@ module ivtc_cadence_dec #(
     end else begin
       if (data_sum) begin
         for (int i = 0; i < 3; i++) begin
-          band_sum[i]  <= band_sum[i+1];
           total_sum[i] <= total_sum[i+1];
         end
-        band_sum[3]  <= data_last_column ? 32'd0 : band_sum_next;
         total_sum[3] <= total_sum[0] + sig_read_data;
-      end else if (total_out_active) begin
+      end else begin
         for (int i = 0; i < 3; i++) begin
           total_sum[i] <= total_sum[i+1];
         end
@@ -465,7 +568,19 @@ module ivtc_cadence_dec #(
   end
 
   // LEVELS
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic quantize_enable;
+  logic quantize_clk;
+
+  assign quantize_enable = (data_sum && data_last_column) || levels_busy;
+
+  ivtc_clock_gate u_quantize_gate (
+    .clk         (clk),
+    .enable      (quantize_enable),
+    .test_enable (scan_en),
+    .gated_clk   (quantize_clk)
+  );
+
+  always_ff @(posedge quantize_clk or negedge rst_n) begin
     if (!rst_n) begin
       level_valid <= 1'b0;
       q_valid     <= 1'b0;
@@ -490,7 +605,7 @@ module ivtc_cadence_dec #(
   assign q_total     = q_partial + {2'b0, q_value};
 
   // Levels arrive in the order D, CA, CB, M for each trellis
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge quantize_clk or negedge rst_n) begin
     if (!rst_n) begin
       q_kind    <= '0;
       q_trellis <= '0;
@@ -502,27 +617,37 @@ module ivtc_cadence_dec #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge quantize_clk) begin
     if (q_valid) begin
       q_partial <= (q_kind == 2'd0) ? {2'b0, q_value} : q_total;
     end
   end
 
   for (genvar t = 0; t < TRELLISES; t++) begin : g_levels
-    always_ff @(posedge clk) begin
-      if (q_valid && q_trellis == TRELLIS_BITS'(t)) begin
-        case (q_kind)
-          2'd1:    level_ca[t] <= q_value;
-          2'd2:    level_cb[t] <= q_value;
-          2'd3:    level_r[t]  <= (q_total > 8'd63) ? 6'd63 : q_total[5:0];
-          default: ;
-        endcase
-      end
+    logic level_enable;
+    logic level_clk;
+
+    assign level_enable = q_valid && q_trellis == TRELLIS_BITS'(t);
+
+    ivtc_clock_gate u_level_gate (
+      .clk         (clk),
+      .enable      (level_enable),
+      .test_enable (scan_en),
+      .gated_clk   (level_clk)
+    );
+
+    always_ff @(posedge level_clk) begin
+      case (q_kind)
+        2'd1:    level_ca[t] <= q_value;
+        2'd2:    level_cb[t] <= q_value;
+        2'd3:    level_r[t]  <= (q_total > 8'd63) ? 6'd63 : q_total[5:0];
+        default: ;
+      endcase
     end
   end
 
   // ACS LAUNCH
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       launch_valid   <= 1'b0;
       launch_trellis <= '0;
@@ -544,7 +669,7 @@ module ivtc_cadence_dec #(
   end
 
   // METRIC BANK READ
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
@@ -586,7 +711,7 @@ module ivtc_cadence_dec #(
     assign chosen[s]     = edit_taken[s] ? read_edit : old;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       acs_valid  <= 1'b0;
       both_count <= '0;
@@ -623,7 +748,7 @@ module ivtc_cadence_dec #(
   end
 
   // ADD-COMPARE-SELECT, BRANCH METRIC ADD
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       new_valid <= 1'b0;
     end else begin
@@ -719,7 +844,7 @@ module ivtc_cadence_dec #(
   assign preferred_index = successor(new_best_index);
   assign preferred_metric = new_metrics[8*preferred_index +: 8];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       search_valid <= 1'b0;
     end else begin
@@ -794,7 +919,7 @@ module ivtc_cadence_dec #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       status_both_flags <= '0;
     end else if (phase == PHASE_ACS && !launch_valid && !read_valid) begin
@@ -803,7 +928,19 @@ module ivtc_cadence_dec #(
   end
 
   // HISTORY WORD AND TRACEBACK COUNTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic trace_enable;
+  logic trace_clk;
+
+  assign trace_enable = phase == PHASE_HISTORY_WRITE || memory_read_enable || tag1_valid || tag2_valid;
+
+  ivtc_clock_gate u_trace_gate (
+    .clk         (clk),
+    .enable      (trace_enable),
+    .test_enable (scan_en),
+    .gated_clk   (trace_clk)
+  );
+
+  always_ff @(posedge trace_clk or negedge rst_n) begin
     if (!rst_n) begin
       history_word  <= '0;
       trace_trellis <= '0;
@@ -821,7 +958,7 @@ module ivtc_cadence_dec #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge trace_clk) begin
     if (phase == PHASE_TRACE_READ && trace_step == 5'd0) begin
       trace_start <= best_index[trace_trellis];
     end
@@ -860,7 +997,7 @@ module ivtc_cadence_dec #(
   );
 
   // READ TAGS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge trace_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag1_valid <= 1'b0;
       tag2_valid <= 1'b0;
@@ -889,21 +1026,21 @@ module ivtc_cadence_dec #(
   assign trace_current = tag2_first ? trace_start : trace_state;
   assign trace_next    = trace_edit[trace_current] ? trace_best : predecessor(trace_current);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge trace_clk) begin
     if (tag2_valid && !tag2_history) begin
       trace_state <= trace_next;
     end
   end
 
   for (genvar b = 0; b < BANDS; b++) begin : g_decided_band
-    always_ff @(posedge clk) begin
+    always_ff @(posedge trace_clk) begin
       if (tag2_valid && !tag2_history && tag2_last && tag2_trellis == TRELLIS_BITS'(b)) begin
         band_film[b] <= pairs_a(trace_next);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge trace_clk) begin
     if (tag2_valid && !tag2_history && tag2_last && tag2_trellis == TRELLIS_BITS'(GLOBAL)) begin
       global_state <= trace_next;
     end
@@ -914,23 +1051,37 @@ module ivtc_cadence_dec #(
   assign decided_state = field_film_enable ? global_state : {4'b1011, field_count[0]};
   assign mask_update   = phase == PHASE_DECIDE && ends_frame(decided_state);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_decision <= '0;
-      push_valid      <= 1'b0;
-    end else begin
-      if (phase == PHASE_DECIDE) begin
-        status_decision <= decided_state;
-      end
-      if (mask_update) begin
-        push_valid <= 1'b1;
-      end else if (push_ready) begin
-        push_valid <= 1'b0;
-      end
+      push_valid <= 1'b0;
+    end else if (mask_update) begin
+      push_valid <= 1'b1;
+    end else if (push_ready) begin
+      push_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic decide_enable;
+  logic decide_clk;
+
+  assign decide_enable = phase == PHASE_DECIDE;
+
+  ivtc_clock_gate u_decide_gate (
+    .clk         (clk),
+    .enable      (decide_enable),
+    .test_enable (scan_en),
+    .gated_clk   (decide_clk)
+  );
+
+  always_ff @(posedge decide_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_decision <= '0;
+    end else begin
+      status_decision <= decided_state;
+    end
+  end
+
+  always_ff @(posedge decide_clk) begin
     if (mask_update) begin
       push_cadence <= cadence(decided_state);
       push_field   <= field_count[11:0] - 12'd32;
