@@ -412,22 +412,36 @@ module ivtc_ring (
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       config_ack <= 1'b0;
-      cfg_loaded <= 1'b0;
     end else if (load) begin
       config_ack <= 1'b1;
-      cfg_loaded <= 1'b1;
     end else if (!config_req_sync) begin
       config_ack <= 1'b0;
     end
   end
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  // In simulation the shadows can keep their power-up value until the first load, which follows
+  // every core reset.
+  logic shadow_enable;
+  logic shadow_clk;
+
+  assign shadow_enable = load;
+
+  ivtc_clock_gate u_shadow_gate (
+    .clk         (core_clk),
+    .enable      (shadow_enable),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
+      cfg_loaded <= 1'b0;
       {cfg_line_length, cfg_field_height, cfg_band_height, cfg_column_width,
        cfg_motion_thresh, cfg_region_thresh, cfg_band_thresh, cfg_penalty,
        cfg_video_cost, cfg_band_shift, cfg_global_shift, cfg_hysteresis,
        cfg_film_enable} <= RESET_CONFIG;
-    end else if (load) begin
+    end else begin
+      cfg_loaded <= 1'b1;
       {cfg_line_length, cfg_field_height, cfg_band_height, cfg_column_width,
        cfg_motion_thresh, cfg_region_thresh, cfg_band_thresh, cfg_penalty,
        cfg_video_cost, cfg_band_shift, cfg_global_shift, cfg_hysteresis,
@@ -459,11 +473,21 @@ module ivtc_ring (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!status_req && !status_loaded && !status_ack_sync) begin
-      status_held <= {status_early_sof, status_decision, status_both_flags, status_field_count,
-                      cfg_field_height, cfg_band_height};
-    end
+  logic status_held_enable;
+  logic status_held_clk;
+
+  assign status_held_enable = !status_req && !status_loaded && !status_ack_sync;
+
+  ivtc_clock_gate u_status_held_gate (
+    .clk         (core_clk),
+    .enable      (status_held_enable),
+    .test_enable (scan_en),
+    .gated_clk   (status_held_clk)
+  );
+
+  always_ff @(posedge status_held_clk) begin
+    status_held <= {status_early_sof, status_decision, status_both_flags, status_field_count,
+                    cfg_field_height, cfg_band_height};
   end
 
 endmodule
