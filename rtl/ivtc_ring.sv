@@ -246,6 +246,9 @@ module ivtc_ring (
   end
 
   // CONFIG REGISTERS
+  // These stay on the ring clock. A reset that is low from power-up has no falling edge, so the
+  // simulator clears a register only at a clock edge, and a gated word would read its power-up
+  // value until its first write.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       film_enable <= RESET_FILM_ENABLE;
@@ -309,15 +312,25 @@ module ivtc_ring (
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (copy_due) begin
-      config_held <= {
-        line_length, field_height, band_height, column_width,
-        motion_thresh, region_thresh, band_thresh, penalty,
-        video_cost, band_shift, global_shift, hysteresis,
-        film_enable
-      };
-    end
+  logic config_held_enable;
+  logic config_held_clk;
+
+  assign config_held_enable = copy_due;
+
+  ivtc_clock_gate u_config_held_gate (
+    .clk         (ring_clk),
+    .enable      (config_held_enable),
+    .test_enable (scan_en),
+    .gated_clk   (config_held_clk)
+  );
+
+  always_ff @(posedge config_held_clk) begin
+    config_held <= {
+      line_length, field_height, band_height, column_width,
+      motion_thresh, region_thresh, band_thresh, penalty,
+      video_cost, band_shift, global_shift, hysteresis,
+      film_enable
+    };
   end
 
   // Set while the core is in reset and kept through a ring reset, so that the
@@ -359,7 +372,19 @@ module ivtc_ring (
   end
 
   // Status registers show their defaults while the core is in reset
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  logic status_enable;
+  logic status_clk;
+
+  assign status_enable = !core_running || (status_req_sync && !status_ack);
+
+  ivtc_clock_gate u_status_gate (
+    .clk         (ring_clk),
+    .enable      (status_enable),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       early_sof <= 1'b0;
       decision <= 5'd0;
@@ -374,7 +399,7 @@ module ivtc_ring (
       field_count <= 16'd0;
       active_field_height <= RESET_FIELD_HEIGHT;
       active_band_height <= RESET_BAND_HEIGHT;
-    end else if (status_req_sync && !status_ack) begin
+    end else begin
       {early_sof, decision, both_flags, field_count, active_field_height, active_band_height} <= status_held;
     end
   end
