@@ -246,6 +246,9 @@ module ivtc_ring (
   end
 
   // CONFIG REGISTERS
+  // These stay on the ring clock. A reset that is low from power-up has no falling edge, so the
+  // simulator clears a register only at a clock edge, and a gated word would read its power-up
+  // value until its first write.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       film_enable <= RESET_FILM_ENABLE;
@@ -309,15 +312,25 @@ module ivtc_ring (
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (copy_due) begin
-      config_held <= {
-        line_length, field_height, band_height, column_width,
-        motion_thresh, region_thresh, band_thresh, penalty,
-        video_cost, band_shift, global_shift, hysteresis,
-        film_enable
-      };
-    end
+  logic config_held_enable;
+  logic config_held_clk;
+
+  assign config_held_enable = copy_due;
+
+  ivtc_clock_gate u_config_held_gate (
+    .clk         (ring_clk),
+    .enable      (config_held_enable),
+    .test_enable (scan_en),
+    .gated_clk   (config_held_clk)
+  );
+
+  always_ff @(posedge config_held_clk) begin
+    config_held <= {
+      line_length, field_height, band_height, column_width,
+      motion_thresh, region_thresh, band_thresh, penalty,
+      video_cost, band_shift, global_shift, hysteresis,
+      film_enable
+    };
   end
 
   // Set while the core is in reset and kept through a ring reset, so that the
@@ -359,7 +372,19 @@ module ivtc_ring (
   end
 
   // Status registers show their defaults while the core is in reset
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  logic status_enable;
+  logic status_clk;
+
+  assign status_enable = !core_running || (status_req_sync && !status_ack);
+
+  ivtc_clock_gate u_status_gate (
+    .clk         (ring_clk),
+    .enable      (status_enable),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       early_sof <= 1'b0;
       decision <= 5'd0;
@@ -374,7 +399,7 @@ module ivtc_ring (
       field_count <= 16'd0;
       active_field_height <= RESET_FIELD_HEIGHT;
       active_band_height <= RESET_BAND_HEIGHT;
-    end else if (status_req_sync && !status_ack) begin
+    end else begin
       {early_sof, decision, both_flags, field_count, active_field_height, active_band_height} <= status_held;
     end
   end
@@ -412,22 +437,36 @@ module ivtc_ring (
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       config_ack <= 1'b0;
-      cfg_loaded <= 1'b0;
     end else if (load) begin
       config_ack <= 1'b1;
-      cfg_loaded <= 1'b1;
     end else if (!config_req_sync) begin
       config_ack <= 1'b0;
     end
   end
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  // In simulation the shadows can keep their power-up value until the first load, which follows
+  // every core reset.
+  logic shadow_enable;
+  logic shadow_clk;
+
+  assign shadow_enable = load;
+
+  ivtc_clock_gate u_shadow_gate (
+    .clk         (core_clk),
+    .enable      (shadow_enable),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
+      cfg_loaded <= 1'b0;
       {cfg_line_length, cfg_field_height, cfg_band_height, cfg_column_width,
        cfg_motion_thresh, cfg_region_thresh, cfg_band_thresh, cfg_penalty,
        cfg_video_cost, cfg_band_shift, cfg_global_shift, cfg_hysteresis,
        cfg_film_enable} <= RESET_CONFIG;
-    end else if (load) begin
+    end else begin
+      cfg_loaded <= 1'b1;
       {cfg_line_length, cfg_field_height, cfg_band_height, cfg_column_width,
        cfg_motion_thresh, cfg_region_thresh, cfg_band_thresh, cfg_penalty,
        cfg_video_cost, cfg_band_shift, cfg_global_shift, cfg_hysteresis,
@@ -459,11 +498,21 @@ module ivtc_ring (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!status_req && !status_loaded && !status_ack_sync) begin
-      status_held <= {status_early_sof, status_decision, status_both_flags, status_field_count,
-                      cfg_field_height, cfg_band_height};
-    end
+  logic status_held_enable;
+  logic status_held_clk;
+
+  assign status_held_enable = !status_req && !status_loaded && !status_ack_sync;
+
+  ivtc_clock_gate u_status_held_gate (
+    .clk         (core_clk),
+    .enable      (status_held_enable),
+    .test_enable (scan_en),
+    .gated_clk   (status_held_clk)
+  );
+
+  always_ff @(posedge status_held_clk) begin
+    status_held <= {status_early_sof, status_decision, status_both_flags, status_field_count,
+                    cfg_field_height, cfg_band_height};
   end
 
 endmodule
