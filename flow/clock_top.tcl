@@ -397,12 +397,13 @@ foreach group [bisect [concat $taps $gate_taps] $column_leaves] {
   lappend columns [list $x $spine_y [$column findITerm A] [weight $group]]
 }
 $clock_net setSigType CLOCK
-# With two roots, the west half of the spine drivers hangs on one and the east half on the other,
-# each root beside the pin with a trunk of its own, so that each drives half the spine's wire
+# Each root stands beside the pin with a trunk of its own and drives its share of the spine
+# drivers, the first the westmost, so that no root drives the whole spine's wire
 set roots {}
-for {set index 0} {$index < $::env(CLOCK_ROOTS)} {incr index} {
+foreach master $::env(CLOCK_ROOT_CELLS) {
+  set index [llength $roots]
   set name [expr {$index == 0 ? "clock_root" : "clock_root_$index"}]
-  lappend roots [new_driver $name $::env(CLOCK_ROOT_CELL) $clock_net [expr {$pin_x + $index * 8 * $dbu}] $pin_y]
+  lappend roots [new_driver $name sky130_fd_sc_hd__$master $clock_net [expr {$pin_x + $index * 8 * $dbu}] $pin_y]
 }
 set spine_groups [lsort -real -index 0 [lmap group [bisect [concat $columns $gate_columns] $spine_leaves] {
   list [lindex [centre $group] 0] $group

@@ -117,10 +117,10 @@ export CLOCK_TRUNK_LAYERS = met3:met4
 # Nets from cells whose names or masters match this keep the default rule
 export CLOCK_TRUNK_END ?= ^clock_(column|tap|pad|leaf)_|dlclkp
 export CLOCK_TOP_SCRIPT ?= $(PROJECT_FLOW)/clock_top.tcl
-# Two roots beside the pin, each with its own trunk to half the spine drivers
-export CLOCK_ROOTS ?= 2
-# The pin drives both roots, so they are clock buffers, whose input is about half a buf_16's
-export CLOCK_ROOT_CELL ?= sky130_fd_sc_hd__clkbuf_16
+# Roots beside the pin, west to east, each with its own trunk to its share of the spine drivers.
+# The pin drives every root, so they are clock buffers, whose input is about half a buf_16's. A
+# clkbuf_8 root on either half took its stage to 0.73 to 0.85 ns.
+export CLOCK_ROOT_CELLS ?= clkbuf_16 clkbuf_16
 export CTS_BUF_LIST = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
 # Leaf clusters: 30 registers within 80 um under a buffer, 8 within 60 um under a gate's copy,
 # whose drive is the weakest of the tree
@@ -128,12 +128,12 @@ export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 80
 export CLOCK_GATE_SIZE = 8
 export CLOCK_GATE_SPAN = 60
-# A gate whose registers spread wider heads leaves of its own (8 registers within 100 um), under a
-# copy of the gate for each 6 leaves within 200 um on a column driver. With column taps above 0,
+# A gate whose registers spread wider heads leaves of its own (16 registers within 100 um), under a
+# copy of the gate for each 4 leaves within 200 um on a column driver. With column taps above 0,
 # the copies stand on the spine instead, over gated taps of that many leaves within that span.
-export CLOCK_GATE_LEAF_SIZE ?= 8
+export CLOCK_GATE_LEAF_SIZE ?= 16
 export CLOCK_GATE_LEAF_SPAN ?= 100
-export CLOCK_GATE_TAP_LEAVES ?= 6
+export CLOCK_GATE_TAP_LEAVES ?= 4
 export CLOCK_GATE_TAP_SPAN ?= 200
 export CLOCK_GATE_COLUMN_TAPS ?= 0
 export CLOCK_GATE_COLUMN_SPAN ?= 300
@@ -144,7 +144,7 @@ export CLOCK_TAP_KIND ?= buf
 # Leaves under a tap (within its span in um), a column driver and a spine driver, at most
 export CLOCK_TAP_LEAVES ?= 16
 export CLOCK_TAP_SPAN ?= 200
-export CLOCK_COLUMN_LEAVES = 100
+export CLOCK_COLUMN_LEAVES = 80
 export CLOCK_SPINE_LEAVES = 400
 # Stage budgets in ns at the slow corner with the placement's wires; a driver over its budget is
 # split. A gate's copy is the weaker driver and has a budget of its own. Its routed stage runs up
