@@ -153,3 +153,16 @@ $(RTL_EQUIV_DIR)/pass: $(RTL_EQUIV_DIR)/inputs.sha256 $(MACRO_LIBS)
 	cd $(@D) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
 	    grep -h "Verdict" equiv.log; exit $$status
 	touch $@
+
+# The pipeline gate of the reconstructor without the term that opens it for pixel_second's first
+# edge after reset: the paired proof must find the difference
+.PHONY: rtl-equiv-case
+
+rtl-equiv-case:
+	rm -rf build/rtl_equiv_case_rtl
+	mkdir -p build/rtl_equiv_case_rtl
+	cp -r rtl build/rtl_equiv_case_rtl/rtl
+	patch -s -p1 -d build/rtl_equiv_case_rtl < tests/cases/rtl_equiv_enable/pipeline_gate.patch
+	! $(MAKE) --no-print-directory rtl-equiv RTL_EQUIV_SUFFIX=_case \
+	    RTL_EQUIV_SOURCES="$$(echo build/rtl_equiv_case_rtl/rtl/*.sv)" > build/rtl_equiv_case.log 2>&1
+	grep "Verdict: NOT-EQUIVALENT" build/rtl_equiv_case.log
