@@ -62,15 +62,15 @@ include flow/views.mk
 CI_WORK = build/ci
 CI_LANE_PROOFS = ci-proofs # 4 provers
 CI_LANE_BENCH = ci-bench ci-layout ci-bench-respin # 4, 8 and 4 threads
-CI_LANE_CHECKS = ci-checks ci-proofs-respin # 1 thread, then 3 provers
-CI_PARTS = ci-bench ci-checks ci-layout ci-bench-respin ci-proofs-respin ci-proofs
+CI_LANE_CHECKS = ci-gating ci-checks ci-proofs-respin # seconds on 8 threads, 1 thread, then 3 provers
+CI_PARTS = ci-bench ci-gating ci-checks ci-layout ci-bench-respin ci-proofs-respin ci-proofs
 CI_THREADS = THREADS=8 ECO_THREADS=4
 
 # The respin's patched copy is made once before the lanes start, and the parts take it as made,
 # so that no two lanes rewrite its stamp at once.
 CI_MADE = -o eco-respin -o $(ECO_WORK)/respin/design.json
 
-.PHONY: ci ci-bench ci-layout ci-bench-respin ci-checks ci-proofs ci-proofs-respin
+.PHONY: ci ci-bench ci-layout ci-bench-respin ci-gating ci-checks ci-proofs ci-proofs-respin
 .PHONY: place-netlist place-equiv place-early
 
 # ci_lane: parts, one after another. A failed part fails its lane, and the lane goes on.
@@ -119,6 +119,10 @@ ci-layout: check-floorplan check-floorplan-case place-early place-equiv
 ci-bench-respin: bench-respin
 
 ci-checks: bench-checks bench-checks-case
+
+# The share of registers behind gates, and the register-by-register proof against release 1.4,
+# each with its bad case
+ci-gating: gated-count gated-count-case rtl-equiv rtl-equiv-case
 
 ci-proofs-respin: MUTANT_THREADS = 3
 ci-proofs-respin: mutant-case mutant-proofs-respin

@@ -345,3 +345,17 @@ power-table-case:
 	  json.dump(report, open(sys.argv[2], "w"))' $(POWER_SIGNOFF)/report.json $(POWER_WORK)/groups_apart/report.json
 	! python3 scripts/power_table.py --run "groups apart=$(POWER_WORK)/groups_apart" 2> $(POWER_WORK)/groups_apart/check.log
 	grep "the groups add up to" $(POWER_WORK)/groups_apart/check.log
+
+# GATED REGISTERS
+# At least 85 % of the functional core_clk registers of the synthesized netlist behind a gate,
+# and the bad case, with the accumulator ungated as in release 1.4, under it
+GATED_LEAST = 85
+
+.PHONY: gated-count gated-count-case
+
+gated-count: $(SYNTH_NETLIST)
+	python3 scripts/gated_count.py $(SYNTH_NETLIST) --least $(GATED_LEAST) | tee build/synth/gated_count.txt
+
+gated-count-case: build/gating_case/ivtc.v
+	! python3 scripts/gated_count.py build/gating_case/ivtc.v --least $(GATED_LEAST) > build/gating_case/count.log 2>&1
+	grep "gated-count: FAIL" build/gating_case/count.log
