@@ -166,3 +166,12 @@ rtl-equiv-case:
 	! $(MAKE) --no-print-directory rtl-equiv RTL_EQUIV_SUFFIX=_case \
 	    RTL_EQUIV_SOURCES="$$(echo build/rtl_equiv_case_rtl/rtl/*.sv)" > build/rtl_equiv_case.log 2>&1
 	grep "Verdict: NOT-EQUIVALENT" build/rtl_equiv_case.log
+
+# The gated-register count's bad case: the RTL with release 1.4's ungated accumulator, synthesized
+# like the block, must fall under the count's share
+build/gating_case/ivtc.v: $(RTL) $(MACRO_LIBS) FORCE
+	rm -rf build/gating_case
+	mkdir -p build/gating_case/rtl
+	cp $(RTL) build/gating_case/rtl/
+	git show $(RTL_BASE_COMMIT):rtl/ivtc_region_acc.sv | sed 's/\btest_mode\b/scan_en/' > build/gating_case/rtl/ivtc_region_acc.sv
+	$(call synthesize,build/gating_case,$(addprefix build/gating_case/rtl/,$(notdir $(RTL))))
