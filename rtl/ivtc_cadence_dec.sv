@@ -167,9 +167,9 @@ module ivtc_cadence_dec #(
   logic [7:0]               q_partial;
   logic [7:0]               q_total;
   logic                     levels_busy;
-  logic [5:0]               level_ca [TRELLISES];
-  logic [5:0]               level_cb [TRELLISES];
-  logic [5:0]               level_r [TRELLISES];
+  logic [TRELLISES-1:0][5:0] level_ca;
+  logic [TRELLISES-1:0][5:0] level_cb;
+  logic [TRELLISES-1:0][5:0] level_r;
   logic [2*BANDS-1:0]       band_flags;
   logic [2*TRELLISES-1:0]   trellis_flags;
 

@@ -40,7 +40,7 @@ module ivtc_recon_ctrl #(
   logic [DEPTH-1:0]      mask_load;
   // Each entry is written under its own gated clock
   // verilator lint_off MULTIDRIVEN
-  logic [MASK_WIDTH-1:0] mask_entry [DEPTH];
+  logic [DEPTH-1:0][MASK_WIDTH-1:0] mask_entry;
   // verilator lint_on MULTIDRIVEN
   logic                  mask_take;
 

@@ -31,7 +31,7 @@ module ivtc_region_mask #(
   localparam int HISTORY_WORDS = (HISTORY_BITS + 31) / 32;
   localparam int TOP_BIT       = 12 * BANDS;
 
-  logic [11:0]                 region_flags [BANDS];  // field k, both pairings
+  logic [BANDS-1:0][11:0]       region_flags;  // field k, both pairings
   logic [32*HISTORY_WORDS-1:0] history_string;
   logic [REGIONS-1:0]          flag_a;                // field n, pairing (n-1, n)
   logic [REGIONS-1:0]          state;
