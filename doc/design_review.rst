@@ -336,8 +336,8 @@ The designed core_clk tree of release 1.3 (specification, section Clock tree) ch
    * - R5.12
      - test_mode opens every gate in capture as in shift, so no enable can be observed by scan, and scan_en's transition is timed in no mode.
      - minor
-     - None in this release: the test enable's source is the RTL's (specification, section Clocks, resets and modes), which is frozen, and the block's test plan has no capture mode.
-     - listed in the verification notes, section Weaknesses that remain
+     - None in release 1.4, whose RTL was frozen. Release 1.5 takes every gate's test enable from scan_en, so capture clocks each register by its functional enable, and test_mode keeps only the reset bypass, constant in both modes.
+     - the capture case of the scan simulation and its bad case, ``make scan-check`` and ``make scan-capture-case``; ``make scan-enable-check`` over the gates' test enables (run f9)
    * - R5.13
      - Chains are stitched by location, so a chain link can cross taps; at ff a link has about 0.22 ns of hold margin, which balancing and pads can use up. The plan described no hold repair.
      - moderate
@@ -431,8 +431,8 @@ Release 1.4 moved the clock gates above leaf buffers of their own and gave the t
    * - R6.6
      - test_mode keeps every gate open in capture as in shift, so a stuck enable of a metric bank passes the scan test.
      - minor
-     - None while the RTL is frozen (case R5.12).
-     - listed in the verification notes, section Weaknesses that remain
+     - None in release 1.4 (case R5.12). Release 1.5 takes the gates' test enable from scan_en.
+     - ``make scan-capture-case``, which holds one open gate's enable low and must fail at the chains' outputs (run f9)
    * - R6.7
      - ring_clk has no insertion or skew limit, and shift mode's phase of ring_clk against core_clk and scan_en is not given.
      - no fault
@@ -453,6 +453,86 @@ Release 1.4 moved the clock gates above leaf buffers of their own and gave the t
      - no fault
      - None. The block's 3 % is its own share, and the integration notes tell the chip that its own drop adds to it.
      - sign-off ir (run f8)
+
+Review of the clock gating
+--------------------------
+
+Release 1.5 puts 96 % of the functional core_clk registers behind gates written in the RTL and moves every gate's test enable to scan_en (specification, sections Clocks, resets and modes, Clock tree and Power). The plan was read once more from the requirements and the specification alone, before the tree was fitted and the respin cut again. Each finding is a row, with what was changed or why nothing was, and what covers it. Runs are named as in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7.1
+     - The respin's stages find the nets they cut into in D cones and at DE pins. The core shadows, the decoder's field set and the ring's held word are now plain flops behind gates on exactly their load enables, so those enables appear only at gates' enable pins, and the lockout stage would stop on the new base.
+     - serious
+     - The stages follow a gated register's clock pin back through the tree to its gate and take the net on the gate's enable pin, which every copy shares. The patched RTL puts each new register on the free clock as an enable flop, as a spare flop on an ungated leaf behaves.
+     - the respin re-cut and its equivalence with the patched RTL (run record e8)
+   * - R7.2
+     - The section Clock tree gave release 1.4's counts. With 96 % of the registers gated, a leaf rule of 8 registers under a copy needs several hundred more copies, and 1.4's routed spread was already 0.623 ns against 0.7 ns.
+     - serious
+     - The tree was fitted to the gated registers before release (gated leaves of up to 16 registers, four under a copy, columns of 80 leaves, two roots), and the section gives release 1.5's counts and stage figures at ss and ff.
+     - the clock check at ss and ff and the density rebuild (run record k4, run f9)
+   * - R7.3
+     - With most registers gated, the spare flops stand on small free leaves of their own across the block, and their clock power is left out of the plan.
+     - moderate
+     - None in the RTL: the spares must see every edge for a metal-only change. Sign-off's power counts them with everything else, and the power table gives the free registers and spares apart.
+     - sign-off power and the gating table (run f9, run record w1, section Release 1.5)
+   * - R7.4
+     - The respin's figures came from the 1.4 base, and hold at the spares' inputs rests on distance alone.
+     - moderate
+     - The respin is cut again on the 1.5 base, and its sign-off times hold at ff at every used spare's data and scan pins.
+     - the respin's sign-off (run e8)
+   * - R7.5
+     - The 60 mW aim rests on an estimate from release 1.3 with other gate forms, and the estimate is quoted three ways.
+     - moderate
+     - The release quotes only sign-off's power on the 1.5 netlist, and the gating table compares w1's estimate with the measured saving by group.
+     - sign-off power (run f9), run record w1, section Release 1.5
+   * - R7.6
+     - A gated register with an asynchronous reset that the reset holds from power-up sees no clock edge while its gate is closed, and the plan did not say whether that is a simulator effect or a silicon fault.
+     - moderate
+     - Every gated register keeps its asynchronous reset at the flop, so silicon resets it with no edge. The simulator starts the reset synchronizer's output low, so it never falls, and a register whose reset value differs from its start value resets only at an edge: the decoder's step gate also opens while the core reset is asserted, and the ring's config words stay on the free clock.
+     - the bench, gatesim from three random starts and all ones, and the four-state reset check (run f9)
+   * - R7.7
+     - A fault-free capture cannot show that a stuck enable would be detected, and a gate stuck open behind registers that keep their own enables cannot be detected at all.
+     - moderate
+     - The capture case checks one capture against the RTL, and its bad case holds an open gate's enable low and must fail at the chains' outputs. No pattern generator runs in this flow, so there is no coverage figure, and stuck-open faults of the wider enables are listed as untestable.
+     - ``make scan-check`` and ``make scan-capture-case`` (run f9); the verification notes, section Weaknesses that remain
+   * - R7.8
+     - The memory gates open in shift, so every memory is clocked while the chains shift, with enables and addresses from shifting flops.
+     - moderate
+     - None. The memories' contents are not kept across a scan test, and their outputs are unknown to a pattern generator. The integration notes say so.
+     - the integration notes, section Test
+   * - R7.9
+     - The crossings' destinations (the core shadows and the ring's status capture) are now plain flops whose qualifier is a gate's enable.
+     - moderate
+     - None in the RTL. Sign-off's crossings check accepts the gated destinations as qualified by their load.
+     - sign-off crossings (run f9)
+   * - R7.10
+     - Some accumulator gates are closed in only 34 % of cycles, under the plan's own rule of one half.
+     - minor
+     - Kept: their registers lost their enable multiplexers, which saves area and the multiplexers' power, and the power table gives the measured figure.
+     - sign-off power and the power table (run f9)
+   * - R7.11
+     - The enable timing is checked by a project report at ss only.
+     - minor
+     - Sign-off's slack check times every gate's enable and test enable at ss and ff in both modes, copies included. The clock check's enable table is kept for reading.
+     - sign-off slack (run f9)
+   * - R7.12
+     - Several statements contradict each other: spare flops in clusters like any register against ungated leaves, release 1.4's counts, the ring registers priced at core_clk's rate.
+     - minor
+     - The specification was brought up to date with release 1.5's figures.
+     - this revision of the documents
+   * - R7.13
+     - scan_en as every gate's test enable, with its switch timed in shift at ss and ff.
+     - no fault
+     - None. The integration notes state that the tester changes scan_en while the test clock is high.
+     - ``make scan-enable-check`` (run f9)
 
 Found in verification
 ---------------------
