@@ -18,6 +18,7 @@ MEMORY_MODELS = os.path.join(KIT, "sky130_sram_macros/verilog")
 BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_tb.sv")
 SCAN_FLOP = re.compile(r"^\s*(sky130_fd_sc_hd__s(?:e)?df\w+_\d+)\s+(\S+)", re.M)
 SCAN_CELL = re.compile(r"^sky130_fd_sc_hd__s(?:e)?df\w+_\d+$")
+PACKED_ARRAY = re.compile(r"\blogic\s*\[[^\]]+\]\s*\[[^\]]+\]\s*(\w+)\s*;")
 MEMORY = re.compile(r"^\s*(sky130_sram_\w+)\s+\S+", re.M)
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[^\s=]+)\s*=\s*(\\\S+\s|[^\s;]+)\s*;", re.M)
 REPEATER = re.compile(r"__(clk)?(buf|bufbuf|bufinv|inv|invlp|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
@@ -292,14 +293,41 @@ def capture(args, netlist, lengths, verdict):
     if not rtl:
         abort("scan", f"no RTL in {args.rtl_dir}")
     registers = sorted(names, key=lambda flop: names[flop])
+
+    # A packed array of vectors keeps its bits under flat indices in the netlist, so those bits
+    # go through a flat copy of the whole array
+    packed = set()
+    for path in rtl:
+        packed.update(PACKED_ARRAY.findall(open(path).read()))
+    flat = {}
+    for flop in registers:
+        found = re.match(r"^(.*?)\[(\d+)\]$", names[flop])
+        if found and found.group(1).split(".")[-1] in packed:
+            flat[flop] = (found.group(1), int(found.group(2)))
+    arrays = sorted({array for array, _ in flat.values()})
+    widths = {array: 1 + max(bit for name, bit in flat.values() if name == array) for array in arrays}
+    copies = {array: f"flat_{number}" for number, array in enumerate(arrays)}
+
+    def reference_bit(flop):
+        if flop in flat:
+            array, bit = flat[flop]
+            return f"{copies[array]}[{bit}]"
+        return f"dut.{names[flop]}"
+
     loads = os.path.join(work, "reference.probes.svh")
     with open(loads, "w") as out:
-        out.write("task automatic load_state();\n")
+        declarations = "".join(f"  logic [{widths[array] - 1}:0] {copies[array]};\n" for array in arrays)
+        out.write("task automatic load_state();\n" + declarations)
         for flop in registers:
-            out.write(f"  dut.{names[flop]} = 1'b{state[flop]};\n")
-        out.write("endtask\n\ntask automatic show_state();\n  $write(\"REFERENCE \");\n")
+            out.write(f"  {reference_bit(flop)} = 1'b{state[flop]};\n")
+        for array in arrays:
+            out.write(f"  dut.{array} = {copies[array]};\n")
+        out.write("endtask\n\ntask automatic show_state();\n" + declarations)
+        for array in arrays:
+            out.write(f"  {copies[array]} = dut.{array};\n")
+        out.write('  $write("REFERENCE ");\n')
         for flop in registers:
-            out.write(f'  $write("%b", dut.{names[flop]});\n')
+            out.write(f'  $write("%b", {reference_bit(flop)});\n')
         out.write('  $write("\\n");\nendtask\n')
     memories = set()
     for path in rtl:

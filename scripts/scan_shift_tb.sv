@@ -124,6 +124,8 @@ module scan_shift_tb;
   // every signal after the load.
   task automatic reference();
     string dump;
+    // The loaded state is random, not one that the RTL reaches, so its assertions are off
+    $assertoff;
     apply_inputs();
     scan_in = '0;
     scan_en = 1'b0;
