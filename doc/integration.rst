@@ -63,7 +63,9 @@ Chain    Clock      Content
 8        ring_clk   ring registers and ring spare flops, 360
 =======  =========  ===================================================
 
-Shift runs at 25 MHz with scan_en and test_mode at 1. test_mode bypasses the reset synchronizers and enables every clock gate, so every register shifts. In function mode both inputs must be held at 0. Chains never mix clocks, so no lockup latch is needed between them. No chain ends on a synchronizer's first stage.
+Shift runs at 25 MHz with scan_en and test_mode at 1. scan_en is the scan enable of every flop and the test enable of every clock gate, so every gate is open and every register shifts. test_mode only bypasses the reset synchronizers, so the resets come from their pins in test. It must be set before the first shift and held for the whole test, in shift and in capture alike; the block times no switch of it. In capture (scan_en at 0, test_mode at 1) each clock gate follows its functional enable, so a register behind a closed gate holds, and a gate's enable is observed at the chains' outputs. In function mode both inputs must be held at 0. Chains never mix clocks, so no lockup latch is needed between them. No chain ends on a synchronizer's first stage.
+
+The memory clock gates open in shift too, so every memory is clocked while the chains shift, with its select, write enable and address taken from shifting flops. The memories' contents are therefore not kept across a scan test, and a pattern generator must treat the memories' read data as unknown in capture.
 
 scan_en and test_mode each drive a tree of their own inside the block, from a buffer beside the pin to every load (8,180 scan enables, and 271 clock gates' test enables with 4 reset bypass selects), built to at most 0.35 ns of slew at ss. The block's own check times scan_en's switch between shift and capture at the 25 MHz shift clock, from the pin to every scan enable against the clock of its own flop (core_clk for chains 0 to 7, ring_clk for chain 8), setup at ss and hold at ff, with the tester driving scan_en at most 16 ns (40 % of the period) after the clock edge and at least 0 ns. The chip's test logic must drive scan_en within that window. test_mode's switch is not timed in any mode, so it must be changed with the clocks stopped.
 

@@ -430,21 +430,21 @@ Signals use met1 to met4, and met5 belongs to the chip's grid. The block's grid 
 
 Sign-off's power check runs the bench's workload test (``test=workload``, 3.78 ms) on the final netlist with its extracted parasitics at tt_025C_1v80, and gives the block's power by group. Each memory counts with the 4 mW that the sign-off configuration states for it, on top of the 0.29 mW that its view gives on average, so 36 mW of the memories' 38.63 mW is that allowance. ``make power-table`` prints the table from the sign-off folders (run record w1).
 
-===================  ========  ========  ========
-Group (mW)           1.2 (f6)  1.3 (f7)  1.4 (f8)
-===================  ========  ========  ========
-Clock network        11.64     16.12     12.57
-Registers            23.19     23.14     23.15
-Combinational logic  1.22      1.39      1.26
-Memories             38.63     38.63     38.63
-Total                74.68     79.28     75.60
-===================  ========  ========  ========
+===================  ========  ========  ========  ========
+Group (mW)           1.2 (f6)  1.3 (f7)  1.4 (f8)  1.5 (f9)
+===================  ========  ========  ========  ========
+Clock network        11.64     16.12     12.57     8.05
+Registers            23.19     23.14     23.15     3.53
+Combinational logic  1.22      1.39      1.26      1.14
+Memories             38.63     38.63     38.63     38.63
+Total                74.68     79.28     75.60     51.35
+===================  ========  ========  ========  ========
 
-Release 1.4 takes 0.92 mW more than release 1.2, all of it in the clock network (section Clock tree).
+Release 1.4 takes 0.92 mW more than release 1.2, all of it in the clock network (section Clock tree). Release 1.5 takes 24.25 mW less than release 1.4, inside the 60 mW aim: the registers' group, which holds their clock pins, falls by 19.62 mW, and the clock network by 4.52 mW, since most leaves now sit below closed gates.
 
-Release 1.5 aims at 60 mW at the workload. The memories take 38.63 mW of it as the sign-off configuration states them, so the registers, the logic and the clock network must come to about 21.4 mW, against 36.97 mW in release 1.4. The gating of the section Clock tree is planned to take most of the difference: w1's method estimates about 24.7 mW for gating every ungated group in its better form, and the gated RTL covers all but 306 of the functional core_clk registers. The tree keeps release 1.4's form, with each gate's copies above leaf buffers of their own, so a closed copy stills its whole subtree.
+Release 1.5 aims at 60 mW at the workload. The memories take 38.63 mW of it as the sign-off configuration states them, so the registers, the logic and the clock network must come to about 21.4 mW, against 36.97 mW in release 1.4. The gating of the section Clock tree takes that difference: w1's method estimated about 24.7 mW for gating every ungated group in its better form, and sign-off measures 24.25 mW on the release build, with the registers, the logic and the clock network at 12.72 mW. The tree keeps release 1.4's form, with each gate's copies above leaf buffers of their own, so a closed copy stills its whole subtree. The 492 registers left on the free clock, spare flops aside, take 1.29 mW in their clock pins and 0.64 mW in their leaves, and the 240 spare flops, which must see every edge for a metal-only change, take 1.60 mW (run record w1, section Release 1.5).
 
-The section Clock tree counts the core_clk registers behind gates, and on ring_clk 104 of the 360 are behind synthesis's gates. At the workload, most of the 5,574 ungated registers (spare flops aside) hold their value in nearly every cycle, yet their clock pins and leaf buffers take 29.2 mW, mainly in the accumulator and the decoder outside its metric banks. Gating them would have saved about 24 mW at the workload of release 1.3 (run f7, ``make gating-table``, run record w1), an estimate before any gate is built or timed:
+Before release 1.5, most of the 5,574 ungated registers (spare flops aside) held their value in nearly every cycle, yet their clock pins and leaf buffers took 29.2 mW, mainly in the accumulator and the decoder outside its metric banks. w1's estimate of the saving, from release 1.3's run f7 before any gate was built, is the plan that release 1.5 follows (``make gating-table``, run record w1):
 
 ==============================  =========  =====================  ===============  ===========
 Ungated registers, run f7       Registers  Clock pins, leaf (mW)  Group holds (%)  Saving (mW)
