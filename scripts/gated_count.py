@@ -63,17 +63,18 @@ def main():
     if unknown:
         sys.exit(f"gated-count: clocks not traced to a port: {', '.join(unknown[:5])}")
     print(f"{'Clock':9} {'Group':24} {'Registers':>9} {'Gated':>6} {'Gates':>6}")
-    totals = collections.defaultdict(lambda: [0, 0, 0])
+    # A gate whose registers fall in several groups counts once in the totals
+    totals = collections.defaultdict(lambda: [0, 0, set()])
     for (root, group), (registers, gated, gates) in sorted(counts.items()):
         print(f"{root:9} {group:24} {registers:9d} {gated:6d} {len(gates):6d}")
         key = (root, group == "spare flops")
         totals[key][0] += registers
         totals[key][1] += gated
-        totals[key][2] += len(gates)
+        totals[key][2] |= gates
     for (root, spare), (registers, gated, gates) in sorted(totals.items()):
         label = "spare flops" if spare else "functional"
         share = 100.0 * gated / registers if registers else 0.0
-        print(f"TOTAL {root} {label}: {gated} of {registers} registers behind {gates} gates ({share:.1f} %)")
+        print(f"TOTAL {root} {label}: {gated} of {registers} registers behind {len(gates)} gates ({share:.1f} %)")
     core = totals.get(("core_clk", False))
     if args.least is not None:
         if not core:
