@@ -652,6 +652,8 @@ foreach iterm [input_loads $ring_net] {
     }
     $copy swapMaster [[ord::get_db] findMaster $gate_cell]
     place_at $copy {*}[centre $cluster]
+    # The tree builder, which builds this clock, would otherwise size a copy down
+    $copy setDoNotTouch 1
   }
 }
 utl::info FLW 936 "$ring_gates ring clock gates with $ring_copies copies"
