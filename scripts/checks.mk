@@ -294,9 +294,9 @@ MUTANT_THREADS ?= 3
 MUTANT_SECONDS ?= 1800
 MUTANT_WORK = build/mutant_proofs
 
-.PHONY: mutant-proofs mutant-case mutant-proofs-respin
+.PHONY: mutant-proofs mutant-case survivor-cases mutant-proofs-respin
 
-mutant-proofs: mutant-case mutant-proofs-respin
+mutant-proofs: mutant-case survivor-cases mutant-proofs-respin
 	mkdir -p $(MUTANT_WORK)
 	python3 scripts/mutant_proofs.py --work $(MUTANT_WORK) --threads $(MUTANT_THREADS) --seconds $(MUTANT_SECONDS) \
 	  --pending $(PENDING) | tee $(MUTANT_WORK)/check.log
@@ -305,6 +305,13 @@ mutant-case:
 	mkdir -p $(MUTANT_WORK)
 	python3 scripts/start_column_case.py --work $(MUTANT_WORK)/start_column --sim "$(SIM_RUN)" --pending $(PENDING) \
 	  | tee $(MUTANT_WORK)/case.log
+
+# Bench runs that show the draw's survivors 10 and 24 at the pins, each on the RTL and on its
+# mutated copy
+survivor-cases:
+	mkdir -p $(MUTANT_WORK)
+	python3 scripts/survivor_cases.py --work $(MUTANT_WORK)/survivors --sim "$(SIM_RUN)" --pending $(PENDING) \
+	  | tee $(MUTANT_WORK)/survivors.log
 
 # The same proofs on the respin's patched copy, whose draw has the same survivors
 mutant-proofs-respin: eco-respin
