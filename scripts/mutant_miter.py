@@ -142,6 +142,20 @@ def cut_boxes(module, directions):
     print(f"MITER boxes cut: {len(boxes)}")
 
 
+# HELD INPUTS
+# An input named in MITER_HOLD stays at 0 in every cycle, so the proof covers function mode alone.
+def hold_inputs(module, names):
+    for name in names:
+        wire = module.wire(ys.IdString("\\" + name))
+        if wire is None or not wire.port_input:
+            fail(f"no input {name} to hold")
+        wire.port_input = False
+        module.connect(ys.SigSpec(wire), ys.SigSpec(ys.Const(0, wire.width)))
+    module.fixup_ports()
+    if names:
+        print(f"MITER inputs held at 0: {' '.join(names)}")
+
+
 def register_names(module):
     return {cell.name.str(): name_of(cell.getPort(ys.IdString("\\Q")))
             for cell in list(module.cells_.values()) if cell.type.str() in FF_TYPES}
@@ -192,6 +206,7 @@ def elaborate(args, rtl_dir, label):
     run(design, "proc; flatten; memory -nomap; memory_map; opt_clean")
     directions = port_directions(design)
     module = design.module(ys.IdString("\\" + args.top))
+    hold_inputs(module, args.hold)
     ungate(module, args.clock)
     cut_boxes(module, directions)
     names = register_names(module)
@@ -269,7 +284,7 @@ def count_x(module):
 def main():
     # Yosys reads any further command-line word as a design file, so the settings come from
     # the environment: MITER_TOP, MITER_GOLD, MITER_GATE, MITER_OUT, MITER_LIBS (separated by
-    # spaces) and optionally MITER_BANDS, MITER_CLOCK, MITER_RESET and MITER_LEMMA.
+    # spaces) and optionally MITER_BANDS, MITER_CLOCK, MITER_RESET, MITER_LEMMA and MITER_HOLD.
     settings = {}
     for key in ("top", "gold", "gate", "out", "libs"):
         value = os.environ.get(f"MITER_{key.upper()}")
@@ -281,6 +296,7 @@ def main():
     settings["clock"] = os.environ.get("MITER_CLOCK", "clk")
     settings["reset"] = os.environ.get("MITER_RESET", "rst_n")
     settings["lemma"] = os.environ.get("MITER_LEMMA", "")
+    settings["hold"] = os.environ.get("MITER_HOLD", "").split()
     args = argparse.Namespace(**settings)
     os.makedirs(args.out, exist_ok=True)
 

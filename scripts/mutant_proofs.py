@@ -16,8 +16,9 @@ MEMORY_LIBS = [os.path.join(KIT, "sky130_sram_macros/lib", name + "_TT_1p8V_25C.
                for name in ("sky130_sram_1kbyte_1rw1r_8x1024_8", "sky130_sram_2kbyte_1rw1r_32x512_8")]
 CASES = "tests/mutants"
 
-# label, patch, module, lemma, expected outcome. Rows after the survivors are the controls:
-# visible changes, with and without a lemma, and a lemma that must fail.
+# label, patch, module, lemma, expected outcome and the inputs held at 0. Rows after the
+# survivors 13 and 100 are the controls: visible changes, with and without a lemma, and a lemma
+# that must fail.
 PROOFS = [
     ("13", "13", "ivtc_cadence_dec", "13_lemma.sv", "equivalent"),
     ("100", "100", "ivtc_cadence_dec", "100_lemma.sv", "equivalent"),
@@ -26,6 +27,12 @@ PROOFS = [
     ("read_address", "read_address", "ivtc_cadence_dec", None, "different"),
     ("read_address_lemma", "read_address", "ivtc_cadence_dec", "13_lemma.sv", "different"),
     ("100_window", "100", "ivtc_cadence_dec", "100_window.sv", "lemma fails"),
+    # Survivor 30 of the clock-gated draw holds in function mode alone, so its proof holds scan_en
+    # at 0. The same lemma fails with scan_en free, and so does a lemma without the sum word's parity.
+    ("total_out_count", "total_out_count", "ivtc_cadence_dec", "total_out_count_lemma.sv", "equivalent", ("scan_en",)),
+    ("total_out_count_scan", "total_out_count", "ivtc_cadence_dec", "total_out_count_lemma.sv", "lemma fails"),
+    ("total_out_count_negated", "total_out_count", "ivtc_cadence_dec", "total_out_count_negated.sv", "lemma fails",
+     ("scan_en",)),
 ]
 
 STATUS = re.compile(r"^Status = (-?\d+)")
@@ -129,7 +136,7 @@ def vcd_difference(path):
     return "no output pair differs in the replay"
 
 
-def prove(args, label, name, module, lemma, expected):
+def prove(args, label, name, module, lemma, expected, held=()):
     work = os.path.abspath(os.path.join(args.work, label))
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
@@ -143,7 +150,8 @@ def prove(args, label, name, module, lemma, expected):
         return label, expected, "error", [f"patch {patch} does not apply: {applied.stdout.strip()}"], 0
     environment = dict(os.environ, MITER_TOP=module, MITER_GOLD=os.path.join(work, "original"),
                        MITER_GATE=os.path.join(work, "rtl"), MITER_OUT=work,
-                       MITER_LIBS=" ".join([CELL_LIB] + MEMORY_LIBS), MITER_BANDS=str(args.bands))
+                       MITER_LIBS=" ".join([CELL_LIB] + MEMORY_LIBS), MITER_BANDS=str(args.bands),
+                       MITER_HOLD=" ".join(held))
     if lemma:
         environment["MITER_LEMMA"] = os.path.abspath(os.path.join(CASES, lemma))
     started = time.time()
