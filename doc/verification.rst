@@ -13,7 +13,7 @@ The test command is ``make ci``, which CI runs on every landing. It runs:
 * synthesis, the layout through placement, the floorplan check and its bad case
 * ``signoff run --early`` on the placed DEF
 * the equivalence of the placed netlist with the RTL
-* the bench case of the start_column mutant and the mutant proofs of both revisions with their controls (``make mutant-proofs``)
+* the bench cases of the start_column mutant and of the clock-gated draw's survivors 10 and 24, and the mutant proofs of both revisions with their controls (``make mutant-proofs``)
 
 The respin's patched copy is made first. The parts then run in three lanes side by side, each lane one part after another, and together they hold at most 15 threads. Each part is a make call of its own and writes its output to build/ci/PART.log. When the last lane ends, ``make ci`` prints every part's log whole, then the end of each failed part's log and a line for each part with its verdict and seconds. A failed part fails ``make ci``, and the other parts still run to their end.
 

@@ -58,6 +58,7 @@ v2     0334062   10     mutants          —         —        —         — 
 f6     96aac6f   10     sign-off         +1.375    0        +0.114    —           0      26,116  416,052  f6 and e4
 e4     96aac6f   10     respin sign-off  +1.373    0        +0.114    —           0      26,116  416,052  f6 and e4
 v4     a39f28b   10     mutant proofs    —         —        —         —           —      —       —        v4_mutant_proofs
+v5     1db2ae2   10     mutant proofs    —         —        —         —           —      —       —        v5_mutant_survivors
 n0     7c01979   10     GDS              +0.45     0        +0.25     65 edges    0      26,116  416,052  n1 to n3
 n1     7c01979*  10     global route     +0.371    0        —         13 edges    —      23,789  395,591  n1 to n3
 n2p60  7c01979*  10     global route     +0.897    0        —         1025 edges  —      23,891  394,637  n1 to n3
