@@ -206,11 +206,16 @@ Release 1.2's weaknesses closed in release 1.3
 Weaknesses that remain
 ----------------------
 
-* The clock network takes 12.57 mW at the workload against 11.64 mW in release 1.2 and 16.12 mW in release 1.3, and the block 75.60 mW against 74.68 mW. Three forms of tree were tried (run record k3): gate copies at the tap level, which the release keeps, copies at the column level, which miss the insertion limit, and compact metric banks, which take 11.96 mW but raise the gap mouths of the placement's global route by up to 19 points. The insertion limit and sign-off's clock slew at typical set the figure, and the rest of the clock power is in registers that no gate covers (run record w1).
-* The clock tree's margins at ss are thin: skew 0.623 ns against 0.7 ns, the root's stage 11 ps and the gate copies' 22 ps under their budgets (review case R6.1). The density rebuild moved them by 0.021 and 0.037 ns.
+* The pin's stage of the clock tree has 17 ps under its 0.25 ns budget at ss, short of the aim of 30 ps; the two roots took the root's stage from 11 to 41 ps but load the pin's port driver with both inputs, and smaller roots put the root's stage over its budget (run record k4). In the density rebuild one metric bank's gate copy took 0.732 ns on its stage, over its 0.70 ns budget, while the insertion and skew moved by 0.034 and 0.024 ns.
+* The placement's utilization is 39.9 % against 46 +- 2 %: the clock gates took the enable multiplexers out of 3,479 registers, and the outline is fixed. The floorplan check lists it as an open row (signoff/pending), and the design is not padded.
+* Two row-gap mouths read higher at the placement's global route than in release 1.4 (run record n1, section On the base of release 1.5), and the cause was not traced; the detailed router leaves no violation.
+* A gate stuck open behind registers that keep their own enables changes only power, so neither the bench nor scan can see it, and the capture case checks one capture edge from one pattern, with the memories stubbed (run record t7). No pattern generator runs, so there is no fault coverage figure.
+* The simulator starts the reset synchronizers' outputs low, so a gated register whose reset value differs from its start value resets only at an edge through its gate. The decoder's step gate therefore also opens under reset, and the ring's config words stay on the free clock (review case R7.6). The bench cannot see a missing reset on a gated register whose reset value is 0.
+* The memory gates open in shift, so the memories are clocked with shifting enables and addresses during a scan test, and their contents are lost (integration notes, section Test).
+* The 240 spare flops stand on free leaves and take 1.60 mW at the workload, which no gate can save while they must see every edge for a metal-only change.
 * The freeze rule of 85 % is not met at S's pin channel where R4's west end meets it (97.7 %), at the band-side mouths of the row gaps V|D0, R0|R1 and D0|D1 (138 to 146 %), and at two more gap mouths and S's pin channel at its west end (91 to 97 %); the detailed router clears them with no violation. The shelf above V reads 84.8 % against 79.4 % in release 1.3 (run record n1, section On the base of release 1.4).
 * The respin's setup at ss is +0.562 ns against the base's +1.221 ns (release 1.3: +0.612 ns), and its 1x spares drive wires with edges up to 1.0 ns at ss: on the new base the stages needed chains of inverters chosen for their longest hop (run record f8).
-* test_mode opens every clock gate in capture as in shift, so scan cannot observe a gate's enable, and test_mode's own transition is timed in no mode (review cases R5.12 and R6.6). scan_en's is timed by ``make scan-enable-check``.
+* test_mode's own transition is timed in no mode, so the tester must set it before the test and hold it. scan_en's switch, to every scan enable and every gate's test enable, is timed by ``make scan-enable-check``.
 * The test pins' trees are sized at the placement's estimate (0.35 ns); their routed slew has no margin of its own against detours, and sign-off's electrical check is what holds it (run record t6).
 * The equivalence checker's job of the respin's stages now starts from a reset of both clocks, which it needs to relate registers behind the gates' copies; power-up states are left to the sign-off's gate-level runs.
 * The quad bar of the lockout changes no output, so no run can fail without it: with the forced edit branch, states 0 and 1 reach every metric that states 20 and 21 reach, and a search that kept 20 and 21 would still pick the lower index. The argument is in the block specification (Metal-only respin, 2:2 lockout), and a solver proof of one decoder step (``make lockout-quad-proof``, which fails with the forced edit branch left out) rests on a transcription of the RTL's step, not on the RTL itself. The equivalence checker's sequential check of the decoder without the bar gave no answer (tools/README.rst).
@@ -220,7 +225,7 @@ Weaknesses that remain
 * The sign-off rtl check proves all but a few of about 24,000 compare points in both revisions; those rest on 20,000 random cycles.
 * The core shadow's reset value of LOCKOUT_22 is not visible at the pins.
 * Timing and power figures that involve the memories rest on their typical-only Liberty views with a 10 % derate, so they are estimates.
-* Hold at ff (+0.130 ns in both revisions) is the thinnest margin.
-* The clock trunk rule's double spacing is not checked by sign-off, whose routing check holds nets with a non-default rule to the LEF's spacing (its note in run f7); the router drew them to the rule. One copy of a ring clock gate is sdlclkp_1, resized in the clock tree stage before the gates are held (review case R6.4).
+* Hold at ff is the thinnest margin of the sign-off's timing (run f9).
+* The clock trunk rule's double spacing is not checked by sign-off, whose routing check holds nets with a non-default rule to the LEF's spacing (its note in run f7); the router drew them to the rule. The ring clock gates' copies are held at sdlclkp_4 from the moment the tree script places them, since the tree builder otherwise sized two down on the gated base.
 * The spare share is 3.17 % of the final logic area against about 3 %.
 * The outline trials of other arrangements repeat the structure of the base's macro placement (flow/trials), though they share its procedures (flow/memories.tcl), the respin stages repeat the global-route layer settings of the base's hook, scripts/xprop_tb.sv repeats part of the bench's ring driver, and the trial of the clock tree with gates on a trunk (flow/trials/clock_gated_trunk.tcl) repeats most of the base's clock script.

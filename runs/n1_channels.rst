@@ -186,3 +186,35 @@ S's pin channel, S's west end        not listed       90.8 %
 ===================================  ===============  ===============
 
 The shelf keeps under the freeze rule, but 5.4 points over release 1.3, and S's back channel, two gap mouths and the shelf read higher than in release 1.3. The last three rows were not listed for release 1.3, so whether they moved is not known. The cause of the shelf's rise was not traced, and no other placement seed was run. The detailed router of run f8 leaves no violation.
+
+On the base of release 1.5
+--------------------------
+
+Release 1.5 changes no floorplan setting, but the gated RTL places 3,479 fewer enable multiplexers, and the placement moved again. Its traffic report, by ``make place-traffic`` on a build of the release's RTL and scripts:
+
+.. code-block:: text
+
+   S above, west mouth: x = 1534.5 um, 890.9 to 920.5 um (29.6 um)
+     demand 72 of 103 tracks, 69.9 %
+   shelf above V, middle: x = 252.4 um, 704.6 to 920.5 um (215.9 um)
+     demand 576 of 761 tracks, 75.7 %
+   shelf above V, west end: x = 44.1 um, 704.6 to 920.5 um (215.9 um)
+     demand 384 of 761 tracks, 50.5 %
+
+The places of release 1.4's table, from the same traffic report and the channel report (FLW-0960):
+
+===================================  ===============  ===============
+Place                                Release 1.4      Release 1.5
+===================================  ===============  ===============
+S's back channel (traffic report)    61.2 %           69.9 %
+Shelf above V, middle                84.8 %           75.7 %
+S's pin channel at R4's west end     97.7 %           94.7 %
+Gap V|D0, north mouth                145.5 %          140.7 %
+Gap R0|R1, south mouth               137.9 %          158.9 %
+Gap D0|D1, north mouth               139.7 %          159.3 %
+Gap V|D0, south mouth                96.8 %           75.1 %
+Gap R1|R2, south mouth               91.1 %           84.7 %
+S's pin channel, S's west end        90.8 %           76.3 %
+===================================  ===============  ===============
+
+The gap R1|R2's north mouth reads 91.1 %, and no other place over 85 % is new. The shelf falls by 9 points and S's pin channel by 3, but S's back channel rises by 9 points, still under the freeze rule, and the band-side mouths of the gaps R0|R1 and D0|D1 by about 20 points each. Those two mouths hold the wires from the decoder's west half to the memories R0, R1, D0 and D1 and the trunk's gap. The nets that cross them are mostly repair buffers' and unnamed nets, and we did not trace what moved them; the clock gates' output nets are not in the placement's global route. The detailed router of run f9 leaves no violation.
