@@ -8,7 +8,7 @@
    logic        cfg_loaded;
    logic        cfg_load_due;
  
-@@ -152,6 +153,7 @@
+@@ -153,6 +154,7 @@
      .cfg_global_shift   (cfg_global_shift),
      .cfg_hysteresis     (cfg_hysteresis),
      .cfg_film_enable    (cfg_film_enable),
@@ -16,7 +16,7 @@
      .cfg_loaded         (cfg_loaded),
      .cfg_load_due       (cfg_load_due),
      .field_active       (field_active),
-@@ -246,6 +248,7 @@
+@@ -247,6 +249,7 @@
      .fld_global_shift   (fld_global_shift),
      .fld_hysteresis     (fld_hysteresis),
      .fld_film_enable    (fld_film_enable),
@@ -50,15 +50,22 @@
  
    // HISTORY AND TRACEBACK
    logic [1:0]               history_word;
-@@ -338,6 +341,7 @@
-       field_global_shift <= fld_global_shift;
-       field_hysteresis   <= fld_hysteresis;
-       field_film_enable  <= fld_film_enable;
-+      field_lockout_22   <= fld_lockout_22;
-     end
+@@ -367,6 +370,14 @@
+     field_film_enable  <= fld_film_enable;
    end
  
-@@ -575,8 +579,15 @@
++  // The lockout bit lands on a spare flop, which stays on the free clock, so it keeps its own
++  // load enable
++  always_ff @(posedge clk) begin
++    if (field_enable) begin
++      field_lockout_22 <= fld_lockout_22;
++    end
++  end
++
+   assign decided_slot_base = (slot == 6'(SLOTS - 1)) ? 9'(HISTORY_BASE) : slot_base + 9'(HISTORY_WORDS);
+ 
+   // STEP COUNTERS
+@@ -710,8 +721,15 @@
  
      logic [7:0] old;
  
@@ -76,7 +83,7 @@
      assign chosen[s]     = edit_taken[s] ? read_edit : old;
    end
  
-@@ -679,8 +690,9 @@
+@@ -832,8 +850,9 @@
          pair_index[i]  = 5'(2 * i);
        end
      end
@@ -87,7 +94,7 @@
          quad_metric[i] = pair_metric[2*i+1];
          quad_index[i]  = pair_index[2*i+1];
        end else begin
-@@ -734,7 +746,8 @@
+@@ -897,7 +916,8 @@
      end
    end
  
@@ -96,10 +103,10 @@
 +  assign chosen_index = (search_preferred_metric == found_metric && !preferred_barred) ? search_preferred_index : found_index;
  
    for (genvar t = 0; t < TRELLISES; t++) begin : g_best
-     always_ff @(posedge clk or negedge rst_n) begin
+     logic best_enable;
 --- a/rtl/ivtc_ring.sv
 +++ b/rtl/ivtc_ring.sv
-@@ -26,6 +26,7 @@
+@@ -27,6 +27,7 @@
    output logic [4:0]  cfg_global_shift,
    output logic [1:0]  cfg_hysteresis,
    output logic        cfg_film_enable,
@@ -107,7 +114,7 @@
    output logic        cfg_loaded,
    output logic        cfg_load_due,
    input  logic        field_active,
-@@ -103,6 +104,7 @@
+@@ -104,6 +105,7 @@
    logic [4:0]  global_shift;
    logic [1:0]  hysteresis;
    logic        film_enable;
@@ -115,7 +122,7 @@
  
    // status registers
    logic        early_sof;
-@@ -119,6 +121,7 @@
+@@ -120,6 +122,7 @@
    logic                   config_ack_sync;
    logic                   restart_due;   // core has been reset since the last transfer
    logic [CONFIG_BITS-1:0] config_held;   // no reset, see ring reset rule
@@ -123,7 +130,7 @@
  
    // status transfer, ring side
    logic                   status_rst_n;  // ring reset or core reset
-@@ -194,7 +197,7 @@
+@@ -195,7 +198,7 @@
      read_data = 16'd0;
      case (address)
        ADDR_ID:            read_data = ID_VALUE;
@@ -132,7 +139,7 @@
        ADDR_LINE_LENGTH:   read_data = {5'd0, line_length};
        ADDR_FIELD_HEIGHT:  read_data = {5'd0, field_height};
        ADDR_BAND_HEIGHT:   read_data = {6'd0, band_height};
-@@ -248,6 +251,7 @@
+@@ -252,6 +255,7 @@
    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
      if (!ring_rst_n) begin
        film_enable <= RESET_FILM_ENABLE;
@@ -140,7 +147,7 @@
        line_length <= RESET_LINE_LENGTH;
        field_height <= RESET_FIELD_HEIGHT;
        band_height <= RESET_BAND_HEIGHT;
-@@ -262,7 +266,10 @@
+@@ -266,7 +270,10 @@
        hysteresis <= RESET_HYSTERESIS;
      end else if (write_taken) begin
        case (address)
@@ -152,15 +159,22 @@
          ADDR_LINE_LENGTH:   line_length <= write_data[10:0];
          ADDR_FIELD_HEIGHT:  field_height <= write_data[10:0];
          ADDR_BAND_HEIGHT:   band_height <= write_data[9:0];
-@@ -316,6 +323,7 @@
-         video_cost, band_shift, global_shift, hysteresis,
-         film_enable
-       };
-+      lockout_held <= lockout_22;
-     end
+@@ -333,6 +340,14 @@
+     };
    end
  
-@@ -434,6 +442,14 @@
++  // The held lockout bit lands on a spare flop on the free ring clock, so it keeps its own load
++  // enable
++  always_ff @(posedge ring_clk) begin
++    if (copy_due) begin
++      lockout_held <= lockout_22;
++    end
++  end
++
+   // Set while the core is in reset and kept through a ring reset, so that the
+   // core always gets a transfer once it runs again.
+   always_ff @(posedge ring_clk or negedge core_running) begin
+@@ -474,6 +489,14 @@
      end
    end
  

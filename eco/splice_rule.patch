@@ -8,19 +8,18 @@
    logic [4:0]               read_best_index;
    logic [5:0]               read_bm_a;
    logic [5:0]               read_bm_b;
-@@ -552,11 +553,14 @@
-     end
-   end
+@@ -689,10 +690,13 @@
+     .gated_clk   (read_clk)
+   );
  
 +  // Splice rule: a band trellis with both band flags set pays half the penalty, rounded down
 +  assign launch_penalty = (&launch_flags) ? {1'b0, field_penalty[5:1]} : field_penalty;
 +
-   always_ff @(posedge clk) begin
-     if (launch_valid) begin
-       read_trellis    <= launch_trellis;
-       read_metrics    <= bank[launch_trellis];
--      read_edit       <= best_metric[launch_trellis] + {2'b0, field_penalty};
-+      read_edit       <= best_metric[launch_trellis] + {2'b0, launch_penalty};
-       read_best_index <= best_index[launch_trellis];
-       read_bm_a       <= level_ca[launch_trellis];
-       read_bm_b       <= level_cb[launch_trellis];
+   always_ff @(posedge read_clk) begin
+     read_trellis    <= launch_trellis;
+     read_metrics    <= bank[launch_trellis];
+-    read_edit       <= best_metric[launch_trellis] + {2'b0, field_penalty};
++    read_edit       <= best_metric[launch_trellis] + {2'b0, launch_penalty};
+     read_best_index <= best_index[launch_trellis];
+     read_bm_a       <= level_ca[launch_trellis];
+     read_bm_b       <= level_cb[launch_trellis];
