@@ -113,9 +113,16 @@ proc eco_pick_quiet {kind points} {
     if {![regexp {^spare_g\d+_(nand2|nor2|inv|mux2|xor2|flop\d)$} $name -> type]} {
       continue
     }
+    # A spare flop behind a clock gate would load only while the gate is open
     if {[string match flop* $type]} {
-      set clock [[[$inst findITerm CLK] getNet] getName]
-      set type [expr {[string match *ring_clk $clock] ? "flop_ring" : "flop_core"}]
+      lassign [eco_clock_source [[$inst findITerm CLK] getNet]] clock gate
+      if {$gate != {}} {
+        set type flop_gated
+      } elseif {$clock == "ring_clk"} {
+        set type flop_ring
+      } elseif {$clock == "core_clk"} {
+        set type flop_core
+      }
     }
     if {$type != $kind || [lsearch -exact $::eco_spares $inst] >= 0 || ![eco_tied $inst]} {
       continue
@@ -124,6 +131,19 @@ proc eco_pick_quiet {kind points} {
     set distance [expr {abs($cx - $x) + abs($cy - $y)}]
     if {$best == {} || $distance < $best_distance || ($distance == $best_distance && $name < $best)} {
       set best $name
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# The one of the points nearest a point
+proc eco_nearest {points point} {
+  set best {}
+  foreach candidate $points {
+    set distance [expr {abs([lindex $candidate 0] - [lindex $point 0]) + abs([lindex $candidate 1] - [lindex $point 1])}]
+    if {$best == {} || $distance < $best_distance} {
+      set best $candidate
       set best_distance $distance
     }
   }
@@ -264,6 +284,64 @@ proc eco_driver {net} {
     }
   }
   utl::error FLW 956 "Net [$net getName] has no driver."
+}
+
+# The clock port that a clock net comes from and the clock gate nearest the net on the way,
+# found back through the tree's buffers, inverters and gate copies. Returns {port gate}, with
+# gate empty for an ungated net.
+proc eco_clock_source {net} {
+  set start [$net getName]
+  if {[info exists ::eco_clock_sources($start)]} {
+    return $::eco_clock_sources($start)
+  }
+  set gate {}
+  while {[llength [$net getBTerms]] == 0} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver == {}} {
+      utl::error FLW 941 "Clock net $start comes from no port."
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master findMTerm GATE] != "NULL"} {
+      if {$gate == {}} {
+        set gate [$inst getName]
+      }
+      set input CLK
+    } elseif {[regexp {__(clk)?(buf|inv|dlybuf)\w*_\d+$} [$master getName]]} {
+      set input A
+    } else {
+      utl::error FLW 941 "Clock net $start comes through [$inst getName], neither a buffer nor a clock gate."
+    }
+    set net [[$inst findITerm $input] getNet]
+    if {$net == "NULL"} {
+      utl::error FLW 941 "Clock net $start comes from [$inst getName]/$input, which is not connected."
+    }
+  }
+  set ::eco_clock_sources($start) [list [[lindex [$net getBTerms] 0] getName] $gate]
+  return $::eco_clock_sources($start)
+}
+
+# The load enable of a register in its true sense: its DE pin's net, or for a plain flop behind
+# a clock gate the net on the GATE pin of the gate copy in front of it. A register with both has
+# no single net for it and stops the stage.
+proc eco_load_enable {inst_name} {
+  set gate [lindex [eco_clock_source [eco_pin_net $inst_name CLK]] 1]
+  set enable [[eco_inst $inst_name] findITerm DE]
+  if {$enable != "NULL" && $gate != {}} {
+    utl::error FLW 940 "Register $inst_name has its own load enable behind clock gate $gate."
+  }
+  if {$enable != "NULL"} {
+    return [list [eco_pin_net $inst_name DE] 0]
+  }
+  if {$gate == {}} {
+    utl::error FLW 940 "Register $inst_name has no load enable at a DE pin or a clock gate."
+  }
+  return [list [eco_pin_net $gate GATE] 0]
 }
 
 # A load that belongs to a scan path: a scan input, or a buffer or delay cell that repair put in
@@ -412,21 +490,25 @@ proc eco_gate_select {hook mode name} {
 }
 
 
-# A net needed farther than the reach in um from its driver goes through a chain of inverters
-# from free INV and NAND2 spares, from the driver to the point, even in number (odd with invert
-# set), whose longest hop is as short as the free spares allow and whose length is then the
-# least. Picking the spare nearest
-# each waypoint on the straight line left hops of about 300 um where the spares by the line were
-# taken, and a 1x spare drove them with edges over 1 ns at ss. Returns the net at the point,
-# which takes the given name.
+# A net needed farther than the reach in um from its nearest pin goes through a chain of
+# inverters from free INV and NAND2 spares, from that pin to the point, even in number (odd with
+# invert set), whose longest hop is as short as the free spares allow and whose length is then
+# the least. Picking the spare nearest each waypoint on the straight line left hops of about
+# 300 um where the spares by the line were taken, and a 1x spare drove them with edges over 1 ns
+# at ss. Returns the net at the point, which takes the given name.
 proc eco_inverter_chain {net point reach name {invert 0}} {
   if {![info exists ::eco_spare_cells]} {
     eco_pick_quiet inv [list $point]
   }
   set dbu [$::eco_block getDbUnitsPerMicron]
-  lassign [eco_centre [lindex [eco_driver $net] 0]] x0 y0
   lassign $point x1 y1
-  if {!$invert && abs($x1 - $x0) + abs($y1 - $y0) <= $reach * $dbu} {
+
+  # The chain starts from the net's pin nearest the point, not from its driver, since the router
+  # branches a new load off the net's wire there. A clock gate's enable, for one, reaches copies
+  # of the gate that stand hundreds of um from its driver.
+  lassign [eco_nearest [eco_net_points $net] $point] x0 y0
+  set nearest [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {!$invert && $nearest <= $reach * $dbu} {
     return $net
   }
   set margin [expr {200 * $dbu}]
@@ -516,6 +598,13 @@ proc eco_inverter_chain {net point reach name {invert 0}} {
     }
     if {$pass == "bottleneck"} {
       set bottleneck $cost($last,$invert)
+      # A chain that does not cut the longest hop by a quarter only adds wire and delay: where
+      # the spares beside the way were taken, an even chain of two went 200 um south and back
+      # for a point 197 um off on the gated base.
+      if {!$invert && 4 * $bottleneck > 3 * $nearest} {
+        utl::info FLW 943 [format "%s: direct over %.0f um, no chain cuts it by a quarter" $name [expr {$nearest / double($dbu)}]]
+        return $net
+      }
     }
   }
 
@@ -572,8 +661,9 @@ proc eco_inverter {points input name} {
 }
 
 # A reset net of a clock domain for a new register, from the reset pins of the registers whose
-# names match the pattern: the nearest net that reaches only RESET_B pins. Rerouting a net that also reaches
-# SET_B pins of sdfstp cells puts access vias onto the cells' own mcon there (ct.1_b).
+# names match the pattern and whose clock comes from the clock's port, gated or not: the nearest
+# net that reaches only RESET_B pins. Rerouting a net that also reaches SET_B pins of sdfstp cells
+# puts access vias onto the cells' own mcon there (ct.1_b).
 proc eco_reset_net {clock pattern point} {
   lassign $point x y
   set best {}
@@ -584,8 +674,8 @@ proc eco_reset_net {clock pattern point} {
       continue
     }
     set net [$reset getNet]
-    if {$net == "NULL" || [$clk getNet] == "NULL" || ![string match *$clock [[$clk getNet] getName]]
-        || [regexp {^spare_g} [$net getName]]} {
+    if {$net == "NULL" || [$clk getNet] == "NULL" || [regexp {^spare_g} [$net getName]]
+        || [lindex [eco_clock_source [$clk getNet]] 0] != $clock} {
       continue
     }
     set clean 1

@@ -2,10 +2,12 @@
 """Find the nets of the base netlist that the respin's layout stages cut into.
 
 Each hook is given by a register whose D cone holds it and by the RTL expression that it
-computes from named registers. The cone is simulated on 64-bit random vectors with the cells'
-Liberty functions, and the hook is the net whose value equals the expression, or its
-complement, on every vector and whose driver takes no such net. A hook that is missing or
-found twice stops the stage, so that a changed base layout is never cut blindly.
+computes from named registers. A load enable of a register that became a plain flop behind a
+clock gate is no longer in its D cone but on the gate's GATE pin, so a load enable is sought in
+the cones of both. The cone is simulated on 64-bit random vectors with the cells' Liberty
+functions, and the hook is the net whose value equals the expression, or its complement, on
+every vector and whose driver takes no such net. A hook that is missing or found twice stops
+the stage, so that a changed base layout is never cut blindly.
 """
 import argparse
 import random
@@ -92,6 +94,7 @@ class Cone:
                     if pin in pins:
                         self.driver[pins[pin]] = (name, pin)
         self.rng = random.Random(1)
+        self.gate_outputs = None
 
     def register(self, rtl_name):
         found = [name for name in self.instances if name.startswith(rtl_name + "$")]
@@ -104,6 +107,29 @@ class Cone:
 
     def d(self, rtl_name):
         return self.instances[self.register(rtl_name)][1]["D"]
+
+    def gate_enable(self, rtl_name):
+        """The net on the GATE pin of the clock gate nearest the register's clock pin, found back
+        through the tree's buffers and inverters, or None for a register on a free clock"""
+        if self.gate_outputs is None:
+            self.gate_outputs = {pins["GCLK"]: name for name, (cell, pins) in self.instances.items()
+                                 if "GATE" in pins and "GCLK" in pins}
+        net = self.instances[self.register(rtl_name)][1]["CLK"]
+        while net not in self.gate_outputs:
+            source = self.driver.get(net)
+            if source is None:
+                return None
+            cell, pins = self.instances[source[0]]
+            if not re.search(r"__(clk)?(buf|inv|dlybuf)\w*_\d+$", cell):
+                sys.exit(f"FAIL hooks: the clock of {rtl_name} comes through {source[0]}, neither a buffer nor a clock gate")
+            net = pins["A"]
+        return self.instances[self.gate_outputs[net]][1]["GATE"]
+
+    def load_roots(self, rtl_name):
+        """Nets whose cones hold a register's load enable: its D input, and for a register behind
+        a clock gate the gate's enable, where a plain flop's load enable stands"""
+        enable = self.gate_enable(rtl_name)
+        return [self.d(rtl_name)] + ([enable] if enable else [])
 
     def evaluate(self, root, fixed):
         values = dict(fixed)
@@ -295,7 +321,8 @@ def main():
 
     ring_buses = {"d": (in_data, ring_word), "valid": (in_valid, lambda rng: rng.getrandbits(1) | rng.getrandbits(1)),
                   "pending": (pending, lambda rng: rng.getrandbits(1) & rng.getrandbits(1))}
-    hooks["control_write"] = find(cone, "control_write", [cone.d("u_ring.film_enable")], ring_buses, control_write)
+    hooks["control_write"] = find(cone, "control_write", cone.load_roots("u_ring.film_enable"), ring_buses,
+                                  control_write)
 
     # A read of a known register selects the read data into every answer bit; the address
     # decode of CONTROL feeds FILM_ENABLE's read term.
@@ -316,7 +343,7 @@ def main():
         "running": ([cone.q("u_ring.u_ring_flag_sync.q")], lambda rng: rng.getrandbits(1) | rng.getrandbits(1)),
         "active": ([cone.q("u_det.field_active")], lambda rng: rng.getrandbits(1) & rng.getrandbits(1)),
     }
-    hooks["shadow_load"] = find(cone, "shadow_load", [cone.d("u_ring.cfg_film_enable")], load_buses,
+    hooks["shadow_load"] = find(cone, "shadow_load", cone.load_roots("u_ring.cfg_film_enable"), load_buses,
                                 lambda v: int(v["req"] and not v["ack"] and v["running"] and not v["active"]))
 
     with open(args.out, "w") as out:

@@ -18,8 +18,9 @@ set film_shadow [eco_register u_ring.cfg_film_enable]
 set held_word [eco_register {u_ring.config_held[0]}]
 set field_word [eco_register {u_dec.field_penalty[0]}]
 set write_data [eco_pin_net [eco_register {u_ring.in_data[2]}] Q]
-set held_load [list [eco_pin_net $held_word DE] 0]
-set field_load [list [eco_pin_net $field_word DE] 0]
+# Load enables, at a DE pin or on the clock gate in front
+set held_load [eco_load_enable $held_word]
+set field_load [eco_load_enable $field_word]
 
 # LOCKOUT_22 REGISTER AND HELD WORD
 # Each flop keeps its scan output net, which now also carries the bit. The register resets
@@ -35,30 +36,35 @@ set held_q [eco_enabled_flop $held $held_load $register_q eco_lockout_held]
 
 # READ BACK
 # Placed first, so that the spares beside the ring node are still free for it.
-# A read of CONTROL sets answer bit 2 from the register: the read select, the two halves of
-# the CONTROL decode and the register, ORed into the answer register's input.
-set read_select [eco_true [eco_hook read_select] eco_lockout_read_select]
-set address_a [eco_true [eco_hook control_address_a] eco_lockout_address_a]
-set address_b [eco_true [eco_hook control_address_b] eco_lockout_address_b]
+# A read of CONTROL answers bit 2 from the register. The base answers 0 there, so a MUX2 in front
+# of the answer register selects the register on that read: a NOR2 of the inverted read select
+# and a NAND2 of the two halves of the CONTROL decode. The OR of the read into the answer took six
+# cells, and on the gated base the ring node had spares beside it for only half of them.
 set answer_flop [eco_register {u_ring.ring_out_data[2]}]
 set answer [eco_pin_net $answer_flop D]
-set answer_nor [eco_pick nor2 [list [eco_centre [lindex [eco_driver $answer] 0]]]]
-set read_nor [eco_pick nor2 [list [eco_centre $answer_nor]]]
-set read_nand [eco_pick nand2 [eco_net_points $address_a]]
-set register_nand [eco_pick nand2 [eco_net_points $address_b]]
-eco_connect $read_nand A $read_select
-eco_connect $read_nand B [eco_inverter_chain $address_a [eco_centre $read_nand] 100 eco_lockout_address_a_repeat]
-eco_connect $register_nand A $address_b
-eco_connect $register_nand B $register_q
-eco_connect $read_nor A [eco_output $read_nand Y eco_lockout_read_n]
-eco_connect $read_nor B [eco_output $register_nand Y eco_lockout_register_n]
-eco_connect $answer_nor A $answer
-# The read NOR2 can stand 140 um from the answer's, too far for its weak rise
-eco_connect $answer_nor B [eco_inverter_chain [eco_output $read_nor Y eco_lockout_read] [eco_centre $answer_nor] 60 \
-  eco_lockout_read_repeat]
-# The NOR2's weak rise drives only the inverter, so the nearest INV or NAND2 takes it
-eco_connect $answer_flop D [eco_inverter [list [eco_centre $answer_nor]] [eco_output $answer_nor Y eco_lockout_answer_n] \
-  eco_lockout_answer]
+set address_a [eco_true [eco_hook control_address_a] eco_lockout_address_a]
+set address_b [eco_true [eco_hook control_address_b] eco_lockout_address_b]
+set decode_nand [eco_pick nand2 [concat [eco_net_points $address_a] [eco_net_points $address_b]]]
+eco_connect $decode_nand A $address_a
+eco_connect $decode_nand B $address_b
+lassign [eco_hook read_select] read_select inverted
+if {!$inverted} {
+  set read_select [eco_inverter [list [eco_centre [lindex [eco_driver $read_select] 0]]] $read_select \
+    eco_lockout_read_select_n]
+}
+# The NOR2 drives the mux's select alone, beside it
+set answer_mux [eco_pick mux2 [list [eco_centre $answer_flop]]]
+set read_nor [eco_pick nor2 [list [eco_centre $answer_mux]]]
+eco_connect $read_nor A $read_select
+eco_connect $read_nor B [eco_output $decode_nand Y eco_lockout_control_n]
+eco_connect $answer_mux S [eco_output $read_nor Y eco_lockout_control_read]
+eco_connect $answer_mux A0 $answer
+# The register's output already runs to the held word's flop, and on the gated base both stood
+# 180 um from it in other directions, so the bit reaches the mux through a pair of inverters,
+# the first beside the flop and the second beside the mux.
+set register_n [eco_inverter [list [eco_centre $register]] $register_q eco_lockout_register_n]
+eco_connect $answer_mux A1 [eco_inverter [list [eco_centre $answer_mux]] $register_n eco_lockout_register_here]
+eco_connect $answer_flop D [eco_output $answer_mux X eco_lockout_answer]
 
 # BEST-STATE SEARCH AND EDIT BRANCH
 # The quad of states 20 to 23 takes the pair of 22 and 23, and both 2:2 states take the edit
@@ -93,10 +99,10 @@ eco_connect $high_bits B [lindex $preferred 2]
 set high [eco_inverter $index_points [eco_output $high_bits Y eco_lockout_index_high_n] eco_lockout_index_high]
 eco_connect $match_nand A [eco_output $low_bits Y eco_lockout_index_low]
 eco_connect $match_nand B $high
-set match [eco_inverter_chain [eco_output $match_nand Y eco_lockout_index_match_n] [eco_centre $tie_gate] 150 \
-  eco_lockout_match_repeat]
 set barred_gate [eco_pick nor2 [list [eco_centre $tie_gate]]]
 set locked_inv [eco_pick inv [list [eco_centre $barred_gate]]]
+set match [eco_inverter_chain [eco_output $match_nand Y eco_lockout_index_match_n] [eco_centre $barred_gate] 150 \
+  eco_lockout_match_repeat]
 eco_connect $barred_gate A $match
 eco_connect $barred_gate B [eco_output $locked_inv Y eco_lockout_locked_n]
 eco_connect $tie_gate $tie_pin [eco_output $barred_gate Y eco_lockout_barred]
@@ -107,26 +113,34 @@ lappend term_pins [list $locked_inv A]
 # the shadow with the rest of the field set, and the shadow resets with the core.
 set readers [lmap term $term_pins {eco_centre [lindex $term 0]}]
 
-# The field-set flop takes the place nearest the middle of the readers, and the shadow the next;
-# the held word and the shadow's load enable reach the shadow through repeaters from the ring
-# node.
-lassign [eco_pick_register flop_core $readers] field field_mux
-lassign [eco_pick_register flop_core $readers] shadow shadow_mux
+# The shadow takes the place nearest the held-word flop and the shadow load's driver, so that
+# only its output crosses the decoder, and the field-set flop the place nearest the middle of its
+# readers, the shadow and the nearest pin of its load enable. On the gated base, with both flops
+# by the readers, the held word, the shadow load and the field set's load enable, which stands
+# at the field set's clock gates, each took a chain of up to six inverters.
+set shadow_load [eco_hook shadow_load]
+lassign [eco_pick_register flop_core [list [eco_centre $held] [eco_centre [lindex [eco_driver [lindex $shadow_load 0]] 0]]]] \
+  shadow shadow_mux
+set middle [list [expr {[tcl::mathop::+ {*}[lmap point $readers {lindex $point 0}]] / [llength $readers]}] \
+  [expr {[tcl::mathop::+ {*}[lmap point $readers {lindex $point 1}]] / [llength $readers]}]]
+set enable_point [eco_nearest [eco_net_points [lindex $field_load 0]] $middle]
+lassign [eco_pick_register flop_core [concat $readers [list [eco_centre $shadow] $enable_point]]] field field_mux
 set held_here [eco_inverter_chain $held_q [eco_centre $shadow] 150 eco_lockout_held_repeat]
-set shadow_q [eco_enabled_flop $shadow [eco_hook shadow_load] $held_here eco_lockout_shadow $shadow_mux]
-# The decoder's registers reset with the core
-eco_connect $shadow RESET_B [eco_reset_net core_clk {^u_dec\.} [eco_centre $shadow]]
+set shadow_q [eco_enabled_flop $shadow $shadow_load $held_here eco_lockout_shadow $shadow_mux]
+# The core's shadows reset with the core
+eco_connect $shadow RESET_B [eco_reset_net core_clk {^u_ring\.cfg_} [eco_centre $shadow]]
 
 # The field-set flop has its load-enable mux from its own group, and the shadow's bit comes to
-# it through pairs of inverters. The cluster of readers nearest the flop takes the bit from it
-# if within 60 um, another cluster within 150 um through one pair of INV, the first beside the
-# flop and the second at the cluster, and a farther one through a chain of inverters. On release
-# 1.4's base the nearest cluster, 100 to 200 um away, loaded the flop with an edge of 1.14 ns. On the
-# base of release 1.3 the readers' clusters stood 220 um apart, the decoder's spare inverters
-# between them were taken, and a flop at one end drove the other either directly (122 fF on its
-# 1x output, over 115 fF) or through an inverter 290 um away (an edge of 1.08 ns), and from the
-# middle it drove both with an edge of 1.37 ns. The nearest free MUX2 to a point halfway stood
-# 190 um away.
+# it through a chain of inverters where it stands farther than 150 um. The cluster of readers
+# nearest the flop takes the bit from it if within 60 um, and every other cluster through the
+# chain of inverters with the shortest longest hop. On release 1.4's base the nearest cluster,
+# 100 to 200 um away, loaded the flop with an edge of 1.14 ns. On the gated base a pair of INV,
+# the first nearest the flop and the second nearest the cluster, stood 175 um and 400 um off
+# where the spares beside them were taken. On the base of release 1.3 the readers' clusters
+# stood 220 um apart, the decoder's spare inverters between them were taken, and a flop at one
+# end drove the other either directly (122 fF on its 1x output, over 115 fF) or through an
+# inverter 290 um away (an edge of 1.08 ns), and from the middle it drove both with an edge of
+# 1.37 ns. The nearest free MUX2 to a point halfway stood 190 um away.
 lassign [eco_centre $field] field_x field_y
 set clusters [lsort -real -index 0 [lmap cluster [eco_clusters $readers 220] {
   set distance 0
@@ -149,12 +163,8 @@ foreach cluster $clusters {
   set distance [expr {(abs($x - $field_x) + abs($y - $field_y)) / double([$::eco_block getDbUnitsPerMicron])}]
   if {$index == 0 && $distance <= 60} {
     set here $lockout
-  } elseif {$distance > 150} {
-    set here [eco_inverter_chain $lockout [list $x $y] 150 eco_lockout_field_repeat$index]
   } else {
-    # One pair of INV, the first beside the flop and the second at the cluster
-    set here [eco_inverter [list [list $field_x $field_y]] $lockout eco_lockout_field_pair${index}_n]
-    set here [eco_inverter [list [list $x $y]] $here eco_lockout_field_pair$index]
+    set here [eco_inverter_chain $lockout [list $x $y] 0 eco_lockout_field_repeat$index]
   }
   foreach term $term_pins point $readers {
     if {[lsearch -exact $cluster $point] >= 0} {

@@ -77,16 +77,6 @@ for {set bit 0} {$bit < 6} {incr bit} {
   lappend muxes $mux
 }
 
-# The selects are active low: each mux keeps PENALTY[i] on A1 and takes the halved bit on A0.
-for {set bit 0} {$bit < 6} {incr bit} {
-  set mux [lindex $muxes $bit]
-  eco_connect $mux A1 [lindex $penalties $bit]
-  if {$bit < 5} {
-    eco_connect $mux A0 [lindex $penalties [expr {$bit + 1}]]
-  }
-  eco_connect $mux X [lindex $selected $bit]
-}
-
 # SELECT FANOUT
 # The muxes stand by the edit adder, each in a group of its own, and the flag register may stand
 # several hundred um away. The NAND2 stands by the flag register, and an odd chain of spare
@@ -125,6 +115,29 @@ foreach side [list [lrange $sides 0 [expr {$half - 1}]] [lrange $sides $half end
     }
   }
   incr index
+}
+
+# PENALTY FEED
+# The selects are active low: each mux keeps PENALTY[i] on A1 and takes the halved bit on A0.
+# The adder has free MUX2 spares beside it for only some of the bits, and the others stand up to
+# 200 um off, so a bit whose muxes stand farther than 150 um from its net reaches them through a
+# chain of inverters. On the gated base a 1x buffer drove bit 5 to its two muxes 210 um off with
+# an edge of 1.07 ns at ss. The feeds come after the select, whose chains need the spares
+# beside the flag register.
+for {set bit 0} {$bit < 6} {incr bit} {
+  set loads [list [list [lindex $muxes $bit] A1]]
+  if {$bit > 0} {
+    lappend loads [list [lindex $muxes [expr {$bit - 1}]] A0]
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex [eco_centre [lindex $load 0]] 0}]] / [llength $loads]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex [eco_centre [lindex $load 0]] 1}]] / [llength $loads]}]
+  set penalty [eco_inverter_chain [lindex $penalties $bit] [list $x $y] 150 eco_splice_feed_$bit]
+  foreach load $loads {
+    eco_connect {*}$load $penalty
+  }
+}
+foreach mux $muxes net $selected {
+  eco_connect $mux X $net
 }
 
 eco_report_spares $::env(ECO_SPARES) splice
