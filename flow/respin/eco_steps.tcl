@@ -180,6 +180,36 @@ proc eco_pick_register {kind points} {
   return [list [eco_pick $kind [list [eco_centre $mux]]] $mux]
 }
 
+# A free flop of the kind nearest the points whose own group's MUX2 is free too, so that its
+# load mux stands beside it, as {flop mux}; without one, eco_pick_register's choice
+proc eco_pick_flop_pair {kind points} {
+  set chosen {}
+  set taken {}
+  while {1} {
+    set flop [eco_pick_quiet $kind $points]
+    if {$flop == {}} {
+      break
+    }
+    regexp {^(spare_g\d+)_} $flop -> group
+    set mux [$::eco_block findInst ${group}_mux2]
+    if {$mux != "NULL" && [lsearch -exact $::eco_spares $mux] < 0 && [eco_tied $mux]} {
+      set chosen [list $flop ${group}_mux2]
+      break
+    }
+    # Set the flop aside for this search only
+    set inst [$::eco_block findInst $flop]
+    lappend taken $inst
+    lappend ::eco_spares $inst
+  }
+  foreach inst $taken {
+    set ::eco_spares [lsearch -all -inline -not -exact $::eco_spares $inst]
+  }
+  if {$chosen == {}} {
+    return [eco_pick_register $kind $points]
+  }
+  return [list [eco_spare [lindex $chosen 0]] [eco_spare [lindex $chosen 1]]]
+}
+
 proc eco_pick {kind points} {
   set best [eco_pick_quiet $kind $points]
   if {$best == {}} {
@@ -496,7 +526,7 @@ proc eco_gate_select {hook mode name} {
 # the least. Picking the spare nearest each waypoint on the straight line left hops of about
 # 300 um where the spares by the line were taken, and a 1x spare drove them with edges over 1 ns
 # at ss. Returns the net at the point, which takes the given name.
-proc eco_inverter_chain {net point reach name {invert 0}} {
+proc eco_inverter_chain {net point reach name {invert 0} {buffer 0}} {
   if {![info exists ::eco_spare_cells]} {
     eco_pick_quiet inv [list $point]
   }
@@ -602,6 +632,9 @@ proc eco_inverter_chain {net point reach name {invert 0}} {
       # the spares beside the way were taken, an even chain of two went 200 um south and back
       # for a point 197 um off on the gated base.
       if {!$invert && 4 * $bottleneck > 3 * $nearest} {
+        if {$buffer && $nearest > $reach * $dbu} {
+          return [eco_mux_buffer $net [list $x0 $y0] $name]
+        }
         utl::info FLW 943 [format "%s: direct over %.0f um, no chain cuts it by a quarter" $name [expr {$nearest / double($dbu)}]]
         return $net
       }
@@ -630,6 +663,17 @@ proc eco_inverter_chain {net point reach name {invert 0}} {
     set net [eco_output $cell Y ${name}_$hop_index]
   }
   return $net
+}
+
+# A free MUX2 beside the net's pin, its select on the group's low tie, as a buffer for a long hop
+# that no chain of inverters cuts. The MUX2's output has the sharpest edge of the spare cells.
+proc eco_mux_buffer {net point name} {
+  set mux [eco_pick mux2 [list $point]]
+  regexp {^(spare_g\d+)_} $mux -> group
+  eco_connect $mux A0 $net
+  eco_connect $mux S [$::eco_block findNet ${group}_low]
+  utl::info FLW 941 "$name: buffered by $mux"
+  return [eco_output $mux X ${name}_buffer]
 }
 
 # An inverter from whichever free spare is nearest, an INV or a NAND2 whose input B moves to its

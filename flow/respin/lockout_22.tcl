@@ -125,7 +125,9 @@ set middle [list [expr {[tcl::mathop::+ {*}[lmap point $readers {lindex $point 0
   [expr {[tcl::mathop::+ {*}[lmap point $readers {lindex $point 1}]] / [llength $readers]}]]
 set enable_point [eco_nearest [eco_net_points [lindex $field_load 0]] $middle]
 lassign [eco_pick_register flop_core [concat $readers [list [eco_centre $shadow] $enable_point]]] field field_mux
-set held_here [eco_inverter_chain $held_q [eco_centre $shadow] 150 eco_lockout_held_repeat]
+# A hop that no chain of inverters cuts takes a spare MUX2 as a buffer: on the gated base the held
+# bit's 1x flop drove its own mux and the shadow's, 190 um off, with an edge of 1.05 ns at ss
+set held_here [eco_inverter_chain $held_q [eco_centre $shadow] 150 eco_lockout_held_repeat 0 1]
 set shadow_q [eco_enabled_flop $shadow $shadow_load $held_here eco_lockout_shadow $shadow_mux]
 # The core's shadows reset with the core
 eco_connect $shadow RESET_B [eco_reset_net core_clk {^u_ring\.cfg_} [eco_centre $shadow]]
@@ -141,8 +143,10 @@ eco_connect $shadow RESET_B [eco_reset_net core_clk {^u_ring\.cfg_} [eco_centre 
 # end drove the other either directly (122 fF on its 1x output, over 115 fF) or through an
 # inverter 290 um away (an edge of 1.08 ns), and from the middle it drove both with an edge of
 # 1.37 ns. The nearest free MUX2 to a point halfway stood 190 um away.
+# The readers fall into clusters of 150 um: one NAND2 at the end of a chain drove three readers
+# 200 um apart with an edge of 1.02 ns at ss on the gated base.
 lassign [eco_centre $field] field_x field_y
-set clusters [lsort -real -index 0 [lmap cluster [eco_clusters $readers 220] {
+set clusters [lsort -real -index 0 [lmap cluster [eco_clusters $readers 150] {
   set distance 0
   foreach point $cluster {
     set distance [expr {$distance + abs([lindex $point 0] - $field_x) + abs([lindex $point 1] - $field_y)}]

@@ -60,11 +60,59 @@ proc chain_end {net} {
   return $found
 }
 
+# The net of the same sense along that chain whose driver is the strongest
+proc strongest_sense {net} {
+  set best $net
+  set best_drive 0
+  set inverted 0
+  while {1} {
+    if {!$inverted} {
+      set driver [lindex [eco_driver $net] 0]
+      set drive 0
+      regexp {_(\d+)$} [[[$::eco_block findInst $driver] getMaster] getName] -> drive
+      if {$drive > $best_drive} {
+        set best $net
+        set best_drive $drive
+      }
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] != "SCD"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {__(clk)?(buf|inv)_\d+$} [[$inst getMaster] getName] -> clock kind]} {
+      break
+    }
+    set output {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output == {}} {
+      break
+    }
+    set net $output
+    if {$kind == "inv"} {
+      set inverted [expr {!$inverted}]
+    }
+  }
+  return $best
+}
+
 set penalties {}
+set strongest {}
 set selected {}
 set muxes {}
 for {set bit 0} {$bit < 6} {incr bit} {
-  set penalty [chain_end [eco_pin_net [eco_register "u_dec.field_penalty\[$bit\]"] Q]]
+  set register_q [eco_pin_net [eco_register "u_dec.field_penalty\[$bit\]"] Q]
+  lappend strongest [strongest_sense $register_q]
+  set penalty [chain_end $register_q]
   set net [eco_new_net "eco_splice_penalty_$bit"]
   set moved [eco_move_loads $penalty $net]
   if {$moved == 0} {
@@ -124,13 +172,30 @@ foreach side [list [lrange $sides 0 [expr {$half - 1}]] [lrange $sides $half end
 # chain of inverters. On the gated base a 1x buffer drove bit 5 to its two muxes 210 um off with
 # an edge of 1.07 ns at ss. The feeds come after the select, whose chains need the spares
 # beside the flag register.
+# The halved bit's mux can stand far from the full bit's, so where a bit's two muxes stand over
+# 300 um apart, the far one is fed from the strongest driver of the bit's sense: on the gated base
+# a 1x repair buffer drove bit 4 to both of its muxes, 330 um apart, with an edge of 1.40 ns at ss.
 for {set bit 0} {$bit < 6} {incr bit} {
   set loads [list [list [lindex $muxes $bit] A1]]
   if {$bit > 0} {
     lappend loads [list [lindex $muxes [expr {$bit - 1}]] A0]
   }
-  set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex [eco_centre [lindex $load 0]] 0}]] / [llength $loads]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex [eco_centre [lindex $load 0]] 1}]] / [llength $loads]}]
+  set points [lmap load $loads {eco_centre [lindex $load 0]}]
+  set span 0
+  if {[llength $points] == 2} {
+    lassign $points first second
+    set span [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
+  }
+  if {$span > 300 * [$::eco_block getDbUnitsPerMicron] && [lindex $strongest $bit] != [lindex $penalties $bit]} {
+    set sources [list [lindex $penalties $bit] [lindex $strongest $bit]]
+    foreach load $loads point $points source $sources index {0 1} {
+      set penalty [eco_inverter_chain $source $point 150 eco_splice_feed_${bit}_$index]
+      eco_connect {*}$load $penalty
+    }
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
   set penalty [eco_inverter_chain [lindex $penalties $bit] [list $x $y] 150 eco_splice_feed_$bit]
   foreach load $loads {
     eco_connect {*}$load $penalty
