@@ -420,7 +420,7 @@ The margins under the budgets at ss are 17 ps on the pin's stage, short of the a
 
 The stage budgets bound each stage alone and add up to more than 3.2 ns. Balancing trades stages along a path, since a path through a heavy column has a light tap, a small leaf or no pad, so the path is held by the insertion limit of 3.2 ns, 0.3 ns inside the cap. The clock check of the sign-off flow holds every routed build to both, and to a skew of at most 0.7 ns at ss and ff over registers and memory clock pins. The margin belongs to the structure: a rebuild whose placement moves, as a late netlist change would move it, should change the insertion and the skew by at most 0.1 ns (run records k2 and k3). Port budgets count from the mean arrival at the registers, and sign-off holds the port registers within 0.5 ns of that mean at every corner.
 
-**Clock power.** The clock network takes 8.05 mW at the workload, against 12.57 mW in release 1.4 and 11.64 mW in release 1.2, and the registers' own clock pins fall with it (section Power). The leaves below a closed copy are still, and most copies are closed in nearly every cycle. What remains is the trunk, the columns and taps, which see every edge, the copies' clock pins, and the free leaves of the spare flops and the 492 free registers.
+**Clock power.** The clock network takes 8.08 mW at the workload, against 12.57 mW in release 1.4 and 11.64 mW in release 1.2, and the registers' own clock pins fall with it (section Power). The leaves below a closed copy are still, and most copies are closed in nearly every cycle. What remains is the trunk, the columns and taps, which see every edge, the copies' clock pins, and the free leaves of the spare flops and the 492 free registers.
 
 **Test pins.** scan_en and test_mode are built after the tree, from every load of each pin, found by query: the scan flops' and every clock gate's and copy's SCE pins on scan_en, and the reset synchronizers' bypass selects on test_mode up to a buffer beside each pin: leaf drivers over clusters of at most 40 loads within 100 um, and drivers of at most 6 drivers above them, each grown from buf_4, or split at buf_16, until its loads see at most 0.35 ns at ss with the placement's wires. The trees are held through repair, and the functional nets are repaired after them at the flow's 40 % slew margin, with the test pins held constant. scan_en's switch between shift and capture is timed by an own check (``make scan-enable-check``) in shift mode with scan_en free: from the pin to every scan enable and every gate's test enable, setup at ss and hold at ff, with the tester driving scan_en at 40 % of the 40 ns shift period (run record t6).
 
@@ -436,16 +436,16 @@ Sign-off's power check runs the bench's workload test (``test=workload``, 3.78 m
 ===================  ========  ========  ========  ========
 Group (mW)           1.2 (f6)  1.3 (f7)  1.4 (f8)  1.5 (f9)
 ===================  ========  ========  ========  ========
-Clock network        11.64     16.12     12.57     8.05
+Clock network        11.64     16.12     12.57     8.08
 Registers            23.19     23.14     23.15     3.53
-Combinational logic  1.22      1.39      1.26      1.14
+Combinational logic  1.22      1.39      1.26      1.12
 Memories             38.63     38.63     38.63     38.63
 Total                74.68     79.28     75.60     51.35
 ===================  ========  ========  ========  ========
 
-Release 1.4 takes 0.92 mW more than release 1.2, all of it in the clock network (section Clock tree). Release 1.5 takes 24.25 mW less than release 1.4, inside the 60 mW aim: the registers' group, which holds their clock pins, falls by 19.62 mW, and the clock network by 4.52 mW, since most leaves now sit below closed gates.
+Release 1.4 takes 0.92 mW more than release 1.2, all of it in the clock network (section Clock tree). Release 1.5 takes 24.25 mW less than release 1.4, inside the 60 mW aim: the registers' group, which holds their clock pins, falls by 19.62 mW, and the clock network by 4.49 mW, since most leaves now sit below closed gates.
 
-Release 1.5 aims at 60 mW at the workload. The memories take 38.63 mW of it as the sign-off configuration states them, so the registers, the logic and the clock network must come to about 21.4 mW, against 36.97 mW in release 1.4. The gating of the section Clock tree takes that difference: w1's method estimated about 24.7 mW for gating every ungated group in its better form, and sign-off measures 24.25 mW on the release build, with the registers, the logic and the clock network at 12.72 mW. The tree keeps release 1.4's form, with each gate's copies above leaf buffers of their own, so a closed copy stills its whole subtree. The 492 registers left on the free clock, spare flops aside, take 1.29 mW in their clock pins and 0.64 mW in their leaves, and the 240 spare flops, which must see every edge for a metal-only change, take 1.60 mW (run record w1, section Release 1.5).
+Release 1.5 aims at 60 mW at the workload. The memories take 38.63 mW of it as the sign-off configuration states them, so the registers, the logic and the clock network must come to about 21.4 mW, against 36.97 mW in release 1.4. The gating of the section Clock tree takes that difference: w1's method estimated about 24.7 mW for gating every ungated group in its better form, and sign-off measures 24.25 mW on the release build, with the registers, the logic and the clock network at 12.73 mW. The tree keeps release 1.4's form, with each gate's copies above leaf buffers of their own, so a closed copy stills its whole subtree. The 492 registers left on the free clock, spare flops aside, take 1.29 mW in their clock pins and 0.64 mW in their leaves, and the 240 spare flops, which must see every edge for a metal-only change, take 1.60 mW (run record w1, section Release 1.5).
 
 Before release 1.5, most of the 5,574 ungated registers (spare flops aside) held their value in nearly every cycle, yet their clock pins and leaf buffers took 29.2 mW, mainly in the accumulator and the decoder outside its metric banks. w1's estimate of the saving, from release 1.3's run f7 before any gate was built, is the plan that release 1.5 follows (``make gating-table``, run record w1):
 
@@ -486,7 +486,7 @@ When both band flags of a band trellis are set for a step, that trellis's edit b
 
 The halving rounds down, so a PENALTY of 1 becomes 0. The flags are the band flags of the field being stepped, the same two bits that the DECISION register counts. The global trellis carries no band flags, so its penalty is never halved. The halved penalty is at most the full one, so the metric range of the add-compare-select (126) and the modulo comparison are unchanged.
 
-The change sits in the launch stage of the decoder pipeline, which forms ``best + PENALTY`` into the edit register. The base selects the launched trellis's two band flags a cycle ahead, by the next trellis index, into a register of that stage (``launch_flags``), so the halving select starts from flops at the start of the cycle. In the respin the penalty still reaches the edit adder through a MUX2 whose select comes through spare cells, about 2.9 ns after the clock at ss (review case R5.16), so the base's slack on that stage must carry it. The respin meets setup at ss with +0.612 ns over the whole block, on the best-state search that the lockout's bars cut into (review case R5.17, run e5). The flop of the requirement's estimate is that register, and it is part of the base. It holds zero for the global trellis, whose flags are zero, and it loads ``read_flags``, so synthesis keeps it. The base places it beside the edit register after global placement, since in the base it only feeds ``read_flags`` and would otherwise stand by its own input logic, 640 um from the adder in this floorplan. A first trial that took the flags from the combinational select in the same cycle missed setup by 1.76 ns at ss (review case R3.1).
+The change sits in the launch stage of the decoder pipeline, which forms ``best + PENALTY`` into the edit register. The base selects the launched trellis's two band flags a cycle ahead, by the next trellis index, into a register of that stage (``launch_flags``), so the halving select starts from flops at the start of the cycle. In the respin the penalty still reaches the edit adder through a MUX2 whose select comes through spare cells, about 2.9 ns after the clock at ss (review case R5.16), so the base's slack on that stage must carry it. On the gated base of release 1.5 the respin meets setup at ss with +1.344 ns over the whole block, on the best-state search through the lockout's quad gate (review case R5.17, run e8). The flop of the requirement's estimate is that register, and it is part of the base. It holds zero for the global trellis, whose flags are zero, and it loads ``read_flags``, so synthesis keeps it. The base places it beside the edit register after global placement, since in the base it only feeds ``read_flags`` and would otherwise stand by its own input logic, 640 um from the adder in this floorplan. A first trial that took the flags from the combinational select in the same cycle missed setup by 1.76 ns at ss (review case R3.1).
 
 2:2 lockout
 ~~~~~~~~~~~
@@ -518,31 +518,34 @@ Transfer                 The core loads the bit with the rest of the set at a fi
 Spare cells taken
 ~~~~~~~~~~~~~~~~~
 
-The layout stages take, for each new cell, the free spare of its kind nearest the logic that it joins, so the instances follow the base layout. The nets that the lockout cuts into are found by their function rather than their names: the stage simulates the D cones of named registers with the cells' Liberty functions against the RTL expression and takes the one net that computes it. The stages stop on a spare or a net that they cannot find. In the base layout of this revision they take the cells below. The hand-off's spare-cell map lists every spare, and for the respin the change, output net and distance of each one taken.
+The layout stages take, for each new cell, the free spare of its kind nearest the logic that it joins, so the instances follow the base layout. The nets that the lockout cuts into are found by their function rather than their names: the stage simulates the D cones of named registers with the cells' Liberty functions against the RTL expression and takes the one net that computes it. A register that is a plain flop on a gated clock has no load enable in its D cone, so a load enable is also sought on the GATE pin of the register's clock gate, found from its clock pin back through the tree's buffers to the nearest gate copy. The held word's and the field set's load enables are taken from their gates in this way, and the same walk tells each spare flop's clock and whether its leaf is gated. The stages stop on a spare or a net that they cannot find. In the base layout of this revision they take the cells below. The hand-off's spare-cell map lists every spare, and for the respin the change, output net and distance of each one taken.
 
 =======  ======================================================  =============================================
 Change   Cells                                                   Use
 =======  ======================================================  =============================================
-Splice   6 MUX2, 2 NAND2, 3 INV                                  penalty bits 0 to 5 at the edit adder, both
-                                                                 flags, select and its fanout
-Lockout  4 scan flops, 6 MUX2, 6 NOR2, 15 NAND2, 16 INV          register, held word, shadow, field set, quad
+Splice   6 MUX2, 5 NAND2, 5 INV                                  penalty bits 0 to 5 at the edit adder, both
+                                                                 flags, select and its fanout, feed of two
+                                                                 far muxes
+Lockout  4 scan flops, 7 MUX2, 5 NOR2, 8 NAND2, 7 INV            register, held word, shadow, field set, quad
                                                                  and edit gates, tie bar, read back, repeaters
 =======  ======================================================  =============================================
 
 ==================  =====================  ============================  =========================
 Flop                Holds                  Clock leaf                    Scan chain, position
 ==================  =====================  ============================  =========================
-spare_g049_flop0    LOCKOUT_22 register    ring_clk, clknet_leaf_10      8, 119th from scan_in
-spare_g049_flop1    held-word bit          ring_clk, clknet_leaf_32      8, 203rd
-spare_g036_flop0    core shadow            core_clk, clknet_leaf_220     3, 256th
-spare_g096_flop0    field-set copy         core_clk, clknet_leaf_238     3, 653rd
+spare_g049_flop0    LOCKOUT_22 register    ring_clk, clknet_leaf_21      8, 246th from scan_in
+spare_g048_flop1    held-word bit          ring_clk, clknet_leaf_12      8, 92nd
+spare_g098_flop0    core shadow            core_clk, clock_leaf_90       4, 404th
+spare_g037_flop0    field-set copy         core_clk, clock_leaf_62       3, 754th
 ==================  =====================  ============================  =========================
 
-The lockout takes more cells than the requirement's estimate of 15 gates, for three reasons. The forced edit branch of states 20 and 21 and the quad take a MUX2 or an INV and a NOR2 each, the tie bar eight and the read back five. The decoder spreads over the band and the row gaps in this floorplan, and the cells that the lockout joins stand up to 400 um apart, so the held word, the shadow's bit, both load enables and the field-set copy's bit cross the decoder through pairs of spare inverters no more than 150 um apart, which keeps every 1x spare from driving more than about 150 um of wire. A NAND2 whose second input moves to its group's high tie serves as an inverter where it is nearer than a free INV. Each register takes the MUX2 of its own group for its load enable.
+The lockout takes 31 cells against the requirement's estimate of 15 gates, for three reasons. The forced edit branch of states 20 and 21 and the quad take a MUX2 or an INV and a NOR2 each, the tie bar eight and the read back five. The decoder spreads over the band and the row gaps in this floorplan, and the cells that the lockout joins stand up to 400 um apart, so the held word's bit and the field-set copy's bit cross the decoder through pairs of spare inverters, which keeps every 1x spare from driving more than about 180 um of wire. A NAND2 whose second input moves to its group's high tie serves as an inverter where it is nearer than a free INV. Each register takes the MUX2 of its own group for its load enable.
 
-Each spare's inputs are tied to its group's tie cell. The stages move only the inputs that a change uses to their new nets, and leave every other input tied. The LOCKOUT_22 register takes its reset pin from the ring reset net of FILM_ENABLE, and the core shadow from the core reset net of the PENALTY shadow. The held-word bit and the field-set copy keep their reset pins on the high tie, like the held word and the field set of the base. Every used flop keeps its clock leaf, its scan input and its scan output net, which is renamed for the bit it now holds and gains the functional loads. Spare flops hang on ungated leaves of core_clk and ring_clk, so they see every edge. The transfer's exceptions are set between the clocks, so they cover the held-word bit without naming it.
+The core shadow stands by the held-word flop and the shadow load, on the ring node's side of the decoder, and the field-set copy in the middle of its readers, the shadow and the nearest pin of the field set's load enable, a copy of the field set's clock gate. Only the shadow's bit and that enable then cross to the field-set copy, within about 160 um each. A read of CONTROL answers bit 2 through a MUX2 in front of the answer register, which selects the register where the base answers 0: its select is a NOR2 of the inverted read select and a NAND2 of the two halves of the CONTROL decode, and the register's bit reaches it through a pair of inverters, since the ring node's spares beside the answer register are taken by the register and its load enable.
+
+Each spare's inputs are tied to its group's tie cell. The stages move only the inputs that a change uses to their new nets, and leave every other input tied. The LOCKOUT_22 register takes its reset pin from the nearest ring reset net of the ring node's registers, and the core shadow from the nearest core reset net of the core's shadows, each a net that reaches RESET_B pins alone. The held-word bit and the field-set copy keep their reset pins on the high tie, like the held word and the field set of the base. Every used flop keeps its clock leaf, its scan input and its scan output net, which is renamed for the bit it now holds and gains the functional loads. Spare flops hang on ungated leaves of core_clk and ring_clk, so they see every edge. The held word and the field set of the base are plain flops behind their clock gates, and their copies load through their MUX2 on the same enable as those gates, in the same cycles. The transfer's exceptions are set between the clocks, so they cover the held-word bit without naming it.
 
 Timing, hold and antennas
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No buffer, diode or resized cell may be added, so every rule is met by the choice of spare and by routing. The base places the launch stage's flag register beside the edit register, and the splice's muxes stand at the adder's end of the repeater chains that carry PENALTY, so the select reaches them within about 150 um through a NAND2, one spare inverter and a select INV beside each group of muxes. A select with many loads is gated by a MUX2 among them, whose output has the sharpest edge of the spare cells; one with one or two loads by an INV and a NOR2 half way between its driver and its loads, which adds least delay on the best-state search. A 1x spare at ss keeps its output within the 1.0 ns slew limit up to about 70 fF (a NOR2 or XOR2 to about 35 fF), which is why long nets are repeated. Hold is met by distance: every new flop input comes from another flop through at least one spare and tens of microns of wire, and the config bit crosses between the clocks under the transfer's timing exception like the held word. Antennas are repaired by the router with metal bridges, never with diodes. The respin is signed off to the same limits as the base, and any miss stays listed with its figure.
+No buffer, diode or resized cell may be added, so every rule is met by the choice of spare and by routing. The base places the launch stage's flag register beside the edit register, and the splice's muxes stand at the adder's end of the repeater chains that carry PENALTY, so the select reaches them within about 150 um through a NAND2, chains of one and three spare inverters and a select INV beside each group of muxes. Free MUX2 spares stand beside the adder for four of the six bits, and the other two stand 120 and 200 um off, so PENALTY bit 5 reaches its two muxes through a pair of inverters. A select with many loads is gated by a MUX2 among them, whose output has the sharpest edge of the spare cells; one with one or two loads by an INV and a NOR2 half way between its driver and its loads, which adds least delay on the best-state search. A 1x spare at ss keeps its output within the 1.0 ns slew limit up to about 70 fF (a NOR2 or XOR2 to about 35 fF), which is why long nets are repeated. A chain starts from the pin of the net nearest its end, and is left out where the free spares would not cut its longest hop by a quarter, since a chain that wanders round taken spares only adds wire. Hold is met by distance: every new flop input comes from another flop through at least one spare and tens of microns of wire, and the config bit crosses between the clocks under the transfer's timing exception like the held word. Antennas are repaired by the router with metal bridges, never with diodes. The respin is signed off to the same limits as the base, and any miss stays listed with its figure.

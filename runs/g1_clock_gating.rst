@@ -68,14 +68,14 @@ Sign-off's power at the workload (run f9, power table by ``scripts/power_table.p
 ===================  ========  ========
 Group (mW)           1.4 (f8)  1.5 (f9)
 ===================  ========  ========
-Clock network        12.57     8.05
+Clock network        12.57     8.08
 Registers            23.15     3.53
-Combinational logic  1.26      1.14
+Combinational logic  1.26      1.12
 Memories             38.63     38.63
 Total                75.60     51.35
 ===================  ========  ========
 
-The total meets the 60 mW aim. The registers fall by 19.62 mW, nearly all in their clock pins, and the clock network by 4.52 mW, since the leaves below a closed copy are still. Run record w1, section Release 1.5, compares the saving by group with its estimate (24.14 mW measured against 24.71 mW estimated, leaves included).
+The total meets the 60 mW aim. The registers fall by 19.62 mW, nearly all in their clock pins, and the clock network by 4.49 mW, since the leaves below a closed copy are still. Run record w1, section Release 1.5, compares the saving by group with its estimate (24.11 mW measured against 24.71 mW estimated, leaves included).
 
 Timing of the enables
 ---------------------
