@@ -88,14 +88,14 @@ The respin's RTL changes are two patches in eco/, applied in order to a copy of 
      - Splice rule
      - Lockout
    * - Cells taken
-     - 6 MUX2, 5 NAND2, 5 INV
-     - 4 scan flops, 7 MUX2, 5 NOR2, 8 NAND2, 7 INV
+     - 6 MUX2, 5 NAND2, 6 INV
+     - 4 scan flops, 10 MUX2, 3 NOR2, 6 NAND2, 5 INV
    * - Use
      - halved penalty at the edit adder, selected by the base's launch-stage flag register
      - CONTROL bit 2, held word, core shadow and field-set copy; quad and edit gates of states 20 and 21; tie bar; read back; repeaters
    * - Nets rerouted by the stage
-     - 34
-     - 69
+     - 37
+     - 64
    * - Equivalence
      - to the RTL with eco/splice_rule.patch
      - to the RTL with both patches

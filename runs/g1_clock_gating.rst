@@ -56,7 +56,7 @@ Proof against release 1.4
 
 The report pairs 7,920 registers, 562 of them under new names: the decoder's levels, the mask's region flags and the reconstructor's mask entries became packed arrays, whose bits the synthesizer numbers flat, because sign-off's reading of the RTL and the mutant miters kept the unpacked arrays, each element on a gate of its own, as memories with several write clocks that neither could map. The gates themselves stand unpaired on both sides. The proof took 41 s on 4 threads.
 
-Its bad case, ``make rtl-equiv-case``, drops from the reconstructor's pipeline gate the term that opens it for pixel_second's first edge after reset, and must give ``Verdict: NOT-EQUIVALENT (exit 1)``. An earlier form of the target proved the synthesized netlist against release 1.4's RTL from a reset with registers free; it passed that copy, since the difference lies in a state that outputs reach only after reset, so the paired proof replaced it. The paired proof also refused a gate whose enable was wider than its registers' old enable wherever the registers lacked their own, even where the difference lay only in idle cycles, so such registers (the decoder's level sums, the store's staging registers) stayed on the free clock or kept their enable.
+Its bad case, ``make rtl-equiv-case``, drops from the reconstructor's pipeline gate the term that opens it for pixel_second's first edge after reset, and must not pass. It gave ``Verdict: NOT-EQUIVALENT (exit 1)`` before the packed arrays, and since then ``Verdict: INCONCLUSIVE (exit 2): unmatched-registers u_rpath.pixel_second_reg:data differs, with registers that no name pairs``. An earlier form of the target proved the synthesized netlist against release 1.4's RTL from a reset with registers free; it passed that copy, since the difference lies in a state that outputs reach only after reset, so the paired proof replaced it. The paired proof also refused a gate whose enable was wider than its registers' old enable wherever the registers lacked their own, even where the difference lay only in idle cycles, so such registers (the decoder's level sums, the store's staging registers) stayed on the free clock or kept their enable.
 
 Each unit was also proved alone while it was gated, with the other units' RTL as in release 1.4, and the whole block at the end. The sign-off's equiv and rtl checks prove the final netlist against the release's own RTL (run f9).
 

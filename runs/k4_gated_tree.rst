@@ -40,29 +40,29 @@ The release keeps k4f's settings (commit 0bb1fe2).
 The release build
 -----------------
 
-The clock check of the release build (run f9), by ``make clock-report``:
+The clock check of the release build (run f9, on its fresh clone), by ``make clock-report``:
 
 .. code-block:: text
 
-   ss_100C_1v60   core_clk        7800       10     2.453     3.015   0.562  u_dec.g_bank[10].metrics[159]$_DFF_PP0_/CLK
-   ff_n40C_1v95   core_clk        7800       10     0.938     1.158   0.220  u_dec.g_bank[10].metrics[159]$_DFF_PP0_/CLK
-   ss_100C_1v60   pin        7810     0.233     0.233   0.250  clock_root_1
-   ss_100C_1v60   root       7810     0.545     0.609   0.650  clock_root
-   ss_100C_1v60   spine      7810     0.497     0.553   0.650  clock_spine_1
-   ss_100C_1v60   column     7810     0.441     0.611   0.750  clock_column_29
-   ss_100C_1v60   tap        7810     0.156     0.649   0.700  u_rpath.u_line1.u_read_data_gate.u_cell
-   ss_100C_1v60   leaf       7810     0.202     0.455   0.700  clock_leaf_744
-   ss_100C_1v60   pad        7810     0.000     0.415   0.850  clock_pad_15
+   ss_100C_1v60   core_clk        7800       10     2.458     3.022   0.564  u_dec.g_bank[9].metrics[149]$_DFF_PP0_/CLK
+   ff_n40C_1v95   core_clk        7800       10     0.942     1.167   0.226  u_dec.g_bank[9].metrics[149]$_DFF_PP0_/CLK
+   ss_100C_1v60   pin        7810     0.232     0.233   0.250  clock_root_1
+   ss_100C_1v60   root       7810     0.555     0.614   0.650  clock_root
+   ss_100C_1v60   spine      7810     0.501     0.555   0.650  clock_spine_1
+   ss_100C_1v60   column     7810     0.437     0.621   0.750  clock_column_0
+   ss_100C_1v60   tap        7810     0.156     0.682   0.700  u_rpath.u_line1.u_read_data_gate.u_cell
+   ss_100C_1v60   leaf       7810     0.202     0.457   0.700  clock_leaf_743
+   ss_100C_1v60   pad        7810     0.000     0.414   0.850  clock_pad_15
    CLOCKS PASS: insertion at most 3.2 ns at the slow corner, skew at most 0.7 ns, every stage within its budget
 
-Each stage's margin under its budget at ss is 17 ps on the pin's stage, 41 ps on the root's, 51 ps on the taps' and copies', and 97 ps or more on the others, against 11 ps on the root's and 22 ps on the copies' in release 1.4. The pin's stage misses the aim of 30 ps. Every gate's enable meets its latch at ss with at least 3.541 ns to spare (a memory gate of the reconstructor's line buffers), and the metric banks' copies with 4.590 ns.
+Each stage's margin under its budget at ss is 17 ps on the pin's stage, 18 ps on the taps' (the read-data gate of the reconstructor's line buffer R1, whose input wire runs from the spine to the memory's edge), 36 ps on the root's and 95 ps or more on the others, against 11 ps on the root's and 22 ps on the copies' in release 1.4. The pin's and the taps' stages miss the aim of 30 ps. A build of the same settings before the ring's copies were held at size (commit 0bb1fe2 with the gated RTL) had 51 ps on the taps' stage and 41 ps on the root's, so these margins move by about 30 ps with the route. Every gate's enable meets its latch at ss with at least 3.855 ns to spare (a memory gate of the reconstructor's line buffers), and the metric banks' copies with 6.038 ns.
 
-The tree script counts 1,300 leaves (1,102 behind gates), 102 register gates with 330 copies at the taps, 74 buffer taps, 30 column drivers, 4 spine drivers and two roots, 184 drivers split at their budgets and 123 pads, and the ring's two gates with 25 copies.
+The tree script counts 1,300 leaves (1,102 behind gates), 102 register gates with 330 copies at the taps, 74 buffer taps, 30 column drivers, 4 spine drivers and two roots, 184 drivers split at their budgets and 123 pads, and the ring's two gates with 25 copies, all of them sdlclkp_4: the tree builder, which builds ring_clk, had sized two ring copies down to sdlclkp_1 until the tree script held them (commit 3693efa).
 
 The density rebuild
 -------------------
 
-``make clock-dense`` rebuilds the base at a placement density of 0.58 against the base's 0.56 and reads it with the clock check. The insertion moved from 3.015 to 2.981 ns at ss (0.034 ns) and the skew from 0.562 to 0.586 ns (0.024 ns), inside the 0.1 ns that the specification allows. In the rebuild, one copy of a metric bank's gate took 0.732 ns on its stage, over the 0.70 ns budget, where the base's worst copy takes 0.649 ns. The split at the placement's estimate (0.5 ns for a copy) leaves a copy whose leaves spread wide short of room when the placement moves, and the check would fail such a rebuild.
+``make clock-dense`` rebuilds the base at a placement density of 0.58 against the base's 0.56 and reads it with the clock check. Against the release build, the insertion moved from 3.022 to 2.981 ns at ss (0.041 ns) and the skew from 0.564 to 0.586 ns (0.022 ns), inside the 0.1 ns that the specification allows. In the rebuild, one copy of a metric bank's gate took 0.732 ns on its stage, over the 0.70 ns budget. The split at the placement's estimate (0.5 ns for a copy) leaves a copy whose leaves spread wide short of room when the placement moves, and the check would fail such a rebuild.
 
 Not done
 --------

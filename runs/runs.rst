@@ -120,9 +120,29 @@ k3f3b  a64822d*  10     sign-off checks  —         —        —         — 
 k3d    2ed3395   10     clock check      —         —        —         —           —      —       —        k3_clock_power
 f8     9eae25b   10     sign-off         +1.221    0        +0.130    36 edges    0      26,153  411,950  f8_release_signoff
 e7     9eae25b   10     respin sign-off  +0.562    0        +0.130    —           0      26,153  411,950  f8_release_signoff
+g1     c3e3758   10     synthesis        —         —        —         —           —      17,598  —        g1_clock_gating
+k4a    030347f*  10     clock tree       —         —        —         —           —      —       —        k4_gated_tree
+k4b    030347f*  10     clock tree       —         —        —         —           —      —       —        k4_gated_tree
+k4c    030347f*  10     clock tree       —         —        —         —           —      —       —        k4_gated_tree
+k4d    030347f*  10     clock tree       —         —        —         —           —      —       —        k4_gated_tree
+k4e    c3e3758*  10     sign-off checks  +1.636    0        +0.059    —           —      —       —        k4_gated_tree
+k4f    0bb1fe2*  10     sign-off checks  +1.951    0        +0.134    —           —      —       —        k4_gated_tree
+k4g    0bb1fe2*  10     clock tree       —         —        —         —           —      —       —        k4_gated_tree
+k4h    0bb1fe2*  10     clock tree       —         —        —         —           —      —       —        k4_gated_tree
+k4i    0bb1fe2*  10     clock tree       —         —        —         —           —      —       —        k4_gated_tree
+t7     4d9fcf3   10     scan check       —         —        —         —           —      —       —        t7_capture_case
+e8a    a5d0235*  10     respin slack     met       0        +0.13     —           —      —       —        e8_respin_rebase
+e8b    a5d0235*  10     respin slack     met       0        +0.13     —           —      —       —        e8_respin_rebase
+e8c    a5d0235*  10     respin slack     met       0        +0.13     —           —      —       —        e8_respin_rebase
+e8d    a5d0235*  10     respin slack     met       0        +0.13     —           —      —       —        e8_respin_rebase
+e8e    a5d0235*  10     respin slack     met       0        +0.13     —           —      —       —        e8_respin_rebase
+e8f    a5d0235*  10     respin slack     met       0        +0.13     —           —      —       —        e8_respin_rebase
+e8g    a5d0235*  10     respin slack     met       0        +0.13     —           —      —       —        e8_respin_rebase
+f9     26fd77c   10     sign-off         +1.822    0        +0.131    —           0      26,206  381,007  f9_release_signoff
+e8     26fd77c   10     respin sign-off  +1.818    0        +0.130    —           0      26,206  381,007  f9_release_signoff, e8
 =====  ========  =====  ===============  ========  =======  ========  ==========  =====  ======  =======  ======================
 
-Runs k3p1 to k3f3b are the clock power trials of release 1.4, judged by the clock check and sign-off's power, and from k3s1 on by sign-off's clocks, electrical and slack checks (their figures are in run record k3); k3d is the release's tree rebuilt at a higher placement density for the clock check alone. Runs k1a to k1g3 are the clock tree's attempts on one placement, judged by the clock check at the placement's estimate or routed (their figures are in the record); k2 is the base rebuilt at a higher placement density for the clock check alone.
+Runs k4a to k4i are the clock tree's trials for the gated registers of release 1.5, and e8a to e8g the respin's cuts on its base, judged by sign-off's electrical, slack and frozen checks (their figures are in run records k4 and e8). Runs k3p1 to k3f3b are the clock power trials of release 1.4, judged by the clock check and sign-off's power, and from k3s1 on by sign-off's clocks, electrical and slack checks (their figures are in run record k3); k3d is the release's tree rebuilt at a higher placement density for the clock check alone. Runs k1a to k1g3 are the clock tree's attempts on one placement, judged by the clock check at the placement's estimate or routed (their figures are in the record); k2 is the base rebuilt at a higher placement density for the clock check alone.
 
 Three studies read the timing of run f2 without a new layout: t1 (worst paths by class, and why the flow's +0.313 ns reads +1.293 ns at sign-off), t2 (the causes of the +0.087 ns hold at ff, a proposed hold margin, and the paths that the respin's spares join) and t3 (slews at the memory pins against the 0.04 ns end of their tables).
 
