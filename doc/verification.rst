@@ -213,6 +213,7 @@ Weaknesses that remain
 * The pin's stage of the clock tree has 17 ps under its 0.25 ns budget at ss, short of the aim of 30 ps; the two roots took the root's stage from 11 to 41 ps but load the pin's port driver with both inputs, and smaller roots put the root's stage over its budget (run record k4). In the density rebuild one metric bank's gate copy took 0.732 ns on its stage, over its 0.70 ns budget, while the insertion and skew moved by 0.034 and 0.024 ns.
 * The respin's own clock check fails by 1 ps: the read-data gate of the reconstructor's line buffer R1 takes 0.701 ns on its tap stage against 0.70 ns, where the base reads 0.682 ns; the respin's rerouted nets change that copy's input wire's neighbours (run record f9).
 * The equivalence checker's own sequential proof of each respin stage's netlist against its patched RTL (``make respin-equiv``) no longer answers with the base's 620 gate copies; it was stopped after 22 minutes on the splice stage, so ``make signoff`` ends with an error there. Sign-off's equiv and rtl checks prove both stages (run record e8).
+* ``make bench-splice``, the sign-off's bench checks on the splice stage's patched copy alone, caught 25 of 30 mutants on the re-based patches, under the bar of 26; its survivors (among them the trace gate's enable stuck open and a best-state bit stuck at 0) are not answered. The splice's copy is not a release configuration, and the respin's patched copy, which holds both changes, passes its mutants.
 * The placement's utilization is 39.9 % against 46 +- 2 %: the clock gates took the enable multiplexers out of 3,479 registers, and the outline is fixed. The floorplan check lists it as an open row (signoff/pending), and the design is not padded.
 * Two row-gap mouths read higher at the placement's global route than in release 1.4 (run record n1, section On the base of release 1.5), and the cause was not traced; the detailed router leaves no violation.
 * A gate stuck open behind registers that keep their own enables changes only power, so neither the bench nor scan can see it, and the capture case checks one capture edge from one pattern, with the memories stubbed (run record t7). No pattern generator runs, so there is no fault coverage figure.
