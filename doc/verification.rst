@@ -69,6 +69,8 @@ The table gives each part's time in the serial run of release 1.4 (1,415 s on a 
      - 194
      - 276
 
+On a fresh clone of abeb78e with an empty HOME, ``make ci`` passed in 1,450 s, over the aim of 20 minutes. The base's mutant proofs took 1,446 s: they now hold the three rows of survivor 30 (about 9 minutes of prover time) and the bench cases of survivors 10 and 24, and two whole sign-off runs loaded the machine (load near 22) during the first half of the run. The other lanes ended within 850 s (ci-gating 501 s, ci-bench 507 s, ci-layout 71 s, ci-bench-respin 333 s, ci-checks 167 s, ci-proofs-respin 350 s). Running read_address_lemma's induction and PDR calls side by side in scripts/mutant_proofs.py would take that proof from about 700 to about 365 s on an idle machine; it was not done for this release.
+
 CI gives the kit, the layout flow and the flow's Python in PDK_ROOT, FLOW_HOME and PYTHON_EXE, and .ci/run stops at once when one of them is missing.
 
 Spare share and cell count
