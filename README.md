@@ -60,7 +60,6 @@ The verification notes give each in full, in their section Weaknesses that remai
 * The sign-off's mutant draw left survivors 10, 24 and 30: the first two are shown at the pins by bench cases, and 30 is proved unobservable only with scan_en held at 0 (run record v5).
 * A gate stuck open behind registers that keep their own enables is invisible to the bench and to scan, and no fault coverage is measured (run record t7).
 * The equivalence checker's own proof of the respin's layout netlists, with 620 gate copies, no longer ends; sign-off's equiv and rtl checks prove both stages (run record e8). The respin's own clock check fails by 1 ps on a tap stage that the base meets with 18 ps.
-* The bench never resolves a synchronizer late, and in the simulator a gated register resets only through an open gate (run record v2, review case R7.6).
 
 ## Building and testing
 
@@ -68,7 +67,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It passed in 24 minutes (1,450 s) on a fresh clone of abeb78e with an empty HOME, over the aim of 20: the base's mutant proofs, with three new rows, took 1,446 s while two sign-off runs loaded the machine; later commits change documents only. What it runs is in the verification notes, section Continuous integration.
+It passed in 24 minutes (1,450 s) on a fresh clone of abeb78e with an empty HOME, over the aim of 20, set by the base's mutant proofs on a loaded machine; later commits change documents only. What it runs is in the verification notes, section Continuous integration.
 
 | Target | Result |
 |---|---|
