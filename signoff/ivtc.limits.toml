@@ -128,9 +128,10 @@ min = 32
 max = 32
 
 # OUTLINE
-# 46% utilization at RTL freeze: 395,807 um2 of cells and taps need 860,450 um2 of free core,
-# which with the macros' 1,898,163 um2 gives a 1.5:1 core of 2,034 x 1,356 um; the bound allows a
-# core margin of up to 9 um (a die of 2,052.6 x 1,377.9 um)
+# 46% utilization at the second RTL freeze (clock gates in the RTL): 351,900 um2 of cells and
+# taps at placement need 765,000 um2 of free core, which with the macros' 1,898,163 um2 gives a
+# 1.5:1 core of 1,998.7 x 1,332.5 um; the bound allows a core margin of up to 9 um (a die of
+# 2,016.7 x 1,350.5 um). At the first freeze (395,807 um2) the bound was 2,830,000 um2.
 [[goal]]
 figure = "die_area_um2"
-max = 2830000
+max = 2723000
