@@ -24,12 +24,13 @@ export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIO
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# A die of 2,048.38 x 1,373.6 um (2,813,655 um2), inside the goal outline, with 4 um of core
-# margin for the pins on the die edge and the memory ties beside it. The width puts
-# utilization within the target; the full 2,051.6 um left it at 43.6 %.
-export CORE_WIDTH ?= 2040
-export CORE_HEIGHT ?= 1362.72
-export CORE_MARGIN ?= 4
+# A die of 1,999.16 x 1,343.68 um (2,686,178 um2) under the goal of 2,723,000 um2. The core height
+# puts both rows' top edges on the global-route grid with a band of 443.64 um, which leaves S
+# 46.14 um for its two channels; the width brings utilization to about 45 %, at 1.49:1. The core
+# margin of 2.72 um at the south and north edges gains a grid step over 5.44 um.
+export CORE_WIDTH ?= 1994.52
+export CORE_HEIGHT ?= 1338.24
+export CORE_MARGIN ?= 2
 export TARGET_UTILIZATION = 46
 export DIE_AREA := $(shell $(PYTHON_EXE) $(PROJECT_FLOW)/outline.py die $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN))
 export CORE_AREA := $(shell $(PYTHON_EXE) $(PROJECT_FLOW)/outline.py core $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN))
@@ -38,18 +39,25 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/macro_place.tcl
 # Keep-out, channels and clearances in um
 export MACRO_KEEPOUT = 5
 export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
-# S's pin channel carried 98 of 180 tracks at 51 um (run a10), which 37.2 um still holds at
-# 75 %. Its back channel needs rows for the pin buffers of R3 above it, and the tap step drops
-# the rows of a channel under about 25 um.
-export CHANNEL_MIN = 35
-export BACK_CHANNEL_MIN = 28
-export ROW_GAP_MIN = 60
+# Rows stop this far above and below a memory. At the full keep-out the tap step left no row in
+# S's channels, and the grid in the row gaps over S lost its only join to the rest (run p5a).
+export ROW_KEEPOUT ?= 2
+# S's two channels share 46.14 um. The pin channel carries S's 68 port-0 pins, R4's 21 and the
+# encoder outputs, the back channel R3's 21 pins, and it must stay under 85 % of its tracks at
+# the placement's global route (runs p5d and p5g).
+export CHANNEL_MIN = 25
+export BACK_CHANNEL_MIN = 15
+export ROW_GAP_MIN = 55
 export WEST_CHANNEL = 40
-export SIDE_CLEARANCE = 14
+# V's write port control faces the south core edge; 11.85 um puts V's top edge a grid step
+# lower than 14 um did, which gives the shelf 6.9 um more
+export SIDE_CLEARANCE = 11.85
 # The read port's control (csb1, clk1 and most of addr1) faces the shelf, so that the read clock
 # gate sits beside its pin; with the write port's control there the slow insertion delay read 3.561 ns
 export V_NORTH_PIN ?= csb1
-export STORE_EAST_CLEARANCE = 30
+# S stands against the east core edge: a strip east of it drew cells whose wires crossed both
+# channels twice, and the row gaps over S's west end open onto the band by the 30 um gained
+export STORE_EAST_CLEARANCE = 0
 # S's channels and V's west channel are soft-blocked, so that only the buffers of the pins and
 # ports stand there, and the row gaps that open onto S's channels as well. Hard blockages cut
 # the rows, which left the memories' outputs no place for a buffer near the pin.

@@ -116,7 +116,9 @@ if {$hard_x0 > $s_x0 - $mouth} {
 }
 channel_blockage $hard_x0 $band_y0 $core_x1 $s_y0
 channel_blockage $hard_x0 $s_y1 $core_x1 $band_y1
-channel_blockage $s_x1 $s_y0 $core_x1 $s_y1
+if {$s_x1 < $core_x1} {
+  channel_blockage $s_x1 $s_y0 $core_x1 $s_y1
+}
 channel_blockage $core_x0 $core_y0 [lindex $::box(V) 0] $v_top
 
 # Row gaps whose mouths open onto S's channels reach the band only through them, so cells
@@ -141,8 +143,30 @@ if {$::env(GAP_BLOCKAGE)} {
 # The DMA ports take the west edge of the shelf above V.
 place_dma_pins [expr {$v_top + $keepout}] [expr {[lindex $::box(R0) 1] - $keepout}]
 
-# Encoder outputs along the band's east edge, beside S and its channels
-spread_pins [ports_matching {enc_out_*}] east [expr {$band_y0 + $keepout}] [expr {$band_y1 - $keepout}]
+# Encoder outputs on the band's east edge. With S against the east edge they take the end of
+# its pin channel, at one and a half tracks a pin, and what does not fit there the end of the
+# back channel, which must stay under 85 % of its tracks.
+set encoder [ports_matching {enc_out_*}]
+if {$s_x1 < $core_x1 - $keepout} {
+  spread_pins $encoder east [expr {$band_y0 + $keepout}] [expr {$band_y1 - $keepout}]
+} else {
+  if {$s_orient == "R0"} {
+    set pin_end [list [expr {$band_y0 + 2}] [expr {$s_y0 - 2}]]
+    set back_end [list [expr {$s_y1 + 2}] [expr {$band_y1 - 2}]]
+  } else {
+    set pin_end [list [expr {$s_y1 + 2}] [expr {$band_y1 - 2}]]
+    set back_end [list [expr {$band_y0 + 2}] [expr {$s_y0 - 2}]]
+  }
+  set pitch [lindex [track_grid $::env(PIN_LAYER_EW) y] 1]
+  set fit [expr {int(([lindex $pin_end 1] - [lindex $pin_end 0]) / (1.5 * $pitch))}]
+  set fit [expr {min($fit, [llength $encoder])}]
+  spread_pins [lrange $encoder 0 [expr {$fit - 1}]] east {*}$pin_end 1.5
+  if {$fit < [llength $encoder]} {
+    spread_pins [lrange $encoder $fit end] east {*}$back_end 1.5
+  }
+  utl::info FLW 913 [format "encoder outputs: %d at the pin channel's end, %d at the back channel's" \
+    $fit [expr {[llength $encoder] - $fit}]]
+}
 
 place_ring_pins [row_gaps [dict get $rows north]]
 

@@ -157,8 +157,8 @@ proc ports_matching {patterns} {
   return [lsort -unique -dictionary $names]
 }
 
-# Spread names evenly over [low, high] along one edge
-proc spread_pins {names edge low high} {
+# Spread names evenly over [low, high] along one edge, at least min_tracks tracks apart
+proc spread_pins {names edge low high {min_tracks 2}} {
   set count [llength $names]
   if {$count == 0} {
     return
@@ -176,7 +176,7 @@ proc spread_pins {names edge low high} {
     set fixed [expr {$edge == "south" ? [um [$die yMin]] : [um [$die yMax]]}]
   }
   set step [expr {($high - $low) / $count}]
-  if {$step < 2 * [lindex $track 1]} {
+  if {$step < $min_tracks * [lindex $track 1]} {
     utl::error FLW 905 [format "%d pins do not fit on the %s edge between %.2f and %.2f um." $count $edge $low $high]
   }
   set index 0
@@ -225,18 +225,22 @@ proc place_dma_pins {low high} {
   }
 }
 
-# Ring ports and ring_clk in the north gap nearest the middle. Where that gap is too narrow
-# for them at two tracks a pin, the outputs go to the next nearest gap.
+# Ring ports and ring_clk in the north gap nearest the middle, two tracks a pin, or down to
+# one and a half where the gap is narrower. Where even that does not fit, the outputs go to
+# the next nearest gap.
 proc place_ring_pins {gaps} {
   set inputs [concat [ports_matching {ring_in_*}] [ports_matching {ring_clk ring_rst_n}]]
   set outputs [ports_matching {ring_out_*}]
   set pitch [lindex [track_grid $::env(PIN_LAYER_NS) x] 1]
   lassign [nearest_to_middle $gaps] x0 x1
-  set needed [expr {2 * $pitch * ([llength $inputs] + [llength $outputs])}]
-  if {$x1 - $x0 - 2 * $::keepout >= $needed} {
-    spread_pins [concat $inputs $outputs] north [expr {$x0 + $::keepout}] [expr {$x1 - $::keepout}]
-    return
+  set count [expr {[llength $inputs] + [llength $outputs]}]
+  foreach tracks {2 1.5} {
+    if {$x1 - $x0 - 2 * $::keepout >= $tracks * $pitch * $count} {
+      spread_pins [concat $inputs $outputs] north [expr {$x0 + $::keepout}] [expr {$x1 - $::keepout}] $tracks
+      return
+    }
   }
+  set needed [expr {1.5 * $pitch * $count}]
   utl::warn FLW 991 [format "Ring pins need %.2f um and the middle north gap gives %.2f; the outputs take the next gap." \
     $needed [expr {$x1 - $x0 - 2 * $::keepout}]]
   spread_pins $inputs north [expr {$x0 + $::keepout}] [expr {$x1 - $::keepout}]

@@ -55,9 +55,10 @@ foreach row [$block getRows] {
 utl::info FLW 930 "Cut $cut rows under [llength $hard] hard blockages."
 
 # TAPS
-# Rows within the keep-out of a memory are cut, so no cell comes nearer than that
+# Rows within the keep-out of a memory are cut, so no cell comes nearer than that. Above and
+# below a memory the keep-out is ROW_KEEPOUT, so that the channels beside S keep their rows.
 tapcell \
   -distance 14 \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -halo_width_x $::env(MACRO_KEEPOUT) \
-  -halo_width_y $::env(MACRO_KEEPOUT)
+  -halo_width_y $::env(ROW_KEEPOUT)

@@ -213,8 +213,9 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def grown(box, margin):
-    return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+def grown(box, margin, margin_y=None):
+    margin_y = margin if margin_y is None else margin_y
+    return (box[0] - margin, box[1] - margin_y, box[2] + margin, box[3] + margin_y)
 
 
 def beside(a, b):
@@ -292,6 +293,7 @@ def check_utilization(failures, design, masters, core, target, tolerance):
 
 def check_memories(failures, design, masters, core, settings):
     keepout = float(settings["MACRO_KEEPOUT"])
+    row_keepout = float(settings.get("ROW_KEEPOUT", keepout))
     slots, boxes = {}, {}
     for name, component in design["components"].items():
         master = masters.get(component["master"])
@@ -382,7 +384,7 @@ def check_memories(failures, design, masters, core, settings):
             continue
         box = oriented_box(component, master)
         for slot, memory in boxes.items():
-            if overlaps(box, grown(memory, keepout - 0.005)):
+            if overlaps(box, grown(memory, keepout - 0.005, row_keepout - 0.005)):
                 intruders[slot].append(name)
         if "tapvpwrvgnd" in component["master"]:
             continue
@@ -392,7 +394,7 @@ def check_memories(failures, design, masters, core, settings):
                 filled[slot] += master["width"] * master["height"]
     for slot in boxes:
         failures.check(f"memories/{slot}/keepout", not intruders[slot],
-                       f"{len(intruders[slot])} cells within {keepout:g} um" +
+                       f"{len(intruders[slot])} cells within {keepout:g} um beside or {row_keepout:g} um above or below" +
                        (f", first {intruders[slot][0]}" if intruders[slot] else ""))
     where = {
         "V": "V's west channel, x {0:.2f} to {2:.2f} and y {1:.2f} to {3:.2f} um".format(*regions["V"][0]),
