@@ -79,9 +79,8 @@ export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 
 # PLACEMENT
-# Cells need 49 % of the area left by the blockages; a target near that spreads the decoder
-# over the row gaps instead of packing their mouths
-export PLACE_DENSITY = 0.53
+# The least density that the placer meets in this outline with the shelf's caps
+export PLACE_DENSITY = 0.62
 # The placer makes room for wires where its global route passes 85 % of the tracks rather than
 # all of them. Over three seeds the global route of the placement then left 13 to 15 gcell edges
 # over instead of 42 to 97 (run n1).
@@ -157,10 +156,11 @@ export CLOCK_SPINE_LEAVES = 400
 # Stage budgets in ns at the slow corner with the placement's wires; a driver over its budget is
 # split. A gate's copy is the weaker driver and has a budget of its own. Its routed stage runs up
 # to 0.25 ns over the estimate, mostly from the edge of the column net that feeds it, so column
-# drivers split at 0.5 ns: at 0.55 and 0.6 ns the copies' routed stage reached 0.69 to 0.71 ns
-# against the clock check's 0.70 ns (run record k3).
+# drivers split early: at 0.55 and 0.6 ns the copies' routed stage reached 0.69 to 0.71 ns
+# against the clock check's 0.70 ns (run record k3), and in the outline of release 1.6 it read
+# 0.709 ns at 0.5 ns, under column nets of up to 49 loads, and 0.633 ns at 0.4 ns (run record k5).
 export CLOCK_SPINE_BUDGET ?= 0.55
-export CLOCK_COLUMN_BUDGET ?= 0.5
+export CLOCK_COLUMN_BUDGET ?= 0.40
 export CLOCK_TAP_BUDGET ?= 0.5
 export CLOCK_GATE_BUDGET ?= 0.5
 export CLOCK_LEAF_BUDGET ?= 0.55

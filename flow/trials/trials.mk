@@ -88,12 +88,12 @@ place-traffic: place-congestion
 	  $(FLOW_REPORTS)/3_place_traffic.txt $(TRIAL_LEFS) --profile
 
 # CLOCK TREE AGAINST PLACEMENT
-# The base rebuilt with a placement density 0.02 over the 0.56 that the placer takes for the base,
+# The base rebuilt with a placement density 0.02 over the 0.62 that the placer takes for the base,
 # as a late netlist change would move its cells, to the clock report; the insertion and skew of
 # the tree should move by at most 0.1 ns. The stages' stamps do not see the density, so the trial
 # starts from an empty folder.
 DENSE_WORK ?= $(abspath build/flow-dense)
-DENSE_PLACE_DENSITY ?= 0.58
+DENSE_PLACE_DENSITY ?= 0.64
 
 .PHONY: clock-dense
 clock-dense:
