@@ -260,59 +260,79 @@ At ss the 12.12 ns period leaves 11.76 ns after setup uncertainty, less 5% derat
 Floorplan
 ---------
 
-Utilization is the placed standard-cell area, taps included and fill and decap excluded, over the core area less the nine macros. The macros take 1.90 mm2: seven 1024x8 at 455.3 x 446.46 um, one 256x32 at 479.78 x 397.5 um and one 512x32 at 683.1 x 416.54 um. The die is at most 2,830,000 um2 at 1.5:1, so the macros take about two thirds of the core, and the logic lives in a band between two rows of macros and in the gaps of those rows.
+Utilization is the placed standard-cell area, taps included and fill and decap excluded, over the core area less the nine macros. The macros take 1.90 mm2: seven 1024x8 at 455.3 x 446.46 um, one 256x32 at 479.78 x 397.5 um and one 512x32 at 683.1 x 416.54 um. The outline was set at the first RTL freeze from 395,807 um2 of cells and taps. The clock gates took the enable multiplexers out, and about 347,000 um2 remain at placement, so the outline at 46 % is a die of at most 2,723,000 um2 at 1.5:1. The macros take about 70 % of the core, and the logic lives in a band between two rows of macros and in the gaps of those rows.
 
 .. code-block:: text
 
-    north  R0 |73| R1 |73| R2 |73| R3                   (pins face south)
-                                   +--- back channel 29.6 ---+
-    west   DMA   shelf |  decoder, mask, recon    |  S 256x32 | enc_out   east
-           +----+      |  band 464.3 um high      +- pin channel 37.2
-    south  | V  | |73| D0 |73| D1 |73| R4                 (pins face north)
+    north  R0 |58| R1 |58| R2 |58| R3                  (pins face south)
+                                   +-- back channel 15.8 --+
+    west   DMA   shelf |  decoder, mask, recon   |  S 256x32  | enc_out east,
+           +----+ 195  |  band 443.6 um high     +-- pin channel 30.3 at its end
+    south  | V  | |57| D0 |57| D1 |57| R4                (pins face north)
        40  |on its side, 683.1 um high|
        um channel
 
-The core is 2,040.1 x 1,362.72 um in a die of 2,048.38 x 1,373.6 um (2,813,655 um2). The core margin is 4.14 um at the west and east edges and 5.44 um at the south and north, which the pins on the die edge and the memories' tie pins beside it need.
+The core is 1,994.56 x 1,338.24 um (1.49:1) in a die of 1,999.16 x 1,343.68 um (2,686,178 um2). The core margin is 2.3 um at the west and east edges and 2.72 um at the south and north, one row, which leaves room for the pins on the die edge; the north row's port-1 tie pins face that margin.
 
 * The north row stands flush with both core ends: R0, R1, R2 and R3, port 0 (their LEF south and west edges) facing the band, R0 mirrored so that its west-edge pins face the first gap.
-* The south row starts 40 um in from the west core edge with V on its side (R90), then D0, D1 and R4 with port 0 facing north; R4 is flush with the east core edge. V's port-0 data face east into the gap to D0, its port-1 data face west into the 40 um channel along the core edge, its read port's control faces the shelf above it and its write port's control faces the south core edge, 16 um away.
-* Both rows share what is left as equal gaps, 72.97 um in the north row and 72.55 um in the south.
-* S stands in the band at its east end, 30 um from the east core edge, with its port-0 pins facing south. Its pin channel is 37.2 um and its back channel, which carries R3's port-0 pins, is 29.6 um. Every memory's top edge is 0.8 um above a line of the 6.9 um global-route grid.
-* The DMA ports are on the west edge of the shelf above V, the encoder outputs on the east edge of the band, the ring pins and ring_clk in the middle north gap, and core_clk, core_rst_n and the test pins in the south gap nearest the middle.
+* The south row starts 40 um in from the west core edge with V on its side (R90), then D0, D1 and R4 with port 0 facing north; R4 is flush with the east core edge. V's port-0 data face east into the gap to D0, its port-1 data face west into the 40 um channel along the core edge, its read port's control faces the shelf above it and its write port's control faces the south core edge, 11.9 um away.
+* Both rows share what is left as equal gaps, 57.79 um in the north row and 57.37 um in the south.
+* S stands in the band against the east core edge with its port-0 pins facing south. Its pin channel is 30.3 um and its back channel, under R3, 15.84 um. Every memory's top edge is 0.8 um above a line of the 6.9 um global-route grid.
+* The DMA ports are on the west edge of the shelf above V, the encoder outputs on the east edge at the end of S's pin channel, the ring pins and ring_clk in the middle north gap, and core_clk, core_rst_n and the test pins in the south gap nearest the middle.
 
-S's channels, the strip east of S and V's west channel are soft blockages, so global placement leaves them to the pins' wires and the buffers beside the pins, and so are the two row gaps that open onto S's channels and the ring pins' gap. Spare groups take no grid site in a hard blockage. The placement density is set at 0.53, since the cells need 49 % of the area that the blockages leave; with the shelf's caps below, the placer raises it to the least it can meet, 0.56. During global placement only, partial blockages hold the shelf above V to 70 % and the strip under the DMA pins west of it to 30 %. Nearly all the shelf's wires join its own cells, which at the block's density filled its tracks; with the caps its middle cut ran at 82.1 % of its tracks at the placement's global route, against 98.6 % without them (run record n1).
+S's channels and V's west channel are soft blockages, so global placement leaves them to the pins' wires and the buffers beside the pins, and so are the two row gaps that open onto S's channels and the ring pins' gap. Rows stop 5 um beside a memory and 2 um above and below it, so that S's channels keep rows for the memories' output buffers and for the supply rails that join the row gaps over S to the rest of the grid. The placer meets no density below 0.62 in this outline, which is the setting. During global placement only, partial blockages hold the shelf above V to 70 % and the strip under the DMA pins west of it to 30 %.
 
-The floorplan is frozen when no channel runs above 85 % of its tracks at the global route of the placement, with a 0.2 adjustment on every layer. On the base of run k1, S's back channel runs at 60.2 % and the shelf above V at 79.4 % across its middle and 61.5 % at its west end. S's pin channel at R4's west end (100 %) and the band-side mouths of the row gaps V|D0, R0|R1 and D0|D1 (133 to 147 %) do not meet the rule; the detailed router clears them with no violation, and they stay open.
+The floorplan is frozen when the shelf and S's back channel run under 85 % of their tracks at the global route of the placement, with a 0.2 adjustment on every layer, and every other channel mouth over 100 % is explained by what crosses it.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
-With the die at the goal, the band is the core height less two rows of 446.46 um and the grid lift of the south row's top edge: 1,362.72 - 892.92 - 4.30 - 1.16 = 464.34 um. S takes 397.5 um of it, which leaves 66.84 um for its two channels on the 6.9 um grid.
+**Outline.** At 46 %, 347,000 um2 of cells and taps need 754,000 um2 of free core, 2,652,000 um2 of core with the macros. The band is the core height less two rows and the grid lifts, and it comes in steps of the 6.9 um grid: both rows' top edges sit 0.8 um above a grid line, so the band is 6.9 k - 446.46 um. A core of 1,332.5 um, the height that 1.5:1 gives at 46 %, leaves a band of 436.74 um and 39.24 um for S's two channels. One more grid step needs a core of at least 1,336.56 um, 492 rows (1,338.24 um) with a south margin of one row, and gives 443.64 um and 46.14 um. We take that height and set the width for about 45 %, 1,994.56 um, so the core stands at 1.49:1; at 1.5:1 (2,007.4 um) utilization read 44.0 %, at the edge of the target (run p5d). The die is 37,000 um2 under the goal.
 
-* The pin channel carries S's 70 port-0 pins and R4's 20. In the base's placement it carried 98 of 180 tracks at 51.0 um (run a10), which 37.2 um holds at about 75 %.
-* The back channel carries R3's 20 port-0 pins and their buffers. The tap step drops the rows of a channel narrower than about 25 um, and without rows R3's outputs have no place for a buffer beside their pins, so the back channel is at least 28 um.
-* V's west channel carries its 32 read-data outputs up to the shelf: 40 um, as for a data edge in the first floorplan. Each output has a buffer beside its pin, since a memory output drives at most 27.56 fF, about 140 um of wire.
-* The row gaps carry each memory's west-edge address and control pins and the ties of its neighbour, and take logic.
+**S's channels.** S takes 397.5 um of the band, and its top edge keeps to the grid, so the 46.14 um split as 30.3 and 15.84 um, or 23.4 and 22.74 um. What must cross the mouth at S's west end, counted from the netlist's connections:
 
-The core width sets utilization. At the full 2,051.6 um that the goal die allows, utilization read 43.6 %, under 46 +- 2 %; at 2,030 um it read 45.1 % and the global route of the placement overflowed 237 gcell edges. The base takes 2,040 um, where it reads 44.8 % with the spares of release 1.1. The floorplan is judged by a global route of the placement with a 0.2 adjustment on every layer: the base's leaves tens of gcell edges over, as the first base did (21), and the detailed router clears them.
+========================  ============================================  ======  ========  ===============
+Channel                   Nets from the pins facing it                  Width   Tracks    Demand (p5g)
+========================  ============================================  ======  ========  ===============
+Pin channel (south)       S's 66 port-0 signals, R4's 19, the 24        30.3    107       116 (108 %)
+                          encoder outputs, three memory clocks
+Back channel (north)      R3's 19 port-0 signals and its read data      15.84   54        43 (80 %)
+========================  ============================================  ======  ========  ===============
+
+Tracks count met1 and met3 across the channel, less the 0.2 adjustment. The four wmask pins of S, R4's and R3's, and the port-1 inputs are tied, each to a tie cell beside its pin. S's and R4's read data, 40 outputs, each need a buffer within about 140 um of wire of the pin, since a memory output drives at most 27.56 fF, so the pin channel needs rows; R3's 8 need the same in the back channel. With the rows' full 5 um keep-out above and below the memories, the tap step left no row in either channel, and the row gaps R2|R3 and D1|R4, which open onto S's channels, lost their only rails to the rest of the grid (run p5a). The pin channel cannot be made wide enough for its demand: at 37.2 um the back channel would be 8.94 um, with no room for R3's buffers. So the pin channel is the wider, it carries the encoder outputs, and it runs over its tracks at its west end (108 %, and 154 % at R4's west end, where the D1|R4 gap's wires join); the back channel carries only R3's traffic.
+
+S stands against the east core edge. With the 30 um strip east of it of release 1.5, the strip drew the encoder's pin buffers and spare groups, whose wires came back through both channels, and the row gaps R2|R3 and D1|R4 opened onto the band by 30 um less (run p5b). The encoder's 24 outputs then have no edge beside S, so they take the east end of the pin channel at 1.5 tracks a pin (1.02 um).
+
+**Shelf.** V's top edge, 11.9 um above the south core edge and lifted to the grid, is 697.7 um, so the shelf above it is 195.24 um, against 215.9 um in release 1.5. V's write port's control, 10 inputs, runs in the 11.9 um under V, with no buffer. The shelf carries the DMA ports' wires east, V's read data from the west channel, and the decoder's cells on the shelf; at its middle 516 of its 688 tracks are used (75.0 %). The figure moves with the placement: at density caps of 55 and 80 % it read 94.0 and 86.6 % and at 70 % 70.8 % to 75.0 % (runs p5f and p5g).
+
+**Gaps.** The gaps carry each memory's west-edge address and control pins (10 for a 1024x8) and the ties of its neighbour, and take logic. At 57.4 to 57.8 um their band-side mouths run at 20 to 85 % of their tracks (run p5g), against 85 to 159 % in release 1.5. The ring pins, 68 in all, stand in the middle north gap at 1.5 tracks a pin (0.69 um). V's west channel stays at 40 um: it carries V's 32 read-data outputs to the shelf, each with a buffer beside its pin.
+
+**Power grid.** met1 rails on every row and met4 straps at a 27.14 um pitch; met5 stays empty for the chip's grid. The memories' supply rings join the straps by 36 stubs. The rows in S's channels carry the rails that join the straps of the row gaps over S.
+
+**Taps and spares.** Taps every 14 um on every row, 9,412 in all. Spare groups of a tie, NAND2, NOR2, INV, MUX2, XOR2 and two scan flops take 3.6 % of the logic area, 119 groups, 2 of them on ring_clk; 80 groups cover every logic cell within 135 um, and the rest go to the decoder, where the late changes land.
+
+**Clock.** core_clk enters in the middle of the D0|D1 gap, at x 997 um on the south edge. Two clkbuf_16 roots beside the pin feed trunks up that gap to the spine, the band's middle line at y 671.1 um, where four spine drivers feed the column drivers, split at 0.4 ns of estimated stage (section Clock tree).
 
 Arrangements at the goal outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Seven 1024x8 (455.3 um wide), S (479.78 um) and V (683.1 um) together are 4,349.98 um wide, against twice the core width. One memory must therefore leave the rows, and the band holds S or V. V in the band needs channels on both data edges, 416.54 + 2 x 40 um, more than the band (run p2). Columns need 2,664 um of core width (run p4). S in the band with V on its side second in the south row (run p3) placed, but the shelf of 202 um above V could not carry the decoder's traffic beside the recon streams (1,165 tracks against 712), and 1,726 gcell edges were over.
+Seven 1024x8 (455.3 um wide), S (479.78 um) and V (683.1 um) together are 4,349.98 um wide, against twice the core width. One memory must therefore leave the rows, and the band holds S or V. V in the band needs channels on both data edges, 416.54 + 2 x 40 um, more than the band (run p2). Columns need 2,664 um of core width (run p4). S in the band with V on its side second in the south row (run p3) placed, but the shelf of 202 um above V could not carry the decoder's traffic beside the recon streams (1,165 tracks against 712), and 1,726 gcell edges were over. Wherever S stands in the band, it stands between two 1024x8 whose port-0 pins face it, so its two channels share the band less S whatever the order of the rows.
 
 ==================================  ================================  =====================================
-Run                                 Arrangement                       Result at the goal outline
+Run                                 Arrangement                       Result
 ==================================  ================================  =====================================
 p2                                  V in the band                     channels of 18 and 23 um, not placed
 p3                                  S in the band, V second in row    placed at 45.6 %, 1,726 gcell edges over
 p4                                  columns                           2,664 um needed, not placed
-a1 to a6                            S in the band, V at the west end  228 edges over, then 5 with channels
-                                                                      kept for the pins
-a10 to a16                          the same, 2,040 um wide           tens of edges over, routed, signed off
+a1 to a16                           S in the band, V at the west end  routed and signed off at 2,040 um wide
+                                                                      (releases 1.1 to 1.5)
+p5a to p5c                          the same at 2,007 x 1,338 um,     no rows in S's channels, then its
+                                    S 30 um from the east edge        channels at 117 to 128 %
+p5d to p5g                          S against the east edge,          back channel 76 to 100 %, shelf 71 to
+                                    1,994.6 x 1,338.2 um              94 %; routed clean with both under 85 %
 ==================================  ================================  =====================================
 
-With V at the west end, the shelf lies under the DMA pins and the decoder keeps the band's whole height. The run records give each step with its figures.
+With V at the west end, the shelf lies under the DMA pins and the decoder keeps the band's whole height. The run records give each step with its figures (run record p5).
 
 Clock tree
 ~~~~~~~~~~
