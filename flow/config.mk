@@ -24,16 +24,21 @@ export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIO
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# A die of 1,999.16 x 1,343.68 um (2,686,178 um2) under the goal of 2,723,000 um2. The core height
-# puts both rows' top edges on the global-route grid with a band of 443.64 um, which leaves S
-# 46.14 um for its two channels; the width brings utilization to about 45 %, at 1.49:1. The core
-# margin of 2.72 um at the south and north edges gains a grid step over 5.44 um.
+# A die of 2,002.84 x 1,349.12 um (2,702,072 um2) under the goal of 2,723,000 um2. The core height
+# puts both rows' top edges on the global-route grid with a band of 450.54 um, which leaves S
+# 53.04 um for its two channels; a band one grid step lower left S's back channel at 80 to 91 %
+# of its tracks (run p5). The width keeps the ring pins in one gap and brings utilization to
+# about 44.4 %, at 1.48:1. The core margin of 2.72 um at the south and north edges gains a grid
+# step over 5.44 um. At the west and east edges it stays 4.14 um: the tie wires of the port-1
+# pins that face those edges (R0's, R3's, R4's and S's) run along the margin to a row, and at
+# 2.3 um one of R0's reached a slew of 1.1 ns.
 export CORE_WIDTH ?= 1994.52
-export CORE_HEIGHT ?= 1338.24
+export CORE_HEIGHT ?= 1343.68
 export CORE_MARGIN ?= 2
+export CORE_MARGIN_X ?= 4
 export TARGET_UTILIZATION = 46
-export DIE_AREA := $(shell $(PYTHON_EXE) $(PROJECT_FLOW)/outline.py die $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN))
-export CORE_AREA := $(shell $(PYTHON_EXE) $(PROJECT_FLOW)/outline.py core $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN))
+export DIE_AREA := $(shell $(PYTHON_EXE) $(PROJECT_FLOW)/outline.py die $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(CORE_MARGIN_X))
+export CORE_AREA := $(shell $(PYTHON_EXE) $(PROJECT_FLOW)/outline.py core $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(CORE_MARGIN_X))
 
 export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/macro_place.tcl
 # Keep-out, channels and clearances in um
@@ -42,11 +47,12 @@ export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
 # Rows stop this far above and below a memory. At the full keep-out the tap step left no row in
 # S's channels, and the grid in the row gaps over S lost its only join to the rest (run p5a).
 export ROW_KEEPOUT ?= 2
-# S's two channels share 46.14 um. The pin channel carries S's 68 port-0 pins, R4's 21 and the
-# encoder outputs, the back channel R3's 21 pins, and it must stay under 85 % of its tracks at
-# the placement's global route (runs p5d and p5g).
+# S's two channels share 53.04 um. The pin channel carries S's 66 port-0 signals, R4's 19 and the
+# encoder outputs, the back channel R3's 19, and the back channel must stay under 85 % of its
+# tracks at the placement's global route, which at 15.84 um it did not (run p5).
 export CHANNEL_MIN = 25
-export BACK_CHANNEL_MIN = 15
+export BACK_CHANNEL_MIN = 20
+export PIN_CHANNEL_ROWS ?= 3
 export ROW_GAP_MIN = 55
 export WEST_CHANNEL = 40
 # V's write port control faces the south core edge; 11.85 um puts V's top edge a grid step
@@ -182,18 +188,21 @@ export CLOCK_PAD_GUARD ?= 0.15
 # TEST PINS
 # scan_en and test_mode are built after the clock tree by flow/test_nets.tcl: a leaf driver for
 # each cluster of at most 40 loads within 100 um, drivers of at most 6 drivers above them, and a
-# buffer beside the pin. Each driver is sized until the slew at its loads is at most 0.35 ns at ss
+# buffer beside the pin. Each driver is sized until the slew at its loads is at most 0.30 ns at ss
 # with the placement's wires. At 0.45 ns, branch nets that the router took round congestion at
-# three times their length reached 1.13 ns, over sign-off's 1.0 ns (run record t6).
+# three times their length reached 1.13 ns, over sign-off's 1.0 ns (run record t6), and at 0.35 ns
+# a branch along S's pin channel reached 1.04 ns in the outline of release 1.6 (run record p5).
 export TEST_NET_LEAF_LOADS = 40
 export TEST_NET_LEAF_SPAN = 100
 export TEST_NET_BRANCH = 6
-export TEST_NET_SLEW = 0.35
+export TEST_NET_SLEW = 0.30
 
 # TIMING REPAIR
 export SETUP_SLACK_MARGIN = 0.05
-# Repair at the placement's estimate with 0.13 ns left +0.098 ns at sign-off's ff corner
-export HOLD_SLACK_MARGIN = 0.15
+# Repair at the placement's estimate with 0.13 ns left +0.098 ns at sign-off's ff corner. In the
+# outline of release 1.6 0.15 ns left +0.039 ns on scan paths under a heavy column net, and 0.22 ns
+# left +0.190 ns (run record p5).
+export HOLD_SLACK_MARGIN = 0.22
 # The flow's wire estimates and the late antenna diodes read slews up to 0.4 ns under sign-off's
 export SLEW_MARGIN = 40
 

@@ -121,6 +121,21 @@ if {$s_x1 < $core_x1} {
 }
 channel_blockage $core_x0 $core_y0 [lindex $::box(V) 0] $v_top
 
+# The pin channel keeps PIN_CHANNEL_ROWS rows beside each memory for the buffers and ties of its
+# pins, and no row between them, so that the cells leave the middle's met1 to the wires along it
+if {$::env(PIN_CHANNEL_ROWS) > 0} {
+  set row_height 2.72
+  lassign [expr {$s_orient == "R0" ? [list $band_y0 $s_y0] : [list $s_y1 $band_y1]}] low high
+  set first [expr {$core_y0 + ceil(($low + $::env(ROW_KEEPOUT) - $core_y0) / $row_height) * $row_height}]
+  set last [expr {$core_y0 + floor(($high - $::env(ROW_KEEPOUT) - $core_y0) / $row_height) * $row_height}]
+  set clear_y0 [expr {$first + $::env(PIN_CHANNEL_ROWS) * $row_height + 0.01}]
+  set clear_y1 [expr {$last - $::env(PIN_CHANNEL_ROWS) * $row_height - 0.01}]
+  if {$clear_y1 > $clear_y0} {
+    odb::dbBlockage_create $block [dbu $s_x0] [dbu $clear_y0] [dbu $core_x1] [dbu $clear_y1]
+    utl::info FLW 914 [format "pin channel clear of rows from y %.2f to %.2f um" $clear_y0 $clear_y1]
+  }
+}
+
 # Row gaps whose mouths open onto S's channels reach the band only through them, so cells
 # placed there would crowd the channels; with GAP_BLOCKAGE they carry wires only. The blockage
 # is soft, since cut rows would take the gap's straps, which the memories' supply joins use.

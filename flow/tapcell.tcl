@@ -9,6 +9,20 @@ foreach blockage [$block getBlockages] {
     lappend hard [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+
+# KEEP-OUTS
+# Rows stop MACRO_KEEPOUT beside a memory and ROW_KEEPOUT above and below it. The rows are cut
+# here rather than by the tap step's halo, which also dropped every row of S's back channel.
+set dbu [$block getDbUnitsPerMicron]
+set keep_x [expr {round($::env(MACRO_KEEPOUT) * $dbu)}]
+set keep_y [expr {round($::env(ROW_KEEPOUT) * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] == "BLOCK"} {
+    set box [$inst getBBox]
+    lappend hard [list [expr {[$box xMin] - $keep_x}] [expr {[$box yMin] - $keep_y}] \
+      [expr {[$box xMax] + $keep_x}] [expr {[$box yMax] + $keep_y}]]
+  }
+}
 set cut 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -52,13 +66,11 @@ foreach row [$block getRows] {
   }
   incr cut
 }
-utl::info FLW 930 "Cut $cut rows under [llength $hard] hard blockages."
+utl::info FLW 930 "Cut $cut rows under [llength $hard] hard blockages and memory keep-outs."
 
 # TAPS
-# Rows within the keep-out of a memory are cut, so no cell comes nearer than that. Above and
-# below a memory the keep-out is ROW_KEEPOUT, so that the channels beside S keep their rows.
 tapcell \
   -distance 14 \
   -tapcell_master $::env(TAP_CELL_NAME) \
-  -halo_width_x $::env(MACRO_KEEPOUT) \
-  -halo_width_y $::env(ROW_KEEPOUT)
+  -halo_width_x 0 \
+  -halo_width_y 0

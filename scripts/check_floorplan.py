@@ -658,7 +658,8 @@ def main():
     failures = Failures(read_pending(args.pending))
     failures.check("inputs", not unknown, "every master has a LEF" + (f", not {unknown[:3]}" if unknown else ""))
 
-    die, core = boxes(float(settings["CORE_WIDTH"]), float(settings["CORE_HEIGHT"]), float(settings["CORE_MARGIN"]))
+    die, core = boxes(float(settings["CORE_WIDTH"]), float(settings["CORE_HEIGHT"]), float(settings["CORE_MARGIN"]),
+                   float(settings.get("CORE_MARGIN_X", settings["CORE_MARGIN"])))
     failures.check("outline/die", all(abs(a - b) < 0.01 for a, b in zip(die, design["die"])),
                    f"die {design['die']}, {die} from the settings")
     check_settings(failures, settings)

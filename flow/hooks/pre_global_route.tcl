@@ -100,12 +100,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A strap in a channel narrower than both cut-backs and a rail keeps no via, so it goes whole
+set shortest [expr {round(2 * $::env(ROW_KEEPOUT) * $dbu)}]
 set new_boxes [dict create]
+set removed 0
 dict for {key trimmed} $straps {
   lassign $key swire x0 y0 x1 y1
   lassign $trimmed type new_x0 new_y0 new_x1 new_y1
   if {$new_y0 == $y0 && $new_y1 == $y1} {
     continue
+  }
+  if {$new_y1 - $new_y0 < $shortest} {
+    set new_y0 $y1
+    set new_y1 $y1
   }
   foreach shape [$swire getWires] {
     if {[$shape xMin] < $x0 || [$shape xMax] > $x1} {
@@ -120,7 +127,11 @@ dict for {key trimmed} $straps {
       odb::dbSBox_destroy $shape
     }
   }
-  odb::dbSBox_create $swire $met4 $x0 $new_y0 $x1 $new_y1 $type
+  if {$new_y1 > $new_y0} {
+    odb::dbSBox_create $swire $met4 $x0 $new_y0 $x1 $new_y1 $type
+  } else {
+    incr removed
+  }
   dict set new_boxes [list $x0 $y0 $x1 $y1] [list $x0 $new_y0 $x1 $new_y1]
 }
 
@@ -135,6 +146,9 @@ foreach name {VDD VSS} {
       if {$layer == $met4 && [dict exists $new_boxes $coords]} {
         set coords [dict get $new_boxes $coords]
         set changed 1
+        if {[lindex $coords 3] <= [lindex $coords 1]} {
+          continue
+        }
       }
       lappend boxes [list $layer {*}$coords]
     }
@@ -151,4 +165,4 @@ foreach name {VDD VSS} {
     $bpin setPlacementStatus $status
   }
 }
-utl::info FLW 980 "Cut back [dict size $new_boxes] straps at memory edges"
+utl::info FLW 980 "Cut back [dict size $new_boxes] straps at memory edges, $removed of them whole"

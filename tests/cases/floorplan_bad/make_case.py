@@ -10,7 +10,8 @@ from check_floorplan import GRID_LIFT, GRID_PITCH, MEMORY_LEF_DIR, ROW_HEIGHT, r
 from outline import SITE_WIDTH, boxes
 
 settings = read_make_settings(os.path.join(ROOT, "flow", "config.mk"))
-die, core = boxes(float(settings["CORE_WIDTH"]), float(settings["CORE_HEIGHT"]), float(settings["CORE_MARGIN"]))
+die, core = boxes(float(settings["CORE_WIDTH"]), float(settings["CORE_HEIGHT"]), float(settings["CORE_MARGIN"]),
+                   float(settings.get("CORE_MARGIN_X", settings["CORE_MARGIN"])))
 keepout = float(settings["MACRO_KEEPOUT"])
 
 masters = {}
