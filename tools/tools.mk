@@ -47,7 +47,8 @@ build/eco/%/synth/ivtc.v: build/eco/%/synth/inputs.sha256 $(MACRO_LIBS)
 # build folder with its inputs one level down.
 EQUIV_DIR = $(shell readlink -m build)/equiv/$(subst /,_,$(patsubst build/%,%,$(basename $(NETLIST))))
 EQUIV_LIBERTY = $(subst $(space),$(comma) ,$(foreach lib,$(notdir $(CELL_LIB) $(MACRO_LIBS)),'in/$(lib)'))
-EQUIV_INPUTS = $(NETLIST) $(RTL) tools/equiv.yaml tools/netlist.py tools/tools.mk
+EQUIV_JOB ?= equiv
+EQUIV_INPUTS = $(NETLIST) $(RTL) tools/$(EQUIV_JOB).yaml tools/netlist.py tools/tools.mk
 EQUIV_SETTINGS = BANDS=$(BANDS) $(CELL_LIB) $(MACRO_LIBS) $(TOOL_VERSIONS) $(wildcard $(SYNTH_DIR)/hints/*)
 
 equiv: $(EQUIV_DIR)/pass
@@ -65,7 +66,7 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256 $(NETLIST) $(MACRO_LIBS)
 	    --remove-port scan_out --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(RTL)
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(@D)/in/ref.findings; then golden_x=dont_care; else golden_x=free; fi; \
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@HINTS@|$(if $(wildcard $(SYNTH_DIR)/hints),'in/hints')|" \
-	    -e "s|@THREADS@|$(THREADS)|" -e "s|@GOLDEN_X@|$$golden_x|" tools/equiv.yaml > $(@D)/job.yaml
+	    -e "s|@THREADS@|$(THREADS)|" -e "s|@GOLDEN_X@|$$golden_x|" tools/$(EQUIV_JOB).yaml > $(@D)/job.yaml
 	cd $(@D) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
 	    grep -h "Verdict" equiv.log; exit $$status
 	touch $@
