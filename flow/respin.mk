@@ -67,7 +67,63 @@ respin-lockout: $(LOCKOUT_RESULTS)/6_final.odb $(RESPIN_WORK)/respin/synth/ivtc.
 	$(call eco_layout,respin,$(LOCKOUT_RESULTS))
 	cp $(RESPIN_WORK)/respin/synth/ivtc.v $(RESPIN_WORK)/respin/layout/ivtc_synth.v
 
-# Each stage's netlist against the RTL with the patches up to it
+# EQUIVALENCE OF THE STAGES
+# Each stage's netlist is proved against the RTL with the patches up to it. With the clock tree's
+# gate copies in the netlist the equivalence checker found no relation between the registers
+# within its budget (run record e9). Each copy, found by the clock step's names, is therefore
+# checked to take its gate's enable, test enable and clock through buffers and inverters of the
+# same parity, and is replaced by a buffer from its gate's output in a copy of the netlist, which
+# the checker proves. The names only pick the gate, so a wrong pick fails the check.
+GATE_COPY_BUFFER = sky130_fd_sc_hd__clkbuf_1
+RESPIN_EQUIV_CASE = build/respin_equiv_case
+
+.PHONY: gate-copies-case respin-equiv-case
+
+# merge_copies: layout netlist, merged netlist
+define merge_copies
+	mkdir -p $(dir $(2))
+	python3 scripts/gate_copies.py $(1) --buffer $(GATE_COPY_BUFFER) --out $(2) | tee $(basename $(2)).copies.txt
+endef
+
+# stage_equiv: merged netlist, stage
+define stage_equiv
+	$(MAKE) --no-print-directory equiv EQUIV_JOB=equiv_merged NETLIST=$(1) RTL="$$(echo $(RESPIN_WORK)/$(2)/rtl/*.sv)"
+endef
+
 respin-equiv: respin-layout eco-splice eco-respin
-	$(MAKE) --no-print-directory equiv NETLIST=$(RESPIN_WORK)/splice/layout/ivtc.v RTL="$$(echo $(RESPIN_WORK)/splice/rtl/*.sv)"
-	$(MAKE) --no-print-directory equiv NETLIST=$(RESPIN_WORK)/respin/layout/ivtc.v RTL="$$(echo $(RESPIN_WORK)/respin/rtl/*.sv)"
+	$(call merge_copies,$(RESPIN_WORK)/splice/layout/ivtc.v,$(RESPIN_WORK)/splice/equiv/ivtc.v)
+	$(call stage_equiv,$(RESPIN_WORK)/splice/equiv/ivtc.v,splice)
+	$(call merge_copies,$(RESPIN_WORK)/respin/layout/ivtc.v,$(RESPIN_WORK)/respin/equiv/ivtc.v)
+	$(call stage_equiv,$(RESPIN_WORK)/respin/equiv/ivtc.v,respin)
+
+# The copy check must fail on its case with exactly the planted copies, and write no netlist
+GATE_COPIES_CASE = tests/cases/gate_copies_bad
+gate-copies-case:
+	rm -rf build/gate_copies_case
+	mkdir -p build/gate_copies_case
+	! python3 scripts/gate_copies.py $(GATE_COPIES_CASE)/netlist.v --out build/gate_copies_case/ivtc.v \
+	  > build/gate_copies_case/check.log
+	cat build/gate_copies_case/check.log
+	sed -n 's/^FAIL \([^:]*\):.*/\1/p' build/gate_copies_case/check.log | LC_ALL=C sort | diff - $(GATE_COPIES_CASE)/expected.txt
+	grep -q "of which 2 match their gate" build/gate_copies_case/check.log
+	test ! -e build/gate_copies_case/ivtc.v
+
+# The splice stage's netlist with the D inputs of two status registers swapped must be found
+# NOT-EQUIVALENT, and with its first gate copy on another gate's enable it must stop at the copy
+# check. The two bits reset to 1 and 0 and load again while the core is held, so a ring read
+# shows the swap within a few edges. Faults that show only after the status handshake or in
+# the core ended with no answer (run record e9).
+respin-equiv-case: respin-layout eco-splice
+	rm -rf $(RESPIN_EQUIV_CASE)
+	mkdir -p $(RESPIN_EQUIV_CASE)/register $(RESPIN_EQUIV_CASE)/copy
+	python3 tests/cases/respin_equiv/rewire.py $(RESPIN_WORK)/splice/layout/ivtc.v $(RESPIN_EQUIV_CASE)/register/layout.v \
+	  --swap "u_ring.active_band_height[2]" "u_ring.active_band_height[3]"
+	$(call merge_copies,$(RESPIN_EQUIV_CASE)/register/layout.v,$(RESPIN_EQUIV_CASE)/register/ivtc.v)
+	! $(call stage_equiv,$(RESPIN_EQUIV_CASE)/register/ivtc.v,splice) > $(RESPIN_EQUIV_CASE)/register/equiv.log 2>&1
+	grep "Verdict: NOT-EQUIVALENT" $(RESPIN_EQUIV_CASE)/register/equiv.log
+	python3 tests/cases/respin_equiv/rewire.py $(RESPIN_WORK)/splice/layout/ivtc.v $(RESPIN_EQUIV_CASE)/copy/layout.v \
+	  --copy-enable
+	! python3 scripts/gate_copies.py $(RESPIN_EQUIV_CASE)/copy/layout.v --out $(RESPIN_EQUIV_CASE)/copy/ivtc.v \
+	  > $(RESPIN_EQUIV_CASE)/copy/check.log
+	grep "^FAIL .*: copy of .*: GATE from" $(RESPIN_EQUIV_CASE)/copy/check.log
+	test ! -e $(RESPIN_EQUIV_CASE)/copy/ivtc.v
