@@ -5,7 +5,8 @@ Reads the placement's DEF and the global route's guides (one net name, then a bl
 "x0 y0 x1 y1 layer" lines in parentheses) and counts, at each cut, the guides on layers of the
 cut's routing direction that cross it. A cut is a line across a stretch of the band: the shelf
 above a memory that stands on its side, and the west mouths of the channels beside the memory
-in the band. Each crossing net gets one class:
+in the band, and the band-side mouths of the row gaps between the memories of a row. Each
+crossing net gets one class:
 
   clock          drives or reaches a register or memory clock pin
   scan           reaches a scan data or scan enable pin, or a scan or test port
@@ -19,10 +20,16 @@ in the band. Each crossing net gets one class:
 Cells that synthesis left without a unit name take the unit that most of their neighbours
 have, over nets of at most 16 pins, repeated until nothing changes.
 
-Usage: traffic.py DEF GUIDES REPORT [--profile]
+Usage: traffic.py DEF GUIDES REPORT [LEF ...] [--profile] [--near=UM] [--ends]
 The report lists each cut with its capacity (tracks of its direction across it, less the 0.2
 adjustment of the channel report) and its demand by class and by unit, then, with --profile,
-the band's west-to-east demand at every 6.9 um along x.
+the band's west-to-east demand at every 6.9 um along x. A gap mouth's capacity counts the DEF's
+tracks, as the channel report does, so that both give the same figure. Its through traffic is
+the part of its guides that reach more than a gcell into both the gap and the band.
+With --near, each gap mouth also gets the cells within that distance of it, by unit and by kind,
+and the largest groups of registers in the gap.
+With --ends, it gets its through traffic by the register group at the gap's end of each net,
+found through the unnamed cells and buffers that stand in the gap.
 """
 
 import collections
@@ -50,6 +57,10 @@ RESET_PINS = {"RESET_B", "SET_B"}
 # Output pins of the cells that the design uses (sky130_fd_sc_hd)
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "HI", "LO", "SUM", "COUT", "GCLK", "dout0", "dout1"}
 NEIGHBOUR_LIMIT = 16
+# Memories side by side at most this far apart form a row gap, as in the channel report
+GAP_REACH = 150.0
+SEQUENTIAL = re.compile(r"__(s?e?dfx|s?dfr|s?dfs|sedf|dlclkp|conb)")
+REPAIR_NAMES = re.compile(r"(rebuffer|load_slew|max_cap|split|wire|input|output)\d+$")
 
 
 def unescape(name):
@@ -81,6 +92,18 @@ def read_def(path):
         connections = [(unescape(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)]
         nets[unescape(name)] = connections
     return units, components, pins, nets
+
+
+def read_tracks(path):
+    """Track origins in um of each layer's vertical (X) and horizontal (Y) grid."""
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    tracks = {}
+    for axis, start, count, step, layer in re.findall(
+            r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+(\S+)", text, re.M):
+        origins = [(int(start) + index * int(step)) / units for index in range(int(count))]
+        tracks[(layer, axis)] = origins
+    return tracks
 
 
 def read_macro_sizes(lef_paths):
@@ -191,6 +214,43 @@ def tracks(layer_direction, low, high):
     return total
 
 
+def grid_tracks(grid, layer_direction, low, high):
+    """Capacity from the DEF's track grid, as the channel report counts it."""
+    axis = "X" if layer_direction == "vertical" else "Y"
+    total = 0
+    for layer, (direction, pitch) in LAYERS.items():
+        if direction != layer_direction:
+            continue
+        if (layer, axis) not in grid:
+            return tracks(layer_direction, low, high)
+        count = sum(1 for origin in grid[(layer, axis)] if low <= origin <= high)
+        total += int(count * (1 - ADJUSTMENT))
+    return total
+
+
+def group_of(name):
+    """Register group: the instance name without bit indices or the synthesis suffix."""
+    name = re.sub(r"\$.*", "", name)
+    name = re.sub(r"\[\d+\]", "[]", name)
+    if name.startswith(("spare_", "_")) or REPAIR_NAMES.match(name):
+        return re.sub(r"\d+", "N", name)
+    return name
+
+
+def kind_of(name, master):
+    if name.startswith("spare_"):
+        return "spare"
+    if REPAIR_NAMES.match(name):
+        return "repair buffer"
+    if "dlclkp" in master:
+        return "clock gate"
+    if "conb" in master:
+        return "tie"
+    if SEQUENTIAL.search(master):
+        return "register"
+    return "logic"
+
+
 def crossings(guides, cut):
     """Guides of the cut's direction that cross it; cut = (kind, position, low, high)."""
     kind, position, low, high = cut
@@ -206,6 +266,74 @@ def crossings(guides, cut):
     return count
 
 
+def report_near(report, components, unit, sizes, cut, gap, distance):
+    kind, position, low, high = cut
+    gap_x0, gap_y0, gap_x1, gap_y1 = gap
+    by_unit = collections.Counter()
+    by_kind = collections.Counter()
+    in_gap = collections.Counter()
+    for name, (master, location) in components.items():
+        if location is None or master in sizes or master.endswith("tapvpwrvgnd_1"):
+            continue
+        x, y, orient = location
+        if low - distance <= x <= high + distance and abs(y - position) <= distance:
+            by_unit[UNIT_NAMES.get(unit[name], "no unit")] += 1
+            by_kind[kind_of(name, master)] += 1
+        if gap_x0 <= x <= gap_x1 and gap_y0 <= y <= gap_y1 and kind_of(name, master) in ("register", "clock gate"):
+            in_gap[group_of(name)] += 1
+    report.write("  cells within %.0f um: %d, by unit\n" % (distance, sum(by_unit.values())))
+    for name, count in sorted(by_unit.items(), key=lambda item: (-item[1], item[0])):
+        report.write("    %-34s %5d\n" % (name, count))
+    report.write("  by kind\n")
+    for name, count in sorted(by_kind.items(), key=lambda item: (-item[1], item[0])):
+        report.write("    %-34s %5d\n" % (name, count))
+    report.write("  registers and clock gates in the gap: %d, largest groups\n" % sum(in_gap.values()))
+    for name, count in sorted(in_gap.items(), key=lambda item: (-item[1], item[0]))[:15]:
+        report.write("    %-50s %5d\n" % (name, count))
+
+
+def report_ends(report, components, nets, macros, gap, neighbours, through):
+    gap_x0, gap_y0, gap_x1, gap_y1 = gap
+    outputs = collections.defaultdict(list)
+    inputs = collections.defaultdict(list)
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            if inst != "PIN":
+                (outputs if pin in OUTPUT_PINS else inputs)[inst].append(net)
+
+    def in_gap(inst):
+        location = components[inst][1]
+        return location is not None and gap_x0 <= location[0] <= gap_x1 and gap_y0 <= location[1] <= gap_y1
+
+    by_group = collections.Counter()
+    for net, count in through.items():
+        ends = collections.Counter()
+        seen = set()
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in nets.get(current, []):
+                if inst in macros:
+                    if macros[inst] in neighbours:
+                        ends["memory " + macros[inst]] += 1
+                elif inst != "PIN" and in_gap(inst):
+                    if SEQUENTIAL.search(components[inst][0]) or inst.startswith("spare_"):
+                        ends[group_of(inst)] += 1
+                    else:
+                        pending += inputs[inst] + outputs[inst]
+        if ends:
+            best = max(sorted(ends), key=lambda key: ends[key])
+            by_group[best] += count
+        else:
+            by_group["no end in the gap"] += count
+    report.write("  through traffic by the register group at the gap's end\n")
+    for name, count in sorted(by_group.items(), key=lambda item: (-item[1], item[0])):
+        report.write("    %-50s %5d\n" % (name, count))
+
+
 def main():
     arguments = [argument for argument in sys.argv[1:] if not argument.startswith("--")]
     if len(arguments) < 3:
@@ -213,6 +341,7 @@ def main():
     def_path, guide_path, report_path = arguments[:3]
     lefs = arguments[3:]
     units, components, pins, nets = read_def(def_path)
+    grid = read_tracks(def_path)
     sizes = read_macro_sizes(lefs)
     guides = read_guides(guide_path, units)
     if not guides:
@@ -266,6 +395,32 @@ def main():
             cuts.append(("shelf above %s, middle" % label, ("x", (x0 + x1) / 2, y1, boxes[above][1])))
             cuts.append(("shelf above %s, west end" % label, ("x", x0 + 0.01, y1, boxes[above][1])))
 
+    # Row gaps and their band-side mouths. The band lies between the rows of memories that
+    # stand upright (wider than high).
+    upright = [box for box in boxes.values() if box[2] - box[0] > box[3] - box[1]]
+    mouths = []
+    if upright:
+        lowest = min(box[1] for box in upright)
+        highest = max(box[3] for box in upright)
+        band_low = max(box[3] for box in upright if box[1] < lowest + 50)
+        band_high = min(box[1] for box in upright if box[3] > highest - 50)
+        for left, (lx0, ly0, lx1, ly1) in sorted(boxes.items()):
+            for right, (rx0, ry0, rx1, ry1) in sorted(boxes.items()):
+                y0, y1 = max(ly0, ry0), min(ly1, ry1)
+                if y1 <= y0 or rx0 < lx1 or rx0 - lx1 > GAP_REACH:
+                    continue
+                if any(other not in (left, right) and ox0 < rx0 and ox1 > lx1 and oy0 < y1 and oy1 > y0
+                       for other, (ox0, oy0, ox1, oy1) in boxes.items()):
+                    continue
+                if y1 <= band_low + 1:
+                    side, position = "north", y1
+                elif y0 >= band_high - 1:
+                    side, position = "south", y0
+                else:
+                    continue
+                mouths.append(("%s|%s gap, %s mouth" % (left, right, side), ("y", position, lx1, rx0),
+                               (lx1, y0, rx0, y1), (left, right)))
+
     net_guides = guides
     results = []
     class_of = {}
@@ -282,6 +437,29 @@ def main():
                 by_class[class_of.get(net, "unassigned")] += count
         results.append((title, cut, capacity, by_class))
 
+    gcell = min(min(x1 - x0, y1 - y0) for net_guide in guides.values()
+                for x0, y0, x1, y1, layer in net_guide if x1 > x0 and y1 > y0)
+    near = None
+    for argument in sys.argv[1:]:
+        if argument.startswith("--near="):
+            near = float(argument.split("=", 1)[1])
+    mouth_results = []
+    for title, cut, gap, neighbours in mouths:
+        kind, position, low, high = cut
+        capacity = grid_tracks(grid, "vertical", low, high)
+        by_class = collections.Counter()
+        through = collections.Counter()
+        for net, net_guide in net_guides.items():
+            count = crossings(net_guide, cut)
+            if count:
+                by_class[class_of.get(net, "unassigned")] += count
+            reach = sum(1 for x0, y0, x1, y1, layer in net_guide
+                        if layer in LAYERS and LAYERS[layer][0] == "vertical" and x0 < high and x1 > low
+                        and y0 < position - gcell and y1 > position + gcell)
+            if reach:
+                through[net] = reach
+        mouth_results.append((title, cut, gap, neighbours, capacity, by_class, through))
+
     with open(report_path, "w") as report:
         report.write("Traffic at the narrow places of %s (guides from %s)\n\n" % (def_path, guide_path))
         unknown = sum(1 for name in components if unit[name] is None and components[name][0] not in sizes
@@ -296,13 +474,22 @@ def main():
             for name, count in by_class.most_common():
                 report.write("  %-36s %5d  %5.1f %%\n" % (name, count, 100.0 * count / max(1, capacity)))
             report.write("\n")
+        if mouth_results:
+            report.write("Band-side mouths of the row gaps, guides of vertical layers (gcell %.1f um)\n\n" % gcell)
+        for title, cut, gap, neighbours, capacity, by_class, through in mouth_results:
+            kind, position, low, high = cut
+            demand = sum(by_class.values())
+            report.write("%s: y = %.1f um, %.1f to %.1f um (%.1f um)\n" % (title, position, low, high, high - low))
+            report.write("  demand %d of %d tracks, %.1f %%\n" % (demand, capacity, 100.0 * demand / max(1, capacity)))
+            report.write("  through traffic %d tracks\n" % sum(through.values()))
+            for name, count in by_class.most_common():
+                report.write("  %-36s %5d  %5.1f %%\n" % (name, count, 100.0 * count / max(1, capacity)))
+            if near is not None:
+                report_near(report, components, unit, sizes, cut, gap, near)
+            if "--ends" in sys.argv:
+                report_ends(report, components, nets, macros, gap, neighbours, through)
+            report.write("\n")
         if "--profile" in sys.argv:
-            # The band lies between the rows of memories that stand upright (wider than high)
-            upright = [box for box in boxes.values() if box[2] - box[0] > box[3] - box[1]]
-            lowest = min(box[1] for box in upright)
-            highest = max(box[3] for box in upright)
-            band_low = max(box[3] for box in upright if box[1] < lowest + 50)
-            band_high = min(box[1] for box in upright if box[3] > highest - 50)
             report.write("West-to-east demand across the band (%.1f to %.1f um) every 6.9 um\n" % (band_low, band_high))
             report.write("%8s %7s %8s %6s  %s\n" % ("x", "demand", "capacity", "usage", "largest classes"))
             xmax = max(box[2] for box in boxes.values())

@@ -80,12 +80,12 @@ outline-trial-traffic: outline-trial-channels
 	python3 flow/trials/traffic.py $(TRIAL_RESULTS)/3_place.def $(TRIAL_REPORTS)/3_place.guide \
 	  $(TRIAL_REPORTS)/3_place_traffic.txt $(TRIAL_LEFS) --profile
 
-# Traffic at the shelf and S's channel mouths of the base's placement, from the guides of
-# make place-congestion
+# Traffic at the shelf, S's channel mouths and the row gaps' mouths of the base's placement,
+# from the guides of make place-congestion, with the cells within 60 um of each gap mouth
 .PHONY: place-traffic
 place-traffic: place-congestion
 	python3 flow/trials/traffic.py $(FLOW_RESULTS)/3_place.def $(FLOW_REPORTS)/3_place.guide \
-	  $(FLOW_REPORTS)/3_place_traffic.txt $(TRIAL_LEFS) --profile
+	  $(FLOW_REPORTS)/3_place_traffic.txt $(TRIAL_LEFS) --profile --near=60 --ends
 
 # CLOCK TREE AGAINST PLACEMENT
 # The base rebuilt with a placement density 0.02 over the 0.56 that the placer takes for the base,
