@@ -218,3 +218,100 @@ S's pin channel, S's west end        90.8 %           76.3 %
 ===================================  ===============  ===============
 
 The gap R1|R2's north mouth reads 91.1 %, and no other place over 85 % is new. The shelf falls by 9 points and S's pin channel by 3, but S's back channel rises by 9 points, still under the freeze rule, and the band-side mouths of the gaps R0|R1 and D0|D1 by about 20 points each. Those two mouths hold the wires from the decoder's west half to the memories R0, R1, D0 and D1 and the trunk's gap. The nets that cross them are mostly repair buffers' and unnamed nets, and we did not trace what moved them; the clock gates' output nets are not in the placement's global route. The detailed router of run f9 leaves no violation.
+
+Cause of the mouths' rise in release 1.5
+----------------------------------------
+
+We placed release 1.4 (commit 9eae25b, run n4) and release 1.5 (commit 26fd77c, run n5) again with ``make place-traffic``, at the flow's seed and at the global placement seeds 2 and 3, given as for n0 to n3. Run n5d is release 1.5 with ``PLACE_DENSITY=0.56`` on make's command line, at the same three seeds. At the flow's seed both releases repeat the channel report's figures of the two sections above exactly. Every placement was then read by the traffic report of commit f0661d8, which cuts the band-side mouth of every row gap. Its demand and capacity there equal the channel report's. With ``--near=60 --ends`` it also lists the cells near each mouth, the registers in the gap, and the register group at the gap's end of each net that passes the mouth.
+
+=======  =======  ===========  ===========  ===========  ============  ============
+Run      Release  R0|R1        D0|D1        V|D0         S's back      Over (edges
+                  south mouth  north mouth  north mouth  channel       / tracks)
+=======  =======  ===========  ===========  ===========  ============  ============
+n4       1.4      137.9 %      139.7 %      145.5 %      61.2 %        36 / 37
+n4s2     1.4      149.5 %      151.9 %      149.7 %      76.7 %        178 / 195
+n4s3     1.4      137.4 %      133.3 %      160.3 %      64.1 %        64 / 65
+n5       1.5      158.9 %      159.3 %      140.7 %      69.9 %        367 / 476
+n5s2     1.5      134.7 %      161.4 %      124.9 %      52.4 %        284 / 337
+n5s3     1.5      134.2 %      161.4 %      137.0 %      64.1 %        187 / 191
+n5d      1.5      171.6 %      157.7 %      155.6 %      60.2 %        69 / 69
+n5ds2    1.5      181.1 %      147.6 %      164.6 %      57.3 %        136 / 152
+n5ds3    1.5      169.5 %      153.4 %      174.6 %      53.4 %        222 / 265
+=======  =======  ===========  ===========  ===========  ============  ============
+
+The mouths are those of the channel report (FLW-0960), and the back channel is the traffic report's "S above, west mouth". Over counts the gcell edges of the placement's global route over the adjusted capacity (GRT-9010).
+
+Only the D0|D1 mouth moves with the release. It reads 159.3 to 161.4 % on every seed of release 1.5 against 133.3 to 151.9 % on release 1.4. The R0|R1 mouth and S's back channel read high in n5 alone, and n5s2 and n5s3 put both under every seed of release 1.4. Their rise of 21 and 9 points in the sections above is therefore the placement's spread between seeds, not a change of the release.
+
+The D0|D1 gap holds another stage of the decoder in each release. In n4 to n4s3 the gap holds the column sums (128 band_sum and 123 to 125 total_sum registers, all 32 level_sum registers and their adders), and the levels stage stands in the band at the mouth, with 4 to 8 of its 198 level registers in the gap. In n5 to n5s3 the gap holds the levels stage with its 11 level gates (140 to 198 of the 198 level registers), and in n5 and n5s2 also 63 and 50 registers of the metric banks. The sums stand east of the gap, nearer S, with 5, 22 and 125 of their 288 registers left in it. The traffic report of n4 and n5 at the mouth:
+
+.. code-block:: text
+
+   D0|D1 gap, north mouth: y = 456.2 um, 988.5 to 1061.1 um (72.5 um)       (n4)
+     demand 264 of 189 tracks, 139.7 %
+     through traffic 69 tracks
+     registers and clock gates in the gap: 314, largest groups
+       u_dec.band_sum[][]                                   128
+       u_dec.total_sum[][]                                  125
+       u_dec.level_sum[]                                     32
+       u_dec.level_ca[][]                                     8
+
+   D0|D1 gap, north mouth: y = 456.2 um, 988.5 to 1061.1 um (72.5 um)       (n5)
+     demand 301 of 189 tracks, 159.3 %
+     through traffic 108 tracks
+     registers and clock gates in the gap: 350, largest groups
+       u_dec.level_cb[]                                      66
+       u_dec.level_r[]                                       66
+       u_dec.level_ca[]                                      65
+       u_dec.g_bank[].metrics[]                              63
+       u_dec.g_levels[].u_level_gate.u_cell                  11
+
+The mouth's line at y 456.2 um lies 0.8 um inside a gcell row (455.4 to 462.3 um), so the figure counts every vertical guide of that row as well as guides that reach only into the gap or only into the band. These make 193 to 229 of the mouth's tracks in both releases. The rise is carried by the through traffic, the guides that reach more than a gcell (6.9 um) into both the gap and the band. The sums reached the band mostly over S's read data. The levels reach it over the branch metrics that feed the add-compare-select stage (acs_bm_a, acs_bm_b and acs_bm_r, 18 bits), the trellis index that selects a trellis's levels, and the clock nets of their gates.
+
+==============================  =====  =====  =====  =====  =====  =====
+Tracks at the D0|D1 mouth       n4     n4s2   n4s3   n5     n5s2   n5s3
+==============================  =====  =====  =====  =====  =====  =====
+decoder                         173    191    135    147    188    199
+clock                           17     18     24     37     42     29
+scan                            26     27     37     32     32     28
+front end                       17     12     13     35     11     17
+decoder-front end               5      1      5      19     0      0
+memory D0 and D1                10     16     17     22     17     6
+accumulator, alone or mixed     13     19     13     2      1      24
+reset                           3      2      1      5      12     0
+other                           0      1      7      2      2      2
+all classes                     264    287    252    301    305    305
+through traffic                 69     58     56     108    90     87
+ending at the column sums       38     34     38     1      3      12
+ending at the levels            6      3      2      48     49     53
+ending at the metric banks      0      0      1      25     9      0
+ending at D0's and D1's pins    12     12     8      12     13     9
+ending at spares, other         3      2      1      3      2      3
+with no end in the gap          10     7      6      19     14     10
+==============================  =====  =====  =====  =====  =====  =====
+
+The classes are the traffic report's. A net's end is the register group that it reaches in the gap through unnamed cells and buffers. The column sums are band_sum, total_sum and level_sum with the registers that bring in S's read data. The levels are level_ca, level_cb and level_r with q_value, q_partial and the branch-metric registers (read_bm and acs_bm). The metric banks are the registers of g_bank.
+
+The netlist differs at this stage as follows. In release 1.5 the 18 level registers of each trellis share a clock net of 19 pins from their own gate, where in release 1.4 they hung on core_clk (5,621 pins at placement) and each register took its enable through its own pin. The two kinds of sum got a gate each as well (129 and 132 pins), where release 1.4's hung on core_clk. We did not test whether these nets draw the levels into the gap and the sums out of it, so why the placer swaps the two stages remains open.
+
+These were ruled out:
+
+* The floorplan. The memories' places, orientations and gaps are the same (FLW-0910 to FLW-0912). The scripts and settings up to the placement differ only in a report of the test pins' nets, and the clock tree's changes act after the placement.
+* The placement density. Release 1.4's cells need 55.7 % of the free area (GPL-0019), so the placer raised the target of 0.53 to 0.56, while release 1.5's need 49.3 % and keep 0.53. At 0.56 (n5d to n5ds3) the levels still take the D0|D1 gap (149 to 198 of their 198 registers) and its mouth reads 147.6 to 157.7 %. The R0|R1 and V|D0 mouths rise to 169.5 to 181.1 % and 155.6 to 174.6 %, since a target over the need packs the mouths.
+* The memories' own pins. The through traffic that ends at D0's and D1's pins is 8 to 12 tracks in release 1.4 and 9 to 13 in release 1.5.
+* The scan chains. The scan class at the mouth reads 26 to 37 tracks against 28 to 32. The chains are stitched by location after global placement, so they follow the cells.
+* The spare groups. Release 1.5 places 120 groups against 134 and 135 (FLW-0942), because its logic area is smaller, and 1 to 3 tracks of the through traffic end at a spare in both releases.
+* Crowding at the mouth. The cells within 60 um of it number 508 to 557 in release 1.4 and 448 to 538 in release 1.5.
+
+The clock class at the mouth reads 29 to 42 tracks in release 1.5 against 17 to 24. It follows the stage in the gap, since release 1.4's sums hung on core_clk and release 1.5's levels and banks hang on their gates. Note that the gates' output nets are in the placement's global route after all. The guides hold, for example, _00280_ from u_dec.g_bank[0].u_gate.u_cell with its 193 pins.
+
+At the R0|R1 mouth the through traffic ends at the recon control's queue entries (60 to 66 mask_entry registers stand in the gap in release 1.5), the recon path and the metric banks in both releases, and reads 120 to 124 tracks against 129 to 142. The global route of release 1.5's placements leaves 187 to 367 gcell edges over against 36 to 178, most of them vertical edges in the R0|R1 gap by the congestion report. That rise was not traced.
+
+For a redrawn floorplan this means:
+
+* The open row gaps (V|D0, R0|R1 and D0|D1) hold whichever stage of the decoder global placement puts there, and a change of the netlist can swap the stages with no change of the floorplan. A stage that reaches the band over one bus suits a gap. At the D0|D1 mouth the column sums cost 34 to 38 through tracks and the levels 48 to 53.
+* The gaps should therefore be assigned. A region for the column sums in the D0|D1 gap is one way, and soft blockages like those of the gaps that open onto S's channels are another, with the band sized for the cells that leave the gaps.
+* Most of a band-side mouth's figure does not pass the mouth. At D0|D1 the guides that do not reach through take 193 to 229 tracks against a capacity of 189, and they hardly change with what the gap holds. The gaps should be judged by their through traffic as well, or the mouth cut at a gcell boundary.
+* Each floorplan should be judged over three seeds, since one seed moved the R0|R1 mouth by 24 points (n5 against n5s2 and n5s3), and the placement density kept at the cells' need.
+
+Unchecked: why global placement swaps the stages, and whether the gates' clock nets are the reason. Nothing was taken past the placement's global route, so the clock tree, which rebuilds the gates' nets, the detailed route and the sign-off of these placements were not run. A cell counts as in the gap by its origin.
