@@ -140,21 +140,18 @@ e8f    a5d0235*  10     respin slack     met       0        +0.13     —       
 e8g    a5d0235*  10     respin slack     met       0        +0.13     —           —      —       —        e8_respin_rebase
 f9     26fd77c   10     sign-off         +1.822    0        +0.131    —           0      26,206  381,007  f9_release_signoff
 e8     26fd77c   10     respin sign-off  +1.818    0        +0.130    —           0      26,206  381,007  f9_release_signoff, e8
-<<<<<<< HEAD
 e9     7e77c9b   10     respin proof     —         —        —         —           —      —       —        e9_respin_proof
-=====  ========  =====  ===============  ========  =======  ========  ==========  =====  ======  =======  ======================
-
-Run e9 is the equivalence checker's proof of both respin stages on their layout netlists, with the clock tree's gate copies merged into their gates (run record e9).
-
-Runs k4a to k4i are the clock tree's trials for the gated registers of release 1.5, and e8a to e8g the respin's cuts on its base, judged by sign-off's electrical, slack and frozen checks (their figures are in run records k4 and e8). Runs k3p1 to k3f3b are the clock power trials of release 1.4, judged by the clock check and sign-off's power, and from k3s1 on by sign-off's clocks, electrical and slack checks (their figures are in run record k3); k3d is the release's tree rebuilt at a higher placement density for the clock check alone. Runs k1a to k1g3 are the clock tree's attempts on one placement, judged by the clock check at the placement's estimate or routed (their figures are in the record); k2 is the base rebuilt at a higher placement density for the clock check alone.
-=======
 n4     9eae25b   10     global route     +0.250    0        —         36 edges    —      23,939  394,423  n1 to n3
 n5     26fd77c   10     global route     +1.583    0        —         367 edges   —      22,764  351,860  n1 to n3
 n5d    26fd77c   10     global route     +1.650    0        —         69 edges    —      22,618  350,562  n1 to n3
 =====  ========  =====  ===============  ========  =======  ========  ==========  =====  ======  =======  ======================
 
-Runs n4 and n5 place releases 1.4 and 1.5 again at the flow's seed, and n5d places release 1.5 at a placement density of 0.56. Their runs at seeds 2 and 3 are in run record n1 to n3. Runs k4a to k4i are the clock tree's trials for the gated registers of release 1.5, and e8a to e8g the respin's cuts on its base, judged by sign-off's electrical, slack and frozen checks (their figures are in run records k4 and e8). Runs k3p1 to k3f3b are the clock power trials of release 1.4, judged by the clock check and sign-off's power, and from k3s1 on by sign-off's clocks, electrical and slack checks (their figures are in run record k3); k3d is the release's tree rebuilt at a higher placement density for the clock check alone. Runs k1a to k1g3 are the clock tree's attempts on one placement, judged by the clock check at the placement's estimate or routed (their figures are in the record); k2 is the base rebuilt at a higher placement density for the clock check alone.
->>>>>>> mouth16
+Run e9 is the equivalence checker's proof of both respin stages on their layout netlists, with the clock tree's gate copies merged into their gates (run record e9).
+
+Runs n4 and n5 place releases 1.4 and 1.5 again at the flow's seed, and n5d places release 1.5 at a placement density of 0.56. Their runs at seeds 2 and 3 are in run record n1 to n3.
+
+Runs k4a to k4i are the clock tree's trials for the gated registers of release 1.5, and e8a to e8g the respin's cuts on its base, judged by sign-off's electrical, slack and frozen checks (their figures are in run records k4 and e8). Runs k3p1 to k3f3b are the clock power trials of release 1.4, judged by the clock check and sign-off's power, and from k3s1 on by sign-off's clocks, electrical and slack checks (their figures are in run record k3); k3d is the release's tree rebuilt at a higher placement density for the clock check alone. Runs k1a to k1g3 are the clock tree's attempts on one placement, judged by the clock check at the placement's estimate or routed (their figures are in the record); k2 is the base rebuilt at a higher placement density for the clock check alone.
+
 
 Three studies read the timing of run f2 without a new layout: t1 (worst paths by class, and why the flow's +0.313 ns reads +1.293 ns at sign-off), t2 (the causes of the +0.087 ns hold at ff, a proposed hold margin, and the paths that the respin's spares join) and t3 (slews at the memory pins against the 0.04 ns end of their tables).
 
