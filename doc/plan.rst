@@ -265,53 +265,53 @@ Utilization is the placed standard-cell area, taps included and fill and decap e
 .. code-block:: text
 
     north  R0 |58| R1 |58| R2 |58| R3                  (pins face south)
-                                   +-- back channel 15.8 --+
+                                   +-- back channel 22.7 --+
     west   DMA   shelf |  decoder, mask, recon   |  S 256x32  | enc_out east,
-           +----+ 195  |  band 443.6 um high     +-- pin channel 30.3 at its end
+           +----+ 202  |  band 450.5 um high     +-- pin channel 30.3 at its end
     south  | V  | |57| D0 |57| D1 |57| R4                (pins face north)
        40  |on its side, 683.1 um high|
        um channel
 
-The core is 1,994.56 x 1,338.24 um (1.49:1) in a die of 1,999.16 x 1,343.68 um (2,686,178 um2). The core margin is 2.3 um at the west and east edges and 2.72 um at the south and north, one row, which leaves room for the pins on the die edge; the north row's port-1 tie pins face that margin.
+The core is 1,994.56 x 1,343.68 um (1.48:1) in a die of 2,002.84 x 1,349.12 um (2,702,072 um2). The core margin is 2.72 um, one row, at the south and north edges and 4.14 um at the west and east, where the tie wires of the memories' port-1 pins that face the core edge run along the margin to a row.
 
 * The north row stands flush with both core ends: R0, R1, R2 and R3, port 0 (their LEF south and west edges) facing the band, R0 mirrored so that its west-edge pins face the first gap.
-* The south row starts 40 um in from the west core edge with V on its side (R90), then D0, D1 and R4 with port 0 facing north; R4 is flush with the east core edge. V's port-0 data face east into the gap to D0, its port-1 data face west into the 40 um channel along the core edge, its read port's control faces the shelf above it and its write port's control faces the south core edge, 11.9 um away.
+* The south row starts 40 um in from the west core edge with V on its side (R90), then D0, D1 and R4 with port 0 facing north; R4 is flush with the east core edge. V's port-0 data face east into the gap to D0, its port-1 data face west into the 40 um channel along the core edge, most of its read port's control faces the shelf above it, and its write port's control faces the south core edge, 11.9 um away.
 * Both rows share what is left as equal gaps, 57.79 um in the north row and 57.37 um in the south.
-* S stands in the band against the east core edge with its port-0 pins facing south. Its pin channel is 30.3 um and its back channel, under R3, 15.84 um. Every memory's top edge is 0.8 um above a line of the 6.9 um global-route grid.
-* The DMA ports are on the west edge of the shelf above V, the encoder outputs on the east edge at the end of S's pin channel, the ring pins and ring_clk in the middle north gap, and core_clk, core_rst_n and the test pins in the south gap nearest the middle.
+* S stands in the band against the east core edge with its port-0 pins facing south. Its pin channel is 30.3 um and its back channel, under R3, 22.74 um. Every memory's top edge is 0.8 um above a line of the 6.9 um global-route grid.
+* The DMA ports are on the west edge of the shelf above V, the encoder's 24 ports on the east edge at the end of S's pin channel, the ring pins and ring_clk in the middle north gap, and core_clk, core_rst_n and the test pins in the south gap nearest the middle.
 
-S's channels and V's west channel are soft blockages, so global placement leaves them to the pins' wires and the buffers beside the pins, and so are the two row gaps that open onto S's channels and the ring pins' gap. Rows stop 5 um beside a memory and 2 um above and below it, so that S's channels keep rows for the memories' output buffers and for the supply rails that join the row gaps over S to the rest of the grid. The placer meets no density below 0.62 in this outline, which is the setting. During global placement only, partial blockages hold the shelf above V to 70 % and the strip under the DMA pins west of it to 30 %.
+S's channels and V's west channel are soft blockages, so global placement leaves them to the pins' wires and the buffers beside the pins, and so are the two row gaps that open onto S's channels and the ring pins' gap. The middle 8.1 um of S's pin channel has no row, so that cells leave its met1 to the wires along it, and three rows beside each memory hold the buffers and ties of its pins. Rows stop 5 um beside a memory and 2 um above and below it; they are cut before the tap step, whose own keep-out dropped every row of the back channel. The placer meets no density below 0.62 in this outline, which is the setting. During global placement only, partial blockages hold the shelf above V to 70 % and the strip under the DMA pins west of it to 30 %.
 
-The floorplan is frozen when the shelf and S's back channel run under 85 % of their tracks at the global route of the placement, with a 0.2 adjustment on every layer, and every other channel mouth over 100 % is explained by what crosses it.
+The floorplan is frozen when the shelf and S's back channel run under 85 % of their tracks at the global route of the placement, with a 0.2 adjustment on every layer and the tracks counted as in releases 1.3 to 1.5, and every other mouth over 100 % is explained by what crosses it. The detailed route then must end with no violation, and sign-off's electrical check must pass.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
-**Outline.** At 46 %, 347,000 um2 of cells and taps need 754,000 um2 of free core, 2,652,000 um2 of core with the macros. The band is the core height less two rows and the grid lifts, and it comes in steps of the 6.9 um grid: both rows' top edges sit 0.8 um above a grid line, so the band is 6.9 k - 446.46 um. A core of 1,332.5 um, the height that 1.5:1 gives at 46 %, leaves a band of 436.74 um and 39.24 um for S's two channels. One more grid step needs a core of at least 1,336.56 um, 492 rows (1,338.24 um) with a south margin of one row, and gives 443.64 um and 46.14 um. We take that height and set the width for about 45 %, 1,994.56 um, so the core stands at 1.49:1; at 1.5:1 (2,007.4 um) utilization read 44.0 %, at the edge of the target (run p5d). The die is 37,000 um2 under the goal.
+**Outline.** At 46 %, 347,000 um2 of cells and taps need 754,000 um2 of free core, 2,652,000 um2 of core with the macros. The band is the core height less two rows and the grid lifts, and it comes in steps of the 6.9 um grid: both rows' top edges sit 0.8 um above a grid line, so the band is 6.9 k - 446.46 um. A core of 1,332.5 um, the height that 1.5:1 gives at 46 %, leaves a band of 436.74 um and 39.24 um for S's two channels. The next step, 443.64 um and 46.14 um, left S's back channel at 80 to 91 % of its tracks (run p5). We take one step more, a band of 450.54 um and 53.04 um for S, with a core of 494 rows (1,343.68 um) and a south margin of one row. The width is the least that keeps the ring pins in one north gap at 1.5 tracks a pin, 1,994.56 um, so the core stands at 1.48:1 and utilization at 44.4 %, inside 46 +- 2 %. The die is 21,000 um2 under the goal.
 
-**S's channels.** S takes 397.5 um of the band, and its top edge keeps to the grid, so the 46.14 um split as 30.3 and 15.84 um, or 23.4 and 22.74 um. What must cross the mouth at S's west end, counted from the netlist's connections:
+**S's channels.** S takes 397.5 um of the band, and its top edge keeps to the grid, so the 53.04 um split as 30.3 and 22.74 um, or 37.2 and 15.84 um. What must cross the mouth at S's west end, counted from the netlist's connections:
 
 ========================  ============================================  ======  ========  ===============
-Channel                   Nets from the pins facing it                  Width   Tracks    Demand (p5g)
+Channel                   Nets from the pins facing it                  Width   Tracks    Demand (p5m)
 ========================  ============================================  ======  ========  ===============
-Pin channel (south)       S's 66 port-0 signals, R4's 19, the 24        30.3    107       116 (108 %)
-                          encoder outputs, three memory clocks
-Back channel (north)      R3's 19 port-0 signals and its read data      15.84   54        43 (80 %)
+Pin channel (south)       S's 66 port-0 signals (clk0, addr0[0],        30.3    107       102 (96 %)
+                          32 din, 32 dout), R4's 19, the encoder's 24
+Back channel (north)      R3's 19 port-0 signals and its read data      22.74   79        66 (85 %)
 ========================  ============================================  ======  ========  ===============
 
-Tracks count met1 and met3 across the channel, less the 0.2 adjustment. The four wmask pins of S, R4's and R3's, and the port-1 inputs are tied, each to a tie cell beside its pin. S's and R4's read data, 40 outputs, each need a buffer within about 140 um of wire of the pin, since a memory output drives at most 27.56 fF, so the pin channel needs rows; R3's 8 need the same in the back channel. With the rows' full 5 um keep-out above and below the memories, the tap step left no row in either channel, and the row gaps R2|R3 and D1|R4, which open onto S's channels, lost their only rails to the rest of the grid (run p5a). The pin channel cannot be made wide enough for its demand: at 37.2 um the back channel would be 8.94 um, with no room for R3's buffers. So the pin channel is the wider, it carries the encoder outputs, and it runs over its tracks at its west end (108 %, and 154 % at R4's west end, where the D1|R4 gap's wires join); the back channel carries only R3's traffic.
+Tracks count met1 and met3 across the channel, less the 0.2 adjustment; the row rails and the straps' via stacks take some of them, which the count leaves out. S's four wmask pins, R4's and R3's wmask0, and the port-1 inputs are tied. S's and R4's read data, 40 outputs, each need a buffer within about 140 um of wire of the pin, since a memory output drives at most 27.56 fF, so the pin channel needs rows; R3's 8 need the same in the back channel, where at 15.84 um the buffers stood outside the channel and R3's outputs drove 48 to 53 fF (run p5). The pin channel carries the encoder's outputs and runs near its tracks at its west end (96 %) and over them at R4's west end (116 %), where the D1|R4 gap's wires join; the back channel carries only R3's traffic.
 
-S stands against the east core edge. With the 30 um strip east of it of release 1.5, the strip drew the encoder's pin buffers and spare groups, whose wires came back through both channels, and the row gaps R2|R3 and D1|R4 opened onto the band by 30 um less (run p5b). The encoder's 24 outputs then have no edge beside S, so they take the east end of the pin channel at 1.5 tracks a pin (1.02 um).
+S stands against the east core edge. With the 30 um strip east of it of release 1.5, the strip drew the encoder's pin buffers and spare groups, whose wires came back through both channels, and the row gaps R2|R3 and D1|R4 opened onto the band by 30 um less (run p5). The encoder's 24 ports then have no edge beside S, so they take the east end of the pin channel at 1.5 tracks a pin (1.02 um).
 
-**Shelf.** V's top edge, 11.9 um above the south core edge and lifted to the grid, is 697.7 um, so the shelf above it is 195.24 um, against 215.9 um in release 1.5. V's write port's control, 10 inputs, runs in the 11.9 um under V, with no buffer. The shelf carries the DMA ports' wires east, V's read data from the west channel, and the decoder's cells on the shelf; at its middle 516 of its 688 tracks are used (75.0 %). The figure moves with the placement: at density caps of 55 and 80 % it read 94.0 and 86.6 % and at 70 % 70.8 % to 75.0 % (runs p5f and p5g).
+**Shelf.** V's top edge, 11.9 um above the south core edge and lifted to the grid, is 697.7 um, so the shelf above it is 202.14 um, against 215.9 um in release 1.5. V's write port's control, 10 inputs, runs in the 11.9 um under V. The shelf carries the DMA ports' wires east, V's read data from the west channel, and the decoder's cells on the shelf; at its middle 513 of its 712 tracks are used (72.1 %). The figure moves with the placement: one grid step lower, at density caps of 55 and 80 %, it read 94.0 and 86.6 %, and at 70 % 70.8 to 76.7 % (run p5).
 
-**Gaps.** The gaps carry each memory's west-edge address and control pins (10 for a 1024x8) and the ties of its neighbour, and take logic. At 57.4 to 57.8 um their band-side mouths run at 20 to 85 % of their tracks (run p5g), against 85 to 159 % in release 1.5. The ring pins, 68 in all, stand in the middle north gap at 1.5 tracks a pin (0.69 um). V's west channel stays at 40 um: it carries V's 32 read-data outputs to the shelf, each with a buffer beside its pin.
+**Gaps.** The gaps carry each memory's west-edge address and control pins (10 for a 1024x8) and the ties of its neighbour, and take logic. At 57.4 to 57.8 um their band-side mouths run at 17 to 73 % of their tracks (run p5), against 85 to 159 % in release 1.5, whose rise at the D0|D1 mouth came from the decoder's levels stage taking that gap (run record n1). The ring pins, 68 in all, stand in the middle north gap at 1.5 tracks a pin (0.69 um). V's west channel stays at 40 um: it carries V's 32 read-data outputs to the shelf, each with a buffer beside its pin.
 
-**Power grid.** met1 rails on every row and met4 straps at a 27.14 um pitch; met5 stays empty for the chip's grid. The memories' supply rings join the straps by 36 stubs. The rows in S's channels carry the rails that join the straps of the row gaps over S.
+**Power grid.** met1 rails on every row and met4 straps at a 27.14 um pitch; met5 stays empty for the chip's grid. The memories' supply rings join the straps by 36 stubs. The rows in S's channels carry the rails that join the straps of the row gaps over S. A strap cut back at both memory edges of a channel to under 4 um keeps no via and is removed whole.
 
-**Taps and spares.** Taps every 14 um on every row, 9,412 in all. Spare groups of a tie, NAND2, NOR2, INV, MUX2, XOR2 and two scan flops take 3.6 % of the logic area, 119 groups, 2 of them on ring_clk; 80 groups cover every logic cell within 135 um, and the rest go to the decoder, where the late changes land.
+**Taps and spares.** Taps every 14 um on every row, 9,765 in all. Spare groups of a tie, NAND2, NOR2, INV, MUX2, XOR2 and two scan flops take 3.6 % of the logic area, 118 groups, 3 of them on ring_clk; 82 groups cover every logic cell within 135 um, channels included, and the rest go to the decoder, where the late changes land.
 
-**Clock.** core_clk enters in the middle of the D0|D1 gap, at x 997 um on the south edge. Two clkbuf_16 roots beside the pin feed trunks up that gap to the spine, the band's middle line at y 671.1 um, where four spine drivers feed the column drivers, split at 0.4 ns of estimated stage (section Clock tree).
+**Clock.** core_clk enters in the middle of the D0|D1 gap, at x 998.9 um on the south edge. Two clkbuf_16 roots beside the pin feed trunks up that gap to the spine, the band's middle line at y 674.6 um, where four spine drivers feed the column drivers, split at 0.4 ns of estimated stage (section Clock tree).
 
 Arrangements at the goal outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -327,9 +327,13 @@ p4                                  columns                           2,664 um n
 a1 to a16                           S in the band, V at the west end  routed and signed off at 2,040 um wide
                                                                       (releases 1.1 to 1.5)
 p5a to p5c                          the same at 2,007 x 1,338 um,     no rows in S's channels, then its
-                                    S 30 um from the east edge        channels at 117 to 128 %
-p5d to p5g                          S against the east edge,          back channel 76 to 100 %, shelf 71 to
-                                    1,994.6 x 1,338.2 um              94 %; routed clean with both under 85 %
+                                    S 30 um from the east edge, then  channels at 117 to 128 %, then the
+                                    against it                        back channel at 78 %
+p5d to p5k                          S against the east edge, band     back channel 76 to 100 %, shelf 71 to
+                                    443.64 um, 1,994.6 to 2,007.4 um  94 %; routed clean, but detoured nets
+                                    wide                              broke sign-off's slew and capacitance
+p5l, p5m                            band 450.54 um, 1,994.6 x         back channel 84.6 %, shelf 72.1 %;
+                                    1,343.7 um                        routed clean, slack and electrical pass
 ==================================  ================================  =====================================
 
 With V at the west end, the shelf lies under the DMA pins and the decoder keeps the band's whole height. The run records give each step with its figures (run record p5).

@@ -624,6 +624,14 @@ proc eco_inverter_chain {net point reach name {invert 0} {buffer 0}} {
       }
     }
     if {![info exists cost($last,$invert)]} {
+      # With no free spare near the way, a net that needs no inversion goes direct
+      if {!$invert} {
+        if {$buffer && $nearest > $reach * $dbu} {
+          return [eco_mux_buffer $net [list $x0 $y0] $name]
+        }
+        utl::info FLW 943 [format "%s: direct over %.0f um, no free spare on the way" $name [expr {$nearest / double($dbu)}]]
+        return $net
+      }
       utl::error FLW 944 "No chain of free inverting spares reaches the point for $name."
     }
     if {$pass == "bottleneck"} {
