@@ -534,6 +534,76 @@ Release 1.5 puts 96 % of the functional core_clk registers behind gates written 
      - None. The integration notes state that the tester changes scan_en while the test clock is high.
      - ``make scan-enable-check`` (run f9)
 
+Review of the outline at 46 %
+-----------------------------
+
+Release 1.6 redraws the floorplan for the outline that 46 % gives at the second RTL freeze, a die of at most 2,723,000 um2 (specification, section Floorplan). The plan was read from the requirements and the specification alone, with the memories' LEF and Liberty views and the cell library at hand, before the layout was released. The reading took the first form of the plan, with a band of 443.64 um and S's channels of 30.3 and 15.84 um; rows R8.1 and R8.5 led to the band of 450.54 um. Each finding is a row, with what was changed or why nothing was, and what covers it. Runs are named as in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R8.1
+     - The track counts leave out the row rails that the plan puts in S's channels and on the shelf, and the straps' via stacks. Counted with them, the back channel of 15.84 um ran at 88 % and the shelf of 195.24 um at 89.5 %, against the freeze rule of 85 %, and the figures moved by up to 20 points between placements.
+     - serious
+     - The band was taken one grid step higher: the back channel is 22.74 um (84.6 % on the traffic report's count) and the shelf 202.14 um (72.1 %). The freeze rule keeps the count of releases 1.3 to 1.5, so that figures compare across releases, and the routed layout is the judge: no router violation, and sign-off's electrical and slack checks. Counted with the rails, the back channel is still near its tracks, and this is listed as a weakness.
+     - the traffic report and the channel report (run p5m), the detailed route and sign-off's electrical check (run f10)
+   * - R8.2
+     - The pin channel's demand was under-counted, with three memory clocks that do not face it (only S's clk0 does), and the rule for mouths over 100 % has no number. At R4's west end the channel reads about 50 nets more than at S's.
+     - serious
+     - The table gives S's 66 signals, R4's 19 and the encoder's 24, and the channel now reads 96 % at S's mouth and 116 % at R4's west end. The middle 8.1 um of the pin channel holds no row, so that its met1 carries the wires along it; before that, detours of up to 1,597 um of wire in it broke sign-off's slew limit on S's read data (run p5i). A mouth over 100 % is accepted only with a clean detailed route and sign-off's electrical check passing.
+     - the channel report (run p5m), the detailed route and sign-off's electrical check (run f10)
+   * - R8.3
+     - A pin placer rounds a spacing up to whole tracks, so the encoder's 24 ports at 1.02 um and the ring's 68 pins at 0.69 um would not fit their stretches.
+     - no fault
+     - None. The floorplan script places each pin by itself on a track at the given spacing, with no pin placer, and fails where the pins do not fit. The floorplan check finds every port on its edge and stretch.
+     - the floorplan check (``make check-floorplan``, run p5m)
+   * - R8.4
+     - Tie pins of unused memory ports face the core edges, where a 2.3 um margin has room for a few wires and no row, so their tie wires run up to 400 um along the margin.
+     - serious
+     - Seen in run p5j: one of R0's port-1 tie inputs, facing the west core edge, reached a slew of 1.105 ns. The core margin at the west and east edges is back to 4.14 um, and the north and south margin of 2.72 um keeps the short ties of the address pins there.
+     - sign-off's electrical check (runs p5k to p5m, f10)
+   * - R8.5
+     - S's channels need spare groups of their own for the reach rule, and their scan and clock nets add to the back channel's count after the placement's route; R3's output buffers need rows that the narrow back channel did not have.
+     - serious
+     - The rows of S's channels are now cut by the floorplan step with 2 um above and below each memory, so the back channel keeps three rows, and it is 22.74 um. At 15.84 um the tap step had dropped its rows and R3's outputs drove 48 to 53 fF against 27.56 fF (run p5h). The spare check holds every logic cell, channels included, within 150 um of a group.
+     - the floorplan check's spare reach and sign-off's electrical check (runs p5m, f10)
+   * - R8.6
+     - The encoder's port registers cannot stand beside their pins while S's pin channel is a soft blockage.
+     - minor
+     - None. The encoder's outputs are registered in the reconstructor, and their wires run the pin channel with buffers placed by repair; the port budgets are met.
+     - sign-off's slack check with the port budgets (run f10)
+   * - R8.7
+     - The row gaps over S join the rest of the grid only through the rails of S's channels, a resistance of a few ohms, and the plan names neither the IR source model nor the block's share of the 3 %.
+     - minor
+     - None in the grid. Sign-off's IR check reads every rail with the block's straps as sources; the figure is in the release table.
+     - sign-off's IR check (run f10)
+   * - R8.8
+     - The clock pin's stage depends on the driving cell that the constraints give the port, which the plan did not name.
+     - minor
+     - The constraints set a buf_2 on every input, core_clk included, and the roots stand within 10 um of the pin. The pin's stage keeps 22 ps under its budget of 0.25 ns, short of the 30 ps aim, which is listed as a weakness.
+     - the clock check (runs k5, f10)
+   * - R8.9
+     - Figures in the clock and power sections were release 1.5's (the spine at y 688.4 um, the pin at x 1,020.5 um, the sink table, the stage table), and some counts disagreed.
+     - minor
+     - The sections were brought up to release 1.6's figures.
+     - this revision of the specification
+   * - R8.10
+     - Some of V's read-port control pins face the west channel and the east gap rather than the shelf, and V's write-port address pins stand 155 to 190 um from the nearest row.
+     - minor
+     - The specification says that most of the read port's control faces the shelf. The memory inputs are driven by buffers beside their pins, whose reach the spare check covers.
+     - the floorplan check and sign-off's electrical check (run f10)
+   * - R8.11
+     - 44.4 % at 1.48:1 misses the requirement's 46 % at 1.5:1.
+     - minor
+     - Kept: both within the floorplan check's bounds (46 +- 2 %, 1.5:1 within 2 %), and the specification derives why the band needs the extra grid step. The README gives both figures.
+     - the floorplan check (run p5m)
+
 Found in verification
 ---------------------
 

@@ -144,7 +144,29 @@ e9     7e77c9b   10     respin proof     —         —        —         — 
 n4     9eae25b   10     global route     +0.250    0        —         36 edges    —      23,939  394,423  n1 to n3
 n5     26fd77c   10     global route     +1.583    0        —         367 edges   —      22,764  351,860  n1 to n3
 n5d    26fd77c   10     global route     +1.650    0        —         69 edges    —      22,618  350,562  n1 to n3
+p5a    5d1ee23*  10     floorplan        —         —        —         —           —      —       —        p5_outline
+p5b    5d1ee23*  10     global route     —         —        —         —           —      —       —        p5_outline
+p5c    5d1ee23*  10     global route     —         —        —         —           —      —       —        p5_outline
+p5d    5d1ee23*  10     GDS              +1.22     0        —         —           0      —       346,785  p5_outline
+p5e    5d1ee23*  10     global route     —         —        —         —           —      —       —        p5_outline
+p5f    5d1ee23*  10     global route     —         —        —         —           —      —       —        p5_outline
+p5g    5d1ee23   10     GDS              +1.80     0        —         —           0      —       347,125  p5_outline
+k5a    5d1ee23   10     clock check      —         —        —         —           0      —       —        k5_stage_margins
+k5b    5d1ee23*  10     clock check      —         —        —         —           0      —       —        k5_stage_margins
+k5c    5d1ee23*  10     clock check      —         —        —         —           0      —       —        k5_stage_margins
+k5d    5d1ee23*  10     clock check      —         —        —         —           0      —       —        k5_stage_margins
+k5e    5d1ee23*  10     clock check      —         —        —         —           0      —       —        k5_stage_margins
+k5f    dcd7867   10     clock check      —         —        —         —           0      —       —        k5_stage_margins
+k5g    5d1ee23*  10     clock check      —         —        —         —           0      —       —        k5_stage_margins
+p5h    dcd7867   10     sign-off slack   +1.963    0        +0.137    —           0      —       —        p5_outline
+p5i    dcd7867*  10     sign-off slack   +1.982    0        +0.133    —           0      —       347,416  p5_outline
+p5j    dcd7867*  10     sign-off slack   +1.921    0        +0.137    —           0      —       —        p5_outline
+p5k    dcd7867*  10     sign-off slack   +1.608    0        +0.132    —           0      —       346,758  p5_outline
+p5l    dcd7867*  10     sign-off slack   +2.115    0        +0.039    —           0      —       346,874  p5_outline
+p5m    972fcfc   10     sign-off slack   +2.066    0        +0.190    —           0      —       346,874  p5_outline
 =====  ========  =====  ===============  ========  =======  ========  ==========  =====  ======  =======  ======================
+
+Runs p5a to p5m are the floorplan's attempts at the outline of release 1.6, and k5a to k5g the clock tree's on p5g's placement; p5a to p5g and k5a to k5g ran with settings on the command line over the commit named (their figures are in run records p5 and k5). From p5h on, slack and hold are sign-off's, from its slack and electrical checks alone.
 
 Run e9 is the equivalence checker's proof of both respin stages on their layout netlists, with the clock tree's gate copies merged into their gates (run record e9).
 
