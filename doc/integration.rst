@@ -6,16 +6,17 @@ The block is one hardened partition, ``ivtc``, placed between the frame-store DM
 Outline and pins
 ----------------
 
-The die is 2,048.38 x 1,373.6 um (long edges north and south), and the core of 2,040.1 x 1,362.72 um sits 4.14 um inside its west and east edges and 5.44 um inside its south and north edges. The memories at the core's ends keep tie pins in that margin, so the chip level should route nothing below met5 over the block. The figures come from the floorplan script, which derives them from the macro sizes and the outline settings, so a rebuilt layout carries its own numbers in its DEF and LEF. The places below are those of the base and the respin, which share the outline.
+The die is 2,002.84 x 1,349.12 um (long edges north and south), and the core of 1,994.56 x 1,343.68 um sits 4.14 um inside its west and east edges and 2.72 um inside its south and north edges. The memories at the core's ends keep tie pins and their tie wires in that margin, so the chip level should route nothing below met5 over the block. The figures come from the floorplan script, which derives them from the macro sizes and the outline settings, so a rebuilt layout carries its own numbers in its DEF and LEF. The places below are those of the base and the respin, which share the outline.
 
 ==========================================  =========  ====================================================
 Pins                                        Edge       Place
 ==========================================  =========  ====================================================
-``det_in_*``, ``cmd_out_*``, ``rec_in_*``   west       y 710.9 to 914.3 um, above the survivor memory
-``enc_out_*``                               east       y 470.9 to 906.1 um, the band beside the store
-``ring_in_*``, ``ring_out_*``, ring_clk,    north      x 993.4 to 1,055.0 um, the middle gap of the north
-ring_rst_n                                             macro row
-core_clk, core_rst_n, scan_en, test_mode,   south      x 994.8 to 1,054.6 um, the south gap nearest the
+``det_in_*``, ``cmd_out_*``, ``rec_in_*``   west       y 703.5 to 893.9 um, above the survivor memory
+``enc_out_*``                               east       y 451.9 to 477.0 um, at the end of the store's pin
+                                                       channel, 1.02 um apart
+``ring_in_*``, ``ring_out_*``, ring_clk,    north      x 977.7 to 1,025.1 um, the middle gap of the north
+ring_rst_n                                             macro row, 0.69 um apart
+core_clk, core_rst_n, scan_en, test_mode,   south      x 979.6 to 1,024.7 um, the south gap nearest the
 ``scan_in``, ``scan_out``                              middle
 VDD, VSS                                    met4       vertical straps over the core, stopping short of
                                                        the memories
@@ -37,7 +38,7 @@ The chip must place vias between its met5 straps and every met4 strap that they 
 Clocks and latency
 ------------------
 
-core_clk enters at the south pin, at x 1,020.5 um in the D0|D1 row gap, and ring_clk at the north pin. The block's core_clk tree is a designed one (specification, section Clock tree): two roots beside the pin, each with a trunk up the gap to the band's middle line, spine and column drivers along it, taps that are buffers or copies of the wide clock gates, and clkbuf leaves. The specification caps its insertion delay at 3.5 ns at ss, the figure the DMA and the encoder front end are built to, and the block's own check holds it to 3.2 ns. The skew over the block's registers and memory clock pins is at most 0.7 ns.
+core_clk enters at the south pin, at x 998.9 um in the D0|D1 row gap, and ring_clk at the north pin. The block's core_clk tree is a designed one (specification, section Clock tree): two roots beside the pin, each with a trunk up the gap to the band's middle line, spine and column drivers along it, taps that are buffers or copies of the wide clock gates, and clkbuf leaves. The specification caps its insertion delay at 3.5 ns at ss, the figure the DMA and the encoder front end are built to, and the block's own check holds it to 3.2 ns. The skew over the block's registers and memory clock pins is at most 0.7 ns.
 
 ==========  ==============================  ==========================  =========
 Corner      Mean arrival at the registers   Earliest to latest          Skew
