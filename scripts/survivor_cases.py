@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import importlib
 import json
 import os
 import re
@@ -8,11 +9,7 @@ import shutil
 import subprocess
 import sys
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
-
-from gen_cases import Case, Config, Field, bars, film_source, startup  # noqa: E402
-from ivtc_model import PATTERN_RAMP  # noqa: E402
-from verdict import Verdict, abort  # noqa: E402
+from verdict import Verdict, abort
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref")
 CELL_MODELS = [os.path.join(KIT, "sky130_fd_sc_hd/verilog", name) for name in ("primitives.v", "sky130_fd_sc_hd.v")]
@@ -24,29 +21,29 @@ SHOWN_FIELD = 31
 # Both start as the regions run does (24 ramp fields, one region over the whole field), then set
 # bands of 4 lines and columns of 1 sample and send 40 fields of bars in 3:2. The frame decided
 # for field 31 carries the difference.
-def regions_start(name, title):
-    case = Case(name, title)
-    cfg = Config(film_enable=1, line_length=32, field_height=32, band_height=0, column_width=0,
-                 motion_thresh=8, region_thresh=0, band_thresh=4, penalty=8, video_cost=60,
-                 band_shift=2, global_shift=8, hysteresis=1)
-    startup(case, cfg, pattern=PATTERN_RAMP, src=4)
+def regions_start(gen, name, title):
+    case = gen.Case(name, title)
+    cfg = gen.Config(film_enable=1, line_length=32, field_height=32, band_height=0, column_width=0,
+                     motion_thresh=8, region_thresh=0, band_thresh=4, penalty=8, video_cost=60,
+                     band_shift=2, global_shift=8, hysteresis=1)
+    gen.startup(case, cfg, pattern=gen.PATTERN_RAMP, src=4)
     for t in range(24):
-        frame = film_source("32", 0, t)
-        case.send(Field(top=int(t % 2 == 0), pattern=PATTERN_RAMP, src=4 + 4 * (frame % 4)), gap=40)
+        frame = gen.film_source("32", 0, t)
+        case.send(gen.Field(top=int(t % 2 == 0), pattern=gen.PATTERN_RAMP, src=4 + 4 * (frame % 4)), gap=40)
     case.configure(cfg.copy(band_height=4, column_width=1, region_thresh=2))
     return case
 
 
 # Stripes over band 0 and input samples 4 and 5 (region column 2) in the 7th and 8th fields flag
 # that region in field 31, so that its frame has band 0 film in every column but 2.
-def read_data_case():
-    case = regions_start("read_data", "film frame whose band 0 is video in region column 2 alone")
+def read_data_case(gen):
+    case = regions_start(gen, "read_data", "film frame whose band 0 is video in region column 2 alone")
     for i in range(40):
         t = 24 + i
         extra = {}
         if 6 <= i <= 7:
             extra = dict(overlay=t & 7, overlay_k0=0, overlay_lines=4, overlay_x0=4, overlay_samples=6)
-        case.send(bars(t, 3 + film_source("32", 0, t), **extra), gap=40)
+        case.send(gen.bars(t, 3 + gen.film_source("32", 0, t), **extra), gap=40)
     case.quiet()
     case.read_status_block()
     return case, lambda mask: mask & 0x3F == 0x3B
@@ -55,11 +52,11 @@ def read_data_case():
 # Band 2 (field lines 8 to 11) holds a still picture, where every film state has the same metric.
 # The best state of its trellis then alternates between 20 and 21, and trace back from 21 decides
 # film for field 31.
-def best_index_case():
-    case = regions_start("best_index", "film frame whose band 2 is still")
+def best_index_case(gen):
+    case = regions_start(gen, "best_index", "film frame whose band 2 is still")
     for i in range(40):
         t = 24 + i
-        case.send(bars(t, 3 + film_source("32", 0, t), src_alt=50, alt_k0=8, alt_k1=12), gap=40)
+        case.send(gen.bars(t, 3 + gen.film_source("32", 0, t), src_alt=50, alt_k0=8, alt_k1=12), gap=40)
     case.quiet()
     case.read_status_block()
     return case, lambda mask: (mask >> 12) & 0x3F == 0x3F
@@ -106,6 +103,11 @@ def run_bench(args, design, work, label, folder, name):
 def main():
     parser = argparse.ArgumentParser(description="Bench runs that show surviving mutants at the block's ports")
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--rtl", default="rtl", help="RTL folder that the patches apply to")
+    parser.add_argument("--model", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"),
+                        help="folder of the reference model and its case generator")
+    parser.add_argument("--patch", action="append", default=[], metavar="NAME=FILE",
+                        help="patch that makes a case's change in place of its own in tests/mutants")
     parser.add_argument("--work", required=True)
     parser.add_argument("--sim", default=os.environ.get("SIM_RUN", ""), help="simulator command, followed by the top and the files")
     parser.add_argument("--timeout", type=int, default=300)
@@ -116,6 +118,14 @@ def main():
     prefix = "survivor-cases"
     if not args.sim.strip():
         abort(prefix, "no simulator command (SIM_RUN)")
+    patches = {name: os.path.join("tests", "mutants", patch) for name, (_, patch, _) in CASES.items()}
+    for item in args.patch:
+        name, _, path = item.partition("=")
+        if name not in CASES or not path:
+            abort(prefix, f"--patch {item} names no case")
+        patches[name] = path
+    sys.path.insert(0, os.path.abspath(args.model))
+    gen = importlib.import_module("gen_cases")
     design = json.load(open(args.design))
     root = os.path.abspath(args.work)
     shutil.rmtree(root, ignore_errors=True)
@@ -130,10 +140,10 @@ def main():
         args.quiet.append(copy)
 
     verdict = Verdict(prefix, args.pending)
-    for name, (build, patch, number) in CASES.items():
+    for name, (build, _, number) in CASES.items():
         if args.only and name not in args.only:
             continue
-        case, expected_mask = build()
+        case, expected_mask = build(gen)
         work = os.path.join(root, name)
         os.makedirs(os.path.join(work, "tests", "cases"))
         path, words = case.write_file(os.path.join(work, "tests", "cases"))
@@ -144,14 +154,14 @@ def main():
         verdict.check(f"{name}/stimulus", frame is not None and expected_mask(frame["mask"]),
                       f"mask of field {SHOWN_FIELD}: {frame['mask']:012x}" if frame else "no frame")
 
-        shutil.copytree("rtl", os.path.join(work, "mutant", "rtl"))
-        with open(os.path.join("tests", "mutants", patch)) as handle:
+        shutil.copytree(args.rtl, os.path.join(work, "mutant", "rtl"))
+        with open(patches[name]) as handle:
             if subprocess.run(["patch", "-s", "-p1", "-d", os.path.join(work, "mutant")], stdin=handle).returncode != 0:
-                abort(prefix, f"tests/mutants/{patch} does not apply")
+                abort(prefix, f"{patches[name]} does not apply")
         with open(os.path.join(work, "defines.v"), "w") as out:
             out.write(f"`timescale {design['bench'].get('timescale', '1ns/1ps')}\n`define FUNCTIONAL\n`define UNIT_DELAY #1\n")
 
-        for label, folder, expected in (("original", "rtl", "BENCH PASS"),
+        for label, folder, expected in (("original", args.rtl, "BENCH PASS"),
                                         ("mutant", os.path.join(work, "mutant", "rtl"), "BENCH FAIL")):
             end = run_bench(args, design, work, label, folder, name)
             verdict.check(f"{name}/{label}", bool(end) and end.startswith(expected),
