@@ -33,6 +33,8 @@ PROOFS = [
     ("total_out_count_scan", "total_out_count", "ivtc_cadence_dec", "total_out_count_lemma.sv", "lemma fails"),
     ("total_out_count_negated", "total_out_count", "ivtc_cadence_dec", "total_out_count_negated.sv", "lemma fails",
      ("scan_en",)),
+    # The trace gate's enable stuck open only loads its registers with the values that they hold
+    ("trace_enable", "trace_enable", "ivtc_cadence_dec", None, "equivalent"),
 ]
 
 STATUS = re.compile(r"^Status = (-?\d+)")
