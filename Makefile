@@ -125,13 +125,14 @@ ci-checks: bench-checks bench-checks-case
 ci-gating: gated-count gated-count-case rtl-equiv rtl-equiv-case
 
 ci-proofs-respin: MUTANT_THREADS = 3
-ci-proofs-respin: mutant-case mutant-proofs-respin
+ci-proofs-respin: mutant-case mutant-proofs-respin survivor-cases-splice mutant-proofs-splice
 
 # The base's proofs of the mutants that the sign-off's draw leaves alive, with their controls.
 # Four provers take as long as seven. The controls 24 and 25 end within seconds, so the longest
 # proof (read_address_lemma) starts at once, and it outlasts the rest of the rows together.
 ci-proofs:
-	$(MAKE) --no-print-directory mutant-proofs MUTANT_THREADS=4 -o mutant-case -o mutant-proofs-respin
+	$(MAKE) --no-print-directory mutant-proofs MUTANT_THREADS=4 -o mutant-case -o mutant-proofs-respin \
+	  -o survivor-cases-splice -o mutant-proofs-splice
 
 place-netlist: place
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl)

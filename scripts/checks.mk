@@ -287,16 +287,16 @@ layer-compare-case:
 
 # MUTANT PROOFS
 # Sequential equivalence of the RTL and each surviving mutant of the sign-off, module by module,
-# in the base and the respin, with visible changes as controls, and the bench run that shows
-# mutant 24 at the pins. The provers are single-threaded, so MUTANT_THREADS of them run side
-# by side.
+# in the base, the respin and the splice stage's copy, with visible changes as controls, and the
+# bench runs that show survivors at the pins. The provers are single-threaded, so MUTANT_THREADS
+# of them run side by side.
 MUTANT_THREADS ?= 3
 MUTANT_SECONDS ?= 1800
 MUTANT_WORK = build/mutant_proofs
 
-.PHONY: mutant-proofs mutant-case survivor-cases mutant-proofs-respin
+.PHONY: mutant-proofs mutant-case survivor-cases mutant-proofs-respin survivor-cases-splice mutant-proofs-splice
 
-mutant-proofs: mutant-case survivor-cases mutant-proofs-respin
+mutant-proofs: mutant-case survivor-cases mutant-proofs-respin survivor-cases-splice mutant-proofs-splice
 	mkdir -p $(MUTANT_WORK)
 	python3 scripts/mutant_proofs.py --work $(MUTANT_WORK) --threads $(MUTANT_THREADS) --seconds $(MUTANT_SECONDS) \
 	  --pending $(PENDING) | tee $(MUTANT_WORK)/check.log
@@ -318,6 +318,23 @@ mutant-proofs-respin: eco-respin
 	mkdir -p $(MUTANT_WORK)_respin
 	python3 scripts/mutant_proofs.py --rtl $(ECO_WORK)/respin/rtl --work $(MUTANT_WORK)_respin --threads $(MUTANT_THREADS) \
 	  --seconds $(MUTANT_SECONDS) --only 13 100 24 --pending $(PENDING) | tee $(MUTANT_WORK)_respin/check.log
+
+# The splice stage's copy, whose draw leaves the base's survivors 10, 13, 24, 30 and 101. Its
+# launch stage reads the splice rule's penalty, so survivor 24's patch has a copy that fits there.
+survivor-cases-splice: eco-splice
+	mkdir -p $(MUTANT_WORK)
+	python3 scripts/survivor_cases.py --design $(ECO_WORK)/splice/design.json --rtl $(ECO_WORK)/splice/rtl \
+	  --model $(ECO_WORK)/splice/model --patch best_index=tests/mutants/best_index_splice.patch \
+	  --work $(MUTANT_WORK)/survivors_splice --sim "$(SIM_RUN)" --pending $(PENDING) | tee $(MUTANT_WORK)/survivors_splice.log
+
+# Row 100 is the draw's survivor 101. The trace gate's enable stuck open (mutant 23) is proved
+# here too, since an earlier run of the same draw left it alive.
+SPLICE_PROOFS = 13 100 total_out_count trace_enable 24 total_out_count_scan
+
+mutant-proofs-splice: eco-splice
+	mkdir -p $(MUTANT_WORK)_splice
+	python3 scripts/mutant_proofs.py --rtl $(ECO_WORK)/splice/rtl --work $(MUTANT_WORK)_splice --threads $(MUTANT_THREADS) \
+	  --seconds $(MUTANT_SECONDS) --only $(SPLICE_PROOFS) --pending $(PENDING) | tee $(MUTANT_WORK)_splice/check.log
 
 # POWER TABLES
 # Power by group at the workload for the releases and this build's sign-off, then the clock gating
