@@ -125,11 +125,13 @@ ci-checks: bench-checks bench-checks-case
 ci-gating: gated-count gated-count-case rtl-equiv rtl-equiv-case
 
 ci-proofs-respin: MUTANT_THREADS = 3
-ci-proofs-respin: mutant-case mutant-proofs-respin survivor-cases-splice mutant-proofs-splice
+ci-proofs-respin: mutant-case mutant-proofs-respin survivor-cases-splice
 
 # The base's proofs of the mutants that the sign-off's draw leaves alive, with their controls.
 # Four provers take as long as seven. The controls 24 and 25 end within seconds, so the longest
-# proof (read_address_lemma) starts at once, and it outlasts the rest of the rows together.
+# proof (read_address_lemma) starts at once, and it outlasts the rest of the rows together. The
+# splice copy's proofs run only in a whole make mutant-proofs outside CI, since they would add
+# about 10 minutes to a lane for a copy that is not released.
 ci-proofs:
 	$(MAKE) --no-print-directory mutant-proofs MUTANT_THREADS=4 -o mutant-case -o mutant-proofs-respin \
 	  -o survivor-cases-splice -o mutant-proofs-splice
