@@ -15,6 +15,7 @@ The test command is ``make ci``, which CI runs on every landing. It runs:
 * ``signoff run --early`` on the placed DEF
 * the equivalence of the placed netlist with the RTL
 * the bench cases of the start_column mutant and of the clock-gated draw's survivors 10 and 24, and the mutant proofs of both revisions with their controls (``make mutant-proofs``)
+* the bench cases of survivors 10 and 24 on the splice stage's patched copy (``make survivor-cases-splice``)
 
 The respin's patched copy is made first. The parts then run in three lanes side by side, each lane one part after another, and together they hold at most 15 threads. Each part is a make call of its own and writes its output to build/ci/PART.log. When the last lane ends, ``make ci`` prints every part's log whole, then the end of each failed part's log and a line for each part with its verdict and seconds. A failed part fails ``make ci``, and the other parts still run to their end.
 
@@ -63,13 +64,15 @@ The table gives each part's time in the serial run of release 1.4 (1,415 s on a 
      - 67
      - 106
    * - ci-proofs-respin
-     - the start_column case and the respin's mutant proofs
+     - the start_column case, the respin's mutant proofs and the splice copy's survivor cases
      - 3
      - 3
      - 194
      - 276
 
 On a fresh clone of abeb78e with an empty HOME, ``make ci`` passed in 1,450 s, over the aim of 20 minutes. The base's mutant proofs took 1,446 s: they now hold the three rows of survivor 30 (about 9 minutes of prover time) and the bench cases of survivors 10 and 24, and two whole sign-off runs loaded the machine (load near 22) during the first half of the run. The other lanes ended within 850 s (ci-gating 501 s, ci-bench 507 s, ci-layout 71 s, ci-bench-respin 333 s, ci-checks 167 s, ci-proofs-respin 350 s). Running read_address_lemma's induction and PDR calls side by side in scripts/mutant_proofs.py would take that proof from about 700 to about 365 s on an idle machine; it was not done for this release.
+
+The splice copy's survivor cases joined ci-proofs-respin after these runs and take 8 to 10 s (run v6). The splice copy's mutant proofs (``make mutant-proofs-splice``, 628 s on three provers in run v6) are not in CI and run in a whole ``make mutant-proofs``.
 
 CI gives the kit, the layout flow and the flow's Python in PDK_ROOT, FLOW_HOME and PYTHON_EXE, and .ci/run stops at once when one of them is missing.
 
@@ -215,7 +218,7 @@ Weaknesses that remain
 * The pin's stage of the clock tree has 17 ps under its 0.25 ns budget at ss, short of the aim of 30 ps; the two roots took the root's stage from 11 to 41 ps but load the pin's port driver with both inputs, and smaller roots put the root's stage over its budget (run record k4). In the density rebuild one metric bank's gate copy took 0.732 ns on its stage, over its 0.70 ns budget, while the insertion and skew moved by 0.034 and 0.024 ns.
 * The respin's own clock check fails by 1 ps: the read-data gate of the reconstructor's line buffer R1 takes 0.701 ns on its tap stage against 0.70 ns, where the base reads 0.682 ns; the respin's rerouted nets change that copy's input wire's neighbours (run record f9).
 * The equivalence checker's own sequential proof of each respin stage's netlist against its patched RTL (``make respin-equiv``) no longer answers with the base's 620 gate copies; it was stopped after 22 minutes on the splice stage, so ``make signoff`` ends with an error there. Sign-off's equiv and rtl checks prove both stages (run record e8).
-* ``make bench-splice``, the sign-off's bench checks on the splice stage's patched copy alone, caught 25 of 30 mutants on the re-based patches, under the bar of 26; its survivors (among them the trace gate's enable stuck open and a best-state bit stuck at 0) are not answered. The splice's copy is not a release configuration, and the respin's patched copy, which holds both changes, passes its mutants.
+* ``make bench-splice``, the sign-off's bench checks on the splice stage's patched copy alone, caught 26 of 30 mutants in run v6, at the bar. An earlier run caught 25, because the trace gate's enable stuck open survived there, and the cause of the difference was not traced. Survivors 10 and 24 fail bench cases at the pins on the copy (``make survivor-cases-splice``, in CI). Survivors 13, 30 and 101 and the trace gate's enable are proved unobservable with controls (``make mutant-proofs-splice``, outside CI). Survivor 30 holds in function mode only, and the trace gate's proof has no control at that gate, since both visible changes tried there ended undecided (run record v6).
 * The placement's utilization is 39.9 % against 46 +- 2 %: the clock gates took the enable multiplexers out of 3,479 registers, and the outline is fixed. The floorplan check lists it as an open row (signoff/pending), and the design is not padded.
 * Two row-gap mouths read higher at the placement's global route than in release 1.4 (run record n1, section On the base of release 1.5), and the cause was not traced; the detailed router leaves no violation.
 * A gate stuck open behind registers that keep their own enables changes only power, so neither the bench nor scan can see it, and the capture case checks one capture edge from one pattern, with the memories stubbed (run record t7). No pattern generator runs, so there is no fault coverage figure.
