@@ -1,7 +1,7 @@
 v6: survivors of the splice stage's copy
 ========================================
 
-``make bench-splice ECO_THREADS=3`` at commit bea3a20 ran the sign-off's bench checks on the splice stage's patched copy alone. This time its mutants check passed: 26 of 30 caught over all modules, one more proved equivalent by the sign-off's own proof, and 19 of 20 in control logic. The whole run took 7 minutes, 416 s of them for the mutants. The earlier run in the verification notes caught 25 of 30. Its extra survivor was mutant 23, the trace gate's enable stuck open, which the sign-off's proof replaced as equivalent in this run. We did not find out why the two runs differ.
+``make bench-splice ECO_THREADS=3`` at commit bea3a20 ran the sign-off's bench checks on the splice stage's patched copy alone. This time its mutants check passed, with 26 of 30 caught over all modules and one more proved equivalent by the sign-off's own proof, and 19 of 20 caught in control logic. The whole run took 7 minutes, 416 s of them for the mutants. The earlier run in the verification notes caught 25 of 30. Its extra survivor was mutant 23, the trace gate's enable stuck open, which the sign-off's proof replaced as equivalent in this run. We did not find out why the two runs differ.
 
 .. code-block:: text
 
