@@ -164,6 +164,7 @@ p5j    dcd7867*  10     sign-off slack   +1.921    0        +0.137    —       
 p5k    dcd7867*  10     sign-off slack   +1.608    0        +0.132    —           0      —       346,758  p5_outline
 p5l    dcd7867*  10     sign-off slack   +2.115    0        +0.039    —           0      —       346,874  p5_outline
 p5m    972fcfc   10     sign-off slack   +2.066    0        +0.190    —           0      —       346,874  p5_outline
+v6     b004108   10     mutant proofs    —         —        —         —           —      —       —        v6_splice_survivors
 =====  ========  =====  ===============  ========  =======  ========  ==========  =====  ======  =======  ======================
 
 Runs p5a to p5m are the floorplan's attempts at the outline of release 1.6, and k5a to k5g the clock tree's on p5g's placement; p5a to p5g and k5a to k5g ran with settings on the command line over the commit named (their figures are in run records p5 and k5). From p5h on, slack and hold are sign-off's, from its slack and electrical checks alone.
