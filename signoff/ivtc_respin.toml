@@ -130,88 +130,82 @@ workload = "test=workload,cases=cases"
 # Feed points where the chip's met5 straps cross the block's met4 straps, written by
 # scripts/power_sources.py from the final DEF, whose met4 straps stop short of the memory pins
 sources.VDD = [
-    ["met4", 31.280, 50.440], ["met4", 31.280, 230.440], ["met4", 31.280, 410.440], ["met4", 31.280, 590.440],
-    ["met4", 31.280, 770.440], ["met4", 58.420, 770.440], ["met4", 85.560, 770.440], ["met4", 112.700, 770.440],
-    ["met4", 139.840, 770.440], ["met4", 166.980, 770.440], ["met4", 194.120, 770.440], ["met4", 221.260, 770.440],
-    ["met4", 248.400, 770.440], ["met4", 275.540, 770.440], ["met4", 302.680, 770.440], ["met4", 329.820, 770.440],
-    ["met4", 356.960, 770.440], ["met4", 384.100, 770.440], ["met4", 411.240, 770.440], ["met4", 438.380, 770.440],
-    ["met4", 465.520, 50.440], ["met4", 465.520, 230.440], ["met4", 465.520, 410.440], ["met4", 465.520, 590.440],
-    ["met4", 465.520, 770.440], ["met4", 465.520, 950.440], ["met4", 465.520, 1130.440], ["met4", 465.520, 1310.440],
-    ["met4", 492.660, 50.440], ["met4", 492.660, 230.440], ["met4", 492.660, 410.440], ["met4", 492.660, 590.440],
-    ["met4", 492.660, 770.440], ["met4", 492.660, 950.440], ["met4", 492.660, 1130.440], ["met4", 492.660, 1310.440],
-    ["met4", 519.800, 50.440], ["met4", 519.800, 230.440], ["met4", 519.800, 410.440], ["met4", 519.800, 590.440],
-    ["met4", 519.800, 770.440], ["met4", 519.800, 950.440], ["met4", 519.800, 1130.440], ["met4", 519.800, 1310.440],
-    ["met4", 546.940, 590.440], ["met4", 546.940, 770.440], ["met4", 574.080, 590.440], ["met4", 574.080, 770.440],
-    ["met4", 601.220, 590.440], ["met4", 601.220, 770.440], ["met4", 628.360, 590.440], ["met4", 628.360, 770.440],
-    ["met4", 655.500, 590.440], ["met4", 655.500, 770.440], ["met4", 682.640, 590.440], ["met4", 682.640, 770.440],
-    ["met4", 709.780, 590.440], ["met4", 709.780, 770.440], ["met4", 736.920, 590.440], ["met4", 736.920, 770.440],
-    ["met4", 764.060, 590.440], ["met4", 764.060, 770.440], ["met4", 791.200, 590.440], ["met4", 791.200, 770.440],
-    ["met4", 818.340, 590.440], ["met4", 818.340, 770.440], ["met4", 845.480, 590.440], ["met4", 845.480, 770.440],
-    ["met4", 872.620, 590.440], ["met4", 872.620, 770.440], ["met4", 899.760, 590.440], ["met4", 899.760, 770.440],
-    ["met4", 926.900, 590.440], ["met4", 926.900, 770.440], ["met4", 954.040, 590.440], ["met4", 954.040, 770.440],
-    ["met4", 981.180, 590.440], ["met4", 981.180, 770.440], ["met4", 1008.320, 50.440], ["met4", 1008.320, 230.440],
-    ["met4", 1008.320, 410.440], ["met4", 1008.320, 590.440], ["met4", 1008.320, 770.440], ["met4", 1008.320, 950.440],
-    ["met4", 1008.320, 1130.440], ["met4", 1008.320, 1310.440], ["met4", 1035.460, 50.440], ["met4", 1035.460, 230.440],
-    ["met4", 1035.460, 410.440], ["met4", 1035.460, 590.440], ["met4", 1035.460, 770.440], ["met4", 1035.460, 950.440],
-    ["met4", 1035.460, 1130.440], ["met4", 1035.460, 1310.440], ["met4", 1062.600, 590.440], ["met4", 1062.600, 770.440],
-    ["met4", 1089.740, 590.440], ["met4", 1089.740, 770.440], ["met4", 1116.880, 590.440], ["met4", 1116.880, 770.440],
-    ["met4", 1144.020, 590.440], ["met4", 1144.020, 770.440], ["met4", 1171.160, 590.440], ["met4", 1171.160, 770.440],
-    ["met4", 1198.300, 590.440], ["met4", 1198.300, 770.440], ["met4", 1225.440, 590.440], ["met4", 1225.440, 770.440],
-    ["met4", 1252.580, 590.440], ["met4", 1252.580, 770.440], ["met4", 1279.720, 590.440], ["met4", 1279.720, 770.440],
-    ["met4", 1306.860, 590.440], ["met4", 1306.860, 770.440], ["met4", 1334.000, 590.440], ["met4", 1334.000, 770.440],
-    ["met4", 1361.140, 590.440], ["met4", 1361.140, 770.440], ["met4", 1388.280, 590.440], ["met4", 1388.280, 770.440],
-    ["met4", 1415.420, 590.440], ["met4", 1415.420, 770.440], ["met4", 1442.560, 590.440], ["met4", 1442.560, 770.440],
-    ["met4", 1469.700, 590.440], ["met4", 1469.700, 770.440], ["met4", 1496.840, 590.440], ["met4", 1496.840, 770.440],
-    ["met4", 1523.980, 50.440], ["met4", 1523.980, 230.440], ["met4", 1523.980, 410.440], ["met4", 1523.980, 590.440],
-    ["met4", 1523.980, 770.440], ["met4", 1523.980, 950.440], ["met4", 1523.980, 1130.440], ["met4", 1523.980, 1310.440],
-    ["met4", 1551.120, 50.440], ["met4", 1551.120, 230.440], ["met4", 1551.120, 410.440], ["met4", 1551.120, 950.440],
-    ["met4", 1551.120, 1130.440], ["met4", 1551.120, 1310.440], ["met4", 1578.260, 50.440], ["met4", 1578.260, 230.440],
-    ["met4", 1578.260, 410.440], ["met4", 1578.260, 950.440], ["met4", 1578.260, 1130.440], ["met4", 1578.260, 1310.440],
-    ["met4", 2039.640, 590.440], ["met4", 2039.640, 770.440],
+    ["met4", 31.280, 47.720], ["met4", 31.280, 227.720], ["met4", 31.280, 407.720], ["met4", 31.280, 587.720],
+    ["met4", 31.280, 767.720], ["met4", 58.420, 767.720], ["met4", 85.560, 767.720], ["met4", 112.700, 767.720],
+    ["met4", 139.840, 767.720], ["met4", 166.980, 767.720], ["met4", 194.120, 767.720], ["met4", 221.260, 767.720],
+    ["met4", 248.400, 767.720], ["met4", 275.540, 767.720], ["met4", 302.680, 767.720], ["met4", 329.820, 767.720],
+    ["met4", 356.960, 767.720], ["met4", 384.100, 767.720], ["met4", 411.240, 767.720], ["met4", 438.380, 767.720],
+    ["met4", 465.520, 47.720], ["met4", 465.520, 227.720], ["met4", 465.520, 407.720], ["met4", 465.520, 587.720],
+    ["met4", 465.520, 767.720], ["met4", 465.520, 947.720], ["met4", 465.520, 1127.720], ["met4", 465.520, 1307.720],
+    ["met4", 492.660, 47.720], ["met4", 492.660, 227.720], ["met4", 492.660, 407.720], ["met4", 492.660, 587.720],
+    ["met4", 492.660, 767.720], ["met4", 492.660, 947.720], ["met4", 492.660, 1127.720], ["met4", 492.660, 1307.720],
+    ["met4", 519.800, 587.720], ["met4", 519.800, 767.720], ["met4", 546.940, 587.720], ["met4", 546.940, 767.720],
+    ["met4", 574.080, 587.720], ["met4", 574.080, 767.720], ["met4", 601.220, 587.720], ["met4", 601.220, 767.720],
+    ["met4", 628.360, 587.720], ["met4", 628.360, 767.720], ["met4", 655.500, 587.720], ["met4", 655.500, 767.720],
+    ["met4", 682.640, 587.720], ["met4", 682.640, 767.720], ["met4", 709.780, 587.720], ["met4", 709.780, 767.720],
+    ["met4", 736.920, 587.720], ["met4", 736.920, 767.720], ["met4", 764.060, 587.720], ["met4", 764.060, 767.720],
+    ["met4", 791.200, 587.720], ["met4", 791.200, 767.720], ["met4", 818.340, 587.720], ["met4", 818.340, 767.720],
+    ["met4", 845.480, 587.720], ["met4", 845.480, 767.720], ["met4", 872.620, 587.720], ["met4", 872.620, 767.720],
+    ["met4", 899.760, 587.720], ["met4", 899.760, 767.720], ["met4", 926.900, 587.720], ["met4", 926.900, 767.720],
+    ["met4", 954.040, 587.720], ["met4", 954.040, 767.720], ["met4", 981.180, 47.720], ["met4", 981.180, 227.720],
+    ["met4", 981.180, 407.720], ["met4", 981.180, 587.720], ["met4", 981.180, 767.720], ["met4", 981.180, 947.720],
+    ["met4", 981.180, 1127.720], ["met4", 981.180, 1307.720], ["met4", 1008.320, 47.720], ["met4", 1008.320, 227.720],
+    ["met4", 1008.320, 407.720], ["met4", 1008.320, 587.720], ["met4", 1008.320, 767.720], ["met4", 1008.320, 947.720],
+    ["met4", 1008.320, 1127.720], ["met4", 1008.320, 1307.720], ["met4", 1035.460, 587.720], ["met4", 1035.460, 767.720],
+    ["met4", 1062.600, 587.720], ["met4", 1062.600, 767.720], ["met4", 1089.740, 587.720], ["met4", 1089.740, 767.720],
+    ["met4", 1116.880, 587.720], ["met4", 1116.880, 767.720], ["met4", 1144.020, 587.720], ["met4", 1144.020, 767.720],
+    ["met4", 1171.160, 587.720], ["met4", 1171.160, 767.720], ["met4", 1198.300, 587.720], ["met4", 1198.300, 767.720],
+    ["met4", 1225.440, 587.720], ["met4", 1225.440, 767.720], ["met4", 1252.580, 587.720], ["met4", 1252.580, 767.720],
+    ["met4", 1279.720, 587.720], ["met4", 1279.720, 767.720], ["met4", 1306.860, 587.720], ["met4", 1306.860, 767.720],
+    ["met4", 1334.000, 587.720], ["met4", 1334.000, 767.720], ["met4", 1361.140, 587.720], ["met4", 1361.140, 767.720],
+    ["met4", 1388.280, 587.720], ["met4", 1388.280, 767.720], ["met4", 1415.420, 587.720], ["met4", 1415.420, 767.720],
+    ["met4", 1442.560, 587.720], ["met4", 1442.560, 767.720], ["met4", 1469.700, 587.720], ["met4", 1469.700, 767.720],
+    ["met4", 1496.840, 47.720], ["met4", 1496.840, 227.720], ["met4", 1496.840, 407.720], ["met4", 1496.840, 587.720],
+    ["met4", 1496.840, 767.720], ["met4", 1496.840, 947.720], ["met4", 1496.840, 1127.720], ["met4", 1496.840, 1307.720],
+    ["met4", 1523.980, 47.720], ["met4", 1523.980, 227.720], ["met4", 1523.980, 407.720], ["met4", 1523.980, 947.720],
+    ["met4", 1523.980, 1127.720], ["met4", 1523.980, 1307.720],
 ]
 sources.VSS = [
-    ["met4", 17.710, 140.440], ["met4", 17.710, 320.440], ["met4", 17.710, 500.440], ["met4", 17.710, 680.440],
-    ["met4", 17.710, 860.440], ["met4", 44.850, 860.440], ["met4", 71.990, 860.440], ["met4", 99.130, 860.440],
-    ["met4", 126.270, 860.440], ["met4", 153.410, 860.440], ["met4", 180.550, 860.440], ["met4", 207.690, 860.440],
-    ["met4", 234.830, 860.440], ["met4", 261.970, 860.440], ["met4", 289.110, 860.440], ["met4", 316.250, 860.440],
-    ["met4", 343.390, 860.440], ["met4", 370.530, 860.440], ["met4", 397.670, 860.440], ["met4", 424.810, 860.440],
-    ["met4", 451.950, 860.440], ["met4", 479.090, 140.440], ["met4", 479.090, 320.440], ["met4", 479.090, 500.440],
-    ["met4", 479.090, 680.440], ["met4", 479.090, 860.440], ["met4", 479.090, 1040.440], ["met4", 479.090, 1220.440],
-    ["met4", 506.230, 140.440], ["met4", 506.230, 320.440], ["met4", 506.230, 500.440], ["met4", 506.230, 680.440],
-    ["met4", 506.230, 860.440], ["met4", 506.230, 1040.440], ["met4", 506.230, 1220.440], ["met4", 533.370, 500.440],
-    ["met4", 533.370, 680.440], ["met4", 533.370, 860.440], ["met4", 560.510, 500.440], ["met4", 560.510, 680.440],
-    ["met4", 560.510, 860.440], ["met4", 587.650, 500.440], ["met4", 587.650, 680.440], ["met4", 587.650, 860.440],
-    ["met4", 614.790, 500.440], ["met4", 614.790, 680.440], ["met4", 614.790, 860.440], ["met4", 641.930, 500.440],
-    ["met4", 641.930, 680.440], ["met4", 641.930, 860.440], ["met4", 669.070, 500.440], ["met4", 669.070, 680.440],
-    ["met4", 669.070, 860.440], ["met4", 696.210, 500.440], ["met4", 696.210, 680.440], ["met4", 696.210, 860.440],
-    ["met4", 723.350, 500.440], ["met4", 723.350, 680.440], ["met4", 723.350, 860.440], ["met4", 750.490, 500.440],
-    ["met4", 750.490, 680.440], ["met4", 750.490, 860.440], ["met4", 777.630, 500.440], ["met4", 777.630, 680.440],
-    ["met4", 777.630, 860.440], ["met4", 804.770, 500.440], ["met4", 804.770, 680.440], ["met4", 804.770, 860.440],
-    ["met4", 831.910, 500.440], ["met4", 831.910, 680.440], ["met4", 831.910, 860.440], ["met4", 859.050, 500.440],
-    ["met4", 859.050, 680.440], ["met4", 859.050, 860.440], ["met4", 886.190, 500.440], ["met4", 886.190, 680.440],
-    ["met4", 886.190, 860.440], ["met4", 913.330, 500.440], ["met4", 913.330, 680.440], ["met4", 913.330, 860.440],
-    ["met4", 940.470, 500.440], ["met4", 940.470, 680.440], ["met4", 940.470, 860.440], ["met4", 967.610, 500.440],
-    ["met4", 967.610, 680.440], ["met4", 967.610, 860.440], ["met4", 994.750, 140.440], ["met4", 994.750, 320.440],
-    ["met4", 994.750, 500.440], ["met4", 994.750, 680.440], ["met4", 994.750, 860.440], ["met4", 994.750, 1040.440],
-    ["met4", 994.750, 1220.440], ["met4", 1021.890, 140.440], ["met4", 1021.890, 320.440], ["met4", 1021.890, 500.440],
-    ["met4", 1021.890, 680.440], ["met4", 1021.890, 860.440], ["met4", 1021.890, 1040.440], ["met4", 1021.890, 1220.440],
-    ["met4", 1049.030, 140.440], ["met4", 1049.030, 320.440], ["met4", 1049.030, 500.440], ["met4", 1049.030, 680.440],
-    ["met4", 1049.030, 860.440], ["met4", 1049.030, 1040.440], ["met4", 1049.030, 1220.440], ["met4", 1076.170, 500.440],
-    ["met4", 1076.170, 680.440], ["met4", 1076.170, 860.440], ["met4", 1103.310, 500.440], ["met4", 1103.310, 680.440],
-    ["met4", 1103.310, 860.440], ["met4", 1130.450, 500.440], ["met4", 1130.450, 680.440], ["met4", 1130.450, 860.440],
-    ["met4", 1157.590, 500.440], ["met4", 1157.590, 680.440], ["met4", 1157.590, 860.440], ["met4", 1184.730, 500.440],
-    ["met4", 1184.730, 680.440], ["met4", 1184.730, 860.440], ["met4", 1211.870, 500.440], ["met4", 1211.870, 680.440],
-    ["met4", 1211.870, 860.440], ["met4", 1239.010, 500.440], ["met4", 1239.010, 680.440], ["met4", 1239.010, 860.440],
-    ["met4", 1266.150, 500.440], ["met4", 1266.150, 680.440], ["met4", 1266.150, 860.440], ["met4", 1293.290, 500.440],
-    ["met4", 1293.290, 680.440], ["met4", 1293.290, 860.440], ["met4", 1320.430, 500.440], ["met4", 1320.430, 680.440],
-    ["met4", 1320.430, 860.440], ["met4", 1347.570, 500.440], ["met4", 1347.570, 680.440], ["met4", 1347.570, 860.440],
-    ["met4", 1374.710, 500.440], ["met4", 1374.710, 680.440], ["met4", 1374.710, 860.440], ["met4", 1401.850, 500.440],
-    ["met4", 1401.850, 680.440], ["met4", 1401.850, 860.440], ["met4", 1428.990, 500.440], ["met4", 1428.990, 680.440],
-    ["met4", 1428.990, 860.440], ["met4", 1456.130, 500.440], ["met4", 1456.130, 680.440], ["met4", 1456.130, 860.440],
-    ["met4", 1483.270, 500.440], ["met4", 1483.270, 680.440], ["met4", 1483.270, 860.440], ["met4", 1510.410, 500.440],
-    ["met4", 1510.410, 680.440], ["met4", 1510.410, 860.440], ["met4", 1537.550, 140.440], ["met4", 1537.550, 320.440],
-    ["met4", 1537.550, 1040.440], ["met4", 1537.550, 1220.440], ["met4", 1564.690, 140.440], ["met4", 1564.690, 320.440],
-    ["met4", 1564.690, 1040.440], ["met4", 1564.690, 1220.440], ["met4", 2026.070, 500.440], ["met4", 2026.070, 680.440],
-    ["met4", 2026.070, 860.440],
+    ["met4", 17.710, 137.720], ["met4", 17.710, 317.720], ["met4", 17.710, 497.720], ["met4", 17.710, 677.720],
+    ["met4", 17.710, 857.720], ["met4", 44.850, 857.720], ["met4", 71.990, 857.720], ["met4", 99.130, 857.720],
+    ["met4", 126.270, 857.720], ["met4", 153.410, 857.720], ["met4", 180.550, 857.720], ["met4", 207.690, 857.720],
+    ["met4", 234.830, 857.720], ["met4", 261.970, 857.720], ["met4", 289.110, 857.720], ["met4", 316.250, 857.720],
+    ["met4", 343.390, 857.720], ["met4", 370.530, 857.720], ["met4", 397.670, 857.720], ["met4", 424.810, 857.720],
+    ["met4", 451.950, 857.720], ["met4", 479.090, 137.720], ["met4", 479.090, 317.720], ["met4", 479.090, 497.720],
+    ["met4", 479.090, 677.720], ["met4", 479.090, 857.720], ["met4", 479.090, 1037.720], ["met4", 479.090, 1217.720],
+    ["met4", 506.230, 137.720], ["met4", 506.230, 317.720], ["met4", 506.230, 497.720], ["met4", 506.230, 677.720],
+    ["met4", 506.230, 857.720], ["met4", 506.230, 1037.720], ["met4", 506.230, 1217.720], ["met4", 533.370, 497.720],
+    ["met4", 533.370, 677.720], ["met4", 533.370, 857.720], ["met4", 560.510, 497.720], ["met4", 560.510, 677.720],
+    ["met4", 560.510, 857.720], ["met4", 587.650, 497.720], ["met4", 587.650, 677.720], ["met4", 587.650, 857.720],
+    ["met4", 614.790, 497.720], ["met4", 614.790, 677.720], ["met4", 614.790, 857.720], ["met4", 641.930, 497.720],
+    ["met4", 641.930, 677.720], ["met4", 641.930, 857.720], ["met4", 669.070, 497.720], ["met4", 669.070, 677.720],
+    ["met4", 669.070, 857.720], ["met4", 696.210, 497.720], ["met4", 696.210, 677.720], ["met4", 696.210, 857.720],
+    ["met4", 723.350, 497.720], ["met4", 723.350, 677.720], ["met4", 723.350, 857.720], ["met4", 750.490, 497.720],
+    ["met4", 750.490, 677.720], ["met4", 750.490, 857.720], ["met4", 777.630, 497.720], ["met4", 777.630, 677.720],
+    ["met4", 777.630, 857.720], ["met4", 804.770, 497.720], ["met4", 804.770, 677.720], ["met4", 804.770, 857.720],
+    ["met4", 831.910, 497.720], ["met4", 831.910, 677.720], ["met4", 831.910, 857.720], ["met4", 859.050, 497.720],
+    ["met4", 859.050, 677.720], ["met4", 859.050, 857.720], ["met4", 886.190, 497.720], ["met4", 886.190, 677.720],
+    ["met4", 886.190, 857.720], ["met4", 913.330, 497.720], ["met4", 913.330, 677.720], ["met4", 913.330, 857.720],
+    ["met4", 940.470, 497.720], ["met4", 940.470, 677.720], ["met4", 940.470, 857.720], ["met4", 967.610, 497.720],
+    ["met4", 967.610, 677.720], ["met4", 967.610, 857.720], ["met4", 994.750, 137.720], ["met4", 994.750, 317.720],
+    ["met4", 994.750, 497.720], ["met4", 994.750, 677.720], ["met4", 994.750, 857.720], ["met4", 994.750, 1037.720],
+    ["met4", 994.750, 1217.720], ["met4", 1021.890, 137.720], ["met4", 1021.890, 317.720], ["met4", 1021.890, 497.720],
+    ["met4", 1021.890, 677.720], ["met4", 1021.890, 857.720], ["met4", 1021.890, 1037.720], ["met4", 1021.890, 1217.720],
+    ["met4", 1049.030, 497.720], ["met4", 1049.030, 677.720], ["met4", 1049.030, 857.720], ["met4", 1076.170, 497.720],
+    ["met4", 1076.170, 677.720], ["met4", 1076.170, 857.720], ["met4", 1103.310, 497.720], ["met4", 1103.310, 677.720],
+    ["met4", 1103.310, 857.720], ["met4", 1130.450, 497.720], ["met4", 1130.450, 677.720], ["met4", 1130.450, 857.720],
+    ["met4", 1157.590, 497.720], ["met4", 1157.590, 677.720], ["met4", 1157.590, 857.720], ["met4", 1184.730, 497.720],
+    ["met4", 1184.730, 677.720], ["met4", 1184.730, 857.720], ["met4", 1211.870, 497.720], ["met4", 1211.870, 677.720],
+    ["met4", 1211.870, 857.720], ["met4", 1239.010, 497.720], ["met4", 1239.010, 677.720], ["met4", 1239.010, 857.720],
+    ["met4", 1266.150, 497.720], ["met4", 1266.150, 677.720], ["met4", 1266.150, 857.720], ["met4", 1293.290, 497.720],
+    ["met4", 1293.290, 677.720], ["met4", 1293.290, 857.720], ["met4", 1320.430, 497.720], ["met4", 1320.430, 677.720],
+    ["met4", 1320.430, 857.720], ["met4", 1347.570, 497.720], ["met4", 1347.570, 677.720], ["met4", 1347.570, 857.720],
+    ["met4", 1374.710, 497.720], ["met4", 1374.710, 677.720], ["met4", 1374.710, 857.720], ["met4", 1401.850, 497.720],
+    ["met4", 1401.850, 677.720], ["met4", 1401.850, 857.720], ["met4", 1428.990, 497.720], ["met4", 1428.990, 677.720],
+    ["met4", 1428.990, 857.720], ["met4", 1456.130, 497.720], ["met4", 1456.130, 677.720], ["met4", 1456.130, 857.720],
+    ["met4", 1483.270, 497.720], ["met4", 1483.270, 677.720], ["met4", 1483.270, 857.720], ["met4", 1510.410, 137.720],
+    ["met4", 1510.410, 317.720], ["met4", 1510.410, 497.720], ["met4", 1510.410, 677.720], ["met4", 1510.410, 857.720],
+    ["met4", 1510.410, 1037.720], ["met4", 1510.410, 1217.720], ["met4", 1537.550, 137.720], ["met4", 1537.550, 317.720],
+    ["met4", 1537.550, 1037.720], ["met4", 1537.550, 1217.720],
 ]
 
