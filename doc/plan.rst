@@ -343,7 +343,7 @@ Clock tree
 
 core_clk's tree is designed, not left to the tree builder. A script of the layout flow builds it after placement, from the pin, the memories and the placed sinks, and the tree builder then builds ring_clk, whose 360 registers stand together in the ring node. Given the taps' nets of an earlier form of this plan, the builder built each net alone and balanced none against another, and the registers arrived over about 1 ns at the placement's estimate (run record k1). The respin leaves the tree as it is.
 
-**Pin.** core_clk enters on the south edge at x 1,020.5 um, in the middle of the D0|D1 row gap, with core_rst_n and the test pins. That gap is the one nearest the middle of the band, which holds three quarters of the registers, and it leads straight up into the band with no memory to cross. The port's driver sees only the root's input, a few microns away.
+**Pin.** core_clk enters on the south edge at x 998.9 um, in the middle of the D0|D1 row gap, with core_rst_n and the test pins. That gap is the one nearest the middle of the band, which holds three quarters of the registers, and it leads straight up into the band with no memory to cross. The port's driver, a buf_2 in the constraints, sees only the two roots' inputs, within 10 um of the pin.
 
 **Gating.** Release 1.5 puts every register group that holds most of the time behind a clock gate written in the RTL, through the clock-gate wrapper (one sdlclkp cell for each gate), and synthesis infers none. A gate pays when its registers hold in most cycles: at the workload a core_clk register's clock pin takes about 4 uW, and a gate copy for 8 registers 0.7 uW when closed and about 15 uW when open on every edge (run record w1). We gate a group when it has about 8 or more registers and its enable is low in more than about half of the cycles. Each gate's enable is one of three kinds:
 
@@ -395,52 +395,52 @@ Memories (V has two clock pins)                                          10
 
 The table is release 1.3's placement, before the gating. There are 7,800 registers on core_clk in release 1.5, 240 of them spare flops, and 7,260 of the functional ones are behind 102 gates (paragraph Gating). The decoder fills the band's west half and the gaps beside it, and each of its BANDS + 1 metric banks (11 at BANDS = 10) has one gate for 192 registers spread over about 500 x 1,150 um. The accumulator fills the east half. The ring node's core side, 170 registers, stands in the band's middle under the north gap R1|R2, astride the pin's column. Each memory clock pin has its own gate. On ring_clk the ring node has two gates.
 
-**Structure.** Each level is grouped from the one below by halving at the median of the longer side, so that every driver stands at the centre of what it drives. The spine is the band's middle line, y 688.4 um. West of x 460 um that line crosses V, so a driver whose centre falls there stands at the nearest row, on the shelf. A gate whose registers spread wider than one cluster stands at the tap level: its registers fall into leaf buffers of their own, and a copy of the gate drives a group of those leaves from a column driver, so that the whole subtree below a closed copy is still. Counts are those of the release build (run f9, run record k4):
+**Structure.** Each level is grouped from the one below by halving at the median of the longer side, so that every driver stands at the centre of what it drives. The spine is the band's middle line, y 674.6 um. West of x 460 um that line crosses V, so a driver whose centre falls there stands at the nearest row, on the shelf. A gate whose registers spread wider than one cluster stands at the tap level: its registers fall into leaf buffers of their own, and a copy of the gate drives a group of those leaves from a column driver, so that the whole subtree below a closed copy is still. Counts are those of the release build (run f10, run record k5):
 
 =================  ======================  =====  ================================================================
 Level              Cell                    Count  Place and load
 =================  ======================  =====  ================================================================
 Root               clkbuf_16               2      beside the pin, each with a trunk up the D0|D1 gap to the spine
                                                   and along it to half the spine drivers
-Spine              buf_8 to buf_16         4      on the spine at the centre of their column drivers, about 330
+Spine              buf_8 to buf_12         4      on the spine at the centre of their column drivers, about 270
                                                   leaves each
-Column             buf_8 to buf_16         36     on the spine at the centre of their taps, at most 80 leaves,
+Column             buf_12 to buf_16        32     on the spine at the centre of their taps, at most 80 leaves,
+                                                  twins included, split at 0.4 ns of estimated stage
+Tap, buffer        buf_8                   66     at the centre of at most 16 leaves of free registers
+Tap, gate copy     sdlclkp_4               366    a gate's copy over at most 4 of its own leaves within 200 um,
                                                   twins included
-Tap, buffer        buf_8                   74     at the centre of at most 16 leaves of free registers
-Tap, gate copy     sdlclkp_4               604    a gate's copy over at most 4 of its own leaves within 200 um,
-                                                  twins included
-Leaf               clkbuf_4 to clkbuf_16   1,284  a cluster of registers: at most 30 free registers within 80 um,
-                                                  or at most 16 of one gate within 100 um; 1,102 behind gates
-Leaf, narrow gate  sdlclkp_4               6      a gate whose registers fit one cluster, in a leaf's place
-Leaf, memory gate  sdlclkp_4               10     beside the memory's clock pin
-Pad                buf_2                   123    in front of an early tap or leaf
+Leaf               clkbuf_4 to clkbuf_16   1,070  a cluster of registers: at most 30 free registers within 80 um,
+                                                  or at most 16 of one gate within 100 um
+Leaf, gate         sdlclkp_4               114    the 102 register gates, the 10 memory gates beside their clock
+                                                  pins and the ring's 2, each in a leaf's place or above its copies
+Pad                buf_2                   115    in front of an early tap or leaf
 =================  ======================  =====  ================================================================
 
-Every register is five cells from the pin, six behind a pad (7,430 and 380 in the release build). A gate copy takes the gate's enable and test enable. The 102 register gates have 330 copies, and the balance splits 184 drivers, gate copies among them, at their budgets. Every gate's enable meets its latch at ss, the metric banks' with at least 4.6 ns to spare and the others with at least 3.5 ns (``make clock-report``, run record k4). Sign-off proves clock gates as enables and takes cloned gates as a permitted difference, and the equivalence job is told the same.
+Every register is five cells from the pin, six behind a pad. A gate copy takes the gate's enable and test enable. The 102 register gates have 366 copies, twins included. Every gate's enable meets its latch at ss, the metric banks' with at least 4.16 ns to spare and the others with at least 3.83 ns (``make clock-report``, run f10). Sign-off proves clock gates as enables and takes cloned gates as a permitted difference, and the equivalence job is told the same.
 
 **Cell sizes.** Every clock gate, memory gates first, is sdlclkp_4, the largest, and is held at that size through repair. The ring's gate copies are held at that size from the moment the tree script places them, since the tree builder, which builds ring_clk, sized two of them down to sdlclkp_1 on the gated base. A memory's gate drives one clock pin beside it (study t3: sdlclkp_4 takes the worst clock pin's slew at ss from 0.218 to 0.122 ns). Leaves are clkbuf, sized by their registers (clkbuf_4 up to 8, clkbuf_8 up to 20, clkbuf_16 above). Sign-off's clocks check holds the clock slew at the registers to 150 ps at typical, and its electrical check every pin to 1.0 ns at ss; with the placement's wires at ss a leaf whose registers see more than 0.21 ns takes the next larger size, since that limit left every register at 142 ps or less when routed (run record k3). The ring's gates drive their registers without a buffer below them, so each is copied into clusters of 8 registers within 60 um.
 
 **Trunk rule.** Clock nets route on met3 and met4 only. The nets of the root and the spine drivers have twice the width and spacing there; the nets from the column drivers down keep the default rule.
 
-**Balance.** With the wires estimated from the placement at ss, a spine driver, column driver or tap whose stage is over its budget (spine 0.55 ns, column 0.5 ns, tap 0.5 ns, a gate's copy 0.5 ns) gives half of its load to a twin of its size, beside it for the spine and column drivers. Then, from the top down over four rounds, each driver whose registers all arrive more than 0.25 ns before the latest, or before 3.06 ns if the latest is earlier, takes the next smaller size. A smaller cell is taken back if its registers come within 0.05 ns of that mark, if its stage goes over budget, or, for a leaf, if its slew goes over 0.21 ns. Last, each tap and each leaf whose registers all arrive more than 0.5 ns before the latest gets a buf_2 in front of it. The target of 3.06 ns at the estimate was set from the routed trials, whose latest register ran 0.15 to 0.2 ns over the estimate; in the release build the estimate's latest register is at 2.819 ns and the routed one at 2.994 ns (run record k3). The balance works at ss only; at ff a pad scales to about a third and the other cells to about 0.43, so the ff skew is checked on its own.
+**Balance.** With the wires estimated from the placement at ss, a spine driver, column driver or tap whose stage is over its budget (spine 0.55 ns, column 0.4 ns, tap 0.5 ns, a gate's copy 0.5 ns) gives half of its load to a twin of its size, beside it for the spine and column drivers. Then, from the top down over four rounds, each driver whose registers all arrive more than 0.25 ns before the latest, or before 3.06 ns if the latest is earlier, takes the next smaller size. A smaller cell is taken back if its registers come within 0.05 ns of that mark, if its stage goes over budget, or, for a leaf, if its slew goes over 0.21 ns. Last, each tap and each leaf whose registers all arrive more than 0.5 ns before the latest gets a buf_2 in front of it. The target of 3.06 ns at the estimate was set from the routed trials, whose latest register ran 0.15 to 0.2 ns over the estimate; in the release build the estimate's latest register is at 2.819 ns and the routed one at 2.994 ns (run record k3). The balance works at ss only; at ff a pad scales to about a third and the other cells to about 0.43, so the ff skew is checked on its own.
 
-**Budget.** A stage ends at the output of a tree cell and counts from the output of the cell before it, so it holds the wire into that cell. The pads on a path, each with the wire into it, make one stage. On the routed layout of the release build (run f9):
+**Budget.** A stage ends at the output of a tree cell and counts from the output of the cell before it, so it holds the wire into that cell. The pads on a path, each with the wire into it, make one stage. On the routed layout of the release build (run f10):
 
 ==========================  ============  =======================  =======================
 Stage                       Budget at ss  At ss, shortest-longest  At ff, shortest-longest
 ==========================  ============  =======================  =======================
-Pin to the roots' inputs    0.25          0.232-0.233              0.104-0.105
-Root                        0.65          0.555-0.614              0.219-0.246
-Trunk and spine driver      0.65          0.501-0.555              0.203-0.212
-Column driver               0.75          0.437-0.621              0.161-0.257
-Tap (buffer or gate copy)   0.70          0.156-0.682              0.055-0.246
-Leaf (buffer or gate)       0.70          0.202-0.457              0.073-0.172
-Pads (none or one)          0.85          0-0.414                  0-0.161
-Leaf net to the pin         0.05          0.012                    0.012
-Insertion, pin to register  3.2           2.458-3.022              0.942-1.167
+Pin to the roots' inputs    0.25          0.227                    0.102
+Root                        0.65          0.536-0.580              0.210-0.228
+Trunk and spine driver      0.65          0.502-0.585              0.196-0.237
+Column driver               0.75          0.377-0.604              0.136-0.249
+Tap (buffer or gate copy)   0.70          0.154-0.590              0.055-0.205
+Leaf (buffer or gate)       0.70          0.203-0.459              0.073-0.175
+Pads (none or one)          0.85          0-0.481                  0-0.172
+Leaf net to the pin         0.05          0.016                    0.016
+Insertion, pin to register  3.2           2.383-2.974              0.907-1.152
 ==========================  ============  =======================  =======================
 
-The margins under the budgets at ss are 17 ps on the pin's stage, short of the aim of 30 ps, 18 ps on the taps' (the read-data gate of the reconstructor's line buffer R1, whose input wire runs from the spine to the memory's edge), 36 ps on the root's and 95 ps or more on the others (run record k4). The skew is 0.564 ns at ss and 0.226 ns at ff.
+The margins under the budgets at ss are 23 ps on the pin's stage, short of the aim of 30 ps, and 65 ps or more on every other (run record k5). The pin's stage is the constraints' buf_2 driving the two roots' inputs, 14.9 fF; smaller roots break the root's budget (runs k4h and k5c). The skew is 0.591 ns at ss and 0.245 ns at ff.
 
 The stage budgets bound each stage alone and add up to more than 3.2 ns. Balancing trades stages along a path, since a path through a heavy column has a light tap, a small leaf or no pad, so the path is held by the insertion limit of 3.2 ns, 0.3 ns inside the cap. The clock check of the sign-off flow holds every routed build to both, and to a skew of at most 0.7 ns at ss and ff over registers and memory clock pins. The margin belongs to the structure: a rebuild whose placement moves, as a late netlist change would move it, should change the insertion and the skew by at most 0.1 ns (run records k2 and k3). Port budgets count from the mean arrival at the registers, and sign-off holds the port registers within 0.5 ns of that mean at every corner.
 
