@@ -176,7 +176,7 @@ def prove(args, label, name, module, lemma, expected, held=()):
             return label, expected, outcome, notes + lines, time.time() - started
         # Then the miter, with the lemma as a constraint
         status, frame, elapsed, kept = check_output(work, "miter", "read_aiger miter.aig; strash; constr -N 1; scorr -c; "
-                                                    "constr -r; cone -O 0", seconds, lines, fold=True)
+                                                    "constr -r", seconds, lines, fold=True)
     else:
         status, frame, elapsed, kept = check_output(work, "miter", "read_aiger miter.aig; strash; scorr", seconds, lines)
     if status == 1:
@@ -192,15 +192,20 @@ def prove(args, label, name, module, lemma, expected, held=()):
 def check_output(work, label, start, seconds, lines, fold=False):
     """Induction, and PDR where induction leaves logic behind. With fold, the miter's second
     output is a constraint, which PDR takes folded into the property."""
-    status, frame, elapsed, kept = abc(work, label + "_induction", f"{start}; scleanup; print_stats; sat; print_status",
+    # Induction writes the network it leaves, and PDR starts from that file. Signal correspondence
+    # takes most of each call, so PDR no longer repeats it.
+    reduced = label + "_reduced.aig"
+    if fold:
+        induction = f"{start}; write_aiger {reduced}; cone -O 0; scleanup"
+        script = f"read_aiger {reduced}; strash; constr -N 1; fold; scleanup"
+    else:
+        induction = f"{start}; scleanup; write_aiger {reduced}"
+        script = f"read_aiger {reduced}"
+    status, frame, elapsed, kept = abc(work, label + "_induction", f"{induction}; print_stats; sat; print_status",
                                        seconds)
     lines += [f"{label}, induction ({elapsed:.0f} s): {line}" for line in result_lines(kept)]
     if status == 1 and any(re.search(r"lat =\s+0\s", line) for line in kept):
         return status, None, elapsed, kept
-    if fold:
-        script = "read_aiger miter.aig; strash; constr -N 1; scorr -c; fold; scleanup"
-    else:
-        script = start + "; scleanup"
     status, frame, elapsed, kept = abc(work, label, f"{script}; print_stats; pdr -T {seconds}; print_status; "
                                        "write_cex -n cex.txt", seconds)
     lines += [f"{label}, PDR ({elapsed:.0f} s): {line}" for line in result_lines(kept)]
