@@ -55,14 +55,14 @@ include flow/views.mk
 
 # CONTINUOUS INTEGRATION
 # The bench at every landing, then the layout through placement held to its SDC, its floorplan
-# targets and the RTL, and the mutant proofs. The parts run in three lanes side by side within
-# 15 threads, and the base's mutant proofs have a lane to themselves because their longest proof
-# takes most of the run. Each part is a make call of its own whose output is kept apart in
-# build/ci/PART.log and printed whole after the last lane ends.
+# targets and the RTL, and the mutant proofs. The parts run in three lanes side by side, which
+# hold 5, 2 and 8 threads, 15 in all. Each part is a make call of its own whose output is kept
+# apart in build/ci/PART.log and printed whole after the last lane ends.
 CI_WORK = build/ci
-CI_LANE_PROOFS = ci-proofs # 4 provers
-CI_LANE_BENCH = ci-bench ci-layout ci-bench-respin # 4, 8 and 4 threads
-CI_LANE_CHECKS = ci-gating ci-checks ci-proofs-respin # seconds on 8 threads, 1 thread, then 3 provers
+CI_LANE_PROOFS = ci-proofs # 5 places
+CI_LANE_CHECKS = ci-checks ci-proofs-respin # 1 thread, then 2 places
+CI_LANE_LAYOUT = ci-gating ci-layout # 8 threads each
+CI_LANE_BENCHES = ci-bench ci-bench-respin # side by side on 4 threads each, once the layout part ends
 CI_PARTS = ci-bench ci-gating ci-checks ci-layout ci-bench-respin ci-proofs-respin ci-proofs
 CI_THREADS = THREADS=8 ECO_THREADS=4
 
@@ -87,18 +87,27 @@ define ci_lane
   exit $$status )
 endef
 
+# The layout lane's 8 threads go to synthesis and placement first, then to the two bench parts.
+# Synthesis is made in this lane alone, so that no other part writes it.
 ci:
 	rm -rf $(CI_WORK)
 	mkdir -p $(CI_WORK)
 	$(MAKE) --no-print-directory eco-respin
-	@echo "ci: lanes $(CI_LANE_PROOFS) | $(CI_LANE_BENCH) | $(CI_LANE_CHECKS)"
+	@echo "ci: lanes $(strip $(CI_LANE_PROOFS)) | $(strip $(CI_LANE_CHECKS)) | $(strip $(CI_LANE_LAYOUT)), then" \
+	  "$(strip $(CI_LANE_BENCHES)) side by side"
 	@status=0; \
 	$(call ci_lane,$(CI_LANE_PROOFS)) & proofs=$$!; \
-	$(call ci_lane,$(CI_LANE_BENCH)) & bench=$$!; \
 	$(call ci_lane,$(CI_LANE_CHECKS)) & checks=$$!; \
+	( status=0; \
+	  $(call ci_lane,$(CI_LANE_LAYOUT)) || status=1; \
+	  $(call ci_lane,$(word 1,$(CI_LANE_BENCHES))) & bench=$$!; \
+	  $(call ci_lane,$(word 2,$(CI_LANE_BENCHES))) & respin=$$!; \
+	  wait $$bench || status=1; \
+	  wait $$respin || status=1; \
+	  exit $$status ) & layout=$$!; \
 	wait $$proofs || status=1; \
-	wait $$bench || status=1; \
 	wait $$checks || status=1; \
+	wait $$layout || status=1; \
 	for part in $(CI_PARTS); do echo "---- $$part"; cat $(CI_WORK)/$$part.log; done; \
 	for part in $(CI_PARTS); do \
 	    grep -qs "^passed" $(CI_WORK)/$$part.result && continue; \
@@ -109,8 +118,6 @@ ci:
 	exit $$status
 
 # Parts and their threads
-# The bench lane has time to spare, so the sign-off's bench runs take 4 threads rather than 8 and
-# leave the cores to the longest proof, which runs a third slower on a busy machine.
 ci-bench:
 	$(MAKE) --no-print-directory bench THREADS=4
 
@@ -124,14 +131,14 @@ ci-checks: bench-checks bench-checks-case
 # each with its bad case
 ci-gating: gated-count gated-count-case rtl-equiv rtl-equiv-case
 
-ci-proofs-respin: MUTANT_THREADS = 3
+ci-proofs-respin: MUTANT_THREADS = 2
 ci-proofs-respin: mutant-case mutant-proofs-respin
 
-# The base's proofs of the mutants that the sign-off's draw leaves alive, with their controls.
-# Four provers take as long as seven. The controls 24 and 25 end within seconds, so the longest
-# proof (read_address_lemma) starts at once, and it outlasts the rest of the rows together.
+# The base's proofs of the mutants that the sign-off's draw leaves alive, with their controls and
+# the survivors' bench cases. read_address_lemma's miter, which takes about 400 s, starts at once
+# and sets the part's length with 6 places or more; with 5 the rows end about 100 s later.
 ci-proofs:
-	$(MAKE) --no-print-directory mutant-proofs MUTANT_THREADS=4 -o mutant-case -o mutant-proofs-respin
+	$(MAKE) --no-print-directory mutant-proofs MUTANT_THREADS=5 -o mutant-case -o mutant-proofs-respin
 
 place-netlist: place
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl)

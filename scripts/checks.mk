@@ -288,8 +288,8 @@ layer-compare-case:
 # MUTANT PROOFS
 # Sequential equivalence of the RTL and each surviving mutant of the sign-off, module by module,
 # in the base and the respin, with visible changes as controls, and the bench run that shows
-# mutant 24 at the pins. The provers are single-threaded, so MUTANT_THREADS of them run side
-# by side.
+# mutant 24 at the pins. Miter builds, provers and replays are single-threaded, and at most
+# MUTANT_THREADS of them run at once.
 MUTANT_THREADS ?= 3
 MUTANT_SECONDS ?= 1800
 MUTANT_WORK = build/mutant_proofs
