@@ -16,60 +16,93 @@ The test command is ``make ci``, which CI runs on every landing. It runs:
 * the equivalence of the placed netlist with the RTL
 * the bench cases of the start_column mutant and of the clock-gated draw's survivors 10 and 24, and the mutant proofs of both revisions with their controls (``make mutant-proofs``)
 
-The respin's patched copy is made first. The parts then run in three lanes side by side, each lane one part after another, and together they hold at most 15 threads. Each part is a make call of its own and writes its output to build/ci/PART.log. When the last lane ends, ``make ci`` prints every part's log whole, then the end of each failed part's log and a line for each part with its verdict and seconds. A failed part fails ``make ci``, and the other parts still run to their end.
-
-The base's mutant proofs have a lane to themselves because read_address_lemma, whose four prover calls run one after another, takes most of the run. Four provers end the seven rows as early as seven would, since the controls 24 and 25 free their places within seconds.
-
-The table gives each part's time in the serial run of release 1.4 (1,415 s on a fresh clone of ef0529d) and in the lanes on a fresh clone of d357c6d (939 s), both with an empty HOME. The serial run gave the base's sign-off checks 8 threads and the proofs 8 provers. Other work held the shared machine's load near 7 during the run in lanes, and the longest proof took 928 s there against 708 s in the serial run.
+The respin's patched copy is made first. The parts then run in three lanes side by side, each lane one part after another, and the lanes hold 5, 2 and 8 threads, 15 in all. Each part is a make call of its own and writes its output to build/ci/PART.log. When the last lane ends, ``make ci`` prints every part's log whole, then the end of each failed part's log and a line for each part with its verdict and seconds. A failed part fails ``make ci``, and the other parts still run to their end.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 10 10 10 10
+   :widths: 10 60 30
+
+   * - Lane
+     - Parts, in order
+     - Threads
+   * - 1
+     - ci-proofs
+     - 5 places
+   * - 2
+     - ci-checks, then ci-proofs-respin
+     - 1, then 2 places
+   * - 3
+     - ci-gating, then ci-layout, then ci-bench and ci-bench-respin side by side
+     - 8, then 4 and 4
+
+Lane 3 holds 8 threads because synthesis and placement run on 8, as in the sign-off's build. Once placement and its checks are done, the two bench parts share those threads. Synthesis is made in lane 3 alone, so no two parts write it at once.
+
+The mutant proofs give every miter build, prover call and counterexample replay one of MUTANT_THREADS places, and the rows take them longest first (read_address_lemma, then the rows of survivor 30 and 100_window). For each output, induction writes the network that it leaves, and PDR and BMC then start from that file side by side. The first engine to answer stops the other. BMC finds 100_window's counterexample at frame 245 in about 150 s, where PDR took about 570 s. A row whose lemma should hold proves its miter beside the lemma, and the miter's answer counts only once the lemma is proved. A control whose lemma should fail starts its miter only after a proved lemma. Every row must still end with an answer. A call that reaches its limit (MUTANT_SECONDS, 1,800 s) or fails leaves its row undecided, and the row fails, as run record c2 shows with a limit of 5 s. Every proof row, control and bench case stays in CI, and none has moved to ``make signoff``, because the proofs no longer set CI's length.
+
+The table gives each part's time in release 1.5's CI run (a fresh clone of abeb78e with an empty HOME, in that release's lanes, where ci-proofs had 4 provers and ci-proofs-respin 3) and alone at its threads in run c2, with the shared machine's load (1-minute average) at the part's start and end. Other work loaded the machine during run c2, and the whole ``make ci`` was not run there. From these times the lanes take about 580, 611 and 663 s, with ci-gating at 190 s and ci-layout at release 1.5's 71 s, so the longest lane stays near 11 minutes. Neither part was timed on 8 threads in run c2, and ci-gating was timed on 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 6 10 10 10 12
 
    * - Part
      - Contents
      - Lane
      - Threads
-     - Serial (s)
-     - Lanes (s)
+     - Release 1.5 (s)
+     - Run c2 (s)
+     - Load in run c2
    * - ci-proofs
-     - the base's mutant proofs
+     - the base's mutant proofs and the survivors' bench cases
      - 1
-     - 4
-     - 708
-     - 935
-   * - ci-bench
-     - the sign-off's checks on the base
-     - 2
-     - 4
-     - 148
-     - 300
-   * - ci-layout
-     - synthesis to placement, the floorplan check, the early run and the equivalence
-     - 2
-     - 8
-     - 51
-     - 60
-   * - ci-bench-respin
-     - the sign-off's checks on the respin's copy
-     - 2
-     - 4
-     - 248
-     - 256
+     - 5 places
+     - 1,446
+     - 580
+     - 6.1 to 12.3
    * - ci-checks
      - the bound checkers and their bad cases
-     - 3
+     - 2
      - 1
-     - 67
-     - 106
+     - 167
+     - 237
+     - 14.0 to 17.2
    * - ci-proofs-respin
      - the start_column case and the respin's mutant proofs
+     - 2
+     - 2 places
+     - 350
+     - 374
+     - 12.3 to 8.4
+   * - ci-gating
+     - the gated share and the proof against release 1.4, each with its bad case
      - 3
+     - 8
+     - 501
+     - 190 (6 threads)
+     - 8.2 to 9.5
+   * - ci-layout
+     - synthesis to placement, the floorplan check, the early run and the equivalence
      - 3
-     - 194
-     - 276
+     - 8
+     - 71
+     - not timed
+     -
+   * - ci-bench
+     - the sign-off's checks on the base
+     - 3
+     - 4
+     - 507
+     - 402
+     - 10.8 to 13.8
+   * - ci-bench-respin
+     - the sign-off's checks on the respin's copy
+     - 3
+     - 4
+     - 333
+     - 361
+     - 12.3 to 8.8
 
-On a fresh clone of abeb78e with an empty HOME, ``make ci`` passed in 1,450 s, over the aim of 20 minutes. The base's mutant proofs took 1,446 s: they now hold the three rows of survivor 30 (about 9 minutes of prover time) and the bench cases of survivors 10 and 24, and two whole sign-off runs loaded the machine (load near 22) during the first half of the run. The other lanes ended within 850 s (ci-gating 501 s, ci-bench 507 s, ci-layout 71 s, ci-bench-respin 333 s, ci-checks 167 s, ci-proofs-respin 350 s). Running read_address_lemma's induction and PDR calls side by side in scripts/mutant_proofs.py would take that proof from about 700 to about 365 s on an idle machine; it was not done for this release.
+In release 1.5's run, ``make ci`` passed in 1,450 s, over the aim of 20 minutes, and the base's proofs set that time. read_address_lemma ran its four prover calls one after another, and each PDR call first repeated the signal correspondence of the induction call before it. The third lane of that release (ci-gating, ci-checks and ci-proofs-respin) took 1,018 s, also over 15 minutes. Two whole sign-off runs loaded the machine (load near 22) during the first half of that run.
 
 CI gives the kit, the layout flow and the flow's Python in PDK_ROOT, FLOW_HOME and PYTHON_EXE, and .ci/run stops at once when one of them is missing.
 

@@ -140,6 +140,7 @@ e8f    a5d0235*  10     respin slack     met       0        +0.13     —       
 e8g    a5d0235*  10     respin slack     met       0        +0.13     —           —      —       —        e8_respin_rebase
 f9     26fd77c   10     sign-off         +1.822    0        +0.131    —           0      26,206  381,007  f9_release_signoff
 e8     26fd77c   10     respin sign-off  +1.818    0        +0.130    —           0      26,206  381,007  f9_release_signoff, e8
+c2     8e73e07   10     CI parts         —         —        —         —           —      —       —        c2_ci_time
 =====  ========  =====  ===============  ========  =======  ========  ==========  =====  ======  =======  ======================
 
 Runs k4a to k4i are the clock tree's trials for the gated registers of release 1.5, and e8a to e8g the respin's cuts on its base, judged by sign-off's electrical, slack and frozen checks (their figures are in run records k4 and e8). Runs k3p1 to k3f3b are the clock power trials of release 1.4, judged by the clock check and sign-off's power, and from k3s1 on by sign-off's clocks, electrical and slack checks (their figures are in run record k3); k3d is the release's tree rebuilt at a higher placement density for the clock check alone. Runs k1a to k1g3 are the clock tree's attempts on one placement, judged by the clock check at the placement's estimate or routed (their figures are in the record); k2 is the base rebuilt at a higher placement density for the clock check alone.

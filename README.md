@@ -67,7 +67,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It passed in 24 minutes (1,450 s) on a fresh clone of abeb78e with an empty HOME, over the aim of 20, set by the base's mutant proofs on a loaded machine; later commits change documents only. What it runs is in the verification notes, section Continuous integration.
+It passed in 24 minutes (1,450 s) on a fresh clone of abeb78e with an empty HOME, over the aim of 20, set by the base's mutant proofs on a loaded machine; run record c2 then shortened the proofs. What it runs is in the verification notes, section Continuous integration.
 
 | Target | Result |
 |---|---|
