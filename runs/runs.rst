@@ -165,6 +165,7 @@ p5k    dcd7867*  10     sign-off slack   +1.608    0        +0.132    —       
 p5l    dcd7867*  10     sign-off slack   +2.115    0        +0.039    —           0      —       346,874  p5_outline
 p5m    972fcfc   10     sign-off slack   +2.066    0        +0.190    —           0      —       346,874  p5_outline
 v6     b004108   10     mutant proofs    —         —        —         —           —      —       —        v6_splice_survivors
+c2     8e73e07   10     CI parts         —         —        —         —           —      —       —        c2_ci_time
 =====  ========  =====  ===============  ========  =======  ========  ==========  =====  ======  =======  ======================
 
 Runs p5a to p5m are the floorplan's attempts at the outline of release 1.6, and k5a to k5g the clock tree's on p5g's placement; p5a to p5g and k5a to k5g ran with settings on the command line over the commit named (their figures are in run records p5 and k5). From p5h on, slack and hold are sign-off's, from its slack and electrical checks alone.
