@@ -460,6 +460,64 @@ proc eco_hook {name} {
   return [list $net $::hook($name,inverted)]
 }
 
+# Drive strength of a net's driver, from its cell's name
+proc eco_drive {net} {
+  set master [[[$::eco_block findInst [lindex [eco_driver $net] 0]] getMaster] getName]
+  set drive 0
+  regexp {_(\d+)$} $master -> drive
+  return $drive
+}
+
+# Whether a net's driver is a buffer or an inverter
+proc eco_repeater_driven {net} {
+  set master [[[$::eco_block findInst [lindex [eco_driver $net] 0]] getMaster] getName]
+  return [regexp {__(clk)?(buf|inv)_\d+$} $master]
+}
+
+# The net of the given net's sense whose driver is the strongest, along the chain of single-load
+# buffers and inverters that starts from it
+proc eco_strongest_sense {net} {
+  set best $net
+  set best_drive 0
+  set inverted 0
+  while {1} {
+    if {!$inverted} {
+      set drive [eco_drive $net]
+      if {$drive > $best_drive} {
+        set best $net
+        set best_drive $drive
+      }
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] != "SCD"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {__(clk)?(buf|inv)_\d+$} [[$inst getMaster] getName] -> clock kind]} {
+      break
+    }
+    set output {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output == {}} {
+      break
+    }
+    set net $output
+    if {$kind == "inv"} {
+      set inverted [expr {!$inverted}]
+    }
+  }
+  return $best
+}
+
 # A spare inverter beside the driver when a net has the other sense, so that the result always
 # computes the hook
 proc eco_true {hook name} {
@@ -477,27 +535,42 @@ proc eco_true {hook name} {
 # to f | term, else as a NOR2 of the inverted select and the term, whose NOR2 then drives the
 # loads. For more loads, whose wire a NOR2 would drive with a slow edge, a spare MUX2 among them
 # passes the select while the term is 0 and otherwise gives its group's high or low tie,
-# whichever the loads then need. Returns the gate and its term pin, which the caller joins.
+# whichever the loads then need. Loads more than 150 um apart take a MUX2 for each cluster: on
+# the base of release 1.6 one MUX2 drove nine loads of edit_21 and a tenth 180 um off with an
+# edge of 1.13 ns at ss. Returns the gates and their term pins, {gate pin} each, which the caller
+# joins.
 proc eco_gate_select {hook mode name} {
   lassign $hook select inverted
-  set points {}
-  foreach iterm [$select getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] != "SCD"} {
-      lappend points [eco_centre [[$iterm getInst] getName]]
-    }
-  }
   set gated [eco_new_net $name]
   set moved [eco_move_loads $select $gated]
+  set points [lmap iterm [$gated getITerms] {eco_centre [[$iterm getInst] getName]}]
   if {$moved > 2} {
-    set mux [eco_pick mux2 $points]
-    regexp {^(spare_g\d+)_} $mux -> group
-    eco_connect $mux A0 $select
-    if {($mode == "or") == !$inverted} {
-      eco_connect $mux A1 [$::eco_block findNet ${group}_high]
+    set clusters [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [eco_clusters $points 150]]
+    set nets [list $gated]
+    foreach cluster [lrange $clusters 1 end] {
+      set net [eco_new_net ${name}_[llength $nets]]
+      foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $cluster [eco_centre [[$iterm getInst] getName]]] >= 0} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      lappend nets $net
     }
-    eco_connect $mux X $gated
-    utl::info FLW 946 "[$select getName]: $moved loads moved behind $mux"
-    return [list $mux S]
+    set terms {}
+    foreach cluster $clusters net $nets {
+      set count [llength [$net getITerms]]
+      set mux [eco_pick mux2 $cluster]
+      regexp {^(spare_g\d+)_} $mux -> group
+      eco_connect $mux A0 $select
+      if {($mode == "or") == !$inverted} {
+        eco_connect $mux A1 [$::eco_block findNet ${group}_high]
+      }
+      eco_connect $mux X $net
+      utl::info FLW 946 "[$select getName]: $count loads moved behind $mux"
+      lappend terms [list $mux S]
+    }
+    return $terms
   }
   # Between the select's driver and its few loads, so that neither 1x driver has the whole wire
   lassign [eco_centre [lindex [eco_driver $select] 0]] dx dy
@@ -516,9 +589,74 @@ proc eco_gate_select {hook mode name} {
     eco_connect $nor Y $gated
   }
   utl::info FLW 946 "[$select getName]: $moved loads moved behind $nor and $inv"
-  return [list $nor B]
+  return [list [list $nor B]]
 }
 
+
+# One search over the chain's states, a node and the parity of the inverters so far. The bottleneck
+# pass relaxes on the longest hop, and the length pass on the length, with no hop over the bound.
+# Returns the cost at the target, or nothing, and leaves the way back in the caller's array.
+proc eco_chain_search {pass bound hops count invert previous_name} {
+  upvar $previous_name previous
+  array set hop $hops
+  array unset previous
+  set last [expr {$count - 1}]
+  set cost(0,0) 0
+  set open [list [list 0 0 0]]
+  set done {}
+  while {$open != {}} {
+    set open [lsort -real -index 0 $open]
+    lassign [lindex $open 0] value node parity
+    set open [lrange $open 1 end]
+    if {[dict exists $done $node,$parity]} {
+      continue
+    }
+    dict set done $node,$parity 1
+    if {$node == $last} {
+      continue
+    }
+    for {set next 1} {$next < $count} {incr next} {
+      if {$next == $node} {
+        continue
+      }
+      set step $hop($node,$next)
+      if {$step > $bound} {
+        continue
+      }
+      if {$next == $last} {
+        if {$parity != $invert || $node == 0} {
+          continue
+        }
+        set flip $parity
+      } else {
+        set flip [expr {1 - $parity}]
+        # A spare stands once in a chain
+        set state [list $node $parity]
+        set seen 0
+        while {[lindex $state 0] != 0} {
+          if {[lindex $state 0] == $next} {
+            set seen 1
+            break
+          }
+          set state $previous([lindex $state 0],[lindex $state 1])
+        }
+        if {$seen} {
+          continue
+        }
+      }
+      set candidate [expr {$pass == "bottleneck" ? max($value, $step) : $value + $step}]
+      if {![info exists cost($next,$flip)] || $candidate < $cost($next,$flip)} {
+        set cost($next,$flip) $candidate
+        set previous($next,$flip) [list $node $parity]
+        lappend open [list $candidate $next $flip]
+      }
+    }
+  }
+  if {![info exists cost($last,$invert)]} {
+    return {}
+  }
+  return $cost($last,$invert)
+}
 
 # A net needed farther than the reach in um from its nearest pin goes through a chain of
 # inverters from free INV and NAND2 spares, from that pin to the point, even in number (odd with
@@ -560,107 +698,93 @@ proc eco_inverter_chain {net point reach name {invert 0} {buffer 0}} {
   lappend nodes [list target $x1 $y1]
   set count [llength $nodes]
   set last [expr {$count - 1}]
+  set hops {}
+  set steps {}
   for {set i 0} {$i < $count} {incr i} {
     for {set j 0} {$j < $count} {incr j} {
-      set hop($i,$j) [expr {abs([lindex $nodes $i 1] - [lindex $nodes $j 1]) + abs([lindex $nodes $i 2] - [lindex $nodes $j 2])}]
+      set step [expr {abs([lindex $nodes $i 1] - [lindex $nodes $j 1]) + abs([lindex $nodes $i 2] - [lindex $nodes $j 2])}]
+      lappend hops $i,$j $step
+      lappend steps $step
     }
   }
 
-  # States are a node and the parity of the inverters so far. The least bottleneck comes from
-  # a search that relaxes on the longest hop, then the shortest chain within it from a second.
-  set bottleneck {}
-  foreach pass {bottleneck length} {
-    array unset cost
-    array unset previous
-    set cost(0,0) 0
-    set open [list [list 0 0 0]]
-    set done {}
-    while {$open != {}} {
-      set open [lsort -real -index 0 $open]
-      lassign [lindex $open 0] value node parity
-      set open [lrange $open 1 end]
-      if {[dict exists $done $node,$parity]} {
-        continue
+  # The least bottleneck first, then the shortest chain within it. A hop of up to 120 um counts as
+  # no longer than any shorter one, since a 1x spare drives it with an edge near 0.5 ns at ss. The
+  # chain may be at most half as long again as the straight way and 50 um more, else the bound is
+  # raised until one is. On the base of release 1.6 the shortest chain within the least
+  # bottleneck took PENALTY bit 0 through eight inverters and 635 um to a mux 150 um off, and used
+  # up the spares beside the decoder's search that the lockout needed.
+  set bottleneck [eco_chain_search bottleneck Inf $hops $count $invert previous]
+  if {$bottleneck == {}} {
+    # With no free spare near the way, a net that needs no inversion goes direct
+    if {!$invert} {
+      if {$buffer && $nearest > $reach * $dbu} {
+        return [eco_mux_buffer $net [list $x0 $y0] $name]
       }
-      dict set done $node,$parity 1
-      if {$node == $last} {
-        continue
-      }
-      for {set next 1} {$next < $count} {incr next} {
-        if {$next == $node} {
-          continue
-        }
-        set step $hop($node,$next)
-        if {$pass == "length" && $step > $bottleneck} {
-          continue
-        }
-        if {$next == $last} {
-          if {$parity != $invert || $node == 0} {
-            continue
-          }
-          set flip $parity
-        } else {
-          set flip [expr {1 - $parity}]
-          # A spare stands once in a chain
-          set state [list $node $parity]
-          set seen 0
-          while {[lindex $state 0] != 0} {
-            if {[lindex $state 0] == $next} {
-              set seen 1
-              break
-            }
-            set state $previous([lindex $state 0],[lindex $state 1])
-          }
-          if {$seen} {
-            continue
-          }
-        }
-        set candidate [expr {$pass == "bottleneck" ? max($value, $step) : $value + $step}]
-        if {![info exists cost($next,$flip)] || $candidate < $cost($next,$flip)} {
-          set cost($next,$flip) $candidate
-          set previous($next,$flip) [list $node $parity]
-          lappend open [list $candidate $next $flip]
-        }
-      }
+      utl::info FLW 943 [format "%s: direct over %.0f um, no free spare on the way" $name [expr {$nearest / double($dbu)}]]
+      return $net
     }
-    if {![info exists cost($last,$invert)]} {
-      # With no free spare near the way, a net that needs no inversion goes direct
-      if {!$invert} {
-        if {$buffer && $nearest > $reach * $dbu} {
-          return [eco_mux_buffer $net [list $x0 $y0] $name]
-        }
-        utl::info FLW 943 [format "%s: direct over %.0f um, no free spare on the way" $name [expr {$nearest / double($dbu)}]]
-        return $net
-      }
-      utl::error FLW 944 "No chain of free inverting spares reaches the point for $name."
-    }
-    if {$pass == "bottleneck"} {
-      set bottleneck $cost($last,$invert)
-      # A chain that does not cut the longest hop by a quarter only adds wire and delay: where
-      # the spares beside the way were taken, an even chain of two went 200 um south and back
-      # for a point 197 um off on the gated base.
-      if {!$invert && 4 * $bottleneck > 3 * $nearest} {
-        if {$buffer && $nearest > $reach * $dbu} {
-          return [eco_mux_buffer $net [list $x0 $y0] $name]
-        }
-        utl::info FLW 943 [format "%s: direct over %.0f um, no chain cuts it by a quarter" $name [expr {$nearest / double($dbu)}]]
-        return $net
-      }
-    }
+    utl::error FLW 944 "No chain of free inverting spares reaches the point for $name."
   }
-
-  set chain {}
-  set state $previous($last,$invert)
+  set bound [expr {max($bottleneck, 120 * $dbu)}]
+  set limit [expr {3 * $nearest / 2 + 50 * $dbu}]
+  set length [eco_chain_search length $bound $hops $count $invert previous]
+  if {$length > $limit} {
+    set bounds {}
+    foreach step $steps {
+      if {$step > $bound} {
+        lappend bounds $step
+      }
+    }
+    set bounds [lsort -real -unique $bounds]
+    set low 0
+    set high [llength $bounds]
+    while {$low < $high} {
+      set middle [expr {($low + $high) / 2}]
+      set length [eco_chain_search length [lindex $bounds $middle] $hops $count $invert previous]
+      if {$length != {} && $length <= $limit} {
+        set high $middle
+      } else {
+        set low [expr {$middle + 1}]
+      }
+    }
+    if {$low < [llength $bounds]} {
+      set bound [lindex $bounds $low]
+    } else {
+      set bound Inf
+    }
+    set length [eco_chain_search length $bound $hops $count $invert previous]
+  }
+  set path {}
+  set longest 0
+  set state [list $last $invert]
   while {[lindex $state 0] != 0} {
-    set chain [linsert $chain 0 [lindex $nodes [lindex $state 0] 0]]
-    set state $previous([lindex $state 0],[lindex $state 1])
+    set before $previous([lindex $state 0],[lindex $state 1])
+    set longest [expr {max($longest, [dict get $hops [lindex $before 0],[lindex $state 0]])}]
+    set state $before
+    if {[lindex $state 0] != 0} {
+      set path [linsert $path 0 [lindex $nodes [lindex $state 0] 0]]
+    }
   }
-  if {[llength [lsort -unique $chain]] != [llength $chain]} {
-    utl::error FLW 942 "The chain for $name takes a spare twice: $chain"
+
+  # A chain that does not cut the longest hop by a quarter only adds wire and delay: where the
+  # spares beside the way were taken, an even chain of two went 200 um south and back for a point
+  # 197 um off on the gated base.
+  if {!$invert && 4 * $longest > 3 * $nearest} {
+    if {$buffer && $nearest > $reach * $dbu} {
+      return [eco_mux_buffer $net [list $x0 $y0] $name]
+    }
+    utl::info FLW 943 [format "%s: direct over %.0f um, no chain cuts it by a quarter" $name [expr {$nearest / double($dbu)}]]
+    return $net
   }
-  utl::info FLW 943 [format "%s: %d inverters, longest hop %.0f um" $name [llength $chain] [expr {$bottleneck / double($dbu)}]]
+
+  if {[llength [lsort -unique $path]] != [llength $path]} {
+    utl::error FLW 942 "The chain for $name takes a spare twice: $path"
+  }
+  utl::info FLW 943 [format "%s: %d inverters, longest hop %.0f um, %.0f um in all against %.0f um straight" $name \
+    [llength $path] [expr {$longest / double($dbu)}] [expr {$length / double($dbu)}] [expr {$nearest / double($dbu)}]]
   set hop_index 0
-  foreach cell $chain {
+  foreach cell $path {
     incr hop_index
     eco_spare $cell
     regexp {^(spare_g\d+)_(inv|nand2)$} $cell -> group kind
@@ -682,6 +806,21 @@ proc eco_mux_buffer {net point name} {
   eco_connect $mux S [$::eco_block findNet ${group}_low]
   utl::info FLW 941 "$name: buffered by $mux"
   return [eco_output $mux X ${name}_buffer]
+}
+
+# The free MUX2 nearest the middle of a net's pins, its select on its group's low tie, takes over
+# every load of the net but the scan path, so that the net's driver carries one wire. Returns the
+# MUX2's output net.
+proc eco_take_loads {net name} {
+  set mux [eco_pick mux2 [eco_net_points $net]]
+  set buffered [eco_new_net $name]
+  set moved [eco_move_loads $net $buffered]
+  regexp {^(spare_g\d+)_} $mux -> group
+  eco_connect $mux A0 $net
+  eco_connect $mux S [$::eco_block findNet ${group}_low]
+  eco_connect $mux X $buffered
+  utl::info FLW 941 "[$net getName]: $moved loads moved behind $mux"
+  return $buffered
 }
 
 # An inverter from whichever free spare is nearest, an INV or a NAND2 whose input B moves to its
@@ -762,7 +901,19 @@ proc eco_enabled_flop {flop enable data name {mux ""}} {
   if {$mux == ""} {
     set mux [eco_pick mux2 [list [eco_centre $flop]]]
   }
-  set select [eco_inverter_chain $select [eco_centre $mux] 150 ${name}_enable]
+  # A 1x driver takes an inverter beside the pin nearest the mux when it stands over 100 um off,
+  # and the mux the other sense. The inverter drives up to 200 um alone. On the base of release
+  # 1.6 a NAND3 carried the CONTROL write enable 140 um to the lockout register's mux with an edge
+  # of 1.12 ns at ss.
+  set near [eco_nearest [eco_net_points $select] [eco_centre $mux]]
+  set distance [expr {[eco_distance $mux [list $near]] / double([$::eco_block getDbUnitsPerMicron])}]
+  set reach 150
+  if {$distance > 100 && [eco_drive $select] == 1} {
+    set select [eco_inverter [list $near] $select ${name}_enable_n]
+    set inverted [expr {!$inverted}]
+    set reach 200
+  }
+  set select [eco_inverter_chain $select [eco_centre $mux] $reach ${name}_enable]
   set q [eco_pin_net $flop Q]
   $q rename ${name}_q
   eco_touch $q

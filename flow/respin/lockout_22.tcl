@@ -45,8 +45,18 @@ set answer [eco_pin_net $answer_flop D]
 set address_a [eco_true [eco_hook control_address_a] eco_lockout_address_a]
 set address_b [eco_true [eco_hook control_address_b] eco_lockout_address_b]
 set decode_nand [eco_pick nand2 [concat [eco_net_points $address_a] [eco_net_points $address_b]]]
-eco_connect $decode_nand A $address_a
-eco_connect $decode_nand B $address_b
+# A half from a 1x gate that is not a buffer or inverter hands its loads to a MUX2 among them. On
+# the base of release 1.6 the nearest free NAND2 stood 60 um from the loads of the first half,
+# whose NOR2B then had an edge of 1.12 ns at ss against 0.54 ns in the base.
+set halves {}
+foreach half [list $address_a $address_b] suffix {a b} {
+  if {[eco_drive $half] == 1 && ![eco_repeater_driven $half]} {
+    set half [eco_take_loads $half eco_lockout_address_${suffix}_buffer]
+  }
+  lappend halves $half
+}
+eco_connect $decode_nand A [lindex $halves 0]
+eco_connect $decode_nand B [lindex $halves 1]
 lassign [eco_hook read_select] read_select inverted
 if {!$inverted} {
   set read_select [eco_inverter [list [eco_centre [lindex [eco_driver $read_select] 0]]] $read_select \
@@ -70,9 +80,9 @@ eco_connect $answer_flop D [eco_output $answer_mux X eco_lockout_answer]
 # The quad of states 20 to 23 takes the pair of 22 and 23, and both 2:2 states take the edit
 # branch. The lockout term of each gate is joined below, from the field set.
 set term_pins {}
-lappend term_pins [eco_gate_select [eco_hook quad_select] or eco_lockout_quad]
-lappend term_pins [eco_gate_select [eco_hook edit_20] or eco_lockout_edit_20]
-lappend term_pins [eco_gate_select [eco_hook edit_21] or eco_lockout_edit_21]
+lappend term_pins {*}[eco_gate_select [eco_hook quad_select] or eco_lockout_quad]
+lappend term_pins {*}[eco_gate_select [eco_hook edit_20] or eco_lockout_edit_20]
+lappend term_pins {*}[eco_gate_select [eco_hook edit_21] or eco_lockout_edit_21]
 
 # TIE RULE
 # The preferred index is barred under the lockout when it is 20 or 21 (bits 4 to 1 are 1010).
@@ -88,7 +98,7 @@ for {set bit 0} {$bit < 5} {incr bit} {
     lappend index_points [eco_centre $flop]
   }
 }
-lassign [eco_gate_select [eco_hook tie_select] andnot eco_lockout_tie] tie_gate tie_pin
+set tie_gates [eco_gate_select [eco_hook tie_select] andnot eco_lockout_tie]
 set match_nand [eco_pick nand2 $index_points]
 set low_bits [eco_pick nor2 [list [eco_centre $match_nand]]]
 set high_bits [eco_pick nand2 $index_points]
@@ -96,21 +106,27 @@ eco_connect $low_bits A [lindex $preferred 3]
 eco_connect $low_bits B [lindex $preferred 1]
 eco_connect $high_bits A [lindex $preferred 4]
 eco_connect $high_bits B [lindex $preferred 2]
-set high [eco_inverter $index_points [eco_output $high_bits Y eco_lockout_index_high_n] eco_lockout_index_high]
+# The high pair's inverter stands between its two NAND2s. Taken nearest the index register, it
+# stood 370 um from the first on the base of release 1.6 (an edge of 1.35 ns at ss).
+set high [eco_inverter [list [eco_centre $high_bits] [eco_centre $match_nand]] \
+  [eco_output $high_bits Y eco_lockout_index_high_n] eco_lockout_index_high]
 eco_connect $match_nand A [eco_output $low_bits Y eco_lockout_index_low]
 eco_connect $match_nand B $high
-set barred_gate [eco_pick nor2 [list [eco_centre $tie_gate]]]
+set barred_gate [eco_pick nor2 [lmap gate $tie_gates {eco_centre [lindex $gate 0]}]]
 set locked_inv [eco_pick inv [list [eco_centre $barred_gate]]]
 set match [eco_inverter_chain [eco_output $match_nand Y eco_lockout_index_match_n] [eco_centre $barred_gate] 150 \
   eco_lockout_match_repeat]
 eco_connect $barred_gate A $match
 eco_connect $barred_gate B [eco_output $locked_inv Y eco_lockout_locked_n]
-eco_connect $tie_gate $tie_pin [eco_output $barred_gate Y eco_lockout_barred]
+set barred [eco_output $barred_gate Y eco_lockout_barred]
+foreach gate $tie_gates {
+  eco_connect {*}$gate $barred
+}
 lappend term_pins [list $locked_inv A]
 
 # CORE SHADOW AND FIELD SET
-# The decoder reads the bit in four places some 300 um apart. The field-set copy is loaded from
-# the shadow with the rest of the field set, and the shadow resets with the core.
+# The decoder reads the bit at the quad, edit and tie gates, some 300 um apart. The field-set copy
+# is loaded from the shadow with the rest of the field set, and the shadow resets with the core.
 set readers [lmap term $term_pins {eco_centre [lindex $term 0]}]
 
 # The shadow takes the place nearest the held-word flop and the shadow load's driver, so that
@@ -118,7 +134,11 @@ set readers [lmap term $term_pins {eco_centre [lindex $term 0]}]
 # readers, the shadow and the nearest pin of its load enable. On the gated base, with both flops
 # by the readers, the held word, the shadow load and the field set's load enable, which stands
 # at the field set's clock gates, each took a chain of up to six inverters.
-set shadow_load [eco_hook shadow_load]
+# The shadow load comes from the strongest driver of its sense along its repair chain. On the
+# base of release 1.6 its own NOR2 carried it 170 um to the shadow's mux with an edge of 1.35 ns
+# at ss.
+lassign [eco_hook shadow_load] shadow_load shadow_sense
+set shadow_load [list [eco_strongest_sense $shadow_load] $shadow_sense]
 lassign [eco_pick_register flop_core [list [eco_centre $held] [eco_centre [lindex [eco_driver [lindex $shadow_load 0]] 0]]]] \
   shadow shadow_mux
 set middle [list [expr {[tcl::mathop::+ {*}[lmap point $readers {lindex $point 0}]] / [llength $readers]}] \
@@ -133,18 +153,16 @@ set shadow_q [eco_enabled_flop $shadow $shadow_load $held_here eco_lockout_shado
 eco_connect $shadow RESET_B [eco_reset_net core_clk {^u_ring\.cfg_} [eco_centre $shadow]]
 
 # The field-set flop has its load-enable mux from its own group, and the shadow's bit comes to
-# it through a chain of inverters where it stands farther than 150 um. The cluster of readers
-# nearest the flop takes the bit from it if within 60 um, and every other cluster through the
-# chain of inverters with the shortest longest hop. On release 1.4's base the nearest cluster,
-# 100 to 200 um away, loaded the flop with an edge of 1.14 ns. On the gated base a pair of INV,
-# the first nearest the flop and the second nearest the cluster, stood 175 um and 400 um off
-# where the spares beside them were taken. On the base of release 1.3 the readers' clusters
-# stood 220 um apart, the decoder's spare inverters between them were taken, and a flop at one
-# end drove the other either directly (122 fF on its 1x output, over 115 fF) or through an
-# inverter 290 um away (an edge of 1.08 ns), and from the middle it drove both with an edge of
-# 1.37 ns. The nearest free MUX2 to a point halfway stood 190 um away.
-# The readers fall into clusters of 150 um: one NAND2 at the end of a chain drove three readers
-# 200 um apart with an edge of 1.02 ns at ss on the gated base.
+# it through a chain of inverters where it stands farther than 150 um. The readers fall into
+# clusters of 150 um: one NAND2 at the end of a chain drove three readers 200 um apart with an
+# edge of 1.02 ns at ss on the gated base. The cluster nearest the flop takes the bit from it if
+# within 120 um, and every other cluster through a pair of inverters, the first nearest the flop
+# and the second nearest the cluster, so that the flop's 1x output carries one cluster's wire.
+# On the base of release 1.6 the flop drove clusters 100 and 120 um off in two directions with an
+# edge of 1.16 ns at ss. The pair needs free inverting spares near both ends: on the gated base
+# they stood 175 um and 400 um off, and on the base of release 1.3 a flop drove a cluster 220 um
+# away directly (122 fF on its 1x output, over 115 fF) or through an inverter 290 um away (an
+# edge of 1.08 ns).
 lassign [eco_centre $field] field_x field_y
 set clusters [lsort -real -index 0 [lmap cluster [eco_clusters $readers 150] {
   set distance 0
@@ -165,10 +183,11 @@ foreach cluster $clusters {
     set y [expr {$y + [lindex $point 1] / [llength $cluster]}]
   }
   set distance [expr {(abs($x - $field_x) + abs($y - $field_y)) / double([$::eco_block getDbUnitsPerMicron])}]
-  if {$index == 0 && $distance <= 60} {
+  if {$index == 0 && $distance <= 120} {
     set here $lockout
   } else {
-    set here [eco_inverter_chain $lockout [list $x $y] 0 eco_lockout_field_repeat$index]
+    set near [eco_inverter [list [eco_centre $field]] $lockout eco_lockout_field_n$index]
+    set here [eco_inverter [list [list $x $y]] $near eco_lockout_field_repeat$index]
   }
   foreach term $term_pins point $readers {
     if {[lsearch -exact $cluster $point] >= 0} {

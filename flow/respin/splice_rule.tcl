@@ -60,58 +60,13 @@ proc chain_end {net} {
   return $found
 }
 
-# The net of the same sense along that chain whose driver is the strongest
-proc strongest_sense {net} {
-  set best $net
-  set best_drive 0
-  set inverted 0
-  while {1} {
-    if {!$inverted} {
-      set driver [lindex [eco_driver $net] 0]
-      set drive 0
-      regexp {_(\d+)$} [[[$::eco_block findInst $driver] getMaster] getName] -> drive
-      if {$drive > $best_drive} {
-        set best $net
-        set best_drive $drive
-      }
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] != "SCD"} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] != 1} {
-      break
-    }
-    set inst [[lindex $loads 0] getInst]
-    if {![regexp {__(clk)?(buf|inv)_\d+$} [[$inst getMaster] getName] -> clock kind]} {
-      break
-    }
-    set output {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} {
-        set output [$iterm getNet]
-      }
-    }
-    if {$output == {}} {
-      break
-    }
-    set net $output
-    if {$kind == "inv"} {
-      set inverted [expr {!$inverted}]
-    }
-  }
-  return $best
-}
-
 set penalties {}
 set strongest {}
 set selected {}
 set muxes {}
 for {set bit 0} {$bit < 6} {incr bit} {
   set register_q [eco_pin_net [eco_register "u_dec.field_penalty\[$bit\]"] Q]
-  lappend strongest [strongest_sense $register_q]
+  lappend strongest [eco_strongest_sense $register_q]
   set penalty [chain_end $register_q]
   set net [eco_new_net "eco_splice_penalty_$bit"]
   set moved [eco_move_loads $penalty $net]
