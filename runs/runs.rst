@@ -144,9 +144,15 @@ e9     7e77c9b   10     respin proof     —         —        —         — 
 n4     9eae25b   10     global route     +0.250    0        —         36 edges    —      23,939  394,423  n1 to n3
 n5     26fd77c   10     global route     +1.583    0        —         367 edges   —      22,764  351,860  n1 to n3
 n5d    26fd77c   10     global route     +1.650    0        —         69 edges    —      22,618  350,562  n1 to n3
+e10a   9830e1e   10     respin slack     +1.819    0        +0.190    —           —      —       —        e10_respin_recut
+e10b   9830e1e*  10     respin slack     +1.989    0        +0.190    —           —      —       —        e10_respin_recut
+e10c   9830e1e*  10     respin slack     +2.000    0        +0.151    —           —      —       —        e10_respin_recut
+e10d   82b66ef   10     respin checks    +2.001    0        +0.151    —           0      —       —        e10_respin_recut
 =====  ========  =====  ===============  ========  =======  ========  ==========  =====  ======  =======  ======================
 
 Run e9 is the equivalence checker's proof of both respin stages on their layout netlists, with the clock tree's gate copies merged into their gates (run record e9).
+
+Runs e10a to e10d are the respin's cuts on the base of release 1.6, judged by sign-off's electrical, slack and frozen checks, and e10d also by its equiv, antenna, routing, drc and lvs checks (run record e10).
 
 Runs n4 and n5 place releases 1.4 and 1.5 again at the flow's seed, and n5d places release 1.5 at a placement density of 0.56. Their runs at seeds 2 and 3 are in run record n1 to n3.
 
