@@ -510,7 +510,7 @@ When both band flags of a band trellis are set for a step, that trellis's edit b
 
 The halving rounds down, so a PENALTY of 1 becomes 0. The flags are the band flags of the field being stepped, the same two bits that the DECISION register counts. The global trellis carries no band flags, so its penalty is never halved. The halved penalty is at most the full one, so the metric range of the add-compare-select (126) and the modulo comparison are unchanged.
 
-The change sits in the launch stage of the decoder pipeline, which forms ``best + PENALTY`` into the edit register. The base selects the launched trellis's two band flags a cycle ahead, by the next trellis index, into a register of that stage (``launch_flags``), so the halving select starts from flops at the start of the cycle. In the respin the penalty still reaches the edit adder through a MUX2 whose select comes through spare cells, about 2.9 ns after the clock at ss (review case R5.16), so the base's slack on that stage must carry it. On the gated base of release 1.5 the respin meets setup at ss with +1.818 ns over the whole block, on the same reconstructor path as the base, and the spliced and locked paths have more (review case R5.17, run e8). The flop of the requirement's estimate is that register, and it is part of the base. It holds zero for the global trellis, whose flags are zero, and it loads ``read_flags``, so synthesis keeps it. The base places it beside the edit register after global placement, since in the base it only feeds ``read_flags`` and would otherwise stand by its own input logic, 640 um from the adder in this floorplan. A first trial that took the flags from the combinational select in the same cycle missed setup by 1.76 ns at ss (review case R3.1).
+The change sits in the launch stage of the decoder pipeline, which forms ``best + PENALTY`` into the edit register. The base selects the launched trellis's two band flags a cycle ahead, by the next trellis index, into a register of that stage (``launch_flags``), so the halving select starts from flops at the start of the cycle. In the respin the penalty still reaches the edit adder through a MUX2 whose select comes through spare cells, about 2.9 ns after the clock at ss (review case R5.16), so the base's slack on that stage must carry it. On the base of release 1.6 the respin meets setup at ss with +2.001 ns over the whole block, on a path of the best-state search through the lockout's tie gate, and the spliced paths have more (review case R5.17, run e10). The flop of the requirement's estimate is that register, and it is part of the base. It holds zero for the global trellis, whose flags are zero, and it loads ``read_flags``, so synthesis keeps it. The base places it beside the edit register after global placement, since in the base it only feeds ``read_flags`` and would otherwise stand by its own input logic, 640 um from the adder in this floorplan. A first trial that took the flags from the combinational select in the same cycle missed setup by 1.76 ns at ss (review case R3.1).
 
 2:2 lockout
 ~~~~~~~~~~~
@@ -547,30 +547,30 @@ The layout stages take, for each new cell, the free spare of its kind nearest th
 =======  ======================================================  =============================================
 Change   Cells                                                   Use
 =======  ======================================================  =============================================
-Splice   6 MUX2, 5 NAND2, 6 INV                                  penalty bits 0 to 5 at the edit adder, both
-                                                                 flags, select and its fanout, feeds of the
-                                                                 far muxes
-Lockout  4 scan flops, 10 MUX2, 3 NOR2, 6 NAND2, 5 INV           register, held word, shadow, field set, quad
+Splice   6 MUX2, 3 NAND2, 6 INV                                  penalty bits 0 to 5 at the edit adder, both
+                                                                 flags, select and its fanout, a pair of
+                                                                 inverters for bit 4
+Lockout  4 scan flops, 9 MUX2, 5 NOR2, 9 NAND2, 7 INV            register, held word, shadow, field set, quad
                                                                  and edit gates, tie bar, read back, repeaters
                                                                  and a MUX2 as a buffer
 =======  ======================================================  =============================================
 
-==================  =====================  ============================  =========================
-Flop                Holds                  Clock leaf                    Scan chain, position
-==================  =====================  ============================  =========================
-spare_g049_flop0    LOCKOUT_22 register    ring_clk, clknet_leaf_8       8, 103rd from scan_in
-spare_g049_flop1    held-word bit          ring_clk, clknet_leaf_8       8, 232nd
-spare_g038_flop0    core shadow            core_clk, clock_leaf_141      5, 332nd
-spare_g097_flop0    field-set copy         core_clk, clock_leaf_91       4, 371st
-==================  =====================  ============================  =========================
+==================  =====================  =================================  =========================
+Flop                Holds                  Clock leaf                         Scan chain, position
+==================  =====================  =================================  =========================
+spare_g045_flop0    LOCKOUT_22 register    ring_clk, clknet_leaf_24_ring_clk  8, 240th from scan_in
+spare_g045_flop1    held-word bit          ring_clk, clknet_leaf_24_ring_clk  8, 239th
+spare_g101_flop0    core shadow            core_clk, clock_leaf_140_core_clk  3, 371st
+spare_g034_flop0    field-set copy         core_clk, clock_leaf_137_core_clk  3, 229th
+==================  =====================  =================================  =========================
 
-The lockout takes 28 cells against the requirement's estimate of 15 gates, for three reasons. The forced edit branch of states 20 and 21 and the quad take a MUX2 or an INV and a NOR2 each, the tie bar eight and the read back five. The decoder spreads over the band and the row gaps in this floorplan, and the cells that the lockout joins stand up to 400 um apart, so the held word's bit and the field-set copy's bit cross the decoder through pairs of spare inverters, which keeps every 1x spare from driving more than about 180 um of wire. A NAND2 whose second input moves to its group's high tie serves as an inverter where it is nearer than a free INV. Each register takes the MUX2 of its own group for its load enable.
+The lockout takes 34 cells against the requirement's estimate of 15 gates, for three reasons. The forced edit branch of states 20 and 21 and the quad take a MUX2 or an INV and a NOR2 each, and a MUX2 more for each further cluster of a gate's loads (edit_21 takes two), the tie bar eight and the read back six. The decoder spreads over the band and the row gaps in this floorplan, and the cells that the lockout joins stand up to 400 um apart, so the held word's bit, the shadow load and the field-set copy's bit cross the decoder through pairs of spare inverters, which keeps every 1x spare from driving more than about 190 um of wire. Two 1x drivers of the base would not carry a new load that far: the CONTROL write enable takes an inverter beside its driver, and the first half of the CONTROL decode hands its loads to a MUX2. A NAND2 whose second input moves to its group's high tie serves as an inverter where it is nearer than a free INV. Each register takes the MUX2 of its own group for its load enable where it is free. The held word's bit shares its group with the LOCKOUT_22 register, so its MUX2 stands in the next group, about 100 um off.
 
-The core shadow stands by the held-word flop and the shadow load, on the ring node's side of the decoder, and the field-set copy in the middle of its readers, the shadow and the nearest pin of the field set's load enable, a copy of the field set's clock gate. Only the shadow's bit and that enable then cross to the field-set copy, within about 160 um each. A read of CONTROL answers bit 2 through a MUX2 in front of the answer register, which selects the register where the base answers 0: its select is a NOR2 of the inverted read select and a NAND2 of the two halves of the CONTROL decode, and the register's bit reaches it through a pair of inverters, since the ring node's spares beside the answer register are taken by the register and its load enable.
+The core shadow stands by the held-word flop and the shadow load, on the ring node's side of the decoder, and the field-set copy in the middle of its readers, the shadow and the nearest pin of the field set's load enable, a copy of the field set's clock gate. Only the shadow's bit and that enable then cross to the field-set copy, within about 200 um each. The copy drives the cluster of its readers nearest it, and the other cluster through a pair of inverters. A read of CONTROL answers bit 2 through a MUX2 in front of the answer register, which selects the register where the base answers 0: its select is a NOR2 of the inverted read select and a NAND2 of the two halves of the CONTROL decode, and the register's bit reaches it through a pair of inverters, since the ring node's spares beside the answer register are taken by the register and its load enable.
 
 Each spare's inputs are tied to its group's tie cell. The stages move only the inputs that a change uses to their new nets, and leave every other input tied. The LOCKOUT_22 register takes its reset pin from the nearest ring reset net of the ring node's registers, and the core shadow from the nearest core reset net of the core's shadows, each a net that reaches RESET_B pins alone. The held-word bit and the field-set copy keep their reset pins on the high tie, like the held word and the field set of the base. Every used flop keeps its clock leaf, its scan input and its scan output net, which is renamed for the bit it now holds and gains the functional loads. Spare flops hang on ungated leaves of core_clk and ring_clk, so they see every edge. The held word and the field set of the base are plain flops behind their clock gates, and their copies load through their MUX2 on the same enable as those gates, in the same cycles. The transfer's exceptions are set between the clocks, so they cover the held-word bit without naming it.
 
 Timing, hold and antennas
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No buffer, diode or resized cell may be added, so every rule is met by the choice of spare and by routing. The base places the launch stage's flag register beside the edit register, and the splice's muxes stand at the adder's end of the repeater chains that carry PENALTY, so the select reaches them within about 150 um through a NAND2, chains of one and three spare inverters and a select INV beside each group of muxes. Where a bit's two muxes stand over 300 um apart, the far one takes the bit from the strongest driver of its sense along the repair's chain, since a 1x repair buffer drove bit 4 to both of its muxes with an edge of 1.40 ns at ss. A hop that no chain of inverters cuts takes a spare MUX2, its select on the low tie, as a buffer, which the held bit's way to the shadow needs on this base. A select with many loads is gated by a MUX2 among them, whose output has the sharpest edge of the spare cells; one with one or two loads by an INV and a NOR2 half way between its driver and its loads, which adds least delay on the best-state search. A 1x spare at ss keeps its output within the 1.0 ns slew limit up to about 70 fF (a NOR2 or XOR2 to about 35 fF), which is why long nets are repeated. A chain starts from the pin of the net nearest its end, and is left out where the free spares would not cut its longest hop by a quarter, since a chain that wanders round taken spares only adds wire. Hold is met by distance: every new flop input comes from another flop through at least one spare and tens of microns of wire, and the config bit crosses between the clocks under the transfer's timing exception like the held word. Antennas are repaired by the router with metal bridges, never with diodes. The respin is signed off to the same limits as the base, and any miss stays listed with its figure.
+No buffer, diode or resized cell may be added, so every rule is met by the choice of spare and by routing. The base places the launch stage's flag register beside the edit register, and the splice's muxes stand at the adder's end of the repeater chains that carry PENALTY, so the select reaches them within about 150 um through a NAND2, a chain of one spare inverter for each half of the groups and a select INV beside each group of muxes. Where a bit's two muxes stand over 300 um apart, the far one takes the bit from the strongest driver of its sense along the repair's chain, since a 1x repair buffer drove bit 4 to both of its muxes with an edge of 1.40 ns at ss. A hop that no chain of inverters cuts takes a spare MUX2, its select on the low tie, as a buffer where the stage asks for one, as on the held bit's way to the shadow, which takes a chain of two inverters on this base. A select with many loads is gated by a MUX2 for each cluster of its loads within 150 um, whose output has the sharpest edge of the spare cells; one with one or two loads by an INV and a NOR2 half way between its driver and its loads, which adds least delay on the best-state search. A 1x spare at ss keeps its output within the 1.0 ns slew limit up to about 70 fF (a NOR2 or XOR2 to about 35 fF), which is why long nets are repeated. A chain starts from the pin of the net nearest its end, and is left out where the free spares would not cut its longest hop by a quarter, since a chain that wanders round taken spares only adds wire. Hops of up to 120 um count as equal, and a chain may be at most half as long again as the straight way and 50 um more: the chain with the least longest hop took PENALTY bit 0 through eight inverters and 635 um on this base, and used the spares that the lockout needed (run e10). A 1x driver of the base is not given a far load. The shadow load comes from the strongest driver of its sense, a register's load enable from a 1x driver more than 100 um off takes an inverter beside the driver's nearest pin, and a decode half from a 1x gate hands its loads to a MUX2 among them, since the NOR2B of the CONTROL decode went from 0.54 to 1.34 ns with a branch of 120 um. Hold is met by distance: every new flop input comes from another flop through at least one spare and tens of microns of wire, and the config bit crosses between the clocks under the transfer's timing exception like the held word. Antennas are repaired by the router with metal bridges, never with diodes. The respin is signed off to the same limits as the base, and any miss stays listed with its figure.
