@@ -166,11 +166,17 @@ p5l    dcd7867*  10     sign-off slack   +2.115    0        +0.039    —       
 p5m    972fcfc   10     sign-off slack   +2.066    0        +0.190    —           0      —       346,874  p5_outline
 v6     b004108   10     mutant proofs    —         —        —         —           —      —       —        v6_splice_survivors
 c2     8e73e07   10     CI parts         —         —        —         —           —      —       —        c2_ci_time
+e10a   9830e1e   10     respin slack     +1.819    0        +0.190    —           —      —       —        e10_respin_recut
+e10b   9830e1e*  10     respin slack     +1.989    0        +0.190    —           —      —       —        e10_respin_recut
+e10c   9830e1e*  10     respin slack     +2.000    0        +0.151    —           —      —       —        e10_respin_recut
+e10d   82b66ef   10     respin checks    +2.001    0        +0.151    —           0      —       —        e10_respin_recut
 =====  ========  =====  ===============  ========  =======  ========  ==========  =====  ======  =======  ======================
 
 Runs p5a to p5m are the floorplan's attempts at the outline of release 1.6, and k5a to k5g the clock tree's on p5g's placement; p5a to p5g and k5a to k5g ran with settings on the command line over the commit named (their figures are in run records p5 and k5). From p5h on, slack and hold are sign-off's, from its slack and electrical checks alone.
 
 Run e9 is the equivalence checker's proof of both respin stages on their layout netlists, with the clock tree's gate copies merged into their gates (run record e9).
+
+Runs e10a to e10d are the respin's cuts on the base of release 1.6, judged by sign-off's electrical, slack and frozen checks, and e10d also by its equiv, antenna, routing, drc and lvs checks (run record e10).
 
 Runs n4 and n5 place releases 1.4 and 1.5 again at the flow's seed, and n5d places release 1.5 at a placement density of 0.56. Their runs at seeds 2 and 3 are in run record n1 to n3.
 
