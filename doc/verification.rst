@@ -245,23 +245,33 @@ Release 1.2's weaknesses closed in release 1.3
 * S's back channel (60.2 %) and the shelf above V (79.4 % across its middle, 61.5 % at its west end) are under the freeze rule's 85 % at the global route of the placement (run record n1 and specification, section Floorplan). The back channel's 101.9 % of release 1.2 was a figure of run a10, before the channel was widened.
 * The floorplan changes made after the outline's review were read again with the clock plan, from the requirements and the plan alone (design review, Review of the clock plan, R5.1 to R5.22).
 
+Release 1.5's weaknesses closed in release 1.6
+----------------------------------------------
+
+* Utilization, an open row in release 1.5 at 39.9 %, is 44.4 % in a die of 2,702,072 um2 under the goal of 2,723,000 um2, and signoff/pending has no row left (run record p5).
+* Every clock stage is within its budget in the base, in the respin and in the density rebuild: the gate copies' stage is 0.590 ns, 0.615 ns and 0.595 ns against 0.70 ns, since the column drivers split at 0.4 ns (run record k5). The respin's own clock check passes.
+* The equivalence checker's own proof of the respin stages ends with an answer, with each gate copy checked against its gate and merged into it (run record e9).
+* The gap mouths that rose in release 1.5 were traced: at D0|D1 the decoder's levels stage took the gap in place of the column sums, and at R0|R1 the rise was the spread between placements (run record n1). In the new floorplan every gap mouth reads 17 to 73 % (run record p5).
+* The splice copy's survivors are answered by bench cases and proofs with controls (run record v6).
+* CI's mutant proofs share their prover places and run PDR and BMC side by side, and its lanes keep to 15 threads (run record c2).
+
 Weaknesses that remain
 ----------------------
 
-* The pin's stage of the clock tree has 17 ps under its 0.25 ns budget at ss, short of the aim of 30 ps; the two roots took the root's stage from 11 to 41 ps but load the pin's port driver with both inputs, and smaller roots put the root's stage over its budget (run record k4). In the density rebuild one metric bank's gate copy took 0.732 ns on its stage, over its 0.70 ns budget, while the insertion and skew moved by 0.034 and 0.024 ns.
-* The respin's own clock check fails by 1 ps: the read-data gate of the reconstructor's line buffer R1 takes 0.701 ns on its tap stage against 0.70 ns, where the base reads 0.682 ns; the respin's rerouted nets change that copy's input wire's neighbours (run record f9).
+* The pin's stage of the clock tree keeps 23 ps under its 0.25 ns budget at ss, short of the aim of 30 ps: the constraints' buf_2 on the port drives both roots' inputs, and smaller roots put the root's stage over its budget (runs k4h and k5c). Every other stage keeps at least 65 ps in the base, the respin and the density rebuild (run record k5).
+* S's back channel reads 84.6 % of its tracks at the placement's global route, under the freeze rule's 85 % on the traffic report's count but with no margin, and the count leaves out the rows' rails and the straps' via stacks (review case R8.1). Each floorplan run was one placement at the flow's seed, and run record n1 shows up to 24 points between seeds at one mouth. S's pin channel reads 116 % at R4's west end; the detailed router leaves no violation and sign-off's electrical check passes (run record p5).
+* Utilization is 44.4 % and the core 1.48:1, inside the floorplan check's bounds but short of 46 % at 1.5:1: the band takes one grid step over what 1.5:1 gives, for S's channels (specification, section Floorplan).
+* The shelf's figure follows the placement more than its density cap: 71 to 94 % over runs p5d to p5f, 72.1 % in the release build.
+* Hold at ff rests on a repair margin of 0.22 ns at the global route, raised from 0.15 ns after scan paths under a heavy column net came out at +0.039 ns routed (run p5l).
+* The test pins' trees are sized at the placement's estimate (0.30 ns); their routed slew has no margin of its own against detours, and sign-off's electrical check is what holds it (run records t6 and p5).
 * The equivalence checker's own proof of the respin stages (``make respin-equiv``) answers only with the clock tree's gate copies merged into their gates. It then takes 11 and 15 s a stage, where with the copies left in it ended without an answer at its 600 s budget. A fault that shows only after the status handshake or in the core also ends without an answer at the budget, which fails the target but gives no trace, so the bad case swaps two ring status bits that a read shows within a few edges (run record e9).
 * ``make bench-splice``, the sign-off's bench checks on the splice stage's patched copy alone, caught 26 of 30 mutants in run v6, at the bar. An earlier run caught 25, because the trace gate's enable stuck open survived there, and the cause of the difference was not traced. Survivors 10 and 24 fail bench cases at the pins on the copy (``make survivor-cases-splice``, in CI). Survivors 13, 30 and 101 and the trace gate's enable are proved unobservable with controls (``make mutant-proofs-splice``, outside CI). Survivor 30 holds in function mode only, and the trace gate's proof has no control at that gate, since both visible changes tried there ended undecided (run record v6).
-* The placement's utilization is 39.9 % against 46 +- 2 %: the clock gates took the enable multiplexers out of 3,479 registers, and the outline is fixed. The floorplan check lists it as an open row (signoff/pending), and the design is not padded.
-* Two row-gap mouths read higher at the placement's global route than in release 1.4 (run record n1, section On the base of release 1.5), and the cause was not traced; the detailed router leaves no violation.
+* The respin's spares drive wires with edges up to 0.895 ns at ss, and their chains and clusters are chosen by distance rules in the respin's scripts (run record e10).
 * A gate stuck open behind registers that keep their own enables changes only power, so neither the bench nor scan can see it, and the capture case checks one capture edge from one pattern, with the memories stubbed (run record t7). No pattern generator runs, so there is no fault coverage figure.
 * The simulator starts the reset synchronizers' outputs low, so a gated register whose reset value differs from its start value resets only at an edge through its gate. The decoder's step gate therefore also opens under reset, and the ring's config words stay on the free clock (review case R7.6). The bench cannot see a missing reset on a gated register whose reset value is 0.
 * The memory gates open in shift, so the memories are clocked with shifting enables and addresses during a scan test, and their contents are lost (integration notes, section Test).
-* The 240 spare flops stand on free leaves and take 1.60 mW at the workload, which no gate can save while they must see every edge for a metal-only change.
-* The freeze rule of 85 % is not met at S's pin channel where R4's west end meets it (97.7 %), at the band-side mouths of the row gaps V|D0, R0|R1 and D0|D1 (138 to 146 %), and at two more gap mouths and S's pin channel at its west end (91 to 97 %); the detailed router clears them with no violation. The shelf above V reads 84.8 % against 79.4 % in release 1.3 (run record n1, section On the base of release 1.4).
-* The respin's setup at ss is +0.562 ns against the base's +1.221 ns (release 1.3: +0.612 ns), and its 1x spares drive wires with edges up to 1.0 ns at ss: on the new base the stages needed chains of inverters chosen for their longest hop (run record f8).
+* The 236 spare flops stand on free leaves, which no gate can save while they must see every edge for a metal-only change.
 * test_mode's own transition is timed in no mode, so the tester must set it before the test and hold it. scan_en's switch, to every scan enable and every gate's test enable, is timed by ``make scan-enable-check``.
-* The test pins' trees are sized at the placement's estimate (0.35 ns); their routed slew has no margin of its own against detours, and sign-off's electrical check is what holds it (run record t6).
 * The equivalence checker's job of the respin's stages now starts from a reset of both clocks, which it needs to relate registers behind the gates' copies; power-up states are left to the sign-off's gate-level runs.
 * The quad bar of the lockout changes no output, so no run can fail without it: with the forced edit branch, states 0 and 1 reach every metric that states 20 and 21 reach, and a search that kept 20 and 21 would still pick the lower index. The argument is in the block specification (Metal-only respin, 2:2 lockout), and a solver proof of one decoder step (``make lockout-quad-proof``, which fails with the forced edit branch left out) rests on a transcription of the RTL's step, not on the RTL itself. The equivalence checker's sequential check of the decoder without the bar gave no answer (tools/README.rst).
 * The bench holds status reads to the 9th ring_clk edge, the interface's latest edge when no synchronizer resolves late, which is all that simulation can do; the 14th edge of a late resolution is not exercised. Mutant 8 shows changes by the 12th edge, inside the window that silicon is allowed, so it is caught only because simulation never resolves late. The bounds leave room for lateness that no read can see (FIELD_COUNT by almost a field, an active register by about five ring edges), and EARLY_SOF is not held to the window.
@@ -270,7 +280,5 @@ Weaknesses that remain
 * The sign-off rtl check proves all but a few of about 24,000 compare points in both revisions; those rest on 20,000 random cycles.
 * The core shadow's reset value of LOCKOUT_22 is not visible at the pins.
 * Timing and power figures that involve the memories rest on their typical-only Liberty views with a 10 % derate, so they are estimates.
-* Hold at ff is the thinnest margin of the sign-off's timing (run f9).
 * The clock trunk rule's double spacing is not checked by sign-off, whose routing check holds nets with a non-default rule to the LEF's spacing (its note in run f7); the router drew them to the rule. The ring clock gates' copies are held at sdlclkp_4 from the moment the tree script places them, since the tree builder otherwise sized two down on the gated base.
-* The spare share is 3.17 % of the final logic area against about 3 %.
 * The outline trials of other arrangements repeat the structure of the base's macro placement (flow/trials), though they share its procedures (flow/memories.tcl), the respin stages repeat the global-route layer settings of the base's hook, scripts/xprop_tb.sv repeats part of the bench's ring driver, and the trial of the clock tree with gates on a trunk (flow/trials/clock_gated_trunk.tcl) repeats most of the base's clock script.
