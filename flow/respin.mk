@@ -74,26 +74,36 @@ respin-lockout: $(LOCKOUT_RESULTS)/6_final.odb $(RESPIN_WORK)/respin/synth/ivtc.
 # checked to take its gate's enable, test enable and clock through buffers and inverters of the
 # same parity, and is replaced by a buffer from its gate's output in a copy of the netlist, which
 # the checker proves. The names only pick the gate, so a wrong pick fails the check.
+# The spare flops that no stage took stand as free registers beside the lockout's four new ones,
+# and with them the checker found no relation for the lockout stage on the release 1.6 base. Each
+# is checked to reach only scan inputs enabled by scan_en, which the job holds at 0, and is
+# replaced by a tie cell. A flop that a stage lists as taken must reach logic, and one that no
+# stage lists must not (run record e9).
 GATE_COPY_BUFFER = sky130_fd_sc_hd__clkbuf_1
+SPLICE_TAKEN = $(RESPIN_WORK)/splice/layout/spares_taken.csv
+RESPIN_TAKEN = $(SPLICE_TAKEN) $(RESPIN_WORK)/respin/layout/spares_taken.csv
 RESPIN_EQUIV_CASE = build/respin_equiv_case
 
-.PHONY: gate-copies-case respin-equiv-case
+.PHONY: gate-copies-case spare-ties-case respin-equiv-case
 
-# merge_copies: layout netlist, merged netlist
-define merge_copies
-	mkdir -p $(dir $(2))
-	python3 scripts/gate_copies.py $(1) --buffer $(GATE_COPY_BUFFER) --out $(2) | tee $(basename $(2)).copies.txt
+# proof_netlist: layout netlist, spares taken, netlist for the proof
+define proof_netlist
+	mkdir -p $(dir $(3))
+	python3 scripts/gate_copies.py $(1) --buffer $(GATE_COPY_BUFFER) --out $(basename $(3)).copies.v \
+	  | tee $(basename $(3)).copies.txt
+	python3 scripts/spare_ties.py $(basename $(3)).copies.v $(addprefix --taken ,$(2)) --out $(3) \
+	  | tee $(basename $(3)).spares.txt
 endef
 
-# stage_equiv: merged netlist, stage
+# stage_equiv: netlist for the proof, stage
 define stage_equiv
 	$(MAKE) --no-print-directory equiv EQUIV_JOB=equiv_merged NETLIST=$(1) RTL="$$(echo $(RESPIN_WORK)/$(2)/rtl/*.sv)"
 endef
 
 respin-equiv: respin-layout eco-splice eco-respin
-	$(call merge_copies,$(RESPIN_WORK)/splice/layout/ivtc.v,$(RESPIN_WORK)/splice/equiv/ivtc.v)
+	$(call proof_netlist,$(RESPIN_WORK)/splice/layout/ivtc.v,$(SPLICE_TAKEN),$(RESPIN_WORK)/splice/equiv/ivtc.v)
 	$(call stage_equiv,$(RESPIN_WORK)/splice/equiv/ivtc.v,splice)
-	$(call merge_copies,$(RESPIN_WORK)/respin/layout/ivtc.v,$(RESPIN_WORK)/respin/equiv/ivtc.v)
+	$(call proof_netlist,$(RESPIN_WORK)/respin/layout/ivtc.v,$(RESPIN_TAKEN),$(RESPIN_WORK)/respin/equiv/ivtc.v)
 	$(call stage_equiv,$(RESPIN_WORK)/respin/equiv/ivtc.v,respin)
 
 # The copy check must fail on its case with exactly the planted copies, and write no netlist
@@ -108,17 +118,30 @@ gate-copies-case:
 	grep -q "of which 2 match their gate" build/gate_copies_case/check.log
 	test ! -e build/gate_copies_case/ivtc.v
 
+# The spare check must fail on its case with exactly the planted flops, and write no netlist
+SPARE_TIES_CASE = tests/cases/spare_ties_bad
+spare-ties-case:
+	rm -rf build/spare_ties_case
+	mkdir -p build/spare_ties_case
+	! python3 scripts/spare_ties.py $(SPARE_TIES_CASE)/netlist.v --taken $(SPARE_TIES_CASE)/taken.csv \
+	  --out build/spare_ties_case/ivtc.v > build/spare_ties_case/check.log
+	cat build/spare_ties_case/check.log
+	sed -n 's/^FAIL \([^:]*\):.*/\1/p' build/spare_ties_case/check.log | LC_ALL=C sort | diff - $(SPARE_TIES_CASE)/expected.txt
+	grep -q "1 taken by the respin and 2 unused" build/spare_ties_case/check.log
+	test ! -e build/spare_ties_case/ivtc.v
+
 # The splice stage's netlist with the D inputs of two status registers swapped must be found
-# NOT-EQUIVALENT, and with its first gate copy on another gate's enable it must stop at the copy
-# check. The two bits reset to 1 and 0 and load again while the core is held, so a ring read
-# shows the swap within a few edges. Faults that show only after the status handshake or in
-# the core ended with no answer (run record e9).
+# NOT-EQUIVALENT. With its first gate copy on another gate's enable it must stop at the copy
+# check, and with a spare NAND2 on an untaken spare flop's output at the spare check. The two
+# bits reset to 1 and 0 and load again while the core is held, so a ring read shows the swap
+# within a few edges. Faults that show only after the status handshake or in the core ended with
+# no answer (run record e9).
 respin-equiv-case: respin-layout eco-splice
 	rm -rf $(RESPIN_EQUIV_CASE)
-	mkdir -p $(RESPIN_EQUIV_CASE)/register $(RESPIN_EQUIV_CASE)/copy
+	mkdir -p $(RESPIN_EQUIV_CASE)/register $(RESPIN_EQUIV_CASE)/copy $(RESPIN_EQUIV_CASE)/spare
 	python3 tests/cases/respin_equiv/rewire.py $(RESPIN_WORK)/splice/layout/ivtc.v $(RESPIN_EQUIV_CASE)/register/layout.v \
 	  --swap "u_ring.active_band_height[2]" "u_ring.active_band_height[3]"
-	$(call merge_copies,$(RESPIN_EQUIV_CASE)/register/layout.v,$(RESPIN_EQUIV_CASE)/register/ivtc.v)
+	$(call proof_netlist,$(RESPIN_EQUIV_CASE)/register/layout.v,$(SPLICE_TAKEN),$(RESPIN_EQUIV_CASE)/register/ivtc.v)
 	! $(call stage_equiv,$(RESPIN_EQUIV_CASE)/register/ivtc.v,splice) > $(RESPIN_EQUIV_CASE)/register/equiv.log 2>&1
 	grep "Verdict: NOT-EQUIVALENT" $(RESPIN_EQUIV_CASE)/register/equiv.log
 	python3 tests/cases/respin_equiv/rewire.py $(RESPIN_WORK)/splice/layout/ivtc.v $(RESPIN_EQUIV_CASE)/copy/layout.v \
@@ -127,3 +150,9 @@ respin-equiv-case: respin-layout eco-splice
 	  > $(RESPIN_EQUIV_CASE)/copy/check.log
 	grep "^FAIL .*: copy of .*: GATE from" $(RESPIN_EQUIV_CASE)/copy/check.log
 	test ! -e $(RESPIN_EQUIV_CASE)/copy/ivtc.v
+	python3 tests/cases/respin_equiv/rewire.py $(RESPIN_WORK)/splice/layout/ivtc.v $(RESPIN_EQUIV_CASE)/spare/layout.v \
+	  --spare-reader
+	! python3 scripts/spare_ties.py $(RESPIN_EQUIV_CASE)/spare/layout.v $(addprefix --taken ,$(SPLICE_TAKEN)) \
+	  --out $(RESPIN_EQUIV_CASE)/spare/ivtc.v > $(RESPIN_EQUIV_CASE)/spare/check.log
+	grep "^FAIL .*: reaches A of .*, yet no stage took it" $(RESPIN_EQUIV_CASE)/spare/check.log
+	test ! -e $(RESPIN_EQUIV_CASE)/spare/ivtc.v

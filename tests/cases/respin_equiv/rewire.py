@@ -24,6 +24,8 @@ def main():
     parser.add_argument("--swap", nargs=2, metavar="REGISTER", help="the RTL names of two registers whose D inputs swap")
     parser.add_argument("--copy-enable", action="store_true",
                         help="the first gate copy takes the enable of another register clock gate")
+    parser.add_argument("--spare-reader", action="store_true",
+                        help="the NAND2 of the first group with both spares free reads that group's first flop")
     arguments = parser.parse_args()
     text, instances = read_netlist(arguments.netlist)
 
@@ -53,6 +55,17 @@ def main():
                      and source(one.pins["GATE"]) != source(original.pins["GATE"]))
         text = reconnect(text, copy, "GATE", other.pins["GATE"])
         print(f"{copy.name}: GATE from {copy.pins['GATE']} to {other.name}'s enable, {other.pins['GATE']}")
+
+    if arguments.spare_reader:
+        def free(one):
+            return all(re.fullmatch(r"spare_g\d+_(low|high)", net) for pin, net in one.pins.items()
+                       if pin in ("A", "D"))
+        groups = sorted({re.match(r"(spare_g\d+)_", name).group(1) for name in instances if name.startswith("spare_g")})
+        group = next(group for group in groups
+                     if all(f"{group}_{cell}" in instances and free(instances[f"{group}_{cell}"]) for cell in ("flop0", "nand2")))
+        flop, gate = instances[f"{group}_flop0"], instances[f"{group}_nand2"]
+        text = reconnect(text, gate, "A", flop.pins["Q"])
+        print(f"{gate.name}: A from {gate.pins['A']} to {flop.name}'s output, {flop.pins['Q']}")
 
     with open(arguments.out, "w") as target:
         target.write(text)
