@@ -127,15 +127,16 @@ spare-ties-case:
 	  --out build/spare_ties_case/ivtc.v > build/spare_ties_case/check.log
 	cat build/spare_ties_case/check.log
 	sed -n 's/^FAIL \([^:]*\):.*/\1/p' build/spare_ties_case/check.log | LC_ALL=C sort | diff - $(SPARE_TIES_CASE)/expected.txt
-	grep -q "1 taken by the respin and 2 unused" build/spare_ties_case/check.log
+	grep -q "1 taken by the respin, 2 unused" build/spare_ties_case/check.log
 	test ! -e build/spare_ties_case/ivtc.v
 
 # The splice stage's netlist with the D inputs of two status registers swapped must be found
 # NOT-EQUIVALENT. With its first gate copy on another gate's enable it must stop at the copy
-# check, and with a spare NAND2 on an untaken spare flop's output at the spare check. The two
-# bits reset to 1 and 0 and load again while the core is held, so a ring read shows the swap
-# within a few edges. Faults that show only after the status handshake or in the core ended with
-# no answer (run record e9).
+# check, and with a spare NAND2 on an untaken spare flop's output at the spare check, as must the
+# lockout stage's netlist when its list of spares names the other flop of the first flop's group.
+# The two bits reset to 1 and 0 and load again while the core is held, so a ring read shows the
+# swap within a few edges. Faults that show only after the status handshake or in the core ended
+# with no answer (run record e9).
 respin-equiv-case: respin-layout eco-splice
 	rm -rf $(RESPIN_EQUIV_CASE)
 	mkdir -p $(RESPIN_EQUIV_CASE)/register $(RESPIN_EQUIV_CASE)/copy $(RESPIN_EQUIV_CASE)/spare
@@ -156,3 +157,12 @@ respin-equiv-case: respin-layout eco-splice
 	  --out $(RESPIN_EQUIV_CASE)/spare/ivtc.v > $(RESPIN_EQUIV_CASE)/spare/check.log
 	grep "^FAIL .*: reaches A of .*, yet no stage took it" $(RESPIN_EQUIV_CASE)/spare/check.log
 	test ! -e $(RESPIN_EQUIV_CASE)/spare/ivtc.v
+	mkdir -p $(RESPIN_EQUIV_CASE)/taken
+	awk -F, -v OFS=, '!done && $$2 ~ /__s?e?df/ { done = sub(/_flop0$$/, "_flopX", $$1) + sub(/_flop1$$/, "_flop0", $$1); \
+	  sub(/_flopX$$/, "_flop1", $$1) } { print }' $(RESPIN_WORK)/respin/layout/spares_taken.csv \
+	  > $(RESPIN_EQUIV_CASE)/taken/spares_taken.csv
+	! python3 scripts/spare_ties.py $(RESPIN_WORK)/respin/layout/ivtc.v \
+	  $(addprefix --taken ,$(SPLICE_TAKEN) $(RESPIN_EQUIV_CASE)/taken/spares_taken.csv) \
+	  --out $(RESPIN_EQUIV_CASE)/taken/ivtc.v > $(RESPIN_EQUIV_CASE)/taken/check.log
+	grep "^FAIL .*yet no stage took it" $(RESPIN_EQUIV_CASE)/taken/check.log
+	test ! -e $(RESPIN_EQUIV_CASE)/taken/ivtc.v

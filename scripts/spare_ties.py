@@ -157,8 +157,8 @@ def main():
 
     for name, faults in failures:
         print(f"FAIL {name}: {'; '.join(faults)}")
-    print(f"{len(flops)} spare flops: {len(kept)} taken by the respin and {len(unused)} unused that reach only "
-          f"scan inputs, with {len(failures)} faults")
+    print(f"{len(flops)} spare flops: {len(kept)} taken by the respin, {len(unused)} unused that reach only "
+          f"scan inputs, {len(failures)} failed")
     if failures:
         return 1
     if not unused:
