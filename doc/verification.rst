@@ -106,7 +106,14 @@ The respin's RTL changes are two patches in eco/, applied in order to a copy of 
      - 12 runs, run splice added
      - 12 runs, run lockout added
 
-Both stages' netlists are proved equivalent to the RTL with the patches up to them, by the equivalence checker (``make respin-equiv``) and by the sign-off's equiv and rtl checks. The checker proves a copy of each layout netlist in which every gate copy of the clock tree is replaced by a buffer from its gate, after a check that the copy takes its gate's enable, test enable and clock (``make gate-copies-case`` and ``make respin-equiv-case`` are the bad cases, run record e9). The layer comparison (``make layer-compare``) finds no difference through li1, counts the changed shapes on mcon and met1 to met4, and finds met5 empty in both. The sign-off's frozen check holds the respin to the base's placement, fill, clock tree, pins and outline, with no cell added, removed, moved or resized; 134 nets are rerouted by its count (the stages reroute 28 and 86 nets they touch, and the router moves some neighbours). On the base of release 1.3 both stages' fan-outs changed, as run record e5 gives.
+Both stages' netlists are proved equivalent to the RTL with the patches up to them, by the equivalence checker (``make respin-equiv``) and by the sign-off's equiv and rtl checks. The checker proves a copy of each layout netlist made in two steps, each of which checks the netlist first and writes nothing when the check fails:
+
+* Every gate copy of the clock tree is replaced by a buffer from its gate, after a check that the copy takes its gate's enable, test enable and clock.
+* Every spare flop that no stage took is replaced by a tie cell, after a check that it reaches only scan inputs whose scan enable comes from scan_en, which the proof holds at 0. The check also holds the stages' lists of spares taken to the netlist: a listed flop must reach logic and an unlisted one must not.
+
+Without the second step the lockout stage ended without an answer on the release 1.6 base, whose stages took other spares. With it the splice and lockout stages are proved in 9.0 and 12.6 s (run e9c, run record e9). The bad cases are ``make gate-copies-case`` and ``make spare-ties-case`` on small netlists, and ``make respin-equiv-case`` on the stages' own. The latter must end NOT-EQUIVALENT on a swap of two status registers' inputs, and the checks must refuse a gate copy on another gate's enable, an untaken spare flop wired into logic and a list of spares that names the wrong flop.
+
+The layer comparison (``make layer-compare``) finds no difference through li1, counts the changed shapes on mcon and met1 to met4, and finds met5 empty in both. The sign-off's frozen check holds the respin to the base's placement, fill, clock tree, pins and outline, with no cell added, removed, moved or resized; 134 nets are rerouted by its count (the stages reroute 28 and 86 nets they touch, and the router moves some neighbours). On the base of release 1.3 both stages' fan-outs changed, as run record e5 gives.
 
 Resets of one domain in traffic
 -------------------------------
@@ -214,7 +221,7 @@ Weaknesses that remain
 
 * The pin's stage of the clock tree has 17 ps under its 0.25 ns budget at ss, short of the aim of 30 ps; the two roots took the root's stage from 11 to 41 ps but load the pin's port driver with both inputs, and smaller roots put the root's stage over its budget (run record k4). In the density rebuild one metric bank's gate copy took 0.732 ns on its stage, over its 0.70 ns budget, while the insertion and skew moved by 0.034 and 0.024 ns.
 * The respin's own clock check fails by 1 ps: the read-data gate of the reconstructor's line buffer R1 takes 0.701 ns on its tap stage against 0.70 ns, where the base reads 0.682 ns; the respin's rerouted nets change that copy's input wire's neighbours (run record f9).
-* The equivalence checker's own proof of the respin stages (``make respin-equiv``) answers only with the clock tree's gate copies merged into their gates. It then takes 11 and 15 s a stage, where with the copies left in it ended without an answer at its 600 s budget. A fault that shows only after the status handshake or in the core also ends without an answer at the budget, which fails the target but gives no trace, so the bad case swaps two ring status bits that a read shows within a few edges (run record e9).
+* The equivalence checker's own proof of the respin stages (``make respin-equiv``) answers only with the clock tree's gate copies merged into their gates and the unused spare flops tied off. It then takes 9.0 and 12.6 s a stage on the release 1.6 base (run e9c), where with the copies or the unused spares left in it ended without an answer at its 600 s budget. Why the lockout stage was proved on the release 1.5 base with the unused spares left in was not found, so a later base may stop the proof again, which fails the target. A fault that shows only after the status handshake or in the core also ends without an answer at the budget, which fails the target but gives no trace, so the bad case swaps two ring status bits that a read shows within a few edges (run record e9).
 * ``make bench-splice``, the sign-off's bench checks on the splice stage's patched copy alone, caught 25 of 30 mutants on the re-based patches, under the bar of 26; its survivors (among them the trace gate's enable stuck open and a best-state bit stuck at 0) are not answered. The splice's copy is not a release configuration, and the respin's patched copy, which holds both changes, passes its mutants.
 * The placement's utilization is 39.9 % against 46 +- 2 %: the clock gates took the enable multiplexers out of 3,479 registers, and the outline is fixed. The floorplan check lists it as an open row (signoff/pending), and the design is not padded.
 * Two row-gap mouths read higher at the placement's global route than in release 1.4 (run record n1, section On the base of release 1.5), and the cause was not traced; the detailed router leaves no violation.

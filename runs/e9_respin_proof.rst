@@ -84,3 +84,94 @@ Not covered
 * A copy's clock arrives at another time than its gate's. Timing is left to sign-off's slack and clock checks.
 * The proof starts from a reset, and the 240 spare flops stay unpaired, as before.
 * Neither bad case runs in ``make ci``. ``make respin-equiv`` runs in ``make signoff``, and its case does not.
+
+On the release 1.6 base
+-----------------------
+
+The release 1.6 base has a new floorplan, so its spare groups and the stages' choices of spares differ. We rebuilt the base and both stages at commit 9830e1e (``make respin-layout FLOW_THREADS=4 ECO_THREADS=4``) and ran ``make respin-equiv`` on 4 threads (run e9b). Each stage's netlist holds 114 clock gates and 366 copies of 60 of them, all of which pass the copy check, and 236 spare flops. The splice stage was proved in 13.6 s, but the lockout stage ended INCONCLUSIVE at the budget after 471 s, with no relation found between the registers.
+
+Cause
+~~~~~
+
+The lockout patch adds four registers (``u_ring.lockout_22``, ``u_ring.lockout_held``, ``u_ring.cfg_lockout_22`` and ``u_dec.field_lockout_22``), and the stage builds them from spare flops that have no RTL name (``spare_g045_flop0`` and ``spare_g045_flop1``, ``spare_g044_flop0`` and ``spare_g034_flop0`` on this base). The synthesis hints describe the base's registers only, so the checker has to find partners for these four by its own search among the netlist's free registers. Beside them the netlist holds the 232 spare flops that no stage took, each a free register with no partner in the RTL.
+
+The checker's detailed log (Tools, section Respin stages) shows the four new registers of the RTL left without a counterpart by the hints and four registers of the netlist left unexplained by the search. Every register pair that the search then found to differ reads the field-set bit: ``acs_chosen`` of states 20 and 21, ``acs_edit_taken[21]``, ``search_index[5]``, ``search_metric[5]``, ``best_index`` and ``trace_start``. The search therefore did not relate the lockout's flops to their registers. With the unused spare flops replaced by tie cells, the same job explained every register and proved the stage, so we take the unused flops to be what misled the search. The splice stage adds no register and was proved either way. We did not find why the same search succeeded on the release 1.5 base, whose netlist held 240 spare flops beside the same four registers.
+
+We also tried, by hand on the netlists of run e9b:
+
+* Naming the four flops and their outputs after their RTL registers, as a map from spares to registers would. The job still ended INCONCLUSIVE at the budget (482 s), since the checker pairs free registers by behaviour.
+* Proving the patched RTL against the stage's synthesized netlist (4.3 s with that synthesis's own hints), and that netlist against the layout copy register by register. The second step could not pair the unused spare flops (INCONCLUSIVE in 35 s), and with them tied off it was proved in 26 s. It was proved in 30 s as well with the names of two lockout flops swapped, so the pairing follows behaviour and a map of names would not be checked by it.
+
+Formulation
+~~~~~~~~~~~
+
+scripts/spare_ties.py runs on the copy that the copy check writes and before the proof. It reads the spares_taken.csv of every stage up to the one proved and looks at every flop of the spare step (``spare_gNNN_`` names on flip-flop cells):
+
+* A flop that a stage lists as taken must reach a pin other than a scan input.
+* Every other flop must reach, through buffers, inverters and assigns, only SCD pins and the scan_out port, and the SCE pin of each flop whose SCD it reaches must come from scan_en through buffers and inverters of even parity. A listed flop that the netlist lacks fails too.
+* Each unused flop is replaced by a tie cell on its output, and nothing is written when any flop fails.
+
+The job holds scan_en at 0, so no SCD pin is read and the tie cells change nothing that the proof compares. The names only pick the flops to look at, and the stages' own lists are checked against the connections rather than trusted, so a stage that takes other spares is proved the same way and a list that disagrees with the netlist stops the target before the proof.
+
+Results
+~~~~~~~
+
+Run e9c is ``make respin-equiv`` and its cases at commit ac878ef on the layout of run e9b, on 4 threads. The checker's job is unchanged, with its 600 s budget.
+
+.. code-block:: text
+
+   480 clock gates: 114 originals and 366 copies of 60 of them, of which 366 match their gate and 0 do not
+   236 spare flops: 4 taken by the respin, 232 unused that reach only scan inputs, 0 failed
+   PASS spares: every unused spare flop reaches only scan inputs enabled by scan_en
+
+==================================  ==============  ===========================  =========  =====
+Netlist                             Spare flops     Verdict                      Time       Run
+==================================  ==============  ===========================  =========  =====
+splice, copies merged               left in         EQUIVALENT (exit 0)          13.6 s     e9b
+lockout, copies merged              left in         INCONCLUSIVE (exit 2)        471 s      e9b
+lockout, copies merged, named       left in         INCONCLUSIVE (exit 2)        482 s      e9b
+splice, copies merged               tied off        EQUIVALENT (exit 0)          9.0 s      e9c
+lockout, copies merged              tied off        EQUIVALENT (exit 0)          12.6 s     e9c
+==================================  ==============  ===========================  =========  =====
+
+Times are the checker's wall time. Both sides of each proof now hold as many registers (8,024 in the splice stage and 8,028 in the lockout stage). The whole ``make respin-equiv`` took 39 s with the layout up to date.
+
+Bad cases
+~~~~~~~~~
+
+``make gate-copies-case`` fails as before. ``make spare-ties-case`` runs the spare check on a small netlist (tests/cases/spare_ties_bad) with a list of taken spares, one good unused flop behind a hold buffer, one on scan_out, one taken flop in use, and six faults. It must fail on exactly those six and write no netlist:
+
+.. code-block:: text
+
+   FAIL spare_g002_flop0: reaches A of u_logic (sky130_fd_sc_hd__nand2_1), yet no stage took it
+   FAIL spare_g003_flop0: taken by the respin, yet it reaches no pin but scan inputs
+   FAIL spare_g004_flop0: reaches SCD of \u_a.reg_c$_DFF_P_, whose SCE is from inverted scan_en
+   FAIL spare_g005_flop0: reaches SCD of \u_a.reg_d$_DFF_P_, whose SCE is from constant 1
+   FAIL spare_g007_flop0: reaches net out_b through an assign, yet no stage took it
+   FAIL spare_g008_flop0: taken by the respin, yet not a spare flop of the netlist
+
+``make respin-equiv-case`` now builds its proved netlist through both checks and has two more parts. The spare check must refuse the splice stage's netlist with the NAND2 of the first free spare group on that group's first flop, and the lockout stage's netlist with a list of spares in which the first taken flop's row names the other flop of its group:
+
+.. code-block:: text
+
+   FAIL spare_g000_flop0: reaches A of spare_g000_nand2 (sky130_fd_sc_hd__nand2_1), yet no stage took it
+   FAIL spare_g045_flop0: reaches A1 of spare_g045_mux2 (sky130_fd_sc_hd__mux2_1), yet no stage took it; ...
+
+==============================================================  =======================  ======  =====
+Case                                                            Result                   Time    Run
+==============================================================  =======================  ======  =====
+D inputs of active_band_height[2] and [3] swapped               NOT-EQUIVALENT (exit 1)  30.7 s  e9c
+first gate copy on column 1's enable                            refused by copy check    1 s     e9c
+untaken spare flop on a spare NAND2                             refused by spare check   1 s     e9c
+lockout's list naming spare_g045_flop1 for spare_g045_flop0     refused by spare check   1 s     e9c
+==============================================================  =======================  ======  =====
+
+The swapped bits show at ``ring_out_data[2]`` as on the release 1.5 base, where the case took 97.9 s. The whole ``make respin-equiv-case`` took 53 s.
+
+Not covered
+~~~~~~~~~~~
+
+* The cause on the release 1.5 base is not known, so we cannot say that the copies and spares merged and tied off are all that the search will ever need. A later base that stops the proof again ends INCONCLUSIVE and fails the target.
+* The spare check follows the cells of sky130_fd_sc_hd by their names, as the copy check does. A spare flop of another kind, or an unused one that a later stage renames, stays in the netlist, and the proof may again end without an answer.
+* The proof holds scan_en and test_mode at 0, as before, so the scan chains through the spares are not compared. The scan check of the respin's netlist shifts every chain, the spare flops among them.
+* ``make spare-ties-case`` and ``make respin-equiv-case`` are not run by ``make ci``.

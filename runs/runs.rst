@@ -141,12 +141,14 @@ e8g    a5d0235*  10     respin slack     met       0        +0.13     —       
 f9     26fd77c   10     sign-off         +1.822    0        +0.131    —           0      26,206  381,007  f9_release_signoff
 e8     26fd77c   10     respin sign-off  +1.818    0        +0.130    —           0      26,206  381,007  f9_release_signoff, e8
 e9     7e77c9b   10     respin proof     —         —        —         —           —      —       —        e9_respin_proof
+e9b    9830e1e   10     respin proof     —         —        —         —           —      —       —        e9_respin_proof
+e9c    ac878ef   10     respin proof     —         —        —         —           —      —       —        e9_respin_proof
 n4     9eae25b   10     global route     +0.250    0        —         36 edges    —      23,939  394,423  n1 to n3
 n5     26fd77c   10     global route     +1.583    0        —         367 edges   —      22,764  351,860  n1 to n3
 n5d    26fd77c   10     global route     +1.650    0        —         69 edges    —      22,618  350,562  n1 to n3
 =====  ========  =====  ===============  ========  =======  ========  ==========  =====  ======  =======  ======================
 
-Run e9 is the equivalence checker's proof of both respin stages on their layout netlists, with the clock tree's gate copies merged into their gates (run record e9).
+Run e9 is the equivalence checker's proof of both respin stages on their layout netlists, with the clock tree's gate copies merged into their gates (run record e9). Runs e9b and e9c are the same proof on the release 1.6 base, first as it stood, when the lockout stage ended without an answer, and then with the unused spare flops tied off in the proved copy.
 
 Runs n4 and n5 place releases 1.4 and 1.5 again at the flow's seed, and n5d places release 1.5 at a placement density of 0.56. Their runs at seeds 2 and 3 are in run record n1 to n3.
 
