@@ -48,8 +48,10 @@ build/eco/%/synth/ivtc.v: build/eco/%/synth/inputs.sha256 $(MACRO_LIBS)
 EQUIV_DIR = $(shell readlink -m build)/equiv/$(subst /,_,$(patsubst build/%,%,$(basename $(NETLIST))))
 EQUIV_LIBERTY = $(subst $(space),$(comma) ,$(foreach lib,$(notdir $(CELL_LIB) $(MACRO_LIBS)),'in/$(lib)'))
 EQUIV_JOB ?= equiv
-EQUIV_INPUTS = $(NETLIST) $(RTL) tools/$(EQUIV_JOB).yaml tools/netlist.py tools/tools.mk
-EQUIV_SETTINGS = BANDS=$(BANDS) $(CELL_LIB) $(MACRO_LIBS) $(TOOL_VERSIONS) $(wildcard $(SYNTH_DIR)/hints/*)
+EQUIV_HINTS ?= $(SYNTH_DIR)/hints
+EQUIV_RTL ?= $(RTL)
+EQUIV_INPUTS = $(NETLIST) $(EQUIV_RTL) tools/$(EQUIV_JOB).yaml tools/netlist.py tools/tools.mk
+EQUIV_SETTINGS = BANDS=$(BANDS) $(CELL_LIB) $(MACRO_LIBS) $(TOOL_VERSIONS) $(wildcard $(EQUIV_HINTS)/*)
 
 equiv: $(EQUIV_DIR)/pass
 
@@ -60,13 +62,38 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256 $(NETLIST) $(MACRO_LIBS)
 	rm -rf $(@D)/in $@
 	mkdir -p $(@D)/in
 	cp $(CELL_LIB) $(MACRO_LIBS) $(@D)/in/
-	if [ -d $(SYNTH_DIR)/hints ]; then cp -r $(SYNTH_DIR)/hints $(@D)/in/hints; fi
+	if [ -d $(EQUIV_HINTS) ]; then cp -r $(EQUIV_HINTS) $(@D)/in/hints; fi
 	python3 tools/netlist.py equivalence-copy $(NETLIST) $(@D)/in/net.v --remove-port scan_out
 	$(SYNTH) ref --top ivtc $(if $(BANDS),-G BANDS=$(BANDS)) $(addprefix --lib $(@D)/in/,$(notdir $(CELL_LIB) $(MACRO_LIBS))) \
-	    --remove-port scan_out --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(RTL)
+	    --remove-port scan_out --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(EQUIV_RTL)
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(@D)/in/ref.findings; then golden_x=dont_care; else golden_x=free; fi; \
-	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@HINTS@|$(if $(wildcard $(SYNTH_DIR)/hints),'in/hints')|" \
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@HINTS@|$(if $(wildcard $(EQUIV_HINTS)),'in/hints')|" \
 	    -e "s|@THREADS@|$(THREADS)|" -e "s|@GOLDEN_X@|$$golden_x|" tools/$(EQUIV_JOB).yaml > $(@D)/job.yaml
+	cd $(@D) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	    grep -h "Verdict" equiv.log; exit $$status
+	touch $@
+
+# NETLIST AGAINST NETLIST
+# A layout netlist is proved against the synthesized netlist that it was built from, register by
+# register and with every clock gate kept as a cell.
+GOLDEN_NETLIST ?= $(SYNTH_NETLIST)
+NETLIST_EQUIV_DIR = $(shell readlink -m build)/netlist_equiv/$(subst /,_,$(patsubst build/%,%,$(basename $(NETLIST))))
+NETLIST_EQUIV_INPUTS = $(GOLDEN_NETLIST) $(NETLIST) tools/equiv_netlists.yaml tools/netlist.py tools/tools.mk
+
+.PHONY: netlist-equiv
+
+netlist-equiv: $(NETLIST_EQUIV_DIR)/pass
+
+$(NETLIST_EQUIV_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(NETLIST_EQUIV_INPUTS),$(CELL_LIB) $(MACRO_LIBS) $(TOOL_VERSIONS))
+
+$(NETLIST_EQUIV_DIR)/pass: $(NETLIST_EQUIV_DIR)/inputs.sha256 $(GOLDEN_NETLIST) $(NETLIST) $(MACRO_LIBS)
+	rm -rf $(@D)/in $@
+	mkdir -p $(@D)/in
+	cp $(CELL_LIB) $(MACRO_LIBS) $(@D)/in/
+	python3 tools/netlist.py equivalence-copy $(GOLDEN_NETLIST) $(@D)/in/golden.v --remove-port scan_out
+	python3 tools/netlist.py equivalence-copy $(NETLIST) $(@D)/in/net.v --remove-port scan_out
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(THREADS)|" tools/equiv_netlists.yaml > $(@D)/job.yaml
 	cd $(@D) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
 	    grep -h "Verdict" equiv.log; exit $$status
 	touch $@
