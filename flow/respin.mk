@@ -95,9 +95,16 @@ define proof_netlist
 	  | tee $(basename $(3)).spares.txt
 endef
 
+# On the re-cut respin the lockout stage again ended without an answer against the RTL, with the
+# copies merged and the spares tied off (run record e9). Each stage is therefore proved in two
+# steps, which give layout = RTL together: the patched RTL against the stage's synthesized
+# netlist, with that synthesis's own hints, and then that netlist against the proof's copy of the
+# layout netlist, register by register. Both must end equivalent.
 # stage_equiv: netlist for the proof, stage
 define stage_equiv
-	$(MAKE) --no-print-directory equiv EQUIV_JOB=equiv_merged NETLIST=$(1) RTL="$$(echo $(RESPIN_WORK)/$(2)/rtl/*.sv)"
+	{ $(MAKE) --no-print-directory equiv EQUIV_JOB=equiv_merged NETLIST=$(RESPIN_WORK)/$(2)/synth/ivtc.v \
+	    EQUIV_RTL="$$(echo $(RESPIN_WORK)/$(2)/rtl/*.sv)" EQUIV_HINTS=$(RESPIN_WORK)/$(2)/synth/hints && \
+	  $(MAKE) --no-print-directory netlist-equiv GOLDEN_NETLIST=$(RESPIN_WORK)/$(2)/synth/ivtc.v NETLIST=$(1); }
 endef
 
 respin-equiv: respin-layout eco-splice eco-respin
