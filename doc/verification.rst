@@ -142,12 +142,12 @@ The respin's RTL changes are two patches in eco/, applied in order to a copy of 
      - 12 runs, run splice added
      - 12 runs, run lockout added
 
-Both stages' netlists are proved equivalent to the RTL with the patches up to them, by the equivalence checker (``make respin-equiv``) and by the sign-off's equiv and rtl checks. The checker proves a copy of each layout netlist made in two steps, each of which checks the netlist first and writes nothing when the check fails:
+Both stages' netlists are proved equivalent to the RTL with the patches up to them, by the equivalence checker (``make respin-equiv``) and by the sign-off's equiv and rtl checks. The checker proves each stage in two runs, each with its own budget, and both must end EQUIVALENT. The first proves the patched RTL against the stage's synthesized netlist, and the second that netlist against a copy of the layout netlist, register by register, so together they prove the layout against the RTL. The copy is made in two steps, each of which checks the netlist first and writes nothing when the check fails:
 
 * Every gate copy of the clock tree is replaced by a buffer from its gate, after a check that the copy takes its gate's enable, test enable and clock.
 * Every spare flop that no stage took is replaced by a tie cell, after a check that it reaches only scan inputs whose scan enable comes from scan_en, which the proof holds at 0. The check also holds the stages' lists of spares taken to the netlist: a listed flop must reach logic and an unlisted one must not.
 
-Without the second step the lockout stage ended without an answer on the release 1.6 base, whose stages took other spares. With it the splice and lockout stages are proved in 9.0 and 12.6 s (run e9c, run record e9). The bad cases are ``make gate-copies-case`` and ``make spare-ties-case`` on small netlists, and ``make respin-equiv-case`` on the stages' own. The latter must end NOT-EQUIVALENT on a swap of two status registers' inputs, and the checks must refuse a gate copy on another gate's enable, an untaken spare flop wired into logic and a list of spares that names the wrong flop.
+Without the spare ties the lockout stage ended without an answer on the release 1.6 base, whose stages took other spares, and on the re-cut respin a single run against the RTL ended without an answer even with them. In two runs the splice stage is proved in 2.9 and 1.0 s and the lockout stage in 2.8 and 27.3 s (run e9d, run record e9). The bad cases are ``make gate-copies-case`` and ``make spare-ties-case`` on small netlists, and ``make respin-equiv-case`` on the stages' own. The latter must end NOT-EQUIVALENT on a swap of two status registers' inputs, and the checks must refuse a gate copy on another gate's enable, an untaken spare flop wired into logic and a list of spares that names the wrong flop.
 
 The layer comparison (``make layer-compare``) finds no difference through li1, counts the changed shapes on mcon and met1 to met4, and finds met5 empty in both. The sign-off's frozen check holds the respin to the base's placement, fill, clock tree, pins and outline, with no cell added, removed, moved or resized; 134 nets are rerouted by its count (the stages reroute 28 and 86 nets they touch, and the router moves some neighbours). On the base of release 1.3 both stages' fan-outs changed, as run record e5 gives.
 
@@ -271,7 +271,7 @@ Weaknesses that remain
 * The shelf's figure follows the placement more than its density cap: 71 to 94 % over runs p5d to p5f, 72.1 % in the release build.
 * Hold at ff rests on a repair margin of 0.22 ns at the global route, raised from 0.15 ns after scan paths under a heavy column net came out at +0.039 ns routed (run p5l).
 * The test pins' trees are sized at the placement's estimate (0.30 ns); their routed slew has no margin of its own against detours, and sign-off's electrical check is what holds it (run records t6 and p5).
-* The equivalence checker's own proof of the respin stages (``make respin-equiv``) answers only with the clock tree's gate copies merged into their gates and the unused spare flops tied off. It then takes 9.0 and 12.6 s a stage on the release 1.6 base (run e9c), where with the copies or the unused spares left in it ended without an answer at its 600 s budget. Why the lockout stage was proved on the release 1.5 base with the unused spares left in was not found, so a later base may stop the proof again, which fails the target. A fault that shows only after the status handshake or in the core also ends without an answer at the budget, which fails the target but gives no trace, so the bad case swaps two ring status bits that a read shows within a few edges (run record e9).
+* The equivalence checker's own proof of the respin stages (``make respin-equiv``) answers only with the clock tree's gate copies merged into their gates, the unused spare flops tied off, and the layout proved through each stage's synthesized netlist. It then takes 3.9 and 30.1 s a stage on the re-cut respin (run e9d), where a single run against the RTL ended without an answer at its 600 s budget. Why the single run decided on earlier layouts and not on this one was not found, so a later layout may stop a step again, which fails the target. The second step pairs registers by behaviour, so it does not check which register a spare flop is named for. A fault that shows only after the status handshake or in the core also ends without an answer at the budget, which fails the target but gives no trace, so the bad case swaps two ring status bits that a read shows within a few edges (run record e9).
 * ``make bench-splice``, the sign-off's bench checks on the splice stage's patched copy alone, caught 26 of 30 mutants in run v6, at the bar. An earlier run caught 25, because the trace gate's enable stuck open survived there, and the cause of the difference was not traced. Survivors 10 and 24 fail bench cases at the pins on the copy (``make survivor-cases-splice``, in CI). Survivors 13, 30 and 101 and the trace gate's enable are proved unobservable with controls (``make mutant-proofs-splice``, outside CI). Survivor 30 holds in function mode only, and the trace gate's proof has no control at that gate, since both visible changes tried there ended undecided (run record v6).
 * The respin's spares drive wires with edges up to 0.895 ns at ss, and their chains and clusters are chosen by distance rules in the respin's scripts (run record e10).
 * A gate stuck open behind registers that keep their own enables changes only power, so neither the bench nor scan can see it, and the capture case checks one capture edge from one pattern, with the memories stubbed (run record t7). No pattern generator runs, so there is no fault coverage figure.

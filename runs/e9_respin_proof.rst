@@ -175,3 +175,67 @@ Not covered
 * The spare check follows the cells of sky130_fd_sc_hd by their names, as the copy check does. A spare flop of another kind, or an unused one that a later stage renames, stays in the netlist, and the proof may again end without an answer.
 * The proof holds scan_en and test_mode at 0, as before, so the scan chains through the spares are not compared. The scan check of the respin's netlist shifts every chain, the spare flops among them.
 * ``make spare-ties-case`` and ``make respin-equiv-case`` are not run by ``make ci``.
+
+On the re-cut respin
+--------------------
+
+Run record e10 re-cut both stages on the release 1.6 base, and the lockout stage now takes nine spares, its two flops among them (``spare_g045_flop0`` and ``spare_g045_flop1``). We rebuilt the stages at commit ee82b5c (``make respin-layout FLOW_THREADS=4 ECO_THREADS=4``), and the single run of run e9c on 4 threads gave its verdict on the lockout stage. Both checks passed as in run e9c (366 copies of 60 gates, 232 unused spare flops tied off), and the splice stage was proved, but the lockout stage ended at the budget again:
+
+.. code-block:: text
+
+   diagnosis: no trace: runs made paired registers differ, but no port showed it; 3309 registers of the golden stayed unknown
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 518 s; no-proof no relation between the registers was found
+
+We did not look further for the cause. The proof now takes the two-step form that had decided on the layout of run e9b:
+
+1. The patched RTL is proved against the stage's own synthesized netlist (build/eco/STAGE/synth/ivtc.v), with the block's job and that synthesis's own hints in place of the base's.
+2. That netlist is proved against the proof's copy of the layout netlist, copies merged and unused spares tied off, register by register with every clock gate kept as a cell.
+
+Each step is a checker run with its own 600 s budget, and both must end EQUIVALENT (exit 0). Together they give the layout netlist equal to the RTL. The copy check and the spare check still run before the second step and stop the target when they fail.
+
+Results
+~~~~~~~
+
+Run e9d is ``make respin-equiv`` and its cases at commit 8087350 on 4 threads. The stages' scripts are those of ee82b5c. Times are the checker's wall time.
+
+==================================  ====================================  ===========================  =========
+Stage                               Proof                                 Verdict                      Time
+==================================  ====================================  ===========================  =========
+lockout, one step (e10 layout)      RTL against layout copy               INCONCLUSIVE (exit 2)        518 s
+splice                              RTL against synthesized netlist       EQUIVALENT (exit 0)          2.9 s
+splice                              synthesized against layout copy       EQUIVALENT (exit 0)          1.0 s
+lockout                             RTL against synthesized netlist       EQUIVALENT (exit 0)          2.8 s
+lockout                             synthesized against layout copy       EQUIVALENT (exit 0)          27.3 s
+==================================  ====================================  ===========================  =========
+
+The first row is the single run as it stood before the change, a make call of 8 min 40 s. The second step's pass reads ``mode strict, register by register``, so every register of the layout copy has a partner in the synthesized netlist. The whole ``make respin-equiv`` took 57 s with the layout up to date. A first run, in which make also redid the stages' layout, gave the same verdicts in 3.8, 1.5, 3.6 and 33.7 s.
+
+Bad cases
+~~~~~~~~~
+
+``make respin-equiv-case`` is unchanged apart from the two steps. The swapped D inputs of ``u_ring.active_band_height[2]`` and ``[3]`` pass the first step, which does not read the layout, and fail the second at the two registers:
+
+.. code-block:: text
+
+   Found difference for PO: u_ring.active_band_height[2]$_DFF_PP1_:data (index 0)
+   Found difference for PO: u_ring.active_band_height[3]$_DFF_PP0_:data (index 1)
+   Verdict: NOT-EQUIVALENT (exit 1)
+
+==============================================================  =======================  ======
+Case                                                            Result                   Time
+==============================================================  =======================  ======
+D inputs of active_band_height[2] and [3] swapped               NOT-EQUIVALENT (exit 1)  1.5 s
+first gate copy on column 1's enable                            refused by copy check    1 s
+untaken spare flop on a spare NAND2                             refused by spare check   1 s
+lockout's list naming spare_g045_flop1 for spare_g045_flop0     refused by spare check   1 s
+==============================================================  =======================  ======
+
+The whole ``make respin-equiv-case`` took 24 s. ``make gate-copies-case`` and ``make spare-ties-case`` fail as before.
+
+Not covered
+~~~~~~~~~~~
+
+* The second step pairs registers by behaviour, not by name (run e9b), so it does not check which RTL register a spare flop stands for. It does prove that the layout copy acts as the synthesized netlist, which the first step ties to the RTL.
+* Both steps hold scan_en and test_mode at 0, as before.
+* The first step's answer rests on the stage's synthesis. A change of synthesis redoes it, and a stage whose synthesized netlist the layout no longer follows fails the second step.
+* Why the single run decided on the layout of run e9c and not on the re-cut one was not found.

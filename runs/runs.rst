@@ -143,6 +143,7 @@ e8     26fd77c   10     respin sign-off  +1.818    0        +0.130    —       
 e9     7e77c9b   10     respin proof     —         —        —         —           —      —       —        e9_respin_proof
 e9b    9830e1e   10     respin proof     —         —        —         —           —      —       —        e9_respin_proof
 e9c    ac878ef   10     respin proof     —         —        —         —           —      —       —        e9_respin_proof
+e9d    8087350   10     respin proof     —         —        —         —           —      —       —        e9_respin_proof
 n4     9eae25b   10     global route     +0.250    0        —         36 edges    —      23,939  394,423  n1 to n3
 n5     26fd77c   10     global route     +1.583    0        —         367 edges   —      22,764  351,860  n1 to n3
 n5d    26fd77c   10     global route     +1.650    0        —         69 edges    —      22,618  350,562  n1 to n3
@@ -176,7 +177,7 @@ e10d   82b66ef   10     respin checks    +2.001    0        +0.151    —       
 
 Runs p5a to p5m are the floorplan's attempts at the outline of release 1.6, and k5a to k5g the clock tree's on p5g's placement; p5a to p5g and k5a to k5g ran with settings on the command line over the commit named (their figures are in run records p5 and k5). From p5h on, slack and hold are sign-off's, from its slack and electrical checks alone.
 
-Run e9 is the equivalence checker's proof of both respin stages on their layout netlists, with the clock tree's gate copies merged into their gates (run record e9). Runs e9b and e9c are the same proof on the release 1.6 base, first as it stood, when the lockout stage ended without an answer, and then with the unused spare flops tied off in the proved copy.
+Run e9 is the equivalence checker's proof of both respin stages on their layout netlists, with the clock tree's gate copies merged into their gates (run record e9). Runs e9b and e9c are the same proof on the release 1.6 base, first as it stood, when the lockout stage ended without an answer, and then with the unused spare flops tied off in the proved copy. Run e9d is the proof on the re-cut respin of run record e10, in two steps through each stage's synthesized netlist, since the single step again ended without an answer on the lockout stage.
 
 Runs e10a to e10d are the respin's cuts on the base of release 1.6, judged by sign-off's electrical, slack and frozen checks, and e10d also by its equiv, antenna, routing, drc and lvs checks (run record e10).
 
