@@ -43,12 +43,12 @@ core_clk enters at the south pin, at x 998.9 um in the D0|D1 row gap, and ring_c
 ==========  ==============================  ==========================  =========
 Corner      Mean arrival at the registers   Earliest to latest          Skew
 ==========  ==============================  ==========================  =========
-ss          2.632 ns                        2.458 to 3.022 ns           0.564 ns
-tt          not read for release 1.5        not measured by the check   —
-ff          not read for release 1.5        0.942 to 1.167 ns           0.226 ns
+ss          2.556 ns                        2.383 to 2.974 ns           0.591 ns
+tt          1.406 ns                        not measured by the check   —
+ff          0.920 ns                        0.907 to 1.152 ns           0.245 ns
 ==========  ==============================  ==========================  =========
 
-The mean is sign-off's, and the ranges the block's clock check, on the base of run f9; ring_clk arrives from 1.511 to 1.645 ns at ss and from 0.571 to 0.623 ns at ff. The respin moves the mean by about 0.001 ns. Port delays are counted from the mean clock arrival at the registers, with a minimum of 0 for hold, and the port registers stand within 0.5 ns of that mean at every corner. The top therefore balances the DMA's and the encoder's trees against this block flop to flop with the block's timing views, which carry these latencies at each corner, written in a session of their own. The block's mean insertion is about 0.9 ns under the cap at ss, and the top must add what its own trees need. The measured figures of each build are in the run records.
+The mean is sign-off's, and the ranges the block's clock check, on the base of run f10; ring_clk arrives from 1.567 to 1.709 ns at ss and from 0.599 to 0.645 ns at ff, with a mean of 1.545 ns at ss. The respin moves the latest core_clk arrival by 0.002 ns. Port delays are counted from the mean clock arrival at the registers, with a minimum of 0 for hold, and the port registers stand within 0.5 ns of that mean at every corner (0.168 ns at ss). The top therefore balances the DMA's and the encoder's trees against this block flop to flop with the block's timing views, which carry these latencies at each corner, written in a session of their own. The block's mean insertion is about 0.9 ns under the cap at ss, and the top must add what its own trees need. The measured figures of each build are in the run records.
 
 ring_clk is asynchronous to core_clk. Only held words qualified by synchronized request and acknowledge cross between them, and both resets are synchronized in each domain.
 
@@ -60,7 +60,7 @@ There are nine scan chains, stitched by location after placement.
 =======  =========  ===================================================
 Chain    Clock      Content
 =======  =========  ===================================================
-0 to 7   core_clk   core registers and core spare flops, 975 each
+0 to 7   core_clk   core registers and core spare flops, 974 or 975 each
 8        ring_clk   ring registers and ring spare flops, 350
 =======  =========  ===================================================
 
@@ -68,7 +68,7 @@ Shift runs at 25 MHz with scan_en and test_mode at 1. scan_en is the scan enable
 
 The memory clock gates open in shift too, so every memory is clocked while the chains shift, with its select, write enable and address taken from shifting flops. The memories' contents are therefore not kept across a scan test, and a pattern generator must treat the memories' read data as unknown in capture.
 
-scan_en and test_mode each drive a tree of their own inside the block, from a buffer beside the pin to every load (scan_en: 8,150 scan enables and the test enables of 647 clock gates and copies; test_mode: 4 reset bypass selects), built to at most 0.35 ns of slew at ss. The block's own check times scan_en's switch between shift and capture at the 25 MHz shift clock, from the pin to every scan enable and gate test enable against the clock of its own flop or gate (core_clk for chains 0 to 7, ring_clk for chain 8), setup at ss and hold at ff, with the tester driving scan_en at most 16 ns (40 % of the period) after the clock edge and at least 0 ns. The chip's test logic must drive scan_en within that window. test_mode's switch is not timed in any mode, so it must be changed with the clocks stopped.
+scan_en and test_mode each drive a tree of their own inside the block, from a buffer beside the pin to every load (scan_en: the scan enables of 8,146 scan flops and the test enables of 480 clock gates and copies; test_mode: 4 reset bypass selects), built to at most 0.30 ns of slew at ss with the placement's wires. The block's own check times scan_en's switch between shift and capture at the 25 MHz shift clock, from the pin to every scan enable and gate test enable against the clock of its own flop or gate (core_clk for chains 0 to 7, ring_clk for chain 8), setup at ss and hold at ff, with the tester driving scan_en at most 16 ns (40 % of the period) after the clock edge and at least 0 ns. The chip's test logic must drive scan_en within that window. test_mode's switch is not timed in any mode, so it must be changed with the clocks stopped.
 
 Spare-cell map
 --------------
