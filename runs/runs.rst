@@ -173,6 +173,8 @@ e10a   9830e1e   10     respin slack     +1.819    0        +0.190    —       
 e10b   9830e1e*  10     respin slack     +1.989    0        +0.190    —           —      —       —        e10_respin_recut
 e10c   9830e1e*  10     respin slack     +2.000    0        +0.151    —           —      —       —        e10_respin_recut
 e10d   82b66ef   10     respin checks    +2.001    0        +0.151    —           0      —       —        e10_respin_recut
+f10    09818e5   10     sign-off         +2.066    0        +0.190    —           0      28,793  389,790  f10_release_signoff
+e10    09818e5   10     respin sign-off  +2.001    0        +0.151    —           0      28,793  389,790  f10_release_signoff, e10
 =====  ========  =====  ===============  ========  =======  ========  ==========  =====  ======  =======  ======================
 
 Runs p5a to p5m are the floorplan's attempts at the outline of release 1.6, and k5a to k5g the clock tree's on p5g's placement; p5a to p5g and k5a to k5g ran with settings on the command line over the commit named (their figures are in run records p5 and k5). From p5h on, slack and hold are sign-off's, from its slack and electrical checks alone.
