@@ -70,3 +70,8 @@ What was not checked
 * ci-gating and ci-layout run on 8 threads in CI and were not timed on 8. ci-gating took 190 s on 6 threads, against 501 s in release 1.5's run at a load near 22.
 * ci-bench and ci-bench-respin now run side by side on 4 threads each, which was not timed. Alone on 4 threads they took 402 and 361 s. Side by side on 3 threads each (load 8.7 to 12.4) both passed, in 447 and 444 s, so the two sign-off runs do not disturb each other.
 * No mutant proof moved to ``make signoff``. Five places leave the proofs about 80 s short of lane 3. With 6 places they took 478 s, which would leave 1 thread for lane 2.
+
+The whole run
+-------------
+
+``.ci/run`` on a fresh clone of 11360fb (release 1.6 with its records), with an empty HOME and no other work on the machine, passed in 507 s. The lanes ended after 382 s (ci-proofs), 332 s (ci-checks 120 s, then ci-proofs-respin 212 s) and 505 s (ci-gating 176 s, ci-layout 46 s, then ci-bench 273 s and ci-bench-respin 282 s side by side).
