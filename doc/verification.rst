@@ -6,9 +6,7 @@ The bench (tb/ivtc_tb.sv) drives the block from command scripts that the referen
 Continuous integration
 ----------------------
 
-The test command is ``make ci``, which CI runs on every landing. It runs:
-
-On a fresh clone of 11360fb with an empty HOME, on an otherwise idle machine, ``.ci/run`` passed in 507 s; the lanes ended after 382, 332 and 505 s (run record c2).
+The test command is ``make ci``, which CI runs on every landing. On a fresh clone of 11360fb with an empty HOME, on an otherwise idle machine, ``.ci/run`` passed in 507 s; the lanes ended after 382, 332 and 505 s (run record c2). It runs:
 
 * the sign-off command's lock, design, bench, coverage and mutants checks on the base and on the respin's patched copy
 * the share of registers behind clock gates and the register-by-register proof of the RTL against release 1.4's, each with its bad case
