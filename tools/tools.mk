@@ -8,7 +8,7 @@ FLOW_ENV := OPENROAD_EXE=$(shell command -v $(LAYOUT))
 TOOL_VERSIONS = $(shell $(SYNTH) --version; $(EQUIV) --version)
 
 # SYNTHESIS
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(GRADE_BUILD)/synth
 SYNTH_INPUTS = $(RTL) $(wildcard constraints/*.sdc) tools/synth.tcl tools/netlist.py tools/tools.mk
 SYNTH_SETTINGS = BANDS=$(BANDS) $(CELL_LIB) $(MACRO_LIBS) $(LEFS) $(TOOL_VERSIONS)
 
