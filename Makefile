@@ -7,8 +7,16 @@ BANDS ?=
 THREADS ?= 8
 
 RTL := $(sort $(wildcard rtl/*.sv))
-SYNTH_NETLIST := build/synth/ivtc.v
-FLOW_SDC := constraints/ivtc_flow.sdc
+
+# SPEED GRADES
+# Empty: the 82.5 MHz revisions (base and respin), built in build/. GRADE=100: the 100 MHz grade of
+# the base, from the same RTL and scripts, built in build/g100 with the constraints
+# constraints/ivtc_100_*.sdc, whose inputs (period, port shares) stand in constraints/grade_100.sdc.
+GRADE ?=
+GRADE_BUILD := $(if $(GRADE),build/g$(GRADE),build)
+GRADE_NAME := ivtc$(if $(GRADE),_$(GRADE))
+SYNTH_NETLIST := $(GRADE_BUILD)/synth/ivtc.v
+FLOW_SDC := constraints/$(GRADE_NAME)_flow.sdc
 NETLIST ?= $(SYNTH_NETLIST)
 
 # LIBRARIES

@@ -1,7 +1,6 @@
-set core_period 12.12
+# Function mode. The revision's file sets core_period, west_budget, east_budget and max_delay
+# (the bound on crossings and asynchronous inputs) before it sources this one.
 set ring_period 50.0
-set west_budget 4.8
-set east_budget 6.0
 set ring_budget 20.0
 set here [file dirname [info script]]
 

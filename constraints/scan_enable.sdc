@@ -1,6 +1,6 @@
 # The own check of scan_en's switching between shift and capture: shift mode at its own period and
-# port budgets, with scan_en free and test_mode held at 1 as both modes hold it.
-source [file join [file dirname [info script]] ivtc_shift.sdc]
+# port budgets, with scan_en free and test_mode held at 1 as both modes hold it. The revision's
+# file sources its shift mode before this one.
 
 # SCAN ENABLE
 # Chain 8 shifts on ring_clk, so the tester drives scan_en against ring_clk too, as it drives

@@ -1,3 +1,5 @@
+# Scan shift mode. The revision's file sets max_delay (the bound on crossings and asynchronous
+# inputs) before it sources this one.
 set core_period 40.0
 set ring_period 40.0
 set here [file dirname [info script]]

@@ -125,7 +125,7 @@ export POST_CTS_TCL = $(PROJECT_FLOW)/hooks/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_CONSTRAINTS = $(FLOW_SDC)
 # Shift mode is checked at its own period after the tree and in the final report
-export SHIFT_CONSTRAINTS = $(dir $(FLOW_SDC))ivtc_shift.sdc
+export SHIFT_CONSTRAINTS = $(subst _flow.sdc,_shift.sdc,$(FLOW_SDC))
 export CLOCK_TRUNK_LAYERS = met3:met4
 # Nets from cells whose names or masters match this keep the default rule
 export CLOCK_TRUNK_END ?= ^clock_(column|tap|pad|leaf)_|dlclkp

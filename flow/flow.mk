@@ -1,7 +1,7 @@
 # LAYOUT FLOW
 # SYNTH_NETLIST, FLOW_SDC and FLOW_ENV come from the including Makefile.
 
-FLOW_WORK ?= $(abspath build/flow)
+FLOW_WORK ?= $(abspath $(GRADE_BUILD)/flow)
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/ivtc/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/sky130hd/ivtc/base
 FLOW_CONFIG = $(abspath flow/config.mk)
@@ -19,7 +19,8 @@ FLOW_INPUTS = $(FLOW_VIEWS) $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosy
 CTS_SCRIPTS = flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/clock_top.tcl flow/test_nets.tcl
 ROUTE_SCRIPTS = flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl flow/hooks/post_detail_route.tcl
 # Scripts that read a finished layout and change none
-REPORT_SCRIPTS = flow/picture.tcl flow/channels.tcl flow/write_netlist.tcl flow/clock_structure.tcl $(wildcard flow/views*)
+REPORT_SCRIPTS = flow/picture.tcl flow/channels.tcl flow/write_netlist.tcl flow/clock_structure.tcl flow/timing_ends.tcl \
+	$(wildcard flow/views*)
 FLOW_SCRIPTS = $(filter-out $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) $(REPORT_SCRIPTS),$(wildcard flow/*.tcl flow/hooks/*.tcl flow/*.py)) flow/config.mk
 
 .PHONY: floorplan place place-gp layout-picture place-congestion check-floorplan check-floorplan-case
@@ -150,7 +151,7 @@ CLOCK_LIMITS = --max-insertion $(CLOCK_MAX_INSERTION) --max-skew $(CLOCK_MAX_SKE
 
 clock-report: final
 	python3 scripts/clock_report.py --netlist $(FLOW_RESULTS)/6_final.v --spef $(FLOW_RESULTS)/6_final.spef \
-	  --sdc constraints/ivtc_func.sdc $(CLOCK_CORNERS) --threads $(FLOW_THREADS) $(CLOCK_LIMITS) \
+	  --sdc constraints/$(GRADE_NAME)_func.sdc $(CLOCK_CORNERS) --threads $(FLOW_THREADS) $(CLOCK_LIMITS) \
 	  --report $(FLOW_REPORTS)/clock_sinks.tsv --levels $(FLOW_REPORTS)/clock_stages.tsv --enables $(FLOW_REPORTS)/clock_enables.tsv \
 	  | tee $(FLOW_REPORTS)/clock_report.txt
 

@@ -4,7 +4,7 @@
 
 SIGNOFF_THREADS ?= 6
 OWN_STAGE ?= final
-CHECKS_WORK = build/checks
+CHECKS_WORK = $(GRADE_BUILD)/checks
 PENDING = signoff/pending
 
 ifeq ($(OWN_STAGE),place)
@@ -69,7 +69,7 @@ spares-check:
 	  --lef-dir $(FLOW_WORK)/macros $(SPARES_STAGE) --pending $(PENDING)
 
 power-sources-check:
-	python3 scripts/power_sources.py $(OWN_DEF) --check signoff/ivtc.toml --pending $(PENDING)
+	python3 scripts/power_sources.py $(OWN_DEF) --check signoff/$(GRADE_NAME).toml --pending $(PENDING)
 
 # Feed points for [power] in the sign-off configuration, printed from the final layout
 power-sources:
@@ -116,7 +116,7 @@ scan-enable-respin:
 # scan_en from its pin to every scan flop's scan enable and every clock gate's test enable in shift
 # mode with scan_en free, setup at ss and hold at ff, on the final netlist with its extracted
 # parasitics. A gate's test enable is timed against the clock at its CLK pin.
-SCAN_ENABLE_SDC = constraints/ivtc_scan_enable.sdc
+SCAN_ENABLE_SDC = constraints/$(GRADE_NAME)_scan_enable.sdc
 
 .PHONY: scan-enable-check scan-enable-case
 
@@ -378,7 +378,7 @@ GATED_LEAST = 85
 .PHONY: gated-count gated-count-case
 
 gated-count: $(SYNTH_NETLIST)
-	python3 scripts/gated_count.py $(SYNTH_NETLIST) --least $(GATED_LEAST) | tee build/synth/gated_count.txt
+	python3 scripts/gated_count.py $(SYNTH_NETLIST) --least $(GATED_LEAST) | tee $(dir $(SYNTH_NETLIST))gated_count.txt
 
 gated-count-case: build/gating_case/ivtc.v
 	! python3 scripts/gated_count.py build/gating_case/ivtc.v --least $(GATED_LEAST) > build/gating_case/count.log 2>&1
