@@ -167,3 +167,34 @@ clock-report-case: clock-report
 clock-structure: final
 	CLOCK_DB=$(FLOW_RESULTS)/6_final.odb $(LAYOUT) -exit flow/clock_structure.tcl | grep "^CLOCK\|^CELLS\|^LEVELS" \
 	  | tee $(FLOW_REPORTS)/clock_structure.txt
+
+# SLEW REPAIR ON THE ROUTED LAYOUT
+# A stage after the flow's finish: the routed wires are extracted with the kit's worst-case rules
+# and every driver within SLEW_ECO_MARGIN percent of its slew or capacitance limit is repaired
+# with every other cell locked (flow/slew_eco.tcl), then the final report and the GDS merge run
+# on the result as the flow variant 'eco'. The 82.5 MHz revisions stand as released without it;
+# the 100 MHz grade signs off the variant's layout.
+ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/ivtc/eco
+ECO_REPORTS = $(FLOW_WORK)/reports/sky130hd/ivtc/eco
+SLEW_ECO_MARGIN = 10
+SLEW_ECO_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+.PHONY: slew-eco
+
+$(ECO_RESULTS)/eco.sha256: final FORCE
+	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc flow/slew_eco.tcl flow/respin/eco_steps.tcl,$(SLEW_ECO_MARGIN) $(SLEW_ECO_RULES))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco.sha256
+	rm -f $(@D)/6_final.*
+	mkdir -p $(@D) $(ECO_REPORTS)
+	cp $(FLOW_RESULTS)/6_final.sdc $(@D)/6_1_fill.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/slew_eco.tcl) RUN_LOG_NAME_STEM=6_0_slew_eco \
+	    ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT=$@.part ECO_REPORT=$(ECO_REPORTS)/slew_eco.txt \
+	    SLEW_ECO_MARGIN=$(SLEW_ECO_MARGIN) SLEW_ECO_RULES=$(SLEW_ECO_RULES)
+	mv $@.part $@
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(FLOW_RESULTS)/spare_cells.csv $(ECO_RESULTS)/spare_cells.csv
+
+slew-eco: $(ECO_RESULTS)/6_final.odb
