@@ -17,6 +17,7 @@ GRADE_BUILD := $(if $(GRADE),build/g$(GRADE),build)
 GRADE_NAME := ivtc$(if $(GRADE),_$(GRADE))
 SYNTH_NETLIST := $(GRADE_BUILD)/synth/ivtc.v
 FLOW_SDC := constraints/$(GRADE_NAME)_flow.sdc
+GRADE_DESIGN := $(if $(GRADE),$(GRADE_BUILD)/design.json,design.json)
 NETLIST ?= $(SYNTH_NETLIST)
 
 # LIBRARIES

@@ -4,6 +4,11 @@
 FLOW_WORK ?= $(abspath $(GRADE_BUILD)/flow)
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/ivtc/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/sky130hd/ivtc/base
+# The layout that a revision signs off and its checks read: the flow's finish, or for a speed grade
+# the result of the slew stage on it (SLEW REPAIR ON THE ROUTED LAYOUT, below)
+FINAL_STAGE = $(if $(GRADE),slew-eco,final)
+FINAL_RESULTS = $(if $(GRADE),$(FLOW_WORK)/results/sky130hd/ivtc/eco,$(FLOW_RESULTS))
+FINAL_REPORTS = $(if $(GRADE),$(FLOW_WORK)/reports/sky130hd/ivtc/eco,$(FLOW_REPORTS))
 FLOW_CONFIG = $(abspath flow/config.mk)
 FLOW_THREADS = 8
 SRAM_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -129,8 +134,8 @@ layout-picture: place
 
 # The README's picture of the final layout, at 3 um a pixel
 .PHONY: readme-picture
-readme-picture: final
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_PNG=$(abspath doc/layout.png) \
+readme-picture: $(FINAL_STAGE)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def LAYOUT_PNG=$(abspath doc/layout.png) \
 	  LAYOUT_RESOLUTION=3.0 LAYOUT_CLOCK=1 MACRO_VIEWS=$(FLOW_WORK)/macros FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/picture.tcl
 
@@ -149,24 +154,24 @@ CLOCK_CORNERS = \
 	--corner ff_n40C_1v95:fast:$(CLOCK_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib,$(CLOCK_MACRO_LIBS)
 CLOCK_LIMITS = --max-insertion $(CLOCK_MAX_INSERTION) --max-skew $(CLOCK_MAX_SKEW) --budget $(CLOCK_BUDGET)
 
-clock-report: final
-	python3 scripts/clock_report.py --netlist $(FLOW_RESULTS)/6_final.v --spef $(FLOW_RESULTS)/6_final.spef \
+clock-report: $(FINAL_STAGE)
+	python3 scripts/clock_report.py --netlist $(FINAL_RESULTS)/6_final.v --spef $(FINAL_RESULTS)/6_final.spef \
 	  --sdc constraints/$(GRADE_NAME)_func.sdc $(CLOCK_CORNERS) --threads $(FLOW_THREADS) $(CLOCK_LIMITS) \
-	  --report $(FLOW_REPORTS)/clock_sinks.tsv --levels $(FLOW_REPORTS)/clock_stages.tsv --enables $(FLOW_REPORTS)/clock_enables.tsv \
-	  | tee $(FLOW_REPORTS)/clock_report.txt
+	  --report $(FINAL_REPORTS)/clock_sinks.tsv --levels $(FINAL_REPORTS)/clock_stages.tsv --enables $(FINAL_REPORTS)/clock_enables.tsv \
+	  | tee $(FINAL_REPORTS)/clock_report.txt
 
 # The check must fail on the same tables under a skew limit and a leaf budget that no tree meets
 clock-report-case: clock-report
-	! python3 scripts/clock_report.py --from-report $(FLOW_REPORTS)/clock_sinks.tsv \
-	  --from-levels $(FLOW_REPORTS)/clock_stages.tsv --max-insertion $(CLOCK_MAX_INSERTION) --max-skew 0.01 \
+	! python3 scripts/clock_report.py --from-report $(FINAL_REPORTS)/clock_sinks.tsv \
+	  --from-levels $(FINAL_REPORTS)/clock_stages.tsv --max-insertion $(CLOCK_MAX_INSERTION) --max-skew 0.01 \
 	  --budget $(CLOCK_CASE_BUDGET) > $(FLOW_WORK)/clock_case.log 2>&1
 	grep "^FAIL .* skew" $(FLOW_WORK)/clock_case.log
 	grep "^FAIL .* leaf: .* over its budget" $(FLOW_WORK)/clock_case.log
 
 # The clock networks' cells, levels and routed wire
-clock-structure: final
-	CLOCK_DB=$(FLOW_RESULTS)/6_final.odb $(LAYOUT) -exit flow/clock_structure.tcl | grep "^CLOCK\|^CELLS\|^LEVELS" \
-	  | tee $(FLOW_REPORTS)/clock_structure.txt
+clock-structure: $(FINAL_STAGE)
+	CLOCK_DB=$(FINAL_RESULTS)/6_final.odb $(LAYOUT) -exit flow/clock_structure.tcl | grep "^CLOCK\|^CELLS\|^LEVELS" \
+	  | tee $(FINAL_REPORTS)/clock_structure.txt
 
 # SLEW REPAIR ON THE ROUTED LAYOUT
 # A stage after the flow's finish: the routed wires are extracted with the kit's worst-case rules

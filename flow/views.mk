@@ -1,11 +1,11 @@
 # HAND-OFF VIEWS
-# Views of the base and the respin as their routed layouts stand in the flow's results, each in
-# build/views/REVISION. Nothing here runs a flow stage.
+# Views of the base, the respin and the 100 MHz grade (g100) as their routed layouts stand in the
+# flow's results, each in build/views/REVISION. Nothing here runs a flow stage.
 
 FLOW_WORK ?= $(abspath build/flow)
 VIEWS_ROOT = build/views
 VIEWS_WORK = $(VIEWS_ROOT)/work
-VIEWS_REVISIONS = base respin
+VIEWS_REVISIONS = base respin g100
 VIEWS_THREADS = 4
 VIEWS_KIT = $(PDK_ROOT)/sky130A
 VIEWS_CELL_LIBS = $(VIEWS_KIT)/libs.ref/sky130_fd_sc_hd/lib
@@ -23,22 +23,31 @@ VIEWS_RC_tt_025C_1v80 = nom
 VIEWS_RC_ff_n40C_1v95 = min
 VIEWS_RC_RULES = $(VIEWS_KIT)/libs.tech/openlane/rules.openrcx.sky130A.$(VIEWS_RC_$(1)).calibre
 
-VIEWS_CONSTRAINTS = $(filter-out constraints/ivtc_flow.sdc,$(wildcard constraints/*.sdc))
+# Each revision's constraints with the files that they source: the 82.5 MHz revisions' and the grade's
+VIEWS_FLOW_SDC = constraints/ivtc_flow.sdc constraints/ivtc_100_flow.sdc
+VIEWS_CONSTRAINTS = $(filter-out $(VIEWS_FLOW_SDC) constraints/ivtc_100_% constraints/grade_%,$(wildcard constraints/*.sdc))
+VIEWS_CONSTRAINTS_g100 = $(filter-out $(VIEWS_FLOW_SDC) constraints/ivtc_func.sdc constraints/ivtc_shift.sdc \
+	constraints/ivtc_scan_enable.sdc,$(wildcard constraints/*.sdc))
 
 # REVISIONS
-# The respin's spare map names the stage that took each cell
-VIEWS_RESULTS = $(FLOW_WORK)/results/sky130hd/ivtc
+# The respin's spare map names the stage that took each cell. The grade's layout is the slew stage's
+# result in its own build folder, with its own spares and function-mode constraints.
+VIEWS_RESULTS = $(abspath build/flow)/results/sky130hd/ivtc
 VIEWS_SPARES = $(VIEWS_RESULTS)/base/spare_cells.csv
 VIEWS_FINAL_base = $(VIEWS_RESULTS)/base/6_final
 VIEWS_FINAL_respin = $(VIEWS_RESULTS)/respin/6_final
 VIEWS_TAKEN_respin = $(VIEWS_RESULTS)/splice/spares_taken.csv $(VIEWS_RESULTS)/respin/spares_taken.csv
 VIEWS_SIGNOFF_base = build/signoff/ivtc
 VIEWS_SIGNOFF_respin = build/signoff/ivtc-respin
+VIEWS_FINAL_g100 = $(abspath build/g100/flow)/results/sky130hd/ivtc/eco/6_final
+VIEWS_SPARES_g100 = $(abspath build/g100/flow)/results/sky130hd/ivtc/eco/spare_cells.csv
+VIEWS_SDC_g100 = ivtc_100_func.sdc
+VIEWS_SIGNOFF_g100 = build/signoff/ivtc-100
+
+# views_constraints: revision
+views_constraints = $(or $(VIEWS_CONSTRAINTS_$(1)),$(VIEWS_CONSTRAINTS))
 VIEWS_SIGNOFF_CORNERS = ss_100C_1v60 ff_n40C_1v95
 VIEWS_MODES = func shift
-
-VIEWS_FILES = ivtc.gds ivtc.lef ivtc.v spare_map.csv $(VIEWS_CORNERS:%=ivtc_%.lib) $(VIEWS_CORNERS:%=ivtc_%.spef) \
-	$(VIEWS_CONSTRAINTS:constraints/%=sdc/%)
 
 .PHONY: views views-check views-check-case $(VIEWS_REVISIONS:%=views-%) $(VIEWS_REVISIONS:%=views-%-layout)
 .PHONY: $(VIEWS_REVISIONS:%=views-%-signoff) $(VIEWS_REVISIONS:%=views-check-%)
@@ -61,12 +70,13 @@ $(VIEWS_WORK)/lib/%.lib: $(VIEWS_KIT)/libs.ref/sky130_sram_macros/lib/%.lib
 define views_revision
 views-$(1): views-$(1)-layout views-$(1)-signoff
 
-views-$(1)-layout: $(VIEWS_FILES:%=$(VIEWS_ROOT)/$(1)/%)
+views-$(1)-layout: $(addprefix $(VIEWS_ROOT)/$(1)/,ivtc.gds ivtc.lef ivtc.v spare_map.csv $(VIEWS_CORNERS:%=ivtc_%.lib) \
+	$(VIEWS_CORNERS:%=ivtc_%.spef) $(patsubst constraints/%,sdc/%,$(call views_constraints,$(1))))
 
 # The flow's results are named by a content stamp, not as prerequisites, because the respin's
 # have a rule of their own that would run the layout stages
 $(VIEWS_WORK)/$(1)/source.sha256: FORCE
-	$$(call stamp,$(addprefix $(VIEWS_FINAL_$(1)),.gds .odb .def .v .spef) $(VIEWS_SPARES) $(VIEWS_TAKEN_$(1)),)
+	$$(call stamp,$(addprefix $(VIEWS_FINAL_$(1)),.gds .odb .def .v .spef) $(or $(VIEWS_SPARES_$(1)),$(VIEWS_SPARES)) $(VIEWS_TAKEN_$(1)),)
 
 # One session at a time, each with its own thread count
 $(VIEWS_ROOT)/$(1)/ivtc.lef: | $(VIEWS_ROOT)/$(1)/ivtc.gds
@@ -91,7 +101,7 @@ $(VIEWS_ROOT)/$(1)/ivtc.v: $(VIEWS_WORK)/$(1)/source.sha256
 
 $(VIEWS_ROOT)/$(1)/spare_map.csv: $(VIEWS_WORK)/$(1)/source.sha256 scripts/spare_map.py
 	@mkdir -p $$(@D)
-	python3 scripts/spare_map.py --spares $(VIEWS_SPARES) --def $(VIEWS_FINAL_$(1)).def \
+	python3 scripts/spare_map.py --spares $(or $(VIEWS_SPARES_$(1)),$(VIEWS_SPARES)) --def $(VIEWS_FINAL_$(1)).def \
 	  $(if $(VIEWS_TAKEN_$(1)),--taken $(VIEWS_TAKEN_$(1))) --out $$@ > $(VIEWS_WORK)/$(1)/spare_map.log \
 	  || { cat $(VIEWS_WORK)/$(1)/spare_map.log; exit 1; }
 
@@ -107,11 +117,11 @@ $(VIEWS_ROOT)/$(1)/sdc/%.sdc: constraints/%.sdc
 # clock-to-output. The memories have a typical view only, which every corner reads.
 $(VIEWS_ROOT)/$(1)/ivtc_%.lib $(VIEWS_ROOT)/$(1)/ivtc_%.spef: $(VIEWS_WORK)/$(1)/source.sha256 flow/views_corner.tcl \
 		$(VIEWS_CELL_LIBS)/sky130_fd_sc_hd__%.lib $(VIEWS_MEMORY_LIBS) \
-		$(VIEWS_CONSTRAINTS:constraints/%=$(VIEWS_WORK)/sdc/%)
+		$(patsubst constraints/%,$(VIEWS_WORK)/sdc/%,$(call views_constraints,$(1)))
 	@mkdir -p $$(@D)
 	VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_LAYOUT=$(VIEWS_FINAL_$(1)).odb VIEWS_RULES=$$(call VIEWS_RC_RULES,$$*) \
 	  VIEWS_LIBERTY="$$(filter %.lib,$$^)" \
-	  VIEWS_SDC=$(VIEWS_WORK)/sdc/ivtc_func.sdc VIEWS_LIBRARY=ivtc_$$* \
+	  VIEWS_SDC=$(VIEWS_WORK)/sdc/$(or $(VIEWS_SDC_$(1)),ivtc_func.sdc) VIEWS_LIBRARY=ivtc_$$* \
 	  VIEWS_SPEF=$(VIEWS_ROOT)/$(1)/ivtc_$$*.spef VIEWS_TIMING=$(VIEWS_ROOT)/$(1)/ivtc_$$*.lib \
 	  $(VIEWS_OPENROAD) -no_init -exit flow/views_corner.tcl > $(VIEWS_WORK)/$(1)/$$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK)/$(1)/$$*.log; exit 1; }

@@ -2,7 +2,7 @@
 # FLOW_RESULTS, FLOW_WORK and SIM_RUN come from the including Makefile. OWN_STAGE picks the
 # layout that the own checks read: final (default) or place, before the clock tree exists.
 
-SIGNOFF_THREADS ?= 6
+SIGNOFF_THREADS ?= 5
 OWN_STAGE ?= final
 CHECKS_WORK = $(GRADE_BUILD)/checks
 PENDING = signoff/pending
@@ -12,8 +12,8 @@ OWN_NETLIST ?= $(FLOW_RESULTS)/3_place.v
 OWN_DEF ?= $(FLOW_RESULTS)/3_place.def
 SPARES_STAGE = --before-tree
 else
-OWN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-OWN_DEF ?= $(FLOW_RESULTS)/6_final.def
+OWN_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+OWN_DEF ?= $(FINAL_RESULTS)/6_final.def
 SPARES_STAGE =
 endif
 
@@ -21,28 +21,31 @@ endif
 .PHONY: bench-checks scan-case scan-capture-case xprop-case spares-case power-sources-case bench-checks-case lockout-case
 .PHONY: lockout-no-tie-case lockout-tie-model lockout-quad-proof lockout-quad-proof-case
 
-# The whole sign-off of both revisions, the splice rule's equivalence and layout checks, then
-# the own checks of both revisions and the layer comparison. Every part runs even if another
-# fails. The two whole runs go side by side; SIGNOFF_ARGS can add --record.
+# The whole sign-off of the base, the respin and the 100 MHz grade, the splice rule's equivalence
+# and layout checks, then the own checks of all three and the layer comparison. Every part runs
+# even if another fails. The three whole runs go side by side; SIGNOFF_ARGS can add --record.
 SIGNOFF_ARGS ?=
 SPLICE_CHECKS = lock,design,size,equiv,rtl,structure,crossings,frozen,placement,routing,antenna
 
-signoff: final respin-layout eco-splice eco-respin
+signoff: final respin-layout eco-splice eco-respin grade-layout
 	status=0; \
 	signoff run signoff/ivtc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > build/signoff-base.log 2>&1 & base=$$!; \
 	signoff run signoff/ivtc_respin.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > build/signoff-respin.log 2>&1 & respin=$$!; \
+	signoff run signoff/ivtc_100.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > build/signoff-100.log 2>&1 & grade=$$!; \
 	wait $$base || status=1; \
 	wait $$respin || status=1; \
-	cat build/signoff-base.log build/signoff-respin.log; \
+	wait $$grade || status=1; \
+	cat build/signoff-base.log build/signoff-respin.log build/signoff-100.log; \
 	signoff run signoff/ivtc_splice.toml -j $(SIGNOFF_THREADS) --only $(SPLICE_CHECKS) --out build/signoff/ivtc-splice || status=1; \
 	$(MAKE) --no-print-directory respin-equiv || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-respin || status=1; \
+	$(MAKE) --no-print-directory own-checks-grade || status=1; \
 	$(MAKE) --no-print-directory layer-compare || status=1; \
 	exit $$status
 
-own-checks: scan-check xprop-check spares-check power-sources-check clock-report scan-enable-check check-floorplan views-check \
-  bench-checks
+own-checks: scan-check xprop-check spares-check power-sources-check clock-report scan-enable-check check-floorplan \
+  $(if $(GRADE),views-check-g$(GRADE) outline-check,views-check) bench-checks
 
 # SCAN
 # Every chain of the netlist is shifted, and one capture cycle from a pseudo-random state, with
@@ -56,13 +59,13 @@ scan-check:
 	python3 scripts/scan_shift.py --netlist $(OWN_NETLIST) $(if $(SCAN_RTL),--rtl-dir $(SCAN_RTL)) $(SCAN_ARGS) \
 	  --work $(CHECKS_WORK)/scan --sim "$(SIM_RUN)" --pending $(PENDING)
 
-xprop-check:
-	python3 scripts/xprop.py --design design.json --work $(CHECKS_WORK)/xprop --sim "$(SIM_RUN)" --pending $(PENDING)
+xprop-check: $(GRADE_DESIGN)
+	python3 scripts/xprop.py --design $(GRADE_DESIGN) --work $(CHECKS_WORK)/xprop --sim "$(SIM_RUN)" --pending $(PENDING)
 
 # The bench's runs with the index and status checkers bound into the RTL. The sign-off bench
 # refuses bind, so these runs are made here.
-bench-checks:
-	python3 scripts/bench_checks.py --design design.json --work $(CHECKS_WORK)/bench --sim "$(SIM_RUN)" --pending $(PENDING)
+bench-checks: $(GRADE_DESIGN)
+	python3 scripts/bench_checks.py --design $(GRADE_DESIGN) --work $(CHECKS_WORK)/bench --sim "$(SIM_RUN)" --pending $(PENDING)
 
 spares-check:
 	python3 scripts/check_spares.py --def $(OWN_DEF) --spares $(FLOW_RESULTS)/spare_cells.csv \
@@ -73,7 +76,7 @@ power-sources-check:
 
 # Feed points for [power] in the sign-off configuration, printed from the final layout
 power-sources:
-	python3 scripts/power_sources.py $(FLOW_RESULTS)/6_final.def
+	python3 scripts/power_sources.py $(FINAL_RESULTS)/6_final.def
 
 # OWN CHECKS OF THE RESPIN
 # Scan shift through the respin's netlist, its spares and feed points, its clock tree and scan
@@ -120,16 +123,16 @@ SCAN_ENABLE_SDC = constraints/$(GRADE_NAME)_scan_enable.sdc
 
 .PHONY: scan-enable-check scan-enable-case
 
-scan-enable-check: final
-	python3 scripts/scan_enable.py --netlist $(FLOW_RESULTS)/6_final.v --spef $(FLOW_RESULTS)/6_final.spef \
-	  --sdc $(SCAN_ENABLE_SDC) $(CLOCK_CORNERS) --threads $(FLOW_THREADS) --report $(FLOW_REPORTS)/scan_enable.tsv \
-	  --paths $(FLOW_REPORTS)/scan_enable_paths.txt | tee $(FLOW_REPORTS)/scan_enable.txt
+scan-enable-check: $(FINAL_STAGE)
+	python3 scripts/scan_enable.py --netlist $(FINAL_RESULTS)/6_final.v --spef $(FINAL_RESULTS)/6_final.spef \
+	  --sdc $(SCAN_ENABLE_SDC) $(CLOCK_CORNERS) --threads $(FLOW_THREADS) --report $(FINAL_REPORTS)/scan_enable.tsv \
+	  --paths $(FINAL_REPORTS)/scan_enable_paths.txt | tee $(FINAL_REPORTS)/scan_enable.txt
 
 # The check must fail on the same layout when the tester switches scan_en at the end of the period,
 # at the scan flops and at the clock gates
-scan-enable-case: final
+scan-enable-case: $(FINAL_STAGE)
 	mkdir -p $(CHECKS_WORK)/scan_enable_late
-	! python3 scripts/scan_enable.py --netlist $(FLOW_RESULTS)/6_final.v --spef $(FLOW_RESULTS)/6_final.spef \
+	! python3 scripts/scan_enable.py --netlist $(FINAL_RESULTS)/6_final.v --spef $(FINAL_RESULTS)/6_final.spef \
 	  --sdc tests/cases/scan_enable_late/late.sdc $(CLOCK_CORNERS) --threads $(FLOW_THREADS) \
 	  > $(CHECKS_WORK)/scan_enable_late/check.log 2>&1
 	grep "^FAIL ss_100C_1v60 setup: .* scan enables of flops under 0 ns" $(CHECKS_WORK)/scan_enable_late/check.log
@@ -383,3 +386,51 @@ gated-count: $(SYNTH_NETLIST)
 gated-count-case: build/gating_case/ivtc.v
 	! python3 scripts/gated_count.py build/gating_case/ivtc.v --least $(GATED_LEAST) > build/gating_case/count.log 2>&1
 	grep "gated-count: FAIL" build/gating_case/count.log
+
+# THE 100 MHZ GRADE
+# The grade's layout, its own checks and the bad cases that read its layout run in a make of their
+# own with GRADE=100, so that every check above reads the grade's build folder, constraints and
+# sign-off configuration. The four-state run and the bound checkers read the RTL, which the grade
+# shares with the base.
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=100
+
+# A grade's design description: design.json with its period and function-mode constraints
+build/g%/design.json: design.json constraints/grade_%.sdc scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py --grade $* --out $@
+
+.PHONY: grade-layout own-checks-grade outline-check outline-check-case
+
+grade-layout:
+	$(GRADE_MAKE) slew-eco build/g100/design.json
+
+own-checks-grade: grade-layout
+	status=0; \
+	$(GRADE_MAKE) own-checks || status=1; \
+	for case in scan-capture-case scan-enable-case clock-report-case check-floorplan-case outline-check-case; do \
+	    $(GRADE_MAKE) $$case || status=1; \
+	done; \
+	exit $$status
+
+# OUTLINE
+# The grade's abstract against release 1.6's outline and pins: size, pin names, directions, layers,
+# shapes and places. The reference is the outline summary of the base's abstract of run f10,
+# written by scripts/lef_compare.py --summary; the base's own abstract is held to it as well.
+OUTLINE_REFERENCE = flow/outline_1.6.txt
+
+outline-check: views-g100-layout views-base-layout
+	mkdir -p $(CHECKS_WORK)/outline
+	python3 scripts/lef_compare.py build/views/g100/ivtc.lef --reference $(OUTLINE_REFERENCE) \
+	  | tee $(CHECKS_WORK)/outline/check.log
+	python3 scripts/lef_compare.py build/views/base/ivtc.lef --reference $(OUTLINE_REFERENCE) \
+	  | tee -a $(CHECKS_WORK)/outline/check.log
+
+# The check must fail on a copy of the grade's abstract with a wider outline, one pin renamed, one
+# moved by a track and one on another layer
+OUTLINE_CASE = $(CHECKS_WORK)/outline_changed
+outline-check-case: views-g100-layout
+	mkdir -p $(OUTLINE_CASE)
+	python3 tests/cases/outline_changed/change_abstract.py build/views/g100/ivtc.lef $(OUTLINE_CASE)/ivtc.lef
+	! python3 scripts/lef_compare.py $(OUTLINE_CASE)/ivtc.lef --reference $(OUTLINE_REFERENCE) > $(OUTLINE_CASE)/check.log
+	cat $(OUTLINE_CASE)/check.log
+	$(call expect_failures,$(OUTLINE_CASE)/check.log,tests/cases/outline_changed/expected.txt)

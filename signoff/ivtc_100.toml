@@ -2,7 +2,7 @@
 # The base's RTL, outline, pins and scripts, closed at 10.0 ns in its own build folder
 include = "signoff/ivtc_100.limits.toml"
 name = "ivtc-100"
-design = "design.json"
+design = "build/g100/design.json"
 
 [files]
 synth = "build/g100/synth/ivtc.v"
