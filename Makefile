@@ -70,16 +70,16 @@ include flow/views.mk
 CI_WORK = build/ci
 CI_LANE_PROOFS = ci-proofs # 5 places
 CI_LANE_CHECKS = ci-checks ci-proofs-respin # 1 thread, then 2 places
-CI_LANE_LAYOUT = ci-gating ci-layout # 8 threads each
+CI_LANE_LAYOUT = ci-gating ci-layout ci-layout-grade # 8 threads each
 CI_LANE_BENCHES = ci-bench ci-bench-respin # side by side on 4 threads each, once the layout part ends
-CI_PARTS = ci-bench ci-gating ci-checks ci-layout ci-bench-respin ci-proofs-respin ci-proofs
+CI_PARTS = ci-bench ci-gating ci-checks ci-layout ci-layout-grade ci-bench-respin ci-proofs-respin ci-proofs
 CI_THREADS = THREADS=8 ECO_THREADS=4
 
 # The respin's patched copy is made once before the lanes start, and the parts take it as made,
 # so that no two lanes rewrite its stamp at once.
 CI_MADE = -o eco-respin -o $(ECO_WORK)/respin/design.json
 
-.PHONY: ci ci-bench ci-layout ci-bench-respin ci-gating ci-checks ci-proofs ci-proofs-respin
+.PHONY: ci ci-bench ci-layout ci-layout-grade ci-bench-respin ci-gating ci-checks ci-proofs ci-proofs-respin
 .PHONY: place-netlist place-equiv place-early
 
 # ci_lane: parts, one after another. A failed part fails its lane, and the lane goes on.
@@ -132,6 +132,11 @@ ci-bench:
 
 ci-layout: check-floorplan check-floorplan-case place-early place-equiv
 
+# The 100 MHz grade from its own synthesis through placement in its own build folder: its
+# floorplan check, sign-off's --early on its placement and the proof of its placed netlist
+ci-layout-grade:
+	$(MAKE) --no-print-directory GRADE=100 check-floorplan place-early place-equiv
+
 ci-bench-respin: bench-respin
 
 ci-checks: bench-checks bench-checks-case
@@ -158,5 +163,5 @@ place-netlist: place
 place-equiv: place-netlist
 	$(MAKE) equiv NETLIST=$(FLOW_RESULTS)/3_place.v
 
-place-early: place
-	signoff run signoff/ivtc.toml -j $(THREADS) --early $(FLOW_RESULTS)/3_place.def
+place-early: place $(GRADE_DESIGN)
+	signoff run signoff/$(GRADE_NAME).toml -j $(THREADS) --early $(FLOW_RESULTS)/3_place.def
