@@ -26,7 +26,10 @@ ROUTE_SCRIPTS = flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl
 # Scripts that read a finished layout and change none
 REPORT_SCRIPTS = flow/picture.tcl flow/channels.tcl flow/write_netlist.tcl flow/clock_structure.tcl flow/timing_ends.tcl \
 	$(wildcard flow/views*)
-FLOW_SCRIPTS = $(filter-out $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) $(REPORT_SCRIPTS),$(wildcard flow/*.tcl flow/hooks/*.tcl flow/*.py)) flow/config.mk
+# Stages after the flow's finish, stamped by their own rules
+AFTER_SCRIPTS = flow/slew_eco.tcl
+FLOW_SCRIPTS = $(filter-out $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) $(REPORT_SCRIPTS) $(AFTER_SCRIPTS),$(wildcard flow/*.tcl flow/hooks/*.tcl flow/*.py)) \
+	flow/config.mk
 
 .PHONY: floorplan place place-gp layout-picture place-congestion check-floorplan check-floorplan-case
 .PHONY: cts grt route final clock-report clock-report-case
@@ -203,3 +206,29 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(FLOW_RESULTS)/spare_cells.csv $(ECO_RESULTS)/spare_cells.csv
 
 slew-eco: $(ECO_RESULTS)/6_final.odb
+
+# TIMING BY CLASS
+# Every endpoint of the revision's final layout within TIMING_MARGIN ns of failing, setup at ss
+# and hold at ff with the flow's extracted wires, against TIMING_SDC, sorted into the classes of
+# the specification's timing plan. TIMING_SDC=constraints/ivtc_100_func.sdc on the base times
+# release 1.6's layout at the 100 MHz grade's period and port shares.
+TIMING_SDC ?= constraints/$(GRADE_NAME)_func.sdc
+TIMING_MARGIN ?= 0.5
+TIMING_WORK = $(FINAL_REPORTS)/timing_$(basename $(notdir $(TIMING_SDC)))
+TIMING_CHECKS = max:ss_100C_1v60 min:ff_n40C_1v95
+
+.PHONY: timing-classes
+
+timing-classes: $(FINAL_STAGE)
+	mkdir -p $(TIMING_WORK)
+	for pair in $(TIMING_CHECKS); do \
+	    check=$${pair%%:*}; corner=$${pair#*:}; \
+	    TIMING_LIBS="$(CLOCK_CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(filter %.lib,$(FLOW_VIEWS))" \
+	    TIMING_DB=$(FINAL_RESULTS)/6_final.odb TIMING_SPEF=$(FINAL_RESULTS)/6_final.spef \
+	    TIMING_SDC=$(abspath $(TIMING_SDC)) TIMING_CHECK=$$check TIMING_MARGIN=$(TIMING_MARGIN) \
+	    TIMING_OUT=$(TIMING_WORK)/$$check.tsv TIMING_PATHS=$(TIMING_WORK)/$${check}_paths.txt TIMING_FULL=10 \
+	      $(LAYOUT) -exit flow/timing_ends.tcl > $(TIMING_WORK)/$$check.log 2>&1 || { tail -20 $(TIMING_WORK)/$$check.log; exit 1; }; \
+	    grep "^TIMING\|^worst slack" $(TIMING_WORK)/$$check.log; \
+	    python3 scripts/timing_classes.py $(TIMING_WORK)/$$check.tsv --title "$$check at $$corner, $(TIMING_SDC)" \
+	      | tee $(TIMING_WORK)/$${check}_classes.txt || exit 1; \
+	done
