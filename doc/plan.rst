@@ -574,3 +574,61 @@ Timing, hold and antennas
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 No buffer, diode or resized cell may be added, so every rule is met by the choice of spare and by routing. The base places the launch stage's flag register beside the edit register, and the splice's muxes stand at the adder's end of the repeater chains that carry PENALTY, so the select reaches them within about 150 um through a NAND2, a chain of one spare inverter for each half of the groups and a select INV beside each group of muxes. Where a bit's two muxes stand over 300 um apart, the far one takes the bit from the strongest driver of its sense along the repair's chain, since a 1x repair buffer drove bit 4 to both of its muxes with an edge of 1.40 ns at ss. A hop that no chain of inverters cuts takes a spare MUX2, its select on the low tie, as a buffer where the stage asks for one, as on the held bit's way to the shadow, which takes a chain of two inverters on this base. A select with many loads is gated by a MUX2 for each cluster of its loads within 150 um, whose output has the sharpest edge of the spare cells; one with one or two loads by an INV and a NOR2 half way between its driver and its loads, which adds least delay on the best-state search. A 1x spare at ss keeps its output within the 1.0 ns slew limit up to about 70 fF (a NOR2 or XOR2 to about 35 fF), which is why long nets are repeated. A chain starts from the pin of the net nearest its end, and is left out where the free spares would not cut its longest hop by a quarter, since a chain that wanders round taken spares only adds wire. Hops of up to 120 um count as equal, and a chain may be at most half as long again as the straight way and 50 um more: the chain with the least longest hop took PENALTY bit 0 through eight inverters and 635 um on this base, and used the spares that the lockout needed (run e10). A 1x driver of the base is not given a far load. The shadow load comes from the strongest driver of its sense, a register's load enable from a 1x driver more than 100 um off takes an inverter beside the driver's nearest pin, and a decode half from a 1x gate hands its loads to a MUX2 among them, since the NOR2B of the CONTROL decode went from 0.54 to 1.34 ns with a branch of 120 um. Hold is met by distance: every new flop input comes from another flop through at least one spare and tens of microns of wire, and the config bit crosses between the clocks under the transfer's timing exception like the held word. Antennas are repaired by the router with metal bridges, never with diodes. The respin is signed off to the same limits as the base, and any miss stays listed with its figure.
+
+100 MHz grade
+-------------
+
+The grade is the base at 100 MHz: the same RTL, outline, pin places, memories, floorplan and scripts, closed at a core_clk period of 10.0 ns in a build of its own, so that the top can place either grade in the same slot. Its inputs differ from the base's in the period and the port shares alone, which one constraints file of the grade holds for the flow, synthesis and sign-off. The 82.5 MHz base and respin stay as released, and the late changes are cut on the 82.5 MHz base only.
+
+Budgets at 10.0 ns
+~~~~~~~~~~~~~~~~~~
+
+=============================  =====================================  ==========================
+Budget                         100 MHz grade                          82.5 MHz base
+=============================  =====================================  ==========================
+core_clk period                10.0 ns                                12.12 ns
+Setup uncertainty, hold        0.36 ns, 0.05 ns                       the same
+Derate (OCV)                   5 % on cells and wires, 10 % on the    the same
+                               memories, whose views are typical
+Left for a path at ss          about 9.2 ns: about seven levels of    about 11.2 ns, eight
+                               1.2 ns (a full adder or a mux4)
+West ports (DMA)               4.0 ns in and out (40 %), 6.0 ns left  4.8 ns, 7.3 ns left
+East ports (encoder)           5.0 ns in and out (50 %), 5.0 ns left  6.0 ns, 6.1 ns left
+Ring ports, ring_clk           20.0 ns of 50 ns                       the same
+Scan shift                     40 ns, ports at 40 %                   the same
+Crossings, asynchronous pins   10.0 ns, one period                    12.0 ns
+Clock insertion, skew          at most 3.2 ns at ss, 0.7 ns           the same
+Clock stages                   the budgets of the clock tree table,   the same
+                               aim 30 ps inside each
+Hold at ff                     at least 0, aim +0.1 ns; repair        the same
+                               margin 0.22 ns
+Power at the workload          at most 65 mW                          50.44 mW (release 1.6)
+IR drop                        under 3 %                              the same
+=============================  =====================================  ==========================
+
+Port budgets count from the mean clock arrival at the registers, as in the base. The clock gates' enables, the memory pins and the reset recovery checks are timed at the period like any register path. Function mode holds scan_en and test_mode at 0; scan_en's switching is checked at the shift period, which the grade keeps.
+
+Release 1.6 at 10.0 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6's routed base, timed at 10.0 ns with the grade's port shares and no other change (run h1, ``make timing-classes TIMING_SDC=constraints/ivtc_100_func.sdc``), fails no endpoint: setup +0.059 ns at ss with the flow's extracted wires, +0.060 ns with sign-off's, and hold +0.182 ns at ff. The classes within 0.5 ns, and their causes from the paths:
+
+===================  ======  ===========  =================================================================
+Class                Worst   Within 0.5   Cause
+===================  ======  ===========  =================================================================
+u_acc registers      +0.059  46           logic depth: the band sums' 32-bit adds ripple through seven full
+                                          adders of 0.77 ns each, as synthesis mapped them for 12.12 ns
+u_rpath registers    +0.085  5            logic depth: the mix into the output pixel
+u_dec registers      +0.185  17           logic depth: the band sums into the level sum
+u_det registers      +0.250  5            logic depth: the differences of the measure stage
+===================  ======  ===========  =================================================================
+
+Every other class keeps more than 0.9 ns: the encoder's ready input +0.997 ns (the encoder's budget took 1.12 ns of the 2.12 ns that the period lost; the ready fans out to the skid buffer and the output registers beside the east pins), the encoder outputs +1.033 ns, the memory pins +1.037 ns (an address from u_acc's kind register into D1), the DMA inputs +1.450 ns, the gates' enables +1.700 ns, register paths of the command queue +1.972 ns, the DMA outputs +2.643 ns, reset recovery +2.861 ns (the synchronized reset's buffer tree), the test pins over 3.3 ns and the crossings +8.106 ns under their 10.0 ns bound. Hold does not depend on the period; its worst endpoints are the scan outputs and scan inputs, as in the base.
+
+Plan
+~~~~
+
+- Synthesis at the grade's period, so that the mapper builds the adders and muxes of the four register classes for 10.0 ns. Its estimate meets 10.0 ns with 0.06 ns to spare, with 17,722 cells against the base's 17,598.
+- The same floorplan and flow: outline, band, channels, keep-outs, pin places and layers, memory places and orientations, tree structure and stage budgets, spare groups (3.6 % of the logic area within 150 um of every logic cell), scan chains, test-net trees and the hold margin, all as in release 1.6.
+- A slew stage after the flow's finish, for the grade alone: the routed wires extracted with the kit's worst-case rules, every driver within 10 % of its slew or capacitance limit repaired with every other cell locked, and only the nets whose pins changed rerouted. The grade's first route read 1.058 ns at a memory's read-data flop at sign-off, where the detailed router took a net of two pins 231 um apart through 0.28 pF of wire; the flow's own extraction read that slew as 0.86 ns.
+- A class that still fails after three recorded physical attempts stands in the pending list with its best figure, beside the RTL change that would close it.

@@ -5,7 +5,6 @@
 # flop). This stage extracts the routed wires with the kit's worst-case rules, repairs every
 # driver whose slew or capacitance comes within SLEW_ECO_MARGIN percent of its limit, places the
 # new buffers with every other cell locked, and reroutes only the nets whose pins changed.
-# Reads ECO_INPUT and SLEW_ECO_RULES, writes ECO_OUTPUT and ECO_REPORT.
 source $::env(PROJECT_FLOW)/respin/eco_steps.tcl
 set_thread_count $::env(NUM_CORES)
 foreach liberty $::env(SLOW_LIB_FILES) {

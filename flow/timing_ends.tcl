@@ -1,14 +1,11 @@
-# Every endpoint of a finished layout within TIMING_MARGIN ns of failing, against one mode's
-# constraints at one corner, with its worst path's start, its check and its clocks, one line
-# each in TIMING_OUT, and the worst path of each of the worst endpoints in full in TIMING_PATHS.
-# Reads TIMING_LIBS (cells first), TIMING_DB, TIMING_SPEF, TIMING_SDC and TIMING_CHECK (max for
-# setup, min for hold). It changes nothing.
+# LAYOUT AND CONSTRAINTS
 foreach lib $::env(TIMING_LIBS) { read_liberty $lib }
 read_db $::env(TIMING_DB)
 read_spef $::env(TIMING_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 
+# ENDPOINTS NEAR FAILING
 set check $::env(TIMING_CHECK)
 set ends [find_timing_paths -path_delay $check -group_path_count 1000000 -endpoint_path_count 1 \
               -slack_max $::env(TIMING_MARGIN)]
@@ -25,6 +22,7 @@ foreach end $ends {
     incr count
 }
 close $out
+
 puts "TIMING $check endpoints within $::env(TIMING_MARGIN) ns: $count"
 report_worst_slack -$check -digits 3
 if {$count > 0} {

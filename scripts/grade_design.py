@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Write a speed grade's design description: the base's design.json with the core clock's period
-and target taken from the grade's constraints (set grade_period in constraints/grade_NAME.sdc)
-and the flow's constraints replaced by the grade's function-mode file. The RTL, bench and every
-other entry stay the base's."""
 import argparse
 import json
 import re
@@ -10,7 +6,7 @@ import sys
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="A speed grade's design description")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--grade", required=True, help="grade name, such as 100")
     parser.add_argument("--out", required=True)

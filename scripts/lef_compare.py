@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Compare a block's abstract with a reference outline: the macro's size, its pins' names,
-directions and uses, and every pin shape with its layer and place.
-
-The reference is either another abstract (LEF) or an outline summary that this script wrote with
---summary. Antenna figures and obstructions are left out: they follow the routing inside the
-block, not the outline that the top sees. Each difference prints a FAIL line, keyed by what
-differs (size, pin names, pin directions, pin layers, pin shapes); a file that can't be read, or
-one without a macro, a size or pins, fails too.
-"""
 import argparse
 import re
 import sys
@@ -20,8 +11,9 @@ def fail(message):
     sys.exit(1)
 
 
+# Antenna figures and obstructions follow the routing inside the block, not the outline that the
+# top sees, so only the size and the pins are read
 def read_lef(path):
-    """Size and pins of the single macro of a LEF file."""
     size, pins, pin, layer, in_port, macros = None, {}, None, None, False, 0
     with open(path) as lef:
         for number, line in enumerate(lef, 1):
@@ -135,7 +127,7 @@ def compare(reference, candidate):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Outline and pins of an abstract against a reference")
     parser.add_argument("lef", help="the abstract to judge")
     parser.add_argument("--reference", help="reference abstract or outline summary")
     parser.add_argument("--summary", help="write the abstract's outline summary to this file and stop")

@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Compare the results of two builds file by file: every file byte for byte, except GDS files,
-whose library and structure records carry the time of writing; those are compared record by
-record with the dates of BGNLIB and BGNSTR left out. A file missing on either side fails.
-"""
 import argparse
 import hashlib
 import os
@@ -39,7 +35,7 @@ def digest(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Results of two builds compared file by file")
     parser.add_argument("reference", help="folder of the reference build")
     parser.add_argument("build", help="folder of the new build")
     parser.add_argument("files", nargs="+", help="paths inside both folders")

@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Sort a layout's near-failing endpoints into the classes of the specification's timing plan
-and print, for each class, how many endpoints fail, how many lie within the margin, and the
-worst path's start, end and slack.
-
-The input is the table that flow/timing_ends.tcl writes: slack, start, end, start clock and end
-clock, one endpoint a line. Classes: crossings (start and end on different clocks), port
-interfaces by side (west frame-store DMA, east encoder, north ring, south test, resets), memory
-pins (a path that starts or ends on a memory), clock gates' enables, reset recovery and removal,
-and register to register by the unit of the endpoint. A line that can't be read fails the run.
-"""
 import argparse
 import sys
 
@@ -53,7 +43,7 @@ def classify(start, end, start_clock, end_clock):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Near-failing endpoints of a layout by class")
     parser.add_argument("table", help="endpoint table from flow/timing_ends.tcl")
     parser.add_argument("--title", default="", help="heading of the printed table")
     args = parser.parse_args()
