@@ -604,6 +604,91 @@ Release 1.6 redraws the floorplan for the outline that 46 % gives at the second 
      - Kept: both within the floorplan check's bounds (46 +- 2 %, 1.5:1 within 2 %), and the specification derives why the band needs the extra grid step. The README gives both figures.
      - the floorplan check (run p5m)
 
+Review of the 100 MHz grade
+---------------------------
+
+Release 1.7 adds a 100 MHz grade of the base (specification, section 100 MHz grade). Its plan was read from the requirements and the specification alone, after run h1 and before the grade was released. Each finding is a row, with what was changed or why nothing was, and what covers it. Runs are named as in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R9.1
+     - The grade's port shares (4.0 ns west, 5.0 ns east) move 0.8 and 1.0 ns of the 82.5 MHz budgets onto the neighbours. With the requirement's 4.8 and 6.0 ns kept in ns, release 1.6 at 10.0 ns would read -0.003 ns on the encoder's ready input.
+     - serious
+     - Kept as locked: the grade's limits give the neighbours, which run at the grade's clock too, the same shares of the period as at 82.5 MHz, and the 82.5 MHz revisions keep 4.8 and 6.0 ns. The integration notes give each neighbour's share at 100 MHz. The grade's layout also meets 4.8 and 6.0 ns: the ready input reads +0.008 ns with the flow's wires (run h5).
+     - sign-off's port budgets (run h4); run h5 with the ns budgets (``tests/cases/grade_ports_absolute``)
+   * - R9.2
+     - The encoder's ready input uses about 4 of its 5 ns, and drives the skid buffer and the output registers' data muxes with no register of its own, in the congested east end of S's pin channel, where a detour like the read-data net's would take the margin.
+     - serious
+     - Measured rather than changed, since the RTL is frozen: in the grade the path is 2.71 ns from the pin through an input buffer, three inverters for the fanout, the skid select (and2), the data mux (a22oi) and the output register's enable (o21ai), +1.008 ns at ss with the flow's wires. A register on the ready would change the interface's timing and is not part of this release.
+     - the timing classes of the grade (run h3, port in, east) and sign-off's slack (run h4)
+   * - R9.3
+     - The respin's worst path (+2.001 ns at 12.12 ns) would miss 10.0 ns, so the grade cannot take the late changes as they are cut.
+     - serious
+     - Stated: the grade carries the base's function, and the late changes are cut on the 82.5 MHz base only. Release 1.6's respin timed at 10.0 ns fails 55 endpoints, worst -0.320 ns on ``u_dec.best_index[0][2]`` through the lockout's tie gate (run h6). The README and the integration notes say that the grade has no respin; its spare map is in its views.
+     - run h6; the README and the integration notes
+   * - R9.4
+     - The rebuild reopens a floorplan that was frozen with the back channel at 84.6 %, although release 1.6's layout already meets 10.0 ns, and no acceptance rule says when the rebuild is better.
+     - serious
+     - Rule: the grade takes its own layout only if its routed sign-off beats release 1.6 at 10.0 ns (+0.060 ns setup, +0.182 ns hold) with the electrical checks clean and the back channel under 85 %. The grade's layout reads +0.675 ns setup and +0.196 ns hold at sign-off, back channel 77.2 %, pin channel 96.3 %, R4's west end 112.1 % (1.6: 84.6, 96 and 116 %).
+     - runs h1, h3 and h4; ``make GRADE=100 place-congestion``
+   * - R9.5
+     - The slew stage's 10 % window may miss its own case if its extraction reads like the flow's (0.86 ns for sign-off's 1.058 ns), it could take clock nets or hold the memory pins to their 0.04 ns limit, and nothing re-checks hold, antennas, DRC, LVS and equivalence after it.
+     - moderate
+     - The stage extracts with the kit's worst-case rules, which read 0.984 ns on that pin, within the window. Timing repair leaves clock nets alone, and the memories' run-time views carry the SDC's 1.0 ns limit. The stage added 2 buffers and resized 3 cells, lists them in its report, and the whole sign-off runs on its result.
+     - run h4 (every check, on the stage's layout); the stage's report
+   * - R9.6
+     - At 10.0 ns the memories' read data, launched on the falling edge, gets 5.0 ns, the high phase shrinks to 5.0 ns, and the views are typical only.
+     - moderate
+     - Timed as any path, with the memories' 10 % derate and sign-off's minimum pulse width check; the memory class keeps +1.735 ns in the grade. Figures through the memories are estimates, as sign-off notes, since no slow view exists.
+     - sign-off's slack and clocks checks (run h4); the timing classes (run h3)
+   * - R9.7
+     - Hold at the ports is judged against a minimum delay that the documents do not give.
+     - moderate
+     - The constraints set a minimum input and output delay of 0 from the mean clock arrival, the least that a neighbour can give. Port hold at ff reads at least +0.23 ns on the inputs in the grade.
+     - sign-off's slack (run h4); the integration notes' port table
+   * - R9.8
+     - The clock tree's paragraph gives a hold repair margin of 0.15 ns, and the grade's table 0.22 ns. Hold buffers sized for 0.22 ns at ff cost about 0.5 ns at ss.
+     - moderate
+     - The margin is 0.22 ns since release 1.6 (the flow's settings); the clock tree's paragraph was corrected. The grade's setup keeps +0.675 ns at sign-off with the hold repair in place.
+     - the specification, section Clock tree; run h4
+   * - R9.9
+     - Nothing tests the grade at speed: capture is checked logically, and scan_en's switch only at the shift period.
+     - moderate
+     - Not required: the requirements ask for shift at 25 MHz and a capture check. The README says that the grade is not tested at speed.
+     - the README's list of weaknesses
+   * - R9.10
+     - Power and IR drop at 100 MHz can't be judged from the documents (about 53.5 mW with the memories' fixed 4 mW, 61.2 mW if it scaled).
+     - moderate
+     - Sign-off's power and IR checks run the workload at 10.0 ns on the grade, with the memories' fixed 4 mW as the grade's limits state.
+     - run h4 and the specification's power table
+   * - R9.11
+     - The aim of 30 ps inside every clock stage can't be met on the pin stage (23 ps in release 1.6).
+     - minor
+     - Accepted and listed, as in release 1.6; the grade's pin stage reads 0.228 ns against 0.25 ns.
+     - the clock check (``make GRADE=100 clock-report``)
+   * - R9.12
+     - The budget table's figures leave out the uncertainty and the port registers' offset, and seven levels is generous.
+     - minor
+     - The table now says about six levels, with the base's flop and wire overhead.
+     - the specification, section 100 MHz grade
+   * - R9.13
+     - The crossings' bound of one period and the synchronizers' settling time at 10.0 ns are not explained.
+     - minor
+     - The bound is the grade's locked 10.0 ns. The requirements set no MTBF, and the two-flop synchronizers keep their structure; removal at ff is timed with hold.
+     - sign-off's crossings and slack checks (run h4)
+   * - R9.14
+     - The integration notes say nothing of the grade's views, clock arrival, port timing and neighbours.
+     - minor
+     - The integration notes have a section for the grade.
+     - the integration notes, section 100 MHz grade
+
 Found in verification
 ---------------------
 

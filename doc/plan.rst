@@ -448,7 +448,7 @@ The stage budgets bound each stage alone and add up to more than 3.2 ns. Balanci
 
 **Test pins.** scan_en and test_mode are built after the tree, from every load of each pin, found by query: the scan flops' and every clock gate's and copy's SCE pins on scan_en, and the reset synchronizers' bypass selects on test_mode up to a buffer beside each pin: leaf drivers over clusters of at most 40 loads within 100 um, and drivers of at most 6 drivers above them, each grown from buf_4, or split at buf_16, until its loads see at most 0.35 ns at ss with the placement's wires. The trees are held through repair, and the functional nets are repaired after them at the flow's 40 % slew margin, with the test pins held constant. scan_en's switch between shift and capture is timed by an own check (``make scan-enable-check``) in shift mode with scan_en free: from the pin to every scan enable and every gate's test enable, setup at ss and hold at ff, with the tester driving scan_en at 40 % of the 40 ns shift period (run record t6).
 
-**Hold, scan and the respin.** Timing repair after the tree fixes hold at ff with a margin of 0.15 ns in function mode, and a step of the flow checks shift mode at its own period and repairs its hold. Shift mode uses the same tree: scan_en opens every gate and copy through its test enable, so every register shifts on the tree's arrival at the 40 ns shift period. In capture each gate follows its enable, and the scan simulation checks one capture cycle against the RTL, so a stuck enable shows at the chains' outputs. Spare flops stand in leaf clusters like any register, core spares on core_clk and the ring node's on ring_clk, so the respin's new registers are clocked by the frozen tree without touching it.
+**Hold, scan and the respin.** Timing repair after the tree fixes hold at ff with a margin of 0.22 ns in function mode, and a step of the flow checks shift mode at its own period and repairs its hold. Shift mode uses the same tree: scan_en opens every gate and copy through its test enable, so every register shifts on the tree's arrival at the 40 ns shift period. In capture each gate follows its enable, and the scan simulation checks one capture cycle against the RTL, so a stuck enable shows at the chains' outputs. Spare flops stand in leaf clusters like any register, core spares on core_clk and the ring node's on ring_clk, so the respin's new registers are clocked by the frozen tree without touching it.
 
 Power
 ~~~~~
@@ -590,10 +590,13 @@ core_clk period                10.0 ns                                12.12 ns
 Setup uncertainty, hold        0.36 ns, 0.05 ns                       the same
 Derate (OCV)                   5 % on cells and wires, 10 % on the    the same
                                memories, whose views are typical
-Left for a path at ss          about 9.2 ns: about seven levels of    about 11.2 ns, eight
-                               1.2 ns (a full adder or a mux4)
-West ports (DMA)               4.0 ns in and out (40 %), 6.0 ns left  4.8 ns, 7.3 ns left
-East ports (encoder)           5.0 ns in and out (50 %), 5.0 ns left  6.0 ns, 6.1 ns left
+Left for a path at ss          about 9.2 ns, and with the base's      about 11.2 ns, eight
+                               1.6 ns of flop and wire, six levels
+                               of 1.2 ns (a full adder or a mux4)
+West ports (DMA)               4.0 ns in and out (40 %), 6.0 ns of    4.8 ns, 7.3 ns of the
+                               the period left                        period left
+East ports (encoder)           5.0 ns in and out (50 %), 5.0 ns of    6.0 ns, 6.1 ns of the
+                               the period left                        period left
 Ring ports, ring_clk           20.0 ns of 50 ns                       the same
 Scan shift                     40 ns, ports at 40 %                   the same
 Crossings, asynchronous pins   10.0 ns, one period                    12.0 ns
