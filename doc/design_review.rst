@@ -651,7 +651,7 @@ Release 1.7 adds a 100 MHz grade of the base (specification, section 100 MHz gra
    * - R9.7
      - Hold at the ports is judged against a minimum delay that the documents do not give.
      - moderate
-     - The constraints set a minimum input and output delay of 0 from the mean clock arrival, the least that a neighbour can give. Port hold at ff reads at least +0.23 ns on the inputs in the grade.
+     - The constraints set a minimum input and output delay of 0 from the mean clock arrival, the least that a neighbour can give. Port hold at ff reads at least +0.22 ns on the inputs in the grade.
      - sign-off's slack (run h4); the integration notes' port table
    * - R9.8
      - The clock tree's paragraph gives a hold repair margin of 0.15 ns, and the grade's table 0.22 ns. Hold buffers sized for 0.22 ns at ff cost about 0.5 ns at ss.

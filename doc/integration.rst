@@ -91,7 +91,7 @@ A group holds a NAND2, NOR2, INV, MUX2, XOR2, two scan flops and a tie cell that
 Hand-off views
 --------------
 
-``make views`` writes the views of both revisions from the flow's final results, the base to build/views/base and the metal-only respin to build/views/respin (``make views-base`` and ``make views-respin`` write one). The two revisions have the same outline, pins and cell placement, so the top can swap one set of views for the other without a new floorplan. Every file is named ``ivtc`` in both.
+``make views`` writes the views of all three revisions from the flow's final results, the base to build/views/base, the metal-only respin to build/views/respin and the 100 MHz grade to build/views/g100 (``make views-base``, ``make views-respin`` and ``make views-g100`` write one). The base and the respin have the same outline, pins and cell placement, and the grade has the same outline and pins, so the top can swap one set of views for another without a new floorplan. Every file is named ``ivtc`` in all three.
 
 ======================  ====================================================================
 View                    Use at the top
@@ -107,8 +107,9 @@ View                    Use at the top
                         parasitics
 ``ivtc_CORNER.spef``    the block's parasitics at each corner (max, nom and min rules), for
                         flat chip timing with the netlist
-``sdc/``                constraints of both modes (``ivtc_func.sdc``, ``ivtc_shift.sdc``) with
-                        the files they source, for budgeting the ports against the top
+``sdc/``                constraints of both modes (``ivtc_func.sdc`` and ``ivtc_shift.sdc``, for
+                        the grade ``ivtc_100_func.sdc`` and ``ivtc_100_shift.sdc``) with the
+                        files they source, for budgeting the ports against the top
 ``spare_map.csv``       every spare cell by group with its final place, its clock for a flop
                         and, for the respin, the change that took it (``splice`` or
                         ``lockout``)
@@ -119,3 +120,31 @@ View                    Use at the top
 The spare map has the columns of the spare-cell map, with places and cells from the final DEF, and the respin adds a ``change`` column. A spare that is free in the respin can still be taken by a later metal-only change. The sign-off copies come from the revision's own sign-off run, and ``make views-base`` or ``make views-respin`` fails while that run is missing.
 
 The respin's layers through li1 must be the same as the base's. ``make layer-compare`` checks this by comparing the two merged GDS files layer by layer, and lists the shapes that changed on mcon, met1 to met4 and their vias.
+
+100 MHz grade
+-------------
+
+The grade is the base closed at 100 MHz (core_clk 10.0 ns) in the same outline and with the same pins, so it fits the base's slot. ``make outline-check`` compares its abstract with release 1.6's outline and pins (size, pin names, directions, layers, shapes and places). Its function is the base's: the late changes are cut on the 82.5 MHz base only, since the respin's decoder paths miss 10.0 ns by up to 0.32 ns, and the grade has no respin. Its spare map is in its views, and its spares can take a later metal-only change of its own.
+
+The neighbours must run at 100 MHz too. The grade's port budgets keep the 82.5 MHz shares of the period, counted from the mean clock arrival at the registers, with a minimum of 0 for hold:
+
+==========================================  ================================  ======================
+Ports                                       Grade, 10.0 ns                    Base, 12.12 ns
+==========================================  ================================  ======================
+``det_in_*``, ``rec_in_*``, ``cmd_out_*``   4.0 ns in and out (40 %)          4.8 ns
+``enc_out_*``                               5.0 ns in and out (50 %)          6.0 ns
+``ring_in_*``, ``ring_out_*``               20.0 ns of ring_clk               the same
+``scan_in``, ``scan_out``                   40 % of the shift period          the same
+==========================================  ================================  ======================
+
+The grade also meets the base's budgets in ns (4.8 and 6.0 ns) at 10.0 ns, with the encoder's ready input at +0.008 ns, so a neighbour that keeps its 82.5 MHz timing in ns still closes against it (run record h2).
+
+==========  ==============================  ==========================  =========
+Corner      Mean arrival at the registers   Earliest to latest          Skew
+==========  ==============================  ==========================  =========
+ss          2.565 ns                        2.336 to 2.997 ns           0.661 ns
+tt          1.411 ns                        not measured by the check   —
+ff          0.924 ns                        0.888 to 1.156 ns           0.268 ns
+==========  ==============================  ==========================  =========
+
+The means are sign-off's and the ranges the clock check's, on the grade of run h4. Its port registers stand within 0.292 ns of the mean at ss. ring_clk arrives at a mean of 1.485 ns at ss. The power at the workload is 53.11 mW at tt with each memory at 4 mW, and the static drop inside the block is 0.71 %, with the same feed points as the base.
