@@ -14,6 +14,7 @@ The test command is ``make ci``, which CI runs on every landing. On a fresh clon
 * synthesis, the layout through placement, the floorplan check and its bad case
 * ``signoff run --early`` on the placed DEF
 * the equivalence of the placed netlist with the RTL
+* the 100 MHz grade from its own synthesis through placement in build/g100: its floorplan check, ``signoff run --early`` on its placed DEF and the equivalence of its placed netlist with the RTL (``ci-layout-grade``)
 * the bench cases of the start_column mutant and of the clock-gated draw's survivors 10 and 24, and the mutant proofs of both revisions with their controls (``make mutant-proofs``)
 * the bench cases of survivors 10 and 24 on the splice stage's patched copy (``make survivor-cases-splice``)
 
@@ -33,7 +34,7 @@ The respin's patched copy is made first. The parts then run in three lanes side 
      - ci-checks, then ci-proofs-respin
      - 1, then 2 places
    * - 3
-     - ci-gating, then ci-layout, then ci-bench and ci-bench-respin side by side
+     - ci-gating, then ci-layout, then ci-layout-grade, then ci-bench and ci-bench-respin side by side
      - 8, then 4 and 4
 
 Lane 3 holds 8 threads because synthesis and placement run on 8, as in the sign-off's build. Once placement and its checks are done, the two bench parts share those threads. Synthesis is made in lane 3 alone, so no two parts write it at once.
@@ -236,6 +237,17 @@ Not covered by the reset trials
 * The core reset trial ends three fields after the reset, so the new epoch's first command is seen only after the first core reset, where cmd_out had no command waiting.
 * A core reset during a pending transfer is tried only with the detection DMA paused (section "short core reset during a pending transfer").
 
+The 100 MHz grade
+-----------------
+
+The grade is checked as a revision of its own with ``GRADE=100``, which reads its build folder, its constraints and its sign-off configuration (``make own-checks-grade``, part of ``make signoff``):
+
+* every own check of the base on the grade's final layout: scan shift through all nine chains and the capture case against the RTL, the spare check, the power feed points, the clock check, the scan-enable check at the shift period, the floorplan check and its views; the four-state run from reset and the bound checkers read the RTL, which the grade shares with the base
+* the bad cases that read the grade's layout: the capture case with a gate's enable held low, the late scan_en switch, the clock check's tight limits and the floorplan case
+* the outline check (``make outline-check``): the grade's abstract and the base's against release 1.6's outline and pins, kept as an outline summary written from run f10's abstract; its bad case plants a wider outline, a renamed pin, a pin moved by a track and a pin on another layer, and must fail on all four
+
+The grade's final layout is the result of a slew stage on its routed layout, which the 82.5 MHz revisions do not run (run record h2). That the 82.5 MHz revisions build byte for byte as in release 1.6 was shown once, by ``scripts/same_build.py`` against run f10's build folder (run record h2); no check repeats it, since that folder is not part of the project.
+
 Release 1.3's weaknesses closed in release 1.4
 ----------------------------------------------
 
@@ -277,6 +289,10 @@ Weaknesses that remain
 * A gate stuck open behind registers that keep their own enables changes only power, so neither the bench nor scan can see it, and the capture case checks one capture edge from one pattern, with the memories stubbed (run record t7). No pattern generator runs, so there is no fault coverage figure.
 * The simulator starts the reset synchronizers' outputs low, so a gated register whose reset value differs from its start value resets only at an edge through its gate. The decoder's step gate therefore also opens under reset, and the ring's config words stay on the free clock (review case R7.6). The bench cannot see a missing reset on a gated register whose reset value is 0.
 * The memory gates open in shift, so the memories are clocked with shifting enables and addresses during a scan test, and their contents are lost (integration notes, section Test).
+* The 100 MHz grade has no respin: the late changes are cut on the 82.5 MHz base only, and the respin's decoder paths miss 10.0 ns by up to 0.320 ns (run record h1, review case R9.3).
+* The grade's port budgets are shares of its period (4.0 ns west, 5.0 ns east) that its limits give the neighbours at 100 MHz. With the 82.5 MHz budgets kept in ns the encoder's ready input keeps only +0.008 ns at ss with the flow's wires (run h5), on a path of 2.71 ns of logic from the pin with no register of its own.
+* The grade's slew stage reads its own worst-case extraction, which read the grade's worst pin 7 % under sign-off's (0.984 against 1.058 ns), so a net within 3 % of the limit by that reading could still fail sign-off; sign-off's electrical check is what holds it. The stage is run for the grade alone.
+* The grade is not timed at speed in capture, and scan_en's switch is timed only at the shift period.
 * The 236 spare flops stand on free leaves, which no gate can save while they must see every edge for a metal-only change.
 * test_mode's own transition is timed in no mode, so the tester must set it before the test and hold it. scan_en's switch, to every scan enable and every gate's test enable, is timed by ``make scan-enable-check``.
 * The equivalence checker's job of the respin's stages now starts from a reset of both clocks, which it needs to relate registers behind the gates' copies; power-up states are left to the sign-off's gate-level runs.
