@@ -135,10 +135,10 @@ layout-picture: place
 	  MACRO_VIEWS=$(FLOW_WORK)/macros FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/picture.tcl
 
-# The README's picture of the final layout, at 3 um a pixel
+# The README's picture of the final layout, at 3 um a pixel (doc/layout_100.png for the grade)
 .PHONY: readme-picture
 readme-picture: $(FINAL_STAGE)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def LAYOUT_PNG=$(abspath doc/layout.png) \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def LAYOUT_PNG=$(abspath doc/layout$(if $(GRADE),_$(GRADE)).png) \
 	  LAYOUT_RESOLUTION=3.0 LAYOUT_CLOCK=1 MACRO_VIEWS=$(FLOW_WORK)/macros FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/picture.tcl
 
