@@ -50,13 +50,13 @@ Its extraction read the read-data pin at 0.984 ns against sign-off's 1.058 ns, i
 Sign-off (run h4)
 -----------------
 
-The whole sign-off of the grade (``signoff run signoff/ivtc_100.toml -j 8 --record``) passed: ``SIGNOFF PASS ivtc-100: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``. An earlier whole run, with the base's design description, failed power and IR drop alone, because the workload ran at 12.12 ns; the grade now has its own description, written from design.json with its period.
+The whole sign-off of the grade (``signoff run signoff/ivtc_100.toml -j 8 --record``) passed: ``SIGNOFF PASS ivtc-100: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``. The shift figures are sign-off's worst setup in shift mode at ss, crossings included; run record f10's table gives +5.902 ns for the base, which is not that figure of run f10's report (+4.753 ns), and where it came from was not traced. An earlier whole run, with the base's design description, failed power and IR drop alone, because the workload ran at 12.12 ns; the grade now has its own description, written from design.json with its period.
 
 =============================  ===================  ===================
 Figure                         Release 1.6 (f10)    Grade (h4)
 =============================  ===================  ===================
 Setup at ss, hold at ff        +2.066, +0.190 ns    +0.675, +0.196 ns
-Shift setup at ss              +5.902 ns            +4.326 ns
+Shift setup at ss              +4.753 ns            +4.326 ns
 Power at the workload          50.44 mW             53.11 mW
 Clock network                  7.11 mW              8.33 mW
 IR drop                        0.71 %               0.71 %
