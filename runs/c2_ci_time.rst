@@ -79,6 +79,6 @@ The whole run
 Release 1.7
 -----------
 
-Release 1.7 adds the 100 MHz grade's part, ci-layout-grade, to lane 3 after ci-layout: the grade's synthesis and placement in build/g100, its floorplan check, ``signoff run --early`` on its placement and the proof of its placed netlist. ``.ci/run`` on a fresh clone of 76977a2, with an empty HOME and no other work on the machine, passed in 776 s, under the aim of 20 minutes. The lanes ended after 623 s (ci-proofs), 497 s (ci-checks 181 s, then ci-proofs-respin 316 s) and 772 s (ci-gating 270 s, ci-layout 68 s, ci-layout-grade 76 s, then ci-bench 351 s and ci-bench-respin 358 s side by side).
+Release 1.7 adds the 100 MHz grade's part, ci-layout-grade, to lane 3 after ci-layout: the grade's synthesis and placement in build/g100, its floorplan check, ``signoff run --early`` on its placement and the proof of its placed netlist. ``.ci/run`` on a fresh clone of 76977a2 (run c3), with an empty HOME and no other work on the machine, passed in 776 s, under the aim of 20 minutes. The lanes ended after 623 s (ci-proofs), 497 s (ci-checks 181 s, then ci-proofs-respin 316 s) and 772 s (ci-gating 270 s, ci-layout 68 s, ci-layout-grade 76 s, then ci-bench 351 s and ci-bench-respin 358 s side by side).
 
 Every part took longer than in release 1.6's run of 507 s, the proofs by 241 s and the benches by about 75 s, though neither changed and the grade's part took 76 s. The machine's load during the run was not recorded, so the cause of that spread was not found; lane 3 now sets the run's length.

@@ -175,7 +175,19 @@ e10c   9830e1e*  10     respin slack     +2.000    0        +0.151    —       
 e10d   82b66ef   10     respin checks    +2.001    0        +0.151    —           0      —       —        e10_respin_recut
 f10    09818e5   10     sign-off         +2.066    0        +0.190    —           0      28,793  389,790  f10_release_signoff
 e10    09818e5   10     respin sign-off  +2.001    0        +0.151    —           0      28,793  389,790  f10_release_signoff, e10
+h1     1b86b3e*  10     timing at 10 ns  +0.059    0        +0.182    —           —      28,793  389,790  h1_grade_timing
+h6     1b86b3e*  10     timing at 10 ns  -0.320    -13.861  —         —           —      28,793  389,790  h1_grade_timing
+h2     fc130f5   10     grade slack      +0.675    0        +0.196    —           0      —       —        h2_grade_closure
+h3     b51321a*  10     grade slack      +0.675    0        +0.196    —           0      —       —        h2_grade_closure
+h4     587ac6d   10     grade sign-off   +0.675    0        +0.196    —           0      28,419  390,687  h2_grade_closure
+h5     f8d5b4a*  10     grade timing     +0.008    0        —         —           —      28,419  390,687  h2_grade_closure
+c3     76977a2   10     CI               —         —        —         —           —      —       —        c2_ci_time
+f11    7a7006e   10     sign-off         +2.066    0        +0.190    —           0      28,793  389,786  f11_release_signoff
+e11    7a7006e   10     respin sign-off  +2.001    0        +0.151    —           0      28,793  389,786  f11_release_signoff
+h7     7a7006e   10     grade sign-off   +0.675    0        +0.196    —           0      28,419  390,687  f11_release_signoff
 =====  ========  =====  ===============  ========  =======  ========  ==========  =====  ======  =======  ======================
+
+Runs h1 to h7 belong to the 100 MHz grade, timed at 10.0 ns. h1 times release 1.6's base and h6 its respin at the grade's period with the flow's extracted wires (``make timing-classes``), and h5 the grade's layout with the 82.5 MHz port budgets in ns; their slack and hold are the flow's. h2 and h3 are the grade's two attempts, judged by sign-off's slack and electrical checks (h2 failed electrical on three slews, run record h2), and h4 and h7 its whole sign-off. Run c3 is CI on a fresh clone with the grade's part (run record c2, section Release 1.7).
 
 Runs p5a to p5m are the floorplan's attempts at the outline of release 1.6, and k5a to k5g the clock tree's on p5g's placement; p5a to p5g and k5a to k5g ran with settings on the command line over the commit named (their figures are in run records p5 and k5). From p5h on, slack and hold are sign-off's, from its slack and electrical checks alone.
 
