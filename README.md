@@ -1,62 +1,62 @@
-# IVTC block, release 1.6
+# IVTC block, release 1.7
 
-The IVTC block finds the film cadence (3:2, 2:3:3:2, 2:2 or video) in an interlaced luma stream, per band and over the whole picture, and rebuilds progressive frames from the field pairs that the cadence names. Regions whose content is video are interpolated within the current field. It is one hardened partition, `ivtc`, on sky130hd with nine SRAM macros, clocked at 82.5 MHz and signed off at ss_100C_1v60. It sits between the frame-store DMA (west) and the file encoder's front end (east), and is configured over a register ring on its own 20 MHz clock.
+The IVTC block finds the film cadence (3:2, 2:3:3:2, 2:2 or video) in an interlaced luma stream, per band and over the whole picture, and rebuilds progressive frames from the field pairs that the cadence names. Regions whose content is video are interpolated within the current field. It is one hardened partition, `ivtc`, on sky130hd with nine SRAM macros, signed off at ss_100C_1v60. It sits between the frame-store DMA (west) and the file encoder's front end (east), and is configured over a register ring on its own 20 MHz clock.
 
-Release 1.6 holds two revisions of one layout in the outline that 46 % utilization gives the gated design: a die of 2,002.84 x 1,349.12 um (2,702,072 um2, goal at most 2,723,000 um2). The base revision is the block as specified. The respin adds two late changes by a metal-only ECO on the base's routed database: the splice rule, which halves a band's edit penalty when both of its comb flags are set, and the 2:2 lockout, a ring bit (CONTROL bit 2) that bars both 2:2 states. The respin uses spare cells only and leaves every layer through li1 as it is. 96.0 % of the functional core_clk registers sit behind 102 clock gates written in the RTL (specification, sections Clock tree and Power).
+Release 1.7 holds three revisions in one outline and pin plan, a die of 2,002.84 x 1,349.12 um (2,702,072 um2, goal at most 2,723,000 um2):
 
-![Final layout](doc/layout.png)
+* **Base** at 82.5 MHz, the block as specified, as in release 1.6.
+* **Respin** at 82.5 MHz: the base with two late changes cut by a metal-only ECO on its routed database, the splice rule and the 2:2 lockout (CONTROL bit 2). It uses spare cells only and leaves every layer through li1 as it is.
+* **100 MHz grade**: the base's RTL closed at 10.0 ns in its own build (`GRADE=100`, build/g100), with the same outline and pins, so the top can place either grade in the same slot. It carries the base's function: the late changes are cut on the 82.5 MHz base only.
 
-The picture is drawn by `make readme-picture` from the base's final layout of run f10, with the clock trees and without the signal wires: the reconstructor's line buffers across the north, the survivor memory on its side at the west end of the south row, the detection line buffers and the fifth reconstructor line buffer beside it, and the signature store against the east edge of the band. core_clk's two trunks rise from the pin in the middle of the south edge.
+96.0 % of the functional core_clk registers sit behind 102 clock gates written in the RTL (specification, sections Clock tree and Power).
+
+![Final layout of the base](doc/layout.png)
+
+The base's final layout (runs f10 and f11, the same by content), drawn by `make readme-picture` with the clock trees and without the signal wires: the reconstructor's line buffers across the north, the survivor memory on its side at the west end of the south row, the detection line buffers and the fifth reconstructor line buffer beside it, and the signature store against the east edge of the band. The grade's layout is in [doc/layout_100.png](doc/layout_100.png).
 
 ## Releases
 
 | Release | Commit | What it holds |
 |---|---|---|
-| 1.0 | 71c2c05 | Base and respin in a larger core; SIGNOFF OPEN on the outline (runs f4, e2). |
-| 1.1 | bf3c8e3 | The same design at the goal outline; both SIGNOFF PASS (runs f5, e3). |
-| 1.2 | 96aac6f | The bench's new checks and the restart rule; both SIGNOFF PASS with `--release` (runs f6, e4). |
-| 1.3 | 821a53b | A designed core_clk tree, the flow's constraints by mode, the shelf's caps; both SIGNOFF PASS with `--release` (runs f7, e6). |
-| 1.4 | 9eae25b | Clock gates above leaf buffers of their own, the test pins' trees, scan_en timed, the respin re-cut; both SIGNOFF PASS with `--release` (runs f8, e7). |
-| 1.5 | 26fd77c | Clock gating throughout in the RTL, scan_en on every gate's test enable, the tree refitted, the respin re-based; both SIGNOFF PASS with `--release` (runs f9, e8). |
-| 1.6 | 09818e5 | The floorplan redrawn for the smaller outline, the tree's stages within budget everywhere, the respin re-cut and proved, CI shortened; both SIGNOFF PASS with `--release`, `make signoff` without an error (runs f10, e10). |
+| 1.0 to 1.5 | 71c2c05, bf3c8e3, 96aac6f, 821a53b, 9eae25b, 26fd77c | Base and respin; from 1.1 at the goal outline, from 1.2 SIGNOFF PASS with `--release`; the designed tree (1.3), test pins' trees (1.4), clock gating in the RTL (1.5). |
+| 1.6 | 09818e5 | The floorplan for the smaller outline, the tree's stages within budget, the respin re-cut and proved (runs f10, e10). |
+| 1.7 | 7a7006e | The 100 MHz grade beside the unchanged base and respin; all three SIGNOFF PASS with `--release`, `make signoff` without an error (runs f11, e11, h7). |
 
-Records and documents may sit at later commits that change no RTL, bench, constraint or layout script. A release is named by its commit. To rebuild one, check out its commit in a fresh clone, make build/ a link to an empty folder outside the checkout, and run `make signoff SIGNOFF_ARGS=--record`.
+Records and documents may sit at later commits that change no RTL, bench, constraint or layout script. To rebuild a release, check out its commit in a fresh clone, make build/ a link to an empty folder outside the checkout, and run `make signoff SIGNOFF_ARGS=--record`.
 
 ## Sign-off status
 
-Both revisions are signed off. On a fresh clone of commit 09818e5, `make signoff SIGNOFF_ARGS=--record` ended without an error in 24 minutes: SIGNOFF PASS for the base (run f10, 29 passed) and the respin (run e10, 30 passed), the respin's own proof of both stages, the own checks of both revisions and the layer comparison. `signoff run --release` then gave SIGNOFF PASS on both configurations (run record f10). signoff/pending holds no row.
+All three revisions are signed off. On a fresh clone of commit 7a7006e, `make signoff SIGNOFF_ARGS=--record` ended without an error in 47 minutes: SIGNOFF PASS for the base (run f11, 29 passed), the respin (run e11, 30 passed) and the 100 MHz grade (run h7, 29 passed), the respin's own proof of both stages, the own checks of all three revisions, the grade's outline check and the layer comparison. `signoff run --release` then gave SIGNOFF PASS on all three configurations (run record f11). The base and the respin are the same as release 1.6's, file for file. signoff/pending holds no row.
 
 ## Targets and results
 
-| Target | Specification | Base (f10) | Respin (e10) | Source |
+| Target | Specification | Base (f11) | Respin (e11) | 100 MHz grade (h7) |
 |---|---|---|---|---|
-| core_clk setup at ss_100C_1v60, 12.12 ns | slack >= 0 | +2.066 ns (function), +5.902 ns (shift) | +2.001 ns, +5.898 ns (1.5: +1.818) | sign-off slack |
-| Hold at ff | slack >= 0; aim +0.1 ns | +0.190 ns | +0.151 ns | sign-off slack |
-| Clock gating | at least 85 % of functional core_clk registers | 7,260 of 7,566 (96.0 %) | the same | own count |
-| core_clk insertion at ss | <= 3.5 ns; the block's check 3.2 ns | 2.974 ns, every stage within budget, 23 ps on the pin's, 65 ps or more on the rest | 2.976 ns, every stage within budget | own clock check |
-| Skew over registers and memory clock pins | <= 0.7 ns | 0.591 ns (ss), 0.245 ns (ff) | 0.593 ns (ss) | own clock check |
-| Rebuild at a higher density | within 0.1 ns, stages in budget | insertion 0.077 ns, skew 0.072 ns, every stage in budget | — | own clock check |
-| Power at the workload | at most 60 mW | 50.44 mW, clock network 7.11 mW | 50.45 mW | sign-off power |
-| Die area | at most 2,723,000 um2 | 2,702,072 um2 | the same | sign-off goals |
-| Utilization | 46 +- 2 % | 44.4 % at 1.48:1 | the same | floorplan check |
-| Channels at placement | shelf and S's back channel under 85 % | shelf 72.1 %, back channel 84.6 %, gap mouths 17 to 73 % | the same | run record p5 |
-| Signal layers | met1 to met4, met5 free | met5 empty, no router violation | 0 differences through li1 | sign-off routing, layer comparison |
-| Static IR drop per rail | <= 3 % | 0.71 % (12.7 mV) | 0.71 % | sign-off ir |
-| Spare cells | about 3 %, within 150 um | 3.6 %, 118 groups, every cell within 150 um | spares only, edges within 0.895 ns | own spare check, sign-off |
-| Placed cells | about 38,000 | 28,793 and 9,765 taps, 9 macros | the same | sign-off placement |
-| scan_en, capture, port budgets | met, with bad cases | met | met | own checks, sign-off |
-| Throughput, latency, decision delay | >= 990/1000, <= 8, 32 fields | 1000, 1000, 5, 32 | the same | bench |
-| DRC, LVS, equivalence | clean, proved | clean, proved | clean, proved by sign-off and own proof | sign-off; equivalence checker |
-| Coverage, mutants | 90 %; 85 % and 70 % | 99.42 % lines, 97.83 % branches; 26 of 30, 19 of 20 | 99.43 %, 97.86 %; 28 of 30, 19 of 20 | sign-off |
+| core_clk setup at ss | slack >= 0 | +2.066 ns at 12.12 ns; shift +4.753 ns | +2.001 ns; +4.749 ns | +0.675 ns at 10.0 ns; +4.326 ns |
+| Hold at ff | >= 0; aim +0.1 ns | +0.190 ns | +0.151 ns | +0.196 ns |
+| Port budgets | 4.8/6.0 ns; grade 40/50 % | met | met | met; +0.008 ns at 4.8/6.0 ns (h5) |
+| Clock gating | >= 85 % of core_clk registers | 96.0 % | the same | 96.0 % |
+| Insertion at ss, skew | <= 3.2 ns; <= 0.7 ns | 2.974 ns; 0.591/0.245 ns | 2.976 ns; 0.593 ns | 2.997 ns; 0.661/0.268 ns |
+| Clock stages | in budget, aim 30 ps | pin 23 ps, others >= 65 ps | in budget | pin 22 ps, others in budget |
+| Power at the workload | 60 mW; grade 65 mW | 50.44 mW | 50.45 mW | 53.11 mW |
+| Die, outline, pins | <= 2,723,000 um2 | 2,702,072 um2 | the same | the same, LEF matches 1.6 |
+| Utilization | 46 +- 2 % | 44.4 % at 1.48:1 | the same | 44.6 % |
+| IR drop per rail | <= 3 % | 0.71 % | 0.71 % | 0.71 % |
+| Spare cells | >= 3 %, within 150 um | 3.06 %, 118 groups | spares only | 3.08 %, 119 groups |
+| Placed cells | about 38,000 | 28,793 and 9,765 taps (38,558) | the same | 28,419 and 9,765 taps (38,184) |
+| DRC, LVS, antennas, met5 | clean, empty | clean | clean, layers through li1 unchanged | clean |
+| Equivalence, bench, own checks | proved, passed | passed | passed, own proof | passed, with bad cases |
+| Coverage, mutants | 90 %; 85 and 70 % | 99.42 %; 26/30, 19/20 | 99.43 %; 28/30, 19/20 | 99.42 %; 26/30, 19/20 |
 
 ## Weaknesses that remain
 
 The verification notes give each in full, in their section Weaknesses that remain.
 
-* The pin's clock stage keeps 23 ps under its budget at ss, short of the 30 ps aim; every other stage keeps at least 65 ps in the base, the respin and the density rebuild (run record k5).
-* S's back channel reads 84.6 % of its tracks at the placement's global route, under 85 % with no margin, and S's pin channel 116 % at R4's west end, routed clean (run record p5, review case R8.1).
-* Utilization is 44.4 % at 1.48:1, inside the floorplan check's bounds: the band takes one grid step more than 1.5:1 gives, for S's channels.
-* The respin's own proof goes through each stage's synthesized netlist, whose registers it pairs by behaviour, not by name (run record e9).
+* The pin's clock stage keeps 22 to 23 ps under its budget at ss in every revision, short of the 30 ps aim (run record k5).
+* S's back channel reads 84.6 % of its tracks in the base (77.2 % in the grade), under 85 % with no margin, and S's pin channel up to 116 % at R4's west end, routed clean (run record p5, review case R8.1).
+* Utilization is 44.4 % at 1.48:1 (the grade 44.6 %), inside the floorplan check's bounds.
+* The grade has no respin: the respin's decoder paths miss 10.0 ns by up to 0.320 ns (run record h1). With the base's port budgets kept in ns, the encoder's ready input keeps only +0.008 ns in the grade (run record h2). The grade is not timed at speed in capture.
+* The respin's own proof pairs registers by behaviour, not by name, in its second step (run record e9).
 * A gate stuck open behind registers that keep their own enables is invisible to the bench and to scan, and no fault coverage is measured (run record t7).
 
 ## Building and testing
@@ -65,20 +65,20 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It passed in 8.5 minutes (507 s) on a fresh clone of 11360fb with an empty HOME on an otherwise idle machine (run record c2). What it runs is in the verification notes, section Continuous integration.
+It passed in 12.9 minutes (776 s) on a fresh clone of 76977a2 with an empty HOME on an otherwise idle machine (run record c2). What it runs is in the verification notes, section Continuous integration.
 
 | Target | Result |
 |---|---|
-| `make final`, `make respin-layout` | the base's routed layout and GDS in build/flow, and the respin's two stages on its database |
-| `make signoff` | everything from a clean checkout: both layouts, both whole sign-off runs, both stages' equivalence, the own checks of both revisions and the layer comparison |
-| `make own-checks`, `make own-cases` | the project's own checks of the base, and their bad cases |
-| `make clock-report`, `make clock-dense` | the clock check of the base, and of the base rebuilt at a higher placement density |
-| `make place-traffic`, `make check-floorplan` | the channels' and mouths' traffic at the placement's global route, and the floorplan check (run record p5) |
-| `make respin-equiv` | each respin stage proved against its patched RTL in two steps, with its bad cases (run record e9) |
-| `make power-table`, `make gating-table` | power by group and the gating share from a sign-off folder (run record w1) |
-| `make views` | hand-off views of both revisions |
+| `make final`, `make respin-layout` | the base's routed layout in build/flow, and the respin's two stages on it |
+| `make grade-layout` | the 100 MHz grade's routed layout and its slew stage in build/g100 |
+| `make signoff` | everything from a clean checkout: the three layouts and their whole sign-off runs, the respin's proof, the own checks of all three and the layer comparison |
+| `make own-checks`, `make own-checks-grade` | the project's own checks of the base, and of the grade with its bad cases |
+| `make clock-report`, `make outline-check` | the clock check; the grade's abstract against release 1.6's outline and pins |
+| `make timing-classes` | a layout's endpoints by class (`TIMING_SDC`, `GRADE=100`; run records h1 and h2) |
+| `make respin-equiv` | each respin stage proved against its patched RTL in two steps (run record e9) |
+| `make power-table`, `make views` | power by group from a sign-off folder; hand-off views of all three revisions |
 
-build/ should be a link to a folder outside the checkout. A stage is redone when its inputs' content changes.
+Any target takes `GRADE=100` to act on the grade. build/ should be a link to a folder outside the checkout. A stage is redone when its inputs' content changes.
 
 The project needs the machine's installed tools: the sign-off command `signoff`, OpenROAD with OpenROAD-flow-scripts, Verilator, Yosys with ABC, Z3, KLayout, Magic and Netgen, and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros. The synthesis, layout, simulation and equivalence tools, their versions and which step each runs are in [tools/README.rst](tools/README.rst).
 
@@ -86,9 +86,9 @@ The project needs the machine's installed tools: the sign-off command `signoff`,
 
 | Document | Content |
 |---|---|
-| doc/plan.rst | the block specification: function, pipelines, memories, clocks, floorplan, budgets and the metal-only respin |
+| doc/plan.rst | the block specification, with the metal-only respin and the 100 MHz grade |
 | doc/interface.rst | ports, ring registers and what happens where requests meet |
-| doc/integration.rst | pins, power feed, clock latency, scan chains, the spare-cell map and the hand-off views |
+| doc/integration.rst | pins, power feed, clock latency, scan, spares, the hand-off views and the grade |
 | doc/design_review.rst | the review cases and what covers each |
-| doc/verification.rst | the bench, CI, the respin's checks, the reset trials and the weaknesses in full |
+| doc/verification.rst | the bench, CI, the respin's and the grade's checks and the weaknesses in full |
 | runs/ | the run table and a record of each run that decided something |
