@@ -459,7 +459,7 @@ Sign-off's power check runs the bench's workload test (``test=workload``, 3.78 m
 
 ===================  ========  ========  ========  ========  =========  ===============
 Group (mW)           1.2 (f6)  1.3 (f7)  1.4 (f8)  1.5 (f9)  1.6 (f10)  1.7, 100 MHz
-                                                                        (f11)
+                                                                        (h7)
 ===================  ========  ========  ========  ========  =========  ===============
 Clock network        11.64     16.12     12.57     8.08      7.11       8.33
 Registers            23.19     23.14     23.15     3.53      3.52       4.25
