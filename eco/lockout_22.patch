@@ -122,15 +122,15 @@
  
    // status registers
    logic        early_sof;
-@@ -120,6 +122,7 @@
-   logic                   config_ack_sync;
-   logic                   restart_due;   // core has been reset since the last transfer
+@@ -121,6 +123,7 @@
+   logic                   restart_due;   // core has been reset since the last loaded transfer
+   logic                   restart_sent;  // a transfer has started since the last core reset
    logic [CONFIG_BITS-1:0] config_held;   // no reset, see ring reset rule
 +  logic                   lockout_held;  // no reset, as config_held
  
    // status transfer, ring side
    logic                   status_rst_n;  // ring reset or core reset
-@@ -195,7 +198,7 @@
+@@ -196,7 +199,7 @@
      read_data = 16'd0;
      case (address)
        ADDR_ID:            read_data = ID_VALUE;
@@ -139,7 +139,7 @@
        ADDR_LINE_LENGTH:   read_data = {5'd0, line_length};
        ADDR_FIELD_HEIGHT:  read_data = {5'd0, field_height};
        ADDR_BAND_HEIGHT:   read_data = {6'd0, band_height};
-@@ -252,6 +255,7 @@
+@@ -253,6 +256,7 @@
    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
      if (!ring_rst_n) begin
        film_enable <= RESET_FILM_ENABLE;
@@ -147,7 +147,7 @@
        line_length <= RESET_LINE_LENGTH;
        field_height <= RESET_FIELD_HEIGHT;
        band_height <= RESET_BAND_HEIGHT;
-@@ -266,7 +270,10 @@
+@@ -267,7 +271,10 @@
        hysteresis <= RESET_HYSTERESIS;
      end else if (write_taken) begin
        case (address)
@@ -159,7 +159,7 @@
          ADDR_LINE_LENGTH:   line_length <= write_data[10:0];
          ADDR_FIELD_HEIGHT:  field_height <= write_data[10:0];
          ADDR_BAND_HEIGHT:   band_height <= write_data[9:0];
-@@ -333,6 +340,14 @@
+@@ -334,6 +341,14 @@
      };
    end
  
@@ -172,9 +172,9 @@
 +  end
 +
    // Set while the core is in reset and kept through a ring reset, so that the
-   // core always gets a transfer once it runs again.
-   always_ff @(posedge ring_clk or negedge core_running) begin
-@@ -474,6 +489,14 @@
+   // core always gets a transfer once it runs again. It clears only when the core
+   // acknowledges a transfer that started after the core reset: a ring reset before
+@@ -483,6 +498,14 @@
      end
    end
  

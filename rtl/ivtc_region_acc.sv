@@ -163,11 +163,13 @@ module ivtc_region_acc #(
   logic                 copy_free;
   logic                 copy_now;
   logic                 writer_busy;
+  logic                 store_last;     // the field's last store write is this cycle
 
-  // Band 0 of a field overwrites the unread field, so it waits for the release
+  // Band 0 of a field overwrites the unread field, so it waits for the release. The field is
+  // unread from the cycle of its last write (store_last), one cycle before sig_ready rises.
   assign write_due  = r1_valid && !r1_waiting
                       && ((r1_kind == KIND_LINE_END && r1_band_end) || r1_kind == KIND_FIELD_END);
-  assign copy_free  = !writer_busy && !(r1_band == '0 && sig_ready);
+  assign copy_free  = !writer_busy && !(r1_band == '0 && (sig_ready || store_last));
   assign copy_now   = write_due && copy_free;
   assign item_ready = !r1_valid || r1_done;
 
@@ -359,7 +361,6 @@ module ivtc_region_acc #(
   logic                 word_fresh;
 
   logic                 store_write;
-  logic                 store_last;
   logic [7:0]           store_address;
   logic [31:0]          store_data;
   logic                 check_valid;
@@ -516,5 +517,7 @@ module ivtc_region_acc #(
   store_read_write_apart : assert property (@(posedge clk) store_write |-> !sig_read_enable);
 
   field_set_while_unread : assert property (@(posedge clk) copy_now && r1_kind == KIND_FIELD_END |-> !sig_ready);
+
+  band_zero_after_release : assert property (@(posedge clk) copy_now && r1_band == '0 |-> !sig_ready && !store_last);
 
 endmodule

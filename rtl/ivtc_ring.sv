@@ -118,7 +118,8 @@ module ivtc_ring (
   logic                   copy_due;      // held word loads this cycle
   logic                   config_req;
   logic                   config_ack_sync;
-  logic                   restart_due;   // core has been reset since the last transfer
+  logic                   restart_due;   // core has been reset since the last loaded transfer
+  logic                   restart_sent;  // a transfer has started since the last core reset
   logic [CONFIG_BITS-1:0] config_held;   // no reset, see ring reset rule
 
   // status transfer, ring side
@@ -334,12 +335,20 @@ module ivtc_ring (
   end
 
   // Set while the core is in reset and kept through a ring reset, so that the
-  // core always gets a transfer once it runs again.
+  // core always gets a transfer once it runs again. It clears only when the core
+  // acknowledges a transfer that started after the core reset: a ring reset before
+  // that starts the transfer again.
   always_ff @(posedge ring_clk or negedge core_running) begin
     if (!core_running) begin
-      restart_due <= 1'b1;
-    end else if (copy_due) begin
-      restart_due <= 1'b0;
+      restart_due  <= 1'b1;
+      restart_sent <= 1'b0;
+    end else begin
+      if (copy_due) begin
+        restart_sent <= 1'b1;
+      end
+      if (restart_sent && config_req && config_ack_sync) begin
+        restart_due <= 1'b0;
+      end
     end
   end
 
