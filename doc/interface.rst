@@ -39,7 +39,7 @@ Port                   Dir   Width  Clock      Meaning
 ``ring_out_valid``     out   1      ring_clk   ring word valid
 ``ring_out_data``      out   32     ring_clk   ring word
 ``scan_en``            in    1                 scan shift enable, 0 in function mode
-``test_mode``          in    1                 bypasses reset synchronizers, enables clock gates
+``test_mode``          in    1                 bypasses reset synchronizers
 ``scan_in``            in    9                 scan chain inputs
 ``scan_out``           out   9                 scan chain outputs
 =====================  ====  =====  =========  ==============================================================
@@ -55,7 +55,8 @@ The DMA sends fields n, n-1 and n-2 side by side, line-aligned by line number, o
 * for a cycle or two when a config load is due at a field boundary, so that the load comes before the next field's first sample (the input buffer often absorbs this without lowering ready);
 * while the signature-store interlock holds the next field's band 0 until the decoder has read the previous field;
 * while the zero words of bands that a field did not reach are written;
-* while a completed band waits for the previous band's copy to be written (only for bands of fewer than about 30 decimated samples).
+* while a completed band waits for the previous band's copy to be written (only for bands of fewer than about 30 decimated samples);
+* for one cycle after each line that ends after exactly two samples.
 
 The reference figures are FIELD_HEIGHT lines per field and LINE_LENGTH samples per line. Samples past LINE_LENGTH in a line, and lines past FIELD_HEIGHT before the next ``det_in_sof``, are accepted and dropped. A ``det_in_sof`` inside a field ends the field early and sets EARLY_SOF.
 
@@ -89,7 +90,7 @@ missing            paired-field word and current-field word alternately, W trans
                    top-field frame the last current-field line again
 =================  =====================================================================
 
-The last transfer of every line has ``rec_in_eol`` set. A frame begins only when its mask is queued, and until then ``rec_in_ready`` is low. After 2 FIELD_HEIGHT lines, transfers are accepted and dropped until the next ``rec_in_sof``. A ``rec_in_sof`` before the frame is complete starts the next frame. After a core reset, transfers are accepted and dropped until the first new command is offered on ``cmd_out``, so that frames commanded before the reset cannot take the masks of later commands.
+The last transfer of every line has ``rec_in_eol`` set. A frame begins only when its mask is queued, and until then ``rec_in_ready`` is low. After 2 FIELD_HEIGHT lines (FIELD_HEIGHT in force at its ``rec_in_sof``), transfers are accepted and dropped until the next ``rec_in_sof``. A ``rec_in_sof`` before the frame is complete starts the next frame. Which pixels of a line that it cuts short leave is not defined. After a core reset, transfers are accepted and dropped until the first new command is offered on ``cmd_out``, so that frames commanded before the reset cannot take the masks of later commands. The first frame after a core reset must therefore not be offered before its command.
 
 ``enc_out`` gives every pixel of every output line in order, ``enc_out_sof`` on the first pixel of the frame and ``enc_out_eol`` on the last pixel of each line. While ``enc_out_ready`` is high the block gives one pixel per cycle once its input keeps up, and its first pixel of a transfer leaves at most 8 cycles after that transfer. When a pixel is offered and ``enc_out_ready`` is low, the block holds its output and lowers ``rec_in_ready`` within two cycles. ``enc_out_valid`` never waits for ``enc_out_ready``.
 
@@ -109,7 +110,7 @@ Bits     Field
 15:0     DATA: write data, or read data in the answer
 =======  ==============================================================
 
-A word with RESPONSE clear and NODE equal to 9 is answered: it leaves with RESPONSE set, and for a read with DATA replaced by the register. A write that is taken leaves with its DATA unchanged. A write to a config register (CONTROL to HYSTERESIS) while a transfer is pending is refused: no register changes, and the answer has ERROR set and DATA unchanged. Writes to read-only or unknown addresses, and reads of unknown addresses, answer with ERROR set and DATA 0. All other words pass unchanged. ``ring_out_valid`` is low while the ring is in reset.
+A word with RESPONSE clear and NODE equal to 9 is answered: it leaves with RESPONSE set, and for a read with DATA replaced by the register. A write that is taken leaves with its DATA unchanged. An answer keeps every other bit of its request. A write to a config register (CONTROL to HYSTERESIS) while a transfer is pending is refused: no register changes, and the answer has ERROR set and DATA unchanged. Writes to read-only or unknown addresses, and reads of unknown addresses, answer with ERROR set and DATA 0. All other words pass unchanged. ``ring_out_valid`` is low while the ring is in reset.
 
 Registers
 ~~~~~~~~~
@@ -131,7 +132,7 @@ Address  Name                    Bits  Reset    Meaning
 0x0B     SHIFT                   13    0x0F0C   bits 4:0 BAND_SHIFT, bits 12:8 GLOBAL_SHIFT
 0x0C     HYSTERESIS              2     2        disagreeing frames before a region changes
 0x10     STATUS                  3     —        bit 0 CORE_IN_RESET, bit 1 PENDING, bit 2 EARLY_SOF
-0x11     DECISION                16    0        bits 4:0 last global decision, 15:8 bands with both flags
+0x11     DECISION                16    0        bits 4:0 last decided global state g, 22 or 23 by field parity while FILM_ENABLE is 0, 15:8 bands with both flags
 0x12     FIELD_COUNT             16    0        fields stepped since the core reset, mod 65536
 0x13     ACTIVE_FIELD_HEIGHT     11    540      the core's FIELD_HEIGHT shadow
 0x14     ACTIVE_BAND_HEIGHT      10    68       the core's BAND_HEIGHT shadow
@@ -141,13 +142,13 @@ Unused bits read 0. The config registers (0x01 to 0x0C) reach the core only thro
 
 LOCKOUT_22 exists only in the respin, where it bars the 2:2 states from the decoder's best-state search (see the specification, Metal-only respin). It travels to the core like FILM_ENABLE, and written together with COMMIT it is part of that transfer, since the held word is copied on the ring_clk edge after the write. Unlike the other config bits, the decoder takes it from the core's shadow when a step starts, so a load between a field's start and its step applies it one field early. It resets to 0 with the ring, and the core keeps the bit it last loaded until the next transfer, so CONTROL must be written again after a ring reset alone. In the base it reads 0 and writing it has no effect.
 
-After a core reset alone, the ring starts the restart transfer at the 3rd ring_clk edge after ``core_rst_n`` rises, and PENDING shows from that edge. The node judges a word against the registers as they stand after the edge at which it enters, and takes a write at the next edge. A config write that enters up to the 2nd edge is therefore taken up to the 3rd and is part of the restart transfer; one that enters at the 3rd edge or later sees PENDING and is refused until PENDING clears.
+After a core reset alone, the ring starts the restart transfer at the 3rd ring_clk edge after ``core_rst_n`` rises, and PENDING shows from that edge. The node judges a word against the registers as they stand after the edge at which it enters, and takes a write at the next edge. A config write that enters up to the 2nd edge is therefore taken up to the 3rd and is part of the restart transfer; one that enters at the 3rd edge or later sees PENDING and is refused until PENDING clears. If a transfer is pending when core_rst_n falls, PENDING stays set until it has completed after the release, reads 0 at one edge, and the restart transfer starts at the next edge; config writes are refused until then, except one that enters at that edge, which is part of the restart transfer. When both resets overlap, one restart transfer starts after the later release.
 
 Status registers 0x10 to 0x14 are refreshed by a continuous status transfer from the core. CORE_IN_RESET and PENDING are ring-domain flags and are current. EARLY_SOF is sticky in the core until the core is reset. DECISION, FIELD_COUNT and the active registers return to their reset values while the core is in reset.
 
 Each round of the status transfer takes the core's EARLY_SOF, DECISION, FIELD_COUNT and active values together and loads them into the ring's registers at one ring_clk edge. A round passes four two-flop synchronizers. At the nominal clocks the core's part of each turn (three core_clk cycles, 36.4 ns) fits within one ring_clk cycle, so a round takes six ring_clk cycles (300 ns). A synchronizer that resolves late adds an edge of its own clock, and a round then takes up to nine cycles.
 
-A read shows a change from one of the rising ring_clk edges below, counted after the core_clk edge that made the change, or after the edge at which the ring side of the transfer left its last reset if that is later. The answer to a read gives the registers as they stand after the edge at which its word enters the node.
+A read shows a change from one of the rising ring_clk edges below, counted after the core_clk edge that made the change, or after the edge at which the ring side of the transfer left its last reset if that is later. The answer to a read gives the registers as they stand after the edge at which its word enters the node. CORE_IN_RESET is read at the edge after its word enters. EARLY_SOF changes when the early ``det_in_sof`` is framed, which follows its transfer by as long as detection is held.
 
 ==================================  ==========  =========
 Synchronizers                       Earliest    Latest
@@ -158,7 +159,7 @@ any may resolve late                3rd edge    14th edge
 
 The earliest edge is the two synchronizer flops and the load. The latest is a change that just misses the core's capture of one round and is carried by the next.
 
-A ring reset clears the status registers and the ring side of the handshake, and the node leaves reset at the second ring_clk edge after ring_rst_n rises. No round can load before the third edge after that, so the first two words that the node answers read the reset values. The core side is not reset. Its round in progress ends against the cleared acknowledge, and the following rounds carry the current values within the window above.
+A ring reset clears the status registers and the ring side of the handshake, and the node leaves reset at the second ring_clk edge after ring_rst_n rises. Words that enter at the first two edges are lost. No round can load before the third edge after that, so the first two words that the node answers read the reset values. The core side is not reset. Its round in progress ends against the cleared acknowledge, and the following rounds carry the current values within the window above.
 
 A core reset clears both sides of the handshake. The ring side enters reset as soon as core_rst_n falls and leaves it at the second ring_clk edge after core_rst_n rises, so the first round after the reset starts from idle on both sides and no acknowledge from before the reset can answer the core's first request.
 
@@ -179,5 +180,5 @@ Both queues full when a decision is ready      the decision waits and no command
 ``cmd_out_ready`` low                          command held, later commands queued, then the decoder waits
 Core reset during a frame                      output stops at once, and old frames on ``rec_in`` are dropped until the first new command
 Ring reset during a pending transfer           request drops, a load already under way takes one whole set, and otherwise the shadows are kept
-Core reset during a pending transfer           the transfer completes after the reset, and the ring starts another
+Core reset during a pending transfer           the transfer completes after the reset, PENDING reads 0 at one edge, and the ring starts the restart transfer at the next
 =============================================  =====================================================================

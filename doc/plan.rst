@@ -159,7 +159,7 @@ and that of a video state is VIDEO_COST. A film state pays for combing in a pair
 Add-compare-select
 ~~~~~~~~~~~~~~~~~~
 
-Metrics are 8-bit and compared modulo 256: ``a`` is below ``b`` when bit 7 of ``a - b`` is set. Each trellis keeps the index and metric of its best state from the previous step (state 0 and metric 0 after reset). With ``edit = best + PENALTY``, every state takes
+Metrics are 8-bit and compared modulo 256: ``a`` is below ``b`` when bit 7 of ``a - b`` is set. Each trellis keeps the index and metric of its best state from the previous step (state 0 and metric 0 after reset, when every state's metric is 0). With ``edit = best + PENALTY``, every state takes
 
 .. code-block:: text
 
@@ -194,7 +194,7 @@ At step k (k >= 32) the decided field is n = k - 32 and the decided global state
 
    film(d_b) and A(d_b) and not flagA[b][c](n)
 
-where d_b is band b's decided state. A band whose decision names another pairing is evidence of video. Each region keeps its state (1 film, 0 video, 0 after reset) and a 2-bit count. Evidence equal to the state clears the count. Otherwise the count rises, and when it reaches HYSTERESIS (0 counts as 1) the state takes the evidence and the count clears. The updated states form the frame's mask.
+where d_b is band b's decided state. A band whose decision names another pairing is evidence of video. Each region keeps its state (1 film, 0 video, 0 after reset) and a 2-bit count. Evidence equal to the state clears the count. Otherwise the count rises, and when it reaches or exceeds HYSTERESIS (0 counts as 1) the state takes the evidence and the count clears. The updated states form the frame's mask.
 
 Pairing command
 ~~~~~~~~~~~~~~~
@@ -210,7 +210,7 @@ For each command the DMA sends one frame on ``rec_in``: 2 x FIELD_HEIGHT output 
 * A missing line is sent as the paired field's line interleaved with the current-field line below it: paired word, current word, paired word, and so on. For the last missing line of a top-field frame, which has no current line below, the DMA repeats the last current-field line in the interleave, so every missing line has the same number of transfers.
 * Each line ends with ``rec_in_eol`` on its last transfer, and the frame starts with ``rec_in_sof``.
 
-A missing-line pixel of a film region is the paired field's pixel. A pixel of a video region is interpolated within the current field, ``(above + below + 1) >> 1`` for luma and chroma alike, where below is the interleaved current word and above is the line-buffer word. Without a valid line above (line 0 of a bottom-field frame) the line below stands in for it. The region of pixel p is band ``min((j >> 1) / BAND_HEIGHT, BANDS - 1)`` and column ``min((p >> 1) / COLUMN_WIDTH, 5)``, from the geometry in force at the frame's ``rec_in_sof``.
+A missing-line pixel of a film region is the paired field's pixel. A pixel of a video region is interpolated within the current field, ``(above + below + 1) >> 1`` for luma and chroma alike, where below is the interleaved current word and above is the line-buffer word. Without a valid line above (line 0 of a bottom-field frame) the line below stands in for it. The region of pixel p is band ``min((j >> 1) / BAND_HEIGHT, BANDS - 1)`` and column ``min((p >> 1) / COLUMN_WIDTH, 5)``, from FIELD_HEIGHT, BAND_HEIGHT and COLUMN_WIDTH in force at the frame's ``rec_in_sof``.
 
 A current-field line takes one transfer for two output pixels and a missing line two, so at one pixel per cycle the input runs at three quarters of its capacity. The latency from a transfer to its first output pixel is at most 8 cycles: input register, alignment with the prefetched line-buffer word, average, select, output register and a two-entry skid buffer.
 
@@ -232,7 +232,7 @@ Only two things cross between the clocks, each a held word qualified by a four-p
 * **Ring reset alone.** The registers return to their defaults and nothing is forwarded while the reset lasts. The request drops at once, but the held config word has no reset, so a core that loads in the two cycles before it sees the ring reset still loads one complete set. The core ignores the request while its synchronized ring reset is asserted, and keeps its shadows until the next transfer.
 * **Transfer during writes.** A ring write to a config register while a transfer is outstanding is refused with a busy answer. A shadow therefore never loads from a register that is being written.
 
-The core loads its shadows at the next field boundary, or at once while no field is in progress. Everything that a field's detection uses, and the decoder's parameters for that field's step, come from the set in force when the field started. The respin's LOCKOUT_22 is the one exception (see Metal-only respin).
+The core loads its shadows at the next field boundary, or at once while no field is in progress. Everything that a field's detection uses, and the decoder's and region mask's parameters for that field's step (FILM_ENABLE and HYSTERESIS included), come from the set in force when the field started. The respin's LOCKOUT_22 is the one exception (see Metal-only respin).
 
 Memories
 --------
@@ -253,7 +253,7 @@ Read data is valid after the falling edge of the access cycle (about 6.5 ns into
 Pipelines and timing budget
 ---------------------------
 
-The detection path accepts one triple per cycle with no bubbles, and the reconstructor delivers one pixel per cycle. The decoder steps once per field, so its pipeline has no recurrence inside a field and is cut freely: register after the (BANDS + 1):1 read mux of the metric banks, two add-compare-select stages, write-back, and two stages of best-state search on the new metrics.
+The detection path accepts one triple per cycle with no bubbles, apart from the waits that the interface specification lists, and the reconstructor delivers one pixel per cycle. The decoder steps once per field, so its pipeline has no recurrence inside a field and is cut freely: register after the (BANDS + 1):1 read mux of the metric banks, two add-compare-select stages, write-back, and two stages of best-state search on the new metrics.
 
 At ss the 12.12 ns period leaves 11.76 ns after setup uncertainty, less 5% derate. A full adder or a mux4 takes about 1.2 ns there, so a path holds about eight such levels. Every port has a register next to its pin. An input budget of 4.8 ns leaves about 7 ns for the input register's path, and the 6.0 ns east budgets leave about 6 ns.
 
