@@ -4,11 +4,11 @@
 FLOW_WORK ?= $(abspath $(GRADE_BUILD)/flow)
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/ivtc/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/sky130hd/ivtc/base
-# The layout that a revision signs off and its checks read: the flow's finish, or for a speed grade
-# the result of the slew stage on it (SLEW REPAIR ON THE ROUTED LAYOUT, below)
-FINAL_STAGE = $(if $(GRADE),slew-eco,final)
-FINAL_RESULTS = $(if $(GRADE),$(FLOW_WORK)/results/sky130hd/ivtc/eco,$(FLOW_RESULTS))
-FINAL_REPORTS = $(if $(GRADE),$(FLOW_WORK)/reports/sky130hd/ivtc/eco,$(FLOW_REPORTS))
+# The layout that a revision signs off and its checks read: the wide-wire stage on the flow's
+# finish (WIDE WIRES ON THE ROUTED LAYOUT, below)
+FINAL_STAGE = wire-eco
+FINAL_RESULTS = $(FLOW_WORK)/results/sky130hd/ivtc/wires
+FINAL_REPORTS = $(FLOW_WORK)/reports/sky130hd/ivtc/wires
 FLOW_CONFIG = $(abspath flow/config.mk)
 FLOW_THREADS = 8
 SRAM_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -26,8 +26,9 @@ ROUTE_SCRIPTS = flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl
 # Scripts that read a finished layout and change none
 REPORT_SCRIPTS = flow/picture.tcl flow/channels.tcl flow/write_netlist.tcl flow/clock_structure.tcl flow/timing_ends.tcl \
 	$(wildcard flow/views*)
-# Stages after the flow's finish, stamped by their own rules
-AFTER_SCRIPTS = flow/slew_eco.tcl
+# Stages after the flow's finish, stamped by their own rules. The slew stage of release 1.7's
+# 100 MHz grade is kept out of the build (see the README).
+AFTER_SCRIPTS = flow/wire_eco.tcl flow/slew_eco.tcl
 FLOW_SCRIPTS = $(filter-out $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) $(REPORT_SCRIPTS) $(AFTER_SCRIPTS),$(wildcard flow/*.tcl flow/hooks/*.tcl flow/*.py)) \
 	flow/config.mk
 
@@ -176,36 +177,34 @@ clock-structure: $(FINAL_STAGE)
 	CLOCK_DB=$(FINAL_RESULTS)/6_final.odb $(LAYOUT) -exit flow/clock_structure.tcl | grep "^CLOCK\|^CELLS\|^LEVELS" \
 	  | tee $(FINAL_REPORTS)/clock_structure.txt
 
-# SLEW REPAIR ON THE ROUTED LAYOUT
-# A stage after the flow's finish: the routed wires are extracted with the kit's worst-case rules
-# and every driver within SLEW_ECO_MARGIN percent of its slew or capacitance limit is repaired
-# with every other cell locked (flow/slew_eco.tcl), then the final report and the GDS merge run
-# on the result as the flow variant 'eco'. The 82.5 MHz revisions stand as released without it;
-# the 100 MHz grade signs off the variant's layout.
-ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/ivtc/eco
-ECO_REPORTS = $(FLOW_WORK)/reports/sky130hd/ivtc/eco
-SLEW_ECO_MARGIN = 10
-SLEW_ECO_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+# WIDE WIRES ON THE ROUTED LAYOUT
+# A stage after the flow's finish in every revision (flow/wire_eco.tcl): nets whose slew at a load
+# reads over WIRE_ECO_SLEW with the kit's worst-case extraction are routed again alone at double
+# width and spacing, then the final report and the GDS merge run on the result as the flow variant
+# 'wires'. That extraction read 0.945 ns where sign-off read 1.109 ns on the base's first route,
+# so the threshold stands 30 % under the SDC's 1.0 ns limit.
+WIRE_ECO_SLEW = 0.7
+WIRE_ECO_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
-.PHONY: slew-eco
+.PHONY: wire-eco
 
-$(ECO_RESULTS)/eco.sha256: final FORCE
-	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc flow/slew_eco.tcl flow/respin/eco_steps.tcl,$(SLEW_ECO_MARGIN) $(SLEW_ECO_RULES))
+$(FINAL_RESULTS)/eco.sha256: final FORCE
+	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc flow/wire_eco.tcl flow/respin/eco_steps.tcl,$(WIRE_ECO_SLEW) $(WIRE_ECO_RULES))
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco.sha256
+$(FINAL_RESULTS)/6_1_fill.odb: $(FINAL_RESULTS)/eco.sha256
 	rm -f $(@D)/6_final.*
-	mkdir -p $(@D) $(ECO_REPORTS)
+	mkdir -p $(@D) $(FINAL_REPORTS)
 	cp $(FLOW_RESULTS)/6_final.sdc $(@D)/6_1_fill.sdc
-	$(FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/slew_eco.tcl) RUN_LOG_NAME_STEM=6_0_slew_eco \
-	    ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT=$@.part ECO_REPORT=$(ECO_REPORTS)/slew_eco.txt \
-	    SLEW_ECO_MARGIN=$(SLEW_ECO_MARGIN) SLEW_ECO_RULES=$(SLEW_ECO_RULES)
+	$(FLOW_MAKE) FLOW_VARIANT=wires run RUN_SCRIPT=$(abspath flow/wire_eco.tcl) RUN_LOG_NAME_STEM=6_0_wire_eco \
+	    ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT=$@.part ECO_REPORT=$(FINAL_REPORTS)/wire_eco.txt \
+	    WIRE_ECO_SLEW=$(WIRE_ECO_SLEW) WIRE_ECO_RULES=$(WIRE_ECO_RULES)
 	mv $@.part $@
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
-	cp $(FLOW_RESULTS)/spare_cells.csv $(ECO_RESULTS)/spare_cells.csv
+$(FINAL_RESULTS)/6_final.odb: $(FINAL_RESULTS)/6_1_fill.odb
+	$(FLOW_MAKE) FLOW_VARIANT=wires do-6_report do-gds
+	cp $(FLOW_RESULTS)/spare_cells.csv $(FINAL_RESULTS)/spare_cells.csv
 
-slew-eco: $(ECO_RESULTS)/6_final.odb
+wire-eco: $(FINAL_RESULTS)/6_final.odb
 
 # TIMING BY CLASS
 # Every endpoint of the revision's final layout within TIMING_MARGIN ns of failing, setup at ss

@@ -1,5 +1,5 @@
 # METAL-ONLY RESPIN, LAYOUT
-# The splice rule is cut on the base's routed database, and the 2:2 lockout on top of the
+# The splice rule is cut on the base's final database (after its wide-wire stage), and the 2:2 lockout on top of the
 # splice rule's. Each stage rewires spare cells and reroutes only the touched nets, then the
 # flow's final report and GDS merge run on the result as a flow variant of its own. The
 # stage's files for sign-off are copied to build/eco/STAGE/layout, beside the synthesized
@@ -15,8 +15,8 @@ LOCKOUT_RESULTS = $(FLOW_WORK)/results/sky130hd/ivtc/respin
 respin-layout: respin-splice respin-lockout
 
 # The base's final database must exist before its content is hashed
-$(SPLICE_RESULTS)/eco.sha256: final FORCE
-	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(RESPIN_SCRIPTS) flow/respin/splice_rule.tcl,)
+$(SPLICE_RESULTS)/eco.sha256: wire-eco FORCE
+	$(call stamp,$(FINAL_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(RESPIN_SCRIPTS) flow/respin/splice_rule.tcl,)
 
 $(LOCKOUT_RESULTS)/eco.sha256: $(SPLICE_RESULTS)/6_final.odb FORCE
 	$(call stamp,$(SPLICE_RESULTS)/6_final.odb $(RESPIN_SCRIPTS) flow/respin/lockout_22.tcl flow/respin/find_hooks.py,)
@@ -38,7 +38,7 @@ define eco_stage
 endef
 
 $(SPLICE_RESULTS)/6_1_fill.odb: $(SPLICE_RESULTS)/eco.sha256
-	$(call eco_stage,splice,$(FLOW_RESULTS)/6_final.odb,flow/respin/splice_rule.tcl)
+	$(call eco_stage,splice,$(FINAL_RESULTS)/6_final.odb,flow/respin/splice_rule.tcl)
 
 $(LOCKOUT_RESULTS)/6_1_fill.odb: $(LOCKOUT_RESULTS)/eco.sha256 $(LOCKOUT_RESULTS)/hooks.tcl
 	$(call eco_stage,respin,$(SPLICE_RESULTS)/6_final.odb,flow/respin/lockout_22.tcl)

@@ -33,14 +33,14 @@ VIEWS_CONSTRAINTS_g100 = $(filter-out $(VIEWS_FLOW_SDC) constraints/ivtc_func.sd
 # The respin's spare map names the stage that took each cell. The grade's layout is the slew stage's
 # result in its own build folder, with its own spares and function-mode constraints.
 VIEWS_RESULTS = $(abspath build/flow)/results/sky130hd/ivtc
-VIEWS_SPARES = $(VIEWS_RESULTS)/base/spare_cells.csv
-VIEWS_FINAL_base = $(VIEWS_RESULTS)/base/6_final
+VIEWS_SPARES = $(VIEWS_RESULTS)/wires/spare_cells.csv
+VIEWS_FINAL_base = $(VIEWS_RESULTS)/wires/6_final
 VIEWS_FINAL_respin = $(VIEWS_RESULTS)/respin/6_final
 VIEWS_TAKEN_respin = $(VIEWS_RESULTS)/splice/spares_taken.csv $(VIEWS_RESULTS)/respin/spares_taken.csv
 VIEWS_SIGNOFF_base = build/signoff/ivtc
 VIEWS_SIGNOFF_respin = build/signoff/ivtc-respin
-VIEWS_FINAL_g100 = $(abspath build/g100/flow)/results/sky130hd/ivtc/eco/6_final
-VIEWS_SPARES_g100 = $(abspath build/g100/flow)/results/sky130hd/ivtc/eco/spare_cells.csv
+VIEWS_FINAL_g100 = $(abspath build/g100/flow)/results/sky130hd/ivtc/wires/6_final
+VIEWS_SPARES_g100 = $(abspath build/g100/flow)/results/sky130hd/ivtc/wires/spare_cells.csv
 VIEWS_SDC_g100 = ivtc_100_func.sdc
 VIEWS_SIGNOFF_g100 = build/signoff/ivtc-100
 

@@ -270,7 +270,7 @@ power-sources-case:
 # LAYER COMPARISON
 # The final respin against the base: every layer through li1 unchanged, met5 empty in both
 LAYER_PYTHON ?= $(or $(PYTHON_EXE),python3)
-LAYER_BASE = $(FLOW_RESULTS)/6_final.gds
+LAYER_BASE = $(FINAL_RESULTS)/6_final.gds
 LAYER_RESPIN = $(FLOW_WORK)/results/sky130hd/ivtc/respin/6_final.gds
 
 .PHONY: layer-compare layer-compare-case
@@ -402,7 +402,7 @@ build/g%/design.json: design.json constraints/grade_%.sdc scripts/grade_design.p
 .PHONY: grade-layout own-checks-grade outline-check outline-check-case
 
 grade-layout:
-	$(GRADE_MAKE) slew-eco build/g100/design.json
+	$(GRADE_MAKE) wire-eco build/g100/design.json
 
 own-checks-grade: grade-layout
 	status=0; \

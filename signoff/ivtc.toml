@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/ivtc.v"
-def = "build/flow/results/sky130hd/ivtc/base/6_final.def"
-gds = "build/flow/results/sky130hd/ivtc/base/6_final.gds"
+def = "build/flow/results/sky130hd/ivtc/wires/6_final.def"
+gds = "build/flow/results/sky130hd/ivtc/wires/6_final.gds"
 
 # MACROS
 [[macro]]

@@ -6,8 +6,8 @@ design = "build/g100/design.json"
 
 [files]
 synth = "build/g100/synth/ivtc.v"
-def = "build/g100/flow/results/sky130hd/ivtc/eco/6_final.def"
-gds = "build/g100/flow/results/sky130hd/ivtc/eco/6_final.gds"
+def = "build/g100/flow/results/sky130hd/ivtc/wires/6_final.def"
+gds = "build/g100/flow/results/sky130hd/ivtc/wires/6_final.gds"
 
 # MACROS
 [[macro]]

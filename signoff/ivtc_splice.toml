@@ -13,7 +13,7 @@ gds = "build/eco/splice/layout/ivtc.gds"
 # layer is compared in the GDS by the layer comparison, since new mcon vias bring li1 enclosures
 # that lie on the cells' own li1 pins.
 [frozen]
-start = "build/flow/results/sky130hd/ivtc/base/6_final.def"
+start = "build/flow/results/sky130hd/ivtc/wires/6_final.def"
 keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["met5"]
 

@@ -955,3 +955,75 @@ proc eco_reroute {report_dir} {
     detailed_route {*}$route_args
   }
 }
+
+# WIDE WIRES
+# Nets whose slew at a load reads over WIRE_ECO_SLEW with the kit's worst-case extraction are
+# routed again alone at double width and spacing. The router can send a net round a congested
+# channel where no repair sees its wire, and a spare's 1x output can have a long hop. No cell
+# changes. Writes one line for each net to the report file.
+proc eco_wire_extract {name} {
+  extract_parasitics -ext_model_file $::env(WIRE_ECO_RULES)
+  write_spef $::env(REPORTS_DIR)/$name.spef
+  read_spef $::env(REPORTS_DIR)/$name.spef
+}
+
+proc eco_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet [$iterm getName]]
+    if {$pin != ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc eco_wide_wires {report_file} {
+  foreach liberty $::env(SLOW_LIB_FILES) {
+    read_liberty $liberty
+  }
+  define_process_corner -ext_model_index 0 $::env(WIRE_ECO_RULES)
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_CONSTRAINTS)
+  eco_wire_extract wire_eco_before
+
+  # Clock nets keep their own rules, and the test pins' trees are under dont_touch
+  set selected {}
+  foreach net [$::eco_block getNets] {
+    if {[$net getSigType] != "SIGNAL" || [$net isDoNotTouch] || [$net getNonDefaultRule] != "NULL"} {
+      continue
+    }
+    set slew [eco_load_slew $net]
+    if {$slew > $::env(WIRE_ECO_SLEW)} {
+      lappend selected [list $net $slew]
+    }
+  }
+  utl::info FLW 915 "[llength $selected] nets over $::env(WIRE_ECO_SLEW) ns at a load"
+
+  if {$selected != {}} {
+    if {[[ord::get_db_block] findNonDefaultRule wide_wire] == "NULL"} {
+      create_ndr -name wide_wire -width "met1:met4 *2" -spacing "met1:met4 *2"
+    }
+    set ::eco_touched [dict create]
+    global_route -start_incremental
+    foreach entry $selected {
+      set net [lindex $entry 0]
+      assign_ndr -ndr wide_wire -net [$net getName]
+      eco_touch $net
+    }
+    eco_reroute $::env(REPORTS_DIR)
+  }
+  eco_wire_extract wire_eco_after
+  set report [open $report_file w]
+  puts $report "[llength $selected] nets over $::env(WIRE_ECO_SLEW) ns"
+  foreach entry $selected {
+    lassign $entry net before
+    set line [format "%s %.3f -> %.3f ns" [$net getName] $before [eco_load_slew $net]]
+    puts $report $line
+    utl::info FLW 916 $line
+  }
+  close $report
+}
