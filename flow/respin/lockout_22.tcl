@@ -62,12 +62,16 @@ if {!$inverted} {
   set read_select [eco_inverter [list [eco_centre [lindex [eco_driver $read_select] 0]]] $read_select \
     eco_lockout_read_select_n]
 }
-# The NOR2 drives the mux's select alone, beside it
+# The NOR2 stands by the read select's pin nearest the mux, so that the select's driver, which
+# may be a 1x gate with many loads, carries no long branch, and its output reaches the mux's
+# select through a chain where it stands farther than 120 um. On the base of release 1.8 an OR3
+# with nine loads beside it drove a NOR2 by the mux, 200 um off, with an edge of 1.06 ns at ss.
 set answer_mux [eco_pick mux2 [list [eco_centre $answer_flop]]]
-set read_nor [eco_pick nor2 [list [eco_centre $answer_mux]]]
+set read_nor [eco_pick nor2 [list [eco_nearest [eco_net_points $read_select] [eco_centre $answer_mux]]]]
 eco_connect $read_nor A $read_select
 eco_connect $read_nor B [eco_output $decode_nand Y eco_lockout_control_n]
-eco_connect $answer_mux S [eco_output $read_nor Y eco_lockout_control_read]
+set control_read [eco_output $read_nor Y eco_lockout_control_read]
+eco_connect $answer_mux S [eco_inverter_chain $control_read [eco_centre $answer_mux] 120 eco_lockout_control_read_repeat 0 1]
 eco_connect $answer_mux A0 $answer
 # The register's output already runs to the held word's flop, and on the gated base both stood
 # 180 um from it in other directions, so the bit reaches the mux through a pair of inverters,
@@ -156,8 +160,10 @@ eco_connect $shadow RESET_B [eco_reset_net core_clk {^u_ring\.cfg_} [eco_centre 
 # it through a chain of inverters where it stands farther than 150 um. The readers fall into
 # clusters of 150 um: one NAND2 at the end of a chain drove three readers 200 um apart with an
 # edge of 1.02 ns at ss on the gated base. The cluster nearest the flop takes the bit from it if
-# within 120 um, and every other cluster through a pair of inverters, the first nearest the flop
-# and the second nearest the cluster, so that the flop's 1x output carries one cluster's wire.
+# within 120 um, and every other cluster through an inverter nearest the flop and then an odd
+# chain of inverters to the cluster, so that the flop's 1x output carries one cluster's wire.
+# On the base of release 1.8 a pair of inverters alone left a 1x spare driving 380 um (an edge of
+# 1.12 ns at ss).
 # On the base of release 1.6 the flop drove clusters 100 and 120 um off in two directions with an
 # edge of 1.16 ns at ss. The pair needs free inverting spares near both ends: on the gated base
 # they stood 175 um and 400 um off, and on the base of release 1.3 a flop drove a cluster 220 um
@@ -187,7 +193,7 @@ foreach cluster $clusters {
     set here $lockout
   } else {
     set near [eco_inverter [list [eco_centre $field]] $lockout eco_lockout_field_n$index]
-    set here [eco_inverter [list [list $x $y]] $near eco_lockout_field_repeat$index]
+    set here [eco_inverter_chain $near [list $x $y] 0 eco_lockout_field_repeat$index 1]
   }
   foreach term $term_pins point $readers {
     if {[lsearch -exact $cluster $point] >= 0} {

@@ -128,8 +128,11 @@ foreach side [list [lrange $sides 0 [expr {$half - 1}]] [lrange $sides $half end
 # an edge of 1.07 ns at ss. The feeds come after the select, whose chains need the spares
 # beside the flag register.
 # The halved bit's mux can stand far from the full bit's, so where a bit's two muxes stand over
-# 300 um apart, the far one is fed from the strongest driver of the bit's sense: on the gated base
-# a 1x repair buffer drove bit 4 to both of its muxes, 330 um apart, with an edge of 1.40 ns at ss.
+# 300 um apart, each is fed on its own, the far one from the strongest driver of the bit's sense:
+# on the gated base a 1x repair buffer drove bit 4 to both of its muxes, 330 um apart, with an
+# edge of 1.40 ns at ss. A feed that no chain cuts takes a spare MUX2 as a buffer: on the base of
+# release 1.8 bit 5's register, whose chain has no stronger driver, drove both muxes 370 um apart
+# directly with an edge of 1.37 ns at ss.
 for {set bit 0} {$bit < 6} {incr bit} {
   set loads [list [list [lindex $muxes $bit] A1]]
   if {$bit > 0} {
@@ -141,10 +144,10 @@ for {set bit 0} {$bit < 6} {incr bit} {
     lassign $points first second
     set span [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
   }
-  if {$span > 300 * [$::eco_block getDbUnitsPerMicron] && [lindex $strongest $bit] != [lindex $penalties $bit]} {
+  if {$span > 300 * [$::eco_block getDbUnitsPerMicron]} {
     set sources [list [lindex $penalties $bit] [lindex $strongest $bit]]
     foreach load $loads point $points source $sources index {0 1} {
-      set penalty [eco_inverter_chain $source $point 150 eco_splice_feed_${bit}_$index]
+      set penalty [eco_inverter_chain $source $point 150 eco_splice_feed_${bit}_$index 0 1]
       eco_connect {*}$load $penalty
     }
     continue
