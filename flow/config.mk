@@ -110,11 +110,14 @@ export SCAN_CHAINS_RING = 1
 # late changes land in the decoder, whose add-compare-select and search stages took some forty
 # spare cells in a trial of the respin. In this floorplan the decoder spreads over the band and
 # the row gaps, and 93 groups go to the reach alone; at 3 % and 3.3 % the respin's spares stood
-# so far apart that 1x cells drove its wires with edges over 1 ns, so the share is 3.6 %, which
-# leaves 38 groups for the decoder.
-export SPARE_AREA_SHARE = 0.036
+# so far apart that 1x cells drove its wires with edges over 1 ns. The ring node takes the
+# lockout's registers and read back, and at 3.6 % with the decoder alone on the finer grid its
+# nearest groups stood 150 and 175 um off, where a 1x NOR2 and a MUX2 buffer drove the read
+# back's select with edges of 1.3 to 1.5 ns at ss (run record e12). The share is 4.0 %, and the
+# ring node shares the finer grid.
+export SPARE_AREA_SHARE = 0.040
 export SPARE_REACH = 150
-export SPARE_DENSE_UNITS = u_dec
+export SPARE_DENSE_UNITS = u_dec u_ring
 
 # CLOCK TREE
 # The core clock's tree is built by flow/clock_top.tcl before the tree builder, which builds the
