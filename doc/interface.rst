@@ -179,6 +179,6 @@ Both queues full when a decision is ready      the decision waits and no command
 ``enc_out_ready`` low                          output held, ``rec_in_ready`` low within two cycles of a stalled pixel, no pixel lost
 ``cmd_out_ready`` low                          command held, later commands queued, then the decoder waits
 Core reset during a frame                      output stops at once, and old frames on ``rec_in`` are dropped until the first new command
-Ring reset during a pending transfer           request drops, a load already under way takes one whole set, and otherwise the shadows are kept
+Ring reset during a pending transfer           request drops, a load already under way takes one whole set, and otherwise the shadows are kept; a restart transfer that the core has not acknowledged starts again after the reset
 Core reset during a pending transfer           the transfer completes after the reset, PENDING reads 0 at one edge, and the ring starts the restart transfer at the next
 =============================================  =====================================================================

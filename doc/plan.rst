@@ -229,7 +229,7 @@ Uncertainty is 0.36 ns for setup and 0.05 ns for hold on every clock. In the ``f
 Only two things cross between the clocks, each a held word qualified by a four-phase request and acknowledge whose levels return to zero: the config transfer (ring to core) and the status transfer (core to ring). The two resets cross as well.
 
 * **Core reset alone.** Both streams are dropped, the decoder history and the mask are cleared, and the queues empty. The shadows return to their defaults and ``det_in_ready`` stays low until a config transfer has loaded them. A core reset sets a flag in the ring domain asynchronously, and once the core is out of reset the ring starts that transfer by itself. ``rec_in`` accepts and drops transfers until the first new command is offered on ``cmd_out``. The ring keeps its registers, and CORE_IN_RESET shows the reset.
-* **Ring reset alone.** The registers return to their defaults and nothing is forwarded while the reset lasts. The request drops at once, but the held config word has no reset, so a core that loads in the two cycles before it sees the ring reset still loads one complete set. The core ignores the request while its synchronized ring reset is asserted, and keeps its shadows until the next transfer.
+* **Ring reset alone.** The registers return to their defaults and nothing is forwarded while the reset lasts. The request drops at once, but the held config word has no reset, so a core that loads in the two cycles before it sees the ring reset still loads one complete set. The core ignores the request while its synchronized ring reset is asserted, and keeps its shadows until the next transfer. The core reset's flag has no ring reset and clears only when the core acknowledges a transfer that started after the core reset, so a restart transfer cut off by a ring reset starts again.
 * **Transfer during writes.** A ring write to a config register while a transfer is outstanding is refused with a busy answer. A shadow therefore never loads from a register that is being written.
 
 The core loads its shadows at the next field boundary, or at once while no field is in progress. Everything that a field's detection uses, and the decoder's and region mask's parameters for that field's step (FILM_ENABLE and HYSTERESIS included), come from the set in force when the field started. The respin's LOCKOUT_22 is the one exception (see Metal-only respin).
