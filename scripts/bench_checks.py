@@ -6,6 +6,7 @@ import re
 import shlex
 import subprocess
 import sys
+import tomllib
 
 from verdict import Verdict, abort
 
@@ -20,6 +21,7 @@ def main():
     parser = argparse.ArgumentParser(description="The bench's runs with the checkers that are bound into the RTL")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--rtl-dir", help="folder whose files replace the design's RTL files of the same name")
+    parser.add_argument("--config", help="sign-off configuration whose second benches of the same testbench run too")
     parser.add_argument("--runs", nargs="*", help="run names (test=ring,stall=1) to take; default every run")
     parser.add_argument("--without-checkers", action="store_true",
                         help="the sign-off bench alone, with no checker bound into the RTL")
@@ -62,7 +64,13 @@ def main():
 
     files = [defines] + CELL_MODELS + quiet + [os.path.abspath(path) for path in rtl + bench["files"] + checkers]
     period = design["clocks"][0]["period_ns"]
-    runs = {",".join(word.lstrip("+") for word in plusargs.split()): plusargs.split() for plusargs in bench["plusargs"]}
+    run_plusargs = list(bench["plusargs"])
+    if args.config:
+        for table in tomllib.load(open(args.config, "rb")).get("extra_bench", []):
+            if table.get("top") != bench["top"] or table.get("files") != bench["files"]:
+                abort(prefix, f"{args.config}: a second bench other than {bench['top']} of {args.design}")
+            run_plusargs += table.get("plusargs", [])
+    runs = {",".join(word.lstrip("+") for word in plusargs.split()): plusargs.split() for plusargs in run_plusargs}
     if args.runs:
         unknown = [name for name in args.runs if name not in runs]
         if unknown:

@@ -65,7 +65,8 @@ xprop-check: $(GRADE_DESIGN)
 # The bench's runs with the index and status checkers bound into the RTL. The sign-off bench
 # refuses bind, so these runs are made here.
 bench-checks: $(GRADE_DESIGN)
-	python3 scripts/bench_checks.py --design $(GRADE_DESIGN) --work $(CHECKS_WORK)/bench --sim "$(SIM_RUN)" --pending $(PENDING)
+	python3 scripts/bench_checks.py --design $(GRADE_DESIGN) --config signoff/$(GRADE_NAME).toml --work $(CHECKS_WORK)/bench \
+	  --sim "$(SIM_RUN)" --pending $(PENDING)
 
 spares-check:
 	python3 scripts/check_spares.py --def $(OWN_DEF) --spares $(FLOW_RESULTS)/spare_cells.csv \
@@ -95,8 +96,8 @@ own-checks-respin: eco-respin
 	$(MAKE) --no-print-directory scan-enable-respin || status=1; \
 	python3 scripts/xprop.py --design build/eco/respin/design.json --work $(CHECKS_WORK)/respin/xprop \
 	  --sim "$(SIM_RUN)" --pending $(PENDING) || status=1; \
-	python3 scripts/bench_checks.py --design build/eco/respin/design.json --work $(CHECKS_WORK)/respin/bench \
-	  --sim "$(SIM_RUN)" --pending $(PENDING) || status=1; \
+	python3 scripts/bench_checks.py --design build/eco/respin/design.json --config signoff/ivtc_respin.toml \
+	  --work $(CHECKS_WORK)/respin/bench --sim "$(SIM_RUN)" --pending $(PENDING) || status=1; \
 	$(MAKE) --no-print-directory lockout-case || status=1; \
 	$(MAKE) --no-print-directory lockout-no-tie-case || status=1; \
 	$(MAKE) --no-print-directory lockout-tie-model || status=1; \
