@@ -20,15 +20,15 @@
    "spec": "doc/plan.rst",
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -32,6 +32,7 @@
+@@ -34,6 +34,7 @@
  OP_CORE_RELEASE = 22
  OP_WAIT_DET_AT = 23
  OP_RING_RESET_SWEEP = 24
 +OP_NO_22 = 25
+ OP_FIELD_JOINED = 30
  
  # RING WORDS
- NODE = 9
-@@ -39,16 +40,17 @@
+@@ -42,16 +43,17 @@
  REG_CONTROL = 0x01
  REG_FIELD_HEIGHT = 0x03
  REG_BAND_HEIGHT = 0x04
@@ -48,16 +48,16 @@
  
  
  def ring_word(write, address, data, node=NODE, response=0, error=0):
-@@ -90,6 +92,8 @@
+@@ -93,6 +95,8 @@
          self.last_both = 0
          self.last_film_enable = 1
          self.checking = True
 +        self.no_22_decision = 0   # the bench checks DECISION answers for a 2:2 state
 +        self.no_22_window = None  # fields whose commands the bench checks for the 2:2 cadence
          self.cuts = {}            # frame number in the epoch -> (lines, transfers) before an early rec_in_sof
+         self.decisions = []       # (epoch, DECISION, global decision unknown) after every step
  
-     # SCRIPT
-@@ -101,11 +105,13 @@
+@@ -105,11 +109,13 @@
          return len(self.fields) - 1
  
      # RING
@@ -73,7 +73,7 @@
  
      def ring_answer(self, write, address, data, node=NODE):
          if node != NODE:
-@@ -114,7 +120,7 @@
+@@ -118,7 +124,7 @@
              if address in REG_MASK:
                  value = data & REG_MASK[address]
                  if address == REG_CONTROL:
@@ -82,7 +82,7 @@
                  else:
                      self.ring[address] = value
                  return ring_word(1, address, data, response=1)
-@@ -141,6 +147,30 @@
+@@ -145,6 +151,30 @@
              return self.core.band_height
          return None
  
@@ -113,7 +113,7 @@
      def read(self, address, mask=M32):
          self.ring_access(0, address, mask=mask)
  
-@@ -161,7 +191,7 @@
+@@ -165,7 +195,7 @@
          for address, value in cfg.registers().items():
              if self.ring[address] != value:
                  self.write(address, value)
@@ -122,20 +122,22 @@
          self.op(OP_POLL_PENDING)
          self.core = Config.from_registers(self.ring)
          self.read(REG_ACTIVE_FIELD_HEIGHT)
-@@ -181,8 +211,10 @@
+@@ -186,11 +216,12 @@
              self.add_field(field)
          self.epoch_base = len(self.fields)
  
--    def send(self, field, gap=0, lines=None, samples=None, stop=None, lost=False):
--        """Queues one field on det_in; a lost field is cut by a core reset."""
-+    def send(self, field, gap=0, lines=None, samples=None, stop=None, lost=False, lockout=None):
-+        """Queues one field on det_in; a lost field is cut by a core reset.
-+
-+        lockout is the core's LOCKOUT_22 when the field's step starts, if a load comes between."""
+-    def send(self, field, gap=0, lines=None, samples=None, stop=None, lost=False, joined=False):
++    def send(self, field, gap=0, lines=None, samples=None, stop=None, lost=False, joined=False, lockout=None):
+         """Queues one field on det_in; a lost field is cut by a core reset.
+ 
+         A joined field starts in the cycle after the last transfer of the field before, which must
+-        have no gap."""
++        have no gap. lockout is the core's LOCKOUT_22 when the field's step starts, if a load comes
++        between."""
          index = self.add_field(field)
          lines = self.core.fh() if lines is None else lines
          samples = self.core.ll() if samples is None else samples
-@@ -195,7 +227,8 @@
+@@ -203,7 +234,8 @@
                             lines, samples, stop)
          if stop is not None:
              self.early = 1
@@ -145,8 +147,8 @@
          self.last_both = self.decoder.both_flags
          self.last_film_enable = self.core.film_enable
          if self.decoder.steps > 32:
-@@ -236,6 +269,9 @@
-         self.op(OP_CORE_RELEASE, 1 if first_access else 0)
+@@ -248,6 +280,9 @@
+         self.op(OP_FOLLOW_LOAD)
  
      def new_epoch(self):
 +        if self.no_22_window is not None:
@@ -155,7 +157,7 @@
          self.epoch += 1
          self.epoch_commands = 0
          self.decoder.reset()
-@@ -246,8 +282,14 @@
+@@ -258,8 +293,14 @@
          self.epoch_base = len(self.fields)
          self.op(OP_CHECK, 1 if self.checking else 0, self.epoch_base)
  
@@ -172,7 +174,7 @@
          self.ring = Config().registers()
  
      # OUTPUT
-@@ -464,7 +506,7 @@
+@@ -478,7 +519,7 @@
          extra = dict(src_alt=100 + 7 * t, alt_k0=0, alt_k1=1)
          # stripes over region (9, 5) set its (n-1, n) flag in some fields
          if i % 3 == 0 and 6 <= i < 24:
@@ -181,7 +183,7 @@
          case.send(bars(t, 3 + film_source("32", 0, t), **extra), gap=40)
          t += 1
      case.quiet()
-@@ -654,6 +696,165 @@
+@@ -900,6 +941,165 @@
      case.read_status_block()
      return case
  
@@ -490,15 +492,15 @@
          self.decision = g
 --- a/tb/ivtc_tb.sv
 +++ b/tb/ivtc_tb.sv
-@@ -25,6 +25,7 @@
+@@ -27,6 +27,7 @@
    localparam int OP_CORE_RELEASE = 22;
    localparam int OP_WAIT_DET_AT = 23;
    localparam int OP_RING_RESET_SWEEP = 24;
 +  localparam int OP_NO_22 = 25;
+   localparam int OP_FIELD_JOINED = 30;
  
    localparam int MEMORY_WORDS = 1 << 18;
-   localparam int WAIT_LIMIT = 1000000;     // core cycles for any one wait
-@@ -254,6 +255,19 @@
+@@ -261,6 +262,19 @@
      @(negedge core_clk);
    endtask
  
@@ -518,7 +520,7 @@
    initial begin : det_dma
      forever begin
        int op;
-@@ -325,6 +339,17 @@
+@@ -337,6 +351,17 @@
    longint rec_accept [$];        // acceptance cycles of the first word of each pixel pair
    int measure_latency = 0;
    int latency_max = 0;
@@ -536,7 +538,7 @@
  
    function automatic string hex_command(input logic [15:0] command);
      return $sformatf("%04h (n %0d top %0d cadence %0d video %0d)", command, command[11:0], command[12],
-@@ -350,6 +375,11 @@
+@@ -362,6 +387,11 @@
                           memory[frames_base + 8 * entry + 5][15:0], memory[frames_base + 8 * entry + 4]));
          end
        end
@@ -548,7 +550,7 @@
        delay = sofs_in_epoch - (int'(cmd_out_data[11:0]) + 1);
        if (delay > decision_delay_max) decision_delay_max = delay;
        if (delay < decision_delay_min) decision_delay_min = delay;
-@@ -547,6 +577,7 @@
+@@ -559,6 +589,7 @@
    logic [31:0] ring_send [$];
    logic [31:0] ring_expect [$];
    logic [31:0] ring_mask [$];
@@ -556,7 +558,7 @@
    logic [31:0] ring_answers [$];
    longint ring_sent_cycle [$];
    int ring_sent = 0;
-@@ -577,6 +608,20 @@
+@@ -589,6 +620,20 @@
      end else if (ring_rst_n && ring_out_valid === 1'b1) begin
        ring_answers.push_back(ring_out_data);
        last_progress = cycle;
@@ -577,7 +579,7 @@
        if (ring_sent_cycle.size() > 0) begin
          longint sent;
          sent = ring_sent_cycle.pop_front();
-@@ -597,6 +642,7 @@
+@@ -609,6 +654,7 @@
          logic [31:0] expected, mask;
          expected = ring_expect.pop_front();
          mask = ring_mask.pop_front();
@@ -585,7 +587,7 @@
          if ((ring_out_data & mask) !== (expected & mask))
            fail($sformatf("ring word %0d: expected %08h (mask %08h), seen %08h", ring_seen, expected, mask,
                           ring_out_data));
-@@ -605,10 +651,12 @@
+@@ -617,10 +663,12 @@
      end
    end
  
@@ -599,7 +601,7 @@
    endtask
  
    task automatic ring_sync();
-@@ -617,11 +665,20 @@
+@@ -629,11 +677,20 @@
      while (ring_expect.size() > 0 || ring_send.size() > 0) begin
        @(negedge ring_clk);
        limit++;
@@ -620,7 +622,7 @@
        end
      end
    endtask
-@@ -925,7 +982,7 @@
+@@ -1634,7 +1691,7 @@
        case (op)
          OP_END: break;
          OP_RING: begin
@@ -629,7 +631,7 @@
            if (argument[0]) ring_sync();
          end
          OP_RING_SYNC: ring_sync();
-@@ -945,9 +1002,44 @@
+@@ -1654,9 +1711,44 @@
              end_core_reset(argument & 1);
            end
          end
@@ -676,7 +678,7 @@
            ring_reset_time = $realtime;
            ring_rst_n = 1'b0;
            #(real'(w1) / 1000.0);
-@@ -961,6 +1053,9 @@
+@@ -1670,6 +1762,9 @@
              repeat (12) @(negedge ring_clk);
              ring_lossy = 0;
              ring_sent_cycle.delete();
@@ -686,9 +688,9 @@
            end else begin
              repeat (4) @(negedge ring_clk);
            end
-@@ -1074,6 +1169,9 @@
-                                                       frames_in_epoch, expected));
-     end
+@@ -1800,6 +1895,9 @@
+              window_checked[0], window_checked[1], window_checked[2], window_checked[3], window_probes,
+              window_unchecked);
      $display("%0d cycles, %0d fields sent, %0d ring words", cycle, det_jobs_done, ring_sent);
 +    if (no_22_commands + no_22_answers > 0)
 +      $display("no-2:2 check: %0d commands and %0d DECISION answers in lockout windows", no_22_commands,

@@ -24,7 +24,7 @@
              for s in range(STATES):
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -464,7 +464,7 @@
+@@ -478,7 +478,7 @@
          extra = dict(src_alt=100 + 7 * t, alt_k0=0, alt_k1=1)
          # stripes over region (9, 5) set its (n-1, n) flag in some fields
          if i % 3 == 0 and 6 <= i < 24:
@@ -33,11 +33,10 @@
          case.send(bars(t, 3 + film_source("32", 0, t), **extra), gap=40)
          t += 1
      case.quiet()
-@@ -621,6 +621,39 @@
-     case.read_status_block()
+@@ -868,6 +868,39 @@
      return case
  
-+
+ 
 +def case_splice():
 +    case = Case("splice", "a splice with both band flags in band 3 alone, film starting and changing phase elsewhere")
 +    cfg = small_config(field_height=40, penalty=39, video_cost=30, hysteresis=1)
@@ -70,12 +69,13 @@
 +    case.read_status_block()
 +    return case
 +
- 
++
  def case_ring():
      case = Case("ring", "every register, errors, pass-through, busy refusal, commit sweep")
+     case.op(OP_POLL_PENDING)
 --- a/tb/ivtc_tb.sv
 +++ b/tb/ivtc_tb.sv
-@@ -101,6 +101,7 @@
+@@ -104,6 +104,7 @@
    // CASE DATA
    logic [31:0] memory [0:MEMORY_WORDS-1];
    string test_name = "workload";
@@ -83,7 +83,7 @@
    int ops_base, ops_count, fields_base, fields_count, frames_base, frames_count, hash_base;
    int errors = 0;
    longint cycle = 0;
-@@ -984,8 +985,9 @@
+@@ -1749,8 +1750,9 @@
      if ($value$plusargs("test=%s", test_name)) begin end
      if ($value$plusargs("stall=%d", stall)) begin end
      if ($value$plusargs("seed=%d", seed)) begin end

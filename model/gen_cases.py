@@ -34,6 +34,7 @@ OP_SET_GEOMETRY = 21
 OP_CORE_RELEASE = 22
 OP_WAIT_DET_AT = 23
 OP_RING_RESET_SWEEP = 24
+OP_FIELD_JOINED = 30
 
 # RING WORDS
 NODE = 9
@@ -185,13 +186,16 @@ class Case:
             self.add_field(field)
         self.epoch_base = len(self.fields)
 
-    def send(self, field, gap=0, lines=None, samples=None, stop=None, lost=False):
-        """Queues one field on det_in; a lost field is cut by a core reset."""
+    def send(self, field, gap=0, lines=None, samples=None, stop=None, lost=False, joined=False):
+        """Queues one field on det_in; a lost field is cut by a core reset.
+
+        A joined field starts in the cycle after the last transfer of the field before, which must
+        have no gap."""
         index = self.add_field(field)
         lines = self.core.fh() if lines is None else lines
         samples = self.core.ll() if samples is None else samples
         stop_word = M32 if stop is None else ((stop[0] << 16) | stop[1])
-        self.op(OP_FIELD, index, lines | (samples << 16), stop_word, gap)
+        self.op(OP_FIELD_JOINED if joined else OP_FIELD, index, lines | (samples << 16), stop_word, gap)
         self.jobs += 1
         if lost or not self.checking:
             return self.jobs - 1
@@ -950,6 +954,48 @@ def case_ring():
         case.ring[REG_BAND_HEIGHT] = None
         case.core = new
     case.op(OP_WAIT_DET)
+    return case
+
+
+def case_interlock():
+    case = Case("interlock", "band 0 of a field held behind the decoder's read of the field before, "
+                             "after a short field and with short bands, fields back to back")
+    cfg = small_config(line_length=32, field_height=2 * BANDS, band_height=2, column_width=2, hysteresis=1)
+    startup(case, cfg)
+
+    # 3:2 film with one region of video. From the 36th field on, every third complete field is
+    # followed at once by a field of 4 or 16 transfers, which the next field's det_in_sof ends.
+    t = 0
+
+    def field(t):
+        return bars(t, 3 + film_source("32", 0, t), overlay=t & 7, overlay_k0=8, overlay_lines=10,
+                    overlay_x0=8, overlay_samples=12)
+
+    for i in range(72):
+        short = i >= 36 and i % 3 == 0
+        case.send(field(t), gap=0 if short else 40, joined=i > 36 and i % 3 == 1)
+        t += 1
+        if short:
+            case.send(field(t), stop=(0, 4 if i % 6 == 0 else 16), joined=True)
+            t += 1
+    case.quiet()
+    case.read_status_block()
+
+    # Lines of two decimated samples in bands of one to four lines, the last band three lines
+    # taller, three fields back to back at a time. A band then takes a few cycles, so the next
+    # field's band 0 waits while the writer finishes the field before. Further fields bring the
+    # decisions of those steps out as commands.
+    for band_height in (1, 2, 3, 4):
+        case.configure(cfg.copy(line_length=4, field_height=BANDS * band_height + 3, band_height=band_height,
+                                column_width=1))
+        for i in range(12):
+            case.send(field(t), gap=0 if i % 3 < 2 else 40, joined=i % 3 > 0)
+            t += 1
+    for _ in range(34):
+        case.send(field(t), gap=40)
+        t += 1
+    case.quiet()
+    case.read_status_block()
     return case
 
 

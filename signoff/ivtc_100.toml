@@ -93,6 +93,18 @@ name = [
 ]
 reason = "the memories' 0.04 ns slew limit on address and mask pins is met by no cell of the kit"
 
+# SECOND BENCH
+# The design's bench holds the twelve runs that sign-off takes, so further cases of the same
+# testbench run as a second bench. Sign-off runs it in the coverage and mutant checks but not at
+# a release, and the own bench checks run it with the checkers bound in.
+[[extra_bench]]
+top = "ivtc_tb"
+files = ["tb/ivtc_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=interlock",
+]
+
 # POWER
 [power]
 workload = "test=workload"

@@ -27,6 +27,7 @@ module ivtc_tb;
   localparam int OP_CORE_RELEASE = 22;
   localparam int OP_WAIT_DET_AT = 23;
   localparam int OP_RING_RESET_SWEEP = 24;
+  localparam int OP_FIELD_JOINED = 30;
 
   localparam int MEMORY_WORDS = 1 << 18;
   localparam int WAIT_LIMIT = 1000000;     // core cycles for any one wait
@@ -267,7 +268,8 @@ module ivtc_tb;
       logic top;
       longint accepted;
       wait (det_job_op.size() > 0);
-      @(negedge core_clk);
+      // a joined field offers its det_in_sof in the cycle after the last transfer of the field before
+      if (int'(memory[det_job_op[0]][31:24]) != OP_FIELD_JOINED) @(negedge core_clk);
       op = det_job_op.pop_front();
       det_busy = 1;
       det_job_now++;
@@ -1637,7 +1639,7 @@ module ivtc_tb;
         OP_RING_SYNC: ring_sync();
         OP_WAIT_CORE: wait_core(argument);
         OP_WAIT_RING: repeat (argument) @(negedge ring_clk);
-        OP_FIELD: begin
+        OP_FIELD, OP_FIELD_JOINED: begin
           det_job_op.push_back(pc);
         end
         OP_WAIT_DET: wait_det_idle();
