@@ -26,9 +26,9 @@
  OP_RING_RESET_SWEEP = 24
 +OP_NO_22 = 25
  OP_FIELD_JOINED = 30
+ OP_FRAME_AHEAD = 31
  
- # RING WORDS
-@@ -42,16 +43,17 @@
+@@ -43,16 +44,17 @@
  REG_CONTROL = 0x01
  REG_FIELD_HEIGHT = 0x03
  REG_BAND_HEIGHT = 0x04
@@ -48,7 +48,7 @@
  
  
  def ring_word(write, address, data, node=NODE, response=0, error=0):
-@@ -93,6 +95,8 @@
+@@ -94,6 +96,8 @@
          self.last_both = 0
          self.last_film_enable = 1
          self.checking = True
@@ -57,7 +57,7 @@
          self.cuts = {}            # frame number in the epoch -> (lines, transfers) before an early rec_in_sof
          self.decisions = []       # (epoch, DECISION, global decision unknown) after every step
  
-@@ -105,11 +109,13 @@
+@@ -106,11 +110,13 @@
          return len(self.fields) - 1
  
      # RING
@@ -73,7 +73,7 @@
  
      def ring_answer(self, write, address, data, node=NODE):
          if node != NODE:
-@@ -118,7 +124,7 @@
+@@ -119,7 +125,7 @@
              if address in REG_MASK:
                  value = data & REG_MASK[address]
                  if address == REG_CONTROL:
@@ -82,7 +82,7 @@
                  else:
                      self.ring[address] = value
                  return ring_word(1, address, data, response=1)
-@@ -145,6 +151,30 @@
+@@ -146,6 +152,30 @@
              return self.core.band_height
          return None
  
@@ -113,7 +113,7 @@
      def read(self, address, mask=M32):
          self.ring_access(0, address, mask=mask)
  
-@@ -165,7 +195,7 @@
+@@ -166,7 +196,7 @@
          for address, value in cfg.registers().items():
              if self.ring[address] != value:
                  self.write(address, value)
@@ -122,7 +122,7 @@
          self.op(OP_POLL_PENDING)
          self.core = Config.from_registers(self.ring)
          self.read(REG_ACTIVE_FIELD_HEIGHT)
-@@ -186,11 +216,12 @@
+@@ -187,11 +217,12 @@
              self.add_field(field)
          self.epoch_base = len(self.fields)
  
@@ -137,7 +137,7 @@
          index = self.add_field(field)
          lines = self.core.fh() if lines is None else lines
          samples = self.core.ll() if samples is None else samples
-@@ -203,7 +234,8 @@
+@@ -204,7 +235,8 @@
                             lines, samples, stop)
          if stop is not None:
              self.early = 1
@@ -147,7 +147,7 @@
          self.last_both = self.decoder.both_flags
          self.last_film_enable = self.core.film_enable
          if self.decoder.steps > 32:
-@@ -248,6 +280,9 @@
+@@ -249,6 +281,9 @@
          self.op(OP_FOLLOW_LOAD)
  
      def new_epoch(self):
@@ -157,7 +157,7 @@
          self.epoch += 1
          self.epoch_commands = 0
          self.decoder.reset()
-@@ -258,8 +293,14 @@
+@@ -259,8 +294,14 @@
          self.epoch_base = len(self.fields)
          self.op(OP_CHECK, 1 if self.checking else 0, self.epoch_base)
  
@@ -174,7 +174,7 @@
          self.ring = Config().registers()
  
      # OUTPUT
-@@ -478,7 +519,7 @@
+@@ -479,7 +520,7 @@
          extra = dict(src_alt=100 + 7 * t, alt_k0=0, alt_k1=1)
          # stripes over region (9, 5) set its (n-1, n) flag in some fields
          if i % 3 == 0 and 6 <= i < 24:
@@ -183,7 +183,7 @@
          case.send(bars(t, 3 + film_source("32", 0, t), **extra), gap=40)
          t += 1
      case.quiet()
-@@ -900,6 +941,165 @@
+@@ -901,6 +942,165 @@
      case.read_status_block()
      return case
  
@@ -498,9 +498,9 @@
    localparam int OP_RING_RESET_SWEEP = 24;
 +  localparam int OP_NO_22 = 25;
    localparam int OP_FIELD_JOINED = 30;
+   localparam int OP_FRAME_AHEAD = 31;
  
-   localparam int MEMORY_WORDS = 1 << 18;
-@@ -261,6 +262,19 @@
+@@ -263,6 +264,19 @@
      @(negedge core_clk);
    endtask
  
@@ -520,7 +520,7 @@
    initial begin : det_dma
      forever begin
        int op;
-@@ -337,6 +351,17 @@
+@@ -340,6 +354,17 @@
    longint rec_accept [$];        // acceptance cycles of the first word of each pixel pair
    int measure_latency = 0;
    int latency_max = 0;
@@ -536,9 +536,9 @@
 +    return 1'b0;
 +  endfunction
  
-   function automatic string hex_command(input logic [15:0] command);
-     return $sformatf("%04h (n %0d top %0d cadence %0d video %0d)", command, command[11:0], command[12],
-@@ -362,6 +387,11 @@
+   // FRAMES OFFERED AHEAD OF THEIR COMMANDS
+   // Mode 1 offers a frame's rec_in_sof transfer once the detection DMA has sent the field whose step
+@@ -381,6 +406,11 @@
                           memory[frames_base + 8 * entry + 5][15:0], memory[frames_base + 8 * entry + 4]));
          end
        end
@@ -550,7 +550,7 @@
        delay = sofs_in_epoch - (int'(cmd_out_data[11:0]) + 1);
        if (delay > decision_delay_max) decision_delay_max = delay;
        if (delay < decision_delay_min) decision_delay_min = delay;
-@@ -559,6 +589,7 @@
+@@ -627,6 +657,7 @@
    logic [31:0] ring_send [$];
    logic [31:0] ring_expect [$];
    logic [31:0] ring_mask [$];
@@ -558,7 +558,7 @@
    logic [31:0] ring_answers [$];
    longint ring_sent_cycle [$];
    int ring_sent = 0;
-@@ -589,6 +620,20 @@
+@@ -657,6 +688,20 @@
      end else if (ring_rst_n && ring_out_valid === 1'b1) begin
        ring_answers.push_back(ring_out_data);
        last_progress = cycle;
@@ -579,7 +579,7 @@
        if (ring_sent_cycle.size() > 0) begin
          longint sent;
          sent = ring_sent_cycle.pop_front();
-@@ -609,6 +654,7 @@
+@@ -677,6 +722,7 @@
          logic [31:0] expected, mask;
          expected = ring_expect.pop_front();
          mask = ring_mask.pop_front();
@@ -587,7 +587,7 @@
          if ((ring_out_data & mask) !== (expected & mask))
            fail($sformatf("ring word %0d: expected %08h (mask %08h), seen %08h", ring_seen, expected, mask,
                           ring_out_data));
-@@ -617,10 +663,12 @@
+@@ -685,10 +731,12 @@
      end
    end
  
@@ -601,7 +601,7 @@
    endtask
  
    task automatic ring_sync();
-@@ -629,11 +677,20 @@
+@@ -697,11 +745,20 @@
      while (ring_expect.size() > 0 || ring_send.size() > 0) begin
        @(negedge ring_clk);
        limit++;
@@ -622,7 +622,7 @@
        end
      end
    endtask
-@@ -1634,7 +1691,7 @@
+@@ -1702,7 +1759,7 @@
        case (op)
          OP_END: break;
          OP_RING: begin
@@ -631,7 +631,7 @@
            if (argument[0]) ring_sync();
          end
          OP_RING_SYNC: ring_sync();
-@@ -1654,9 +1711,44 @@
+@@ -1722,9 +1779,44 @@
              end_core_reset(argument & 1);
            end
          end
@@ -678,7 +678,7 @@
            ring_reset_time = $realtime;
            ring_rst_n = 1'b0;
            #(real'(w1) / 1000.0);
-@@ -1670,6 +1762,9 @@
+@@ -1738,6 +1830,9 @@
              repeat (12) @(negedge ring_clk);
              ring_lossy = 0;
              ring_sent_cycle.delete();
@@ -688,13 +688,13 @@
            end else begin
              repeat (4) @(negedge ring_clk);
            end
-@@ -1800,6 +1895,9 @@
+@@ -1876,6 +1971,9 @@
               window_checked[0], window_checked[1], window_checked[2], window_checked[3], window_probes,
               window_unchecked);
      $display("%0d cycles, %0d fields sent, %0d ring words", cycle, det_jobs_done, ring_sent);
 +    if (no_22_commands + no_22_answers > 0)
 +      $display("no-2:2 check: %0d commands and %0d DECISION answers in lockout windows", no_22_commands,
 +               no_22_answers);
-     if (errors == 0) $display("BENCH PASS");
-     else $display("BENCH FAIL (%0d errors)", errors);
-     $finish;
+     if (ahead_frames > 0)
+       $display("frames offered ahead: %0d, %0d of them before their command, first pixel at most %0d cycles after the rec_in_sof transfer",
+                ahead_frames, ahead_unqueued, ahead_latency_max);

@@ -35,6 +35,7 @@ OP_CORE_RELEASE = 22
 OP_WAIT_DET_AT = 23
 OP_RING_RESET_SWEEP = 24
 OP_FIELD_JOINED = 30
+OP_FRAME_AHEAD = 31
 
 # RING WORDS
 NODE = 9
@@ -995,6 +996,35 @@ def case_interlock():
         case.send(field(t), gap=40)
         t += 1
     case.quiet()
+    case.read_status_block()
+    return case
+
+
+def case_frameahead():
+    case = Case("frameahead", "rec_in_sof offered before its frame's command, once the deciding field is sent "
+                              "and right after the frame before")
+    cfg = small_config(hysteresis=1)
+    startup(case, cfg)
+    t = 0
+
+    def field(t):
+        return bars(t, 2 + film_source("32", 0, t), src_alt=2 + film_source("32", 2, t), alt_k0=20, alt_k1=24)
+
+    def fields(count):
+        nonlocal t
+        for _ in range(count):
+            case.send(field(t), gap=40)
+            t += 1
+
+    # After a reset, frames offered before the first command are dropped, so the first frames go
+    # the usual way.
+    fields(40)
+    case.quiet()
+    for mode in (1, 2):
+        case.op(OP_FRAME_AHEAD, mode, len(case.frames), case.jobs - case.decoder.steps)
+        fields(30)
+        case.quiet()
+    case.op(OP_FRAME_AHEAD, 0)
     case.read_status_block()
     return case
 

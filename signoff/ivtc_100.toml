@@ -103,6 +103,7 @@ files = ["tb/ivtc_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = [
     "+test=interlock",
+    "+test=frameahead",
 ]
 
 # POWER

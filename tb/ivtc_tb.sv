@@ -28,6 +28,7 @@ module ivtc_tb;
   localparam int OP_WAIT_DET_AT = 23;
   localparam int OP_RING_RESET_SWEEP = 24;
   localparam int OP_FIELD_JOINED = 30;
+  localparam int OP_FRAME_AHEAD = 31;
 
   localparam int MEMORY_WORDS = 1 << 18;
   localparam int WAIT_LIMIT = 1000000;     // core cycles for any one wait
@@ -242,6 +243,7 @@ module ivtc_tb;
   longint det_field_first = 0;
   longint det_field_count = 0;
   int det_abort = 0;             // a reset trial cuts the field being sent
+  int det_job_sent = -1;         // latest job whose transfers have all been taken
 
   // one transfer, called at a falling edge: returns at the falling edge after the accepting rising edge
   task automatic det_transfer(input logic [29:0] data, input logic sof, input logic eol, input logic top,
@@ -315,6 +317,7 @@ module ivtc_tb;
           end
         end
       end
+      det_job_sent = det_job_now;
       det_in_valid = 1'b0;
       det_in_sof = 1'b0;
       det_in_eol = 1'b0;
@@ -336,6 +339,22 @@ module ivtc_tb;
   longint rec_accept [$];        // acceptance cycles of the first word of each pixel pair
   int measure_latency = 0;
   int latency_max = 0;
+
+  // FRAMES OFFERED AHEAD OF THEIR COMMANDS
+  // Mode 1 offers a frame's rec_in_sof transfer once the detection DMA has sent the field whose step
+  // decides it, mode 2 right after the last transfer of the frame before. Every transfer then waits
+  // for rec_in_ready, and the frame's first pixel must leave within AHEAD_LATENCY cycles of its
+  // rec_in_sof transfer.
+  localparam int AHEAD_LATENCY = 8;
+  int frame_ahead = 0;
+  int ahead_entry = 0;           // next frame to offer ahead
+  int ahead_job_base = 0;        // detection job of step 0 of the epoch
+  int ahead_latency_max = 0;
+  int ahead_frames = 0;
+  int ahead_unqueued = 0;        // of those, offered before their command
+  logic rec_ahead_now = 1'b0;    // the frame being sent is offered ahead
+  int ahead_entries [$];         // frames whose rec_in_sof has been taken, first pixel not yet out
+  longint ahead_taken [$];       // core_clk edge of each of those transfers
 
   function automatic string hex_command(input logic [15:0] command);
     return $sformatf("%04h (n %0d top %0d cadence %0d video %0d)", command, command[11:0], command[12],
@@ -373,6 +392,19 @@ module ivtc_tb;
     end
   end
 
+  // A frame starts only once its mask is queued, and a mask is queued with its command, so the
+  // rec_in_sof transfer of a frame offered ahead may be taken no earlier than its command is offered.
+  task automatic rec_ahead_taken(input longint taken);
+    int entry, offered;
+    entry = ahead_entry - 1;
+    offered = cmds_in_epoch + (cmd_out_valid === 1'b1 ? 1 : 0);
+    if (offered <= entry - epoch_first)
+      fail($sformatf("frame %0d of epoch %0d: rec_in_sof taken while its command is not yet offered (%0d commands of the epoch offered)",
+                     entry - epoch_first, epoch, offered));
+    ahead_entries.push_back(entry);
+    ahead_taken.push_back(taken);
+  endtask
+
   task automatic rec_transfer(input logic [39:0] data, input logic sof, input logic eol, input logic first);
     if (stall != 0 && ($urandom % 100) < 15) begin
       rec_in_valid = 1'b0;
@@ -384,6 +416,7 @@ module ivtc_tb;
     rec_in_eol = eol;
     while (rec_in_ready !== 1'b1) @(negedge core_clk);
     if (first && measure_latency) rec_accept.push_back(cycle + 1);
+    if (sof && rec_ahead_now) rec_ahead_taken(cycle + 1);
     last_progress = cycle;
     @(negedge core_clk);
     rec_in_valid = 1'b0;
@@ -402,10 +435,26 @@ module ivtc_tb;
   initial begin : rec_dma
     forever begin
       int entry, command, current, height, width, top, cut_lines, cut_transfers, sent;
-      wait (frame_entry.size() > 0);
-      @(negedge core_clk);
-      entry = frame_entry.pop_front();
-      command = frame_command.pop_front();
+      logic ahead;
+      wait (frame_entry.size() > 0 || frame_ahead != 0);
+      ahead = frame_ahead != 0 && ahead_entry < frames_count
+              && int'(memory[frames_base + 8 * ahead_entry][31:16]) == epoch;
+      rec_ahead_now = ahead;
+      if (ahead) begin
+        entry = ahead_entry;
+        command = int'(memory[frames_base + 8 * entry][15:0]);
+        ahead_entry++;
+        if (frame_ahead == 1) begin
+          wait (det_job_sent >= ahead_job_base + int'(memory[frames_base + 8 * entry + 6]));
+          @(negedge core_clk);
+        end
+        if (cmds_in_epoch + (cmd_out_valid === 1'b1 ? 1 : 0) <= entry - epoch_first) ahead_unqueued++;
+      end else begin
+        wait (frame_entry.size() > 0);
+        @(negedge core_clk);
+        entry = frame_entry.pop_front();
+        command = frame_command.pop_front();
+      end
       cut_lines = -1;
       cut_transfers = 0;
       if (entry >= 0) begin
@@ -458,6 +507,15 @@ module ivtc_tb;
           rec_transfer({$urandom, $urandom}, 1'b0, 1'($urandom), 1'b0);
         end
       end
+      if (ahead) begin
+        int commanded;
+        wait (frame_entry.size() > 0);
+        commanded = frame_entry.pop_front();
+        void'(frame_command.pop_front());
+        if (commanded != entry)
+          fail($sformatf("frame offered ahead: sent table entry %0d, the next command is entry %0d", entry,
+                         commanded));
+      end
       rec_outstanding--;
     end
   end
@@ -505,6 +563,16 @@ module ivtc_tb;
         if (out_line == 0 && out_pixel == 0) begin
           enc_frame_first = cycle + 1;
           enc_frame_pixels = 0;
+          if (ahead_entries.size() > 0 && ahead_entries[0] == entry) begin
+            longint latency;
+            void'(ahead_entries.pop_front());
+            latency = cycle + 1 - ahead_taken.pop_front();
+            ahead_frames++;
+            if (latency > ahead_latency_max) ahead_latency_max = int'(latency);
+            if (latency > AHEAD_LATENCY)
+              fail($sformatf("frame %0d of epoch %0d: first pixel left %0d cycles after its rec_in_sof transfer, over %0d",
+                             entry - epoch_first, epoch, latency, AHEAD_LATENCY));
+          end
         end
         if (entry >= 0) begin
           if (enc_out_sof !== (out_line == 0 && out_pixel == 0))
@@ -1716,6 +1784,14 @@ module ivtc_tb;
         OP_SWEEP: sweep_trial(argument & 12'h7FF, (argument >> 11) & 12'h3FF, int'(w1[31:16]), int'(w2),
                               int'(w3[15:0]), int'(w3[31:16]));
         OP_RING_RESET_SWEEP: ring_reset_sweep(argument & 8'hFF, int'(w1), argument >> 8, w2, w3);
+        // the first frame is set when the mode is turned on, and a change of mode takes the next
+        OP_FRAME_AHEAD: begin
+          if (frame_ahead == 0) begin
+            ahead_entry = int'(w1);
+            ahead_job_base = int'(w2);
+          end
+          frame_ahead = argument;
+        end
         OP_FOLLOW_CMDS: follow_commands(argument);
         OP_FOLLOW_LOAD: follow_load();
         OP_FIGURES: begin
@@ -1798,6 +1874,9 @@ module ivtc_tb;
              window_checked[0], window_checked[1], window_checked[2], window_checked[3], window_probes,
              window_unchecked);
     $display("%0d cycles, %0d fields sent, %0d ring words", cycle, det_jobs_done, ring_sent);
+    if (ahead_frames > 0)
+      $display("frames offered ahead: %0d, %0d of them before their command, first pixel at most %0d cycles after the rec_in_sof transfer",
+               ahead_frames, ahead_unqueued, ahead_latency_max);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
