@@ -27,8 +27,8 @@
 +OP_NO_22 = 25
  OP_FIELD_JOINED = 30
  OP_FRAME_AHEAD = 31
- 
-@@ -43,16 +44,17 @@
+ OP_RESTART_SWEEP = 32
+@@ -44,16 +45,17 @@
  REG_CONTROL = 0x01
  REG_FIELD_HEIGHT = 0x03
  REG_BAND_HEIGHT = 0x04
@@ -48,7 +48,7 @@
  
  
  def ring_word(write, address, data, node=NODE, response=0, error=0):
-@@ -94,6 +96,8 @@
+@@ -95,6 +97,8 @@
          self.last_both = 0
          self.last_film_enable = 1
          self.checking = True
@@ -57,7 +57,7 @@
          self.cuts = {}            # frame number in the epoch -> (lines, transfers) before an early rec_in_sof
          self.decisions = []       # (epoch, DECISION, global decision unknown) after every step
  
-@@ -106,11 +110,13 @@
+@@ -107,11 +111,13 @@
          return len(self.fields) - 1
  
      # RING
@@ -73,7 +73,7 @@
  
      def ring_answer(self, write, address, data, node=NODE):
          if node != NODE:
-@@ -119,7 +125,7 @@
+@@ -120,7 +126,7 @@
              if address in REG_MASK:
                  value = data & REG_MASK[address]
                  if address == REG_CONTROL:
@@ -82,7 +82,7 @@
                  else:
                      self.ring[address] = value
                  return ring_word(1, address, data, response=1)
-@@ -146,6 +152,30 @@
+@@ -147,6 +153,30 @@
              return self.core.band_height
          return None
  
@@ -113,7 +113,7 @@
      def read(self, address, mask=M32):
          self.ring_access(0, address, mask=mask)
  
-@@ -166,7 +196,7 @@
+@@ -167,7 +197,7 @@
          for address, value in cfg.registers().items():
              if self.ring[address] != value:
                  self.write(address, value)
@@ -122,7 +122,7 @@
          self.op(OP_POLL_PENDING)
          self.core = Config.from_registers(self.ring)
          self.read(REG_ACTIVE_FIELD_HEIGHT)
-@@ -187,11 +217,12 @@
+@@ -188,11 +218,12 @@
              self.add_field(field)
          self.epoch_base = len(self.fields)
  
@@ -137,7 +137,7 @@
          index = self.add_field(field)
          lines = self.core.fh() if lines is None else lines
          samples = self.core.ll() if samples is None else samples
-@@ -204,7 +235,8 @@
+@@ -205,7 +236,8 @@
                             lines, samples, stop)
          if stop is not None:
              self.early = 1
@@ -147,7 +147,7 @@
          self.last_both = self.decoder.both_flags
          self.last_film_enable = self.core.film_enable
          if self.decoder.steps > 32:
-@@ -249,6 +281,9 @@
+@@ -250,6 +282,9 @@
          self.op(OP_FOLLOW_LOAD)
  
      def new_epoch(self):
@@ -157,7 +157,7 @@
          self.epoch += 1
          self.epoch_commands = 0
          self.decoder.reset()
-@@ -259,8 +294,14 @@
+@@ -260,8 +295,14 @@
          self.epoch_base = len(self.fields)
          self.op(OP_CHECK, 1 if self.checking else 0, self.epoch_base)
  
@@ -174,7 +174,7 @@
          self.ring = Config().registers()
  
      # OUTPUT
-@@ -479,7 +520,7 @@
+@@ -480,7 +521,7 @@
          extra = dict(src_alt=100 + 7 * t, alt_k0=0, alt_k1=1)
          # stripes over region (9, 5) set its (n-1, n) flag in some fields
          if i % 3 == 0 and 6 <= i < 24:
@@ -183,7 +183,7 @@
          case.send(bars(t, 3 + film_source("32", 0, t), **extra), gap=40)
          t += 1
      case.quiet()
-@@ -901,6 +942,165 @@
+@@ -902,6 +943,165 @@
      case.read_status_block()
      return case
  
@@ -499,8 +499,8 @@
 +  localparam int OP_NO_22 = 25;
    localparam int OP_FIELD_JOINED = 30;
    localparam int OP_FRAME_AHEAD = 31;
- 
-@@ -263,6 +264,19 @@
+   localparam int OP_RESTART_SWEEP = 32;
+@@ -264,6 +265,19 @@
      @(negedge core_clk);
    endtask
  
@@ -520,7 +520,7 @@
    initial begin : det_dma
      forever begin
        int op;
-@@ -340,6 +354,17 @@
+@@ -341,6 +355,17 @@
    longint rec_accept [$];        // acceptance cycles of the first word of each pixel pair
    int measure_latency = 0;
    int latency_max = 0;
@@ -538,7 +538,7 @@
  
    // FRAMES OFFERED AHEAD OF THEIR COMMANDS
    // Mode 1 offers a frame's rec_in_sof transfer once the detection DMA has sent the field whose step
-@@ -381,6 +406,11 @@
+@@ -382,6 +407,11 @@
                           memory[frames_base + 8 * entry + 5][15:0], memory[frames_base + 8 * entry + 4]));
          end
        end
@@ -550,7 +550,7 @@
        delay = sofs_in_epoch - (int'(cmd_out_data[11:0]) + 1);
        if (delay > decision_delay_max) decision_delay_max = delay;
        if (delay < decision_delay_min) decision_delay_min = delay;
-@@ -627,6 +657,7 @@
+@@ -628,6 +658,7 @@
    logic [31:0] ring_send [$];
    logic [31:0] ring_expect [$];
    logic [31:0] ring_mask [$];
@@ -558,7 +558,7 @@
    logic [31:0] ring_answers [$];
    longint ring_sent_cycle [$];
    int ring_sent = 0;
-@@ -657,6 +688,20 @@
+@@ -658,6 +689,20 @@
      end else if (ring_rst_n && ring_out_valid === 1'b1) begin
        ring_answers.push_back(ring_out_data);
        last_progress = cycle;
@@ -579,7 +579,7 @@
        if (ring_sent_cycle.size() > 0) begin
          longint sent;
          sent = ring_sent_cycle.pop_front();
-@@ -677,6 +722,7 @@
+@@ -678,6 +723,7 @@
          logic [31:0] expected, mask;
          expected = ring_expect.pop_front();
          mask = ring_mask.pop_front();
@@ -587,7 +587,7 @@
          if ((ring_out_data & mask) !== (expected & mask))
            fail($sformatf("ring word %0d: expected %08h (mask %08h), seen %08h", ring_seen, expected, mask,
                           ring_out_data));
-@@ -685,10 +731,12 @@
+@@ -686,10 +732,12 @@
      end
    end
  
@@ -601,7 +601,7 @@
    endtask
  
    task automatic ring_sync();
-@@ -697,11 +745,20 @@
+@@ -698,11 +746,20 @@
      while (ring_expect.size() > 0 || ring_send.size() > 0) begin
        @(negedge ring_clk);
        limit++;
@@ -622,7 +622,7 @@
        end
      end
    endtask
-@@ -1702,7 +1759,7 @@
+@@ -1799,7 +1856,7 @@
        case (op)
          OP_END: break;
          OP_RING: begin
@@ -631,7 +631,7 @@
            if (argument[0]) ring_sync();
          end
          OP_RING_SYNC: ring_sync();
-@@ -1722,9 +1779,44 @@
+@@ -1819,9 +1876,44 @@
              end_core_reset(argument & 1);
            end
          end
@@ -678,7 +678,7 @@
            ring_reset_time = $realtime;
            ring_rst_n = 1'b0;
            #(real'(w1) / 1000.0);
-@@ -1738,6 +1830,9 @@
+@@ -1835,6 +1927,9 @@
              repeat (12) @(negedge ring_clk);
              ring_lossy = 0;
              ring_sent_cycle.delete();
@@ -688,7 +688,7 @@
            end else begin
              repeat (4) @(negedge ring_clk);
            end
-@@ -1876,6 +1971,9 @@
+@@ -1974,6 +2069,9 @@
               window_checked[0], window_checked[1], window_checked[2], window_checked[3], window_probes,
               window_unchecked);
      $display("%0d cycles, %0d fields sent, %0d ring words", cycle, det_jobs_done, ring_sent);

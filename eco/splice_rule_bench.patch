@@ -24,7 +24,7 @@
              for s in range(STATES):
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -479,7 +479,7 @@
+@@ -480,7 +480,7 @@
          extra = dict(src_alt=100 + 7 * t, alt_k0=0, alt_k1=1)
          # stripes over region (9, 5) set its (n-1, n) flag in some fields
          if i % 3 == 0 and 6 <= i < 24:
@@ -33,7 +33,7 @@
          case.send(bars(t, 3 + film_source("32", 0, t), **extra), gap=40)
          t += 1
      case.quiet()
-@@ -869,6 +869,39 @@
+@@ -870,6 +870,39 @@
      return case
  
  
@@ -75,7 +75,7 @@
      case.op(OP_POLL_PENDING)
 --- a/tb/ivtc_tb.sv
 +++ b/tb/ivtc_tb.sv
-@@ -105,6 +105,7 @@
+@@ -106,6 +106,7 @@
    // CASE DATA
    logic [31:0] memory [0:MEMORY_WORDS-1];
    string test_name = "workload";
@@ -83,7 +83,7 @@
    int ops_base, ops_count, fields_base, fields_count, frames_base, frames_count, hash_base;
    int errors = 0;
    longint cycle = 0;
-@@ -1825,8 +1826,9 @@
+@@ -1923,8 +1924,9 @@
      if ($value$plusargs("test=%s", test_name)) begin end
      if ($value$plusargs("stall=%d", stall)) begin end
      if ($value$plusargs("seed=%d", seed)) begin end

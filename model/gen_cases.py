@@ -36,6 +36,7 @@ OP_WAIT_DET_AT = 23
 OP_RING_RESET_SWEEP = 24
 OP_FIELD_JOINED = 30
 OP_FRAME_AHEAD = 31
+OP_RESTART_SWEEP = 32
 
 # RING WORDS
 NODE = 9
@@ -1025,6 +1026,32 @@ def case_frameahead():
         fields(30)
         case.quiet()
     case.op(OP_FRAME_AHEAD, 0)
+    case.read_status_block()
+    return case
+
+
+def case_restart():
+    case = Case("restart", "ring reset swept across the restart transfer's request after a core reset alone")
+    cfg = small_config(hysteresis=1)
+    startup(case, cfg)
+
+    # Trials in 1 ns steps from 30 ns before the request's edge to 57 ns after it, then in 5 ns
+    # steps to 250 ns, past the acknowledge's return. The trial set is the bitwise complement of the
+    # defaults, so a mix of two sets shows in every bit.
+    trial_set = (~540 & 0x7FF) | ((~68 & 0x3FF) << 16)
+    trials = 0
+    for count, start_ps, step_ps in ((88, -30000, 1000), (39, 60000, 5000)):
+        case.op(OP_RESTART_SWEEP, count | (step_ps << 8), start_ps, trial_set)
+        trials += count
+    case.epoch += trials - 1
+    case.ring = Config().registers()
+    case.new_epoch()
+
+    # detection and reconstruction with a whole set after the last trial
+    case.configure(cfg)
+    for t in range(40):
+        case.send(bars(t, 2 + film_source("32", 0, t)), gap=40)
+    case.quiet()
     case.read_status_block()
     return case
 

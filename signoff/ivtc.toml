@@ -101,6 +101,7 @@ timescale = "1ns/1ps"
 plusargs = [
     "+test=interlock",
     "+test=frameahead",
+    "+test=restart",
 ]
 
 # POWER

@@ -134,6 +134,7 @@ timescale = "1ns/1ps"
 plusargs = [
     "+test=interlock +cases=build/eco/respin/tests/cases",
     "+test=frameahead +cases=build/eco/respin/tests/cases",
+    "+test=restart +cases=build/eco/respin/tests/cases",
 ]
 
 # POWER

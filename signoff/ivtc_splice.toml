@@ -128,6 +128,7 @@ timescale = "1ns/1ps"
 plusargs = [
     "+test=interlock +cases=build/eco/splice/tests/cases",
     "+test=frameahead +cases=build/eco/splice/tests/cases",
+    "+test=restart +cases=build/eco/splice/tests/cases",
 ]
 
 # POWER

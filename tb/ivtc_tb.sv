@@ -29,6 +29,7 @@ module ivtc_tb;
   localparam int OP_RING_RESET_SWEEP = 24;
   localparam int OP_FIELD_JOINED = 30;
   localparam int OP_FRAME_AHEAD = 31;
+  localparam int OP_RESTART_SWEEP = 32;
 
   localparam int MEMORY_WORDS = 1 << 18;
   localparam int WAIT_LIMIT = 1000000;     // core cycles for any one wait
@@ -918,6 +919,82 @@ module ivtc_tb;
       fail("ring reset sweep: the offsets do not straddle the load");
   endtask
 
+  // RING RESET ACROSS THE RESTART TRANSFER
+  // Each trial loads the trial set with no field in progress, resets the core alone from 15 ns after
+  // a ring_clk edge to 10 ns after the 4th edge, and asserts ring_rst_n at an offset from the 4th
+  // ring_clk edge after the release, where the restart transfer's request rises, for four ring_clk
+  // cycles. No ring word is sent until det_in_ready has risen, which must happen within RESTART_WAIT
+  // ring_clk edges of the ring reset's release. The active registers must then show one whole set,
+  // the trial set if the restart transfer loaded before the ring reset, or the defaults if it
+  // started again after it.
+  localparam int RESTART_WAIT = 200;
+
+  task automatic restart_sweep(input int trials, input int start_ps, input int step_ps, input logic [31:0] set);
+    logic [31:0] height, band, status;
+    int kept, again, stalled, edges;
+    real offset;
+    kept = 0;
+    again = 0;
+    stalled = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      offset = real'(start_ps + trial * step_ps) / 1000.0;
+
+      // load the trial set
+      ring_write_taken(8'h03, int'(set[15:0]));
+      ring_write_taken(8'h04, int'(set[31:16]));
+      ring_write_taken(8'h01, 3);
+      ring_sync();
+      poll_pending();
+
+      // core reset alone, then the ring reset at the offset from the request's edge
+      @(posedge ring_clk);
+      #15.0;
+      begin_core_reset();
+      repeat (4) @(posedge ring_clk);
+      #10.0;
+      end_core_reset(0);
+      repeat (3) @(posedge ring_clk);
+      #(50.0 + offset);
+      ring_reset_time = $realtime;
+      ring_rst_n = 1'b0;
+      #200.0;
+      ring_rst_n = 1'b1;
+
+      edges = 0;
+      while (det_in_ready !== 1'b1 && edges < RESTART_WAIT) begin
+        @(posedge ring_clk);
+        edges++;
+      end
+      if (det_in_ready !== 1'b1) begin
+        stalled++;
+        ring_read(8'h10, status);
+        fail($sformatf("restart sweep %.1f ns: det_in_ready still low %0d ring_clk edges after the ring reset, STATUS %04h",
+                       offset, RESTART_WAIT, status[15:0]));
+        continue;
+      end
+
+      // The active registers are read once the status transfer has run since the ring reset and
+      // since the load, which takes up to 14 ring_clk edges.
+      repeat (16) @(posedge ring_clk);
+      ring_read(8'h13, height);
+      ring_read(8'h14, band);
+      ring_read(8'h10, status);
+      if ({band[15:0], height[15:0]} === set) begin
+        kept++;
+      end else if (height[15:0] == 16'd540 && band[15:0] == 16'd68) begin
+        again++;
+      end else begin
+        fail($sformatf("restart sweep %.1f ns: shadows %0d/%0d, neither the trial set %0d/%0d nor the defaults",
+                       offset, height[15:0], band[15:0], set[15:0], set[31:16]));
+      end
+      if (status[1:0] != 2'b00)
+        fail($sformatf("restart sweep %.1f ns: STATUS %04h with det_in_ready high", offset, status[15:0]));
+    end
+    $display("restart sweep: %0d trials from %.1f to %.1f ns, %0d loaded the trial set, %0d the defaults, %0d stalled",
+             trials, real'(start_ps) / 1000.0, real'(start_ps + (trials - 1) * step_ps) / 1000.0, kept, again,
+             stalled);
+  endtask
+
   // STATUS REFRESH WINDOW
   // The core edge of a status change is not visible, so every status read is judged against port
   // events that bound it: a step changes nothing before its field's det_in_sof, a decision is made
@@ -939,6 +1016,9 @@ module ivtc_tb;
   longint window_ring_release = -100;   // the same for the last ring reset
   longint window_restart_edge = NEVER;  // edge at which the ring starts the restart transfer
   logic   window_restart_waiting = 1'b0; // the core left reset while the ring was in reset
+  longint window_again_until = -1;      // a ring reset up to this edge may start the restart transfer again
+  logic   window_again = 1'b0;          // one did
+  longint window_again_edge = NEVER;    // edge at which that transfer starts
   logic   window_carried = 1'b0;        // a transfer may have been pending at the core reset
   logic [20:0] window_carried_set;
 
@@ -1026,10 +1106,15 @@ module ivtc_tb;
     window_fall = ring_cycle;
     window_release = NEVER;
     window_restart_edge = NEVER;
+    window_again_until = -1;
     window_new_epoch();
   end
 
+  // The ring keeps the restart transfer due until the core acknowledges it, so a ring reset from the
+  // core's release until that acknowledge has returned starts it again with the registers' defaults.
   always @(negedge ring_rst_n) begin
+    window_again = core_rst_n && ring_cycle <= window_again_until;
+    if (ring_cycle > window_restart_edge) window_restart_started();
     window_fall = ring_cycle;
     window_release = NEVER;
     window_field_height = 11'd540;
@@ -1040,6 +1125,7 @@ module ivtc_tb;
 
   // the ring side leaves reset at the second ring edge after the later of the two resets rises
   always @(posedge core_rst_n) begin
+    window_again_until = NEVER;
     window_restart_waiting = !ring_rst_n;
     if (ring_rst_n) begin
       window_release = ring_cycle + 2;
@@ -1052,6 +1138,8 @@ module ivtc_tb;
     if (core_rst_n) window_release = ring_cycle + 2;
     if (core_rst_n && window_restart_waiting) window_restart_edge = ring_cycle + 3;
     window_restart_waiting = 1'b0;
+    if (core_rst_n && window_again) window_again_edge = ring_cycle + 3;
+    window_again = 1'b0;
   end
 
   // CORE-SIDE EVENTS
@@ -1077,6 +1165,7 @@ module ivtc_tb;
     if (core_rst_n && det_in_ready === 1'b1 && !window_ready_seen) begin
       window_ready_seen = 1'b1;
       window_supersede(1, window_base(ring_edges_at_core_edge) + WINDOW_LAST);
+      window_again_until = window_base(ring_edges_at_core_edge) + WINDOW_LAST;
       if (following_load) begin
         status_probe(8'h13, ring_edges_at_core_edge + WINDOW_LAST);
         status_probe(8'h14, ring_edges_at_core_edge + WINDOW_LAST + 1);
@@ -1096,13 +1185,21 @@ module ivtc_tb;
 
   always @(negedge ring_clk) begin
     if (ring_rst_n && ring_out_valid === 1'b1) window_answer(ring_out_data, ring_cycle - 1);
-    if (ring_cycle > window_restart_edge) begin
-      if (window_carried) window_add_set(window_carried_set, window_release + WINDOW_FIRST, -1);
-      window_add_set({window_band_height, window_field_height}, window_release + WINDOW_FIRST,
-                     window_carried ? -1 : window_restart_edge);
-      window_restart_edge = NEVER;
+    if (ring_cycle > window_restart_edge) window_restart_started();
+    if (ring_cycle > window_again_edge) begin
+      window_add_set({window_band_height, window_field_height}, window_release + WINDOW_FIRST, -1);
+      window_again_edge = NEVER;
     end
   end
+
+  // The held word of the restart transfer has taken the registers, also where a ring reset
+  // follows before the next falling edge.
+  task automatic window_restart_started();
+    if (window_carried) window_add_set(window_carried_set, window_release + WINDOW_FIRST, -1);
+    window_add_set({window_band_height, window_field_height}, window_release + WINDOW_FIRST,
+                   window_carried ? -1 : window_restart_edge);
+    window_restart_edge = NEVER;
+  endtask
 
   task automatic window_answer(input logic [31:0] word, input longint entry);
     logic [7:0] address;
@@ -1784,6 +1881,7 @@ module ivtc_tb;
         OP_SWEEP: sweep_trial(argument & 12'h7FF, (argument >> 11) & 12'h3FF, int'(w1[31:16]), int'(w2),
                               int'(w3[15:0]), int'(w3[31:16]));
         OP_RING_RESET_SWEEP: ring_reset_sweep(argument & 8'hFF, int'(w1), argument >> 8, w2, w3);
+        OP_RESTART_SWEEP: restart_sweep(argument & 8'hFF, int'(w1), argument >> 8, w2);
         // the first frame is set when the mode is turned on, and a change of mode takes the next
         OP_FRAME_AHEAD: begin
           if (frame_ahead == 0) begin
