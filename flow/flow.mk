@@ -4,8 +4,8 @@
 FLOW_WORK ?= $(abspath $(GRADE_BUILD)/flow)
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/ivtc/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/sky130hd/ivtc/base
-# The layout that a revision signs off and its checks read: the wide-wire stage on the flow's
-# finish (WIDE WIRES ON THE ROUTED LAYOUT, below)
+# The layout that a revision signs off and its checks read: the wire stage on the flow's finish
+# (SLOW NETS ON THE ROUTED LAYOUT, below)
 FINAL_STAGE = wire-eco
 FINAL_RESULTS = $(FLOW_WORK)/results/sky130hd/ivtc/wires
 FINAL_REPORTS = $(FLOW_WORK)/reports/sky130hd/ivtc/wires
@@ -177,11 +177,10 @@ clock-structure: $(FINAL_STAGE)
 	CLOCK_DB=$(FINAL_RESULTS)/6_final.odb $(LAYOUT) -exit flow/clock_structure.tcl | grep "^CLOCK\|^CELLS\|^LEVELS" \
 	  | tee $(FINAL_REPORTS)/clock_structure.txt
 
-# WIDE WIRES ON THE ROUTED LAYOUT
+# SLOW NETS ON THE ROUTED LAYOUT
 # A stage after the flow's finish in every revision (flow/wire_eco.tcl): nets whose slew at a load
-# reads over WIRE_ECO_SLEW with the kit's worst-case extraction are routed again alone at double
-# width and spacing, then the final report and the GDS merge run on the result as the flow variant
-# 'wires'. That extraction read 0.945 ns where sign-off read 1.109 ns on the base's first route,
+# reads over WIRE_ECO_SLEW with the kit's worst-case extraction are routed again alone, then the
+# final report and the GDS merge run on the result as the flow variant 'wires'. That extraction read 0.945 ns where sign-off read 1.109 ns on the base's first route,
 # so the threshold stands 30 % under the SDC's 1.0 ns limit.
 WIRE_ECO_SLEW = 0.7
 WIRE_ECO_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre

@@ -956,11 +956,13 @@ proc eco_reroute {report_dir} {
   }
 }
 
-# WIDE WIRES
-# Nets whose slew at a load reads over WIRE_ECO_SLEW with the kit's worst-case extraction are
-# routed again alone at double width and spacing. The router can send a net round a congested
-# channel where no repair sees its wire, and a spare's 1x output can have a long hop. No cell
-# changes. Writes one line for each net to the report file.
+# SLOW NETS ROUTED AGAIN
+# Nets whose slew at a load reads over WIRE_ECO_SLEW with the kit's worst-case extraction lose
+# their wires and are routed again alone. The router can send a net that joins a congested
+# channel late round the channel, where no repair sees its wire; routed alone on the finished
+# layout it takes the straight way. Double width and spacing did worse: the wider wire's load
+# slowed a 1x driver, and a net that needed three tracks kept its detour. No cell changes.
+# Writes one line for each net to the report file.
 proc eco_wire_extract {name} {
   extract_parasitics -ext_model_file $::env(WIRE_ECO_RULES)
   write_spef $::env(REPORTS_DIR)/$name.spef
@@ -981,7 +983,7 @@ proc eco_load_slew {net} {
   return $worst
 }
 
-proc eco_wide_wires {report_file} {
+proc eco_reroute_slow {report_file} {
   foreach liberty $::env(SLOW_LIB_FILES) {
     read_liberty $liberty
   }
@@ -1004,15 +1006,10 @@ proc eco_wide_wires {report_file} {
   utl::info FLW 915 "[llength $selected] nets over $::env(WIRE_ECO_SLEW) ns at a load"
 
   if {$selected != {}} {
-    if {[[ord::get_db_block] findNonDefaultRule wide_wire] == "NULL"} {
-      create_ndr -name wide_wire -width "met1:met4 *2" -spacing "met1:met4 *2"
-    }
     set ::eco_touched [dict create]
     global_route -start_incremental
     foreach entry $selected {
-      set net [lindex $entry 0]
-      assign_ndr -ndr wide_wire -net [$net getName]
-      eco_touch $net
+      eco_touch [lindex $entry 0]
     }
     eco_reroute $::env(REPORTS_DIR)
   }
