@@ -641,8 +641,8 @@ Release 1.7 adds a 100 MHz grade of the base (specification, section 100 MHz gra
    * - R9.5
      - The slew stage's 10 % window may miss its own case if its extraction reads like the flow's (0.86 ns for sign-off's 1.058 ns), it could take clock nets or hold the memory pins to their 0.04 ns limit, and nothing re-checks hold, antennas, DRC, LVS and equivalence after it.
      - moderate
-     - The stage extracts with the kit's worst-case rules, which read 0.984 ns on that pin, within the window. Timing repair leaves clock nets alone, and the memories' run-time views carry the SDC's 1.0 ns limit. The stage added 2 buffers and resized 3 cells, lists them in its report, and the whole sign-off runs on its result.
-     - run h4 (every check, on the stage's layout); the stage's report
+     - The stage extracts with the kit's worst-case rules, which read 0.984 ns on that pin, within the window. Timing repair leaves clock nets alone, and the memories' run-time views carry the SDC's 1.0 ns limit. The stage added 2 buffers and resized 3 cells, lists them in its report, and the whole sign-off runs on its result. From release 1.8 every revision runs the wire stage in its place, which changes no cell and reroutes only the nets over 0.7 ns by the same extraction.
+     - run h4 (every check, on the stage's layout); the stage's report; run record r19
    * - R9.6
      - At 10.0 ns the memories' read data, launched on the falling edge, gets 5.0 ns, the high phase shrinks to 5.0 ns, and the views are typical only.
      - moderate

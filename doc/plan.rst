@@ -284,6 +284,8 @@ S's channels and V's west channel are soft blockages, so global placement leaves
 
 The floorplan is frozen when the shelf and S's back channel run under 85 % of their tracks at the global route of the placement, with a 0.2 adjustment on every layer and the tracks counted as in releases 1.3 to 1.5, and every other mouth over 100 % is explained by what crosses it. The detailed route then must end with no violation, and sign-off's electrical check must pass.
 
+The router can still send a net that joins S's pin channel late, after the channel's mouth has filled, round R4 and the die's edge: with the RTL of release 1.8 a net of 355 um between its pins ran 2,080 um and reached 1.109 ns at sign-off. After the flow's finish, every revision therefore extracts its routed wires with the kit's worst-case rules and routes again alone each signal net whose slew at a load reads over 0.7 ns, which then takes the straight way. That extraction read the net above 15 % under sign-off, hence the threshold 30 % under the 1.0 ns limit. No cell changes, and the respin is cut on the result (run record r19).
+
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
@@ -309,7 +311,7 @@ S stands against the east core edge. With the 30 um strip east of it of release 
 
 **Power grid.** met1 rails on every row and met4 straps at a 27.14 um pitch; met5 stays empty for the chip's grid. The memories' supply rings join the straps by 36 stubs. The rows in S's channels carry the rails that join the straps of the row gaps over S. A strap cut back at both memory edges of a channel to under 4 um keeps no via and is removed whole.
 
-**Taps and spares.** Taps every 14 um on every row, 9,765 in all. Spare groups of a tie, NAND2, NOR2, INV, MUX2, XOR2 and two scan flops take 3.6 % of the logic area, 118 groups, 3 of them on ring_clk; 82 groups cover every logic cell within 135 um, channels included, and the rest go to the decoder, where the late changes land.
+**Taps and spares.** Taps every 14 um on every row, 9,765 in all. Spare groups of a tie, NAND2, NOR2, INV, MUX2, XOR2 and two scan flops take 4.0 % of the logic area, 131 groups, 3 of them on ring_clk; 81 groups cover every logic cell within 135 um, channels included, and the rest go to the decoder and the ring node, where the late changes land.
 
 **Clock.** core_clk enters in the middle of the D0|D1 gap, at x 998.9 um on the south edge. Two clkbuf_16 roots beside the pin feed trunks up that gap to the spine, the band's middle line at y 674.6 um, where four spine drivers feed the column drivers, split at 0.4 ns of estimated stage (section Clock tree).
 
@@ -491,7 +493,7 @@ A group holds in a cycle when none of its registers changes. Each saving is the 
 Spare cells and scan
 --------------------
 
-Spare groups of NAND2, NOR2, INV, MUX2, XOR2 and two scan flops, inputs tied, total 3.6 % of the logic area, on a grid over every standard-cell area so that each logic cell and each connected memory pin is within 150 um of a group, and denser over the decoder, where both late changes land. In this floorplan the decoder spreads over the band and the row gaps, and the reach alone takes 93 groups. At 3 % and 3.3 % the respin's spares stood so far apart that 1x cells drove its wires with edges over 1 ns at ss, so the share is 3.6 %, which leaves 38 groups for the decoder. Groups inside the ring node's area have ring_clk flops. They are placed after global placement and before scan stitching, so their flops are in the chains and on clock-tree leaves.
+Spare groups of NAND2, NOR2, INV, MUX2, XOR2 and two scan flops, inputs tied, total 4.0 % of the logic area, on a grid over every standard-cell area so that each logic cell and each connected memory pin is within 150 um of a group, and denser over the decoder and the ring node, where both late changes land. In this floorplan the decoder spreads over the band and the row gaps, and the reach alone takes 81 groups. At 3 % and 3.3 % the respin's spares stood so far apart that 1x cells drove its wires with edges over 1 ns at ss. At 3.6 % with the decoder alone on the finer grid, the lockout's registers and read back used up the one group at the ring node, and the read back's select reached its mux through a MUX2 200 um away (1.40 ns, run e12). The share is therefore 4.0 %, which leaves 50 groups for the decoder and the ring node, and measures 3.96 % at placement and 3.38 % of the final logic area. Groups inside the ring node's area have ring_clk flops. They are placed after global placement and before scan stitching, so their flops are in the chains and on clock-tree leaves.
 
 There are nine scan chains: chains 0 to 7 on core_clk and chain 8 on ring_clk, so shift needs no lockup latches. Chains are stitched by location, and none ends on a synchronizer's first stage.
 
@@ -511,7 +513,7 @@ When both band flags of a band trellis are set for a step, that trellis's edit b
 
 The halving rounds down, so a PENALTY of 1 becomes 0. The flags are the band flags of the field being stepped, the same two bits that the DECISION register counts. The global trellis carries no band flags, so its penalty is never halved. The halved penalty is at most the full one, so the metric range of the add-compare-select (126) and the modulo comparison are unchanged.
 
-The change sits in the launch stage of the decoder pipeline, which forms ``best + PENALTY`` into the edit register. The base selects the launched trellis's two band flags a cycle ahead, by the next trellis index, into a register of that stage (``launch_flags``), so the halving select starts from flops at the start of the cycle. In the respin the penalty still reaches the edit adder through a MUX2 whose select comes through spare cells, about 2.9 ns after the clock at ss (review case R5.16), so the base's slack on that stage must carry it. On the base of release 1.6 the respin meets setup at ss with +2.001 ns over the whole block, on a path of the best-state search through the lockout's tie gate, and the spliced paths have more (review case R5.17, run e10). The flop of the requirement's estimate is that register, and it is part of the base. It holds zero for the global trellis, whose flags are zero, and it loads ``read_flags``, so synthesis keeps it. The base places it beside the edit register after global placement, since in the base it only feeds ``read_flags`` and would otherwise stand by its own input logic, 640 um from the adder in this floorplan. A first trial that took the flags from the combinational select in the same cycle missed setup by 1.76 ns at ss (review case R3.1).
+The change sits in the launch stage of the decoder pipeline, which forms ``best + PENALTY`` into the edit register. The base selects the launched trellis's two band flags a cycle ahead, by the next trellis index, into a register of that stage (``launch_flags``), so the halving select starts from flops at the start of the cycle. In the respin the penalty still reaches the edit adder through a MUX2 whose select comes through spare cells, about 2.9 ns after the clock at ss (review case R5.16), so the base's slack on that stage must carry it. In release 1.8 the respin meets setup at ss with +1.885 ns over the whole block (review case R5.17, run e12). The flop of the requirement's estimate is that register, and it is part of the base. It holds zero for the global trellis, whose flags are zero, and it loads ``read_flags``, so synthesis keeps it. The base places it beside the edit register after global placement, since in the base it only feeds ``read_flags`` and would otherwise stand by its own input logic, 640 um from the adder in this floorplan. A first trial that took the flags from the combinational select in the same cycle missed setup by 1.76 ns at ss (review case R3.1).
 
 2:2 lockout
 ~~~~~~~~~~~
@@ -548,38 +550,38 @@ The layout stages take, for each new cell, the free spare of its kind nearest th
 =======  ======================================================  =============================================
 Change   Cells                                                   Use
 =======  ======================================================  =============================================
-Splice   6 MUX2, 3 NAND2, 6 INV                                  penalty bits 0 to 5 at the edit adder, both
-                                                                 flags, select and its fanout, a pair of
-                                                                 inverters for bit 4
-Lockout  4 scan flops, 9 MUX2, 5 NOR2, 9 NAND2, 7 INV            register, held word, shadow, field set, quad
-                                                                 and edit gates, tie bar, read back, repeaters
-                                                                 and a MUX2 as a buffer
+Splice   6 MUX2, 9 NAND2, 9 INV                                  penalty bits 0 to 5 at the edit adder, both
+                                                                 flags, select and its fanout, chains of
+                                                                 inverters for bits 0, 2, 3 and 5
+Lockout  4 scan flops, 9 MUX2, 4 NOR2, 11 NAND2, 15 INV          register, held word, shadow, field set, quad
+                                                                 and edit gates, tie bar, read back and
+                                                                 chains of inverters
 =======  ======================================================  =============================================
 
 ==================  =====================  =================================  =========================
 Flop                Holds                  Clock leaf                         Scan chain, position
 ==================  =====================  =================================  =========================
-spare_g045_flop0    LOCKOUT_22 register    ring_clk, clknet_leaf_24_ring_clk  8, 240th from scan_in
-spare_g045_flop1    held-word bit          ring_clk, clknet_leaf_24_ring_clk  8, 239th
-spare_g101_flop0    core shadow            core_clk, clock_leaf_140_core_clk  3, 371st
-spare_g034_flop0    field-set copy         core_clk, clock_leaf_137_core_clk  3, 229th
+spare_g126_flop0    LOCKOUT_22 register    ring_clk, clknet_leaf_5_ring_clk   8, 85th from scan_in
+spare_g126_flop1    held-word bit          ring_clk, clknet_leaf_5_ring_clk   8, 86th
+spare_g035_flop0    core shadow            core_clk, clock_leaf_151_core_clk  4, 630th
+spare_g107_flop0    field-set copy         core_clk, clock_leaf_59_core_clk   4, 259th
 ==================  =====================  =================================  =========================
 
-The lockout takes 34 cells against the requirement's estimate of 15 gates, for three reasons. The forced edit branch of states 20 and 21 and the quad take a MUX2 or an INV and a NOR2 each, and a MUX2 more for each further cluster of a gate's loads (edit_21 takes two), the tie bar eight and the read back six. The decoder spreads over the band and the row gaps in this floorplan, and the cells that the lockout joins stand up to 400 um apart, so the held word's bit, the shadow load and the field-set copy's bit cross the decoder through pairs of spare inverters, which keeps every 1x spare from driving more than about 190 um of wire. Two 1x drivers of the base would not carry a new load that far: the CONTROL write enable takes an inverter beside its driver, and the first half of the CONTROL decode hands its loads to a MUX2. A NAND2 whose second input moves to its group's high tie serves as an inverter where it is nearer than a free INV. Each register takes the MUX2 of its own group for its load enable where it is free. The held word's bit shares its group with the LOCKOUT_22 register, so its MUX2 stands in the next group, about 100 um off.
+The lockout takes 43 cells against the requirement's estimate of 15 gates, for three reasons. The four registers take a MUX2 each for their load enables, the forced edit branch of states 20 and 21 and the quad take a MUX2 or an INV and a NOR2 each, and a MUX2 more for each further cluster of a gate's loads, the tie bar ten with the repeat of its match, and the read back six. The decoder spreads over the band and the row gaps in this floorplan, and the cells that the lockout joins stand up to 680 um apart, so the held word's bit and the field-set copy's bit cross the decoder through chains of spare inverters (16 cells in run e12), which keeps most hops of a 1x spare within about 120 um. Two 1x drivers of the base would not carry a new load that far: the CONTROL write enable takes an inverter beside its driver, and the first half of the CONTROL decode hands its loads to a MUX2. A NAND2 whose second input moves to its group's high tie serves as an inverter where it is nearer than a free INV. Each register takes the MUX2 of its own group for its load enable where it is free. The held word's bit shares its group with the LOCKOUT_22 register, so its MUX2 stands in the next group, about 100 um off.
 
-The core shadow stands by the held-word flop and the shadow load, on the ring node's side of the decoder, and the field-set copy in the middle of its readers, the shadow and the nearest pin of the field set's load enable, a copy of the field set's clock gate. Only the shadow's bit and that enable then cross to the field-set copy, within about 200 um each. The copy drives the cluster of its readers nearest it, and the other cluster through a pair of inverters. A read of CONTROL answers bit 2 through a MUX2 in front of the answer register, which selects the register where the base answers 0: its select is a NOR2 of the inverted read select and a NAND2 of the two halves of the CONTROL decode, and the register's bit reaches it through a pair of inverters, since the ring node's spares beside the answer register are taken by the register and its load enable.
+The core shadow stands by the held-word flop and the shadow load, on the ring node's side of the decoder, and the field-set copy in the middle of its readers, the shadow and the nearest pin of the field set's load enable, a copy of the field set's clock gate. Only the shadow's bit and that enable then cross to the field-set copy, within about 200 um each. The copy drives the cluster of its readers nearest it when within 120 um, and every other cluster through an inverter beside it and an odd chain of inverters to the cluster: a pair alone left a 1x spare driving 380 um with an edge of 1.12 ns at ss (run e12). A read of CONTROL answers bit 2 through a MUX2 in front of the answer register, which selects the register where the base answers 0: its select is a NOR2 of the inverted read select and a NAND2 of the two halves of the CONTROL decode, and the register's bit reaches it through a pair of inverters. The NOR2 stands by the read select's pin nearest the mux and reaches the mux's select through a chain where it stands farther than 120 um, since the read select comes from an OR3 with nine loads beside it, which a branch of 200 um took to 1.06 ns.
 
 Each spare's inputs are tied to its group's tie cell. The stages move only the inputs that a change uses to their new nets, and leave every other input tied. The LOCKOUT_22 register takes its reset pin from the nearest ring reset net of the ring node's registers, and the core shadow from the nearest core reset net of the core's shadows, each a net that reaches RESET_B pins alone. The held-word bit and the field-set copy keep their reset pins on the high tie, like the held word and the field set of the base. Every used flop keeps its clock leaf, its scan input and its scan output net, which is renamed for the bit it now holds and gains the functional loads. Spare flops hang on ungated leaves of core_clk and ring_clk, so they see every edge. The held word and the field set of the base are plain flops behind their clock gates, and their copies load through their MUX2 on the same enable as those gates, in the same cycles. The transfer's exceptions are set between the clocks, so they cover the held-word bit without naming it.
 
 Timing, hold and antennas
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No buffer, diode or resized cell may be added, so every rule is met by the choice of spare and by routing. The base places the launch stage's flag register beside the edit register, and the splice's muxes stand at the adder's end of the repeater chains that carry PENALTY, so the select reaches them within about 150 um through a NAND2, a chain of one spare inverter for each half of the groups and a select INV beside each group of muxes. Where a bit's two muxes stand over 300 um apart, the far one takes the bit from the strongest driver of its sense along the repair's chain, since a 1x repair buffer drove bit 4 to both of its muxes with an edge of 1.40 ns at ss. A hop that no chain of inverters cuts takes a spare MUX2, its select on the low tie, as a buffer where the stage asks for one, as on the held bit's way to the shadow, which takes a chain of two inverters on this base. A select with many loads is gated by a MUX2 for each cluster of its loads within 150 um, whose output has the sharpest edge of the spare cells; one with one or two loads by an INV and a NOR2 half way between its driver and its loads, which adds least delay on the best-state search. A 1x spare at ss keeps its output within the 1.0 ns slew limit up to about 70 fF (a NOR2 or XOR2 to about 35 fF), which is why long nets are repeated. A chain starts from the pin of the net nearest its end, and is left out where the free spares would not cut its longest hop by a quarter, since a chain that wanders round taken spares only adds wire. Hops of up to 120 um count as equal, and a chain may be at most half as long again as the straight way and 50 um more: the chain with the least longest hop took PENALTY bit 0 through eight inverters and 635 um on this base, and used the spares that the lockout needed (run e10). A 1x driver of the base is not given a far load. The shadow load comes from the strongest driver of its sense, a register's load enable from a 1x driver more than 100 um off takes an inverter beside the driver's nearest pin, and a decode half from a 1x gate hands its loads to a MUX2 among them, since the NOR2B of the CONTROL decode went from 0.54 to 1.34 ns with a branch of 120 um. Hold is met by distance: every new flop input comes from another flop through at least one spare and tens of microns of wire, and the config bit crosses between the clocks under the transfer's timing exception like the held word. Antennas are repaired by the router with metal bridges, never with diodes. The respin is signed off to the same limits as the base, and any miss stays listed with its figure.
+No buffer, diode or resized cell may be added, so every rule is met by the choice of spare and by routing. The base places the launch stage's flag register beside the edit register, and the splice's muxes stand at the adder's end of the repeater chains that carry PENALTY, so the select reaches them within about 150 um through a NAND2, a chain of one spare inverter for each half of the groups and a select INV beside each group of muxes. Where a bit's two muxes stand over 300 um apart, each is fed on its own, the far one from the strongest driver of its sense along the repair's chain, through a chain of inverters or a MUX2 as a buffer: a 1x repair buffer drove bit 4 to both of its muxes with an edge of 1.40 ns at ss on an earlier base, and bit 5's 1x register, with no stronger driver on its chain, 1.37 ns on the base of release 1.8 (run e12). A hop that no chain of inverters cuts takes a spare MUX2, its select on the low tie, as a buffer where the stage asks for one, as on the held bit's way to the shadow, which takes a chain of two inverters on this base (run e12). A select with many loads is gated by a MUX2 for each cluster of its loads within 150 um, whose output has the sharpest edge of the spare cells; one with one or two loads by an INV and a NOR2 half way between its driver and its loads, which adds least delay on the best-state search. A 1x spare at ss keeps its output within the 1.0 ns slew limit up to about 70 fF (a NOR2 or XOR2 to about 35 fF), which is why long nets are repeated. A chain starts from the pin of the net nearest its end, and is left out where the free spares would not cut its longest hop by a quarter, since a chain that wanders round taken spares only adds wire. Hops of up to 120 um count as equal, and a chain may be at most half as long again as the straight way and 50 um more: the chain with the least longest hop took PENALTY bit 0 through eight inverters and 635 um on the base of release 1.6, and used the spares that the lockout needed (run e10). A 1x driver of the base is not given a far load. The shadow load comes from the strongest driver of its sense, a register's load enable from a 1x driver more than 100 um off takes an inverter beside the driver's nearest pin, and a decode half from a 1x gate hands its loads to a MUX2 among them, since the NOR2B of the CONTROL decode went from 0.54 to 1.34 ns with a branch of 120 um. Hold is met by distance: every new flop input comes from another flop through at least one spare and tens of microns of wire, and the config bit crosses between the clocks under the transfer's timing exception like the held word. Antennas are repaired by the router with metal bridges, never with diodes. The respin is signed off to the same limits as the base, and any miss stays listed with its figure.
 
 100 MHz grade
 -------------
 
-The grade is the base at 100 MHz: the same RTL, outline, pin places, memories, floorplan and scripts, closed at a core_clk period of 10.0 ns in a build of its own, so that the top can place either grade in the same slot. Its inputs differ from the base's in the period and the port shares alone, which one constraints file of the grade holds for the flow, synthesis and sign-off. The 82.5 MHz base and respin stay as released, and the late changes are cut on the 82.5 MHz base only.
+The grade is the base at 100 MHz: the same RTL, outline, pin places, memories, floorplan and scripts, closed at a core_clk period of 10.0 ns in a build of its own, so that the top can place either grade in the same slot. Its inputs differ from the base's in the period and the port shares alone, which one constraints file of the grade holds for the flow, synthesis and sign-off. The late changes are cut on the 82.5 MHz base only.
 
 Budgets at 10.0 ns
 ~~~~~~~~~~~~~~~~~~
@@ -606,7 +608,7 @@ Clock stages                   the budgets of the clock tree table,   the same
                                aim 30 ps inside each
 Hold at ff                     at least 0, aim +0.1 ns; repair        the same
                                margin 0.22 ns
-Power at the workload          at most 65 mW                          50.44 mW (release 1.6)
+Power at the workload          at most 65 mW                          50.35 mW (release 1.8)
 IR drop                        under 3 %                              the same
 =============================  =====================================  ==========================
 
@@ -632,7 +634,7 @@ Every other class keeps more than 0.9 ns: the encoder's ready input +0.997 ns (t
 Plan
 ~~~~
 
-- Synthesis at the grade's period, so that the mapper builds the adders and muxes of the four register classes for 10.0 ns. Its estimate meets 10.0 ns with 0.06 ns to spare, with 17,722 cells against the base's 17,598.
-- The same floorplan and flow: outline, band, channels, keep-outs, pin places and layers, memory places and orientations, tree structure and stage budgets, spare groups (3.6 % of the logic area within 150 um of every logic cell), scan chains, test-net trees and the hold margin, all as in release 1.6.
-- A slew stage after the flow's finish, for the grade alone: the routed wires extracted with the kit's worst-case rules, every driver within 10 % of its slew or capacitance limit repaired with every other cell locked, and only the nets whose pins changed rerouted. The grade's first route read 1.058 ns at a memory's read-data flop at sign-off, where the detailed router took a net of two pins 231 um apart through 0.28 pF of wire; the flow's own extraction read that slew as 0.86 ns.
+- Synthesis at the grade's period, so that the mapper builds the adders and muxes of the four register classes for 10.0 ns. Its estimate meets 10.0 ns with 0.01 ns to spare, with 17,688 cells against the base's 17,641 (release 1.8).
+- The same floorplan and flow: outline, band, channels, keep-outs, pin places and layers, memory places and orientations, tree structure and stage budgets, spare groups (4.0 % of the logic area within 150 um of every logic cell), scan chains, test-net trees and the hold margin, all as in the base.
+- The wire stage of every revision after the flow's finish (section Floorplan), which routes again alone the nets that the router took round S's pin channel.
 - A class that still fails after three recorded physical attempts stands in the pending list with its best figure, beside the RTL change that would close it.

@@ -128,14 +128,14 @@ The respin's RTL changes are two patches in eco/, applied in order to a copy of 
      - Splice rule
      - Lockout
    * - Cells taken
-     - 6 MUX2, 5 NAND2, 6 INV
-     - 4 scan flops, 10 MUX2, 3 NOR2, 6 NAND2, 5 INV
+     - 6 MUX2, 9 NAND2, 9 INV
+     - 4 scan flops, 9 MUX2, 4 NOR2, 11 NAND2, 15 INV
    * - Use
      - halved penalty at the edit adder, selected by the base's launch-stage flag register
      - CONTROL bit 2, held word, core shadow and field-set copy; quad and edit gates of states 20 and 21; tie bar; read back; repeaters
    * - Nets rerouted by the stage
-     - 37
-     - 64
+     - 52
+     - 93
    * - Equivalence
      - to the RTL with eco/splice_rule.patch
      - to the RTL with both patches
@@ -148,9 +148,9 @@ Both stages' netlists are proved equivalent to the RTL with the patches up to th
 * Every gate copy of the clock tree is replaced by a buffer from its gate, after a check that the copy takes its gate's enable, test enable and clock.
 * Every spare flop that no stage took is replaced by a tie cell, after a check that it reaches only scan inputs whose scan enable comes from scan_en, which the proof holds at 0. The check also holds the stages' lists of spares taken to the netlist: a listed flop must reach logic and an unlisted one must not.
 
-Without the spare ties the lockout stage ended without an answer on the release 1.6 base, whose stages took other spares, and on the re-cut respin a single run against the RTL ended without an answer even with them. In two runs the splice stage is proved in 2.9 and 1.0 s and the lockout stage in 2.8 and 27.3 s (run e9d, run record e9). The bad cases are ``make gate-copies-case`` and ``make spare-ties-case`` on small netlists, and ``make respin-equiv-case`` on the stages' own. The latter must end NOT-EQUIVALENT on a swap of two status registers' inputs, and the checks must refuse a gate copy on another gate's enable, an untaken spare flop wired into logic and a list of spares that names the wrong flop.
+Without the spare ties the lockout stage ended without an answer on the release 1.6 base, whose stages took other spares, and on the re-cut respin a single run against the RTL ended without an answer even with them. On release 1.8's cut all four runs end EQUIVALENT (run record e12). The bad cases are ``make gate-copies-case`` and ``make spare-ties-case`` on small netlists, and ``make respin-equiv-case`` on the stages' own. The latter must end NOT-EQUIVALENT on a swap of two status registers' inputs, and the checks must refuse a gate copy on another gate's enable, an untaken spare flop wired into logic and a list of spares that names the wrong flop.
 
-The layer comparison (``make layer-compare``) finds no difference through li1, counts the changed shapes on mcon and met1 to met4, and finds met5 empty in both. The sign-off's frozen check holds the respin to the base's placement, fill, clock tree, pins and outline, with no cell added, removed, moved or resized; 134 nets are rerouted by its count (the stages reroute 28 and 86 nets they touch, and the router moves some neighbours). On the base of release 1.3 both stages' fan-outs changed, as run record e5 gives.
+The layer comparison (``make layer-compare``) finds no difference through li1, counts the changed shapes on mcon and met1 to met4, and finds met5 empty in both. The sign-off's frozen check holds the respin to the base's placement, fill, clock tree, pins and outline, with no cell added, removed, moved or resized; 202 nets are rerouted by its count in release 1.8 (the stages reroute 52 and 93 nets they touch, and the router moves some neighbours). On the base of release 1.3 both stages' fan-outs changed, as run record e5 gives.
 
 Resets of one domain in traffic
 -------------------------------
@@ -228,6 +228,30 @@ Restart race
 
 The first version of the restart race trials expected a write entering at the 3rd edge to be taken, and failed on the RTL in test=resets and test=resets,stall=1,seed=7: the block answered it with ERROR. The interface specification's rule for answers (a word is judged against the registers as they stand after its entry edge) and PENDING from the 3rd edge give a refusal there, so its wording was made exact by entry edge and the trial at the 3rd edge now expects the refusal, with a fourth trial at the 1st edge. The failing run, its log lines and the reasoning are in run record v3 and design review case V3.
 
+Cases of the RTL changes of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three runs check the store interlock, the reconstructor's input ready between frames and the restart flag, each at the ports. Sign-off's design description holds twelve bench runs, its limit, so the three run as a second bench of the same testbench (``[[extra_bench]]`` in the four sign-off configurations). Sign-off runs it in its coverage and mutant checks, and ``make bench-checks`` with the index and status checkers. Each run fails on the RTL of release 1.7 and passes on release 1.8's (run record v7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - Drives
+     - Checks
+   * - test=interlock
+     - 3:2 film at LINE_LENGTH 32 and bands of 2 lines, where from the 36th field every third field is followed in the next cycle by a field of 4 or 16 transfers that the next det_in_sof ends; then fields of 4 samples a line and bands of 1 to 4 lines, three fields back to back
+     - commands, pixels and DECISION against the model
+   * - test=frameahead
+     - each frame's rec_in_sof offered once its deciding field has been sent, then right after the previous frame's last transfer, enc_out_ready high
+     - no rec_in_sof taken before its command is offered, the first pixel within 8 cycles of its transfer, commands and pixels against the model
+   * - test=restart
+     - 127 trials of a core reset alone followed by a ring reset from 30 ns before to 250 ns after the edge at which the restart transfer's request rises, no ring word until det_in_ready rises
+     - det_in_ready high within 200 ring_clk edges, one whole set in the active registers, STATUS 0, then 40 fields against the model
+
+The status window's model of the active registers accepts the defaults where a ring reset comes before the restart transfer's acknowledge, since the ring then starts that transfer again with its registers' defaults.
+
 Not covered by the reset trials
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -246,7 +270,7 @@ The grade is checked as a revision of its own with ``GRADE=100``, which reads it
 * the bad cases that read the grade's layout: the capture case with a gate's enable held low, the late scan_en switch, the clock check's tight limits and the floorplan case
 * the outline check (``make outline-check``): the grade's abstract and the base's against release 1.6's outline and pins, kept as an outline summary written from run f10's abstract; its bad case plants a wider outline, a renamed pin, a pin moved by a track and a pin on another layer, and must fail on all four
 
-The grade's final layout is the result of a slew stage on its routed layout, which the 82.5 MHz revisions do not run (run record h2). That the 82.5 MHz revisions build byte for byte as in release 1.6 was shown once, by ``scripts/same_build.py`` against run f10's build folder (run record h2); no check repeats it, since that folder is not part of the project.
+Every revision's final layout is the result of the wire stage on its routed layout (specification, section Floorplan, and run record r19), and the respin is cut on the base's.
 
 Release 1.3's weaknesses closed in release 1.4
 ----------------------------------------------
@@ -278,22 +302,24 @@ Weaknesses that remain
 ----------------------
 
 * The pin's stage of the clock tree keeps 23 ps under its 0.25 ns budget at ss, short of the aim of 30 ps: the constraints' buf_2 on the port drives both roots' inputs, and smaller roots put the root's stage over its budget (runs k4h and k5c). Every other stage keeps at least 65 ps in the base, the respin and the density rebuild (run record k5).
-* S's back channel reads 84.6 % of its tracks at the placement's global route, under the freeze rule's 85 % on the traffic report's count but with no margin, and the count leaves out the rows' rails and the straps' via stacks (review case R8.1). Each floorplan run was one placement at the flow's seed, and run record n1 shows up to 24 points between seeds at one mouth. S's pin channel reads 116 % at R4's west end; the detailed router leaves no violation and sign-off's electrical check passes (run record p5).
+* S's back channel reads 84.6 % of its tracks at the placement's global route, under the freeze rule's 85 % on the traffic report's count but with no margin, and the count leaves out the rows' rails and the straps' via stacks (review case R8.1). Each floorplan run was one placement at the flow's seed, and run record n1 shows up to 24 points between seeds at one mouth. S's pin channel reads 116 % at R4's west end; the detailed router leaves no violation and sign-off's electrical check passes (run record p5). These channel figures are release 1.6's placement and were not read again on release 1.8's. With release 1.8's RTL the router took nets into the pin channel round R4 and the die's edge, which only the wire stage mends (run record r19).
 * Utilization is 44.4 % and the core 1.48:1, inside the floorplan check's bounds but short of 46 % at 1.5:1: the band takes one grid step over what 1.5:1 gives, for S's channels (specification, section Floorplan).
 * The shelf's figure follows the placement more than its density cap: 71 to 94 % over runs p5d to p5f, 72.1 % in the release build.
 * Hold at ff rests on a repair margin of 0.22 ns at the global route, raised from 0.15 ns after scan paths under a heavy column net came out at +0.039 ns routed (run p5l).
 * The test pins' trees are sized at the placement's estimate (0.30 ns); their routed slew has no margin of its own against detours, and sign-off's electrical check is what holds it (run records t6 and p5).
 * The equivalence checker's own proof of the respin stages (``make respin-equiv``) answers only with the clock tree's gate copies merged into their gates, the unused spare flops tied off, and the layout proved through each stage's synthesized netlist. It then takes 3.9 and 30.1 s a stage on the re-cut respin (run e9d), where a single run against the RTL ended without an answer at its 600 s budget. Why the single run decided on earlier layouts and not on this one was not found, so a later layout may stop a step again, which fails the target. The second step pairs registers by behaviour, so it does not check which register a spare flop is named for. A fault that shows only after the status handshake or in the core also ends without an answer at the budget, which fails the target but gives no trace, so the bad case swaps two ring status bits that a read shows within a few edges (run record e9).
 * ``make bench-splice``, the sign-off's bench checks on the splice stage's patched copy alone, caught 26 of 30 mutants in run v6, at the bar. An earlier run caught 25, because the trace gate's enable stuck open survived there, and the cause of the difference was not traced. Survivors 10 and 24 fail bench cases at the pins on the copy (``make survivor-cases-splice``, in CI). Survivors 13, 30 and 101 and the trace gate's enable are proved unobservable with controls (``make mutant-proofs-splice``, outside CI). Survivor 30 holds in function mode only, and the trace gate's proof has no control at that gate, since both visible changes tried there ended undecided (run record v6).
-* The respin's spares drive wires with edges up to 0.895 ns at ss, and their chains and clusters are chosen by distance rules in the respin's scripts (run record e10).
+* The respin's spares drive wires with edges up to 0.97 ns at ss, read by the flow's timer with sign-off's parasitics: a spare inverter of the field-set copy's chain drives a hop of 262 um where no nearer spare was free. Their chains and clusters are chosen by distance rules in the respin's scripts (run record e12).
 * A gate stuck open behind registers that keep their own enables changes only power, so neither the bench nor scan can see it, and the capture case checks one capture edge from one pattern, with the memories stubbed (run record t7). No pattern generator runs, so there is no fault coverage figure.
 * The simulator starts the reset synchronizers' outputs low, so a gated register whose reset value differs from its start value resets only at an edge through its gate. The decoder's step gate therefore also opens under reset, and the ring's config words stay on the free clock (review case R7.6). The bench cannot see a missing reset on a gated register whose reset value is 0.
 * The memory gates open in shift, so the memories are clocked with shifting enables and addresses during a scan test, and their contents are lost (integration notes, section Test).
 * The 100 MHz grade has no respin: the late changes are cut on the 82.5 MHz base only, and the respin's decoder paths miss 10.0 ns by up to 0.320 ns (run record h1, review case R9.3).
 * The grade's port budgets are shares of its period (4.0 ns west, 5.0 ns east) that its limits give the neighbours at 100 MHz. With the 82.5 MHz budgets kept in ns the encoder's ready input keeps only +0.008 ns at ss with the flow's wires (run h5), on a path of 2.71 ns of logic from the pin with no register of its own.
-* The grade's slew stage reads its own worst-case extraction, which read the grade's worst pin 7 % under sign-off's (0.984 against 1.058 ns), so a net within 3 % of the limit by that reading could still fail sign-off; sign-off's electrical check is what holds it. The stage is run for the grade alone.
+* The wire stage reads its own worst-case extraction, which read the base's detoured net 15 % under sign-off's (0.945 against 1.109 ns), so its threshold stands 30 % under the limit; sign-off's electrical check is what holds it. A net routed again alone can come out a little slower than before (run record r19).
+* The three cases of release 1.8's RTL changes run in sign-off's coverage and mutant checks and in the own bench checks, but not in ``signoff run --release`` or in sign-off's gate-level runs, which take the design description's twelve runs. test=interlock fails at the ports only without the RTL's assertions; with them, the store's own assertion stops it first. It sends no short field after a field that was itself ended early, test=frameahead runs without output stalls, and test=restart places each ring reset at one clock phase (run record v7).
+* The ring starts the restart transfer again after a ring reset that comes before the core's acknowledge, and then loads the ring's defaults, since a ring reset clears the ring's registers. Software that resets the ring must write the configuration again, as before.
 * The grade is not timed at speed in capture, and scan_en's switch is timed only at the shift period.
-* The 236 spare flops stand on free leaves, which no gate can save while they must see every edge for a metal-only change.
+* The 262 spare flops stand on free leaves, which no gate can save while they must see every edge for a metal-only change.
 * test_mode's own transition is timed in no mode, so the tester must set it before the test and hold it. scan_en's switch, to every scan enable and every gate's test enable, is timed by ``make scan-enable-check``.
 * The equivalence checker's job of the respin's stages now starts from a reset of both clocks, which it needs to relate registers behind the gates' copies; power-up states are left to the sign-off's gate-level runs.
 * The quad bar of the lockout changes no output, so no run can fail without it: with the forced edit branch, states 0 and 1 reach every metric that states 20 and 21 reach, and a search that kept 20 and 21 would still pick the lower index. The argument is in the block specification (Metal-only respin, 2:2 lockout), and a solver proof of one decoder step (``make lockout-quad-proof``, which fails with the forced edit branch left out) rests on a transcription of the RTL's step, not on the RTL itself. The equivalence checker's sequential check of the decoder without the bar gave no answer (tools/README.rst).
