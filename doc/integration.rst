@@ -41,14 +41,14 @@ Clocks and latency
 core_clk enters at the south pin, at x 998.9 um in the D0|D1 row gap, and ring_clk at the north pin. The block's core_clk tree is a designed one (specification, section Clock tree): two roots beside the pin, each with a trunk up the gap to the band's middle line, spine and column drivers along it, taps that are buffers or copies of the wide clock gates, and clkbuf leaves. The specification caps its insertion delay at 3.5 ns at ss, the figure the DMA and the encoder front end are built to, and the block's own check holds it to 3.2 ns. The skew over the block's registers and memory clock pins is at most 0.7 ns.
 
 ==========  ==============================  ==========================  =========
-Corner      Mean arrival at the registers   Earliest to latest          Skew
+Corner      Mean arrival at port registers  Earliest to latest          Skew
 ==========  ==============================  ==========================  =========
-ss          2.556 ns                        2.383 to 2.974 ns           0.591 ns
-tt          1.406 ns                        not measured by the check   —
-ff          0.920 ns                        0.907 to 1.152 ns           0.245 ns
+ss          2.565 ns                        2.369 to 2.936 ns           0.567 ns
+tt          1.410 ns                        not measured by the check   —
+ff          0.924 ns                        0.888 to 1.113 ns           0.225 ns
 ==========  ==============================  ==========================  =========
 
-The mean is sign-off's, and the ranges the block's clock check, on the base of run f10; ring_clk arrives from 1.567 to 1.709 ns at ss and from 0.599 to 0.645 ns at ff, with a mean of 1.545 ns at ss. The respin moves the latest core_clk arrival by 0.002 ns. Port delays are counted from the mean clock arrival at the registers, with a minimum of 0 for hold, and the port registers stand within 0.5 ns of that mean at every corner (0.168 ns at ss). The top therefore balances the DMA's and the encoder's trees against this block flop to flop with the block's timing views, which carry these latencies at each corner, written in a session of their own. The block's mean insertion is about 0.9 ns under the cap at ss, and the top must add what its own trees need. The measured figures of each build are in the run records.
+The mean is sign-off's over the 243 port registers, and the ranges the block's clock check over every register and memory clock pin, on the base of run f12; ring_clk arrives from 1.476 to 1.603 ns at ss and from 0.558 to 0.603 ns at ff, with a mean of 1.466 ns at ss over its port registers. The respin moves the latest core_clk arrival by 0.001 ns. Port delays are counted from the mean clock arrival at the port registers, with a minimum of 0 for hold, and the port registers stand within 0.5 ns of that mean at every corner (0.225 ns at ss). The top therefore balances the DMA's and the encoder's trees against this block flop to flop with the block's timing views, which carry these latencies at each corner, written in a session of their own. The block's mean insertion is about 0.9 ns under the cap at ss, and the top must add what its own trees need. The measured figures of each build are in the run records.
 
 ring_clk is asynchronous to core_clk. Only held words qualified by synchronized request and acknowledge cross between them, and both resets are synchronized in each domain.
 
@@ -60,15 +60,15 @@ There are nine scan chains, stitched by location after placement.
 =======  =========  ===================================================
 Chain    Clock      Content
 =======  =========  ===================================================
-0 to 7   core_clk   core registers and core spare flops, 974 or 975 each
-8        ring_clk   ring registers and ring spare flops, 350
+0 to 7   core_clk   core registers and core spare flops, 977 or 978 each
+8        ring_clk   ring registers and ring spare flops, 351
 =======  =========  ===================================================
 
 Shift runs at 25 MHz with scan_en and test_mode at 1. scan_en is the scan enable of every flop and the test enable of every clock gate, so every gate is open and every register shifts. test_mode only bypasses the reset synchronizers, so the resets come from their pins in test. It must be set before the first shift and held for the whole test, in shift and in capture alike; the block times no switch of it. In capture (scan_en at 0, test_mode at 1) each clock gate follows its functional enable, so a register behind a closed gate holds, and a gate's enable is observed at the chains' outputs. In function mode both inputs must be held at 0. Chains never mix clocks, so no lockup latch is needed between them. No chain ends on a synchronizer's first stage.
 
 The memory clock gates open in shift too, so every memory is clocked while the chains shift, with its select, write enable and address taken from shifting flops. The memories' contents are therefore not kept across a scan test, and a pattern generator must treat the memories' read data as unknown in capture.
 
-scan_en and test_mode each drive a tree of their own inside the block, from a buffer beside the pin to every load (scan_en: the scan enables of 8,146 scan flops and the test enables of 480 clock gates and copies; test_mode: 4 reset bypass selects), built to at most 0.30 ns of slew at ss with the placement's wires. The block's own check times scan_en's switch between shift and capture at the 25 MHz shift clock, from the pin to every scan enable and gate test enable against the clock of its own flop or gate (core_clk for chains 0 to 7, ring_clk for chain 8), setup at ss and hold at ff, with the tester driving scan_en at most 16 ns (40 % of the period) after the clock edge and at least 0 ns. The chip's test logic must drive scan_en within that window. test_mode's switch is not timed in any mode, so it must be changed with the clocks stopped.
+scan_en and test_mode each drive a tree of their own inside the block, from a buffer beside the pin to every load (scan_en: the scan enables of 8,173 scan flops and the test enables of 495 clock gates and copies in the base; test_mode: 4 reset bypass selects), built to at most 0.30 ns of slew at ss with the placement's wires. The block's own check times scan_en's switch between shift and capture at the 25 MHz shift clock, from the pin to every scan enable and gate test enable against the clock of its own flop or gate (core_clk for chains 0 to 7, ring_clk for chain 8), setup at ss and hold at ff, with the tester driving scan_en at most 16 ns (40 % of the period) after the clock edge and at least 0 ns. The chip's test logic must drive scan_en within that window. test_mode's switch is not timed in any mode, so it must be changed with the clocks stopped.
 
 Spare-cell map
 --------------
@@ -137,7 +137,7 @@ Ports                                       Grade, 10.0 ns                    Ba
 ``scan_in``, ``scan_out``                   40 % of the shift period          the same
 ==========================================  ================================  ======================
 
-The grade also meets the base's budgets in ns (4.8 and 6.0 ns) at 10.0 ns, with the encoder's ready input at +0.008 ns, so a neighbour that keeps its 82.5 MHz timing in ns still closes against it (run record h2).
+Release 1.7's grade also met the base's budgets in ns (4.8 and 6.0 ns) at 10.0 ns, with the encoder's ready input at +0.008 ns (run record h2); release 1.8's grade was not timed against them.
 
 ==========  ==============================  ==========================  =========
 Corner      Mean arrival at the registers   Earliest to latest          Skew

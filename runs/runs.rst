@@ -185,7 +185,11 @@ c3     76977a2   10     CI               —         —        —         — 
 f11    7a7006e   10     sign-off         +2.066    0        +0.190    —           0      28,793  389,786  f11_release_signoff
 e11    7a7006e   10     respin sign-off  +2.001    0        +0.151    —           0      28,793  389,786  f11_release_signoff
 h7     7a7006e   10     grade sign-off   +0.675    0        +0.196    —           0      28,419  390,687  f11_release_signoff
-v7     4e25580   10     bench            —         —        —         —           —      —       —        v7_defect_cases
+v7     dc37b16   10     bench            —         —        —         —           —      —       —        v7_defect_cases
+r19    dadc98d   10     wire stage       —         —        —         —           0      —       —        r19_wire_stage
+f12    dadc98d   10     sign-off         +1.890    0        +0.189    —           0      28,883  392,770  f12_release_signoff
+e12    dadc98d   10     respin sign-off  +1.885    0        +0.189    —           0      28,883  392,770  f12_release_signoff, e12
+h8     dadc98d   10     grade sign-off   +0.413    0        +0.187    —           0      28,690  393,690  f12_release_signoff
 =====  ========  =====  ===============  ========  =======  ========  ==========  =====  ======  =======  ======================
 
 Runs h1 to h7 belong to the 100 MHz grade, timed at 10.0 ns. h1 times release 1.6's base and h6 its respin at the grade's period with the flow's extracted wires (``make timing-classes``), and h5 the grade's layout with the 82.5 MHz port budgets in ns; their slack and hold are the flow's. h2 and h3 are the grade's two attempts, judged by sign-off's slack and electrical checks (h2 failed electrical on three slews, run record h2), and h4 and h7 its whole sign-off. Run c3 is CI on a fresh clone with the grade's part (run record c2, section Release 1.7).
@@ -204,5 +208,7 @@ Runs k4a to k4i are the clock tree's trials for the gated registers of release 1
 Three studies read the timing of run f2 without a new layout: t1 (worst paths by class, and why the flow's +0.313 ns reads +1.293 ns at sign-off), t2 (the causes of the +0.087 ns hold at ff, a proposed hold margin, and the paths that the respin's spares join) and t3 (slews at the memory pins against the 0.04 ns end of their tables).
 
 Run b2 is the whole sign-off of the base rebuilt for the status fault, the launch-stage flag register, the 0.13 ns hold margin, buf_8 memory-input buffers and the decoder's spare groups. It failed only the record check, because its figures moved from run f2's. The flow's own report of that layout reads -0.30 ns, on a path from test_mode that sign-off does not time.
+
+Runs r19a to r19h are the trials of the wire stage and e12a to e12f the respin's cuts on the base of release 1.8, each judged by sign-off's electrical check (run records r19 and e12).
 
 Run v7 is the bench of the base, the splice copy and the respin with the cases of the three RTL changes of e335b5c, which also ran on the RTL of 1eff37d, where they fail (run record v7).
