@@ -146,8 +146,10 @@ mutant-equiv: $(MACRO_LIBS)
 # every clock gate read as its enable and scan_en and test_mode held low (function mode). Both
 # designs are written as references and mapped to Yosys's gate cells, as for the mutant proofs, so
 # the x bits of out-of-range reads become 0 on both sides alike. The golden RTL is read from the
-# repository's history.
+# repository's history, and release 1.8's three mends are applied to it, ported by hand to its
+# ungated code (RTL_BASE_PATCH), so that the proof still covers the gating alone.
 RTL_BASE_COMMIT ?= 9eae25b
+RTL_BASE_PATCH = tests/rtl_equiv/mends_on_1.4.patch
 RTL_EQUIV_DIR = $(shell readlink -m build)/rtl_equiv$(RTL_EQUIV_SUFFIX)
 RTL_EQUIV_SOURCES ?= $(RTL)
 RTL_EQUIV_LIBS = $(CELL_LIB) $(MACRO_LIBS)
@@ -157,7 +159,7 @@ RTL_EQUIV_LIBS = $(CELL_LIB) $(MACRO_LIBS)
 rtl-equiv: $(RTL_EQUIV_DIR)/pass
 
 $(RTL_EQUIV_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(RTL_EQUIV_SOURCES) tools/rtl_equiv.yaml tools/tools.mk,BANDS=$(BANDS) $(RTL_BASE_COMMIT) $(RTL_EQUIV_LIBS) $(TOOL_VERSIONS))
+	$(call stamp,$(RTL_EQUIV_SOURCES) $(RTL_BASE_PATCH) tools/rtl_equiv.yaml tools/tools.mk,BANDS=$(BANDS) $(RTL_BASE_COMMIT) $(RTL_EQUIV_LIBS) $(TOOL_VERSIONS))
 
 $(RTL_EQUIV_DIR)/pass: $(RTL_EQUIV_DIR)/inputs.sha256 $(MACRO_LIBS)
 	rm -rf $(@D)/in $(@D)/golden_rtl $@
@@ -166,6 +168,7 @@ $(RTL_EQUIV_DIR)/pass: $(RTL_EQUIV_DIR)/inputs.sha256 $(MACRO_LIBS)
 	for file in $$(git ls-tree --name-only $(RTL_BASE_COMMIT) rtl/); do \
 	    git show $(RTL_BASE_COMMIT):$$file > $(@D)/golden_rtl/$$(basename $$file) || exit 1; \
 	done
+	patch -s -p2 -d $(@D)/golden_rtl --no-backup-if-mismatch -r - < $(RTL_BASE_PATCH)
 	for side in golden candidate; do \
 	    if [ $$side = golden ]; then sources="$$(ls $(@D)/golden_rtl/*.sv)"; else sources="$(RTL_EQUIV_SOURCES)"; fi; \
 	    $(SYNTH) ref --top ivtc -G BANDS=$(or $(BANDS),10) $(addprefix --lib $(@D)/in/,$(notdir $(RTL_EQUIV_LIBS))) \
@@ -184,7 +187,8 @@ $(RTL_EQUIV_DIR)/pass: $(RTL_EQUIV_DIR)/inputs.sha256 $(MACRO_LIBS)
 
 # The pipeline gate of the reconstructor without the term that opens it for pixel_second's first
 # edge after reset: the paired proof must not pass. Since the packed arrays' registers pair by
-# behaviour, it ends with no answer and names u_rpath.pixel_second_reg's data as differing.
+# behaviour, it ends with no answer and names a register whose data differs (u_rpath's
+# pixel_second_reg up to release 1.7, u_rctl.mask_entry_reg[2][17] in release 1.8).
 .PHONY: rtl-equiv-case
 
 rtl-equiv-case:
