@@ -9,7 +9,7 @@ Continuous integration
 The test command is ``make ci``, which CI runs on every landing. On a fresh clone of 11360fb with an empty HOME, on an otherwise idle machine, ``.ci/run`` passed in 507 s; the lanes ended after 382, 332 and 505 s (run record c2). It runs:
 
 * the sign-off command's lock, design, bench, coverage and mutants checks on the base and on the respin's patched copy
-* the share of registers behind clock gates and the register-by-register proof of the RTL against release 1.4's, each with its bad case
+* the share of registers behind clock gates and the register-by-register proof of the RTL against release 1.4's, to which release 1.8's three mends are applied by a patch ported to its ungated code (tests/rtl_equiv), each with its bad case
 * the bound index and status checkers over every bench run and their bad cases (status_late among them, against the bench alone as well)
 * synthesis, the layout through placement, the floorplan check and its bad case
 * ``signoff run --early`` on the placed DEF
