@@ -636,7 +636,7 @@ Release 1.7 adds a 100 MHz grade of the base (specification, section 100 MHz gra
    * - R9.4
      - The rebuild reopens a floorplan that was frozen with the back channel at 84.6 %, although release 1.6's layout already meets 10.0 ns, and no acceptance rule says when the rebuild is better.
      - serious
-     - Rule: the grade takes its own layout only if its routed sign-off beats release 1.6 at 10.0 ns (+0.060 ns setup, +0.182 ns hold) with the electrical checks clean and the back channel under 85 %. The grade's layout reads +0.675 ns setup and +0.196 ns hold at sign-off, back channel 77.2 %, pin channel 96.3 %, R4's west end 112.1 % (1.6: 84.6, 96 and 116 %).
+     - Rule: the grade takes its own layout only if its routed sign-off beats release 1.6 at 10.0 ns (+0.060 ns setup, +0.182 ns hold) with the electrical checks clean and the back channel under 85 %. The grade's layout reads +0.675 ns setup and +0.196 ns hold at sign-off, back channel 77.2 %, pin channel 96.3 %, R4's west end 112.1 % (1.6: 84.6, 96 and 116 %). Release 1.8's grade reads +0.413 ns and +0.187 ns, back channel 57.0 %, pin channel 106.5 %, R4's west end 111.2 % by the channel report (run h8).
      - runs h1, h3 and h4; ``make GRADE=100 place-congestion``
    * - R9.5
      - The slew stage's 10 % window may miss its own case if its extraction reads like the flow's (0.86 ns for sign-off's 1.058 ns), it could take clock nets or hold the memory pins to their 0.04 ns limit, and nothing re-checks hold, antennas, DRC, LVS and equivalence after it.

@@ -140,11 +140,11 @@ Ports                                       Grade, 10.0 ns                    Ba
 Release 1.7's grade also met the base's budgets in ns (4.8 and 6.0 ns) at 10.0 ns, with the encoder's ready input at +0.008 ns (run record h2); release 1.8's grade was not timed against them.
 
 ==========  ==============================  ==========================  =========
-Corner      Mean arrival at the registers   Earliest to latest          Skew
+Corner      Mean arrival at port registers  Earliest to latest          Skew
 ==========  ==============================  ==========================  =========
-ss          2.565 ns                        2.336 to 2.997 ns           0.661 ns
-tt          1.411 ns                        not measured by the check   —
-ff          0.924 ns                        0.888 to 1.156 ns           0.268 ns
+ss          2.596 ns                        2.424 to 2.946 ns           0.521 ns
+tt          1.427 ns                        not measured by the check   —
+ff          0.934 ns                        0.916 to 1.172 ns           0.256 ns
 ==========  ==============================  ==========================  =========
 
-The means are sign-off's and the ranges the clock check's, on the grade of run h4. Its port registers stand within 0.292 ns of the mean at ss. ring_clk arrives at a mean of 1.485 ns at ss. The power at the workload is 53.11 mW at tt with each memory at 4 mW, and the static drop inside the block is 0.71 %, with the same feed points as the base.
+The means are sign-off's over the port registers and the ranges the clock check's, on the grade of run h8. Its port registers stand within 0.207 ns of the mean at ss. The power at the workload is 53.64 mW at tt with each memory at 4 mW, and the static drop inside the block is 0.71 %, with the same feed points as the base.

@@ -289,7 +289,7 @@ The router can still send a net that joins S's pin channel late, after the chann
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
-**Outline.** At 46 %, 347,000 um2 of cells and taps need 754,000 um2 of free core, 2,652,000 um2 of core with the macros. The band is the core height less two rows and the grid lifts, and it comes in steps of the 6.9 um grid: both rows' top edges sit 0.8 um above a grid line, so the band is 6.9 k - 446.46 um. A core of 1,332.5 um, the height that 1.5:1 gives at 46 %, leaves a band of 436.74 um and 39.24 um for S's two channels. The next step, 443.64 um and 46.14 um, left S's back channel at 80 to 91 % of its tracks (run p5). We take one step more, a band of 450.54 um and 53.04 um for S, with a core of 494 rows (1,343.68 um) and a south margin of one row. The width is the least that keeps the ring pins in one north gap at 1.5 tracks a pin, 1,994.56 um, so the core stands at 1.48:1 and utilization at 44.4 %, inside 46 +- 2 %. The die is 21,000 um2 under the goal.
+**Outline.** At 46 %, 347,000 um2 of cells and taps need 754,000 um2 of free core, 2,652,000 um2 of core with the macros. The band is the core height less two rows and the grid lifts, and it comes in steps of the 6.9 um grid: both rows' top edges sit 0.8 um above a grid line, so the band is 6.9 k - 446.46 um. A core of 1,332.5 um, the height that 1.5:1 gives at 46 %, leaves a band of 436.74 um and 39.24 um for S's two channels. The next step, 443.64 um and 46.14 um, left S's back channel at 80 to 91 % of its tracks (run p5). We take one step more, a band of 450.54 um and 53.04 um for S, with a core of 494 rows (1,343.68 um) and a south margin of one row. The width is the least that keeps the ring pins in one north gap at 1.5 tracks a pin, 1,994.56 um, so the core stands at 1.48:1 and utilization at 44.5 % (release 1.8), inside 46 +- 2 %. The die is 21,000 um2 under the goal.
 
 **S's channels.** S takes 397.5 um of the band, and its top edge keeps to the grid, so the 53.04 um split as 30.3 and 22.74 um, or 37.2 and 15.84 um. What must cross the mouth at S's west end, counted from the netlist's connections:
 
@@ -459,18 +459,18 @@ Signals use met1 to met4, and met5 belongs to the chip's grid. The block's grid 
 
 Sign-off's power check runs the bench's workload test (``test=workload``, 3.78 ms) on the final netlist with its extracted parasitics at tt_025C_1v80, and gives the block's power by group. Each memory counts with the 4 mW that the sign-off configuration states for it, on top of the 0.29 mW that its view gives on average, so 36 mW of the memories' 38.63 mW is that allowance. ``make power-table`` prints the table from the sign-off folders (run record w1).
 
-===================  ========  ========  ========  ========  =========  ===============
-Group (mW)           1.2 (f6)  1.3 (f7)  1.4 (f8)  1.5 (f9)  1.6 (f10)  1.7, 100 MHz
-                                                                        (h7)
-===================  ========  ========  ========  ========  =========  ===============
-Clock network        11.64     16.12     12.57     8.08      7.11       8.33
-Registers            23.19     23.14     23.15     3.53      3.52       4.25
-Combinational logic  1.22      1.39      1.26      1.12      1.19       1.37
-Memories             38.63     38.63     38.63     38.63     38.63      39.16
-Total                74.68     79.28     75.60     51.35     50.44      53.11
-===================  ========  ========  ========  ========  =========  ===============
+===================  ========  ========  ========  ========  =========  =========  ===============
+Group (mW)           1.2 (f6)  1.3 (f7)  1.4 (f8)  1.5 (f9)  1.6 (f10)  1.8 (f12)  1.8, 100 MHz
+                                                                                   (h8)
+===================  ========  ========  ========  ========  =========  =========  ===============
+Clock network        11.64     16.12     12.57     8.08      7.11       7.01       8.79
+Registers            23.19     23.14     23.15     3.53      3.52       3.63       4.35
+Combinational logic  1.22      1.39      1.26      1.12      1.19       1.09       1.34
+Memories             38.63     38.63     38.63     38.63     38.63      38.63      39.16
+Total                74.68     79.28     75.60     51.35     50.44      50.35      53.64
+===================  ========  ========  ========  ========  =========  =========  ===============
 
-Release 1.4 takes 0.92 mW more than release 1.2, all of it in the clock network (section Clock tree). Release 1.5 takes 24.25 mW less than release 1.4, inside the 60 mW aim: the registers' group, which holds their clock pins, falls by 19.62 mW, and the clock network by 4.49 mW, since most leaves now sit below closed gates. Release 1.6 takes 0.91 mW less than release 1.5, nearly all of it in the clock network (7.11 against 8.08 mW); its tree has 366 gate copies where release 1.5's had 604, and we did not split the saving further. The 100 MHz grade runs the same workload at 10.0 ns: its clock network, registers and logic take 13.94 mW, 1.18 times the base's 11.82 mW against the frequency's 1.21, and the memories keep their fixed 4 mW each, so the grade stays at 53.11 mW against its cap of 65 mW.
+Release 1.4 takes 0.92 mW more than release 1.2, all of it in the clock network (section Clock tree). Release 1.5 takes 24.25 mW less than release 1.4, inside the 60 mW aim: the registers' group, which holds their clock pins, falls by 19.62 mW, and the clock network by 4.49 mW, since most leaves now sit below closed gates. Release 1.6 takes 0.91 mW less than release 1.5, nearly all of it in the clock network (7.11 against 8.08 mW); its tree has 366 gate copies where release 1.5's had 604, and we did not split the saving further. Release 1.8 takes 0.09 mW less than release 1.6. The 100 MHz grade runs the same workload at 10.0 ns: its clock network, registers and logic take 14.48 mW, 1.23 times the base's 11.73 mW against the frequency's 1.21, and the memories keep their fixed 4 mW each, so the grade stays at 53.64 mW against its cap of 65 mW.
 
 Release 1.5 aims at 60 mW at the workload. The memories take 38.63 mW of it as the sign-off configuration states them, so the registers, the logic and the clock network must come to about 21.4 mW, against 36.97 mW in release 1.4. The gating of the section Clock tree takes that difference: w1's method estimated about 24.7 mW for gating every ungated group in its better form, and sign-off measures 24.25 mW on the release build, with the registers, the logic and the clock network at 12.73 mW. The tree keeps release 1.4's form, with each gate's copies above leaf buffers of their own, so a closed copy stills its whole subtree. The 492 registers left on the free clock, spare flops aside, take 1.29 mW in their clock pins and 0.64 mW in their leaves, and the 240 spare flops, which must see every edge for a metal-only change, take 1.60 mW (run record w1, section Release 1.5).
 

@@ -6,7 +6,7 @@ The bench (tb/ivtc_tb.sv) drives the block from command scripts that the referen
 Continuous integration
 ----------------------
 
-The test command is ``make ci``, which CI runs on every landing. On a fresh clone of 11360fb with an empty HOME, on an otherwise idle machine, ``.ci/run`` passed in 507 s; the lanes ended after 382, 332 and 505 s (run record c2). It runs:
+The test command is ``make ci``, which CI runs on every landing. On a fresh clone of 371bf0e (release 1.8's build inputs) with an empty HOME, on an otherwise idle machine, ``.ci/run`` passed in 694 s; the lanes ended after 606, 447 and about 690 s (run record c2). It runs:
 
 * the sign-off command's lock, design, bench, coverage and mutants checks on the base and on the respin's patched copy
 * the share of registers behind clock gates and the register-by-register proof of the RTL against release 1.4's, to which release 1.8's three mends are applied by a patch ported to its ungated code (tests/rtl_equiv), each with its bad case
@@ -302,7 +302,7 @@ Weaknesses that remain
 ----------------------
 
 * The pin's stage of the clock tree keeps 23 ps under its 0.25 ns budget at ss, short of the aim of 30 ps: the constraints' buf_2 on the port drives both roots' inputs, and smaller roots put the root's stage over its budget (runs k4h and k5c). Every other stage keeps at least 65 ps in the base, the respin and the density rebuild (run record k5).
-* S's back channel reads 84.6 % of its tracks at the placement's global route, under the freeze rule's 85 % on the traffic report's count but with no margin, and the count leaves out the rows' rails and the straps' via stacks (review case R8.1). Each floorplan run was one placement at the flow's seed, and run record n1 shows up to 24 points between seeds at one mouth. S's pin channel reads 116 % at R4's west end; the detailed router leaves no violation and sign-off's electrical check passes (run record p5). These channel figures are release 1.6's placement and were not read again on release 1.8's. With release 1.8's RTL the router took nets into the pin channel round R4 and the die's edge, which only the wire stage mends (run record r19).
+* S's back channel reads 84.6 % of its tracks at the placement's global route, under the freeze rule's 85 % on the traffic report's count but with no margin, and the count leaves out the rows' rails and the straps' via stacks (review case R8.1). Each floorplan run was one placement at the flow's seed, and run record n1 shows up to 24 points between seeds at one mouth. S's pin channel reads 116 % at R4's west end; the detailed router leaves no violation and sign-off's electrical check passes (run record p5). On release 1.8's placement the channel report (``make place-congestion``) reads S's back channel at 82.3 % of its tracks and the pin channel's west mouth at R4 at 123.4 % in the base, 57.0 % and 111.2 % in the grade. With release 1.8's RTL the router took nets into the pin channel round R4 and the die's edge, which only the wire stage mends (run record r19).
 * Utilization is 44.4 % and the core 1.48:1, inside the floorplan check's bounds but short of 46 % at 1.5:1: the band takes one grid step over what 1.5:1 gives, for S's channels (specification, section Floorplan).
 * The shelf's figure follows the placement more than its density cap: 71 to 94 % over runs p5d to p5f, 72.1 % in the release build.
 * Hold at ff rests on a repair margin of 0.22 ns at the global route, raised from 0.15 ns after scan paths under a heavy column net came out at +0.039 ns routed (run p5l).

@@ -82,3 +82,9 @@ Release 1.7
 Release 1.7 adds the 100 MHz grade's part, ci-layout-grade, to lane 3 after ci-layout: the grade's synthesis and placement in build/g100, its floorplan check, ``signoff run --early`` on its placement and the proof of its placed netlist. ``.ci/run`` on a fresh clone of 76977a2 (run c3), with an empty HOME and no other work on the machine, passed in 776 s, under the aim of 20 minutes. The lanes ended after 623 s (ci-proofs), 497 s (ci-checks 181 s, then ci-proofs-respin 316 s) and 772 s (ci-gating 270 s, ci-layout 68 s, ci-layout-grade 76 s, then ci-bench 351 s and ci-bench-respin 358 s side by side).
 
 Every part took longer than in release 1.6's run of 507 s, the proofs by 241 s and the benches by about 75 s, though neither changed and the grade's part took 76 s. The machine's load during the run was not recorded, so the cause of that spread was not found; lane 3 now sets the run's length.
+
+Release 1.8
+-----------
+
+Release 1.8 adds three bench runs to ci-bench and ci-bench-respin (a second bench of the same testbench, run record v7) and gives the gating proof in ci-gating a golden RTL with the release's mends. A first ``.ci/run`` on a fresh clone of df80f2a failed ci-gating: its proof against release 1.4's RTL ended INCONCLUSIVE on unmatched registers, since the mended RTL has a register (restart_sent) and logic that release 1.4's lacks. With the mends ported to the golden side (commit f60c320 and 371bf0e), ``.ci/run`` on a fresh clone of 371bf0e (run c4), with an empty HOME and no other work on the machine, passed in 694 s. The lanes ended after 606 s (ci-proofs), 447 s (ci-checks 182 s, then ci-proofs-respin 265 s) and about 690 s (ci-gating 206 s, ci-layout 48 s, ci-layout-grade 53 s, then ci-bench 378 s and ci-bench-respin 382 s side by side). The benches took about 30 s more than in release 1.7's run, for the three new runs.
+

@@ -1,9 +1,9 @@
 f12, e12 and h8: release 1.8 signed off from a fresh clone
 ==========================================================
 
-Release 1.8 is commit dadc98d: the RTL of commit e335b5c (the store interlock, the reconstructor's input ready between frames and the ring's restart flag), the three bench cases of run record v7, and every revision laid out again from it. The base and the grade take a new flow run with the spare share of 4.0 % and the wire stage (run record r19), and the respin is cut on the base's result (run record e12).
+Release 1.8 is commit fad4100: the RTL of commit e335b5c (the store interlock, the reconstructor's input ready between frames and the ring's restart flag), the three bench cases of run record v7, and every revision laid out again from it. The base and the grade take a new flow run with the spare share of 4.0 % and the wire stage (run record r19), and the respin is cut on the base's result (run record e12).
 
-On a fresh clone with build/ linked to an empty folder outside it, on an otherwise idle machine, ``make signoff SIGNOFF_ARGS=--record`` built the three layouts, ran the three whole sign-off runs side by side on 5 threads each, then the splice rule's checks, the respin's own proof, the own checks of all three revisions with their bad cases, and the layer comparison. It ended without an error in 40 minutes (2,396 s):
+On a fresh clone with build/ linked to an empty folder outside it, on an otherwise idle machine, ``make signoff SIGNOFF_ARGS=--record`` built the three layouts, ran the three whole sign-off runs side by side on 5 threads each, then the splice rule's checks, the respin's own proof, the own checks of all three revisions with their bad cases, and the layer comparison. It ended without an error in 39 minutes (2,364 s):
 
 .. code-block:: text
 
@@ -19,7 +19,7 @@ On a fresh clone with build/ linked to an empty folder outside it, on an otherwi
    SIGNOFF PASS ivtc-respin: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS ivtc-100: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Each compared 19 of 19 figures with the record that the first run wrote, which is the committed runs/signoff.csv. ``make views`` then ended without an error on the same clone.
+Each compared 19 of 19 figures with the record, which the first run left as committed. The same was first run on a fresh clone of dadc98d (2,396 s, the same verdicts, and ``make views`` without an error), whose CI then failed in the gating proof (run record c2). Commits f60c320 and 371bf0e mend that proof, and the synthesis that the changed tool include remade came out byte for byte the same; the two clones' sign-off figures and their final DEFs of all three revisions are the same.
 
 =====================================  ==================  ==================  ==================
 Figure                                 f12 (base)          e12 (respin)        h8 (100 MHz grade)

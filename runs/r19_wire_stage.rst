@@ -65,4 +65,4 @@ Not checked
 
 * The threshold rests on one net's reading against sign-off's; a net whose worst-case reading is under 0.7 ns and whose sign-off reading is over 1.0 ns would pass the stage and fail sign-off.
 * A net routed again can come out slower (net1429 above); the stage reports it and does not undo it. Sign-off's electrical check is what holds the result.
-* The channels' congestion at the placement's global route was not read again for release 1.8.
+* At the placement's global route the channel report reads the pin channel's west mouth at R4 at 123.4 % of its tracks in the base and 111.2 % in the grade (``make place-congestion``, 0.2 adjustment on every layer); the trials above did not change the placement.

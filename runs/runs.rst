@@ -187,9 +187,10 @@ e11    7a7006e   10     respin sign-off  +2.001    0        +0.151    —       
 h7     7a7006e   10     grade sign-off   +0.675    0        +0.196    —           0      28,419  390,687  f11_release_signoff
 v7     dc37b16   10     bench            —         —        —         —           —      —       —        v7_defect_cases
 r19    dadc98d   10     wire stage       —         —        —         —           0      —       —        r19_wire_stage
-f12    dadc98d   10     sign-off         +1.890    0        +0.189    —           0      28,883  392,770  f12_release_signoff
-e12    dadc98d   10     respin sign-off  +1.885    0        +0.189    —           0      28,883  392,770  f12_release_signoff, e12
-h8     dadc98d   10     grade sign-off   +0.413    0        +0.187    —           0      28,690  393,690  f12_release_signoff
+f12    fad4100   10     sign-off         +1.890    0        +0.189    —           0      28,883  392,770  f12_release_signoff
+e12    fad4100   10     respin sign-off  +1.885    0        +0.189    —           0      28,883  392,770  f12_release_signoff, e12
+h8     fad4100   10     grade sign-off   +0.413    0        +0.187    —           0      28,690  393,690  f12_release_signoff
+c4     371bf0e   10     CI               —         —        —         —           —      —       —        c2_ci_time
 =====  ========  =====  ===============  ========  =======  ========  ==========  =====  ======  =======  ======================
 
 Runs h1 to h7 belong to the 100 MHz grade, timed at 10.0 ns. h1 times release 1.6's base and h6 its respin at the grade's period with the flow's extracted wires (``make timing-classes``), and h5 the grade's layout with the 82.5 MHz port budgets in ns; their slack and hold are the flow's. h2 and h3 are the grade's two attempts, judged by sign-off's slack and electrical checks (h2 failed electrical on three slews, run record h2), and h4 and h7 its whole sign-off. Run c3 is CI on a fresh clone with the grade's part (run record c2, section Release 1.7).

@@ -23,13 +23,13 @@ The base's final layout (run f12), drawn by `make readme-picture` with the clock
 | 1.0 to 1.5 | 71c2c05, bf3c8e3, 96aac6f, 821a53b, 9eae25b, 26fd77c | Base and respin; from 1.1 at the goal outline, from 1.2 SIGNOFF PASS with `--release`; the designed tree (1.3), test pins' trees (1.4), clock gating in the RTL (1.5). |
 | 1.6 | 09818e5 | The floorplan for the smaller outline, the tree's stages within budget, the respin re-cut and proved (runs f10, e10). |
 | 1.7 | 7a7006e | The 100 MHz grade beside the unchanged base and respin (runs f11, e11, h7). The grade's slew stage (flow/slew_eco.tcl) runs at this commit only. |
-| 1.8 | dadc98d | The three RTL faults mended, every revision laid out again with the wire stage and a 4.0 % spare share, the respin re-cut; all three SIGNOFF PASS with `--release`, `make signoff` without an error (runs f12, e12, h8). |
+| 1.8 | fad4100 | The three RTL faults mended, every revision laid out again with the wire stage and a 4.0 % spare share, the respin re-cut; all three SIGNOFF PASS with `--release`, `make signoff` without an error (runs f12, e12, h8). |
 
 Records and documents may sit at later commits that change no RTL, bench, constraint or layout script. To rebuild a release, check out its commit in a fresh clone, make build/ a link to an empty folder outside the checkout, and run `make signoff SIGNOFF_ARGS=--record`.
 
 ## Sign-off status
 
-All three revisions are signed off. On a fresh clone of commit dadc98d, `make signoff SIGNOFF_ARGS=--record` ended without an error in 40 minutes: SIGNOFF PASS for the base (run f12, 29 passed), the respin (run e12, 30 passed) and the 100 MHz grade (run h8, 29 passed), the respin's own proof of both stages, the own checks of all three revisions, the grade's outline check and the layer comparison. `signoff run --release` then gave SIGNOFF PASS on all three configurations (run record f12). signoff/pending holds no row.
+All three revisions are signed off. On a fresh clone of commit fad4100, `make signoff SIGNOFF_ARGS=--record` ended without an error in 39 minutes: SIGNOFF PASS for the base (run f12, 29 passed), the respin (run e12, 30 passed) and the 100 MHz grade (run h8, 29 passed), the respin's own proof of both stages, the own checks of all three revisions, the grade's outline check and the layer comparison. `signoff run --release` then gave SIGNOFF PASS on all three configurations (run record f12). signoff/pending holds no row.
 
 ## Targets and results
 
@@ -56,7 +56,7 @@ All three revisions are signed off. On a fresh clone of commit dadc98d, `make si
 The verification notes give each in full, in their section Weaknesses that remain.
 
 * The pin's clock stage keeps 22 ps under its budget at ss in the base and the grade, short of the 30 ps aim (run record k5).
-* S's pin channel is crowded at its west end: with release 1.8's RTL the router took nets into it round R4 and the die's edge, up to 1.109 ns at a load. A wire stage after the flow's finish routes every net over 0.7 ns by the kit's worst-case extraction again alone, and that threshold rests on one net's reading against sign-off's (run record r19). The channels' congestion was not read again on release 1.8's placement; release 1.6's read 84.6 % in S's back channel and 116 % at R4's west end (run record p5).
+* S's pin channel is crowded at its west end: with release 1.8's RTL the router took nets into it round R4 and the die's edge, up to 1.109 ns at a load. A wire stage after the flow's finish routes every net over 0.7 ns by the kit's worst-case extraction again alone, and that threshold rests on one net's reading against sign-off's (run record r19). At the placement's global route (`make place-congestion`) S's back channel reads 82.3 % of its tracks in the base, under the freeze rule's 85 % with little margin, and the pin channel's west mouth at R4 123.4 % (the grade: 57.0 % and 111.2 %).
 * The spare share at placement reads 3.96 % in the base, just inside the floorplan check's bound of 4 %. The respin's slowest spare net reads 0.97 ns at ss, a hop of 262 um that no free spare shortens (run record e12).
 * The three cases of the RTL faults run as a second bench in sign-off's coverage and mutant checks and in the own bench checks, but not in a `--release` run or in gate-level simulation; the store case fails at the ports only without the RTL's assertions (run record v7).
 * The grade has no respin: the respin's decoder paths miss 10.0 ns (run record h1). The grade is not timed at speed in capture.
@@ -69,7 +69,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It passed in 12.9 minutes (776 s) on a fresh clone of 76977a2 with an empty HOME on an otherwise idle machine (run record c2). What it runs is in the verification notes, section Continuous integration.
+It passed in 11.6 minutes (694 s) on a fresh clone of 371bf0e, whose build inputs are release 1.8's, with an empty HOME on an otherwise idle machine (run record c2). What it runs is in the verification notes, section Continuous integration.
 
 | Target | Result |
 |---|---|
