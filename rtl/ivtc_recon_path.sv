@@ -578,27 +578,6 @@ module ivtc_recon_path #(
                   && !(in_start && !mask_valid)
                   && !(!advance && last_completing && completes);
 
-  // Between frames the next transfer may be a frame start, which is taken only once its mask
-  // is queued. The frame is open after the input register's word if that word starts it or
-  // does not end it, and after an arrival if that starts it or does not end its last line.
-  logic on_last;
-  logic before_last;
-  logic word_open;
-  logic word_last;
-  logic open_after_word;
-  logic open_after_arrival;
-  logic mask_ahead;
-
-  assign on_last            = line == line_last;
-  assign before_last        = line + 12'd1 == line_last;
-  assign word_open          = in_frame && !(line_end && frame_end);
-  assign word_last          = in_start ? (line_end && cfg_field_height == 11'd1)
-                                       : (line_end ? before_last : on_last);
-  assign open_after_word    = (in_valid && fire) ? word_open : active;
-  assign open_after_arrival = arrival_start
-                           || (open_after_word && !(rec_in_eol && ((in_valid && fire) ? word_last : on_last)));
-  assign mask_ahead         = !command_offered || (mask_valid && !mask_pop);
-
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_completing <= 1'b0;
@@ -613,11 +592,11 @@ module ivtc_recon_path #(
     end else if (output_stalled) begin
       rec_in_ready <= 1'b0;
     end else if (accept) begin
-      rec_in_ready <= arrival_free && (open_after_arrival || mask_ahead);
+      rec_in_ready <= arrival_free;
     end else if (in_valid && !fire) begin
-      rec_in_ready <= held_free && (word_open || mask_ahead);
+      rec_in_ready <= held_free;
     end else begin
-      rec_in_ready <= open_after_word || mask_ahead;
+      rec_in_ready <= 1'b1;
     end
   end
 
