@@ -90,7 +90,7 @@ missing            paired-field word and current-field word alternately, W trans
                    top-field frame the last current-field line again
 =================  =====================================================================
 
-The last transfer of every line has ``rec_in_eol`` set. A frame begins only when its mask is queued, and until then ``rec_in_ready`` is low. After 2 FIELD_HEIGHT lines (FIELD_HEIGHT in force at its ``rec_in_sof``), transfers are accepted and dropped until the next ``rec_in_sof``. A ``rec_in_sof`` before the frame is complete starts the next frame. Which pixels of a line that it cuts short leave is not defined. After a core reset, transfers are accepted and dropped until the first new command is offered on ``cmd_out``, so that frames commanded before the reset cannot take the masks of later commands. The first frame after a core reset must therefore not be offered before its command.
+The last transfer of every line has ``rec_in_eol`` set. The DMA must not offer a frame's ``rec_in_sof`` before its command has been offered on ``cmd_out``. After 2 FIELD_HEIGHT lines (FIELD_HEIGHT in force at its ``rec_in_sof``), transfers are accepted and dropped until the next ``rec_in_sof``. A ``rec_in_sof`` before the frame is complete starts the next frame. Which pixels of a line that it cuts short leave is not defined. After a core reset, transfers are accepted and dropped until the first new command is offered on ``cmd_out``, so that frames commanded before the reset cannot take the masks of later commands.
 
 ``enc_out`` gives every pixel of every output line in order, ``enc_out_sof`` on the first pixel of the frame and ``enc_out_eol`` on the last pixel of each line. While ``enc_out_ready`` is high the block gives one pixel per cycle once its input keeps up, and its first pixel of a transfer leaves at most 8 cycles after that transfer. When a pixel is offered and ``enc_out_ready`` is low, the block holds its output and lowers ``rec_in_ready`` within two cycles. ``enc_out_valid`` never waits for ``enc_out_ready``.
 
