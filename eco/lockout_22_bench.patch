@@ -26,8 +26,8 @@
  OP_RING_RESET_SWEEP = 24
 +OP_NO_22 = 25
  OP_FIELD_JOINED = 30
- OP_FRAME_AHEAD = 31
  OP_RESTART_SWEEP = 32
+ OP_FRAME_TAIL = 33
 @@ -44,16 +45,17 @@
  REG_CONTROL = 0x01
  REG_FIELD_HEIGHT = 0x03
@@ -498,9 +498,9 @@
    localparam int OP_RING_RESET_SWEEP = 24;
 +  localparam int OP_NO_22 = 25;
    localparam int OP_FIELD_JOINED = 30;
-   localparam int OP_FRAME_AHEAD = 31;
    localparam int OP_RESTART_SWEEP = 32;
-@@ -264,6 +265,19 @@
+   localparam int OP_FRAME_TAIL = 33;
+@@ -263,6 +264,19 @@
      @(negedge core_clk);
    endtask
  
@@ -520,7 +520,7 @@
    initial begin : det_dma
      forever begin
        int op;
-@@ -341,6 +355,17 @@
+@@ -339,6 +353,17 @@
    longint rec_accept [$];        // acceptance cycles of the first word of each pixel pair
    int measure_latency = 0;
    int latency_max = 0;
@@ -536,9 +536,9 @@
 +    return 1'b0;
 +  endfunction
  
-   // FRAMES OFFERED AHEAD OF THEIR COMMANDS
-   // Mode 1 offers a frame's rec_in_sof transfer once the detection DMA has sent the field whose step
-@@ -382,6 +407,11 @@
+   // LINES PAST A FRAME'S END
+   // With frame_tail set, the DMA sends that many lines past each whole frame, shaped as the frame's
+@@ -374,6 +399,11 @@
                           memory[frames_base + 8 * entry + 5][15:0], memory[frames_base + 8 * entry + 4]));
          end
        end
@@ -550,7 +550,7 @@
        delay = sofs_in_epoch - (int'(cmd_out_data[11:0]) + 1);
        if (delay > decision_delay_max) decision_delay_max = delay;
        if (delay < decision_delay_min) decision_delay_min = delay;
-@@ -628,6 +658,7 @@
+@@ -600,6 +630,7 @@
    logic [31:0] ring_send [$];
    logic [31:0] ring_expect [$];
    logic [31:0] ring_mask [$];
@@ -558,7 +558,7 @@
    logic [31:0] ring_answers [$];
    longint ring_sent_cycle [$];
    int ring_sent = 0;
-@@ -658,6 +689,20 @@
+@@ -630,6 +661,20 @@
      end else if (ring_rst_n && ring_out_valid === 1'b1) begin
        ring_answers.push_back(ring_out_data);
        last_progress = cycle;
@@ -579,7 +579,7 @@
        if (ring_sent_cycle.size() > 0) begin
          longint sent;
          sent = ring_sent_cycle.pop_front();
-@@ -678,6 +723,7 @@
+@@ -650,6 +695,7 @@
          logic [31:0] expected, mask;
          expected = ring_expect.pop_front();
          mask = ring_mask.pop_front();
@@ -587,7 +587,7 @@
          if ((ring_out_data & mask) !== (expected & mask))
            fail($sformatf("ring word %0d: expected %08h (mask %08h), seen %08h", ring_seen, expected, mask,
                           ring_out_data));
-@@ -686,10 +732,12 @@
+@@ -658,10 +704,12 @@
      end
    end
  
@@ -601,7 +601,7 @@
    endtask
  
    task automatic ring_sync();
-@@ -698,11 +746,20 @@
+@@ -670,11 +718,20 @@
      while (ring_expect.size() > 0 || ring_send.size() > 0) begin
        @(negedge ring_clk);
        limit++;
@@ -622,7 +622,7 @@
        end
      end
    endtask
-@@ -1799,7 +1856,7 @@
+@@ -1771,7 +1828,7 @@
        case (op)
          OP_END: break;
          OP_RING: begin
@@ -631,7 +631,7 @@
            if (argument[0]) ring_sync();
          end
          OP_RING_SYNC: ring_sync();
-@@ -1819,9 +1876,44 @@
+@@ -1791,9 +1848,44 @@
              end_core_reset(argument & 1);
            end
          end
@@ -678,7 +678,7 @@
            ring_reset_time = $realtime;
            ring_rst_n = 1'b0;
            #(real'(w1) / 1000.0);
-@@ -1835,6 +1927,9 @@
+@@ -1807,6 +1899,9 @@
              repeat (12) @(negedge ring_clk);
              ring_lossy = 0;
              ring_sent_cycle.delete();
@@ -688,13 +688,13 @@
            end else begin
              repeat (4) @(negedge ring_clk);
            end
-@@ -1974,6 +2069,9 @@
+@@ -1939,6 +2034,9 @@
               window_checked[0], window_checked[1], window_checked[2], window_checked[3], window_probes,
               window_unchecked);
      $display("%0d cycles, %0d fields sent, %0d ring words", cycle, det_jobs_done, ring_sent);
 +    if (no_22_commands + no_22_answers > 0)
 +      $display("no-2:2 check: %0d commands and %0d DECISION answers in lockout windows", no_22_commands,
 +               no_22_answers);
-     if (ahead_frames > 0)
-       $display("frames offered ahead: %0d, %0d of them before their command, first pixel at most %0d cycles after the rec_in_sof transfer",
-                ahead_frames, ahead_unqueued, ahead_latency_max);
+     if (rec_outstanding != 0)
+       fail($sformatf("the reconstruction DMA has not finished: %0d frames outstanding at the end", rec_outstanding));
+     if (frame_tail > 0)

@@ -83,7 +83,7 @@
    int ops_base, ops_count, fields_base, fields_count, frames_base, frames_count, hash_base;
    int errors = 0;
    longint cycle = 0;
-@@ -1923,8 +1924,9 @@
+@@ -1888,8 +1889,9 @@
      if ($value$plusargs("test=%s", test_name)) begin end
      if ($value$plusargs("stall=%d", stall)) begin end
      if ($value$plusargs("seed=%d", seed)) begin end

@@ -35,8 +35,8 @@ OP_CORE_RELEASE = 22
 OP_WAIT_DET_AT = 23
 OP_RING_RESET_SWEEP = 24
 OP_FIELD_JOINED = 30
-OP_FRAME_AHEAD = 31
 OP_RESTART_SWEEP = 32
+OP_FRAME_TAIL = 33
 
 # RING WORDS
 NODE = 9
@@ -1001,35 +1001,6 @@ def case_interlock():
     return case
 
 
-def case_frameahead():
-    case = Case("frameahead", "rec_in_sof offered before its frame's command, once the deciding field is sent "
-                              "and right after the frame before")
-    cfg = small_config(hysteresis=1)
-    startup(case, cfg)
-    t = 0
-
-    def field(t):
-        return bars(t, 2 + film_source("32", 0, t), src_alt=2 + film_source("32", 2, t), alt_k0=20, alt_k1=24)
-
-    def fields(count):
-        nonlocal t
-        for _ in range(count):
-            case.send(field(t), gap=40)
-            t += 1
-
-    # After a reset, frames offered before the first command are dropped, so the first frames go
-    # the usual way.
-    fields(40)
-    case.quiet()
-    for mode in (1, 2):
-        case.op(OP_FRAME_AHEAD, mode, len(case.frames), case.jobs - case.decoder.steps)
-        fields(30)
-        case.quiet()
-    case.op(OP_FRAME_AHEAD, 0)
-    case.read_status_block()
-    return case
-
-
 def case_restart():
     case = Case("restart", "ring reset swept across the restart transfer's request after a core reset alone")
     cfg = small_config(hysteresis=1)
@@ -1053,6 +1024,26 @@ def case_restart():
         case.send(bars(t, 2 + film_source("32", 0, t)), gap=40)
     case.quiet()
     case.read_status_block()
+    return case
+
+
+def case_frametail():
+    case = Case("frametail", "two lines past the end of every frame, accepted and dropped whether or not a mask "
+                             "is queued, also after the last frame")
+    cfg = small_config(line_length=32, field_height=2 * BANDS, band_height=2, column_width=2, hysteresis=1)
+    startup(case, cfg)
+
+    # 3:2 film back to back; the DMA sends two lines past each frame, and the next frame's
+    # rec_in_sof once that frame's command is taken. The first part's last frame waits for no later
+    # command until the second part starts, the second part's for none at all.
+    case.op(OP_FRAME_TAIL, 2)
+    t = 0
+    for count in (37, 5):
+        for _ in range(count):
+            case.send(bars(t, 3 + film_source("32", 0, t)), gap=0)
+            t += 1
+        case.quiet()
+        case.read_status_block()
     return case
 
 

@@ -100,7 +100,7 @@ files = ["tb/ivtc_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = [
     "+test=interlock",
-    "+test=frameahead",
+    "+test=frametail",
     "+test=restart",
 ]
 

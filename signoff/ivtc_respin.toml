@@ -133,7 +133,7 @@ files = ["build/eco/respin/tb/ivtc_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = [
     "+test=interlock +cases=build/eco/respin/tests/cases",
-    "+test=frameahead +cases=build/eco/respin/tests/cases",
+    "+test=frametail +cases=build/eco/respin/tests/cases",
     "+test=restart +cases=build/eco/respin/tests/cases",
 ]
 

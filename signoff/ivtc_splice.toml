@@ -127,7 +127,7 @@ files = ["build/eco/splice/tb/ivtc_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = [
     "+test=interlock +cases=build/eco/splice/tests/cases",
-    "+test=frameahead +cases=build/eco/splice/tests/cases",
+    "+test=frametail +cases=build/eco/splice/tests/cases",
     "+test=restart +cases=build/eco/splice/tests/cases",
 ]
 

@@ -28,8 +28,8 @@ module ivtc_tb;
   localparam int OP_WAIT_DET_AT = 23;
   localparam int OP_RING_RESET_SWEEP = 24;
   localparam int OP_FIELD_JOINED = 30;
-  localparam int OP_FRAME_AHEAD = 31;
   localparam int OP_RESTART_SWEEP = 32;
+  localparam int OP_FRAME_TAIL = 33;
 
   localparam int MEMORY_WORDS = 1 << 18;
   localparam int WAIT_LIMIT = 1000000;     // core cycles for any one wait
@@ -244,7 +244,6 @@ module ivtc_tb;
   longint det_field_first = 0;
   longint det_field_count = 0;
   int det_abort = 0;             // a reset trial cuts the field being sent
-  int det_job_sent = -1;         // latest job whose transfers have all been taken
 
   // one transfer, called at a falling edge: returns at the falling edge after the accepting rising edge
   task automatic det_transfer(input logic [29:0] data, input logic sof, input logic eol, input logic top,
@@ -318,7 +317,6 @@ module ivtc_tb;
           end
         end
       end
-      det_job_sent = det_job_now;
       det_in_valid = 1'b0;
       det_in_sof = 1'b0;
       det_in_eol = 1'b0;
@@ -341,21 +339,15 @@ module ivtc_tb;
   int measure_latency = 0;
   int latency_max = 0;
 
-  // FRAMES OFFERED AHEAD OF THEIR COMMANDS
-  // Mode 1 offers a frame's rec_in_sof transfer once the detection DMA has sent the field whose step
-  // decides it, mode 2 right after the last transfer of the frame before. Every transfer then waits
-  // for rec_in_ready, and the frame's first pixel must leave within AHEAD_LATENCY cycles of its
-  // rec_in_sof transfer.
-  localparam int AHEAD_LATENCY = 8;
-  int frame_ahead = 0;
-  int ahead_entry = 0;           // next frame to offer ahead
-  int ahead_job_base = 0;        // detection job of step 0 of the epoch
-  int ahead_latency_max = 0;
-  int ahead_frames = 0;
-  int ahead_unqueued = 0;        // of those, offered before their command
-  logic rec_ahead_now = 1'b0;    // the frame being sent is offered ahead
-  int ahead_entries [$];         // frames whose rec_in_sof has been taken, first pixel not yet out
-  longint ahead_taken [$];       // core_clk edge of each of those transfers
+  // LINES PAST A FRAME'S END
+  // With frame_tail set, the DMA sends that many lines past each whole frame, shaped as the frame's
+  // next lines would be. They are accepted and dropped whether or not a mask is queued (interface
+  // specification, section Reconstruction stream), so each such transfer may wait at most TAIL_WAIT
+  // cycles for rec_in_ready; the cases that set frame_tail hold enc_out_ready high.
+  localparam int TAIL_WAIT = 8;
+  int frame_tail = 0;
+  int tail_transfers = 0;
+  int tail_wait_max = 0;
 
   function automatic string hex_command(input logic [15:0] command);
     return $sformatf("%04h (n %0d top %0d cadence %0d video %0d)", command, command[11:0], command[12],
@@ -393,19 +385,6 @@ module ivtc_tb;
     end
   end
 
-  // A frame starts only once its mask is queued, and a mask is queued with its command, so the
-  // rec_in_sof transfer of a frame offered ahead may be taken no earlier than its command is offered.
-  task automatic rec_ahead_taken(input longint taken);
-    int entry, offered;
-    entry = ahead_entry - 1;
-    offered = cmds_in_epoch + (cmd_out_valid === 1'b1 ? 1 : 0);
-    if (offered <= entry - epoch_first)
-      fail($sformatf("frame %0d of epoch %0d: rec_in_sof taken while its command is not yet offered (%0d commands of the epoch offered)",
-                     entry - epoch_first, epoch, offered));
-    ahead_entries.push_back(entry);
-    ahead_taken.push_back(taken);
-  endtask
-
   task automatic rec_transfer(input logic [39:0] data, input logic sof, input logic eol, input logic first);
     if (stall != 0 && ($urandom % 100) < 15) begin
       rec_in_valid = 1'b0;
@@ -417,7 +396,27 @@ module ivtc_tb;
     rec_in_eol = eol;
     while (rec_in_ready !== 1'b1) @(negedge core_clk);
     if (first && measure_latency) rec_accept.push_back(cycle + 1);
-    if (sof && rec_ahead_now) rec_ahead_taken(cycle + 1);
+    last_progress = cycle;
+    @(negedge core_clk);
+    rec_in_valid = 1'b0;
+  endtask
+
+  task automatic rec_tail_transfer(input logic [39:0] data, input logic eol, input int frame, input int line);
+    int waited;
+    rec_in_valid = 1'b1;
+    rec_in_data = data;
+    rec_in_sof = 1'b0;
+    rec_in_eol = eol;
+    waited = 0;
+    while (rec_in_ready !== 1'b1) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited == TAIL_WAIT + 1)
+        fail($sformatf("frame %0d of epoch %0d, line %0d past its end: transfer not taken within %0d cycles",
+                       frame, epoch, line, TAIL_WAIT));
+    end
+    if (waited > tail_wait_max) tail_wait_max = waited;
+    tail_transfers++;
     last_progress = cycle;
     @(negedge core_clk);
     rec_in_valid = 1'b0;
@@ -436,26 +435,10 @@ module ivtc_tb;
   initial begin : rec_dma
     forever begin
       int entry, command, current, height, width, top, cut_lines, cut_transfers, sent;
-      logic ahead;
-      wait (frame_entry.size() > 0 || frame_ahead != 0);
-      ahead = frame_ahead != 0 && ahead_entry < frames_count
-              && int'(memory[frames_base + 8 * ahead_entry][31:16]) == epoch;
-      rec_ahead_now = ahead;
-      if (ahead) begin
-        entry = ahead_entry;
-        command = int'(memory[frames_base + 8 * entry][15:0]);
-        ahead_entry++;
-        if (frame_ahead == 1) begin
-          wait (det_job_sent >= ahead_job_base + int'(memory[frames_base + 8 * entry + 6]));
-          @(negedge core_clk);
-        end
-        if (cmds_in_epoch + (cmd_out_valid === 1'b1 ? 1 : 0) <= entry - epoch_first) ahead_unqueued++;
-      end else begin
-        wait (frame_entry.size() > 0);
-        @(negedge core_clk);
-        entry = frame_entry.pop_front();
-        command = frame_command.pop_front();
-      end
+      wait (frame_entry.size() > 0);
+      @(negedge core_clk);
+      entry = frame_entry.pop_front();
+      command = frame_command.pop_front();
       cut_lines = -1;
       cut_transfers = 0;
       if (entry >= 0) begin
@@ -502,20 +485,19 @@ module ivtc_tb;
           end
         end
       end
+      if (cut_lines < 0 && frame_tail > 0) begin
+        for (int j = 2 * height; j < 2 * height + frame_tail; j++) begin
+          int count;
+          count = ((j & 1) == (top ? 0 : 1)) ? width / 2 : width;
+          for (int i = 0; i < count; i++)
+            rec_tail_transfer({$urandom, $urandom}, i == count - 1, entry - epoch_first, j - 2 * height);
+        end
+      end
       // transfers after the last line of a frame are accepted and dropped
       if (cut_lines < 0 && stall != 0 && ($urandom % 100) < 30) begin
         repeat (1 + $urandom % 3) begin
           rec_transfer({$urandom, $urandom}, 1'b0, 1'($urandom), 1'b0);
         end
-      end
-      if (ahead) begin
-        int commanded;
-        wait (frame_entry.size() > 0);
-        commanded = frame_entry.pop_front();
-        void'(frame_command.pop_front());
-        if (commanded != entry)
-          fail($sformatf("frame offered ahead: sent table entry %0d, the next command is entry %0d", entry,
-                         commanded));
       end
       rec_outstanding--;
     end
@@ -564,16 +546,6 @@ module ivtc_tb;
         if (out_line == 0 && out_pixel == 0) begin
           enc_frame_first = cycle + 1;
           enc_frame_pixels = 0;
-          if (ahead_entries.size() > 0 && ahead_entries[0] == entry) begin
-            longint latency;
-            void'(ahead_entries.pop_front());
-            latency = cycle + 1 - ahead_taken.pop_front();
-            ahead_frames++;
-            if (latency > ahead_latency_max) ahead_latency_max = int'(latency);
-            if (latency > AHEAD_LATENCY)
-              fail($sformatf("frame %0d of epoch %0d: first pixel left %0d cycles after its rec_in_sof transfer, over %0d",
-                             entry - epoch_first, epoch, latency, AHEAD_LATENCY));
-          end
         end
         if (entry >= 0) begin
           if (enc_out_sof !== (out_line == 0 && out_pixel == 0))
@@ -1882,14 +1854,7 @@ module ivtc_tb;
                               int'(w3[15:0]), int'(w3[31:16]));
         OP_RING_RESET_SWEEP: ring_reset_sweep(argument & 8'hFF, int'(w1), argument >> 8, w2, w3);
         OP_RESTART_SWEEP: restart_sweep(argument & 8'hFF, int'(w1), argument >> 8, w2);
-        // the first frame is set when the mode is turned on, and a change of mode takes the next
-        OP_FRAME_AHEAD: begin
-          if (frame_ahead == 0) begin
-            ahead_entry = int'(w1);
-            ahead_job_base = int'(w2);
-          end
-          frame_ahead = argument;
-        end
+        OP_FRAME_TAIL: frame_tail = argument;
         OP_FOLLOW_CMDS: follow_commands(argument);
         OP_FOLLOW_LOAD: follow_load();
         OP_FIGURES: begin
@@ -1972,9 +1937,11 @@ module ivtc_tb;
              window_checked[0], window_checked[1], window_checked[2], window_checked[3], window_probes,
              window_unchecked);
     $display("%0d cycles, %0d fields sent, %0d ring words", cycle, det_jobs_done, ring_sent);
-    if (ahead_frames > 0)
-      $display("frames offered ahead: %0d, %0d of them before their command, first pixel at most %0d cycles after the rec_in_sof transfer",
-               ahead_frames, ahead_unqueued, ahead_latency_max);
+    if (rec_outstanding != 0)
+      fail($sformatf("the reconstruction DMA has not finished: %0d frames outstanding at the end", rec_outstanding));
+    if (frame_tail > 0)
+      $display("lines past a frame's end: %0d transfers, each taken at most %0d cycles after it was offered",
+               tail_transfers, tail_wait_max);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
