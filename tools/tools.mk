@@ -146,8 +146,9 @@ mutant-equiv: $(MACRO_LIBS)
 # every clock gate read as its enable and scan_en and test_mode held low (function mode). Both
 # designs are written as references and mapped to Yosys's gate cells, as for the mutant proofs, so
 # the x bits of out-of-range reads become 0 on both sides alike. The golden RTL is read from the
-# repository's history, and release 1.8's three mends are applied to it, ported by hand to its
-# ungated code (RTL_BASE_PATCH), so that the proof still covers the gating alone.
+# repository's history, and the later store interlock and ring restart mends are applied to it,
+# ported by hand to its ungated code (RTL_BASE_PATCH), so that the proof still covers the gating
+# alone.
 RTL_BASE_COMMIT ?= 9eae25b
 RTL_BASE_PATCH = tests/rtl_equiv/mends_on_1.4.patch
 RTL_EQUIV_DIR = $(shell readlink -m build)/rtl_equiv$(RTL_EQUIV_SUFFIX)
