@@ -1,7 +1,7 @@
 Verification notes
 ==================
 
-The bench (tb/ivtc_tb.sv) drives the block from command scripts that the reference model writes (model/gen_cases.py into tests/cases/) and compares every command, mask, pixel and ring answer with the model's. The respin's bench is the same bench with its patches, run on a patched copy in build/eco/respin. Release 1.4 changes no RTL or bench file. The clock tree, the test pins' trees and the respin's cut are new.
+The bench (tb/ivtc_tb.sv) drives the block from command scripts that the reference model writes (model/gen_cases.py into tests/cases/) and compares every command, mask, pixel and ring answer with the model's. Every run also fails if the reconstruction DMA has a frame outstanding at its end. The respin's bench is the same bench with its patches, run on a patched copy in build/eco/respin. Release 1.4 changes no RTL or bench file. The clock tree, the test pins' trees and the respin's cut are new.
 
 Continuous integration
 ----------------------
@@ -9,7 +9,7 @@ Continuous integration
 The test command is ``make ci``, which CI runs on every landing. On a fresh clone of 371bf0e (release 1.8's build inputs) with an empty HOME, on an otherwise idle machine, ``.ci/run`` passed in 694 s; the lanes ended after 606, 447 and about 690 s (run record c2). It runs:
 
 * the sign-off command's lock, design, bench, coverage and mutants checks on the base and on the respin's patched copy
-* the share of registers behind clock gates and the register-by-register proof of the RTL against release 1.4's, to which release 1.8's three mends are applied by a patch ported to its ungated code (tests/rtl_equiv), each with its bad case
+* the share of registers behind clock gates and the register-by-register proof of the RTL against release 1.4's, to which the later store interlock and ring restart mends are applied by a patch ported to its ungated code (tests/rtl_equiv), each with its bad case
 * the bound index and status checkers over every bench run and their bad cases (status_late among them, against the bench alone as well)
 * synthesis, the layout through placement, the floorplan check and its bad case
 * ``signoff run --early`` on the placed DEF
@@ -228,10 +228,10 @@ Restart race
 
 The first version of the restart race trials expected a write entering at the 3rd edge to be taken, and failed on the RTL in test=resets and test=resets,stall=1,seed=7: the block answered it with ERROR. The interface specification's rule for answers (a word is judged against the registers as they stand after its entry edge) and PENDING from the 3rd edge give a refusal there, so its wording was made exact by entry edge and the trial at the 3rd edge now expects the refusal, with a fourth trial at the 1st edge. The failing run, its log lines and the reasoning are in run record v3 and design review case V3.
 
-Cases of the RTL changes of release 1.8
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Cases of mended RTL faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three runs check the store interlock, the reconstructor's input ready between frames and the restart flag, each at the ports. Sign-off's design description holds twelve bench runs, its limit, so the three run as a second bench of the same testbench (``[[extra_bench]]`` in the four sign-off configurations). Sign-off runs it in its coverage and mutant checks, and ``make bench-checks`` with the index and status checkers. Each run fails on the RTL of release 1.7 and passes on release 1.8's (run record v7).
+Three runs check the store interlock, the reconstructor's input ready past a frame's end and the restart flag, each at the ports. Sign-off's design description holds twelve bench runs, its limit, so the three run as a second bench of the same testbench (``[[extra_bench]]`` in the four sign-off configurations). Sign-off runs it in its coverage and mutant checks, and ``make bench-checks`` with the index and status checkers. Each run fails on the RTL before its fault's mend and passes on the current RTL (run records v7 and v8).
 
 .. list-table::
    :header-rows: 1
@@ -243,9 +243,9 @@ Three runs check the store interlock, the reconstructor's input ready between fr
    * - test=interlock
      - 3:2 film at LINE_LENGTH 32 and bands of 2 lines, where from the 36th field every third field is followed in the next cycle by a field of 4 or 16 transfers that the next det_in_sof ends; then fields of 4 samples a line and bands of 1 to 4 lines, three fields back to back
      - commands, pixels and DECISION against the model
-   * - test=frameahead
-     - each frame's rec_in_sof offered once its deciding field has been sent, then right after the previous frame's last transfer, enc_out_ready high
-     - no rec_in_sof taken before its command is offered, the first pixel within 8 cycles of its transfer, commands and pixels against the model
+   * - test=frametail
+     - 3:2 film at LINE_LENGTH 32 and bands of 2 lines, fields back to back, with two lines more after each whole frame (rec_in_valid high throughout) and the next rec_in_sof once its command is taken; cmd_out_ready and enc_out_ready high
+     - every transfer past a frame's end taken within 8 cycles of being offered, also after the last frame; commands, pixels and DECISION against the model
    * - test=restart
      - 127 trials of a core reset alone followed by a ring reset from 30 ns before to 250 ns after the edge at which the restart transfer's request rises, no ring word until det_in_ready rises
      - det_in_ready high within 200 ring_clk edges, one whole set in the active registers, STATUS 0, then 40 fields against the model
@@ -316,7 +316,7 @@ Weaknesses that remain
 * The 100 MHz grade has no respin: the late changes are cut on the 82.5 MHz base only, and the respin's decoder paths miss 10.0 ns by up to 0.320 ns (run record h1, review case R9.3).
 * The grade's port budgets are shares of its period (4.0 ns west, 5.0 ns east) that its limits give the neighbours at 100 MHz. With the 82.5 MHz budgets kept in ns the encoder's ready input keeps only +0.008 ns at ss with the flow's wires (run h5), on a path of 2.71 ns of logic from the pin with no register of its own.
 * The wire stage reads its own worst-case extraction, which read the base's detoured net 15 % under sign-off's (0.945 against 1.109 ns), so its threshold stands 30 % under the limit; sign-off's electrical check is what holds it. A net routed again alone can come out a little slower than before (run record r19).
-* The three cases of release 1.8's RTL changes run in sign-off's coverage and mutant checks and in the own bench checks, but not in ``signoff run --release`` or in sign-off's gate-level runs, which take the design description's twelve runs. test=interlock fails at the ports only without the RTL's assertions; with them, the store's own assertion stops it first. It sends no short field after a field that was itself ended early, test=frameahead runs without output stalls, and test=restart places each ring reset at one clock phase (run record v7).
+* The three cases of mended RTL faults run in sign-off's coverage and mutant checks and in the own bench checks, but not in ``signoff run --release`` or in sign-off's gate-level runs, which take the design description's twelve runs. test=interlock fails at the ports only without the RTL's assertions; with them, the store's own assertion stops it first. It sends no short field after a field that was itself ended early, test=frametail sends lines past whole frames only, not past a frame cut short, and runs without output stalls, and test=restart places each ring reset at one clock phase (run records v7 and v8).
 * The ring starts the restart transfer again after a ring reset that comes before the core's acknowledge, and then loads the ring's defaults, since a ring reset clears the ring's registers. Software that resets the ring must write the configuration again, as before.
 * The grade is not timed at speed in capture, and scan_en's switch is timed only at the shift period.
 * The 262 spare flops stand on free leaves, which no gate can save while they must see every edge for a metal-only change.
