@@ -397,7 +397,32 @@ proc eco_scan_load {iterm} {
   return 0
 }
 
-# Moves the loads of one net to another, leaving the scan path and the named pins
+# The output net of a buffer or delay cell that feeds the scan path and other loads as well, or
+# NULL. Repair can put one hold buffer in front of a scan input and a logic input together.
+proc eco_shared_scan_repeater {iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {__(buf|clkbuf|dlygate|clkdlybuf|dlymetal)} [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+      set net [$output getNet]
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ([eco_scan_load $load]
+                                      || [eco_shared_scan_repeater $load] != "NULL")} {
+          return $net
+        }
+      }
+      return NULL
+    }
+  }
+  return NULL
+}
+
+# Moves the loads of one net to another, leaving the scan path and the named pins. A buffer that
+# feeds the scan path and other loads stays where it is, and its other loads move instead, since
+# behind a mux it would cut its scan chain (a hold buffer on PENALTY bit 0 of the base of release
+# 1.9 fed a logic input and the next flop's scan input).
 proc eco_move_loads {from to {keep {}}} {
   set moved 0
   foreach iterm [$from getITerms] {
@@ -406,6 +431,11 @@ proc eco_move_loads {from to {keep {}}} {
     }
     set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     if {[eco_scan_load $iterm] || [lsearch -exact $keep $pin] >= 0} {
+      continue
+    }
+    set shared [eco_shared_scan_repeater $iterm]
+    if {$shared != "NULL"} {
+      incr moved [eco_move_loads $shared $to $keep]
       continue
     }
     $iterm disconnect
