@@ -693,7 +693,10 @@ proc eco_chain_search {pass bound hops count invert previous_name} {
 # invert set), whose longest hop is as short as the free spares allow and whose length is then
 # the least. Picking the spare nearest each waypoint on the straight line left hops of about
 # 300 um where the spares by the line were taken, and a 1x spare drove them with edges over 1 ns
-# at ss. Returns the net at the point, which takes the given name.
+# at ss. Where no chain cuts the longest hop, buffer 1 takes a spare MUX2 beside the net's pin
+# as a buffer, to drive the hop for a weak driver, and buffer 2 one nearest the point, so that the
+# driver carries one wire and the MUX2 the branches to loads spread round the point. Returns the
+# net at the point, which takes the given name.
 proc eco_inverter_chain {net point reach name {invert 0} {buffer 0}} {
   if {![info exists ::eco_spare_cells]} {
     eco_pick_quiet inv [list $point]
@@ -801,6 +804,9 @@ proc eco_inverter_chain {net point reach name {invert 0} {buffer 0}} {
   # spares beside the way were taken, an even chain of two went 200 um south and back for a point
   # 197 um off on the gated base.
   if {!$invert && 4 * $longest > 3 * $nearest} {
+    if {$buffer == 2 && $nearest > $reach * $dbu} {
+      return [eco_mux_buffer $net $point $name]
+    }
     if {$buffer && $nearest > $reach * $dbu} {
       return [eco_mux_buffer $net [list $x0 $y0] $name]
     }

@@ -130,11 +130,13 @@ foreach side [list [lrange $sides 0 [expr {$half - 1}]] [lrange $sides $half end
 # The halved bit's mux can stand far from the full bit's, so where a bit's two muxes stand over
 # 300 um apart, each is fed on its own, the far one from the strongest driver of the bit's sense:
 # on the gated base a 1x repair buffer drove bit 4 to both of its muxes, 330 um apart, with an
-# edge of 1.40 ns at ss. A feed over 150 um that no chain cuts takes a spare MUX2 as a buffer,
-# whether or not the bit's muxes stand far apart: on the base of release 1.8 bit 5's register,
-# whose chain has no stronger driver, drove both muxes 370 um apart directly with an edge of
-# 1.37 ns at ss, and on the base of release 1.9 bit 3's register drove its muxes 232 um off with
-# an edge of 1.31 ns.
+# edge of 1.40 ns at ss. A feed over 150 um that no chain cuts takes a spare MUX2 as a buffer:
+# for a far mux fed on its own, beside the driver, since on the base of release 1.8 bit 5's
+# register, whose chain has no stronger driver, drove both muxes 370 um apart directly with an
+# edge of 1.37 ns at ss; for both muxes together, the one nearest their middle, so that the
+# driver carries one wire and the MUX2 the two branches. On the base of release 1.9 bit 3's 1x
+# register drove its muxes 232 um off directly at 1.31 ns, and a MUX2 beside the register that
+# drove both the 390 um to the farther at 1.43 ns.
 for {set bit 0} {$bit < 6} {incr bit} {
   set loads [list [list [lindex $muxes $bit] A1]]
   if {$bit > 0} {
@@ -156,7 +158,7 @@ for {set bit 0} {$bit < 6} {incr bit} {
   }
   set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
   set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-  set penalty [eco_inverter_chain [lindex $penalties $bit] [list $x $y] 150 eco_splice_feed_$bit 0 1]
+  set penalty [eco_inverter_chain [lindex $penalties $bit] [list $x $y] 150 eco_splice_feed_$bit 0 2]
   foreach load $loads {
     eco_connect {*}$load $penalty
   }
