@@ -586,8 +586,8 @@ Release 1.6 redraws the floorplan for the outline that 46 % gives at the second 
    * - R8.8
      - The clock pin's stage depends on the driving cell that the constraints give the port, which the plan did not name.
      - minor
-     - The constraints set a buf_2 on every input, core_clk included, and the roots stand within 10 um of the pin. The pin's stage keeps 22 ps under its budget of 0.25 ns, short of the 30 ps aim, which is listed as a weakness.
-     - the clock check (runs k5, f10)
+     - The constraints set a buf_2 on every input, core_clk included, and the roots stand within 10 um of the pin. The pin's stage keeps 19 ps under its budget of 0.25 ns in the base and 12 ps in the grade, short of the 30 ps aim, which is listed as a weakness.
+     - the clock check (runs k5, f10, f13)
    * - R8.9
      - Figures in the clock and power sections were release 1.5's (the spine at y 688.4 um, the pin at x 1,020.5 um, the sink table, the stage table), and some counts disagreed.
      - minor
@@ -692,7 +692,7 @@ Release 1.7 adds a 100 MHz grade of the base (specification, section 100 MHz gra
 Found in verification
 ---------------------
 
-The bench's status checker found one more fault after the reviews, and the respin's model a second. The restart race trials added for release 1.2 found a third, in the interface specification's wording.
+The bench's status checker found one more fault after the reviews, and the respin's model a second. The restart race trials added for release 1.2 found a third, in the interface specification's wording. The respin's own scan check found a fourth, in the respin's scripts, on the base of release 1.9.
 
 .. list-table::
    :header-rows: 1
@@ -718,3 +718,8 @@ The bench's status checker found one more fault after the reviews, and the respi
      - minor
      - The interface specification, section Registers, now states the outcome by entry edge. The RTL is unchanged.
      - bench ``resets`` at both stall settings, writes entering at the 1st to 4th edge (review case R3.9)
+   * - V4
+     - On the base of release 1.9, repair had put one hold buffer after PENALTY bit 0's register in front of both a logic input and the next flop's scan input. The splice stage moved the buffer behind its mux with the bit's logic loads, so scan chain 4 ran through the mux and broke in shift. Sign-off, which compares with scan_en at 0 and shifts no chain, passed.
+     - serious
+     - The respin's stages keep a buffer that feeds a scan input and other loads on its net and move only its other loads (flow/respin/eco_steps.tcl, eco_move_loads).
+     - the respin's own scan and spare checks (``make own-checks-respin``), run record e13

@@ -43,12 +43,12 @@ core_clk enters at the south pin, at x 998.9 um in the D0|D1 row gap, and ring_c
 ==========  ==============================  ==========================  =========
 Corner      Mean arrival at port registers  Earliest to latest          Skew
 ==========  ==============================  ==========================  =========
-ss          2.565 ns                        2.369 to 2.936 ns           0.567 ns
-tt          1.410 ns                        not measured by the check   —
-ff          0.924 ns                        0.888 to 1.113 ns           0.225 ns
+ss          2.554 ns                        2.354 to 2.899 ns           0.545 ns
+tt          1.406 ns                        not measured by the check   —
+ff          0.920 ns                        0.882 to 1.123 ns           0.241 ns
 ==========  ==============================  ==========================  =========
 
-The mean is sign-off's over the 243 port registers, and the ranges the block's clock check over every register and memory clock pin, on the base of run f12; ring_clk arrives from 1.476 to 1.603 ns at ss and from 0.558 to 0.603 ns at ff, with a mean of 1.466 ns at ss over its port registers. The respin moves the latest core_clk arrival by 0.001 ns. Port delays are counted from the mean clock arrival at the port registers, with a minimum of 0 for hold, and the port registers stand within 0.5 ns of that mean at every corner (0.225 ns at ss). The top therefore balances the DMA's and the encoder's trees against this block flop to flop with the block's timing views, which carry these latencies at each corner, written in a session of their own. The block's mean insertion is about 0.9 ns under the cap at ss, and the top must add what its own trees need. The measured figures of each build are in the run records.
+The mean is sign-off's over the 243 port registers, and the ranges the block's clock check over every register and memory clock pin, on the base of run f13; ring_clk arrives from 1.476 to 1.595 ns at ss and from 0.551 to 0.605 ns at ff, with a mean of 1.467 ns at ss over its port registers. The respin moves the latest core_clk arrival by 0.006 ns. Port delays are counted from the mean clock arrival at the port registers, with a minimum of 0 for hold; by the ranges in the table, every register stands within 0.35 ns of that mean at ss and 0.21 ns at ff. The top therefore balances the DMA's and the encoder's trees against this block flop to flop with the block's timing views, which carry these latencies at each corner, written in a session of their own. The block's mean insertion is about 0.9 ns under the cap at ss, and the top must add what its own trees need. The measured figures of each build are in the run records.
 
 ring_clk is asynchronous to core_clk. Only held words qualified by synchronized request and acknowledge cross between them, and both resets are synchronized in each domain.
 
@@ -68,7 +68,7 @@ Shift runs at 25 MHz with scan_en and test_mode at 1. scan_en is the scan enable
 
 The memory clock gates open in shift too, so every memory is clocked while the chains shift, with its select, write enable and address taken from shifting flops. The memories' contents are therefore not kept across a scan test, and a pattern generator must treat the memories' read data as unknown in capture.
 
-scan_en and test_mode each drive a tree of their own inside the block, from a buffer beside the pin to every load (scan_en: the scan enables of 8,173 scan flops and the test enables of 495 clock gates and copies in the base; test_mode: 4 reset bypass selects), built to at most 0.30 ns of slew at ss with the placement's wires. The block's own check times scan_en's switch between shift and capture at the 25 MHz shift clock, from the pin to every scan enable and gate test enable against the clock of its own flop or gate (core_clk for chains 0 to 7, ring_clk for chain 8), setup at ss and hold at ff, with the tester driving scan_en at most 16 ns (40 % of the period) after the clock edge and at least 0 ns. The chip's test logic must drive scan_en within that window. test_mode's switch is not timed in any mode, so it must be changed with the clocks stopped.
+scan_en and test_mode each drive a tree of their own inside the block, from a buffer beside the pin to every load (scan_en: the scan enables of 8,173 scan flops and the test enables of 512 clock gates and copies in the base; test_mode: 4 reset bypass selects), built to at most 0.30 ns of slew at ss with the placement's wires. The block's own check times scan_en's switch between shift and capture at the 25 MHz shift clock, from the pin to every scan enable and gate test enable against the clock of its own flop or gate (core_clk for chains 0 to 7, ring_clk for chain 8), setup at ss and hold at ff, with the tester driving scan_en at most 16 ns (40 % of the period) after the clock edge and at least 0 ns. The chip's test logic must drive scan_en within that window. test_mode's switch is not timed in any mode, so it must be changed with the clocks stopped.
 
 Spare-cell map
 --------------
@@ -137,14 +137,14 @@ Ports                                       Grade, 10.0 ns                    Ba
 ``scan_in``, ``scan_out``                   40 % of the shift period          the same
 ==========================================  ================================  ======================
 
-Release 1.7's grade also met the base's budgets in ns (4.8 and 6.0 ns) at 10.0 ns, with the encoder's ready input at +0.008 ns (run record h2); release 1.8's grade was not timed against them.
+Release 1.7's grade also met the base's budgets in ns (4.8 and 6.0 ns) at 10.0 ns, with the encoder's ready input at +0.008 ns (run record h2); releases 1.8 and 1.9's grades were not timed against them.
 
 ==========  ==============================  ==========================  =========
 Corner      Mean arrival at port registers  Earliest to latest          Skew
 ==========  ==============================  ==========================  =========
-ss          2.596 ns                        2.424 to 2.946 ns           0.521 ns
-tt          1.427 ns                        not measured by the check   —
-ff          0.934 ns                        0.916 to 1.172 ns           0.256 ns
+ss          2.562 ns                        2.386 to 2.906 ns           0.520 ns
+tt          1.409 ns                        not measured by the check   —
+ff          0.921 ns                        0.899 to 1.115 ns           0.216 ns
 ==========  ==============================  ==========================  =========
 
-The means are sign-off's over the port registers and the ranges the clock check's, on the grade of run h8. Its port registers stand within 0.207 ns of the mean at ss. The power at the workload is 53.64 mW at tt with each memory at 4 mW, and the static drop inside the block is 0.71 %, with the same feed points as the base.
+The means are sign-off's over the port registers and the ranges the clock check's, on the grade of run h9. By the ranges, every register stands within 0.35 ns of the mean at ss. The power at the workload is 53.64 mW at tt with each memory at 4 mW, and the static drop inside the block is 0.71 %, with the same feed points as the base.

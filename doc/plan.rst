@@ -459,18 +459,18 @@ Signals use met1 to met4, and met5 belongs to the chip's grid. The block's grid 
 
 Sign-off's power check runs the bench's workload test (``test=workload``, 3.78 ms) on the final netlist with its extracted parasitics at tt_025C_1v80, and gives the block's power by group. Each memory counts with the 4 mW that the sign-off configuration states for it, on top of the 0.29 mW that its view gives on average, so 36 mW of the memories' 38.63 mW is that allowance. ``make power-table`` prints the table from the sign-off folders (run record w1).
 
-===================  ========  ========  ========  ========  =========  =========  ===============
-Group (mW)           1.2 (f6)  1.3 (f7)  1.4 (f8)  1.5 (f9)  1.6 (f10)  1.8 (f12)  1.8, 100 MHz
-                                                                                   (h8)
-===================  ========  ========  ========  ========  =========  =========  ===============
-Clock network        11.64     16.12     12.57     8.08      7.11       7.01       8.79
-Registers            23.19     23.14     23.15     3.53      3.52       3.63       4.35
-Combinational logic  1.22      1.39      1.26      1.12      1.19       1.09       1.34
-Memories             38.63     38.63     38.63     38.63     38.63      38.63      39.16
-Total                74.68     79.28     75.60     51.35     50.44      50.35      53.64
-===================  ========  ========  ========  ========  =========  =========  ===============
+===================  ========  ========  ========  ========  =========  =========  =========  ===============
+Group (mW)           1.2 (f6)  1.3 (f7)  1.4 (f8)  1.5 (f9)  1.6 (f10)  1.8 (f12)  1.9 (f13)  1.9, 100 MHz
+                                                                                              (h9)
+===================  ========  ========  ========  ========  =========  =========  =========  ===============
+Clock network        11.64     16.12     12.57     8.08      7.11       7.01       7.18       8.72
+Registers            23.19     23.14     23.15     3.53      3.52       3.63       3.63       4.36
+Combinational logic  1.22      1.39      1.26      1.12      1.19       1.09       1.13       1.38
+Memories             38.63     38.63     38.63     38.63     38.63      38.63      38.62      39.16
+Total                74.68     79.28     75.60     51.35     50.44      50.35      50.56      53.64
+===================  ========  ========  ========  ========  =========  =========  =========  ===============
 
-Release 1.4 takes 0.92 mW more than release 1.2, all of it in the clock network (section Clock tree). Release 1.5 takes 24.25 mW less than release 1.4, inside the 60 mW aim: the registers' group, which holds their clock pins, falls by 19.62 mW, and the clock network by 4.49 mW, since most leaves now sit below closed gates. Release 1.6 takes 0.91 mW less than release 1.5, nearly all of it in the clock network (7.11 against 8.08 mW); its tree has 366 gate copies where release 1.5's had 604, and we did not split the saving further. Release 1.8 takes 0.09 mW less than release 1.6. The 100 MHz grade runs the same workload at 10.0 ns: its clock network, registers and logic take 14.48 mW, 1.23 times the base's 11.73 mW against the frequency's 1.21, and the memories keep their fixed 4 mW each, so the grade stays at 53.64 mW against its cap of 65 mW.
+Release 1.4 takes 0.92 mW more than release 1.2, all of it in the clock network (section Clock tree). Release 1.5 takes 24.25 mW less than release 1.4, inside the 60 mW aim: the registers' group, which holds their clock pins, falls by 19.62 mW, and the clock network by 4.49 mW, since most leaves now sit below closed gates. Release 1.6 takes 0.91 mW less than release 1.5, nearly all of it in the clock network (7.11 against 8.08 mW); its tree has 366 gate copies where release 1.5's had 604, and the saving was not split further. Release 1.8 takes 0.09 mW less than release 1.6, and release 1.9 0.21 mW more than release 1.8, 0.17 mW of it in the clock network. The 100 MHz grade runs the same workload at 10.0 ns: its clock network, registers and logic take 14.47 mW, 1.21 times the base's 11.94 mW against the frequency's 1.21, and the memories keep their fixed 4 mW each, so the grade stays at 53.64 mW against its cap of 65 mW.
 
 Release 1.5 aims at 60 mW at the workload. The memories take 38.63 mW of it as the sign-off configuration states them, so the registers, the logic and the clock network must come to about 21.4 mW, against 36.97 mW in release 1.4. The gating of the section Clock tree takes that difference: w1's method estimated about 24.7 mW for gating every ungated group in its better form, and sign-off measures 24.25 mW on the release build, with the registers, the logic and the clock network at 12.73 mW. The tree keeps release 1.4's form, with each gate's copies above leaf buffers of their own, so a closed copy stills its whole subtree. The 492 registers left on the free clock, spare flops aside, take 1.29 mW in their clock pins and 0.64 mW in their leaves, and the 240 spare flops, which must see every edge for a metal-only change, take 1.60 mW (run record w1, section Release 1.5).
 
@@ -567,16 +567,16 @@ spare_g035_flop0    core shadow            core_clk, clock_leaf_151_core_clk  4,
 spare_g107_flop0    field-set copy         core_clk, clock_leaf_59_core_clk   4, 259th
 ==================  =====================  =================================  =========================
 
-The lockout takes 43 cells against the requirement's estimate of 15 gates, for three reasons. The four registers take a MUX2 each for their load enables, the forced edit branch of states 20 and 21 and the quad take a MUX2 or an INV and a NOR2 each, and a MUX2 more for each further cluster of a gate's loads, the tie bar ten with the repeat of its match, and the read back six. The decoder spreads over the band and the row gaps in this floorplan, and the cells that the lockout joins stand up to 680 um apart, so the held word's bit and the field-set copy's bit cross the decoder through chains of spare inverters (16 cells in run e12), which keeps most hops of a 1x spare within about 120 um. Two 1x drivers of the base would not carry a new load that far: the CONTROL write enable takes an inverter beside its driver, and the first half of the CONTROL decode hands its loads to a MUX2. A NAND2 whose second input moves to its group's high tie serves as an inverter where it is nearer than a free INV. Each register takes the MUX2 of its own group for its load enable where it is free. The held word's bit shares its group with the LOCKOUT_22 register, so its MUX2 stands in the next group, about 100 um off.
+The lockout takes 36 cells on release 1.9's base (43 on release 1.8's) against the requirement's estimate of 15 gates, for three reasons. The four registers take a MUX2 each for their load enables, the forced edit branch of states 20 and 21 and the quad take a MUX2 or an INV and a NOR2 each, and a MUX2 more for each further cluster of a gate's loads, the tie bar ten with the repeat of its match, and the read back six. The decoder spreads over the band and the row gaps in this floorplan, and the cells that the lockout joins stand up to 680 um apart, so the held word's bit and the field-set copy's bit cross the decoder through chains of spare inverters (16 cells in run e12), which keeps most hops of a 1x spare within about 120 um. Two 1x drivers of the base would not carry a new load that far: the CONTROL write enable takes an inverter beside its driver, and the first half of the CONTROL decode hands its loads to a MUX2. A NAND2 whose second input moves to its group's high tie serves as an inverter where it is nearer than a free INV. Each register takes the MUX2 of its own group for its load enable where it is free. The held word's bit shares its group with the LOCKOUT_22 register, so its MUX2 stands in the next group, about 100 um off.
 
 The core shadow stands by the held-word flop and the shadow load, on the ring node's side of the decoder, and the field-set copy in the middle of its readers, the shadow and the nearest pin of the field set's load enable, a copy of the field set's clock gate. Only the shadow's bit and that enable then cross to the field-set copy, within about 200 um each. The copy drives the cluster of its readers nearest it when within 120 um, and every other cluster through an inverter beside it and an odd chain of inverters to the cluster: a pair alone left a 1x spare driving 380 um with an edge of 1.12 ns at ss (run e12). A read of CONTROL answers bit 2 through a MUX2 in front of the answer register, which selects the register where the base answers 0: its select is a NOR2 of the inverted read select and a NAND2 of the two halves of the CONTROL decode, and the register's bit reaches it through a pair of inverters. The NOR2 stands by the read select's pin nearest the mux and reaches the mux's select through a chain where it stands farther than 120 um, since the read select comes from an OR3 with nine loads beside it, which a branch of 200 um took to 1.06 ns.
 
-Each spare's inputs are tied to its group's tie cell. The stages move only the inputs that a change uses to their new nets, and leave every other input tied. The LOCKOUT_22 register takes its reset pin from the nearest ring reset net of the ring node's registers, and the core shadow from the nearest core reset net of the core's shadows, each a net that reaches RESET_B pins alone. The held-word bit and the field-set copy keep their reset pins on the high tie, like the held word and the field set of the base. Every used flop keeps its clock leaf, its scan input and its scan output net, which is renamed for the bit it now holds and gains the functional loads. Spare flops hang on ungated leaves of core_clk and ring_clk, so they see every edge. The held word and the field set of the base are plain flops behind their clock gates, and their copies load through their MUX2 on the same enable as those gates, in the same cycles. The transfer's exceptions are set between the clocks, so they cover the held-word bit without naming it.
+Each spare's inputs are tied to its group's tie cell. The stages move only the inputs that a change uses to their new nets, and leave every other input tied. The LOCKOUT_22 register takes its reset pin from the nearest ring reset net of the ring node's registers, and the core shadow from the nearest core reset net of the core's shadows, each a net that reaches RESET_B pins alone. The held-word bit and the field-set copy keep their reset pins on the high tie, like the held word and the field set of the base. Every used flop keeps its clock leaf, its scan input and its scan output net, which is renamed for the bit it now holds and gains the functional loads. A stage that moves a net's loads leaves its scan path in place: a buffer that feeds a scan input and other loads stays on the net and only its other loads move, since behind a new mux it would cut its scan chain, as a hold buffer on PENALTY bit 0 did on the base of release 1.9 (run e13). Spare flops hang on ungated leaves of core_clk and ring_clk, so they see every edge. The held word and the field set of the base are plain flops behind their clock gates, and their copies load through their MUX2 on the same enable as those gates, in the same cycles. The transfer's exceptions are set between the clocks, so they cover the held-word bit without naming it.
 
 Timing, hold and antennas
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No buffer, diode or resized cell may be added, so every rule is met by the choice of spare and by routing. The base places the launch stage's flag register beside the edit register, and the splice's muxes stand at the adder's end of the repeater chains that carry PENALTY, so the select reaches them within about 150 um through a NAND2, a chain of one spare inverter for each half of the groups and a select INV beside each group of muxes. Where a bit's two muxes stand over 300 um apart, each is fed on its own, the far one from the strongest driver of its sense along the repair's chain, through a chain of inverters or a MUX2 as a buffer: a 1x repair buffer drove bit 4 to both of its muxes with an edge of 1.40 ns at ss on an earlier base, and bit 5's 1x register, with no stronger driver on its chain, 1.37 ns on the base of release 1.8 (run e12). A hop that no chain of inverters cuts takes a spare MUX2, its select on the low tie, as a buffer where the stage asks for one, as on the held bit's way to the shadow, which takes a chain of two inverters on this base (run e12). A select with many loads is gated by a MUX2 for each cluster of its loads within 150 um, whose output has the sharpest edge of the spare cells; one with one or two loads by an INV and a NOR2 half way between its driver and its loads, which adds least delay on the best-state search. A 1x spare at ss keeps its output within the 1.0 ns slew limit up to about 70 fF (a NOR2 or XOR2 to about 35 fF), which is why long nets are repeated. A chain starts from the pin of the net nearest its end, and is left out where the free spares would not cut its longest hop by a quarter, since a chain that wanders round taken spares only adds wire. Hops of up to 120 um count as equal, and a chain may be at most half as long again as the straight way and 50 um more: the chain with the least longest hop took PENALTY bit 0 through eight inverters and 635 um on the base of release 1.6, and used the spares that the lockout needed (run e10). A 1x driver of the base is not given a far load. The shadow load comes from the strongest driver of its sense, a register's load enable from a 1x driver more than 100 um off takes an inverter beside the driver's nearest pin, and a decode half from a 1x gate hands its loads to a MUX2 among them, since the NOR2B of the CONTROL decode went from 0.54 to 1.34 ns with a branch of 120 um. Hold is met by distance: every new flop input comes from another flop through at least one spare and tens of microns of wire, and the config bit crosses between the clocks under the transfer's timing exception like the held word. Antennas are repaired by the router with metal bridges, never with diodes. The respin is signed off to the same limits as the base, and any miss stays listed with its figure.
+No buffer, diode or resized cell may be added, so every rule is met by the choice of spare and by routing. The base places the launch stage's flag register beside the edit register, and the splice's muxes stand at the adder's end of the repeater chains that carry PENALTY, so the select reaches them within about 150 um through a NAND2, a chain of one spare inverter for each half of the groups and a select INV beside each group of muxes. Where a bit's two muxes stand over 300 um apart, each is fed on its own, the far one from the strongest driver of its sense along the repair's chain, through a chain of inverters or a MUX2 as a buffer: a 1x repair buffer drove bit 4 to both of its muxes with an edge of 1.40 ns at ss on an earlier base, and bit 5's 1x register, with no stronger driver on its chain, 1.37 ns on the base of release 1.8 (run e12). A feed to both of a bit's muxes that no chain cuts over 150 um takes the free MUX2 nearest the muxes as a buffer, so that the driver carries one wire to it and the MUX2 the two branches: on the base of release 1.9 bit 3's 1x register drove its muxes 232 um off directly at 1.31 ns, and through a MUX2 beside the register at 1.43 ns (run e13). A hop that no chain of inverters cuts takes a spare MUX2, its select on the low tie, as a buffer where the stage asks for one, as on the held bit's way to the shadow, which takes a chain of two inverters on this base (run e12). A select with many loads is gated by a MUX2 for each cluster of its loads within 150 um, whose output has the sharpest edge of the spare cells; one with one or two loads by an INV and a NOR2 half way between its driver and its loads, which adds least delay on the best-state search. A 1x spare at ss keeps its output within the 1.0 ns slew limit up to about 70 fF (a NOR2 or XOR2 to about 35 fF), which is why long nets are repeated. A chain starts from the pin of the net nearest its end, and is left out where the free spares would not cut its longest hop by a quarter, since a chain that wanders round taken spares only adds wire. Hops of up to 120 um count as equal, and a chain may be at most half as long again as the straight way and 50 um more: the chain with the least longest hop took PENALTY bit 0 through eight inverters and 635 um on the base of release 1.6, and used the spares that the lockout needed (run e10). A 1x driver of the base is not given a far load. The shadow load comes from the strongest driver of its sense, a register's load enable from a 1x driver more than 100 um off takes an inverter beside the driver's nearest pin, and a decode half from a 1x gate hands its loads to a MUX2 among them, since the NOR2B of the CONTROL decode went from 0.54 to 1.34 ns with a branch of 120 um. Hold is met by distance: every new flop input comes from another flop through at least one spare and tens of microns of wire, and the config bit crosses between the clocks under the transfer's timing exception like the held word. Antennas are repaired by the router with metal bridges, never with diodes. The respin is signed off to the same limits as the base, and any miss stays listed with its figure.
 
 100 MHz grade
 -------------
@@ -608,7 +608,7 @@ Clock stages                   the budgets of the clock tree table,   the same
                                aim 30 ps inside each
 Hold at ff                     at least 0, aim +0.1 ns; repair        the same
                                margin 0.22 ns
-Power at the workload          at most 65 mW                          50.35 mW (release 1.8)
+Power at the workload          at most 65 mW                          50.56 mW (release 1.9)
 IR drop                        under 3 %                              the same
 =============================  =====================================  ==========================
 

@@ -301,15 +301,16 @@ Release 1.5's weaknesses closed in release 1.6
 Weaknesses that remain
 ----------------------
 
-* The pin's stage of the clock tree keeps 23 ps under its 0.25 ns budget at ss, short of the aim of 30 ps: the constraints' buf_2 on the port drives both roots' inputs, and smaller roots put the root's stage over its budget (runs k4h and k5c). Every other stage keeps at least 65 ps in the base, the respin and the density rebuild (run record k5).
-* S's back channel reads 84.6 % of its tracks at the placement's global route, under the freeze rule's 85 % on the traffic report's count but with no margin, and the count leaves out the rows' rails and the straps' via stacks (review case R8.1). Each floorplan run was one placement at the flow's seed, and run record n1 shows up to 24 points between seeds at one mouth. S's pin channel reads 116 % at R4's west end; the detailed router leaves no violation and sign-off's electrical check passes (run record p5). On release 1.8's placement the channel report (``make place-congestion``) reads S's back channel at 82.3 % of its tracks and the pin channel's west mouth at R4 at 123.4 % in the base, 57.0 % and 111.2 % in the grade. With release 1.8's RTL the router took nets into the pin channel round R4 and the die's edge, which only the wire stage mends (run record r19).
+* The pin's stage of the clock tree keeps 19 ps under its 0.25 ns budget at ss in the base and the respin and 12 ps in the grade, short of the aim of 30 ps: the constraints' buf_2 on the port drives both roots' inputs, and smaller roots put the root's stage over its budget (runs k4h and k5c). Every other stage keeps at least 42 ps in the base and the respin and 40 ps in the grade (run record f13).
+* S's back channel reads 84.6 % of its tracks at the placement's global route, under the freeze rule's 85 % on the traffic report's count but with no margin, and the count leaves out the rows' rails and the straps' via stacks (review case R8.1). Each floorplan run was one placement at the flow's seed, and run record n1 shows up to 24 points between seeds at one mouth. S's pin channel reads 116 % at R4's west end; the detailed router leaves no violation and sign-off's electrical check passes (run record p5). On release 1.9's placement the channel report (``make place-congestion``) reads S's back channel at 87.3 % of its tracks in the base, over the freeze rule's 85 % (82.3 % on release 1.8's), and 74.7 % in the grade; the pin channel's west mouth at R4 reads 113.1 % in the base and 114.0 % in the grade. The floorplan was not changed for release 1.9, so the freeze rule is not met in the base; its detailed route has no violation and sign-off passes (run record f13). The router can take nets into the pin channel round R4 and the die's edge, which only the wire stage mends (run record r19).
 * Utilization is 44.4 % and the core 1.48:1, inside the floorplan check's bounds but short of 46 % at 1.5:1: the band takes one grid step over what 1.5:1 gives, for S's channels (specification, section Floorplan).
 * The shelf's figure follows the placement more than its density cap: 71 to 94 % over runs p5d to p5f, 72.1 % in the release build.
 * Hold at ff rests on a repair margin of 0.22 ns at the global route, raised from 0.15 ns after scan paths under a heavy column net came out at +0.039 ns routed (run p5l).
 * The test pins' trees are sized at the placement's estimate (0.30 ns); their routed slew has no margin of its own against detours, and sign-off's electrical check is what holds it (run records t6 and p5).
 * The equivalence checker's own proof of the respin stages (``make respin-equiv``) answers only with the clock tree's gate copies merged into their gates, the unused spare flops tied off, and the layout proved through each stage's synthesized netlist. It then takes 3.9 and 30.1 s a stage on the re-cut respin (run e9d), where a single run against the RTL ended without an answer at its 600 s budget. Why the single run decided on earlier layouts and not on this one was not found, so a later layout may stop a step again, which fails the target. The second step pairs registers by behaviour, so it does not check which register a spare flop is named for. A fault that shows only after the status handshake or in the core also ends without an answer at the budget, which fails the target but gives no trace, so the bad case swaps two ring status bits that a read shows within a few edges (run record e9).
 * ``make bench-splice``, the sign-off's bench checks on the splice stage's patched copy alone, caught 26 of 30 mutants in run v6, at the bar. An earlier run caught 25, because the trace gate's enable stuck open survived there, and the cause of the difference was not traced. Survivors 10 and 24 fail bench cases at the pins on the copy (``make survivor-cases-splice``, in CI). Survivors 13, 30 and 101 and the trace gate's enable are proved unobservable with controls (``make mutant-proofs-splice``, outside CI). Survivor 30 holds in function mode only, and the trace gate's proof has no control at that gate, since both visible changes tried there ended undecided (run record v6).
-* The respin's spares drive wires with edges up to 0.97 ns at ss, read by the flow's timer with sign-off's parasitics: a spare inverter of the field-set copy's chain drives a hop of 262 um where no nearer spare was free. Their chains and clusters are chosen by distance rules in the respin's scripts (run record e12).
+* The respin's spares drive wires with edges up to 0.996 ns at ss against the 1.0 ns limit, read by the flow's timer with sign-off's parasitics: the MUX2 that buffers PENALTY bit 3 stands 172 um from the middle of the bit's two muxes, where no nearer MUX2 was free, and drives both, 263 um to the farther. Their chains, buffers and clusters are chosen by distance rules in the respin's scripts (run record e13).
+* Sign-off compares the layout with the RTL with scan_en at 0 and shifts no chain. On release 1.9's base a respin cut that moved a hold buffer shared by logic and a scan input behind the splice's mux broke scan chain 4 and still passed sign-off; the respin's own scan and spare checks failed it (run record e13).
 * A gate stuck open behind registers that keep their own enables changes only power, so neither the bench nor scan can see it, and the capture case checks one capture edge from one pattern, with the memories stubbed (run record t7). No pattern generator runs, so there is no fault coverage figure.
 * The simulator starts the reset synchronizers' outputs low, so a gated register whose reset value differs from its start value resets only at an edge through its gate. The decoder's step gate therefore also opens under reset, and the ring's config words stay on the free clock (review case R7.6). The bench cannot see a missing reset on a gated register whose reset value is 0.
 * The memory gates open in shift, so the memories are clocked with shifting enables and addresses during a scan test, and their contents are lost (integration notes, section Test).

@@ -1,20 +1,20 @@
-# IVTC block, release 1.8
+# IVTC block, release 1.9
 
 The IVTC block finds the film cadence (3:2, 2:3:3:2, 2:2 or video) in an interlaced luma stream, per band and over the whole picture, and rebuilds progressive frames from the field pairs that the cadence names. Regions whose content is video are interpolated within the current field. It is one hardened partition, `ivtc`, on sky130hd with nine SRAM macros, signed off at ss_100C_1v60. It sits between the frame-store DMA (west) and the file encoder's front end (east), and is configured over a register ring on its own 20 MHz clock.
 
-Release 1.8 holds three revisions built from one RTL, in one outline and pin plan, a die of 2,002.84 x 1,349.12 um (2,702,072 um2, goal at most 2,723,000 um2):
+Release 1.9 holds three revisions built from one RTL, in one outline and pin plan, a die of 2,002.84 x 1,349.12 um (2,702,072 um2, goal at most 2,723,000 um2):
 
 * **Base** at 82.5 MHz, the block as specified.
 * **Respin** at 82.5 MHz: the base with two late changes cut by a metal-only ECO on its routed database, the splice rule and the 2:2 lockout (CONTROL bit 2). It uses spare cells only and leaves every layer through li1 as it is.
 * **100 MHz grade**: the base's RTL closed at 10.0 ns in its own build (`GRADE=100`, build/g100), with the same outline and pins, so the top can place either grade in the same slot. It carries the base's function: the late changes are cut on the 82.5 MHz base only.
 
-Release 1.8 mends three RTL faults of release 1.7: band 0 of a field could enter the signature store in the one cycle between the writer's end and the field's release, rec_in_ready was high between frames before the next frame's mask was queued, and a ring reset just after the restart transfer's request rose lost that transfer. Every revision was laid out again from the new RTL, and all three are signed off to the same limits. The respin's patches, the bench and its three new cases carry the same changes.
+Release 1.9 mends one RTL fault of release 1.8: after a frame's 2 FIELD_HEIGHT lines, rec_in_ready stayed low until the next frame's mask was queued, so transfers that the interface specification accepts and drops waited for the next command, and after the last frame were never taken. They are taken again whether or not a mask is queued, and the interface specification now requires the DMA not to offer a frame's rec_in_sof before its command. Every revision was laid out again from the new RTL, the respin re-cut with two mended rules, and all three are signed off to the same limits. The bench's case of frame starts offered ahead of their commands, an input that the specification now forbids, gave way to a case of lines past each frame's end.
 
 96.0 % of the functional core_clk registers sit behind 102 clock gates written in the RTL (specification, sections Clock tree and Power).
 
 ![Final layout of the base](doc/layout.png)
 
-The base's final layout (run f12), drawn by `make readme-picture` with the clock trees and without the signal wires: the reconstructor's line buffers across the north, the survivor memory on its side at the west end of the south row, the detection line buffers and the fifth reconstructor line buffer beside it, and the signature store against the east edge of the band. The grade's layout (run h8) is in [doc/layout_100.png](doc/layout_100.png).
+The base's final layout (run f13), drawn by `make readme-picture` with the clock trees and without the signal wires: the reconstructor's line buffers across the north, the survivor memory on its side at the west end of the south row, the detection line buffers and the fifth reconstructor line buffer beside it, and the signature store against the east edge of the band. The grade's layout (run h9) is in [doc/layout_100.png](doc/layout_100.png).
 
 ## Releases
 
@@ -24,41 +24,44 @@ The base's final layout (run f12), drawn by `make readme-picture` with the clock
 | 1.6 | 09818e5 | The floorplan for the smaller outline, the tree's stages within budget, the respin re-cut and proved (runs f10, e10). |
 | 1.7 | 7a7006e | The 100 MHz grade beside the unchanged base and respin (runs f11, e11, h7). The grade's slew stage (flow/slew_eco.tcl) runs at this commit only. |
 | 1.8 | fad4100 | The three RTL faults mended, every revision laid out again with the wire stage and a 4.0 % spare share, the respin re-cut; all three SIGNOFF PASS with `--release`, `make signoff` without an error (runs f12, e12, h8). |
+| 1.9 | ea1606d | rec_in_ready past a frame's end mended, every revision laid out again, the respin re-cut with its scan path kept and PENALTY feeds buffered by their muxes; all three SIGNOFF PASS with `--release`, `make signoff` without an error (runs f13, e13, h9). |
 
 Records and documents may sit at later commits that change no RTL, bench, constraint or layout script. To rebuild a release, check out its commit in a fresh clone, make build/ a link to an empty folder outside the checkout, and run `make signoff SIGNOFF_ARGS=--record`.
 
 ## Sign-off status
 
-All three revisions are signed off. On a fresh clone of commit fad4100, `make signoff SIGNOFF_ARGS=--record` ended without an error in 39 minutes: SIGNOFF PASS for the base (run f12, 29 passed), the respin (run e12, 30 passed) and the 100 MHz grade (run h8, 29 passed), the respin's own proof of both stages, the own checks of all three revisions, the grade's outline check and the layer comparison. `signoff run --release` then gave SIGNOFF PASS on all three configurations (run record f12). signoff/pending holds no row.
+All three revisions are signed off. On a fresh clone of commit ea1606d, `make signoff SIGNOFF_ARGS=--record` ended without an error in 35 minutes: SIGNOFF PASS for the base (run f13, 29 passed), the respin (run e13, 30 passed) and the 100 MHz grade (run h9, 29 passed), the respin's own proof of both stages, the own checks of all three revisions, the grade's outline check and the layer comparison. `signoff run --release` then gave SIGNOFF PASS on all three configurations (run record f13). signoff/pending holds no row.
 
 ## Targets and results
 
-| Target | Specification | Base (f12) | Respin (e12) | 100 MHz grade (h8) |
+| Target | Specification | Base (f13) | Respin (e13) | 100 MHz grade (h9) |
 |---|---|---|---|---|
-| core_clk setup at ss | slack >= 0 | +1.890 ns at 12.12 ns; shift +6.644 ns | +1.885 ns; +6.631 ns | +0.413 ns at 10.0 ns; +3.418 ns |
-| Hold at ff | >= 0; aim +0.1 ns | +0.189 ns | +0.189 ns | +0.187 ns |
+| core_clk setup at ss | slack >= 0 | +1.787 ns at 12.12 ns; shift +6.562 ns | +1.317 ns; +6.557 ns | +0.437 ns at 10.0 ns; +4.126 ns |
+| Hold at ff | >= 0; aim +0.1 ns | +0.179 ns | +0.174 ns | +0.198 ns |
 | Port budgets | 4.8/6.0 ns; grade 40/50 % | met | met | met |
 | Clock gating | >= 85 % of core_clk registers | 96.0 % | the same | 96.0 % |
-| Insertion at ss, skew | <= 3.2 ns; <= 0.7 ns | 2.936 ns; 0.567/0.225 ns | 2.937 ns; 0.564 ns | 2.946 ns; 0.521/0.256 ns |
-| Clock stages | in budget, aim 30 ps | pin 22 ps, others >= 30 ps | in budget | pin 22 ps, others in budget |
-| Power at the workload | 60 mW; grade 65 mW | 50.35 mW | 50.36 mW | 53.64 mW |
+| Insertion at ss, skew | <= 3.2 ns; <= 0.7 ns | 2.899 ns; 0.545/0.241 ns | 2.905 ns; 0.551 ns | 2.906 ns; 0.520/0.216 ns |
+| Clock stages | in budget, aim 30 ps | pin 19 ps, others >= 42 ps | pin 19 ps, others >= 42 ps | pin 12 ps, others >= 40 ps |
+| Power at the workload | 60 mW; grade 65 mW | 50.56 mW | 50.57 mW | 53.64 mW |
 | Die, outline, pins | <= 2,723,000 um2 | 2,702,072 um2 | the same | the same, LEF matches 1.6 |
 | Utilization | 46 +- 2 % | 44.5 % at 1.48:1 | the same | 44.7 % |
-| IR drop per rail | <= 3 % | 0.70 % | 0.70 % | 0.71 % |
-| Spare cells | >= 3 %, within 150 um | 3.38 %, 131 groups | spares only | 3.40 %, 132 groups |
-| Placed cells | about 38,000 | 28,883 and 9,765 taps (38,648) | the same | 28,690 and 9,765 taps (38,455) |
+| IR drop per rail | <= 3 % | 0.71 % | 0.71 % | 0.71 % |
+| Spare cells | >= 3 %, within 150 um | 3.39 %, 131 groups | spares only | 3.39 %, 132 groups |
+| Placed cells | about 38,000 | 28,885 and 9,765 taps (38,650) | the same | 29,171 and 9,765 taps (38,936) |
 | DRC, LVS, antennas, met5 | clean, empty | clean | clean, layers through li1 unchanged | clean |
 | Equivalence, bench, own checks | proved, passed | passed | passed, own proof | passed, with bad cases |
-| Coverage, mutants | 90 %; 85 and 70 % | 99.43 %; 26/30, 19/20 | 99.44 %; 28/30, 19/20 | 99.43 %; 26/30, 19/20 |
+| Coverage, mutants | 90 %; 85 and 70 % | 99.43 %; 26/30, 19/20 | 99.43 %; 28/30, 19/20 | 99.43 %; 26/30, 19/20 |
 
 ## Weaknesses that remain
 
 The verification notes give each in full, in their section Weaknesses that remain.
 
-* The pin's clock stage keeps 22 ps under its budget at ss in the base and the grade, short of the 30 ps aim (run record k5).
-* S's pin channel is crowded at its west end: with release 1.8's RTL the router took nets into it round R4 and the die's edge, up to 1.109 ns at a load. A wire stage after the flow's finish routes every net over 0.7 ns by the kit's worst-case extraction again alone, and that threshold rests on one net's reading against sign-off's (run record r19). At the placement's global route (`make place-congestion`) S's back channel reads 82.3 % of its tracks in the base, under the freeze rule's 85 % with little margin, and the pin channel's west mouth at R4 123.4 % (the grade: 57.0 % and 111.2 %).
-* The spare share at placement reads 3.96 % in the base, just inside the floorplan check's bound of 4 %. The respin's slowest spare net reads 0.97 ns at ss, a hop of 262 um that no free spare shortens (run record e12).
-* The three cases of the RTL faults run as a second bench in sign-off's coverage and mutant checks and in the own bench checks, but not in a `--release` run or in gate-level simulation; the store case fails at the ports only without the RTL's assertions (run record v7).
+* The pin's clock stage keeps 19 ps under its budget at ss in the base and the respin and 12 ps in the grade, short of the 30 ps aim (run records k5 and f13).
+* S's back channel reads 87.3 % of its tracks at the placement's global route in the base (`make place-congestion`), over the freeze rule's 85 % in the block specification (section Floorplan); it read 82.3 % in release 1.8, and the floorplan was not changed for release 1.9. The detailed route has no violation and sign-off passes. The grade reads 74.7 %. The pin channel's west mouth at R4 reads 113.1 % (the grade 114.0 %, release 1.8's base 123.4 %), and what crosses it was not traced again (run record f13).
+* S's pin channel is crowded at its west end, and the router can take nets into it round R4 and the die's edge. A wire stage after the flow's finish routes every net over 0.7 ns by the kit's worst-case extraction again alone (4 nets in the base, 2 in the grade), and that threshold rests on one net's reading against sign-off's (run record r19).
+* The spare share at placement reads 3.96 % in the base, just inside the floorplan check's bound of 4 %. The respin's slowest spare net reads 0.996 ns at ss against the 1.0 ns limit: the MUX2 that buffers PENALTY bit 3 stands 172 um from its two muxes' middle, since no free MUX2 stands nearer, and drives both, 263 um to the farther (run record e13).
+* Sign-off compares the layout with the RTL at scan_en 0 and shifts no chain, so the respin's own scan check is what holds its chains: a cut that moved a shared hold buffer behind a new mux broke chain 4 and passed sign-off (run record e13).
+* The three cases of mended RTL faults (interlock, frametail, restart) run as a second bench in sign-off's coverage and mutant checks and in the own bench checks, but not in a `--release` run or in gate-level simulation; the store case fails at the ports only without the RTL's assertions, and frametail sends lines past whole frames only, without output stalls (run records v7 and v8).
 * The grade has no respin: the respin's decoder paths miss 10.0 ns (run record h1). The grade is not timed at speed in capture.
 * The respin's own proof pairs registers by behaviour, not by name, in its second step (run record e9).
 * A gate stuck open behind registers that keep their own enables is invisible to the bench and to scan, and no fault coverage is measured (run record t7).
