@@ -6,7 +6,7 @@ The bench (tb/ivtc_tb.sv) drives the block from command scripts that the referen
 Continuous integration
 ----------------------
 
-The test command is ``make ci``, which CI runs on every landing. On a fresh clone of 371bf0e (release 1.8's build inputs) with an empty HOME, on an otherwise idle machine, ``.ci/run`` passed in 694 s; the lanes ended after 606, 447 and about 690 s (run record c2). It runs:
+The test command is ``make ci``, which CI runs on every landing. On a fresh clone of 1a455c6 (release 1.9's build inputs) with an empty HOME, on an otherwise idle machine, ``.ci/run`` passed in 594 s; the lanes ended after 441, 387 and about 590 s (run record c2). It runs:
 
 * the sign-off command's lock, design, bench, coverage and mutants checks on the base and on the respin's patched copy
 * the share of registers behind clock gates and the register-by-register proof of the RTL against release 1.4's, to which the later store interlock and ring restart mends are applied by a patch ported to its ungated code (tests/rtl_equiv), each with its bad case

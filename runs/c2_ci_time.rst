@@ -88,3 +88,13 @@ Release 1.8
 
 Release 1.8 adds three bench runs to ci-bench and ci-bench-respin (a second bench of the same testbench, run record v7) and gives the gating proof in ci-gating a golden RTL with the release's mends. A first ``.ci/run`` on a fresh clone of df80f2a failed ci-gating: its proof against release 1.4's RTL ended INCONCLUSIVE on unmatched registers, since the mended RTL has a register (restart_sent) and logic that release 1.4's lacks. With the mends ported to the golden side (commit f60c320 and 371bf0e), ``.ci/run`` on a fresh clone of 371bf0e (run c4), with an empty HOME and no other work on the machine, passed in 694 s. The lanes ended after 606 s (ci-proofs), 447 s (ci-checks 182 s, then ci-proofs-respin 265 s) and about 690 s (ci-gating 206 s, ci-layout 48 s, ci-layout-grade 53 s, then ci-bench 378 s and ci-bench-respin 382 s side by side). The benches took about 30 s more than in release 1.7's run, for the three new runs.
 
+
+Release 1.9
+-----------
+
+Release 1.9 swaps one run of the second bench (frametail for frameahead, run record v8) and drops the
+reconstructor's hunk from the gating proof's golden side. ``.ci/run`` on a fresh clone of 1a455c6
+(run c5), whose build inputs are release 1.9's, with an empty HOME and no other work on the machine,
+passed in 594 s. The lanes ended after 441 s (ci-proofs), 387 s (ci-checks 136 s, then
+ci-proofs-respin 251 s) and about 590 s (ci-gating 166 s, ci-layout 49 s, ci-layout-grade 64 s,
+then ci-bench 311 s and ci-bench-respin 306 s side by side).

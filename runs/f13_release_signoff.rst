@@ -29,7 +29,7 @@ its own output folder, then read:
    SIGNOFF PASS ivtc-100: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Each compared 19 of 19 figures with the record that the first run wrote (runs/signoff.csv, copied
-from the clone).
+from the clone). ``make views`` on the same clone then ended without an error.
 
 =====================================  ==================  ==================  ==================
 Figure                                 f13 (base)          e13 (respin)        h9 (100 MHz grade)

@@ -192,10 +192,10 @@ e12    fad4100   10     respin sign-off  +1.885    0        +0.189    —       
 h8     fad4100   10     grade sign-off   +0.413    0        +0.187    —           0      28,690  393,690  f12_release_signoff
 c4     371bf0e   10     CI               —         —        —         —           —      —       —        c2_ci_time
 v8     db5a9ae   10     bench            —         —        —         —           —      —       —        v8_frame_tail
-e13    ea1606d   10     respin cut       —         —        —         —           —      —       —        e13_respin_recut
 f13    ea1606d   10     sign-off         +1.787    0        +0.179    —           0      28,885  391,377  f13_release_signoff
-e13f   ea1606d   10     respin sign-off  +1.317    0        +0.174    —           0      28,885  391,377  f13_release_signoff, e13
+e13    ea1606d   10     respin sign-off  +1.317    0        +0.174    —           0      28,885  391,377  f13_release_signoff, e13
 h9     ea1606d   10     grade sign-off   +0.437    0        +0.198    —           0      29,171  395,389  f13_release_signoff
+c5     1a455c6   10     CI               —         —        —         —           —      —       —        c2_ci_time
 =====  ========  =====  ===============  ========  =======  ========  ==========  =====  ======  =======  ======================
 
 Runs h1 to h7 belong to the 100 MHz grade, timed at 10.0 ns. h1 times release 1.6's base and h6 its respin at the grade's period with the flow's extracted wires (``make timing-classes``), and h5 the grade's layout with the 82.5 MHz port budgets in ns; their slack and hold are the flow's. h2 and h3 are the grade's two attempts, judged by sign-off's slack and electrical checks (h2 failed electrical on three slews, run record h2), and h4 and h7 its whole sign-off. Run c3 is CI on a fresh clone with the grade's part (run record c2, section Release 1.7).
@@ -217,4 +217,4 @@ Run b2 is the whole sign-off of the base rebuilt for the status fault, the launc
 
 Runs r19a to r19h are the trials of the wire stage and e12a to e12f the respin's cuts on the base of release 1.8, each judged by sign-off's electrical check (run records r19 and e12).
 
-Run v7 is the bench of the base, the splice copy and the respin with the cases of the three RTL changes of e335b5c, which also ran on the RTL of 1eff37d, where they fail (run record v7). Runs e13a to e13d are the respin's cuts on the base of release 1.9, judged by sign-off of the respin and the respin's own checks; e13f is the release's respin sign-off (run records e13 and f13). Run v8 is case frametail on the base, the splice copy, the respin and a BANDS 6 copy of the respin, on the RTL of 9ddc05c, where it fails, and of a32e584 (run record v8).
+Run v7 is the bench of the base, the splice copy and the respin with the cases of the three RTL changes of e335b5c, which also ran on the RTL of 1eff37d, where they fail (run record v7). Runs e13a to e13d are the respin's cuts on the base of release 1.9, judged by sign-off of the respin and the respin's own checks; e13 is the release's respin sign-off (run records e13 and f13). Run v8 is case frametail on the base, the splice copy, the respin and a BANDS 6 copy of the respin, on the RTL of 9ddc05c, where it fails, and of a32e584 (run record v8).

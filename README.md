@@ -72,7 +72,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It passed in 11.6 minutes (694 s) on a fresh clone of 371bf0e, whose build inputs are release 1.8's, with an empty HOME on an otherwise idle machine (run record c2). What it runs is in the verification notes, section Continuous integration.
+It passed in 9.9 minutes (594 s) on a fresh clone of 1a455c6, whose build inputs are release 1.9's, with an empty HOME on an otherwise idle machine (run record c2). What it runs is in the verification notes, section Continuous integration.
 
 | Target | Result |
 |---|---|
